@@ -1,0 +1,418 @@
+// Starts one carrier per lane slot once every branch that takes part holds it.
+module carrier_sequencer #(
+  parameter int LANES = 3
+) (
+  input  logic             clk,
+  input  logic             rst_n,                // core_rst_n
+  input  logic             core_fifo_rst_n,      // low while the buffers are held empty
+  input  logic [3:0]       cfg_branch_enable,
+
+  // RECEIVE BUFFERS
+  output logic [3:0]       buffer_read,
+  input  logic [3:0][8:0]  buffer_level,
+  input  logic [3:0][31:0] buffer_word,
+
+  // LANE PIPELINE
+  input  logic             slot_open,
+  output logic             carrier_valid,
+  output logic [47:0]      carrier_i,
+  output logic [47:0]      carrier_q,
+  output logic [3:0]       branch_active,
+  output logic [3:0]       branch_estimate,
+  output logic [10:0]      carrier_index,
+  output logic [6:0]       symbol_index,
+  output logic             estimates_only,
+  input  logic             out_valid,
+  input  logic [4:0]       output_level,
+
+  // STATUS
+  output logic [3:0]       dropout_event,
+  output logic [3:0]       active_branches,
+  output logic             running
+);
+
+  import kariba_pkg::*;
+
+  localparam int SLOT = slot_interval(LANES);
+  localparam int FLIGHT_LIMIT = (32 + SLOT - 1) / SLOT + 1;   // out_valid comes within 32 cycles of the slot
+  localparam logic [10:0] LAST_CARRIER = 11'(CARRIERS - 1);
+  localparam logic [6:0]  LAST_SYMBOL = 7'(SYMBOLS_PER_FRAME);
+  localparam logic [8:0]  HIGH_LEVEL = 9'(DROP_LEVEL);
+  localparam logic [5:0]  OUTPUT_DEPTH = 6'(OUTPUT_FIFO_DEPTH);
+
+  // WORD FIELDS
+  logic [3:0]      word_sos;
+  logic [3:0]      word_prs;
+  logic [3:0]      word_lost;
+  logic [3:0][4:0] word_symbol;
+  logic [3:0]      has_word;
+
+  for (genvar b = 0; b < 4; b++) begin : g_word
+    assign word_sos[b] = buffer_word[b][7];
+    assign word_prs[b] = buffer_word[b][6];
+    assign word_lost[b] = buffer_word[b][5];
+    assign word_symbol[b] = buffer_word[b][4:0];
+    assign has_word[b] = |buffer_level[b];
+  end
+
+  // STATE
+  logic        startup;               // waiting for a PRS on every enabled branch
+  logic [10:0] carrier;               // next carrier to start
+  logic [6:0]  symbol;                // symbol of the carriers in progress
+  logic        first_prs;             // symbol in progress only writes estimates
+  logic [3:0]  active;                // branch takes part in the symbol in progress
+  logic [3:0]  learning;              // active on this PRS for its estimate only
+  logic [3:0]  lost;                  // out after a lost marker or a sync loss
+  logic [3:0]  absent;                // waited for only when a PRS starts
+  logic [3:0]  skipped;               // given up by the 224 rule at this carrier 0
+  logic [3:0]  held;                  // buffer read word holds an unused carrier 0
+  logic [3:0]  fetch_wait;            // single read for a dropped branch, data next cycle but one
+  logic [3:0]  fetch_check;
+  logic [3:0]  level_high;
+  logic        room;
+  logic        ready_next;
+  logic [2:0]  in_flight;
+
+  // ISSUE STAGE
+  logic        issue_wait;
+  logic        issue_check;
+  logic        stage_first;
+  logic [3:0]  stage_read;
+  logic [3:0]  stage_active;
+  logic [3:0]  stage_estimate;
+  logic [10:0] stage_carrier;
+  logic [6:0]  stage_symbol;
+  logic        stage_prs;
+  logic        stage_estimates_only;
+
+  logic busy;
+  logic symbol_start;
+
+  assign busy = issue_wait | issue_check;
+  assign symbol_start = (carrier == '0);
+
+  // CARRIER 0 DECISION
+  logic [3:0] core_branches;
+  logic       prs_vote;
+  logic       new_prs;
+  logic [6:0] new_symbol;
+  logic [3:0] participants;
+  logic       all_held;
+  logic [3:0] accepted;
+  logic [3:0] learn_first;
+
+  assign core_branches = cfg_branch_enable & ~skipped & (~absent | {4{startup}});
+  assign prs_vote = (|core_branches) & (&(~core_branches | (held & word_prs)));
+  assign new_prs = startup | (symbol == LAST_SYMBOL) | prs_vote;
+  assign new_symbol = new_prs ? 7'd1 : symbol + 7'd1;
+
+  // A branch out after a loss joins the wait only for a PRS, or when its carrier 0 is already in hand.
+  assign participants = core_branches | (cfg_branch_enable & ~skipped & absent & (held | {4{new_prs}}));
+  assign all_held = &(~participants | held);
+
+  for (genvar b = 0; b < 4; b++) begin : g_accept
+    assign accepted[b] = participants[b]
+                       & held[b]
+                       & (word_prs[b] == new_prs)
+                       & (word_symbol[b] == new_symbol[4:0]);
+  end
+
+  assign learn_first = accepted & lost & {4{new_prs}};
+
+  // SLOT DECISION
+  logic slot_take;
+  logic start_first;
+  logic start_next;
+  logic start_none;
+  logic [3:0] fetch_read;
+
+  assign slot_take = slot_open & ~busy & room & core_fifo_rst_n;
+  assign start_first = slot_take & symbol_start & all_held & (|participants);
+  assign start_none = start_first & ~(|accepted);
+  assign start_next = slot_take & ~symbol_start & ready_next;
+
+  // A branch that is not reading in slots pulls one word at a time until it holds a carrier 0.
+  assign fetch_read = {4{core_fifo_rst_n}}
+                    & ~held
+                    & ~fetch_wait
+                    & ~fetch_check
+                    & has_word
+                    & (~cfg_branch_enable | ~active | {4{symbol_start}});
+
+  assign buffer_read = ({4{start_next}} & active) | fetch_read;
+
+  // WORD CHECKS
+  logic [3:0] fetch_keep;
+  logic [3:0] check_ok;
+  logic [3:0] check_fail;
+
+  // A carrier 0 of the symbol already in progress belongs to a late branch and is dropped like any other word.
+  logic [3:0] stale;
+
+  for (genvar b = 0; b < 4; b++) begin : g_stale
+    assign stale[b] = ~startup
+                    & (word_symbol[b] == symbol[4:0])
+                    & (word_prs[b] == (symbol == 7'd1));
+  end
+
+  assign fetch_keep = cfg_branch_enable & word_sos & ~word_lost & ~stale & (word_prs | {4{~startup}});
+
+  for (genvar b = 0; b < 4; b++) begin : g_check
+    assign check_ok[b] = stage_read[b]
+                       & ~word_sos[b]
+                       & ~word_lost[b]
+                       & (word_prs[b] == stage_prs)
+                       & (word_symbol[b] == stage_symbol[4:0]);
+  end
+
+  assign check_fail = stage_read & ~check_ok & {4{issue_check}};
+
+  // 224 RULE
+  logic [3:0] lacking_first;
+  logic [3:0] lacking_next;
+  logic       give_up_first;
+  logic       give_up_next;
+
+  assign lacking_first = participants & ~held & ~fetch_wait & ~fetch_check;
+  assign lacking_next = active & ~has_word;
+  assign give_up_first = ~busy
+                       & symbol_start
+                       & (|(level_high & participants))
+                       & (|(participants & held))
+                       & (|lacking_first);
+  assign give_up_next = ~busy
+                      & ~symbol_start
+                      & (|(level_high & active))
+                      & (|lacking_next);
+
+  // NEXT STATE
+  logic        startup_next;
+  logic [10:0] carrier_next;
+  logic [6:0]  symbol_next;
+  logic        first_prs_next;
+  logic [3:0]  active_next;
+  logic [3:0]  learning_next;
+  logic [3:0]  lost_next;
+  logic [3:0]  absent_next;
+  logic [3:0]  skipped_next;
+  logic [3:0]  held_next;
+  logic [3:0]  event_next;
+  logic        restart;
+
+  always_comb begin
+    startup_next = startup;
+    carrier_next = carrier;
+    symbol_next = symbol;
+    first_prs_next = first_prs;
+    active_next = active;
+    learning_next = learning;
+    lost_next = lost;
+    absent_next = absent;
+    skipped_next = skipped;
+    held_next = held;
+    event_next = '0;
+    restart = 1'b0;
+
+    // fetched words
+    for (int b = 0; b < 4; b++) begin
+      if (fetch_check[b]) begin
+        if (fetch_keep[b]) begin
+          held_next[b] = 1'b1;
+        end else if (active[b] && !startup) begin
+          active_next[b] = 1'b0;
+          lost_next[b] = 1'b1;
+          absent_next[b] = 1'b1;
+          event_next[b] = 1'b1;
+        end
+      end
+    end
+
+    // carriers 1 to 1535
+    if (issue_check && !stage_first) begin
+      active_next = active_next & ~check_fail;
+      lost_next = lost_next | check_fail;
+      absent_next = absent_next | check_fail;
+      event_next = event_next | check_fail;
+      held_next = held_next | (check_fail & word_sos & ~word_lost & ~stale);
+      carrier_next = (stage_carrier == LAST_CARRIER) ? '0 : stage_carrier + 11'd1;
+    end
+
+    // carrier 0
+    if (start_first) begin
+      event_next = event_next | (participants & ~accepted);
+      lost_next = (lost_next & ~participants) | (participants & ~accepted);
+      absent_next = (absent_next & ~participants) | (participants & ~accepted);
+      held_next = held_next & ~participants;
+      skipped_next = '0;
+      if (start_none) begin
+        restart = 1'b1;
+      end else begin
+        active_next = accepted;
+        learning_next = learn_first;
+        symbol_next = new_symbol;
+        carrier_next = 11'd1;
+        first_prs_next = startup;
+        startup_next = 1'b0;
+      end
+    end
+
+    // late branches
+    if (give_up_first) begin
+      skipped_next = skipped_next | lacking_first;
+      absent_next = absent_next | lacking_first;
+      active_next = active_next & ~lacking_first;
+      event_next = event_next | lacking_first;
+    end
+
+    if (give_up_next) begin
+      active_next = active_next & ~lacking_next;
+      event_next = event_next | lacking_next;
+    end
+
+    // nothing left to combine
+    if (!startup && !busy && symbol_start && !(|participants))
+      restart = 1'b1;
+
+    if (!startup && !busy && !symbol_start && !(|active))
+      restart = 1'b1;
+
+    if (restart) begin
+      startup_next = 1'b1;
+      carrier_next = '0;
+      first_prs_next = 1'b0;
+      active_next = '0;
+      learning_next = '0;
+      skipped_next = '0;
+    end
+
+    // start-up keeps only PRS words
+    if (startup_next)
+      held_next = held_next & (word_prs | fetch_check);
+
+    // disabled branches are drained
+    active_next = active_next & cfg_branch_enable;
+    learning_next = learning_next & cfg_branch_enable;
+    held_next = held_next & cfg_branch_enable;
+
+    // emptied buffers
+    if (!core_fifo_rst_n) begin
+      startup_next = 1'b1;
+      carrier_next = '0;
+      first_prs_next = 1'b0;
+      active_next = '0;
+      learning_next = '0;
+      lost_next = '0;
+      absent_next = '0;
+      skipped_next = '0;
+      held_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      startup <= 1'b1;
+      carrier <= '0;
+      symbol <= '0;
+      first_prs <= 1'b0;
+      active <= '0;
+      learning <= '0;
+      lost <= '0;
+      absent <= '0;
+      skipped <= '0;
+      held <= '0;
+      dropout_event <= '0;
+    end else begin
+      startup <= startup_next;
+      carrier <= carrier_next;
+      symbol <= symbol_next;
+      first_prs <= first_prs_next;
+      active <= active_next;
+      learning <= learning_next;
+      lost <= lost_next;
+      absent <= absent_next;
+      skipped <= skipped_next;
+      held <= held_next;
+      dropout_event <= event_next;
+    end
+  end
+
+  // FETCH PIPELINE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_wait <= '0;
+      fetch_check <= '0;
+    end else begin
+      fetch_wait <= fetch_read & {4{core_fifo_rst_n}};
+      fetch_check <= fetch_wait & {4{core_fifo_rst_n}};
+    end
+  end
+
+  // ISSUE PIPELINE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_wait <= 1'b0;
+      issue_check <= 1'b0;
+      stage_first <= 1'b0;
+      stage_read <= '0;
+      stage_active <= '0;
+      stage_estimate <= '0;
+      stage_carrier <= '0;
+      stage_symbol <= '0;
+      stage_prs <= 1'b0;
+      stage_estimates_only <= 1'b0;
+    end else begin
+      issue_wait <= (start_next | (start_first & ~start_none)) & core_fifo_rst_n;
+      issue_check <= issue_wait & core_fifo_rst_n;
+      if (start_next | (start_first & ~start_none)) begin
+        stage_first <= start_first;
+        stage_read <= start_next ? active : 4'b0000;
+        stage_active <= accepted & ~learn_first;
+        stage_estimate <= accepted;
+        stage_carrier <= carrier;
+        stage_symbol <= start_first ? new_symbol : symbol;
+        stage_prs <= start_first ? new_prs : (symbol == 7'd1);
+        stage_estimates_only <= start_first ? startup : first_prs;
+      end
+    end
+  end
+
+  // CARRIER OUT
+  always_comb begin
+    carrier_valid = issue_check & (stage_first | (|check_ok));
+    branch_estimate = stage_first ? stage_estimate : check_ok;
+    branch_active = stage_first ? stage_active : (check_ok & ~learning);
+    for (int b = 0; b < 4; b++) begin
+      carrier_i[12 * b +: 12] = branch_estimate[b] ? buffer_word[b][31:20] : 12'd0;
+      carrier_q[12 * b +: 12] = branch_estimate[b] ? buffer_word[b][19:8] : 12'd0;
+    end
+  end
+
+  assign carrier_index = stage_carrier;
+  assign symbol_index = stage_symbol;
+  assign estimates_only = stage_estimates_only;
+  assign active_branches = active;
+  assign running = ~startup;
+
+  // OUTPUT ROOM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      room <= 1'b0;
+      ready_next <= 1'b0;
+      level_high <= '0;
+    end else begin
+      in_flight <= in_flight + {2'd0, carrier_valid & ~estimates_only} - {2'd0, out_valid};
+      room <= ({1'b0, output_level} + {3'd0, in_flight}) < OUTPUT_DEPTH;
+      ready_next <= (|active) & (&(~active | has_word));
+      for (int b = 0; b < 4; b++)
+        level_high[b] <= (buffer_level[b] >= HIGH_LEVEL);
+    end
+  end
+
+  // PIPELINE RULES
+  assert property (@(posedge clk) !(slot_open && busy));
+  assert property (@(posedge clk) !(out_valid && in_flight == '0));
+  assert property (@(posedge clk) 32'(in_flight) <= FLIGHT_LIMIT);
+  assert property (@(posedge clk) !(|(buffer_read & ~has_word)));
+
+endmodule

@@ -1,0 +1,77 @@
+// Decoder serialiser that sends each combined carrier as four 7-bit beats.
+module tx_port (
+  input  logic        clk_io,
+  input  logic        rst_n,            // io_fifo_rst_n
+  input  logic [29:0] fifo_word,
+  input  logic [4:0]  fifo_level,
+  output logic        fifo_read,
+  output logic [6:0]  dec_data,
+  output logic        dec_valid,
+  output logic        dec_frame
+);
+
+  localparam logic [4:0] START_LEVEL = 5'd4;
+
+  // HEAD DECODE
+  logic head_sos;
+  logic head_frame;
+  logic available;
+  logic aligned;
+  logic discard;
+  logic take;
+  logic [1:0] beat;               // next beat of the carrier in hand, 0 when free
+  logic [20:0] hold;              // beats 1 to 3
+
+  assign head_sos = fifo_word[1];
+  assign head_frame = fifo_word[1] & fifo_word[0];
+  assign available = (fifo_level != '0);
+
+  // Until the first PRS after reset every word is dropped, so the decoder never sees a partial frame.
+  assign discard = ~aligned & available & ~head_frame;
+
+  // A symbol starts with four words in hand, or straight after the previous carrier when the bursts run back to back.
+  assign take = (beat == 2'd0)
+              & available
+              & (aligned | head_frame)
+              & (~head_sos | (fifo_level >= START_LEVEL) | dec_valid);
+
+  assign fifo_read = discard | take;
+
+  always_ff @(posedge clk_io or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      beat <= '0;
+      hold <= '0;
+      dec_data <= '0;
+      dec_valid <= 1'b0;
+      dec_frame <= 1'b0;
+    end else begin
+      dec_frame <= 1'b0;
+      case (beat)
+        2'd0: begin
+          dec_valid <= take;
+          if (take) begin
+            aligned <= 1'b1;
+            beat <= 2'd1;
+            hold <= fifo_word[22:2];
+            dec_data <= fifo_word[29:23];
+            dec_frame <= head_frame;
+          end
+        end
+        2'd1: begin
+          beat <= 2'd2;
+          dec_data <= hold[20:14];
+        end
+        2'd2: begin
+          beat <= 2'd3;
+          dec_data <= hold[13:7];
+        end
+        default: begin
+          beat <= 2'd0;
+          dec_data <= hold[6:0];
+        end
+      endcase
+    end
+  end
+
+endmodule
