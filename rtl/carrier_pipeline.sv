@@ -1,0 +1,368 @@
+// Combining datapath: slot schedule, estimates, covariance, inverse and MMSE combiner on shared lanes.
+module carrier_pipeline
+  import lane_microcode_pkg::*;
+#(
+  parameter int LANES = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  output logic                  slot_open,
+  input  logic                  carrier_valid,
+  input  logic [47:0]           carrier_i,
+  input  logic [47:0]           carrier_q,
+  input  logic [3:0]            branch_active,
+  input  logic [3:0]            branch_estimate,
+  input  logic [10:0]           carrier_index,
+  input  logic [6:0]            symbol_index,
+  input  logic                  estimates_only,
+  output logic                  out_valid,
+  output logic [29:0]           out_word,
+  input  logic [3:0]            cfg_track_shift,
+  input  logic [3:0]            cfg_cov_shift,
+  input  logic [15:0]           cfg_loading,
+  input  kariba_pkg::bist_bus_t bist,
+  output logic [7:0]            bist_fail
+);
+
+  localparam int II = kariba_pkg::slot_interval(LANES);
+  localparam int STAGES = stages(LANES);
+  localparam int WRITEBACK = age_writeback(LANES);
+  localparam int TRACK_STAGE = (WRITEBACK - 1) / II;
+
+  // SLOT COUNTER
+  logic [3:0] phase;
+  logic       advance;
+
+  assign advance = (phase == 4'(II - 1));
+  assign slot_open = (phase == 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= advance ? 4'd0 : phase + 4'd1;
+    end
+  end
+
+  // CARRIER CONTEXT BY STAGE
+  logic [STAGES-1:0]       stage_valid;
+  logic [STAGES-1:0]       stage_first;
+  logic [STAGES-1:0][6:0]  stage_symbol;
+  logic [STAGES-1:0][10:0] stage_carrier;
+  logic [STAGES-1:0][3:0]  stage_active;
+  logic [STAGES-1:0][3:0]  stage_estimate;
+  logic [STAGES-1:0][1:0]  stage_phase;
+  logic [STAGES-1:0][3:0]  stage_combine;
+  logic [STAGES-1:0]       stage_erased;
+  logic [STAGES-1:0][7:0]  stage_scale;
+  logic [1:0]              reference_phase;
+  logic [1:0][3:0]         bank_mask;
+  logic [1:0][7:0]         bank_scale;
+  logic [3:0]              subband_mask;
+
+  prs_table u_prs_table (
+    .carrier (stage_carrier[0]),
+    .phase   (reference_phase)
+  );
+
+  assign subband_mask = bank_mask[stage_carrier[0][4]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_first <= '0;
+      stage_symbol <= '0;
+      stage_carrier <= '0;
+      stage_active <= '0;
+      stage_estimate <= '0;
+      stage_phase <= '0;
+      stage_combine <= '0;
+      stage_erased <= '0;
+      stage_scale <= '0;
+    end else begin
+      if (advance) begin
+        for (int st = STAGES - 1; st > 0; st--) begin
+          stage_valid[st] <= stage_valid[st-1];
+          stage_first[st] <= stage_first[st-1];
+          stage_symbol[st] <= stage_symbol[st-1];
+          stage_carrier[st] <= stage_carrier[st-1];
+          stage_active[st] <= stage_active[st-1];
+          stage_estimate[st] <= stage_estimate[st-1];
+          stage_phase[st] <= stage_phase[st-1];
+          stage_combine[st] <= stage_combine[st-1];
+          stage_erased[st] <= stage_erased[st-1];
+          stage_scale[st] <= stage_scale[st-1];
+        end
+        stage_valid[0] <= 1'b0;
+      end
+      if (carrier_valid) begin
+        stage_valid[0] <= 1'b1;
+        stage_first[0] <= estimates_only;
+        stage_symbol[0] <= symbol_index;
+        stage_carrier[0] <= carrier_index;
+        stage_active[0] <= branch_active;
+        stage_estimate[0] <= branch_estimate;
+      end
+      // the bank of this subband decides which branches are combined
+      if (phase == 4'd3) begin
+        stage_phase[0] <= reference_phase;
+        stage_combine[0] <= stage_active[0] & subband_mask;
+        stage_erased[0] <= |(subband_mask & ~stage_active[0]);
+        stage_scale[0] <= bank_scale[stage_carrier[0][4]];
+      end
+    end
+  end
+
+  // LANES
+  logic [SOURCES-1:0][31:0]        operand;
+  logic [EXPONENTS-1:0][7:0]       exponent;
+  logic [LANES-1:0][31:0]          result;
+  logic [DESTINATIONS-1:0]         write;
+  logic [DESTINATIONS-1:0][1:0]    write_lane;
+  logic [LANES-1:0][39:0]          raw_i;
+  logic [LANES-1:0][39:0]          raw_q;
+  logic                            run;
+  logic [5:0]                      step;
+
+  lane_array #(
+    .LANES (LANES)
+  ) u_lane_array (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .phase      (phase),
+    .run        (run),
+    .step       (step),
+    .operand    (operand),
+    .exponent   (exponent),
+    .result     (result),
+    .write      (write),
+    .write_lane (write_lane),
+    .raw_i      (raw_i),
+    .raw_q      (raw_q)
+  );
+
+  // ESTIMATES
+  logic [127:0] read_estimate;
+  logic [127:0] write_estimate;
+  logic         estimate_write;
+
+  assign estimate_write = (phase == 4'(WRITEBACK % II)) & stage_valid[WRITEBACK / II];
+
+  estimate_store u_estimate_store (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .read           (carrier_valid),
+    .read_carrier   (carrier_index),
+    .read_estimate  (read_estimate),
+    .write          (estimate_write),
+    .write_carrier  (stage_carrier[WRITEBACK / II]),
+    .write_estimate (write_estimate),
+    .bist           (bist),
+    .bist_fail      (bist_fail[5:0])
+  );
+
+  logic [3:0][STAGES-1:0][31:0] x;
+  logic [3:0][STAGES-1:0][31:0] hc;
+  logic [3:0][STAGES-1:0][31:0] ha;
+  logic [3:0][STAGES-1:0][31:0] e;
+
+  estimator #(
+    .LANES  (LANES),
+    .STAGES (STAGES)
+  ) u_estimator (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .advance         (advance),
+    .phase           (phase),
+    .carrier_valid   (carrier_valid),
+    .carrier_i       (carrier_i),
+    .carrier_q       (carrier_q),
+    .read_estimate   (read_estimate),
+    .combine         (stage_combine[0]),
+    .active          (stage_active[0]),
+    .prs             (stage_symbol[0] == 7'd1),
+    .prs_phase       (stage_phase[0]),
+    .track_active    (stage_active[TRACK_STAGE]),
+    .track_estimate  (stage_estimate[TRACK_STAGE]),
+    .track_prs       (stage_symbol[TRACK_STAGE] == 7'd1),
+    .track_hold      (stage_first[TRACK_STAGE] | stage_erased[TRACK_STAGE]),
+    .track_phase     (stage_phase[TRACK_STAGE]),
+    .cfg_track_shift (cfg_track_shift),
+    .result          (result),
+    .write           (write),
+    .write_lane      (write_lane),
+    .x               (x),
+    .hc              (hc),
+    .ha              (ha),
+    .e               (e),
+    .write_estimate  (write_estimate)
+  );
+
+  // INVERSE
+  logic                     inverse_start;
+  logic [6:0]               inverse_subband;
+  logic                     load_request;
+  logic [6:0]               load_subband;
+  logic                     load_valid;
+  logic [2:0]               load_word;
+  logic [63:0]              load_data;
+  logic [SOURCES-1:0][31:0] program_operand;
+  logic [4:0][7:0]          program_exponent;
+  logic                     bank_write;
+  logic                     bank_half;
+  logic [2:0]               bank_word;
+  logic [63:0]              bank_data;
+
+  assign inverse_start = (phase == 4'd3) & stage_valid[0] & (stage_carrier[0][3:0] == 4'd0);
+  assign inverse_subband = (stage_carrier[0][10:4] == 7'd95) ? 7'd0 : stage_carrier[0][10:4] + 7'd1;
+
+  inverse_unit #(
+    .LANES  (LANES),
+    .STAGES (STAGES)
+  ) u_inverse_unit (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .advance       (advance),
+    .start         (inverse_start),
+    .start_subband (inverse_subband),
+    .start_mask    (stage_active[0]),
+    .cfg_loading   (cfg_loading),
+    .load_request  (load_request),
+    .load_subband  (load_subband),
+    .load_valid    (load_valid),
+    .load_word     (load_word),
+    .load_data     (load_data),
+    .run           (run),
+    .step          (step),
+    .result        (result),
+    .write         (write),
+    .write_lane    (write_lane),
+    .raw_i         (raw_i),
+    .operand       (program_operand),
+    .exponent      (program_exponent),
+    .bank_write    (bank_write),
+    .bank_half     (bank_half),
+    .bank_word     (bank_word),
+    .bank_data     (bank_data),
+    .bist          (bist),
+    .bist_fail     (bist_fail[7])
+  );
+
+  // COVARIANCE
+  covariance_unit #(
+    .LANES  (LANES),
+    .STAGES (STAGES)
+  ) u_covariance_unit (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .phase         (phase),
+    .stage_valid   (stage_valid),
+    .stage_first   (stage_first),
+    .stage_erased  (stage_erased),
+    .stage_carrier (stage_carrier),
+    .write         (write),
+    .write_lane    (write_lane),
+    .raw_i         (raw_i),
+    .raw_q         (raw_q),
+    .cfg_cov_shift (cfg_cov_shift),
+    .load_request  (load_request),
+    .load_subband  (load_subband),
+    .load_valid    (load_valid),
+    .load_word     (load_word),
+    .load_data     (load_data),
+    .bist          (bist),
+    .bist_fail     (bist_fail[6])
+  );
+
+  // COMBINER
+  logic [STAGES-1:0][9:0][31:0] bank;
+  logic [3:0][STAGES-1:0][31:0] u;
+  logic [STAGES-1:0][31:0]      zn;
+  logic [STAGES-1:0][31:0]      gm;
+  logic [STAGES-1:0][31:0]      r0;
+  logic [STAGES-1:0][31:0]      a;
+  logic [STAGES-1:0][31:0]      t;
+  logic [STAGES-1:0][31:0]      s;
+  logic [STAGES-1:0][7:0]       eg;
+
+  combiner #(
+    .LANES  (LANES),
+    .STAGES (STAGES)
+  ) u_combiner (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .advance       (advance),
+    .phase         (phase),
+    .bank_write    (bank_write),
+    .bank_half     (bank_half),
+    .bank_word     (bank_word),
+    .bank_data     (bank_data),
+    .bank_mask     (bank_mask),
+    .bank_scale    (bank_scale),
+    .stage_valid   (stage_valid),
+    .stage_first   (stage_first),
+    .stage_symbol  (stage_symbol),
+    .stage_carrier (stage_carrier),
+    .stage_erased  (stage_erased),
+    .stage_scale   (stage_scale),
+    .stage_phase   (stage_phase),
+    .result        (result),
+    .write         (write),
+    .write_lane    (write_lane),
+    .raw_i         (raw_i),
+    .bank          (bank),
+    .u             (u),
+    .zn            (zn),
+    .gm            (gm),
+    .r0            (r0),
+    .a             (a),
+    .t             (t),
+    .s             (s),
+    .eg            (eg),
+    .out_valid     (out_valid),
+    .out_word      (out_word)
+  );
+
+  // OPERAND BUS
+  always_comb begin
+    operand = program_operand;
+    operand[SRC_ONE] = {16'd16384, 16'd0};
+    operand[SRC_C_TWO] = {16'd16384, 16'd0};
+    operand[SRC_C_THREE] = {16'd24576, 16'd0};
+    for (int st = 0; st < STAGES; st++) begin
+      for (int b = 0; b < 4; b++) begin
+        operand[src_x(b, st)] = x[b][st];
+        operand[src_hc(b, st)] = hc[b][st];
+        operand[src_ha(b, st)] = ha[b][st];
+        operand[src_e(b, st)] = e[b][st];
+        operand[src_u(b, st)] = u[b][st];
+      end
+      for (int p = 0; p < 10; p++) begin
+        operand[src_bank(p, st)] = bank[st][p];
+      end
+      operand[src_zn(st)] = zn[st];
+      operand[src_gm(st)] = gm[st];
+      operand[src_r0(st)] = r0[st];
+      operand[src_a(st)] = a[st];
+      operand[src_t(st)] = t[st];
+      operand[src_s(st)] = s[st];
+    end
+  end
+
+  always_comb begin
+    exponent = '0;
+    exponent[DYN_E0] = program_exponent[0];
+    exponent[DYN_E1] = program_exponent[1];
+    exponent[DYN_E2] = program_exponent[2];
+    exponent[DYN_E3] = program_exponent[3];
+    exponent[DYN_ET] = program_exponent[4];
+    for (int st = 0; st < STAGES; st++) begin
+      exponent[dyn_eg(st)] = eg[st];
+    end
+  end
+
+endmodule

@@ -1,0 +1,331 @@
+// MMSE combining with a double-buffered inverse bank, reciprocal, QPSK slicer and reliability.
+module combiner
+  import lane_microcode_pkg::*;
+#(
+  parameter int LANES  = 3,
+  parameter int STAGES = 3
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         advance,
+  input  logic [3:0]                   phase,
+  input  logic                         bank_write,       // inverse of one subband, five words
+  input  logic                         bank_half,
+  input  logic [2:0]                   bank_word,
+  input  logic [63:0]                  bank_data,
+  output logic [1:0][3:0]              bank_mask,
+  output logic [1:0][7:0]              bank_scale,
+  input  logic [STAGES-1:0]            stage_valid,
+  input  logic [STAGES-1:0]            stage_first,
+  input  logic [STAGES-1:0][6:0]       stage_symbol,
+  input  logic [STAGES-1:0][10:0]      stage_carrier,
+  input  logic [STAGES-1:0]            stage_erased,
+  input  logic [STAGES-1:0][7:0]       stage_scale,
+  input  logic [STAGES-1:0][1:0]       stage_phase,
+  input  logic [LANES-1:0][31:0]       result,
+  input  logic [DESTINATIONS-1:0]      write,
+  input  logic [DESTINATIONS-1:0][1:0] write_lane,
+  input  logic [LANES-1:0][39:0]       raw_i,
+  output logic [STAGES-1:0][9:0][31:0] bank,
+  output logic [3:0][STAGES-1:0][31:0] u,
+  output logic [STAGES-1:0][31:0]      zn,
+  output logic [STAGES-1:0][31:0]      gm,
+  output logic [STAGES-1:0][31:0]      r0,
+  output logic [STAGES-1:0][31:0]      a,
+  output logic [STAGES-1:0][31:0]      t,
+  output logic [STAGES-1:0][31:0]      s,
+  output logic [STAGES-1:0][7:0]       eg,
+  output logic                         out_valid,
+  output logic [29:0]                  out_word
+);
+
+  localparam int II = kariba_pkg::slot_interval(LANES);
+  localparam int NORM_AGE = age_g_x(LANES) + 1;
+  localparam int SEED_AGE = NORM_AGE + 1;
+  localparam int SLICE_AGE = age_y_x(LANES) + 1;
+  localparam int NORM_STAGE = NORM_AGE / II;
+  localparam int SLICE_STAGE = SLICE_AGE / II;
+
+  function automatic logic [15:0] reciprocal_seed(input logic [5:0] index);
+    case (index)
+      6'd0: return 16'd32514;
+      6'd1: return 16'd32018;
+      6'd2: return 16'd31536;
+      6'd3: return 16'd31069;
+      6'd4: return 16'd30615;
+      6'd5: return 16'd30175;
+      6'd6: return 16'd29747;
+      6'd7: return 16'd29331;
+      6'd8: return 16'd28926;
+      6'd9: return 16'd28533;
+      6'd10: return 16'd28150;
+      6'd11: return 16'd27777;
+      6'd12: return 16'd27414;
+      6'd13: return 16'd27060;
+      6'd14: return 16'd26715;
+      6'd15: return 16'd26379;
+      6'd16: return 16'd26052;
+      6'd17: return 16'd25732;
+      6'd18: return 16'd25420;
+      6'd19: return 16'd25116;
+      6'd20: return 16'd24818;
+      6'd21: return 16'd24528;
+      6'd22: return 16'd24245;
+      6'd23: return 16'd23967;
+      6'd24: return 16'd23697;
+      6'd25: return 16'd23432;
+      6'd26: return 16'd23173;
+      6'd27: return 16'd22920;
+      6'd28: return 16'd22672;
+      6'd29: return 16'd22429;
+      6'd30: return 16'd22192;
+      6'd31: return 16'd21960;
+      6'd32: return 16'd21732;
+      6'd33: return 16'd21509;
+      6'd34: return 16'd21291;
+      6'd35: return 16'd21077;
+      6'd36: return 16'd20867;
+      6'd37: return 16'd20662;
+      6'd38: return 16'd20460;
+      6'd39: return 16'd20262;
+      6'd40: return 16'd20068;
+      6'd41: return 16'd19878;
+      6'd42: return 16'd19692;
+      6'd43: return 16'd19508;
+      6'd44: return 16'd19329;
+      6'd45: return 16'd19152;
+      6'd46: return 16'd18979;
+      6'd47: return 16'd18809;
+      6'd48: return 16'd18641;
+      6'd49: return 16'd18477;
+      6'd50: return 16'd18316;
+      6'd51: return 16'd18157;
+      6'd52: return 16'd18001;
+      6'd53: return 16'd17848;
+      6'd54: return 16'd17697;
+      6'd55: return 16'd17549;
+      6'd56: return 16'd17404;
+      6'd57: return 16'd17261;
+      6'd58: return 16'd17120;
+      6'd59: return 16'd16981;
+      6'd60: return 16'd16845;
+      6'd61: return 16'd16710;
+      6'd62: return 16'd16578;
+      6'd63: return 16'd16448;      default: return 16'd0;
+    endcase
+  endfunction
+
+  // INVERSE BANK
+  // Half b mod 2 holds subband b; the other half is loaded while b is combined.
+  logic [1:0][15:0][15:0] values;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      values <= '0;
+      bank_mask <= '0;
+      bank_scale <= '0;
+    end else if (bank_write) begin
+      if (bank_word == 3'd4) begin
+        bank_scale[bank_half] <= bank_data[7:0];
+        bank_mask[bank_half] <= bank_data[11:8];
+      end else begin
+        for (int v = 0; v < 4; v++) begin
+          values[bank_half][4 * bank_word[1:0] + v] <= bank_data[16*v +: 16];
+        end
+      end
+    end
+  end
+
+  // values 0..3 are the real diagonal, then (0,1) (0,2) (0,3) (1,2) (1,3) (2,3) as I, Q
+  for (genvar st = 0; st < STAGES; st++) begin : g_bank
+    logic half;
+    assign half = stage_carrier[st][4];
+    assign bank[st][0] = {values[half][0], 16'd0};
+    assign bank[st][1] = {values[half][4], values[half][5]};
+    assign bank[st][2] = {values[half][6], values[half][7]};
+    assign bank[st][3] = {values[half][8], values[half][9]};
+    assign bank[st][4] = {values[half][1], 16'd0};
+    assign bank[st][5] = {values[half][10], values[half][11]};
+    assign bank[st][6] = {values[half][12], values[half][13]};
+    assign bank[st][7] = {values[half][2], 16'd0};
+    assign bank[st][8] = {values[half][14], values[half][15]};
+    assign bank[st][9] = {values[half][3], 16'd0};
+  end
+
+  // LANE RESULTS
+  for (genvar b = 0; b < 4; b++) begin : g_u
+    lane_register #(
+      .LANES (LANES), .STAGES (STAGES),
+      .TARGET0 (dst_u(b, 0)), .TARGET1 (dst_u(b, 1)), .TARGET2 (dst_u(b, 2)), .TARGET3 (dst_u(b, 3))
+    ) u_u (
+      .clk (clk), .rst_n (rst_n), .advance (advance),
+      .result (result), .write (write), .write_lane (write_lane), .value (u[b])
+    );
+  end
+
+  lane_register #(
+    .LANES (LANES), .STAGES (STAGES),
+    .TARGET0 (dst_zn(0)), .TARGET1 (dst_zn(1)), .TARGET2 (dst_zn(2)), .TARGET3 (dst_zn(3))
+  ) u_zn (
+    .clk (clk), .rst_n (rst_n), .advance (advance),
+    .result (result), .write (write), .write_lane (write_lane), .value (zn)
+  );
+
+  lane_register #(
+    .LANES (LANES), .STAGES (STAGES),
+    .TARGET0 (dst_a(0)), .TARGET1 (dst_a(1)), .TARGET2 (dst_a(2)), .TARGET3 (dst_a(3))
+  ) u_a (
+    .clk (clk), .rst_n (rst_n), .advance (advance),
+    .result (result), .write (write), .write_lane (write_lane), .value (a)
+  );
+
+  lane_register #(
+    .LANES (LANES), .STAGES (STAGES),
+    .TARGET0 (dst_t(0)), .TARGET1 (dst_t(1)), .TARGET2 (dst_t(2)), .TARGET3 (dst_t(3))
+  ) u_t (
+    .clk (clk), .rst_n (rst_n), .advance (advance),
+    .result (result), .write (write), .write_lane (write_lane), .value (t)
+  );
+
+  logic [STAGES-1:0][31:0] y;
+
+  lane_register #(
+    .LANES (LANES), .STAGES (STAGES),
+    .TARGET0 (dst_y(0)), .TARGET1 (dst_y(1)), .TARGET2 (dst_y(2)), .TARGET3 (dst_y(3))
+  ) u_y (
+    .clk (clk), .rst_n (rst_n), .advance (advance),
+    .result (result), .write (write), .write_lane (write_lane), .value (y)
+  );
+
+  // NORMALISER OF G
+  logic [1:0]         g_lane;
+  logic signed [39:0] g_raw;
+  logic [5:0]         g_top;
+  logic signed [7:0]  g_shift;
+  logic [15:0]        g_mantissa;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g_lane <= '0;
+    end else begin
+      for (int st = 0; st < STAGES; st++) begin
+        if (write[dst_g(st)]) begin
+          g_lane <= write_lane[dst_g(st)];
+        end
+      end
+    end
+  end
+
+  assign g_raw = raw_i[g_lane];
+
+  always_comb begin
+    g_top = '0;
+    for (int bit_index = 0; bit_index < 39; bit_index++) begin
+      if (g_raw[bit_index]) begin
+        g_top = 6'(bit_index);
+      end
+    end
+    if (g_raw[39]) begin
+      g_top = '0;
+    end
+  end
+
+  assign g_shift = 8'(g_top) - 8'sd14;
+  assign g_mantissa = (g_raw[39] || g_raw == '0) ? 16'd0
+                    : (g_shift >= 0) ? 16'(g_raw >>> g_shift) : 16'(g_raw <<< (-g_shift));
+
+  logic [STAGES-1:0][15:0] gm_value;
+  logic [STAGES-1:0][15:0] r0_value;
+  logic [STAGES-1:0][31:0] s_value;
+
+  stage_register #(.WIDTH(16), .STAGES(STAGES)) u_gm (
+    .clk (clk), .rst_n (rst_n), .advance (advance),
+    .write (phase == 4'(NORM_AGE % II)), .write_stage (2'((NORM_AGE + 1) / II)),
+    .data (g_mantissa), .value (gm_value)
+  );
+
+  stage_register #(.WIDTH(8), .STAGES(STAGES)) u_eg (
+    .clk (clk), .rst_n (rst_n), .advance (advance),
+    .write (phase == 4'(NORM_AGE % II)), .write_stage (2'((NORM_AGE + 1) / II)),
+    .data (g_shift), .value (eg)
+  );
+
+  stage_register #(.WIDTH(16), .STAGES(STAGES)) u_r0 (
+    .clk (clk), .rst_n (rst_n), .advance (advance),
+    .write (phase == 4'(SEED_AGE % II)), .write_stage (2'((SEED_AGE + 1) / II)),
+    .data (reciprocal_seed(gm_value[SEED_AGE / II][13:8])), .value (r0_value)
+  );
+
+  for (genvar st = 0; st < STAGES; st++) begin : g_real
+    assign gm[st] = {gm_value[st], 16'd0};
+    assign r0[st] = {r0_value[st], 16'd0};
+  end
+
+  // SLICER
+  logic signed [15:0] y_i;
+  logic signed [15:0] y_q;
+  logic [31:0]        decision;
+  logic [31:0]        reference;
+
+  assign y_i = y[SLICE_STAGE][31:16];
+  assign y_q = y[SLICE_STAGE][15:0];
+
+  always_comb begin
+    case (stage_phase[SLICE_STAGE])
+      2'd1: reference = {16'd0, 16'd16384};
+      2'd2: reference = {-16'sd16384, 16'd0};
+      2'd3: reference = {16'd0, -16'sd16384};
+      default: reference = {16'd16384, 16'd0};
+    endcase
+    if (stage_symbol[SLICE_STAGE] == 7'd1) begin
+      decision = reference;
+    end else if (stage_symbol[SLICE_STAGE][0]) begin
+      if ((y_i < 0 ? -y_i : y_i) >= (y_q < 0 ? -y_q : y_q)) begin
+        decision = (y_i >= 0) ? {16'd16384, 16'd0} : {-16'sd16384, 16'd0};
+      end else begin
+        decision = (y_q >= 0) ? {16'd0, 16'd16384} : {16'd0, -16'sd16384};
+      end
+    end else begin
+      decision = {(y_i >= 0) ? 16'sd11585 : -16'sd11585, (y_q >= 0) ? 16'sd11585 : -16'sd11585};
+    end
+  end
+
+  stage_register #(.WIDTH(32), .STAGES(STAGES)) u_s (
+    .clk (clk), .rst_n (rst_n), .advance (advance),
+    .write (phase == 4'(SLICE_AGE % II)), .write_stage (2'((SLICE_AGE + 1) / II)),
+    .data (decision), .value (s_value)
+  );
+
+  assign s = s_value;
+
+  // RELIABILITY AND OUTPUT
+  // reliability = 2 log2(g) in the true scale, from the exponents of g and the bank
+  logic signed [9:0] level;
+  logic signed [9:0] twice;
+  logic [3:0]        reliability;
+
+  assign level = 10'($signed(eg[SLICE_STAGE])) + 10'($signed(stage_scale[SLICE_STAGE])) - 10'sd12;
+  assign twice = (level <<< 1) + 10'(gm_value[SLICE_STAGE][13]);
+
+  always_comb begin
+    if (stage_erased[SLICE_STAGE] || twice < 0) begin
+      reliability = 4'd0;
+    end else if (twice > 10'sd15) begin
+      reliability = 4'd15;
+    end else begin
+      reliability = 4'(twice);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_word <= '0;
+    end else begin
+      out_valid <= (phase == 4'(SLICE_AGE % II)) & stage_valid[SLICE_STAGE] & ~stage_first[SLICE_STAGE];
+      out_word <= {y_i[11:0], y_q[11:0], reliability, stage_carrier[SLICE_STAGE] == 11'd0,
+                   stage_symbol[SLICE_STAGE] == 7'd1};
+    end
+  end
+
+endmodule

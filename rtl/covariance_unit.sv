@@ -1,0 +1,377 @@
+// Residual covariance sums per subband, averaged into the COV macro with a block exponent.
+module covariance_unit
+  import lane_microcode_pkg::*;
+#(
+  parameter int LANES  = 3,
+  parameter int STAGES = 3
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_mode,
+  input  logic [3:0]                   phase,
+  input  logic [STAGES-1:0]            stage_valid,
+  input  logic [STAGES-1:0]            stage_first,
+  input  logic [STAGES-1:0]            stage_erased,
+  input  logic [STAGES-1:0][10:0]      stage_carrier,
+  input  logic [DESTINATIONS-1:0]      write,
+  input  logic [DESTINATIONS-1:0][1:0] write_lane,
+  input  logic [LANES-1:0][39:0]       raw_i,
+  input  logic [LANES-1:0][39:0]       raw_q,
+  input  logic [3:0]                   cfg_cov_shift,
+  input  logic                         load_request,    // covariance of one subband for the inverse
+  input  logic [6:0]                   load_subband,
+  output logic                         load_valid,
+  output logic [2:0]                   load_word,       // 4 is the exponent word
+  output logic [63:0]                  load_data,
+  input  kariba_pkg::bist_bus_t        bist,
+  output logic                         bist_fail
+);
+
+  localparam int II = kariba_pkg::slot_interval(LANES);
+  localparam int LAST_AGE = age_c_x(LANES) + 1;
+  localparam int LAST_STAGE = LAST_AGE / II;
+  localparam logic [3:0] INVALID_EXPONENT = 4'd3;
+  localparam int EXPONENT_BASE = 384;
+
+  // value index of each product e_i conj(e_j), I part and Q part
+  localparam int INDEX_I [10] = '{0, 4, 6, 8, 1, 10, 12, 2, 14, 3};
+  localparam int INDEX_Q [10] = '{0, 5, 7, 9, 0, 11, 13, 0, 15, 0};
+  localparam logic [9:0] COMPLEX = 10'b0101101110;
+
+  logic signed [1:0][15:0][27:0] sums;
+  logic [95:0]                   valid;
+
+  // PRODUCT ARRIVALS
+  // The raw result is registered in the lane at the end of the extract cycle.
+  logic [9:0]       hit;
+  logic [9:0][1:0]  hit_lane;
+  logic [9:0][1:0]  hit_stage;
+  logic [9:0]       arrive;
+  logic [9:0][1:0]  arrive_lane;
+  logic [9:0][1:0]  arrive_stage;
+
+  always_comb begin
+    hit = '0;
+    hit_lane = '0;
+    hit_stage = '0;
+    for (int n = 0; n < 10; n++) begin
+      for (int st = 0; st < STAGES; st++) begin
+        if (write[dst_c(n, st)]) begin
+          hit[n] = 1'b1;
+          hit_lane[n] = write_lane[dst_c(n, st)];
+          hit_stage[n] = 2'(st);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive <= '0;
+      arrive_lane <= '0;
+      arrive_stage <= '0;
+    end else begin
+      arrive <= hit;
+      arrive_lane <= hit_lane;
+      arrive_stage <= hit_stage;
+    end
+  end
+
+  // AVERAGING ENGINE
+  typedef enum logic [3:0] {
+    IDLE, EXPONENT_READ, EXPONENT_WAIT, WORD_READ, WORD_WAIT, UPDATE, NORMALISE, WORD_WRITE,
+    EXPONENT_WRITE
+  } state_t;
+
+  state_t             state;
+  logic [1:0]         wait_count;
+  logic [1:0]         word;
+  logic [1:0]         slot;
+  logic [6:0]         subband;
+  logic               parity;
+  logic               subband_valid;
+  logic [3:0]         old_exponent;
+  logic [3:0]         new_exponent;
+  logic [63:0]        buffer;
+  logic signed [27:0] top;
+  logic               loader_busy;
+  logic [63:0]        read_data;
+
+  logic               start;
+  logic [10:0]        last_carrier;
+
+  assign last_carrier = stage_carrier[LAST_STAGE];
+  assign start = (phase == 4'(LAST_AGE % II)) & stage_valid[LAST_STAGE] & ~stage_first[LAST_STAGE]
+               & (last_carrier[3:0] == 4'd15);
+
+  function automatic logic signed [27:0] round_shift(input logic signed [28:0] value, input logic [3:0] shift);
+    if (shift == 4'd0) begin
+      return 28'(value);
+    end
+    return 28'((value + (29'sd1 <<< (shift - 4'd1))) >>> shift);
+  endfunction
+
+  function automatic logic [15:0] clip16(input logic signed [27:0] value);
+    if (value > 28'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -28'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // update of value 4 word + slot
+  logic [3:0]         value_index;
+  logic signed [27:0] old_value;
+  logic signed [27:0] new_value;
+  logic [4:0]         top_bit;
+
+  assign value_index = {word, slot};
+  assign old_value = subband_valid ? (28'($signed(buffer[16*slot +: 16])) <<< old_exponent) : 28'sd0;
+  assign new_value = subband_valid
+                   ? old_value + round_shift(29'($signed(sums[parity][value_index])) - 29'(old_value), cfg_cov_shift)
+                   : sums[parity][value_index];
+
+  always_comb begin
+    top_bit = '0;
+    for (int bit_index = 0; bit_index < 27; bit_index++) begin
+      if (top[bit_index]) begin
+        top_bit = 5'(bit_index);
+      end
+    end
+    if (top[27]) begin
+      top_bit = '0;
+    end
+  end
+
+  // COV PORT
+  logic        port_enable;
+  logic        port_write;
+  logic [8:0]  port_address;
+  logic [63:0] port_data;
+  logic [63:0] out_word_data;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      out_word_data[16*v +: 16] = clip16(28'((29'($signed(sums[parity][{word, 2'(v)}]))
+                                  + (new_exponent == 4'd0 ? 29'sd0 : (29'sd1 <<< (new_exponent - 4'd1))))
+                                  >>> new_exponent));
+    end
+  end
+
+  // LOADER FOR THE INVERSE
+  logic [2:0] load_count;
+  logic [6:0] load_target;
+  logic [2:0] issue_count;
+  logic       load_reading;
+  logic [1:0] load_pipe;
+  logic [1:0][2:0] load_pipe_word;
+
+  assign load_reading = loader_busy & (issue_count < 3'd5) & valid[load_target];
+
+  always_comb begin
+    port_enable = 1'b0;
+    port_write = 1'b0;
+    port_address = '0;
+    port_data = '0;
+    if (load_reading) begin
+      port_enable = 1'b1;
+      port_address = (issue_count == 3'd0) ? 9'(EXPONENT_BASE + load_target)
+                                           : {load_target, 2'(issue_count - 3'd1)};
+    end else begin
+      case (state)
+        EXPONENT_READ: begin
+          port_enable = subband_valid;
+          port_address = 9'(EXPONENT_BASE + subband);
+        end
+        WORD_READ: begin
+          port_enable = subband_valid;
+          port_address = {subband, word};
+        end
+        WORD_WRITE: begin
+          port_enable = 1'b1;
+          port_write = 1'b1;
+          port_address = {subband, word};
+          port_data = out_word_data;
+        end
+        EXPONENT_WRITE: begin
+          port_enable = 1'b1;
+          port_write = 1'b1;
+          port_address = 9'(EXPONENT_BASE + subband);
+          port_data = {60'd0, new_exponent};
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loader_busy <= 1'b0;
+      load_target <= '0;
+      issue_count <= '0;
+      load_count <= '0;
+      load_pipe <= '0;
+      load_pipe_word <= '0;
+      load_valid <= 1'b0;
+      load_word <= '0;
+      load_data <= '0;
+    end else begin
+      load_pipe <= {load_pipe[0], 1'b0};
+      load_pipe_word <= {load_pipe_word[0], 3'd0};
+      load_valid <= 1'b0;
+      if (load_request) begin
+        loader_busy <= 1'b1;
+        load_target <= load_subband;
+        issue_count <= '0;
+        load_count <= '0;
+      end else if (loader_busy) begin
+        if (valid[load_target]) begin
+          if (issue_count < 3'd5) begin
+            issue_count <= issue_count + 3'd1;
+            load_pipe[0] <= 1'b1;
+            load_pipe_word[0] <= (issue_count == 3'd0) ? 3'd4 : issue_count - 3'd1;
+          end
+          if (load_pipe[1]) begin
+            load_valid <= 1'b1;
+            load_word <= load_pipe_word[1];
+            load_data <= read_data;
+            load_count <= load_count + 3'd1;
+            if (load_count == 3'd4) begin
+              loader_busy <= 1'b0;
+            end
+          end
+        end else begin
+          load_valid <= 1'b1;
+          load_word <= (load_count == 3'd0) ? 3'd4 : load_count - 3'd1;
+          load_data <= (load_count == 3'd0) ? {60'd0, INVALID_EXPONENT} : 64'd0;
+          load_count <= load_count + 3'd1;
+          if (load_count == 3'd4) begin
+            loader_busy <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ENGINE AND SUMS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      wait_count <= '0;
+      word <= '0;
+      slot <= '0;
+      subband <= '0;
+      parity <= 1'b0;
+      subband_valid <= 1'b0;
+      old_exponent <= '0;
+      new_exponent <= '0;
+      buffer <= '0;
+      top <= '0;
+      valid <= '0;
+      sums <= '0;
+    end else begin
+      // products of e e^H
+      for (int n = 0; n < 10; n++) begin
+        if (arrive[n] && stage_valid[arrive_stage[n]] && !stage_first[arrive_stage[n]]
+            && !stage_erased[arrive_stage[n]]) begin
+          sums[stage_carrier[arrive_stage[n]][4]][INDEX_I[n]]
+            <= sums[stage_carrier[arrive_stage[n]][4]][INDEX_I[n]] + 28'(raw_i[arrive_lane[n]]);
+          if (COMPLEX[n]) begin
+            sums[stage_carrier[arrive_stage[n]][4]][INDEX_Q[n]]
+              <= sums[stage_carrier[arrive_stage[n]][4]][INDEX_Q[n]] + 28'(raw_q[arrive_lane[n]]);
+          end
+        end
+      end
+      case (state)
+        IDLE: begin
+          if (start) begin
+            subband <= 7'(last_carrier[10:4]);
+            parity <= last_carrier[4];
+            subband_valid <= valid[last_carrier[10:4]];
+            top <= '0;
+            word <= '0;
+            slot <= '0;
+            state <= EXPONENT_READ;
+          end
+        end
+        EXPONENT_READ: begin
+          if (!load_reading) begin
+            wait_count <= '0;
+            state <= EXPONENT_WAIT;
+          end
+        end
+        EXPONENT_WAIT: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd1) begin
+            old_exponent <= subband_valid ? read_data[3:0] : 4'd0;
+            state <= WORD_READ;
+          end
+        end
+        WORD_READ: begin
+          if (!load_reading) begin
+            wait_count <= '0;
+            state <= WORD_WAIT;
+          end
+        end
+        WORD_WAIT: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd1) begin
+            buffer <= read_data;
+            slot <= '0;
+            state <= UPDATE;
+          end
+        end
+        UPDATE: begin
+          sums[parity][value_index] <= new_value;
+          if (word == 2'd0 && new_value > top) begin
+            top <= new_value;
+          end
+          slot <= slot + 2'd1;
+          if (slot == 2'd3) begin
+            word <= word + 2'd1;
+            state <= (word == 2'd3) ? NORMALISE : WORD_READ;
+          end
+        end
+        NORMALISE: begin
+          new_exponent <= (top_bit > 5'd13) ? 4'(top_bit - 5'd13) : 4'd0;
+          word <= '0;
+          state <= WORD_WRITE;
+        end
+        WORD_WRITE: begin
+          if (!load_reading) begin
+            word <= word + 2'd1;
+            if (word == 2'd3) begin
+              state <= EXPONENT_WRITE;
+            end
+          end
+        end
+        EXPONENT_WRITE: begin
+          if (!load_reading) begin
+            valid[subband] <= 1'b1;
+            for (int v = 0; v < 16; v++) begin
+              sums[parity][v] <= '0;
+            end
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // COV MACRO
+  sram_1p_512x64 u_cov (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .enable     (port_enable),
+    .write      (port_write),
+    .address    (port_address),
+    .write_data (port_data),
+    .read_data  (read_data),
+    .bist       (bist),
+    .bist_fail  (bist_fail)
+  );
+
+endmodule

@@ -1,0 +1,136 @@
+// Channel estimates of all carriers in six single-port macros, two branches per word.
+module estimate_store (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  input  logic                  read,            // carrier context cycle
+  input  logic [10:0]           read_carrier,
+  output logic [127:0]          read_estimate,   // second cycle after the read, branch b at [32*b +: 32]
+  input  logic                  write,
+  input  logic [10:0]           write_carrier,
+  input  logic [127:0]          write_estimate,
+  input  kariba_pkg::bist_bus_t bist,
+  output logic [5:0]            bist_fail
+);
+
+  // ADDRESS AND PAIR
+  // k div 3 as (k x 683) >> 11, exact for k below 1,536
+  logic [8:0]  read_address;
+  logic [1:0]  read_pair;
+  logic [8:0]  write_address;
+  logic [1:0]  write_pair;
+  logic [21:0] read_product;
+  logic [21:0] write_product;
+
+  assign read_product = read_carrier * 11'd683;
+  assign read_address = read_product[19:11];
+  assign read_pair = 2'(read_carrier - 11'(read_address) * 11'd3);
+  assign write_product = write_carrier * 11'd683;
+  assign write_address = write_product[19:11];
+  assign write_pair = 2'(write_carrier - 11'(write_address) * 11'd3);
+
+  // MACROS
+  logic [5:0][63:0] macro_data;
+  logic [5:0]       macro_enable;
+  logic [5:0]       macro_write;
+  logic [8:0]       macro_address;
+
+  assign macro_address = write ? write_address : read_address;
+
+  for (genvar m = 0; m < 6; m++) begin : g_select
+    assign macro_write[m] = write & (write_pair == 2'(m / 2));
+    assign macro_enable[m] = macro_write[m] | (read & (read_pair == 2'(m / 2)));
+  end
+
+  sram_1p_512x64 u_est0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .enable     (macro_enable[0]),
+    .write      (macro_write[0]),
+    .address    (macro_address),
+    .write_data (write_estimate[63:0]),
+    .read_data  (macro_data[0]),
+    .bist       (bist),
+    .bist_fail  (bist_fail[0])
+  );
+
+  sram_1p_512x64 u_est1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .enable     (macro_enable[1]),
+    .write      (macro_write[1]),
+    .address    (macro_address),
+    .write_data (write_estimate[127:64]),
+    .read_data  (macro_data[1]),
+    .bist       (bist),
+    .bist_fail  (bist_fail[1])
+  );
+
+  sram_1p_512x64 u_est2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .enable     (macro_enable[2]),
+    .write      (macro_write[2]),
+    .address    (macro_address),
+    .write_data (write_estimate[63:0]),
+    .read_data  (macro_data[2]),
+    .bist       (bist),
+    .bist_fail  (bist_fail[2])
+  );
+
+  sram_1p_512x64 u_est3 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .enable     (macro_enable[3]),
+    .write      (macro_write[3]),
+    .address    (macro_address),
+    .write_data (write_estimate[127:64]),
+    .read_data  (macro_data[3]),
+    .bist       (bist),
+    .bist_fail  (bist_fail[3])
+  );
+
+  sram_1p_512x64 u_est4 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .enable     (macro_enable[4]),
+    .write      (macro_write[4]),
+    .address    (macro_address),
+    .write_data (write_estimate[63:0]),
+    .read_data  (macro_data[4]),
+    .bist       (bist),
+    .bist_fail  (bist_fail[4])
+  );
+
+  sram_1p_512x64 u_est5 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .enable     (macro_enable[5]),
+    .write      (macro_write[5]),
+    .address    (macro_address),
+    .write_data (write_estimate[127:64]),
+    .read_data  (macro_data[5]),
+    .bist       (bist),
+    .bist_fail  (bist_fail[5])
+  );
+
+  // READ PAIR
+  logic [1:0] pair_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_delay <= '0;
+    end else if (read) begin
+      pair_delay <= read_pair;
+    end
+  end
+
+  assign read_estimate = {macro_data[2*pair_delay + 1], macro_data[2*pair_delay]};
+
+endmodule

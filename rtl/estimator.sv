@@ -1,0 +1,157 @@
+// Carrier operands, least-squares estimate on the PRS and decision-directed tracking.
+module estimator
+  import lane_microcode_pkg::*;
+#(
+  parameter int LANES  = 3,
+  parameter int STAGES = 3
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         advance,
+  input  logic [3:0]                   phase,
+  input  logic                         carrier_valid,
+  input  logic [47:0]                  carrier_i,
+  input  logic [47:0]                  carrier_q,
+  input  logic [127:0]                 read_estimate,
+  input  logic [3:0]                   combine,          // stage 0, from age 3
+  input  logic [3:0]                   active,           // stage 0
+  input  logic                         prs,              // stage 0
+  input  logic [1:0]                   prs_phase,        // stage 0, from age 3
+  input  logic [3:0]                   track_active,     // stage of the write-back
+  input  logic [3:0]                   track_estimate,
+  input  logic                         track_prs,
+  input  logic                         track_hold,       // estimates only or erased
+  input  logic [1:0]                   track_phase,
+  input  logic [3:0]                   cfg_track_shift,
+  input  logic [LANES-1:0][31:0]       result,
+  input  logic [DESTINATIONS-1:0]      write,
+  input  logic [DESTINATIONS-1:0][1:0] write_lane,
+  output logic [3:0][STAGES-1:0][31:0] x,
+  output logic [3:0][STAGES-1:0][31:0] hc,
+  output logic [3:0][STAGES-1:0][31:0] ha,
+  output logic [3:0][STAGES-1:0][31:0] e,
+  output logic [127:0]                 write_estimate
+);
+
+  localparam int II = kariba_pkg::slot_interval(LANES);
+  localparam int WRITEBACK = age_writeback(LANES);
+  localparam int TRACK_AGE = WRITEBACK - 1;
+  localparam int TRACK_STAGE = TRACK_AGE / II;
+
+  function automatic logic [31:0] rotate_back(input logic [31:0] value, input logic [1:0] quarter);
+    logic [15:0] vi;
+    logic [15:0] vq;
+    vi = value[31:16];
+    vq = value[15:0];
+    case (quarter)
+      2'd1: return {vq, -vi};
+      2'd2: return {-vi, -vq};
+      2'd3: return {-vq, vi};
+      default: return value;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] round_step(input logic [15:0] residual, input logic [3:0] shift);
+    logic signed [33:0] twice;
+    twice = 34'($signed(residual)) <<< 1;
+    if (shift == 4'd0) begin
+      return 18'(twice);
+    end
+    return 18'((twice + (34'sd1 <<< (shift - 4'd1))) >>> shift);
+  endfunction
+
+  function automatic logic [15:0] clip16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // CARRIER SAMPLES
+  logic [3:0][31:0] x_new;
+  logic [3:0][31:0] h_stored;
+
+  for (genvar b = 0; b < 4; b++) begin : g_branch
+    logic [STAGES-1:0][31:0] stored;
+    logic [31:0] least_squares;
+    logic [31:0] hc_new;
+    logic [31:0] ha_new;
+
+    assign x_new[b] = {carrier_i[12*b+11], carrier_i[12*b +: 12], 3'b000,
+                       carrier_q[12*b+11], carrier_q[12*b +: 12], 3'b000};
+
+    stage_register #(.WIDTH(32), .STAGES(STAGES)) u_x (
+      .clk (clk), .rst_n (rst_n), .advance (advance),
+      .write (carrier_valid), .write_stage (2'd0), .data (x_new[b]), .value (x[b])
+    );
+
+    // LS estimate x conj(p) is a quarter-turn rotation
+    assign least_squares = rotate_back(x[b][0], prs_phase);
+    assign hc_new = combine[b] ? (prs ? least_squares : read_estimate[32*b +: 32]) : 32'd0;
+    assign ha_new = active[b] ? read_estimate[32*b +: 32] : 32'd0;
+
+    stage_register #(.WIDTH(32), .STAGES(STAGES)) u_hc (
+      .clk (clk), .rst_n (rst_n), .advance (advance),
+      .write (phase == 4'd4), .write_stage (2'd0), .data (hc_new), .value (hc[b])
+    );
+
+    stage_register #(.WIDTH(32), .STAGES(STAGES)) u_ha (
+      .clk (clk), .rst_n (rst_n), .advance (advance),
+      .write (phase == 4'd4), .write_stage (2'd0), .data (ha_new), .value (ha[b])
+    );
+
+    // the stored estimate itself, for branches that are not updated
+    stage_register #(.WIDTH(32), .STAGES(STAGES)) u_h (
+      .clk (clk), .rst_n (rst_n), .advance (advance),
+      .write (phase == 4'd4), .write_stage (2'd0), .data (read_estimate[32*b +: 32]),
+      .value (stored)
+    );
+    assign h_stored[b] = stored[TRACK_STAGE];
+
+    // RESIDUAL
+    lane_register #(
+      .LANES (LANES), .STAGES (STAGES),
+      .TARGET0 (dst_e(b, 0)), .TARGET1 (dst_e(b, 1)), .TARGET2 (dst_e(b, 2)), .TARGET3 (dst_e(b, 3))
+    ) u_e (
+      .clk (clk), .rst_n (rst_n), .advance (advance),
+      .result (result), .write (write), .write_lane (write_lane), .value (e[b])
+    );
+
+    // TRACKING
+    // h + 2e 2^-n with rounding, or the LS value on a PRS
+    logic signed [17:0] step_i;
+    logic signed [17:0] step_q;
+    logic signed [17:0] sum_i;
+    logic signed [17:0] sum_q;
+    logic [31:0]        track_value;
+    logic [31:0]        tracked;
+
+    assign step_i = round_step(e[b][TRACK_STAGE][31:16], cfg_track_shift);
+    assign step_q = round_step(e[b][TRACK_STAGE][15:0], cfg_track_shift);
+    assign sum_i = 18'($signed(h_stored[b][31:16])) + step_i;
+    assign sum_q = 18'($signed(h_stored[b][15:0])) + step_q;
+    assign tracked = {clip16(sum_i), clip16(sum_q)};
+
+    always_comb begin
+      track_value = h_stored[b];
+      if (track_prs) begin
+        if (track_estimate[b]) begin
+          track_value = rotate_back(x[b][TRACK_STAGE], track_phase);
+        end
+      end else if (track_active[b] && !track_hold) begin
+        track_value = tracked;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_estimate[32*b +: 32] <= '0;
+      end else if (phase == 4'(TRACK_AGE % II)) begin
+        write_estimate[32*b +: 32] <= track_value;
+      end
+    end
+  end
+
+endmodule
