@@ -410,9 +410,9 @@ module carrier_sequencer #(
   end
 
   // PIPELINE RULES
-  assert property (@(posedge clk) !(slot_open && busy));
-  assert property (@(posedge clk) !(out_valid && in_flight == '0));
-  assert property (@(posedge clk) 32'(in_flight) <= FLIGHT_LIMIT);
-  assert property (@(posedge clk) !(|(buffer_read & ~has_word)));
+  assert property (@(posedge clk) !rst_n || !(slot_open && busy));
+  assert property (@(posedge clk) !rst_n || !(out_valid && in_flight == '0));
+  assert property (@(posedge clk) !rst_n || 32'(in_flight) <= FLIGHT_LIMIT);
+  assert property (@(posedge clk) !rst_n || !(|(buffer_read & ~has_word)));
 
 endmodule

@@ -120,7 +120,7 @@ module rx_buffer (
   );
 
   // FIFO RULES
-  assert property (@(posedge clk_io) !(write && full));
-  assert property (@(posedge clk_core) !(read && level == '0));
+  assert property (@(posedge clk_io) !io_fifo_rst_n || !(write && full));
+  assert property (@(posedge clk_core) !core_fifo_rst_n || !(read && level == '0));
 
 endmodule
