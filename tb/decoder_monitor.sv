@@ -1,0 +1,98 @@
+`timescale 1ns/1ps
+
+module decoder_monitor #(
+  parameter int DEPTH = 32768
+) (
+  input logic        clk_io,
+  input logic [6:0]  dec_data,
+  input logic        dec_valid,
+  input logic        dec_frame,
+  input longint      cycle
+);
+
+  // Carriers in the dec.hex layout {2'b0, frame, 1'b0, I, Q, rel}
+  logic [31:0] word [DEPTH];
+  longint      word_cycle [DEPTH];    // I/O cycle of beat 0
+  realtime     word_time [DEPTH];     // time of beat 0
+  int          count;
+  int          errors;
+  logic        enable;
+
+  int          beat;
+  logic [6:0]  beats [4];
+  logic        frame_seen;
+  longint      start_cycle;
+  realtime     start_time;
+
+  initial begin
+    count = 0;
+    errors = 0;
+    enable = 1'b0;
+    beat = 0;
+    frame_seen = 1'b0;
+    start_cycle = 0;
+    start_time = 0.0;
+    for (int i = 0; i < 4; i++) beats[i] = 7'h00;
+  end
+
+  // The first five of each kind are printed.
+  int kind_count [string];
+
+  task automatic report(input string kind, input string message);
+    if (!kind_count.exists(kind)) kind_count[kind] = 0;
+    if (kind_count[kind] < 5) $display("BENCH FAIL %0t: decoder port: %s", $realtime, message);
+    kind_count[kind]++;
+    errors++;
+  endtask
+
+  task automatic summary();
+    foreach (kind_count[kind]) begin
+      if (kind_count[kind] > 5) $display("decoder port: %0d errors of kind %s in all", kind_count[kind], kind);
+    end
+  endtask
+
+  // A reset cuts the carrier in progress, so the bench drops it.
+  task automatic discard_partial();
+    beat = 0;
+  endtask
+
+  // SAMPLE
+  // Outputs are launched on the rising edge of clk_io and sampled on the
+  // falling edge, which is inside the 20 ns output budget.
+  always @(negedge clk_io) begin
+    if (enable) begin
+      if (dec_valid) begin
+        if (beat == 0) begin
+          start_cycle = cycle;
+          start_time = $realtime;
+          frame_seen = dec_frame;
+        end else if (dec_frame) begin
+          report("frame", $sformatf("dec_frame high on beat %0d of carrier %0d", beat, count));
+        end
+        beats[beat] = dec_data;
+        if (beat == 3) begin
+          if (count < DEPTH) begin
+            word[count] = {2'b00, frame_seen, 1'b0, beats[0], beats[1], beats[2], beats[3]};
+            word_cycle[count] = start_cycle;
+            word_time[count] = start_time;
+          end else begin
+            report("depth", "more carriers than the monitor holds");
+          end
+          count++;
+          beat = 0;
+        end else begin
+          beat++;
+        end
+      end else begin
+        if (beat != 0) begin
+          report("gap", $sformatf("dec_valid low on beat %0d of carrier %0d", beat, count));
+          beat = 0;
+        end
+        if (dec_frame || dec_data != 7'h00) begin
+          report("idle", $sformatf("dec_frame %0b, dec_data 0x%02h with dec_valid low", dec_frame, dec_data));
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1187 @@
+`timescale 1ns/1ps
+
+module kariba_bf_tb;
+
+  localparam real IO_PERIOD_NS = 40.69;
+  localparam real INPUT_DELAY_NS = 5.0;       // tuner beats launched after the rising edge
+  localparam real SLOW_CORE_PERIOD_NS = 30.0;
+  localparam int  CARRIERS = 1536;
+  localparam int  BURST_BEATS = 4 * CARRIERS;
+  localparam int  CASE_DEPTH = 65536;
+  localparam int  EXPECTED_DEPTH = 32768;
+  localparam int  FRAME_LOG_DEPTH = 1024;
+
+  // REGISTER ADDRESSES
+  localparam logic [6:0] ID = 7'h00;
+  localparam logic [6:0] CONTROL = 7'h01;
+  localparam logic [6:0] TRACKING = 7'h02;
+  localparam logic [6:0] LOADING = 7'h03;
+  localparam logic [6:0] STATUS = 7'h04;
+  localparam logic [6:0] IRQ_MASK = 7'h05;
+  localparam logic [6:0] BIST_RESULT = 7'h06;
+  localparam logic [6:0] SYMBOL = 7'h07;
+
+  // STATUS FIELDS
+  localparam logic [15:0] STATUS_OVERFLOW = 16'h000F;
+  localparam logic [15:0] STATUS_SYNC_LOSS = 16'h00F0;
+  localparam logic [15:0] STATUS_DROPOUT = 16'h0F00;
+  localparam logic [15:0] STATUS_BIST_DONE = 16'h1000;
+  localparam logic [15:0] STATUS_BIST_FAIL = 16'h2000;
+  localparam logic [15:0] STATUS_ALL = 16'h3FFF;
+
+  // PINS
+  logic       clk_core;
+  logic       clk_io;
+  logic       rst_n;
+  logic       spi_sck;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  logic       spi_miso;
+  logic       test_mode;
+  logic       scan_en;
+  logic       bist_mode;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
+  logic [7:0] tuner_beat [4];                 // {frame, valid, data}
+  logic [6:0] dec_data;
+  logic       dec_valid;
+  logic       dec_frame;
+  logic       irq;
+
+  kariba_bf dut (
+    .clk_core     (clk_core),
+    .clk_io       (clk_io),
+    .spi_sck      (spi_sck),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .bist_mode    (bist_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .tuner0_data  (tuner_beat[0][5:0]),
+    .tuner0_valid (tuner_beat[0][6]),
+    .tuner0_frame (tuner_beat[0][7]),
+    .tuner1_data  (tuner_beat[1][5:0]),
+    .tuner1_valid (tuner_beat[1][6]),
+    .tuner1_frame (tuner_beat[1][7]),
+    .tuner2_data  (tuner_beat[2][5:0]),
+    .tuner2_valid (tuner_beat[2][6]),
+    .tuner2_frame (tuner_beat[2][7]),
+    .tuner3_data  (tuner_beat[3][5:0]),
+    .tuner3_valid (tuner_beat[3][6]),
+    .tuner3_frame (tuner_beat[3][7]),
+    .dec_data     (dec_data),
+    .dec_valid    (dec_valid),
+    .dec_frame    (dec_frame),
+    .irq          (irq)
+  );
+
+  spi_host u_spi (
+    .sck  (spi_sck),
+    .cs_n (spi_cs_n),
+    .mosi (spi_mosi),
+    .miso (spi_miso)
+  );
+
+  longint io_cycle;
+
+  decoder_monitor u_monitor (
+    .clk_io    (clk_io),
+    .dec_data  (dec_data),
+    .dec_valid (dec_valid),
+    .dec_frame (dec_frame),
+    .cycle     (io_cycle)
+  );
+
+  // CLOCKS
+  // The phases of clk_core and clk_io against each other follow the run's name,
+  // so each run sees another alignment.
+  real core_period_ns;
+  real nominal_core_period_ns;
+
+  function automatic int unsigned name_hash(input string text);
+    int unsigned hash;
+    hash = 2166136261;
+    for (int i = 0; i < text.len(); i++) hash = (hash ^ text[i]) * 16777619;
+    return hash;
+  endfunction
+
+  initial begin
+    string name;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.51;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    nominal_core_period_ns = core_period_ns;
+    clk_core = 1'b0;
+    #(real'(name_hash(name) % 8000) / 1000.0);
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // io_cycle counts rising edges of clk_io and moves with the edge itself.
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    clk_io = 1'b0;
+    #(real'((name_hash(name) / 8000) % 40000) / 1000.0 + 1.0);
+    forever begin
+      #(IO_PERIOD_NS / 2.0);
+      clk_io = ~clk_io;
+      if (clk_io) io_cycle = io_cycle + 1;
+    end
+  end
+
+  // ERRORS
+  string test_name;
+  int    errors;
+
+  task automatic fail(input string message);
+    if (errors < 40) $display("BENCH FAIL %0t [%s]: %s", $realtime, test_name, message);
+    errors++;
+  endtask
+
+  // CASE DATA
+  // Entries carry a sentinel bit above the data, so a short file is seen.
+  logic [8:0]  case_tuner0 [CASE_DEPTH];
+  logic [8:0]  case_tuner1 [CASE_DEPTH];
+  logic [8:0]  case_tuner2 [CASE_DEPTH];
+  logic [8:0]  case_tuner3 [CASE_DEPTH];
+  logic [32:0] case_expected [EXPECTED_DEPTH];
+  string       case_name;
+  int          case_cycles;
+  int          case_carriers;
+  int          case_first_valid;               // first line with a valid beat
+  int          case_register_count;
+  logic [6:0]  case_register_address [16];
+  logic [15:0] case_register_value [16];
+
+  // TUNER SOURCE
+  typedef enum logic [1:0] {SOURCE_IDLE, SOURCE_CASE, SOURCE_RANDOM} source_t;
+
+  source_t    source;
+  int         case_position;
+  longint     case_start_cycle;
+  int         random_position;
+  int         random_symbol;
+  int         random_symbols_per_frame;
+  int         random_gap;
+  int         random_bursts_left;              // 0 runs without end
+  int         random_bursts_done;
+  logic [3:0] inject_frame;
+  longint     restart_cycle;                   // I/O cycle of the release pattern, -1 for none
+  longint     frame_log [FRAME_LOG_DEPTH];     // I/O cycles of frame beats
+  int         frame_count;
+
+  function automatic logic [7:0] random_beat(input logic frame);
+    logic [5:0] data;
+    data = 6'($urandom);
+    return {frame, 1'b1, data};
+  endfunction
+
+  // RELEASE PATTERN
+  // The beat sampled on edge 1 after a release carries frame and must be
+  // ignored. Edges 2 and 3 carry plain beats, and the case starts on edge 4,
+  // the first edge on which the port must accept a beat.
+  task automatic next_beats();
+    logic [7:0] beat [4];
+    for (int t = 0; t < 4; t++) beat[t] = 8'h00;
+
+    if (restart_cycle >= 0 && io_cycle >= restart_cycle) begin
+      if (io_cycle - restart_cycle < 3) begin
+        source = SOURCE_IDLE;
+        for (int t = 0; t < 4; t++) beat[t] = random_beat(io_cycle == restart_cycle);
+      end else begin
+        restart_cycle = -1;
+        case_position = case_first_valid;
+        case_start_cycle = io_cycle;
+        source = SOURCE_CASE;
+      end
+    end
+
+    case (source)
+      SOURCE_CASE: begin
+        if (case_position < case_cycles) begin
+          beat[0] = case_tuner0[case_position][7:0];
+          beat[1] = case_tuner1[case_position][7:0];
+          beat[2] = case_tuner2[case_position][7:0];
+          beat[3] = case_tuner3[case_position][7:0];
+          case_position++;
+        end else begin
+          source = SOURCE_IDLE;
+        end
+      end
+      SOURCE_RANDOM: begin
+        if (random_position < BURST_BEATS) begin
+          for (int t = 0; t < 4; t++) begin
+            beat[t] = random_beat(random_position == 0 && random_symbol == 0);
+          end
+        end
+        random_position++;
+        if (random_position == BURST_BEATS + random_gap) begin
+          random_position = 0;
+          random_symbol = (random_symbol + 1) % random_symbols_per_frame;
+          random_bursts_done++;
+          if (random_bursts_left > 0) begin
+            random_bursts_left--;
+            if (random_bursts_left == 0) source = SOURCE_IDLE;
+          end
+        end
+      end
+      default: ;
+    endcase
+
+    for (int t = 0; t < 4; t++) begin
+      if (inject_frame[t]) beat[t][7] = 1'b1;
+    end
+    inject_frame = 4'b0000;
+    if ((beat[0][7] & beat[0][6]) | (beat[1][7] & beat[1][6]) | (beat[2][7] & beat[2][6]) | (beat[3][7] & beat[3][6])) begin
+      if (frame_count < FRAME_LOG_DEPTH) frame_log[frame_count] = io_cycle;
+      frame_count++;
+    end
+    for (int t = 0; t < 4; t++) tuner_beat[t] = beat[t];
+  endtask
+
+  // A beat driven after edge c is sampled on edge c + 1.
+  always @(posedge clk_io) begin
+    #(INPUT_DELAY_NS);
+    next_beats();
+  end
+
+  // WAITS
+  task automatic wait_io(input int cycles);
+    repeat (cycles) @(posedge clk_io);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_source_idle();
+    while (source != SOURCE_IDLE || restart_cycle >= 0) @(posedge clk_io);
+  endtask
+
+  // Waits up to `limit` I/O cycles for `expected` carriers after monitor index `start`.
+  task automatic wait_carriers(input int start, input int expected, input int limit);
+    int waited;
+    waited = 0;
+    while (u_monitor.count - start < expected && waited < limit) begin
+      @(posedge clk_io);
+      waited++;
+    end
+  endtask
+
+  // Frame beats after I/O cycle `after`, numbered from 1
+  function automatic longint frame_after(input longint after, input int number);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < frame_count && i < FRAME_LOG_DEPTH; i++) begin
+      if (frame_log[i] > after) begin
+        seen++;
+        if (seen == number) return frame_log[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // SPI ACCESS
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
+    u_spi.write_register(address, data);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    u_spi.read_register(address, data);
+  endtask
+
+  task automatic spi_expect(input logic [6:0] address, input logic [15:0] expected, input logic [15:0] mask,
+                            input string what);
+    logic [15:0] data;
+    spi_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%02h read 0x%04h, expected 0x%04h under mask 0x%04h", what, address, data,
+                     expected, mask));
+    end
+  endtask
+
+  // Starts a write 19.03 ns after a rising edge of clk_io, so that its edge 32
+  // falls 7.12 ns after the 39th rising edge from there. Returns that edge's I/O cycle.
+  task automatic spi_write_aligned(input logic [6:0] address, input logic [15:0] data, input logic release_pattern,
+                                   output longint edge_cycle);
+    @(posedge clk_io);
+    edge_cycle = io_cycle + 39;
+    if (release_pattern) restart_cycle = edge_cycle;
+    #19.03;
+    spi_write(address, data);
+  endtask
+
+  // DECODER PORT CUT BY A RESET
+  logic cut_check_armed;
+
+  task automatic check_outputs_low(input string what);
+    if (dec_valid !== 1'b0 || dec_frame !== 1'b0 || dec_data !== 7'h00) begin
+      fail($sformatf("%s: decoder port not low after the reset asserted (valid %0b, frame %0b, data 0x%02h)", what,
+                     dec_valid, dec_frame, dec_data));
+    end
+  endtask
+
+  always @(posedge u_spi.final_edge) begin
+    if (cut_check_armed) begin
+      #1.0;
+      check_outputs_low("soft reset");
+      cut_check_armed = 1'b0;
+    end
+  end
+
+  // IRQ
+  // The interface allows 1 us for irq to follow an event, a clear or a mask write.
+  task automatic wait_irq(input logic level, input string what);
+    realtime start;
+    start = $realtime;
+    while (irq !== level && $realtime - start < 1000.0) @(posedge clk_core);
+    if (irq !== level) fail($sformatf("%s: irq not %0b within 1 us", what, level));
+    if (spi_sck !== 1'b0 || spi_cs_n !== 1'b1) fail($sformatf("%s: SPI not idle while irq was watched", what));
+  endtask
+
+  task automatic clear_status();
+    spi_write(STATUS, STATUS_ALL);
+  endtask
+
+  // RESET
+  longint  reset_release_cycle;
+  realtime reset_release_time;
+
+  // The host waits 1 us after rst_n rises before its first frame.
+  task automatic reset_chip();
+    u_monitor.enable = 1'b0;
+    u_spi.checking = 1'b0;
+    @(posedge clk_io);
+    #7.123;
+    rst_n = 1'b0;
+    #500.0;
+    rst_n = 1'b1;
+    reset_release_cycle = io_cycle;
+    reset_release_time = $realtime;
+    u_monitor.discard_partial();
+    u_monitor.enable = 1'b1;
+    u_spi.checking = 1'b1;
+    #1000.0;
+  endtask
+
+  // CASE FILES
+  function automatic int parse_number(input string text);
+    if (text.len() > 2 && text.substr(0, 1) == "0x") return text.substr(2, text.len() - 1).atohex();
+    return text.atoi();
+  endfunction
+
+  function automatic logic file_exists(input string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0) return 1'b0;
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string directory;
+    string line;
+    string key;
+    string first;
+    string second;
+    int    file;
+    int    code;
+    int    lines;
+    logic  missing;
+
+    case_name = name;
+    case_cycles = -1;
+    case_carriers = -1;
+    case_first_valid = 0;
+    case_register_count = 0;
+    directory = {"tests/cases/", name, "/"};
+
+    file = $fopen({directory, "case.txt"}, "r");
+    if (file == 0) begin
+      fail({"cannot open ", directory, "case.txt"});
+      case_cycles = 0;
+      case_carriers = 0;
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      code = $fgets(line, file);
+      if (code == 0) break;
+      key = "";
+      first = "";
+      second = "";
+      code = $sscanf(line, "%s %s %s", key, first, second);
+      if (key == "cycles") begin
+        case_cycles = parse_number(first);
+      end else if (key == "carriers") begin
+        case_carriers = parse_number(first);
+      end else if (key == "reg" && case_register_count < 16) begin
+        case_register_address[case_register_count] = 7'(parse_number(first));
+        case_register_value[case_register_count] = 16'(parse_number(second));
+        case_register_count++;
+      end
+    end
+    $fclose(file);
+
+    for (int i = 0; i < CASE_DEPTH; i++) begin
+      case_tuner0[i] = 9'h100;
+      case_tuner1[i] = 9'h100;
+      case_tuner2[i] = 9'h100;
+      case_tuner3[i] = 9'h100;
+    end
+    for (int i = 0; i < EXPECTED_DEPTH; i++) case_expected[i] = 33'h1_0000_0000;
+
+    missing = 1'b0;
+    for (int t = 0; t < 4; t++) begin
+      if (!file_exists($sformatf("%stuner%0d.hex", directory, t))) begin
+        fail($sformatf("cannot open %stuner%0d.hex", directory, t));
+        missing = 1'b1;
+      end
+    end
+    if (!file_exists({directory, "dec.hex"})) begin
+      fail({"cannot open ", directory, "dec.hex"});
+      missing = 1'b1;
+    end
+    if (missing) begin
+      case_cycles = 0;
+      case_carriers = 0;
+      return;
+    end
+    $readmemh({directory, "tuner0.hex"}, case_tuner0);
+    $readmemh({directory, "tuner1.hex"}, case_tuner1);
+    $readmemh({directory, "tuner2.hex"}, case_tuner2);
+    $readmemh({directory, "tuner3.hex"}, case_tuner3);
+    $readmemh({directory, "dec.hex"}, case_expected);
+
+    // Line counts against case.txt
+    lines = 0;
+    while (lines < CASE_DEPTH && case_tuner0[lines] != 9'h100) lines++;
+    if (case_cycles < 0) case_cycles = lines;
+    if (lines != case_cycles) begin
+      fail($sformatf("%s: tuner0.hex has %0d lines, case.txt says %0d", name, lines, case_cycles));
+    end
+    for (int i = 0; i < case_cycles; i++) begin
+      if (case_tuner1[i][8] | case_tuner2[i][8] | case_tuner3[i][8]) begin
+        fail($sformatf("%s: tuner files shorter than %0d lines", name, case_cycles));
+        break;
+      end
+    end
+    lines = 0;
+    while (lines < EXPECTED_DEPTH && case_expected[lines] != 33'h1_0000_0000) lines++;
+    if (case_carriers < 0) case_carriers = lines;
+    if (lines != case_carriers) begin
+      fail($sformatf("%s: dec.hex has %0d lines, case.txt says %0d", name, lines, case_carriers));
+    end
+    case_first_valid = 0;
+    while (case_first_valid < case_cycles && !(case_tuner0[case_first_valid][6] | case_tuner1[case_first_valid][6] |
+                                               case_tuner2[case_first_valid][6] | case_tuner3[case_first_valid][6])) begin
+      case_first_valid++;
+    end
+    $display("case %s: %0d I/O cycles, %0d carriers, %0d register writes", name, case_cycles, case_carriers,
+             case_register_count);
+  endtask
+
+  task automatic configure_case();
+    for (int i = 0; i < case_register_count; i++) begin
+      spi_write(case_register_address[i], case_register_value[i]);
+    end
+  endtask
+
+  function automatic logic [15:0] case_register(input logic [6:0] address, input logic [15:0] default_value);
+    logic [15:0] value;
+    value = default_value;
+    for (int i = 0; i < case_register_count; i++) begin
+      if (case_register_address[i] == address) value = case_register_value[i];
+    end
+    return value;
+  endfunction
+
+  // Index in dec.hex of the start of combined frame `number`, counted from 1
+  function automatic int expected_frame_start(input int number);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < case_carriers; i++) begin
+      if (case_expected[i][29]) begin
+        seen++;
+        if (seen == number) return i;
+      end
+    end
+    return case_carriers;
+  endfunction
+
+  // Replays the case from its first line and returns the monitor index where its output begins.
+  task automatic play_case(output int segment);
+    @(posedge clk_io);
+    segment = u_monitor.count;
+    case_position = 0;
+    source = SOURCE_CASE;
+  endtask
+
+  // The pipeline and both FIFOs hold far fewer than 400 I/O cycles of carriers,
+  // and a paused output falls behind by at most one burst.
+  task automatic finish_case(input int segment);
+    wait_source_idle();
+    wait_carriers(segment, case_carriers, BURST_BEATS + 400);
+    wait_io(400);
+  endtask
+
+  // Carriers before dec.hex index `exact_from` are compared in their dec_frame bit only.
+  task automatic compare_case(input int segment, input string what, input int exact_from);
+    int received;
+    int mismatches;
+    logic [31:0] mask;
+    received = u_monitor.count - segment;
+    mismatches = 0;
+    for (int i = 0; i < case_carriers && i < received; i++) begin
+      mask = i < exact_from ? 32'h2000_0000 : 32'hFFFF_FFFF;
+      if ((u_monitor.word[segment + i] & mask) !== (case_expected[i][31:0] & mask)) begin
+        if (mismatches < 10) begin
+          fail($sformatf("%s: %s carrier %0d, sent at %0t: expected %08h, seen %08h", what, case_name, i,
+                         u_monitor.word_time[segment + i], case_expected[i][31:0], u_monitor.word[segment + i]));
+        end
+        mismatches++;
+      end
+    end
+    if (received != case_carriers) begin
+      fail($sformatf("%s: %s gave %0d carriers, dec.hex has %0d", what, case_name, received, case_carriers));
+    end
+    if (mismatches > 10) fail($sformatf("%s: %0d mismatches in all", what, mismatches));
+    $display("%s: %0d of %0d carriers compared (%0d in dec_frame only), %0d mismatches", what,
+             received < case_carriers ? received : case_carriers, case_carriers,
+             exact_from < case_carriers ? exact_from : case_carriers, mismatches);
+  endtask
+
+  // Output after a reset or resync begins with dec_frame, after the second frame beat that follows `after`.
+  task automatic check_output_start(input int segment, input longint after, input string what);
+    longint second_prs;
+    second_prs = frame_after(after, 2);
+    if (u_monitor.count <= segment) begin
+      fail($sformatf("%s: no output", what));
+      return;
+    end
+    if (u_monitor.word[segment][29] !== 1'b1) begin
+      fail($sformatf("%s: first carrier at I/O cycle %0d has no dec_frame", what, u_monitor.word_cycle[segment]));
+    end
+    if (second_prs < 0 || u_monitor.word_cycle[segment] <= second_prs) begin
+      fail($sformatf("%s: dec_valid at I/O cycle %0d, before the second PRS after cycle %0d (at %0d)", what,
+                     u_monitor.word_cycle[segment], after, second_prs));
+    end
+  endtask
+
+  // `carriers` contiguous carriers per symbol, dec_frame on the first when `framed`
+  task automatic check_symbols(input int segment, input int symbols, input int carriers, input logic framed,
+                               input string what, output longint longest);
+    longint span;
+    longest = 0;
+    if (u_monitor.count - segment < (symbols - 1) * CARRIERS + carriers) begin
+      fail($sformatf("%s: %0d carriers, expected %0d symbols", what, u_monitor.count - segment, symbols));
+      return;
+    end
+    for (int s = 0; s < symbols; s++) begin
+      int first;
+      first = segment + s * CARRIERS;
+      for (int c = 0; c < carriers; c++) begin
+        logic expected_frame;
+        expected_frame = framed && c == 0;
+        if (u_monitor.word[first + c][29] !== expected_frame) begin
+          fail($sformatf("%s: symbol %0d carrier %0d has dec_frame %0b", what, s, c, u_monitor.word[first + c][29]));
+        end
+        if (c > 0 && u_monitor.word_cycle[first + c] != u_monitor.word_cycle[first + c - 1] + 4) begin
+          fail($sformatf("%s: symbol %0d has a gap of %0d I/O cycles before carrier %0d", what, s,
+                         u_monitor.word_cycle[first + c] - u_monitor.word_cycle[first + c - 1] - 4, c));
+        end
+      end
+      span = u_monitor.word_cycle[first + carriers - 1] + 4 - u_monitor.word_cycle[first];
+      if (span > longest) longest = span;
+    end
+  endtask
+
+  // TRAFFIC
+  task automatic start_random(input int symbols_per_frame, input int gap, input int bursts);
+    @(posedge clk_io);
+    random_position = 0;
+    random_symbol = 0;
+    random_symbols_per_frame = symbols_per_frame;
+    random_gap = gap;
+    random_bursts_left = bursts;
+    random_bursts_done = 0;
+    source = SOURCE_RANDOM;
+  endtask
+
+  task automatic stop_traffic();
+    @(posedge clk_io);
+    source = SOURCE_IDLE;
+  endtask
+
+  // Back-to-back bursts in frames of a PRS and one data symbol, until the second PRS gives output
+  task automatic start_flowing(input string what);
+    int start;
+    start = u_monitor.count;
+    start_random(2, 0, 0);
+    wait_carriers(start, 300, 4 * BURST_BEATS);
+    if (u_monitor.count - start < 300) fail($sformatf("%s: no output before the reset", what));
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    int      segment;
+    longint  longest;
+    realtime virus_from_ns;
+    realtime virus_to_ns;
+
+    reset_chip();
+    segment = u_monitor.count;
+    start_random(1, 0, 5);
+
+    // Every unit is busy from the second burst, which is combined, to the last.
+    while (random_bursts_done < 1) @(posedge clk_io);
+    virus_from_ns = $realtime;
+    wait_source_idle();
+    virus_to_ns = $realtime;
+    wait_carriers(segment, 4 * CARRIERS, 2000);
+    wait_io(400);
+
+    check_output_start(segment, reset_release_cycle, "workload");
+    if (u_monitor.count - segment != 4 * CARRIERS) begin
+      fail($sformatf("workload: %0d carriers from 5 bursts, expected %0d", u_monitor.count - segment, 4 * CARRIERS));
+    end
+    check_symbols(segment, 4, CARRIERS, 1'b1, "workload", longest);
+    $display("FIGURE symbol_io_cycles %0d", longest);
+    $display("FIGURE virus_from_ns %0d", longint'(virus_from_ns));
+    $display("FIGURE virus_to_ns %0d", longint'(virus_to_ns));
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "workload status");
+  endtask
+
+  // RUN: CASE REPLAY
+  task automatic run_case(input string name, input logic [15:0] expected_status);
+    int segment;
+
+    load_case(name);
+    reset_chip();
+    configure_case();
+    play_case(segment);
+    finish_case(segment);
+    compare_case(segment, name, 0);
+    spi_expect(STATUS, expected_status, 16'hFFFF, {name, " status"});
+  endtask
+
+  // RUN: BIST BY PIN
+  // Done must rise on scan_out[0] within the run's 6,000 core cycles of the start,
+  // with 8 more for the pin's synchroniser, and fail must stay low meanwhile.
+  task automatic wait_bist_pin(input string what, input realtime start, output longint done_cycle);
+    realtime limit;
+    limit = 6008.0 * nominal_core_period_ns;
+    while (scan_out[0] !== 1'b1 && $realtime - start < limit) begin
+      @(posedge clk_core);
+      if (scan_out[1] !== 1'b0) begin
+        fail($sformatf("%s: scan_out[1] high during BIST", what));
+        break;
+      end
+    end
+    done_cycle = io_cycle;
+    if (scan_out[0] !== 1'b1) fail($sformatf("%s: BIST not done within 6,008 core cycles", what));
+    else $display("%s: BIST done %0d core cycles after its start", what, int'(($realtime - start) / nominal_core_period_ns));
+  endtask
+
+  task automatic run_bist_pad();
+    int      segment;
+    longint  done_cycle;
+    longint  longest;
+    realtime start;
+
+    reset_chip();
+    if (scan_out !== 4'b0000) fail($sformatf("scan_out 0x%h with bist_mode low", scan_out));
+    spi_write(IRQ_MASK, STATUS_BIST_DONE);
+    wait_core(16);
+    if (irq !== 1'b0) fail("irq high before BIST");
+    start_flowing("bist_pad");
+
+    // Start by pin in mid-traffic
+    u_monitor.enable = 1'b0;
+    @(posedge clk_io);
+    #11.0;
+    bist_mode = 1'b1;
+    start = $realtime;
+    wait_core(16);
+    u_monitor.discard_partial();
+    u_monitor.enable = 1'b1;
+    segment = u_monitor.count;
+    check_outputs_low("BIST start");
+    if (scan_out !== 4'b0000) fail($sformatf("scan_out 0x%h at the start of BIST", scan_out));
+    spi_expect(CONTROL, 16'h00F4, 16'hFFFF, "bist_start reads 1 during a run started by pin");
+    wait_bist_pin("bist_pad", start, done_cycle);
+    if (scan_out !== 4'b0001) fail($sformatf("scan_out 0x%h after BIST, expected done and no fail", scan_out));
+    wait_irq(1'b1, "bist_pad done");
+
+    spi_expect(STATUS, STATUS_BIST_DONE, 16'hFFFF, "bist_pad status");
+    spi_expect(BIST_RESULT, 16'h0000, 16'hFFFF, "bist_pad result");
+    spi_expect(CONTROL, 16'h00F0, 16'hFFFF, "bist_pad control after BIST");
+    spi_write(STATUS, STATUS_BIST_DONE);
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "bist_pad status cleared");
+    wait_irq(1'b0, "bist_pad cleared");
+    if (scan_out !== 4'b0001) fail($sformatf("scan_out 0x%h after the STATUS clear", scan_out));
+
+    // Output again from the second PRS after the run
+    wait_carriers(segment, 300, 5 * BURST_BEATS);
+    stop_traffic();
+    check_output_start(segment, done_cycle, "bist_pad");
+    check_symbols(segment, 1, 300, 1'b1, "bist_pad", longest);
+
+    // With bist_mode high a run starts after the rst_n release, and rst_n abandons it.
+    reset_chip();
+    if (scan_out[0] !== 1'b0) fail("scan_out[0] high in a run started by the rst_n release");
+    wait_core(2000);
+    reset_chip();
+    if (scan_out[0] !== 1'b0) fail("scan_out[0] high after rst_n abandoned a run");
+    wait_bist_pin("bist_pad after rst_n", reset_release_time, done_cycle);
+    spi_expect(STATUS, STATUS_BIST_DONE, 16'hFFFF, "bist_pad status after rst_n");
+    if (irq !== 1'b0) fail("irq high with IRQ_MASK reset by rst_n");
+
+    bist_mode = 1'b0;
+    wait_core(8);
+    if (scan_out !== 4'b0000) fail($sformatf("scan_out 0x%h after bist_mode fell", scan_out));
+  endtask
+
+  // RESET IN MID-TRAFFIC
+  typedef enum logic [1:0] {RESET_CHIP, RESET_CORE, RESET_IO, RESET_BIST} reset_kind_t;
+
+  task automatic assert_reset(input reset_kind_t kind, input string what);
+    u_monitor.enable = 1'b0;
+    case (kind)
+      RESET_CHIP: begin
+        @(posedge clk_io);
+        #13.0;
+        rst_n = 1'b0;
+        u_spi.checking = 1'b0;
+        #1.0;
+        check_outputs_low(what);
+      end
+      RESET_CORE: begin
+        cut_check_armed = 1'b1;
+        spi_write(CONTROL, 16'h00F1);
+      end
+      RESET_IO: begin
+        cut_check_armed = 1'b1;
+        spi_write(CONTROL, 16'h00F2);
+      end
+      default: begin
+        cut_check_armed = 1'b1;
+        spi_write(CONTROL, 16'h00F7);
+        spi_expect(CONTROL, 16'h00F3, 16'hFFFF, "bist_start ignored when the resets were not held before");
+        spi_write(CONTROL, 16'h00F7);
+      end
+    endcase
+    if (cut_check_armed) fail($sformatf("%s: edge 32 of the reset write not seen", what));
+    u_monitor.discard_partial();
+    u_monitor.enable = 1'b1;
+  endtask
+
+  // The release comes with the release pattern on the tuner ports, so the case restarts on edge 4.
+  task automatic release_reset(input reset_kind_t kind);
+    longint edge_cycle;
+    case (kind)
+      RESET_CHIP: begin
+        @(posedge clk_io);
+        restart_cycle = io_cycle;
+        reset_release_cycle = io_cycle;
+        #7.123;
+        rst_n = 1'b1;
+        u_spi.checking = 1'b1;
+      end
+      default: begin
+        spi_write_aligned(CONTROL, 16'h00F0, 1'b1, edge_cycle);
+        reset_release_cycle = edge_cycle;
+      end
+    endcase
+  endtask
+
+  task automatic run_reset(input reset_kind_t kind, input string what);
+    int     segment;
+    int     exact_from;
+    logic [15:0] tracking;
+
+    load_case("interferer");
+    reset_chip();
+    configure_case();
+    start_flowing(what);
+    assert_reset(kind, what);
+    segment = u_monitor.count;
+
+    // Accesses in reset, with a PRS burst starting inside it
+    if (kind == RESET_CHIP) begin
+      spi_write(LOADING, 16'h0055);
+    end else begin
+      spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, " STATUS read in reset"});
+      spi_expect(SYMBOL, 16'h0000, 16'hFFFF, {what, " SYMBOL in reset"});
+    end
+    start_random(2, 0, 0);
+    wait_io(40);
+    release_reset(kind);
+
+    // First SPI access after the release
+    tracking = case_register(TRACKING, 16'h0043);
+    if (kind == RESET_CHIP) begin
+      #1000.0;
+      spi_write(TRACKING, tracking);
+      spi_expect(TRACKING, tracking, 16'hFFFF, {what, " write in the first frame"});
+      spi_expect(LOADING, 16'h0100, 16'hFFFF, {what, " LOADING written while rst_n was low"});
+      configure_case();
+    end else begin
+      spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, " STATUS read in the frame after the release"});
+      spi_write(TRACKING, tracking);
+      spi_expect(TRACKING, tracking, 16'hFFFF, {what, " TRACKING after the release"});
+    end
+    spi_expect(CONTROL, 16'h00F0, 16'hFFFF, {what, " CONTROL after the release"});
+
+    finish_case(segment);
+    check_output_start(segment, reset_release_cycle, what);
+
+    // The covariance survives an I/O reset alone, which changes the first combined frame.
+    exact_from = kind == RESET_IO ? expected_frame_start(2) : 0;
+    compare_case(segment, what, exact_from);
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, " status"});
+  endtask
+
+  // RUN: BIST BY SPI
+  task automatic run_bist_spi();
+    int       segment;
+    logic [15:0] data;
+    realtime  start;
+
+    load_case("interferer");
+    reset_chip();
+    configure_case();
+    start_flowing("bist_spi");
+
+    spi_write(CONTROL, 16'h00F4);
+    spi_expect(CONTROL, 16'h00F0, 16'hFFFF, "bist_start ignored without the resets");
+    assert_reset(RESET_BIST, "bist_spi");
+    start = $realtime - 150.0;
+    segment = u_monitor.count;
+    spi_expect(CONTROL, 16'h00F7, 16'hFFFF, "bist_start reads 1 while BIST runs");
+
+    // A read that starts 6,008 core cycles after edge 32 of the start must see done.
+    forever begin
+      realtime read_start;
+      read_start = $realtime;
+      spi_read(STATUS, data);
+      if (data[12]) break;
+      if (read_start - start > 6008.0 * nominal_core_period_ns) begin
+        fail("bist_spi: BIST not done within 6,008 core cycles");
+        break;
+      end
+    end
+    $display("bist_spi: done seen %.1f us after the start", ($realtime - start) / 1000.0);
+    spi_expect(STATUS, STATUS_BIST_DONE, 16'hFFFF, "bist_spi status");
+    spi_expect(BIST_RESULT, 16'h0000, 16'hFFFF, "bist_spi result");
+    spi_expect(CONTROL, 16'h00F3, 16'hFFFF, "bist_spi soft resets still held after BIST");
+    spi_expect(SYMBOL, 16'h0000, 16'hFFFF, "bist_spi SYMBOL after BIST");
+    clear_status();
+
+    start_random(2, 0, 0);
+    wait_io(40);
+    release_reset(RESET_BIST);
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "bist_spi STATUS in the frame after the release");
+    finish_case(segment);
+    check_output_start(segment, reset_release_cycle, "bist_spi");
+    compare_case(segment, "bist_spi", 0);
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "bist_spi status after traffic");
+  endtask
+
+  // RUN: SPI
+  typedef struct {
+    logic [6:0]  address;
+    logic [15:0] reset_value;
+    logic [15:0] writable;                     // bits that read back what was written
+  } register_t;
+
+  task automatic check_reset_values(input string what);
+    spi_expect(ID, 16'h4B42, 16'hFFFF, {what, " ID"});
+    spi_expect(CONTROL, 16'h00F0, 16'hFFFF, {what, " CONTROL"});
+    spi_expect(TRACKING, 16'h0043, 16'hFFFF, {what, " TRACKING"});
+    spi_expect(LOADING, 16'h0100, 16'hFFFF, {what, " LOADING"});
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, " STATUS"});
+    spi_expect(IRQ_MASK, 16'h0000, 16'hFFFF, {what, " IRQ_MASK"});
+    spi_expect(BIST_RESULT, 16'h0000, 16'hFFFF, {what, " BIST_RESULT"});
+    spi_expect(SYMBOL, 16'h0000, 16'hFFFF, {what, " SYMBOL"});
+  endtask
+
+  task automatic run_spi();
+    logic [15:0] data;
+    logic [15:0] patterns [4];
+    register_t   registers [4];
+    int          segment;
+
+    // First frame after reset is a write
+    reset_chip();
+    spi_write(TRACKING, 16'h00A5);
+    spi_expect(TRACKING, 16'h00A5, 16'hFFFF, "write in the first frame after reset");
+
+    reset_chip();
+    check_reset_values("reset value");
+
+    // Read and write
+    patterns[0] = 16'hFFFF;
+    patterns[1] = 16'h0000;
+    patterns[2] = 16'hA5A5;
+    patterns[3] = 16'h5A5A;
+    registers[0] = '{CONTROL, 16'h00F0, 16'h00F3};
+    registers[1] = '{TRACKING, 16'h0043, 16'h00FF};
+    registers[2] = '{LOADING, 16'h0100, 16'hFFFF};
+    registers[3] = '{IRQ_MASK, 16'h0000, 16'h3FFF};
+    foreach (registers[r]) begin
+      foreach (patterns[p]) begin
+        spi_write(registers[r].address, patterns[p]);
+        spi_expect(registers[r].address, patterns[p] & registers[r].writable, 16'hFFFF,
+                   $sformatf("write 0x%04h", patterns[p]));
+      end
+      spi_write(registers[r].address, registers[r].reset_value);
+    end
+
+    // Read-only registers
+    spi_write(ID, 16'h1234);
+    spi_write(STATUS, 16'hFFFF);
+    spi_write(BIST_RESULT, 16'hFFFF);
+    spi_write(SYMBOL, 16'hFFFF);
+    check_reset_values("after writes to read-only registers");
+
+    // Unmapped addresses, including aliases of mapped ones
+    spi_write(7'h08, 16'hFFFF);
+    spi_write(7'h41, 16'h0003);
+    spi_write(7'h42, 16'h00FF);
+    spi_write(7'h13, 16'h5555);
+    spi_write(7'h7D, 16'h3FFF);
+    spi_expect(7'h08, 16'h0000, 16'hFFFF, "unmapped 0x08");
+    spi_expect(7'h0F, 16'h0000, 16'hFFFF, "unmapped 0x0F");
+    spi_expect(7'h40, 16'h0000, 16'hFFFF, "unmapped 0x40");
+    spi_expect(7'h41, 16'h0000, 16'hFFFF, "unmapped 0x41");
+    spi_expect(7'h44, 16'h0000, 16'hFFFF, "unmapped 0x44");
+    spi_expect(7'h7F, 16'h0000, 16'hFFFF, "unmapped 0x7F");
+    check_reset_values("after writes to unmapped addresses");
+
+    // Aborted and overlong frames
+    u_spi.transfer(1'b1, LOADING, 16'h1234, 5, data);
+    spi_write(LOADING, 16'h0ABC);
+    spi_expect(LOADING, 16'h0ABC, 16'hFFFF, "good write after a frame aborted after 5 edges");
+    u_spi.transfer(1'b1, LOADING, 16'h5555, 31, data);
+    spi_expect(LOADING, 16'h0ABC, 16'hFFFF, "write aborted after 31 edges");
+    u_spi.transfer(1'b0, ID, 16'h0000, 20, data);
+    spi_expect(ID, 16'h4B42, 16'hFFFF, "read after a read aborted after 20 edges");
+    u_spi.transfer(1'b1, TRACKING, 16'h0077, 5, data);
+    spi_expect(TRACKING, 16'h0043, 16'hFFFF, "read after a write aborted after 5 edges");
+    u_spi.transfer(1'b1, LOADING, 16'h1234, 40, data);
+    spi_expect(LOADING, 16'h1234, 16'hFFFF, "write with 8 edges after the 32nd");
+    u_spi.transfer(1'b0, ID, 16'h0000, 40, data);
+    if (data !== 16'h4B42) fail($sformatf("read of ID with 8 edges after the 32nd gave 0x%04h", data));
+    spi_write(LOADING, 16'h0100);
+
+    // Frames on wrong beats of tuners 0 and 2 in the start-up PRS, then every
+    // tuner stops, so all four drop out.
+    start_random(3, 16, 0);
+    wait_io(4 * 50 + 2);
+    inject_frame = 4'b0101;
+    wait_io(8 * 4);
+    stop_traffic();
+    wait_io(200);
+    spi_expect(STATUS, 16'h0F50, 16'hFFFF, "sync loss on tuners 0 and 2, then every branch out");
+    wait_core(120);
+    if (irq !== 1'b0) fail("irq high with IRQ_MASK clear");
+    spi_write(IRQ_MASK, 16'h0040);
+    wait_irq(1'b1, "irq from sync loss of tuner 2");
+    spi_write(STATUS, 16'h0010);
+    spi_expect(STATUS, 16'h0F40, 16'hFFFF, "W1C of bit 4 only");
+    if (irq !== 1'b1) fail("irq fell while its bit stayed set");
+    spi_write(STATUS, 16'h0040);
+    spi_expect(STATUS, 16'h0F00, 16'hFFFF, "W1C of bit 6");
+    wait_irq(1'b0, "irq after W1C");
+    spi_write(IRQ_MASK, 16'h0100);
+    wait_irq(1'b1, "irq from dropout of tuner 0 after the mask write");
+    spi_write(IRQ_MASK, 16'h0000);
+    wait_irq(1'b0, "irq after the mask write");
+    clear_status();
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "STATUS after W1C of all bits");
+
+    // No branch enabled
+    reset_chip();
+    segment = u_monitor.count;
+    spi_write(CONTROL, 16'h0000);
+    start_random(3, 16, 0);
+    wait_io(BURST_BEATS / 2);
+    spi_expect(SYMBOL, 16'h0000, 16'hFFFF, "SYMBOL with every branch disabled");
+    stop_traffic();
+    wait_io(100);
+    if (u_monitor.count != segment) fail("output with every branch disabled");
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "STATUS with every branch disabled");
+
+    // SYMBOL in the start-up PRS with branch 2 disabled
+    reset_chip();
+    spi_write(CONTROL, 16'h00B0);
+    start_random(3, 16, 0);
+    wait_io(BURST_BEATS / 2);
+    spi_expect(SYMBOL, 16'h1B01, 16'hFFFF, "SYMBOL in the start-up PRS with branch 2 disabled");
+    stop_traffic();
+  endtask
+
+  // RUN: SKEW AND OVERFLOW
+  task automatic run_skew_overflow();
+    run_case("skew", 16'h0000);
+
+    // Branch 3 disabled, so its port never overflows. The lanes take 16 slow
+    // cycles a carrier, far more than the tuners' 4 I/O cycles.
+    clear_status();
+    spi_write(CONTROL, 16'h0070);
+    spi_write(IRQ_MASK, STATUS_OVERFLOW);
+    wait_core(16);
+    if (irq !== 1'b0) fail("overflow: irq high before traffic");
+    core_period_ns = SLOW_CORE_PERIOD_NS;
+    start_random(3, 0, 0);
+    while (irq !== 1'b1 && random_bursts_done < 2) @(posedge clk_io);
+    if (irq !== 1'b1) fail("overflow: no irq in two bursts with clk_core at 30 ns");
+    if (spi_sck !== 1'b0 || spi_cs_n !== 1'b1) fail("overflow: SPI not idle while irq was watched");
+    stop_traffic();
+    wait_io(600);
+    core_period_ns = nominal_core_period_ns;
+    wait_core(64);
+    spi_expect(STATUS, 16'h0007, STATUS_OVERFLOW | STATUS_SYNC_LOSS | 16'h0800 | STATUS_BIST_DONE | STATUS_BIST_FAIL,
+               "overflow status with branch 3 disabled");
+    clear_status();
+    wait_irq(1'b0, "overflow cleared");
+  endtask
+
+  // RUN: SYNC LOSS AND TAIL LOSS
+  // While the second PRS is combined, every tuner sends frame on beat 2 of a
+  // carrier and starts a new frame there. All branches are then out in mid-symbol,
+  // so the chip cuts the symbol, takes the new PRS as start-up and sends the next PRS.
+  task automatic run_sync_loss();
+    int     segment;
+    int     cut;
+    int     resumed;
+    longint resync_frame;
+    longint longest;
+
+    reset_chip();
+    segment = u_monitor.count;
+    start_random(2, 0, 0);
+    wait_carriers(segment, 400, 4 * BURST_BEATS);
+    while (random_position % 4 != 2) @(posedge clk_io);
+    random_position = 0;
+    random_symbol = 0;
+    random_bursts_left = 3;
+    wait_io(1);
+    #(2 * INPUT_DELAY_NS);
+    resync_frame = frame_log[frame_count - 1];
+    wait_source_idle();
+    wait_carriers(segment, CARRIERS + 400, 2000);
+    wait_io(400);
+
+    check_output_start(segment, reset_release_cycle, "sync_loss before the resync");
+    cut = 1;
+    while (segment + cut < u_monitor.count && !u_monitor.word[segment + cut][29]) cut++;
+    if (cut >= CARRIERS) fail($sformatf("sync_loss: %0d carriers of the cut symbol sent", cut));
+    resumed = segment + cut;
+    check_output_start(resumed, resync_frame - 1, "sync_loss after the resync");
+    check_symbols(resumed, 1, CARRIERS, 1'b1, "sync_loss after the resync", longest);
+    if (u_monitor.count - resumed != CARRIERS) begin
+      fail($sformatf("sync_loss: %0d carriers after the resync, expected %0d", u_monitor.count - resumed, CARRIERS));
+    end
+    spi_expect(STATUS, STATUS_SYNC_LOSS | STATUS_DROPOUT, 16'hFFFF, "sync_loss then dropout on every branch");
+
+    // A frame of 76 symbols and one more burst without frame. The start-up
+    // frame sends nothing, and the 77th burst is ignored with a sync loss on
+    // every branch.
+    reset_chip();
+    segment = u_monitor.count;
+    start_random(77, 0, 77);
+    while (random_bursts_done < 75) @(posedge clk_io);
+    wait_io(BURST_BEATS / 2);
+    spi_expect(SYMBOL, 16'h1F4C, 16'hFFFF, "SYMBOL in symbol 76");
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "STATUS in symbol 76");
+    wait_source_idle();
+    wait_io(100);
+    spi_expect(STATUS, STATUS_SYNC_LOSS, STATUS_SYNC_LOSS | STATUS_OVERFLOW | STATUS_BIST_DONE | STATUS_BIST_FAIL,
+               "sync_loss for a burst without frame after l = 76");
+    if (u_monitor.count != segment) fail($sformatf("%0d carriers sent in a start-up frame", u_monitor.count - segment));
+
+    run_case("tail_loss", 16'h0800);
+  endtask
+
+  // WATCHDOG AND DISPATCH
+  real watchdog_ns;
+
+  task automatic finish_run();
+    u_monitor.summary();
+    errors += u_spi.errors + u_monitor.errors;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    #1.0;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run not finished after %.0f us", watchdog_ns / 1000.0));
+    finish_run();
+  end
+
+  initial begin
+    errors = 0;
+    io_cycle = 0;
+    rst_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    bist_mode = 1'b0;
+    scan_in = 4'b0000;
+    for (int t = 0; t < 4; t++) tuner_beat[t] = 8'h00;
+    source = SOURCE_IDLE;
+    case_position = 0;
+    case_start_cycle = 0;
+    case_cycles = 0;
+    case_carriers = 0;
+    case_first_valid = 0;
+    case_register_count = 0;
+    random_position = 0;
+    random_symbol = 0;
+    random_symbols_per_frame = 1;
+    random_gap = 0;
+    random_bursts_left = 0;
+    random_bursts_done = 0;
+    inject_frame = 4'b0000;
+    restart_cycle = -1;
+    frame_count = 0;
+    reset_release_cycle = 0;
+    reset_release_time = 0.0;
+    cut_check_armed = 1'b0;
+    watchdog_ns = 6.0e6;
+    $timeformat(-6, 3, " us", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (test_name == "sync_loss") watchdog_ns = 30.0e6;
+    $display("run %s", test_name);
+
+    // A falling edge, so that flops on a stopped clock see the reset too
+    #2.0;
+    rst_n = 1'b0;
+
+    case (test_name)
+      "workload":      run_workload();
+      "interferer":    run_case("interferer", 16'h0000);
+      "bist_pad":      run_bist_pad();
+      "bist_spi":      run_bist_spi();
+      "spi":           run_spi();
+      "reset_chip":    run_reset(RESET_CHIP, "reset_chip");
+      "reset_core":    run_reset(RESET_CORE, "reset_core");
+      "reset_io":      run_reset(RESET_IO, "reset_io");
+      "silent_tuner":  run_case("silent_tuner", 16'h0800);
+      "skew_overflow": run_skew_overflow();
+      "sync_loss":     run_sync_loss();
+      default:         fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
