@@ -120,8 +120,9 @@ Kariba-BF specification and the Kariba-BF interface note.
        three-branch inverse. An interferer of amplitude 10 ends 10.5 dB above
        the signal instead of 26 dB below.
      - high
-     - Fixed in the datapath by a downdate of the cached inverse while a branch
-       is out.
+     - Fixed in the datapath. The inverse is formed with an inactive branch's
+       row and column replaced by the identity, which equals the downdate, and
+       carriers whose cached inverse still holds a lost branch are erased.
      - ``+test=silent_tuner`` with an interferer, core pipeline unit bench
    * - R4
      - A tuner silent for the end of one burst has its next symbol counted as

@@ -365,7 +365,10 @@ the middle of a symbol. With
 
 Start-up begins the frame when every enabled branch has delivered carrier 0 of a
 PRS, or when the 224 rule drops the late ones. At least one branch must have
-delivered it.
+delivered it. A PRS carrier 0 that arrived before the chip lost the frame, and
+was not combined, counts as well. When a sync loss takes every branch out in
+the middle of a symbol, the PRS begun by the resync beat is therefore the
+start-up PRS, and the output resumes with the PRS after it.
 
 
 Decoder port

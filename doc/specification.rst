@@ -62,12 +62,15 @@ Kariba-BF interface note. Inside the core, an inactive branch enters the lanes
 with x and h equal to zero.
 
 Zeroing the branch alone is not enough, because the 3x3 block of a four-branch
-inverse is not the inverse of the three-branch covariance. While a branch is
-out, the combiner therefore downdates its cached inverse to B - b b^H / beta,
-where b and beta are the missing branch's column and diagonal. The downdate is
-computed in spare or stalled lane slots before the next carrier uses the cache,
-and again for each subband the branch stays out (Kariba-BF datapath, section
-Branch drop-out).
+inverse is not the inverse of the three-branch covariance. The inverse unit
+therefore replaces the rows and columns of inactive branches by the identity
+before the factorisation. This gives the inverse of the remaining branches'
+covariance, the same result as the downdate B - b b^H / beta of the full
+inverse, with no extra product. A carrier whose cached inverse still includes a
+branch it has lost is sent with reliability 0 and does not update the estimates
+or the covariance. A drop within a symbol costs at most 31 such carriers, and
+later carriers are combined with exact three-branch weights (Kariba-BF
+datapath, section Branch drop-out).
 
 Complex products per carrier:
 
@@ -126,7 +129,7 @@ Units
      - six 512x64 estimate macros with their read and write-back schedule
    * - ``combiner``
      - core
-     - weights, inverse cache with downdate, normalisation, QPSK slicer,
+     - weights, double-buffered inverse cache, normalisation, QPSK slicer,
        reliability
    * - ``estimator``
      - core
@@ -183,7 +186,7 @@ within three slots, and the latency limit holds for them too.
    * - carrier products
      - 41
      - 41
-   * - spare slots for the inverse and the downdate
+   * - spare slots for the inverse
      - 7
      - 7
    * - carrier period at the tuners (core cycles)
