@@ -116,7 +116,7 @@ class Sequencer:
             for k in range(CARRIERS):
                 x = [(0, 0)] * 4
                 for b in range(4):
-                    if not (active >> b) & 1:
+                    if not (estimate >> b) & 1:
                         continue
                     word = self.held[b] if k == 0 and self.held[b] else self.pop(b)
                     if k == 0:
@@ -136,6 +136,8 @@ class Sequencer:
                                       "estimate": (estimate if symbol == 1 else 0),
                                       "estimates_only": self.first and symbol == 1})
             self.first = False
+            # a branch that renewed its estimate on this PRS is combined from the next symbol
+            active = estimate
             # symbol boundary: a PRS on every active branch starts a new frame
             heads = [self.queues[b][0] if self.queues[b] else None
                      for b in range(4) if (active >> b) & 1]

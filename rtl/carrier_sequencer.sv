@@ -24,6 +24,7 @@ module carrier_sequencer #(
   output logic             estimates_only,
   input  logic             out_valid,
   input  logic [4:0]       output_level,
+  output logic             output_write,         // out_valid less the start-up frame
 
   // STATUS
   output logic [3:0]       dropout_event,
@@ -61,6 +62,8 @@ module carrier_sequencer #(
   logic [6:0]  symbol;                // symbol of the carriers in progress
   logic        first_prs;             // symbol in progress only writes estimates
   logic [3:0]  active;                // branch takes part in the symbol in progress
+  logic [3:0]  joined;                // branch gave carrier 0 of the symbol in progress
+  logic        quiet;                 // frame begun at start-up, combined but not sent
   logic [3:0]  learning;              // active on this PRS for its estimate only
   logic [3:0]  lost;                  // out after a lost marker or a sync loss
   logic [3:0]  absent;                // waited for only when a PRS starts
@@ -72,6 +75,7 @@ module carrier_sequencer #(
   logic        room;
   logic        ready_next;
   logic [2:0]  in_flight;
+  logic [2:0]  quiet_in_flight;
 
   // ISSUE STAGE
   logic        issue_wait;
@@ -84,6 +88,7 @@ module carrier_sequencer #(
   logic [6:0]  stage_symbol;
   logic        stage_prs;
   logic        stage_estimates_only;
+  logic        stage_quiet;
 
   logic busy;
   logic symbol_start;
@@ -117,7 +122,7 @@ module carrier_sequencer #(
                        & (word_symbol[b] == new_symbol[4:0]);
   end
 
-  assign learn_first = accepted & lost & {4{new_prs}};
+  assign learn_first = accepted & lost & {4{new_prs & ~startup}};
 
   // SLOT DECISION
   logic slot_take;
@@ -147,10 +152,13 @@ module carrier_sequencer #(
   logic [3:0] check_fail;
 
   // A carrier 0 of the symbol already in progress belongs to a late branch and is dropped like any other word.
+  // A branch that gave its own carrier 0 to this symbol can only follow it with a new frame, which is kept,
+  // because after a PRS that carrier 0 carries the same l.
   logic [3:0] stale;
 
   for (genvar b = 0; b < 4; b++) begin : g_stale
     assign stale[b] = ~startup
+                    & ~joined[b]
                     & (word_symbol[b] == symbol[4:0])
                     & (word_prs[b] == (symbol == 7'd1));
   end
@@ -191,6 +199,8 @@ module carrier_sequencer #(
   logic [6:0]  symbol_next;
   logic        first_prs_next;
   logic [3:0]  active_next;
+  logic [3:0]  joined_next;
+  logic        quiet_next;
   logic [3:0]  learning_next;
   logic [3:0]  lost_next;
   logic [3:0]  absent_next;
@@ -205,6 +215,8 @@ module carrier_sequencer #(
     symbol_next = symbol;
     first_prs_next = first_prs;
     active_next = active;
+    joined_next = joined;
+    quiet_next = quiet;
     learning_next = learning;
     lost_next = lost;
     absent_next = absent;
@@ -248,6 +260,8 @@ module carrier_sequencer #(
         restart = 1'b1;
       end else begin
         active_next = accepted;
+        joined_next = accepted;
+        quiet_next = startup | (quiet & ~new_prs);
         learning_next = learn_first;
         symbol_next = new_symbol;
         carrier_next = 11'd1;
@@ -281,6 +295,7 @@ module carrier_sequencer #(
       carrier_next = '0;
       first_prs_next = 1'b0;
       active_next = '0;
+      joined_next = '0;
       learning_next = '0;
       skipped_next = '0;
     end
@@ -300,6 +315,7 @@ module carrier_sequencer #(
       carrier_next = '0;
       first_prs_next = 1'b0;
       active_next = '0;
+      joined_next = '0;
       learning_next = '0;
       lost_next = '0;
       absent_next = '0;
@@ -315,6 +331,8 @@ module carrier_sequencer #(
       symbol <= '0;
       first_prs <= 1'b0;
       active <= '0;
+      joined <= '0;
+      quiet <= 1'b0;
       learning <= '0;
       lost <= '0;
       absent <= '0;
@@ -327,6 +345,8 @@ module carrier_sequencer #(
       symbol <= symbol_next;
       first_prs <= first_prs_next;
       active <= active_next;
+      joined <= joined_next;
+      quiet <= quiet_next;
       learning <= learning_next;
       lost <= lost_next;
       absent <= absent_next;
@@ -360,6 +380,7 @@ module carrier_sequencer #(
       stage_symbol <= '0;
       stage_prs <= 1'b0;
       stage_estimates_only <= 1'b0;
+      stage_quiet <= 1'b0;
     end else begin
       issue_wait <= (start_next | (start_first & ~start_none)) & core_fifo_rst_n;
       issue_check <= issue_wait & core_fifo_rst_n;
@@ -372,19 +393,19 @@ module carrier_sequencer #(
         stage_symbol <= start_first ? new_symbol : symbol;
         stage_prs <= start_first ? new_prs : (symbol == 7'd1);
         stage_estimates_only <= start_first ? startup : first_prs;
+        stage_quiet <= start_first ? (startup | (quiet & ~new_prs)) : quiet;
       end
     end
   end
 
   // CARRIER OUT
-  always_comb begin
-    carrier_valid = issue_check & (stage_first | (|check_ok));
-    branch_estimate = stage_first ? stage_estimate : check_ok;
-    branch_active = stage_first ? stage_active : (check_ok & ~learning);
-    for (int b = 0; b < 4; b++) begin
-      carrier_i[12 * b +: 12] = branch_estimate[b] ? buffer_word[b][31:20] : 12'd0;
-      carrier_q[12 * b +: 12] = branch_estimate[b] ? buffer_word[b][19:8] : 12'd0;
-    end
+  assign carrier_valid = issue_check & (stage_first | (|check_ok));
+  assign branch_estimate = stage_first ? stage_estimate : check_ok;
+  assign branch_active = stage_first ? stage_active : (check_ok & ~learning);
+
+  for (genvar b = 0; b < 4; b++) begin : g_carrier
+    assign carrier_i[12 * b +: 12] = branch_estimate[b] ? buffer_word[b][31:20] : 12'd0;
+    assign carrier_q[12 * b +: 12] = branch_estimate[b] ? buffer_word[b][19:8] : 12'd0;
   end
 
   assign carrier_index = stage_carrier;
@@ -392,6 +413,23 @@ module carrier_sequencer #(
   assign estimates_only = stage_estimates_only;
   assign active_branches = active;
   assign running = ~startup;
+
+  // START-UP FRAME FILTER
+  // The data symbols of the start-up frame run through the datapath to keep its tracking and covariance,
+  // and their results are held back here. Carriers leave the pipeline in order and a whole estimates-only
+  // PRS separates a cut symbol from a start-up frame, so held-back carriers are always the oldest in flight.
+  logic output_quiet;
+
+  assign output_quiet = (quiet_in_flight != '0);
+  assign output_write = out_valid & ~output_quiet;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      quiet_in_flight <= '0;
+    else
+      quiet_in_flight <= quiet_in_flight + {2'd0, carrier_valid & ~estimates_only & stage_quiet}
+                       - {2'd0, out_valid & output_quiet};
+  end
 
   // OUTPUT ROOM
   always_ff @(posedge clk or negedge rst_n) begin
@@ -410,9 +448,24 @@ module carrier_sequencer #(
   end
 
   // PIPELINE RULES
-  assert property (@(posedge clk) !rst_n || !(slot_open && busy));
-  assert property (@(posedge clk) !rst_n || !(out_valid && in_flight == '0));
-  assert property (@(posedge clk) !rst_n || 32'(in_flight) <= FLIGHT_LIMIT);
-  assert property (@(posedge clk) !rst_n || !(|(buffer_read & ~has_word)));
+  // Immediate assertions, so the file also compiles in simulators without concurrent assertions. They are
+  // enabled by a flop of their own, which keeps the reset off the synchronous side.
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checking) begin
+      assert (!(slot_open && busy));
+      assert (!(out_valid && in_flight == '0));
+      assert (32'(in_flight) <= FLIGHT_LIMIT);
+      assert (!(|(buffer_read & ~has_word)));
+    end
+  end
 
 endmodule

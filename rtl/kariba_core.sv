@@ -103,6 +103,7 @@ module kariba_core #(
 
   // output path
   logic        out_valid;
+  logic        output_write;
   logic [29:0] out_word;
   logic [4:0]  fifo_level;
   logic        fifo_read;
@@ -302,6 +303,7 @@ module kariba_core #(
     .estimates_only    (estimates_only),
     .out_valid         (out_valid),
     .output_level      (fifo_level),
+    .output_write      (output_write),
     .dropout_event     (dropout_event),
     .active_branches   (active_branches),
     .running           (sequencer_running)
@@ -335,7 +337,7 @@ module kariba_core #(
   output_fifo u_output_fifo (
     .clk_core        (clk_core),
     .core_fifo_rst_n (core_fifo_rst_n),
-    .write           (out_valid),
+    .write           (output_write),
     .write_word      (out_word),
     .level           (fifo_level),
     .clk_io          (clk_io),
@@ -371,7 +373,8 @@ module kariba_core #(
     .read_data    (read_data)
   );
 
-  assign symbol = {sequencer_running, active_branches, 1'b0, symbol_index};
+  // The sequencer keeps its last symbol and mask after a return to start-up, so they are masked here.
+  assign symbol = {sequencer_running, {12{sequencer_running}} & {active_branches, 1'b0, symbol_index}};
 
   reg_file u_regs (
     .spi_sck           (spi_sck),

@@ -115,7 +115,11 @@ module output_fifo (
 
   assign full = (write_pointer[4] != read_pointer_core[4]) & (write_pointer[3:0] == read_pointer_core[3:0]);
 
-  assert property (@(posedge clk_core) !core_fifo_rst_n || !(write && full));
-  assert property (@(posedge clk_io) !io_fifo_rst_n || !(read && read_level == '0));
+  // Immediate assertions, so the file also compiles in simulators without concurrent assertions
+  always @(posedge clk_core)
+    if (core_fifo_rst_n) assert (!(write && full));
+
+  always @(posedge clk_io)
+    if (io_fifo_rst_n) assert (!(read && read_level == '0));
 
 endmodule

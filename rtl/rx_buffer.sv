@@ -120,7 +120,11 @@ module rx_buffer (
   );
 
   // FIFO RULES
-  assert property (@(posedge clk_io) !io_fifo_rst_n || !(write && full));
-  assert property (@(posedge clk_core) !core_fifo_rst_n || !(read && level == '0));
+  // Immediate assertions, so the file also compiles in simulators without concurrent assertions
+  always @(posedge clk_io)
+    if (io_fifo_rst_n) assert (!(write && full));
+
+  always @(posedge clk_core)
+    if (core_fifo_rst_n) assert (!(read && level == '0));
 
 endmodule

@@ -50,6 +50,7 @@ module tx_port (
       case (beat)
         2'd0: begin
           dec_valid <= take;
+          dec_data <= '0;
           if (take) begin
             aligned <= 1'b1;
             beat <= 2'd1;
