@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 runs=(workload interferer bist_pad bist_spi spi reset_chip reset_core reset_io silent_tuner skew_overflow sync_loss)
 if [ $# -gt 0 ]; then

@@ -17,11 +17,15 @@ module spi_host (
 
   initial begin
     sck = 1'b0;
-    cs_n = 1'b1;
+    cs_n = 1'b0;
     mosi = 1'b0;
     errors = 0;
     checking = 1'b0;
     final_edge = 1'b0;
+
+    // A rising chip select, so that flops cleared by it leave their random start state
+    #1.0;
+    cs_n = 1'b1;
   end
 
   task automatic report(input string message);
