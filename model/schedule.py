@@ -48,7 +48,8 @@ class CarrierSchedule:
                 if op.addend and op.addend not in CONSTANTS:
                     ok = ok and self.when(op.addend) <= start
                 if op.dyn:
-                    ok = ok and self.when(op.dyn) <= start + n - 1 + 2
+                    # the extract shift is registered in the cycle before the extract
+                    ok = ok and self.when(op.dyn) <= start + n - 1 + 1
                 lane = None
                 if ok:
                     for candidate in range(self.lanes):
@@ -176,8 +177,9 @@ class InverseSchedule:
                     continue
                 last = k == len(op.terms) - 1
                 if last and op.dyn:
+                    # the extract shift is registered in the cycle before the extract
                     available = self.when(op.dyn)
-                    if available is None or available > cycle + 2:
+                    if available is None or available > cycle + 1:
                         continue
                 op.issue.append(cycle)
                 next_term[op.name] = k + 1
@@ -200,8 +202,8 @@ class InverseSchedule:
         elif name.startswith("R") and name[1] == name[2]:
             trace_done.append(last)
             if len(trace_done) == lp.BRANCHES:
-                # raw sums add in the cycle after the extract, then normalise
-                self.avail["et"] = max(trace_done) + lp.NORM_DELAY + 1
+                # raw sums are stored after the extract, added one cycle later, then normalised
+                self.avail["et"] = max(trace_done) + lp.NORM_DELAY + 2
         else:
             self.avail[name] = last + lp.RESULT_DELAY
             if name.startswith("rm"):

@@ -45,6 +45,21 @@ module carrier_pipeline
     end
   end
 
+  // INTERVAL COUNT
+  // Modulo 12, so every carrier register with one to four copies can rotate on it.
+  logic [3:0] slot;
+  logic [3:0] slot_next;
+
+  assign slot_next = !advance ? slot : (slot == 4'd11) ? 4'd0 : slot + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= slot_next;
+    end
+  end
+
   // CARRIER CONTEXT BY STAGE
   logic [STAGES-1:0]       stage_valid;
   logic [STAGES-1:0]       stage_first;
@@ -56,6 +71,8 @@ module carrier_pipeline
   logic [STAGES-1:0][3:0]  stage_combine;
   logic [STAGES-1:0]       stage_erased;
   logic [STAGES-1:0][7:0]  stage_scale;
+  logic [STAGES-1:0][10:0] stage_location;
+  logic [10:0]             read_location;
   logic [1:0]              reference_phase;
   logic [1:0][3:0]         bank_mask;
   logic [1:0][7:0]         bank_scale;
@@ -80,6 +97,7 @@ module carrier_pipeline
       stage_combine <= '0;
       stage_erased <= '0;
       stage_scale <= '0;
+      stage_location <= '0;
     end else begin
       if (advance) begin
         for (int st = STAGES - 1; st > 0; st--) begin
@@ -93,6 +111,7 @@ module carrier_pipeline
           stage_combine[st] <= stage_combine[st-1];
           stage_erased[st] <= stage_erased[st-1];
           stage_scale[st] <= stage_scale[st-1];
+          stage_location[st] <= stage_location[st-1];
         end
         stage_valid[0] <= 1'b0;
       end
@@ -103,6 +122,7 @@ module carrier_pipeline
         stage_carrier[0] <= carrier_index;
         stage_active[0] <= branch_active;
         stage_estimate[0] <= branch_estimate;
+        stage_location[0] <= read_location;
       end
       // the bank of this subband decides which branches are combined
       if (phase == 4'd3) begin
@@ -119,7 +139,6 @@ module carrier_pipeline
   logic [EXPONENTS-1:0][7:0]       exponent;
   logic [LANES-1:0][31:0]          result;
   logic [DESTINATIONS-1:0]         write;
-  logic [DESTINATIONS-1:0][1:0]    write_lane;
   logic [LANES-1:0][39:0]          raw_i;
   logic [LANES-1:0][39:0]          raw_q;
   logic                            run;
@@ -137,7 +156,6 @@ module carrier_pipeline
     .exponent   (exponent),
     .result     (result),
     .write      (write),
-    .write_lane (write_lane),
     .raw_i      (raw_i),
     .raw_q      (raw_q)
   );
@@ -156,8 +174,9 @@ module carrier_pipeline
     .read           (carrier_valid),
     .read_carrier   (carrier_index),
     .read_estimate  (read_estimate),
+    .read_location  (read_location),
     .write          (estimate_write),
-    .write_carrier  (stage_carrier[WRITEBACK / II]),
+    .write_location (stage_location[WRITEBACK / II]),
     .write_estimate (write_estimate),
     .bist           (bist),
     .bist_fail      (bist_fail[5:0])
@@ -165,7 +184,7 @@ module carrier_pipeline
 
   logic [3:0][STAGES-1:0][31:0] x;
   logic [3:0][STAGES-1:0][31:0] hc;
-  logic [3:0][STAGES-1:0][31:0] ha;
+  logic [3:0][STAGES-1:0][31:0] h;
   logic [3:0][STAGES-1:0][31:0] e;
 
   estimator #(
@@ -174,14 +193,14 @@ module carrier_pipeline
   ) u_estimator (
     .clk             (clk),
     .rst_n           (rst_n),
-    .advance         (advance),
+    .slot            (slot),
+    .slot_next       (slot_next),
     .phase           (phase),
     .carrier_valid   (carrier_valid),
     .carrier_i       (carrier_i),
     .carrier_q       (carrier_q),
     .read_estimate   (read_estimate),
     .combine         (stage_combine[0]),
-    .active          (stage_active[0]),
     .prs             (stage_symbol[0] == 7'd1),
     .prs_phase       (stage_phase[0]),
     .track_active    (stage_active[TRACK_STAGE]),
@@ -192,10 +211,9 @@ module carrier_pipeline
     .cfg_track_shift (cfg_track_shift),
     .result          (result),
     .write           (write),
-    .write_lane      (write_lane),
     .x               (x),
     .hc              (hc),
-    .ha              (ha),
+    .h               (h),
     .e               (e),
     .write_estimate  (write_estimate)
   );
@@ -239,7 +257,6 @@ module carrier_pipeline
     .step          (step),
     .result        (result),
     .write         (write),
-    .write_lane    (write_lane),
     .raw_i         (raw_i),
     .operand       (program_operand),
     .exponent      (program_exponent),
@@ -265,7 +282,6 @@ module carrier_pipeline
     .stage_erased  (stage_erased),
     .stage_carrier (stage_carrier),
     .write         (write),
-    .write_lane    (write_lane),
     .raw_i         (raw_i),
     .raw_q         (raw_q),
     .cfg_cov_shift (cfg_cov_shift),
@@ -295,7 +311,8 @@ module carrier_pipeline
   ) u_combiner (
     .clk           (clk),
     .rst_n         (rst_n),
-    .advance       (advance),
+    .slot          (slot),
+    .slot_next     (slot_next),
     .phase         (phase),
     .bank_write    (bank_write),
     .bank_half     (bank_half),
@@ -312,7 +329,6 @@ module carrier_pipeline
     .stage_phase   (stage_phase),
     .result        (result),
     .write         (write),
-    .write_lane    (write_lane),
     .raw_i         (raw_i),
     .bank          (bank),
     .u             (u),
@@ -337,7 +353,7 @@ module carrier_pipeline
       for (int b = 0; b < 4; b++) begin
         operand[src_x(b, st)] = x[b][st];
         operand[src_hc(b, st)] = hc[b][st];
-        operand[src_ha(b, st)] = ha[b][st];
+        operand[src_ha(b, st)] = stage_active[st][b] ? h[b][st] : 32'd0;
         operand[src_e(b, st)] = e[b][st];
         operand[src_u(b, st)] = u[b][st];
       end

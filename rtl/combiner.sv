@@ -7,7 +7,8 @@ module combiner
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         advance,
+  input  logic [3:0]                   slot,
+  input  logic [3:0]                   slot_next,
   input  logic [3:0]                   phase,
   input  logic                         bank_write,       // inverse of one subband, five words
   input  logic                         bank_half,
@@ -24,7 +25,6 @@ module combiner
   input  logic [STAGES-1:0][1:0]       stage_phase,
   input  logic [LANES-1:0][31:0]       result,
   input  logic [DESTINATIONS-1:0]      write,
-  input  logic [DESTINATIONS-1:0][1:0] write_lane,
   input  logic [LANES-1:0][39:0]       raw_i,
   output logic [STAGES-1:0][9:0][31:0] bank,
   output logic [3:0][STAGES-1:0][31:0] u,
@@ -155,46 +155,46 @@ module combiner
   // LANE RESULTS
   for (genvar b = 0; b < 4; b++) begin : g_u
     lane_register #(
-      .LANES (LANES), .STAGES (STAGES),
+      .LANES (LANES), .STAGES (STAGES), .COPIES (copies_u(LANES)),
       .TARGET0 (dst_u(b, 0)), .TARGET1 (dst_u(b, 1)), .TARGET2 (dst_u(b, 2)), .TARGET3 (dst_u(b, 3))
     ) u_u (
-      .clk (clk), .rst_n (rst_n), .advance (advance),
-      .result (result), .write (write), .write_lane (write_lane), .value (u[b])
+      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+      .result (result), .write (write), .value (u[b])
     );
   end
 
   lane_register #(
-    .LANES (LANES), .STAGES (STAGES),
+    .LANES (LANES), .STAGES (STAGES), .COPIES (copies_zn(LANES)),
     .TARGET0 (dst_zn(0)), .TARGET1 (dst_zn(1)), .TARGET2 (dst_zn(2)), .TARGET3 (dst_zn(3))
   ) u_zn (
-    .clk (clk), .rst_n (rst_n), .advance (advance),
-    .result (result), .write (write), .write_lane (write_lane), .value (zn)
+    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+    .result (result), .write (write), .value (zn)
   );
 
   lane_register #(
-    .LANES (LANES), .STAGES (STAGES),
+    .LANES (LANES), .STAGES (STAGES), .COPIES (copies_a(LANES)),
     .TARGET0 (dst_a(0)), .TARGET1 (dst_a(1)), .TARGET2 (dst_a(2)), .TARGET3 (dst_a(3))
   ) u_a (
-    .clk (clk), .rst_n (rst_n), .advance (advance),
-    .result (result), .write (write), .write_lane (write_lane), .value (a)
+    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+    .result (result), .write (write), .value (a)
   );
 
   lane_register #(
-    .LANES (LANES), .STAGES (STAGES),
+    .LANES (LANES), .STAGES (STAGES), .COPIES (copies_t(LANES)),
     .TARGET0 (dst_t(0)), .TARGET1 (dst_t(1)), .TARGET2 (dst_t(2)), .TARGET3 (dst_t(3))
   ) u_t (
-    .clk (clk), .rst_n (rst_n), .advance (advance),
-    .result (result), .write (write), .write_lane (write_lane), .value (t)
+    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+    .result (result), .write (write), .value (t)
   );
 
   logic [STAGES-1:0][31:0] y;
 
   lane_register #(
-    .LANES (LANES), .STAGES (STAGES),
+    .LANES (LANES), .STAGES (STAGES), .COPIES (copies_y(LANES)),
     .TARGET0 (dst_y(0)), .TARGET1 (dst_y(1)), .TARGET2 (dst_y(2)), .TARGET3 (dst_y(3))
   ) u_y (
-    .clk (clk), .rst_n (rst_n), .advance (advance),
-    .result (result), .write (write), .write_lane (write_lane), .value (y)
+    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+    .result (result), .write (write), .value (y)
   );
 
   // NORMALISER OF G
@@ -210,7 +210,7 @@ module combiner
     end else begin
       for (int st = 0; st < STAGES; st++) begin
         if (write[dst_g(st)]) begin
-          g_lane <= write_lane[dst_g(st)];
+          g_lane <= 2'(lane_of(LANES, dst_g(st)));
         end
       end
     end
@@ -238,20 +238,20 @@ module combiner
   logic [STAGES-1:0][15:0] r0_value;
   logic [STAGES-1:0][31:0] s_value;
 
-  stage_register #(.WIDTH(16), .STAGES(STAGES)) u_gm (
-    .clk (clk), .rst_n (rst_n), .advance (advance),
+  stage_register #(.WIDTH(16), .STAGES(STAGES), .COPIES(copies_gm(LANES))) u_gm (
+    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
     .write (phase == 4'(NORM_AGE % II)), .write_stage (2'((NORM_AGE + 1) / II)),
     .data (g_mantissa), .value (gm_value)
   );
 
-  stage_register #(.WIDTH(8), .STAGES(STAGES)) u_eg (
-    .clk (clk), .rst_n (rst_n), .advance (advance),
+  stage_register #(.WIDTH(8), .STAGES(STAGES), .COPIES(copies_eg(LANES))) u_eg (
+    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
     .write (phase == 4'(NORM_AGE % II)), .write_stage (2'((NORM_AGE + 1) / II)),
     .data (g_shift), .value (eg)
   );
 
-  stage_register #(.WIDTH(16), .STAGES(STAGES)) u_r0 (
-    .clk (clk), .rst_n (rst_n), .advance (advance),
+  stage_register #(.WIDTH(16), .STAGES(STAGES), .COPIES(copies_r0(LANES))) u_r0 (
+    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
     .write (phase == 4'(SEED_AGE % II)), .write_stage (2'((SEED_AGE + 1) / II)),
     .data (reciprocal_seed(gm_value[SEED_AGE / II][13:8])), .value (r0_value)
   );
@@ -290,8 +290,8 @@ module combiner
     end
   end
 
-  stage_register #(.WIDTH(32), .STAGES(STAGES)) u_s (
-    .clk (clk), .rst_n (rst_n), .advance (advance),
+  stage_register #(.WIDTH(32), .STAGES(STAGES), .COPIES(copies_s(LANES))) u_s (
+    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
     .write (phase == 4'(SLICE_AGE % II)), .write_stage (2'((SLICE_AGE + 1) / II)),
     .data (decision), .value (s_value)
   );

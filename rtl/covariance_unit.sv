@@ -14,7 +14,6 @@ module covariance_unit
   input  logic [STAGES-1:0]            stage_erased,
   input  logic [STAGES-1:0][10:0]      stage_carrier,
   input  logic [DESTINATIONS-1:0]      write,
-  input  logic [DESTINATIONS-1:0][1:0] write_lane,
   input  logic [LANES-1:0][39:0]       raw_i,
   input  logic [LANES-1:0][39:0]       raw_q,
   input  logic [3:0]                   cfg_cov_shift,
@@ -43,43 +42,22 @@ module covariance_unit
 
   // PRODUCT ARRIVALS
   // The raw result is registered in the lane at the end of the extract cycle.
-  logic [9:0]       hit;
-  logic [9:0][1:0]  hit_lane;
-  logic [9:0][1:0]  hit_stage;
-  logic [9:0]       arrive;
-  logic [9:0][1:0]  arrive_lane;
-  logic [9:0][1:0]  arrive_stage;
-
-  always_comb begin
-    hit = '0;
-    hit_lane = '0;
-    hit_stage = '0;
-    for (int n = 0; n < 10; n++) begin
-      for (int st = 0; st < STAGES; st++) begin
-        if (write[dst_c(n, st)]) begin
-          hit[n] = 1'b1;
-          hit_lane[n] = write_lane[dst_c(n, st)];
-          hit_stage[n] = 2'(st);
-        end
-      end
-    end
-  end
+  // Every product has a fixed lane and carrier stage in the schedule.
+  logic [9:0] arrive;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrive <= '0;
-      arrive_lane <= '0;
-      arrive_stage <= '0;
     end else begin
-      arrive <= hit;
-      arrive_lane <= hit_lane;
-      arrive_stage <= hit_stage;
+      for (int n = 0; n < 10; n++) begin
+        arrive[n] <= write[dst_c(n, stage_of_c(LANES, n))];
+      end
     end
   end
 
   // AVERAGING ENGINE
   typedef enum logic [3:0] {
-    IDLE, EXPONENT_READ, EXPONENT_WAIT, WORD_READ, WORD_WAIT, UPDATE, NORMALISE, WORD_WRITE,
+    IDLE, EXPONENT_READ, EXPONENT_WAIT, WORD_READ, WORD_WAIT, UPDATE, NORMALISE, PACK, WORD_WRITE,
     EXPONENT_WRITE
   } state_t;
 
@@ -149,15 +127,12 @@ module covariance_unit
   logic        port_write;
   logic [8:0]  port_address;
   logic [63:0] port_data;
-  logic [63:0] out_word_data;
+  logic [15:0] packed_value;
 
-  always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      out_word_data[16*v +: 16] = clip16(28'((29'($signed(sums[parity][{word, 2'(v)}]))
-                                  + (new_exponent == 4'd0 ? 29'sd0 : (29'sd1 <<< (new_exponent - 4'd1))))
-                                  >>> new_exponent));
-    end
-  end
+  // one mantissa per cycle, packed into the buffer before its word is written
+  assign packed_value = clip16(28'((29'($signed(sums[parity][value_index]))
+                               + (new_exponent == 4'd0 ? 29'sd0 : (29'sd1 <<< (new_exponent - 4'd1))))
+                               >>> new_exponent));
 
   // LOADER FOR THE INVERSE
   logic [2:0] load_count;
@@ -192,7 +167,7 @@ module covariance_unit
           port_enable = 1'b1;
           port_write = 1'b1;
           port_address = {subband, word};
-          port_data = out_word_data;
+          port_data = buffer;
         end
         EXPONENT_WRITE: begin
           port_enable = 1'b1;
@@ -273,13 +248,13 @@ module covariance_unit
     end else begin
       // products of e e^H
       for (int n = 0; n < 10; n++) begin
-        if (arrive[n] && stage_valid[arrive_stage[n]] && !stage_first[arrive_stage[n]]
-            && !stage_erased[arrive_stage[n]]) begin
-          sums[stage_carrier[arrive_stage[n]][4]][INDEX_I[n]]
-            <= sums[stage_carrier[arrive_stage[n]][4]][INDEX_I[n]] + 28'(raw_i[arrive_lane[n]]);
+        if (arrive[n] && stage_valid[stage_of_c(LANES, n)] && !stage_first[stage_of_c(LANES, n)]
+            && !stage_erased[stage_of_c(LANES, n)]) begin
+          sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_I[n]]
+            <= sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_I[n]] + 28'(raw_i[lane_of(LANES, dst_c(n, stage_of_c(LANES, n)))]);
           if (COMPLEX[n]) begin
-            sums[stage_carrier[arrive_stage[n]][4]][INDEX_Q[n]]
-              <= sums[stage_carrier[arrive_stage[n]][4]][INDEX_Q[n]] + 28'(raw_q[arrive_lane[n]]);
+            sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_Q[n]]
+              <= sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_Q[n]] + 28'(raw_q[lane_of(LANES, dst_c(n, stage_of_c(LANES, n)))]);
           end
         end
       end
@@ -336,14 +311,20 @@ module covariance_unit
         NORMALISE: begin
           new_exponent <= (top_bit > 5'd13) ? 4'(top_bit - 5'd13) : 4'd0;
           word <= '0;
-          state <= WORD_WRITE;
+          slot <= '0;
+          state <= PACK;
+        end
+        PACK: begin
+          buffer[16*slot +: 16] <= packed_value;
+          slot <= slot + 2'd1;
+          if (slot == 2'd3) begin
+            state <= WORD_WRITE;
+          end
         end
         WORD_WRITE: begin
           if (!load_reading) begin
             word <= word + 2'd1;
-            if (word == 2'd3) begin
-              state <= EXPONENT_WRITE;
-            end
+            state <= (word == 2'd3) ? EXPONENT_WRITE : PACK;
           end
         end
         EXPONENT_WRITE: begin

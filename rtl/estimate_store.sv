@@ -6,28 +6,29 @@ module estimate_store (
   input  logic                  read,            // carrier context cycle
   input  logic [10:0]           read_carrier,
   output logic [127:0]          read_estimate,   // second cycle after the read, branch b at [32*b +: 32]
+  output logic [10:0]           read_location,   // {pair, address} of the read, for the write-back
   input  logic                  write,
-  input  logic [10:0]           write_carrier,
+  input  logic [10:0]           write_location,
   input  logic [127:0]          write_estimate,
   input  kariba_pkg::bist_bus_t bist,
   output logic [5:0]            bist_fail
 );
 
   // ADDRESS AND PAIR
-  // k div 3 as (k x 683) >> 11, exact for k below 1,536
+  // k div 3 as (k x 683) >> 11, exact for k below 1,536. The write-back
+  // reuses the location that the carrier context carried from the read.
   logic [8:0]  read_address;
   logic [1:0]  read_pair;
   logic [8:0]  write_address;
   logic [1:0]  write_pair;
   logic [21:0] read_product;
-  logic [21:0] write_product;
 
   assign read_product = read_carrier * 11'd683;
   assign read_address = read_product[19:11];
   assign read_pair = 2'(read_carrier - 11'(read_address) * 11'd3);
-  assign write_product = write_carrier * 11'd683;
-  assign write_address = write_product[19:11];
-  assign write_pair = 2'(write_carrier - 11'(write_address) * 11'd3);
+  assign read_location = {read_pair, read_address};
+  assign write_address = write_location[8:0];
+  assign write_pair = write_location[10:9];
 
   // MACROS
   logic [5:0][63:0] macro_data;

@@ -7,14 +7,14 @@ module estimator
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         advance,
+  input  logic [3:0]                   slot,
+  input  logic [3:0]                   slot_next,
   input  logic [3:0]                   phase,
   input  logic                         carrier_valid,
   input  logic [47:0]                  carrier_i,
   input  logic [47:0]                  carrier_q,
   input  logic [127:0]                 read_estimate,
   input  logic [3:0]                   combine,          // stage 0, from age 3
-  input  logic [3:0]                   active,           // stage 0
   input  logic                         prs,              // stage 0
   input  logic [1:0]                   prs_phase,        // stage 0, from age 3
   input  logic [3:0]                   track_active,     // stage of the write-back
@@ -25,10 +25,9 @@ module estimator
   input  logic [3:0]                   cfg_track_shift,
   input  logic [LANES-1:0][31:0]       result,
   input  logic [DESTINATIONS-1:0]      write,
-  input  logic [DESTINATIONS-1:0][1:0] write_lane,
   output logic [3:0][STAGES-1:0][31:0] x,
   output logic [3:0][STAGES-1:0][31:0] hc,
-  output logic [3:0][STAGES-1:0][31:0] ha,
+  output logic [3:0][STAGES-1:0][31:0] h,                // stored estimate
   output logic [3:0][STAGES-1:0][31:0] e,
   output logic [127:0]                 write_estimate
 );
@@ -70,53 +69,48 @@ module estimator
   endfunction
 
   // CARRIER SAMPLES
-  logic [3:0][31:0] x_new;
   logic [3:0][31:0] h_stored;
 
   for (genvar b = 0; b < 4; b++) begin : g_branch
-    logic [STAGES-1:0][31:0] stored;
+    logic [STAGES-1:0][23:0] sample;
     logic [31:0] least_squares;
     logic [31:0] hc_new;
-    logic [31:0] ha_new;
 
-    assign x_new[b] = {carrier_i[12*b+11], carrier_i[12*b +: 12], 3'b000,
-                       carrier_q[12*b+11], carrier_q[12*b +: 12], 3'b000};
-
-    stage_register #(.WIDTH(32), .STAGES(STAGES)) u_x (
-      .clk (clk), .rst_n (rst_n), .advance (advance),
-      .write (carrier_valid), .write_stage (2'd0), .data (x_new[b]), .value (x[b])
+    // x keeps its 12 received bits of I and Q
+    stage_register #(.WIDTH(24), .STAGES(STAGES), .COPIES(copies_x(LANES))) u_x (
+      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+      .write (carrier_valid), .write_stage (2'd0),
+      .data ({carrier_i[12*b +: 12], carrier_q[12*b +: 12]}), .value (sample)
     );
+
+    for (genvar st = 0; st < STAGES; st++) begin : g_stage
+      assign x[b][st] = {sample[st][23], sample[st][23:12], 3'b000, sample[st][11], sample[st][11:0], 3'b000};
+    end
 
     // LS estimate x conj(p) is a quarter-turn rotation
     assign least_squares = rotate_back(x[b][0], prs_phase);
     assign hc_new = combine[b] ? (prs ? least_squares : read_estimate[32*b +: 32]) : 32'd0;
-    assign ha_new = active[b] ? read_estimate[32*b +: 32] : 32'd0;
 
-    stage_register #(.WIDTH(32), .STAGES(STAGES)) u_hc (
-      .clk (clk), .rst_n (rst_n), .advance (advance),
+    stage_register #(.WIDTH(32), .STAGES(STAGES), .COPIES(copies_hc(LANES))) u_hc (
+      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
       .write (phase == 4'd4), .write_stage (2'd0), .data (hc_new), .value (hc[b])
     );
 
-    stage_register #(.WIDTH(32), .STAGES(STAGES)) u_ha (
-      .clk (clk), .rst_n (rst_n), .advance (advance),
-      .write (phase == 4'd4), .write_stage (2'd0), .data (ha_new), .value (ha[b])
-    );
-
-    // the stored estimate itself, for branches that are not updated
-    stage_register #(.WIDTH(32), .STAGES(STAGES)) u_h (
-      .clk (clk), .rst_n (rst_n), .advance (advance),
+    // the stored estimate, masked by the active branches where it is an operand
+    stage_register #(.WIDTH(32), .STAGES(STAGES), .COPIES(copies_h(LANES))) u_h (
+      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
       .write (phase == 4'd4), .write_stage (2'd0), .data (read_estimate[32*b +: 32]),
-      .value (stored)
+      .value (h[b])
     );
-    assign h_stored[b] = stored[TRACK_STAGE];
+    assign h_stored[b] = h[b][TRACK_STAGE];
 
     // RESIDUAL
     lane_register #(
-      .LANES (LANES), .STAGES (STAGES),
+      .LANES (LANES), .STAGES (STAGES), .COPIES (copies_e(LANES)),
       .TARGET0 (dst_e(b, 0)), .TARGET1 (dst_e(b, 1)), .TARGET2 (dst_e(b, 2)), .TARGET3 (dst_e(b, 3))
     ) u_e (
-      .clk (clk), .rst_n (rst_n), .advance (advance),
-      .result (result), .write (write), .write_lane (write_lane), .value (e[b])
+      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+      .result (result), .write (write), .value (e[b])
     );
 
     // TRACKING

@@ -22,7 +22,6 @@ module inverse_unit
   output logic [5:0]                   step,
   input  logic [LANES-1:0][31:0]       result,
   input  logic [DESTINATIONS-1:0]      write,
-  input  logic [DESTINATIONS-1:0][1:0] write_lane,
   input  logic [LANES-1:0][39:0]       raw_i,
   output logic [SOURCES-1:0][31:0]     operand,
   output logic [4:0][7:0]              exponent,         // e0..e3, et
@@ -121,11 +120,32 @@ module inverse_unit
     return value[15:0];
   endfunction
 
-  function automatic logic signed [40:0] round_shift(input logic signed [39:0] value,
-                                                     input logic signed [7:0] shift);
-    logic signed [56:0] wide;
-    wide = 57'(value) <<< 16;
-    return 41'((((wide >>> (shift + 8'sd15)) + 57'sd1) >>> 1));
+  // clip16 of the rounded shift (value + 2^(shift-1)) >> shift, or value << -shift.
+  // Only 19 bits of value 2^(1 - shift) are formed, and a value that needs more
+  // saturates by its sign.
+  function automatic logic [15:0] round_saturate(input logic signed [39:0] value,
+                                                 input logic signed [7:0] shift);
+    logic signed [55:0] padded;
+    logic signed [18:0] field;
+    logic signed [18:0] rounded;
+    logic [38:0]        changes;
+    logic               overflow;
+    padded = {value, 16'd0};
+    field = 19'(padded >>> 6'(shift + 8'sd15));
+    changes = value[38:0] ^ value[39:1];
+    overflow = 1'b0;
+    for (int bit_index = 0; bit_index < 39; bit_index++) begin
+      if (bit_index >= int'(shift) + 16 && changes[bit_index]) begin
+        overflow = 1'b1;
+      end
+    end
+    rounded = (field + 19'sd1) >>> 1;
+    if (overflow) begin
+      return value[39] ? 16'h8000 : 16'h7FFF;
+    end else if (!(&rounded[18:15] | ~|rounded[18:15])) begin
+      return rounded[18] ? 16'h8000 : 16'h7FFF;
+    end
+    return rounded[15:0];
   endfunction
 
   function automatic logic [5:0] leading_one(input logic signed [39:0] value);
@@ -140,7 +160,7 @@ module inverse_unit
   endfunction
 
   // SEQUENCE
-  typedef enum logic [2:0] {IDLE, LOAD, READY, RUN, STORE, FETCH} state_t;
+  typedef enum logic [2:0] {IDLE, LOAD, READY, RUN, ROUND, STORE, FETCH} state_t;
 
   state_t      state;
   logic [6:0]  target;
@@ -179,17 +199,27 @@ module inverse_unit
   end
 
   // LANE RESULTS
-  logic [NAMES-1:0][31:0] value;
+  // Values whose lifetimes do not overlap share a working register.
+  localparam int REGISTERS = inverse_registers(LANES);
+
+  logic [REGISTERS-1:0][31:0] working;
+  logic [NAMES-1:0][31:0]     value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      value <= '0;
+      working <= '0;
     end else begin
       for (int n = 0; n < NAMES; n++) begin
         if (write[TARGET[n]]) begin
-          value[n] <= result[write_lane[TARGET[n]]];
+          working[inverse_register(LANES, n)] <= result[lane_of(LANES, TARGET[n])];
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < NAMES; n++) begin
+      value[n] = working[inverse_register(LANES, n)];
     end
   end
 
@@ -202,11 +232,10 @@ module inverse_unit
   logic signed [39:0] pivot_raw;
   logic signed [7:0]  pivot_shift;
   logic [15:0]        pivot_mantissa;
-  logic [3:0][15:0]   dm;
+  logic [15:0]        dm;                   // pivots are normalised one after another
   logic [3:0][7:0]    pivot_exponent;
-  logic [3:0][31:0]   seed;
+  logic [31:0]        seed;
   logic               seed_now;
-  logic [1:0]         seed_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,7 +246,7 @@ module inverse_unit
       for (int j = 0; j < 3; j++) begin
         if (write[PIVOT[j]]) begin
           pivot_hit[j] <= 1'b1;
-          pivot_lane <= write_lane[PIVOT[j]];
+          pivot_lane <= 2'(lane_of(LANES, PIVOT[j]));
         end
       end
     end
@@ -246,82 +275,112 @@ module inverse_unit
       pivot_exponent <= '0;
       seed <= '0;
       seed_now <= 1'b0;
-      seed_index <= '0;
     end else begin
       seed_now <= pivot_now;
-      seed_index <= pivot_index;
       if (pivot_now) begin
-        dm[pivot_index] <= pivot_mantissa;
+        dm <= pivot_mantissa;
         pivot_exponent[pivot_index] <= (8'sd15 - pivot_shift) >>> 1;
       end
       if (seed_now) begin
-        seed[seed_index] <= rsqrt_seed(dm[seed_index][14:9]);
+        seed <= rsqrt_seed(dm[14:9]);
       end
     end
   end
 
   // DIAGONAL OF W
-  logic [3:0]       rm_hit;
-  logic [3:0][15:0] w_diagonal;
+  // rm and its shift are captured as the lane extracts it, and the rounding
+  // takes the next cycle. The rm values leave the lanes in different cycles,
+  // so one shifter serves all four.
+  logic              rm_ready;
+  logic [1:0]        rm_index;
+  logic [15:0]       rm_value;
+  logic signed [7:0] rm_shift;
+  logic [3:0][15:0]  w_diagonal;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rm_hit <= '0;
+      rm_ready <= 1'b0;
+      rm_index <= '0;
+      rm_value <= '0;
+      rm_shift <= '0;
       w_diagonal <= '0;
     end else begin
+      rm_ready <= 1'b0;
       for (int j = 0; j < 4; j++) begin
-        rm_hit[j] <= write[TARGET[4 + j]];
-        if (rm_hit[j]) begin
-          w_diagonal[j] <= clip16(round_shift(40'($signed(value[4 + j][31:16])),
-                                              8'sd3 - $signed(pivot_exponent[j])));
+        if (write[TARGET[4 + j]]) begin
+          rm_ready <= 1'b1;
+          rm_index <= 2'(j);
+          rm_value <= result[lane_of(LANES, TARGET[4 + j])][31:16];
+          rm_shift <= 8'sd3 - $signed(pivot_exponent[j]);
         end
+      end
+      if (rm_ready) begin
+        w_diagonal[rm_index] <= round_saturate(40'($signed(rm_value)), rm_shift);
       end
     end
   end
 
   // TRACE AND DIAGONAL OF THE INVERSE
+  // The four diagonal sums leave the lanes in different cycles. Each is
+  // stored as it arrives and added to the trace in the next cycle. After the
+  // program each sum is rounded in place, one per cycle, with the exponent of
+  // the trace.
   logic [3:0]            diagonal_hit;
   logic [3:0][1:0]       diagonal_lane;
+  logic [1:0]            diagonal_index;
+  logic                  diagonal_pending;
+  logic [1:0]            pending_index;
   logic [3:0][39:0]      diagonal_raw;
   logic signed [41:0]    trace;
   logic [2:0]            diagonal_count;
   logic signed [7:0]     trace_exponent;
-  logic                  trace_ready;
+  logic                  rounding;
+  logic [1:0]            round_index;
+
+  always_comb begin
+    diagonal_index = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (diagonal_hit[j]) begin
+        diagonal_index = 2'(j);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       diagonal_hit <= '0;
       diagonal_lane <= '0;
+      diagonal_pending <= 1'b0;
+      pending_index <= '0;
       diagonal_raw <= '0;
       trace <= '0;
       diagonal_count <= '0;
       trace_exponent <= '0;
-      trace_ready <= 1'b0;
     end else begin
-      trace_ready <= 1'b0;
       for (int j = 0; j < 4; j++) begin
         diagonal_hit[j] <= write[DIAGONAL[j]];
-        diagonal_lane[j] <= write_lane[DIAGONAL[j]];
+        diagonal_lane[j] <= 2'(lane_of(LANES, DIAGONAL[j]));
+      end
+      diagonal_pending <= |diagonal_hit;
+      pending_index <= diagonal_index;
+      if (|diagonal_hit) begin
+        diagonal_raw[diagonal_index] <= raw_i[diagonal_lane[diagonal_index]];
       end
       if (program_start) begin
         trace <= '0;
         diagonal_count <= '0;
       end else begin
-        for (int j = 0; j < 4; j++) begin
-          if (diagonal_hit[j]) begin
-            diagonal_raw[j] <= raw_i[diagonal_lane[j]];
-          end
+        if (diagonal_pending) begin
+          trace <= trace + 42'($signed(diagonal_raw[pending_index]));
+          diagonal_count <= diagonal_count + 3'd1;
         end
-        trace <= trace + (diagonal_hit[0] ? 42'($signed(raw_i[diagonal_lane[0]])) : 42'sd0)
-                       + (diagonal_hit[1] ? 42'($signed(raw_i[diagonal_lane[1]])) : 42'sd0)
-                       + (diagonal_hit[2] ? 42'($signed(raw_i[diagonal_lane[2]])) : 42'sd0)
-                       + (diagonal_hit[3] ? 42'($signed(raw_i[diagonal_lane[3]])) : 42'sd0);
-        diagonal_count <= diagonal_count + 3'(diagonal_hit[0]) + 3'(diagonal_hit[1])
-                        + 3'(diagonal_hit[2]) + 3'(diagonal_hit[3]);
         if (diagonal_count == 3'd4) begin
           trace_exponent <= 8'(leading_one(trace[39:0])) - 8'sd14;
           diagonal_count <= 3'd5;
         end
+      end
+      if (rounding) begin
+        diagonal_raw[round_index][15:0] <= round_saturate(diagonal_raw[round_index], trace_exponent);
       end
     end
   end
@@ -336,9 +395,9 @@ module inverse_unit
       operand[SOURCE[n]] = value[n];
     end
     for (int j = 0; j < 4; j++) begin
-      operand[DM_SOURCE[j]] = {dm[j], 16'd0};
-      operand[RS_SOURCE[j]] = {seed[j][31:16], 16'd0};
-      operand[Q_SOURCE[j]] = {seed[j][15:0], 16'd0};
+      operand[DM_SOURCE[j]] = {dm, 16'd0};
+      operand[RS_SOURCE[j]] = {seed[31:16], 16'd0};
+      operand[Q_SOURCE[j]] = {seed[15:0], 16'd0};
       operand[W_DIAGONAL[j]] = {w_diagonal[j], 16'd0};
     end
     for (int j = 0; j < 4; j++) begin
@@ -358,14 +417,15 @@ module inverse_unit
   logic [1:0][2:0] fetch_word;
   logic signed [7:0] scale;
 
+  assign rounding = (state == ROUND);
+  assign round_index = word_count[1:0];
+
   assign scale = trace_exponent - 8'($signed({1'b0, cov_exponent}));
 
   always_comb begin
     case (word_count)
-      3'd0: inverse_word = {clip16(round_shift(diagonal_raw[3], trace_exponent)),
-                            clip16(round_shift(diagonal_raw[2], trace_exponent)),
-                            clip16(round_shift(diagonal_raw[1], trace_exponent)),
-                            clip16(round_shift(diagonal_raw[0], trace_exponent))};
+      3'd0: inverse_word = {diagonal_raw[3][15:0], diagonal_raw[2][15:0], diagonal_raw[1][15:0],
+                            diagonal_raw[0][15:0]};
       3'd1: inverse_word = {value[30][15:0], value[30][31:16], value[29][15:0], value[29][31:16]};
       3'd2: inverse_word = {value[32][15:0], value[32][31:16], value[31][15:0], value[31][31:16]};
       3'd3: inverse_word = {value[34][15:0], value[34][31:16], value[33][15:0], value[33][31:16]};
@@ -442,8 +502,15 @@ module inverse_unit
             if (step == 6'(STEPS - 1)) begin
               run <= 1'b0;
               word_count <= '0;
-              state <= STORE;
+              state <= ROUND;
             end
+          end
+        end
+        ROUND: begin
+          word_count <= word_count + 3'd1;
+          if (word_count == 3'd3) begin
+            word_count <= '0;
+            state <= STORE;
           end
         end
         STORE: begin

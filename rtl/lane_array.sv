@@ -1,4 +1,4 @@
-// Complex multiply-accumulate lanes with the operand crossbar and microcode table.
+// Complex multiply-accumulate lanes with the operand crossbar and registered microcode table.
 module lane_array
   import lane_microcode_pkg::*;
 #(
@@ -6,42 +6,30 @@ module lane_array
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic [3:0]                      phase,          // slot phase of the issue cycle
+  input  logic [3:0]                      phase,          // slot phase
   input  logic                            run,            // inverse program running
   input  logic [5:0]                      step,           // interval of the inverse program
   input  logic [SOURCES-1:0][31:0]        operand,
   input  logic [EXPONENTS-1:0][7:0]       exponent,
   output logic [LANES-1:0][31:0]          result,         // extract cycle
-  output logic [DESTINATIONS-1:0]         write,
-  output logic [DESTINATIONS-1:0][1:0]    write_lane,
+  output logic [DESTINATIONS-1:0]         write,          // lane_of() names the lane
   output logic [LANES-1:0][39:0]          raw_i,          // cycle after the extract
   output logic [LANES-1:0][39:0]          raw_q
 );
-
-  // MICROCODE KEYS
-  // Every table is keyed by the cycle in which its stage acts, so all three
-  // stages look up the current phase and program step.
-  logic [2:0]      key_run;
-  logic [2:0][5:0] key_step;
-  logic [2:0][3:0] key_phase;
-
-  assign key_run = {3{run}};
-  assign key_step = {3{step}};
-  assign key_phase = {3{phase}};
 
   // MICROCODE AND CROSSBAR
   logic [LANES-1:0][31:0] operand_a;
   logic [LANES-1:0][31:0] operand_b;
   logic [LANES-1:0]       product_valid;
-  logic [LANES-1:0]       first;
-  logic [LANES-1:0]       inverse;
   logic [LANES-1:0]       conj_a;
   logic [LANES-1:0]       conj_b;
   logic [LANES-1:0]       negate;
   logic [LANES-1:0][31:0] addend;
-  logic [LANES-1:0][4:0]  addend_shift;
+  logic [LANES-1:0][1:0]  addend_shift;
   logic [LANES-1:0]       addend_negate;
   logic [LANES-1:0]       addend_conj;
+  logic [LANES-1:0]       first;
+  logic [LANES-1:0]       inverse;
   logic [LANES-1:0]       extract_valid;
   logic [LANES-1:0][7:0]  extract_shift;
   logic [LANES-1:0]       extract_narrow;
@@ -50,9 +38,11 @@ module lane_array
   lane_microcode #(
     .LANES (LANES)
   ) u_microcode (
-    .run            (key_run),
-    .step           (key_step),
-    .phase          (key_phase),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .run            (run),
+    .step           (step),
+    .phase          (phase),
     .operand        (operand),
     .exponent       (exponent),
     .operand_a      (operand_a),
@@ -71,8 +61,7 @@ module lane_array
     .extract_shift  (extract_shift),
     .extract_narrow (extract_narrow),
     .extract_raw    (extract_raw),
-    .write          (write),
-    .write_lane     (write_lane)
+    .write          (write)
   );
 
   // LANES

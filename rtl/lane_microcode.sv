@@ -4,3459 +4,4151 @@ module lane_microcode
 #(
   parameter int LANES = 3
 ) (
-  input  logic [2:0]                run,              // inverse program at issue, accumulate, extract
-  input  logic [2:0][5:0]           step,
-  input  logic [2:0][3:0]           phase,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      run,              // inverse program running
+  input  logic [5:0]                step,
+  input  logic [3:0]                phase,
   input  logic [SOURCES-1:0][31:0]  operand,
   input  logic [EXPONENTS-1:0][7:0] exponent,
-  output logic [LANES-1:0][31:0]    operand_a,
+  output logic [LANES-1:0][31:0]    operand_a,        // issue cycle
   output logic [LANES-1:0][31:0]    operand_b,
   output logic [LANES-1:0]          product_valid,
-  output logic [LANES-1:0]          first,
-  output logic [LANES-1:0]          inverse,
   output logic [LANES-1:0]          conj_a,
   output logic [LANES-1:0]          conj_b,
   output logic [LANES-1:0]          negate,
   output logic [LANES-1:0][31:0]    addend,
-  output logic [LANES-1:0][4:0]     addend_shift,
+  output logic [LANES-1:0][1:0]     addend_shift,     // index into ADDEND_SHIFT
   output logic [LANES-1:0]          addend_negate,
   output logic [LANES-1:0]          addend_conj,
-  output logic [LANES-1:0]          extract_valid,
+  output logic [LANES-1:0]          first,            // accumulate cycle
+  output logic [LANES-1:0]          inverse,
+  output logic [LANES-1:0]          extract_valid,    // extract cycle
   output logic [LANES-1:0][7:0]     extract_shift,
   output logic [LANES-1:0]          extract_narrow,
   output logic [LANES-1:0]          extract_raw,
-  output logic [DESTINATIONS-1:0]   write,
-  output logic [DESTINATIONS-1:0][1:0] write_lane
+  output logic [DESTINATIONS-1:0]   write            // lane_of() names the lane
 );
 
   // Both tables are elaborated; LANES selects one of them.
   generate
     if (LANES == 4) begin : g_four
-      // ISSUE
-      always_comb begin
-        operand_a = '0;
-        operand_b = '0;
-        product_valid = '0;
-        case (phase[0])
-          4'd0: begin
-            operand_a[0] = operand[SRC_A_S2];
-            operand_b[0] = operand[SRC_T_S2];
-            product_valid[0] = 1'b1;
-            operand_a[2] = operand[SRC_HC0_S1];
-            operand_b[2] = operand[SRC_U0_S1];
-            product_valid[2] = 1'b1;
-            operand_a[3] = operand[SRC_BANK33_S1];
-            operand_b[3] = operand[SRC_HC3_S1];
-            product_valid[3] = 1'b1;
-          end
-          4'd1: begin
-            operand_a[1] = operand[SRC_E1_S3];
-            operand_b[1] = operand[SRC_E1_S3];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_HC1_S1];
-            operand_b[2] = operand[SRC_U1_S1];
-            product_valid[2] = 1'b1;
-            operand_a[3] = operand[SRC_E1_S3];
-            operand_b[3] = operand[SRC_E2_S3];
-            product_valid[3] = 1'b1;
-          end
-          4'd2: begin
-            operand_a[1] = operand[SRC_E1_S3];
-            operand_b[1] = operand[SRC_E3_S3];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_HC2_S1];
-            operand_b[2] = operand[SRC_U2_S1];
-            product_valid[2] = 1'b1;
-            operand_a[3] = operand[SRC_E2_S3];
-            operand_b[3] = operand[SRC_E2_S3];
-            product_valid[3] = 1'b1;
-          end
-          4'd3: begin
-            operand_a[0] = operand[SRC_U0_S1];
-            operand_b[0] = operand[SRC_X0_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_E2_S3];
-            operand_b[1] = operand[SRC_E3_S3];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_HC3_S1];
-            operand_b[2] = operand[SRC_U3_S1];
-            product_valid[2] = 1'b1;
-            operand_a[3] = operand[SRC_E3_S3];
-            operand_b[3] = operand[SRC_E3_S3];
-            product_valid[3] = 1'b1;
-          end
-          4'd4: begin
-            operand_a[0] = operand[SRC_U1_S1];
-            operand_b[0] = operand[SRC_X1_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_X0_S2];
-            operand_b[1] = operand[SRC_S_S2];
-            product_valid[1] = 1'b1;
-            operand_a[3] = operand[SRC_X1_S2];
-            operand_b[3] = operand[SRC_S_S2];
-            product_valid[3] = 1'b1;
-          end
-          4'd5: begin
-            operand_a[0] = operand[SRC_U2_S1];
-            operand_b[0] = operand[SRC_X2_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK00_S0];
-            operand_b[1] = operand[SRC_HC0_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_X2_S2];
-            operand_b[2] = operand[SRC_S_S2];
-            product_valid[2] = 1'b1;
-            operand_a[3] = operand[SRC_BANK01_S0];
-            operand_b[3] = operand[SRC_HC0_S0];
-            product_valid[3] = 1'b1;
-          end
-          4'd6: begin
-            operand_a[0] = operand[SRC_U3_S1];
-            operand_b[0] = operand[SRC_X3_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK01_S0];
-            operand_b[1] = operand[SRC_HC1_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_X3_S2];
-            operand_b[2] = operand[SRC_S_S2];
-            product_valid[2] = 1'b1;
-            operand_a[3] = operand[SRC_BANK11_S0];
-            operand_b[3] = operand[SRC_HC1_S0];
-            product_valid[3] = 1'b1;
-          end
-          4'd7: begin
-            operand_a[1] = operand[SRC_BANK02_S0];
-            operand_b[1] = operand[SRC_HC2_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_E0_S2];
-            operand_b[2] = operand[SRC_E0_S2];
-            product_valid[2] = 1'b1;
-            operand_a[3] = operand[SRC_BANK12_S0];
-            operand_b[3] = operand[SRC_HC2_S0];
-            product_valid[3] = 1'b1;
-          end
-          4'd8: begin
-            operand_a[0] = operand[SRC_BANK02_S0];
-            operand_b[0] = operand[SRC_HC0_S0];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK03_S0];
-            operand_b[1] = operand[SRC_HC3_S0];
-            product_valid[1] = 1'b1;
-            operand_a[3] = operand[SRC_BANK13_S0];
-            operand_b[3] = operand[SRC_HC3_S0];
-            product_valid[3] = 1'b1;
-          end
-          4'd9: begin
-            operand_a[0] = operand[SRC_BANK12_S0];
-            operand_b[0] = operand[SRC_HC1_S0];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_ZN_S1];
-            operand_b[1] = operand[SRC_R0_S1];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_GM_S1];
-            operand_b[2] = operand[SRC_R0_S1];
-            product_valid[2] = 1'b1;
-            operand_a[3] = operand[SRC_BANK03_S0];
-            operand_b[3] = operand[SRC_HC0_S0];
-            product_valid[3] = 1'b1;
-          end
-          4'd10: begin
-            operand_a[0] = operand[SRC_BANK22_S0];
-            operand_b[0] = operand[SRC_HC2_S0];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_E0_S2];
-            operand_b[1] = operand[SRC_E1_S2];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_E0_S2];
-            operand_b[2] = operand[SRC_E2_S2];
-            product_valid[2] = 1'b1;
-            operand_a[3] = operand[SRC_BANK13_S0];
-            operand_b[3] = operand[SRC_HC1_S0];
-            product_valid[3] = 1'b1;
-          end
-          4'd11: begin
-            operand_a[0] = operand[SRC_BANK23_S0];
-            operand_b[0] = operand[SRC_HC3_S0];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_E0_S2];
-            operand_b[1] = operand[SRC_E3_S2];
-            product_valid[1] = 1'b1;
-            operand_a[3] = operand[SRC_BANK23_S0];
-            operand_b[3] = operand[SRC_HC2_S0];
-            product_valid[3] = 1'b1;
-          end
-          default: ;
-        endcase
-        if (run[0]) case ({step[0], phase[0]})
-          {6'd0, 4'd2}: begin
-            operand_a[0] = operand[SRC_DM0];
-            operand_b[0] = operand[SRC_Q0];
-            product_valid[0] = 1'b1;
-          end
-          {6'd0, 4'd7}: begin
-            operand_a[0] = operand[SRC_RS0];
-            operand_b[0] = operand[SRC_TQ0];
-            product_valid[0] = 1'b1;
-          end
-          {6'd0, 4'd11}: begin
-            operand_a[2] = operand[SRC_A01];
-            operand_b[2] = operand[SRC_RM0];
-            product_valid[2] = 1'b1;
-          end
-          {6'd1, 4'd0}: begin
-            operand_a[1] = operand[SRC_A02];
-            operand_b[1] = operand[SRC_RM0];
-            product_valid[1] = 1'b1;
-          end
-          {6'd1, 4'd1}: begin
-            operand_a[0] = operand[SRC_A03];
-            operand_b[0] = operand[SRC_RM0];
-            product_valid[0] = 1'b1;
-          end
-          {6'd1, 4'd2}: begin
-            operand_a[0] = operand[SRC_L10];
-            operand_b[0] = operand[SRC_W00];
-            product_valid[0] = 1'b1;
-          end
-          {6'd1, 4'd4}: begin
-            operand_a[2] = operand[SRC_L10];
-            operand_b[2] = operand[SRC_L10];
-            product_valid[2] = 1'b1;
-          end
-          {6'd1, 4'd7}: begin
-            operand_a[0] = operand[SRC_L20];
-            operand_b[0] = operand[SRC_L10];
-            product_valid[0] = 1'b1;
-          end
-          {6'd1, 4'd8}: begin
-            operand_a[2] = operand[SRC_L30];
-            operand_b[2] = operand[SRC_L10];
-            product_valid[2] = 1'b1;
-          end
-          {6'd1, 4'd11}: begin
-            operand_a[2] = operand[SRC_DM1];
-            operand_b[2] = operand[SRC_Q1];
-            product_valid[2] = 1'b1;
-          end
-          {6'd2, 4'd2}: begin
-            operand_a[0] = operand[SRC_RS1];
-            operand_b[0] = operand[SRC_TQ1];
-            product_valid[0] = 1'b1;
-          end
-          {6'd2, 4'd7}: begin
-            operand_a[0] = operand[SRC_N21];
-            operand_b[0] = operand[SRC_RM1];
-            product_valid[0] = 1'b1;
-          end
-          {6'd2, 4'd8}: begin
-            operand_a[2] = operand[SRC_N31];
-            operand_b[2] = operand[SRC_RM1];
-            product_valid[2] = 1'b1;
-          end
-          {6'd2, 4'd11}: begin
-            operand_a[2] = operand[SRC_S10];
-            operand_b[2] = operand[SRC_RM1];
-            product_valid[2] = 1'b1;
-          end
-          {6'd3, 4'd0}: begin
-            operand_a[1] = operand[SRC_L21];
-            operand_b[1] = operand[SRC_W11];
-            product_valid[1] = 1'b1;
-          end
-          {6'd3, 4'd1}: begin
-            operand_a[0] = operand[SRC_L20];
-            operand_b[0] = operand[SRC_L20];
-            product_valid[0] = 1'b1;
-          end
-          {6'd3, 4'd2}: begin
-            operand_a[0] = operand[SRC_L21];
-            operand_b[0] = operand[SRC_L21];
-            product_valid[0] = 1'b1;
-          end
-          {6'd3, 4'd4}: begin
-            operand_a[2] = operand[SRC_L30];
-            operand_b[2] = operand[SRC_L20];
-            product_valid[2] = 1'b1;
-          end
-          {6'd3, 4'd7}: begin
-            operand_a[0] = operand[SRC_DM2];
-            operand_b[0] = operand[SRC_Q2];
-            product_valid[0] = 1'b1;
-          end
-          {6'd3, 4'd8}: begin
-            operand_a[2] = operand[SRC_L31];
-            operand_b[2] = operand[SRC_L21];
-            product_valid[2] = 1'b1;
-          end
-          {6'd3, 4'd11}: begin
-            operand_a[2] = operand[SRC_L20];
-            operand_b[2] = operand[SRC_W00];
-            product_valid[2] = 1'b1;
-          end
-          {6'd4, 4'd0}: begin
-            operand_a[1] = operand[SRC_RS2];
-            operand_b[1] = operand[SRC_TQ2];
-            product_valid[1] = 1'b1;
-          end
-          {6'd4, 4'd4}: begin
-            operand_a[2] = operand[SRC_L21];
-            operand_b[2] = operand[SRC_W10];
-            product_valid[2] = 1'b1;
-          end
-          {6'd4, 4'd7}: begin
-            operand_a[0] = operand[SRC_N32];
-            operand_b[0] = operand[SRC_RM2];
-            product_valid[0] = 1'b1;
-          end
-          {6'd4, 4'd8}: begin
-            operand_a[2] = operand[SRC_S20];
-            operand_b[2] = operand[SRC_RM2];
-            product_valid[2] = 1'b1;
-          end
-          {6'd4, 4'd11}: begin
-            operand_a[2] = operand[SRC_S21];
-            operand_b[2] = operand[SRC_RM2];
-            product_valid[2] = 1'b1;
-          end
-          {6'd5, 4'd0}: begin
-            operand_a[1] = operand[SRC_L30];
-            operand_b[1] = operand[SRC_W00];
-            product_valid[1] = 1'b1;
-          end
-          {6'd5, 4'd1}: begin
-            operand_a[0] = operand[SRC_L32];
-            operand_b[0] = operand[SRC_W22];
-            product_valid[0] = 1'b1;
-          end
-          {6'd5, 4'd2}: begin
-            operand_a[0] = operand[SRC_L31];
-            operand_b[0] = operand[SRC_W11];
-            product_valid[0] = 1'b1;
-          end
-          {6'd5, 4'd4}: begin
-            operand_a[2] = operand[SRC_L30];
-            operand_b[2] = operand[SRC_L30];
-            product_valid[2] = 1'b1;
-          end
-          {6'd5, 4'd7}: begin
-            operand_a[0] = operand[SRC_L32];
-            operand_b[0] = operand[SRC_W21];
-            product_valid[0] = 1'b1;
-          end
-          {6'd5, 4'd8}: begin
-            operand_a[2] = operand[SRC_L31];
-            operand_b[2] = operand[SRC_L31];
-            product_valid[2] = 1'b1;
-          end
-          {6'd5, 4'd11}: begin
-            operand_a[2] = operand[SRC_L32];
-            operand_b[2] = operand[SRC_L32];
-            product_valid[2] = 1'b1;
-          end
-          {6'd6, 4'd0}: begin
-            operand_a[1] = operand[SRC_L31];
-            operand_b[1] = operand[SRC_W10];
-            product_valid[1] = 1'b1;
-          end
-          {6'd6, 4'd4}: begin
-            operand_a[2] = operand[SRC_DM3];
-            operand_b[2] = operand[SRC_Q3];
-            product_valid[2] = 1'b1;
-          end
-          {6'd6, 4'd7}: begin
-            operand_a[0] = operand[SRC_RS3];
-            operand_b[0] = operand[SRC_TQ3];
-            product_valid[0] = 1'b1;
-          end
-          {6'd6, 4'd11}: begin
-            operand_a[2] = operand[SRC_S31];
-            operand_b[2] = operand[SRC_RM3];
-            product_valid[2] = 1'b1;
-          end
-          {6'd7, 4'd0}: begin
-            operand_a[1] = operand[SRC_L32];
-            operand_b[1] = operand[SRC_W20];
-            product_valid[1] = 1'b1;
-          end
-          {6'd7, 4'd1}: begin
-            operand_a[0] = operand[SRC_S32];
-            operand_b[0] = operand[SRC_RM3];
-            product_valid[0] = 1'b1;
-          end
-          {6'd7, 4'd2}: begin
-            operand_a[0] = operand[SRC_W11];
-            operand_b[0] = operand[SRC_W11];
-            product_valid[0] = 1'b1;
-          end
-          {6'd7, 4'd4}: begin
-            operand_a[2] = operand[SRC_S30];
-            operand_b[2] = operand[SRC_RM3];
-            product_valid[2] = 1'b1;
-          end
-          {6'd7, 4'd7}: begin
-            operand_a[0] = operand[SRC_W21];
-            operand_b[0] = operand[SRC_W21];
-            product_valid[0] = 1'b1;
-          end
-          {6'd7, 4'd8}: begin
-            operand_a[2] = operand[SRC_W00];
-            operand_b[2] = operand[SRC_W00];
-            product_valid[2] = 1'b1;
-          end
-          {6'd7, 4'd11}: begin
-            operand_a[2] = operand[SRC_W10];
-            operand_b[2] = operand[SRC_W10];
-            product_valid[2] = 1'b1;
-          end
-          {6'd8, 4'd0}: begin
-            operand_a[1] = operand[SRC_W22];
-            operand_b[1] = operand[SRC_W22];
-            product_valid[1] = 1'b1;
-          end
-          {6'd8, 4'd1}: begin
-            operand_a[0] = operand[SRC_W31];
-            operand_b[0] = operand[SRC_W31];
-            product_valid[0] = 1'b1;
-          end
-          {6'd8, 4'd2}: begin
-            operand_a[0] = operand[SRC_W33];
-            operand_b[0] = operand[SRC_W33];
-            product_valid[0] = 1'b1;
-          end
-          {6'd8, 4'd4}: begin
-            operand_a[2] = operand[SRC_W20];
-            operand_b[2] = operand[SRC_W20];
-            product_valid[2] = 1'b1;
-          end
-          {6'd8, 4'd8}: begin
-            operand_a[2] = operand[SRC_W30];
-            operand_b[2] = operand[SRC_W30];
-            product_valid[2] = 1'b1;
-          end
-          {6'd9, 4'd0}: begin
-            operand_a[1] = operand[SRC_W32];
-            operand_b[1] = operand[SRC_W32];
-            product_valid[1] = 1'b1;
-          end
-          {6'd9, 4'd1}: begin
-            operand_a[0] = operand[SRC_W10];
-            operand_b[0] = operand[SRC_W11];
-            product_valid[0] = 1'b1;
-          end
-          {6'd9, 4'd2}: begin
-            operand_a[0] = operand[SRC_W20];
-            operand_b[0] = operand[SRC_W21];
-            product_valid[0] = 1'b1;
-          end
-          {6'd9, 4'd4}: begin
-            operand_a[2] = operand[SRC_W20];
-            operand_b[2] = operand[SRC_W22];
-            product_valid[2] = 1'b1;
-          end
-          {6'd9, 4'd7}: begin
-            operand_a[0] = operand[SRC_W30];
-            operand_b[0] = operand[SRC_W31];
-            product_valid[0] = 1'b1;
-          end
-          {6'd9, 4'd8}: begin
-            operand_a[2] = operand[SRC_W30];
-            operand_b[2] = operand[SRC_W32];
-            product_valid[2] = 1'b1;
-          end
-          {6'd9, 4'd11}: begin
-            operand_a[2] = operand[SRC_W21];
-            operand_b[2] = operand[SRC_W22];
-            product_valid[2] = 1'b1;
-          end
-          {6'd10, 4'd0}: begin
-            operand_a[1] = operand[SRC_W30];
-            operand_b[1] = operand[SRC_W33];
-            product_valid[1] = 1'b1;
-          end
-          {6'd10, 4'd1}: begin
-            operand_a[0] = operand[SRC_W31];
-            operand_b[0] = operand[SRC_W33];
-            product_valid[0] = 1'b1;
-          end
-          {6'd10, 4'd2}: begin
-            operand_a[0] = operand[SRC_W32];
-            operand_b[0] = operand[SRC_W33];
-            product_valid[0] = 1'b1;
-          end
-          {6'd10, 4'd4}: begin
-            operand_a[2] = operand[SRC_W31];
-            operand_b[2] = operand[SRC_W32];
-            product_valid[2] = 1'b1;
-          end
-          default: ;
-        endcase
+      logic [LANES-1:0][4:0] select_a;
+      logic [LANES-1:0][4:0] select_b;
+      logic [LANES-1:0][4:0] select_c;
+      logic [LANES-1:0][4:0] target;
+      logic [LANES-1:0]       addend_used;
+
+      // TABLE
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select_a <= '0;
+          select_b <= '0;
+          select_c <= '0;
+          target <= '0;
+          product_valid <= '0;
+          first <= '0;
+          inverse <= '0;
+          conj_a <= '0;
+          conj_b <= '0;
+          negate <= '0;
+          addend_used <= '0;
+          addend_shift <= '0;
+          addend_negate <= '0;
+          addend_conj <= '0;
+          extract_valid <= '0;
+          extract_shift <= '0;
+          extract_narrow <= '0;
+          extract_raw <= '0;
+        end else begin
+          product_valid <= '0;
+          first <= '0;
+          inverse <= '0;
+          addend_used <= '0;
+          extract_valid <= '0;
+          case (phase)
+            4'd0: begin
+              select_a[1] <= 5'd6;
+              select_b[1] <= 5'd0;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b0;
+              select_a[2] <= 5'd5;
+              select_b[2] <= 5'd12;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+              select_a[3] <= 5'd7;
+              select_b[3] <= 5'd0;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b0;
+              conj_b[3] <= 1'b1;
+              negate[3] <= 1'b0;
+            end
+            4'd1: begin
+              select_a[1] <= 5'd6;
+              select_b[1] <= 5'd1;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b0;
+              select_a[2] <= 5'd6;
+              select_b[2] <= 5'd13;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+              select_a[3] <= 5'd8;
+              select_b[3] <= 5'd0;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b0;
+              conj_b[3] <= 1'b1;
+              negate[3] <= 1'b0;
+            end
+            4'd2: begin
+              select_a[0] <= 5'd15;
+              select_b[0] <= 5'd14;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 5'd7;
+              select_b[1] <= 5'd1;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b0;
+              select_a[2] <= 5'd7;
+              select_b[2] <= 5'd14;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+              select_a[3] <= 5'd9;
+              select_b[3] <= 5'd1;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b0;
+              conj_b[3] <= 1'b1;
+              negate[3] <= 1'b0;
+            end
+            4'd3: begin
+              select_a[0] <= 5'd16;
+              select_b[0] <= 5'd15;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 5'd14;
+              select_b[1] <= 5'd7;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b0;
+              addend_used[1] <= 1'b1;
+              select_c[1] <= 5'd0;
+              addend_shift[1] <= 2'd0;
+              addend_negate[1] <= 1'b1;
+              addend_conj[1] <= 1'b0;
+              select_a[3] <= 5'd10;
+              select_b[3] <= 5'd6;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b0;
+              conj_b[3] <= 1'b1;
+              negate[3] <= 1'b0;
+              addend_used[3] <= 1'b1;
+              select_c[3] <= 5'd0;
+              addend_shift[3] <= 2'd0;
+              addend_negate[3] <= 1'b1;
+              addend_conj[3] <= 1'b0;
+            end
+            4'd4: begin
+              select_a[0] <= 5'd17;
+              select_b[0] <= 5'd16;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 5'd1;
+              select_b[1] <= 5'd2;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 5'd16;
+              select_b[2] <= 5'd6;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 5'd6;
+              addend_shift[2] <= 2'd0;
+              addend_negate[2] <= 1'b1;
+              addend_conj[2] <= 1'b0;
+              select_a[3] <= 5'd0;
+              select_b[3] <= 5'd2;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b1;
+              conj_b[3] <= 1'b0;
+              negate[3] <= 1'b0;
+            end
+            4'd5: begin
+              select_a[0] <= 5'd18;
+              select_b[0] <= 5'd17;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 5'd2;
+              select_b[1] <= 5'd3;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 5'd17;
+              select_b[2] <= 5'd6;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 5'd7;
+              addend_shift[2] <= 2'd0;
+              addend_negate[2] <= 1'b1;
+              addend_conj[2] <= 1'b0;
+              select_a[3] <= 5'd2;
+              select_b[3] <= 5'd3;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b0;
+              conj_b[3] <= 1'b0;
+              negate[3] <= 1'b0;
+            end
+            4'd6: begin
+              select_a[1] <= 5'd3;
+              select_b[1] <= 5'd4;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 5'd2;
+              select_b[2] <= 5'd0;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+              select_a[3] <= 5'd3;
+              select_b[3] <= 5'd4;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b0;
+              conj_b[3] <= 1'b0;
+              negate[3] <= 1'b0;
+            end
+            4'd7: begin
+              select_a[0] <= 5'd2;
+              select_b[0] <= 5'd0;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 5'd4;
+              select_b[1] <= 5'd5;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[3] <= 5'd4;
+              select_b[3] <= 5'd5;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b0;
+              conj_b[3] <= 1'b0;
+              negate[3] <= 1'b0;
+            end
+            4'd8: begin
+              select_a[0] <= 5'd3;
+              select_b[0] <= 5'd1;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 5'd15;
+              select_b[1] <= 5'd6;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 5'd3;
+              select_b[2] <= 5'd4;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 5'd5;
+              addend_shift[2] <= 2'd2;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b0;
+              select_a[3] <= 5'd1;
+              select_b[3] <= 5'd2;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b1;
+              conj_b[3] <= 1'b0;
+              negate[3] <= 1'b0;
+            end
+            4'd9: begin
+              select_a[0] <= 5'd4;
+              select_b[0] <= 5'd2;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 5'd5;
+              select_b[1] <= 5'd0;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b0;
+              select_a[2] <= 5'd2;
+              select_b[2] <= 5'd1;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+              select_a[3] <= 5'd4;
+              select_b[3] <= 5'd3;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b1;
+              conj_b[3] <= 1'b0;
+              negate[3] <= 1'b0;
+            end
+            4'd10: begin
+              select_a[0] <= 5'd5;
+              select_b[0] <= 5'd3;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 5'd5;
+              select_b[1] <= 5'd1;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b0;
+              select_a[3] <= 5'd5;
+              select_b[3] <= 5'd4;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b1;
+              conj_b[3] <= 1'b0;
+              negate[3] <= 1'b0;
+            end
+            4'd11: begin
+              select_a[0] <= 5'd1;
+              select_b[0] <= 5'd9;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[2] <= 5'd4;
+              select_b[2] <= 5'd11;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+              select_a[3] <= 5'd6;
+              select_b[3] <= 5'd5;
+              product_valid[3] <= 1'b1;
+              conj_a[3] <= 1'b0;
+              conj_b[3] <= 1'b0;
+              negate[3] <= 1'b0;
+            end
+            default: ;
+          endcase
+          if (run) case ({step, phase})
+            {6'd0, 4'd1}: begin
+              select_a[0] <= 5'd6;
+              select_b[0] <= 5'd4;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b1;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 5'd2;
+              addend_shift[0] <= 2'd1;
+              addend_negate[0] <= 1'b0;
+              addend_conj[0] <= 1'b0;
+            end
+            {6'd0, 4'd6}: begin
+              select_a[0] <= 5'd10;
+              select_b[0] <= 5'd6;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd0, 4'd10}: begin
+              select_a[2] <= 5'd0;
+              select_b[2] <= 5'd7;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd0, 4'd11}: begin
+              select_a[1] <= 5'd0;
+              select_b[1] <= 5'd8;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd1, 4'd0}: begin
+              select_a[0] <= 5'd0;
+              select_b[0] <= 5'd6;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd1, 4'd1}: begin
+              select_a[0] <= 5'd11;
+              select_b[0] <= 5'd10;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd1, 4'd3}: begin
+              select_a[2] <= 5'd10;
+              select_b[2] <= 5'd7;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 5'd0;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b0;
+            end
+            {6'd1, 4'd6}: begin
+              select_a[0] <= 5'd9;
+              select_b[0] <= 5'd6;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b1;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 5'd0;
+              addend_shift[0] <= 2'd1;
+              addend_negate[0] <= 1'b0;
+              addend_conj[0] <= 1'b1;
+            end
+            {6'd1, 4'd7}: begin
+              select_a[2] <= 5'd8;
+              select_b[2] <= 5'd7;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 5'd1;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b1;
+            end
+            {6'd1, 4'd10}: begin
+              select_a[2] <= 5'd1;
+              select_b[2] <= 5'd3;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 5'd4;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b0;
+            end
+            {6'd2, 4'd1}: begin
+              select_a[0] <= 5'd10;
+              select_b[0] <= 5'd7;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd2, 4'd6}: begin
+              select_a[0] <= 5'd11;
+              select_b[0] <= 5'd7;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd2, 4'd7}: begin
+              select_a[2] <= 5'd13;
+              select_b[2] <= 5'd8;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd2, 4'd10}: begin
+              select_a[2] <= 5'd15;
+              select_b[2] <= 5'd8;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd2, 4'd11}: begin
+              select_a[1] <= 5'd10;
+              select_b[1] <= 5'd13;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd3, 4'd0}: begin
+              select_a[0] <= 5'd9;
+              select_b[0] <= 5'd5;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b1;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 5'd1;
+              addend_shift[0] <= 2'd1;
+              addend_negate[0] <= 1'b0;
+              addend_conj[0] <= 1'b0;
+            end
+            {6'd3, 4'd1}: begin
+              select_a[0] <= 5'd11;
+              select_b[0] <= 5'd6;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b1;
+            end
+            {6'd3, 4'd3}: begin
+              select_a[2] <= 5'd8;
+              select_b[2] <= 5'd5;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 5'd2;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b1;
+            end
+            {6'd3, 4'd6}: begin
+              select_a[0] <= 5'd6;
+              select_b[0] <= 5'd4;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b1;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 5'd2;
+              addend_shift[0] <= 2'd1;
+              addend_negate[0] <= 1'b0;
+              addend_conj[0] <= 1'b0;
+            end
+            {6'd3, 4'd7}: begin
+              select_a[2] <= 5'd13;
+              select_b[2] <= 5'd7;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+            end
+            {6'd3, 4'd10}: begin
+              select_a[2] <= 5'd9;
+              select_b[2] <= 5'd15;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd3, 4'd11}: begin
+              select_a[1] <= 5'd9;
+              select_b[1] <= 5'd10;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd4, 4'd3}: begin
+              select_a[2] <= 5'd10;
+              select_b[2] <= 5'd16;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd4, 4'd6}: begin
+              select_a[0] <= 5'd8;
+              select_b[0] <= 5'd5;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd4, 4'd7}: begin
+              select_a[2] <= 5'd10;
+              select_b[2] <= 5'd5;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd4, 4'd10}: begin
+              select_a[2] <= 5'd11;
+              select_b[2] <= 5'd5;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd4, 4'd11}: begin
+              select_a[1] <= 5'd8;
+              select_b[1] <= 5'd11;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd5, 4'd0}: begin
+              select_a[0] <= 5'd11;
+              select_b[0] <= 5'd12;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd5, 4'd1}: begin
+              select_a[0] <= 5'd14;
+              select_b[0] <= 5'd11;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd5, 4'd3}: begin
+              select_a[2] <= 5'd8;
+              select_b[2] <= 5'd2;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 5'd3;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b0;
+            end
+            {6'd5, 4'd6}: begin
+              select_a[0] <= 5'd11;
+              select_b[0] <= 5'd5;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd5, 4'd7}: begin
+              select_a[2] <= 5'd13;
+              select_b[2] <= 5'd10;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+            end
+            {6'd5, 4'd10}: begin
+              select_a[2] <= 5'd10;
+              select_b[2] <= 5'd7;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+            end
+            {6'd5, 4'd11}: begin
+              select_a[1] <= 5'd12;
+              select_b[1] <= 5'd12;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd6, 4'd3}: begin
+              select_a[2] <= 5'd1;
+              select_b[2] <= 5'd3;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 5'd4;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b0;
+            end
+            {6'd6, 4'd6}: begin
+              select_a[0] <= 5'd10;
+              select_b[0] <= 5'd8;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd6, 4'd10}: begin
+              select_a[2] <= 5'd8;
+              select_b[2] <= 5'd10;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd6, 4'd11}: begin
+              select_a[1] <= 5'd10;
+              select_b[1] <= 5'd10;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd7, 4'd0}: begin
+              select_a[0] <= 5'd12;
+              select_b[0] <= 5'd8;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b1;
+            end
+            {6'd7, 4'd1}: begin
+              select_a[0] <= 5'd20;
+              select_b[0] <= 5'd11;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd7, 4'd3}: begin
+              select_a[2] <= 5'd8;
+              select_b[2] <= 5'd10;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd7, 4'd6}: begin
+              select_a[0] <= 5'd9;
+              select_b[0] <= 5'd5;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd7, 4'd7}: begin
+              select_a[2] <= 5'd14;
+              select_b[2] <= 5'd15;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd7, 4'd10}: begin
+              select_a[2] <= 5'd15;
+              select_b[2] <= 5'd16;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd7, 4'd11}: begin
+              select_a[1] <= 5'd13;
+              select_b[1] <= 5'd14;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd8, 4'd0}: begin
+              select_a[0] <= 5'd11;
+              select_b[0] <= 5'd6;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd8, 4'd1}: begin
+              select_a[0] <= 5'd21;
+              select_b[0] <= 5'd13;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd8, 4'd3}: begin
+              select_a[2] <= 5'd12;
+              select_b[2] <= 5'd9;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd8, 4'd7}: begin
+              select_a[2] <= 5'd8;
+              select_b[2] <= 5'd2;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd8, 4'd11}: begin
+              select_a[1] <= 5'd11;
+              select_b[1] <= 5'd9;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd9, 4'd0}: begin
+              select_a[0] <= 5'd19;
+              select_b[0] <= 5'd11;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd9, 4'd1}: begin
+              select_a[0] <= 5'd13;
+              select_b[0] <= 5'd5;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd9, 4'd3}: begin
+              select_a[2] <= 5'd12;
+              select_b[2] <= 5'd17;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd9, 4'd6}: begin
+              select_a[0] <= 5'd7;
+              select_b[0] <= 5'd6;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd9, 4'd7}: begin
+              select_a[2] <= 5'd8;
+              select_b[2] <= 5'd8;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd9, 4'd10}: begin
+              select_a[2] <= 5'd9;
+              select_b[2] <= 5'd17;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd9, 4'd11}: begin
+              select_a[1] <= 5'd8;
+              select_b[1] <= 5'd15;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd10, 4'd0}: begin
+              select_a[0] <= 5'd11;
+              select_b[0] <= 5'd13;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd10, 4'd1}: begin
+              select_a[0] <= 5'd12;
+              select_b[0] <= 5'd13;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd10, 4'd3}: begin
+              select_a[2] <= 5'd10;
+              select_b[2] <= 5'd8;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            default: ;
+          endcase
+          case (phase)
+            4'd0: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+              first[3] <= 1'b0;
+              inverse[3] <= 1'b0;
+            end
+            4'd1: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b0;
+              first[3] <= 1'b1;
+              inverse[3] <= 1'b0;
+            end
+            4'd2: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b0;
+              first[3] <= 1'b1;
+              inverse[3] <= 1'b0;
+            end
+            4'd3: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b0;
+              first[3] <= 1'b1;
+              inverse[3] <= 1'b0;
+            end
+            4'd4: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[3] <= 1'b1;
+              inverse[3] <= 1'b0;
+            end
+            4'd5: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+              first[3] <= 1'b1;
+              inverse[3] <= 1'b0;
+            end
+            4'd6: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+              first[3] <= 1'b0;
+              inverse[3] <= 1'b0;
+            end
+            4'd7: begin
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+              first[3] <= 1'b0;
+              inverse[3] <= 1'b0;
+            end
+            4'd8: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[3] <= 1'b0;
+              inverse[3] <= 1'b0;
+            end
+            4'd9: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+              first[3] <= 1'b1;
+              inverse[3] <= 1'b0;
+            end
+            4'd10: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+              first[3] <= 1'b0;
+              inverse[3] <= 1'b0;
+            end
+            4'd11: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[3] <= 1'b0;
+              inverse[3] <= 1'b0;
+            end
+            default: ;
+          endcase
+          if (run) case ({step, phase})
+            {6'd0, 4'd2}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd0, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd0, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd1, 4'd0}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd1, 4'd1}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd1, 4'd2}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd1, 4'd4}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd1, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd1, 4'd8}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd1, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd2, 4'd2}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd2, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd2, 4'd8}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd2, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd3, 4'd0}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd3, 4'd1}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd3, 4'd2}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd3, 4'd4}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd3, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd3, 4'd8}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd3, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd4, 4'd0}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd4, 4'd4}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd4, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd4, 4'd8}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd4, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd5, 4'd0}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd5, 4'd1}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd5, 4'd2}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd5, 4'd4}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd5, 4'd7}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd5, 4'd8}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd5, 4'd11}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd6, 4'd0}: begin
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b1;
+            end
+            {6'd6, 4'd4}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd6, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd6, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd7, 4'd0}: begin
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b1;
+            end
+            {6'd7, 4'd1}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd7, 4'd2}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd7, 4'd4}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd7, 4'd7}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd7, 4'd8}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd7, 4'd11}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd8, 4'd0}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd8, 4'd1}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd8, 4'd2}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd8, 4'd4}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd8, 4'd8}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd9, 4'd0}: begin
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b1;
+            end
+            {6'd9, 4'd1}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd9, 4'd2}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd9, 4'd4}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd9, 4'd7}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd9, 4'd8}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd9, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd10, 4'd0}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd10, 4'd1}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd10, 4'd2}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd10, 4'd4}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            default: ;
+          endcase
+          case (phase)
+            4'd0: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd17);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd18;
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd8);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 5'd2;
+            end
+            4'd1: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd17);
+              extract_narrow[0] <= 1'b1;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd20;
+              extract_valid[3] <= 1'b1;
+              extract_shift[3] <= 8'(8'sd17);
+              extract_narrow[3] <= 1'b0;
+              extract_raw[3] <= 1'b0;
+              target[3] <= 5'd5;
+            end
+            4'd2: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd8);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 5'd3;
+              extract_valid[3] <= 1'b1;
+              extract_shift[3] <= 8'(8'sd8);
+              extract_narrow[3] <= 1'b0;
+              extract_raw[3] <= 1'b1;
+              target[3] <= 5'd0;
+            end
+            4'd3: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd8);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 5'd4;
+              extract_valid[3] <= 1'b1;
+              extract_shift[3] <= 8'(8'sd8);
+              extract_narrow[3] <= 1'b0;
+              extract_raw[3] <= 1'b1;
+              target[3] <= 5'd1;
+            end
+            4'd4: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd8);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 5'd5;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 5'd6;
+              extract_valid[3] <= 1'b1;
+              extract_shift[3] <= 8'(8'sd8);
+              extract_narrow[3] <= 1'b0;
+              extract_raw[3] <= 1'b1;
+              target[3] <= 5'd2;
+            end
+            4'd5: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd15);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 5'd6;
+              extract_valid[3] <= 1'b1;
+              extract_shift[3] <= 8'(8'sd15);
+              extract_narrow[3] <= 1'b0;
+              extract_raw[3] <= 1'b0;
+              target[3] <= 5'd3;
+            end
+            4'd6: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd4;
+            end
+            4'd7: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd2 + $signed(exponent[DYN_EG_S1]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd21;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd5;
+            end
+            4'd8: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd8);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 5'd0;
+            end
+            4'd9: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd17);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 5'd13;
+              extract_valid[3] <= 1'b1;
+              extract_shift[3] <= 8'(8'sd17);
+              extract_narrow[3] <= 1'b0;
+              extract_raw[3] <= 1'b0;
+              target[3] <= 5'd4;
+            end
+            4'd10: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd14);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 5'd0;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd17;
+            end
+            4'd11: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd8);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 5'd1;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd8);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 5'd1;
+            end
+            default: ;
+          endcase
+          if (run) case ({step, phase})
+            {6'd0, 4'd3}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd16;
+            end
+            {6'd0, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd10;
+            end
+            {6'd1, 4'd0}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd7;
+            end
+            {6'd1, 4'd1}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 5'd7;
+            end
+            {6'd1, 4'd2}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd2;
+            end
+            {6'd1, 4'd3}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd13;
+            end
+            {6'd1, 4'd5}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 5'd2;
+            end
+            {6'd1, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15 - $signed(exponent[DYN_E1]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd4;
+            end
+            {6'd1, 4'd9}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15 - $signed(exponent[DYN_E1]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd9;
+            end
+            {6'd2, 4'd0}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd15;
+            end
+            {6'd2, 4'd3}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd11;
+            end
+            {6'd2, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd1;
+            end
+            {6'd2, 4'd9}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd8;
+            end
+            {6'd3, 4'd0}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E1]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd18;
+            end
+            {6'd3, 4'd1}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd15);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 5'd11;
+            end
+            {6'd3, 4'd3}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b1;
+              target[0] <= 5'd0;
+            end
+            {6'd3, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd17;
+            end
+            {6'd3, 4'd9}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15 - $signed(exponent[DYN_E2]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd10;
+            end
+            {6'd4, 4'd1}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd14);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 5'd10;
+            end
+            {6'd4, 4'd5}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd14;
+            end
+            {6'd4, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd3;
+            end
+            {6'd4, 4'd9}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E2]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd19;
+            end
+            {6'd5, 4'd0}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E2]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd20;
+            end
+            {6'd5, 4'd2}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd15;
+            end
+            {6'd5, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd14;
+            end
+            {6'd6, 4'd0}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 5'd3;
+            end
+            {6'd6, 4'd5}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd16;
+            end
+            {6'd6, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd12;
+            end
+            {6'd7, 4'd0}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd22;
+            end
+            {6'd7, 4'd1}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd15);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 5'd12;
+            end
+            {6'd7, 4'd2}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd19;
+            end
+            {6'd7, 4'd5}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd21;
+            end
+            {6'd8, 4'd2}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b1;
+              target[0] <= 5'd6;
+            end
+            {6'd8, 4'd3}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b1;
+              target[0] <= 5'd9;
+            end
+            {6'd8, 4'd9}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 5'd11;
+            end
+            {6'd9, 4'd1}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd0);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 5'd9;
+            end
+            {6'd9, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd5;
+            end
+            {6'd9, 4'd9}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd12;
+            end
+            {6'd10, 4'd1}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 5'd8;
+            end
+            {6'd10, 4'd2}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd7;
+            end
+            {6'd10, 4'd3}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 5'd8;
+            end
+            {6'd10, 4'd5}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 5'd13;
+            end
+            default: ;
+          endcase
+        end
       end
 
-      // ACCUMULATE
+      // OPERAND SELECTION
       always_comb begin
-        first = '0;
-        inverse = '0;
-        conj_a = '0;
-        conj_b = '0;
-        negate = '0;
-        addend = '0;
-        addend_shift = '0;
-        addend_negate = '0;
-        addend_conj = '0;
-        case (phase[1])
-          4'd0: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b0;
-            first[3] = 1'b0;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b1;
-            conj_b[3] = 1'b0;
-            negate[3] = 1'b0;
-          end
-          4'd1: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-            first[3] = 1'b0;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b0;
-            conj_b[3] = 1'b0;
-            negate[3] = 1'b0;
-          end
-          4'd2: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b0;
-            first[2] = 1'b0;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-            first[3] = 1'b1;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b0;
-            conj_b[3] = 1'b1;
-            negate[3] = 1'b0;
-          end
-          4'd3: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b0;
-            first[2] = 1'b0;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-            first[3] = 1'b1;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b0;
-            conj_b[3] = 1'b1;
-            negate[3] = 1'b0;
-          end
-          4'd4: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b0;
-            first[2] = 1'b0;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-            first[3] = 1'b1;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b0;
-            conj_b[3] = 1'b1;
-            negate[3] = 1'b0;
-          end
-          4'd5: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b0;
-            addend[1] = operand[SRC_HA0_S2];
-            addend_shift[1] = 5'd14;
-            addend_negate[1] = 1'b1;
-            addend_conj[1] = 1'b0;
-            first[3] = 1'b1;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b0;
-            conj_b[3] = 1'b1;
-            negate[3] = 1'b0;
-            addend[3] = operand[SRC_HA1_S2];
-            addend_shift[3] = 5'd14;
-            addend_negate[3] = 1'b1;
-            addend_conj[3] = 1'b0;
-          end
-          4'd6: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-            addend[2] = operand[SRC_HA2_S2];
-            addend_shift[2] = 5'd14;
-            addend_negate[2] = 1'b1;
-            addend_conj[2] = 1'b0;
-            first[3] = 1'b1;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b1;
-            conj_b[3] = 1'b0;
-            negate[3] = 1'b0;
-          end
-          4'd7: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-            addend[2] = operand[SRC_HA3_S2];
-            addend_shift[2] = 5'd14;
-            addend_negate[2] = 1'b1;
-            addend_conj[2] = 1'b0;
-            first[3] = 1'b0;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b0;
-            conj_b[3] = 1'b0;
-            negate[3] = 1'b0;
-          end
-          4'd8: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-            first[3] = 1'b0;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b0;
-            conj_b[3] = 1'b0;
-            negate[3] = 1'b0;
-          end
-          4'd9: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[3] = 1'b0;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b0;
-            conj_b[3] = 1'b0;
-            negate[3] = 1'b0;
-          end
-          4'd10: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_C_TWO];
-            addend_shift[2] = 5'd16;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b0;
-            first[3] = 1'b1;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b1;
-            conj_b[3] = 1'b0;
-            negate[3] = 1'b0;
-          end
-          4'd11: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-            first[3] = 1'b0;
-            inverse[3] = 1'b0;
-            conj_a[3] = 1'b1;
-            conj_b[3] = 1'b0;
-            negate[3] = 1'b0;
-          end
-          default: ;
+        case (select_a[0])
+          5'd0: operand_a[0] = operand[SRC_A03];
+          5'd1: operand_a[0] = operand[SRC_A_S0];
+          5'd2: operand_a[0] = operand[SRC_BANK02_S0];
+          5'd3: operand_a[0] = operand[SRC_BANK12_S0];
+          5'd4: operand_a[0] = operand[SRC_BANK22_S0];
+          5'd5: operand_a[0] = operand[SRC_BANK23_S0];
+          5'd6: operand_a[0] = operand[SRC_DM0];
+          5'd7: operand_a[0] = operand[SRC_L30];
+          5'd8: operand_a[0] = operand[SRC_N32];
+          5'd9: operand_a[0] = operand[SRC_RM2];
+          5'd10: operand_a[0] = operand[SRC_RS0];
+          5'd11: operand_a[0] = operand[SRC_TQ0];
+          5'd12: operand_a[0] = operand[SRC_TQ1];
+          5'd13: operand_a[0] = operand[SRC_TQ2];
+          5'd14: operand_a[0] = operand[SRC_TQ3];
+          5'd15: operand_a[0] = operand[SRC_U0_S0];
+          5'd16: operand_a[0] = operand[SRC_U1_S0];
+          5'd17: operand_a[0] = operand[SRC_U2_S0];
+          5'd18: operand_a[0] = operand[SRC_U3_S0];
+          5'd19: operand_a[0] = operand[SRC_W10];
+          5'd20: operand_a[0] = operand[SRC_W11];
+          default: operand_a[0] = operand[SRC_W33];
         endcase
-        if (run[1]) case ({step[1], phase[1]})
-          {6'd0, 4'd3}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-            addend[0] = operand[SRC_C_THREE];
-            addend_shift[0] = 5'd15;
-            addend_negate[0] = 1'b0;
-            addend_conj[0] = 1'b0;
-          end
-          {6'd0, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd1, 4'd0}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd1, 4'd1}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd1, 4'd2}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd1, 4'd3}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd1, 4'd5}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_A11];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b0;
-          end
-          {6'd1, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b1;
-            negate[0] = 1'b1;
-            addend[0] = operand[SRC_A12];
-            addend_shift[0] = 5'd15;
-            addend_negate[0] = 1'b0;
-            addend_conj[0] = 1'b1;
-          end
-          {6'd1, 4'd9}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_A13];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b1;
-          end
-          {6'd2, 4'd0}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_C_THREE];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b0;
-          end
-          {6'd2, 4'd3}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd2, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd2, 4'd9}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd3, 4'd0}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-          end
-          {6'd3, 4'd1}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd3, 4'd2}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b1;
-            negate[0] = 1'b1;
-            addend[0] = operand[SRC_A22];
-            addend_shift[0] = 5'd15;
-            addend_negate[0] = 1'b0;
-            addend_conj[0] = 1'b0;
-          end
-          {6'd3, 4'd3}: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b1;
-            negate[0] = 1'b1;
-          end
-          {6'd3, 4'd5}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_A23];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b1;
-          end
-          {6'd3, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-            addend[0] = operand[SRC_C_THREE];
-            addend_shift[0] = 5'd15;
-            addend_negate[0] = 1'b0;
-            addend_conj[0] = 1'b0;
-          end
-          {6'd3, 4'd9}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-          end
-          {6'd4, 4'd0}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd4, 4'd1}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd4, 4'd5}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd4, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd4, 4'd9}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-          end
-          {6'd5, 4'd0}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-          end
-          {6'd5, 4'd1}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd5, 4'd2}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd5, 4'd3}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd5, 4'd5}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_A33];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b0;
-          end
-          {6'd5, 4'd8}: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd5, 4'd9}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-          end
-          {6'd6, 4'd0}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-          end
-          {6'd6, 4'd1}: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd6, 4'd5}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_C_THREE];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b0;
-          end
-          {6'd6, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd7, 4'd0}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-          end
-          {6'd7, 4'd1}: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd7, 4'd2}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-          end
-          {6'd7, 4'd3}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd7, 4'd5}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-          end
-          {6'd7, 4'd8}: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd7, 4'd9}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd8, 4'd0}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd8, 4'd1}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd8, 4'd2}: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd8, 4'd3}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd8, 4'd5}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd8, 4'd9}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd9, 4'd1}: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd9, 4'd2}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd9, 4'd3}: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd9, 4'd5}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd9, 4'd8}: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd9, 4'd9}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd10, 4'd0}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd10, 4'd1}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd10, 4'd2}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd10, 4'd3}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd10, 4'd5}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          default: ;
+        case (select_b[0])
+          5'd0: operand_b[0] = operand[SRC_HC0_S0];
+          5'd1: operand_b[0] = operand[SRC_HC1_S0];
+          5'd2: operand_b[0] = operand[SRC_HC2_S0];
+          5'd3: operand_b[0] = operand[SRC_HC3_S0];
+          5'd4: operand_b[0] = operand[SRC_Q0];
+          5'd5: operand_b[0] = operand[SRC_RM2];
+          5'd6: operand_b[0] = operand[SRC_TQ0];
+          5'd7: operand_b[0] = operand[SRC_TQ1];
+          5'd8: operand_b[0] = operand[SRC_TQ3];
+          5'd9: operand_b[0] = operand[SRC_T_S0];
+          5'd10: operand_b[0] = operand[SRC_W00];
+          5'd11: operand_b[0] = operand[SRC_W11];
+          5'd12: operand_b[0] = operand[SRC_W22];
+          5'd13: operand_b[0] = operand[SRC_W33];
+          5'd14: operand_b[0] = operand[SRC_X0_S1];
+          5'd15: operand_b[0] = operand[SRC_X1_S1];
+          5'd16: operand_b[0] = operand[SRC_X2_S1];
+          default: operand_b[0] = operand[SRC_X3_S1];
         endcase
+        case (select_c[0])
+          5'd0: addend[0] = operand[SRC_A12];
+          5'd1: addend[0] = operand[SRC_A22];
+          default: addend[0] = operand[SRC_C_THREE];
+        endcase
+        if (!addend_used[0]) begin
+          addend[0] = '0;
+        end
+        case (select_a[1])
+          5'd0: operand_a[1] = operand[SRC_A02];
+          5'd1: operand_a[1] = operand[SRC_BANK00_S0];
+          5'd2: operand_a[1] = operand[SRC_BANK01_S0];
+          5'd3: operand_a[1] = operand[SRC_BANK02_S0];
+          5'd4: operand_a[1] = operand[SRC_BANK03_S0];
+          5'd5: operand_a[1] = operand[SRC_E0_S0];
+          5'd6: operand_a[1] = operand[SRC_E1_S0];
+          5'd7: operand_a[1] = operand[SRC_E2_S0];
+          5'd8: operand_a[1] = operand[SRC_L30];
+          5'd9: operand_a[1] = operand[SRC_RS0];
+          5'd10: operand_a[1] = operand[SRC_TQ0];
+          5'd11: operand_a[1] = operand[SRC_TQ1];
+          5'd12: operand_a[1] = operand[SRC_TQ3];
+          5'd13: operand_a[1] = operand[SRC_W22];
+          5'd14: operand_a[1] = operand[SRC_X0_S2];
+          default: operand_a[1] = operand[SRC_ZN_S0];
+        endcase
+        case (select_b[1])
+          5'd0: operand_b[1] = operand[SRC_E1_S0];
+          5'd1: operand_b[1] = operand[SRC_E3_S0];
+          5'd2: operand_b[1] = operand[SRC_HC0_S0];
+          5'd3: operand_b[1] = operand[SRC_HC1_S0];
+          5'd4: operand_b[1] = operand[SRC_HC2_S0];
+          5'd5: operand_b[1] = operand[SRC_HC3_S0];
+          5'd6: operand_b[1] = operand[SRC_R0_S0];
+          5'd7: operand_b[1] = operand[SRC_S_S0];
+          5'd8: operand_b[1] = operand[SRC_TQ0];
+          5'd9: operand_b[1] = operand[SRC_TQ1];
+          5'd10: operand_b[1] = operand[SRC_TQ2];
+          5'd11: operand_b[1] = operand[SRC_W00];
+          5'd12: operand_b[1] = operand[SRC_W10];
+          5'd13: operand_b[1] = operand[SRC_W11];
+          5'd14: operand_b[1] = operand[SRC_W22];
+          default: operand_b[1] = operand[SRC_W33];
+        endcase
+        case (select_c[1])
+          default: addend[1] = operand[SRC_HA0_S2];
+        endcase
+        if (!addend_used[1]) begin
+          addend[1] = '0;
+        end
+        case (select_a[2])
+          5'd0: operand_a[2] = operand[SRC_A01];
+          5'd1: operand_a[2] = operand[SRC_DM0];
+          5'd2: operand_a[2] = operand[SRC_E0_S0];
+          5'd3: operand_a[2] = operand[SRC_GM_S0];
+          5'd4: operand_a[2] = operand[SRC_HC0_S0];
+          5'd5: operand_a[2] = operand[SRC_HC1_S0];
+          5'd6: operand_a[2] = operand[SRC_HC2_S0];
+          5'd7: operand_a[2] = operand[SRC_HC3_S0];
+          5'd8: operand_a[2] = operand[SRC_L30];
+          5'd9: operand_a[2] = operand[SRC_RM2];
+          5'd10: operand_a[2] = operand[SRC_TQ0];
+          5'd11: operand_a[2] = operand[SRC_TQ1];
+          5'd12: operand_a[2] = operand[SRC_TQ2];
+          5'd13: operand_a[2] = operand[SRC_TQ3];
+          5'd14: operand_a[2] = operand[SRC_W00];
+          5'd15: operand_a[2] = operand[SRC_W10];
+          5'd16: operand_a[2] = operand[SRC_X2_S2];
+          default: operand_a[2] = operand[SRC_X3_S2];
+        endcase
+        case (select_b[2])
+          5'd0: operand_b[2] = operand[SRC_E0_S0];
+          5'd1: operand_b[2] = operand[SRC_E2_S0];
+          5'd2: operand_b[2] = operand[SRC_L30];
+          5'd3: operand_b[2] = operand[SRC_Q0];
+          5'd4: operand_b[2] = operand[SRC_R0_S0];
+          5'd5: operand_b[2] = operand[SRC_RM2];
+          5'd6: operand_b[2] = operand[SRC_S_S0];
+          5'd7: operand_b[2] = operand[SRC_TQ0];
+          5'd8: operand_b[2] = operand[SRC_TQ1];
+          5'd9: operand_b[2] = operand[SRC_TQ2];
+          5'd10: operand_b[2] = operand[SRC_TQ3];
+          5'd11: operand_b[2] = operand[SRC_U0_S0];
+          5'd12: operand_b[2] = operand[SRC_U1_S0];
+          5'd13: operand_b[2] = operand[SRC_U2_S0];
+          5'd14: operand_b[2] = operand[SRC_U3_S0];
+          5'd15: operand_b[2] = operand[SRC_W00];
+          5'd16: operand_b[2] = operand[SRC_W10];
+          default: operand_b[2] = operand[SRC_W22];
+        endcase
+        case (select_c[2])
+          5'd0: addend[2] = operand[SRC_A11];
+          5'd1: addend[2] = operand[SRC_A13];
+          5'd2: addend[2] = operand[SRC_A23];
+          5'd3: addend[2] = operand[SRC_A33];
+          5'd4: addend[2] = operand[SRC_C_THREE];
+          5'd5: addend[2] = operand[SRC_C_TWO];
+          5'd6: addend[2] = operand[SRC_HA2_S2];
+          default: addend[2] = operand[SRC_HA3_S2];
+        endcase
+        if (!addend_used[2]) begin
+          addend[2] = '0;
+        end
+        case (select_a[3])
+          5'd0: operand_a[3] = operand[SRC_BANK01_S0];
+          5'd1: operand_a[3] = operand[SRC_BANK03_S0];
+          5'd2: operand_a[3] = operand[SRC_BANK11_S0];
+          5'd3: operand_a[3] = operand[SRC_BANK12_S0];
+          5'd4: operand_a[3] = operand[SRC_BANK13_S0];
+          5'd5: operand_a[3] = operand[SRC_BANK23_S0];
+          5'd6: operand_a[3] = operand[SRC_BANK33_S1];
+          5'd7: operand_a[3] = operand[SRC_E1_S0];
+          5'd8: operand_a[3] = operand[SRC_E2_S0];
+          5'd9: operand_a[3] = operand[SRC_E3_S0];
+          default: operand_a[3] = operand[SRC_X1_S2];
+        endcase
+        case (select_b[3])
+          5'd0: operand_b[3] = operand[SRC_E2_S0];
+          5'd1: operand_b[3] = operand[SRC_E3_S0];
+          5'd2: operand_b[3] = operand[SRC_HC0_S0];
+          5'd3: operand_b[3] = operand[SRC_HC1_S0];
+          5'd4: operand_b[3] = operand[SRC_HC2_S0];
+          5'd5: operand_b[3] = operand[SRC_HC3_S0];
+          default: operand_b[3] = operand[SRC_S_S0];
+        endcase
+        case (select_c[3])
+          default: addend[3] = operand[SRC_HA1_S2];
+        endcase
+        if (!addend_used[3]) begin
+          addend[3] = '0;
+        end
       end
 
-      // EXTRACT AND WRITE
+      // DESTINATIONS
       always_comb begin
-        extract_valid = '0;
-        extract_shift = '0;
-        extract_narrow = '0;
-        extract_raw = '0;
         write = '0;
-        write_lane = '0;
-        case (phase[2])
-          4'd0: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd8);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_C01_S3] = 1'b1;
-            write_lane[DST_C01_S3] = 2'd1;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd8);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_C02_S3] = 1'b1;
-            write_lane[DST_C02_S3] = 2'd2;
-          end
-          4'd1: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd17);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_U2_S1] = 1'b1;
-            write_lane[DST_U2_S1] = 2'd0;
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd8);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_C03_S3] = 1'b1;
-            write_lane[DST_C03_S3] = 2'd1;
-          end
-          4'd2: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd17);
-            extract_narrow[0] = 1'b1;
-            extract_raw[0] = 1'b0;
-            write[DST_Y_S2] = 1'b1;
-            write_lane[DST_Y_S2] = 2'd0;
-            extract_valid[3] = 1'b1;
-            extract_shift[3] = 8'(8'sd17);
-            extract_narrow[3] = 1'b0;
-            extract_raw[3] = 1'b0;
-            write[DST_U3_S1] = 1'b1;
-            write_lane[DST_U3_S1] = 2'd3;
-          end
-          4'd3: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd8);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_C11_S3] = 1'b1;
-            write_lane[DST_C11_S3] = 2'd1;
-            extract_valid[3] = 1'b1;
-            extract_shift[3] = 8'(8'sd8);
-            extract_narrow[3] = 1'b0;
-            extract_raw[3] = 1'b1;
-            write[DST_C12_S3] = 1'b1;
-            write_lane[DST_C12_S3] = 2'd3;
-          end
-          4'd4: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd8);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_C13_S3] = 1'b1;
-            write_lane[DST_C13_S3] = 2'd1;
-            extract_valid[3] = 1'b1;
-            extract_shift[3] = 8'(8'sd8);
-            extract_narrow[3] = 1'b0;
-            extract_raw[3] = 1'b1;
-            write[DST_C22_S3] = 1'b1;
-            write_lane[DST_C22_S3] = 2'd3;
-          end
-          4'd5: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd8);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_C23_S3] = 1'b1;
-            write_lane[DST_C23_S3] = 2'd1;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_G_S1] = 1'b1;
-            write_lane[DST_G_S1] = 2'd2;
-            extract_valid[3] = 1'b1;
-            extract_shift[3] = 8'(8'sd8);
-            extract_narrow[3] = 1'b0;
-            extract_raw[3] = 1'b1;
-            write[DST_C33_S3] = 1'b1;
-            write_lane[DST_C33_S3] = 2'd3;
-          end
-          4'd6: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd15);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_E0_S2] = 1'b1;
-            write_lane[DST_E0_S2] = 2'd1;
-            extract_valid[3] = 1'b1;
-            extract_shift[3] = 8'(8'sd15);
-            extract_narrow[3] = 1'b0;
-            extract_raw[3] = 1'b0;
-            write[DST_E1_S2] = 1'b1;
-            write_lane[DST_E1_S2] = 2'd3;
-          end
-          4'd7: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_E2_S2] = 1'b1;
-            write_lane[DST_E2_S2] = 2'd2;
-          end
-          4'd8: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd2 + $signed(exponent[DYN_EG_S1]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_ZN_S1] = 1'b1;
-            write_lane[DST_ZN_S1] = 2'd0;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_E3_S2] = 1'b1;
-            write_lane[DST_E3_S2] = 2'd2;
-          end
-          4'd9: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd8);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_C00_S2] = 1'b1;
-            write_lane[DST_C00_S2] = 2'd2;
-          end
-          4'd10: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd17);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_U0_S0] = 1'b1;
-            write_lane[DST_U0_S0] = 2'd1;
-            extract_valid[3] = 1'b1;
-            extract_shift[3] = 8'(8'sd17);
-            extract_narrow[3] = 1'b0;
-            extract_raw[3] = 1'b0;
-            write[DST_U1_S0] = 1'b1;
-            write_lane[DST_U1_S0] = 2'd3;
-          end
-          4'd11: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd14);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_A_S2] = 1'b1;
-            write_lane[DST_A_S2] = 2'd1;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_T_S2] = 1'b1;
-            write_lane[DST_T_S2] = 2'd2;
-          end
-          default: ;
-        endcase
-        if (run[2]) case ({step[2], phase[2]})
-          {6'd0, 4'd4}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_TQ0] = 1'b1;
-            write_lane[DST_TQ0] = 2'd0;
-          end
-          {6'd0, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_RM0] = 1'b1;
-            write_lane[DST_RM0] = 2'd0;
-          end
-          {6'd1, 4'd1}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E0]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_L10] = 1'b1;
-            write_lane[DST_L10] = 2'd2;
-          end
-          {6'd1, 4'd2}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd14 - $signed(exponent[DYN_E0]));
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_L20] = 1'b1;
-            write_lane[DST_L20] = 2'd1;
-          end
-          {6'd1, 4'd3}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14 - $signed(exponent[DYN_E0]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_L30] = 1'b1;
-            write_lane[DST_L30] = 2'd0;
-          end
-          {6'd1, 4'd4}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_S10] = 1'b1;
-            write_lane[DST_S10] = 2'd0;
-          end
-          {6'd1, 4'd6}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_D1] = 1'b1;
-            write_lane[DST_D1] = 2'd2;
-          end
-          {6'd1, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15 - $signed(exponent[DYN_E1]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_N21] = 1'b1;
-            write_lane[DST_N21] = 2'd0;
-          end
-          {6'd1, 4'd10}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15 - $signed(exponent[DYN_E1]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_N31] = 1'b1;
-            write_lane[DST_N31] = 2'd2;
-          end
-          {6'd2, 4'd1}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_TQ1] = 1'b1;
-            write_lane[DST_TQ1] = 2'd2;
-          end
-          {6'd2, 4'd4}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_RM1] = 1'b1;
-            write_lane[DST_RM1] = 2'd0;
-          end
-          {6'd2, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_L21] = 1'b1;
-            write_lane[DST_L21] = 2'd0;
-          end
-          {6'd2, 4'd10}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_L31] = 1'b1;
-            write_lane[DST_L31] = 2'd2;
-          end
-          {6'd3, 4'd1}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E1]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_W10] = 1'b1;
-            write_lane[DST_W10] = 2'd2;
-          end
-          {6'd3, 4'd2}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd15);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_S21] = 1'b1;
-            write_lane[DST_S21] = 2'd1;
-          end
-          {6'd3, 4'd4}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd0);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b1;
-            write[DST_D2] = 1'b1;
-            write_lane[DST_D2] = 2'd0;
-          end
-          {6'd3, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_TQ2] = 1'b1;
-            write_lane[DST_TQ2] = 2'd0;
-          end
-          {6'd3, 4'd10}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15 - $signed(exponent[DYN_E2]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_N32] = 1'b1;
-            write_lane[DST_N32] = 2'd2;
-          end
-          {6'd4, 4'd2}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd14);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_RM2] = 1'b1;
-            write_lane[DST_RM2] = 2'd1;
-          end
-          {6'd4, 4'd6}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_S20] = 1'b1;
-            write_lane[DST_S20] = 2'd2;
-          end
-          {6'd4, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_L32] = 1'b1;
-            write_lane[DST_L32] = 2'd0;
-          end
-          {6'd4, 4'd10}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E2]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_W20] = 1'b1;
-            write_lane[DST_W20] = 2'd2;
-          end
-          {6'd5, 4'd1}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E2]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_W21] = 1'b1;
-            write_lane[DST_W21] = 2'd2;
-          end
-          {6'd5, 4'd3}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_S32] = 1'b1;
-            write_lane[DST_S32] = 2'd0;
-          end
-          {6'd5, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_S31] = 1'b1;
-            write_lane[DST_S31] = 2'd0;
-          end
-          {6'd6, 4'd1}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_D3] = 1'b1;
-            write_lane[DST_D3] = 2'd2;
-          end
-          {6'd6, 4'd6}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_TQ3] = 1'b1;
-            write_lane[DST_TQ3] = 2'd2;
-          end
-          {6'd6, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_RM3] = 1'b1;
-            write_lane[DST_RM3] = 2'd0;
-          end
-          {6'd7, 4'd1}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E3]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_W31] = 1'b1;
-            write_lane[DST_W31] = 2'd2;
-          end
-          {6'd7, 4'd2}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd15);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_S30] = 1'b1;
-            write_lane[DST_S30] = 2'd1;
-          end
-          {6'd7, 4'd3}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14 - $signed(exponent[DYN_E3]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_W32] = 1'b1;
-            write_lane[DST_W32] = 2'd0;
-          end
-          {6'd7, 4'd6}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E3]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_W30] = 1'b1;
-            write_lane[DST_W30] = 2'd2;
-          end
-          {6'd8, 4'd3}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd0);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b1;
-            write[DST_R11] = 1'b1;
-            write_lane[DST_R11] = 2'd0;
-          end
-          {6'd8, 4'd4}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd0);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b1;
-            write[DST_R33] = 1'b1;
-            write_lane[DST_R33] = 2'd0;
-          end
-          {6'd8, 4'd10}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_R00] = 1'b1;
-            write_lane[DST_R00] = 2'd2;
-          end
-          {6'd9, 4'd2}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd0);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_R22] = 1'b1;
-            write_lane[DST_R22] = 2'd1;
-          end
-          {6'd9, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_R01] = 1'b1;
-            write_lane[DST_R01] = 2'd0;
-          end
-          {6'd9, 4'd10}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_R02] = 1'b1;
-            write_lane[DST_R02] = 2'd2;
-          end
-          {6'd10, 4'd2}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_R03] = 1'b1;
-            write_lane[DST_R03] = 2'd1;
-          end
-          {6'd10, 4'd3}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_R13] = 1'b1;
-            write_lane[DST_R13] = 2'd0;
-          end
-          {6'd10, 4'd4}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_R23] = 1'b1;
-            write_lane[DST_R23] = 2'd0;
-          end
-          {6'd10, 4'd6}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_R12] = 1'b1;
-            write_lane[DST_R12] = 2'd2;
-          end
-          default: ;
-        endcase
+        if (extract_valid[0]) begin
+          case (target[0])
+            5'd0: begin
+              write[DST_D2] = 1'b1;
+            end
+            5'd1: begin
+              write[DST_L21] = 1'b1;
+            end
+            5'd2: begin
+              write[DST_L30] = 1'b1;
+            end
+            5'd3: begin
+              write[DST_L32] = 1'b1;
+            end
+            5'd4: begin
+              write[DST_N21] = 1'b1;
+            end
+            5'd5: begin
+              write[DST_R01] = 1'b1;
+            end
+            5'd6: begin
+              write[DST_R11] = 1'b1;
+            end
+            5'd7: begin
+              write[DST_R13] = 1'b1;
+            end
+            5'd8: begin
+              write[DST_R23] = 1'b1;
+            end
+            5'd9: begin
+              write[DST_R33] = 1'b1;
+            end
+            5'd10: begin
+              write[DST_RM0] = 1'b1;
+            end
+            5'd11: begin
+              write[DST_RM1] = 1'b1;
+            end
+            5'd12: begin
+              write[DST_RM3] = 1'b1;
+            end
+            5'd13: begin
+              write[DST_S10] = 1'b1;
+            end
+            5'd14: begin
+              write[DST_S31] = 1'b1;
+            end
+            5'd15: begin
+              write[DST_S32] = 1'b1;
+            end
+            5'd16: begin
+              write[DST_TQ0] = 1'b1;
+            end
+            5'd17: begin
+              write[DST_TQ2] = 1'b1;
+            end
+            5'd18: begin
+              write[DST_U2_S1] = 1'b1;
+            end
+            5'd19: begin
+              write[DST_W32] = 1'b1;
+            end
+            5'd20: begin
+              write[DST_Y_S2] = 1'b1;
+            end
+            5'd21: begin
+              write[DST_ZN_S1] = 1'b1;
+            end
+            default: ;
+          endcase
+        end
+        if (extract_valid[1]) begin
+          case (target[1])
+            5'd0: begin
+              write[DST_A_S2] = 1'b1;
+            end
+            5'd1: begin
+              write[DST_C01_S3] = 1'b1;
+            end
+            5'd2: begin
+              write[DST_C03_S3] = 1'b1;
+            end
+            5'd3: begin
+              write[DST_C11_S3] = 1'b1;
+            end
+            5'd4: begin
+              write[DST_C13_S3] = 1'b1;
+            end
+            5'd5: begin
+              write[DST_C23_S3] = 1'b1;
+            end
+            5'd6: begin
+              write[DST_E0_S2] = 1'b1;
+            end
+            5'd7: begin
+              write[DST_L20] = 1'b1;
+            end
+            5'd8: begin
+              write[DST_R03] = 1'b1;
+            end
+            5'd9: begin
+              write[DST_R22] = 1'b1;
+            end
+            5'd10: begin
+              write[DST_RM2] = 1'b1;
+            end
+            5'd11: begin
+              write[DST_S21] = 1'b1;
+            end
+            5'd12: begin
+              write[DST_S30] = 1'b1;
+            end
+            5'd13: begin
+              write[DST_U0_S0] = 1'b1;
+            end
+            default: ;
+          endcase
+        end
+        if (extract_valid[2]) begin
+          case (target[2])
+            5'd0: begin
+              write[DST_C00_S2] = 1'b1;
+            end
+            5'd1: begin
+              write[DST_C02_S3] = 1'b1;
+            end
+            5'd2: begin
+              write[DST_D1] = 1'b1;
+            end
+            5'd3: begin
+              write[DST_D3] = 1'b1;
+            end
+            5'd4: begin
+              write[DST_E2_S2] = 1'b1;
+            end
+            5'd5: begin
+              write[DST_E3_S2] = 1'b1;
+            end
+            5'd6: begin
+              write[DST_G_S1] = 1'b1;
+            end
+            5'd7: begin
+              write[DST_L10] = 1'b1;
+            end
+            5'd8: begin
+              write[DST_L31] = 1'b1;
+            end
+            5'd9: begin
+              write[DST_N31] = 1'b1;
+            end
+            5'd10: begin
+              write[DST_N32] = 1'b1;
+            end
+            5'd11: begin
+              write[DST_R00] = 1'b1;
+            end
+            5'd12: begin
+              write[DST_R02] = 1'b1;
+            end
+            5'd13: begin
+              write[DST_R12] = 1'b1;
+            end
+            5'd14: begin
+              write[DST_S20] = 1'b1;
+            end
+            5'd15: begin
+              write[DST_TQ1] = 1'b1;
+            end
+            5'd16: begin
+              write[DST_TQ3] = 1'b1;
+            end
+            5'd17: begin
+              write[DST_T_S2] = 1'b1;
+            end
+            5'd18: begin
+              write[DST_W10] = 1'b1;
+            end
+            5'd19: begin
+              write[DST_W20] = 1'b1;
+            end
+            5'd20: begin
+              write[DST_W21] = 1'b1;
+            end
+            5'd21: begin
+              write[DST_W30] = 1'b1;
+            end
+            5'd22: begin
+              write[DST_W31] = 1'b1;
+            end
+            default: ;
+          endcase
+        end
+        if (extract_valid[3]) begin
+          case (target[3])
+            5'd0: begin
+              write[DST_C12_S3] = 1'b1;
+            end
+            5'd1: begin
+              write[DST_C22_S3] = 1'b1;
+            end
+            5'd2: begin
+              write[DST_C33_S3] = 1'b1;
+            end
+            5'd3: begin
+              write[DST_E1_S2] = 1'b1;
+            end
+            5'd4: begin
+              write[DST_U1_S0] = 1'b1;
+            end
+            5'd5: begin
+              write[DST_U3_S1] = 1'b1;
+            end
+            default: ;
+          endcase
+        end
       end
     end
     else begin : g_three
-      // ISSUE
-      always_comb begin
-        operand_a = '0;
-        operand_b = '0;
-        product_valid = '0;
-        case (phase[0])
-          4'd0: begin
-            operand_a[0] = operand[SRC_U0_S1];
-            operand_b[0] = operand[SRC_X0_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_HC3_S1];
-            operand_b[1] = operand[SRC_U3_S1];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_X3_S2];
-            operand_b[2] = operand[SRC_S_S2];
-            product_valid[2] = 1'b1;
-          end
-          4'd1: begin
-            operand_a[0] = operand[SRC_U1_S1];
-            operand_b[0] = operand[SRC_X1_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_E0_S2];
-            operand_b[1] = operand[SRC_E0_S2];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_E0_S2];
-            operand_b[2] = operand[SRC_E1_S2];
-            product_valid[2] = 1'b1;
-          end
-          4'd2: begin
-            operand_a[0] = operand[SRC_U2_S1];
-            operand_b[0] = operand[SRC_X2_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_E0_S2];
-            operand_b[1] = operand[SRC_E2_S2];
-            product_valid[1] = 1'b1;
-          end
-          4'd3: begin
-            operand_a[0] = operand[SRC_U3_S1];
-            operand_b[0] = operand[SRC_X3_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_E0_S2];
-            operand_b[1] = operand[SRC_E3_S2];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_E1_S2];
-            operand_b[2] = operand[SRC_E1_S2];
-            product_valid[2] = 1'b1;
-          end
-          4'd4: begin
-            operand_a[0] = operand[SRC_E1_S2];
-            operand_b[0] = operand[SRC_E2_S2];
-            product_valid[0] = 1'b1;
-            operand_a[2] = operand[SRC_E1_S2];
-            operand_b[2] = operand[SRC_E3_S2];
-            product_valid[2] = 1'b1;
-          end
-          4'd5: begin
-            operand_a[0] = operand[SRC_GM_S1];
-            operand_b[0] = operand[SRC_R0_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK00_S0];
-            operand_b[1] = operand[SRC_HC0_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_BANK01_S0];
-            operand_b[2] = operand[SRC_HC0_S0];
-            product_valid[2] = 1'b1;
-          end
-          4'd6: begin
-            operand_a[0] = operand[SRC_ZN_S1];
-            operand_b[0] = operand[SRC_R0_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK01_S0];
-            operand_b[1] = operand[SRC_HC1_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_BANK11_S0];
-            operand_b[2] = operand[SRC_HC1_S0];
-            product_valid[2] = 1'b1;
-          end
-          4'd7: begin
-            operand_a[1] = operand[SRC_BANK02_S0];
-            operand_b[1] = operand[SRC_HC2_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_BANK12_S0];
-            operand_b[2] = operand[SRC_HC2_S0];
-            product_valid[2] = 1'b1;
-          end
-          4'd8: begin
-            operand_a[0] = operand[SRC_BANK02_S0];
-            operand_b[0] = operand[SRC_HC0_S0];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK03_S0];
-            operand_b[1] = operand[SRC_HC3_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_BANK13_S0];
-            operand_b[2] = operand[SRC_HC3_S0];
-            product_valid[2] = 1'b1;
-          end
-          4'd9: begin
-            operand_a[0] = operand[SRC_BANK12_S0];
-            operand_b[0] = operand[SRC_HC1_S0];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK03_S0];
-            operand_b[1] = operand[SRC_HC0_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_A_S1];
-            operand_b[2] = operand[SRC_T_S1];
-            product_valid[2] = 1'b1;
-          end
-          4'd10: begin
-            operand_a[0] = operand[SRC_BANK22_S0];
-            operand_b[0] = operand[SRC_HC2_S0];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK13_S0];
-            operand_b[1] = operand[SRC_HC1_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_E2_S2];
-            operand_b[2] = operand[SRC_E2_S2];
-            product_valid[2] = 1'b1;
-          end
-          4'd11: begin
-            operand_a[0] = operand[SRC_BANK23_S0];
-            operand_b[0] = operand[SRC_HC3_S0];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK23_S0];
-            operand_b[1] = operand[SRC_HC2_S0];
-            product_valid[1] = 1'b1;
-          end
-          4'd12: begin
-            operand_a[0] = operand[SRC_E2_S2];
-            operand_b[0] = operand[SRC_E3_S2];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_BANK33_S0];
-            operand_b[1] = operand[SRC_HC3_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_E3_S2];
-            operand_b[2] = operand[SRC_E3_S2];
-            product_valid[2] = 1'b1;
-          end
-          4'd13: begin
-            operand_a[0] = operand[SRC_X0_S1];
-            operand_b[0] = operand[SRC_S_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_HC0_S0];
-            operand_b[1] = operand[SRC_U0_S0];
-            product_valid[1] = 1'b1;
-          end
-          4'd14: begin
-            operand_a[0] = operand[SRC_X1_S1];
-            operand_b[0] = operand[SRC_S_S1];
-            product_valid[0] = 1'b1;
-            operand_a[1] = operand[SRC_HC1_S0];
-            operand_b[1] = operand[SRC_U1_S0];
-            product_valid[1] = 1'b1;
-          end
-          4'd15: begin
-            operand_a[1] = operand[SRC_HC2_S0];
-            operand_b[1] = operand[SRC_U2_S0];
-            product_valid[1] = 1'b1;
-            operand_a[2] = operand[SRC_X2_S1];
-            operand_b[2] = operand[SRC_S_S1];
-            product_valid[2] = 1'b1;
-          end
-          default: ;
-        endcase
-        if (run[0]) case ({step[0], phase[0]})
-          {6'd0, 4'd2}: begin
-            operand_a[2] = operand[SRC_DM0];
-            operand_b[2] = operand[SRC_Q0];
-            product_valid[2] = 1'b1;
-          end
-          {6'd0, 4'd7}: begin
-            operand_a[0] = operand[SRC_RS0];
-            operand_b[0] = operand[SRC_TQ0];
-            product_valid[0] = 1'b1;
-          end
-          {6'd0, 4'd11}: begin
-            operand_a[2] = operand[SRC_A01];
-            operand_b[2] = operand[SRC_RM0];
-            product_valid[2] = 1'b1;
-          end
-          {6'd0, 4'd13}: begin
-            operand_a[2] = operand[SRC_A02];
-            operand_b[2] = operand[SRC_RM0];
-            product_valid[2] = 1'b1;
-          end
-          {6'd0, 4'd14}: begin
-            operand_a[2] = operand[SRC_A03];
-            operand_b[2] = operand[SRC_RM0];
-            product_valid[2] = 1'b1;
-          end
-          {6'd0, 4'd15}: begin
-            operand_a[0] = operand[SRC_L10];
-            operand_b[0] = operand[SRC_W00];
-            product_valid[0] = 1'b1;
-          end
-          {6'd1, 4'd2}: begin
-            operand_a[2] = operand[SRC_L10];
-            operand_b[2] = operand[SRC_L10];
-            product_valid[2] = 1'b1;
-          end
-          {6'd1, 4'd4}: begin
-            operand_a[1] = operand[SRC_L20];
-            operand_b[1] = operand[SRC_L10];
-            product_valid[1] = 1'b1;
-          end
-          {6'd1, 4'd7}: begin
-            operand_a[0] = operand[SRC_DM1];
-            operand_b[0] = operand[SRC_Q1];
-            product_valid[0] = 1'b1;
-          end
-          {6'd1, 4'd11}: begin
-            operand_a[2] = operand[SRC_RS1];
-            operand_b[2] = operand[SRC_TQ1];
-            product_valid[2] = 1'b1;
-          end
-          {6'd1, 4'd13}: begin
-            operand_a[2] = operand[SRC_L30];
-            operand_b[2] = operand[SRC_L10];
-            product_valid[2] = 1'b1;
-          end
-          {6'd1, 4'd14}: begin
-            operand_a[2] = operand[SRC_N21];
-            operand_b[2] = operand[SRC_RM1];
-            product_valid[2] = 1'b1;
-          end
-          {6'd1, 4'd15}: begin
-            operand_a[0] = operand[SRC_S10];
-            operand_b[0] = operand[SRC_RM1];
-            product_valid[0] = 1'b1;
-          end
-          {6'd2, 4'd2}: begin
-            operand_a[2] = operand[SRC_N31];
-            operand_b[2] = operand[SRC_RM1];
-            product_valid[2] = 1'b1;
-          end
-          {6'd2, 4'd4}: begin
-            operand_a[1] = operand[SRC_L20];
-            operand_b[1] = operand[SRC_W00];
-            product_valid[1] = 1'b1;
-          end
-          {6'd2, 4'd7}: begin
-            operand_a[0] = operand[SRC_L21];
-            operand_b[0] = operand[SRC_W11];
-            product_valid[0] = 1'b1;
-          end
-          {6'd2, 4'd11}: begin
-            operand_a[2] = operand[SRC_L20];
-            operand_b[2] = operand[SRC_L20];
-            product_valid[2] = 1'b1;
-          end
-          {6'd2, 4'd13}: begin
-            operand_a[2] = operand[SRC_L21];
-            operand_b[2] = operand[SRC_L21];
-            product_valid[2] = 1'b1;
-          end
-          {6'd2, 4'd14}: begin
-            operand_a[2] = operand[SRC_L30];
-            operand_b[2] = operand[SRC_L20];
-            product_valid[2] = 1'b1;
-          end
-          {6'd3, 4'd2}: begin
-            operand_a[2] = operand[SRC_L31];
-            operand_b[2] = operand[SRC_L21];
-            product_valid[2] = 1'b1;
-          end
-          {6'd3, 4'd4}: begin
-            operand_a[1] = operand[SRC_L21];
-            operand_b[1] = operand[SRC_W10];
-            product_valid[1] = 1'b1;
-          end
-          {6'd3, 4'd7}: begin
-            operand_a[0] = operand[SRC_DM2];
-            operand_b[0] = operand[SRC_Q2];
-            product_valid[0] = 1'b1;
-          end
-          {6'd3, 4'd11}: begin
-            operand_a[2] = operand[SRC_RS2];
-            operand_b[2] = operand[SRC_TQ2];
-            product_valid[2] = 1'b1;
-          end
-          {6'd3, 4'd14}: begin
-            operand_a[2] = operand[SRC_N32];
-            operand_b[2] = operand[SRC_RM2];
-            product_valid[2] = 1'b1;
-          end
-          {6'd3, 4'd15}: begin
-            operand_a[0] = operand[SRC_S20];
-            operand_b[0] = operand[SRC_RM2];
-            product_valid[0] = 1'b1;
-          end
-          {6'd4, 4'd2}: begin
-            operand_a[2] = operand[SRC_S21];
-            operand_b[2] = operand[SRC_RM2];
-            product_valid[2] = 1'b1;
-          end
-          {6'd4, 4'd4}: begin
-            operand_a[1] = operand[SRC_L30];
-            operand_b[1] = operand[SRC_W00];
-            product_valid[1] = 1'b1;
-          end
-          {6'd4, 4'd7}: begin
-            operand_a[0] = operand[SRC_L31];
-            operand_b[0] = operand[SRC_W11];
-            product_valid[0] = 1'b1;
-          end
-          {6'd4, 4'd11}: begin
-            operand_a[2] = operand[SRC_L32];
-            operand_b[2] = operand[SRC_W22];
-            product_valid[2] = 1'b1;
-          end
-          {6'd4, 4'd13}: begin
-            operand_a[2] = operand[SRC_L30];
-            operand_b[2] = operand[SRC_L30];
-            product_valid[2] = 1'b1;
-          end
-          {6'd4, 4'd14}: begin
-            operand_a[2] = operand[SRC_L31];
-            operand_b[2] = operand[SRC_L31];
-            product_valid[2] = 1'b1;
-          end
-          {6'd4, 4'd15}: begin
-            operand_a[0] = operand[SRC_L32];
-            operand_b[0] = operand[SRC_W21];
-            product_valid[0] = 1'b1;
-          end
-          {6'd5, 4'd2}: begin
-            operand_a[2] = operand[SRC_L32];
-            operand_b[2] = operand[SRC_L32];
-            product_valid[2] = 1'b1;
-          end
-          {6'd5, 4'd4}: begin
-            operand_a[1] = operand[SRC_L31];
-            operand_b[1] = operand[SRC_W10];
-            product_valid[1] = 1'b1;
-          end
-          {6'd5, 4'd7}: begin
-            operand_a[0] = operand[SRC_DM3];
-            operand_b[0] = operand[SRC_Q3];
-            product_valid[0] = 1'b1;
-          end
-          {6'd5, 4'd11}: begin
-            operand_a[2] = operand[SRC_RS3];
-            operand_b[2] = operand[SRC_TQ3];
-            product_valid[2] = 1'b1;
-          end
-          {6'd5, 4'd14}: begin
-            operand_a[2] = operand[SRC_S31];
-            operand_b[2] = operand[SRC_RM3];
-            product_valid[2] = 1'b1;
-          end
-          {6'd5, 4'd15}: begin
-            operand_a[0] = operand[SRC_S32];
-            operand_b[0] = operand[SRC_RM3];
-            product_valid[0] = 1'b1;
-          end
-          {6'd6, 4'd2}: begin
-            operand_a[2] = operand[SRC_W11];
-            operand_b[2] = operand[SRC_W11];
-            product_valid[2] = 1'b1;
-          end
-          {6'd6, 4'd4}: begin
-            operand_a[1] = operand[SRC_L32];
-            operand_b[1] = operand[SRC_W20];
-            product_valid[1] = 1'b1;
-          end
-          {6'd6, 4'd7}: begin
-            operand_a[0] = operand[SRC_S30];
-            operand_b[0] = operand[SRC_RM3];
-            product_valid[0] = 1'b1;
-          end
-          {6'd6, 4'd11}: begin
-            operand_a[2] = operand[SRC_W21];
-            operand_b[2] = operand[SRC_W21];
-            product_valid[2] = 1'b1;
-          end
-          {6'd6, 4'd13}: begin
-            operand_a[2] = operand[SRC_W31];
-            operand_b[2] = operand[SRC_W31];
-            product_valid[2] = 1'b1;
-          end
-          {6'd6, 4'd14}: begin
-            operand_a[2] = operand[SRC_W00];
-            operand_b[2] = operand[SRC_W00];
-            product_valid[2] = 1'b1;
-          end
-          {6'd6, 4'd15}: begin
-            operand_a[0] = operand[SRC_W22];
-            operand_b[0] = operand[SRC_W22];
-            product_valid[0] = 1'b1;
-          end
-          {6'd7, 4'd2}: begin
-            operand_a[2] = operand[SRC_W10];
-            operand_b[2] = operand[SRC_W10];
-            product_valid[2] = 1'b1;
-          end
-          {6'd7, 4'd4}: begin
-            operand_a[1] = operand[SRC_W33];
-            operand_b[1] = operand[SRC_W33];
-            product_valid[1] = 1'b1;
-          end
-          {6'd7, 4'd7}: begin
-            operand_a[0] = operand[SRC_W32];
-            operand_b[0] = operand[SRC_W32];
-            product_valid[0] = 1'b1;
-          end
-          {6'd7, 4'd11}: begin
-            operand_a[2] = operand[SRC_W20];
-            operand_b[2] = operand[SRC_W20];
-            product_valid[2] = 1'b1;
-          end
-          {6'd7, 4'd13}: begin
-            operand_a[2] = operand[SRC_W30];
-            operand_b[2] = operand[SRC_W30];
-            product_valid[2] = 1'b1;
-          end
-          {6'd7, 4'd14}: begin
-            operand_a[2] = operand[SRC_W10];
-            operand_b[2] = operand[SRC_W11];
-            product_valid[2] = 1'b1;
-          end
-          {6'd7, 4'd15}: begin
-            operand_a[0] = operand[SRC_W20];
-            operand_b[0] = operand[SRC_W22];
-            product_valid[0] = 1'b1;
-          end
-          {6'd8, 4'd2}: begin
-            operand_a[2] = operand[SRC_W20];
-            operand_b[2] = operand[SRC_W21];
-            product_valid[2] = 1'b1;
-          end
-          {6'd8, 4'd4}: begin
-            operand_a[1] = operand[SRC_W21];
-            operand_b[1] = operand[SRC_W22];
-            product_valid[1] = 1'b1;
-          end
-          {6'd8, 4'd7}: begin
-            operand_a[0] = operand[SRC_W30];
-            operand_b[0] = operand[SRC_W32];
-            product_valid[0] = 1'b1;
-          end
-          {6'd8, 4'd11}: begin
-            operand_a[2] = operand[SRC_W30];
-            operand_b[2] = operand[SRC_W31];
-            product_valid[2] = 1'b1;
-          end
-          {6'd8, 4'd13}: begin
-            operand_a[2] = operand[SRC_W30];
-            operand_b[2] = operand[SRC_W33];
-            product_valid[2] = 1'b1;
-          end
-          {6'd8, 4'd14}: begin
-            operand_a[2] = operand[SRC_W31];
-            operand_b[2] = operand[SRC_W33];
-            product_valid[2] = 1'b1;
-          end
-          {6'd8, 4'd15}: begin
-            operand_a[0] = operand[SRC_W32];
-            operand_b[0] = operand[SRC_W33];
-            product_valid[0] = 1'b1;
-          end
-          {6'd9, 4'd4}: begin
-            operand_a[1] = operand[SRC_W31];
-            operand_b[1] = operand[SRC_W32];
-            product_valid[1] = 1'b1;
-          end
-          default: ;
-        endcase
+      logic [LANES-1:0][5:0] select_a;
+      logic [LANES-1:0][5:0] select_b;
+      logic [LANES-1:0][5:0] select_c;
+      logic [LANES-1:0][5:0] target;
+      logic [LANES-1:0]       addend_used;
+
+      // TABLE
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select_a <= '0;
+          select_b <= '0;
+          select_c <= '0;
+          target <= '0;
+          product_valid <= '0;
+          first <= '0;
+          inverse <= '0;
+          conj_a <= '0;
+          conj_b <= '0;
+          negate <= '0;
+          addend_used <= '0;
+          addend_shift <= '0;
+          addend_negate <= '0;
+          addend_conj <= '0;
+          extract_valid <= '0;
+          extract_shift <= '0;
+          extract_narrow <= '0;
+          extract_raw <= '0;
+        end else begin
+          product_valid <= '0;
+          first <= '0;
+          inverse <= '0;
+          addend_used <= '0;
+          extract_valid <= '0;
+          case (phase)
+            4'd0: begin
+              select_a[0] <= 6'd15;
+              select_b[0] <= 6'd18;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd7;
+              select_b[1] <= 6'd0;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd9;
+              select_b[2] <= 6'd0;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+            end
+            4'd1: begin
+              select_a[0] <= 6'd16;
+              select_b[0] <= 6'd19;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd7;
+              select_b[1] <= 6'd1;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b0;
+            end
+            4'd2: begin
+              select_a[0] <= 6'd17;
+              select_b[0] <= 6'd20;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd7;
+              select_b[1] <= 6'd2;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd10;
+              select_b[2] <= 6'd0;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+            end
+            4'd3: begin
+              select_a[0] <= 6'd5;
+              select_b[0] <= 6'd0;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b0;
+              select_a[2] <= 6'd10;
+              select_b[2] <= 6'd2;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+            end
+            4'd4: begin
+              select_a[0] <= 6'd7;
+              select_b[0] <= 6'd9;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b1;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 6'd3;
+              addend_shift[0] <= 2'd2;
+              addend_negate[0] <= 1'b0;
+              addend_conj[0] <= 1'b0;
+              select_a[1] <= 6'd0;
+              select_b[1] <= 6'd3;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd4;
+              select_b[2] <= 6'd3;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            4'd5: begin
+              select_a[0] <= 6'd22;
+              select_b[0] <= 6'd9;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd1;
+              select_b[1] <= 6'd4;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd5;
+              select_b[2] <= 6'd4;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            4'd6: begin
+              select_a[1] <= 6'd2;
+              select_b[1] <= 6'd5;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd6;
+              select_b[2] <= 6'd5;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            4'd7: begin
+              select_a[0] <= 6'd0;
+              select_b[0] <= 6'd2;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd3;
+              select_b[1] <= 6'd6;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd7;
+              select_b[2] <= 6'd6;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            4'd8: begin
+              select_a[0] <= 6'd1;
+              select_b[0] <= 6'd3;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd3;
+              select_b[1] <= 6'd3;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd3;
+              select_b[2] <= 6'd14;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            4'd9: begin
+              select_a[0] <= 6'd2;
+              select_b[0] <= 6'd4;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd4;
+              select_b[1] <= 6'd4;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd11;
+              select_b[2] <= 6'd1;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+            end
+            4'd10: begin
+              select_a[0] <= 6'd3;
+              select_b[0] <= 6'd5;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd5;
+              select_b[1] <= 6'd5;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            4'd11: begin
+              select_a[0] <= 6'd6;
+              select_b[0] <= 6'd1;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd6;
+              select_b[1] <= 6'd6;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd12;
+              select_b[2] <= 6'd2;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+            end
+            4'd12: begin
+              select_a[0] <= 6'd20;
+              select_b[0] <= 6'd10;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b0;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 6'd4;
+              addend_shift[0] <= 2'd0;
+              addend_negate[0] <= 1'b1;
+              addend_conj[0] <= 1'b0;
+              select_a[1] <= 6'd8;
+              select_b[1] <= 6'd9;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            4'd13: begin
+              select_a[0] <= 6'd21;
+              select_b[0] <= 6'd10;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b0;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 6'd5;
+              addend_shift[0] <= 2'd0;
+              addend_negate[0] <= 1'b1;
+              addend_conj[0] <= 1'b0;
+              select_a[1] <= 6'd9;
+              select_b[1] <= 6'd10;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            4'd14: begin
+              select_a[1] <= 6'd10;
+              select_b[1] <= 6'd11;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd23;
+              select_b[2] <= 6'd10;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 6'd4;
+              addend_shift[2] <= 2'd0;
+              addend_negate[2] <= 1'b1;
+              addend_conj[2] <= 1'b0;
+            end
+            4'd15: begin
+              select_a[0] <= 6'd14;
+              select_b[0] <= 6'd17;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+              select_a[1] <= 6'd11;
+              select_b[1] <= 6'd12;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+              select_a[2] <= 6'd24;
+              select_b[2] <= 6'd10;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b0;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 6'd5;
+              addend_shift[2] <= 2'd0;
+              addend_negate[2] <= 1'b1;
+              addend_conj[2] <= 1'b0;
+            end
+            default: ;
+          endcase
+          if (run) case ({step, phase})
+            {6'd0, 4'd1}: begin
+              select_a[2] <= 6'd8;
+              select_b[2] <= 6'd9;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 6'd3;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b0;
+            end
+            {6'd0, 4'd6}: begin
+              select_a[0] <= 6'd10;
+              select_b[0] <= 6'd11;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd0, 4'd10}: begin
+              select_a[2] <= 6'd0;
+              select_b[2] <= 6'd11;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd0, 4'd12}: begin
+              select_a[2] <= 6'd1;
+              select_b[2] <= 6'd11;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd0, 4'd13}: begin
+              select_a[2] <= 6'd2;
+              select_b[2] <= 6'd11;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd0, 4'd14}: begin
+              select_a[0] <= 6'd8;
+              select_b[0] <= 6'd14;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd1, 4'd1}: begin
+              select_a[2] <= 6'd13;
+              select_b[2] <= 6'd7;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 6'd0;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b0;
+            end
+            {6'd1, 4'd6}: begin
+              select_a[0] <= 6'd4;
+              select_b[0] <= 6'd8;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b1;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 6'd2;
+              addend_shift[0] <= 2'd1;
+              addend_negate[0] <= 1'b0;
+              addend_conj[0] <= 1'b0;
+            end
+            {6'd1, 4'd10}: begin
+              select_a[2] <= 6'd15;
+              select_b[2] <= 6'd12;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd1, 4'd12}: begin
+              select_a[2] <= 6'd14;
+              select_b[2] <= 6'd7;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 6'd1;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b1;
+            end
+            {6'd1, 4'd13}: begin
+              select_a[2] <= 6'd19;
+              select_b[2] <= 6'd12;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd2, 4'd1}: begin
+              select_a[2] <= 6'd19;
+              select_b[2] <= 6'd12;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd2, 4'd3}: begin
+              select_a[1] <= 6'd14;
+              select_b[1] <= 6'd7;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b1;
+              negate[1] <= 1'b1;
+              addend_used[1] <= 1'b1;
+              select_c[1] <= 6'd0;
+              addend_shift[1] <= 2'd1;
+              addend_negate[1] <= 1'b0;
+              addend_conj[1] <= 1'b1;
+            end
+            {6'd2, 4'd6}: begin
+              select_a[0] <= 6'd13;
+              select_b[0] <= 6'd12;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd2, 4'd10}: begin
+              select_a[2] <= 6'd17;
+              select_b[2] <= 6'd15;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd2, 4'd12}: begin
+              select_a[2] <= 6'd19;
+              select_b[2] <= 6'd16;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd2, 4'd13}: begin
+              select_a[2] <= 6'd19;
+              select_b[2] <= 6'd17;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd2, 4'd14}: begin
+              select_a[0] <= 6'd11;
+              select_b[0] <= 6'd11;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b1;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 6'd0;
+              addend_shift[0] <= 2'd1;
+              addend_negate[0] <= 1'b0;
+              addend_conj[0] <= 1'b0;
+            end
+            {6'd3, 4'd6}: begin
+              select_a[0] <= 6'd13;
+              select_b[0] <= 6'd13;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b1;
+            end
+            {6'd3, 4'd10}: begin
+              select_a[2] <= 6'd14;
+              select_b[2] <= 6'd11;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 6'd2;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b1;
+            end
+            {6'd3, 4'd12}: begin
+              select_a[2] <= 6'd13;
+              select_b[2] <= 6'd13;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b1;
+              negate[2] <= 1'b1;
+            end
+            {6'd3, 4'd13}: begin
+              select_a[2] <= 6'd8;
+              select_b[2] <= 6'd9;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 6'd3;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b0;
+            end
+            {6'd4, 4'd1}: begin
+              select_a[2] <= 6'd15;
+              select_b[2] <= 6'd13;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd4, 4'd6}: begin
+              select_a[0] <= 6'd11;
+              select_b[0] <= 6'd13;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd4, 4'd10}: begin
+              select_a[2] <= 6'd18;
+              select_b[2] <= 6'd13;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd4, 4'd12}: begin
+              select_a[2] <= 6'd16;
+              select_b[2] <= 6'd13;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd4, 4'd13}: begin
+              select_a[2] <= 6'd14;
+              select_b[2] <= 6'd15;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd4, 4'd14}: begin
+              select_a[0] <= 6'd11;
+              select_b[0] <= 6'd16;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd5, 4'd1}: begin
+              select_a[2] <= 6'd13;
+              select_b[2] <= 6'd16;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd5, 4'd3}: begin
+              select_a[1] <= 6'd12;
+              select_b[1] <= 6'd13;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd5, 4'd6}: begin
+              select_a[0] <= 6'd9;
+              select_b[0] <= 6'd7;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b1;
+              addend_used[0] <= 1'b1;
+              select_c[0] <= 6'd1;
+              addend_shift[0] <= 2'd1;
+              addend_negate[0] <= 1'b0;
+              addend_conj[0] <= 1'b0;
+            end
+            {6'd5, 4'd10}: begin
+              select_a[2] <= 6'd17;
+              select_b[2] <= 6'd13;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd5, 4'd14}: begin
+              select_a[0] <= 6'd8;
+              select_b[0] <= 6'd6;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b1;
+            end
+            {6'd6, 4'd3}: begin
+              select_a[1] <= 6'd14;
+              select_b[1] <= 6'd8;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b0;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd6, 4'd6}: begin
+              select_a[0] <= 6'd11;
+              select_b[0] <= 6'd11;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b1;
+              negate[0] <= 1'b1;
+            end
+            {6'd6, 4'd12}: begin
+              select_a[2] <= 6'd8;
+              select_b[2] <= 6'd9;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+              addend_used[2] <= 1'b1;
+              select_c[2] <= 6'd3;
+              addend_shift[2] <= 2'd1;
+              addend_negate[2] <= 1'b0;
+              addend_conj[2] <= 1'b0;
+            end
+            {6'd7, 4'd1}: begin
+              select_a[2] <= 6'd15;
+              select_b[2] <= 6'd11;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd7, 4'd6}: begin
+              select_a[0] <= 6'd9;
+              select_b[0] <= 6'd11;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b0;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b1;
+            end
+            {6'd7, 4'd10}: begin
+              select_a[2] <= 6'd13;
+              select_b[2] <= 6'd11;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd7, 4'd12}: begin
+              select_a[2] <= 6'd16;
+              select_b[2] <= 6'd11;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b0;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b1;
+            end
+            {6'd7, 4'd13}: begin
+              select_a[2] <= 6'd20;
+              select_b[2] <= 6'd15;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd7, 4'd14}: begin
+              select_a[0] <= 6'd19;
+              select_b[0] <= 6'd15;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd8, 4'd1}: begin
+              select_a[2] <= 6'd21;
+              select_b[2] <= 6'd16;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd8, 4'd3}: begin
+              select_a[1] <= 6'd15;
+              select_b[1] <= 6'd14;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd8, 4'd6}: begin
+              select_a[0] <= 6'd12;
+              select_b[0] <= 6'd12;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd8, 4'd10}: begin
+              select_a[2] <= 6'd19;
+              select_b[2] <= 6'd13;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd8, 4'd12}: begin
+              select_a[2] <= 6'd14;
+              select_b[2] <= 6'd8;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd8, 4'd13}: begin
+              select_a[2] <= 6'd22;
+              select_b[2] <= 6'd19;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd8, 4'd14}: begin
+              select_a[0] <= 6'd11;
+              select_b[0] <= 6'd11;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd9, 4'd3}: begin
+              select_a[1] <= 6'd12;
+              select_b[1] <= 6'd7;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd9, 4'd6}: begin
+              select_a[0] <= 6'd18;
+              select_b[0] <= 6'd15;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd9, 4'd10}: begin
+              select_a[2] <= 6'd19;
+              select_b[2] <= 6'd18;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd9, 4'd12}: begin
+              select_a[2] <= 6'd14;
+              select_b[2] <= 6'd7;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd9, 4'd13}: begin
+              select_a[2] <= 6'd18;
+              select_b[2] <= 6'd18;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd9, 4'd14}: begin
+              select_a[0] <= 6'd13;
+              select_b[0] <= 6'd12;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd10, 4'd1}: begin
+              select_a[2] <= 6'd17;
+              select_b[2] <= 6'd7;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd10, 4'd3}: begin
+              select_a[1] <= 6'd13;
+              select_b[1] <= 6'd15;
+              product_valid[1] <= 1'b1;
+              conj_a[1] <= 1'b1;
+              conj_b[1] <= 1'b0;
+              negate[1] <= 1'b0;
+            end
+            {6'd10, 4'd6}: begin
+              select_a[0] <= 6'd9;
+              select_b[0] <= 6'd11;
+              product_valid[0] <= 1'b1;
+              conj_a[0] <= 1'b1;
+              conj_b[0] <= 1'b0;
+              negate[0] <= 1'b0;
+            end
+            {6'd10, 4'd10}: begin
+              select_a[2] <= 6'd17;
+              select_b[2] <= 6'd19;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            {6'd10, 4'd12}: begin
+              select_a[2] <= 6'd13;
+              select_b[2] <= 6'd19;
+              product_valid[2] <= 1'b1;
+              conj_a[2] <= 1'b1;
+              conj_b[2] <= 1'b0;
+              negate[2] <= 1'b0;
+            end
+            default: ;
+          endcase
+          case (phase)
+            4'd0: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+            end
+            4'd1: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+            end
+            4'd2: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+            end
+            4'd3: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+            end
+            4'd4: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+            end
+            4'd5: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+            end
+            4'd6: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b0;
+            end
+            4'd7: begin
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b0;
+            end
+            4'd8: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b0;
+            end
+            4'd9: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+            end
+            4'd10: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+            end
+            4'd11: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+            end
+            4'd12: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+            end
+            4'd13: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b0;
+            end
+            4'd14: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b0;
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+            end
+            4'd15: begin
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b0;
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b0;
+            end
+            default: ;
+          endcase
+          if (run) case ({step, phase})
+            {6'd0, 4'd2}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd0, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd0, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd0, 4'd13}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd0, 4'd14}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd0, 4'd15}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd1, 4'd2}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd1, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd1, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd1, 4'd13}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd1, 4'd14}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd2, 4'd2}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd2, 4'd4}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd2, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd2, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd2, 4'd13}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd2, 4'd14}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd2, 4'd15}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd3, 4'd7}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd3, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd3, 4'd13}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd3, 4'd14}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd4, 4'd2}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd4, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd4, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd4, 4'd13}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd4, 4'd14}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd4, 4'd15}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd5, 4'd2}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd5, 4'd4}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd5, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd5, 4'd11}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd5, 4'd15}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd6, 4'd4}: begin
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b1;
+            end
+            {6'd6, 4'd7}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd6, 4'd13}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd7, 4'd2}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd7, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd7, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd7, 4'd13}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd7, 4'd14}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd7, 4'd15}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd8, 4'd2}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd8, 4'd4}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd8, 4'd7}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd8, 4'd11}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd8, 4'd13}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd8, 4'd14}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd8, 4'd15}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd9, 4'd4}: begin
+              first[1] <= 1'b0;
+              inverse[1] <= 1'b1;
+            end
+            {6'd9, 4'd7}: begin
+              first[0] <= 1'b1;
+              inverse[0] <= 1'b1;
+            end
+            {6'd9, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd9, 4'd13}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd9, 4'd14}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd9, 4'd15}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd10, 4'd2}: begin
+              first[2] <= 1'b0;
+              inverse[2] <= 1'b1;
+            end
+            {6'd10, 4'd4}: begin
+              first[1] <= 1'b1;
+              inverse[1] <= 1'b1;
+            end
+            {6'd10, 4'd7}: begin
+              first[0] <= 1'b0;
+              inverse[0] <= 1'b1;
+            end
+            {6'd10, 4'd11}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            {6'd10, 4'd13}: begin
+              first[2] <= 1'b1;
+              inverse[2] <= 1'b1;
+            end
+            default: ;
+          endcase
+          case (phase)
+            4'd0: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd6;
+            end
+            4'd1: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd0);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 6'd3;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd7;
+            end
+            4'd2: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd8);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 6'd0;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd8);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 6'd0;
+            end
+            4'd3: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd8);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 6'd1;
+            end
+            4'd4: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd2 + $signed(exponent[DYN_EG_S1]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd18;
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd8);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 6'd2;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd8);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 6'd1;
+            end
+            4'd5: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd8);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b1;
+              target[0] <= 6'd1;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd8);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 6'd2;
+            end
+            4'd6: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd15;
+            end
+            4'd7: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd0;
+            end
+            4'd9: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd17);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 6'd8;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd17);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd29;
+            end
+            4'd10: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd17);
+              extract_narrow[2] <= 1'b1;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd35;
+            end
+            4'd11: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd8);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 6'd3;
+            end
+            4'd12: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd17);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd16;
+            end
+            4'd13: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd8);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b1;
+              target[0] <= 6'd2;
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd17);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 6'd9;
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd8);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 6'd4;
+            end
+            4'd14: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd5;
+            end
+            4'd15: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd6;
+            end
+            default: ;
+          endcase
+          if (run) case ({step, phase})
+            {6'd0, 4'd3}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd26;
+            end
+            {6'd0, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd11;
+            end
+            {6'd0, 4'd12}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd8;
+            end
+            {6'd0, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd9;
+            end
+            {6'd0, 4'd15}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd10;
+            end
+            {6'd1, 4'd0}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd12;
+            end
+            {6'd1, 4'd3}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 6'd5;
+            end
+            {6'd1, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd14;
+            end
+            {6'd1, 4'd12}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd20;
+            end
+            {6'd1, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15 - $signed(exponent[DYN_E1]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd12;
+            end
+            {6'd1, 4'd15}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E1]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd30;
+            end
+            {6'd2, 4'd3}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd11;
+            end
+            {6'd2, 4'd5}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd15 - $signed(exponent[DYN_E1]));
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 6'd4;
+            end
+            {6'd2, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd7;
+            end
+            {6'd2, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd23;
+            end
+            {6'd2, 4'd15}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd24;
+            end
+            {6'd3, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b1;
+              target[0] <= 6'd3;
+            end
+            {6'd3, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15 - $signed(exponent[DYN_E2]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd13;
+            end
+            {6'd3, 4'd15}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd27;
+            end
+            {6'd4, 4'd3}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd21;
+            end
+            {6'd4, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd8;
+            end
+            {6'd4, 4'd12}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E2]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd31;
+            end
+            {6'd4, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E2]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd32;
+            end
+            {6'd5, 4'd0}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd15);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd13;
+            end
+            {6'd5, 4'd12}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd25;
+            end
+            {6'd6, 4'd5}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd15);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 6'd7;
+            end
+            {6'd6, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b1;
+              target[0] <= 6'd4;
+            end
+            {6'd6, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd15);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd28;
+            end
+            {6'd7, 4'd3}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd22;
+            end
+            {6'd7, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd17;
+            end
+            {6'd7, 4'd12}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd33;
+            end
+            {6'd7, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd34;
+            end
+            {6'd8, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 6'd14;
+            end
+            {6'd8, 4'd15}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0);
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b1;
+              target[2] <= 6'd19;
+            end
+            {6'd9, 4'd0}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0);
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b1;
+              target[0] <= 6'd10;
+            end
+            {6'd9, 4'd5}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd0);
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b1;
+              target[1] <= 6'd6;
+            end
+            {6'd9, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd15;
+            end
+            {6'd10, 4'd3}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd16;
+            end
+            {6'd10, 4'd5}: begin
+              extract_valid[1] <= 1'b1;
+              extract_shift[1] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[1] <= 1'b0;
+              extract_raw[1] <= 1'b0;
+              target[1] <= 6'd5;
+            end
+            {6'd10, 4'd8}: begin
+              extract_valid[0] <= 1'b1;
+              extract_shift[0] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[0] <= 1'b0;
+              extract_raw[0] <= 1'b0;
+              target[0] <= 6'd9;
+            end
+            {6'd10, 4'd12}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd17;
+            end
+            {6'd10, 4'd14}: begin
+              extract_valid[2] <= 1'b1;
+              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
+              extract_narrow[2] <= 1'b0;
+              extract_raw[2] <= 1'b0;
+              target[2] <= 6'd18;
+            end
+            default: ;
+          endcase
+        end
       end
 
-      // ACCUMULATE
+      // OPERAND SELECTION
       always_comb begin
-        first = '0;
-        inverse = '0;
-        conj_a = '0;
-        conj_b = '0;
-        negate = '0;
-        addend = '0;
-        addend_shift = '0;
-        addend_negate = '0;
-        addend_conj = '0;
-        case (phase[1])
-          4'd0: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-            addend[2] = operand[SRC_HA2_S2];
-            addend_shift[2] = 5'd14;
-            addend_negate[2] = 1'b1;
-            addend_conj[2] = 1'b0;
-          end
-          4'd1: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-            addend[2] = operand[SRC_HA3_S2];
-            addend_shift[2] = 5'd14;
-            addend_negate[2] = 1'b1;
-            addend_conj[2] = 1'b0;
-          end
-          4'd2: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-          end
-          4'd3: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b0;
-          end
-          4'd4: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-          end
-          4'd5: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b1;
-            negate[0] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-          end
-          4'd6: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-            addend[0] = operand[SRC_C_TWO];
-            addend_shift[0] = 5'd16;
-            addend_negate[0] = 1'b0;
-            addend_conj[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          4'd7: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b0;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          4'd8: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b0;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          4'd9: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b0;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          4'd10: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          4'd11: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-          end
-          4'd12: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          4'd13: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b1;
-            negate[0] = 1'b0;
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-            first[2] = 1'b1;
-            inverse[2] = 1'b0;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b0;
-          end
-          4'd14: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b1;
-            negate[0] = 1'b0;
-            addend[0] = operand[SRC_HA0_S1];
-            addend_shift[0] = 5'd14;
-            addend_negate[0] = 1'b1;
-            addend_conj[0] = 1'b0;
-            first[1] = 1'b1;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          4'd15: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b0;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b1;
-            negate[0] = 1'b0;
-            addend[0] = operand[SRC_HA1_S1];
-            addend_shift[0] = 5'd14;
-            addend_negate[0] = 1'b1;
-            addend_conj[0] = 1'b0;
-            first[1] = 1'b0;
-            inverse[1] = 1'b0;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          default: ;
+        case (select_a[0])
+          6'd0: operand_a[0] = operand[SRC_BANK02_S0];
+          6'd1: operand_a[0] = operand[SRC_BANK12_S0];
+          6'd2: operand_a[0] = operand[SRC_BANK22_S0];
+          6'd3: operand_a[0] = operand[SRC_BANK23_S0];
+          6'd4: operand_a[0] = operand[SRC_DM0];
+          6'd5: operand_a[0] = operand[SRC_E1_S0];
+          6'd6: operand_a[0] = operand[SRC_E2_S0];
+          6'd7: operand_a[0] = operand[SRC_GM_S0];
+          6'd8: operand_a[0] = operand[SRC_L10];
+          6'd9: operand_a[0] = operand[SRC_L30];
+          6'd10: operand_a[0] = operand[SRC_RS0];
+          6'd11: operand_a[0] = operand[SRC_TQ0];
+          6'd12: operand_a[0] = operand[SRC_TQ1];
+          6'd13: operand_a[0] = operand[SRC_TQ2];
+          6'd14: operand_a[0] = operand[SRC_U0_S0];
+          6'd15: operand_a[0] = operand[SRC_U1_S0];
+          6'd16: operand_a[0] = operand[SRC_U2_S0];
+          6'd17: operand_a[0] = operand[SRC_U3_S0];
+          6'd18: operand_a[0] = operand[SRC_W10];
+          6'd19: operand_a[0] = operand[SRC_W11];
+          6'd20: operand_a[0] = operand[SRC_X0_S1];
+          6'd21: operand_a[0] = operand[SRC_X1_S1];
+          default: operand_a[0] = operand[SRC_ZN_S0];
         endcase
-        if (run[1]) case ({step[1], phase[1]})
-          {6'd0, 4'd3}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_C_THREE];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b0;
-          end
-          {6'd0, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd0, 4'd12}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd0, 4'd14}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd0, 4'd15}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd1, 4'd0}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd1, 4'd3}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_A11];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b0;
-          end
-          {6'd1, 4'd5}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b1;
-            negate[1] = 1'b1;
-            addend[1] = operand[SRC_A12];
-            addend_shift[1] = 5'd15;
-            addend_negate[1] = 1'b0;
-            addend_conj[1] = 1'b1;
-          end
-          {6'd1, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-            addend[0] = operand[SRC_C_THREE];
-            addend_shift[0] = 5'd15;
-            addend_negate[0] = 1'b0;
-            addend_conj[0] = 1'b0;
-          end
-          {6'd1, 4'd12}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd1, 4'd14}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_A13];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b1;
-          end
-          {6'd1, 4'd15}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd2, 4'd0}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-          end
-          {6'd2, 4'd3}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd2, 4'd5}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd2, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd2, 4'd12}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_A22];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b0;
-          end
-          {6'd2, 4'd14}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-          end
-          {6'd2, 4'd15}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_A23];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b1;
-          end
-          {6'd3, 4'd3}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-          end
-          {6'd3, 4'd5}: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd3, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-            addend[0] = operand[SRC_C_THREE];
-            addend_shift[0] = 5'd15;
-            addend_negate[0] = 1'b0;
-            addend_conj[0] = 1'b0;
-          end
-          {6'd3, 4'd12}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd3, 4'd15}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd4, 4'd0}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-          end
-          {6'd4, 4'd3}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-          end
-          {6'd4, 4'd5}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd4, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd4, 4'd12}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd4, 4'd14}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-            addend[2] = operand[SRC_A33];
-            addend_shift[2] = 5'd15;
-            addend_negate[2] = 1'b0;
-            addend_conj[2] = 1'b0;
-          end
-          {6'd4, 4'd15}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-          end
-          {6'd5, 4'd0}: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd5, 4'd3}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b1;
-            negate[2] = 1'b1;
-          end
-          {6'd5, 4'd5}: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd5, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-            addend[0] = operand[SRC_C_THREE];
-            addend_shift[0] = 5'd15;
-            addend_negate[0] = 1'b0;
-            addend_conj[0] = 1'b0;
-          end
-          {6'd5, 4'd12}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd5, 4'd15}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b0;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b1;
-          end
-          {6'd6, 4'd0}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-          end
-          {6'd6, 4'd3}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd6, 4'd5}: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b0;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd6, 4'd8}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b0;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b1;
-          end
-          {6'd6, 4'd12}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd6, 4'd14}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd6, 4'd15}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd7, 4'd0}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd7, 4'd3}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd7, 4'd5}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd7, 4'd8}: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd7, 4'd12}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd7, 4'd14}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd7, 4'd15}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd8, 4'd0}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd8, 4'd3}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd8, 4'd5}: begin
-            first[1] = 1'b1;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          {6'd8, 4'd8}: begin
-            first[0] = 1'b0;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd8, 4'd12}: begin
-            first[2] = 1'b0;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd8, 4'd14}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd8, 4'd15}: begin
-            first[2] = 1'b1;
-            inverse[2] = 1'b1;
-            conj_a[2] = 1'b1;
-            conj_b[2] = 1'b0;
-            negate[2] = 1'b0;
-          end
-          {6'd9, 4'd0}: begin
-            first[0] = 1'b1;
-            inverse[0] = 1'b1;
-            conj_a[0] = 1'b1;
-            conj_b[0] = 1'b0;
-            negate[0] = 1'b0;
-          end
-          {6'd9, 4'd5}: begin
-            first[1] = 1'b0;
-            inverse[1] = 1'b1;
-            conj_a[1] = 1'b1;
-            conj_b[1] = 1'b0;
-            negate[1] = 1'b0;
-          end
-          default: ;
+        case (select_b[0])
+          6'd0: operand_b[0] = operand[SRC_E2_S0];
+          6'd1: operand_b[0] = operand[SRC_E3_S0];
+          6'd2: operand_b[0] = operand[SRC_HC0_S0];
+          6'd3: operand_b[0] = operand[SRC_HC1_S0];
+          6'd4: operand_b[0] = operand[SRC_HC2_S0];
+          6'd5: operand_b[0] = operand[SRC_HC3_S0];
+          6'd6: operand_b[0] = operand[SRC_L10];
+          6'd7: operand_b[0] = operand[SRC_L30];
+          6'd8: operand_b[0] = operand[SRC_Q0];
+          6'd9: operand_b[0] = operand[SRC_R0_S0];
+          6'd10: operand_b[0] = operand[SRC_S_S0];
+          6'd11: operand_b[0] = operand[SRC_TQ0];
+          6'd12: operand_b[0] = operand[SRC_TQ1];
+          6'd13: operand_b[0] = operand[SRC_TQ2];
+          6'd14: operand_b[0] = operand[SRC_W00];
+          6'd15: operand_b[0] = operand[SRC_W11];
+          6'd16: operand_b[0] = operand[SRC_W22];
+          6'd17: operand_b[0] = operand[SRC_X0_S1];
+          6'd18: operand_b[0] = operand[SRC_X1_S1];
+          6'd19: operand_b[0] = operand[SRC_X2_S1];
+          default: operand_b[0] = operand[SRC_X3_S1];
         endcase
+        case (select_c[0])
+          6'd0: addend[0] = operand[SRC_A22];
+          6'd1: addend[0] = operand[SRC_A33];
+          6'd2: addend[0] = operand[SRC_C_THREE];
+          6'd3: addend[0] = operand[SRC_C_TWO];
+          6'd4: addend[0] = operand[SRC_HA0_S1];
+          default: addend[0] = operand[SRC_HA1_S1];
+        endcase
+        if (!addend_used[0]) begin
+          addend[0] = '0;
+        end
+        case (select_a[1])
+          6'd0: operand_a[1] = operand[SRC_BANK00_S0];
+          6'd1: operand_a[1] = operand[SRC_BANK01_S0];
+          6'd2: operand_a[1] = operand[SRC_BANK02_S0];
+          6'd3: operand_a[1] = operand[SRC_BANK03_S0];
+          6'd4: operand_a[1] = operand[SRC_BANK13_S0];
+          6'd5: operand_a[1] = operand[SRC_BANK23_S0];
+          6'd6: operand_a[1] = operand[SRC_BANK33_S0];
+          6'd7: operand_a[1] = operand[SRC_E0_S0];
+          6'd8: operand_a[1] = operand[SRC_HC0_S0];
+          6'd9: operand_a[1] = operand[SRC_HC1_S0];
+          6'd10: operand_a[1] = operand[SRC_HC2_S0];
+          6'd11: operand_a[1] = operand[SRC_HC3_S0];
+          6'd12: operand_a[1] = operand[SRC_L10];
+          6'd13: operand_a[1] = operand[SRC_L30];
+          6'd14: operand_a[1] = operand[SRC_TQ0];
+          default: operand_a[1] = operand[SRC_W22];
+        endcase
+        case (select_b[1])
+          6'd0: operand_b[1] = operand[SRC_E0_S0];
+          6'd1: operand_b[1] = operand[SRC_E2_S0];
+          6'd2: operand_b[1] = operand[SRC_E3_S0];
+          6'd3: operand_b[1] = operand[SRC_HC0_S0];
+          6'd4: operand_b[1] = operand[SRC_HC1_S0];
+          6'd5: operand_b[1] = operand[SRC_HC2_S0];
+          6'd6: operand_b[1] = operand[SRC_HC3_S0];
+          6'd7: operand_b[1] = operand[SRC_L10];
+          6'd8: operand_b[1] = operand[SRC_TQ1];
+          6'd9: operand_b[1] = operand[SRC_U0_S0];
+          6'd10: operand_b[1] = operand[SRC_U1_S0];
+          6'd11: operand_b[1] = operand[SRC_U2_S0];
+          6'd12: operand_b[1] = operand[SRC_U3_S0];
+          6'd13: operand_b[1] = operand[SRC_W11];
+          6'd14: operand_b[1] = operand[SRC_W22];
+          default: operand_b[1] = operand[SRC_W33];
+        endcase
+        case (select_c[1])
+          default: addend[1] = operand[SRC_A12];
+        endcase
+        if (!addend_used[1]) begin
+          addend[1] = '0;
+        end
+        case (select_a[2])
+          6'd0: operand_a[2] = operand[SRC_A01];
+          6'd1: operand_a[2] = operand[SRC_A02];
+          6'd2: operand_a[2] = operand[SRC_A03];
+          6'd3: operand_a[2] = operand[SRC_A_S0];
+          6'd4: operand_a[2] = operand[SRC_BANK01_S0];
+          6'd5: operand_a[2] = operand[SRC_BANK11_S0];
+          6'd6: operand_a[2] = operand[SRC_BANK12_S0];
+          6'd7: operand_a[2] = operand[SRC_BANK13_S0];
+          6'd8: operand_a[2] = operand[SRC_DM0];
+          6'd9: operand_a[2] = operand[SRC_E0_S0];
+          6'd10: operand_a[2] = operand[SRC_E1_S0];
+          6'd11: operand_a[2] = operand[SRC_E2_S0];
+          6'd12: operand_a[2] = operand[SRC_E3_S0];
+          6'd13: operand_a[2] = operand[SRC_L10];
+          6'd14: operand_a[2] = operand[SRC_L30];
+          6'd15: operand_a[2] = operand[SRC_RS0];
+          6'd16: operand_a[2] = operand[SRC_S21];
+          6'd17: operand_a[2] = operand[SRC_TQ0];
+          6'd18: operand_a[2] = operand[SRC_TQ1];
+          6'd19: operand_a[2] = operand[SRC_TQ2];
+          6'd20: operand_a[2] = operand[SRC_W00];
+          6'd21: operand_a[2] = operand[SRC_W10];
+          6'd22: operand_a[2] = operand[SRC_W33];
+          6'd23: operand_a[2] = operand[SRC_X2_S1];
+          default: operand_a[2] = operand[SRC_X3_S2];
+        endcase
+        case (select_b[2])
+          6'd0: operand_b[2] = operand[SRC_E1_S0];
+          6'd1: operand_b[2] = operand[SRC_E2_S0];
+          6'd2: operand_b[2] = operand[SRC_E3_S0];
+          6'd3: operand_b[2] = operand[SRC_HC0_S0];
+          6'd4: operand_b[2] = operand[SRC_HC1_S0];
+          6'd5: operand_b[2] = operand[SRC_HC2_S0];
+          6'd6: operand_b[2] = operand[SRC_HC3_S0];
+          6'd7: operand_b[2] = operand[SRC_L10];
+          6'd8: operand_b[2] = operand[SRC_L30];
+          6'd9: operand_b[2] = operand[SRC_Q0];
+          6'd10: operand_b[2] = operand[SRC_S_S0];
+          6'd11: operand_b[2] = operand[SRC_TQ0];
+          6'd12: operand_b[2] = operand[SRC_TQ1];
+          6'd13: operand_b[2] = operand[SRC_TQ2];
+          6'd14: operand_b[2] = operand[SRC_T_S0];
+          6'd15: operand_b[2] = operand[SRC_W00];
+          6'd16: operand_b[2] = operand[SRC_W10];
+          6'd17: operand_b[2] = operand[SRC_W11];
+          6'd18: operand_b[2] = operand[SRC_W22];
+          default: operand_b[2] = operand[SRC_W33];
+        endcase
+        case (select_c[2])
+          6'd0: addend[2] = operand[SRC_A11];
+          6'd1: addend[2] = operand[SRC_A13];
+          6'd2: addend[2] = operand[SRC_A23];
+          6'd3: addend[2] = operand[SRC_C_THREE];
+          6'd4: addend[2] = operand[SRC_HA2_S1];
+          default: addend[2] = operand[SRC_HA3_S2];
+        endcase
+        if (!addend_used[2]) begin
+          addend[2] = '0;
+        end
       end
 
-      // EXTRACT AND WRITE
+      // DESTINATIONS
       always_comb begin
-        extract_valid = '0;
-        extract_shift = '0;
-        extract_narrow = '0;
-        extract_raw = '0;
         write = '0;
-        write_lane = '0;
-        case (phase[2])
-          4'd0: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_E1_S2] = 1'b1;
-            write_lane[DST_E1_S2] = 2'd0;
-          end
-          4'd1: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_E2_S2] = 1'b1;
-            write_lane[DST_E2_S2] = 2'd2;
-          end
-          4'd2: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd0);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_G_S1] = 1'b1;
-            write_lane[DST_G_S1] = 2'd1;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_E3_S2] = 1'b1;
-            write_lane[DST_E3_S2] = 2'd2;
-          end
-          4'd3: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd8);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_C00_S2] = 1'b1;
-            write_lane[DST_C00_S2] = 2'd1;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd8);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_C01_S2] = 1'b1;
-            write_lane[DST_C01_S2] = 2'd2;
-          end
-          4'd4: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd8);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_C02_S2] = 1'b1;
-            write_lane[DST_C02_S2] = 2'd1;
-          end
-          4'd5: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd2 + $signed(exponent[DYN_EG_S1]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_ZN_S1] = 1'b1;
-            write_lane[DST_ZN_S1] = 2'd0;
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd8);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_C03_S2] = 1'b1;
-            write_lane[DST_C03_S2] = 2'd1;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd8);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_C11_S2] = 1'b1;
-            write_lane[DST_C11_S2] = 2'd2;
-          end
-          4'd6: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd8);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b1;
-            write[DST_C12_S2] = 1'b1;
-            write_lane[DST_C12_S2] = 2'd0;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd8);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_C13_S2] = 1'b1;
-            write_lane[DST_C13_S2] = 2'd2;
-          end
-          4'd7: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_T_S1] = 1'b1;
-            write_lane[DST_T_S1] = 2'd0;
-          end
-          4'd8: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_A_S1] = 1'b1;
-            write_lane[DST_A_S1] = 2'd0;
-          end
-          4'd10: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd17);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_U0_S0] = 1'b1;
-            write_lane[DST_U0_S0] = 2'd1;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd17);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_U1_S0] = 1'b1;
-            write_lane[DST_U1_S0] = 2'd2;
-          end
-          4'd11: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd17);
-            extract_narrow[2] = 1'b1;
-            extract_raw[2] = 1'b0;
-            write[DST_Y_S1] = 1'b1;
-            write_lane[DST_Y_S1] = 2'd2;
-          end
-          4'd12: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd8);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_C22_S2] = 1'b1;
-            write_lane[DST_C22_S2] = 2'd2;
-          end
-          4'd13: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd17);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_U2_S0] = 1'b1;
-            write_lane[DST_U2_S0] = 2'd0;
-          end
-          4'd14: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd8);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b1;
-            write[DST_C23_S2] = 1'b1;
-            write_lane[DST_C23_S2] = 2'd0;
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd17);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_U3_S0] = 1'b1;
-            write_lane[DST_U3_S0] = 2'd1;
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd8);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_C33_S2] = 1'b1;
-            write_lane[DST_C33_S2] = 2'd2;
-          end
-          4'd15: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_E0_S2] = 1'b1;
-            write_lane[DST_E0_S2] = 2'd0;
-          end
-          default: ;
-        endcase
-        if (run[2]) case ({step[2], phase[2]})
-          {6'd0, 4'd4}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_TQ0] = 1'b1;
-            write_lane[DST_TQ0] = 2'd2;
-          end
-          {6'd0, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_RM0] = 1'b1;
-            write_lane[DST_RM0] = 2'd0;
-          end
-          {6'd0, 4'd13}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E0]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_L10] = 1'b1;
-            write_lane[DST_L10] = 2'd2;
-          end
-          {6'd0, 4'd15}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E0]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_L20] = 1'b1;
-            write_lane[DST_L20] = 2'd2;
-          end
-          {6'd1, 4'd0}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E0]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_L30] = 1'b1;
-            write_lane[DST_L30] = 2'd2;
-          end
-          {6'd1, 4'd1}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_S10] = 1'b1;
-            write_lane[DST_S10] = 2'd0;
-          end
-          {6'd1, 4'd4}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_D1] = 1'b1;
-            write_lane[DST_D1] = 2'd2;
-          end
-          {6'd1, 4'd6}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd15 - $signed(exponent[DYN_E1]));
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_N21] = 1'b1;
-            write_lane[DST_N21] = 2'd1;
-          end
-          {6'd1, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_TQ1] = 1'b1;
-            write_lane[DST_TQ1] = 2'd0;
-          end
-          {6'd1, 4'd13}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_RM1] = 1'b1;
-            write_lane[DST_RM1] = 2'd2;
-          end
-          {6'd1, 4'd15}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15 - $signed(exponent[DYN_E1]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_N31] = 1'b1;
-            write_lane[DST_N31] = 2'd2;
-          end
-          {6'd2, 4'd0}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_L21] = 1'b1;
-            write_lane[DST_L21] = 2'd2;
-          end
-          {6'd2, 4'd1}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14 - $signed(exponent[DYN_E1]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_W10] = 1'b1;
-            write_lane[DST_W10] = 2'd0;
-          end
-          {6'd2, 4'd4}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_L31] = 1'b1;
-            write_lane[DST_L31] = 2'd2;
-          end
-          {6'd2, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_S21] = 1'b1;
-            write_lane[DST_S21] = 2'd0;
-          end
-          {6'd2, 4'd15}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_D2] = 1'b1;
-            write_lane[DST_D2] = 2'd2;
-          end
-          {6'd3, 4'd4}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15 - $signed(exponent[DYN_E2]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_N32] = 1'b1;
-            write_lane[DST_N32] = 2'd2;
-          end
-          {6'd3, 4'd6}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd15);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_S20] = 1'b1;
-            write_lane[DST_S20] = 2'd1;
-          end
-          {6'd3, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_TQ2] = 1'b1;
-            write_lane[DST_TQ2] = 2'd0;
-          end
-          {6'd3, 4'd13}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_RM2] = 1'b1;
-            write_lane[DST_RM2] = 2'd2;
-          end
-          {6'd4, 4'd0}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_L32] = 1'b1;
-            write_lane[DST_L32] = 2'd2;
-          end
-          {6'd4, 4'd1}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14 - $signed(exponent[DYN_E2]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_W20] = 1'b1;
-            write_lane[DST_W20] = 2'd0;
-          end
-          {6'd4, 4'd4}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E2]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_W21] = 1'b1;
-            write_lane[DST_W21] = 2'd2;
-          end
-          {6'd4, 4'd13}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd15);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_S32] = 1'b1;
-            write_lane[DST_S32] = 2'd2;
-          end
-          {6'd5, 4'd1}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_S31] = 1'b1;
-            write_lane[DST_S31] = 2'd0;
-          end
-          {6'd5, 4'd4}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_D3] = 1'b1;
-            write_lane[DST_D3] = 2'd2;
-          end
-          {6'd5, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd15);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_TQ3] = 1'b1;
-            write_lane[DST_TQ3] = 2'd0;
-          end
-          {6'd5, 4'd13}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_RM3] = 1'b1;
-            write_lane[DST_RM3] = 2'd2;
-          end
-          {6'd6, 4'd0}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd14 - $signed(exponent[DYN_E3]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_W31] = 1'b1;
-            write_lane[DST_W31] = 2'd2;
-          end
-          {6'd6, 4'd1}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14 - $signed(exponent[DYN_E3]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_W32] = 1'b1;
-            write_lane[DST_W32] = 2'd0;
-          end
-          {6'd6, 4'd6}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd15);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_S30] = 1'b1;
-            write_lane[DST_S30] = 2'd1;
-          end
-          {6'd6, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd14 - $signed(exponent[DYN_E3]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_W30] = 1'b1;
-            write_lane[DST_W30] = 2'd0;
-          end
-          {6'd6, 4'd15}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_R11] = 1'b1;
-            write_lane[DST_R11] = 2'd2;
-          end
-          {6'd7, 4'd6}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd0);
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b1;
-            write[DST_R33] = 1'b1;
-            write_lane[DST_R33] = 2'd1;
-          end
-          {6'd7, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd0);
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b1;
-            write[DST_R22] = 1'b1;
-            write_lane[DST_R22] = 2'd0;
-          end
-          {6'd7, 4'd15}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0);
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b1;
-            write[DST_R00] = 1'b1;
-            write_lane[DST_R00] = 2'd2;
-          end
-          {6'd8, 4'd9}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_R02] = 1'b1;
-            write_lane[DST_R02] = 2'd0;
-          end
-          {6'd8, 4'd13}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_R01] = 1'b1;
-            write_lane[DST_R01] = 2'd2;
-          end
-          {6'd8, 4'd15}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_R03] = 1'b1;
-            write_lane[DST_R03] = 2'd2;
-          end
-          {6'd9, 4'd0}: begin
-            extract_valid[2] = 1'b1;
-            extract_shift[2] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[2] = 1'b0;
-            extract_raw[2] = 1'b0;
-            write[DST_R13] = 1'b1;
-            write_lane[DST_R13] = 2'd2;
-          end
-          {6'd9, 4'd1}: begin
-            extract_valid[0] = 1'b1;
-            extract_shift[0] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[0] = 1'b0;
-            extract_raw[0] = 1'b0;
-            write[DST_R23] = 1'b1;
-            write_lane[DST_R23] = 2'd0;
-          end
-          {6'd9, 4'd6}: begin
-            extract_valid[1] = 1'b1;
-            extract_shift[1] = 8'(8'sd0 + $signed(exponent[DYN_ET]));
-            extract_narrow[1] = 1'b0;
-            extract_raw[1] = 1'b0;
-            write[DST_R12] = 1'b1;
-            write_lane[DST_R12] = 2'd1;
-          end
-          default: ;
-        endcase
+        if (extract_valid[0]) begin
+          case (target[0])
+            6'd0: begin
+              write[DST_A_S1] = 1'b1;
+            end
+            6'd1: begin
+              write[DST_C12_S2] = 1'b1;
+            end
+            6'd2: begin
+              write[DST_C23_S2] = 1'b1;
+            end
+            6'd3: begin
+              write[DST_D2] = 1'b1;
+            end
+            6'd4: begin
+              write[DST_D3] = 1'b1;
+            end
+            6'd5: begin
+              write[DST_E0_S2] = 1'b1;
+            end
+            6'd6: begin
+              write[DST_E1_S2] = 1'b1;
+            end
+            6'd7: begin
+              write[DST_L21] = 1'b1;
+            end
+            6'd8: begin
+              write[DST_L32] = 1'b1;
+            end
+            6'd9: begin
+              write[DST_R01] = 1'b1;
+            end
+            6'd10: begin
+              write[DST_R11] = 1'b1;
+            end
+            6'd11: begin
+              write[DST_RM0] = 1'b1;
+            end
+            6'd12: begin
+              write[DST_S10] = 1'b1;
+            end
+            6'd13: begin
+              write[DST_S32] = 1'b1;
+            end
+            6'd14: begin
+              write[DST_TQ1] = 1'b1;
+            end
+            6'd15: begin
+              write[DST_T_S1] = 1'b1;
+            end
+            6'd16: begin
+              write[DST_U2_S0] = 1'b1;
+            end
+            6'd17: begin
+              write[DST_W30] = 1'b1;
+            end
+            6'd18: begin
+              write[DST_ZN_S1] = 1'b1;
+            end
+            default: ;
+          endcase
+        end
+        if (extract_valid[1]) begin
+          case (target[1])
+            6'd0: begin
+              write[DST_C00_S2] = 1'b1;
+            end
+            6'd1: begin
+              write[DST_C02_S2] = 1'b1;
+            end
+            6'd2: begin
+              write[DST_C03_S2] = 1'b1;
+            end
+            6'd3: begin
+              write[DST_G_S1] = 1'b1;
+            end
+            6'd4: begin
+              write[DST_N21] = 1'b1;
+            end
+            6'd5: begin
+              write[DST_R03] = 1'b1;
+            end
+            6'd6: begin
+              write[DST_R22] = 1'b1;
+            end
+            6'd7: begin
+              write[DST_S31] = 1'b1;
+            end
+            6'd8: begin
+              write[DST_U0_S0] = 1'b1;
+            end
+            6'd9: begin
+              write[DST_U3_S0] = 1'b1;
+            end
+            default: ;
+          endcase
+        end
+        if (extract_valid[2]) begin
+          case (target[2])
+            6'd0: begin
+              write[DST_C01_S2] = 1'b1;
+            end
+            6'd1: begin
+              write[DST_C11_S2] = 1'b1;
+            end
+            6'd2: begin
+              write[DST_C13_S2] = 1'b1;
+            end
+            6'd3: begin
+              write[DST_C22_S2] = 1'b1;
+            end
+            6'd4: begin
+              write[DST_C33_S2] = 1'b1;
+            end
+            6'd5: begin
+              write[DST_D1] = 1'b1;
+            end
+            6'd6: begin
+              write[DST_E2_S2] = 1'b1;
+            end
+            6'd7: begin
+              write[DST_E3_S2] = 1'b1;
+            end
+            6'd8: begin
+              write[DST_L10] = 1'b1;
+            end
+            6'd9: begin
+              write[DST_L20] = 1'b1;
+            end
+            6'd10: begin
+              write[DST_L30] = 1'b1;
+            end
+            6'd11: begin
+              write[DST_L31] = 1'b1;
+            end
+            6'd12: begin
+              write[DST_N31] = 1'b1;
+            end
+            6'd13: begin
+              write[DST_N32] = 1'b1;
+            end
+            6'd14: begin
+              write[DST_R00] = 1'b1;
+            end
+            6'd15: begin
+              write[DST_R02] = 1'b1;
+            end
+            6'd16: begin
+              write[DST_R12] = 1'b1;
+            end
+            6'd17: begin
+              write[DST_R13] = 1'b1;
+            end
+            6'd18: begin
+              write[DST_R23] = 1'b1;
+            end
+            6'd19: begin
+              write[DST_R33] = 1'b1;
+            end
+            6'd20: begin
+              write[DST_RM1] = 1'b1;
+            end
+            6'd21: begin
+              write[DST_RM2] = 1'b1;
+            end
+            6'd22: begin
+              write[DST_RM3] = 1'b1;
+            end
+            6'd23: begin
+              write[DST_S20] = 1'b1;
+            end
+            6'd24: begin
+              write[DST_S21] = 1'b1;
+            end
+            6'd25: begin
+              write[DST_S30] = 1'b1;
+            end
+            6'd26: begin
+              write[DST_TQ0] = 1'b1;
+            end
+            6'd27: begin
+              write[DST_TQ2] = 1'b1;
+            end
+            6'd28: begin
+              write[DST_TQ3] = 1'b1;
+            end
+            6'd29: begin
+              write[DST_U1_S0] = 1'b1;
+            end
+            6'd30: begin
+              write[DST_W10] = 1'b1;
+            end
+            6'd31: begin
+              write[DST_W20] = 1'b1;
+            end
+            6'd32: begin
+              write[DST_W21] = 1'b1;
+            end
+            6'd33: begin
+              write[DST_W31] = 1'b1;
+            end
+            6'd34: begin
+              write[DST_W32] = 1'b1;
+            end
+            6'd35: begin
+              write[DST_Y_S1] = 1'b1;
+            end
+            default: ;
+          endcase
+        end
       end
     end
   endgenerate

@@ -743,6 +743,9 @@ package lane_microcode_pkg;
   endfunction
 
 
+  // ADDEND SHIFTS BY CODE
+  localparam int ADDEND_SHIFT [3] = '{14, 15, 16};
+
   // CARRIER AGES IN CYCLES AFTER SLOT_OPEN
   function automatic int stages(input int lanes);
     return (lanes == 4) ? 4 : 3;
@@ -773,7 +776,210 @@ package lane_microcode_pkg;
   endfunction
 
   function automatic int steps(input int lanes);
-    return (lanes == 4) ? 11 : 10;
+    return (lanes == 4) ? 11 : 12;
+  endfunction
+
+  // LANE THAT WRITES EACH DESTINATION
+  function automatic int lane_of(input int lanes, input int destination);
+    case (destination)
+      DST_A_S1: return (lanes == 4) ? 0 : 0;
+      DST_A_S2: return (lanes == 4) ? 1 : 0;
+      DST_C00_S2: return (lanes == 4) ? 2 : 1;
+      DST_C01_S2: return (lanes == 4) ? 0 : 2;
+      DST_C01_S3: return (lanes == 4) ? 1 : 0;
+      DST_C02_S2: return (lanes == 4) ? 0 : 1;
+      DST_C02_S3: return (lanes == 4) ? 2 : 0;
+      DST_C03_S2: return (lanes == 4) ? 0 : 1;
+      DST_C03_S3: return (lanes == 4) ? 1 : 0;
+      DST_C11_S2: return (lanes == 4) ? 0 : 2;
+      DST_C11_S3: return (lanes == 4) ? 1 : 0;
+      DST_C12_S2: return (lanes == 4) ? 0 : 0;
+      DST_C12_S3: return (lanes == 4) ? 3 : 0;
+      DST_C13_S2: return (lanes == 4) ? 0 : 2;
+      DST_C13_S3: return (lanes == 4) ? 1 : 0;
+      DST_C22_S2: return (lanes == 4) ? 0 : 2;
+      DST_C22_S3: return (lanes == 4) ? 3 : 0;
+      DST_C23_S2: return (lanes == 4) ? 0 : 0;
+      DST_C23_S3: return (lanes == 4) ? 1 : 0;
+      DST_C33_S2: return (lanes == 4) ? 0 : 2;
+      DST_C33_S3: return (lanes == 4) ? 3 : 0;
+      DST_D1: return (lanes == 4) ? 2 : 2;
+      DST_D2: return (lanes == 4) ? 0 : 0;
+      DST_D3: return (lanes == 4) ? 2 : 0;
+      DST_E0_S2: return (lanes == 4) ? 1 : 0;
+      DST_E1_S2: return (lanes == 4) ? 3 : 0;
+      DST_E2_S2: return (lanes == 4) ? 2 : 2;
+      DST_E3_S2: return (lanes == 4) ? 2 : 2;
+      DST_G_S1: return (lanes == 4) ? 2 : 1;
+      DST_L10: return (lanes == 4) ? 2 : 2;
+      DST_L20: return (lanes == 4) ? 1 : 2;
+      DST_L21: return (lanes == 4) ? 0 : 0;
+      DST_L30: return (lanes == 4) ? 0 : 2;
+      DST_L31: return (lanes == 4) ? 2 : 2;
+      DST_L32: return (lanes == 4) ? 0 : 0;
+      DST_N21: return (lanes == 4) ? 0 : 1;
+      DST_N31: return (lanes == 4) ? 2 : 2;
+      DST_N32: return (lanes == 4) ? 2 : 2;
+      DST_R00: return (lanes == 4) ? 2 : 2;
+      DST_R01: return (lanes == 4) ? 0 : 0;
+      DST_R02: return (lanes == 4) ? 2 : 2;
+      DST_R03: return (lanes == 4) ? 1 : 1;
+      DST_R11: return (lanes == 4) ? 0 : 0;
+      DST_R12: return (lanes == 4) ? 2 : 2;
+      DST_R13: return (lanes == 4) ? 0 : 2;
+      DST_R22: return (lanes == 4) ? 1 : 1;
+      DST_R23: return (lanes == 4) ? 0 : 2;
+      DST_R33: return (lanes == 4) ? 0 : 2;
+      DST_RM0: return (lanes == 4) ? 0 : 0;
+      DST_RM1: return (lanes == 4) ? 0 : 2;
+      DST_RM2: return (lanes == 4) ? 1 : 2;
+      DST_RM3: return (lanes == 4) ? 0 : 2;
+      DST_S10: return (lanes == 4) ? 0 : 0;
+      DST_S20: return (lanes == 4) ? 2 : 2;
+      DST_S21: return (lanes == 4) ? 1 : 2;
+      DST_S30: return (lanes == 4) ? 1 : 2;
+      DST_S31: return (lanes == 4) ? 0 : 1;
+      DST_S32: return (lanes == 4) ? 0 : 0;
+      DST_TQ0: return (lanes == 4) ? 0 : 2;
+      DST_TQ1: return (lanes == 4) ? 2 : 0;
+      DST_TQ2: return (lanes == 4) ? 0 : 2;
+      DST_TQ3: return (lanes == 4) ? 2 : 2;
+      DST_T_S1: return (lanes == 4) ? 0 : 0;
+      DST_T_S2: return (lanes == 4) ? 2 : 0;
+      DST_U0_S0: return (lanes == 4) ? 1 : 1;
+      DST_U1_S0: return (lanes == 4) ? 3 : 2;
+      DST_U2_S0: return (lanes == 4) ? 0 : 0;
+      DST_U2_S1: return (lanes == 4) ? 0 : 0;
+      DST_U3_S0: return (lanes == 4) ? 0 : 1;
+      DST_U3_S1: return (lanes == 4) ? 3 : 0;
+      DST_W10: return (lanes == 4) ? 2 : 2;
+      DST_W20: return (lanes == 4) ? 2 : 2;
+      DST_W21: return (lanes == 4) ? 2 : 2;
+      DST_W30: return (lanes == 4) ? 2 : 0;
+      DST_W31: return (lanes == 4) ? 2 : 2;
+      DST_W32: return (lanes == 4) ? 0 : 2;
+      DST_Y_S1: return (lanes == 4) ? 0 : 2;
+      DST_Y_S2: return (lanes == 4) ? 0 : 0;
+      DST_ZN_S1: return (lanes == 4) ? 0 : 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  // CARRIER STAGE OF EACH COVARIANCE PRODUCT, IN THE ORDER C00 C01 .. C33
+  function automatic int stage_of_c(input int lanes, input int index);
+    case (index)
+      0: return (lanes == 4) ? 2 : 2;
+      1: return (lanes == 4) ? 3 : 2;
+      2: return (lanes == 4) ? 3 : 2;
+      3: return (lanes == 4) ? 3 : 2;
+      4: return (lanes == 4) ? 3 : 2;
+      5: return (lanes == 4) ? 3 : 2;
+      6: return (lanes == 4) ? 3 : 2;
+      7: return (lanes == 4) ? 3 : 2;
+      8: return (lanes == 4) ? 3 : 2;
+      9: return (lanes == 4) ? 3 : 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  // WORKING REGISTERS OF THE INVERSE PROGRAM
+  function automatic int inverse_registers(input int lanes);
+    return (lanes == 4) ? 8 : 7;
+  endfunction
+
+  // register of each inverse value, in the order tq0 tq1 tq2 tq3 rm0 rm1 ...
+  function automatic int inverse_register(input int lanes, input int index);
+    case (index)
+      0: return (lanes == 4) ? 0 : 0;  // tq0
+      1: return (lanes == 4) ? 5 : 4;  // tq1
+      2: return (lanes == 4) ? 6 : 3;  // tq2
+      3: return (lanes == 4) ? 4 : 0;  // tq3
+      4: return (lanes == 4) ? 0 : 0;  // rm0
+      5: return (lanes == 4) ? 5 : 4;  // rm1
+      6: return (lanes == 4) ? 1 : 3;  // rm2
+      7: return (lanes == 4) ? 4 : 0;  // rm3
+      8: return (lanes == 4) ? 0 : 1;  // L10
+      9: return (lanes == 4) ? 1 : 0;  // L20
+      10: return (lanes == 4) ? 0 : 3;  // L21
+      11: return (lanes == 4) ? 2 : 2;  // L30
+      12: return (lanes == 4) ? 4 : 1;  // L31
+      13: return (lanes == 4) ? 0 : 0;  // L32
+      14: return (lanes == 4) ? 0 : 3;  // N21
+      15: return (lanes == 4) ? 4 : 3;  // N31
+      16: return (lanes == 4) ? 7 : 0;  // N32
+      17: return (lanes == 4) ? 3 : 5;  // W10
+      18: return (lanes == 4) ? 6 : 3;  // W20
+      19: return (lanes == 4) ? 1 : 4;  // W21
+      20: return (lanes == 4) ? 2 : 2;  // W30
+      21: return (lanes == 4) ? 0 : 0;  // W31
+      22: return (lanes == 4) ? 5 : 1;  // W32
+      23: return (lanes == 4) ? 3 : 3;  // S10
+      24: return (lanes == 4) ? 0 : 4;  // S20
+      25: return (lanes == 4) ? 5 : 6;  // S21
+      26: return (lanes == 4) ? 2 : 2;  // S30
+      27: return (lanes == 4) ? 2 : 1;  // S31
+      28: return (lanes == 4) ? 5 : 6;  // S32
+      29: return (lanes == 4) ? 3 : 2;  // R01
+      30: return (lanes == 4) ? 4 : 3;  // R02
+      31: return (lanes == 4) ? 1 : 5;  // R03
+      32: return (lanes == 4) ? 5 : 4;  // R12
+      33: return (lanes == 4) ? 2 : 0;  // R13
+      34: return (lanes == 4) ? 0 : 1;  // R23
+      default: return 0;
+    endcase
+  endfunction
+
+  // COPIES OF EACH CARRIER VALUE
+  function automatic int copies_x(input int lanes);
+    return (lanes == 4) ? 3 : 3;
+  endfunction
+
+  function automatic int copies_hc(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_h(input int lanes);
+    return (lanes == 4) ? 3 : 2;
+  endfunction
+
+  function automatic int copies_e(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_u(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_zn(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_gm(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_eg(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_r0(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_a(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_t(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_y(input int lanes);
+    return (lanes == 4) ? 1 : 1;
+  endfunction
+
+  function automatic int copies_s(input int lanes);
+    return (lanes == 4) ? 1 : 1;
   endfunction
 
 endpackage

@@ -1,9 +1,10 @@
-// Stage register written by whichever lane the microcode names for its destination.
+// Carrier register written by whichever lane the microcode names for its destination.
 module lane_register
   import lane_microcode_pkg::*;
 #(
-  parameter int LANES  = 3,
-  parameter int STAGES = 3,
+  parameter int LANES   = 3,
+  parameter int STAGES  = 3,
+  parameter int COPIES  = 1,
   parameter int TARGET0 = 0,                  // destination of each stage
   parameter int TARGET1 = 0,
   parameter int TARGET2 = 0,
@@ -11,10 +12,10 @@ module lane_register
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         advance,
+  input  logic [3:0]                   slot,
+  input  logic [3:0]                   slot_next,
   input  logic [LANES-1:0][31:0]       result,
   input  logic [DESTINATIONS-1:0]      write,
-  input  logic [DESTINATIONS-1:0][1:0] write_lane,
   output logic [STAGES-1:0][31:0]      value
 );
 
@@ -32,18 +33,20 @@ module lane_register
       if (write[TARGET[s]]) begin
         hit = 1'b1;
         stage = 2'(s);
-        lane = write_lane[TARGET[s]];
+        lane = 2'(lane_of(LANES, TARGET[s]));
       end
     end
   end
 
   stage_register #(
     .WIDTH  (32),
-    .STAGES (STAGES)
+    .STAGES (STAGES),
+    .COPIES (COPIES)
   ) u_stage (
     .clk         (clk),
     .rst_n       (rst_n),
-    .advance     (advance),
+    .slot        (slot),
+    .slot_next   (slot_next),
     .write       (hit),
     .write_stage (stage),
     .data        (result[lane]),

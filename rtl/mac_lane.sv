@@ -1,19 +1,21 @@
 // Complex multiply-accumulate lane with two accumulators and a rounding extract stage.
-module mac_lane (
+module mac_lane
+  import lane_microcode_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic [31:0]        operand_a,        // {I, Q}, issue cycle
   input  logic [31:0]        operand_b,
   input  logic               product_valid,
-  input  logic               first,            // accumulate cycle
-  input  logic               inverse,          // second accumulator
   input  logic               conj_a,
   input  logic               conj_b,
   input  logic               negate,
   input  logic [31:0]        addend,
-  input  logic [4:0]         addend_shift,
+  input  logic [1:0]         addend_shift,     // index into ADDEND_SHIFT
   input  logic               addend_negate,
   input  logic               addend_conj,
+  input  logic               first,            // accumulate cycle
+  input  logic               inverse,          // second accumulator
   input  logic               extract_valid,    // extract cycle
   input  logic signed [7:0]  extract_shift,
   input  logic               extract_narrow,
@@ -23,95 +25,188 @@ module mac_lane (
   output logic signed [39:0] raw_q
 );
 
-  // PARTIAL PRODUCTS
-  // Each 16x16 product is split on the B operand into a signed high byte and
-  // an unsigned low byte, so the first stage holds two 16x9 multipliers.
-  logic signed [15:0] a_i;
-  logic signed [15:0] a_q;
-  logic signed [15:0] b_i;
-  logic signed [15:0] b_q;
+  // Sklansky prefix adder, so the synthesis mapping starts from a log-depth carry
+  function automatic logic [39:0] fast_add(input logic [39:0] left, input logic [39:0] right,
+                                           input logic carry_in);
+    logic [39:0] generate_bits;
+    logic [39:0] propagate_bits;
+    logic [39:0] half_sum;
+    half_sum = left ^ right;
+    generate_bits = left & right;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; level < 6; level++) begin
+      for (int bit_index = 0; bit_index < 40; bit_index++) begin
+        if (bit_index[level]) begin
+          automatic int source = ((bit_index >> level) << level) - 1;
+          generate_bits[bit_index] = generate_bits[bit_index]
+                                   | (propagate_bits[bit_index] & generate_bits[source]);
+          propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[source];
+        end
+      end
+    end
+    return half_sum ^ {generate_bits[38:0], carry_in};
+  endfunction
+
+  // carry-save step, three operands to two
+  function automatic logic [79:0] compress(input logic [39:0] first_term, input logic [39:0] second_term,
+                                           input logic [39:0] third_term);
+    logic [39:0] sum_bits;
+    logic [39:0] carry_bits;
+    sum_bits = first_term ^ second_term ^ third_term;
+    carry_bits = (first_term & second_term) | (first_term & third_term) | (second_term & third_term);
+    return {carry_bits[38:0], 1'b0, sum_bits};
+  endfunction
+
+  // Radix-4 Booth rows of a * b, negated when minus is set. Each row is
+  // 16 bits plus its inverted sign bit, and the sign extensions of all rows
+  // are folded into one constant. The +1 of a negative digit rides in the
+  // free low bits of the next row; the last one is returned in bit 8.
+  function automatic logic [8:0][39:0] booth_rows(input logic signed [15:0] a, input logic [15:0] b,
+                                                  input logic minus);
+    logic [16:0]      multiple;
+    logic [16:0]      row;
+    logic [2:0]       digit;
+    logic             one;
+    logic             two;
+    logic [7:0]       negative;
+    logic [8:0][39:0] rows;
+    rows = '0;
+    for (int j = 0; j < 8; j++) begin
+      digit = {b[2*j+1], b[2*j], (j == 0) ? 1'b0 : b[2*j-1]};
+      one = digit[1] ^ digit[0];
+      two = (digit == 3'b011) || (digit == 3'b100);
+      negative[j] = digit[2] ^ minus;
+      multiple = one ? 17'($signed(a)) : two ? {a, 1'b0} : 17'd0;
+      row = negative[j] ? ~multiple : multiple;
+      rows[j] = 40'({~row[16], row[15:0]}) << (2 * j);
+      if (j > 0) begin
+        rows[j][2*j-2] = negative[j-1];
+      end
+    end
+    rows[8][0] = negative[7];
+    return rows;
+  endfunction
+
+  // -2 x sum of 2^(16 + 2j), the sign extensions of both products
+  localparam logic [39:0] SIGN_FOLD = 40'hFF_5556_0000;
+
+  // a_one b_one + a_two b_two + addend in carry-save form, modulo 2^40
+  function automatic logic [79:0] product_pair(input logic [15:0] a_one, input logic [15:0] b_one,
+                                               input logic minus_one, input logic [15:0] a_two,
+                                               input logic [15:0] b_two, input logic minus_two,
+                                               input logic [39:0] addend_row, input logic addend_one);
+    logic [8:0][39:0]  rows_one;
+    logic [8:0][39:0]  rows_two;
+    logic [39:0]       constant_row;
+    logic [17:0][39:0] level_zero;
+    logic [11:0][39:0] level_one;
+    logic [7:0][39:0]  level_two;
+    logic [5:0][39:0]  level_three;
+    logic [3:0][39:0]  level_four;
+    logic [2:0][39:0]  level_five;
+    rows_one = booth_rows(a_one, b_one, minus_one);
+    rows_two = booth_rows(a_two, b_two, minus_two);
+    // the two last digit corrections add at bit 14, below the constant
+    constant_row = SIGN_FOLD;
+    constant_row[14] = rows_one[8][0] ^ rows_two[8][0];
+    constant_row[15] = rows_one[8][0] & rows_two[8][0];
+    constant_row[0] = addend_one;
+    level_zero = {addend_row, constant_row, rows_two[7:0], rows_one[7:0]};
+    for (int n = 0; n < 6; n++) begin
+      {level_one[2*n+1], level_one[2*n]} = compress(level_zero[3*n], level_zero[3*n+1], level_zero[3*n+2]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      {level_two[2*n+1], level_two[2*n]} = compress(level_one[3*n], level_one[3*n+1], level_one[3*n+2]);
+    end
+    {level_three[1], level_three[0]} = compress(level_two[0], level_two[1], level_two[2]);
+    {level_three[3], level_three[2]} = compress(level_two[3], level_two[4], level_two[5]);
+    level_three[4] = level_two[6];
+    level_three[5] = level_two[7];
+    for (int n = 0; n < 2; n++) begin
+      {level_four[2*n+1], level_four[2*n]} = compress(level_three[3*n], level_three[3*n+1],
+                                                     level_three[3*n+2]);
+    end
+    {level_five[1], level_five[0]} = compress(level_four[0], level_four[1], level_four[2]);
+    level_five[2] = level_four[3];
+    return compress(level_five[0], level_five[1], level_five[2]);
+  endfunction
+
+  // PRODUCTS
+  // I = +-ii -+ qq and Q = +-iq +-qi, each with its part of the addend, leave
+  // the issue cycle in carry-save form.
+  logic [15:0] a_i;
+  logic [15:0] a_q;
+  logic [15:0] b_i;
+  logic [15:0] b_q;
+  logic        minus_ii, minus_qq, minus_iq, minus_qi;
+  logic        minus_addend_i, minus_addend_q;
+  logic [39:0] addend_i, addend_q;
 
   assign a_i = operand_a[31:16];
   assign a_q = operand_a[15:0];
   assign b_i = operand_b[31:16];
   assign b_q = operand_b[15:0];
+  assign minus_ii = negate;
+  assign minus_qq = negate ^ ~(conj_a ^ conj_b);
+  assign minus_iq = negate ^ conj_b;
+  assign minus_qi = negate ^ conj_a;
+  assign minus_addend_i = addend_negate;
+  assign minus_addend_q = addend_negate ^ addend_conj;
 
-  logic signed [24:0] ii_high, qq_high, iq_high, qi_high;
-  logic signed [24:0] ii_low, qq_low, iq_low, qi_low;
-  logic               middle_valid;
+  always_comb begin
+    case (addend_shift)
+      2'd0: begin
+        addend_i = 40'($signed(addend[31:16])) <<< ADDEND_SHIFT[0];
+        addend_q = 40'($signed(addend[15:0])) <<< ADDEND_SHIFT[0];
+      end
+      2'd1: begin
+        addend_i = 40'($signed(addend[31:16])) <<< ADDEND_SHIFT[1];
+        addend_q = 40'($signed(addend[15:0])) <<< ADDEND_SHIFT[1];
+      end
+      default: begin
+        addend_i = 40'($signed(addend[31:16])) <<< ADDEND_SHIFT[2];
+        addend_q = 40'($signed(addend[15:0])) <<< ADDEND_SHIFT[2];
+      end
+    endcase
+  end
+
+  logic [39:0] product_sum_i, product_carry_i;
+  logic [39:0] product_sum_q, product_carry_q;
+  logic        middle_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ii_high <= '0;
-      qq_high <= '0;
-      iq_high <= '0;
-      qi_high <= '0;
-      ii_low <= '0;
-      qq_low <= '0;
-      iq_low <= '0;
-      qi_low <= '0;
+      product_sum_i <= '0;
+      product_carry_i <= '0;
+      product_sum_q <= '0;
+      product_carry_q <= '0;
       middle_valid <= 1'b0;
     end else begin
-      ii_high <= a_i * $signed(b_i[15:8]);
-      qq_high <= a_q * $signed(b_q[15:8]);
-      iq_high <= a_i * $signed(b_q[15:8]);
-      qi_high <= a_q * $signed(b_i[15:8]);
-      ii_low <= a_i * $signed({1'b0, b_i[7:0]});
-      qq_low <= a_q * $signed({1'b0, b_q[7:0]});
-      iq_low <= a_i * $signed({1'b0, b_q[7:0]});
-      qi_low <= a_q * $signed({1'b0, b_i[7:0]});
+      {product_carry_i, product_sum_i} <= product_pair(a_i, b_i, minus_ii, a_q, b_q, minus_qq,
+                                                       minus_addend_i ? ~addend_i : addend_i,
+                                                       minus_addend_i);
+      {product_carry_q, product_sum_q} <= product_pair(a_i, b_q, minus_iq, a_q, b_i, minus_qi,
+                                                       minus_addend_q ? ~addend_q : addend_q,
+                                                       minus_addend_q);
       middle_valid <= product_valid;
     end
   end
 
   // ACCUMULATE
-  logic signed [39:0] product_ii, product_qq, product_iq, product_qi;
-  logic signed [39:0] product_i, product_q;
   logic signed [39:0] base_i, base_q;
-  logic signed [39:0] addend_i, addend_q;
   logic signed [39:0] carrier_i, carrier_q;
   logic signed [39:0] program_i, program_q;
+  logic [39:0]        total_sum_i, total_sum_q;
+  logic [79:0]        merged_i, merged_q;
   logic               extract_inverse;
 
-  assign product_ii = (40'(ii_high) <<< 8) + 40'(ii_low);
-  assign product_qq = (40'(qq_high) <<< 8) + 40'(qq_low);
-  assign product_iq = (40'(iq_high) <<< 8) + 40'(iq_low);
-  assign product_qi = (40'(qi_high) <<< 8) + 40'(qi_low);
-
-  // conj(A) negates a_q and conj(B) negates b_q
-  always_comb begin
-    product_i = (conj_a ^ conj_b) ? product_ii + product_qq : product_ii - product_qq;
-    product_q = (conj_b ? -product_iq : product_iq) + (conj_a ? -product_qi : product_qi);
-    if (negate) begin
-      product_i = -product_i;
-      product_q = -product_q;
-    end
-  end
-
-  always_comb begin
-    addend_i = 40'($signed(addend[31:16])) <<< addend_shift;
-    addend_q = 40'($signed(addend[15:0])) <<< addend_shift;
-    if (addend_conj) begin
-      addend_q = -addend_q;
-    end
-    if (addend_negate) begin
-      addend_i = -addend_i;
-      addend_q = -addend_q;
-    end
-  end
-
-  always_comb begin
-    if (first) begin
-      base_i = addend_i;
-      base_q = addend_q;
-    end else if (inverse) begin
-      base_i = program_i;
-      base_q = program_q;
-    end else begin
-      base_i = carrier_i;
-      base_q = carrier_q;
-    end
-  end
+  assign base_i = first ? 40'sd0 : inverse ? program_i : carrier_i;
+  assign base_q = first ? 40'sd0 : inverse ? program_q : carrier_q;
+  assign merged_i = compress(product_sum_i, product_carry_i, base_i);
+  assign merged_q = compress(product_sum_q, product_carry_q, base_q);
+  assign total_sum_i = fast_add(merged_i[39:0], merged_i[79:40], 1'b0);
+  assign total_sum_q = fast_add(merged_q[39:0], merged_q[79:40], 1'b0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,49 +218,72 @@ module mac_lane (
     end else if (middle_valid) begin
       extract_inverse <= inverse;
       if (inverse) begin
-        program_i <= base_i + product_i;
-        program_q <= base_q + product_q;
+        program_i <= total_sum_i;
+        program_q <= total_sum_q;
       end else begin
-        carrier_i <= base_i + product_i;
-        carrier_q <= base_q + product_q;
+        carrier_i <= total_sum_i;
+        carrier_q <= total_sum_q;
       end
     end
   end
 
   // EXTRACT
+  // The result is (v + 1) >> 1 with v = acc 2^(1 - shift), which rounds half
+  // up for a right shift and is exact for a left shift. Only 19 bits of v are
+  // formed; a value that needs more saturates by the sign of the sum.
   logic signed [39:0] total_i, total_q;
-  logic signed [55:0] rounded_i, rounded_q;
-  logic [5:0]         right;
 
   assign total_i = extract_inverse ? program_i : carrier_i;
   assign total_q = extract_inverse ? program_q : carrier_q;
 
-  // Shift (acc << 16) right by shift + 15, add one and drop a bit: this is
-  // round half up for a right shift and exact for a left shift.
-  assign right = 6'(extract_shift + 8'sd15);
-  assign rounded_i = (((56'(total_i) <<< 16) >>> right) + 56'sd1) >>> 1;
-  assign rounded_q = (((56'(total_q) <<< 16) >>> right) + 56'sd1) >>> 1;
+  logic [5:0]  window;          // lowest accumulator bit above the 18-bit field
+  logic [38:0] keep_mask;
 
-  function automatic logic [15:0] clip(input logic signed [55:0] value, input logic narrow);
-    logic signed [55:0] top;
-    top = narrow ? 56'sd2047 : 56'sd32767;
-    if (value > top) begin
-      return 16'(top);
-    end else if (value < -top - 56'sd1) begin
-      return 16'(-top - 56'sd1);
+  assign window = 6'(extract_shift + 8'sd16);
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 39; bit_index++) begin
+      keep_mask[bit_index] = (bit_index >= int'(window));
     end
-    return value[15:0];
+  end
+
+  function automatic logic [15:0] extract(input logic signed [39:0] total, input logic signed [7:0] shift,
+                                          input logic [38:0] mask, input logic narrow);
+    logic signed [55:0] padded;
+    logic signed [18:0] field;
+    logic signed [18:0] rounded;
+    logic               overflow;
+    logic               fits;
+    padded = {total, 16'd0};
+    field = 19'(padded >>> 6'(shift + 8'sd15));
+    overflow = |((total[38:0] ^ total[39:1]) & mask);
+    rounded = (field + 19'sd1) >>> 1;
+    fits = narrow ? (&rounded[18:11] | ~|rounded[18:11]) : (&rounded[18:15] | ~|rounded[18:15]);
+    if (overflow || !fits) begin
+      if (overflow ? total[39] : rounded[18]) begin
+        return narrow ? 16'hF800 : 16'h8000;
+      end
+      return narrow ? 16'h07FF : 16'h7FFF;
+    end
+    return rounded[15:0];
   endfunction
 
-  assign result = {clip(rounded_i, extract_narrow), clip(rounded_q, extract_narrow)};
+  assign result = {extract(total_i, extract_shift, keep_mask, extract_narrow),
+                   extract(total_q, extract_shift, keep_mask, extract_narrow)};
+
+  // raw results round by 0 or 8 bits
+  logic signed [39:0] raw_next_i, raw_next_q;
+
+  assign raw_next_i = extract_shift[3] ? 40'(((total_i >>> 7) + 40'sd1) >>> 1) : total_i;
+  assign raw_next_q = extract_shift[3] ? 40'(((total_q >>> 7) + 40'sd1) >>> 1) : total_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_i <= '0;
       raw_q <= '0;
     end else if (extract_valid & extract_raw) begin
-      raw_i <= rounded_i[39:0];
-      raw_q <= rounded_q[39:0];
+      raw_i <= raw_next_i;
+      raw_q <= raw_next_q;
     end
   end
 

@@ -1,28 +1,37 @@
-// Per-carrier register that follows its carrier from stage to stage of the slot schedule.
+// Per-carrier register with one copy per carrier in flight, seen through the stage of its carrier.
 module stage_register #(
   parameter int WIDTH  = 32,
-  parameter int STAGES = 3
+  parameter int STAGES = 3,
+  parameter int COPIES = 1
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         advance,        // last cycle of the interval
+  input  logic [3:0]                   slot,           // interval count modulo 12
+  input  logic [3:0]                   slot_next,      // the same in the next cycle
   input  logic                         write,
-  input  logic [1:0]                   write_stage,
+  input  logic [1:0]                   write_stage,    // stage of the carrier in the next cycle
   input  logic [WIDTH-1:0]             data,
   output logic [STAGES-1:0][WIDTH-1:0] value
 );
 
+  // A carrier keeps the copy (its first interval) mod COPIES for its whole life.
+  function automatic int copy_of(input logic [3:0] interval, input int stage);
+    return ((int'(interval) + 12 - stage) % 12) % COPIES;
+  endfunction
+
+  logic [COPIES-1:0][WIDTH-1:0] copy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      value <= '0;
-    end else begin
-      for (int s = 0; s < STAGES; s++) begin
-        if (write && write_stage == 2'(s)) begin
-          value[s] <= data;
-        end else if (advance && s > 0) begin
-          value[s] <= value[s-1];
-        end
-      end
+      copy <= '0;
+    end else if (write) begin
+      copy[copy_of(slot_next, int'(write_stage))] <= data;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < STAGES; s++) begin
+      value[s] = copy[copy_of(slot, s)];
     end
   end
 
