@@ -1,0 +1,41 @@
+BUILD = build/kariba_bf
+ORFS_RESULTS = $(BUILD)/results/ihp-sg13g2/kariba_bf/base
+NUM_CORES = 8
+export TMPDIR ?= /tmp
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
+
+.PHONY: ci synth floorplan place ci-flow early check-floorplan clean-flow
+
+$(BUILD):
+	mkdir -p $@
+
+ci:
+	bash scripts/ci_steps.sh
+
+synth: | $(BUILD)
+	$(ORFS) synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+
+ci-flow: place
+	for mode in func bist shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_check.tcl RUN_LOG_NAME_STEM=3_7_ci_check_$$mode CHECK_MODE=$$mode || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan
+
+early: place
+	signoff run signoff/kariba_bf.toml --early $(ORFS_RESULTS)/3_place.odb -j $(NUM_CORES)
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_floorplan
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,74 @@
+export KARIBA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KARIBA_FLOW = $(KARIBA_ROOT)/flow/scripts
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# DESIGN
+export DESIGN_NAME = kariba_bf
+export DESIGN_NICKNAME = kariba_bf
+export PLATFORM = ihp-sg13g2
+
+RTL_PACKAGES = $(KARIBA_ROOT)/rtl/kariba_pkg.sv \
+               $(filter-out $(KARIBA_ROOT)/rtl/kariba_pkg.sv,$(sort $(wildcard $(KARIBA_ROOT)/rtl/*_pkg.sv)))
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(KARIBA_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(KARIBA_ROOT)/flow/constraints/flow.sdc
+
+# MACROS
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_typ_1p20V_25C.lib)
+
+# CORNERS
+# The platform appends the pad Liberty to each list once FOOTPRINT_TCL is set.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SPINE_MODULES = carrier_pipeline carrier_sequencer
+export SYNTH_CANONICALIZE_TCL = $(KARIBA_FLOW)/setup.tcl
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
+export DONT_BUFFER_PORTS = 1
+
+# FLOORPLAN
+export CORE_TARGET_UTILIZATION = 52
+export PLACED_UTILIZATION_LIMIT = 65
+export SPINE_MIN_WIDTH = 380
+export SPINE_MAX_UTILIZATION = 60
+export EDGE_STRIP_WIDTH = 40
+export MACRO_HALO = 10
+export MACRO_CHANNEL = 60
+export CORE_TO_PAD_GAP = 32.5
+export MONITOR_SIZE = 200
+export PRE_FLOORPLAN_TCL = $(KARIBA_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(KARIBA_FLOW)/pad.tcl
+export MAKE_TRACKS = $(KARIBA_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(KARIBA_FLOW)/layers.tcl
+export MACRO_PLACEMENT_TCL = $(KARIBA_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export POST_MACRO_PLACE_TCL = $(KARIBA_FLOW)/blockages.tcl
+export TAPCELL_TCL = $(KARIBA_FLOW)/rows.tcl
+export PDN_TCL = $(KARIBA_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(KARIBA_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(KARIBA_FLOW)/supply.tcl
+export SCAN_CHAINS = 4
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

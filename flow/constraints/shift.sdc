@@ -1,0 +1,39 @@
+source /opt/signoff/sdc.tcl
+
+# TEST CLOCK
+# The tester drives all three clock pads from one 25 MHz source, so the three trees are timed as one clock.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_io -period 40.0 [get_ports clk_io]
+create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
+set_clock_uncertainty -setup 1.2 [get_clocks {clk_core clk_io spi_sck}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_io spi_sck}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core clk_io spi_sck}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DESIGN RULES
+set_max_fanout 8 [current_design]
+
+# TEST PINS
+# Shift mode: test_mode bypasses the reset synchronisers and opens the clock gates, scan_en selects the chains.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports bist_mode]
+# The tester keeps the pad reset released while it shifts.
+set_case_analysis 1 [get_ports rst_n]
+
+# LOADS
+set_load 10.0 [all_outputs]
+
+# TESTER PORTS
+# The tester launches and strobes every signal pin on its one clock, a quarter period from the edge.
+set tester_inputs [get_ports {scan_in[*] tuner*_data[*] tuner*_valid tuner*_frame spi_mosi spi_cs_n}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $tester_inputs
+set_input_delay -clock clk_core -max 10.0 $tester_inputs
+set_input_delay -clock clk_core -min 0.0 $tester_inputs
+set_output_delay -clock clk_core -max 10.0 [all_outputs]
+set_output_delay -clock clk_core -min 0.0 [all_outputs]

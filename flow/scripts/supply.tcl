@@ -1,0 +1,3 @@
+# SUPPLY PINS
+# Cells added since the grid, by repair, scan stitching and tie fanout, join the supply nets.
+global_connect
