@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Runs the landing checks and ends with a pass and fail count.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $seconds s"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  $seconds s"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" >"build/ci/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
+}
+
+# FUNCTION, in the background on four cores while the flow runs on eight
+function_start=$SECONDS
+signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function \
+  >build/ci/signoff_function.log 2>&1 &
+function_pid=$!
+
+# CORE PIPELINE LATENCY
+step unit_pipeline sh tests/unit/run_unit.sh
+grep -h "FIGURE" build/ci/unit_pipeline.log || true
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow_to_placement make ci-flow
+
+# CONSTRAINTS ON THE PLACED DATABASE
+step signoff_early make early
+grep -h "^PASS\|^FAIL\|^N/A\|^SIGNOFF" build/ci/signoff_early.log || true
+
+wait "$function_pid"
+record signoff_function $? $((SECONDS - function_start))
+grep -h "^PASS\|^FAIL\|^N/A\|^SIGNOFF\|figures:" build/ci/signoff_function.log || true
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
