@@ -1,0 +1,17 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the slow corner with the
+function mode SDC, 5% OCV and 3% setup uncertainty; hold is the worst hold
+slack at that corner before any hold repair. Area is the placed standard-cell
+area without macros and pads.
+
+=====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
+run                    stage       WNS (ns)      TNS (ns)         hold      overflow  DRC    area (um2)      record
+=====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
+first synthesis        floorplan   not timed     not timed        n/a       n/a       n/a    1,207,906       first_synthesis.rst
+first placement        placement   -14.13        -20,936.62       -0.61     not run   n/a    1,225,148       first_placement.rst
+=====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
+
+The first synthesis stopped at the floorplan's spine check at the plan's 60%
+limit (its area is the synthesised cell area that the floorplan counted).
