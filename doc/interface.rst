@@ -715,8 +715,13 @@ clock. It is started in one of two ways.
 * **By SPI.** A write of ``bist_start`` as described under CONTROL starts a run.
   It is accepted only while both soft resets are held.
 
-A start while a run is in progress is ignored. A run takes about 5,200 core
-cycles and ends within 6,000 core cycles (51 us) of its start.
+A start while a run is in progress is ignored. A run takes 5,171 core cycles.
+Done rises on ``scan_out[0]`` on the 5,171st rising edge of ``clk_core`` after
+its start, which is ``bist_mode`` rising or edge 32 of the start write, and the
+synchronisation of the start can add one cycle. A run started by the release of
+``rst_n`` ends two cycles later, counted from ``rst_n`` rising. When
+``bist_done`` is unmasked, ``irq`` rises two core cycles after done. Every run
+ends within 6,000 core cycles (51 us) of its start.
 
 While a run is in progress, the core and I/O domains are held in reset. The
 tuner ports accept nothing and ``dec_valid`` is low. At the end, ``bist_done`` is

@@ -5,11 +5,15 @@ module kariba_bf_tb;
   localparam real IO_PERIOD_NS = 40.69;
   localparam real INPUT_DELAY_NS = 5.0;       // tuner beats launched after the rising edge
   localparam real SLOW_CORE_PERIOD_NS = 30.0;
+  localparam real IDLE_CORE_PERIOD_NS = 48.0;   // every branch disabled, still draining the ports
   localparam int  CARRIERS = 1536;
   localparam int  BURST_BEATS = 4 * CARRIERS;
   localparam int  CASE_DEPTH = 65536;
   localparam int  EXPECTED_DEPTH = 32768;
   localparam int  FRAME_LOG_DEPTH = 1024;
+  localparam int  BIST_CYCLES = 5171;          // start to done, one more allowed for the synchroniser
+  localparam int  BIST_RESET_CYCLES = 2;       // added by the rst_n release synchroniser
+  localparam int  BIST_IRQ_CYCLES = 2;         // done to irq
 
   // REGISTER ADDRESSES
   localparam logic [6:0] ID = 7'h00;
@@ -99,8 +103,9 @@ module kariba_bf_tb;
   // CLOCKS
   // The phases of clk_core and clk_io against each other follow the run's name,
   // so each run sees another alignment.
-  real core_period_ns;
-  real nominal_core_period_ns;
+  real    core_period_ns;
+  real    nominal_core_period_ns;
+  longint core_cycle;                         // rising edges of clk_core
 
   function automatic int unsigned name_hash(input string text);
     int unsigned hash;
@@ -109,16 +114,20 @@ module kariba_bf_tb;
     return hash;
   endfunction
 
+  // +core_phase_ns overrides the offset of clk_core, to try other alignments.
   initial begin
     string name;
+    real   offset_ns;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.51;
     if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("core_phase_ns=%f", offset_ns)) offset_ns = real'(name_hash(name) % 8000) / 1000.0;
     nominal_core_period_ns = core_period_ns;
     clk_core = 1'b0;
-    #(real'(name_hash(name) % 8000) / 1000.0);
+    #(offset_ns);
     forever begin
       #(core_period_ns / 2.0);
       clk_core = ~clk_core;
+      if (clk_core) core_cycle = core_cycle + 1;
     end
   end
 
@@ -351,6 +360,7 @@ module kariba_bf_tb;
 
   // RESET
   longint  reset_release_cycle;
+  longint  reset_release_core_cycle;
   realtime reset_release_time;
 
   // The host waits 1 us after rst_n rises before its first frame.
@@ -363,6 +373,7 @@ module kariba_bf_tb;
     #500.0;
     rst_n = 1'b1;
     reset_release_cycle = io_cycle;
+    reset_release_core_cycle = core_cycle;
     reset_release_time = $realtime;
     u_monitor.discard_partial();
     u_monitor.enable = 1'b1;
@@ -674,6 +685,14 @@ module kariba_bf_tb;
   // RUN: BIST BY PIN
   // Done must rise on scan_out[0] within the run's 6,000 core cycles of the start,
   // with 8 more for the pin's synchroniser, and fail must stay low meanwhile.
+  longint bist_done_cycle;                    // core edge that raised scan_out[0]
+  longint irq_rise_cycle;
+  longint final_edge_cycle;                   // core edges before the last SPI edge 32
+
+  always @(posedge scan_out[0]) bist_done_cycle = core_cycle;
+  always @(posedge irq) irq_rise_cycle = core_cycle;
+  always @(posedge u_spi.final_edge) final_edge_cycle = core_cycle;
+
   task automatic wait_bist_pin(input string what, input realtime start, output longint done_cycle);
     realtime limit;
     limit = 6008.0 * nominal_core_period_ns;
@@ -689,8 +708,20 @@ module kariba_bf_tb;
     else $display("%s: BIST done %0d core cycles after its start", what, int'(($realtime - start) / nominal_core_period_ns));
   endtask
 
+  // Run length in core edges after the start, up to the edge that sets done
+  task automatic check_bist_length(input string what, input longint start_cycle, input longint end_cycle,
+                                   input int shortest, input int longest);
+    longint length;
+    length = end_cycle - start_cycle;
+    $display("%s: %0d core cycles", what, length);
+    if (length < shortest || length > longest) begin
+      fail($sformatf("%s: BIST took %0d core cycles, expected %0d to %0d", what, length, shortest, longest));
+    end
+  endtask
+
   task automatic run_bist_pad();
     int      segment;
+    longint  start_cycle;
     longint  done_cycle;
     longint  longest;
     realtime start;
@@ -708,6 +739,7 @@ module kariba_bf_tb;
     #11.0;
     bist_mode = 1'b1;
     start = $realtime;
+    start_cycle = core_cycle;
     wait_core(16);
     u_monitor.discard_partial();
     u_monitor.enable = 1'b1;
@@ -718,6 +750,10 @@ module kariba_bf_tb;
     wait_bist_pin("bist_pad", start, done_cycle);
     if (scan_out !== 4'b0001) fail($sformatf("scan_out 0x%h after BIST, expected done and no fail", scan_out));
     wait_irq(1'b1, "bist_pad done");
+    // Exact run length by pin, at scan_out[0] and at irq from bist_done
+    check_bist_length("bist_pad done on scan_out[0]", start_cycle, bist_done_cycle, BIST_CYCLES, BIST_CYCLES + 1);
+    check_bist_length("bist_pad irq from bist_done", start_cycle, irq_rise_cycle, BIST_CYCLES + BIST_IRQ_CYCLES,
+                      BIST_CYCLES + BIST_IRQ_CYCLES + 1);
 
     spi_expect(STATUS, STATUS_BIST_DONE, 16'hFFFF, "bist_pad status");
     spi_expect(BIST_RESULT, 16'h0000, 16'hFFFF, "bist_pad result");
@@ -740,6 +776,9 @@ module kariba_bf_tb;
     reset_chip();
     if (scan_out[0] !== 1'b0) fail("scan_out[0] high after rst_n abandoned a run");
     wait_bist_pin("bist_pad after rst_n", reset_release_time, done_cycle);
+    // Exact run length from the rst_n release
+    check_bist_length("bist_pad after rst_n, done on scan_out[0]", reset_release_core_cycle, bist_done_cycle,
+                      BIST_CYCLES + BIST_RESET_CYCLES, BIST_CYCLES + BIST_RESET_CYCLES + 1);
     spi_expect(STATUS, STATUS_BIST_DONE, 16'hFFFF, "bist_pad status after rst_n");
     if (irq !== 1'b0) fail("irq high with IRQ_MASK reset by rst_n");
 
@@ -851,6 +890,7 @@ module kariba_bf_tb;
   // RUN: BIST BY SPI
   task automatic run_bist_spi();
     int       segment;
+    longint   start_cycle;
     logic [15:0] data;
     realtime  start;
 
@@ -859,10 +899,12 @@ module kariba_bf_tb;
     configure_case();
     start_flowing("bist_spi");
 
+    spi_write(IRQ_MASK, STATUS_BIST_DONE);
     spi_write(CONTROL, 16'h00F4);
     spi_expect(CONTROL, 16'h00F0, 16'hFFFF, "bist_start ignored without the resets");
     assert_reset(RESET_BIST, "bist_spi");
     start = $realtime - 150.0;
+    start_cycle = final_edge_cycle;
     segment = u_monitor.count;
     spi_expect(CONTROL, 16'h00F7, 16'hFFFF, "bist_start reads 1 while BIST runs");
 
@@ -878,6 +920,10 @@ module kariba_bf_tb;
       end
     end
     $display("bist_spi: done seen %.1f us after the start", ($realtime - start) / 1000.0);
+    // Exact run length from edge 32 of the start, seen at irq from bist_done
+    if (irq !== 1'b1) fail("bist_spi: irq low with bist_done set and unmasked");
+    else check_bist_length("bist_spi irq from bist_done", start_cycle, irq_rise_cycle, BIST_CYCLES + BIST_IRQ_CYCLES,
+                           BIST_CYCLES + BIST_IRQ_CYCLES + 1);
     spi_expect(STATUS, STATUS_BIST_DONE, 16'hFFFF, "bist_spi status");
     spi_expect(BIST_RESULT, 16'h0000, 16'hFFFF, "bist_spi result");
     spi_expect(CONTROL, 16'h00F3, 16'hFFFF, "bist_spi soft resets still held after BIST");
@@ -1029,7 +1075,32 @@ module kariba_bf_tb;
   endtask
 
   // RUN: SKEW AND OVERFLOW
+  // Symbols of `symbols_per_frame` carriers each, complete and without a gap,
+  // with dec_frame on the first carrier of each frame's PRS only
+  task automatic check_frames(input int segment, input int symbols, input int symbols_per_frame, input string what);
+    for (int s = 0; s < symbols; s++) begin
+      int first;
+      first = segment + s * CARRIERS;
+      for (int c = 0; c < CARRIERS; c++) begin
+        logic expected_frame;
+        expected_frame = c == 0 && s % symbols_per_frame == 0;
+        if (u_monitor.word[first + c][29] !== expected_frame) begin
+          fail($sformatf("%s: symbol %0d carrier %0d has dec_frame %0b", what, s, c, u_monitor.word[first + c][29]));
+        end
+        if (c > 0 && u_monitor.word_cycle[first + c] != u_monitor.word_cycle[first + c - 1] + 4) begin
+          fail($sformatf("%s: symbol %0d has a gap of %0d I/O cycles before carrier %0d", what, s,
+                         u_monitor.word_cycle[first + c] - u_monitor.word_cycle[first + c - 1] - 4, c));
+        end
+      end
+    end
+  endtask
+
   task automatic run_skew_overflow();
+    int cleared;
+    int recovered;
+    int waited;
+    int frames;
+
     run_case("skew", 16'h0000);
 
     // Branch 3 disabled, so its port never overflows. The lanes take 16 slow
@@ -1044,7 +1115,8 @@ module kariba_bf_tb;
     while (irq !== 1'b1 && random_bursts_done < 2) @(posedge clk_io);
     if (irq !== 1'b1) fail("overflow: no irq in two bursts with clk_core at 30 ns");
     if (spi_sck !== 1'b0 || spi_cs_n !== 1'b1) fail("overflow: SPI not idle while irq was watched");
-    stop_traffic();
+
+    // The tuners keep sending, so the ports see beats after the overflow.
     wait_io(600);
     core_period_ns = nominal_core_period_ns;
     wait_core(64);
@@ -1052,6 +1124,49 @@ module kariba_bf_tb;
                "overflow status with branch 3 disabled");
     clear_status();
     wait_irq(1'b0, "overflow cleared");
+
+    // Recovery at the specified clk_core: from the first combined PRS on, a whole frame with no gap and no new status
+    // The tuners change to frames of two symbols at their next burst, which is
+    // allowed at any count and shortens the wait for the start-up PRS.
+    random_symbols_per_frame = 2;
+    frames = 1;
+    cleared = u_monitor.count;
+    recovered = -1;
+    waited = 0;
+    while (recovered < 0 && waited < 6 * BURST_BEATS) begin
+      @(posedge clk_io);
+      waited++;
+      for (int i = cleared; i < u_monitor.count; i++) begin
+        if (u_monitor.word[i][29]) begin
+          recovered = i;
+          break;
+        end
+      end
+      if (u_monitor.count > cleared) cleared = u_monitor.count - 1;
+    end
+    if (recovered < 0) begin
+      fail("overflow recovery: no combined PRS within six bursts at the specified clk_core");
+      stop_traffic();
+      return;
+    end
+    $display("overflow recovery: combined PRS at I/O cycle %0d, burst %0d, symbol %0d", u_monitor.word_cycle[recovered],
+             random_bursts_done, random_symbol);
+    clear_status();
+
+    // The output lags its input by less than a burst, so the tuners are still in
+    // the recovery PRS or the symbols after it.
+    random_bursts_left = 2 * frames - random_symbol;
+    wait_source_idle();
+    wait_carriers(recovered, 2 * frames * CARRIERS, BURST_BEATS + 400);
+    wait_io(400);
+    if (u_monitor.count - recovered != 2 * frames * CARRIERS) begin
+      fail($sformatf("overflow recovery: %0d carriers from the first combined PRS, expected %0d",
+                     u_monitor.count - recovered, 2 * frames * CARRIERS));
+    end else begin
+      check_frames(recovered, 2 * frames, 2, "overflow recovery");
+    end
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "no new status after the overflow recovery");
+    if (irq !== 1'b0) fail("overflow recovery: irq high");
   endtask
 
   // RUN: SYNC LOSS AND TAIL LOSS
@@ -1098,9 +1213,24 @@ module kariba_bf_tb;
     reset_chip();
     segment = u_monitor.count;
     start_random(77, 0, 77);
+    wait_io(BURST_BEATS / 2);
+    spi_expect(SYMBOL, 16'h1F01, 16'hFFFF, "SYMBOL in the start-up PRS");
+
+    // Symbols 2 to 75 run with every branch disabled and clk_core slowed, which
+    // saves most of the run time. The ports still count the symbols. The core
+    // drains the disabled branches, which overflow with clk_core at 60 ns, so
+    // 48 ns keeps a margin. The period is restored a half burst before the
+    // branches are enabled again.
+    spi_write(CONTROL, 16'h0000);
+    spi_expect(SYMBOL, 16'h0000, 16'hFFFF, "SYMBOL after every branch was disabled");
+    core_period_ns = IDLE_CORE_PERIOD_NS;
+    while (random_bursts_done < 74) @(posedge clk_io);
+    core_period_ns = nominal_core_period_ns;
+    wait_io(BURST_BEATS / 2);
+    spi_write(CONTROL, 16'h00F0);
     while (random_bursts_done < 75) @(posedge clk_io);
     wait_io(BURST_BEATS / 2);
-    spi_expect(SYMBOL, 16'h1F4C, 16'hFFFF, "SYMBOL in symbol 76");
+    spi_expect(SYMBOL, 16'h0000, 16'hFFFF, "SYMBOL in symbol 76 with no PRS since the branches were enabled");
     spi_expect(STATUS, 16'h0000, 16'hFFFF, "STATUS in symbol 76");
     wait_source_idle();
     wait_io(100);
@@ -1132,6 +1262,7 @@ module kariba_bf_tb;
   initial begin
     errors = 0;
     io_cycle = 0;
+    core_cycle = 0;
     rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1161,6 +1292,7 @@ module kariba_bf_tb;
     $timeformat(-6, 3, " us", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "sync_loss") watchdog_ns = 30.0e6;
+    if (test_name == "skew_overflow") watchdog_ns = 12.0e6;
     $display("run %s", test_name);
 
     // A falling edge, so that flops on a stopped clock see the reset too
