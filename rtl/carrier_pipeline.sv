@@ -165,7 +165,16 @@ module carrier_pipeline
   logic [127:0] write_estimate;
   logic         estimate_write;
 
-  assign estimate_write = (phase == 4'(WRITEBACK % II)) & stage_valid[WRITEBACK / II];
+  // Registered from the phase before, so the macro strobe and address select
+  // leave a flop of their own. The stage cannot advance between the two
+  // phases, because the write-back phase is never phase 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_write <= 1'b0;
+    end else begin
+      estimate_write <= (phase == 4'(WRITEBACK % II - 1)) & stage_valid[WRITEBACK / II];
+    end
+  end
 
   estimate_store u_estimate_store (
     .clk            (clk),

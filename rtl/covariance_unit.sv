@@ -55,6 +55,29 @@ module covariance_unit
     end
   end
 
+  // PRODUCT ADDERS
+  logic [9:0][27:0] added_i;
+  logic [9:0][27:0] added_q;
+
+  for (genvar n = 0; n < 10; n++) begin : g_add
+    localparam int STAGE = stage_of_c(LANES, n);
+    localparam int LANE = lane_of(LANES, dst_c(n, STAGE));
+
+    lane_adder #(.WIDTH (28)) u_add_i (
+      .left (sums[stage_carrier[STAGE][4]][INDEX_I[n]]), .right (28'(raw_i[LANE])), .carry_in (1'b0),
+      .sum (added_i[n])
+    );
+
+    if (COMPLEX[n]) begin : g_complex
+      lane_adder #(.WIDTH (28)) u_add_q (
+        .left (sums[stage_carrier[STAGE][4]][INDEX_Q[n]]), .right (28'(raw_q[LANE])), .carry_in (1'b0),
+        .sum (added_q[n])
+      );
+    end else begin : g_real
+      assign added_q[n] = '0;
+    end
+  end
+
   // AVERAGING ENGINE
   typedef enum logic [3:0] {
     IDLE, EXPONENT_READ, EXPONENT_WAIT, WORD_READ, WORD_WAIT, UPDATE, NORMALISE, PACK, WORD_WRITE,
@@ -72,7 +95,15 @@ module covariance_unit
   logic [3:0]         new_exponent;
   logic [63:0]        buffer;
   logic signed [27:0] top;
+  logic [2:0]         step;            // sub-step of UPDATE and PACK
+  logic signed [27:0] sum_held;
+  logic signed [27:0] old_held;
+  logic signed [28:0] difference;
+  logic signed [28:0] shifted;
+  logic signed [27:0] update_value;
+  logic signed [27:0] scaled;
   logic               loader_busy;
+  logic               target_valid;
   logic [63:0]        read_data;
 
   logic               start;
@@ -81,13 +112,6 @@ module covariance_unit
   assign last_carrier = stage_carrier[LAST_STAGE];
   assign start = (phase == 4'(LAST_AGE % II)) & stage_valid[LAST_STAGE] & ~stage_first[LAST_STAGE]
                & (last_carrier[3:0] == 4'd15);
-
-  function automatic logic signed [27:0] round_shift(input logic signed [28:0] value, input logic [3:0] shift);
-    if (shift == 4'd0) begin
-      return 28'(value);
-    end
-    return 28'((value + (29'sd1 <<< (shift - 4'd1))) >>> shift);
-  endfunction
 
   function automatic logic [15:0] clip16(input logic signed [27:0] value);
     if (value > 28'sd32767) begin
@@ -99,16 +123,40 @@ module covariance_unit
   endfunction
 
   // update of value 4 word + slot
+  // The update takes five steps per value and the packing four, so each step
+  // holds one adder or one shifter. The engine needs about 165 of the 192
+  // cycles of a subband at four lanes. A rounding shift is done as
+  // v >>> (n - 1) followed by an add of half its low bit, so the rounding
+  // bit rides as the carry of the next adder.
   logic [3:0]         value_index;
   logic signed [27:0] old_value;
-  logic signed [27:0] new_value;
   logic [4:0]         top_bit;
 
   assign value_index = {word, slot};
   assign old_value = subband_valid ? (28'($signed(buffer[16*slot +: 16])) <<< old_exponent) : 28'sd0;
-  assign new_value = subband_valid
-                   ? old_value + round_shift(29'($signed(sums[parity][value_index])) - 29'(old_value), cfg_cov_shift)
-                   : sums[parity][value_index];
+
+  // ENGINE ADDERS
+  // One adder forms sum - old, the other the rounded update and the packed
+  // mantissa, so both can use prefix trees.
+  logic [28:0] difference_sum;
+  logic [3:0]  round_amount;
+  logic [27:0] round_left;
+  logic [27:0] round_right;
+  logic        round_carry;
+  logic [27:0] round_sum;
+
+  lane_adder #(.WIDTH (29)) u_difference (
+    .left (29'(sum_held)), .right (~29'(old_held)), .carry_in (1'b1), .sum (difference_sum)
+  );
+
+  assign round_amount = (state == PACK) ? new_exponent : cfg_cov_shift;
+  assign round_left = (state == PACK) ? 28'd0 : old_held;
+  assign round_right = (round_amount == 4'd0) ? 28'(shifted) : 28'(shifted >>> 1);
+  assign round_carry = (round_amount != 4'd0) & shifted[0];
+
+  lane_adder #(.WIDTH (28)) u_round (
+    .left (round_left), .right (round_right), .carry_in (round_carry), .sum (round_sum)
+  );
 
   always_comb begin
     top_bit = '0;
@@ -129,20 +177,20 @@ module covariance_unit
   logic [63:0] port_data;
   logic [15:0] packed_value;
 
-  // one mantissa per cycle, packed into the buffer before its word is written
-  assign packed_value = clip16(28'((29'($signed(sums[parity][value_index]))
-                               + (new_exponent == 4'd0 ? 29'sd0 : (29'sd1 <<< (new_exponent - 4'd1))))
-                               >>> new_exponent));
+  // one mantissa per three cycles, packed into the buffer before its word is written
+  assign packed_value = clip16(scaled);
 
   // LOADER FOR THE INVERSE
   logic [2:0] load_count;
   logic [6:0] load_target;
   logic [2:0] issue_count;
   logic       load_reading;
+  logic       valid_set;
   logic [1:0] load_pipe;
   logic [1:0][2:0] load_pipe_word;
 
-  assign load_reading = loader_busy & (issue_count < 3'd5) & valid[load_target];
+  assign load_reading = loader_busy & (issue_count < 3'd5) & target_valid;
+  assign valid_set = (state == EXPONENT_WRITE) & ~load_reading;
 
   always_comb begin
     port_enable = 1'b0;
@@ -191,6 +239,7 @@ module covariance_unit
       load_valid <= 1'b0;
       load_word <= '0;
       load_data <= '0;
+      target_valid <= 1'b0;
     end else begin
       load_pipe <= {load_pipe[0], 1'b0};
       load_pipe_word <= {load_pipe_word[0], 3'd0};
@@ -198,10 +247,11 @@ module covariance_unit
       if (load_request) begin
         loader_busy <= 1'b1;
         load_target <= load_subband;
+        target_valid <= valid[load_subband] | (valid_set & (subband == load_subband));
         issue_count <= '0;
         load_count <= '0;
       end else if (loader_busy) begin
-        if (valid[load_target]) begin
+        if (target_valid) begin
           if (issue_count < 3'd5) begin
             issue_count <= issue_count + 3'd1;
             load_pipe[0] <= 1'b1;
@@ -226,6 +276,10 @@ module covariance_unit
           end
         end
       end
+      // copy of valid[load_target], kept in step with the engine's write
+      if (!load_request && valid_set && subband == load_target) begin
+        target_valid <= 1'b1;
+      end
     end
   end
 
@@ -243,6 +297,13 @@ module covariance_unit
       new_exponent <= '0;
       buffer <= '0;
       top <= '0;
+      step <= '0;
+      sum_held <= '0;
+      old_held <= '0;
+      difference <= '0;
+      shifted <= '0;
+      update_value <= '0;
+      scaled <= '0;
       valid <= '0;
       sums <= '0;
     end else begin
@@ -250,11 +311,9 @@ module covariance_unit
       for (int n = 0; n < 10; n++) begin
         if (arrive[n] && stage_valid[stage_of_c(LANES, n)] && !stage_first[stage_of_c(LANES, n)]
             && !stage_erased[stage_of_c(LANES, n)]) begin
-          sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_I[n]]
-            <= sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_I[n]] + 28'(raw_i[lane_of(LANES, dst_c(n, stage_of_c(LANES, n)))]);
+          sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_I[n]] <= added_i[n];
           if (COMPLEX[n]) begin
-            sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_Q[n]]
-              <= sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_Q[n]] + 28'(raw_q[lane_of(LANES, dst_c(n, stage_of_c(LANES, n)))]);
+            sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_Q[n]] <= added_q[n];
           end
         end
       end
@@ -294,32 +353,62 @@ module covariance_unit
           if (wait_count == 2'd1) begin
             buffer <= read_data;
             slot <= '0;
+            step <= '0;
             state <= UPDATE;
           end
         end
         UPDATE: begin
-          sums[parity][value_index] <= new_value;
-          if (word == 2'd0 && new_value > top) begin
-            top <= new_value;
-          end
-          slot <= slot + 2'd1;
-          if (slot == 2'd3) begin
-            word <= word + 2'd1;
-            state <= (word == 2'd3) ? NORMALISE : WORD_READ;
-          end
+          step <= step + 3'd1;
+          case (step)
+            3'd0: begin
+              sum_held <= sums[parity][value_index];
+              old_held <= old_value;
+            end
+            3'd1: difference <= difference_sum;
+            3'd2: shifted <= (cfg_cov_shift == 4'd0) ? difference : difference >>> (cfg_cov_shift - 4'd1);
+            3'd3: update_value <= subband_valid ? round_sum : sum_held;
+            default: begin
+              sums[parity][value_index] <= update_value;
+              if (word == 2'd0 && update_value > top) begin
+                top <= update_value;
+              end
+              step <= '0;
+              slot <= slot + 2'd1;
+              if (slot == 2'd3) begin
+                word <= word + 2'd1;
+                state <= (word == 2'd3) ? NORMALISE : WORD_READ;
+              end
+            end
+          endcase
         end
         NORMALISE: begin
           new_exponent <= (top_bit > 5'd13) ? 4'(top_bit - 5'd13) : 4'd0;
           word <= '0;
           slot <= '0;
+          step <= '0;
           state <= PACK;
         end
         PACK: begin
-          buffer[16*slot +: 16] <= packed_value;
-          slot <= slot + 2'd1;
-          if (slot == 2'd3) begin
-            state <= WORD_WRITE;
-          end
+          step <= step + 3'd1;
+          case (step)
+            3'd0: sum_held <= sums[parity][value_index];
+            3'd1: shifted <= (new_exponent == 4'd0) ? 29'(sum_held) : 29'(sum_held) >>> (new_exponent - 4'd1);
+            3'd2: scaled <= round_sum;
+            default: begin
+              // Write each slot through a constant part-select. A variable one on the left
+              // comes out of Yosys as a shift that the netlist simulation reads as zero.
+              for (int s = 0; s < 4; s++) begin
+                if (slot == 2'(s)) begin
+                  buffer[16*s +: 16] <= packed_value;
+                end
+              end
+              step <= '0;
+              slot <= slot + 2'd1;
+              if (slot == 2'd3) begin
+                state <= WORD_WRITE;
+              end
+            end
+          endcase
         end
         WORD_WRITE: begin
           if (!load_reading) begin

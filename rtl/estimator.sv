@@ -50,13 +50,20 @@ module estimator
     endcase
   endfunction
 
-  function automatic logic signed [17:0] round_step(input logic [15:0] residual, input logic [3:0] shift);
-    logic signed [33:0] twice;
-    twice = 34'($signed(residual)) <<< 1;
+  // round_shift(2 e, n) = (e >>> (n - 1)) + e[n - 2], so the rounding bit
+  // enters the estimate adder as its carry and no adder sits before the shift
+  function automatic logic signed [17:0] step_shift(input logic [15:0] residual, input logic [3:0] shift);
     if (shift == 4'd0) begin
-      return 18'(twice);
+      return 18'($signed(residual)) <<< 1;
     end
-    return 18'((twice + (34'sd1 <<< (shift - 4'd1))) >>> shift);
+    return 18'($signed(residual)) >>> (shift - 4'd1);
+  endfunction
+
+  function automatic logic step_carry(input logic [15:0] residual, input logic [3:0] shift);
+    if (shift < 4'd2) begin
+      return 1'b0;
+    end
+    return residual[shift - 4'd2];
   endfunction
 
   function automatic logic [15:0] clip16(input logic signed [17:0] value);
@@ -122,10 +129,18 @@ module estimator
     logic [31:0]        track_value;
     logic [31:0]        tracked;
 
-    assign step_i = round_step(e[b][TRACK_STAGE][31:16], cfg_track_shift);
-    assign step_q = round_step(e[b][TRACK_STAGE][15:0], cfg_track_shift);
-    assign sum_i = 18'($signed(h_stored[b][31:16])) + step_i;
-    assign sum_q = 18'($signed(h_stored[b][15:0])) + step_q;
+    assign step_i = step_shift(e[b][TRACK_STAGE][31:16], cfg_track_shift);
+    assign step_q = step_shift(e[b][TRACK_STAGE][15:0], cfg_track_shift);
+
+    lane_adder #(.WIDTH (18)) u_track_i (
+      .left (18'($signed(h_stored[b][31:16]))), .right (step_i),
+      .carry_in (step_carry(e[b][TRACK_STAGE][31:16], cfg_track_shift)), .sum (sum_i)
+    );
+
+    lane_adder #(.WIDTH (18)) u_track_q (
+      .left (18'($signed(h_stored[b][15:0]))), .right (step_q),
+      .carry_in (step_carry(e[b][TRACK_STAGE][15:0], cfg_track_shift)), .sum (sum_q)
+    );
     assign tracked = {clip16(sum_i), clip16(sum_q)};
 
     always_comb begin

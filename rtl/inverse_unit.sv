@@ -122,16 +122,19 @@ module inverse_unit
 
   // clip16 of the rounded shift (value + 2^(shift-1)) >> shift, or value << -shift.
   // Only 19 bits of value 2^(1 - shift) are formed, and a value that needs more
-  // saturates by its sign.
-  function automatic logic [15:0] round_saturate(input logic signed [39:0] value,
-                                                 input logic signed [7:0] shift);
+  // saturates by its sign. The increment of the field is a prefix adder
+  // outside the functions.
+  function automatic logic [18:0] round_field(input logic signed [39:0] value, input logic signed [7:0] shift);
     logic signed [55:0] padded;
-    logic signed [18:0] field;
+    padded = {value, 16'd0};
+    return 19'(padded >>> 6'(shift + 8'sd15));
+  endfunction
+
+  function automatic logic [15:0] round_saturate(input logic signed [39:0] value, input logic signed [7:0] shift,
+                                                 input logic [18:0] incremented);
     logic signed [18:0] rounded;
     logic [38:0]        changes;
     logic               overflow;
-    padded = {value, 16'd0};
-    field = 19'(padded >>> 6'(shift + 8'sd15));
     changes = value[38:0] ^ value[39:1];
     overflow = 1'b0;
     for (int bit_index = 0; bit_index < 39; bit_index++) begin
@@ -139,7 +142,7 @@ module inverse_unit
         overflow = 1'b1;
       end
     end
-    rounded = (field + 19'sd1) >>> 1;
+    rounded = $signed(incremented) >>> 1;
     if (overflow) begin
       return value[39] ? 16'h8000 : 16'h7FFF;
     end else if (!(&rounded[18:15] | ~|rounded[18:15])) begin
@@ -296,6 +299,11 @@ module inverse_unit
   logic [15:0]       rm_value;
   logic signed [7:0] rm_shift;
   logic [3:0][15:0]  w_diagonal;
+  logic [18:0]       rm_incremented;
+
+  lane_adder #(.WIDTH (19)) u_rm_round (
+    .left (round_field(40'($signed(rm_value)), rm_shift)), .right ('0), .carry_in (1'b1), .sum (rm_incremented)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,7 +323,7 @@ module inverse_unit
         end
       end
       if (rm_ready) begin
-        w_diagonal[rm_index] <= round_saturate(40'($signed(rm_value)), rm_shift);
+        w_diagonal[rm_index] <= round_saturate(40'($signed(rm_value)), rm_shift, rm_incremented);
       end
     end
   end
@@ -336,6 +344,18 @@ module inverse_unit
   logic signed [7:0]     trace_exponent;
   logic                  rounding;
   logic [1:0]            round_index;
+
+  logic [41:0]           trace_sum;
+  logic [18:0]           diagonal_incremented;
+
+  lane_adder #(.WIDTH (19)) u_diagonal_round (
+    .left (round_field(diagonal_raw[round_index], trace_exponent)), .right ('0), .carry_in (1'b1),
+    .sum (diagonal_incremented)
+  );
+
+  lane_adder #(.WIDTH (42)) u_trace (
+    .left (trace), .right (42'($signed(diagonal_raw[pending_index]))), .carry_in (1'b0), .sum (trace_sum)
+  );
 
   always_comb begin
     diagonal_index = '0;
@@ -371,7 +391,7 @@ module inverse_unit
         diagonal_count <= '0;
       end else begin
         if (diagonal_pending) begin
-          trace <= trace + 42'($signed(diagonal_raw[pending_index]));
+          trace <= trace_sum;
           diagonal_count <= diagonal_count + 3'd1;
         end
         if (diagonal_count == 3'd4) begin
@@ -380,7 +400,8 @@ module inverse_unit
         end
       end
       if (rounding) begin
-        diagonal_raw[round_index][15:0] <= round_saturate(diagonal_raw[round_index], trace_exponent);
+        diagonal_raw[round_index][15:0] <= round_saturate(diagonal_raw[round_index], trace_exponent,
+                                                          diagonal_incremented);
       end
     end
   end

@@ -25,29 +25,6 @@ module mac_lane
   output logic signed [39:0] raw_q
 );
 
-  // Sklansky prefix adder, so the synthesis mapping starts from a log-depth carry
-  function automatic logic [39:0] fast_add(input logic [39:0] left, input logic [39:0] right,
-                                           input logic carry_in);
-    logic [39:0] generate_bits;
-    logic [39:0] propagate_bits;
-    logic [39:0] half_sum;
-    half_sum = left ^ right;
-    generate_bits = left & right;
-    propagate_bits = half_sum;
-    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int level = 0; level < 6; level++) begin
-      for (int bit_index = 0; bit_index < 40; bit_index++) begin
-        if (bit_index[level]) begin
-          automatic int source = ((bit_index >> level) << level) - 1;
-          generate_bits[bit_index] = generate_bits[bit_index]
-                                   | (propagate_bits[bit_index] & generate_bits[source]);
-          propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[source];
-        end
-      end
-    end
-    return half_sum ^ {generate_bits[38:0], carry_in};
-  endfunction
-
   // carry-save step, three operands to two
   function automatic logic [79:0] compress(input logic [39:0] first_term, input logic [39:0] second_term,
                                            input logic [39:0] third_term);
@@ -91,8 +68,8 @@ module mac_lane
   // -2 x sum of 2^(16 + 2j), the sign extensions of both products
   localparam logic [39:0] SIGN_FOLD = 40'hFF_5556_0000;
 
-  // a_one b_one + a_two b_two + addend in carry-save form, modulo 2^40
-  function automatic logic [79:0] product_pair(input logic [15:0] a_one, input logic [15:0] b_one,
+  // a_one b_one + a_two b_two + addend as six carry-save rows, modulo 2^40
+  function automatic logic [5:0][39:0] product_pair(input logic [15:0] a_one, input logic [15:0] b_one,
                                                input logic minus_one, input logic [15:0] a_two,
                                                input logic [15:0] b_two, input logic minus_two,
                                                input logic [39:0] addend_row, input logic addend_one);
@@ -103,8 +80,6 @@ module mac_lane
     logic [11:0][39:0] level_one;
     logic [7:0][39:0]  level_two;
     logic [5:0][39:0]  level_three;
-    logic [3:0][39:0]  level_four;
-    logic [2:0][39:0]  level_five;
     rows_one = booth_rows(a_one, b_one, minus_one);
     rows_two = booth_rows(a_two, b_two, minus_two);
     // the two last digit corrections add at bit 14, below the constant
@@ -123,18 +98,13 @@ module mac_lane
     {level_three[3], level_three[2]} = compress(level_two[3], level_two[4], level_two[5]);
     level_three[4] = level_two[6];
     level_three[5] = level_two[7];
-    for (int n = 0; n < 2; n++) begin
-      {level_four[2*n+1], level_four[2*n]} = compress(level_three[3*n], level_three[3*n+1],
-                                                     level_three[3*n+2]);
-    end
-    {level_five[1], level_five[0]} = compress(level_four[0], level_four[1], level_four[2]);
-    level_five[2] = level_four[3];
-    return compress(level_five[0], level_five[1], level_five[2]);
+    return level_three;
   endfunction
 
   // PRODUCTS
   // I = +-ii -+ qq and Q = +-iq +-qi, each with its part of the addend, leave
-  // the issue cycle in carry-save form.
+  // the issue cycle as six carry-save rows. The last three levels of the tree
+  // run in the accumulate cycle, whose adder is a kept prefix tree.
   logic [15:0] a_i;
   logic [15:0] a_q;
   logic [15:0] b_i;
@@ -171,24 +141,20 @@ module mac_lane
     endcase
   end
 
-  logic [39:0] product_sum_i, product_carry_i;
-  logic [39:0] product_sum_q, product_carry_q;
-  logic        middle_valid;
+  logic [5:0][39:0] product_rows_i;
+  logic [5:0][39:0] product_rows_q;
+  logic             middle_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_sum_i <= '0;
-      product_carry_i <= '0;
-      product_sum_q <= '0;
-      product_carry_q <= '0;
+      product_rows_i <= '0;
+      product_rows_q <= '0;
       middle_valid <= 1'b0;
     end else begin
-      {product_carry_i, product_sum_i} <= product_pair(a_i, b_i, minus_ii, a_q, b_q, minus_qq,
-                                                       minus_addend_i ? ~addend_i : addend_i,
-                                                       minus_addend_i);
-      {product_carry_q, product_sum_q} <= product_pair(a_i, b_q, minus_iq, a_q, b_i, minus_qi,
-                                                       minus_addend_q ? ~addend_q : addend_q,
-                                                       minus_addend_q);
+      product_rows_i <= product_pair(a_i, b_i, minus_ii, a_q, b_q, minus_qq,
+                                     minus_addend_i ? ~addend_i : addend_i, minus_addend_i);
+      product_rows_q <= product_pair(a_i, b_q, minus_iq, a_q, b_i, minus_qi,
+                                     minus_addend_q ? ~addend_q : addend_q, minus_addend_q);
       middle_valid <= product_valid;
     end
   end
@@ -198,15 +164,29 @@ module mac_lane
   logic signed [39:0] carrier_i, carrier_q;
   logic signed [39:0] program_i, program_q;
   logic [39:0]        total_sum_i, total_sum_q;
+  logic [79:0]        left_i, left_q;
+  logic [79:0]        right_i, right_q;
+  logic [79:0]        folded_i, folded_q;
+  logic [79:0]        reduced_i, reduced_q;
   logic [79:0]        merged_i, merged_q;
   logic               extract_inverse;
 
   assign base_i = first ? 40'sd0 : inverse ? program_i : carrier_i;
   assign base_q = first ? 40'sd0 : inverse ? program_q : carrier_q;
-  assign merged_i = compress(product_sum_i, product_carry_i, base_i);
-  assign merged_q = compress(product_sum_q, product_carry_q, base_q);
-  assign total_sum_i = fast_add(merged_i[39:0], merged_i[79:40], 1'b0);
-  assign total_sum_q = fast_add(merged_q[39:0], merged_q[79:40], 1'b0);
+
+  // the products' own rows first, so the accumulator joins at the last level
+  assign left_i = compress(product_rows_i[0], product_rows_i[1], product_rows_i[2]);
+  assign left_q = compress(product_rows_q[0], product_rows_q[1], product_rows_q[2]);
+  assign right_i = compress(product_rows_i[3], product_rows_i[4], product_rows_i[5]);
+  assign right_q = compress(product_rows_q[3], product_rows_q[4], product_rows_q[5]);
+  assign folded_i = compress(left_i[39:0], left_i[79:40], right_i[39:0]);
+  assign folded_q = compress(left_q[39:0], left_q[79:40], right_q[39:0]);
+  assign reduced_i = compress(folded_i[39:0], folded_i[79:40], right_i[79:40]);
+  assign reduced_q = compress(folded_q[39:0], folded_q[79:40], right_q[79:40]);
+  assign merged_i = compress(reduced_i[39:0], reduced_i[79:40], base_i);
+  assign merged_q = compress(reduced_q[39:0], reduced_q[79:40], base_q);
+  lane_adder u_add_i (.left (merged_i[39:0]), .right (merged_i[79:40]), .carry_in (1'b0), .sum (total_sum_i));
+  lane_adder u_add_q (.left (merged_q[39:0]), .right (merged_q[79:40]), .carry_in (1'b0), .sum (total_sum_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,17 +227,20 @@ module mac_lane
     end
   end
 
-  function automatic logic [15:0] extract(input logic signed [39:0] total, input logic signed [7:0] shift,
-                                          input logic [38:0] mask, input logic narrow);
+  function automatic logic [18:0] extract_field(input logic signed [39:0] total, input logic signed [7:0] shift);
     logic signed [55:0] padded;
-    logic signed [18:0] field;
+    padded = {total, 16'd0};
+    return 19'(padded >>> 6'(shift + 8'sd15));
+  endfunction
+
+  // the increment of (v + 1) >> 1 is a kept prefix tree as well
+  function automatic logic [15:0] extract_saturate(input logic signed [39:0] total, input logic [18:0] incremented,
+                                                   input logic [38:0] mask, input logic narrow);
     logic signed [18:0] rounded;
     logic               overflow;
     logic               fits;
-    padded = {total, 16'd0};
-    field = 19'(padded >>> 6'(shift + 8'sd15));
+    rounded = $signed(incremented) >>> 1;
     overflow = |((total[38:0] ^ total[39:1]) & mask);
-    rounded = (field + 19'sd1) >>> 1;
     fits = narrow ? (&rounded[18:11] | ~|rounded[18:11]) : (&rounded[18:15] | ~|rounded[18:15]);
     if (overflow || !fits) begin
       if (overflow ? total[39] : rounded[18]) begin
@@ -268,8 +251,17 @@ module mac_lane
     return rounded[15:0];
   endfunction
 
-  assign result = {extract(total_i, extract_shift, keep_mask, extract_narrow),
-                   extract(total_q, extract_shift, keep_mask, extract_narrow)};
+  logic [18:0] field_i, field_q;
+  logic [18:0] incremented_i, incremented_q;
+
+  assign field_i = extract_field(total_i, extract_shift);
+  assign field_q = extract_field(total_q, extract_shift);
+
+  lane_adder #(.WIDTH (19)) u_round_i (.left (field_i), .right ('0), .carry_in (1'b1), .sum (incremented_i));
+  lane_adder #(.WIDTH (19)) u_round_q (.left (field_q), .right ('0), .carry_in (1'b1), .sum (incremented_q));
+
+  assign result = {extract_saturate(total_i, incremented_i, keep_mask, extract_narrow),
+                   extract_saturate(total_q, incremented_q, keep_mask, extract_narrow)};
 
   // raw results round by 0 or 8 bits
   logic signed [39:0] raw_next_i, raw_next_q;
@@ -286,5 +278,43 @@ module mac_lane
       raw_q <= raw_next_q;
     end
   end
+
+endmodule
+
+// Sklansky prefix adder. The levels are kept nets, so the technology mapping
+// cannot fold the tree back into a ripple carry.
+module lane_adder #(
+  parameter int WIDTH = 40
+) (
+  input  logic [WIDTH-1:0] left,
+  input  logic [WIDTH-1:0] right,
+  input  logic             carry_in,
+  output logic [WIDTH-1:0] sum
+);
+
+  localparam int LEVELS = $clog2(WIDTH);
+
+  (* keep *) logic [LEVELS:0][WIDTH-1:0] generate_level;
+  (* keep *) logic [LEVELS:0][WIDTH-1:0] propagate_level;
+
+  assign generate_level[0] = (left & right) | {{(WIDTH - 1){1'b0}}, (left[0] ^ right[0]) & carry_in};
+  assign propagate_level[0] = left ^ right;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+      if (bit_index & (1 << level)) begin : g_merge
+        localparam int SOURCE = ((bit_index >> level) << level) - 1;
+        assign generate_level[level + 1][bit_index] = generate_level[level][bit_index]
+                                                    | (propagate_level[level][bit_index] & generate_level[level][SOURCE]);
+        assign propagate_level[level + 1][bit_index] = propagate_level[level][bit_index]
+                                                     & propagate_level[level][SOURCE];
+      end else begin : g_pass
+        assign generate_level[level + 1][bit_index] = generate_level[level][bit_index];
+        assign propagate_level[level + 1][bit_index] = propagate_level[level][bit_index];
+      end
+    end
+  end
+
+  assign sum = propagate_level[0] ^ {generate_level[LEVELS][WIDTH-2:0], carry_in};
 
 endmodule

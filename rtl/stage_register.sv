@@ -29,9 +29,37 @@ module stage_register #(
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < STAGES; s++) begin
-      value[s] = copy[copy_of(slot, s)];
+  // READ SELECT
+  // Each instance keeps its own registered copy of copy_of(slot, s), so the
+  // interval count does not fan out to every read multiplexer of the chip.
+  if (COPIES == 1) begin : g_single
+    always_comb begin
+      for (int s = 0; s < STAGES; s++) begin
+        value[s] = copy[0];
+      end
+    end
+  end else begin : g_rotate
+    logic [STAGES-1:0][COPIES-1:0] read_copy;   // one-hot
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int s = 0; s < STAGES; s++) begin
+          read_copy[s] <= COPIES'(1) << copy_of(4'd0, s);
+        end
+      end else begin
+        for (int s = 0; s < STAGES; s++) begin
+          read_copy[s] <= COPIES'(1) << copy_of(slot_next, s);
+        end
+      end
+    end
+
+    always_comb begin
+      for (int s = 0; s < STAGES; s++) begin
+        value[s] = '0;
+        for (int c = 0; c < COPIES; c++) begin
+          value[s] = value[s] | (copy[c] & {WIDTH{read_copy[s][c]}});
+        end
+      end
     end
   end
 
