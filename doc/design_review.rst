@@ -31,7 +31,8 @@ Kariba-BF specification and the Kariba-BF interface note.
      - high
      - Decision sets fixed by symbol index, PRS as l = 1. Odd l on the axes,
        even l on the diagonals.
-     - reference model test over several symbols, ``+test=interferer``
+     - ``+test=interferer`` (exact comparison with the model over data symbols
+       of both parities)
    * - O3
      - The first PRS after reset is combined with empty estimates. A saturated
        carrier is sent with ``dec_frame`` and the wanted signal enters the
@@ -97,7 +98,8 @@ Kariba-BF specification and the Kariba-BF interface note.
      - low
      - About 1 ns of hold delay on the tuner inputs, which have over 20 ns of
        setup slack.
-     - signoff timing runs, slow and fast corners
+     - signoff timing runs, slow and fast corners (not run yet: hold is
+       judged after the clock tree)
    * - R1
      - A quarter-turn slip of a tracked estimate, or a channel rotation across
        the null symbol, turns the combined PRS but not symbol 2, so
@@ -105,8 +107,9 @@ Kariba-BF specification and the Kariba-BF interface note.
      - high
      - Fixed in the datapath. On a PRS the combiner uses that symbol's own
        least-squares estimate.
-     - core pipeline unit bench (slipped estimate before a PRS),
-       ``+test=interferer``
+     - ``+test=interferer`` and the core pipeline unit bench, exact against
+       the model in which the combined PRS equals p. A directed case with a
+       slipped estimate before a PRS is not written yet.
    * - R2
      - The workload makes about 0.7 macro accesses per cycle, while parallel
        BIST makes twelve, so a grid signed off on the workload can exceed the

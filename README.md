@@ -77,7 +77,7 @@ Other targets:
 | `make floorplan` | pad ring, macro placement, keep-out, first power grid |
 | `make place` | placement, scan stitching and the placed timing report |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `sh tb/run.sh [run ...]` | the top-level bench in Verilator, all runs or the named ones |
+| `bash tb/run.sh [run ...]` | the top-level bench in Verilator, all runs or the named ones |
 | `python3 model/make_cases.py` | regenerates the bench cases from the reference model |
 
 `build/` holds every generated file. It may be a link to a cache folder.
