@@ -5,7 +5,7 @@ import sys
 import numpy as np
 
 from chip import expected
-from datapath import Datapath, CARRIERS, unpack
+from datapath import Datapath, CARRIERS, rotate, unpack
 from prs_phases import prs_phase_index
 
 GENERATOR = "model/make_cases.py"
@@ -154,7 +154,8 @@ def build(scene, plan, gap=64, edit=None):
 
 def unit_vectors(folder):
     """Carrier contexts and expected out_word for the carrier_pipeline unit bench."""
-    scene = Scene(seed=21, interferer_db=-1.0, noise_db=-22.0)
+    # weak interferer so that the symbol after the second PRS can be decoded
+    scene = Scene(seed=21, interferer_db=-30.0, noise_db=-30.0)
     datapath = Datapath(track_shift=REGISTERS["track"], cov_shift=REGISTERS["cov"],
                         loading=REGISTERS["loading"])
     plan = [
@@ -168,9 +169,14 @@ def unit_vectors(folder):
     path = os.path.join(folder, "unit_pipeline")
     os.makedirs(path, exist_ok=True)
     lines = []
+    words = []
     active = 0xF
     for n, (symbol, first, spacing, drop, rejoin) in enumerate(plan):
+        # quarter turn of every channel across the null symbol
+        if n == 3:
+            scene.signal = [1j * h for h in scene.signal]
         bursts = scene.burst(symbol)
+        words.append([])
         active = 0xF & ~rejoin
         for k in range(CARRIERS):
             if drop and k == drop[1]:
@@ -178,6 +184,7 @@ def unit_vectors(folder):
             x = [bursts[b][k] if (active >> b) & 1 else (0, 0) for b in range(4)]
             estimate = (active | rejoin) if symbol == 1 else 0
             word = datapath.carrier(k, symbol, x, active, estimate, first)
+            words[n].append(word)
             gap = spacing[k % len(spacing)]
             if k == 0 and n == 3:
                 gap = 3000
@@ -196,6 +203,40 @@ def unit_vectors(folder):
         f.write(f"track_shift {REGISTERS['track']}\ncov_shift {REGISTERS['cov']}\n"
                 f"loading {REGISTERS['loading']}\n")
     print(f"unit_pipeline: {len(lines)} carriers")
+    return prs_reference_errors(words[3], words[4], scene.sent[3], scene.sent[4])
+
+
+def prs_reference_errors(prs, data, sent_prs, sent_data):
+    """Carriers where the combined PRS is not p or the next symbol decodes wrongly."""
+    errors = []
+
+    # combined PRS against p
+    # p is 1024 on one axis (10 fraction bits). The tolerance of 16 covers the
+    # rounding of u = R^-1 hc to 12 fraction bits, which leaves a small imaginary
+    # part in hc^H u on weak carriers; a quarter-turn slip is off by 1448.
+    for k, word in enumerate(prs):
+        if word is None:
+            errors.append(f"PRS carrier {k}: no output")
+            continue
+        yi, yq, reliability = unpack(word)
+        pi, pq = rotate((1024, 0), prs_phase_index(k))
+        if max(abs(yi - pi), abs(yq - pq)) > 16:
+            errors.append(f"PRS carrier {k}: y ({yi}, {yq}), p ({pi}, {pq})")
+        if reliability == 0:
+            errors.append(f"PRS carrier {k}: reliability 0")
+
+    # differential decisions of the next symbol
+    for k, (word, reference) in enumerate(zip(data, prs)):
+        if word is None or reference is None:
+            errors.append(f"data carrier {k}: no output")
+            continue
+        yi, yq, _ = unpack(word)
+        ri, rq, _ = unpack(reference)
+        product = complex(yi, yq) * complex(ri, -rq)
+        sent = sent_data[k] * np.conj(sent_prs[k])
+        if np.sign(product.real) != np.sign(sent.real) or np.sign(product.imag) != np.sign(sent.imag):
+            errors.append(f"data carrier {k}: y conj(y_prs) {product:.0f}, sent {sent:.2f}")
+    return errors
 
 
 
@@ -203,7 +244,7 @@ def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
-    unit_vectors(folder)
+    prs_errors = unit_vectors(folder)
 
     # interferer: strong co-channel interferer on every branch
     scene = Scene(seed=11, interferer_db=-1.0, noise_db=-22.0)
@@ -252,6 +293,11 @@ def main():
     streams = build(scene, plan)
     streams[3] = idle(800) + streams[3]
     write_case(folder, "skew", streams, REGISTERS, ["tuner 3 starts 200 carriers late"])
+
+    # The vectors are written first so that the bench can still run them.
+    if prs_errors:
+        sys.exit(f"unit_pipeline: combined PRS after a quarter turn fails on {len(prs_errors)} checks\n"
+                 + "\n".join(prs_errors[:20]))
 
 
 if __name__ == "__main__":
