@@ -12,21 +12,21 @@ combined carrier with a 4-bit reliability. The chip is one flat level,
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/` on commit 9939a2a (RTL) with
-the flow of commit 881fa90, unless a row says otherwise. Slow corner is
+Figures are from the runs recorded in `runs/`. The placement figures come from
+the second placement, a clean run of `.ci/run` on commit 7dbfc9c. Slow corner is
 1.08 V, 125 C with 5% OCV.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | WNS -14.13 ns after placement | first placement | open |
+| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | WNS -6.75 ns, TNS -10,027 ns after placement | second placement | open |
 | setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode | `signoff --early` | met in the constraints |
 | tuner inputs | 16 ns max, 2 ns min on `clk_io` | constrained; met after placement | first placement | met before the clock tree |
-| decoder outputs | 20 ns into 10 pF | +12.44 ns slack after placement | first placement | met before the clock tree |
+| decoder outputs | 20 ns into 10 pF | met after placement | first and second placement | met before the clock tree |
 | SPI | 20 ns in, 22 ns out | `spi_miso` +20.08 ns slack | first placement | met before the clock tree |
-| starting utilisation | 52% | 52% start, 54.2% placed | first placement | met |
+| starting utilisation | 52% | 52% start, 53.9% placed | second placement | met |
 | carrier latency | at most 32 core cycles | 29 cycles (28 at four lanes) | `tests/unit` | met |
 | throughput | 6,144 I/O cycles per symbol | 6,144 | `+test=workload` | met |
-| instance count | about 31,000 (estimate) | 77,483 after synthesis without ABC buffers, 91,183 placed | first synthesis, first placement | open |
+| instance count | about 31,000 (estimate) | 82,027 after synthesis without ABC buffers, 94,011 placed | second placement | open |
 | lanes | 3 or 4 from the first synthesis | 3 | first synthesis | set |
 | static IR drop | 24 mV per rail at 1.25 times the virus power | not run | | open |
 | memory BIST | passes on all twelve macros on the final netlist | passes on RTL (`+test=bist_pad`, `+test=bist_spi`) | top-level bench | open on the netlist |
@@ -50,9 +50,18 @@ Closed:
 Open (also listed in `signoff/pending`):
 - the chip is about 2.5 times the planned instance count, and the spine's cells
   need 75% of the spine against the plan's 60%
-- slow-corner timing after placement misses by 14 ns, from single-cycle paths in
-  the datapath that need pipelining
-- the mutation check catches 25 of 30 mutants over all modules (26 needed)
+- slow-corner timing after placement misses by 6.75 ns, on datapath paths that
+  the flow left with 2 ns edges (no maximum transition in the SDC) and on a few
+  deep paths still to be pipelined
+- the mutation check catches 23 of 30 mutants over all modules (26 needed);
+  the survivors are listed in `runs/mutants.rst` and need better tests
+- after a quarter-turn channel rotation across the null symbol, the PRS
+  residual puts the wanted signal into the covariance, and 5 of 1,536 carriers
+  of the next symbol decide wrongly (the model's directed check fails)
+- the port registers are not yet held in the west and east edge strips
+- the bench's 76-symbol frame runs with the branches disabled, so the core's
+  own count to symbol 76 is not read back, and the eleven runs take 57 s on a
+  loaded machine against the 40 s budget
 - clock trees, routing, IR drop, GDS, gate-level simulation, coverage and the
   full sign-off run have not been run
 
