@@ -12,6 +12,7 @@ run                    stage       WNS (ns)      TNS (ns)         hold      over
 first synthesis        floorplan   not timed     not timed        n/a       n/a       n/a    1,207,906       first_synthesis.rst
 first placement        placement   -14.13        -20,936.62       -0.61     not run   n/a    1,225,148       first_placement.rst
 second placement       placement   -6.75         -10,026.58       -0.61     not run   n/a    1,291,659       second_placement.rst
+0.75 ns transition     repair      stopped       stopped          n/a       n/a       n/a    n/a             second_placement.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The first synthesis stopped at the floorplan's spine check at the plan's 60%

@@ -46,3 +46,23 @@ that repair sizes and buffers these nets.
 
 The datapath grew by about 1,000 flops for the pipelining, so the core grew
 from 2,279 to 2,313 um. The spine's cells take 72% of the spine.
+
+Stopped attempt: maximum transition 0.75 ns
+-------------------------------------------
+
+A third run on the same RTL set ``set_max_transition 0.75`` in the function and
+shift mode SDCs. Repair then buffered far more nets and slowed down sharply
+near the end of the instance list:
+
+.. code-block:: none
+
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+       70000 |     +3.8% |    1019 |   11607 |          3062 |     12760
+       76000 |     +4.2% |    1243 |   12656 |          3481 |      6760
+       77000 |     +4.6% |    1453 |   13144 |          3711 |      5760
+
+The last thousand instances took about ten minutes, so the run was stopped and
+the SDC change was not kept. The slow nets are the datapath's high-fanout
+control and crossbar nets. The next attempt should buffer those in the RTL or
+by a tighter limit on those nets only, and measure the repair time before the
+limit goes into every mode.

@@ -51,8 +51,9 @@ Open (also listed in `signoff/pending`):
 - the chip is about 2.5 times the planned instance count, and the spine's cells
   need 75% of the spine against the plan's 60%
 - slow-corner timing after placement misses by 6.75 ns, on datapath paths that
-  the flow left with 2 ns edges (no maximum transition in the SDC) and on a few
-  deep paths still to be pipelined
+  the flow left with 2 ns edges (the SDC sets no maximum transition; a 0.75 ns
+  limit in every mode made repair too slow) and on a few deep paths still to be
+  pipelined
 - the mutation check catches 23 of 30 mutants over all modules (26 needed);
   the survivors are listed in `runs/mutants.rst` and need better tests
 - after a quarter-turn channel rotation across the null symbol, the PRS
