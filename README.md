@@ -36,7 +36,7 @@ the second placement, a clean run of `.ci/run` on commit 7dbfc9c. Slow corner is
 ## Status
 
 The RTL, the reference model and the top-level bench are in at full size.
-`signoff run --only lock,design,bench` passes, the core pipeline unit bench
+`signoff run --only lock,design,bench,goals` passes, the core pipeline unit bench
 passes bit for bit against the model, and the flow runs through placement on
 the designed floorplan with its CI gate and `signoff run --early` passing.
 
@@ -74,7 +74,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench`, the core
+It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,goals,mutants`, the core
 pipeline unit bench (`sh tests/unit/run_unit.sh`), the flow through global
 placement with its own checks (`make ci-flow`), and `signoff run --early` on the
 placed database (`make early`). It ends with a line `N passed, N failed`.
