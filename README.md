@@ -48,8 +48,8 @@ Closed:
   placement
 
 Open (also listed in `signoff/pending`):
-- the chip is about 2.5 times the planned instance count, and the spine's cells
-  need 75% of the spine against the plan's 60%
+- the chip is about 2.6 times the planned instance count, and the spine's cells
+  take 72% of the spine against the plan's 60% (the floorplan check runs at 75%)
 - slow-corner timing after placement misses by 6.75 ns, on datapath paths that
   the flow left with 2 ns edges (the SDC sets no maximum transition; a 0.75 ns
   limit in every mode made repair too slow) and on a few deep paths still to be
