@@ -108,8 +108,11 @@ Kariba-BF specification and the Kariba-BF interface note.
      - Fixed in the datapath. On a PRS the combiner uses that symbol's own
        least-squares estimate.
      - ``+test=interferer`` and the core pipeline unit bench, exact against
-       the model in which the combined PRS equals p. A directed case with a
-       slipped estimate before a PRS is not written yet.
+       the model. The unit vectors turn every channel a quarter turn across
+       the null symbol, and the generator checks that the combined PRS equals
+       p (it does) and that the next symbol decodes. That second check fails on
+       5 of 1,536 carriers, because the PRS residual still uses the stored
+       estimate and lets the wanted signal into the covariance. It is open.
    * - R2
      - The workload makes about 0.7 macro accesses per cycle, while parallel
        BIST makes twelve, so a grid signed off on the workload can exceed the
