@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth floorplan place ci-flow early check-floorplan clean-flow
+.PHONY: ci synth floorplan place cts route final ci-flow early check-floorplan clean-flow
 
 $(BUILD):
 	mkdir -p $@
@@ -24,6 +24,15 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) final
 
 ci-flow: place
 	for mode in func bist shift; do \

@@ -1,5 +1,5 @@
 export KARIBA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-KARIBA_FLOW = $(KARIBA_ROOT)/flow/scripts
+export KARIBA_FLOW = $(KARIBA_ROOT)/flow/scripts
 SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # DESIGN
@@ -25,6 +25,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_t
 # The platform appends the pad Liberty to each list once FOOTPRINT_TCL is set.
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
+
+# REPORTS
+# The flow's own stage reports replace the stock metrics, which time every path again at each stage.
+export SKIP_REPORT_METRICS = 1
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -61,7 +65,9 @@ export TAPCELL_TCL = $(KARIBA_FLOW)/rows.tcl
 export PDN_TCL = $(KARIBA_FLOW)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# At 0.60 the cells packed into the north half and the spine and global routing overflowed there.
+# The free area between the macros takes about 38% of cells, so 0.45 spreads them over most of it.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(KARIBA_FLOW)/scan_stitch.tcl
@@ -69,9 +75,21 @@ export POST_DETAIL_PLACE_TCL = $(KARIBA_FLOW)/supply.tcl
 export SCAN_CHAINS = 4
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the clock tree too.
+# Liberty's fanout limit of 8 binds the clock tree too, and the root needs a buffer distance.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export KARIBA_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(KARIBA_FLOW)/cts_timing.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(KARIBA_FLOW)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KARIBA_FLOW)/grt_report.tcl
+
+# FILL
+# Decap goes in from the IR map before detailed routing, not as filler.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,21 @@
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, which the SDC can only measure once the
+# tree is built, so the constraints are read again here before any timing repair.
+set ::clock_tree_built 1
+source $::env(KARIBA_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# REPORT
+source $::env(KARIBA_FLOW)/stage_report.tcl
+stage_report 4_cts
