@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import os
+import re
 import sys
 
 import lane_program as lp
@@ -42,8 +43,9 @@ def build(lanes):
     lanes_of_destination = {}
 
     def add(op, cycle_list, key_of, inverse_op):
-        # Every table is keyed by the cycle before its stage acts: the lanes
-        # register the entry, so no decode sits in front of the datapath.
+        # Every table is keyed two cycles before its stage acts. The microcode
+        # decodes flopped copies of the phase and step and registers the entry,
+        # so no decode sits in front of the datapath.
         n = len(op.terms)
         for k, t in enumerate(cycle_list):
             term = op.terms[k]
@@ -51,7 +53,7 @@ def build(lanes):
             a = source_id(term.a, stage)
             b = source_id(term.b, stage)
             sources.update([a, b])
-            assert t >= 1, f"{op.name} issues before its key exists"
+            assert not inverse_op or t >= 2, f"{op.name} issues before its key exists"
             entry = {"a": a, "b": b, "conj_a": int(term.conj_a), "conj_b": int(term.conj_b),
                      "neg": int(op.neg)}
             if k == 0 and op.addend:
@@ -60,9 +62,9 @@ def build(lanes):
                 assert op.addend_shift in ADDEND_SHIFTS, op.name
                 entry.update({"c": c, "c_shift": ADDEND_SHIFTS.index(op.addend_shift),
                               "c_neg": int(op.addend_neg), "c_conj": int(op.addend_conj)})
-            issue.put(key_of(t - 1), op.lane, entry)
+            issue.put(key_of(t - 2), op.lane, entry)
             fields = {"first": int(k == 0), "inverse": int(inverse_op)}
-            middle.put(key_of(t), op.lane, fields)
+            middle.put(key_of(t - 1), op.lane, fields)
         last = cycle_list[-1]
         x = last + 2
         dst = f"DST_{op.name.upper()}" + (f"_S{(x + 1) // ii}" if not inverse_op else "")
@@ -74,7 +76,7 @@ def build(lanes):
         if op.dyn:
             dyn = f"DYN_{op.dyn.upper()}" + (f"_S{(x - 1) // ii}" if not inverse_op else "")
             fields.update({"dyn": dyn, "dyn_neg": int(op.dyn_neg)})
-        extract.put(key_of(x - 1), op.lane, fields)
+        extract.put(key_of(x - 2), op.lane, fields)
         if not inverse_op:
             ages[op.name] = x
 
@@ -218,23 +220,230 @@ def copies(carrier, info):
     return result
 
 
-def sv_case(lines, table, lanes, kind, emit, point):
-    keys = sorted({key for key, _ in table.entries if key[0] == kind})
-    if kind == "c":
-        lines.append("      case (phase)")
-    else:
-        lines.append("      if (run) case ({step, phase})")
-    for key in keys:
-        label = f"4'd{key[1]}" if kind == "c" else f"{{6'd{key[1]}, 4'd{key[2]}}}"
-        lines.append(f"        {label}: begin")
+def key_term(key, lane):
+    if key[0] == "c":
+        return f"phase_key[{lane}][{key[1]}]"
+    return f"program_key[{lane}][{key[1]}][{key[2]}]"
+
+
+def any_of(terms):
+    return terms[0] if len(terms) == 1 else "|{" + ", ".join(terms) + "}"
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def or_lines(head, terms, tail, indent):
+    if len(terms) == 1:
+        return [head + terms[0] + tail]
+    return wrap(head + "|{", terms, "}" + tail, indent)
+
+
+def wrap(head, items, tail, indent, separator=", "):
+    """Joins items after head, breaking lines near 100 characters."""
+    lines, line = [], head
+    for n, item in enumerate(items):
+        text = item + (separator if n < len(items) - 1 else tail)
+        if len(line) + len(text.rstrip()) > 100 and line.strip():
+            lines.append(line.rstrip())
+            line = " " * indent
+        line += text
+    lines.append(line.rstrip())
+    return lines
+
+
+def emit_lanes(lanes, config):
+    issue, middle, extract, _, _, info = config
+    ii, steps = info["ii"], info["steps"]
+    alias = source_aliases(info)
+
+    # carrier and inverse entries never share a slot, so a table bit is an OR of its keys
+    for table in (issue, middle, extract):
+        kinds = {}
+        for key, lane in table.entries:
+            kinds.setdefault((key[-1], lane), set()).add(key[0])
+        assert all(len(k) == 1 for k in kinds.values()), "carrier and inverse entries share a slot"
+
+    lists = {}
+    for lane in range(lanes):
+        for key in ("a", "b", "c"):
+            names = {e[key] for (k, l), e in issue.entries.items() if l == lane and key in e}
+            lists[(key, lane)] = sorted({alias[name] for name in names})
+
+    bits = {}
+    dynamic = {}
+
+    def on(signal, key, lane):
+        bits.setdefault(signal, []).append(key_term(key, lane))
+
+    for (key, lane), e in sorted(issue.entries.items()):
+        on(f"select_a_{lane}[{lists[('a', lane)].index(alias[e['a']])}]", key, lane)
+        on(f"select_b_{lane}[{lists[('b', lane)].index(alias[e['b']])}]", key, lane)
+        on(f"product_valid[{lane}]", key, lane)
+        for field, name in (("conj_a", "conj_a"), ("conj_b", "conj_b"), ("neg", "negate")):
+            if e[field]:
+                on(f"{name}[{lane}]", key, lane)
+        if "c" in e:
+            on(f"select_c_{lane}[{lists[('c', lane)].index(alias[e['c']])}]", key, lane)
+            on(f"addend_shift[{lane}][{e['c_shift']}]", key, lane)
+            if e["c_neg"]:
+                on(f"addend_negate[{lane}]", key, lane)
+            if e["c_conj"]:
+                on(f"addend_conj[{lane}]", key, lane)
+    for (key, lane), e in sorted(middle.entries.items()):
+        if e["first"]:
+            on(f"first[{lane}]", key, lane)
+        if e["inverse"]:
+            on(f"inverse[{lane}]", key, lane)
+    for (key, lane), e in sorted(extract.entries.items()):
+        on(f"write[{e['dst']}]", key, lane)
+        if e["sat12"]:
+            on(f"extract_narrow[{lane}]", key, lane)
+        if e["raw"]:
+            on(f"raw_write[{lane}]", key, lane)
+            if e["shift"] == 8:
+                on(f"raw_round[{lane}]", key, lane)
+        negative = e.get("dyn_neg", 0)
+        amount = (e["shift"] + 15 + negative) % 64
+        for b in range(6):
+            if amount >> b & 1:
+                on(f"amount_base[{lane}][{b}]", key, lane)
+            if (amount + 1) % 64 >> b & 1:
+                on(f"window_base[{lane}][{b}]", key, lane)
+        if "dyn" in e:
+            dynamic.setdefault(lane, {}).setdefault((e["dyn"], negative), []).append(key_term(key, lane))
+
+    fields = ["product_valid", "conj_a", "conj_b", "negate", "addend_shift", "addend_negate", "addend_conj",
+              "first", "inverse", "extract_narrow", "raw_write", "raw_round"]
+    destinations = sorted((name[6:-1] for name in bits if name.startswith("write[")), key=natural)
+    body = []
+    declarations = [
+        ("[LANES-1:0][3:0]", "phase_late", "phase of the previous cycle"),
+        (f"[LANES-1:0][{ii - 1}:0]", "phase_key", "one-hot"),
+        (f"[{steps - 1}:0]", "step_key", "one-hot step of the previous cycle"),
+        (f"[LANES-1:0][{steps - 1}:0][{ii - 1}:0]", "program_key", ""),
+    ]
+    for key in ("a", "b", "c"):
         for lane in range(lanes):
-            entry = table.entries.get((key, lane))
-            if entry:
-                for text in emit(lane, entry):
-                    lines.append(f"          {text}")
-        lines.append("        end")
-    lines.append("        default: ;")
-    lines.append("      endcase")
+            if lists[(key, lane)]:
+                declarations.append((f"[{len(lists[(key, lane)]) - 1}:0]", f"select_{key}_{lane}",
+                                     "one-hot over the lane's sources" if (key, lane) == ("a", 0) else ""))
+    declarations += [
+        (f"[{len(destinations) - 1}:0]", "strobe", "write strobe of each destination below"),
+        ("[LANES-1:0][5:0]", "amount_base", ""),
+        ("[LANES-1:0][5:0]", "window_base", ""),
+        ("[LANES-1:0][5:0]", "exponent_term", ""),
+        ("[LANES-1:0][5:0]", "amount", ""),
+        ("[LANES-1:0][11:0]", "shift_select", ""),
+    ]
+    for size, name, note in declarations:
+        text = f"  logic {size:<30} {name};"
+        body.append(f"{text:<52}// {note}" if note else text)
+    body += [
+        "",
+        "  // KEYS",
+        "  // Every lane decodes its own copy of the phase, so a key bit has a small",
+        "  // fanout and the decode is not shared with the phase decodes elsewhere in",
+        "  // the pipeline. The keep attribute stops synthesis from merging the copies.",
+        "  (* keep *) always_ff @(posedge clk or negedge rst_n) begin",
+        "    if (!rst_n) begin",
+        f"      phase_late <= {{LANES{{4'd{ii - 1}}}}};",
+        "    end else begin",
+        "      phase_late <= {LANES{phase}};",
+        "    end",
+        "  end",
+        "",
+        "  always_ff @(posedge clk or negedge rst_n) begin",
+        "    if (!rst_n) begin",
+        "      step_key <= '0;",
+        "    end else begin",
+        f"      step_key <= run ? {steps}'(1) << step : '0;",
+        "    end",
+        "  end",
+        "",
+        "  always_comb begin",
+        "    for (int lane = 0; lane < LANES; lane++) begin",
+        f"      phase_key[lane] = {ii}'(1) << phase_late[lane];",
+        f"      for (int s = 0; s < {steps}; s++) begin",
+        "        program_key[lane][s] = phase_key[lane] & {" + str(ii) + "{step_key[s]}};",
+        "      end",
+        "    end",
+        "  end",
+        "",
+        "  // SHIFT",
+        "  always_comb begin",
+        "    amount_base = '0;",
+        "    window_base = '0;",
+        "    exponent_term = '0;",
+    ]
+    for name in sorted((n for n in bits if n.startswith(("amount_base", "window_base"))), key=natural):
+        body += or_lines(f"    {name} = ", bits[name], ";", 6)
+    body.append("    // a subtracted exponent is inverted here and its +1 is in the base")
+    for lane in sorted(dynamic):
+        terms = []
+        for (dyn, negative), keys in sorted(dynamic[lane].items()):
+            value = f"~exponent[{dyn}][5:0]" if negative else f"exponent[{dyn}][5:0]"
+            terms.append(f"{{6{{{any_of(keys)}}}}} & {value}")
+        body += wrap(f"    exponent_term[{lane}] = ", terms, ";", 6, " | ")
+    body += [
+        "    for (int lane = 0; lane < LANES; lane++) begin",
+        "      amount[lane] = amount_base[lane] + exponent_term[lane];",
+        "      for (int n = 0; n < 4; n++) begin",
+        "        shift_select[lane][n] = (amount[lane][1:0] == 2'(n));",
+        "        shift_select[lane][4 + n] = (amount[lane][3:2] == 2'(n));",
+        "        shift_select[lane][8 + n] = (amount[lane][5:4] == 2'(n));",
+        "      end",
+        "    end",
+        "  end",
+        "",
+        "  // The I and Q shifters of a lane take separate copies of the select lines.",
+        "  (* keep *) always_ff @(posedge clk or negedge rst_n) begin",
+        "    if (!rst_n) begin",
+        "      shift_select_i <= '0;",
+        "      shift_select_q <= '0;",
+        "    end else begin",
+        "      shift_select_i <= shift_select;",
+        "      shift_select_q <= shift_select;",
+        "    end",
+        "  end",
+        "",
+        "  // TABLE",
+        "  // Every table bit is a flop of its own. Synthesis would otherwise merge",
+        "  // bits with the same keys, and a crossbar select would drive their loads too.",
+        "  (* keep *) always_ff @(posedge clk or negedge rst_n) begin",
+        "    if (!rst_n) begin",
+    ]
+    selects = [(key, lane) for key in ("a", "b", "c") for lane in range(lanes) if lists[(key, lane)]]
+    body += [f"      select_{key}_{lane} <= '0;" for key, lane in selects]
+    body += [f"      {name} <= '0;" for name in fields + ["strobe", "extract_window"]]
+    body += ["    end else begin"]
+    for key, lane in selects:
+        for n in range(len(lists[(key, lane)])):
+            name = f"select_{key}_{lane}[{n}]"
+            body += or_lines(f"      {name} <= ", bits[name], ";", 8)
+    for field in fields:
+        for lane in range(lanes):
+            for name in ([f"{field}[{lane}][{k}]" for k in range(3)] if field == "addend_shift"
+                         else [f"{field}[{lane}]"]):
+                body += or_lines(f"      {name} <= ", bits.get(name, ["1'b0"]), ";", 8)
+    for n, destination in enumerate(destinations):
+        body += or_lines(f"      strobe[{n}] <= ", bits[f"write[{destination}]"], ";", 8)
+    body.append("      extract_window <= window_base + exponent_term;")
+    body += ["    end", "  end", "", "  always_comb begin", "    write = '0;"]
+    body += [f"    write[{destination}] = strobe[{n}];" for n, destination in enumerate(destinations)]
+    body += ["  end", "", "  // OPERAND CROSSBAR", "  for (genvar k = 0; k < 32; k++) begin : g_bit"]
+    for lane in range(lanes):
+        for port, key in (("operand_a", "a"), ("operand_b", "b"), ("addend", "c")):
+            entries = lists[(key, lane)]
+            if not entries:
+                body.append(f"    assign {port}[{lane}][k] = 1'b0;")
+                continue
+            items = [f"operand[{source}][k]" for source in reversed(entries)]
+            head = f"    assign {port}[{lane}][k] = |(select_{key}_{lane} & {{"
+            body += wrap(head, items, "});", 8)
+    body.append("  end")
+    return body
 
 
 def full_names():
@@ -382,122 +591,31 @@ def emit_module(configs, all_sources, all_writes):
         "  input  logic [EXPONENTS-1:0][7:0] exponent,",
         "  output logic [LANES-1:0][31:0]    operand_a,        // issue cycle",
         "  output logic [LANES-1:0][31:0]    operand_b,",
+        "  output logic [LANES-1:0][31:0]    addend,",
         "  output logic [LANES-1:0]          product_valid,",
         "  output logic [LANES-1:0]          conj_a,",
         "  output logic [LANES-1:0]          conj_b,",
         "  output logic [LANES-1:0]          negate,",
-        "  output logic [LANES-1:0][31:0]    addend,",
-        "  output logic [LANES-1:0][1:0]     addend_shift,     // index into ADDEND_SHIFT",
+        "  output logic [LANES-1:0][2:0]     addend_shift,     // one-hot over ADDEND_SHIFT",
         "  output logic [LANES-1:0]          addend_negate,",
         "  output logic [LANES-1:0]          addend_conj,",
         "  output logic [LANES-1:0]          first,            // accumulate cycle",
         "  output logic [LANES-1:0]          inverse,",
-        "  output logic [LANES-1:0]          extract_valid,    // extract cycle",
-        "  output logic [LANES-1:0][7:0]     extract_shift,",
+        "  output logic [LANES-1:0][11:0]    shift_select_i,   // extract cycle, one-hot groups of shift + 15",
+        "  output logic [LANES-1:0][11:0]    shift_select_q,",
+        "  output logic [LANES-1:0][5:0]     extract_window,   // shift + 16",
         "  output logic [LANES-1:0]          extract_narrow,",
-        "  output logic [LANES-1:0]          extract_raw,",
-        "  output logic [DESTINATIONS-1:0]   write            // lane_of() names the lane",
+        "  output logic [LANES-1:0]          raw_write,",
+        "  output logic [LANES-1:0]          raw_round,",
+        "  output logic [DESTINATIONS-1:0]   write             // lane_of() names the lane",
         ");", "",
         "  // Both tables are elaborated; LANES selects one of them.",
         "  generate",
     ]
     for lanes in (4, 3):
-        issue, middle, extract, _, _, info = configs[lanes]
         cond = "if (LANES == 4) begin : g_four" if lanes == 4 else "else begin : g_three"
         mod.append(f"    {cond}")
-        alias = source_aliases(info)
-        lists = {}
-        for lane in range(lanes):
-            for key in ("a", "b", "c"):
-                names = {e[key] for (k, l), e in issue.entries.items() if l == lane and key in e}
-                lists[(key, lane)] = sorted({alias[name] for name in names}) or ["SRC_ONE"]
-            lists[("d", lane)] = sorted({e["dst"] for (k, l), e in extract.entries.items() if l == lane})
-        width = max(1, max((len(v) - 1).bit_length() for v in lists.values()))
-        body = []
-        body.append(f"  logic [LANES-1:0][{width - 1}:0] select_a;")
-        body.append(f"  logic [LANES-1:0][{width - 1}:0] select_b;")
-        body.append(f"  logic [LANES-1:0][{width - 1}:0] select_c;")
-        body.append(f"  logic [LANES-1:0][{width - 1}:0] target;")
-        body.append("  logic [LANES-1:0]       addend_used;")
-        body.append("")
-        body.append("  // TABLE")
-        body.append("  always_ff @(posedge clk or negedge rst_n) begin")
-        body.append("    if (!rst_n) begin")
-        for name in ("select_a", "select_b", "select_c", "target", "product_valid", "first", "inverse",
-                     "conj_a", "conj_b", "negate", "addend_used", "addend_shift", "addend_negate", "addend_conj",
-                     "extract_valid", "extract_shift", "extract_narrow", "extract_raw"):
-            body.append(f"      {name} <= '0;")
-        body.append("    end else begin")
-        for name in ("product_valid", "first", "inverse", "addend_used", "extract_valid"):
-            body.append(f"      {name} <= '0;")
-
-        def issue_emit(lane, e):
-            out = [f"select_a[{lane}] <= {width}'d{lists[('a', lane)].index(alias[e['a']])};",
-                   f"select_b[{lane}] <= {width}'d{lists[('b', lane)].index(alias[e['b']])};",
-                   f"product_valid[{lane}] <= 1'b1;",
-                   f"conj_a[{lane}] <= 1'b{e['conj_a']};", f"conj_b[{lane}] <= 1'b{e['conj_b']};",
-                   f"negate[{lane}] <= 1'b{e['neg']};"]
-            if "c" in e:
-                out += [f"addend_used[{lane}] <= 1'b1;",
-                        f"select_c[{lane}] <= {width}'d{lists[('c', lane)].index(alias[e['c']])};",
-                        f"addend_shift[{lane}] <= 2'd{e['c_shift']};",
-                        f"addend_negate[{lane}] <= 1'b{e['c_neg']};",
-                        f"addend_conj[{lane}] <= 1'b{e['c_conj']};"]
-            return out
-
-        def middle_emit(lane, e):
-            return [f"first[{lane}] <= 1'b{e['first']};", f"inverse[{lane}] <= 1'b{e['inverse']};"]
-
-        def extract_emit(lane, e):
-            shift = f"8'sd{e['shift']}" if e["shift"] >= 0 else f"-8'sd{-e['shift']}"
-            if "dyn" in e:
-                sign = "-" if e["dyn_neg"] else "+"
-                shift_text = f"{shift} {sign} $signed(exponent[{e['dyn']}])"
-            else:
-                shift_text = shift
-            return [f"extract_valid[{lane}] <= 1'b1;",
-                    f"extract_shift[{lane}] <= 8'({shift_text});",
-                    f"extract_narrow[{lane}] <= 1'b{e['sat12']};",
-                    f"extract_raw[{lane}] <= 1'b{e['raw']};",
-                    f"target[{lane}] <= {width}'d{lists[('d', lane)].index(e['dst'])};"]
-
-        for table, emit in ((issue, issue_emit), (middle, middle_emit), (extract, extract_emit)):
-            for kind in ("c", "i"):
-                sv_case(body, table, lanes, kind, emit, None)
-        body.append("    end")
-        body.append("  end")
-        body.append("")
-        body.append("  // OPERAND SELECTION")
-        body.append("  always_comb begin")
-        for lane in range(lanes):
-            for operand_name, key in (("operand_a", "a"), ("operand_b", "b"), ("addend", "c")):
-                select = {"a": "select_a", "b": "select_b", "c": "select_c"}[key]
-                body.append(f"    case ({select}[{lane}])")
-                entries = lists[(key, lane)]
-                for n, source in enumerate(entries):
-                    label = "default" if n == len(entries) - 1 else f"{width}'d{n}"
-                    body.append(f"      {label}: {operand_name}[{lane}] = operand[{source}];")
-                body.append("    endcase")
-            body.append(f"    if (!addend_used[{lane}]) begin")
-            body.append(f"      addend[{lane}] = '0;")
-            body.append("    end")
-        body.append("  end")
-        body.append("")
-        body.append("  // DESTINATIONS")
-        body.append("  always_comb begin")
-        body.append("    write = '0;")
-        for lane in range(lanes):
-            body.append(f"    if (extract_valid[{lane}]) begin")
-            body.append(f"      case (target[{lane}])")
-            for n, name in enumerate(lists[("d", lane)]):
-                body.append(f"        {width}'d{n}: begin")
-                body.append(f"          write[{name}] = 1'b1;")
-                body.append("        end")
-            body.append("        default: ;")
-            body.append("      endcase")
-            body.append("    end")
-        body.append("  end")
-        mod += ["    " + line if line else "" for line in body]
+        mod += ["    " + line if line else "" for line in emit_lanes(lanes, configs[lanes])]
         mod.append("    end")
     mod += ["  endgenerate", "", "endmodule"]
     return "\n".join(pkg) + "\n", "\n".join(mod) + "\n"

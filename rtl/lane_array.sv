@@ -20,20 +20,22 @@ module lane_array
   // MICROCODE AND CROSSBAR
   logic [LANES-1:0][31:0] operand_a;
   logic [LANES-1:0][31:0] operand_b;
+  logic [LANES-1:0][31:0] addend;
   logic [LANES-1:0]       product_valid;
   logic [LANES-1:0]       conj_a;
   logic [LANES-1:0]       conj_b;
   logic [LANES-1:0]       negate;
-  logic [LANES-1:0][31:0] addend;
-  logic [LANES-1:0][1:0]  addend_shift;
+  logic [LANES-1:0][2:0]  addend_shift;
   logic [LANES-1:0]       addend_negate;
   logic [LANES-1:0]       addend_conj;
   logic [LANES-1:0]       first;
   logic [LANES-1:0]       inverse;
-  logic [LANES-1:0]       extract_valid;
-  logic [LANES-1:0][7:0]  extract_shift;
+  logic [LANES-1:0][11:0] shift_select_i;
+  logic [LANES-1:0][11:0] shift_select_q;
+  logic [LANES-1:0][5:0]  extract_window;
   logic [LANES-1:0]       extract_narrow;
-  logic [LANES-1:0]       extract_raw;
+  logic [LANES-1:0]       raw_write;
+  logic [LANES-1:0]       raw_round;
 
   lane_microcode #(
     .LANES (LANES)
@@ -47,20 +49,22 @@ module lane_array
     .exponent       (exponent),
     .operand_a      (operand_a),
     .operand_b      (operand_b),
+    .addend         (addend),
     .product_valid  (product_valid),
-    .first          (first),
-    .inverse        (inverse),
     .conj_a         (conj_a),
     .conj_b         (conj_b),
     .negate         (negate),
-    .addend         (addend),
     .addend_shift   (addend_shift),
     .addend_negate  (addend_negate),
     .addend_conj    (addend_conj),
-    .extract_valid  (extract_valid),
-    .extract_shift  (extract_shift),
+    .first          (first),
+    .inverse        (inverse),
+    .shift_select_i (shift_select_i),
+    .shift_select_q (shift_select_q),
+    .extract_window (extract_window),
     .extract_narrow (extract_narrow),
-    .extract_raw    (extract_raw),
+    .raw_write      (raw_write),
+    .raw_round      (raw_round),
     .write          (write)
   );
 
@@ -72,8 +76,6 @@ module lane_array
       .operand_a      (operand_a[lane]),
       .operand_b      (operand_b[lane]),
       .product_valid  (product_valid[lane]),
-      .first          (first[lane]),
-      .inverse        (inverse[lane]),
       .conj_a         (conj_a[lane]),
       .conj_b         (conj_b[lane]),
       .negate         (negate[lane]),
@@ -81,10 +83,14 @@ module lane_array
       .addend_shift   (addend_shift[lane]),
       .addend_negate  (addend_negate[lane]),
       .addend_conj    (addend_conj[lane]),
-      .extract_valid  (extract_valid[lane]),
-      .extract_shift  ($signed(extract_shift[lane])),
+      .first          (first[lane]),
+      .inverse        (inverse[lane]),
+      .shift_select_i (shift_select_i[lane]),
+      .shift_select_q (shift_select_q[lane]),
+      .extract_window (extract_window[lane]),
       .extract_narrow (extract_narrow[lane]),
-      .extract_raw    (extract_raw[lane]),
+      .raw_write      (raw_write[lane]),
+      .raw_round      (raw_round[lane]),
       .result         (result[lane]),
       .raw_i          (raw_i[lane]),
       .raw_q          (raw_q[lane])

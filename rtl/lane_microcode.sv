@@ -13,4142 +13,1433 @@ module lane_microcode
   input  logic [EXPONENTS-1:0][7:0] exponent,
   output logic [LANES-1:0][31:0]    operand_a,        // issue cycle
   output logic [LANES-1:0][31:0]    operand_b,
+  output logic [LANES-1:0][31:0]    addend,
   output logic [LANES-1:0]          product_valid,
   output logic [LANES-1:0]          conj_a,
   output logic [LANES-1:0]          conj_b,
   output logic [LANES-1:0]          negate,
-  output logic [LANES-1:0][31:0]    addend,
-  output logic [LANES-1:0][1:0]     addend_shift,     // index into ADDEND_SHIFT
+  output logic [LANES-1:0][2:0]     addend_shift,     // one-hot over ADDEND_SHIFT
   output logic [LANES-1:0]          addend_negate,
   output logic [LANES-1:0]          addend_conj,
   output logic [LANES-1:0]          first,            // accumulate cycle
   output logic [LANES-1:0]          inverse,
-  output logic [LANES-1:0]          extract_valid,    // extract cycle
-  output logic [LANES-1:0][7:0]     extract_shift,
+  output logic [LANES-1:0][11:0]    shift_select_i,   // extract cycle, one-hot groups of shift + 15
+  output logic [LANES-1:0][11:0]    shift_select_q,
+  output logic [LANES-1:0][5:0]     extract_window,   // shift + 16
   output logic [LANES-1:0]          extract_narrow,
-  output logic [LANES-1:0]          extract_raw,
-  output logic [DESTINATIONS-1:0]   write            // lane_of() names the lane
+  output logic [LANES-1:0]          raw_write,
+  output logic [LANES-1:0]          raw_round,
+  output logic [DESTINATIONS-1:0]   write             // lane_of() names the lane
 );
 
   // Both tables are elaborated; LANES selects one of them.
   generate
     if (LANES == 4) begin : g_four
-      logic [LANES-1:0][4:0] select_a;
-      logic [LANES-1:0][4:0] select_b;
-      logic [LANES-1:0][4:0] select_c;
-      logic [LANES-1:0][4:0] target;
-      logic [LANES-1:0]       addend_used;
+      logic [LANES-1:0][3:0]               phase_late;  // phase of the previous cycle
+      logic [LANES-1:0][11:0]              phase_key;   // one-hot
+      logic [10:0]                         step_key;    // one-hot step of the previous cycle
+      logic [LANES-1:0][10:0][11:0]        program_key;
+      logic [21:0]                         select_a_0;  // one-hot over the lane's sources
+      logic [15:0]                         select_a_1;
+      logic [17:0]                         select_a_2;
+      logic [10:0]                         select_a_3;
+      logic [17:0]                         select_b_0;
+      logic [15:0]                         select_b_1;
+      logic [17:0]                         select_b_2;
+      logic [6:0]                          select_b_3;
+      logic [2:0]                          select_c_0;
+      logic [0:0]                          select_c_1;
+      logic [7:0]                          select_c_2;
+      logic [0:0]                          select_c_3;
+      logic [64:0]                         strobe;      // write strobe of each destination below
+      logic [LANES-1:0][5:0]               amount_base;
+      logic [LANES-1:0][5:0]               window_base;
+      logic [LANES-1:0][5:0]               exponent_term;
+      logic [LANES-1:0][5:0]               amount;
+      logic [LANES-1:0][11:0]              shift_select;
 
-      // TABLE
+      // KEYS
+      // Every lane decodes its own copy of the phase, so a key bit has a small
+      // fanout and the decode is not shared with the phase decodes elsewhere in
+      // the pipeline. The keep attribute stops synthesis from merging the copies.
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          phase_late <= {LANES{4'd11}};
+        end else begin
+          phase_late <= {LANES{phase}};
+        end
+      end
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          select_a <= '0;
-          select_b <= '0;
-          select_c <= '0;
-          target <= '0;
+          step_key <= '0;
+        end else begin
+          step_key <= run ? 11'(1) << step : '0;
+        end
+      end
+
+      always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          phase_key[lane] = 12'(1) << phase_late[lane];
+          for (int s = 0; s < 11; s++) begin
+            program_key[lane][s] = phase_key[lane] & {12{step_key[s]}};
+          end
+        end
+      end
+
+      // SHIFT
+      always_comb begin
+        amount_base = '0;
+        window_base = '0;
+        exponent_term = '0;
+        amount_base[0][0] = |{phase_key[0][6], program_key[0][0][7], program_key[0][1][7],
+          program_key[0][2][2], program_key[0][2][7], program_key[0][3][2], program_key[0][4][7],
+          program_key[0][6][7], program_key[0][8][1], program_key[0][8][2], program_key[0][9][7],
+          program_key[0][10][1], program_key[0][10][2]};
+        amount_base[0][1] = |{program_key[0][0][2], program_key[0][1][1], program_key[0][1][2],
+          program_key[0][1][7], program_key[0][3][2], program_key[0][3][7], program_key[0][5][1],
+          program_key[0][5][7], program_key[0][7][1], program_key[0][8][1], program_key[0][8][2],
+          program_key[0][9][7], program_key[0][10][1], program_key[0][10][2]};
+        amount_base[0][2] = |{program_key[0][0][2], program_key[0][0][7], program_key[0][1][1],
+          program_key[0][1][2], program_key[0][1][7], program_key[0][2][2], program_key[0][2][7],
+          program_key[0][3][2], program_key[0][3][7], program_key[0][4][7], program_key[0][5][1],
+          program_key[0][5][7], program_key[0][6][7], program_key[0][7][1], program_key[0][8][1],
+          program_key[0][8][2], program_key[0][9][7], program_key[0][10][1], program_key[0][10][2]};
+        amount_base[0][3] = |{program_key[0][0][2], program_key[0][0][7], program_key[0][1][1],
+          program_key[0][1][2], program_key[0][1][7], program_key[0][2][2], program_key[0][2][7],
+          program_key[0][3][2], program_key[0][3][7], program_key[0][4][7], program_key[0][5][1],
+          program_key[0][5][7], program_key[0][6][7], program_key[0][7][1], program_key[0][8][1],
+          program_key[0][8][2], program_key[0][9][7], program_key[0][10][1], program_key[0][10][2]};
+        amount_base[0][4] = |{phase_key[0][6], program_key[0][0][2], program_key[0][0][7],
+          program_key[0][1][1], program_key[0][1][2], program_key[0][1][7], program_key[0][2][2],
+          program_key[0][2][7], program_key[0][3][7], program_key[0][4][7], program_key[0][5][1],
+          program_key[0][5][7], program_key[0][6][7], program_key[0][7][1]};
+        amount_base[0][5] = |{phase_key[0][0], phase_key[0][11]};
+        amount_base[1][0] = |{phase_key[1][1], phase_key[1][2], phase_key[1][3], phase_key[1][9],
+          phase_key[1][10], phase_key[1][11], program_key[1][4][0], program_key[1][9][0],
+          program_key[1][10][0]};
+        amount_base[1][1] = |{phase_key[1][1], phase_key[1][2], phase_key[1][3], phase_key[1][4],
+          phase_key[1][10], phase_key[1][11], program_key[1][1][0], program_key[1][3][0],
+          program_key[1][7][0], program_key[1][9][0], program_key[1][10][0]};
+        amount_base[1][2] = |{phase_key[1][1], phase_key[1][2], phase_key[1][3], phase_key[1][4],
+          phase_key[1][9], phase_key[1][10], phase_key[1][11], program_key[1][1][0],
+          program_key[1][3][0], program_key[1][4][0], program_key[1][7][0], program_key[1][9][0],
+          program_key[1][10][0]};
+        amount_base[1][3] = |{phase_key[1][4], phase_key[1][9], program_key[1][1][0],
+          program_key[1][3][0], program_key[1][4][0], program_key[1][7][0], program_key[1][9][0],
+          program_key[1][10][0]};
+        amount_base[1][4] = |{phase_key[1][1], phase_key[1][2], phase_key[1][3], phase_key[1][4],
+          phase_key[1][9], phase_key[1][10], phase_key[1][11], program_key[1][1][0],
+          program_key[1][3][0], program_key[1][4][0], program_key[1][7][0]};
+        amount_base[1][5] = phase_key[1][8];
+        amount_base[2][0] = |{phase_key[2][3], phase_key[2][7], phase_key[2][10], program_key[2][1][4],
+          program_key[2][1][8], program_key[2][2][8], program_key[2][3][8], program_key[2][5][11],
+          program_key[2][8][8], program_key[2][9][8], program_key[2][10][4]};
+        amount_base[2][1] = |{phase_key[2][3], phase_key[2][5], phase_key[2][6], phase_key[2][7],
+          phase_key[2][9], phase_key[2][10], program_key[2][0][11], program_key[2][1][4],
+          program_key[2][1][8], program_key[2][1][11], program_key[2][2][11], program_key[2][3][8],
+          program_key[2][4][4], program_key[2][4][8], program_key[2][4][11], program_key[2][5][11],
+          program_key[2][6][4], program_key[2][6][11], program_key[2][7][4], program_key[2][8][8],
+          program_key[2][9][8], program_key[2][10][4]};
+        amount_base[2][2] = |{phase_key[2][3], phase_key[2][5], phase_key[2][6], phase_key[2][7],
+          phase_key[2][9], phase_key[2][10], program_key[2][0][11], program_key[2][1][4],
+          program_key[2][1][8], program_key[2][1][11], program_key[2][2][8], program_key[2][2][11],
+          program_key[2][3][8], program_key[2][4][4], program_key[2][4][8], program_key[2][4][11],
+          program_key[2][5][11], program_key[2][6][4], program_key[2][6][11], program_key[2][7][4],
+          program_key[2][8][8], program_key[2][9][8], program_key[2][10][4]};
+        amount_base[2][3] = |{phase_key[2][3], phase_key[2][5], phase_key[2][6], phase_key[2][9],
+          program_key[2][0][11], program_key[2][1][4], program_key[2][1][8], program_key[2][1][11],
+          program_key[2][2][8], program_key[2][2][11], program_key[2][3][8], program_key[2][4][4],
+          program_key[2][4][8], program_key[2][4][11], program_key[2][5][11], program_key[2][6][4],
+          program_key[2][6][11], program_key[2][7][4], program_key[2][8][8], program_key[2][9][8],
+          program_key[2][10][4]};
+        amount_base[2][4] = |{phase_key[2][5], phase_key[2][6], phase_key[2][7], phase_key[2][9],
+          phase_key[2][10], program_key[2][0][11], program_key[2][1][8], program_key[2][1][11],
+          program_key[2][2][8], program_key[2][2][11], program_key[2][3][8], program_key[2][4][4],
+          program_key[2][4][8], program_key[2][4][11], program_key[2][6][4], program_key[2][6][11],
+          program_key[2][7][4]};
+        amount_base[3][0] = |{phase_key[3][1], phase_key[3][2], phase_key[3][3]};
+        amount_base[3][1] = |{phase_key[3][1], phase_key[3][2], phase_key[3][3], phase_key[3][4]};
+        amount_base[3][2] = |{phase_key[3][1], phase_key[3][2], phase_key[3][3], phase_key[3][4]};
+        amount_base[3][3] = phase_key[3][4];
+        amount_base[3][4] = |{phase_key[3][1], phase_key[3][2], phase_key[3][3], phase_key[3][4]};
+        amount_base[3][5] = |{phase_key[3][0], phase_key[3][8]};
+        window_base[0][0] = |{phase_key[0][0], phase_key[0][11], program_key[0][0][2],
+          program_key[0][1][1], program_key[0][1][2], program_key[0][3][7], program_key[0][5][1],
+          program_key[0][5][7], program_key[0][7][1]};
+        window_base[0][1] = |{phase_key[0][6], program_key[0][0][2], program_key[0][0][7],
+          program_key[0][1][1], program_key[0][1][2], program_key[0][2][2], program_key[0][2][7],
+          program_key[0][3][7], program_key[0][4][7], program_key[0][5][1], program_key[0][5][7],
+          program_key[0][6][7], program_key[0][7][1]};
+        window_base[0][2] = |{program_key[0][0][2], program_key[0][0][7], program_key[0][1][1],
+          program_key[0][1][2], program_key[0][2][2], program_key[0][2][7], program_key[0][3][7],
+          program_key[0][4][7], program_key[0][5][1], program_key[0][5][7], program_key[0][6][7],
+          program_key[0][7][1]};
+        window_base[0][3] = |{program_key[0][0][2], program_key[0][0][7], program_key[0][1][1],
+          program_key[0][1][2], program_key[0][2][2], program_key[0][2][7], program_key[0][3][7],
+          program_key[0][4][7], program_key[0][5][1], program_key[0][5][7], program_key[0][6][7],
+          program_key[0][7][1]};
+        window_base[0][4] = |{phase_key[0][6], program_key[0][0][2], program_key[0][0][7],
+          program_key[0][1][1], program_key[0][1][2], program_key[0][2][2], program_key[0][2][7],
+          program_key[0][3][2], program_key[0][3][7], program_key[0][4][7], program_key[0][5][1],
+          program_key[0][5][7], program_key[0][6][7], program_key[0][7][1], program_key[0][8][1],
+          program_key[0][8][2], program_key[0][9][7], program_key[0][10][1], program_key[0][10][2]};
+        window_base[0][5] = |{phase_key[0][0], phase_key[0][11], program_key[0][1][7]};
+        window_base[1][0] = |{phase_key[1][4], phase_key[1][8], program_key[1][1][0],
+          program_key[1][3][0], program_key[1][7][0]};
+        window_base[1][1] = |{phase_key[1][4], phase_key[1][9], program_key[1][1][0],
+          program_key[1][3][0], program_key[1][4][0], program_key[1][7][0]};
+        window_base[1][2] = |{phase_key[1][4], phase_key[1][9], program_key[1][1][0],
+          program_key[1][3][0], program_key[1][4][0], program_key[1][7][0]};
+        window_base[1][3] = |{phase_key[1][1], phase_key[1][2], phase_key[1][3], phase_key[1][4],
+          phase_key[1][9], phase_key[1][10], phase_key[1][11], program_key[1][1][0],
+          program_key[1][3][0], program_key[1][4][0], program_key[1][7][0]};
+        window_base[1][4] = |{phase_key[1][1], phase_key[1][2], phase_key[1][3], phase_key[1][4],
+          phase_key[1][9], phase_key[1][10], phase_key[1][11], program_key[1][1][0],
+          program_key[1][3][0], program_key[1][4][0], program_key[1][7][0], program_key[1][9][0],
+          program_key[1][10][0]};
+        window_base[1][5] = phase_key[1][8];
+        window_base[2][0] = |{phase_key[2][5], phase_key[2][6], phase_key[2][9], program_key[2][0][11],
+          program_key[2][1][11], program_key[2][2][11], program_key[2][4][4], program_key[2][4][8],
+          program_key[2][4][11], program_key[2][6][4], program_key[2][6][11], program_key[2][7][4]};
+        window_base[2][1] = |{phase_key[2][5], phase_key[2][6], phase_key[2][9], program_key[2][0][11],
+          program_key[2][1][11], program_key[2][2][8], program_key[2][2][11], program_key[2][4][4],
+          program_key[2][4][8], program_key[2][4][11], program_key[2][6][4], program_key[2][6][11],
+          program_key[2][7][4]};
+        window_base[2][2] = |{phase_key[2][5], phase_key[2][6], phase_key[2][9], program_key[2][0][11],
+          program_key[2][1][11], program_key[2][2][8], program_key[2][2][11], program_key[2][4][4],
+          program_key[2][4][8], program_key[2][4][11], program_key[2][6][4], program_key[2][6][11],
+          program_key[2][7][4]};
+        window_base[2][3] = |{phase_key[2][5], phase_key[2][6], phase_key[2][7], phase_key[2][9],
+          phase_key[2][10], program_key[2][0][11], program_key[2][1][11], program_key[2][2][8],
+          program_key[2][2][11], program_key[2][4][4], program_key[2][4][8], program_key[2][4][11],
+          program_key[2][6][4], program_key[2][6][11], program_key[2][7][4]};
+        window_base[2][4] = |{phase_key[2][3], phase_key[2][5], phase_key[2][6], phase_key[2][7],
+          phase_key[2][9], phase_key[2][10], program_key[2][0][11], program_key[2][1][4],
+          program_key[2][1][11], program_key[2][2][8], program_key[2][2][11], program_key[2][4][4],
+          program_key[2][4][8], program_key[2][4][11], program_key[2][5][11], program_key[2][6][4],
+          program_key[2][6][11], program_key[2][7][4], program_key[2][8][8], program_key[2][9][8],
+          program_key[2][10][4]};
+        window_base[2][5] = |{program_key[2][1][8], program_key[2][3][8]};
+        window_base[3][0] = |{phase_key[3][0], phase_key[3][4], phase_key[3][8]};
+        window_base[3][1] = phase_key[3][4];
+        window_base[3][2] = phase_key[3][4];
+        window_base[3][3] = |{phase_key[3][1], phase_key[3][2], phase_key[3][3], phase_key[3][4]};
+        window_base[3][4] = |{phase_key[3][1], phase_key[3][2], phase_key[3][3], phase_key[3][4]};
+        window_base[3][5] = |{phase_key[3][0], phase_key[3][8]};
+        // a subtracted exponent is inverted here and its +1 is in the base
+        exponent_term[0] = {6{program_key[0][1][1]}} & ~exponent[DYN_E0][5:0] |
+          {6{program_key[0][1][7]}} & ~exponent[DYN_E1][5:0] |
+          {6{program_key[0][7][1]}} & ~exponent[DYN_E3][5:0] |
+          {6{phase_key[0][6]}} & exponent[DYN_EG_S1][5:0] |
+          {6{|{program_key[0][9][7], program_key[0][10][1], program_key[0][10][2]}}} & exponent[DYN_ET][5:0];
+        exponent_term[1] = {6{program_key[1][1][0]}} & ~exponent[DYN_E0][5:0] |
+          {6{program_key[1][10][0]}} & exponent[DYN_ET][5:0];
+        exponent_term[2] = {6{program_key[2][0][11]}} & ~exponent[DYN_E0][5:0] |
+          {6{|{program_key[2][1][8], program_key[2][2][11]}}} & ~exponent[DYN_E1][5:0] |
+          {6{|{program_key[2][3][8], program_key[2][4][8], program_key[2][4][11]}}} & ~exponent[DYN_E2][5:0] |
+          {6{|{program_key[2][6][11], program_key[2][7][4]}}} & ~exponent[DYN_E3][5:0] |
+          {6{|{program_key[2][9][8], program_key[2][10][4]}}} & exponent[DYN_ET][5:0];
+        for (int lane = 0; lane < LANES; lane++) begin
+          amount[lane] = amount_base[lane] + exponent_term[lane];
+          for (int n = 0; n < 4; n++) begin
+            shift_select[lane][n] = (amount[lane][1:0] == 2'(n));
+            shift_select[lane][4 + n] = (amount[lane][3:2] == 2'(n));
+            shift_select[lane][8 + n] = (amount[lane][5:4] == 2'(n));
+          end
+        end
+      end
+
+      // The I and Q shifters of a lane take separate copies of the select lines.
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          shift_select_i <= '0;
+          shift_select_q <= '0;
+        end else begin
+          shift_select_i <= shift_select;
+          shift_select_q <= shift_select;
+        end
+      end
+
+      // TABLE
+      // Every table bit is a flop of its own. Synthesis would otherwise merge
+      // bits with the same keys, and a crossbar select would drive their loads too.
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select_a_0 <= '0;
+          select_a_1 <= '0;
+          select_a_2 <= '0;
+          select_a_3 <= '0;
+          select_b_0 <= '0;
+          select_b_1 <= '0;
+          select_b_2 <= '0;
+          select_b_3 <= '0;
+          select_c_0 <= '0;
+          select_c_1 <= '0;
+          select_c_2 <= '0;
+          select_c_3 <= '0;
           product_valid <= '0;
-          first <= '0;
-          inverse <= '0;
           conj_a <= '0;
           conj_b <= '0;
           negate <= '0;
-          addend_used <= '0;
           addend_shift <= '0;
           addend_negate <= '0;
           addend_conj <= '0;
-          extract_valid <= '0;
-          extract_shift <= '0;
-          extract_narrow <= '0;
-          extract_raw <= '0;
-        end else begin
-          product_valid <= '0;
           first <= '0;
           inverse <= '0;
-          addend_used <= '0;
-          extract_valid <= '0;
-          case (phase)
-            4'd0: begin
-              select_a[1] <= 5'd6;
-              select_b[1] <= 5'd0;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b0;
-              select_a[2] <= 5'd5;
-              select_b[2] <= 5'd12;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-              select_a[3] <= 5'd7;
-              select_b[3] <= 5'd0;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b0;
-              conj_b[3] <= 1'b1;
-              negate[3] <= 1'b0;
-            end
-            4'd1: begin
-              select_a[1] <= 5'd6;
-              select_b[1] <= 5'd1;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b0;
-              select_a[2] <= 5'd6;
-              select_b[2] <= 5'd13;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-              select_a[3] <= 5'd8;
-              select_b[3] <= 5'd0;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b0;
-              conj_b[3] <= 1'b1;
-              negate[3] <= 1'b0;
-            end
-            4'd2: begin
-              select_a[0] <= 5'd15;
-              select_b[0] <= 5'd14;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 5'd7;
-              select_b[1] <= 5'd1;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b0;
-              select_a[2] <= 5'd7;
-              select_b[2] <= 5'd14;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-              select_a[3] <= 5'd9;
-              select_b[3] <= 5'd1;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b0;
-              conj_b[3] <= 1'b1;
-              negate[3] <= 1'b0;
-            end
-            4'd3: begin
-              select_a[0] <= 5'd16;
-              select_b[0] <= 5'd15;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 5'd14;
-              select_b[1] <= 5'd7;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b0;
-              addend_used[1] <= 1'b1;
-              select_c[1] <= 5'd0;
-              addend_shift[1] <= 2'd0;
-              addend_negate[1] <= 1'b1;
-              addend_conj[1] <= 1'b0;
-              select_a[3] <= 5'd10;
-              select_b[3] <= 5'd6;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b0;
-              conj_b[3] <= 1'b1;
-              negate[3] <= 1'b0;
-              addend_used[3] <= 1'b1;
-              select_c[3] <= 5'd0;
-              addend_shift[3] <= 2'd0;
-              addend_negate[3] <= 1'b1;
-              addend_conj[3] <= 1'b0;
-            end
-            4'd4: begin
-              select_a[0] <= 5'd17;
-              select_b[0] <= 5'd16;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 5'd1;
-              select_b[1] <= 5'd2;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 5'd16;
-              select_b[2] <= 5'd6;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 5'd6;
-              addend_shift[2] <= 2'd0;
-              addend_negate[2] <= 1'b1;
-              addend_conj[2] <= 1'b0;
-              select_a[3] <= 5'd0;
-              select_b[3] <= 5'd2;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b1;
-              conj_b[3] <= 1'b0;
-              negate[3] <= 1'b0;
-            end
-            4'd5: begin
-              select_a[0] <= 5'd18;
-              select_b[0] <= 5'd17;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 5'd2;
-              select_b[1] <= 5'd3;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 5'd17;
-              select_b[2] <= 5'd6;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 5'd7;
-              addend_shift[2] <= 2'd0;
-              addend_negate[2] <= 1'b1;
-              addend_conj[2] <= 1'b0;
-              select_a[3] <= 5'd2;
-              select_b[3] <= 5'd3;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b0;
-              conj_b[3] <= 1'b0;
-              negate[3] <= 1'b0;
-            end
-            4'd6: begin
-              select_a[1] <= 5'd3;
-              select_b[1] <= 5'd4;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 5'd2;
-              select_b[2] <= 5'd0;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-              select_a[3] <= 5'd3;
-              select_b[3] <= 5'd4;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b0;
-              conj_b[3] <= 1'b0;
-              negate[3] <= 1'b0;
-            end
-            4'd7: begin
-              select_a[0] <= 5'd2;
-              select_b[0] <= 5'd0;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 5'd4;
-              select_b[1] <= 5'd5;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[3] <= 5'd4;
-              select_b[3] <= 5'd5;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b0;
-              conj_b[3] <= 1'b0;
-              negate[3] <= 1'b0;
-            end
-            4'd8: begin
-              select_a[0] <= 5'd3;
-              select_b[0] <= 5'd1;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 5'd15;
-              select_b[1] <= 5'd6;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 5'd3;
-              select_b[2] <= 5'd4;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 5'd5;
-              addend_shift[2] <= 2'd2;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b0;
-              select_a[3] <= 5'd1;
-              select_b[3] <= 5'd2;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b1;
-              conj_b[3] <= 1'b0;
-              negate[3] <= 1'b0;
-            end
-            4'd9: begin
-              select_a[0] <= 5'd4;
-              select_b[0] <= 5'd2;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 5'd5;
-              select_b[1] <= 5'd0;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b0;
-              select_a[2] <= 5'd2;
-              select_b[2] <= 5'd1;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-              select_a[3] <= 5'd4;
-              select_b[3] <= 5'd3;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b1;
-              conj_b[3] <= 1'b0;
-              negate[3] <= 1'b0;
-            end
-            4'd10: begin
-              select_a[0] <= 5'd5;
-              select_b[0] <= 5'd3;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 5'd5;
-              select_b[1] <= 5'd1;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b0;
-              select_a[3] <= 5'd5;
-              select_b[3] <= 5'd4;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b1;
-              conj_b[3] <= 1'b0;
-              negate[3] <= 1'b0;
-            end
-            4'd11: begin
-              select_a[0] <= 5'd1;
-              select_b[0] <= 5'd9;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[2] <= 5'd4;
-              select_b[2] <= 5'd11;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-              select_a[3] <= 5'd6;
-              select_b[3] <= 5'd5;
-              product_valid[3] <= 1'b1;
-              conj_a[3] <= 1'b0;
-              conj_b[3] <= 1'b0;
-              negate[3] <= 1'b0;
-            end
-            default: ;
-          endcase
-          if (run) case ({step, phase})
-            {6'd0, 4'd1}: begin
-              select_a[0] <= 5'd6;
-              select_b[0] <= 5'd4;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b1;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 5'd2;
-              addend_shift[0] <= 2'd1;
-              addend_negate[0] <= 1'b0;
-              addend_conj[0] <= 1'b0;
-            end
-            {6'd0, 4'd6}: begin
-              select_a[0] <= 5'd10;
-              select_b[0] <= 5'd6;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd0, 4'd10}: begin
-              select_a[2] <= 5'd0;
-              select_b[2] <= 5'd7;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd0, 4'd11}: begin
-              select_a[1] <= 5'd0;
-              select_b[1] <= 5'd8;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd1, 4'd0}: begin
-              select_a[0] <= 5'd0;
-              select_b[0] <= 5'd6;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd1, 4'd1}: begin
-              select_a[0] <= 5'd11;
-              select_b[0] <= 5'd10;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd1, 4'd3}: begin
-              select_a[2] <= 5'd10;
-              select_b[2] <= 5'd7;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 5'd0;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b0;
-            end
-            {6'd1, 4'd6}: begin
-              select_a[0] <= 5'd9;
-              select_b[0] <= 5'd6;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b1;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 5'd0;
-              addend_shift[0] <= 2'd1;
-              addend_negate[0] <= 1'b0;
-              addend_conj[0] <= 1'b1;
-            end
-            {6'd1, 4'd7}: begin
-              select_a[2] <= 5'd8;
-              select_b[2] <= 5'd7;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 5'd1;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b1;
-            end
-            {6'd1, 4'd10}: begin
-              select_a[2] <= 5'd1;
-              select_b[2] <= 5'd3;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 5'd4;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b0;
-            end
-            {6'd2, 4'd1}: begin
-              select_a[0] <= 5'd10;
-              select_b[0] <= 5'd7;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd2, 4'd6}: begin
-              select_a[0] <= 5'd11;
-              select_b[0] <= 5'd7;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd2, 4'd7}: begin
-              select_a[2] <= 5'd13;
-              select_b[2] <= 5'd8;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd2, 4'd10}: begin
-              select_a[2] <= 5'd15;
-              select_b[2] <= 5'd8;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd2, 4'd11}: begin
-              select_a[1] <= 5'd10;
-              select_b[1] <= 5'd13;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd3, 4'd0}: begin
-              select_a[0] <= 5'd9;
-              select_b[0] <= 5'd5;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b1;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 5'd1;
-              addend_shift[0] <= 2'd1;
-              addend_negate[0] <= 1'b0;
-              addend_conj[0] <= 1'b0;
-            end
-            {6'd3, 4'd1}: begin
-              select_a[0] <= 5'd11;
-              select_b[0] <= 5'd6;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b1;
-            end
-            {6'd3, 4'd3}: begin
-              select_a[2] <= 5'd8;
-              select_b[2] <= 5'd5;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 5'd2;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b1;
-            end
-            {6'd3, 4'd6}: begin
-              select_a[0] <= 5'd6;
-              select_b[0] <= 5'd4;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b1;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 5'd2;
-              addend_shift[0] <= 2'd1;
-              addend_negate[0] <= 1'b0;
-              addend_conj[0] <= 1'b0;
-            end
-            {6'd3, 4'd7}: begin
-              select_a[2] <= 5'd13;
-              select_b[2] <= 5'd7;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-            end
-            {6'd3, 4'd10}: begin
-              select_a[2] <= 5'd9;
-              select_b[2] <= 5'd15;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd3, 4'd11}: begin
-              select_a[1] <= 5'd9;
-              select_b[1] <= 5'd10;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd4, 4'd3}: begin
-              select_a[2] <= 5'd10;
-              select_b[2] <= 5'd16;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd4, 4'd6}: begin
-              select_a[0] <= 5'd8;
-              select_b[0] <= 5'd5;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd4, 4'd7}: begin
-              select_a[2] <= 5'd10;
-              select_b[2] <= 5'd5;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd4, 4'd10}: begin
-              select_a[2] <= 5'd11;
-              select_b[2] <= 5'd5;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd4, 4'd11}: begin
-              select_a[1] <= 5'd8;
-              select_b[1] <= 5'd11;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd5, 4'd0}: begin
-              select_a[0] <= 5'd11;
-              select_b[0] <= 5'd12;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd5, 4'd1}: begin
-              select_a[0] <= 5'd14;
-              select_b[0] <= 5'd11;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd5, 4'd3}: begin
-              select_a[2] <= 5'd8;
-              select_b[2] <= 5'd2;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 5'd3;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b0;
-            end
-            {6'd5, 4'd6}: begin
-              select_a[0] <= 5'd11;
-              select_b[0] <= 5'd5;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd5, 4'd7}: begin
-              select_a[2] <= 5'd13;
-              select_b[2] <= 5'd10;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-            end
-            {6'd5, 4'd10}: begin
-              select_a[2] <= 5'd10;
-              select_b[2] <= 5'd7;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-            end
-            {6'd5, 4'd11}: begin
-              select_a[1] <= 5'd12;
-              select_b[1] <= 5'd12;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd6, 4'd3}: begin
-              select_a[2] <= 5'd1;
-              select_b[2] <= 5'd3;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 5'd4;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b0;
-            end
-            {6'd6, 4'd6}: begin
-              select_a[0] <= 5'd10;
-              select_b[0] <= 5'd8;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd6, 4'd10}: begin
-              select_a[2] <= 5'd8;
-              select_b[2] <= 5'd10;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd6, 4'd11}: begin
-              select_a[1] <= 5'd10;
-              select_b[1] <= 5'd10;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd7, 4'd0}: begin
-              select_a[0] <= 5'd12;
-              select_b[0] <= 5'd8;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b1;
-            end
-            {6'd7, 4'd1}: begin
-              select_a[0] <= 5'd20;
-              select_b[0] <= 5'd11;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd7, 4'd3}: begin
-              select_a[2] <= 5'd8;
-              select_b[2] <= 5'd10;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd7, 4'd6}: begin
-              select_a[0] <= 5'd9;
-              select_b[0] <= 5'd5;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd7, 4'd7}: begin
-              select_a[2] <= 5'd14;
-              select_b[2] <= 5'd15;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd7, 4'd10}: begin
-              select_a[2] <= 5'd15;
-              select_b[2] <= 5'd16;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd7, 4'd11}: begin
-              select_a[1] <= 5'd13;
-              select_b[1] <= 5'd14;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd8, 4'd0}: begin
-              select_a[0] <= 5'd11;
-              select_b[0] <= 5'd6;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd8, 4'd1}: begin
-              select_a[0] <= 5'd21;
-              select_b[0] <= 5'd13;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd8, 4'd3}: begin
-              select_a[2] <= 5'd12;
-              select_b[2] <= 5'd9;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd8, 4'd7}: begin
-              select_a[2] <= 5'd8;
-              select_b[2] <= 5'd2;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd8, 4'd11}: begin
-              select_a[1] <= 5'd11;
-              select_b[1] <= 5'd9;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd9, 4'd0}: begin
-              select_a[0] <= 5'd19;
-              select_b[0] <= 5'd11;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd9, 4'd1}: begin
-              select_a[0] <= 5'd13;
-              select_b[0] <= 5'd5;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd9, 4'd3}: begin
-              select_a[2] <= 5'd12;
-              select_b[2] <= 5'd17;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd9, 4'd6}: begin
-              select_a[0] <= 5'd7;
-              select_b[0] <= 5'd6;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd9, 4'd7}: begin
-              select_a[2] <= 5'd8;
-              select_b[2] <= 5'd8;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd9, 4'd10}: begin
-              select_a[2] <= 5'd9;
-              select_b[2] <= 5'd17;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd9, 4'd11}: begin
-              select_a[1] <= 5'd8;
-              select_b[1] <= 5'd15;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd10, 4'd0}: begin
-              select_a[0] <= 5'd11;
-              select_b[0] <= 5'd13;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd10, 4'd1}: begin
-              select_a[0] <= 5'd12;
-              select_b[0] <= 5'd13;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd10, 4'd3}: begin
-              select_a[2] <= 5'd10;
-              select_b[2] <= 5'd8;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            default: ;
-          endcase
-          case (phase)
-            4'd0: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-              first[3] <= 1'b0;
-              inverse[3] <= 1'b0;
-            end
-            4'd1: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b0;
-              first[3] <= 1'b1;
-              inverse[3] <= 1'b0;
-            end
-            4'd2: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b0;
-              first[3] <= 1'b1;
-              inverse[3] <= 1'b0;
-            end
-            4'd3: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b0;
-              first[3] <= 1'b1;
-              inverse[3] <= 1'b0;
-            end
-            4'd4: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[3] <= 1'b1;
-              inverse[3] <= 1'b0;
-            end
-            4'd5: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-              first[3] <= 1'b1;
-              inverse[3] <= 1'b0;
-            end
-            4'd6: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-              first[3] <= 1'b0;
-              inverse[3] <= 1'b0;
-            end
-            4'd7: begin
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-              first[3] <= 1'b0;
-              inverse[3] <= 1'b0;
-            end
-            4'd8: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[3] <= 1'b0;
-              inverse[3] <= 1'b0;
-            end
-            4'd9: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-              first[3] <= 1'b1;
-              inverse[3] <= 1'b0;
-            end
-            4'd10: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-              first[3] <= 1'b0;
-              inverse[3] <= 1'b0;
-            end
-            4'd11: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[3] <= 1'b0;
-              inverse[3] <= 1'b0;
-            end
-            default: ;
-          endcase
-          if (run) case ({step, phase})
-            {6'd0, 4'd2}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd0, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd0, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd1, 4'd0}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd1, 4'd1}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd1, 4'd2}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd1, 4'd4}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd1, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd1, 4'd8}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd1, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd2, 4'd2}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd2, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd2, 4'd8}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd2, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd3, 4'd0}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd3, 4'd1}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd3, 4'd2}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd3, 4'd4}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd3, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd3, 4'd8}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd3, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd4, 4'd0}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd4, 4'd4}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd4, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd4, 4'd8}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd4, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd5, 4'd0}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd5, 4'd1}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd5, 4'd2}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd5, 4'd4}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd5, 4'd7}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd5, 4'd8}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd5, 4'd11}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd6, 4'd0}: begin
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b1;
-            end
-            {6'd6, 4'd4}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd6, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd6, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd7, 4'd0}: begin
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b1;
-            end
-            {6'd7, 4'd1}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd7, 4'd2}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd7, 4'd4}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd7, 4'd7}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd7, 4'd8}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd7, 4'd11}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd8, 4'd0}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd8, 4'd1}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd8, 4'd2}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd8, 4'd4}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd8, 4'd8}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd9, 4'd0}: begin
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b1;
-            end
-            {6'd9, 4'd1}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd9, 4'd2}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd9, 4'd4}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd9, 4'd7}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd9, 4'd8}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd9, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd10, 4'd0}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd10, 4'd1}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd10, 4'd2}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd10, 4'd4}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            default: ;
-          endcase
-          case (phase)
-            4'd0: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd17);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd18;
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd8);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 5'd2;
-            end
-            4'd1: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd17);
-              extract_narrow[0] <= 1'b1;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd20;
-              extract_valid[3] <= 1'b1;
-              extract_shift[3] <= 8'(8'sd17);
-              extract_narrow[3] <= 1'b0;
-              extract_raw[3] <= 1'b0;
-              target[3] <= 5'd5;
-            end
-            4'd2: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd8);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 5'd3;
-              extract_valid[3] <= 1'b1;
-              extract_shift[3] <= 8'(8'sd8);
-              extract_narrow[3] <= 1'b0;
-              extract_raw[3] <= 1'b1;
-              target[3] <= 5'd0;
-            end
-            4'd3: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd8);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 5'd4;
-              extract_valid[3] <= 1'b1;
-              extract_shift[3] <= 8'(8'sd8);
-              extract_narrow[3] <= 1'b0;
-              extract_raw[3] <= 1'b1;
-              target[3] <= 5'd1;
-            end
-            4'd4: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd8);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 5'd5;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 5'd6;
-              extract_valid[3] <= 1'b1;
-              extract_shift[3] <= 8'(8'sd8);
-              extract_narrow[3] <= 1'b0;
-              extract_raw[3] <= 1'b1;
-              target[3] <= 5'd2;
-            end
-            4'd5: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd15);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 5'd6;
-              extract_valid[3] <= 1'b1;
-              extract_shift[3] <= 8'(8'sd15);
-              extract_narrow[3] <= 1'b0;
-              extract_raw[3] <= 1'b0;
-              target[3] <= 5'd3;
-            end
-            4'd6: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd4;
-            end
-            4'd7: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd2 + $signed(exponent[DYN_EG_S1]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd21;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd5;
-            end
-            4'd8: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd8);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 5'd0;
-            end
-            4'd9: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd17);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 5'd13;
-              extract_valid[3] <= 1'b1;
-              extract_shift[3] <= 8'(8'sd17);
-              extract_narrow[3] <= 1'b0;
-              extract_raw[3] <= 1'b0;
-              target[3] <= 5'd4;
-            end
-            4'd10: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd14);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 5'd0;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd17;
-            end
-            4'd11: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd8);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 5'd1;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd8);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 5'd1;
-            end
-            default: ;
-          endcase
-          if (run) case ({step, phase})
-            {6'd0, 4'd3}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd16;
-            end
-            {6'd0, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd10;
-            end
-            {6'd1, 4'd0}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd7;
-            end
-            {6'd1, 4'd1}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 5'd7;
-            end
-            {6'd1, 4'd2}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd2;
-            end
-            {6'd1, 4'd3}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd13;
-            end
-            {6'd1, 4'd5}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 5'd2;
-            end
-            {6'd1, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15 - $signed(exponent[DYN_E1]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd4;
-            end
-            {6'd1, 4'd9}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15 - $signed(exponent[DYN_E1]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd9;
-            end
-            {6'd2, 4'd0}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd15;
-            end
-            {6'd2, 4'd3}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd11;
-            end
-            {6'd2, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd1;
-            end
-            {6'd2, 4'd9}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd8;
-            end
-            {6'd3, 4'd0}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E1]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd18;
-            end
-            {6'd3, 4'd1}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd15);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 5'd11;
-            end
-            {6'd3, 4'd3}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b1;
-              target[0] <= 5'd0;
-            end
-            {6'd3, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd17;
-            end
-            {6'd3, 4'd9}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15 - $signed(exponent[DYN_E2]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd10;
-            end
-            {6'd4, 4'd1}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd14);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 5'd10;
-            end
-            {6'd4, 4'd5}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd14;
-            end
-            {6'd4, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd3;
-            end
-            {6'd4, 4'd9}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E2]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd19;
-            end
-            {6'd5, 4'd0}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E2]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd20;
-            end
-            {6'd5, 4'd2}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd15;
-            end
-            {6'd5, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd14;
-            end
-            {6'd6, 4'd0}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 5'd3;
-            end
-            {6'd6, 4'd5}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd16;
-            end
-            {6'd6, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd12;
-            end
-            {6'd7, 4'd0}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd22;
-            end
-            {6'd7, 4'd1}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd15);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 5'd12;
-            end
-            {6'd7, 4'd2}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd19;
-            end
-            {6'd7, 4'd5}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd21;
-            end
-            {6'd8, 4'd2}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b1;
-              target[0] <= 5'd6;
-            end
-            {6'd8, 4'd3}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b1;
-              target[0] <= 5'd9;
-            end
-            {6'd8, 4'd9}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 5'd11;
-            end
-            {6'd9, 4'd1}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd0);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 5'd9;
-            end
-            {6'd9, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd5;
-            end
-            {6'd9, 4'd9}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd12;
-            end
-            {6'd10, 4'd1}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 5'd8;
-            end
-            {6'd10, 4'd2}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd7;
-            end
-            {6'd10, 4'd3}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 5'd8;
-            end
-            {6'd10, 4'd5}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 5'd13;
-            end
-            default: ;
-          endcase
+          extract_narrow <= '0;
+          raw_write <= '0;
+          raw_round <= '0;
+          strobe <= '0;
+          extract_window <= '0;
+        end else begin
+          select_a_0[0] <= program_key[0][0][11];
+          select_a_0[1] <= phase_key[0][10];
+          select_a_0[2] <= phase_key[0][6];
+          select_a_0[3] <= phase_key[0][7];
+          select_a_0[4] <= phase_key[0][8];
+          select_a_0[5] <= phase_key[0][9];
+          select_a_0[6] <= |{program_key[0][0][0], program_key[0][3][5]};
+          select_a_0[7] <= program_key[0][9][5];
+          select_a_0[8] <= program_key[0][4][5];
+          select_a_0[9] <= |{program_key[0][1][5], program_key[0][2][11], program_key[0][7][5]};
+          select_a_0[10] <= |{program_key[0][0][5], program_key[0][2][0], program_key[0][6][5]};
+          select_a_0[11] <= |{program_key[0][1][0], program_key[0][2][5], program_key[0][3][0],
+            program_key[0][4][11], program_key[0][5][5], program_key[0][7][11], program_key[0][9][11]};
+          select_a_0[12] <= |{program_key[0][6][11], program_key[0][10][0]};
+          select_a_0[13] <= program_key[0][9][0];
+          select_a_0[14] <= program_key[0][5][0];
+          select_a_0[15] <= phase_key[0][1];
+          select_a_0[16] <= phase_key[0][2];
+          select_a_0[17] <= phase_key[0][3];
+          select_a_0[18] <= phase_key[0][4];
+          select_a_0[19] <= program_key[0][8][11];
+          select_a_0[20] <= program_key[0][7][0];
+          select_a_0[21] <= program_key[0][8][0];
+          select_a_1[0] <= program_key[1][0][10];
+          select_a_1[1] <= phase_key[1][3];
+          select_a_1[2] <= phase_key[1][4];
+          select_a_1[3] <= phase_key[1][5];
+          select_a_1[4] <= phase_key[1][6];
+          select_a_1[5] <= |{phase_key[1][8], phase_key[1][9]};
+          select_a_1[6] <= |{phase_key[1][0], phase_key[1][11]};
+          select_a_1[7] <= phase_key[1][1];
+          select_a_1[8] <= |{program_key[1][4][10], program_key[1][9][10]};
+          select_a_1[9] <= program_key[1][3][10];
+          select_a_1[10] <= |{program_key[1][2][10], program_key[1][6][10]};
+          select_a_1[11] <= program_key[1][8][10];
+          select_a_1[12] <= program_key[1][5][10];
+          select_a_1[13] <= program_key[1][7][10];
+          select_a_1[14] <= phase_key[1][2];
+          select_a_1[15] <= phase_key[1][7];
+          select_a_2[0] <= program_key[2][0][9];
+          select_a_2[1] <= |{program_key[2][1][9], program_key[2][6][2]};
+          select_a_2[2] <= |{phase_key[2][5], phase_key[2][8]};
+          select_a_2[3] <= phase_key[2][7];
+          select_a_2[4] <= phase_key[2][10];
+          select_a_2[5] <= phase_key[2][11];
+          select_a_2[6] <= phase_key[2][0];
+          select_a_2[7] <= phase_key[2][1];
+          select_a_2[8] <= |{program_key[2][1][6], program_key[2][3][2], program_key[2][5][2],
+            program_key[2][6][9], program_key[2][7][2], program_key[2][8][6], program_key[2][9][6]};
+          select_a_2[9] <= |{program_key[2][3][9], program_key[2][9][9]};
+          select_a_2[10] <= |{program_key[2][1][2], program_key[2][4][2], program_key[2][4][6],
+            program_key[2][5][9], program_key[2][10][2]};
+          select_a_2[11] <= program_key[2][4][9];
+          select_a_2[12] <= |{program_key[2][8][2], program_key[2][9][2]};
+          select_a_2[13] <= |{program_key[2][2][6], program_key[2][3][6], program_key[2][5][6]};
+          select_a_2[14] <= program_key[2][7][6];
+          select_a_2[15] <= |{program_key[2][2][9], program_key[2][7][9]};
+          select_a_2[16] <= phase_key[2][3];
+          select_a_2[17] <= phase_key[2][4];
+          select_a_3[0] <= phase_key[3][3];
+          select_a_3[1] <= phase_key[3][7];
+          select_a_3[2] <= phase_key[3][4];
+          select_a_3[3] <= phase_key[3][5];
+          select_a_3[4] <= |{phase_key[3][6], phase_key[3][8]};
+          select_a_3[5] <= phase_key[3][9];
+          select_a_3[6] <= phase_key[3][10];
+          select_a_3[7] <= phase_key[3][11];
+          select_a_3[8] <= phase_key[3][0];
+          select_a_3[9] <= phase_key[3][1];
+          select_a_3[10] <= phase_key[3][2];
+          select_b_0[0] <= phase_key[0][6];
+          select_b_0[1] <= phase_key[0][7];
+          select_b_0[2] <= phase_key[0][8];
+          select_b_0[3] <= phase_key[0][9];
+          select_b_0[4] <= |{program_key[0][0][0], program_key[0][3][5]};
+          select_b_0[5] <= |{program_key[0][2][11], program_key[0][4][5], program_key[0][5][5],
+            program_key[0][7][5], program_key[0][9][0]};
+          select_b_0[6] <= |{program_key[0][0][5], program_key[0][0][11], program_key[0][1][5],
+            program_key[0][3][0], program_key[0][7][11], program_key[0][9][5]};
+          select_b_0[7] <= |{program_key[0][2][0], program_key[0][2][5]};
+          select_b_0[8] <= |{program_key[0][6][5], program_key[0][6][11]};
+          select_b_0[9] <= phase_key[0][10];
+          select_b_0[10] <= program_key[0][1][0];
+          select_b_0[11] <= |{program_key[0][5][0], program_key[0][7][0], program_key[0][8][11]};
+          select_b_0[12] <= program_key[0][4][11];
+          select_b_0[13] <= |{program_key[0][8][0], program_key[0][9][11], program_key[0][10][0]};
+          select_b_0[14] <= phase_key[0][1];
+          select_b_0[15] <= phase_key[0][2];
+          select_b_0[16] <= phase_key[0][3];
+          select_b_0[17] <= phase_key[0][4];
+          select_b_1[0] <= |{phase_key[1][8], phase_key[1][11]};
+          select_b_1[1] <= |{phase_key[1][0], phase_key[1][1], phase_key[1][9]};
+          select_b_1[2] <= phase_key[1][3];
+          select_b_1[3] <= phase_key[1][4];
+          select_b_1[4] <= phase_key[1][5];
+          select_b_1[5] <= phase_key[1][6];
+          select_b_1[6] <= phase_key[1][7];
+          select_b_1[7] <= phase_key[1][2];
+          select_b_1[8] <= program_key[1][0][10];
+          select_b_1[9] <= program_key[1][8][10];
+          select_b_1[10] <= |{program_key[1][3][10], program_key[1][6][10]};
+          select_b_1[11] <= program_key[1][4][10];
+          select_b_1[12] <= program_key[1][5][10];
+          select_b_1[13] <= program_key[1][2][10];
+          select_b_1[14] <= program_key[1][7][10];
+          select_b_1[15] <= program_key[1][9][10];
+          select_b_2[0] <= phase_key[2][5];
+          select_b_2[1] <= phase_key[2][8];
+          select_b_2[2] <= |{program_key[2][5][2], program_key[2][8][6]};
+          select_b_2[3] <= |{program_key[2][1][9], program_key[2][6][2]};
+          select_b_2[4] <= phase_key[2][7];
+          select_b_2[5] <= |{program_key[2][3][2], program_key[2][4][6], program_key[2][4][9]};
+          select_b_2[6] <= |{phase_key[2][3], phase_key[2][4]};
+          select_b_2[7] <= |{program_key[2][0][9], program_key[2][1][2], program_key[2][1][6],
+            program_key[2][3][6], program_key[2][5][9]};
+          select_b_2[8] <= |{program_key[2][2][6], program_key[2][2][9], program_key[2][9][6],
+            program_key[2][10][2]};
+          select_b_2[9] <= program_key[2][8][2];
+          select_b_2[10] <= |{program_key[2][5][6], program_key[2][6][9], program_key[2][7][2]};
+          select_b_2[11] <= phase_key[2][10];
+          select_b_2[12] <= phase_key[2][11];
+          select_b_2[13] <= phase_key[2][0];
+          select_b_2[14] <= phase_key[2][1];
+          select_b_2[15] <= |{program_key[2][3][9], program_key[2][7][6]};
+          select_b_2[16] <= |{program_key[2][4][2], program_key[2][7][9]};
+          select_b_2[17] <= |{program_key[2][9][2], program_key[2][9][9]};
+          select_b_3[0] <= |{phase_key[3][0], phase_key[3][11]};
+          select_b_3[1] <= phase_key[3][1];
+          select_b_3[2] <= |{phase_key[3][3], phase_key[3][7]};
+          select_b_3[3] <= |{phase_key[3][4], phase_key[3][8]};
+          select_b_3[4] <= |{phase_key[3][5], phase_key[3][9]};
+          select_b_3[5] <= |{phase_key[3][6], phase_key[3][10]};
+          select_b_3[6] <= phase_key[3][2];
+          select_c_0[0] <= program_key[0][1][5];
+          select_c_0[1] <= program_key[0][2][11];
+          select_c_0[2] <= |{program_key[0][0][0], program_key[0][3][5]};
+          select_c_1[0] <= phase_key[1][2];
+          select_c_2[0] <= program_key[2][1][2];
+          select_c_2[1] <= program_key[2][1][6];
+          select_c_2[2] <= program_key[2][3][2];
+          select_c_2[3] <= program_key[2][5][2];
+          select_c_2[4] <= |{program_key[2][1][9], program_key[2][6][2]};
+          select_c_2[5] <= phase_key[2][7];
+          select_c_2[6] <= phase_key[2][3];
+          select_c_2[7] <= phase_key[2][4];
+          select_c_3[0] <= phase_key[3][2];
+          product_valid[0] <= |{phase_key[0][1], phase_key[0][2], phase_key[0][3], phase_key[0][4],
+            phase_key[0][6], phase_key[0][7], phase_key[0][8], phase_key[0][9], phase_key[0][10],
+            program_key[0][0][0], program_key[0][0][5], program_key[0][0][11], program_key[0][1][0],
+            program_key[0][1][5], program_key[0][2][0], program_key[0][2][5], program_key[0][2][11],
+            program_key[0][3][0], program_key[0][3][5], program_key[0][4][5], program_key[0][4][11],
+            program_key[0][5][0], program_key[0][5][5], program_key[0][6][5], program_key[0][6][11],
+            program_key[0][7][0], program_key[0][7][5], program_key[0][7][11], program_key[0][8][0],
+            program_key[0][8][11], program_key[0][9][0], program_key[0][9][5], program_key[0][9][11],
+            program_key[0][10][0]};
+          product_valid[1] <= |{phase_key[1][0], phase_key[1][1], phase_key[1][2], phase_key[1][3],
+            phase_key[1][4], phase_key[1][5], phase_key[1][6], phase_key[1][7], phase_key[1][8],
+            phase_key[1][9], phase_key[1][11], program_key[1][0][10], program_key[1][2][10],
+            program_key[1][3][10], program_key[1][4][10], program_key[1][5][10], program_key[1][6][10],
+            program_key[1][7][10], program_key[1][8][10], program_key[1][9][10]};
+          product_valid[2] <= |{phase_key[2][0], phase_key[2][1], phase_key[2][3], phase_key[2][4],
+            phase_key[2][5], phase_key[2][7], phase_key[2][8], phase_key[2][10], phase_key[2][11],
+            program_key[2][0][9], program_key[2][1][2], program_key[2][1][6], program_key[2][1][9],
+            program_key[2][2][6], program_key[2][2][9], program_key[2][3][2], program_key[2][3][6],
+            program_key[2][3][9], program_key[2][4][2], program_key[2][4][6], program_key[2][4][9],
+            program_key[2][5][2], program_key[2][5][6], program_key[2][5][9], program_key[2][6][2],
+            program_key[2][6][9], program_key[2][7][2], program_key[2][7][6], program_key[2][7][9],
+            program_key[2][8][2], program_key[2][8][6], program_key[2][9][2], program_key[2][9][6],
+            program_key[2][9][9], program_key[2][10][2]};
+          product_valid[3] <= |{phase_key[3][0], phase_key[3][1], phase_key[3][2], phase_key[3][3],
+            phase_key[3][4], phase_key[3][5], phase_key[3][6], phase_key[3][7], phase_key[3][8],
+            phase_key[3][9], phase_key[3][10], phase_key[3][11]};
+          conj_a[0] <= |{phase_key[0][1], phase_key[0][2], phase_key[0][3], phase_key[0][4],
+            phase_key[0][6], phase_key[0][7], program_key[0][0][11], program_key[0][7][0],
+            program_key[0][7][5], program_key[0][7][11], program_key[0][8][0], program_key[0][8][11],
+            program_key[0][9][0], program_key[0][9][5], program_key[0][9][11], program_key[0][10][0]};
+          conj_a[1] <= |{program_key[1][0][10], program_key[1][7][10], program_key[1][8][10],
+            program_key[1][9][10]};
+          conj_a[2] <= |{phase_key[2][0], phase_key[2][1], phase_key[2][10], phase_key[2][11],
+            program_key[2][0][9], program_key[2][7][6], program_key[2][7][9], program_key[2][8][2],
+            program_key[2][8][6], program_key[2][9][2], program_key[2][9][6], program_key[2][9][9],
+            program_key[2][10][2]};
+          conj_a[3] <= |{phase_key[3][3], phase_key[3][7], phase_key[3][8], phase_key[3][9]};
+          conj_b[0] <= |{program_key[0][1][5], program_key[0][2][11], program_key[0][3][0]};
+          conj_b[1] <= |{phase_key[1][0], phase_key[1][1], phase_key[1][2], phase_key[1][8],
+            phase_key[1][9], phase_key[1][11]};
+          conj_b[2] <= |{phase_key[2][3], phase_key[2][4], phase_key[2][5], phase_key[2][8],
+            program_key[2][1][2], program_key[2][1][6], program_key[2][3][2], program_key[2][3][6],
+            program_key[2][5][2], program_key[2][5][6], program_key[2][5][9]};
+          conj_b[3] <= |{phase_key[3][0], phase_key[3][1], phase_key[3][2], phase_key[3][11]};
+          negate[0] <= |{program_key[0][0][0], program_key[0][1][5], program_key[0][2][11],
+            program_key[0][3][0], program_key[0][3][5], program_key[0][6][11]};
+          negate[1] <= 1'b0;
+          negate[2] <= |{phase_key[2][7], program_key[2][1][2], program_key[2][1][6],
+            program_key[2][1][9], program_key[2][2][9], program_key[2][3][2], program_key[2][3][6],
+            program_key[2][4][6], program_key[2][4][9], program_key[2][5][2], program_key[2][5][6],
+            program_key[2][5][9], program_key[2][6][2], program_key[2][6][9], program_key[2][7][2]};
+          negate[3] <= 1'b0;
+          addend_shift[0][0] <= 1'b0;
+          addend_shift[0][1] <= |{program_key[0][0][0], program_key[0][1][5], program_key[0][2][11],
+            program_key[0][3][5]};
+          addend_shift[0][2] <= 1'b0;
+          addend_shift[1][0] <= phase_key[1][2];
+          addend_shift[1][1] <= 1'b0;
+          addend_shift[1][2] <= 1'b0;
+          addend_shift[2][0] <= |{phase_key[2][3], phase_key[2][4]};
+          addend_shift[2][1] <= |{program_key[2][1][2], program_key[2][1][6], program_key[2][1][9],
+            program_key[2][3][2], program_key[2][5][2], program_key[2][6][2]};
+          addend_shift[2][2] <= phase_key[2][7];
+          addend_shift[3][0] <= phase_key[3][2];
+          addend_shift[3][1] <= 1'b0;
+          addend_shift[3][2] <= 1'b0;
+          addend_negate[0] <= 1'b0;
+          addend_negate[1] <= phase_key[1][2];
+          addend_negate[2] <= |{phase_key[2][3], phase_key[2][4]};
+          addend_negate[3] <= phase_key[3][2];
+          addend_conj[0] <= program_key[0][1][5];
+          addend_conj[1] <= 1'b0;
+          addend_conj[2] <= |{program_key[2][1][6], program_key[2][3][2]};
+          addend_conj[3] <= 1'b0;
+          first[0] <= |{phase_key[0][2], phase_key[0][7], phase_key[0][11], program_key[0][0][1],
+            program_key[0][0][6], program_key[0][1][0], program_key[0][1][1], program_key[0][1][6],
+            program_key[0][2][1], program_key[0][2][6], program_key[0][3][0], program_key[0][3][6],
+            program_key[0][4][6], program_key[0][5][0], program_key[0][5][1], program_key[0][6][6],
+            program_key[0][7][0], program_key[0][7][1], program_key[0][8][1], program_key[0][9][0],
+            program_key[0][10][0], program_key[0][10][1]};
+          first[1] <= |{phase_key[1][0], phase_key[1][1], phase_key[1][2], phase_key[1][3],
+            phase_key[1][4], phase_key[1][8], phase_key[1][9], phase_key[1][10], program_key[1][0][11],
+            program_key[1][2][11], program_key[1][3][11], program_key[1][4][11], program_key[1][7][11],
+            program_key[1][9][11]};
+          first[2] <= |{phase_key[2][4], phase_key[2][5], phase_key[2][6], phase_key[2][8],
+            phase_key[2][9], phase_key[2][11], program_key[2][0][10], program_key[2][1][3],
+            program_key[2][1][7], program_key[2][1][10], program_key[2][2][7], program_key[2][2][10],
+            program_key[2][3][3], program_key[2][3][10], program_key[2][4][7], program_key[2][4][10],
+            program_key[2][5][3], program_key[2][6][3], program_key[2][6][10], program_key[2][7][3],
+            program_key[2][7][7], program_key[2][9][3], program_key[2][9][10]};
+          first[3] <= |{phase_key[3][0], phase_key[3][1], phase_key[3][2], phase_key[3][3],
+            phase_key[3][4], phase_key[3][8]};
+          inverse[0] <= |{program_key[0][0][1], program_key[0][0][6], program_key[0][1][0],
+            program_key[0][1][1], program_key[0][1][6], program_key[0][2][1], program_key[0][2][6],
+            program_key[0][3][0], program_key[0][3][1], program_key[0][3][6], program_key[0][4][6],
+            program_key[0][5][0], program_key[0][5][1], program_key[0][5][6], program_key[0][6][6],
+            program_key[0][7][0], program_key[0][7][1], program_key[0][7][6], program_key[0][8][0],
+            program_key[0][8][1], program_key[0][9][0], program_key[0][9][1], program_key[0][9][6],
+            program_key[0][10][0], program_key[0][10][1]};
+          inverse[1] <= |{program_key[1][0][11], program_key[1][2][11], program_key[1][3][11],
+            program_key[1][4][11], program_key[1][5][11], program_key[1][6][11], program_key[1][7][11],
+            program_key[1][8][11], program_key[1][9][11]};
+          inverse[2] <= |{program_key[2][0][10], program_key[2][1][3], program_key[2][1][7],
+            program_key[2][1][10], program_key[2][2][7], program_key[2][2][10], program_key[2][3][3],
+            program_key[2][3][7], program_key[2][3][10], program_key[2][4][3], program_key[2][4][7],
+            program_key[2][4][10], program_key[2][5][3], program_key[2][5][7], program_key[2][5][10],
+            program_key[2][6][3], program_key[2][6][10], program_key[2][7][3], program_key[2][7][7],
+            program_key[2][7][10], program_key[2][8][3], program_key[2][8][7], program_key[2][9][3],
+            program_key[2][9][7], program_key[2][9][10], program_key[2][10][3]};
+          inverse[3] <= 1'b0;
+          extract_narrow[0] <= phase_key[0][0];
+          extract_narrow[1] <= 1'b0;
+          extract_narrow[2] <= 1'b0;
+          extract_narrow[3] <= 1'b0;
+          raw_write[0] <= |{program_key[0][3][2], program_key[0][8][1], program_key[0][8][2]};
+          raw_write[1] <= |{phase_key[1][1], phase_key[1][2], phase_key[1][3], phase_key[1][10],
+            phase_key[1][11], program_key[1][9][0]};
+          raw_write[2] <= |{phase_key[2][3], phase_key[2][7], phase_key[2][10], program_key[2][1][4],
+            program_key[2][5][11], program_key[2][8][8]};
+          raw_write[3] <= |{phase_key[3][1], phase_key[3][2], phase_key[3][3]};
+          raw_round[0] <= 1'b0;
+          raw_round[1] <= |{phase_key[1][1], phase_key[1][2], phase_key[1][3], phase_key[1][10],
+            phase_key[1][11]};
+          raw_round[2] <= |{phase_key[2][7], phase_key[2][10]};
+          raw_round[3] <= |{phase_key[3][1], phase_key[3][2], phase_key[3][3]};
+          strobe[0] <= phase_key[1][9];
+          strobe[1] <= phase_key[2][7];
+          strobe[2] <= phase_key[1][10];
+          strobe[3] <= phase_key[2][10];
+          strobe[4] <= phase_key[1][11];
+          strobe[5] <= phase_key[1][1];
+          strobe[6] <= phase_key[3][1];
+          strobe[7] <= phase_key[1][2];
+          strobe[8] <= phase_key[3][2];
+          strobe[9] <= phase_key[1][3];
+          strobe[10] <= phase_key[3][3];
+          strobe[11] <= program_key[2][1][4];
+          strobe[12] <= program_key[0][3][2];
+          strobe[13] <= program_key[2][5][11];
+          strobe[14] <= phase_key[1][4];
+          strobe[15] <= phase_key[3][4];
+          strobe[16] <= phase_key[2][5];
+          strobe[17] <= phase_key[2][6];
+          strobe[18] <= phase_key[2][3];
+          strobe[19] <= program_key[2][0][11];
+          strobe[20] <= program_key[1][1][0];
+          strobe[21] <= program_key[0][2][7];
+          strobe[22] <= program_key[0][1][1];
+          strobe[23] <= program_key[2][2][8];
+          strobe[24] <= program_key[0][4][7];
+          strobe[25] <= program_key[0][1][7];
+          strobe[26] <= program_key[2][1][8];
+          strobe[27] <= program_key[2][3][8];
+          strobe[28] <= program_key[2][8][8];
+          strobe[29] <= program_key[0][9][7];
+          strobe[30] <= program_key[2][9][8];
+          strobe[31] <= program_key[1][10][0];
+          strobe[32] <= program_key[0][8][1];
+          strobe[33] <= program_key[2][10][4];
+          strobe[34] <= program_key[0][10][1];
+          strobe[35] <= program_key[1][9][0];
+          strobe[36] <= program_key[0][10][2];
+          strobe[37] <= program_key[0][8][2];
+          strobe[38] <= program_key[0][0][7];
+          strobe[39] <= program_key[0][2][2];
+          strobe[40] <= program_key[1][4][0];
+          strobe[41] <= program_key[0][6][7];
+          strobe[42] <= program_key[0][1][2];
+          strobe[43] <= program_key[2][4][4];
+          strobe[44] <= program_key[1][3][0];
+          strobe[45] <= program_key[1][7][0];
+          strobe[46] <= program_key[0][5][7];
+          strobe[47] <= program_key[0][5][1];
+          strobe[48] <= program_key[0][0][2];
+          strobe[49] <= program_key[2][1][11];
+          strobe[50] <= program_key[0][3][7];
+          strobe[51] <= program_key[2][6][4];
+          strobe[52] <= phase_key[2][9];
+          strobe[53] <= phase_key[1][8];
+          strobe[54] <= phase_key[3][8];
+          strobe[55] <= phase_key[0][11];
+          strobe[56] <= phase_key[3][0];
+          strobe[57] <= program_key[2][2][11];
+          strobe[58] <= program_key[2][4][8];
+          strobe[59] <= program_key[2][4][11];
+          strobe[60] <= program_key[2][7][4];
+          strobe[61] <= program_key[2][6][11];
+          strobe[62] <= program_key[0][7][1];
+          strobe[63] <= phase_key[0][0];
+          strobe[64] <= phase_key[0][6];
+          extract_window <= window_base + exponent_term;
         end
       end
 
-      // OPERAND SELECTION
-      always_comb begin
-        case (select_a[0])
-          5'd0: operand_a[0] = operand[SRC_A03];
-          5'd1: operand_a[0] = operand[SRC_A_S0];
-          5'd2: operand_a[0] = operand[SRC_BANK02_S0];
-          5'd3: operand_a[0] = operand[SRC_BANK12_S0];
-          5'd4: operand_a[0] = operand[SRC_BANK22_S0];
-          5'd5: operand_a[0] = operand[SRC_BANK23_S0];
-          5'd6: operand_a[0] = operand[SRC_DM0];
-          5'd7: operand_a[0] = operand[SRC_L30];
-          5'd8: operand_a[0] = operand[SRC_N32];
-          5'd9: operand_a[0] = operand[SRC_RM2];
-          5'd10: operand_a[0] = operand[SRC_RS0];
-          5'd11: operand_a[0] = operand[SRC_TQ0];
-          5'd12: operand_a[0] = operand[SRC_TQ1];
-          5'd13: operand_a[0] = operand[SRC_TQ2];
-          5'd14: operand_a[0] = operand[SRC_TQ3];
-          5'd15: operand_a[0] = operand[SRC_U0_S0];
-          5'd16: operand_a[0] = operand[SRC_U1_S0];
-          5'd17: operand_a[0] = operand[SRC_U2_S0];
-          5'd18: operand_a[0] = operand[SRC_U3_S0];
-          5'd19: operand_a[0] = operand[SRC_W10];
-          5'd20: operand_a[0] = operand[SRC_W11];
-          default: operand_a[0] = operand[SRC_W33];
-        endcase
-        case (select_b[0])
-          5'd0: operand_b[0] = operand[SRC_HC0_S0];
-          5'd1: operand_b[0] = operand[SRC_HC1_S0];
-          5'd2: operand_b[0] = operand[SRC_HC2_S0];
-          5'd3: operand_b[0] = operand[SRC_HC3_S0];
-          5'd4: operand_b[0] = operand[SRC_Q0];
-          5'd5: operand_b[0] = operand[SRC_RM2];
-          5'd6: operand_b[0] = operand[SRC_TQ0];
-          5'd7: operand_b[0] = operand[SRC_TQ1];
-          5'd8: operand_b[0] = operand[SRC_TQ3];
-          5'd9: operand_b[0] = operand[SRC_T_S0];
-          5'd10: operand_b[0] = operand[SRC_W00];
-          5'd11: operand_b[0] = operand[SRC_W11];
-          5'd12: operand_b[0] = operand[SRC_W22];
-          5'd13: operand_b[0] = operand[SRC_W33];
-          5'd14: operand_b[0] = operand[SRC_X0_S1];
-          5'd15: operand_b[0] = operand[SRC_X1_S1];
-          5'd16: operand_b[0] = operand[SRC_X2_S1];
-          default: operand_b[0] = operand[SRC_X3_S1];
-        endcase
-        case (select_c[0])
-          5'd0: addend[0] = operand[SRC_A12];
-          5'd1: addend[0] = operand[SRC_A22];
-          default: addend[0] = operand[SRC_C_THREE];
-        endcase
-        if (!addend_used[0]) begin
-          addend[0] = '0;
-        end
-        case (select_a[1])
-          5'd0: operand_a[1] = operand[SRC_A02];
-          5'd1: operand_a[1] = operand[SRC_BANK00_S0];
-          5'd2: operand_a[1] = operand[SRC_BANK01_S0];
-          5'd3: operand_a[1] = operand[SRC_BANK02_S0];
-          5'd4: operand_a[1] = operand[SRC_BANK03_S0];
-          5'd5: operand_a[1] = operand[SRC_E0_S0];
-          5'd6: operand_a[1] = operand[SRC_E1_S0];
-          5'd7: operand_a[1] = operand[SRC_E2_S0];
-          5'd8: operand_a[1] = operand[SRC_L30];
-          5'd9: operand_a[1] = operand[SRC_RS0];
-          5'd10: operand_a[1] = operand[SRC_TQ0];
-          5'd11: operand_a[1] = operand[SRC_TQ1];
-          5'd12: operand_a[1] = operand[SRC_TQ3];
-          5'd13: operand_a[1] = operand[SRC_W22];
-          5'd14: operand_a[1] = operand[SRC_X0_S2];
-          default: operand_a[1] = operand[SRC_ZN_S0];
-        endcase
-        case (select_b[1])
-          5'd0: operand_b[1] = operand[SRC_E1_S0];
-          5'd1: operand_b[1] = operand[SRC_E3_S0];
-          5'd2: operand_b[1] = operand[SRC_HC0_S0];
-          5'd3: operand_b[1] = operand[SRC_HC1_S0];
-          5'd4: operand_b[1] = operand[SRC_HC2_S0];
-          5'd5: operand_b[1] = operand[SRC_HC3_S0];
-          5'd6: operand_b[1] = operand[SRC_R0_S0];
-          5'd7: operand_b[1] = operand[SRC_S_S0];
-          5'd8: operand_b[1] = operand[SRC_TQ0];
-          5'd9: operand_b[1] = operand[SRC_TQ1];
-          5'd10: operand_b[1] = operand[SRC_TQ2];
-          5'd11: operand_b[1] = operand[SRC_W00];
-          5'd12: operand_b[1] = operand[SRC_W10];
-          5'd13: operand_b[1] = operand[SRC_W11];
-          5'd14: operand_b[1] = operand[SRC_W22];
-          default: operand_b[1] = operand[SRC_W33];
-        endcase
-        case (select_c[1])
-          default: addend[1] = operand[SRC_HA0_S2];
-        endcase
-        if (!addend_used[1]) begin
-          addend[1] = '0;
-        end
-        case (select_a[2])
-          5'd0: operand_a[2] = operand[SRC_A01];
-          5'd1: operand_a[2] = operand[SRC_DM0];
-          5'd2: operand_a[2] = operand[SRC_E0_S0];
-          5'd3: operand_a[2] = operand[SRC_GM_S0];
-          5'd4: operand_a[2] = operand[SRC_HC0_S0];
-          5'd5: operand_a[2] = operand[SRC_HC1_S0];
-          5'd6: operand_a[2] = operand[SRC_HC2_S0];
-          5'd7: operand_a[2] = operand[SRC_HC3_S0];
-          5'd8: operand_a[2] = operand[SRC_L30];
-          5'd9: operand_a[2] = operand[SRC_RM2];
-          5'd10: operand_a[2] = operand[SRC_TQ0];
-          5'd11: operand_a[2] = operand[SRC_TQ1];
-          5'd12: operand_a[2] = operand[SRC_TQ2];
-          5'd13: operand_a[2] = operand[SRC_TQ3];
-          5'd14: operand_a[2] = operand[SRC_W00];
-          5'd15: operand_a[2] = operand[SRC_W10];
-          5'd16: operand_a[2] = operand[SRC_X2_S2];
-          default: operand_a[2] = operand[SRC_X3_S2];
-        endcase
-        case (select_b[2])
-          5'd0: operand_b[2] = operand[SRC_E0_S0];
-          5'd1: operand_b[2] = operand[SRC_E2_S0];
-          5'd2: operand_b[2] = operand[SRC_L30];
-          5'd3: operand_b[2] = operand[SRC_Q0];
-          5'd4: operand_b[2] = operand[SRC_R0_S0];
-          5'd5: operand_b[2] = operand[SRC_RM2];
-          5'd6: operand_b[2] = operand[SRC_S_S0];
-          5'd7: operand_b[2] = operand[SRC_TQ0];
-          5'd8: operand_b[2] = operand[SRC_TQ1];
-          5'd9: operand_b[2] = operand[SRC_TQ2];
-          5'd10: operand_b[2] = operand[SRC_TQ3];
-          5'd11: operand_b[2] = operand[SRC_U0_S0];
-          5'd12: operand_b[2] = operand[SRC_U1_S0];
-          5'd13: operand_b[2] = operand[SRC_U2_S0];
-          5'd14: operand_b[2] = operand[SRC_U3_S0];
-          5'd15: operand_b[2] = operand[SRC_W00];
-          5'd16: operand_b[2] = operand[SRC_W10];
-          default: operand_b[2] = operand[SRC_W22];
-        endcase
-        case (select_c[2])
-          5'd0: addend[2] = operand[SRC_A11];
-          5'd1: addend[2] = operand[SRC_A13];
-          5'd2: addend[2] = operand[SRC_A23];
-          5'd3: addend[2] = operand[SRC_A33];
-          5'd4: addend[2] = operand[SRC_C_THREE];
-          5'd5: addend[2] = operand[SRC_C_TWO];
-          5'd6: addend[2] = operand[SRC_HA2_S2];
-          default: addend[2] = operand[SRC_HA3_S2];
-        endcase
-        if (!addend_used[2]) begin
-          addend[2] = '0;
-        end
-        case (select_a[3])
-          5'd0: operand_a[3] = operand[SRC_BANK01_S0];
-          5'd1: operand_a[3] = operand[SRC_BANK03_S0];
-          5'd2: operand_a[3] = operand[SRC_BANK11_S0];
-          5'd3: operand_a[3] = operand[SRC_BANK12_S0];
-          5'd4: operand_a[3] = operand[SRC_BANK13_S0];
-          5'd5: operand_a[3] = operand[SRC_BANK23_S0];
-          5'd6: operand_a[3] = operand[SRC_BANK33_S1];
-          5'd7: operand_a[3] = operand[SRC_E1_S0];
-          5'd8: operand_a[3] = operand[SRC_E2_S0];
-          5'd9: operand_a[3] = operand[SRC_E3_S0];
-          default: operand_a[3] = operand[SRC_X1_S2];
-        endcase
-        case (select_b[3])
-          5'd0: operand_b[3] = operand[SRC_E2_S0];
-          5'd1: operand_b[3] = operand[SRC_E3_S0];
-          5'd2: operand_b[3] = operand[SRC_HC0_S0];
-          5'd3: operand_b[3] = operand[SRC_HC1_S0];
-          5'd4: operand_b[3] = operand[SRC_HC2_S0];
-          5'd5: operand_b[3] = operand[SRC_HC3_S0];
-          default: operand_b[3] = operand[SRC_S_S0];
-        endcase
-        case (select_c[3])
-          default: addend[3] = operand[SRC_HA1_S2];
-        endcase
-        if (!addend_used[3]) begin
-          addend[3] = '0;
-        end
-      end
-
-      // DESTINATIONS
       always_comb begin
         write = '0;
-        if (extract_valid[0]) begin
-          case (target[0])
-            5'd0: begin
-              write[DST_D2] = 1'b1;
-            end
-            5'd1: begin
-              write[DST_L21] = 1'b1;
-            end
-            5'd2: begin
-              write[DST_L30] = 1'b1;
-            end
-            5'd3: begin
-              write[DST_L32] = 1'b1;
-            end
-            5'd4: begin
-              write[DST_N21] = 1'b1;
-            end
-            5'd5: begin
-              write[DST_R01] = 1'b1;
-            end
-            5'd6: begin
-              write[DST_R11] = 1'b1;
-            end
-            5'd7: begin
-              write[DST_R13] = 1'b1;
-            end
-            5'd8: begin
-              write[DST_R23] = 1'b1;
-            end
-            5'd9: begin
-              write[DST_R33] = 1'b1;
-            end
-            5'd10: begin
-              write[DST_RM0] = 1'b1;
-            end
-            5'd11: begin
-              write[DST_RM1] = 1'b1;
-            end
-            5'd12: begin
-              write[DST_RM3] = 1'b1;
-            end
-            5'd13: begin
-              write[DST_S10] = 1'b1;
-            end
-            5'd14: begin
-              write[DST_S31] = 1'b1;
-            end
-            5'd15: begin
-              write[DST_S32] = 1'b1;
-            end
-            5'd16: begin
-              write[DST_TQ0] = 1'b1;
-            end
-            5'd17: begin
-              write[DST_TQ2] = 1'b1;
-            end
-            5'd18: begin
-              write[DST_U2_S1] = 1'b1;
-            end
-            5'd19: begin
-              write[DST_W32] = 1'b1;
-            end
-            5'd20: begin
-              write[DST_Y_S2] = 1'b1;
-            end
-            5'd21: begin
-              write[DST_ZN_S1] = 1'b1;
-            end
-            default: ;
-          endcase
-        end
-        if (extract_valid[1]) begin
-          case (target[1])
-            5'd0: begin
-              write[DST_A_S2] = 1'b1;
-            end
-            5'd1: begin
-              write[DST_C01_S3] = 1'b1;
-            end
-            5'd2: begin
-              write[DST_C03_S3] = 1'b1;
-            end
-            5'd3: begin
-              write[DST_C11_S3] = 1'b1;
-            end
-            5'd4: begin
-              write[DST_C13_S3] = 1'b1;
-            end
-            5'd5: begin
-              write[DST_C23_S3] = 1'b1;
-            end
-            5'd6: begin
-              write[DST_E0_S2] = 1'b1;
-            end
-            5'd7: begin
-              write[DST_L20] = 1'b1;
-            end
-            5'd8: begin
-              write[DST_R03] = 1'b1;
-            end
-            5'd9: begin
-              write[DST_R22] = 1'b1;
-            end
-            5'd10: begin
-              write[DST_RM2] = 1'b1;
-            end
-            5'd11: begin
-              write[DST_S21] = 1'b1;
-            end
-            5'd12: begin
-              write[DST_S30] = 1'b1;
-            end
-            5'd13: begin
-              write[DST_U0_S0] = 1'b1;
-            end
-            default: ;
-          endcase
-        end
-        if (extract_valid[2]) begin
-          case (target[2])
-            5'd0: begin
-              write[DST_C00_S2] = 1'b1;
-            end
-            5'd1: begin
-              write[DST_C02_S3] = 1'b1;
-            end
-            5'd2: begin
-              write[DST_D1] = 1'b1;
-            end
-            5'd3: begin
-              write[DST_D3] = 1'b1;
-            end
-            5'd4: begin
-              write[DST_E2_S2] = 1'b1;
-            end
-            5'd5: begin
-              write[DST_E3_S2] = 1'b1;
-            end
-            5'd6: begin
-              write[DST_G_S1] = 1'b1;
-            end
-            5'd7: begin
-              write[DST_L10] = 1'b1;
-            end
-            5'd8: begin
-              write[DST_L31] = 1'b1;
-            end
-            5'd9: begin
-              write[DST_N31] = 1'b1;
-            end
-            5'd10: begin
-              write[DST_N32] = 1'b1;
-            end
-            5'd11: begin
-              write[DST_R00] = 1'b1;
-            end
-            5'd12: begin
-              write[DST_R02] = 1'b1;
-            end
-            5'd13: begin
-              write[DST_R12] = 1'b1;
-            end
-            5'd14: begin
-              write[DST_S20] = 1'b1;
-            end
-            5'd15: begin
-              write[DST_TQ1] = 1'b1;
-            end
-            5'd16: begin
-              write[DST_TQ3] = 1'b1;
-            end
-            5'd17: begin
-              write[DST_T_S2] = 1'b1;
-            end
-            5'd18: begin
-              write[DST_W10] = 1'b1;
-            end
-            5'd19: begin
-              write[DST_W20] = 1'b1;
-            end
-            5'd20: begin
-              write[DST_W21] = 1'b1;
-            end
-            5'd21: begin
-              write[DST_W30] = 1'b1;
-            end
-            5'd22: begin
-              write[DST_W31] = 1'b1;
-            end
-            default: ;
-          endcase
-        end
-        if (extract_valid[3]) begin
-          case (target[3])
-            5'd0: begin
-              write[DST_C12_S3] = 1'b1;
-            end
-            5'd1: begin
-              write[DST_C22_S3] = 1'b1;
-            end
-            5'd2: begin
-              write[DST_C33_S3] = 1'b1;
-            end
-            5'd3: begin
-              write[DST_E1_S2] = 1'b1;
-            end
-            5'd4: begin
-              write[DST_U1_S0] = 1'b1;
-            end
-            5'd5: begin
-              write[DST_U3_S1] = 1'b1;
-            end
-            default: ;
-          endcase
-        end
+        write[DST_A_S2] = strobe[0];
+        write[DST_C00_S2] = strobe[1];
+        write[DST_C01_S3] = strobe[2];
+        write[DST_C02_S3] = strobe[3];
+        write[DST_C03_S3] = strobe[4];
+        write[DST_C11_S3] = strobe[5];
+        write[DST_C12_S3] = strobe[6];
+        write[DST_C13_S3] = strobe[7];
+        write[DST_C22_S3] = strobe[8];
+        write[DST_C23_S3] = strobe[9];
+        write[DST_C33_S3] = strobe[10];
+        write[DST_D1] = strobe[11];
+        write[DST_D2] = strobe[12];
+        write[DST_D3] = strobe[13];
+        write[DST_E0_S2] = strobe[14];
+        write[DST_E1_S2] = strobe[15];
+        write[DST_E2_S2] = strobe[16];
+        write[DST_E3_S2] = strobe[17];
+        write[DST_G_S1] = strobe[18];
+        write[DST_L10] = strobe[19];
+        write[DST_L20] = strobe[20];
+        write[DST_L21] = strobe[21];
+        write[DST_L30] = strobe[22];
+        write[DST_L31] = strobe[23];
+        write[DST_L32] = strobe[24];
+        write[DST_N21] = strobe[25];
+        write[DST_N31] = strobe[26];
+        write[DST_N32] = strobe[27];
+        write[DST_R00] = strobe[28];
+        write[DST_R01] = strobe[29];
+        write[DST_R02] = strobe[30];
+        write[DST_R03] = strobe[31];
+        write[DST_R11] = strobe[32];
+        write[DST_R12] = strobe[33];
+        write[DST_R13] = strobe[34];
+        write[DST_R22] = strobe[35];
+        write[DST_R23] = strobe[36];
+        write[DST_R33] = strobe[37];
+        write[DST_RM0] = strobe[38];
+        write[DST_RM1] = strobe[39];
+        write[DST_RM2] = strobe[40];
+        write[DST_RM3] = strobe[41];
+        write[DST_S10] = strobe[42];
+        write[DST_S20] = strobe[43];
+        write[DST_S21] = strobe[44];
+        write[DST_S30] = strobe[45];
+        write[DST_S31] = strobe[46];
+        write[DST_S32] = strobe[47];
+        write[DST_TQ0] = strobe[48];
+        write[DST_TQ1] = strobe[49];
+        write[DST_TQ2] = strobe[50];
+        write[DST_TQ3] = strobe[51];
+        write[DST_T_S2] = strobe[52];
+        write[DST_U0_S0] = strobe[53];
+        write[DST_U1_S0] = strobe[54];
+        write[DST_U2_S1] = strobe[55];
+        write[DST_U3_S1] = strobe[56];
+        write[DST_W10] = strobe[57];
+        write[DST_W20] = strobe[58];
+        write[DST_W21] = strobe[59];
+        write[DST_W30] = strobe[60];
+        write[DST_W31] = strobe[61];
+        write[DST_W32] = strobe[62];
+        write[DST_Y_S2] = strobe[63];
+        write[DST_ZN_S1] = strobe[64];
+      end
+
+      // OPERAND CROSSBAR
+      for (genvar k = 0; k < 32; k++) begin : g_bit
+        assign operand_a[0][k] = |(select_a_0 & {operand[SRC_W33][k], operand[SRC_W11][k],
+            operand[SRC_W10][k], operand[SRC_U3_S0][k], operand[SRC_U2_S0][k], operand[SRC_U1_S0][k],
+            operand[SRC_U0_S0][k], operand[SRC_TQ3][k], operand[SRC_TQ2][k], operand[SRC_TQ1][k],
+            operand[SRC_TQ0][k], operand[SRC_RS0][k], operand[SRC_RM2][k], operand[SRC_N32][k],
+            operand[SRC_L30][k], operand[SRC_DM0][k], operand[SRC_BANK23_S0][k],
+            operand[SRC_BANK22_S0][k], operand[SRC_BANK12_S0][k], operand[SRC_BANK02_S0][k],
+            operand[SRC_A_S0][k], operand[SRC_A03][k]});
+        assign operand_b[0][k] = |(select_b_0 & {operand[SRC_X3_S1][k], operand[SRC_X2_S1][k],
+            operand[SRC_X1_S1][k], operand[SRC_X0_S1][k], operand[SRC_W33][k], operand[SRC_W22][k],
+            operand[SRC_W11][k], operand[SRC_W00][k], operand[SRC_T_S0][k], operand[SRC_TQ3][k],
+            operand[SRC_TQ1][k], operand[SRC_TQ0][k], operand[SRC_RM2][k], operand[SRC_Q0][k],
+            operand[SRC_HC3_S0][k], operand[SRC_HC2_S0][k], operand[SRC_HC1_S0][k],
+            operand[SRC_HC0_S0][k]});
+        assign addend[0][k] = |(select_c_0 & {operand[SRC_C_THREE][k], operand[SRC_A22][k],
+            operand[SRC_A12][k]});
+        assign operand_a[1][k] = |(select_a_1 & {operand[SRC_ZN_S0][k], operand[SRC_X0_S2][k],
+            operand[SRC_W22][k], operand[SRC_TQ3][k], operand[SRC_TQ1][k], operand[SRC_TQ0][k],
+            operand[SRC_RS0][k], operand[SRC_L30][k], operand[SRC_E2_S0][k], operand[SRC_E1_S0][k],
+            operand[SRC_E0_S0][k], operand[SRC_BANK03_S0][k], operand[SRC_BANK02_S0][k],
+            operand[SRC_BANK01_S0][k], operand[SRC_BANK00_S0][k], operand[SRC_A02][k]});
+        assign operand_b[1][k] = |(select_b_1 & {operand[SRC_W33][k], operand[SRC_W22][k],
+            operand[SRC_W11][k], operand[SRC_W10][k], operand[SRC_W00][k], operand[SRC_TQ2][k],
+            operand[SRC_TQ1][k], operand[SRC_TQ0][k], operand[SRC_S_S0][k], operand[SRC_R0_S0][k],
+            operand[SRC_HC3_S0][k], operand[SRC_HC2_S0][k], operand[SRC_HC1_S0][k],
+            operand[SRC_HC0_S0][k], operand[SRC_E3_S0][k], operand[SRC_E1_S0][k]});
+        assign addend[1][k] = |(select_c_1 & {operand[SRC_HA0_S2][k]});
+        assign operand_a[2][k] = |(select_a_2 & {operand[SRC_X3_S2][k], operand[SRC_X2_S2][k],
+            operand[SRC_W10][k], operand[SRC_W00][k], operand[SRC_TQ3][k], operand[SRC_TQ2][k],
+            operand[SRC_TQ1][k], operand[SRC_TQ0][k], operand[SRC_RM2][k], operand[SRC_L30][k],
+            operand[SRC_HC3_S0][k], operand[SRC_HC2_S0][k], operand[SRC_HC1_S0][k],
+            operand[SRC_HC0_S0][k], operand[SRC_GM_S0][k], operand[SRC_E0_S0][k], operand[SRC_DM0][k],
+            operand[SRC_A01][k]});
+        assign operand_b[2][k] = |(select_b_2 & {operand[SRC_W22][k], operand[SRC_W10][k],
+            operand[SRC_W00][k], operand[SRC_U3_S0][k], operand[SRC_U2_S0][k], operand[SRC_U1_S0][k],
+            operand[SRC_U0_S0][k], operand[SRC_TQ3][k], operand[SRC_TQ2][k], operand[SRC_TQ1][k],
+            operand[SRC_TQ0][k], operand[SRC_S_S0][k], operand[SRC_RM2][k], operand[SRC_R0_S0][k],
+            operand[SRC_Q0][k], operand[SRC_L30][k], operand[SRC_E2_S0][k], operand[SRC_E0_S0][k]});
+        assign addend[2][k] = |(select_c_2 & {operand[SRC_HA3_S2][k], operand[SRC_HA2_S2][k],
+            operand[SRC_C_TWO][k], operand[SRC_C_THREE][k], operand[SRC_A33][k], operand[SRC_A23][k],
+            operand[SRC_A13][k], operand[SRC_A11][k]});
+        assign operand_a[3][k] = |(select_a_3 & {operand[SRC_X1_S2][k], operand[SRC_E3_S0][k],
+            operand[SRC_E2_S0][k], operand[SRC_E1_S0][k], operand[SRC_BANK33_S1][k],
+            operand[SRC_BANK23_S0][k], operand[SRC_BANK13_S0][k], operand[SRC_BANK12_S0][k],
+            operand[SRC_BANK11_S0][k], operand[SRC_BANK03_S0][k], operand[SRC_BANK01_S0][k]});
+        assign operand_b[3][k] = |(select_b_3 & {operand[SRC_S_S0][k], operand[SRC_HC3_S0][k],
+            operand[SRC_HC2_S0][k], operand[SRC_HC1_S0][k], operand[SRC_HC0_S0][k],
+            operand[SRC_E3_S0][k], operand[SRC_E2_S0][k]});
+        assign addend[3][k] = |(select_c_3 & {operand[SRC_HA1_S2][k]});
       end
     end
     else begin : g_three
-      logic [LANES-1:0][5:0] select_a;
-      logic [LANES-1:0][5:0] select_b;
-      logic [LANES-1:0][5:0] select_c;
-      logic [LANES-1:0][5:0] target;
-      logic [LANES-1:0]       addend_used;
+      logic [LANES-1:0][3:0]               phase_late;  // phase of the previous cycle
+      logic [LANES-1:0][15:0]              phase_key;   // one-hot
+      logic [11:0]                         step_key;    // one-hot step of the previous cycle
+      logic [LANES-1:0][11:0][15:0]        program_key;
+      logic [22:0]                         select_a_0;  // one-hot over the lane's sources
+      logic [15:0]                         select_a_1;
+      logic [24:0]                         select_a_2;
+      logic [20:0]                         select_b_0;
+      logic [15:0]                         select_b_1;
+      logic [19:0]                         select_b_2;
+      logic [5:0]                          select_c_0;
+      logic [0:0]                          select_c_1;
+      logic [5:0]                          select_c_2;
+      logic [64:0]                         strobe;      // write strobe of each destination below
+      logic [LANES-1:0][5:0]               amount_base;
+      logic [LANES-1:0][5:0]               window_base;
+      logic [LANES-1:0][5:0]               exponent_term;
+      logic [LANES-1:0][5:0]               amount;
+      logic [LANES-1:0][11:0]              shift_select;
 
-      // TABLE
+      // KEYS
+      // Every lane decodes its own copy of the phase, so a key bit has a small
+      // fanout and the decode is not shared with the phase decodes elsewhere in
+      // the pipeline. The keep attribute stops synthesis from merging the copies.
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          phase_late <= {LANES{4'd15}};
+        end else begin
+          phase_late <= {LANES{phase}};
+        end
+      end
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          select_a <= '0;
-          select_b <= '0;
-          select_c <= '0;
-          target <= '0;
+          step_key <= '0;
+        end else begin
+          step_key <= run ? 12'(1) << step : '0;
+        end
+      end
+
+      always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          phase_key[lane] = 16'(1) << phase_late[lane];
+          for (int s = 0; s < 12; s++) begin
+            program_key[lane][s] = phase_key[lane] & {16{step_key[s]}};
+          end
+        end
+      end
+
+      // SHIFT
+      always_comb begin
+        amount_base = '0;
+        window_base = '0;
+        exponent_term = '0;
+        amount_base[0][0] = |{phase_key[0][3], phase_key[0][4], phase_key[0][6], phase_key[0][12],
+          program_key[0][0][7], program_key[0][2][7], program_key[0][3][7], program_key[0][4][7],
+          program_key[0][6][7], program_key[0][8][15], program_key[0][10][7]};
+        amount_base[0][1] = |{phase_key[0][4], phase_key[0][5], phase_key[0][12], phase_key[0][13],
+          phase_key[0][14], program_key[0][0][15], program_key[0][1][7], program_key[0][3][7],
+          program_key[0][4][15], program_key[0][6][7], program_key[0][7][7], program_key[0][8][15],
+          program_key[0][10][7]};
+        amount_base[0][2] = |{phase_key[0][4], phase_key[0][5], phase_key[0][6], phase_key[0][12],
+          phase_key[0][13], phase_key[0][14], program_key[0][0][7], program_key[0][0][15],
+          program_key[0][1][7], program_key[0][2][7], program_key[0][3][7], program_key[0][4][7],
+          program_key[0][4][15], program_key[0][6][7], program_key[0][7][7], program_key[0][8][15],
+          program_key[0][10][7]};
+        amount_base[0][3] = |{phase_key[0][5], phase_key[0][6], phase_key[0][13], phase_key[0][14],
+          program_key[0][0][7], program_key[0][0][15], program_key[0][1][7], program_key[0][2][7],
+          program_key[0][3][7], program_key[0][4][7], program_key[0][4][15], program_key[0][6][7],
+          program_key[0][7][7], program_key[0][8][15], program_key[0][10][7]};
+        amount_base[0][4] = |{phase_key[0][3], phase_key[0][4], phase_key[0][5], phase_key[0][6],
+          phase_key[0][12], phase_key[0][13], phase_key[0][14], program_key[0][0][7],
+          program_key[0][0][15], program_key[0][1][7], program_key[0][2][7], program_key[0][4][7],
+          program_key[0][4][15], program_key[0][7][7]};
+        amount_base[0][5] = phase_key[0][11];
+        amount_base[1][0] = |{phase_key[1][0], phase_key[1][1], phase_key[1][2], phase_key[1][3],
+          program_key[1][2][4], program_key[1][9][4], program_key[1][10][4]};
+        amount_base[1][1] = |{phase_key[1][0], phase_key[1][1], phase_key[1][2], phase_key[1][3],
+          program_key[1][2][4], program_key[1][6][4], program_key[1][9][4], program_key[1][10][4]};
+        amount_base[1][2] = |{phase_key[1][0], phase_key[1][1], phase_key[1][2], phase_key[1][3],
+          program_key[1][2][4], program_key[1][6][4], program_key[1][9][4], program_key[1][10][4]};
+        amount_base[1][3] = |{phase_key[1][0], program_key[1][2][4], program_key[1][6][4],
+          program_key[1][9][4], program_key[1][10][4]};
+        amount_base[1][4] = |{phase_key[1][1], phase_key[1][2], phase_key[1][3], program_key[1][2][4],
+          program_key[1][6][4]};
+        amount_base[1][5] = |{phase_key[1][8], phase_key[1][12]};
+        amount_base[2][0] = |{phase_key[2][1], phase_key[2][3], phase_key[2][4], phase_key[2][10],
+          phase_key[2][12], program_key[2][1][2], program_key[2][1][11], program_key[2][1][13],
+          program_key[2][2][2], program_key[2][3][13], program_key[2][4][2], program_key[2][7][2],
+          program_key[2][8][13], program_key[2][8][14], program_key[2][9][13], program_key[2][10][2],
+          program_key[2][10][11], program_key[2][10][13]};
+        amount_base[2][1] = |{phase_key[2][0], phase_key[2][1], phase_key[2][3], phase_key[2][4],
+          phase_key[2][10], phase_key[2][12], phase_key[2][15], program_key[2][0][2],
+          program_key[2][0][11], program_key[2][0][13], program_key[2][0][14], program_key[2][1][2],
+          program_key[2][1][13], program_key[2][1][14], program_key[2][2][13], program_key[2][2][14],
+          program_key[2][3][13], program_key[2][3][14], program_key[2][4][11], program_key[2][4][13],
+          program_key[2][5][11], program_key[2][6][13], program_key[2][7][11], program_key[2][7][13],
+          program_key[2][8][13], program_key[2][8][14], program_key[2][9][13], program_key[2][10][2],
+          program_key[2][10][11], program_key[2][10][13]};
+        amount_base[2][2] = |{phase_key[2][0], phase_key[2][1], phase_key[2][3], phase_key[2][4],
+          phase_key[2][10], phase_key[2][12], phase_key[2][15], program_key[2][0][2],
+          program_key[2][0][11], program_key[2][0][13], program_key[2][0][14], program_key[2][1][2],
+          program_key[2][1][11], program_key[2][1][13], program_key[2][1][14], program_key[2][2][2],
+          program_key[2][2][13], program_key[2][2][14], program_key[2][3][13], program_key[2][3][14],
+          program_key[2][4][2], program_key[2][4][11], program_key[2][4][13], program_key[2][5][11],
+          program_key[2][6][13], program_key[2][7][2], program_key[2][7][11], program_key[2][7][13],
+          program_key[2][8][13], program_key[2][8][14], program_key[2][9][13], program_key[2][10][2],
+          program_key[2][10][11], program_key[2][10][13]};
+        amount_base[2][3] = |{phase_key[2][0], phase_key[2][15], program_key[2][0][2],
+          program_key[2][0][11], program_key[2][0][13], program_key[2][0][14], program_key[2][1][2],
+          program_key[2][1][11], program_key[2][1][13], program_key[2][1][14], program_key[2][2][2],
+          program_key[2][2][13], program_key[2][2][14], program_key[2][3][13], program_key[2][3][14],
+          program_key[2][4][2], program_key[2][4][11], program_key[2][4][13], program_key[2][5][11],
+          program_key[2][6][13], program_key[2][7][2], program_key[2][7][11], program_key[2][7][13],
+          program_key[2][8][13], program_key[2][8][14], program_key[2][9][13], program_key[2][10][2],
+          program_key[2][10][11], program_key[2][10][13]};
+        amount_base[2][4] = |{phase_key[2][0], phase_key[2][1], phase_key[2][3], phase_key[2][4],
+          phase_key[2][10], phase_key[2][12], phase_key[2][15], program_key[2][0][2],
+          program_key[2][0][11], program_key[2][0][13], program_key[2][0][14], program_key[2][1][11],
+          program_key[2][1][13], program_key[2][1][14], program_key[2][2][2], program_key[2][2][13],
+          program_key[2][2][14], program_key[2][3][13], program_key[2][3][14], program_key[2][4][2],
+          program_key[2][4][11], program_key[2][4][13], program_key[2][5][11], program_key[2][6][13],
+          program_key[2][7][2], program_key[2][7][11], program_key[2][7][13]};
+        amount_base[2][5] = |{phase_key[2][8], phase_key[2][9]};
+        window_base[0][0] = |{phase_key[0][5], phase_key[0][11], phase_key[0][13], phase_key[0][14],
+          program_key[0][0][15], program_key[0][1][7], program_key[0][4][15], program_key[0][7][7]};
+        window_base[0][1] = |{phase_key[0][3], phase_key[0][5], phase_key[0][6], phase_key[0][13],
+          phase_key[0][14], program_key[0][0][7], program_key[0][0][15], program_key[0][1][7],
+          program_key[0][2][7], program_key[0][4][7], program_key[0][4][15], program_key[0][7][7]};
+        window_base[0][2] = |{phase_key[0][5], phase_key[0][6], phase_key[0][13], phase_key[0][14],
+          program_key[0][0][7], program_key[0][0][15], program_key[0][1][7], program_key[0][2][7],
+          program_key[0][4][7], program_key[0][4][15], program_key[0][7][7]};
+        window_base[0][3] = |{phase_key[0][4], phase_key[0][5], phase_key[0][6], phase_key[0][12],
+          phase_key[0][13], phase_key[0][14], program_key[0][0][7], program_key[0][0][15],
+          program_key[0][1][7], program_key[0][2][7], program_key[0][4][7], program_key[0][4][15],
+          program_key[0][7][7]};
+        window_base[0][4] = |{phase_key[0][3], phase_key[0][4], phase_key[0][5], phase_key[0][6],
+          phase_key[0][12], phase_key[0][13], phase_key[0][14], program_key[0][0][7],
+          program_key[0][0][15], program_key[0][1][7], program_key[0][2][7], program_key[0][3][7],
+          program_key[0][4][7], program_key[0][4][15], program_key[0][6][7], program_key[0][7][7],
+          program_key[0][8][15], program_key[0][10][7]};
+        window_base[0][5] = phase_key[0][11];
+        window_base[1][0] = |{phase_key[1][8], phase_key[1][12], program_key[1][6][4]};
+        window_base[1][1] = program_key[1][6][4];
+        window_base[1][2] = program_key[1][6][4];
+        window_base[1][3] = |{phase_key[1][1], phase_key[1][2], phase_key[1][3], program_key[1][6][4]};
+        window_base[1][4] = |{phase_key[1][0], phase_key[1][1], phase_key[1][2], phase_key[1][3],
+          program_key[1][6][4], program_key[1][9][4], program_key[1][10][4]};
+        window_base[1][5] = |{phase_key[1][8], phase_key[1][12], program_key[1][2][4]};
+        window_base[2][0] = |{phase_key[2][0], phase_key[2][8], phase_key[2][9], phase_key[2][15],
+          program_key[2][0][2], program_key[2][0][11], program_key[2][0][13], program_key[2][0][14],
+          program_key[2][1][14], program_key[2][2][13], program_key[2][2][14], program_key[2][3][14],
+          program_key[2][4][11], program_key[2][4][13], program_key[2][5][11], program_key[2][6][13],
+          program_key[2][7][11], program_key[2][7][13]};
+        window_base[2][1] = |{phase_key[2][0], phase_key[2][15], program_key[2][0][2],
+          program_key[2][0][11], program_key[2][0][13], program_key[2][0][14], program_key[2][1][11],
+          program_key[2][1][14], program_key[2][2][2], program_key[2][2][13], program_key[2][2][14],
+          program_key[2][3][14], program_key[2][4][2], program_key[2][4][11], program_key[2][4][13],
+          program_key[2][5][11], program_key[2][6][13], program_key[2][7][2], program_key[2][7][11],
+          program_key[2][7][13]};
+        window_base[2][2] = |{phase_key[2][0], phase_key[2][15], program_key[2][0][2],
+          program_key[2][0][11], program_key[2][0][13], program_key[2][0][14], program_key[2][1][11],
+          program_key[2][1][14], program_key[2][2][2], program_key[2][2][13], program_key[2][2][14],
+          program_key[2][3][14], program_key[2][4][2], program_key[2][4][11], program_key[2][4][13],
+          program_key[2][5][11], program_key[2][6][13], program_key[2][7][2], program_key[2][7][11],
+          program_key[2][7][13]};
+        window_base[2][3] = |{phase_key[2][0], phase_key[2][1], phase_key[2][3], phase_key[2][4],
+          phase_key[2][10], phase_key[2][12], phase_key[2][15], program_key[2][0][2],
+          program_key[2][0][11], program_key[2][0][13], program_key[2][0][14], program_key[2][1][11],
+          program_key[2][1][14], program_key[2][2][2], program_key[2][2][13], program_key[2][2][14],
+          program_key[2][3][14], program_key[2][4][2], program_key[2][4][11], program_key[2][4][13],
+          program_key[2][5][11], program_key[2][6][13], program_key[2][7][2], program_key[2][7][11],
+          program_key[2][7][13]};
+        window_base[2][4] = |{phase_key[2][0], phase_key[2][1], phase_key[2][3], phase_key[2][4],
+          phase_key[2][10], phase_key[2][12], phase_key[2][15], program_key[2][0][2],
+          program_key[2][0][11], program_key[2][0][13], program_key[2][0][14], program_key[2][1][2],
+          program_key[2][1][11], program_key[2][1][14], program_key[2][2][2], program_key[2][2][13],
+          program_key[2][2][14], program_key[2][3][14], program_key[2][4][2], program_key[2][4][11],
+          program_key[2][4][13], program_key[2][5][11], program_key[2][6][13], program_key[2][7][2],
+          program_key[2][7][11], program_key[2][7][13], program_key[2][8][13], program_key[2][8][14],
+          program_key[2][9][13], program_key[2][10][2], program_key[2][10][11], program_key[2][10][13]};
+        window_base[2][5] = |{phase_key[2][8], phase_key[2][9], program_key[2][1][13],
+          program_key[2][3][13]};
+        // a subtracted exponent is inverted here and its +1 is in the base
+        exponent_term[0] = {6{program_key[0][7][7]}} & ~exponent[DYN_E3][5:0] |
+          {6{phase_key[0][3]}} & exponent[DYN_EG_S1][5:0] |
+          {6{program_key[0][10][7]}} & exponent[DYN_ET][5:0];
+        exponent_term[1] = {6{program_key[1][2][4]}} & ~exponent[DYN_E1][5:0] |
+          {6{program_key[1][10][4]}} & exponent[DYN_ET][5:0];
+        exponent_term[2] =
+          {6{|{program_key[2][0][11], program_key[2][0][13], program_key[2][0][14]}}} & ~exponent[DYN_E0][5:0] |
+          {6{|{program_key[2][1][13], program_key[2][1][14]}}} & ~exponent[DYN_E1][5:0] |
+          {6{|{program_key[2][3][13], program_key[2][4][11], program_key[2][4][13]}}} & ~exponent[DYN_E2][5:0] |
+          {6{|{program_key[2][7][11], program_key[2][7][13]}}} & ~exponent[DYN_E3][5:0] |
+          {6{|{program_key[2][9][13], program_key[2][10][2], program_key[2][10][11], program_key[2][10][13]}}} & exponent[DYN_ET][5:0];
+        for (int lane = 0; lane < LANES; lane++) begin
+          amount[lane] = amount_base[lane] + exponent_term[lane];
+          for (int n = 0; n < 4; n++) begin
+            shift_select[lane][n] = (amount[lane][1:0] == 2'(n));
+            shift_select[lane][4 + n] = (amount[lane][3:2] == 2'(n));
+            shift_select[lane][8 + n] = (amount[lane][5:4] == 2'(n));
+          end
+        end
+      end
+
+      // The I and Q shifters of a lane take separate copies of the select lines.
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          shift_select_i <= '0;
+          shift_select_q <= '0;
+        end else begin
+          shift_select_i <= shift_select;
+          shift_select_q <= shift_select;
+        end
+      end
+
+      // TABLE
+      // Every table bit is a flop of its own. Synthesis would otherwise merge
+      // bits with the same keys, and a crossbar select would drive their loads too.
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select_a_0 <= '0;
+          select_a_1 <= '0;
+          select_a_2 <= '0;
+          select_b_0 <= '0;
+          select_b_1 <= '0;
+          select_b_2 <= '0;
+          select_c_0 <= '0;
+          select_c_1 <= '0;
+          select_c_2 <= '0;
           product_valid <= '0;
-          first <= '0;
-          inverse <= '0;
           conj_a <= '0;
           conj_b <= '0;
           negate <= '0;
-          addend_used <= '0;
           addend_shift <= '0;
           addend_negate <= '0;
           addend_conj <= '0;
-          extract_valid <= '0;
-          extract_shift <= '0;
-          extract_narrow <= '0;
-          extract_raw <= '0;
-        end else begin
-          product_valid <= '0;
           first <= '0;
           inverse <= '0;
-          addend_used <= '0;
-          extract_valid <= '0;
-          case (phase)
-            4'd0: begin
-              select_a[0] <= 6'd15;
-              select_b[0] <= 6'd18;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd7;
-              select_b[1] <= 6'd0;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd9;
-              select_b[2] <= 6'd0;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-            end
-            4'd1: begin
-              select_a[0] <= 6'd16;
-              select_b[0] <= 6'd19;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd7;
-              select_b[1] <= 6'd1;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b0;
-            end
-            4'd2: begin
-              select_a[0] <= 6'd17;
-              select_b[0] <= 6'd20;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd7;
-              select_b[1] <= 6'd2;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd10;
-              select_b[2] <= 6'd0;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-            end
-            4'd3: begin
-              select_a[0] <= 6'd5;
-              select_b[0] <= 6'd0;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b0;
-              select_a[2] <= 6'd10;
-              select_b[2] <= 6'd2;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-            end
-            4'd4: begin
-              select_a[0] <= 6'd7;
-              select_b[0] <= 6'd9;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b1;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 6'd3;
-              addend_shift[0] <= 2'd2;
-              addend_negate[0] <= 1'b0;
-              addend_conj[0] <= 1'b0;
-              select_a[1] <= 6'd0;
-              select_b[1] <= 6'd3;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd4;
-              select_b[2] <= 6'd3;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            4'd5: begin
-              select_a[0] <= 6'd22;
-              select_b[0] <= 6'd9;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd1;
-              select_b[1] <= 6'd4;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd5;
-              select_b[2] <= 6'd4;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            4'd6: begin
-              select_a[1] <= 6'd2;
-              select_b[1] <= 6'd5;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd6;
-              select_b[2] <= 6'd5;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            4'd7: begin
-              select_a[0] <= 6'd0;
-              select_b[0] <= 6'd2;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd3;
-              select_b[1] <= 6'd6;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd7;
-              select_b[2] <= 6'd6;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            4'd8: begin
-              select_a[0] <= 6'd1;
-              select_b[0] <= 6'd3;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd3;
-              select_b[1] <= 6'd3;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd3;
-              select_b[2] <= 6'd14;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            4'd9: begin
-              select_a[0] <= 6'd2;
-              select_b[0] <= 6'd4;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd4;
-              select_b[1] <= 6'd4;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd11;
-              select_b[2] <= 6'd1;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-            end
-            4'd10: begin
-              select_a[0] <= 6'd3;
-              select_b[0] <= 6'd5;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd5;
-              select_b[1] <= 6'd5;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            4'd11: begin
-              select_a[0] <= 6'd6;
-              select_b[0] <= 6'd1;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd6;
-              select_b[1] <= 6'd6;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd12;
-              select_b[2] <= 6'd2;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-            end
-            4'd12: begin
-              select_a[0] <= 6'd20;
-              select_b[0] <= 6'd10;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b0;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 6'd4;
-              addend_shift[0] <= 2'd0;
-              addend_negate[0] <= 1'b1;
-              addend_conj[0] <= 1'b0;
-              select_a[1] <= 6'd8;
-              select_b[1] <= 6'd9;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            4'd13: begin
-              select_a[0] <= 6'd21;
-              select_b[0] <= 6'd10;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b0;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 6'd5;
-              addend_shift[0] <= 2'd0;
-              addend_negate[0] <= 1'b1;
-              addend_conj[0] <= 1'b0;
-              select_a[1] <= 6'd9;
-              select_b[1] <= 6'd10;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            4'd14: begin
-              select_a[1] <= 6'd10;
-              select_b[1] <= 6'd11;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd23;
-              select_b[2] <= 6'd10;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 6'd4;
-              addend_shift[2] <= 2'd0;
-              addend_negate[2] <= 1'b1;
-              addend_conj[2] <= 1'b0;
-            end
-            4'd15: begin
-              select_a[0] <= 6'd14;
-              select_b[0] <= 6'd17;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-              select_a[1] <= 6'd11;
-              select_b[1] <= 6'd12;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-              select_a[2] <= 6'd24;
-              select_b[2] <= 6'd10;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b0;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 6'd5;
-              addend_shift[2] <= 2'd0;
-              addend_negate[2] <= 1'b1;
-              addend_conj[2] <= 1'b0;
-            end
-            default: ;
-          endcase
-          if (run) case ({step, phase})
-            {6'd0, 4'd1}: begin
-              select_a[2] <= 6'd8;
-              select_b[2] <= 6'd9;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 6'd3;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b0;
-            end
-            {6'd0, 4'd6}: begin
-              select_a[0] <= 6'd10;
-              select_b[0] <= 6'd11;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd0, 4'd10}: begin
-              select_a[2] <= 6'd0;
-              select_b[2] <= 6'd11;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd0, 4'd12}: begin
-              select_a[2] <= 6'd1;
-              select_b[2] <= 6'd11;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd0, 4'd13}: begin
-              select_a[2] <= 6'd2;
-              select_b[2] <= 6'd11;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd0, 4'd14}: begin
-              select_a[0] <= 6'd8;
-              select_b[0] <= 6'd14;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd1, 4'd1}: begin
-              select_a[2] <= 6'd13;
-              select_b[2] <= 6'd7;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 6'd0;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b0;
-            end
-            {6'd1, 4'd6}: begin
-              select_a[0] <= 6'd4;
-              select_b[0] <= 6'd8;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b1;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 6'd2;
-              addend_shift[0] <= 2'd1;
-              addend_negate[0] <= 1'b0;
-              addend_conj[0] <= 1'b0;
-            end
-            {6'd1, 4'd10}: begin
-              select_a[2] <= 6'd15;
-              select_b[2] <= 6'd12;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd1, 4'd12}: begin
-              select_a[2] <= 6'd14;
-              select_b[2] <= 6'd7;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 6'd1;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b1;
-            end
-            {6'd1, 4'd13}: begin
-              select_a[2] <= 6'd19;
-              select_b[2] <= 6'd12;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd2, 4'd1}: begin
-              select_a[2] <= 6'd19;
-              select_b[2] <= 6'd12;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd2, 4'd3}: begin
-              select_a[1] <= 6'd14;
-              select_b[1] <= 6'd7;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b1;
-              negate[1] <= 1'b1;
-              addend_used[1] <= 1'b1;
-              select_c[1] <= 6'd0;
-              addend_shift[1] <= 2'd1;
-              addend_negate[1] <= 1'b0;
-              addend_conj[1] <= 1'b1;
-            end
-            {6'd2, 4'd6}: begin
-              select_a[0] <= 6'd13;
-              select_b[0] <= 6'd12;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd2, 4'd10}: begin
-              select_a[2] <= 6'd17;
-              select_b[2] <= 6'd15;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd2, 4'd12}: begin
-              select_a[2] <= 6'd19;
-              select_b[2] <= 6'd16;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd2, 4'd13}: begin
-              select_a[2] <= 6'd19;
-              select_b[2] <= 6'd17;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd2, 4'd14}: begin
-              select_a[0] <= 6'd11;
-              select_b[0] <= 6'd11;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b1;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 6'd0;
-              addend_shift[0] <= 2'd1;
-              addend_negate[0] <= 1'b0;
-              addend_conj[0] <= 1'b0;
-            end
-            {6'd3, 4'd6}: begin
-              select_a[0] <= 6'd13;
-              select_b[0] <= 6'd13;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b1;
-            end
-            {6'd3, 4'd10}: begin
-              select_a[2] <= 6'd14;
-              select_b[2] <= 6'd11;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 6'd2;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b1;
-            end
-            {6'd3, 4'd12}: begin
-              select_a[2] <= 6'd13;
-              select_b[2] <= 6'd13;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b1;
-              negate[2] <= 1'b1;
-            end
-            {6'd3, 4'd13}: begin
-              select_a[2] <= 6'd8;
-              select_b[2] <= 6'd9;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 6'd3;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b0;
-            end
-            {6'd4, 4'd1}: begin
-              select_a[2] <= 6'd15;
-              select_b[2] <= 6'd13;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd4, 4'd6}: begin
-              select_a[0] <= 6'd11;
-              select_b[0] <= 6'd13;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd4, 4'd10}: begin
-              select_a[2] <= 6'd18;
-              select_b[2] <= 6'd13;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd4, 4'd12}: begin
-              select_a[2] <= 6'd16;
-              select_b[2] <= 6'd13;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd4, 4'd13}: begin
-              select_a[2] <= 6'd14;
-              select_b[2] <= 6'd15;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd4, 4'd14}: begin
-              select_a[0] <= 6'd11;
-              select_b[0] <= 6'd16;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd5, 4'd1}: begin
-              select_a[2] <= 6'd13;
-              select_b[2] <= 6'd16;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd5, 4'd3}: begin
-              select_a[1] <= 6'd12;
-              select_b[1] <= 6'd13;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd5, 4'd6}: begin
-              select_a[0] <= 6'd9;
-              select_b[0] <= 6'd7;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b1;
-              addend_used[0] <= 1'b1;
-              select_c[0] <= 6'd1;
-              addend_shift[0] <= 2'd1;
-              addend_negate[0] <= 1'b0;
-              addend_conj[0] <= 1'b0;
-            end
-            {6'd5, 4'd10}: begin
-              select_a[2] <= 6'd17;
-              select_b[2] <= 6'd13;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd5, 4'd14}: begin
-              select_a[0] <= 6'd8;
-              select_b[0] <= 6'd6;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b1;
-            end
-            {6'd6, 4'd3}: begin
-              select_a[1] <= 6'd14;
-              select_b[1] <= 6'd8;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b0;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd6, 4'd6}: begin
-              select_a[0] <= 6'd11;
-              select_b[0] <= 6'd11;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b1;
-              negate[0] <= 1'b1;
-            end
-            {6'd6, 4'd12}: begin
-              select_a[2] <= 6'd8;
-              select_b[2] <= 6'd9;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-              addend_used[2] <= 1'b1;
-              select_c[2] <= 6'd3;
-              addend_shift[2] <= 2'd1;
-              addend_negate[2] <= 1'b0;
-              addend_conj[2] <= 1'b0;
-            end
-            {6'd7, 4'd1}: begin
-              select_a[2] <= 6'd15;
-              select_b[2] <= 6'd11;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd7, 4'd6}: begin
-              select_a[0] <= 6'd9;
-              select_b[0] <= 6'd11;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b0;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b1;
-            end
-            {6'd7, 4'd10}: begin
-              select_a[2] <= 6'd13;
-              select_b[2] <= 6'd11;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd7, 4'd12}: begin
-              select_a[2] <= 6'd16;
-              select_b[2] <= 6'd11;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b0;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b1;
-            end
-            {6'd7, 4'd13}: begin
-              select_a[2] <= 6'd20;
-              select_b[2] <= 6'd15;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd7, 4'd14}: begin
-              select_a[0] <= 6'd19;
-              select_b[0] <= 6'd15;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd8, 4'd1}: begin
-              select_a[2] <= 6'd21;
-              select_b[2] <= 6'd16;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd8, 4'd3}: begin
-              select_a[1] <= 6'd15;
-              select_b[1] <= 6'd14;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd8, 4'd6}: begin
-              select_a[0] <= 6'd12;
-              select_b[0] <= 6'd12;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd8, 4'd10}: begin
-              select_a[2] <= 6'd19;
-              select_b[2] <= 6'd13;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd8, 4'd12}: begin
-              select_a[2] <= 6'd14;
-              select_b[2] <= 6'd8;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd8, 4'd13}: begin
-              select_a[2] <= 6'd22;
-              select_b[2] <= 6'd19;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd8, 4'd14}: begin
-              select_a[0] <= 6'd11;
-              select_b[0] <= 6'd11;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd9, 4'd3}: begin
-              select_a[1] <= 6'd12;
-              select_b[1] <= 6'd7;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd9, 4'd6}: begin
-              select_a[0] <= 6'd18;
-              select_b[0] <= 6'd15;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd9, 4'd10}: begin
-              select_a[2] <= 6'd19;
-              select_b[2] <= 6'd18;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd9, 4'd12}: begin
-              select_a[2] <= 6'd14;
-              select_b[2] <= 6'd7;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd9, 4'd13}: begin
-              select_a[2] <= 6'd18;
-              select_b[2] <= 6'd18;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd9, 4'd14}: begin
-              select_a[0] <= 6'd13;
-              select_b[0] <= 6'd12;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd10, 4'd1}: begin
-              select_a[2] <= 6'd17;
-              select_b[2] <= 6'd7;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd10, 4'd3}: begin
-              select_a[1] <= 6'd13;
-              select_b[1] <= 6'd15;
-              product_valid[1] <= 1'b1;
-              conj_a[1] <= 1'b1;
-              conj_b[1] <= 1'b0;
-              negate[1] <= 1'b0;
-            end
-            {6'd10, 4'd6}: begin
-              select_a[0] <= 6'd9;
-              select_b[0] <= 6'd11;
-              product_valid[0] <= 1'b1;
-              conj_a[0] <= 1'b1;
-              conj_b[0] <= 1'b0;
-              negate[0] <= 1'b0;
-            end
-            {6'd10, 4'd10}: begin
-              select_a[2] <= 6'd17;
-              select_b[2] <= 6'd19;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            {6'd10, 4'd12}: begin
-              select_a[2] <= 6'd13;
-              select_b[2] <= 6'd19;
-              product_valid[2] <= 1'b1;
-              conj_a[2] <= 1'b1;
-              conj_b[2] <= 1'b0;
-              negate[2] <= 1'b0;
-            end
-            default: ;
-          endcase
-          case (phase)
-            4'd0: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-            end
-            4'd1: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-            end
-            4'd2: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-            end
-            4'd3: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-            end
-            4'd4: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-            end
-            4'd5: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-            end
-            4'd6: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b0;
-            end
-            4'd7: begin
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b0;
-            end
-            4'd8: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b0;
-            end
-            4'd9: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-            end
-            4'd10: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-            end
-            4'd11: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-            end
-            4'd12: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-            end
-            4'd13: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b0;
-            end
-            4'd14: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b0;
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-            end
-            4'd15: begin
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b0;
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b0;
-            end
-            default: ;
-          endcase
-          if (run) case ({step, phase})
-            {6'd0, 4'd2}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd0, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd0, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd0, 4'd13}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd0, 4'd14}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd0, 4'd15}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd1, 4'd2}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd1, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd1, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd1, 4'd13}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd1, 4'd14}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd2, 4'd2}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd2, 4'd4}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd2, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd2, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd2, 4'd13}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd2, 4'd14}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd2, 4'd15}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd3, 4'd7}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd3, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd3, 4'd13}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd3, 4'd14}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd4, 4'd2}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd4, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd4, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd4, 4'd13}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd4, 4'd14}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd4, 4'd15}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd5, 4'd2}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd5, 4'd4}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd5, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd5, 4'd11}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd5, 4'd15}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd6, 4'd4}: begin
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b1;
-            end
-            {6'd6, 4'd7}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd6, 4'd13}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd7, 4'd2}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd7, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd7, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd7, 4'd13}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd7, 4'd14}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd7, 4'd15}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd8, 4'd2}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd8, 4'd4}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd8, 4'd7}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd8, 4'd11}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd8, 4'd13}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd8, 4'd14}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd8, 4'd15}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd9, 4'd4}: begin
-              first[1] <= 1'b0;
-              inverse[1] <= 1'b1;
-            end
-            {6'd9, 4'd7}: begin
-              first[0] <= 1'b1;
-              inverse[0] <= 1'b1;
-            end
-            {6'd9, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd9, 4'd13}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd9, 4'd14}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd9, 4'd15}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd10, 4'd2}: begin
-              first[2] <= 1'b0;
-              inverse[2] <= 1'b1;
-            end
-            {6'd10, 4'd4}: begin
-              first[1] <= 1'b1;
-              inverse[1] <= 1'b1;
-            end
-            {6'd10, 4'd7}: begin
-              first[0] <= 1'b0;
-              inverse[0] <= 1'b1;
-            end
-            {6'd10, 4'd11}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            {6'd10, 4'd13}: begin
-              first[2] <= 1'b1;
-              inverse[2] <= 1'b1;
-            end
-            default: ;
-          endcase
-          case (phase)
-            4'd0: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd6;
-            end
-            4'd1: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd0);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 6'd3;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd7;
-            end
-            4'd2: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd8);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 6'd0;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd8);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 6'd0;
-            end
-            4'd3: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd8);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 6'd1;
-            end
-            4'd4: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd2 + $signed(exponent[DYN_EG_S1]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd18;
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd8);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 6'd2;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd8);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 6'd1;
-            end
-            4'd5: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd8);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b1;
-              target[0] <= 6'd1;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd8);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 6'd2;
-            end
-            4'd6: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd15;
-            end
-            4'd7: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd0;
-            end
-            4'd9: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd17);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 6'd8;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd17);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd29;
-            end
-            4'd10: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd17);
-              extract_narrow[2] <= 1'b1;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd35;
-            end
-            4'd11: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd8);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 6'd3;
-            end
-            4'd12: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd17);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd16;
-            end
-            4'd13: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd8);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b1;
-              target[0] <= 6'd2;
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd17);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 6'd9;
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd8);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 6'd4;
-            end
-            4'd14: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd5;
-            end
-            4'd15: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd6;
-            end
-            default: ;
-          endcase
-          if (run) case ({step, phase})
-            {6'd0, 4'd3}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd26;
-            end
-            {6'd0, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd11;
-            end
-            {6'd0, 4'd12}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd8;
-            end
-            {6'd0, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd9;
-            end
-            {6'd0, 4'd15}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E0]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd10;
-            end
-            {6'd1, 4'd0}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd12;
-            end
-            {6'd1, 4'd3}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 6'd5;
-            end
-            {6'd1, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd14;
-            end
-            {6'd1, 4'd12}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd20;
-            end
-            {6'd1, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15 - $signed(exponent[DYN_E1]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd12;
-            end
-            {6'd1, 4'd15}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E1]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd30;
-            end
-            {6'd2, 4'd3}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd11;
-            end
-            {6'd2, 4'd5}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd15 - $signed(exponent[DYN_E1]));
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 6'd4;
-            end
-            {6'd2, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd7;
-            end
-            {6'd2, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd23;
-            end
-            {6'd2, 4'd15}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd24;
-            end
-            {6'd3, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b1;
-              target[0] <= 6'd3;
-            end
-            {6'd3, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15 - $signed(exponent[DYN_E2]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd13;
-            end
-            {6'd3, 4'd15}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd27;
-            end
-            {6'd4, 4'd3}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd21;
-            end
-            {6'd4, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd8;
-            end
-            {6'd4, 4'd12}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E2]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd31;
-            end
-            {6'd4, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E2]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd32;
-            end
-            {6'd5, 4'd0}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd15);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd13;
-            end
-            {6'd5, 4'd12}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd25;
-            end
-            {6'd6, 4'd5}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd15);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 6'd7;
-            end
-            {6'd6, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b1;
-              target[0] <= 6'd4;
-            end
-            {6'd6, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd15);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd28;
-            end
-            {6'd7, 4'd3}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd22;
-            end
-            {6'd7, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd17;
-            end
-            {6'd7, 4'd12}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd33;
-            end
-            {6'd7, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd14 - $signed(exponent[DYN_E3]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd34;
-            end
-            {6'd8, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 6'd14;
-            end
-            {6'd8, 4'd15}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0);
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b1;
-              target[2] <= 6'd19;
-            end
-            {6'd9, 4'd0}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0);
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b1;
-              target[0] <= 6'd10;
-            end
-            {6'd9, 4'd5}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd0);
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b1;
-              target[1] <= 6'd6;
-            end
-            {6'd9, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd15;
-            end
-            {6'd10, 4'd3}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd16;
-            end
-            {6'd10, 4'd5}: begin
-              extract_valid[1] <= 1'b1;
-              extract_shift[1] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[1] <= 1'b0;
-              extract_raw[1] <= 1'b0;
-              target[1] <= 6'd5;
-            end
-            {6'd10, 4'd8}: begin
-              extract_valid[0] <= 1'b1;
-              extract_shift[0] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[0] <= 1'b0;
-              extract_raw[0] <= 1'b0;
-              target[0] <= 6'd9;
-            end
-            {6'd10, 4'd12}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd17;
-            end
-            {6'd10, 4'd14}: begin
-              extract_valid[2] <= 1'b1;
-              extract_shift[2] <= 8'(8'sd0 + $signed(exponent[DYN_ET]));
-              extract_narrow[2] <= 1'b0;
-              extract_raw[2] <= 1'b0;
-              target[2] <= 6'd18;
-            end
-            default: ;
-          endcase
+          extract_narrow <= '0;
+          raw_write <= '0;
+          raw_round <= '0;
+          strobe <= '0;
+          extract_window <= '0;
+        end else begin
+          select_a_0[0] <= phase_key[0][6];
+          select_a_0[1] <= phase_key[0][7];
+          select_a_0[2] <= phase_key[0][8];
+          select_a_0[3] <= phase_key[0][9];
+          select_a_0[4] <= program_key[0][1][5];
+          select_a_0[5] <= phase_key[0][2];
+          select_a_0[6] <= phase_key[0][10];
+          select_a_0[7] <= phase_key[0][3];
+          select_a_0[8] <= |{program_key[0][0][13], program_key[0][5][13]};
+          select_a_0[9] <= |{program_key[0][5][5], program_key[0][7][5], program_key[0][10][5]};
+          select_a_0[10] <= program_key[0][0][5];
+          select_a_0[11] <= |{program_key[0][2][13], program_key[0][4][5], program_key[0][4][13],
+            program_key[0][6][5], program_key[0][8][13]};
+          select_a_0[12] <= program_key[0][8][5];
+          select_a_0[13] <= |{program_key[0][2][5], program_key[0][3][5], program_key[0][9][13]};
+          select_a_0[14] <= phase_key[0][14];
+          select_a_0[15] <= phase_key[0][15];
+          select_a_0[16] <= phase_key[0][0];
+          select_a_0[17] <= phase_key[0][1];
+          select_a_0[18] <= program_key[0][9][5];
+          select_a_0[19] <= program_key[0][7][13];
+          select_a_0[20] <= phase_key[0][11];
+          select_a_0[21] <= phase_key[0][12];
+          select_a_0[22] <= phase_key[0][4];
+          select_a_1[0] <= phase_key[1][3];
+          select_a_1[1] <= phase_key[1][4];
+          select_a_1[2] <= phase_key[1][5];
+          select_a_1[3] <= |{phase_key[1][6], phase_key[1][7]};
+          select_a_1[4] <= phase_key[1][8];
+          select_a_1[5] <= phase_key[1][9];
+          select_a_1[6] <= phase_key[1][10];
+          select_a_1[7] <= |{phase_key[1][0], phase_key[1][1], phase_key[1][15]};
+          select_a_1[8] <= phase_key[1][11];
+          select_a_1[9] <= phase_key[1][12];
+          select_a_1[10] <= phase_key[1][13];
+          select_a_1[11] <= phase_key[1][14];
+          select_a_1[12] <= |{program_key[1][5][2], program_key[1][9][2]};
+          select_a_1[13] <= program_key[1][10][2];
+          select_a_1[14] <= |{program_key[1][2][2], program_key[1][6][2]};
+          select_a_1[15] <= program_key[1][8][2];
+          select_a_2[0] <= program_key[2][0][9];
+          select_a_2[1] <= program_key[2][0][11];
+          select_a_2[2] <= program_key[2][0][12];
+          select_a_2[3] <= phase_key[2][7];
+          select_a_2[4] <= phase_key[2][3];
+          select_a_2[5] <= phase_key[2][4];
+          select_a_2[6] <= phase_key[2][5];
+          select_a_2[7] <= phase_key[2][6];
+          select_a_2[8] <= |{program_key[2][0][0], program_key[2][3][12], program_key[2][6][11]};
+          select_a_2[9] <= phase_key[2][15];
+          select_a_2[10] <= |{phase_key[2][1], phase_key[2][2]};
+          select_a_2[11] <= phase_key[2][8];
+          select_a_2[12] <= phase_key[2][10];
+          select_a_2[13] <= |{program_key[2][1][0], program_key[2][3][11], program_key[2][5][0],
+            program_key[2][7][9], program_key[2][10][11]};
+          select_a_2[14] <= |{program_key[2][1][11], program_key[2][3][9], program_key[2][4][12],
+            program_key[2][8][11], program_key[2][9][11]};
+          select_a_2[15] <= |{program_key[2][1][9], program_key[2][4][0], program_key[2][7][0]};
+          select_a_2[16] <= |{program_key[2][4][11], program_key[2][7][11]};
+          select_a_2[17] <= |{program_key[2][2][9], program_key[2][5][9], program_key[2][10][0],
+            program_key[2][10][9]};
+          select_a_2[18] <= |{program_key[2][4][9], program_key[2][9][12]};
+          select_a_2[19] <= |{program_key[2][1][12], program_key[2][2][0], program_key[2][2][11],
+            program_key[2][2][12], program_key[2][8][9], program_key[2][9][9]};
+          select_a_2[20] <= program_key[2][7][12];
+          select_a_2[21] <= program_key[2][8][0];
+          select_a_2[22] <= program_key[2][8][12];
+          select_a_2[23] <= phase_key[2][13];
+          select_a_2[24] <= phase_key[2][14];
+          select_b_0[0] <= phase_key[0][2];
+          select_b_0[1] <= phase_key[0][10];
+          select_b_0[2] <= phase_key[0][6];
+          select_b_0[3] <= phase_key[0][7];
+          select_b_0[4] <= phase_key[0][8];
+          select_b_0[5] <= phase_key[0][9];
+          select_b_0[6] <= program_key[0][5][13];
+          select_b_0[7] <= program_key[0][5][5];
+          select_b_0[8] <= program_key[0][1][5];
+          select_b_0[9] <= |{phase_key[0][3], phase_key[0][4]};
+          select_b_0[10] <= |{phase_key[0][11], phase_key[0][12]};
+          select_b_0[11] <= |{program_key[0][0][5], program_key[0][2][13], program_key[0][6][5],
+            program_key[0][7][5], program_key[0][8][13], program_key[0][10][5]};
+          select_b_0[12] <= |{program_key[0][2][5], program_key[0][8][5], program_key[0][9][13]};
+          select_b_0[13] <= |{program_key[0][3][5], program_key[0][4][5]};
+          select_b_0[14] <= program_key[0][0][13];
+          select_b_0[15] <= |{program_key[0][7][13], program_key[0][9][5]};
+          select_b_0[16] <= program_key[0][4][13];
+          select_b_0[17] <= phase_key[0][14];
+          select_b_0[18] <= phase_key[0][15];
+          select_b_0[19] <= phase_key[0][0];
+          select_b_0[20] <= phase_key[0][1];
+          select_b_1[0] <= phase_key[1][15];
+          select_b_1[1] <= phase_key[1][0];
+          select_b_1[2] <= phase_key[1][1];
+          select_b_1[3] <= |{phase_key[1][3], phase_key[1][7]};
+          select_b_1[4] <= |{phase_key[1][4], phase_key[1][8]};
+          select_b_1[5] <= |{phase_key[1][5], phase_key[1][9]};
+          select_b_1[6] <= |{phase_key[1][6], phase_key[1][10]};
+          select_b_1[7] <= |{program_key[1][2][2], program_key[1][9][2]};
+          select_b_1[8] <= program_key[1][6][2];
+          select_b_1[9] <= phase_key[1][11];
+          select_b_1[10] <= phase_key[1][12];
+          select_b_1[11] <= phase_key[1][13];
+          select_b_1[12] <= phase_key[1][14];
+          select_b_1[13] <= program_key[1][5][2];
+          select_b_1[14] <= program_key[1][8][2];
+          select_b_1[15] <= program_key[1][10][2];
+          select_b_2[0] <= |{phase_key[2][1], phase_key[2][15]};
+          select_b_2[1] <= phase_key[2][8];
+          select_b_2[2] <= |{phase_key[2][2], phase_key[2][10]};
+          select_b_2[3] <= phase_key[2][3];
+          select_b_2[4] <= phase_key[2][4];
+          select_b_2[5] <= phase_key[2][5];
+          select_b_2[6] <= phase_key[2][6];
+          select_b_2[7] <= |{program_key[2][1][0], program_key[2][1][11], program_key[2][9][11],
+            program_key[2][10][0]};
+          select_b_2[8] <= program_key[2][8][11];
+          select_b_2[9] <= |{program_key[2][0][0], program_key[2][3][12], program_key[2][6][11]};
+          select_b_2[10] <= |{phase_key[2][13], phase_key[2][14]};
+          select_b_2[11] <= |{program_key[2][0][9], program_key[2][0][11], program_key[2][0][12],
+            program_key[2][3][9], program_key[2][7][0], program_key[2][7][9], program_key[2][7][11]};
+          select_b_2[12] <= |{program_key[2][1][9], program_key[2][1][12], program_key[2][2][0]};
+          select_b_2[13] <= |{program_key[2][3][11], program_key[2][4][0], program_key[2][4][9],
+            program_key[2][4][11], program_key[2][5][9], program_key[2][8][9]};
+          select_b_2[14] <= phase_key[2][7];
+          select_b_2[15] <= |{program_key[2][2][9], program_key[2][4][12], program_key[2][7][12]};
+          select_b_2[16] <= |{program_key[2][2][11], program_key[2][5][0], program_key[2][8][0]};
+          select_b_2[17] <= program_key[2][2][12];
+          select_b_2[18] <= |{program_key[2][9][9], program_key[2][9][12]};
+          select_b_2[19] <= |{program_key[2][8][12], program_key[2][10][9], program_key[2][10][11]};
+          select_c_0[0] <= program_key[0][2][13];
+          select_c_0[1] <= program_key[0][5][5];
+          select_c_0[2] <= program_key[0][1][5];
+          select_c_0[3] <= phase_key[0][3];
+          select_c_0[4] <= phase_key[0][11];
+          select_c_0[5] <= phase_key[0][12];
+          select_c_1[0] <= program_key[1][2][2];
+          select_c_2[0] <= program_key[2][1][0];
+          select_c_2[1] <= program_key[2][1][11];
+          select_c_2[2] <= program_key[2][3][9];
+          select_c_2[3] <= |{program_key[2][0][0], program_key[2][3][12], program_key[2][6][11]};
+          select_c_2[4] <= phase_key[2][13];
+          select_c_2[5] <= phase_key[2][14];
+          product_valid[0] <= |{phase_key[0][0], phase_key[0][1], phase_key[0][2], phase_key[0][3],
+            phase_key[0][4], phase_key[0][6], phase_key[0][7], phase_key[0][8], phase_key[0][9],
+            phase_key[0][10], phase_key[0][11], phase_key[0][12], phase_key[0][14], phase_key[0][15],
+            program_key[0][0][5], program_key[0][0][13], program_key[0][1][5], program_key[0][2][5],
+            program_key[0][2][13], program_key[0][3][5], program_key[0][4][5], program_key[0][4][13],
+            program_key[0][5][5], program_key[0][5][13], program_key[0][6][5], program_key[0][7][5],
+            program_key[0][7][13], program_key[0][8][5], program_key[0][8][13], program_key[0][9][5],
+            program_key[0][9][13], program_key[0][10][5]};
+          product_valid[1] <= |{phase_key[1][0], phase_key[1][1], phase_key[1][3], phase_key[1][4],
+            phase_key[1][5], phase_key[1][6], phase_key[1][7], phase_key[1][8], phase_key[1][9],
+            phase_key[1][10], phase_key[1][11], phase_key[1][12], phase_key[1][13], phase_key[1][14],
+            phase_key[1][15], program_key[1][2][2], program_key[1][5][2], program_key[1][6][2],
+            program_key[1][8][2], program_key[1][9][2], program_key[1][10][2]};
+          product_valid[2] <= |{phase_key[2][1], phase_key[2][2], phase_key[2][3], phase_key[2][4],
+            phase_key[2][5], phase_key[2][6], phase_key[2][7], phase_key[2][8], phase_key[2][10],
+            phase_key[2][13], phase_key[2][14], phase_key[2][15], program_key[2][0][0],
+            program_key[2][0][9], program_key[2][0][11], program_key[2][0][12], program_key[2][1][0],
+            program_key[2][1][9], program_key[2][1][11], program_key[2][1][12], program_key[2][2][0],
+            program_key[2][2][9], program_key[2][2][11], program_key[2][2][12], program_key[2][3][9],
+            program_key[2][3][11], program_key[2][3][12], program_key[2][4][0], program_key[2][4][9],
+            program_key[2][4][11], program_key[2][4][12], program_key[2][5][0], program_key[2][5][9],
+            program_key[2][6][11], program_key[2][7][0], program_key[2][7][9], program_key[2][7][11],
+            program_key[2][7][12], program_key[2][8][0], program_key[2][8][9], program_key[2][8][11],
+            program_key[2][8][12], program_key[2][9][9], program_key[2][9][11], program_key[2][9][12],
+            program_key[2][10][0], program_key[2][10][9], program_key[2][10][11]};
+          conj_a[0] <= |{phase_key[0][0], phase_key[0][1], phase_key[0][6], phase_key[0][7],
+            phase_key[0][14], phase_key[0][15], program_key[0][7][13], program_key[0][8][5],
+            program_key[0][8][13], program_key[0][9][5], program_key[0][9][13], program_key[0][10][5]};
+          conj_a[1] <= |{phase_key[1][7], phase_key[1][8], phase_key[1][9], phase_key[1][11],
+            phase_key[1][12], phase_key[1][13], phase_key[1][14], program_key[1][8][2],
+            program_key[1][9][2], program_key[1][10][2]};
+          conj_a[2] <= |{phase_key[2][3], program_key[2][0][9], program_key[2][0][11],
+            program_key[2][0][12], program_key[2][7][12], program_key[2][8][0], program_key[2][8][9],
+            program_key[2][8][11], program_key[2][8][12], program_key[2][9][9], program_key[2][9][11],
+            program_key[2][9][12], program_key[2][10][0], program_key[2][10][9],
+            program_key[2][10][11]};
+          conj_b[0] <= |{phase_key[0][2], phase_key[0][10], phase_key[0][11], phase_key[0][12],
+            program_key[0][2][13], program_key[0][3][5], program_key[0][5][5], program_key[0][5][13],
+            program_key[0][6][5]};
+          conj_b[1] <= |{phase_key[1][0], phase_key[1][1], phase_key[1][15], program_key[1][2][2]};
+          conj_b[2] <= |{phase_key[2][1], phase_key[2][2], phase_key[2][8], phase_key[2][10],
+            phase_key[2][13], phase_key[2][14], phase_key[2][15], program_key[2][1][0],
+            program_key[2][1][11], program_key[2][3][9], program_key[2][3][11]};
+          negate[0] <= |{phase_key[0][3], program_key[0][1][5], program_key[0][2][13],
+            program_key[0][3][5], program_key[0][5][5], program_key[0][5][13], program_key[0][6][5],
+            program_key[0][7][5]};
+          negate[1] <= program_key[1][2][2];
+          negate[2] <= |{program_key[2][0][0], program_key[2][1][0], program_key[2][1][11],
+            program_key[2][1][12], program_key[2][3][9], program_key[2][3][11], program_key[2][3][12],
+            program_key[2][4][9], program_key[2][4][11], program_key[2][6][11], program_key[2][7][9],
+            program_key[2][7][11]};
+          addend_shift[0][0] <= |{phase_key[0][11], phase_key[0][12]};
+          addend_shift[0][1] <= |{program_key[0][1][5], program_key[0][2][13], program_key[0][5][5]};
+          addend_shift[0][2] <= phase_key[0][3];
+          addend_shift[1][0] <= 1'b0;
+          addend_shift[1][1] <= program_key[1][2][2];
+          addend_shift[1][2] <= 1'b0;
+          addend_shift[2][0] <= |{phase_key[2][13], phase_key[2][14]};
+          addend_shift[2][1] <= |{program_key[2][0][0], program_key[2][1][0], program_key[2][1][11],
+            program_key[2][3][9], program_key[2][3][12], program_key[2][6][11]};
+          addend_shift[2][2] <= 1'b0;
+          addend_negate[0] <= |{phase_key[0][11], phase_key[0][12]};
+          addend_negate[1] <= 1'b0;
+          addend_negate[2] <= |{phase_key[2][13], phase_key[2][14]};
+          addend_conj[0] <= 1'b0;
+          addend_conj[1] <= program_key[1][2][2];
+          addend_conj[2] <= |{program_key[2][1][11], program_key[2][3][9]};
+          first[0] <= |{phase_key[0][3], phase_key[0][4], phase_key[0][5], phase_key[0][7],
+            phase_key[0][11], phase_key[0][12], phase_key[0][13], phase_key[0][15],
+            program_key[0][0][6], program_key[0][0][14], program_key[0][1][6], program_key[0][2][6],
+            program_key[0][2][14], program_key[0][4][6], program_key[0][4][14], program_key[0][5][6],
+            program_key[0][7][6], program_key[0][7][14], program_key[0][9][6]};
+          first[1] <= |{phase_key[1][0], phase_key[1][1], phase_key[1][2], phase_key[1][4],
+            phase_key[1][8], phase_key[1][12], program_key[1][2][3], program_key[1][5][3],
+            program_key[1][8][3], program_key[1][10][3]};
+          first[2] <= |{phase_key[2][0], phase_key[2][2], phase_key[2][3], phase_key[2][4],
+            phase_key[2][8], phase_key[2][9], phase_key[2][11], phase_key[2][14], phase_key[2][15],
+            program_key[2][0][1], program_key[2][0][10], program_key[2][0][12], program_key[2][0][13],
+            program_key[2][1][1], program_key[2][1][10], program_key[2][1][12], program_key[2][1][13],
+            program_key[2][2][1], program_key[2][2][10], program_key[2][2][13], program_key[2][3][10],
+            program_key[2][3][13], program_key[2][4][1], program_key[2][4][10], program_key[2][4][12],
+            program_key[2][4][13], program_key[2][6][12], program_key[2][7][1], program_key[2][7][10],
+            program_key[2][7][12], program_key[2][7][13], program_key[2][8][13], program_key[2][9][10],
+            program_key[2][9][13], program_key[2][10][10], program_key[2][10][12]};
+          inverse[0] <= |{program_key[0][0][6], program_key[0][0][14], program_key[0][1][6],
+            program_key[0][2][6], program_key[0][2][14], program_key[0][3][6], program_key[0][4][6],
+            program_key[0][4][14], program_key[0][5][6], program_key[0][5][14], program_key[0][6][6],
+            program_key[0][7][6], program_key[0][7][14], program_key[0][8][6], program_key[0][8][14],
+            program_key[0][9][6], program_key[0][9][14], program_key[0][10][6]};
+          inverse[1] <= |{program_key[1][2][3], program_key[1][5][3], program_key[1][6][3],
+            program_key[1][8][3], program_key[1][9][3], program_key[1][10][3]};
+          inverse[2] <= |{program_key[2][0][1], program_key[2][0][10], program_key[2][0][12],
+            program_key[2][0][13], program_key[2][1][1], program_key[2][1][10], program_key[2][1][12],
+            program_key[2][1][13], program_key[2][2][1], program_key[2][2][10], program_key[2][2][12],
+            program_key[2][2][13], program_key[2][3][10], program_key[2][3][12], program_key[2][3][13],
+            program_key[2][4][1], program_key[2][4][10], program_key[2][4][12], program_key[2][4][13],
+            program_key[2][5][1], program_key[2][5][10], program_key[2][6][12], program_key[2][7][1],
+            program_key[2][7][10], program_key[2][7][12], program_key[2][7][13], program_key[2][8][1],
+            program_key[2][8][10], program_key[2][8][12], program_key[2][8][13], program_key[2][9][10],
+            program_key[2][9][12], program_key[2][9][13], program_key[2][10][1], program_key[2][10][10],
+            program_key[2][10][12]};
+          extract_narrow[0] <= 1'b0;
+          extract_narrow[1] <= 1'b0;
+          extract_narrow[2] <= phase_key[2][9];
+          raw_write[0] <= |{phase_key[0][4], phase_key[0][12], program_key[0][3][7],
+            program_key[0][6][7], program_key[0][8][15]};
+          raw_write[1] <= |{phase_key[1][0], phase_key[1][1], phase_key[1][2], phase_key[1][3],
+            program_key[1][9][4]};
+          raw_write[2] <= |{phase_key[2][1], phase_key[2][3], phase_key[2][4], phase_key[2][10],
+            phase_key[2][12], program_key[2][1][2], program_key[2][8][13], program_key[2][8][14]};
+          raw_round[0] <= |{phase_key[0][4], phase_key[0][12]};
+          raw_round[1] <= |{phase_key[1][1], phase_key[1][2], phase_key[1][3]};
+          raw_round[2] <= |{phase_key[2][1], phase_key[2][3], phase_key[2][4], phase_key[2][10],
+            phase_key[2][12]};
+          strobe[0] <= phase_key[0][6];
+          strobe[1] <= phase_key[1][1];
+          strobe[2] <= phase_key[2][1];
+          strobe[3] <= phase_key[1][2];
+          strobe[4] <= phase_key[1][3];
+          strobe[5] <= phase_key[2][3];
+          strobe[6] <= phase_key[0][4];
+          strobe[7] <= phase_key[2][4];
+          strobe[8] <= phase_key[2][10];
+          strobe[9] <= phase_key[0][12];
+          strobe[10] <= phase_key[2][12];
+          strobe[11] <= program_key[2][1][2];
+          strobe[12] <= program_key[0][3][7];
+          strobe[13] <= program_key[0][6][7];
+          strobe[14] <= phase_key[0][13];
+          strobe[15] <= phase_key[0][14];
+          strobe[16] <= phase_key[2][15];
+          strobe[17] <= phase_key[2][0];
+          strobe[18] <= phase_key[1][0];
+          strobe[19] <= program_key[2][0][11];
+          strobe[20] <= program_key[2][0][13];
+          strobe[21] <= program_key[0][2][7];
+          strobe[22] <= program_key[2][0][14];
+          strobe[23] <= program_key[2][2][2];
+          strobe[24] <= program_key[0][4][7];
+          strobe[25] <= program_key[1][2][4];
+          strobe[26] <= program_key[2][1][13];
+          strobe[27] <= program_key[2][3][13];
+          strobe[28] <= program_key[2][8][13];
+          strobe[29] <= program_key[0][10][7];
+          strobe[30] <= program_key[2][9][13];
+          strobe[31] <= program_key[1][10][4];
+          strobe[32] <= program_key[0][8][15];
+          strobe[33] <= program_key[2][10][2];
+          strobe[34] <= program_key[2][10][11];
+          strobe[35] <= program_key[1][9][4];
+          strobe[36] <= program_key[2][10][13];
+          strobe[37] <= program_key[2][8][14];
+          strobe[38] <= program_key[0][0][7];
+          strobe[39] <= program_key[2][1][11];
+          strobe[40] <= program_key[2][4][2];
+          strobe[41] <= program_key[2][7][2];
+          strobe[42] <= program_key[0][0][15];
+          strobe[43] <= program_key[2][2][13];
+          strobe[44] <= program_key[2][2][14];
+          strobe[45] <= program_key[2][5][11];
+          strobe[46] <= program_key[1][6][4];
+          strobe[47] <= program_key[0][4][15];
+          strobe[48] <= program_key[2][0][2];
+          strobe[49] <= program_key[0][1][7];
+          strobe[50] <= program_key[2][3][14];
+          strobe[51] <= program_key[2][6][13];
+          strobe[52] <= phase_key[0][5];
+          strobe[53] <= phase_key[1][8];
+          strobe[54] <= phase_key[2][8];
+          strobe[55] <= phase_key[0][11];
+          strobe[56] <= phase_key[1][12];
+          strobe[57] <= program_key[2][1][14];
+          strobe[58] <= program_key[2][4][11];
+          strobe[59] <= program_key[2][4][13];
+          strobe[60] <= program_key[0][7][7];
+          strobe[61] <= program_key[2][7][11];
+          strobe[62] <= program_key[2][7][13];
+          strobe[63] <= phase_key[2][9];
+          strobe[64] <= phase_key[0][3];
+          extract_window <= window_base + exponent_term;
         end
       end
 
-      // OPERAND SELECTION
-      always_comb begin
-        case (select_a[0])
-          6'd0: operand_a[0] = operand[SRC_BANK02_S0];
-          6'd1: operand_a[0] = operand[SRC_BANK12_S0];
-          6'd2: operand_a[0] = operand[SRC_BANK22_S0];
-          6'd3: operand_a[0] = operand[SRC_BANK23_S0];
-          6'd4: operand_a[0] = operand[SRC_DM0];
-          6'd5: operand_a[0] = operand[SRC_E1_S0];
-          6'd6: operand_a[0] = operand[SRC_E2_S0];
-          6'd7: operand_a[0] = operand[SRC_GM_S0];
-          6'd8: operand_a[0] = operand[SRC_L10];
-          6'd9: operand_a[0] = operand[SRC_L30];
-          6'd10: operand_a[0] = operand[SRC_RS0];
-          6'd11: operand_a[0] = operand[SRC_TQ0];
-          6'd12: operand_a[0] = operand[SRC_TQ1];
-          6'd13: operand_a[0] = operand[SRC_TQ2];
-          6'd14: operand_a[0] = operand[SRC_U0_S0];
-          6'd15: operand_a[0] = operand[SRC_U1_S0];
-          6'd16: operand_a[0] = operand[SRC_U2_S0];
-          6'd17: operand_a[0] = operand[SRC_U3_S0];
-          6'd18: operand_a[0] = operand[SRC_W10];
-          6'd19: operand_a[0] = operand[SRC_W11];
-          6'd20: operand_a[0] = operand[SRC_X0_S1];
-          6'd21: operand_a[0] = operand[SRC_X1_S1];
-          default: operand_a[0] = operand[SRC_ZN_S0];
-        endcase
-        case (select_b[0])
-          6'd0: operand_b[0] = operand[SRC_E2_S0];
-          6'd1: operand_b[0] = operand[SRC_E3_S0];
-          6'd2: operand_b[0] = operand[SRC_HC0_S0];
-          6'd3: operand_b[0] = operand[SRC_HC1_S0];
-          6'd4: operand_b[0] = operand[SRC_HC2_S0];
-          6'd5: operand_b[0] = operand[SRC_HC3_S0];
-          6'd6: operand_b[0] = operand[SRC_L10];
-          6'd7: operand_b[0] = operand[SRC_L30];
-          6'd8: operand_b[0] = operand[SRC_Q0];
-          6'd9: operand_b[0] = operand[SRC_R0_S0];
-          6'd10: operand_b[0] = operand[SRC_S_S0];
-          6'd11: operand_b[0] = operand[SRC_TQ0];
-          6'd12: operand_b[0] = operand[SRC_TQ1];
-          6'd13: operand_b[0] = operand[SRC_TQ2];
-          6'd14: operand_b[0] = operand[SRC_W00];
-          6'd15: operand_b[0] = operand[SRC_W11];
-          6'd16: operand_b[0] = operand[SRC_W22];
-          6'd17: operand_b[0] = operand[SRC_X0_S1];
-          6'd18: operand_b[0] = operand[SRC_X1_S1];
-          6'd19: operand_b[0] = operand[SRC_X2_S1];
-          default: operand_b[0] = operand[SRC_X3_S1];
-        endcase
-        case (select_c[0])
-          6'd0: addend[0] = operand[SRC_A22];
-          6'd1: addend[0] = operand[SRC_A33];
-          6'd2: addend[0] = operand[SRC_C_THREE];
-          6'd3: addend[0] = operand[SRC_C_TWO];
-          6'd4: addend[0] = operand[SRC_HA0_S1];
-          default: addend[0] = operand[SRC_HA1_S1];
-        endcase
-        if (!addend_used[0]) begin
-          addend[0] = '0;
-        end
-        case (select_a[1])
-          6'd0: operand_a[1] = operand[SRC_BANK00_S0];
-          6'd1: operand_a[1] = operand[SRC_BANK01_S0];
-          6'd2: operand_a[1] = operand[SRC_BANK02_S0];
-          6'd3: operand_a[1] = operand[SRC_BANK03_S0];
-          6'd4: operand_a[1] = operand[SRC_BANK13_S0];
-          6'd5: operand_a[1] = operand[SRC_BANK23_S0];
-          6'd6: operand_a[1] = operand[SRC_BANK33_S0];
-          6'd7: operand_a[1] = operand[SRC_E0_S0];
-          6'd8: operand_a[1] = operand[SRC_HC0_S0];
-          6'd9: operand_a[1] = operand[SRC_HC1_S0];
-          6'd10: operand_a[1] = operand[SRC_HC2_S0];
-          6'd11: operand_a[1] = operand[SRC_HC3_S0];
-          6'd12: operand_a[1] = operand[SRC_L10];
-          6'd13: operand_a[1] = operand[SRC_L30];
-          6'd14: operand_a[1] = operand[SRC_TQ0];
-          default: operand_a[1] = operand[SRC_W22];
-        endcase
-        case (select_b[1])
-          6'd0: operand_b[1] = operand[SRC_E0_S0];
-          6'd1: operand_b[1] = operand[SRC_E2_S0];
-          6'd2: operand_b[1] = operand[SRC_E3_S0];
-          6'd3: operand_b[1] = operand[SRC_HC0_S0];
-          6'd4: operand_b[1] = operand[SRC_HC1_S0];
-          6'd5: operand_b[1] = operand[SRC_HC2_S0];
-          6'd6: operand_b[1] = operand[SRC_HC3_S0];
-          6'd7: operand_b[1] = operand[SRC_L10];
-          6'd8: operand_b[1] = operand[SRC_TQ1];
-          6'd9: operand_b[1] = operand[SRC_U0_S0];
-          6'd10: operand_b[1] = operand[SRC_U1_S0];
-          6'd11: operand_b[1] = operand[SRC_U2_S0];
-          6'd12: operand_b[1] = operand[SRC_U3_S0];
-          6'd13: operand_b[1] = operand[SRC_W11];
-          6'd14: operand_b[1] = operand[SRC_W22];
-          default: operand_b[1] = operand[SRC_W33];
-        endcase
-        case (select_c[1])
-          default: addend[1] = operand[SRC_A12];
-        endcase
-        if (!addend_used[1]) begin
-          addend[1] = '0;
-        end
-        case (select_a[2])
-          6'd0: operand_a[2] = operand[SRC_A01];
-          6'd1: operand_a[2] = operand[SRC_A02];
-          6'd2: operand_a[2] = operand[SRC_A03];
-          6'd3: operand_a[2] = operand[SRC_A_S0];
-          6'd4: operand_a[2] = operand[SRC_BANK01_S0];
-          6'd5: operand_a[2] = operand[SRC_BANK11_S0];
-          6'd6: operand_a[2] = operand[SRC_BANK12_S0];
-          6'd7: operand_a[2] = operand[SRC_BANK13_S0];
-          6'd8: operand_a[2] = operand[SRC_DM0];
-          6'd9: operand_a[2] = operand[SRC_E0_S0];
-          6'd10: operand_a[2] = operand[SRC_E1_S0];
-          6'd11: operand_a[2] = operand[SRC_E2_S0];
-          6'd12: operand_a[2] = operand[SRC_E3_S0];
-          6'd13: operand_a[2] = operand[SRC_L10];
-          6'd14: operand_a[2] = operand[SRC_L30];
-          6'd15: operand_a[2] = operand[SRC_RS0];
-          6'd16: operand_a[2] = operand[SRC_S21];
-          6'd17: operand_a[2] = operand[SRC_TQ0];
-          6'd18: operand_a[2] = operand[SRC_TQ1];
-          6'd19: operand_a[2] = operand[SRC_TQ2];
-          6'd20: operand_a[2] = operand[SRC_W00];
-          6'd21: operand_a[2] = operand[SRC_W10];
-          6'd22: operand_a[2] = operand[SRC_W33];
-          6'd23: operand_a[2] = operand[SRC_X2_S1];
-          default: operand_a[2] = operand[SRC_X3_S2];
-        endcase
-        case (select_b[2])
-          6'd0: operand_b[2] = operand[SRC_E1_S0];
-          6'd1: operand_b[2] = operand[SRC_E2_S0];
-          6'd2: operand_b[2] = operand[SRC_E3_S0];
-          6'd3: operand_b[2] = operand[SRC_HC0_S0];
-          6'd4: operand_b[2] = operand[SRC_HC1_S0];
-          6'd5: operand_b[2] = operand[SRC_HC2_S0];
-          6'd6: operand_b[2] = operand[SRC_HC3_S0];
-          6'd7: operand_b[2] = operand[SRC_L10];
-          6'd8: operand_b[2] = operand[SRC_L30];
-          6'd9: operand_b[2] = operand[SRC_Q0];
-          6'd10: operand_b[2] = operand[SRC_S_S0];
-          6'd11: operand_b[2] = operand[SRC_TQ0];
-          6'd12: operand_b[2] = operand[SRC_TQ1];
-          6'd13: operand_b[2] = operand[SRC_TQ2];
-          6'd14: operand_b[2] = operand[SRC_T_S0];
-          6'd15: operand_b[2] = operand[SRC_W00];
-          6'd16: operand_b[2] = operand[SRC_W10];
-          6'd17: operand_b[2] = operand[SRC_W11];
-          6'd18: operand_b[2] = operand[SRC_W22];
-          default: operand_b[2] = operand[SRC_W33];
-        endcase
-        case (select_c[2])
-          6'd0: addend[2] = operand[SRC_A11];
-          6'd1: addend[2] = operand[SRC_A13];
-          6'd2: addend[2] = operand[SRC_A23];
-          6'd3: addend[2] = operand[SRC_C_THREE];
-          6'd4: addend[2] = operand[SRC_HA2_S1];
-          default: addend[2] = operand[SRC_HA3_S2];
-        endcase
-        if (!addend_used[2]) begin
-          addend[2] = '0;
-        end
-      end
-
-      // DESTINATIONS
       always_comb begin
         write = '0;
-        if (extract_valid[0]) begin
-          case (target[0])
-            6'd0: begin
-              write[DST_A_S1] = 1'b1;
-            end
-            6'd1: begin
-              write[DST_C12_S2] = 1'b1;
-            end
-            6'd2: begin
-              write[DST_C23_S2] = 1'b1;
-            end
-            6'd3: begin
-              write[DST_D2] = 1'b1;
-            end
-            6'd4: begin
-              write[DST_D3] = 1'b1;
-            end
-            6'd5: begin
-              write[DST_E0_S2] = 1'b1;
-            end
-            6'd6: begin
-              write[DST_E1_S2] = 1'b1;
-            end
-            6'd7: begin
-              write[DST_L21] = 1'b1;
-            end
-            6'd8: begin
-              write[DST_L32] = 1'b1;
-            end
-            6'd9: begin
-              write[DST_R01] = 1'b1;
-            end
-            6'd10: begin
-              write[DST_R11] = 1'b1;
-            end
-            6'd11: begin
-              write[DST_RM0] = 1'b1;
-            end
-            6'd12: begin
-              write[DST_S10] = 1'b1;
-            end
-            6'd13: begin
-              write[DST_S32] = 1'b1;
-            end
-            6'd14: begin
-              write[DST_TQ1] = 1'b1;
-            end
-            6'd15: begin
-              write[DST_T_S1] = 1'b1;
-            end
-            6'd16: begin
-              write[DST_U2_S0] = 1'b1;
-            end
-            6'd17: begin
-              write[DST_W30] = 1'b1;
-            end
-            6'd18: begin
-              write[DST_ZN_S1] = 1'b1;
-            end
-            default: ;
-          endcase
-        end
-        if (extract_valid[1]) begin
-          case (target[1])
-            6'd0: begin
-              write[DST_C00_S2] = 1'b1;
-            end
-            6'd1: begin
-              write[DST_C02_S2] = 1'b1;
-            end
-            6'd2: begin
-              write[DST_C03_S2] = 1'b1;
-            end
-            6'd3: begin
-              write[DST_G_S1] = 1'b1;
-            end
-            6'd4: begin
-              write[DST_N21] = 1'b1;
-            end
-            6'd5: begin
-              write[DST_R03] = 1'b1;
-            end
-            6'd6: begin
-              write[DST_R22] = 1'b1;
-            end
-            6'd7: begin
-              write[DST_S31] = 1'b1;
-            end
-            6'd8: begin
-              write[DST_U0_S0] = 1'b1;
-            end
-            6'd9: begin
-              write[DST_U3_S0] = 1'b1;
-            end
-            default: ;
-          endcase
-        end
-        if (extract_valid[2]) begin
-          case (target[2])
-            6'd0: begin
-              write[DST_C01_S2] = 1'b1;
-            end
-            6'd1: begin
-              write[DST_C11_S2] = 1'b1;
-            end
-            6'd2: begin
-              write[DST_C13_S2] = 1'b1;
-            end
-            6'd3: begin
-              write[DST_C22_S2] = 1'b1;
-            end
-            6'd4: begin
-              write[DST_C33_S2] = 1'b1;
-            end
-            6'd5: begin
-              write[DST_D1] = 1'b1;
-            end
-            6'd6: begin
-              write[DST_E2_S2] = 1'b1;
-            end
-            6'd7: begin
-              write[DST_E3_S2] = 1'b1;
-            end
-            6'd8: begin
-              write[DST_L10] = 1'b1;
-            end
-            6'd9: begin
-              write[DST_L20] = 1'b1;
-            end
-            6'd10: begin
-              write[DST_L30] = 1'b1;
-            end
-            6'd11: begin
-              write[DST_L31] = 1'b1;
-            end
-            6'd12: begin
-              write[DST_N31] = 1'b1;
-            end
-            6'd13: begin
-              write[DST_N32] = 1'b1;
-            end
-            6'd14: begin
-              write[DST_R00] = 1'b1;
-            end
-            6'd15: begin
-              write[DST_R02] = 1'b1;
-            end
-            6'd16: begin
-              write[DST_R12] = 1'b1;
-            end
-            6'd17: begin
-              write[DST_R13] = 1'b1;
-            end
-            6'd18: begin
-              write[DST_R23] = 1'b1;
-            end
-            6'd19: begin
-              write[DST_R33] = 1'b1;
-            end
-            6'd20: begin
-              write[DST_RM1] = 1'b1;
-            end
-            6'd21: begin
-              write[DST_RM2] = 1'b1;
-            end
-            6'd22: begin
-              write[DST_RM3] = 1'b1;
-            end
-            6'd23: begin
-              write[DST_S20] = 1'b1;
-            end
-            6'd24: begin
-              write[DST_S21] = 1'b1;
-            end
-            6'd25: begin
-              write[DST_S30] = 1'b1;
-            end
-            6'd26: begin
-              write[DST_TQ0] = 1'b1;
-            end
-            6'd27: begin
-              write[DST_TQ2] = 1'b1;
-            end
-            6'd28: begin
-              write[DST_TQ3] = 1'b1;
-            end
-            6'd29: begin
-              write[DST_U1_S0] = 1'b1;
-            end
-            6'd30: begin
-              write[DST_W10] = 1'b1;
-            end
-            6'd31: begin
-              write[DST_W20] = 1'b1;
-            end
-            6'd32: begin
-              write[DST_W21] = 1'b1;
-            end
-            6'd33: begin
-              write[DST_W31] = 1'b1;
-            end
-            6'd34: begin
-              write[DST_W32] = 1'b1;
-            end
-            6'd35: begin
-              write[DST_Y_S1] = 1'b1;
-            end
-            default: ;
-          endcase
-        end
+        write[DST_A_S1] = strobe[0];
+        write[DST_C00_S2] = strobe[1];
+        write[DST_C01_S2] = strobe[2];
+        write[DST_C02_S2] = strobe[3];
+        write[DST_C03_S2] = strobe[4];
+        write[DST_C11_S2] = strobe[5];
+        write[DST_C12_S2] = strobe[6];
+        write[DST_C13_S2] = strobe[7];
+        write[DST_C22_S2] = strobe[8];
+        write[DST_C23_S2] = strobe[9];
+        write[DST_C33_S2] = strobe[10];
+        write[DST_D1] = strobe[11];
+        write[DST_D2] = strobe[12];
+        write[DST_D3] = strobe[13];
+        write[DST_E0_S2] = strobe[14];
+        write[DST_E1_S2] = strobe[15];
+        write[DST_E2_S2] = strobe[16];
+        write[DST_E3_S2] = strobe[17];
+        write[DST_G_S1] = strobe[18];
+        write[DST_L10] = strobe[19];
+        write[DST_L20] = strobe[20];
+        write[DST_L21] = strobe[21];
+        write[DST_L30] = strobe[22];
+        write[DST_L31] = strobe[23];
+        write[DST_L32] = strobe[24];
+        write[DST_N21] = strobe[25];
+        write[DST_N31] = strobe[26];
+        write[DST_N32] = strobe[27];
+        write[DST_R00] = strobe[28];
+        write[DST_R01] = strobe[29];
+        write[DST_R02] = strobe[30];
+        write[DST_R03] = strobe[31];
+        write[DST_R11] = strobe[32];
+        write[DST_R12] = strobe[33];
+        write[DST_R13] = strobe[34];
+        write[DST_R22] = strobe[35];
+        write[DST_R23] = strobe[36];
+        write[DST_R33] = strobe[37];
+        write[DST_RM0] = strobe[38];
+        write[DST_RM1] = strobe[39];
+        write[DST_RM2] = strobe[40];
+        write[DST_RM3] = strobe[41];
+        write[DST_S10] = strobe[42];
+        write[DST_S20] = strobe[43];
+        write[DST_S21] = strobe[44];
+        write[DST_S30] = strobe[45];
+        write[DST_S31] = strobe[46];
+        write[DST_S32] = strobe[47];
+        write[DST_TQ0] = strobe[48];
+        write[DST_TQ1] = strobe[49];
+        write[DST_TQ2] = strobe[50];
+        write[DST_TQ3] = strobe[51];
+        write[DST_T_S1] = strobe[52];
+        write[DST_U0_S0] = strobe[53];
+        write[DST_U1_S0] = strobe[54];
+        write[DST_U2_S0] = strobe[55];
+        write[DST_U3_S0] = strobe[56];
+        write[DST_W10] = strobe[57];
+        write[DST_W20] = strobe[58];
+        write[DST_W21] = strobe[59];
+        write[DST_W30] = strobe[60];
+        write[DST_W31] = strobe[61];
+        write[DST_W32] = strobe[62];
+        write[DST_Y_S1] = strobe[63];
+        write[DST_ZN_S1] = strobe[64];
+      end
+
+      // OPERAND CROSSBAR
+      for (genvar k = 0; k < 32; k++) begin : g_bit
+        assign operand_a[0][k] = |(select_a_0 & {operand[SRC_ZN_S0][k], operand[SRC_X1_S1][k],
+            operand[SRC_X0_S1][k], operand[SRC_W11][k], operand[SRC_W10][k], operand[SRC_U3_S0][k],
+            operand[SRC_U2_S0][k], operand[SRC_U1_S0][k], operand[SRC_U0_S0][k], operand[SRC_TQ2][k],
+            operand[SRC_TQ1][k], operand[SRC_TQ0][k], operand[SRC_RS0][k], operand[SRC_L30][k],
+            operand[SRC_L10][k], operand[SRC_GM_S0][k], operand[SRC_E2_S0][k], operand[SRC_E1_S0][k],
+            operand[SRC_DM0][k], operand[SRC_BANK23_S0][k], operand[SRC_BANK22_S0][k],
+            operand[SRC_BANK12_S0][k], operand[SRC_BANK02_S0][k]});
+        assign operand_b[0][k] = |(select_b_0 & {operand[SRC_X3_S1][k], operand[SRC_X2_S1][k],
+            operand[SRC_X1_S1][k], operand[SRC_X0_S1][k], operand[SRC_W22][k], operand[SRC_W11][k],
+            operand[SRC_W00][k], operand[SRC_TQ2][k], operand[SRC_TQ1][k], operand[SRC_TQ0][k],
+            operand[SRC_S_S0][k], operand[SRC_R0_S0][k], operand[SRC_Q0][k], operand[SRC_L30][k],
+            operand[SRC_L10][k], operand[SRC_HC3_S0][k], operand[SRC_HC2_S0][k], operand[SRC_HC1_S0][k],
+            operand[SRC_HC0_S0][k], operand[SRC_E3_S0][k], operand[SRC_E2_S0][k]});
+        assign addend[0][k] = |(select_c_0 & {operand[SRC_HA1_S1][k], operand[SRC_HA0_S1][k],
+            operand[SRC_C_TWO][k], operand[SRC_C_THREE][k], operand[SRC_A33][k], operand[SRC_A22][k]});
+        assign operand_a[1][k] = |(select_a_1 & {operand[SRC_W22][k], operand[SRC_TQ0][k],
+            operand[SRC_L30][k], operand[SRC_L10][k], operand[SRC_HC3_S0][k], operand[SRC_HC2_S0][k],
+            operand[SRC_HC1_S0][k], operand[SRC_HC0_S0][k], operand[SRC_E0_S0][k],
+            operand[SRC_BANK33_S0][k], operand[SRC_BANK23_S0][k], operand[SRC_BANK13_S0][k],
+            operand[SRC_BANK03_S0][k], operand[SRC_BANK02_S0][k], operand[SRC_BANK01_S0][k],
+            operand[SRC_BANK00_S0][k]});
+        assign operand_b[1][k] = |(select_b_1 & {operand[SRC_W33][k], operand[SRC_W22][k],
+            operand[SRC_W11][k], operand[SRC_U3_S0][k], operand[SRC_U2_S0][k], operand[SRC_U1_S0][k],
+            operand[SRC_U0_S0][k], operand[SRC_TQ1][k], operand[SRC_L10][k], operand[SRC_HC3_S0][k],
+            operand[SRC_HC2_S0][k], operand[SRC_HC1_S0][k], operand[SRC_HC0_S0][k],
+            operand[SRC_E3_S0][k], operand[SRC_E2_S0][k], operand[SRC_E0_S0][k]});
+        assign addend[1][k] = |(select_c_1 & {operand[SRC_A12][k]});
+        assign operand_a[2][k] = |(select_a_2 & {operand[SRC_X3_S2][k], operand[SRC_X2_S1][k],
+            operand[SRC_W33][k], operand[SRC_W10][k], operand[SRC_W00][k], operand[SRC_TQ2][k],
+            operand[SRC_TQ1][k], operand[SRC_TQ0][k], operand[SRC_S21][k], operand[SRC_RS0][k],
+            operand[SRC_L30][k], operand[SRC_L10][k], operand[SRC_E3_S0][k], operand[SRC_E2_S0][k],
+            operand[SRC_E1_S0][k], operand[SRC_E0_S0][k], operand[SRC_DM0][k],
+            operand[SRC_BANK13_S0][k], operand[SRC_BANK12_S0][k], operand[SRC_BANK11_S0][k],
+            operand[SRC_BANK01_S0][k], operand[SRC_A_S0][k], operand[SRC_A03][k], operand[SRC_A02][k],
+            operand[SRC_A01][k]});
+        assign operand_b[2][k] = |(select_b_2 & {operand[SRC_W33][k], operand[SRC_W22][k],
+            operand[SRC_W11][k], operand[SRC_W10][k], operand[SRC_W00][k], operand[SRC_T_S0][k],
+            operand[SRC_TQ2][k], operand[SRC_TQ1][k], operand[SRC_TQ0][k], operand[SRC_S_S0][k],
+            operand[SRC_Q0][k], operand[SRC_L30][k], operand[SRC_L10][k], operand[SRC_HC3_S0][k],
+            operand[SRC_HC2_S0][k], operand[SRC_HC1_S0][k], operand[SRC_HC0_S0][k],
+            operand[SRC_E3_S0][k], operand[SRC_E2_S0][k], operand[SRC_E1_S0][k]});
+        assign addend[2][k] = |(select_c_2 & {operand[SRC_HA3_S2][k], operand[SRC_HA2_S1][k],
+            operand[SRC_C_THREE][k], operand[SRC_A23][k], operand[SRC_A13][k], operand[SRC_A11][k]});
       end
     end
   endgenerate

@@ -11,15 +11,17 @@ module mac_lane
   input  logic               conj_b,
   input  logic               negate,
   input  logic [31:0]        addend,
-  input  logic [1:0]         addend_shift,     // index into ADDEND_SHIFT
+  input  logic [2:0]         addend_shift,     // one-hot over ADDEND_SHIFT
   input  logic               addend_negate,
   input  logic               addend_conj,
   input  logic               first,            // accumulate cycle
-  input  logic               inverse,          // second accumulator
-  input  logic               extract_valid,    // extract cycle
-  input  logic signed [7:0]  extract_shift,
+  input  logic               inverse,          // product of the inverse program
+  input  logic [11:0]        shift_select_i,   // extract cycle
+  input  logic [11:0]        shift_select_q,
+  input  logic [5:0]         extract_window,
   input  logic               extract_narrow,
-  input  logic               extract_raw,
+  input  logic               raw_write,
+  input  logic               raw_round,
   output logic [31:0]        result,
   output logic signed [39:0] raw_i,
   output logic signed [39:0] raw_q
@@ -125,20 +127,12 @@ module mac_lane
   assign minus_addend_q = addend_negate ^ addend_conj;
 
   always_comb begin
-    case (addend_shift)
-      2'd0: begin
-        addend_i = 40'($signed(addend[31:16])) <<< ADDEND_SHIFT[0];
-        addend_q = 40'($signed(addend[15:0])) <<< ADDEND_SHIFT[0];
-      end
-      2'd1: begin
-        addend_i = 40'($signed(addend[31:16])) <<< ADDEND_SHIFT[1];
-        addend_q = 40'($signed(addend[15:0])) <<< ADDEND_SHIFT[1];
-      end
-      default: begin
-        addend_i = 40'($signed(addend[31:16])) <<< ADDEND_SHIFT[2];
-        addend_q = 40'($signed(addend[15:0])) <<< ADDEND_SHIFT[2];
-      end
-    endcase
+    addend_i = '0;
+    addend_q = '0;
+    for (int n = 0; n < 3; n++) begin
+      addend_i |= {40{addend_shift[n]}} & (40'($signed(addend[31:16])) <<< ADDEND_SHIFT[n]);
+      addend_q |= {40{addend_shift[n]}} & (40'($signed(addend[15:0])) <<< ADDEND_SHIFT[n]);
+    end
   end
 
   logic [5:0][39:0] product_rows_i;
@@ -160,19 +154,28 @@ module mac_lane
   end
 
   // ACCUMULATE
+  // The sum just formed always goes to latest, so the extract reads a register
+  // without a select. When the accumulation switches between the carrier and
+  // the inverse program, the other running sum is parked.
+  logic signed [39:0] latest_i, latest_q;
+  logic signed [39:0] parked_i, parked_q;
+  logic               latest_inverse;
+  logic               swap;
+  logic               keep_latest;
+  logic               keep_parked;
   logic signed [39:0] base_i, base_q;
-  logic signed [39:0] carrier_i, carrier_q;
-  logic signed [39:0] program_i, program_q;
   logic [39:0]        total_sum_i, total_sum_q;
   logic [79:0]        left_i, left_q;
   logic [79:0]        right_i, right_q;
   logic [79:0]        folded_i, folded_q;
   logic [79:0]        reduced_i, reduced_q;
   logic [79:0]        merged_i, merged_q;
-  logic               extract_inverse;
 
-  assign base_i = first ? 40'sd0 : inverse ? program_i : carrier_i;
-  assign base_q = first ? 40'sd0 : inverse ? program_q : carrier_q;
+  assign swap = inverse ^ latest_inverse;
+  assign keep_latest = ~first & ~swap;
+  assign keep_parked = ~first & swap;
+  assign base_i = ({40{keep_latest}} & latest_i) | ({40{keep_parked}} & parked_i);
+  assign base_q = ({40{keep_latest}} & latest_q) | ({40{keep_parked}} & parked_q);
 
   // the products' own rows first, so the accumulator joins at the last level
   assign left_i = compress(product_rows_i[0], product_rows_i[1], product_rows_i[2]);
@@ -190,19 +193,18 @@ module mac_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_i <= '0;
-      carrier_q <= '0;
-      program_i <= '0;
-      program_q <= '0;
-      extract_inverse <= 1'b0;
+      latest_i <= '0;
+      latest_q <= '0;
+      parked_i <= '0;
+      parked_q <= '0;
+      latest_inverse <= 1'b0;
     end else if (middle_valid) begin
-      extract_inverse <= inverse;
-      if (inverse) begin
-        program_i <= total_sum_i;
-        program_q <= total_sum_q;
-      end else begin
-        carrier_i <= total_sum_i;
-        carrier_q <= total_sum_q;
+      latest_i <= total_sum_i;
+      latest_q <= total_sum_q;
+      latest_inverse <= inverse;
+      if (swap) begin
+        parked_i <= latest_i;
+        parked_q <= latest_q;
       end
     end
   end
@@ -211,26 +213,35 @@ module mac_lane
   // The result is (v + 1) >> 1 with v = acc 2^(1 - shift), which rounds half
   // up for a right shift and is exact for a left shift. Only 19 bits of v are
   // formed; a value that needs more saturates by the sign of the sum.
-  logic signed [39:0] total_i, total_q;
-
-  assign total_i = extract_inverse ? program_i : carrier_i;
-  assign total_q = extract_inverse ? program_q : carrier_q;
-
-  logic [5:0]  window;          // lowest accumulator bit above the 18-bit field
   logic [38:0] keep_mask;
-
-  assign window = 6'(extract_shift + 8'sd16);
 
   always_comb begin
     for (int bit_index = 0; bit_index < 39; bit_index++) begin
-      keep_mask[bit_index] = (bit_index >= int'(window));
+      keep_mask[bit_index] = (bit_index >= int'(extract_window));
     end
   end
 
-  function automatic logic [18:0] extract_field(input logic signed [39:0] total, input logic signed [7:0] shift);
-    logic signed [55:0] padded;
-    padded = {total, 16'd0};
-    return 19'(padded >>> 6'(shift + 8'sd15));
+  // Bits shift + 15 up of {total, 16'd0}, sign-filled, in three levels of
+  // four-way selects on the one-hot groups of the shift amount.
+  function automatic logic [18:0] extract_field(input logic signed [39:0] total, input logic [11:0] select);
+    logic [81:0] extended;
+    logic [33:0] coarse;
+    logic [21:0] fine;
+    logic [18:0] field;
+    extended = {{26{total[39]}}, total, 16'd0};
+    coarse = '0;
+    fine = '0;
+    field = '0;
+    for (int n = 0; n < 4; n++) begin
+      coarse |= {34{select[8 + n]}} & extended[16 * n +: 34];
+    end
+    for (int n = 0; n < 4; n++) begin
+      fine |= {22{select[4 + n]}} & coarse[4 * n +: 22];
+    end
+    for (int n = 0; n < 4; n++) begin
+      field |= {19{select[n]}} & fine[n +: 19];
+    end
+    return field;
   endfunction
 
   // the increment of (v + 1) >> 1 is a kept prefix tree as well
@@ -254,28 +265,31 @@ module mac_lane
   logic [18:0] field_i, field_q;
   logic [18:0] incremented_i, incremented_q;
 
-  assign field_i = extract_field(total_i, extract_shift);
-  assign field_q = extract_field(total_q, extract_shift);
+  assign field_i = extract_field(latest_i, shift_select_i);
+  assign field_q = extract_field(latest_q, shift_select_q);
 
   lane_adder #(.WIDTH (19)) u_round_i (.left (field_i), .right ('0), .carry_in (1'b1), .sum (incremented_i));
   lane_adder #(.WIDTH (19)) u_round_q (.left (field_q), .right ('0), .carry_in (1'b1), .sum (incremented_q));
 
-  assign result = {extract_saturate(total_i, incremented_i, keep_mask, extract_narrow),
-                   extract_saturate(total_q, incremented_q, keep_mask, extract_narrow)};
+  assign result = {extract_saturate(latest_i, incremented_i, keep_mask, extract_narrow),
+                   extract_saturate(latest_q, incremented_q, keep_mask, extract_narrow)};
 
-  // raw results round by 0 or 8 bits
-  logic signed [39:0] raw_next_i, raw_next_q;
+  // RAW RESULTS
+  // rounded by 0 or 8 bits, ((acc >> 7) + 1) >> 1 for the latter
+  logic [33:0] raw_sum_i, raw_sum_q;
 
-  assign raw_next_i = extract_shift[3] ? 40'(((total_i >>> 7) + 40'sd1) >>> 1) : total_i;
-  assign raw_next_q = extract_shift[3] ? 40'(((total_q >>> 7) + 40'sd1) >>> 1) : total_q;
+  lane_adder #(.WIDTH (34)) u_raw_i (.left ({latest_i[39], latest_i[39:7]}), .right ('0), .carry_in (1'b1),
+                                     .sum (raw_sum_i));
+  lane_adder #(.WIDTH (34)) u_raw_q (.left ({latest_q[39], latest_q[39:7]}), .right ('0), .carry_in (1'b1),
+                                     .sum (raw_sum_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_i <= '0;
       raw_q <= '0;
-    end else if (extract_valid & extract_raw) begin
-      raw_i <= raw_next_i;
-      raw_q <= raw_next_q;
+    end else if (raw_write) begin
+      raw_i <= raw_round ? 40'($signed(raw_sum_i[33:1])) : latest_i;
+      raw_q <= raw_round ? 40'($signed(raw_sum_q[33:1])) : latest_q;
     end
   end
 
