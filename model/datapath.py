@@ -277,8 +277,9 @@ class Datapath:
                 least_squares = rotate(regs[f"x{b}"], -phase)
             else:
                 least_squares = stored[b]
+            # a PRS forms its residual against its own LS estimate, as it combines
             regs[f"hc{b}"] = least_squares if (combine >> b) & 1 else (0, 0)
-            regs[f"ha{b}"] = stored[b] if (active >> b) & 1 else (0, 0)
+            regs[f"ha{b}"] = least_squares if (active >> b) & 1 else (0, 0)
         exps = {}
         word = None
         sums = self.sums[subband % 2]
@@ -295,7 +296,7 @@ class Datapath:
                 regs["r0"] = (RECIPROCAL_SEED[(gm >> 8) & 63], 0)
             elif op.name.startswith("c") and op.name[1:].isdigit():
                 i, j = int(op.name[1]), int(op.name[2])
-                if not estimates_only and not erased:
+                if not estimates_only and not erased and not prs:
                     index = value_index(i, j)
                     sums[index[0]] += result[0]
                     if i != j:
@@ -326,7 +327,7 @@ class Datapath:
                 new[b] = (saturate(hi + round_shift(2 * ei, self.track_shift), 16),
                           saturate(hq + round_shift(2 * eq, self.track_shift), 16))
         self.estimates[k] = new
-        if k % 16 == 15 and not estimates_only:
+        if k % 16 == 15 and not estimates_only and not prs:
             self.average(subband)
         return word
 

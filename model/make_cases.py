@@ -298,6 +298,8 @@ def main():
     if prs_errors:
         sys.exit(f"unit_pipeline: combined PRS after a quarter turn fails on {len(prs_errors)} checks\n"
                  + "\n".join(prs_errors[:20]))
+    print(f"unit_pipeline: after a quarter turn the combined PRS equals p and the next symbol "
+          f"decodes on all {CARRIERS} carriers")
 
 
 if __name__ == "__main__":

@@ -31,39 +31,59 @@ module carrier_pipeline
   localparam int TRACK_STAGE = (WRITEBACK - 1) / II;
 
   // SLOT COUNTER
+  // advance, slot_open and slot_next are registered one cycle ahead of the
+  // phase they decode, because they reach every carrier register.
   logic [3:0] phase;
   logic       advance;
-
-  assign advance = (phase == 4'(II - 1));
-  assign slot_open = (phase == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
+      advance <= 1'b0;
+      slot_open <= 1'b1;
     end else begin
       phase <= advance ? 4'd0 : phase + 4'd1;
+      advance <= (phase == 4'(II - 2));
+      slot_open <= advance;
     end
   end
 
   // INTERVAL COUNT
-  // Modulo 12, so every carrier register with one to four copies can rotate on it.
-  logic [3:0] slot;
+  // Modulo 12, so every carrier register with one to four copies can rotate
+  // on it. The carrier registers decode their copy from slot_ahead, the count
+  // two cycles ahead, into flops of their own.
   logic [3:0] slot_next;
+  logic [3:0] slot_ahead;
 
-  assign slot_next = !advance ? slot : (slot == 4'd11) ? 4'd0 : slot + 4'd1;
+  assign slot_ahead = (phase != 4'(II - 2)) ? slot_next : (slot_next == 4'd11) ? 4'd0 : slot_next + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= '0;
+      slot_next <= '0;
     end else begin
-      slot <= slot_next;
+      slot_next <= slot_ahead;
     end
   end
 
   // CARRIER CONTEXT BY STAGE
+  // context_now marks phase 3, when the PRS phase and the bank of the new
+  // carrier are taken. It is registered a cycle ahead and kept, as are the
+  // other phase strobes, so no wide phase decode is shared between units.
+  logic context_now;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_now <= 1'b0;
+    end else begin
+      context_now <= (phase == 4'd2);
+    end
+  end
+
   logic [STAGES-1:0]       stage_valid;
   logic [STAGES-1:0]       stage_first;
   logic [STAGES-1:0][6:0]  stage_symbol;
+  logic [STAGES-1:0]       stage_prs;
   logic [STAGES-1:0][10:0] stage_carrier;
   logic [STAGES-1:0][3:0]  stage_active;
   logic [STAGES-1:0][3:0]  stage_estimate;
@@ -90,6 +110,7 @@ module carrier_pipeline
       stage_valid <= '0;
       stage_first <= '0;
       stage_symbol <= '0;
+      stage_prs <= '0;
       stage_carrier <= '0;
       stage_active <= '0;
       stage_estimate <= '0;
@@ -104,6 +125,7 @@ module carrier_pipeline
           stage_valid[st] <= stage_valid[st-1];
           stage_first[st] <= stage_first[st-1];
           stage_symbol[st] <= stage_symbol[st-1];
+          stage_prs[st] <= stage_prs[st-1];
           stage_carrier[st] <= stage_carrier[st-1];
           stage_active[st] <= stage_active[st-1];
           stage_estimate[st] <= stage_estimate[st-1];
@@ -119,17 +141,63 @@ module carrier_pipeline
         stage_valid[0] <= 1'b1;
         stage_first[0] <= estimates_only;
         stage_symbol[0] <= symbol_index;
+        stage_prs[0] <= (symbol_index == 7'd1);
         stage_carrier[0] <= carrier_index;
         stage_active[0] <= branch_active;
         stage_estimate[0] <= branch_estimate;
         stage_location[0] <= read_location;
       end
       // the bank of this subband decides which branches are combined
-      if (phase == 4'd3) begin
+      if (context_now) begin
         stage_phase[0] <= reference_phase;
         stage_combine[0] <= stage_active[0] & subband_mask;
         stage_erased[0] <= |(subband_mask & ~stage_active[0]);
         stage_scale[0] <= bank_scale[stage_carrier[0][4]];
+      end
+    end
+  end
+
+  // SUBBAND HALF BY STAGE
+  // Copies of stage_carrier[][4], one per bank value for the multiplexers in
+  // front of the lanes and one per covariance sum for its adder. Each copy
+  // is a kept block of its own, because synthesis merges identical flops,
+  // even within one block, into one that drives every multiplexer.
+  logic [9:0][STAGES-1:0]  bank_half;
+  logic [19:0][STAGES-1:0] sum_half_copy;
+  logic [STAGES-1:0][9:0]  stage_half;
+  logic [STAGES-1:0][19:0] sum_half;
+
+  for (genvar c = 0; c < 30; c++) begin : g_half
+    logic [STAGES-1:0] half;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half <= '0;
+      end else begin
+        if (advance) begin
+          half[STAGES-1:1] <= half[STAGES-2:0];
+        end
+        if (carrier_valid) begin
+          half[0] <= carrier_index[4];
+        end
+      end
+    end
+
+    if (c < 10) begin : g_bank
+      assign bank_half[c] = half;
+    end else begin : g_sum
+      assign sum_half_copy[c - 10] = half;
+    end
+  end
+
+  always_comb begin
+    for (int st = 0; st < STAGES; st++) begin
+      for (int c = 0; c < 10; c++) begin
+        stage_half[st][c] = bank_half[c][st];
+      end
+      for (int c = 0; c < 20; c++) begin
+        sum_half[st][c] = sum_half_copy[c][st];
       end
     end
   end
@@ -202,19 +270,19 @@ module carrier_pipeline
   ) u_estimator (
     .clk             (clk),
     .rst_n           (rst_n),
-    .slot            (slot),
-    .slot_next       (slot_next),
+    .slot_ahead      (slot_ahead),
     .phase           (phase),
     .carrier_valid   (carrier_valid),
     .carrier_i       (carrier_i),
     .carrier_q       (carrier_q),
     .read_estimate   (read_estimate),
     .combine         (stage_combine[0]),
-    .prs             (stage_symbol[0] == 7'd1),
+    .active          (stage_active[0]),
+    .prs             (stage_prs[0]),
     .prs_phase       (stage_phase[0]),
     .track_active    (stage_active[TRACK_STAGE]),
     .track_estimate  (stage_estimate[TRACK_STAGE]),
-    .track_prs       (stage_symbol[TRACK_STAGE] == 7'd1),
+    .track_prs       (stage_prs[TRACK_STAGE]),
     .track_hold      (stage_first[TRACK_STAGE] | stage_erased[TRACK_STAGE]),
     .track_phase     (stage_phase[TRACK_STAGE]),
     .cfg_track_shift (cfg_track_shift),
@@ -237,12 +305,10 @@ module carrier_pipeline
   logic [63:0]              load_data;
   logic [SOURCES-1:0][31:0] program_operand;
   logic [4:0][7:0]          program_exponent;
-  logic                     bank_write;
-  logic                     bank_half;
-  logic [2:0]               bank_word;
+  logic [1:0][4:0]          bank_select;
   logic [63:0]              bank_data;
 
-  assign inverse_start = (phase == 4'd3) & stage_valid[0] & (stage_carrier[0][3:0] == 4'd0);
+  assign inverse_start = context_now & stage_valid[0] & (stage_carrier[0][3:0] == 4'd0);
   assign inverse_subband = (stage_carrier[0][10:4] == 7'd95) ? 7'd0 : stage_carrier[0][10:4] + 7'd1;
 
   inverse_unit #(
@@ -269,9 +335,7 @@ module carrier_pipeline
     .raw_i         (raw_i),
     .operand       (program_operand),
     .exponent      (program_exponent),
-    .bank_write    (bank_write),
-    .bank_half     (bank_half),
-    .bank_word     (bank_word),
+    .bank_select   (bank_select),
     .bank_data     (bank_data),
     .bist          (bist),
     .bist_fail     (bist_fail[7])
@@ -288,8 +352,10 @@ module carrier_pipeline
     .phase         (phase),
     .stage_valid   (stage_valid),
     .stage_first   (stage_first),
+    .stage_prs     (stage_prs),
     .stage_erased  (stage_erased),
     .stage_carrier (stage_carrier),
+    .stage_half    (sum_half),
     .write         (write),
     .raw_i         (raw_i),
     .raw_q         (raw_q),
@@ -320,19 +386,18 @@ module carrier_pipeline
   ) u_combiner (
     .clk           (clk),
     .rst_n         (rst_n),
-    .slot          (slot),
-    .slot_next     (slot_next),
+    .slot_ahead    (slot_ahead),
     .phase         (phase),
-    .bank_write    (bank_write),
-    .bank_half     (bank_half),
-    .bank_word     (bank_word),
+    .bank_select   (bank_select),
     .bank_data     (bank_data),
     .bank_mask     (bank_mask),
     .bank_scale    (bank_scale),
     .stage_valid   (stage_valid),
     .stage_first   (stage_first),
     .stage_symbol  (stage_symbol),
+    .stage_prs     (stage_prs),
     .stage_carrier (stage_carrier),
+    .stage_half    (stage_half),
     .stage_erased  (stage_erased),
     .stage_scale   (stage_scale),
     .stage_phase   (stage_phase),

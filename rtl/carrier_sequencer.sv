@@ -41,6 +41,20 @@ module carrier_sequencer #(
   localparam logic [8:0]  HIGH_LEVEL = 9'(DROP_LEVEL);
   localparam logic [5:0]  OUTPUT_DEPTH = 6'(OUTPUT_FIFO_DEPTH);
 
+  // FIFO RESET AS DATA
+  // The logic reads a flop copy of core_fifo_rst_n, cleared with it and set
+  // one cycle after its release, so the synchroniser output drives only reset
+  // pins and no data path starts at it.
+  logic fifo_running;
+
+  always_ff @(posedge clk or negedge core_fifo_rst_n) begin
+    if (!core_fifo_rst_n) begin
+      fifo_running <= 1'b0;
+    end else begin
+      fifo_running <= 1'b1;
+    end
+  end
+
   // WORD FIELDS
   logic [3:0]      word_sos;
   logic [3:0]      word_prs;
@@ -131,13 +145,13 @@ module carrier_sequencer #(
   logic start_none;
   logic [3:0] fetch_read;
 
-  assign slot_take = slot_open & ~busy & room & core_fifo_rst_n;
+  assign slot_take = slot_open & ~busy & room & fifo_running;
   assign start_first = slot_take & symbol_start & all_held & (|participants);
   assign start_none = start_first & ~(|accepted);
   assign start_next = slot_take & ~symbol_start & ready_next;
 
   // A branch that is not reading in slots pulls one word at a time until it holds a carrier 0.
-  assign fetch_read = {4{core_fifo_rst_n}}
+  assign fetch_read = {4{fifo_running}}
                     & ~held
                     & ~fetch_wait
                     & ~fetch_check
@@ -310,7 +324,7 @@ module carrier_sequencer #(
     held_next = held_next & cfg_branch_enable;
 
     // emptied buffers
-    if (!core_fifo_rst_n) begin
+    if (!fifo_running) begin
       startup_next = 1'b1;
       carrier_next = '0;
       first_prs_next = 1'b0;
@@ -362,8 +376,8 @@ module carrier_sequencer #(
       fetch_wait <= '0;
       fetch_check <= '0;
     end else begin
-      fetch_wait <= fetch_read & {4{core_fifo_rst_n}};
-      fetch_check <= fetch_wait & {4{core_fifo_rst_n}};
+      fetch_wait <= fetch_read & {4{fifo_running}};
+      fetch_check <= fetch_wait & {4{fifo_running}};
     end
   end
 
@@ -382,8 +396,8 @@ module carrier_sequencer #(
       stage_estimates_only <= 1'b0;
       stage_quiet <= 1'b0;
     end else begin
-      issue_wait <= (start_next | (start_first & ~start_none)) & core_fifo_rst_n;
-      issue_check <= issue_wait & core_fifo_rst_n;
+      issue_wait <= (start_next | (start_first & ~start_none)) & fifo_running;
+      issue_check <= issue_wait & fifo_running;
       if (start_next | (start_first & ~start_none)) begin
         stage_first <= start_first;
         stage_read <= start_next ? active : 4'b0000;

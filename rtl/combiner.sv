@@ -7,19 +7,18 @@ module combiner
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic [3:0]                   slot,
-  input  logic [3:0]                   slot_next,
+  input  logic [3:0]                   slot_ahead,       // interval count two cycles ahead
   input  logic [3:0]                   phase,
-  input  logic                         bank_write,       // inverse of one subband, five words
-  input  logic                         bank_half,
-  input  logic [2:0]                   bank_word,
+  input  logic [1:0][4:0]              bank_select,      // inverse of one subband, five words per half
   input  logic [63:0]                  bank_data,
   output logic [1:0][3:0]              bank_mask,
   output logic [1:0][7:0]              bank_scale,
   input  logic [STAGES-1:0]            stage_valid,
   input  logic [STAGES-1:0]            stage_first,
   input  logic [STAGES-1:0][6:0]       stage_symbol,
+  input  logic [STAGES-1:0]            stage_prs,
   input  logic [STAGES-1:0][10:0]      stage_carrier,
+  input  logic [STAGES-1:0][9:0]       stage_half,       // stage_carrier[][4], one copy per bank value
   input  logic [STAGES-1:0]            stage_erased,
   input  logic [STAGES-1:0][7:0]       stage_scale,
   input  logic [STAGES-1:0][1:0]       stage_phase,
@@ -124,13 +123,18 @@ module combiner
       values <= '0;
       bank_mask <= '0;
       bank_scale <= '0;
-    end else if (bank_write) begin
-      if (bank_word == 3'd4) begin
-        bank_scale[bank_half] <= bank_data[7:0];
-        bank_mask[bank_half] <= bank_data[11:8];
-      end else begin
-        for (int v = 0; v < 4; v++) begin
-          values[bank_half][4 * bank_word[1:0] + v] <= bank_data[16*v +: 16];
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (bank_select[h][4]) begin
+          bank_scale[h] <= bank_data[7:0];
+          bank_mask[h] <= bank_data[11:8];
+        end
+        for (int w = 0; w < 4; w++) begin
+          if (bank_select[h][w]) begin
+            for (int v = 0; v < 4; v++) begin
+              values[h][4*w + v] <= bank_data[16*v +: 16];
+            end
+          end
         end
       end
     end
@@ -138,18 +142,18 @@ module combiner
 
   // values 0..3 are the real diagonal, then (0,1) (0,2) (0,3) (1,2) (1,3) (2,3) as I, Q
   for (genvar st = 0; st < STAGES; st++) begin : g_bank
-    logic half;
-    assign half = stage_carrier[st][4];
-    assign bank[st][0] = {values[half][0], 16'd0};
-    assign bank[st][1] = {values[half][4], values[half][5]};
-    assign bank[st][2] = {values[half][6], values[half][7]};
-    assign bank[st][3] = {values[half][8], values[half][9]};
-    assign bank[st][4] = {values[half][1], 16'd0};
-    assign bank[st][5] = {values[half][10], values[half][11]};
-    assign bank[st][6] = {values[half][12], values[half][13]};
-    assign bank[st][7] = {values[half][2], 16'd0};
-    assign bank[st][8] = {values[half][14], values[half][15]};
-    assign bank[st][9] = {values[half][3], 16'd0};
+    logic [9:0] half;
+    assign half = stage_half[st];
+    assign bank[st][0] = {values[half[0]][0], 16'd0};
+    assign bank[st][1] = {values[half[1]][4], values[half[1]][5]};
+    assign bank[st][2] = {values[half[2]][6], values[half[2]][7]};
+    assign bank[st][3] = {values[half[3]][8], values[half[3]][9]};
+    assign bank[st][4] = {values[half[4]][1], 16'd0};
+    assign bank[st][5] = {values[half[5]][10], values[half[5]][11]};
+    assign bank[st][6] = {values[half[6]][12], values[half[6]][13]};
+    assign bank[st][7] = {values[half[7]][2], 16'd0};
+    assign bank[st][8] = {values[half[8]][14], values[half[8]][15]};
+    assign bank[st][9] = {values[half[9]][3], 16'd0};
   end
 
   // LANE RESULTS
@@ -158,7 +162,7 @@ module combiner
       .LANES (LANES), .STAGES (STAGES), .COPIES (copies_u(LANES)),
       .TARGET0 (dst_u(b, 0)), .TARGET1 (dst_u(b, 1)), .TARGET2 (dst_u(b, 2)), .TARGET3 (dst_u(b, 3))
     ) u_u (
-      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+      .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
       .result (result), .write (write), .value (u[b])
     );
   end
@@ -167,7 +171,7 @@ module combiner
     .LANES (LANES), .STAGES (STAGES), .COPIES (copies_zn(LANES)),
     .TARGET0 (dst_zn(0)), .TARGET1 (dst_zn(1)), .TARGET2 (dst_zn(2)), .TARGET3 (dst_zn(3))
   ) u_zn (
-    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+    .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
     .result (result), .write (write), .value (zn)
   );
 
@@ -175,7 +179,7 @@ module combiner
     .LANES (LANES), .STAGES (STAGES), .COPIES (copies_a(LANES)),
     .TARGET0 (dst_a(0)), .TARGET1 (dst_a(1)), .TARGET2 (dst_a(2)), .TARGET3 (dst_a(3))
   ) u_a (
-    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+    .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
     .result (result), .write (write), .value (a)
   );
 
@@ -183,7 +187,7 @@ module combiner
     .LANES (LANES), .STAGES (STAGES), .COPIES (copies_t(LANES)),
     .TARGET0 (dst_t(0)), .TARGET1 (dst_t(1)), .TARGET2 (dst_t(2)), .TARGET3 (dst_t(3))
   ) u_t (
-    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+    .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
     .result (result), .write (write), .value (t)
   );
 
@@ -193,30 +197,61 @@ module combiner
     .LANES (LANES), .STAGES (STAGES), .COPIES (copies_y(LANES)),
     .TARGET0 (dst_y(0)), .TARGET1 (dst_y(1)), .TARGET2 (dst_y(2)), .TARGET3 (dst_y(3))
   ) u_y (
-    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+    .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
     .result (result), .write (write), .value (y)
   );
 
+  // PHASE STROBES
+  // Registered a cycle ahead and kept, so no wide phase decode is shared
+  // with the other units.
+  logic norm_now;
+  logic seed_now;
+  logic slice_now;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_now <= 1'(NORM_AGE % II == 0);
+      seed_now <= 1'(SEED_AGE % II == 0);
+      slice_now <= 1'(SLICE_AGE % II == 0);
+    end else begin
+      norm_now <= (phase == 4'((NORM_AGE + II - 1) % II));
+      seed_now <= (phase == 4'((SEED_AGE + II - 1) % II));
+      slice_now <= (phase == 4'((SLICE_AGE + II - 1) % II));
+    end
+  end
+
   // NORMALISER OF G
-  logic [1:0]         g_lane;
+  // The leading one and eg are found in the cycle after the extract, the
+  // mantissa shift and the seed lookup in the next one, so gm and r0 are
+  // written together.
+  logic [LANES-1:0]   g_hit;
   logic signed [39:0] g_raw;
   logic [5:0]         g_top;
   logic signed [7:0]  g_shift;
+  logic signed [39:0] g_held;
+  logic signed [7:0]  g_shift_held;
   logic [15:0]        g_mantissa;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      g_lane <= '0;
+      g_hit <= '0;
     end else begin
+      g_hit <= '0;
       for (int st = 0; st < STAGES; st++) begin
         if (write[dst_g(st)]) begin
-          g_lane <= 2'(lane_of(LANES, dst_g(st)));
+          g_hit[lane_of(LANES, dst_g(st))] <= 1'b1;
         end
       end
     end
   end
 
-  assign g_raw = raw_i[g_lane];
+  always_comb begin
+    g_raw = '0;
+    for (int l = 0; l < LANES; l++) begin
+      g_raw = g_raw | ({40{g_hit[l]}} & raw_i[l]);
+    end
+  end
 
   always_comb begin
     g_top = '0;
@@ -231,29 +266,40 @@ module combiner
   end
 
   assign g_shift = 8'(g_top) - 8'sd14;
-  assign g_mantissa = (g_raw[39] || g_raw == '0) ? 16'd0
-                    : (g_shift >= 0) ? 16'(g_raw >>> g_shift) : 16'(g_raw <<< (-g_shift));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g_held <= '0;
+      g_shift_held <= '0;
+    end else if (norm_now) begin
+      g_held <= g_raw;
+      g_shift_held <= g_shift;
+    end
+  end
+
+  assign g_mantissa = (g_held[39] || g_held == '0) ? 16'd0
+                    : (g_shift_held >= 0) ? 16'(g_held >>> g_shift_held) : 16'(g_held <<< (-g_shift_held));
 
   logic [STAGES-1:0][15:0] gm_value;
   logic [STAGES-1:0][15:0] r0_value;
   logic [STAGES-1:0][31:0] s_value;
 
   stage_register #(.WIDTH(16), .STAGES(STAGES), .COPIES(copies_gm(LANES))) u_gm (
-    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
-    .write (phase == 4'(NORM_AGE % II)), .write_stage (2'((NORM_AGE + 1) / II)),
+    .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
+    .write (seed_now), .write_stage (2'((SEED_AGE + 1) / II)),
     .data (g_mantissa), .value (gm_value)
   );
 
   stage_register #(.WIDTH(8), .STAGES(STAGES), .COPIES(copies_eg(LANES))) u_eg (
-    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
-    .write (phase == 4'(NORM_AGE % II)), .write_stage (2'((NORM_AGE + 1) / II)),
+    .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
+    .write (norm_now), .write_stage (2'((NORM_AGE + 1) / II)),
     .data (g_shift), .value (eg)
   );
 
   stage_register #(.WIDTH(16), .STAGES(STAGES), .COPIES(copies_r0(LANES))) u_r0 (
-    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
-    .write (phase == 4'(SEED_AGE % II)), .write_stage (2'((SEED_AGE + 1) / II)),
-    .data (reciprocal_seed(gm_value[SEED_AGE / II][13:8])), .value (r0_value)
+    .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
+    .write (seed_now), .write_stage (2'((SEED_AGE + 1) / II)),
+    .data (reciprocal_seed(g_mantissa[13:8])), .value (r0_value)
   );
 
   for (genvar st = 0; st < STAGES; st++) begin : g_real
@@ -277,7 +323,7 @@ module combiner
       2'd3: reference = {16'd0, -16'sd16384};
       default: reference = {16'd16384, 16'd0};
     endcase
-    if (stage_symbol[SLICE_STAGE] == 7'd1) begin
+    if (stage_prs[SLICE_STAGE]) begin
       decision = reference;
     end else if (stage_symbol[SLICE_STAGE][0]) begin
       if ((y_i < 0 ? -y_i : y_i) >= (y_q < 0 ? -y_q : y_q)) begin
@@ -291,8 +337,8 @@ module combiner
   end
 
   stage_register #(.WIDTH(32), .STAGES(STAGES), .COPIES(copies_s(LANES))) u_s (
-    .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
-    .write (phase == 4'(SLICE_AGE % II)), .write_stage (2'((SLICE_AGE + 1) / II)),
+    .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
+    .write (slice_now), .write_stage (2'((SLICE_AGE + 1) / II)),
     .data (decision), .value (s_value)
   );
 
@@ -322,9 +368,9 @@ module combiner
       out_valid <= 1'b0;
       out_word <= '0;
     end else begin
-      out_valid <= (phase == 4'(SLICE_AGE % II)) & stage_valid[SLICE_STAGE] & ~stage_first[SLICE_STAGE];
+      out_valid <= slice_now & stage_valid[SLICE_STAGE] & ~stage_first[SLICE_STAGE];
       out_word <= {y_i[11:0], y_q[11:0], reliability, stage_carrier[SLICE_STAGE] == 11'd0,
-                   stage_symbol[SLICE_STAGE] == 7'd1};
+                   stage_prs[SLICE_STAGE]};
     end
   end
 

@@ -11,8 +11,10 @@ module covariance_unit
   input  logic [3:0]                   phase,
   input  logic [STAGES-1:0]            stage_valid,
   input  logic [STAGES-1:0]            stage_first,
+  input  logic [STAGES-1:0]            stage_prs,
   input  logic [STAGES-1:0]            stage_erased,
   input  logic [STAGES-1:0][10:0]      stage_carrier,
+  input  logic [STAGES-1:0][19:0]      stage_half,      // stage_carrier[][4], one copy per product I and Q
   input  logic [DESTINATIONS-1:0]      write,
   input  logic [LANES-1:0][39:0]       raw_i,
   input  logic [LANES-1:0][39:0]       raw_q,
@@ -56,6 +58,9 @@ module covariance_unit
   end
 
   // PRODUCT ADDERS
+  logic [9:0]       accept;
+  logic [9:0]       half_i;
+  logic [9:0]       half_q;
   logic [9:0][27:0] added_i;
   logic [9:0][27:0] added_q;
 
@@ -63,14 +68,19 @@ module covariance_unit
     localparam int STAGE = stage_of_c(LANES, n);
     localparam int LANE = lane_of(LANES, dst_c(n, STAGE));
 
+    assign accept[n] = arrive[n] & stage_valid[STAGE] & ~stage_first[STAGE] & ~stage_prs[STAGE]
+                     & ~stage_erased[STAGE];
+    assign half_i[n] = stage_half[STAGE][2*n];
+    assign half_q[n] = stage_half[STAGE][2*n + 1];
+
     lane_adder #(.WIDTH (28)) u_add_i (
-      .left (sums[stage_carrier[STAGE][4]][INDEX_I[n]]), .right (28'(raw_i[LANE])), .carry_in (1'b0),
+      .left (sums[half_i[n]][INDEX_I[n]]), .right (28'(raw_i[LANE])), .carry_in (1'b0),
       .sum (added_i[n])
     );
 
     if (COMPLEX[n]) begin : g_complex
       lane_adder #(.WIDTH (28)) u_add_q (
-        .left (sums[stage_carrier[STAGE][4]][INDEX_Q[n]]), .right (28'(raw_q[LANE])), .carry_in (1'b0),
+        .left (sums[half_q[n]][INDEX_Q[n]]), .right (28'(raw_q[LANE])), .carry_in (1'b0),
         .sum (added_q[n])
       );
     end else begin : g_real
@@ -91,7 +101,6 @@ module covariance_unit
   logic [6:0]         subband;
   logic               parity;
   logic               subband_valid;
-  logic [3:0]         old_exponent;
   logic [3:0]         new_exponent;
   logic [63:0]        buffer;
   logic signed [27:0] top;
@@ -102,6 +111,11 @@ module covariance_unit
   logic signed [28:0] shifted;
   logic signed [27:0] update_value;
   logic signed [27:0] scaled;
+  logic [15:0]        shift_select;    // one-hot shift of the next shifter step
+  logic [15:0]        old_select;      // one-hot old exponent
+  logic [1:0][15:0]   engine_target;   // one-hot sum written by the engine in this cycle
+  logic [3:0]         slot_select;     // one-hot slot
+  logic               next_valid;      // valid[] of the subband in the LAST_STAGE carrier
   logic               loader_busy;
   logic               target_valid;
   logic [63:0]        read_data;
@@ -111,6 +125,7 @@ module covariance_unit
 
   assign last_carrier = stage_carrier[LAST_STAGE];
   assign start = (phase == 4'(LAST_AGE % II)) & stage_valid[LAST_STAGE] & ~stage_first[LAST_STAGE]
+               & ~stage_prs[LAST_STAGE]
                & (last_carrier[3:0] == 4'd15);
 
   function automatic logic [15:0] clip16(input logic signed [27:0] value);
@@ -127,20 +142,67 @@ module covariance_unit
   // holds one adder or one shifter. The engine needs about 165 of the 192
   // cycles of a subband at four lanes. A rounding shift is done as
   // v >>> (n - 1) followed by an add of half its low bit, so the rounding
-  // bit rides as the carry of the next adder.
+  // bit rides as the carry of the next adder. Shift amounts and the written
+  // sum are decoded into one-hot flops a step ahead.
   logic [3:0]         value_index;
   logic signed [27:0] old_value;
   logic [4:0]         top_bit;
 
   assign value_index = {word, slot};
-  assign old_value = subband_valid ? (28'($signed(buffer[16*slot +: 16])) <<< old_exponent) : 28'sd0;
+
+  logic [1:0][15:0] target_select;
+
+  always_comb begin
+    target_select = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int v = 0; v < 16; v++) begin
+        target_select[h][v] = (parity == 1'(h)) && (value_index == 4'(v));
+      end
+    end
+  end
+
+  logic signed [27:0] sum_read;
+
+  always_comb begin
+    sum_read = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int v = 0; v < 16; v++) begin
+        if (parity == 1'(h) && word == 2'(v / 4) && slot_select[v % 4]) begin
+          sum_read = sum_read | sums[h][v];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    logic [15:0] selected;
+    logic signed [27:0] mantissa;
+    selected = '0;
+    for (int n = 0; n < 4; n++) begin
+      selected = selected | ({16{slot_select[n]}} & buffer[16*n +: 16]);
+    end
+    mantissa = 28'($signed(selected));
+    old_value = '0;
+    for (int n = 0; n < 16; n++) begin
+      old_value = old_value | ({28{old_select[n] & subband_valid}} & (mantissa <<< n));
+    end
+  end
+
+  function automatic logic [28:0] shift_right(input logic signed [28:0] value, input logic [15:0] select);
+    logic signed [28:0] term;
+    logic [28:0]        shifted_value;
+    shifted_value = {29{select[0]}} & value;
+    for (int n = 1; n < 16; n++) begin
+      term = value >>> (n - 1);
+      shifted_value = shifted_value | ({29{select[n]}} & term);
+    end
+    return shifted_value;
+  endfunction
 
   // ENGINE ADDERS
   // One adder forms sum - old, the other the rounded update and the packed
-  // mantissa, so both can use prefix trees.
+  // mantissa, so both can use prefix trees. old_held is zero while packing.
   logic [28:0] difference_sum;
-  logic [3:0]  round_amount;
-  logic [27:0] round_left;
   logic [27:0] round_right;
   logic        round_carry;
   logic [27:0] round_sum;
@@ -149,13 +211,11 @@ module covariance_unit
     .left (29'(sum_held)), .right (~29'(old_held)), .carry_in (1'b1), .sum (difference_sum)
   );
 
-  assign round_amount = (state == PACK) ? new_exponent : cfg_cov_shift;
-  assign round_left = (state == PACK) ? 28'd0 : old_held;
-  assign round_right = (round_amount == 4'd0) ? 28'(shifted) : 28'(shifted >>> 1);
-  assign round_carry = (round_amount != 4'd0) & shifted[0];
+  assign round_right = shift_select[0] ? 28'(shifted) : 28'(shifted >>> 1);
+  assign round_carry = ~shift_select[0] & shifted[0];
 
   lane_adder #(.WIDTH (28)) u_round (
-    .left (round_left), .right (round_right), .carry_in (round_carry), .sum (round_sum)
+    .left (old_held), .right (round_right), .carry_in (round_carry), .sum (round_sum)
   );
 
   always_comb begin
@@ -283,7 +343,66 @@ module covariance_unit
     end
   end
 
-  // ENGINE AND SUMS
+  // SLOT OF THE ENGINE
+  // The multiplexers of the buffer and the sums select with a one-hot copy.
+  logic [1:0] slot_following;
+
+  always_comb begin
+    slot_following = slot;
+    case (state)
+      IDLE: if (start) slot_following = '0;
+      WORD_WAIT: if (wait_count == 2'd1) slot_following = '0;
+      UPDATE: if (step >= 3'd4) slot_following = slot + 2'd1;
+      NORMALISE: slot_following = '0;
+      PACK: if (step >= 3'd3) slot_following = slot + 2'd1;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_select <= 4'b0001;
+    end else begin
+      slot_select <= 4'b0001 << slot_following;
+    end
+  end
+
+  // SUMS
+  // The products of a carrier and the engine never reach the same half in one
+  // cycle. The engine clears each sum as it packs it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums <= '0;
+    end else begin
+      for (int n = 0; n < 10; n++) begin
+        if (accept[n]) begin
+          sums[half_i[n]][INDEX_I[n]] <= added_i[n];
+          if (COMPLEX[n]) begin
+            sums[half_q[n]][INDEX_Q[n]] <= added_q[n];
+          end
+        end
+      end
+      for (int h = 0; h < 2; h++) begin
+        for (int v = 0; v < 16; v++) begin
+          if (engine_target[h][v]) begin
+            sums[h][v] <= update_value;
+          end
+        end
+      end
+    end
+  end
+
+  // VALID LOOKUP
+  // Taken a cycle before the start, while the LAST_STAGE carrier is the same.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= valid[last_carrier[10:4]];
+    end
+  end
+
+  // ENGINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -293,7 +412,6 @@ module covariance_unit
       subband <= '0;
       parity <= 1'b0;
       subband_valid <= 1'b0;
-      old_exponent <= '0;
       new_exponent <= '0;
       buffer <= '0;
       top <= '0;
@@ -304,28 +422,21 @@ module covariance_unit
       shifted <= '0;
       update_value <= '0;
       scaled <= '0;
+      shift_select <= '0;
+      old_select <= '0;
+      engine_target <= '0;
       valid <= '0;
-      sums <= '0;
     end else begin
-      // products of e e^H
-      for (int n = 0; n < 10; n++) begin
-        if (arrive[n] && stage_valid[stage_of_c(LANES, n)] && !stage_first[stage_of_c(LANES, n)]
-            && !stage_erased[stage_of_c(LANES, n)]) begin
-          sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_I[n]] <= added_i[n];
-          if (COMPLEX[n]) begin
-            sums[stage_carrier[stage_of_c(LANES, n)][4]][INDEX_Q[n]] <= added_q[n];
-          end
-        end
-      end
+      slot <= slot_following;
+      engine_target <= '0;
       case (state)
         IDLE: begin
           if (start) begin
             subband <= 7'(last_carrier[10:4]);
             parity <= last_carrier[4];
-            subband_valid <= valid[last_carrier[10:4]];
+            subband_valid <= next_valid;
             top <= '0;
             word <= '0;
-            slot <= '0;
             state <= EXPONENT_READ;
           end
         end
@@ -338,7 +449,7 @@ module covariance_unit
         EXPONENT_WAIT: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd1) begin
-            old_exponent <= subband_valid ? read_data[3:0] : 4'd0;
+            old_select <= 16'd1 << (subband_valid ? read_data[3:0] : 4'd0);
             state <= WORD_READ;
           end
         end
@@ -352,7 +463,6 @@ module covariance_unit
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd1) begin
             buffer <= read_data;
-            slot <= '0;
             step <= '0;
             state <= UPDATE;
           end
@@ -361,19 +471,23 @@ module covariance_unit
           step <= step + 3'd1;
           case (step)
             3'd0: begin
-              sum_held <= sums[parity][value_index];
+              sum_held <= sum_read;
               old_held <= old_value;
             end
-            3'd1: difference <= difference_sum;
-            3'd2: shifted <= (cfg_cov_shift == 4'd0) ? difference : difference >>> (cfg_cov_shift - 4'd1);
-            3'd3: update_value <= subband_valid ? round_sum : sum_held;
+            3'd1: begin
+              difference <= difference_sum;
+              shift_select <= 16'd1 << cfg_cov_shift;
+            end
+            3'd2: shifted <= shift_right(difference, shift_select);
+            3'd3: begin
+              update_value <= subband_valid ? round_sum : sum_held;
+              engine_target <= target_select;
+            end
             default: begin
-              sums[parity][value_index] <= update_value;
               if (word == 2'd0 && update_value > top) begin
                 top <= update_value;
               end
               step <= '0;
-              slot <= slot + 2'd1;
               if (slot == 2'd3) begin
                 word <= word + 2'd1;
                 state <= (word == 2'd3) ? NORMALISE : WORD_READ;
@@ -384,15 +498,20 @@ module covariance_unit
         NORMALISE: begin
           new_exponent <= (top_bit > 5'd13) ? 4'(top_bit - 5'd13) : 4'd0;
           word <= '0;
-          slot <= '0;
           step <= '0;
           state <= PACK;
         end
         PACK: begin
           step <= step + 3'd1;
           case (step)
-            3'd0: sum_held <= sums[parity][value_index];
-            3'd1: shifted <= (new_exponent == 4'd0) ? 29'(sum_held) : 29'(sum_held) >>> (new_exponent - 4'd1);
+            3'd0: begin
+              difference <= 29'(sum_read);
+              old_held <= '0;
+              shift_select <= 16'd1 << new_exponent;
+              update_value <= '0;
+              engine_target <= target_select;
+            end
+            3'd1: shifted <= shift_right(difference, shift_select);
             3'd2: scaled <= round_sum;
             default: begin
               // Write each slot through a constant part-select. A variable one on the left
@@ -403,7 +522,6 @@ module covariance_unit
                 end
               end
               step <= '0;
-              slot <= slot + 2'd1;
               if (slot == 2'd3) begin
                 state <= WORD_WRITE;
               end
@@ -419,9 +537,6 @@ module covariance_unit
         EXPONENT_WRITE: begin
           if (!load_reading) begin
             valid[subband] <= 1'b1;
-            for (int v = 0; v < 16; v++) begin
-              sums[parity][v] <= '0;
-            end
             state <= IDLE;
           end
         end

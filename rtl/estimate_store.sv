@@ -122,16 +122,27 @@ module estimate_store (
   );
 
   // READ PAIR
-  logic [1:0] pair_delay;
+  // One-hot, with a kept copy per branch, so the select of the 128 read bits
+  // does not hang on one flop.
+  for (genvar b = 0; b < 4; b++) begin : g_pair
+    logic [2:0] pair_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_delay <= '0;
-    end else if (read) begin
-      pair_delay <= read_pair;
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_select <= 3'b001;
+      end else if (read) begin
+        pair_select <= 3'b001 << read_pair;
+      end
+    end
+
+    always_comb begin
+      read_estimate[32*b +: 32] = '0;
+      for (int p = 0; p < 3; p++) begin
+        read_estimate[32*b +: 32] = read_estimate[32*b +: 32]
+                                  | ({32{pair_select[p]}} & macro_data[2*p + b/2][32*(b%2) +: 32]);
+      end
     end
   end
-
-  assign read_estimate = {macro_data[2*pair_delay + 1], macro_data[2*pair_delay]};
 
 endmodule

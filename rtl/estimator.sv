@@ -7,14 +7,14 @@ module estimator
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic [3:0]                   slot,
-  input  logic [3:0]                   slot_next,
+  input  logic [3:0]                   slot_ahead,       // interval count two cycles ahead
   input  logic [3:0]                   phase,
   input  logic                         carrier_valid,
   input  logic [47:0]                  carrier_i,
   input  logic [47:0]                  carrier_q,
   input  logic [127:0]                 read_estimate,
   input  logic [3:0]                   combine,          // stage 0, from age 3
+  input  logic [3:0]                   active,           // stage 0
   input  logic                         prs,              // stage 0
   input  logic [1:0]                   prs_phase,        // stage 0, from age 3
   input  logic [3:0]                   track_active,     // stage of the write-back
@@ -27,7 +27,7 @@ module estimator
   input  logic [DESTINATIONS-1:0]      write,
   output logic [3:0][STAGES-1:0][31:0] x,
   output logic [3:0][STAGES-1:0][31:0] hc,
-  output logic [3:0][STAGES-1:0][31:0] h,                // stored estimate
+  output logic [3:0][STAGES-1:0][31:0] h,                // stored estimate, LS estimate of an active branch on a PRS
   output logic [3:0][STAGES-1:0][31:0] e,
   output logic [127:0]                 write_estimate
 );
@@ -51,19 +51,28 @@ module estimator
   endfunction
 
   // round_shift(2 e, n) = (e >>> (n - 1)) + e[n - 2], so the rounding bit
-  // enters the estimate adder as its carry and no adder sits before the shift
-  function automatic logic signed [17:0] step_shift(input logic [15:0] residual, input logic [3:0] shift);
-    if (shift == 4'd0) begin
-      return 18'($signed(residual)) <<< 1;
+  // enters the estimate adder as its carry and no adder sits before the shift.
+  // The shift comes from a one-hot copy of n, so each bit is an AND-OR.
+  function automatic logic signed [17:0] step_shift(input logic [15:0] residual, input logic [15:0] select);
+    logic signed [17:0] widened;
+    logic signed [17:0] term;
+    logic [17:0]        shifted;
+    widened = 18'($signed(residual));
+    shifted = {18{select[0]}} & 18'(widened <<< 1);
+    for (int n = 1; n < 16; n++) begin
+      term = widened >>> (n - 1);
+      shifted = shifted | ({18{select[n]}} & term);
     end
-    return 18'($signed(residual)) >>> (shift - 4'd1);
+    return $signed(shifted);
   endfunction
 
-  function automatic logic step_carry(input logic [15:0] residual, input logic [3:0] shift);
-    if (shift < 4'd2) begin
-      return 1'b0;
+  function automatic logic step_carry(input logic [15:0] residual, input logic [15:0] select);
+    logic carry;
+    carry = 1'b0;
+    for (int n = 2; n < 16; n++) begin
+      carry = carry | (select[n] & residual[n - 2]);
     end
-    return residual[shift - 4'd2];
+    return carry;
   endfunction
 
   function automatic logic [15:0] clip16(input logic signed [17:0] value);
@@ -82,10 +91,26 @@ module estimator
     logic [STAGES-1:0][23:0] sample;
     logic [31:0] least_squares;
     logic [31:0] hc_new;
+    logic [31:0] h_new;
+    logic        load_now;                          // phase 4
+    logic        track_now;                         // phase of the tracking register
+
+    // Phase strobes of this branch, registered a cycle ahead and kept, so no
+    // wide phase decode is shared with the other branches and units.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_now <= 1'b0;
+        track_now <= 1'(TRACK_AGE % II == 0);
+      end else begin
+        load_now <= (phase == 4'd3);
+        track_now <= (phase == 4'((TRACK_AGE + II - 1) % II));
+      end
+    end
 
     // x keeps its 12 received bits of I and Q
     stage_register #(.WIDTH(24), .STAGES(STAGES), .COPIES(copies_x(LANES))) u_x (
-      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+      .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
       .write (carrier_valid), .write_stage (2'd0),
       .data ({carrier_i[12*b +: 12], carrier_q[12*b +: 12]}), .value (sample)
     );
@@ -99,15 +124,19 @@ module estimator
     assign hc_new = combine[b] ? (prs ? least_squares : read_estimate[32*b +: 32]) : 32'd0;
 
     stage_register #(.WIDTH(32), .STAGES(STAGES), .COPIES(copies_hc(LANES))) u_hc (
-      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
-      .write (phase == 4'd4), .write_stage (2'd0), .data (hc_new), .value (hc[b])
+      .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
+      .write (load_now), .write_stage (2'd0), .data (hc_new), .value (hc[b])
     );
 
-    // the stored estimate, masked by the active branches where it is an operand
+    // The estimate of the residual, masked by the active branches where it
+    // is an operand. On a PRS an active branch takes its LS estimate, so the
+    // PRS residual is zero. The tracking still writes x conj(p) then, because
+    // every active branch of a PRS is also an estimate branch.
+    assign h_new = (prs && active[b]) ? least_squares : read_estimate[32*b +: 32];
+
     stage_register #(.WIDTH(32), .STAGES(STAGES), .COPIES(copies_h(LANES))) u_h (
-      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
-      .write (phase == 4'd4), .write_stage (2'd0), .data (read_estimate[32*b +: 32]),
-      .value (h[b])
+      .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
+      .write (load_now), .write_stage (2'd0), .data (h_new), .value (h[b])
     );
     assign h_stored[b] = h[b][TRACK_STAGE];
 
@@ -116,12 +145,16 @@ module estimator
       .LANES (LANES), .STAGES (STAGES), .COPIES (copies_e(LANES)),
       .TARGET0 (dst_e(b, 0)), .TARGET1 (dst_e(b, 1)), .TARGET2 (dst_e(b, 2)), .TARGET3 (dst_e(b, 3))
     ) u_e (
-      .clk (clk), .rst_n (rst_n), .slot (slot), .slot_next (slot_next),
+      .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),
       .result (result), .write (write), .value (e[b])
     );
 
     // TRACKING
-    // h + 2e 2^-n with rounding, or the LS value on a PRS
+    // h + 2e 2^-n with rounding, or the LS value on a PRS.
+    // Each branch decodes its own copy of n, kept apart from the others,
+    // because merged copies would load one flop with the shifters of all
+    // four branches.
+    logic [15:0]        track_select;   // one-hot n
     logic signed [17:0] step_i;
     logic signed [17:0] step_q;
     logic signed [17:0] sum_i;
@@ -129,17 +162,26 @@ module estimator
     logic [31:0]        track_value;
     logic [31:0]        tracked;
 
-    assign step_i = step_shift(e[b][TRACK_STAGE][31:16], cfg_track_shift);
-    assign step_q = step_shift(e[b][TRACK_STAGE][15:0], cfg_track_shift);
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        track_select <= '0;
+      end else begin
+        track_select <= 16'd1 << cfg_track_shift;
+      end
+    end
+
+    assign step_i = step_shift(e[b][TRACK_STAGE][31:16], track_select);
+    assign step_q = step_shift(e[b][TRACK_STAGE][15:0], track_select);
 
     lane_adder #(.WIDTH (18)) u_track_i (
       .left (18'($signed(h_stored[b][31:16]))), .right (step_i),
-      .carry_in (step_carry(e[b][TRACK_STAGE][31:16], cfg_track_shift)), .sum (sum_i)
+      .carry_in (step_carry(e[b][TRACK_STAGE][31:16], track_select)), .sum (sum_i)
     );
 
     lane_adder #(.WIDTH (18)) u_track_q (
       .left (18'($signed(h_stored[b][15:0]))), .right (step_q),
-      .carry_in (step_carry(e[b][TRACK_STAGE][15:0], cfg_track_shift)), .sum (sum_q)
+      .carry_in (step_carry(e[b][TRACK_STAGE][15:0], track_select)), .sum (sum_q)
     );
     assign tracked = {clip16(sum_i), clip16(sum_q)};
 
@@ -157,7 +199,7 @@ module estimator
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_estimate[32*b +: 32] <= '0;
-      end else if (phase == 4'(TRACK_AGE % II)) begin
+      end else if (track_now) begin
         write_estimate[32*b +: 32] <= track_value;
       end
     end

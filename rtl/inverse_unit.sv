@@ -25,9 +25,7 @@ module inverse_unit
   input  logic [LANES-1:0][39:0]       raw_i,
   output logic [SOURCES-1:0][31:0]     operand,
   output logic [4:0][7:0]              exponent,         // e0..e3, et
-  output logic                         bank_write,
-  output logic                         bank_half,
-  output logic [2:0]                   bank_word,
+  output logic [1:0][4:0]              bank_select,      // one-hot half and word of bank_data
   output logic [63:0]                  bank_data,
   input  kariba_pkg::bist_bus_t        bist,
   output logic                         bist_fail
@@ -130,11 +128,9 @@ module inverse_unit
     return 19'(padded >>> 6'(shift + 8'sd15));
   endfunction
 
-  function automatic logic [15:0] round_saturate(input logic signed [39:0] value, input logic signed [7:0] shift,
-                                                 input logic [18:0] incremented);
-    logic signed [18:0] rounded;
-    logic [38:0]        changes;
-    logic               overflow;
+  function automatic logic round_overflows(input logic signed [39:0] value, input logic signed [7:0] shift);
+    logic [38:0] changes;
+    logic        overflow;
     changes = value[38:0] ^ value[39:1];
     overflow = 1'b0;
     for (int bit_index = 0; bit_index < 39; bit_index++) begin
@@ -142,13 +138,23 @@ module inverse_unit
         overflow = 1'b1;
       end
     end
+    return overflow;
+  endfunction
+
+  function automatic logic [15:0] round_finish(input logic overflow, input logic sign, input logic [18:0] incremented);
+    logic signed [18:0] rounded;
     rounded = $signed(incremented) >>> 1;
     if (overflow) begin
-      return value[39] ? 16'h8000 : 16'h7FFF;
+      return sign ? 16'h8000 : 16'h7FFF;
     end else if (!(&rounded[18:15] | ~|rounded[18:15])) begin
       return rounded[18] ? 16'h8000 : 16'h7FFF;
     end
     return rounded[15:0];
+  endfunction
+
+  function automatic logic [15:0] round_saturate(input logic signed [39:0] value, input logic signed [7:0] shift,
+                                                 input logic [18:0] incremented);
+    return round_finish(round_overflows(value, shift), value[39], incremented);
   endfunction
 
   function automatic logic [5:0] leading_one(input logic signed [39:0] value);
@@ -227,65 +233,80 @@ module inverse_unit
   end
 
   // PIVOT NORMALISER AND RECIPROCAL SQUARE ROOT SEED
-  // d = dm 4^-e with dm in [0.25, 1) as Q1.15, so the shift is odd
+  // d = dm 4^-e with dm in [0.25, 1) as Q1.15, so the shift is odd. The
+  // leading one and the exponent are found in the cycle after the extract,
+  // the shift and the seed lookup in the next one, in time for the first
+  // product two cycles later. The first pivot a_00 is taken while the
+  // program waits in READY.
   logic [2:0]         pivot_hit;
-  logic [1:0]         pivot_lane;
-  logic [1:0]         pivot_index;
-  logic               pivot_now;
+  logic               pivot_shift_now;
   logic signed [39:0] pivot_raw;
+  logic [5:0]         pivot_top;
   logic signed [7:0]  pivot_shift;
+  logic signed [39:0] pivot_held;
+  logic signed [7:0]  pivot_shift_held;
   logic [15:0]        pivot_mantissa;
   logic [15:0]        dm;                   // pivots are normalised one after another
   logic [3:0][7:0]    pivot_exponent;
   logic [31:0]        seed;
-  logic               seed_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pivot_hit <= '0;
-      pivot_lane <= '0;
     end else begin
-      pivot_hit <= '0;
       for (int j = 0; j < 3; j++) begin
-        if (write[PIVOT[j]]) begin
-          pivot_hit[j] <= 1'b1;
-          pivot_lane <= 2'(lane_of(LANES, PIVOT[j]));
-        end
+        pivot_hit[j] <= write[PIVOT[j]];
       end
     end
   end
 
   always_comb begin
-    pivot_now = program_start | (|pivot_hit);
-    pivot_index = pivot_hit[2] ? 2'd3 : pivot_hit[1] ? 2'd2 : pivot_hit[0] ? 2'd1 : 2'd0;
-    pivot_raw = program_start ? (40'($signed(a_value[0][31:16])) <<< 15) : raw_i[pivot_lane];
-    pivot_shift = 8'(leading_one(pivot_raw)) - 8'sd14;
+    pivot_raw = (state == READY) ? (40'($signed(a_value[0][31:16])) <<< 15) : '0;
+    for (int j = 0; j < 3; j++) begin
+      pivot_raw = pivot_raw | ({40{pivot_hit[j]}} & raw_i[lane_of(LANES, PIVOT[j])]);
+    end
+    pivot_top = leading_one(pivot_raw);
+    pivot_shift = 8'(pivot_top) - 8'sd14;
     if (!pivot_shift[0]) begin
       pivot_shift = pivot_shift + 8'sd1;
     end
-    if (pivot_raw[39] || pivot_raw == '0) begin
+  end
+
+  always_comb begin
+    if (pivot_held[39] || pivot_held == '0) begin
       pivot_mantissa = '0;
-    end else if (pivot_shift >= 0) begin
-      pivot_mantissa = 16'(pivot_raw >>> pivot_shift);
+    end else if (pivot_shift_held >= 0) begin
+      pivot_mantissa = 16'(pivot_held >>> pivot_shift_held);
     end else begin
-      pivot_mantissa = 16'(pivot_raw <<< (-pivot_shift));
+      pivot_mantissa = 16'(pivot_held <<< (-pivot_shift_held));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pivot_held <= '0;
+      pivot_shift_held <= '0;
+      pivot_shift_now <= 1'b0;
       dm <= '0;
       pivot_exponent <= '0;
       seed <= '0;
-      seed_now <= 1'b0;
     end else begin
-      seed_now <= pivot_now;
-      if (pivot_now) begin
-        dm <= pivot_mantissa;
-        pivot_exponent[pivot_index] <= (8'sd15 - pivot_shift) >>> 1;
+      pivot_shift_now <= |pivot_hit;
+      if ((state == READY) || (|pivot_hit)) begin
+        pivot_held <= pivot_raw;
+        pivot_shift_held <= pivot_shift;
       end
-      if (seed_now) begin
-        seed <= rsqrt_seed(dm[14:9]);
+      if (state == READY) begin
+        pivot_exponent[0] <= (8'sd15 - pivot_shift) >>> 1;
+      end
+      for (int j = 0; j < 3; j++) begin
+        if (pivot_hit[j]) begin
+          pivot_exponent[j + 1] <= (8'sd15 - pivot_shift) >>> 1;
+        end
+      end
+      if (program_start || pivot_shift_now) begin
+        dm <= pivot_mantissa;
+        seed <= rsqrt_seed(pivot_mantissa[14:9]);
       end
     end
   end
@@ -331,10 +352,10 @@ module inverse_unit
   // TRACE AND DIAGONAL OF THE INVERSE
   // The four diagonal sums leave the lanes in different cycles. Each is
   // stored as it arrives and added to the trace in the next cycle. After the
-  // program each sum is rounded in place, one per cycle, with the exponent of
-  // the trace.
+  // program each sum is rounded in place with the exponent of the trace, in
+  // two steps: the shifted field and its overflow, then the increment and
+  // saturation.
   logic [3:0]            diagonal_hit;
-  logic [3:0][1:0]       diagonal_lane;
   logic [1:0]            diagonal_index;
   logic                  diagonal_pending;
   logic [1:0]            pending_index;
@@ -344,13 +365,17 @@ module inverse_unit
   logic signed [7:0]     trace_exponent;
   logic                  rounding;
   logic [1:0]            round_index;
+  logic                  round_pending;
+  logic [1:0]            round_target;
+  logic [18:0]           round_field_held;
+  logic                  round_overflow;
+  logic                  round_sign;
 
   logic [41:0]           trace_sum;
   logic [18:0]           diagonal_incremented;
 
   lane_adder #(.WIDTH (19)) u_diagonal_round (
-    .left (round_field(diagonal_raw[round_index], trace_exponent)), .right ('0), .carry_in (1'b1),
-    .sum (diagonal_incremented)
+    .left (round_field_held), .right ('0), .carry_in (1'b1), .sum (diagonal_incremented)
   );
 
   lane_adder #(.WIDTH (42)) u_trace (
@@ -369,23 +394,26 @@ module inverse_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       diagonal_hit <= '0;
-      diagonal_lane <= '0;
       diagonal_pending <= 1'b0;
       pending_index <= '0;
       diagonal_raw <= '0;
       trace <= '0;
       diagonal_count <= '0;
       trace_exponent <= '0;
+      round_pending <= 1'b0;
+      round_target <= '0;
+      round_field_held <= '0;
+      round_overflow <= 1'b0;
+      round_sign <= 1'b0;
     end else begin
       for (int j = 0; j < 4; j++) begin
         diagonal_hit[j] <= write[DIAGONAL[j]];
-        diagonal_lane[j] <= 2'(lane_of(LANES, DIAGONAL[j]));
+        if (diagonal_hit[j]) begin
+          diagonal_raw[j] <= raw_i[lane_of(LANES, DIAGONAL[j])];
+        end
       end
       diagonal_pending <= |diagonal_hit;
       pending_index <= diagonal_index;
-      if (|diagonal_hit) begin
-        diagonal_raw[diagonal_index] <= raw_i[diagonal_lane[diagonal_index]];
-      end
       if (program_start) begin
         trace <= '0;
         diagonal_count <= '0;
@@ -399,9 +427,19 @@ module inverse_unit
           diagonal_count <= 3'd5;
         end
       end
-      if (rounding) begin
-        diagonal_raw[round_index][15:0] <= round_saturate(diagonal_raw[round_index], trace_exponent,
-                                                          diagonal_incremented);
+
+      // rounding, first step
+      round_pending <= rounding;
+      round_target <= round_index;
+      round_field_held <= round_field(diagonal_raw[round_index], trace_exponent);
+      round_overflow <= round_overflows(diagonal_raw[round_index], trace_exponent);
+      round_sign <= diagonal_raw[round_index][39];
+
+      // second step
+      for (int j = 0; j < 4; j++) begin
+        if (round_pending && round_target == 2'(j)) begin
+          diagonal_raw[j][15:0] <= round_finish(round_overflow, round_sign, diagonal_incremented);
+        end
       end
     end
   end
@@ -438,7 +476,7 @@ module inverse_unit
   logic [1:0][2:0] fetch_word;
   logic signed [7:0] scale;
 
-  assign rounding = (state == ROUND);
+  assign rounding = (state == ROUND) & ~word_count[2];
   assign round_index = word_count[1:0];
 
   assign scale = trace_exponent - 8'($signed({1'b0, cov_exponent}));
@@ -480,14 +518,12 @@ module inverse_unit
       word_count <= '0;
       fetch_pipe <= '0;
       fetch_word <= '0;
-      bank_write <= 1'b0;
-      bank_half <= 1'b0;
-      bank_word <= '0;
+      bank_select <= '0;
       bank_data <= '0;
     end else begin
       load_request <= 1'b0;
       program_start <= 1'b0;
-      bank_write <= 1'b0;
+      bank_select <= '0;
       fetch_pipe <= {fetch_pipe[0], 1'b0};
       fetch_word <= {fetch_word[0], 3'd0};
       case (state)
@@ -529,7 +565,7 @@ module inverse_unit
         end
         ROUND: begin
           word_count <= word_count + 3'd1;
-          if (word_count == 3'd3) begin
+          if (word_count == 3'd4) begin
             word_count <= '0;
             state <= STORE;
           end
@@ -548,9 +584,11 @@ module inverse_unit
             fetch_word[0] <= word_count;
           end
           if (fetch_pipe[1]) begin
-            bank_write <= 1'b1;
-            bank_half <= target[0];
-            bank_word <= fetch_word[1];
+            for (int h = 0; h < 2; h++) begin
+              for (int w = 0; w < 5; w++) begin
+                bank_select[h][w] <= (target[0] == 1'(h)) && (fetch_word[1] == 3'(w));
+              end
+            end
             bank_data <= inv_read;
             if (fetch_word[1] == 3'd4) begin
               state <= IDLE;

@@ -12,8 +12,7 @@ module lane_register
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic [3:0]                   slot,
-  input  logic [3:0]                   slot_next,
+  input  logic [3:0]                   slot_ahead,
   input  logic [LANES-1:0][31:0]       result,
   input  logic [DESTINATIONS-1:0]      write,
   output logic [STAGES-1:0][31:0]      value
@@ -45,8 +44,7 @@ module lane_register
   ) u_stage (
     .clk         (clk),
     .rst_n       (rst_n),
-    .slot        (slot),
-    .slot_next   (slot_next),
+    .slot_ahead  (slot_ahead),
     .write       (hit),
     .write_stage (stage),
     .data        (result[lane]),

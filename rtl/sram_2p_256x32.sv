@@ -23,6 +23,10 @@ module sram_2p_256x32 (
   logic        flop_rst_n;
   logic        read_pending;
   logic [1:0]  bist_read_stage;   // BIST read one and two cycles back
+  logic        check_stage;
+  logic        expected_stage;
+  logic        word_ones;
+  logic        word_any;
   logic        mismatch;
 
   // CLOCK GATES
@@ -116,14 +120,31 @@ module sram_2p_256x32 (
   end
 
   // BIST COMPARE
-  assign mismatch = read_data != {32{bist.expected}};
+  // The word is reduced to all-ones and any-one flags in the check cycle and
+  // compared with the expected background a cycle later, so bist_fail sets
+  // one cycle after the check and `expected` reaches a single flop here.
+  always_ff @(posedge clk_read or negedge flop_rst_n) begin
+    if (!flop_rst_n) begin
+      check_stage <= 1'b0;
+      expected_stage <= 1'b0;
+      word_ones <= 1'b0;
+      word_any <= 1'b0;
+    end else begin
+      check_stage <= bist.check & bist_read_stage[1];
+      expected_stage <= bist.expected;
+      word_ones <= &read_data;
+      word_any <= |read_data;
+    end
+  end
+
+  assign mismatch = expected_stage ? ~word_ones : word_any;
 
   always_ff @(posedge clk_read or negedge flop_rst_n) begin
     if (!flop_rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist.clear) begin
       bist_fail <= 1'b0;
-    end else if (bist.check && bist_read_stage[1] && mismatch) begin
+    end else if (check_stage && mismatch) begin
       bist_fail <= 1'b1;
     end
   end

@@ -6,8 +6,7 @@ module stage_register #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic [3:0]                   slot,           // interval count modulo 12
-  input  logic [3:0]                   slot_next,      // the same in the next cycle
+  input  logic [3:0]                   slot_ahead,     // interval count modulo 12, two cycles ahead
   input  logic                         write,
   input  logic [1:0]                   write_stage,    // stage of the carrier in the next cycle
   input  logic [WIDTH-1:0]             data,
@@ -21,34 +20,51 @@ module stage_register #(
 
   logic [COPIES-1:0][WIDTH-1:0] copy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      copy <= '0;
-    end else if (write) begin
-      copy[copy_of(slot_next, int'(write_stage))] <= data;
-    end
-  end
-
-  // READ SELECT
-  // Each instance keeps its own registered copy of copy_of(slot, s), so the
-  // interval count does not fan out to every read multiplexer of the chip.
   if (COPIES == 1) begin : g_single
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= '0;
+      end else if (write) begin
+        copy[0] <= data;
+      end
+    end
+
     always_comb begin
       for (int s = 0; s < STAGES; s++) begin
         value[s] = copy[0];
       end
     end
   end else begin : g_rotate
-    logic [STAGES-1:0][COPIES-1:0] read_copy;   // one-hot
+    // COPY SELECT
+    // One-hot per stage, for the next cycle (write_copy) and this one
+    // (read_copy). Every instance keeps its own select flops, because merged
+    // ones would drive the multiplexers of all registers of the chip.
+    logic [STAGES-1:0][COPIES-1:0] write_copy;
+    logic [STAGES-1:0][COPIES-1:0] read_copy;
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int s = 0; s < STAGES; s++) begin
+          write_copy[s] <= COPIES'(1) << copy_of(4'd0, s);
           read_copy[s] <= COPIES'(1) << copy_of(4'd0, s);
         end
       end else begin
         for (int s = 0; s < STAGES; s++) begin
-          read_copy[s] <= COPIES'(1) << copy_of(slot_next, s);
+          write_copy[s] <= COPIES'(1) << copy_of(slot_ahead, s);
+        end
+        read_copy <= write_copy;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= '0;
+      end else begin
+        for (int c = 0; c < COPIES; c++) begin
+          if (write && write_copy[write_stage][c]) begin
+            copy[c] <= data;
+          end
         end
       end
     end
