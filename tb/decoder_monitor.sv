@@ -24,6 +24,14 @@ module decoder_monitor #(
   longint      start_cycle;
   realtime     start_time;
 
+  // PRS check
+  logic [1:0]  prs_phase [1536];   // p of carrier k in quarter turns
+  logic        prs_loaded;
+  int          prs_tolerance;      // LSB of y, per component
+  int          frame_carrier;      // carriers since the last dec_frame
+  int          prs_checked;
+  int          prs_worst;
+
   initial begin
     count = 0;
     errors = 0;
@@ -33,6 +41,11 @@ module decoder_monitor #(
     start_cycle = 0;
     start_time = 0.0;
     for (int i = 0; i < 4; i++) beats[i] = 7'h00;
+    prs_loaded = 1'b0;
+    prs_tolerance = 0;
+    frame_carrier = -1;
+    prs_checked = 0;
+    prs_worst = 0;
   end
 
   // The first five of each kind are printed.
@@ -49,17 +62,46 @@ module decoder_monitor #(
     foreach (kind_count[kind]) begin
       if (kind_count[kind] > 5) $display("decoder port: %0d errors of kind %s in all", kind_count[kind], kind);
     end
+    if (prs_loaded) $display("decoder port: %0d PRS carriers checked, largest error %0d", prs_checked, prs_worst);
   endtask
 
-  // A reset cuts the carrier in progress, so the bench drops it.
+  // A reset cuts the carrier in progress, so the bench drops it. Output after
+  // a reset must begin with dec_frame before the PRS check resumes.
   task automatic discard_partial();
     beat = 0;
+    frame_carrier = -1;
+  endtask
+
+  // A combined PRS is y = p up to rounding, whatever the channel, with y at
+  // 1024 for 1.0.
+  task automatic check_prs(input logic [31:0] carrier);
+    int i_part;
+    int q_part;
+    int error;
+    i_part = int'($signed(carrier[27:16]));
+    q_part = int'($signed(carrier[15:4]));
+    case (prs_phase[frame_carrier])
+      2'd0: i_part -= 1024;
+      2'd1: q_part -= 1024;
+      2'd2: i_part += 1024;
+      default: q_part += 1024;
+    endcase
+    error = i_part < 0 ? -i_part : i_part;
+    if (q_part > error) error = q_part;
+    if (-q_part > error) error = -q_part;
+    if (error > prs_worst) prs_worst = error;
+    prs_checked++;
+    if (error > prs_tolerance) begin
+      report("prs", $sformatf("PRS carrier %0d is %08h, %0d LSB from p = j^%0d", frame_carrier, carrier, error,
+                              prs_phase[frame_carrier]));
+    end
   endtask
 
   // SAMPLE
   // Outputs are launched on the rising edge of clk_io and sampled on the
   // falling edge, which is inside the 20 ns output budget.
   always @(negedge clk_io) begin
+    logic [31:0] carrier;
     if (enable) begin
       if (dec_valid) begin
         if (beat == 0) begin
@@ -71,13 +113,17 @@ module decoder_monitor #(
         end
         beats[beat] = dec_data;
         if (beat == 3) begin
+          carrier = {2'b00, frame_seen, 1'b0, beats[0], beats[1], beats[2], beats[3]};
           if (count < DEPTH) begin
-            word[count] = {2'b00, frame_seen, 1'b0, beats[0], beats[1], beats[2], beats[3]};
+            word[count] = carrier;
             word_cycle[count] = start_cycle;
             word_time[count] = start_time;
           end else begin
             report("depth", "more carriers than the monitor holds");
           end
+          if (frame_seen) frame_carrier = 0;
+          else if (frame_carrier >= 0) frame_carrier++;
+          if (prs_loaded && frame_carrier >= 0 && frame_carrier < 1536) check_prs(carrier);
           count++;
           beat = 0;
         end else begin

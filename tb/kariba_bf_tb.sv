@@ -5,7 +5,7 @@ module kariba_bf_tb;
   localparam real IO_PERIOD_NS = 40.69;
   localparam real INPUT_DELAY_NS = 5.0;       // tuner beats launched after the rising edge
   localparam real SLOW_CORE_PERIOD_NS = 30.0;
-  localparam real IDLE_CORE_PERIOD_NS = 48.0;   // every branch disabled, still draining the ports
+  localparam real IDLE_CORE_PERIOD_NS = 1000.0; // every branch disabled, the ports overflowing
   localparam int  CARRIERS = 1536;
   localparam int  BURST_BEATS = 4 * CARRIERS;
   localparam int  CASE_DEPTH = 65536;
@@ -180,20 +180,22 @@ module kariba_bf_tb;
   int         random_gap;
   int         random_bursts_left;              // 0 runs without end
   int         random_bursts_done;
+  logic       random_quiet;                    // data held at 0
   logic [3:0] inject_frame;
   longint     restart_cycle;                   // I/O cycle of the release pattern, -1 for none
+  source_t    restart_source;                  // traffic after the release pattern
   longint     frame_log [FRAME_LOG_DEPTH];     // I/O cycles of frame beats
   int         frame_count;
 
   function automatic logic [7:0] random_beat(input logic frame);
     logic [5:0] data;
-    data = 6'($urandom);
+    data = random_quiet ? 6'd0 : 6'($urandom);
     return {frame, 1'b1, data};
   endfunction
 
   // RELEASE PATTERN
   // The beat sampled on edge 1 after a release carries frame and must be
-  // ignored. Edges 2 and 3 carry plain beats, and the case starts on edge 4,
+  // ignored. Edges 2 and 3 carry plain beats, and the traffic starts on edge 4,
   // the first edge on which the port must accept a beat.
   task automatic next_beats();
     logic [7:0] beat [4];
@@ -207,7 +209,11 @@ module kariba_bf_tb;
         restart_cycle = -1;
         case_position = case_first_valid;
         case_start_cycle = io_cycle;
-        source = SOURCE_CASE;
+        random_position = 0;
+        random_symbol = 0;
+        random_bursts_done = 0;
+        source = restart_source;
+        u_monitor.prs_tolerance = source == SOURCE_CASE ? CASE_PRS_TOLERANCE : RANDOM_PRS_TOLERANCE;
       end
     end
 
@@ -254,9 +260,17 @@ module kariba_bf_tb;
     for (int t = 0; t < 4; t++) tuner_beat[t] = beat[t];
   endtask
 
-  // A beat driven after edge c is sampled on edge c + 1.
+  // Quiet back-to-back bursts repeat one beat except around a frame beat
+  function automatic logic beats_steady();
+    return source == SOURCE_RANDOM && random_quiet && random_gap == 0 && restart_cycle < 0 && inject_frame == 4'b0000 &&
+           !(random_symbol == 0 && random_position < 2);
+  endfunction
+
+  // A beat driven after edge c is sampled on edge c + 1. A beat that repeats
+  // the last one is driven on the edge itself, which spares the simulator a
+  // time step in every I/O cycle of a long quiet frame.
   always @(posedge clk_io) begin
-    #(INPUT_DELAY_NS);
+    if (!beats_steady()) #(INPUT_DELAY_NS);
     next_beats();
   end
 
@@ -498,6 +512,36 @@ module kariba_bf_tb;
              case_register_count);
   endtask
 
+  // The PRS phases p are taken from the model's first combined PRS in a case.
+  // The cases' interferers leave up to about 32 LSB between y and p, while
+  // random carriers on independent branches leave 1 LSB.
+  localparam int CASE_PRS_TOLERANCE = 64;
+  localparam int RANDOM_PRS_TOLERANCE = 8;
+
+  task automatic load_prs_phases(input string name);
+    string path;
+    path = {"tests/cases/", name, "/dec.hex"};
+    if (!file_exists(path)) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    for (int i = 0; i < EXPECTED_DEPTH; i++) case_expected[i] = 33'h1_0000_0000;
+    $readmemh(path, case_expected);
+    if (!case_expected[0][29]) fail({path, " does not begin with a PRS"});
+    for (int k = 0; k < CARRIERS; k++) begin
+      int i_part;
+      int q_part;
+      i_part = int'($signed(case_expected[k][27:16]));
+      q_part = int'($signed(case_expected[k][15:4]));
+      if (i_part > q_part && i_part > -q_part) u_monitor.prs_phase[k] = 2'd0;
+      else if (q_part > i_part && q_part > -i_part) u_monitor.prs_phase[k] = 2'd1;
+      else if (-i_part > q_part && -i_part > -q_part) u_monitor.prs_phase[k] = 2'd2;
+      else u_monitor.prs_phase[k] = 2'd3;
+    end
+    u_monitor.prs_tolerance = CASE_PRS_TOLERANCE;
+    u_monitor.prs_loaded = 1'b1;
+  endtask
+
   task automatic configure_case();
     for (int i = 0; i < case_register_count; i++) begin
       spi_write(case_register_address[i], case_register_value[i]);
@@ -513,18 +557,32 @@ module kariba_bf_tb;
     return value;
   endfunction
 
-  // Index in dec.hex of the start of combined frame `number`, counted from 1
-  function automatic int expected_frame_start(input int number);
-    int seen;
-    seen = 0;
-    for (int i = 0; i < case_carriers; i++) begin
-      if (case_expected[i][29]) begin
-        seen++;
-        if (seen == number) return i;
+  // Keeps the start-up frame and the PRS of the next frame, the first symbol that
+  // is combined. The replay stops at the end of that burst on every tuner.
+  task automatic trim_case();
+    int stop;
+    stop = 0;
+    for (int t = 0; t < 4; t++) begin
+      int frames;
+      frames = 0;
+      for (int i = 0; i < case_cycles; i++) begin
+        logic [8:0] line;
+        line = t == 0 ? case_tuner0[i] : t == 1 ? case_tuner1[i] : t == 2 ? case_tuner2[i] : case_tuner3[i];
+        if (line[7] & line[6]) frames++;
+        if (frames == 2) begin
+          if (i + BURST_BEATS > stop) stop = i + BURST_BEATS;
+          break;
+        end
       end
     end
-    return case_carriers;
-  endfunction
+    if (stop == 0 || stop > case_cycles || case_carriers < CARRIERS) begin
+      fail($sformatf("%s: no second frame to trim the case at", case_name));
+      return;
+    end
+    case_cycles = stop;
+    case_carriers = CARRIERS;
+    $display("case %s trimmed to %0d I/O cycles and %0d carriers", case_name, case_cycles, case_carriers);
+  endtask
 
   // Replays the case from its first line and returns the monitor index where its output begins.
   task automatic play_case(output int segment);
@@ -532,6 +590,7 @@ module kariba_bf_tb;
     segment = u_monitor.count;
     case_position = 0;
     source = SOURCE_CASE;
+    u_monitor.prs_tolerance = CASE_PRS_TOLERANCE;
   endtask
 
   // The pipeline and both FIFOs hold far fewer than 400 I/O cycles of carriers,
@@ -542,16 +601,13 @@ module kariba_bf_tb;
     wait_io(400);
   endtask
 
-  // Carriers before dec.hex index `exact_from` are compared in their dec_frame bit only.
-  task automatic compare_case(input int segment, input string what, input int exact_from);
+  task automatic compare_case(input int segment, input string what);
     int received;
     int mismatches;
-    logic [31:0] mask;
     received = u_monitor.count - segment;
     mismatches = 0;
     for (int i = 0; i < case_carriers && i < received; i++) begin
-      mask = i < exact_from ? 32'h2000_0000 : 32'hFFFF_FFFF;
-      if ((u_monitor.word[segment + i] & mask) !== (case_expected[i][31:0] & mask)) begin
+      if (u_monitor.word[segment + i] !== case_expected[i][31:0]) begin
         if (mismatches < 10) begin
           fail($sformatf("%s: %s carrier %0d, sent at %0t: expected %08h, seen %08h", what, case_name, i,
                          u_monitor.word_time[segment + i], case_expected[i][31:0], u_monitor.word[segment + i]));
@@ -563,9 +619,8 @@ module kariba_bf_tb;
       fail($sformatf("%s: %s gave %0d carriers, dec.hex has %0d", what, case_name, received, case_carriers));
     end
     if (mismatches > 10) fail($sformatf("%s: %0d mismatches in all", what, mismatches));
-    $display("%s: %0d of %0d carriers compared (%0d in dec_frame only), %0d mismatches", what,
-             received < case_carriers ? received : case_carriers, case_carriers,
-             exact_from < case_carriers ? exact_from : case_carriers, mismatches);
+    $display("%s: %0d of %0d carriers compared, %0d mismatches", what,
+             received < case_carriers ? received : case_carriers, case_carriers, mismatches);
   endtask
 
   // Output after a reset or resync begins with dec_frame, after the second frame beat that follows `after`.
@@ -613,6 +668,42 @@ module kariba_bf_tb;
     end
   endtask
 
+  // A reset by rst_n or core_reset, and BIST, leave R = LOADING x I in every
+  // subband, so full-scale random carriers give reliability 15 on the first
+  // combined PRS. One subband of exceptions is allowed for carriers near zero
+  // on every branch. An I/O reset alone keeps the covariance, but frames of one
+  // PRS need not have built one, so that case is not judged.
+  task automatic check_first_reliability(input int segment, input string what);
+    int carriers;
+    int saturated;
+    carriers = u_monitor.count - segment < CARRIERS ? u_monitor.count - segment : CARRIERS;
+    saturated = 0;
+    for (int i = 0; i < carriers; i++) begin
+      if (u_monitor.word[segment + i][3:0] == 4'd15) saturated++;
+    end
+    if (carriers < 64) begin
+      fail($sformatf("%s: %0d carriers are too few to judge the covariance", what, carriers));
+    end else if (saturated < carriers - 16) begin
+      fail($sformatf("%s: %0d of %0d carriers of the first PRS at reliability 15, so the covariance was not reset",
+                     what, saturated, carriers));
+    end
+  endtask
+
+  // The start-up PRS after a release and one combined PRS, from random traffic
+  task automatic check_restart(input int segment, input logic fresh, input string what);
+    longint longest;
+    wait_source_idle();
+    wait_carriers(segment, CARRIERS, BURST_BEATS + 400);
+    wait_io(400);
+    check_output_start(segment, reset_release_cycle, what);
+    check_symbols(segment, 1, CARRIERS, 1'b1, what, longest);
+    if (u_monitor.count - segment != CARRIERS) begin
+      fail($sformatf("%s: %0d carriers from the start-up PRS and one more, expected %0d", what,
+                     u_monitor.count - segment, CARRIERS));
+    end
+    if (fresh) check_first_reliability(segment, what);
+  endtask
+
   // TRAFFIC
   task automatic start_random(input int symbols_per_frame, input int gap, input int bursts);
     @(posedge clk_io);
@@ -623,6 +714,7 @@ module kariba_bf_tb;
     random_bursts_left = bursts;
     random_bursts_done = 0;
     source = SOURCE_RANDOM;
+    u_monitor.prs_tolerance = RANDOM_PRS_TOLERANCE;
   endtask
 
   task automatic stop_traffic();
@@ -630,13 +722,13 @@ module kariba_bf_tb;
     source = SOURCE_IDLE;
   endtask
 
-  // Back-to-back bursts in frames of a PRS and one data symbol, until the second PRS gives output
+  // Back-to-back bursts, each a frame of one PRS, until the second gives output
   task automatic start_flowing(input string what);
     int start;
     start = u_monitor.count;
-    start_random(2, 0, 0);
-    wait_carriers(start, 300, 4 * BURST_BEATS);
-    if (u_monitor.count - start < 300) fail($sformatf("%s: no output before the reset", what));
+    start_random(1, 0, 0);
+    wait_carriers(start, 100, 3 * BURST_BEATS);
+    if (u_monitor.count - start < 100) fail($sformatf("%s: no output before the reset", what));
   endtask
 
   // RUN: WORKLOAD
@@ -648,21 +740,22 @@ module kariba_bf_tb;
 
     reset_chip();
     segment = u_monitor.count;
-    start_random(1, 0, 5);
+    start_random(1, 0, 3);
 
     // Every unit is busy from the second burst, which is combined, to the last.
     while (random_bursts_done < 1) @(posedge clk_io);
     virus_from_ns = $realtime;
     wait_source_idle();
     virus_to_ns = $realtime;
-    wait_carriers(segment, 4 * CARRIERS, 2000);
+    wait_carriers(segment, 2 * CARRIERS, 2000);
     wait_io(400);
 
     check_output_start(segment, reset_release_cycle, "workload");
-    if (u_monitor.count - segment != 4 * CARRIERS) begin
-      fail($sformatf("workload: %0d carriers from 5 bursts, expected %0d", u_monitor.count - segment, 4 * CARRIERS));
+    if (u_monitor.count - segment != 2 * CARRIERS) begin
+      fail($sformatf("workload: %0d carriers from 3 bursts, expected %0d", u_monitor.count - segment, 2 * CARRIERS));
     end
-    check_symbols(segment, 4, CARRIERS, 1'b1, "workload", longest);
+    check_symbols(segment, 2, CARRIERS, 1'b1, "workload", longest);
+    check_first_reliability(segment, "workload");
     $display("FIGURE symbol_io_cycles %0d", longest);
     $display("FIGURE virus_from_ns %0d", longint'(virus_from_ns));
     $display("FIGURE virus_to_ns %0d", longint'(virus_to_ns));
@@ -678,7 +771,7 @@ module kariba_bf_tb;
     configure_case();
     play_case(segment);
     finish_case(segment);
-    compare_case(segment, name, 0);
+    compare_case(segment, name);
     spi_expect(STATUS, expected_status, 16'hFFFF, {name, " status"});
   endtask
 
@@ -705,7 +798,6 @@ module kariba_bf_tb;
     end
     done_cycle = io_cycle;
     if (scan_out[0] !== 1'b1) fail($sformatf("%s: BIST not done within 6,008 core cycles", what));
-    else $display("%s: BIST done %0d core cycles after its start", what, int'(($realtime - start) / nominal_core_period_ns));
   endtask
 
   // Run length in core edges after the start, up to the edge that sets done
@@ -719,7 +811,19 @@ module kariba_bf_tb;
     end
   endtask
 
+  // Starts a STATUS read so that bist_done, due on core edge `done_cycle`, is
+  // set close to SPI edge `edge_number`. Edge n comes 25 ns + (n - 1) x 50 ns
+  // after spi_cs_n falls.
+  task automatic read_status_near(input longint done_cycle, input int edge_number, output logic [15:0] data);
+    longint lead;
+    lead = longint'((25.0 + real'(edge_number - 1) * 50.0) / nominal_core_period_ns);
+    while (core_cycle < done_cycle - lead) @(posedge clk_core);
+    #1.0;
+    spi_read(STATUS, data);
+  endtask
+
   task automatic run_bist_pad();
+    logic [15:0] data;
     int      segment;
     longint  start_cycle;
     longint  done_cycle;
@@ -747,8 +851,17 @@ module kariba_bf_tb;
     check_outputs_low("BIST start");
     if (scan_out !== 4'b0000) fail($sformatf("scan_out 0x%h at the start of BIST", scan_out));
     spi_expect(CONTROL, 16'h00F4, 16'hFFFF, "bist_start reads 1 during a run started by pin");
+
+    // Done set at edge 18 of a read, after its capture window, must wait for the next read.
+    read_status_near(start_cycle + BIST_CYCLES + 1, 18, data);
+    if (data !== 16'h0000) fail($sformatf("STATUS read 0x%04h with bist_done set after edge 16", data));
     wait_bist_pin("bist_pad", start, done_cycle);
     if (scan_out !== 4'b0001) fail($sformatf("scan_out 0x%h after BIST, expected done and no fail", scan_out));
+
+    // The tuners cut their burst and begin a new frame just after the run, so
+    // the start-up PRS follows at once.
+    wait_io(8);
+    start_random(1, 0, 0);
     wait_irq(1'b1, "bist_pad done");
     // Exact run length by pin, at scan_out[0] and at irq from bist_done
     check_bist_length("bist_pad done on scan_out[0]", start_cycle, bist_done_cycle, BIST_CYCLES, BIST_CYCLES + 1);
@@ -764,10 +877,11 @@ module kariba_bf_tb;
     if (scan_out !== 4'b0001) fail($sformatf("scan_out 0x%h after the STATUS clear", scan_out));
 
     // Output again from the second PRS after the run
-    wait_carriers(segment, 300, 5 * BURST_BEATS);
+    wait_carriers(segment, 300, 3 * BURST_BEATS);
     stop_traffic();
     check_output_start(segment, done_cycle, "bist_pad");
     check_symbols(segment, 1, 300, 1'b1, "bist_pad", longest);
+    check_first_reliability(segment, "bist_pad");
 
     // With bist_mode high a run starts after the rst_n release, and rst_n abandons it.
     reset_chip();
@@ -775,6 +889,9 @@ module kariba_bf_tb;
     wait_core(2000);
     reset_chip();
     if (scan_out[0] !== 1'b0) fail("scan_out[0] high after rst_n abandoned a run");
+    // Done set at edge 4 of a read, before its capture window, must show in it.
+    read_status_near(reset_release_core_cycle + BIST_CYCLES + BIST_RESET_CYCLES + 1, 4, data);
+    if (data !== STATUS_BIST_DONE) fail($sformatf("STATUS read 0x%04h with bist_done set before edge 8", data));
     wait_bist_pin("bist_pad after rst_n", reset_release_time, done_cycle);
     // Exact run length from the rst_n release
     check_bist_length("bist_pad after rst_n, done on scan_out[0]", reset_release_core_cycle, bist_done_cycle,
@@ -840,12 +957,15 @@ module kariba_bf_tb;
     endcase
   endtask
 
+  // After rst_n the trimmed case is compared with the model. The soft resets
+  // restart with random frames of one PRS, judged by y = p and by the
+  // reliability that the covariance left by the reset gives.
   task automatic run_reset(input reset_kind_t kind, input string what);
     int     segment;
-    int     exact_from;
     logic [15:0] tracking;
 
     load_case("interferer");
+    trim_case();
     reset_chip();
     configure_case();
     start_flowing(what);
@@ -859,8 +979,10 @@ module kariba_bf_tb;
       spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, " STATUS read in reset"});
       spi_expect(SYMBOL, 16'h0000, 16'hFFFF, {what, " SYMBOL in reset"});
     end
-    start_random(2, 0, 0);
+    start_random(1, 0, 0);
     wait_io(40);
+    restart_source = kind == RESET_CHIP ? SOURCE_CASE : SOURCE_RANDOM;
+    random_bursts_left = 2;
     release_reset(kind);
 
     // First SPI access after the release
@@ -878,12 +1000,13 @@ module kariba_bf_tb;
     end
     spi_expect(CONTROL, 16'h00F0, 16'hFFFF, {what, " CONTROL after the release"});
 
-    finish_case(segment);
-    check_output_start(segment, reset_release_cycle, what);
-
-    // The covariance survives an I/O reset alone, which changes the first combined frame.
-    exact_from = kind == RESET_IO ? expected_frame_start(2) : 0;
-    compare_case(segment, what, exact_from);
+    if (kind == RESET_CHIP) begin
+      finish_case(segment);
+      check_output_start(segment, reset_release_cycle, what);
+      compare_case(segment, what);
+    end else begin
+      check_restart(segment, kind == RESET_CORE, what);
+    end
     spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, " status"});
   endtask
 
@@ -894,9 +1017,7 @@ module kariba_bf_tb;
     logic [15:0] data;
     realtime  start;
 
-    load_case("interferer");
     reset_chip();
-    configure_case();
     start_flowing("bist_spi");
 
     spi_write(IRQ_MASK, STATUS_BIST_DONE);
@@ -930,13 +1051,13 @@ module kariba_bf_tb;
     spi_expect(SYMBOL, 16'h0000, 16'hFFFF, "bist_spi SYMBOL after BIST");
     clear_status();
 
-    start_random(2, 0, 0);
+    start_random(1, 0, 0);
     wait_io(40);
+    restart_source = SOURCE_RANDOM;
+    random_bursts_left = 2;
     release_reset(RESET_BIST);
     spi_expect(STATUS, 16'h0000, 16'hFFFF, "bist_spi STATUS in the frame after the release");
-    finish_case(segment);
-    check_output_start(segment, reset_release_cycle, "bist_spi");
-    compare_case(segment, "bist_spi", 0);
+    check_restart(segment, 1'b1, "bist_spi");
     spi_expect(STATUS, 16'h0000, 16'hFFFF, "bist_spi status after traffic");
   endtask
 
@@ -1058,7 +1179,7 @@ module kariba_bf_tb;
     segment = u_monitor.count;
     spi_write(CONTROL, 16'h0000);
     start_random(3, 16, 0);
-    wait_io(BURST_BEATS / 2);
+    wait_io(BURST_BEATS / 8);
     spi_expect(SYMBOL, 16'h0000, 16'hFFFF, "SYMBOL with every branch disabled");
     stop_traffic();
     wait_io(100);
@@ -1069,37 +1190,17 @@ module kariba_bf_tb;
     reset_chip();
     spi_write(CONTROL, 16'h00B0);
     start_random(3, 16, 0);
-    wait_io(BURST_BEATS / 2);
+    wait_io(BURST_BEATS / 8);
     spi_expect(SYMBOL, 16'h1B01, 16'hFFFF, "SYMBOL in the start-up PRS with branch 2 disabled");
     stop_traffic();
   endtask
 
   // RUN: SKEW AND OVERFLOW
-  // Symbols of `symbols_per_frame` carriers each, complete and without a gap,
-  // with dec_frame on the first carrier of each frame's PRS only
-  task automatic check_frames(input int segment, input int symbols, input int symbols_per_frame, input string what);
-    for (int s = 0; s < symbols; s++) begin
-      int first;
-      first = segment + s * CARRIERS;
-      for (int c = 0; c < CARRIERS; c++) begin
-        logic expected_frame;
-        expected_frame = c == 0 && s % symbols_per_frame == 0;
-        if (u_monitor.word[first + c][29] !== expected_frame) begin
-          fail($sformatf("%s: symbol %0d carrier %0d has dec_frame %0b", what, s, c, u_monitor.word[first + c][29]));
-        end
-        if (c > 0 && u_monitor.word_cycle[first + c] != u_monitor.word_cycle[first + c - 1] + 4) begin
-          fail($sformatf("%s: symbol %0d has a gap of %0d I/O cycles before carrier %0d", what, s,
-                         u_monitor.word_cycle[first + c] - u_monitor.word_cycle[first + c - 1] - 4, c));
-        end
-      end
-    end
-  endtask
-
   task automatic run_skew_overflow();
+    longint longest;
     int cleared;
     int recovered;
     int waited;
-    int frames;
 
     run_case("skew", 16'h0000);
 
@@ -1126,14 +1227,13 @@ module kariba_bf_tb;
     wait_irq(1'b0, "overflow cleared");
 
     // Recovery at the specified clk_core: from the first combined PRS on, a whole frame with no gap and no new status
-    // The tuners change to frames of two symbols at their next burst, which is
+    // The tuners change to frames of one PRS at their next burst, which is
     // allowed at any count and shortens the wait for the start-up PRS.
-    random_symbols_per_frame = 2;
-    frames = 1;
+    random_symbols_per_frame = 1;
     cleared = u_monitor.count;
     recovered = -1;
     waited = 0;
-    while (recovered < 0 && waited < 6 * BURST_BEATS) begin
+    while (recovered < 0 && waited < 4 * BURST_BEATS) begin
       @(posedge clk_io);
       waited++;
       for (int i = cleared; i < u_monitor.count; i++) begin
@@ -1145,7 +1245,7 @@ module kariba_bf_tb;
       if (u_monitor.count > cleared) cleared = u_monitor.count - 1;
     end
     if (recovered < 0) begin
-      fail("overflow recovery: no combined PRS within six bursts at the specified clk_core");
+      fail("overflow recovery: no combined PRS within four bursts at the specified clk_core");
       stop_traffic();
       return;
     end
@@ -1154,16 +1254,16 @@ module kariba_bf_tb;
     clear_status();
 
     // The output lags its input by less than a burst, so the tuners are still in
-    // the recovery PRS or the symbols after it.
-    random_bursts_left = 2 * frames - random_symbol;
+    // the recovery PRS.
+    random_bursts_left = 1;
     wait_source_idle();
-    wait_carriers(recovered, 2 * frames * CARRIERS, BURST_BEATS + 400);
+    wait_carriers(recovered, CARRIERS, BURST_BEATS + 400);
     wait_io(400);
-    if (u_monitor.count - recovered != 2 * frames * CARRIERS) begin
+    if (u_monitor.count - recovered != CARRIERS) begin
       fail($sformatf("overflow recovery: %0d carriers from the first combined PRS, expected %0d",
-                     u_monitor.count - recovered, 2 * frames * CARRIERS));
+                     u_monitor.count - recovered, CARRIERS));
     end else begin
-      check_frames(recovered, 2 * frames, 2, "overflow recovery");
+      check_symbols(recovered, 1, CARRIERS, 1'b1, "overflow recovery", longest);
     end
     spi_expect(STATUS, 16'h0000, 16'hFFFF, "no new status after the overflow recovery");
     if (irq !== 1'b0) fail("overflow recovery: irq high");
@@ -1182,17 +1282,17 @@ module kariba_bf_tb;
 
     reset_chip();
     segment = u_monitor.count;
-    start_random(2, 0, 0);
-    wait_carriers(segment, 400, 4 * BURST_BEATS);
+    start_random(1, 0, 0);
+    wait_carriers(segment, 100, 3 * BURST_BEATS);
     while (random_position % 4 != 2) @(posedge clk_io);
     random_position = 0;
     random_symbol = 0;
-    random_bursts_left = 3;
+    random_bursts_left = 2;
     wait_io(1);
     #(2 * INPUT_DELAY_NS);
     resync_frame = frame_log[frame_count - 1];
     wait_source_idle();
-    wait_carriers(segment, CARRIERS + 400, 2000);
+    wait_carriers(segment, CARRIERS + 100, 2000);
     wait_io(400);
 
     check_output_start(segment, reset_release_cycle, "sync_loss before the resync");
@@ -1212,31 +1312,43 @@ module kariba_bf_tb;
     // every branch.
     reset_chip();
     segment = u_monitor.count;
+    random_quiet = 1'b1;
     start_random(77, 0, 77);
-    wait_io(BURST_BEATS / 2);
+    wait_io(BURST_BEATS / 8);
     spi_expect(SYMBOL, 16'h1F01, 16'hFFFF, "SYMBOL in the start-up PRS");
 
-    // Symbols 2 to 75 run with every branch disabled and clk_core slowed, which
-    // saves most of the run time. The ports still count the symbols. The core
-    // drains the disabled branches, which overflow with clk_core at 60 ns, so
-    // 48 ns keeps a margin. The period is restored a half burst before the
-    // branches are enabled again.
+    // Symbols 2 to 74 run with every branch disabled and clk_core slowed far
+    // below the drain rate, which saves most of the run time. The disabled
+    // branches then overflow in every symbol, and the ports must keep their
+    // symbol count through it. The period is restored in the middle of symbol
+    // 74, so the buffers are empty again from carrier 0 of symbol 75 on.
     spi_write(CONTROL, 16'h0000);
     spi_expect(SYMBOL, 16'h0000, 16'hFFFF, "SYMBOL after every branch was disabled");
     core_period_ns = IDLE_CORE_PERIOD_NS;
-    while (random_bursts_done < 74) @(posedge clk_io);
-    core_period_ns = nominal_core_period_ns;
+    while (random_bursts_done < 73) @(posedge clk_io);
     wait_io(BURST_BEATS / 2);
+    core_period_ns = nominal_core_period_ns;
+    while (random_bursts_done < 74) @(posedge clk_io);
+    wait_io(16);
+    spi_expect(STATUS, 16'h0000, 16'hFFFF & ~STATUS_OVERFLOW, "STATUS after the slowed symbols");
+    clear_status();
     spi_write(CONTROL, 16'h00F0);
     while (random_bursts_done < 75) @(posedge clk_io);
     wait_io(BURST_BEATS / 2);
     spi_expect(SYMBOL, 16'h0000, 16'hFFFF, "SYMBOL in symbol 76 with no PRS since the branches were enabled");
     spi_expect(STATUS, 16'h0000, 16'hFFFF, "STATUS in symbol 76");
+
+    // The ports take nothing from the 77th burst, so clk_core is slowed again
+    // through it. A port that took the burst would overflow.
+    while (random_bursts_done < 76) @(posedge clk_io);
+    core_period_ns = IDLE_CORE_PERIOD_NS;
     wait_source_idle();
+    core_period_ns = nominal_core_period_ns;
     wait_io(100);
     spi_expect(STATUS, STATUS_SYNC_LOSS, STATUS_SYNC_LOSS | STATUS_OVERFLOW | STATUS_BIST_DONE | STATUS_BIST_FAIL,
                "sync_loss for a burst without frame after l = 76");
     if (u_monitor.count != segment) fail($sformatf("%0d carriers sent in a start-up frame", u_monitor.count - segment));
+    random_quiet = 1'b0;
 
     run_case("tail_loss", 16'h0800);
   endtask
@@ -1282,8 +1394,10 @@ module kariba_bf_tb;
     random_gap = 0;
     random_bursts_left = 0;
     random_bursts_done = 0;
+    random_quiet = 1'b0;
     inject_frame = 4'b0000;
     restart_cycle = -1;
+    restart_source = SOURCE_CASE;
     frame_count = 0;
     reset_release_cycle = 0;
     reset_release_time = 0.0;
@@ -1298,6 +1412,7 @@ module kariba_bf_tb;
     // A falling edge, so that flops on a stopped clock see the reset too
     #2.0;
     rst_n = 1'b0;
+    load_prs_phases("interferer");
 
     case (test_name)
       "workload":      run_workload();

@@ -28,7 +28,7 @@ files+=(
 
 # BUILD
 mkdir -p "$build/logs"
-if ! verilator --binary --timing -j 4 --top-module kariba_bf_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+if ! verilator --binary --timing -j 3 --top-module kariba_bf_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
     --x-initial unique --x-assign unique -O3 -Mdir "$build/obj" -o Vkariba_bf_tb "${files[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "build failed, see $build/build.log"
