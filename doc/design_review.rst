@@ -106,13 +106,17 @@ Kariba-BF specification and the Kariba-BF interface note.
        differential decoding gives a 90-degree error with good reliability.
      - high
      - Fixed in the datapath. On a PRS the combiner uses that symbol's own
-       least-squares estimate.
+       least-squares estimate, and the residual is formed against the same
+       estimate, so it is zero and the PRS adds nothing to the covariance.
      - ``+test=interferer`` and the core pipeline unit bench, exact against
        the model. The unit vectors turn every channel a quarter turn across
        the null symbol, and the generator checks that the combined PRS equals
-       p (it does) and that the next symbol decodes. That second check fails on
-       5 of 1,536 carriers, because the PRS residual still uses the stored
-       estimate and lets the wanted signal into the covariance. It is open.
+       p and that the next symbol decodes on all 1,536 carriers. Both hold.
+       The fix costs suppression in short frames at an averaging step of
+       m = 0: the interferer case falls from 12.3 dB to 2.0 dB combined SINR,
+       because its covariance now rests on decision-directed residuals only.
+       At the default m = 4 both versions give about 2 to 3 dB on that case.
+       This is open.
    * - R2
      - The workload makes about 0.7 macro accesses per cycle, while parallel
        BIST makes twelve, so a grid signed off on the workload can exceed the

@@ -35,16 +35,18 @@ PRS the decision is the reference phase p of ETSI EN 300 401, clause 14.3.2.
 
 After the combiner, each branch forms the residual e_m = x_m conj(s) - h_m. The
 estimator tracks h_m += 2^-n e_m, and the covariance unit accumulates e e^H over
-the subband and averages it into the stored R with step 2^-m, with diagonal
-loading. The 96 inverses are formed by Cholesky and triangular inversion once a
+the subband of every data symbol and averages it into the stored R with step
+2^-m, with diagonal loading. The 96 inverses are formed by Cholesky and triangular inversion once a
 symbol.
 
 On a PRS, the combiner uses that symbol's own least-squares estimate x conj(p)
 as h. This is a quarter-turn rotation and needs no product. The combined PRS
 and the following data symbols then share one phase reference, which the
-decoder's differential demodulation needs. The stored estimate is used on the
-PRS only for the residual, and is then replaced by x conj(p), a tracking step of
-1.
+decoder's differential demodulation needs. The residual of the PRS is formed
+against the same x conj(p), so it is zero, and the PRS leaves the covariance
+unchanged. A residual against the stored estimate would let the wanted signal
+into R whenever the channel turned across the null symbol. The stored estimate
+is replaced by x conj(p), a tracking step of 1.
 
 The first PRS after a reset, after BIST or after a loss of frame only writes the
 least-squares estimates. It sends no carrier and leaves the covariance
