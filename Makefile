@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth floorplan place cts route final ci-flow early check-floorplan clean-flow
+.PHONY: ci synth floorplan place cts route final signoff ci-flow early check-floorplan clean-flow
 
 $(BUILD):
 	mkdir -p $@
@@ -33,6 +33,9 @@ route: cts
 
 final: route
 	$(ORFS) final
+
+signoff: final
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff_steps.sh
 
 ci-flow: place
 	for mode in func bist shift; do \

@@ -71,7 +71,7 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(KARIBA_FLOW)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(KARIBA_FLOW)/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(KARIBA_FLOW)/place_timing.tcl
 export SCAN_CHAINS = 4
 
 # CLOCK TREE

@@ -6,3 +6,9 @@ set test_pins {}
 set bound_options {}
 
 source flow/constraints/kariba_bf.sdc
+
+# SCAN CROSSINGS
+# A lockup latch hands a chain from one clock tree to the next. Only shift mode uses that path, with one
+# tester clock on every tree, and the shift mode's SDC times it. Under the function clocks the two ends
+# have no common phase, so repair would chase an arbitrary alignment; the flow leaves these paths untimed.
+set_false_path -from [get_cells -quiet scan_lockup_*]

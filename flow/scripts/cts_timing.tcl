@@ -9,6 +9,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+# Placement's repair leaves long nets such as the BIST bus to the twelve macros at 3 ns edges against
+# the macros' 0.6 ns limit, so slew and capacitance are repaired again before timing.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

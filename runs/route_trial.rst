@@ -1,0 +1,40 @@
+Clock tree and global route trial on the second placement
+=========================================================
+
+Before any RTL change of this round, the second placement's database (commit
+7dbfc9c) went through the clock tree and a global route, to see how the later
+stages behave at this size. The clock tree step ran with the new settings
+(cluster size 8, buffer distance 100 um, the SDC read again after the tree) and
+hold repair only, since setup was still 7 ns short.
+
+.. code-block:: none
+
+   [INFO CTS-0011]  Clock net "pad_clk_core_regs" for registers has 7751 sinks.
+   [INFO CTS-0019]  Total number of sinks after clustering: 1523.
+   [INFO CTS-0102]  Path depth 12 - 13
+   Clock clk_core   4.04 source latency ... -2.00 target latency u_rx_buffer2...u_gate_read
+   [INFO RSZ-0032] Inserted 117 hold buffers.
+   worst slack max -6.97   worst slack min 0.04
+   Elapsed time: 8:37
+
+The tree is an H-tree of ``sg13g2_buf_16`` with about 4 ns of insertion delay
+on ``clk_core``. The macros' clock gates hang on a separate macro tree about
+2 ns earlier than the registers, which gives the SRAM read paths 2 ns more and
+the write paths 2 ns less.
+
+Global route
+------------
+
+With the floorplan's flat layer adjustment of 0.3, global routing still had
+overflow after 15 of its 30 extra iterations (about 1.5 minutes each), and was
+stopped. A second try with Metal2 0.65, Metal3 0.5 and 0.15 above, and 4,136
+antenna diodes at the macros, was also stopped after three rounds of eight
+iterations. Pin access alone took about 10 minutes.
+
+The placement picture shows why. At a placement density of 0.60 the cells
+packed into the north half of the core and the spine, and the south third and
+the edge strips stayed nearly empty. The standard cells need only about 34% of
+the core area left free by the macros, so the next placement runs at a density
+of 0.45 and spreads them over most of it.
+
+Not run: detailed routing, since global routing did not finish.

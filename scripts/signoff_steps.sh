@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Runs the sign-off command and the project's own netlist checks on the final database.
+set -u
+cd "$(dirname "$0")/.."
+
+results=build/kariba_bf/results/ihp-sg13g2/kariba_bf/base
+reports=build/kariba_bf/reports/ihp-sg13g2/kariba_bf/base
+cores=${NUM_CORES:-8}
+passed=0
+failed=0
+mkdir -p build/signoff_steps
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" >"build/signoff_steps/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  $((SECONDS - start)) s"
+    tail -n 20 "build/signoff_steps/$name.log"
+  fi
+}
+
+# SIGN-OFF
+# SIGNOFF OPEN exits 0 with every miss on the pending list, so the verdict line is printed as well.
+step signoff signoff run signoff/kariba_bf.toml -j "$cores"
+grep -h "^SIGNOFF" build/signoff_steps/signoff.log || true
+
+# PROJECT CHECKS
+step unit_pipeline sh tests/unit/run_unit.sh
+step floorplan make --no-print-directory check-floorplan CHECK_DB=$PWD/$results/6_final.odb
+step scan_flush bash scripts/netsim_scan.sh "$results/6_final.v" "$reports/scan_chains.rpt"
+step xprop_synth env NETSIM_BUILD=build/netsim/xprop_synth bash scripts/netsim_xprop.sh "$results/1_2_yosys.v"
+step xprop_final env NETSIM_BUILD=build/netsim/xprop_final bash scripts/netsim_xprop.sh "$results/6_final.v"
+step bist_final bash scripts/netsim_bist.sh "$results/6_final.v" bist_pad bist_spi
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
