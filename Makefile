@@ -32,7 +32,8 @@ route: cts
 	$(ORFS) route
 
 final: route
-	$(ORFS) final
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	NUM_CORES=$(NUM_CORES) bash flow/scripts/finish_gds.sh
 
 signoff: final
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff_steps.sh
