@@ -68,10 +68,16 @@ export PDN_TCL = $(KARIBA_FLOW)/pdn.tcl
 # At 0.60 the cells packed into the north half and the spine and global routing overflowed there.
 # The free area between the macros takes about 38% of cells, so 0.45 spreads them over most of it.
 export PLACE_DENSITY = 0.45
+# Repair drops buffers and tie cells inside the blocked macro channels, so legalisation may move a cell
+# up to 800 um across and 400 um up or down to the spine or a pin strip.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {800 400}
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(KARIBA_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(KARIBA_FLOW)/place_timing.tcl
+# A repair move takes about a second at this size and thousands of endpoints fail, so placement and the
+# clock tree step repair the worst 10% of them; the rest is left to global route.
+export PLACE_REPAIR_TNS = 10
 export SCAN_CHAINS = 4
 
 # CLOCK TREE
@@ -82,7 +88,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export KARIBA_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(KARIBA_FLOW)/cts_timing.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT = 100
+export TNS_END_PERCENT = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

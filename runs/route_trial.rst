@@ -38,3 +38,33 @@ the core area left free by the macros, so the next placement runs at a density
 of 0.45 and spreads them over most of it.
 
 Not run: detailed routing, since global routing did not finish.
+
+Global route at a placement density of 0.45
+-------------------------------------------
+
+The same RTL was placed again at a density of 0.45 (placement 16 minutes, of
+which resizing took 5 instead of 25), and its clock tree database was routed
+globally with one congestion iteration to read the overflow map:
+
+.. code-block:: none
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          435996        181203           41.56%             1 /  8 / 4442
+   Metal3          820746        313545           38.20%             5 /  1 / 1760
+   Metal4         1065742        321615           30.18%             1 /  7 / 25545
+   Metal5         1412263        223929           15.86%             9 /  1 / 1862
+   Total          3734747       1040292           27.85%            16 / 17 / 33609
+
+The die uses 28% of its routing resources, but 14,102 of the overflow units are
+vertical wires in gcells of zero capacity, inside the macro outlines (binned
+over 200 um squares, all of the overflow lies over the two macro columns). Both
+upright layers, Metal2 and Metal4, are blocked over the SRAMs, so no wire can
+cross a column vertically. The nets that try are mostly resizer nets: repair
+places buffers along a straight line through the column, and legalisation drops
+them into the 60 um channels between the macros, so consecutive buffers sit in
+channels on either side of a macro. A full global route of this placement was
+still at its 19th of 30 extra iterations after 50 minutes and was stopped.
+
+The fix is in the floorplan script: hard placement blockages over the ten
+channels between stacked macros, so buffers and logic land in the spine or the
+edge strips, where upright tracks exist, and the channels carry wires only.

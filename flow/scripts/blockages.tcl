@@ -8,3 +8,32 @@ odb::dbBlockage_create $block $left $bottom [$core xMax] [$core yMax]
 foreach layer {Metal1 Metal2 Metal3 Metal4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom [$core xMax] [$core yMax]
 }
+
+# MACRO CHANNELS
+# Metal2 and Metal4 run upright and both are blocked over the SRAMs, so nothing can cross a macro
+# column vertically. Cells in the channels between stacked macros tied channels together across
+# macros, and a trial global route overflowed by 33,609 over the macros. The channels are blocked
+# except for a strip of three rows under the upper macro's pins, which keeps the tie cells and
+# antenna diodes that belong at those pins.
+set masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $masters} {
+    lappend boxes [$inst getBBox]
+  }
+}
+set channels 0
+foreach lower $boxes {
+  foreach upper $boxes {
+    if {[$upper yMin] <= [$lower yMax]} continue
+    if {[$upper xMax] <= [$lower xMin] || [$upper xMin] >= [$lower xMax]} continue
+    if {[$upper yMin] - [$lower yMax] > 2 * [ord::microns_to_dbu $::env(MACRO_CHANNEL)]} continue
+    set left [expr {min([$lower xMin], [$upper xMin]) - $halo}]
+    set right [expr {max([$lower xMax], [$upper xMax]) + $halo}]
+    set strip [expr {$halo + 3 * [ord::microns_to_dbu 3.78]}]
+    odb::dbBlockage_create $block $left [$lower yMax] $right [expr {[$upper yMin] - $strip}]
+    incr channels
+  }
+}
+utl::info FLW 931 "Placement blockages over $channels macro channels."

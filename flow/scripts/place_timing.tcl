@@ -1,9 +1,11 @@
 # TIMING REPAIR
 # Buffering at placement leaves many drivers at their smallest size, so setup is repaired here, before
-# the clock tree, and the placed database's slack is the one the placement target is judged by.
+# the clock tree, and the placed database's slack is the one the placement target is judged by. The SDC
+# is read again first because its scan exceptions name the lockup latches that stitching added.
+source $::env(KARIBA_SDC)
 estimate_parasitics -placement
-repair_timing_helper -setup
-detailed_placement
+repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -match_cell_footprint -verbose
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 
 # SUPPLY PINS
