@@ -13,7 +13,14 @@ first synthesis        floorplan   not timed     not timed        n/a       n/a 
 first placement        placement   -14.13        -20,936.62       -0.61     not run   n/a    1,225,148       first_placement.rst
 second placement       placement   -6.75         -10,026.58       -0.61     not run   n/a    1,291,659       second_placement.rst
 0.75 ns transition     repair      stopped       stopped          n/a       n/a       n/a    n/a             second_placement.rst
+route trial            global rt   -6.97         not recorded     -1.14     stopped   n/a    n/a             route_trial.rst
+density 0.45 trial     global rt   -7.55         -12,320.69       n/a       33,609    n/a    n/a             route_trial.rst
+third placement        placement   -1.28         -242.35          -0.62     not run   n/a    1,366,804       third_placement.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
+
+The two trials' slack is after the clock tree (propagated clocks, no setup
+repair), on the RTL of commit 7dbfc9c and of the session's start; their
+overflow is that of global routing after one congestion iteration, or stopped.
 
 The first synthesis stopped at the floorplan's spine check at the plan's 60%
 limit (its area is the synthesised cell area that the floorplan counted).
