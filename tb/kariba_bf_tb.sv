@@ -964,10 +964,17 @@ module kariba_bf_tb;
     int     segment;
     logic [15:0] tracking;
 
-    load_case("interferer");
+    // The release after rst_n replays the singular case, whose registers are
+    // written only after the release because LOADING 0 would clip W in the
+    // random traffic before it.
+    if (kind == RESET_CHIP) begin
+      load_case("singular");
+    end else begin
+      load_case("interferer");
+    end
     trim_case();
     reset_chip();
-    configure_case();
+    if (kind != RESET_CHIP) configure_case();
     start_flowing(what);
     assert_reset(kind, what);
     segment = u_monitor.count;
@@ -983,6 +990,10 @@ module kariba_bf_tb;
     wait_io(40);
     restart_source = kind == RESET_CHIP ? SOURCE_CASE : SOURCE_RANDOM;
     random_bursts_left = 2;
+
+    // The singular covariance clips W, so its combined PRS leaves p. The
+    // comparison with the model judges it instead.
+    if (kind == RESET_CHIP) u_monitor.prs_loaded = 1'b0;
     release_reset(kind);
 
     // First SPI access after the release
@@ -1004,6 +1015,7 @@ module kariba_bf_tb;
       finish_case(segment);
       check_output_start(segment, reset_release_cycle, what);
       compare_case(segment, what);
+      u_monitor.prs_loaded = 1'b1;
     end else begin
       check_restart(segment, kind == RESET_CORE, what);
     end
