@@ -41,3 +41,45 @@ first failed, because the netlist that Yosys writes back read a variable
 part-select on the left of an assignment in ``covariance_unit`` as zero beyond
 slot 0. The RTL now writes those slots through constant part-selects, and the
 run above is after that change.
+
+Draw on the restructured RTL
+----------------------------
+
+`signoff run --only mutants` on commit 3c26174 (RTL of a33e484, three cores,
+1,581 s). The RTL changes moved the draw.
+
+.. code-block:: none
+
+   all:      25 of 30 caught, 83.3% (26 needed), 2 proved equivalent
+   control:  17 of 20 caught (14 needed), 1 set aside and redrawn
+
+Mutants 31 (an extract that does not fit its field is not saturated) and 100
+(a stale PRS flag in the covariance average) were caught by a new model case
+with three identical tuners and no diagonal loading, replayed after the chip
+reset. The survivors, with what the ports can show of each:
+
+====  ==============================================  =================================================
+no.   mutant                                          reason it survives
+====  ==============================================  =================================================
+9     ``rx_port`` 2 writes words it should skip       reachable: only when buffer room returns on a
+                                                      carrier's last beat, about one overflow in four;
+                                                      a test needs a structured case and more time than
+                                                      the bench budget has
+11    one bit of the inverse's rounding overflow      each diagonal of R^-1 is a sum of squared
+                                                      magnitudes, never above the trace, so the masked
+                                                      overflow never occurs
+12    branch 1's PRS flag stuck at 0 in the residual  on a PRS the residual is not read (tracking writes
+                                                      x conj(p), the covariance skips the PRS)
+19    an estimate capture register not reset          always reloaded by the carrier's own read first
+24    a clock gate's test enable stuck at 0           matters only with ``test_mode`` high, and the macro
+                                                      ignores edges while its enable is low
+101   a receive buffer's read pending stuck at 1      the captured word differs only before the first
+                                                      read after reset, when nothing uses it
+109   a register capture request stuck at 1           the capture moves within the window of SPI edges 8
+                                                      to 16 that the interface note allows
+113   the covariance loader's target valid stuck 0    the loader's words arrive in consecutive cycles, so
+                                                      the busy flag clears at the same time either way
+====  ==============================================  =================================================
+
+Mutants 11, 12, 19, 24, 101 and 113 look equivalent at the pads; the proof
+that signoff runs did not settle them in its time. Mutant 9 needs a test.
