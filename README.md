@@ -64,7 +64,7 @@ Open (also listed in `signoff/pending`):
   lanes' operand crossbar, whose wires cross a 650 um spine
   (`runs/third_placement.rst`)
 - the chip is about 2.7 times the planned instance count (signoff's size
-  check passes), and the spine's cells take 75% of the spine against the
+  check passes), and the spine's cells take 72% of the spine against the
   plan's 60% (the floorplan check runs at 75%)
 - the mutation check catches 24 of 30 mutants over all modules (26 needed)
 - the PRS residual fix of the second review costs suppression in short frames
