@@ -495,6 +495,13 @@ Placement
 * The spine holds the lane array at the height of the estimate macros, with the
   sequencer, combiner, covariance and inverse units around it. Read buses leave
   each channel horizontally on Metal3 and Metal5 into the spine.
+* The channels between stacked macros carry wires only. Both upright layers,
+  Metal2 and Metal4, are blocked over the macros, so a wire between cells in
+  two channels would have to leave the column through the spine or an edge
+  strip. Each channel is therefore a placement blockage, except for a strip of
+  three rows under the upper macro's pins that holds its tie cells and antenna
+  diodes. The placer puts the capture flops of each read bus in that strip or
+  in the spine beside the column.
 * The north band above the columns (about 650 um) holds SPI, the register
   file, BIST control, the resets and the clock entry.
 * The tuner deserialisers sit in the southwest and south next to their buffers.
