@@ -16,6 +16,7 @@ second placement       placement   -6.75         -10,026.58       -0.61     not 
 route trial            global rt   -6.97         not recorded     -1.14     stopped   n/a    n/a             route_trial.rst
 density 0.45 trial     global rt   -7.55         -12,320.69       n/a       33,609    n/a    n/a             route_trial.rst
 third placement        placement   -1.28         -242.35          -0.62     not run   n/a    1,366,804       third_placement.rst
+third placement tree   clock tree  -1.26         -195.28          -0.62     not run   n/a    not recorded    third_placement.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The two trials' slack is after the clock tree (propagated clocks, no setup

@@ -53,3 +53,42 @@ their operand registers together.
 
 The repair after placement took about 25 minutes at 10% of the failing
 endpoints; with all of them it had not finished in 20 minutes.
+
+Clock tree
+----------
+
+The same database went through ``make cts`` (cluster size 8, buffer distance
+100 um, the SDC read again after the tree, repair_design, then setup repair of
+the worst 10% of failing endpoints and hold repair with a 0.05 ns margin).
+It took 20 minutes.
+
+.. code-block:: none
+
+   [INFO CTS-0099]  Sinks 9728
+   [INFO CTS-0100]  Leaf buffers 1823
+   [INFO CTS-0102]  Path depth 18 - 19
+   [INFO RSZ-0046] Found 64 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 86 hold buffers.
+   tns max -195.28
+   wns max -1.26
+   worst slack min 0.05
+
+=====================  ============  ============  ============
+clock                  macros        registers     range
+=====================  ============  ============  ============
+``clk_core``           1.23 ns       4.11 ns       2.88 ns
+``clk_io``             1.43 ns       4.09 ns       2.66 ns
+``spi_sck``            n/a           1.12 ns       about 1 ns
+=====================  ============  ============  ============
+
+Setup at the slow corner is -1.26 ns on the same crossbar paths as after
+placement, and hold is met with 86 buffers. The stock tree builder puts the
+macros on a tree of their own and clocks them about 2.9 ns ahead of the
+registers, which gives each SRAM read that much more time and each write as
+much less. The register tree has 18 to 19 levels of ``sg13g2_buf_16`` from a
+north pad, about 4 ns of insertion delay. Balancing the macros against their
+capture flops, as the specification asks, is not done yet.
+
+The output pads show 2.55 ns edges against their own 1.2 ns limit, from the
+10 pF board load of the SDC. Sign-off holds those pins to their tables' range
+instead (``[[timing.macro_pin]]``), and the flow's repair cannot change a pad.
