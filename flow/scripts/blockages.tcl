@@ -4,7 +4,10 @@ set core [$block getCoreArea]
 set size [ord::microns_to_dbu $::env(MONITOR_SIZE)]
 set left [expr {[$core xMax] - $size}]
 set bottom [expr {[$core yMax] - $size}]
-odb::dbBlockage_create $block $left $bottom [$core xMax] [$core yMax]
+# The Metal1 obstruction cuts the supply rail along the row below the keep-out, so the placement
+# blockage reaches two rows further down and a little further west than the routing blockages.
+set margin [ord::microns_to_dbu 7.56]
+odb::dbBlockage_create $block [expr {$left - $margin}] [expr {$bottom - $margin}] [$core xMax] [$core yMax]
 foreach layer {Metal1 Metal2 Metal3 Metal4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom [$core xMax] [$core yMax]
 }
