@@ -68,3 +68,32 @@ still at its 19th of 30 extra iterations after 50 minutes and was stopped.
 The fix is in the floorplan script: hard placement blockages over the ten
 channels between stacked macros, so buffers and logic land in the spine or the
 edge strips, where upright tracks exist, and the channels carry wires only.
+
+Global route of the third placement
+-----------------------------------
+
+With the channels blocked (third placement, after its clock tree), global
+routing still converged slowly. The congestion reports that the router writes
+every five extra iterations give:
+
+=================  ============  ==============
+extra iterations   gcells        overflow
+=================  ============  ==============
+5                  8,982         11,734
+10                 9,129         10,054
+15                 9,152         10,997
+=================  ============  ==============
+
+About two thirds of the overflow is still upright wiring in gcells of zero
+capacity over the macros, now mostly over the east column (``u_est3``,
+``u_est4``, ``u_inv``), and some over the west pad ring next to the tuner
+pads. The nets are mostly resizer nets and the estimate macros' write and
+read buses. The macros' BIST inputs are a likely part: ``A_BIST_DIN`` is one
+bit copied to 64 pins, and the BIST address and strobes reach all twelve
+macros, so each of those nets joins the pin strips of a whole column, and its
+Steiner tree runs straight through the macros. The run was stopped at the end
+of the session, before detailed routing.
+
+Next: find each net that crosses a macro from the report, give the BIST bus a
+driver per macro fed along the spine, and check that no strip cell drives a
+net into another strip.
