@@ -73,9 +73,13 @@ Open (also listed in `signoff/pending`):
 - the bench's 76-symbol frame runs with the branches disabled and a slow core
   clock through its idle stretch, so the core's own count to symbol 76 is not
   read back at speed
-- clock trees, routing, IR drop, GDS, gate-level simulation on the final
-  netlist and the full sign-off run have not been completed; the clock tree
-  and global route trials are in `runs/route_trial.rst`
+- global routing of the third placement still overflows (about 11,000 after
+  15 extra iterations), mostly upright wires over the macro columns
+  (`runs/route_trial.rst`); detailed routing, IR drop, GDS, gate-level
+  simulation on the final netlist and the full sign-off run have not run
+- the clock tree clocks the macros about 2.9 ns ahead of the registers; the
+  balancing against the capture flops that the specification asks for is not
+  done
 
 The design is not signed off.
 
