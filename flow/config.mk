@@ -52,6 +52,9 @@ export SPINE_MAX_UTILIZATION = 75
 export EDGE_STRIP_WIDTH = 40
 export MACRO_HALO = 10
 export MACRO_CHANNEL = 60
+# Rows under each stacked macro's pins for its tie cells, read gates, capture flops and clock gates:
+# 64 capture flops of 16.8 um take about a third of four rows under a 512x64 macro.
+export PIN_STRIP_ROWS = 4
 export CORE_TO_PAD_GAP = 32.5
 export MONITOR_SIZE = 200
 export PRE_FLOORPLAN_TCL = $(KARIBA_FLOW)/floorplan.tcl
@@ -95,6 +98,10 @@ export PRE_CTS_TCL = $(KARIBA_FLOW)/cts_setup.tcl
 export KARIBA_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(KARIBA_FLOW)/cts_timing.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Run B's routed nets ended 704 pins over slew at the slow corner after repair on placement estimates,
+# so repair keeps a fifth of the limits in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 10
 
 # ROUTING

@@ -16,10 +16,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 # Metal2 and Metal4 run upright and both are blocked over the SRAMs, so nothing can cross a macro
 # column vertically. Cells in the channels between stacked macros tied channels together across
 # macros, and a trial global route overflowed by 33,609 over the macros. The channels are blocked
-# for placement. The strip of three rows under the upper macro's pins gets a blockage of its own,
-# which pin_strips.tcl turns into a fence for that macro's tie cells before detailed placement.
+# for placement. The strip of PIN_STRIP_ROWS rows under the upper macro's pins gets a blockage of its
+# own, which pin_strips.tcl turns into a fence for that macro's tie cells, read capture and clock
+# gates before detailed placement.
 set masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set row [ord::microns_to_dbu 3.78]
 set boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $masters} {
@@ -34,7 +36,9 @@ foreach lower $boxes {
     if {[$upper yMin] - [$lower yMax] > 2 * [ord::microns_to_dbu $::env(MACRO_CHANNEL)]} continue
     set left [expr {min([$lower xMin], [$upper xMin]) - $halo}]
     set right [expr {max([$lower xMax], [$upper xMax]) + $halo}]
-    set strip [expr {[$upper yMin] - $halo - 3 * [ord::microns_to_dbu 3.78]}]
+    # the strip's bottom snaps down to the row grid, so that it holds PIN_STRIP_ROWS whole rows
+    set strip [expr {[$upper yMin] - $halo - $::env(PIN_STRIP_ROWS) * $row}]
+    set strip [expr {[$core yMin] + (($strip - [$core yMin]) / $row) * $row}]
     odb::dbBlockage_create $block $left [$lower yMax] $right $strip
     odb::dbBlockage_create $block $left $strip $right [$upper yMin]
     incr channels

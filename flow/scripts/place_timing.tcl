@@ -4,6 +4,9 @@
 # is read again first because its scan exceptions name the lockup latches that stitching added.
 source $::env(KARIBA_SDC)
 estimate_parasitics -placement
+# The pin strips moved read gates, capture flops and clock gates after the stage's own repair, so
+# slew and capacitance are repaired again on the nets that now reach them.
+repair_design_helper
 repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -match_cell_footprint -verbose
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
