@@ -58,3 +58,44 @@ connect_by_abutment
 # BOND PADS
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 remove_io_rows
+
+# SIGNAL PORTS
+# place_bondpad puts each port's pin on its bond pad, on TopMetal2. The specification keeps signals on
+# Metal1 to Metal5, and the bond pad and the I/O cell are the kit's pad stack, so each signal port is
+# taken at its I/O cell's pad pin on Metal5 instead (the cell's pin runs from Metal2 to TopMetal2 at its
+# outer edge, under the bond pad's connection). No wire changes; supply ports stay on their pads.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+set moved_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pad_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      set pad_pin $iterm
+    }
+  }
+  if {$pad_pin eq ""} {
+    utl::error FLW 935 "Port [$bterm getName] reaches no I/O cell's pad pin."
+  }
+  # the pad pin has one rectangle, the same on each layer from Metal2 to TopMetal2
+  set has_layer 0
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[$geometry getTechLayer] eq $port_layer} {
+        set has_layer 1
+      }
+    }
+  }
+  if {!$has_layer} {
+    utl::error FLW 936 "The pad pin of [$bterm getName] has no Metal5 shape."
+  }
+  set rect [$pad_pin getBBox]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+  $bpin setPlacementStatus FIRM
+  incr moved_ports
+}
+utl::info FLW 937 "$moved_ports signal ports taken at their I/O cells' pad pins on Metal5."
