@@ -14,6 +14,12 @@ source flow/constraints/kariba_bf.sdc
 # The sign-off modes keep the library's limit.
 set_max_transition 1.5 [current_design]
 
+# SCAN INPUTS
+# In shift mode the tester changes scan_in on its clock edge at the pad, and the chains' first flops are
+# clocked some 3.4 ns later through the trees: run B missed hold there by 2.82 ns. The flow gives scan_in
+# that hold relation, so that repair delays these four paths.
+set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
+
 # SCAN CROSSINGS
 # A lockup latch hands a chain from one clock tree to the next. Only shift mode uses that path, with one
 # tester clock on every tree, and the shift mode's SDC times it. Under the function clocks the two ends

@@ -60,8 +60,10 @@ set_false_path -hold -from [get_ports rst_n]
 # Scan inputs feed only scan data pins, which are read while scan_en is high, so in these modes they
 # are static and need only a bound.
 set_max_delay 20.0 {*}$bound_options -from [get_ports {scan_in[*]}]
-# Static in these modes, so without a hold relation to any clock.
-set_false_path -hold -from [get_ports {scan_in[*]}]
+if {[dict exists $test_pins scan_en]} {
+  # Static in these modes, so without a hold relation to any clock.
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+}
 
 # The interrupt and the BIST status on scan_out are levels that the host reads long after they settle.
 set_max_delay 20.0 {*}$bound_options -to [get_ports {irq scan_out[*]}]
