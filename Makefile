@@ -3,6 +3,8 @@ ORFS_RESULTS = $(BUILD)/results/ihp-sg13g2/kariba_bf/base
 NUM_CORES = 8
 # Detailed routing is most of the run time, so that stage runs on more threads, pinned like the rest.
 ROUTE_CORES = 14
+# The sign-off run's checks run side by side; the project's checks take one thread each beside it.
+SIGNOFF_CORES = 12
 export TMPDIR ?= /tmp
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -45,7 +47,7 @@ final: eco
 	NUM_CORES=$(NUM_CORES) bash flow/scripts/finish_gds.sh
 
 signoff: final
-	NUM_CORES=$(NUM_CORES) bash scripts/signoff_steps.sh
+	NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) bash scripts/signoff_steps.sh
 
 ci-flow: place
 	for mode in func bist shift; do \

@@ -57,6 +57,11 @@ def limits(low_key, high_key, local_key=None):
 TILE = 100.8
 metal_patterns = ((3.4, 4.2), (2.8, 4.2), (2.2, 4.2), (1.6, 4.2), (1.6, 2.1), (1.2, 2.1))
 metal_space, metal_trans_space, block_margin = 0.42, 1.0, 1.0          # MFil.c, MFil.d
+# Where wires leave no room for a pitch of squares, pieces cut from the free room itself fill it: the room
+# is cut on a 5.6 um grid (pieces of at most 5.0 um, MFil.a2, with 0.6 um between them), and every part
+# narrower than 1.0 um (MFil.a1) is dropped. Run B's squares took Metal2 only from 18.4% to 29.8% of
+# the die against the 35% of M2.j (runs/first_full_pass.rst).
+piece_size, piece_pitch, piece_width = 5.0, 5.6, 1.0
 top_patterns = ((9.56, 12.6), (8.0, 12.6), (6.6, 12.6), (5.2, 12.6))   # TM1Fil.a, a1, b
 top_space, top_trans_space = 3.0, 4.9                                  # TM1Fil.c, d
 front_pitch, front_sizes, poly_cap = 5.6, (4.36, 3.6, 2.8, 2.0), 0.2   # GFil.c, GFil.j
@@ -296,6 +301,37 @@ for name in filled:
     report(name, sum(existing[name].values()), filled[name])
 
 # METALS
+# The cuts between pieces: lines centred on the piece grid, so that a tile (18 pitches) holds whole
+# pieces, each 0.3 um inside the tile's edge. Squares keep at least 0.25 um from a tile's edge, so a
+# piece and a square in neighbouring tiles stand 0.55 um apart.
+if abs(TILE / piece_pitch - round(TILE / piece_pitch)) > 1e-6:
+    fail(f"the tile {TILE} um does not hold whole pieces of pitch {piece_pitch} um")
+cut_boxes = []
+gap = um(piece_pitch) - um(piece_size)
+for step in range(math.ceil(max(die.width(), die.height()) / um(piece_pitch)) + 1):
+    low, high = step * um(piece_pitch) - gap // 2, step * um(piece_pitch) + gap // 2
+    cut_boxes.append(db.Box(die.left + low, die.bottom, die.left + high, die.top))
+    cut_boxes.append(db.Box(die.left, die.bottom + low, die.right, die.bottom + high))
+cuts = db.Region(cut_boxes)
+
+
+
+def opened(region):
+    """Drops every part narrower than a piece's minimum width."""
+    return region.sized(-um(piece_width / 2)).sized(um(piece_width / 2))
+
+
+def cut_pieces(allowed, tile):
+    """The tile's free room cut into pieces. Where the room had a slit narrower than the fill spacing, or
+    two parts of a piece meet only at a corner, the pieces that touch the space or width marker are left
+    out, which can leave no new marker."""
+    pieces = opened(allowed - (cuts & tile)) & tile
+    markers = (pieces.space_check(um(metal_space)).polygons(10) + pieces.width_check(um(piece_width)).polygons(10))
+    if not markers.is_empty():
+        pieces -= pieces.interacting(markers)
+    return pieces
+
+
 for name, (number, low_key, high_key) in METALS.items():
     thick = name.startswith("Top")
     patterns = top_patterns if thick else metal_patterns
@@ -314,16 +350,33 @@ for name, (number, low_key, high_key) in METALS.items():
     for index, (size, _) in enumerate(patterns):
         script += f";\n  _output(room_{index}, to_f(metal_space.sized({-um(size / 2)}).area))"
     rooms = [f"room_{index}" for index in range(len(patterns))]
-    tiles = tile_run(trans_space + 1.0, inputs, ("allowed", "existing", *rooms), script)
+    outputs = ["allowed", "existing", *rooms]
+    if not thick:
+        inputs["cuts"] = cuts
+        script += (f";\n  _output(pieces_area, to_f(((metal_space - cuts).sized({-um(piece_width / 2)})"
+                   f".sized({um(piece_width / 2)}) & _tile).area))")
+        outputs += ["pieces_area"]
+    tiles = tile_run(trans_space + 1.0, inputs, outputs, script)
     existing = {key: value + cell_density[name][key] for key, value in tiles["existing"].items()}
     estimates = {key: [tiles[room][key] * (size / pitch) ** 2 for room, (size, pitch) in zip(rooms, patterns)]
                  for key in existing}
+    if not thick:
+        for key in existing:
+            estimates[key].append(tiles["pieces_area"].get(key, 0.0))
     chosen, _ = plan(existing, estimates, *limits(low_key, high_key, None if thick else "MFil_k"))
     cells = {size: fill_cell(f"fill_{name.lower()}_{um(size)}", [((number, 22), size)]) for size in dict.fromkeys(size for size, _ in patterns)}
     fill_area = 0.0
+    piece_tiles = 0
     for key, index in chosen.items():
+        if index == len(patterns):
+            pieces = cut_pieces(tiles["allowed"][key], db.Region(tile_box(*key)))
+            top.shapes(layout.layer(number, 22)).insert(pieces)
+            fill_area += pieces.area()
+            piece_tiles += 1
+            continue
         size, pitch = patterns[index]
         fill_area += place(tiles["allowed"][key], cells[size], size, pitch)[0]
+    print(f"metal_fill: {name} cut pieces in {piece_tiles} of {len(chosen)} filled tiles")
     report(name, sum(existing.values()), fill_area)
 
 # OUTPUT
