@@ -24,6 +24,8 @@ fourth placement drt   detail rt   see signoff   see signoff      n/a       0   
 run A (fourth, again)  sign-off    -3.82         -1,119           -2.25     0         0      1,375,295       first_full_pass.rst
 run B (release)        clock tree  -0.38         -0.78            +0.05     not run   n/a    not recorded    first_full_pass.rst
 run B (release)        detail rt   see signoff   see signoff      n/a       0         0      not recorded    first_full_pass.rst
+pin strips trial       placement   -0.08         -0.08            -0.59     not run   n/a    1,383,716       pin_strips.rst
+pin strips trial       clock tree  +0.01         0.00             +0.04     not run   n/a    not recorded    pin_strips.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
