@@ -84,3 +84,21 @@ outside the strip: 6.77 ns access, then the read gates and two wire buffers,
 
 The picture is the trial's placed database (``3_place.png`` of the flow's own
 report); the red bands under the macros are the pin strips.
+
+Floorplan check after the strips
+--------------------------------
+
+The CI rehearsal of commit 66f4637 (clean clone, empty home, ``.ci/run``)
+failed at ``make check-floorplan``: ``FAIL: 798 cells in the macro channels
+outside their macro's pin-strip group``. The check let a strip cell stand only
+if it shared a net with its macro; the 399 capture flops and the 399
+``sg13g2_o21ai_1`` gates before them reach the macro through one or two other
+members of the strip's group, so the check had not followed the strips' new
+contents. The check now marks, from each upper macro, the members of its
+strip's group within two steps through other members, and takes only those.
+On the same placed database it reads ``ok: 10 macro channels hold only the
+2824 pin-strip cells of their macros`` (5.6 minutes for the whole check). A
+bad input seen to fail: the first ungrouped ``sg13g2_inv_1`` (``_05239_``)
+moved onto a strip member's location and the database written again gave
+``FAIL: 1 cells in the macro channels outside their macro's pin-strip group,
+such as _05239_``.

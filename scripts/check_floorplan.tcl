@@ -269,19 +269,33 @@ if {[llength $edges(west)] == 6 && [llength $edges(east)] == 6} {
 
 # MACRO CHANNELS
 # A channel between stacked macros holds no logic except, in the strip under the upper macro's pins,
-# members of that macro's pin-strip group that connect to the macro (its tie cells, read-data gates and
-# input diodes), beside filler.
-proc touches {inst macro} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 64} continue
-    foreach pin [$net getITerms] {
-      if {[$pin getInst] eq $macro} {
-        return 1
+# members of that macro's pin-strip group that connect to the macro directly (its tie cells, read-data
+# gates, clock gates and input diodes) or through at most two other members of the group (the
+# wrapper's capture flops behind a read-data gate, and the second gate before such a flop), beside
+# filler.
+# Marks the members of a pin-strip group that reach the macro within that many steps through other
+# members: ::reach(instance name) is set for each.
+proc mark_reach {macro group steps} {
+  set front [list $macro]
+  for {set step 0} {$step <= $steps} {incr step} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 64} continue
+        foreach pin [$net getITerms] {
+          set other [$pin getInst]
+          if {$other eq $macro || [$other getGroup] ne $group || [info exists ::reach([$other getName])]} continue
+          set ::reach([$other getName]) 1
+          lappend next $other
+        }
       }
     }
+    set front $next
   }
-  return 0
+}
+proc touches {inst macro} {
+  return [info exists ::reach([$inst getName])]
 }
 set halo_dbu [ord::microns_to_dbu $halo]
 set channel_boxes {}
@@ -293,6 +307,10 @@ foreach side {west east} {
     set upper [$upper_inst getBBox]
     lappend channel_boxes [list [expr {min([$lower xMin], [$upper xMin]) - $halo_dbu}] [$lower yMax] \
       [expr {max([$lower xMax], [$upper xMax]) + $halo_dbu}] [$upper yMin] $upper_inst]
+    set strip_group [$block findGroup "pin_strip_[$upper_inst getName]"]
+    if {$strip_group ne "NULL"} {
+      mark_reach $upper_inst $strip_group 2
+    }
   }
 }
 set intruders {}
