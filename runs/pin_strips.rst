@@ -102,3 +102,17 @@ bad input seen to fail: the first ungrouped ``sg13g2_inv_1`` (``_05239_``)
 moved onto a strip member's location and the database written again gave
 ``FAIL: 1 cells in the macro channels outside their macro's pin-strip group,
 such as _05239_``.
+
+On run C's final database (``runs/run_c.rst``) the check, which ``make
+signoff`` runs there, still ran after an hour and was stopped: each strip
+member's supply pins led it to list every pin of ``VDD`` and ``VSS``. Supply
+nets are now passed over; the whole check then takes 44 s on the final
+database. Three further misses on that database came from the routed stages,
+not from the floorplan: the utilisation counted filler cells (90.9%), the
+chains stopped at the tree stage's ``sg13g2_dlygate4sd3_1`` hold cells, and
+3,461 antenna diodes in the channels counted as logic. Filler and decap cells
+now count as free area (57.9%), delay cells are followed like buffers, and
+diodes are counted apart in the channel line: ``ok: 10 macro channels hold
+only the 2824 pin-strip cells of their macros, and 3461 antenna diodes`` and
+``ok: 4 chains of 2280 2280 2279 2279 flops``. On the CI rehearsal's placed
+database the check reads as before, with 0 diodes.

@@ -52,7 +52,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } elseif {[$master isCore]} {
-    set cell_area [expr {$cell_area + $area}]
+    # filler and decap cells of the routed database fill what is left, and count as free area
+    if {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
     lappend cells $inst
     if {![$inst isPlaced]} {
       incr unplaced
@@ -282,7 +285,9 @@ proc mark_reach {macro group steps} {
     foreach inst $front {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > 64} continue
+        # supply nets reach every cell: listing their pins at each step kept the check on run C's final
+        # database for over an hour
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64} continue
         foreach pin [$net getITerms] {
           set other [$pin getInst]
           if {$other eq $macro || [$other getGroup] ne $group || [info exists ::reach([$other getName])]} continue
@@ -315,6 +320,7 @@ foreach side {west east} {
 }
 set intruders {}
 set strip_cells 0
+set channel_diodes 0
 foreach inst $cells {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -325,6 +331,9 @@ foreach inst $cells {
     set master [[$inst getMaster] getName]
     set group [$inst getGroup]
     if {[string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} {
+    } elseif {$master eq "sg13g2_antennanp"} {
+      # a diode of the antenna repair, placed on the nearest free site to its wire; counted, not logic
+      incr channel_diodes
     } elseif {$group ne "NULL" && [$group getName] eq "pin_strip_[$macro getName]" && [touches $inst $macro]} {
       incr strip_cells
     } else {
@@ -337,7 +346,7 @@ if {[llength $channel_boxes] != 10} {
 } elseif {[llength $intruders]} {
   fail "[llength $intruders] cells in the macro channels outside their macro's pin-strip group, such as [lrange $intruders 0 2]"
 } else {
-  pass "10 macro channels hold only the $strip_cells pin-strip cells of their macros"
+  pass "10 macro channels hold only the $strip_cells pin-strip cells of their macros, and $channel_diodes antenna diodes"
 }
 
 # SCAN CHAINS
@@ -363,8 +372,10 @@ set scan_enable [net_of u_pad_scan_en p2c]
 set chain_count [setting SCAN_CHAINS]
 
 # Repair buffers may sit on any scan net, so loads are followed through them and drivers traced back.
+# On the routed database the clock tree stage's hold repair adds delay cells on the chains as well.
 proc is_buffer {inst} {
-  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]}]
 }
 proc loads_of {net} {
   set loads {}
