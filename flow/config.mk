@@ -109,14 +109,19 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(KARIBA_FLOW)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KARIBA_FLOW)/grt_report.tcl
-# Setup reads about 0.6 ns worse at global route than after the tree or after extraction, and
-# a repair pass there takes hours at this size; the routed database is repaired by ECO instead.
+# A repair pass at global route took hours at this size on an earlier netlist, so none runs there.
+# Run C read setup +0.01 ns after the tree, -1.06 ns at global route, -1.31 ns on the routed
+# extraction and -2.03 ns in sign-off (runs/run_c.rst); the routed ECO's repair is off (ECO_REPAIR),
+# so nothing repairs that loss yet.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The router stops after 30 passes. Antenna repair after detailed routing is left to the routed ECO
 # stage: on the fourth placement its legalisation could not place one diode (DPL-0036) and the stage
 # ended without writing the routed database, after 90 minutes of routing with no violation left.
 export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The routed ECO reports the routed slack as sign-off extracts it; its repair and routing pass run
+# only with ECO_REPAIR = 1 (runs/eco.rst).
+export ECO_REPAIR ?= 0
 
 # FILL
 # Decap goes in from the IR map before detailed routing, not as filler.

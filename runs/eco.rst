@@ -1,0 +1,74 @@
+Routed ECO on run C
+===================
+
+Trials of the routed ECO stage (``flow/scripts/eco.tcl``) on run C's routed
+database (``5_route.odb`` before its ECO, ``runs/run_c.rst``), each in a build
+folder of its own on 4 threads, beside run C's sign-off.
+
+The stage's view of the slack
+-----------------------------
+
+Run C's ECO read ``[INFO FLW-0950] routed: setup 1.713 ns, TNS 0.000 ns, hold
+-0.679 ns`` where sign-off read setup -2.0336 ns (func, slow). The worst
+sign-off path, ``u_inverse_unit.working[88]`` to lane 0's
+``product_rows_q[8]``, timed in OpenROAD on run C's final database:
+
+=======================================================  ==========
+session                                                  slack (ns)
+=======================================================  ==========
+slow Liberty only, flow SDC, the flow's ``6_final.spef``  -1.30
+slow Liberty only, flow SDC, sign-off's slow SPEF         -2.03
+flow's two-corner load, ``6_final.spef`` by read_spef     -1.30
+flow's two-corner load, ``extract_parasitics`` in place   +5.03
+same, written with ``write_spef``, read per corner        -1.30
+=======================================================  ==========
+
+With two corners loaded, ``extract_parasitics`` annotated one of them only;
+in the slow corner the path's ``sg13g2_nand3_1`` drove 0.01 pF instead of
+0.17 pF. Sign-off extracts with the same rules and scales capacitance by 1.12
+at the slow corner and 0.88 at the fast one (its ``*C_UNIT`` line). The stage
+now writes its extraction, makes a slow and a fast copy with those units, and
+reads each for its corner: ``[INFO FLW-0950] routed: setup -2.034 ns, TNS
+-640.035 ns, hold -0.354 ns``, equal to sign-off's setup, TNS and fast-corner
+hold.
+
+Router's read-back (DRT-1010)
+-----------------------------
+
+Run C's ECO routing stopped on ``[ERROR DRT-1010] Unsupported non-orthogonal
+wire begin=(411.36, 815.22) end=(413.04, 816.61), layer Metal2 on net
+net928`` and 101 more lines on 94 nets. Decoding ``net928``'s wire shows only
+orthogonal segments: (411.36, 815.22) to (413.04, 815.22), then a path from
+(413.04, 815.22) to (413.04, 816.61) whose last point carries an extension.
+The router paired the first segment's start with the second's end. All 94
+named nets have such an extended point; 3,505 nets of the design have one. A
+rule for a turn onto an extended point flagged 815 nets and missed 70 of the
+94; a rule for an extended segment meeting a perpendicular one flagged 2,842
+and missed 3. The stage therefore removes every wire with an extended point
+before routing: with 3,451 such wires removed beside the repaired nets, the
+router read the database without DRT-1010.
+
+Repair trials
+-------------
+
+1. ``repair_timing -setup -repair_tns 100``: -2.034 ns to -1.313 ns in 300
+   passes (TNS -640.0 to -203.8 ns; 202 cells resized, 4 buffers), then
+   ``Signal 11`` in ``Resizer::stitchTrees`` under ``UnbufferMove``.
+2. With ``-skip_buffer_removal``: the same passes, then ``[ERROR RSZ-0074]
+   Failed to build tree from global routes`` for a net that the repair had
+   buffered (pass 302). The stage now keeps what the repair did by then.
+3. As 2, going on: hold repair on 193 endpoints ended at +0.020 ns; 1,577 nets
+   touched (781 wires removed) and 3,451 extended wires removed. The router's
+   track assignment then took every net (288,596 vertical and 445,796
+   horizontal wires), and its first pass counted 1,021,241 violations at 90%;
+   it was stopped after 20 minutes.
+4. The stage as committed (``ECO_REPAIR`` off): ``routed: setup -2.034 ns,
+   TNS -640.035 ns, hold -0.354 ns``, then ``ECO_REPAIR is off; the routed
+   database is kept with the slack above`` (5 minutes).
+
+So the stage now reports the routed slack as sign-off reads it, and repairs
+only with ``ECO_REPAIR = 1``; a routing pass that leaves violations in its
+report keeps the routed database as well. Not yet known: why the router takes
+up every net after an incremental global route on this database. The setup
+loss from the tree (+0.01 ns) to sign-off (-2.03 ns) is not repaired by any
+stage yet.

@@ -128,7 +128,7 @@ Other targets:
 | `make floorplan` | pad ring, macro placement, keep-out, first power grid |
 | `make place` | placement, scan stitching, setup repair and the placed timing report |
 | `make cts`, `make route` | clock trees with the SDC read again, then global and detailed routing |
-| `make eco` | setup and hold repair on the routed database with extracted parasitics, routed again incrementally; keeps the routed database if that routing fails |
+| `make eco` | routed slack with extracted parasitics read per corner as sign-off scales them; with `ECO_REPAIR=1`, setup and hold repair and an incremental routing pass, keeping the routed database if that pass fails or leaves violations |
 | `make final` | final report, seal ring, stream-out and fill (`flow/scripts/finish_gds.sh`) |
 | `make ir-map IR_DB=4_cts.odb [IR_PDN=grid.tcl] [IR_PAD_SLOTS=1]` | static drop fed at the supply pads on a stage's database, optionally with another grid or pad order |
 | `make signoff` | the whole flow, then `signoff run` and the project's netlist checks (`scripts/signoff_steps.sh`) |
