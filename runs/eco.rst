@@ -13,15 +13,15 @@ Run C's ECO read ``[INFO FLW-0950] routed: setup 1.713 ns, TNS 0.000 ns, hold
 sign-off path, ``u_inverse_unit.working[88]`` to lane 0's
 ``product_rows_q[8]``, timed in OpenROAD on run C's final database:
 
-=======================================================  ==========
-session                                                  slack (ns)
-=======================================================  ==========
+========================================================  ==========
+session                                                   slack (ns)
+========================================================  ==========
 slow Liberty only, flow SDC, the flow's ``6_final.spef``  -1.30
 slow Liberty only, flow SDC, sign-off's slow SPEF         -2.03
 flow's two-corner load, ``6_final.spef`` by read_spef     -1.30
 flow's two-corner load, ``extract_parasitics`` in place   +5.03
 same, written with ``write_spef``, read per corner        -1.30
-=======================================================  ==========
+========================================================  ==========
 
 With two corners loaded, ``extract_parasitics`` annotated one of them only;
 in the slow corner the path's ``sg13g2_nand3_1`` drove 0.01 pF instead of
@@ -72,3 +72,15 @@ report keeps the routed database as well. Not yet known: why the router takes
 up every net after an incremental global route on this database. The setup
 loss from the tree (+0.01 ns) to sign-off (-2.03 ns) is not repaired by any
 stage yet.
+
+Repair at global route
+----------------------
+
+One trial of the stock repair at global route (``SKIP_INCREMENTAL_REPAIR=0``
+on the make line) from run C's clock tree database, 4 threads: the global
+route as in run C, then ``repair_design`` resized 95 cells and inserted 451
+buffers on 346 nets, and the detailed placement after it stopped with
+``[ERROR DPL-0036] Detailed placement failed`` on 26 of those buffers
+(``wire40582``, ``fanout40567`` and others), 19 minutes in. The setup repair
+never ran. Not yet read: where the 26 buffers were put; the pin strips are
+exclusive regions, and new buffers join no group.

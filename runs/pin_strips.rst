@@ -62,16 +62,16 @@ Figures
 flops; the other 177 are reached through a buffer that repair put in at the
 resize step, which the script does not follow.
 
-===================================  ============  ==============
-figure (slow corner)                 run B         trial
-===================================  ============  ==============
-placed WNS / TNS (ns), func SDC      -0.97 / -1.15  -0.08 / -0.08
-tree, before repair: setup / hold    -1.04 / -1.65  -0.87 / -1.82
-tree, after repair: setup / hold     -0.38 / +0.05  +0.01 / +0.04
-setup endpoints repaired at tree     22             5
-hold buffers at tree                 552            277
-placed standard cells                not recorded  98,229 (1,383,716 um2)
-===================================  ============  ==============
+=================================  =============  ======================
+figure (slow corner)               run B          trial
+=================================  =============  ======================
+placed WNS / TNS (ns), func SDC    -0.97 / -1.15  -0.08 / -0.08
+tree, before repair: setup / hold  -1.04 / -1.65  -0.87 / -1.82
+tree, after repair: setup / hold   -0.38 / +0.05  +0.01 / +0.04
+setup endpoints repaired at tree   22             5
+hold buffers at tree               552            277
+placed standard cells              not recorded   98,229 (1,383,716 um2)
+=================================  =============  ======================
 
 Placed and tree figures are from ``3_place_timing.rpt`` and the tree stage's
 ``report_worst_slack`` lines (flow SDC, slow and fast Liberty). The worst

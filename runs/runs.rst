@@ -26,6 +26,11 @@ run B (release)        clock tree  -0.38         -0.78            +0.05     not 
 run B (release)        detail rt   see signoff   see signoff      n/a       0         0      not recorded    first_full_pass.rst
 pin strips trial       placement   -0.08         -0.08            -0.59     not run   n/a    1,383,716       pin_strips.rst
 pin strips trial       clock tree  +0.01         0.00             +0.04     not run   n/a    not recorded    pin_strips.rst
+run C (release)        placement   -0.08         -0.08            -0.59     not run   n/a    1,383,716       run_c.rst
+run C (release)        clock tree  +0.01         0.00             +0.04     not run   n/a    not recorded    run_c.rst
+run C (release)        global rt   -1.06         -95.97           -0.67     0         n/a    not recorded    run_c.rst
+run C (release)        sign-off    -2.03         -640             -0.35     0         0      1,383,716       run_c.rst
+ECO trials on run C    routed ECO  -1.31         -203.8           +0.02     n/a       n/a    not recorded    eco.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -35,6 +40,13 @@ corner, and the router's violations; its area is the placed area of its first
 build. Run B's placement figures are in ``first_full_pass.rst``. The two trials' slack is after the clock tree (propagated clocks, no setup
 repair), on the RTL of commit 7dbfc9c and of the session's start; their
 overflow is that of global routing after one congestion iteration, or stopped.
+
+Run C's global route row gives slack with global-route parasitics and hold
+before any repair there; its sign-off row gives sign-off's setup and TNS in
+``func`` at the slow corner and its worst hold (fast corner), and the router's
+violations. The ECO trials' row is the setup repair's last pass before it
+stopped (``runs/eco.rst``) and the hold repair's result; that repair was never
+routed.
 
 The first synthesis stopped at the floorplan's spine check at the plan's 60%
 limit (its area is the synthesised cell area that the floorplan counted).

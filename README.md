@@ -8,52 +8,56 @@ combined carrier with a 4-bit reliability. The chip is one flat level,
 `kariba_bf`: an 80-pad ring, twelve SRAM macros and the core logic, with a
 117.5 MHz core clock, a 24.576 MHz I/O clock and SPI.
 
-![Routed layout](runs/routed.png)
+![Routed layout of run C](runs/run_c_routed.png)
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`. Run A is the fourth placement
-built again (RTL of commit a33e484, first grid and pad order) and taken through
-routing, the final stage, the GDS and a whole `signoff run`
-(`runs/first_full_pass.rst`). Run B is `make signoff` on a fresh clone of
-commit 4743b47, with the grid sized from the drop map and the supply pads
-spread (`runs/power_grid.rst`); later flow commits up to 66e8826 were pulled
-into it before the stages that read them. Function figures are from `signoff
-run` on the RTL of a33e484 in run A's sign-off and in the CI rehearsal of
-commit 711a450. Slow corner is 1.08 V, 125 C with 5% OCV.
+Figures come from the runs recorded in `runs/`. Run C is `make signoff` on a
+fresh clone of commit 66f4637: synthesis to GDS in 80 minutes, then a whole
+`signoff run` in the `func`, `bist` and `shift` modes at three corners
+(`runs/run_c.rst`). Earlier runs A and B are in `runs/first_full_pass.rst`.
+Function figures are from run C's sign-off (RTL of commit a33e484, unchanged
+since) and from the CI rehearsal of commit e40170f. Slow corner is 1.08 V,
+125 C with 5% OCV.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | sign-off setup -3.82 ns (func and bist, inverse macro read), hold -2.25 ns at the slow corner (macro address pins), -2.92 ns in shift | run A sign-off | open |
-| placed slack | within about 5% of the period (-0.43 ns) | run B: -0.97 ns placed (ideal clocks), -0.38 ns after the tree; run A: -0.67 and -0.15 ns | runs A and B | open at placement |
-| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run A sign-off | met |
-| starting utilisation | 52% | 52% start, 54.2% placed; core 2,339.5 x 2,336.0 um, die 3,045 um | fourth placement | met |
-| global route | no overflow | 0 after 30 extra iterations: run A 27 min, run B 16 min | runs A and B | met |
-| sign-off routing check | rules, opens, shorts, top layer | run B: Min_Area markers (16,500 on Metal2) from the ECO writing after extraction, fixed in the flow since; 42 Metal2 spacing markers; 60 bond-pad nets on TopMetal2 | run B sign-off | open |
-| detailed route | no router violation | 0: run A 61 min, 7.94 m of wire, 762,857 vias; run B 77 min, 7.98 m, 750,772 vias (14 threads) | runs A and B | met |
-| antennas | none | 68 nets (run A), 66 (run B) after detailed routing; not repaired after routing | `signoff --only antenna` | open |
-| slew, capacitance | Liberty's and the SDC's limits | run A: 577 pins over slew and 33 over capacitance at the slow corner | run A sign-off | open |
-| static IR drop | 19.2 mV (1.6%) at the workload's power; 24 mV at 1.25 times | workload: 7.7 mV on VDD, 6.5 mV on VSS (0.64%) at 138 mW on the committed grid (run B); parallel BIST window: 7.5 mV at 137.3 mW (run B), 11.4 mV at 137.8 mW on the first grid (run A); own map at default activity: 95 mV first grid, 43 mV committed grid | sign-off of runs A and B, `runs/power_grid.rst` | met |
-| carrier latency | at most 32 core cycles | 29 cycles (28 at four lanes) | `tests/unit` | met |
+| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | sign-off setup -2.03 ns (func and bist, 818 endpoints, inverse unit into the lane array), hold -0.35 ns (func and bist), -1.66 ns in shift | run C sign-off | open |
+| placed slack | within about 5% of the period (-0.43 ns) | -0.08 ns placed (ideal clocks), +0.01 ns after the tree | run C | met |
+| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run C sign-off | met |
+| starting utilisation | 52% | 52% start, 54.3% placed, 57.9% routed without filler; core 2,339.5 x 2,336.0 um, die 3,045 um | run C | met |
+| global route | no overflow | 0, in 12 min 47 s | run C | met |
+| detailed route | no router violation | 0 in 30 min on 14 threads; 8.35 m of wire, 769,016 vias | run C | met |
+| sign-off routing check | rules, opens, shorts, top layer | passes | run C sign-off | met |
+| antennas | none | 53 nets over the ratio after detailed routing (worst 333.6 against 200) | run C sign-off | open |
+| slew, capacitance | Liberty's and the SDC's limits | 426 pins over slew and 38 over capacitance at the slow corner | run C sign-off | open |
+| clock slew | 150 ps at the typical corner | 52 of 9,120 clock pins over, worst 453.7 ps at a capture flop in a pin strip | run C sign-off | open |
+| static IR drop | 19.2 mV (1.6%) at the workload's power; 24 mV at 1.25 times | 7.82 mV on VDD, 6.47 mV on VSS at 141 mW under the workload | run C sign-off | met |
+| carrier latency | at most 32 core cycles | 29 cycles (28 at four lanes) | `tests/unit`, run C | met |
 | throughput | 6,144 I/O cycles per symbol | 6,144 | `+test=workload` | met |
-| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 83,264 after synthesis, buffers and ties aside; 97,682 placed | `signoff --only size` | size check passes; plan missed |
+| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 83,264 after synthesis, buffers and ties aside; 98,229 placed | `signoff --only size` | size check passes; plan missed |
 | lanes | 3 or 4 from the first synthesis | 3 | first synthesis | set |
-| bench | at most 12 runs, under 40 s | 11 runs; 46 s inside run A's sign-off beside two flow runs, 37.7 s when last timed quiet | `signoff --only bench` | open until timed quiet |
-| coverage | 90% of lines and branches | 99.07% of lines, 98.73% of branches | `signoff --only coverage` | met |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | passes (CI rehearsal of 711a450) | `signoff --only mutants` | met |
-| gate-level bench | bench on the synthesised and final netlists | passes, 22 of 22 | run A sign-off | met |
-| equivalence, structure, crossings | | pass on the final netlist | run A sign-off | met |
-| grid connectivity | every supply pin on its net | passes after the clock tree's and ECO's cells were joined (9,988 pins on no net before) | run A sign-off | met |
-| GDS with seal ring and fill | kit's DRC deck clean, LVS | run A: seal ring, stream-out and fill in 7.5 min; run B likewise (fill alone 279 s). Run A's density deck: Metal2 global density under 35% and 16 windows of Metal2 and Metal3 fill coverage under 25%; the other decks and LVS had not ended | runs A and B sign-off | open |
+| bench | at most 12 runs, under 40 s | 11 runs; 27 s for the whole check (build and runs) at commit da4979c with two other jobs on 15 cores; 60 s inside run C's sign-off and 58 s in the CI rehearsal, beside the flow | `signoff --only bench` | met |
+| coverage | 90% of lines and branches | passes (3 of 3) | run C sign-off | met |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | passes; survivors in `runs/mutants.rst` | run C sign-off | met |
+| gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | 22 of 22; `bist_final` passes in 340 s | run C | met |
+| equivalence, RTL match, structure, crossings | | pass on the final netlist | run C sign-off | met |
+| LVS | layout against the final netlist | passes, 25 of 25 | run C sign-off | met |
+| scan | four chains within 5%, flushed at 25 MHz | 2,280, 2,280, 2,279, 2,279 flops; flush passes on the final netlist | run C | met |
+| GDS with seal ring and fill | kit's DRC deck clean | density now clean (Metal2 38.4%), and the main, front, back and wells decks and four of six extra decks without a counted marker; two extra decks had not ended after 2 h 22 min | run C sign-off | open |
 
 ## Status
 
 The RTL, the reference model and the top-level bench are in at full size, and
-the chip has been through every stage once: placement, clock trees, global and
-detailed routing without overflow or router violations, the routed ECO, fill,
-the GDS with seal ring and metal fill, and a whole `signoff run` in the
-`func`, `bist` and `shift` modes at three corners (run A). The release run B
-repeats the flow from a fresh clone with the grid sized from the drop map.
+the chip goes from a clean checkout through every stage with one `make
+signoff`: placement with the macros' capture flops and clock gates in pin
+strips under the macro pins, clock trees, global and detailed routing without
+overflow or router violations, the GDS with seal ring and metal fill, and a
+whole `signoff run` in the `func`, `bist` and `shift` modes at three corners
+(run C). Two of its DRC rule decks were still running at this commit, so it has no
+verdict line yet. Of the finished checks, routing failed only because it now
+passes while `signoff/pending` still listed it; that row is gone, and every
+other failing item is in `signoff/pending`.
 
 RTL freeze: the RTL of commit a33e484. Its synthesised standard-cell area is
 1,255,507 um2 (buffers and ties aside), with 1,585,886 um2 of macros; at 52%
@@ -65,37 +69,29 @@ Closed:
 - specification, interface, datapath and integration notes, and the review
   table (`doc/`)
 - bit-accurate model, generated cases and the eleven-run top-level bench,
-  with 99% line and branch coverage and the mutant bars met
-- pad ring, macro columns, keep-out, fenced pin strips in the macro channels,
-  scan chains, clock trees, global and detailed routing
-- the grid sized from the drop map: 95 mV to 43 mV at default activity, by
-  spreading the supply pads and halving the TopMetal1 pitch; sign-off's drop is
-  7.7 mV (0.64%) under the workload and 7.5 mV under parallel BIST, against
-  19.2 mV (`runs/power_grid.rst`)
-- GDS with seal ring and fill; gate-level bench, equivalence, structure,
-  crossings, grid, placement, power and corner checks pass in sign-off
+  with the coverage and mutant bars met
+- pad ring, macro columns, keep-out, pin strips in the macro channels, scan
+  chains, clock trees, global and detailed routing
+- the grid sized from the drop map (`runs/power_grid.rst`); sign-off's drop is
+  7.82 mV (0.65%) under the workload
+- GDS with seal ring and fill; LVS, routing, gate-level bench, equivalence,
+  structure, crossings, grid, placement, power and corner checks pass in
+  sign-off
 
 Open (also listed in `signoff/pending`):
-- timing at sign-off: the macros' clocks pass the wrappers' `sg13g2_slgcp_1`
-  gates with 2.5 ns edges and reach the inverse macro 0.9 ns after the
-  registers, so its read misses setup by 3.82 ns and its address pins miss
-  hold by 2.25 ns; shift mode misses hold by 2.92 ns. The flow's own routed
-  slack (+1.84 ns) disagrees with sign-off's and is being traced
-- slew and capacitance misses (the flow's 1.5 ns transition bound)
-- 66 to 68 antenna nets after routing: the routed ECO's repair stops on
-  DPL-0036 with diodes and on DRT-1010 with jumpers
-- routing check: Min_Area markers from the ECO's lost patches (fixed in the
-  flow, not yet through a whole run), 42 Metal2 spacing markers, and the 60
-  bond-pad connections on TopMetal2
-- DRC density (Metal2 and Metal3 fill) on run A; DRC, LVS, the RTL match and
-  the mutation check of both runs had not ended at commit 02e878a, so neither
-  run has a whole verdict
-- two nets without full parasitics in run A (run B passes), five clock pins
-  over 150 ps of slew in run B
-- the grid's drop is within its limit in sign-off (0.64% under the workload),
-  but the project's own map at the tool's default activity, which draws about
-  four times the workload's power, still shows a floor of 17 to 40 mV that is
-  not yet understood
+- timing at sign-off: setup -2.03 ns on 818 endpoints. The placement and tree
+  stages time with the platform's wire estimate, 2 ns more hopeful than
+  sign-off; global routing's parasitics show -1.06 ns, but that stage repairs
+  nothing, and the routed ECO of run C timed the slow corner without wire
+  load and could not route its one change (DRT-1010). Both ECO faults are
+  mended on main since run C (`runs/eco.rst`) and not yet through a release
+  run
+- hold -0.35 ns in func and bist, and -1.66 ns in shift at the tuner inputs'
+  D pins
+- 53 antenna nets after routing; 426 slew and 38 capacitance misses; 52 clock
+  pins over 150 ps, the worst a capture flop in a pin strip on a branch
+  buffer 1,000 um away
+- DRC: two extra rule decks of run C had not ended after more than two hours
 - the datapath is about 2.7 times the planned instance count (signoff's size
   check passes), and the spine's cells take 72% of the spine against the
   plan's 60%
@@ -103,9 +99,10 @@ Open (also listed in `signoff/pending`):
   at m = 0 (12.3 dB to 2.0 dB combined SINR in the interferer case)
 - the port registers are not yet held in the west and east edge strips
 - the bench's 76-symbol frame runs its idle stretch on a slow core clock
-- the clock tree does not balance the macros against their capture registers
-- surviving mutants (runs/mutants.rst); the bench's 40 s budget to be timed on
-  a quiet machine
+- the macros' clocks are not yet shown balanced against their capture
+  registers
+- surviving mutants (`runs/mutants.rst`); the bench takes 58 to 60 s when
+  it shares the machine with the flow
 
 The design is not signed off.
 
