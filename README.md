@@ -17,7 +17,7 @@ fresh clone of commit 66f4637: synthesis to GDS in 80 minutes, then a whole
 `signoff run` in the `func`, `bist` and `shift` modes at three corners
 (`runs/run_c.rst`). Earlier runs A and B are in `runs/first_full_pass.rst`.
 Function figures are from run C's sign-off (RTL of commit a33e484, unchanged
-since) and from the CI rehearsal of commit e40170f. Slow corner is 1.08 V,
+since) and from the CI rehearsal of commit da4979c. Slow corner is 1.08 V,
 125 C with 5% OCV.
 
 | target | specification | measured | run | status |
