@@ -93,11 +93,11 @@ ir            pass      2 of 2; 7.82 mV on VDD (0.65%), 6.47 mV on VSS
 rtl           pass      6 of 6
 lvs           pass      25 of 25, 58 min
 drc           open      main deck, density (0 markers: Metal2 and Metal3 fill
-                        now pass), front, back, wells and four of the six extra
-                        decks clean; the back deck's 980 ``Pad.fR`` markers are
-                        the kit's bond pads against its I/O cells, which
-                        sign-off notes and does not count; extra decks 0 and 4
-                        had not ended after 2 h 22 min at 21:05
+                        now pass), front, back, wells and five of the six extra
+                        decks clean (extra deck 4 in 2 h 53 min); the back
+                        deck's 980 ``Pad.fR`` markers are the kit's bond pads
+                        against its I/O cells, which sign-off notes and does
+                        not count; extra deck 0 had not ended after 3 h 3 min
 ============  ========  ======================================================
 
 Against run B (``runs/first_full_pass.rst``) the pin strips took the worst

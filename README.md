@@ -44,7 +44,7 @@ since) and from the CI rehearsal of commit da4979c. Slow corner is 1.08 V,
 | equivalence, RTL match, structure, crossings | | pass on the final netlist | run C sign-off | met |
 | LVS | layout against the final netlist | passes, 25 of 25 | run C sign-off | met |
 | scan | four chains within 5%, flushed at 25 MHz | 2,280, 2,280, 2,279, 2,279 flops; flush passes on the final netlist | run C | met |
-| GDS with seal ring and fill | kit's DRC deck clean | density now clean (Metal2 38.4%), and the main, front, back and wells decks and four of six extra decks without a counted marker; two extra decks had not ended after 2 h 22 min | run C sign-off | open |
+| GDS with seal ring and fill | kit's DRC deck clean | density now clean (Metal2 38.4%), and the main, front, back and wells decks and five of six extra decks without a counted marker; extra deck 0 had not ended after 3 h | run C sign-off | open |
 
 ## Status
 
@@ -54,7 +54,7 @@ signoff`: placement with the macros' capture flops and clock gates in pin
 strips under the macro pins, clock trees, global and detailed routing without
 overflow or router violations, the GDS with seal ring and metal fill, and a
 whole `signoff run` in the `func`, `bist` and `shift` modes at three corners
-(run C). Two of its DRC rule decks were still running at this commit, so it has no
+(run C). One of its DRC rule decks was still running at this commit, so it has no
 verdict line yet. Of the finished checks, routing failed only because it now
 passes while `signoff/pending` still listed it; that row is gone, and every
 other failing item is in `signoff/pending`.
@@ -91,7 +91,7 @@ Open (also listed in `signoff/pending`):
 - 53 antenna nets after routing; 426 slew and 38 capacitance misses; 52 clock
   pins over 150 ps, the worst a capture flop in a pin strip on a branch
   buffer 1,000 um away
-- DRC: two extra rule decks of run C had not ended after more than two hours
+- DRC: one extra rule deck of run C had not ended after three hours
 - the datapath is about 2.7 times the planned instance count (signoff's size
   check passes), and the spine's cells take 72% of the spine against the
   plan's 60%
@@ -116,6 +116,8 @@ It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,goals,mutan
 pipeline unit bench (`sh tests/unit/run_unit.sh`), the flow through global
 placement with its own checks (`make ci-flow`), and `signoff run --early` on the
 placed database (`make early`). It ends with a line `N passed, N failed`.
+A rehearsal of `.ci/run` on a clean clone of commit 5105139, with an empty
+home, passed in 19 min 13 s.
 
 Other targets:
 
