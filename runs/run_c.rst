@@ -97,7 +97,7 @@ drc           open      main deck, density (0 markers: Metal2 and Metal3 fill
                         decks clean (extra deck 4 in 2 h 53 min); the back
                         deck's 980 ``Pad.fR`` markers are the kit's bond pads
                         against its I/O cells, which sign-off notes and does
-                        not count; extra deck 0 had not ended after 3 h 3 min
+                        not count; extra deck 0 had not ended after 3 h 43 min
 ============  ========  ======================================================
 
 Against run B (``runs/first_full_pass.rst``) the pin strips took the worst

@@ -17,7 +17,7 @@ fresh clone of commit 66f4637: synthesis to GDS in 80 minutes, then a whole
 `signoff run` in the `func`, `bist` and `shift` modes at three corners
 (`runs/run_c.rst`). Earlier runs A and B are in `runs/first_full_pass.rst`.
 Function figures are from run C's sign-off (RTL of commit a33e484, unchanged
-since) and from the CI rehearsal of commit da4979c. Slow corner is 1.08 V,
+since) and from the CI rehearsal of commit 5105139. Slow corner is 1.08 V,
 125 C with 5% OCV.
 
 | target | specification | measured | run | status |
@@ -44,7 +44,7 @@ since) and from the CI rehearsal of commit da4979c. Slow corner is 1.08 V,
 | equivalence, RTL match, structure, crossings | | pass on the final netlist | run C sign-off | met |
 | LVS | layout against the final netlist | passes, 25 of 25 | run C sign-off | met |
 | scan | four chains within 5%, flushed at 25 MHz | 2,280, 2,280, 2,279, 2,279 flops; flush passes on the final netlist | run C | met |
-| GDS with seal ring and fill | kit's DRC deck clean | density now clean (Metal2 38.4%), and the main, front, back and wells decks and five of six extra decks without a counted marker; extra deck 0 had not ended after 3 h | run C sign-off | open |
+| GDS with seal ring and fill | kit's DRC deck clean | density now clean (Metal2 38.4%), and the main, front, back and wells decks and five of six extra decks without a counted marker; extra deck 0 had not ended after 3 h 43 min | run C sign-off | open |
 
 ## Status
 
@@ -82,16 +82,17 @@ Open (also listed in `signoff/pending`):
 - timing at sign-off: setup -2.03 ns on 818 endpoints. The placement and tree
   stages time with the platform's wire estimate, 2 ns more hopeful than
   sign-off; global routing's parasitics show -1.06 ns, but that stage repairs
-  nothing, and the routed ECO of run C timed the slow corner without wire
-  load and could not route its one change (DRT-1010). Both ECO faults are
-  mended on main since run C (`runs/eco.rst`) and not yet through a release
-  run
+  nothing (its stock repair stopped on DPL-0036 in a trial), and run C's
+  routed ECO timed the slow corner without wire load. Since run C the ECO
+  reads the slack as sign-off does (-2.034 ns); its routing pass took up
+  every net in a trial, so its repair is off (`runs/eco.rst`)
 - hold -0.35 ns in func and bist, and -1.66 ns in shift at the tuner inputs'
   D pins
 - 53 antenna nets after routing; 426 slew and 38 capacitance misses; 52 clock
   pins over 150 ps, the worst a capture flop in a pin strip on a branch
   buffer 1,000 um away
-- DRC: one extra rule deck of run C had not ended after three hours
+- DRC: one extra rule deck of run C (extra deck 0) had not ended after 3 h 43
+  min, so the drc check has no result yet
 - the datapath is about 2.7 times the planned instance count (signoff's size
   check passes), and the spine's cells take 72% of the spine against the
   plan's 60%
@@ -103,6 +104,9 @@ Open (also listed in `signoff/pending`):
   registers
 - surviving mutants (`runs/mutants.rst`); the bench takes 58 to 60 s when
   it shares the machine with the flow
+- main differs from run C in the floorplan check (run on run C's final
+  database, where it passes) and the routed ECO stage (tried on run C's routed
+  database); neither has been through a whole `make signoff` since
 
 The design is not signed off.
 
