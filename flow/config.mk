@@ -42,7 +42,10 @@ export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
 export DONT_BUFFER_PORTS = 1
 
 # FLOORPLAN
+# The outline is locked: the frozen RTL's cells and macros at 52% gave a 2,339.8 um core and a 3,045 um
+# square die (the specification's goal on die area), and the floorplan holds it for every netlist.
 export CORE_TARGET_UTILIZATION = 52
+export DIE_SIDE = 3045
 export PLACED_UTILIZATION_LIMIT = 65
 export SPINE_MIN_WIDTH = 380
 # The plan's spine limit is 60%. The datapath came out about 2.5 times the

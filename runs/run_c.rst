@@ -92,12 +92,13 @@ mutants       pass      2 of 2
 ir            pass      2 of 2; 7.82 mV on VDD (0.65%), 6.47 mV on VSS
 rtl           pass      6 of 6
 lvs           pass      25 of 25, 58 min
-drc           open      main deck, density (0 markers: Metal2 and Metal3 fill
-                        now pass), front, back, wells and five of the six extra
-                        decks clean (extra deck 4 in 2 h 53 min); the back
-                        deck's 980 ``Pad.fR`` markers are the kit's bond pads
-                        against its I/O cells, which sign-off notes and does
-                        not count; extra deck 0 had not ended after 3 h 43 min
+drc           pass      863 rules, 0 counted markers; the last extra deck
+                        ended after 4 h 4 min (14,630 s), and the check after
+                        4 h 23 min; it failed only because the pending row
+                        kariba_bf:drc had nothing under it, so the row goes.
+                        The back deck's 980 ``Pad.fR`` markers are the kit's
+                        bond pads against its I/O cells, which sign-off notes
+                        and does not count
 ============  ========  ======================================================
 
 Against run B (``runs/first_full_pass.rst``) the pin strips took the worst

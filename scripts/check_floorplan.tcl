@@ -39,6 +39,15 @@ set core_right [um [$core xMax]]
 set core_top [um [$core yMax]]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
 
+# OUTLINE
+# The die is held at the locked outline, a DIE_SIDE square.
+set side [setting DIE_SIDE]
+if {abs([um [$die dx]] - $side) > 0.01 || abs([um [$die dy]] - $side) > 0.01 || [$die xMin] != 0 || [$die yMin] != 0} {
+  fail [format "the die is %.2f x %.2f um, not the locked %s um square" [um [$die dx]] [um [$die dy]] $side]
+} else {
+  pass "the die is the locked $side um square"
+}
+
 # UTILISATION
 set cell_area 0.0
 set macro_area 0.0

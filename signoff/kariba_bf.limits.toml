@@ -93,3 +93,10 @@ against = "pin"
 [[goal]]
 figure = "bench_symbol_io_cycles"
 max = 6144                        # 1,536 carriers at four I/O cycles each, with no gap
+
+# OUTLINE
+# Set at RTL freeze: the frozen RTL's standard cells and the twelve macros at 52% utilisation
+# give a 2,339.8 um core and a 3,045 um square die.
+[[goal]]
+figure = "die_area_um2"
+max = 9272025                     # 3,045 um x 3,045 um

@@ -16,15 +16,22 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
-set utilisation [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-set core_side [expr {sqrt(($cell_area + $macro_area) / $utilisation)}]
-set core_side [expr {ceil($core_side / 3.78) * 3.78}]
+# The outline is held at DIE_SIDE, the square die that the frozen RTL gave at CORE_TARGET_UTILIZATION,
+# so that a netlist change does not move the pad ring. The core is what the pad ring leaves of it, on
+# the 3.78 um row pitch, and the utilisation that follows is reported.
 set ring_depth [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH) + $::env(CORE_TO_PAD_GAP)}]
-set die_side [expr {int(ceil($core_side + 2 * $ring_depth))}]
+set die_side $::env(DIE_SIDE)
+set core_side [expr {floor(($die_side - 2 * $ring_depth) / 3.78) * 3.78}]
 set core_low [expr {($die_side - $core_side) / 2.0}]
 set core_high [expr {$core_low + $core_side}]
 set ::env(DIE_AREA) "0 0 $die_side $die_side"
 set ::env(CORE_AREA) "$core_low $core_low $core_high $core_high"
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_side * $core_side)}]
+puts [format "Floorplan: utilisation %.1f%% of the core (cells and macros, ABC's buffers aside)" $utilisation]
+if {$utilisation > $::env(CORE_TARGET_UTILIZATION) + 3} {
+  utl::error FLW 929 [format "utilisation %.1f%% is over the %d%% that sized the outline by more than 3 points" \
+    $utilisation $::env(CORE_TARGET_UTILIZATION)]
+}
 
 # SPINE
 # The spine is what the two macro columns, the edge strips and the halos leave of the core width.

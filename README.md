@@ -44,7 +44,7 @@ since) and from the CI rehearsal of commit 5105139. Slow corner is 1.08 V,
 | equivalence, RTL match, structure, crossings | | pass on the final netlist | run C sign-off | met |
 | LVS | layout against the final netlist | passes, 25 of 25 | run C sign-off | met |
 | scan | four chains within 5%, flushed at 25 MHz | 2,280, 2,280, 2,279, 2,279 flops; flush passes on the final netlist | run C | met |
-| GDS with seal ring and fill | kit's DRC deck clean | density now clean (Metal2 38.4%), and the main, front, back and wells decks and five of six extra decks without a counted marker; extra deck 0 had not ended after 3 h 43 min | run C sign-off | open |
+| GDS with seal ring and fill | kit's DRC deck clean | 0 counted markers in the main, density, front, back, wells and all six extra decks (Metal2 fill 38.4%); the last extra deck took 4 h 4 min | run C sign-off | met |
 
 ## Status
 
@@ -54,10 +54,9 @@ signoff`: placement with the macros' capture flops and clock gates in pin
 strips under the macro pins, clock trees, global and detailed routing without
 overflow or router violations, the GDS with seal ring and metal fill, and a
 whole `signoff run` in the `func`, `bist` and `shift` modes at three corners
-(run C). One of its DRC rule decks was still running at this commit, so it has no
-verdict line yet. Of the finished checks, routing failed only because it now
-passes while `signoff/pending` still listed it; that row is gone, and every
-other failing item is in `signoff/pending`.
+(run C). Its verdict was SIGNOFF FAIL: routing and drc failed only because
+they passed while `signoff/pending` still listed them (both rows are gone),
+and slack, electrical, clocks and antenna are open in `signoff/pending`.
 
 RTL freeze: the RTL of commit a33e484. Its synthesised standard-cell area is
 1,255,507 um2 (buffers and ties aside), with 1,585,886 um2 of macros; at 52%
@@ -91,8 +90,6 @@ Open (also listed in `signoff/pending`):
 - 53 antenna nets after routing; 426 slew and 38 capacitance misses; 52 clock
   pins over 150 ps, the worst a capture flop in a pin strip on a branch
   buffer 1,000 um away
-- DRC: one extra rule deck of run C (extra deck 0) had not ended after 3 h 43
-  min, so the drc check has no result yet
 - the datapath is about 2.7 times the planned instance count (signoff's size
   check passes), and the spine's cells take 72% of the spine against the
   plan's 60%
