@@ -9,9 +9,9 @@ neighbouring single-frequency network. Each combined carrier leaves with a 4-bit
 reliability.
 
 The chip is one flat level in IHP SG13G2 (``kariba_bf``, pads included, with the
-core ``kariba_core`` below them). It holds twelve SRAM macros and, as planned,
-about 31,000 standard cells. The core clock is 117.5 MHz. The cell count is an
-estimate and will be updated from the first synthesis.
+core ``kariba_core`` below them). It holds twelve SRAM macros and 83,264
+standard cells as synthesised, against an estimate of about 31,000 in the
+requirement (section Size). The core clock is 117.5 MHz.
 
 The ports and registers are specified in the Kariba-BF interface note, and the
 numerical formats of the datapath in the Kariba-BF datapath note. This note
@@ -162,6 +162,130 @@ Units
      -
      - ``sram_1p_512x64``, ``sram_2p_256x32``, ``clock_gate``
        (sg13g2_slgcp_1), ``sync_2ff``, ``reset_sync``
+
+
+Size
+----
+
+The instance count of the requirement, about 31,000 standard cells, is an
+estimate made before the RTL at about 20 um2 a cell, and the synthesised count
+is measured against it. The RTL of commit a33e484 at ``LANES = 3`` synthesises
+in run C as follows. Buffers, delay cells and ties are left out of every count
+here, because the flow removes the synthesis buffers before the floorplan and
+places its own.
+
+.. list-table:: Instance count
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - synthesised, run C
+   * - standard cells
+     - about 31,000
+     - 83,264, 2.7 times the estimate
+   * - flops
+     -
+     - 9,123
+   * - cell area
+     - 630,000 um2
+     - 1,122,922 um2, and 1,255,507 um2 with scan flops at the floorplan
+
+The split by unit comes from a synthesis of the same RTL in which every unit
+below keeps its own boundary (unit sizes run). A kept boundary stops
+optimisation across it, so the units add up to 90,003 cells and 1,156,220 um2,
+8% and 3% above the flat figures. Each macro wrapper, with its capture flops and
+clock gates, is counted in the unit that holds the macro, and the area is
+before scan replacement.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - share of cells
+   * - ``rx_port`` x4
+     - 1,464
+     - 25,663
+     - 1.6%
+   * - ``rx_buffer`` x4
+     - 1,900
+     - 40,091
+     - 2.1%
+   * - ``carrier_sequencer``
+     - 1,052
+     - 13,406
+     - 1.2%
+   * - ``carrier_pipeline``, own logic
+     - 1,502
+     - 22,444
+     - 1.7%
+   * - ``lane_array``
+     - 36,096
+     - 404,334
+     - 40.1%
+   * - ``estimate_store``
+     - 2,820
+     - 40,249
+     - 3.1%
+   * - ``combiner``
+     - 5,570
+     - 86,826
+     - 6.2%
+   * - ``estimator``
+     - 11,626
+     - 143,408
+     - 12.9%
+   * - ``covariance_unit``
+     - 15,771
+     - 195,899
+     - 17.5%
+   * - ``inverse_unit``
+     - 8,336
+     - 115,479
+     - 9.3%
+   * - ``prs_table``
+     - 146
+     - 1,228
+     - 0.2%
+   * - ``output_fifo``
+     - 2,357
+     - 41,846
+     - 2.6%
+   * - ``tx_port``
+     - 164
+     - 2,858
+     - 0.2%
+   * - ``spi_slave``
+     - 147
+     - 3,050
+     - 0.2%
+   * - ``reg_file``
+     - 586
+     - 10,382
+     - 0.7%
+   * - ``status_irq``
+     - 121
+     - 3,072
+     - 0.1%
+   * - ``mbist``
+     - 275
+     - 4,944
+     - 0.3%
+   * - ``reset_sync`` x5 and the top level
+     - 70
+     - 1,041
+     - 0.1%
+   * - total
+     - 90,003
+     - 1,156,220
+     - 100%
+
+The datapath, ``carrier_pipeline`` with everything below it, and the sequencer
+take 92% of the cells, and the floorplan counts all of them against the spine
+(section Floorplan). The lane array alone takes 40%, about 9,500 cells in each
+of its three lanes and 6,300 in the microcode table (run with the lanes kept
+apart).
 
 
 Schedule and latency
@@ -419,8 +543,11 @@ covariance.
 Floorplan
 ---------
 
-The core is square and set by utilisation. We count utilisation as the standard
-cells from the first synthesis plus the macros, over the core area.
+The core is square and set by utilisation. We count utilisation as the
+synthesised standard cells with their scan flops plus the macros, over the core
+area. The core was sized from the RTL of commit a33e484 (run C), and the
+floorplan holds that outline for every later netlist and reports the
+utilisation that follows.
 
 .. list-table:: Core and die
    :header-rows: 1
@@ -434,18 +561,20 @@ cells from the first synthesis plus the macros, over the core area.
      - 702.83 x 136.97 um, 96,267 um2
    * - twelve macros
      - 1,585,886 um2
-   * - standard cells, planned (31,000 at about 20 um2)
-     - 630,000 um2
+   * - standard cells, synthesised with scan flops (section Size)
+     - 1,255,507 um2
    * - core at 52% starting utilisation
-     - sqrt(2,215,886 / 0.52) = 2,064 um, about 2,065 um
+     - sqrt(2,841,393 / 0.52) = 2,337.6 um, rounded up to 619 rows of 3.78 um,
+       2,339.82 um
    * - pad ring per side (core ring gap 32.5 um, pad 180 um, bond pad 70 um,
        seal ring and offset 70 um)
      - 352.5 um
    * - die
-     - 2,065 + 2 x 352.5 = 2,770 um
+     - 2,339.82 + 2 x 352.5 = 3,044.8 um, 3,045 um
 
-The cell area is planned and will be updated from the first synthesis, and the
-core and die with it.
+The plan sized the core from the estimate, 630,000 um2 of cells, which gave a
+2,065 um core and a 2,770 um die. In run C the utilisation was 51.9% at the
+floorplan and 54.3% after placement.
 
 Macro columns and spine
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -470,20 +599,32 @@ The spine between the columns is the remainder of the core width:
      - 2 x 40 = 80 um
    * - four macro halos
      - 4 x 10 = 40 um
-   * - spine at a 2,065 um core
-     - 2,065 - 1,688.96 = 376 um
+   * - spine at the 2,339.82 um core
+     - 2,339.82 - 1,688.96 = 650.86 um
    * - floor
      - 380 um
 
-At a 2,065 um core the spine is 4 um below its floor. The core must be at least
-1,688.96 + 380 = 2,069 um wide, which at the planned cell area is a starting
-utilisation of 51.8%. The floorplan script therefore takes the core side as the
-larger of the utilisation size and 2,069 um, computes the spine as the
-remainder, and stops if the spine is below 380 um or below its own cell area at
-60%. If the first synthesis gives under about 640,000 um2 of cells, the spine
-floor sets the core and the utilisation falls below 52%. The floorplan then
-comes back to this note with the figures. At a 2,069 um core the die is about
-2,774 um.
+The spine runs the full core height between the columns' inner edges, through
+the north band, so its area is 650.86 x 2,339.82 = 1,522,895 um2. The floorplan
+script computes the spine as the remainder of the core width and stops if it is
+below 380 um or if the cells of ``carrier_pipeline`` and ``carrier_sequencer``
+take more than 75% of its area.
+
+The plan set that limit at 60%, for a datapath of the estimated size. The
+synthesised datapath (section Size) takes 1,102,179 um2 with its scan flops,
+72.4% of the spine at the floorplan of run C. Run C was placed and routed at
+that fill with no overflow in global routing and no violation after detailed
+routing. Holding 60% would need a datapath 17% smaller (913,737 um2), or a spine
+of 752 um, which means a 2,441 um core and a die of about 3,146 um. The limit
+is therefore 75%, which leaves about 40,000 um2 for the datapath to grow.
+
+The limit counts every cell of the two units against the spine, but placement
+puts about half of their area in the north band above the columns. In run C
+the cells placed in the spine took 43.1% of it, and 48.4% after the clock tree
+(unit sizes run). Routing is tighter than that figure suggests, because Metal2
+and Metal4 are the spine's only upright layers. In run C global routing sent
+some spine nets round its vertical congestion, one of them on the worst setup
+path of sign-off (record of the wire model fitted to sign-off's extraction).
 
 Placement
 ^^^^^^^^^
@@ -504,7 +645,7 @@ Placement
   antenna diodes at its inputs, because the SRAM's own output drives that
   first wire after its 6.8 ns access at the slow corner. The rest of each read
   path is placed in the spine or the edge strip beside the column.
-* The north band above the columns (about 650 um) holds SPI, the register
+* The north band above the columns (about 940 um) holds SPI, the register
   file, BIST control, the resets and the clock entry.
 * The tuner deserialisers sit in the southwest and south next to their buffers.
   The output FIFO's I/O side and the decoder serialiser sit in the east strip.
@@ -521,7 +662,7 @@ Pads
 ^^^^
 
 The 80 pads are sg13g2 I/O cells of 80 x 180 um. A side between its corner cells
-is 2,770 - 2 x 140 - 2 x 180 = 2,130 um long, which holds 22 pads (1,760 um)
+is 3,045 - 2 x 140 - 2 x 180 = 2,405 um long, which holds 22 pads (1,760 um)
 with room to spare.
 
 .. list-table::
@@ -596,6 +737,15 @@ Every flop is a scan flop, in four chains within 5% of each other in length,
 with a lockup latch wherever a chain passes from one clock tree to another.
 Clock gates take their test enable from ``test_mode``. A scan shift simulation
 flushes every chain.
+
+During shift the tester runs one 25 MHz cycle on all three clock pads. It
+changes every input pin 10 ns (a quarter period) after the rising clock edge
+and strobes the outputs in the last quarter of the cycle. The scan inputs carry
+the chain data. The tuner, valid, frame and SPI inputs are held at one value
+through the whole load and unload, and change only at the same 10 ns point
+between patterns. They reach only D pins, which ``scan_en`` deselects, so they
+have no effect on the chains. The shift constraints give every input pin a
+10 ns input delay, both earliest and latest.
 
 Memory BIST
 ^^^^^^^^^^^

@@ -30,10 +30,13 @@ set_case_analysis 1 [get_ports rst_n]
 set_load 10.0 [all_outputs]
 
 # TESTER PORTS
-# The tester launches and strobes every signal pin on its one clock, a quarter period from the edge.
+# The tester changes every input pin exactly a quarter period (10 ns) after the clock's rising edge,
+# scan data and the held functional inputs alike, so the earliest change is 10 ns as well. The tuner
+# and SPI inputs reach only deselected D pins while scan_en is high, and their value is held through
+# the shift, but their paths are timed with the same edge.
 set tester_inputs [get_ports {scan_in[*] tuner*_data[*] tuner*_valid tuner*_frame spi_mosi spi_cs_n}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $tester_inputs
 set_input_delay -clock clk_core -max 10.0 $tester_inputs
-set_input_delay -clock clk_core -min 0.0 $tester_inputs
+set_input_delay -clock clk_core -min 10.0 $tester_inputs
 set_output_delay -clock clk_core -max 10.0 [all_outputs]
 set_output_delay -clock clk_core -min 0.0 [all_outputs]
