@@ -1,6 +1,131 @@
 Mutation check
 ==============
 
+Current draw
+------------
+
+`signoff run signoff/kariba_bf.toml --only bench,coverage,mutants -j 4` on main
+at a886694 (RTL of a33e484, bench of 7a1c724), with its own output folder and
+beside other jobs on the machine. It took 12 min, of which 716 s were the mutant
+check.
+
+.. code-block:: none
+
+   PASS  bench        16 of 16 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 75 s
+   PASS  mutants      2 of 2 items passed, 716 s
+           pass all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+           pass control: 85 % (at least 70), 17 of 20 caught (3 others proved equivalent, 1 set aside)
+
+The RTL and the seed are those of run C's sign-off, so the draw is the same 32
+mutants over all modules (0 to 31) and 24 in control logic (90 to 113), and
+every verdict is the same as in run C. We looked for a check from the interface
+note for each of the seven survivors and found none that sees any of them at the
+pads, so the bench is unchanged and still has eleven runs. The bench check alone
+took 29 s and 33 s in two runs on the shared machine, and 68 s beside the mutant
+jobs.
+
+=================  ============================  ===============================
+first run to fail  caught, all modules           caught, control logic
+=================  ============================  ===============================
+``spi``            7 14 17 18 20 23 26           90 95 102 103 107
+``reset_chip``     2 4 13 15 21 25 27 31         91 93 98 100 104 105 106
+``bist_spi``       5 8 10 22 28 29 30            94 99
+``skew_overflow``  6 9                           92 111
+``silent_tuner``   1 3                           112
+=================  ============================  ===============================
+
+Mutants 0 and 16 (all modules) and 96, 97 and 110 (control) were proved
+equivalent, and 108 was set aside and redrawn.
+
+Survivors
+^^^^^^^^^
+
+====  ==============================================  =================================================
+no.   mutant                                          why no check from the interface note catches it
+====  ==============================================  =================================================
+11    bit 21 of the overflow test in the rounding of  each diagonal of R^-1 is a sum of squared
+      the inverse's diagonal stuck at 0               magnitudes and never above the trace. The lanes
+                                                      conjugate through the sign of a partial product,
+                                                      so a square is never negative. No bit above the
+                                                      trace's leading one changes, and coverage lists
+                                                      the overflow arm as never reached
+12    branch 1's PRS flag stuck at 0 in the estimate  on a PRS the residual feeds nothing, because the
+      that the residual subtracts                     covariance skips PRS carriers and tracking writes
+                                                      x conj(p)
+19    ``u_est0``'s capture register not reset         every carrier reads its own estimate before it is
+                                                      used, and the write-back runs only for valid
+                                                      carriers
+24    ``u_cov``'s clock gate test enable stuck at 0   the gate clocks only the COV macro, which ignores
+                                                      edges while its enable is low. With ``test_mode``
+                                                      high a scratch workload gave the same 3,072
+                                                      carriers with and without the mutant
+101   ``u_rxb1``'s read pending stuck at 1            the macro output changes only on a read, so the
+                                                      captured word differs only between a reset and
+                                                      the first read. The sequencer uses the word only
+                                                      after a read
+109   the register capture request stuck at 1         seen at the pads, but allowed. The capture follows
+                                                      the register up to SPI edge 16 instead of taking
+                                                      it a few core cycles after edge 8, and the
+                                                      interface note allows any core cycle between
+                                                      edges 8 and 16
+113   the covariance loader's target valid stuck at   it matters only if a subband is set valid four
+      0 in its busy flag                              cycles after the loader was asked for it as
+                                                      invalid. Requests and the engine's exponent write
+                                                      both fall on phase 4 of the slot, and no valid
+                                                      load can stall the engine in between
+====  ==============================================  =================================================
+
+Mutant 109 is the only survivor that the pads show. A scratch copy of the bench
+read STATUS with ``bist_done`` set near SPI edges 10 to 15 of the read. With the
+mutant the bit showed in that read, and without it in the next one. The
+Kariba-BF interface note allows both (sections Registers and Requests that
+meet). A check needs a tighter rule there first, for example that the capture
+cycle falls within the 350 ns after edge 8 that the SPI timing reserves for it.
+A STATUS read at a slower ``spi_sck``, with ``bist_done`` set after that point
+and before edge 16, would then catch it.
+
+For mutant 113 the scratch bench cut the first data symbol after a reset behind
+carrier 31 on every tuner, so that the next PRS asked for subband 1 close to the
+engine's first average of it. That PRS started 0 to 70 I/O cycles after the cut,
+in steps of 2. The load request fell between 176 cycles before and 144 cycles
+after the exponent write, always a whole number of 16-cycle slots away and never
+the 4 cycles before it that the mutant needs. The decoder output was the same
+with and without the mutant.
+
+The table of the 7dbfc9c draw below numbers the mutants of the RTL before
+a33e484. Its 102, 110 and 114 are 101, 109 and 113 here, and its 19 and 24 are
+the same mutants. The tests it names do not reach them now:
+
+* A BIST run with a failing two-port macro cannot be set up from the pads, and
+  BIST addresses above 255 do not read the two-port macros.
+* The scan flush runs on netlists, outside the mutant check, and no chain passes
+  through the COV macro.
+* The model comparison over more than one symbol with a valid covariance is in
+  place (``interferer``, ``silent_tuner``, ``skew`` and ``tail_loss`` cases) and
+  passes with mutant 113.
+* An SPI read of a core register while it changes shows mutant 109, as above,
+  but the interface note accepts the value it returns.
+
+Signoff's proof settled none of the seven in its time. The reasons above come
+from the design and the interface note, and the scratch runs cover 24, 109 and
+113 only. The scratch bench is not in the repository.
+
+=================  ===================================  ===================================
+item               run C sign-off                       this draw
+=================  ===================================  ===================================
+all modules        26 of 30, 2 proved equivalent        26 of 30, 2 proved equivalent
+control logic      17 of 20, 3 proved, 1 set aside      17 of 20, 3 proved, 1 set aside
+survivors          11, 12, 19, 24, 101, 109, 113        the same
+bench              11 runs                              11 runs, 29 to 33 s alone
+=================  ===================================  ===================================
+
+Earlier draws
+-------------
+
+Draw on commit 7dbfc9c
+^^^^^^^^^^^^^^^^^^^^^^
+
 `signoff run --only mutants` on commit 7dbfc9c, four cores, beside the flow. It
 took 1,650 s.
 
@@ -18,20 +143,20 @@ no.   mutant                                          test it needs
 7     ``rx_port`` 2 keeps writing after an overflow   the interface promises no visible effect beyond the
                                                       combined values, so the overflow recovery needs a
                                                       case compared with the model
-13    one microcode select decode of the inverse       an inverse that uses that step, compared with the
+13    one microcode select decode of the inverse      an inverse that uses that step, compared with the
       program                                         model (the unit vectors never reach it)
-17    a carrier-copy read select not reset             a random start with traffic in the first interval
+17    a carrier-copy read select not reset            a random start with traffic in the first interval
                                                       after reset
-19    estimate macro capture register not reset        none that the ports can see: the register is
+19    estimate macro capture register not reset       none that the ports can see: the register is
                                                       written before it is read
-24    a clock gate's test enable stuck at 0            shows only with ``test_mode`` high; the scan shift
+24    a clock gate's test enable stuck at 0           shows only with ``test_mode`` high; the scan shift
                                                       simulation will cover it
-30    the combiner's saturation of ``u`` ignored       a case that drives ``u`` out of range
-31    one carry-propagate term of a lane adder         random operands through the lanes beyond the cases
-102   two-port buffer ``read_pending`` stuck at 1      a BIST run with a failing two-port macro at an
+30    the combiner's saturation of ``u`` ignored      a case that drives ``u`` out of range
+31    one carry-propagate term of a lane adder        random operands through the lanes beyond the cases
+102   two-port buffer ``read_pending`` stuck at 1     a BIST run with a failing two-port macro at an
                                                       address above 255
-110   a register-read capture request always on        an SPI read of a core register while it changes
-114   covariance loader ``target_valid`` stuck at 0     a subband whose covariance is valid when loaded,
+110   a register-read capture request always on       an SPI read of a core register while it changes
+114   covariance loader ``target_valid`` stuck at 0   a subband whose covariance is valid when loaded,
                                                       checked against the model over more than one symbol
 ====  ==============================================  =================================================
 
@@ -43,7 +168,7 @@ slot 0. The RTL now writes those slots through constant part-selects, and the
 run above is after that change.
 
 Draw on the restructured RTL
-----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 `signoff run --only mutants` on commit 3c26174 (RTL of a33e484, three cores,
 1,581 s). The RTL changes moved the draw.
@@ -85,7 +210,7 @@ Mutants 11, 12, 19, 24, 101 and 113 look equivalent at the pads; the proof
 that signoff runs did not settle them in its time. Mutant 9 needs a test.
 
 Structured overflow case
-------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 Mutant 9 (``~skip`` stuck at 1 in ``u_rx_port2``'s word write) shows only when
 buffer room returns on a carrier's last beat: the word is written, the lost
