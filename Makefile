@@ -70,3 +70,19 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# HAND-OFF VIEWS
+# Views of the final database and of sign-off's outputs, each read back: make views [VIEWS_DIR=...]
+VIEWS_DIR ?= build/views
+VIEWS_WORK ?= build/views_work
+VIEWS_RESULTS ?= $(ORFS_RESULTS)
+VIEWS_REPORTS ?= $(BUILD)/reports/ihp-sg13g2/kariba_bf/base
+VIEWS_SIGNOFF ?= build/signoff/kariba_bf
+VIEWS_SIGNOFF_BIST ?= build/signoff/kariba_bf_bist
+VIEWS_REVISION ?= HEAD
+
+.PHONY: views
+views:
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_REPORTS=$(VIEWS_REPORTS) \
+	  VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) VIEWS_SIGNOFF_BIST=$(VIEWS_SIGNOFF_BIST) VIEWS_REVISION=$(VIEWS_REVISION) \
+	  bash scripts/views/write_views.sh
