@@ -283,8 +283,9 @@ if {[llength $edges(west)] == 6 && [llength $edges(east)] == 6} {
 # A channel between stacked macros holds no logic except, in the strip under the upper macro's pins,
 # members of that macro's pin-strip group that connect to the macro directly (its tie cells, read-data
 # gates, clock gates and input diodes) or through at most two other members of the group (the
-# wrapper's capture flops behind a read-data gate, and the second gate before such a flop), beside
-# filler.
+# wrapper's capture flops behind a read-data gate, and the second gate before such a flop), and below
+# the strip, repeaters (buffers, inverters and delay cells of repair and the clock tree) and cells
+# within three steps of either macro (their read capture and write logic), beside filler.
 # Marks the members of a pin-strip group that reach the macro within that many steps through other
 # members: ::reach(instance name) is set for each.
 proc mark_reach {macro group steps} {
@@ -311,6 +312,27 @@ proc mark_reach {macro group steps} {
 proc touches {inst macro} {
   return [info exists ::reach([$inst getName])]
 }
+# Marks every cell that reaches the macro within three steps, through any cell but another macro:
+# ::near(instance name) is set for each.
+proc mark_near {macro} {
+  set front [list $macro]
+  for {set step 0} {$step < 3} {incr step} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 64} continue
+        foreach pin [$net getITerms] {
+          set other [$pin getInst]
+          if {$other eq $macro || [[$other getMaster] isBlock] || [info exists ::near([$other getName])]} continue
+          set ::near([$other getName]) 1
+          lappend next $other
+        }
+      }
+    }
+    set front $next
+  }
+}
 set halo_dbu [ord::microns_to_dbu $halo]
 set channel_boxes {}
 foreach side {west east} {
@@ -319,23 +341,31 @@ foreach side {west east} {
     set lower [[lindex $stack [expr {$i - 1}]] getBBox]
     set upper_inst [lindex $stack $i]
     set upper [$upper_inst getBBox]
-    lappend channel_boxes [list [expr {min([$lower xMin], [$upper xMin]) - $halo_dbu}] [$lower yMax] \
-      [expr {max([$lower xMax], [$upper xMax]) + $halo_dbu}] [$upper yMin] $upper_inst]
+    mark_near $upper_inst
+    mark_near [lindex $stack [expr {$i - 1}]]
     set strip_group [$block findGroup "pin_strip_[$upper_inst getName]"]
+    set strip_bottom [$upper yMin]
     if {$strip_group ne "NULL"} {
       mark_reach $upper_inst $strip_group 2
+      foreach region_box [[$strip_group getRegion] getBoundaries] {
+        set strip_bottom [expr {min($strip_bottom, [$region_box yMin])}]
+      }
     }
+    lappend channel_boxes [list [expr {min([$lower xMin], [$upper xMin]) - $halo_dbu}] [$lower yMax] \
+      [expr {max([$lower xMax], [$upper xMax]) + $halo_dbu}] [$upper yMin] $upper_inst $strip_bottom]
   }
 }
 set intruders {}
 set strip_cells 0
 set channel_diodes 0
+set channel_repeaters 0
+set macro_logic 0
 foreach inst $cells {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach channel_box $channel_boxes {
-    lassign $channel_box left bottom right top macro
+    lassign $channel_box left bottom right top macro strip_bottom
     if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
     set master [[$inst getMaster] getName]
     set group [$inst getGroup]
@@ -345,6 +375,10 @@ foreach inst $cells {
       incr channel_diodes
     } elseif {$group ne "NULL" && [$group getName] eq "pin_strip_[$macro getName]" && [touches $inst $macro]} {
       incr strip_cells
+    } elseif {$group eq "NULL" && [$box yMax] <= $strip_bottom && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      incr channel_repeaters
+    } elseif {$group eq "NULL" && [$box yMax] <= $strip_bottom && [info exists ::near([$inst getName])]} {
+      incr macro_logic
     } else {
       lappend intruders [$inst getName]
     }
@@ -355,7 +389,91 @@ if {[llength $channel_boxes] != 10} {
 } elseif {[llength $intruders]} {
   fail "[llength $intruders] cells in the macro channels outside their macro's pin-strip group, such as [lrange $intruders 0 2]"
 } else {
-  pass "10 macro channels hold only the $strip_cells pin-strip cells of their macros, and $channel_diodes antenna diodes"
+  pass "10 macro channels hold only the $strip_cells pin-strip cells of their macros, $channel_repeaters repeaters and $macro_logic cells of the two macros' own logic below the strips, and $channel_diodes antenna diodes"
+}
+
+# PORT REGISTERS
+# The first register of each west and east input pad, and the register behind each output pad there,
+# has its centre in the edge strip on the pad's side, reached through at most four buffers or hold
+# delay cells.
+proc port_registers {net direction depth} {
+  if {$net eq "NULL" || $depth > 4} {
+    return {}
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set buffer [regexp {^sg13g2_(buf_|dlygate)} [$master getName]]
+    if {$direction eq "in" && [$iterm isInputSignal]} {
+      if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend registers $inst
+      } elseif {$buffer} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend registers {*}[port_registers [$output getNet] in [expr {$depth + 1}]]
+          }
+        }
+      }
+    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+      if {[$master isSequential]} {
+        lappend registers $inst
+      } elseif {$buffer} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend registers {*}[port_registers [$input getNet] out [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+set edge_registers 0
+set edge_pads 0
+set misplaced {}
+set unregistered {}
+foreach pad [$block getInsts] {
+  set pad_master [[$pad getMaster] getName]
+  if {$pad_master eq "sg13g2_IOPadIn"} {
+    set registers [port_registers [[$pad findITerm p2c] getNet] in 0]
+  } elseif {$pad_master eq "sg13g2_IOPadOut30mA"} {
+    set registers [port_registers [[$pad findITerm c2p] getNet] out 0]
+  } else {
+    continue
+  }
+  set pad_box [$pad getBBox]
+  if {[um [$pad_box xMax]] <= $core_left} {
+    set side west
+  } elseif {[um [$pad_box xMin]] >= $core_right} {
+    set side east
+  } else {
+    continue
+  }
+  incr edge_pads
+  if {![llength $registers]} {
+    lappend unregistered [$pad getName]
+  }
+  foreach register $registers {
+    set box [$register getBBox]
+    set center [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    if {($side eq "west" && $center > $core_left + $strip) || ($side eq "east" && $center < $core_right - $strip)} {
+      lappend misplaced [$register getName]
+    } else {
+      incr edge_registers
+    }
+  }
+}
+if {!$edge_pads || !$edge_registers} {
+  fail "no port register of a west or east signal pad found"
+} elseif {[llength $misplaced]} {
+  fail "[llength $misplaced] port registers outside the $strip um edge strip on their pad's side, such as [lrange $misplaced 0 2]"
+} else {
+  pass "$edge_registers port registers of $edge_pads west and east signal pads in the edge strips"
+}
+if {[llength $unregistered]} {
+  puts "note: no register found behind [llength $unregistered] west or east pads: [lrange $unregistered 0 5]"
 }
 
 # SCAN CHAINS

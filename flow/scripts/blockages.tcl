@@ -14,11 +14,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 
 # MACRO CHANNELS
 # Metal2 and Metal4 run upright and both are blocked over the SRAMs, so nothing can cross a macro
-# column vertically. Cells in the channels between stacked macros tied channels together across
-# macros, and a trial global route overflowed by 33,609 over the macros. The channels are blocked
-# for placement. The strip of PIN_STRIP_ROWS rows under the upper macro's pins gets a blockage of its
-# own, which pin_strips.tcl turns into a fence for that macro's tie cells, read capture and clock
-# gates before detailed placement.
+# column vertically. Logic in the channels between stacked macros tied channels together across
+# macros, and a trial global route overflowed by 33,609 over the macros, so global placement keeps
+# out of them. The lower part of each channel is a soft blockage: the global placer leaves it empty,
+# and the detailed placer takes the repeaters and clock buffers that repair and the tree put on the
+# long nets between the columns' far ends and the spine. Run C blocked it hard, and legalisation then
+# moved those buffers up to 800 um or failed (DPL-0036). The strip of PIN_STRIP_ROWS rows under the
+# upper macro's pins gets a hard blockage of its own, which pin_strips.tcl turns into a region for
+# that macro's tie cells, read capture and clock gates before detailed placement.
 set masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set row [ord::microns_to_dbu 3.78]
@@ -39,9 +42,16 @@ foreach lower $boxes {
     # the strip's bottom snaps down to the row grid, so that it holds PIN_STRIP_ROWS whole rows
     set strip [expr {[$upper yMin] - $halo - $::env(PIN_STRIP_ROWS) * $row}]
     set strip [expr {[$core yMin] + (($strip - [$core yMin]) / $row) * $row}]
-    odb::dbBlockage_create $block $left [$lower yMax] $right $strip
+    # Only the part between both macros takes repeaters. At its ends the detailed placer pushed
+    # capture flops and gates from the crowded edge strip into the rows, so the ends stay hard.
+    set inner_left [expr {max([$lower xMin], [$upper xMin])}]
+    set inner_right [expr {min([$lower xMax], [$upper xMax])}]
+    odb::dbBlockage_create $block $left [$lower yMax] $inner_left $strip
+    set repeaters [odb::dbBlockage_create $block $inner_left [$lower yMax] $inner_right $strip]
+    $repeaters setSoft
+    odb::dbBlockage_create $block $inner_right [$lower yMax] $right $strip
     odb::dbBlockage_create $block $left $strip $right [$upper yMin]
     incr channels
   }
 }
-utl::info FLW 931 "Placement blockages over $channels macro channels."
+utl::info FLW 931 "Soft placement blockages for repeaters and hard ones for pin strips over $channels macro channels."

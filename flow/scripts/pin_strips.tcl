@@ -173,3 +173,79 @@ foreach macro [$block getInsts] {
   }
 }
 utl::info FLW 932 "$fenced tie cells, $read_gates read-data gates, $capture_flops capture flops and $clock_gates clock gates moved under the macros' pins."
+
+# PORT REGISTERS
+# The first registers of the west and east input pads, and the registers behind their output pads, go
+# into the edge strip beside their pad (review finding B2), so that the west column does not stand
+# between the tuner pads and their input registers. Their wires to the pads then stay short, and the
+# detailed placer legalises them there.
+proc port_register {net direction depth} {
+  if {$net eq "NULL" || $depth > 4} {
+    return {}
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    if {$direction eq "in" && [$iterm isInputSignal]} {
+      if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend registers $inst
+      } elseif {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]]} {
+        lappend registers {*}[port_register [output_net $inst] in [expr {$depth + 1}]]
+      }
+    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+      if {[$master isSequential]} {
+        lappend registers $inst
+      } elseif {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend registers {*}[port_register [$input getNet] out [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set core [$block getCoreArea]
+set port_registers 0
+foreach pad [$block getInsts] {
+  set pad_master [[$pad getMaster] getName]
+  if {$pad_master eq "sg13g2_IOPadIn"} {
+    set net [[$pad findITerm p2c] getNet]
+    set direction in
+  } elseif {$pad_master eq "sg13g2_IOPadOut30mA"} {
+    set net [[$pad findITerm c2p] getNet]
+    set direction out
+  } else {
+    continue
+  }
+  set pad_box [$pad getBBox]
+  if {[$pad_box xMax] <= [$core xMin]} {
+    set side west
+  } elseif {[$pad_box xMin] >= [$core xMax]} {
+    set side east
+  } else {
+    continue
+  }
+  # the monitor's keep-out fills the top of the east strip
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set top [expr {[$core yMax] - [ord::microns_to_dbu [expr {$::env(MONITOR_SIZE) + 20}]]}]
+  set pad_y [expr {max([$core yMin], min($pad_y, $top))}]
+  set y [expr {[$core yMin] + (($pad_y - [$core yMin]) / $row) * $row}]
+  foreach register [port_register $net $direction 0] {
+    if {[$register getGroup] ne "NULL"} continue
+    set width [[$register getMaster] getWidth]
+    # against the core edge, so that legalisation moves them inwards within the strip
+    if {$side eq "west"} {
+      set x [$core xMin]
+    } else {
+      set x [expr {[$core xMax] - $width}]
+    }
+    $register setLocation $x $y
+    incr port_registers
+  }
+}
+utl::info FLW 933 "$port_registers port registers moved into the west and east edge strips."

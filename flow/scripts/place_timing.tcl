@@ -3,6 +3,8 @@
 # the clock tree, and the placed database's slack is the one the placement target is judged by. The SDC
 # is read again first because its scan exceptions name the lockup latches that stitching added.
 source $::env(KARIBA_SDC)
+# The stock detailed placement step loads the platform's wire values after the hooks' file.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 # The pin strips moved read gates, capture flops and clock gates after the stage's own repair, so
 # slew and capacitance are repaired again on the nets that now reach them.
