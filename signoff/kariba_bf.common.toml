@@ -81,10 +81,11 @@ modes = ["func", "bist"]
 load_ff = 10000
 
 # TESTER PINS IN SHIFT MODE
+# The tester changes every input 10 ns after the rising clock edge (specification, section Test).
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [10.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000
