@@ -1,48 +1,101 @@
 Kariba-BF integration notes
 ===========================
 
-Kariba-BF is delivered as a complete die in IHP SG13G2, with core, pad ring,
-bond pads and seal ring in one flat level (``kariba_bf``). These notes are for the
-chip team that packages it, places the process monitor and brings it up. The
-ports and registers are specified in the Kariba-BF interface note and the
-design in the Kariba-BF specification.
+Kariba-BF is delivered as a complete die in IHP SG13G2, 3,045 um square, with
+the core, the 80-pad ring, the bond pads, the seal ring and metal fill in one
+flat level (``kariba_bf``). These notes are for the team that packages the
+chip, places the process monitor, tests it and brings it up, and for whoever
+builds it again. The ports and registers are specified in the Kariba-BF
+interface note and the design in the Kariba-BF specification.
+
+The die outline and the pad ring are locked. The flow holds a 2,339.8 um core
+and a 3,045 um die for every netlist, so the pad positions at the end of this
+note hold for any later database.
 
 
-Pad ring and supplies
----------------------
+Pad ring
+--------
 
-The die carries 80 pads of the SG13G2 I/O library, each 80 x 180 um with a
-70 x 70 um bond pad outside it. Inputs use ``sg13g2_IOPadIn`` and outputs
-``sg13g2_IOPadOut30mA``. Pad instances are named ``u_pad_<port>`` for a scalar
-port and ``u_pad_<port>_<bit>`` for a bus bit (``u_pad_tuner0_data_5``). The
-supply pads are ``u_pad_vdd_<side><n>``, ``u_pad_vss_<side><n>``,
-``u_pad_iovdd_<side>`` and ``u_pad_iovss_<side>``, with the side as n, e, s or
-w.
+The ring holds 80 I/O cells of the kit's I/O library, each 80 x 180 um, with
+``sg13g2_Corner`` cells in the corners and I/O fillers between the pads. The
+north, west and south sides carry 22 pads each and the east side 14. Pads
+stand at equal pitch between the corner cells, 109.3 um on a 22-pad side and
+171.8 um on the east side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - cell
+   * - inputs, clocks included
+     - ``sg13g2_IOPadIn``
+   * - outputs
+     - ``sg13g2_IOPadOut30mA``
+   * - core supply
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+   * - I/O supply
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+
+Each I/O cell has a 70 x 70 um bond pad (``bondpad_70x70``) between the cell
+and the seal ring, bonded on TopMetal2. The bond pad is centred on its cell
+along the side, and its centre lies 105 um inside the die edge. Pad instances are
+named ``u_pad_<port>`` for a scalar port and ``u_pad_<port>_<bit>`` for a bus
+bit (``u_pad_tuner0_data_5``), and each bond pad is named ``IO_BOND_`` followed
+by its pad's name. The supply pads are ``u_pad_vdd_<side><n>``,
+``u_pad_vss_<side><n>``, ``u_pad_iovdd_<side>`` and ``u_pad_iovss_<side>``,
+with the side as n, e, s or w.
+
+Every pad's side, order and bond pad centre is listed in section Pad
+positions. Pads are numbered from south to north on the west and east sides,
+and from west to east on the north and south sides.
+
+The output pads drive the 10 pF board load that every output is timed into
+(``dec_*``, ``spi_miso``, ``irq`` and ``scan_out[3:0]``). That load is above
+the cell's Liberty limit of 2.6 pF but inside its delay tables, which reach
+30 pF. ``spi_miso`` is always driven, so it cannot share a line with another
+SPI slave.
+
+
+Supplies and IR drop
+--------------------
 
 .. list-table::
    :header-rows: 1
 
    * - supply
      - nominal
-     - corners used
+     - corners
      - pads
    * - core VDD and VSS
      - 1.20 V
-     - 1.08 V slow, 1.32 V fast
-     - six each (west 2, south 2, north 1, east 1)
+     - 1.08 V at 125 C (slow), 1.32 V at -40 C (fast)
+     - six each: west 2, south 2, north 1, east 1
    * - IOVDD and IOVSS
      - 3.3 V
-     - 3.0 V slow, 3.6 V fast
+     - 3.0 V (slow), 3.6 V (fast)
      - one each per side
 
-Every core supply pad must be bonded. The core grid is fed only through these
-twelve pads, and the static IR limit (24 mV per rail at 1.25 times the
-power-virus power) is signed off on that assumption. The I/O supply pads feed
-the pad ring alone. The split of core supply pads between the sides may still
-move with the IR map of the first routed pass.
+Each VDD pad stands beside a VSS pad, and the six pairs are spread round the
+ring. This split is part of the locked ring.
 
-``spi_miso`` is always driven, so it cannot share a line with another SPI
-slave. ``dec_*`` and ``spi_miso`` are timed into 10 pF.
+The core grid is a ring and a mesh on TopMetal1 and TopMetal2, with Metal5
+straps only over the macros. It is fed only through the twelve core supply
+pads, and the static IR budget is signed off on that assumption, so every core
+supply pad must be bonded. The I/O supply pads feed the pad ring alone.
+
+The budget is 24 mV per rail at 1.25 times the power of the power virus. The
+drop scales with power, so at the virus's own power the limit is 19.2 mV, 1.6%
+of 1.20 V, and sign-off checks that percentage. The power virus is the bench's
+workload run (back-to-back PRS bursts of full-scale random carriers on all
+four branches with the clock gates open). Because the tuner ports limit it to
+about 0.7 macro accesses per core cycle, the grid is also judged under a
+window of parallel BIST, which accesses all twelve macros in every cycle, and
+must meet the limit under both.
+
+How the grid and the pad order were sized from the drop maps, with the drop of
+each grid version, is recorded in "Power grid from the static drop map". The
+drop of the latest sign-off is given in the README, and ``make views`` hands
+on sign-off's drop reports under both workloads (section Hand-off views).
 
 
 Clocks
@@ -51,111 +104,514 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - pad
-     - frequency
+   * - clock
+     - pad
+     - period
+     - setup uncertainty
      - source
    * - ``clk_core``
-     - 117.5 MHz (8.51 ns)
+     - north 12
+     - 8.51 ns (117.5 MHz)
+     - 0.256 ns
      - board oscillator, free-running
    * - ``clk_io``
-     - 24.576 MHz (40.69 ns)
+     - north 5
+     - 40.69 ns (24.576 MHz)
+     - 1.221 ns
      - the tuners' sample clock
    * - ``spi_sck``
-     - up to 20 MHz
+     - north 6
+     - 50 ns or longer (20 MHz or less)
+     - 1.5 ns
      - the host, stopped and low between frames
 
-The three clocks are asynchronous to each other, and the chip needs no phase
-relation between them. The tuner and decoder ports are system-synchronous to
-``clk_io``. The board must therefore deliver ``clk_io`` to the tuners, the
-decoder and Kariba-BF with skew inside the port budgets of the interface note
-(tuner inputs 2 ns to 16 ns after the edge, decoder outputs within 20 ns). In
-scan shift the tester drives all three clock pads at 25 MHz from one source.
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Every mode
+is timed with 5% on-chip variation on cell and net delays. The clocks have a
+nominal duty cycle of 50%.
+
+The three clocks are asynchronous to each other. The chip needs no phase
+relation between them and has no generated or divided clock. Each crossing
+has one mechanism, listed in the Kariba-BF specification (section Clocks,
+resets and modes). ``clk_core`` must run for any read of a core-domain
+register.
+
+The tuner and decoder ports are system-synchronous to ``clk_io``. The board
+must therefore deliver ``clk_io`` to the tuners, the decoder and Kariba-BF
+with skew inside the port budgets of the interface note (tuner inputs change
+2 ns to 16 ns after the edge, decoder outputs within 20 ns).
+
+Two modes change this picture. During BIST the write port of each receive
+buffer runs on ``clk_core`` instead of ``clk_io``. In scan shift the tester
+drives all three clock pads from one 25 MHz source, and the three trees are
+timed as one 40 ns clock (section Scan test).
 
 
-Reset and start-up
-------------------
+Resets and start-up
+-------------------
+
+``rst_n`` asserts every reset asynchronously. Its release is synchronised into
+the core and I/O domains by five ``reset_sync`` instances, each two flops on
+its domain's clock, so a domain leaves reset on the second rising edge of its
+clock after its condition clears. The soft resets in CONTROL and a running
+BIST hold part of each domain through the same synchronisers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 33 38
+
+   * - synchroniser
+     - clock
+     - held while
+     - holds
+   * - ``u_reset_core_chip``
+     - core
+     - ``rst_n`` low
+     - status and ``irq``, core side of ``reg_file``, ``mbist``
+   * - ``u_reset_core``
+     - core
+     - ``rst_n`` low, ``core_reset`` set or BIST running
+     - ``carrier_sequencer``, ``carrier_pipeline``
+   * - ``u_reset_core_fifo``
+     - core
+     - any condition of ``u_reset_core`` or ``io_reset`` set
+     - read sides of the receive buffers, write side of the output FIFO
+   * - ``u_reset_io_chip``
+     - io
+     - ``rst_n`` low
+     - I/O side of the status events
+   * - ``u_reset_io_fifo``
+     - io
+     - the same conditions as ``u_reset_core_fifo``
+     - ``rx_port``, write sides of the receive buffers, read side of the
+       output FIFO, ``tx_port``
+   * - none
+     - spi
+     - ``rst_n`` low
+     - ``spi_slave``, SPI side of ``reg_file``
+
+Note that the I/O side of the status events takes the chip reset alone, because
+a toggle cleared by a soft reset would read as an event in the core. Both FIFO
+resets take every condition, so no stale word survives a reset of one domain.
+The SPI logic has no free-running clock to leave reset with, so ``rst_n``
+resets it directly, and ``spi_cs_n`` high also clears its bit counter and
+shift register. In ``test_mode`` the pad reset drives every flop directly and
+the synchronisers are bypassed.
 
 We recommend this sequence at power-up.
 
-1. Hold ``rst_n`` low for at least 100 ns with ``test_mode``, ``scan_en`` and
-   ``bist_mode`` low and ``spi_sck`` low. With ``bist_mode`` high, a BIST run
-   starts after the release.
-2. Release ``rst_n`` with ``clk_core`` and ``clk_io`` running.
-3. Wait at least 1 us before the first SPI frame. The SPI logic is reset
-   directly by ``rst_n`` and has no clock of its own to leave reset with.
+1. Hold ``rst_n`` low for at least 100 ns with ``test_mode``, ``scan_en``,
+   ``bist_mode`` and ``spi_sck`` low. The clocks may run or be stopped. With
+   ``bist_mode`` high, a BIST run starts after the release.
+2. Release ``rst_n`` with ``clk_core`` and ``clk_io`` running. The tuner
+   ports ignore beats on the first two ``clk_io`` edges after the release.
+3. Wait at least 1 us before the first SPI frame, with ``spi_sck`` low.
 4. Read ID (0x4B42), then write TRACKING, LOADING, IRQ_MASK and the branch
    enables in CONTROL.
 
 The chip starts on the tuners' next PRS, which only renews the channel
 estimates. Decoder output begins with the PRS of the following frame, so the
 first combined carrier appears up to two frames (about 192 ms) after the
-release. The configuration may also be written while the soft resets are held
-(CONTROL bits 1:0 set), which keeps the datapath idle until they are cleared.
+release. The configuration may also be written while both soft resets are
+held (CONTROL bits 1:0 set), which keeps the datapath idle until they are
+cleared.
 
 
-BIST at test
-------------
+Scan test
+---------
 
-Memory BIST runs March C- on all twelve macros at the core clock and takes about
-45 us. It can be run in two ways.
+Every flop is a scan flop, stitched after global placement into four chains.
+Each chain runs from its ``scan_in`` pad to its ``scan_out`` pad, which it
+reaches through a multiplexer that ``test_mode`` selects. A lockup latch
+(``scan_lockup_<chain>_<n>``) sits wherever a chain passes from one clock tree
+to another. The flow makes the chains equal to within one flop and writes
+their lengths to ``scan_chains.rpt`` in the reports folder.
+
+.. list-table:: Chains of run C
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flops
+     - lockup latches
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 2,280
+     - 0
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 2,280
+     - 0
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 2,279
+     - 0
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 2,279
+     - 2
+
+During shift the tester sets the pins as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - value
+   * - ``test_mode``, ``scan_en``, ``rst_n``
+     - high
+   * - ``bist_mode``
+     - low
+   * - ``clk_core``, ``clk_io``, ``spi_sck``
+     - one 25 MHz source (40 ns)
+   * - tuner, ``spi_mosi`` and ``spi_cs_n`` inputs
+     - one value through the whole load and unload, changed only at the 10 ns
+       point between patterns
+
+Within each 40 ns cycle the tester keeps this timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time after the rising clock edge
+   * - every input changes (scan data and held inputs alike)
+     - 10 ns
+   * - clock falls
+     - 20 ns
+   * - outputs strobed
+     - 30 ns to 40 ns
+
+The shift mode's constraints give every tester input a 10 ns input delay, both
+earliest and latest, and every output a latest output delay of 10 ns. The
+tuner and SPI inputs reach only D pins, which ``scan_en`` deselects, so their
+value has no effect on the chains.
+
+The flush bench (``bash scripts/netsim_scan.sh NETLIST REPORT``) checks the
+chains on a netlist against the report. It counts the lockup latches, shifts a
+72-bit pattern with a marker of its own through each chain, and ends with
+``SCAN PASS``. The bench runs without delays, so it shows the chains' order
+and length but not the tester timing, which only sign-off's shift mode checks.
+Run C's sign-off timed the shift mode with the earlier 0 ns minimum input
+delay, before the constraints took the tester's 10 ns point. No capture
+patterns are part of the hand-off.
+
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all twelve macros in parallel at the core clock.
+A run takes 5,171 core cycles (44 us at 117.5 MHz), and every run ends within
+6,000 cycles of its start. It can be started in two ways.
 
 * **By pin.** With ``test_mode`` and ``scan_en`` low, raise ``bist_mode``.
   ``scan_out[0]`` goes high when the run is done and ``scan_out[1]`` then shows
   fail. Lower ``bist_mode`` before functional use.
 * **By SPI.** Write CONTROL = 0x00F3 to hold both soft resets, then 0x00F7 to
-  start. Wait for ``bist_done`` in STATUS (or for ``irq`` if bit 12 is
-  unmasked), read BIST_RESULT for the failing macros, and write CONTROL =
-  0x00F0 to release the resets.
+  start. Wait for ``bist_done`` in STATUS (or for ``irq`` if bit 12 of
+  IRQ_MASK is set), read BIST_RESULT for the failing macros, and write
+  CONTROL = 0x00F0 to release the resets.
 
-A run leaves the chip in its reset state, so traffic restarts as after a reset.
-A chip reset during a run abandons it. For scan test, ``test_mode`` high makes
-``rst_n`` drive every flop directly, and ``scan_en`` high shifts the four chains
-from ``scan_in[3:0]`` to ``scan_out[3:0]``.
+.. list-table:: BIST_RESULT
+   :header-rows: 1
+
+   * - bits
+     - macros
+   * - 5:0
+     - channel estimates ``u_est0`` to ``u_est5``
+   * - 6
+     - covariance ``u_cov``
+   * - 7
+     - inverse ``u_inv``
+   * - 11:8
+     - receive buffers ``u_rxb0`` to ``u_rxb3``
+
+A run holds the core and I/O domains in reset and leaves the chip in its reset
+state, so traffic restarts as after a reset. A chip reset during a run
+abandons it. STATUS and BIST_RESULT survive the soft resets. BIST_RESULT is
+cleared when a run starts, and both are cleared by ``rst_n``.
+
+Both ways of starting are simulated on the final netlist with the kit's
+behavioural SRAM models (``bash scripts/netsim_bist.sh NETLIST bist_pad
+bist_spi``). ``make views`` runs them on the hand-off netlist, and its logs
+are the BIST simulation log of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - log in the views folder
+     - what to read
+   * - ``netsim_bist.log``
+     - for each run the cycle counts (``bist_pad done on scan_out[0]: 5171
+       core cycles``) and ``BENCH PASS, 12 macros tested``, and ``BIST PASS``
+       as the last line
+   * - ``bist_pad.log``, ``bist_spi.log``
+     - the bench's own logs, with one ``MACRO BIST`` line per macro port
+       giving its writes and reads through the BIST pins. The script asks for
+       at least 2,560 of each on a 512-word macro and 1,280 on a 256-word one.
+
+``make signoff`` runs the same two runs on the flow's ``6_final.v`` as its
+``bist_final`` step, logged in ``build/signoff_steps/bist_final.log``.
 
 
 Process monitor keep-out
 ------------------------
 
 A 200 x 200 um area at the northeast corner of the core is kept free for the
-product line's process monitor. It holds no standard cells and no Metal1 to
-Metal4 routing of ours. The core grid's Metal5 and TopMetal layers may cross
-it, so the monitor must use Metal4 and below for its own wiring, or be checked
-against the grid above it. With the core offset 352.5 um from the die edge, the
-area spans from 200 um inside the core's north and east edges to those edges.
-Its exact coordinates are written by the floorplan script and recorded with
-each floorplan run. The chip team places the monitor and reruns DRC and LVS on
+product line's process monitor. In run C's final database its routing
+obstructions span from (2,492.32, 2,491.36) um to (2,692.32, 2,691.36) um,
+measured from the die's lower-left corner, up to the core's north and east
+edges. The placement blockage reaches 7.56 um further west and south, so that
+no cell sits on the row whose Metal1 rail the obstruction cuts.
+
+The area holds no standard cells, no rows and no Metal1 to Metal4 routing of
+ours, and the metal fill leaves it empty on every layer. Signal routing may
+cross it on Metal5 (two nets in run C), and the grid's TopMetal1 and TopMetal2
+straps cross it with vias only between those two layers. The monitor must
+therefore use Metal4 and below for its own wiring, or be checked against the
+wires above it. The chip team places the monitor and runs DRC and LVS again on
 the merged GDS.
 
 
-Hand-off
---------
+Rebuilding the chip
+-------------------
 
-The make flow builds every hand-off view from a clean checkout with the
-installed tools.
+The tools are those listed in the README. From a clean checkout, ``make
+signoff`` runs the flow from synthesis to the GDS with seal ring and fill, and
+then sign-off in the ``func``, ``bist`` and ``shift`` modes at three corners.
+The project's own netlist checks (pipeline unit bench, floorplan check, scan
+flush, four-state reset checks and BIST on the final netlist) run beside it,
+and the power and drop check under the BIST window runs last. The step ends
+with a line ``N passed, N failed``, and the verdict of each sign-off is its
+``SIGNOFF`` line. The release run of this design is recorded in "Run C:
+release run with pin strips".
+
+The kit's extra DRC rules are left out of this run, because one of their decks
+took over four hours on run C's GDS. They run once on the closing GDS, with
+their own output folder.
+
+After a rebuild we regenerate the pad table (section Pad positions). Because
+the outline and ring are locked, ``doc/pad_ring.rst`` should not change, and a
+difference means the ring has moved.
+
+
+Hand-off views
+--------------
+
+``make views`` writes every hand-off view into one folder from the final
+database, sign-off's parasitics and drop reports, and the committed
+constraints and benches. It then reads every view back, runs the BIST and
+scan flush simulations on the hand-off netlist, and writes ``manifest.txt``
+(size and sha256 of each file) only when every check passes. It needs a
+finished ``make signoff``, and its last line is ``VIEWS PASSED`` or ``VIEWS
+FAILED``. Besides the flow's tools it needs OpenSTA, Verilator, Yosys and the
+KLayout Python module. The views of run C are recorded in "Hand-off views of
+run C".
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 24 36 40
 
-   * - view
+   * - variable
+     - default
+     - use
+   * - ``VIEWS_DIR``
+     - ``build/views``
+     - the views and the manifest
+   * - ``VIEWS_WORK``
+     - ``build/views_work``
+     - session logs, simulation builds and SDC fingerprints
+   * - ``VIEWS_RESULTS``
+     - ``build/kariba_bf/results/ihp-sg13g2/kariba_bf/base``
+     - ``6_final.odb`` and ``6_final.gds``
+   * - ``VIEWS_REPORTS``
+     - ``build/kariba_bf/reports/ihp-sg13g2/kariba_bf/base``
+     - ``scan_chains.rpt``
+   * - ``VIEWS_SIGNOFF``
+     - ``build/signoff/kariba_bf``
+     - sign-off's SPEF per corner, workload drop reports and ``report.json``
+   * - ``VIEWS_SIGNOFF_BIST``
+     - ``build/signoff/kariba_bf_bist``
+     - drop reports and ``report.json`` of the BIST window
+   * - ``VIEWS_REVISION``
+     - ``HEAD``
+     - commit whose constraints, benches and simulation scripts are used
+
+Three points need care:
+
+* Both folders are emptied first, so each must be new or hold views of an
+  earlier run.
+* The constraints, benches and simulation scripts are taken from
+  ``VIEWS_REVISION`` with ``git archive``, not from the working tree. Set it
+  to the commit the database was built from.
+* Both sign-off folders must hold drop reports, and their ``report.json`` must
+  name the same ``6_final.odb`` (by sha256) as ``VIEWS_RESULTS``. If the BIST
+  window's run stopped early, run it again with ``signoff run
+  signoff/kariba_bf_bist.toml --only power,ir --out FOLDER`` before the
+  target.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 26 42 32
+
+   * - file
      - content
-   * - GDS
-     - the whole die with pad ring, bond pads, seal ring and metal fill
-   * - LEF
-     - abstract of the die with pad and bond pad pins and the keep-out
-   * - Liberty
-     - timing model of the chip at the slow and fast corners
-   * - netlist
-     - gate-level Verilog after scan insertion and the last ECO, with pads and
-       macros
-   * - SPEF
-     - extracted parasitics at the slow and fast corners
-   * - SDC
-     - one file per mode (``func``, ``bist`` and ``shift``)
+     - left out
+   * - ``kariba_bf.gds``
+     - the flow's GDS: whole die with pad ring, bond pads, seal ring and fill
+       on nine layers
+     - the process monitor. DRC and LVS are sign-off's and are not run again.
+   * - ``kariba_bf.lef``
+     - abstract of the die (``CLASS BLOCK``, 3,045 x 3,045 um). Each of the 64
+       ports has its bond pads on TopMetal2 as its pin, six pads each for VDD
+       and VSS and four each for IOVDD and IOVSS. The die is obstructed on
+       Metal1 to TopMetal1, and on TopMetal2 except the bond pads and 2 um
+       around them.
+     - any inner detail, the keep-out included, which lies under the
+       obstruction
+   * - ``kariba_bf.v``
+     - gate-level netlist of the final database, with the 60 signal ports,
+       I/O cells, macros and the antenna diodes
+     - supply pins, fill and other physical-only cells, corners, I/O fillers
+       and bond pads
+   * - ``kariba_bf.pg.v``
+     - the same netlist with supply pins and the 64 ports
+     - as above
+   * - ``kariba_bf_<corner>.lib``
+     - timing model of the chip at each corner, in the ``func`` mode
+     - the ``bist`` and ``shift`` modes, supplies and power
+   * - ``kariba_bf_<corner>.spef``
+     - sign-off's extraction at each corner, copied
+     - parasitics of the port nets and of drivers with no load
+   * - ``kariba_bf_<mode>.sdc``
+     - the constraints of ``func``, ``bist`` and ``shift``, each as one
+       standalone file
+     -
+   * - ``ir_workload_<net>.log``, ``ir_bist_<net>.log``
+     - sign-off's static drop reports for VDD and VSS under the workload and
+       the BIST window
+     -
+   * - ``netsim_bist.log``, ``bist_pad.log``, ``bist_spi.log``,
+       ``netsim_scan.log``, ``scan_flush.log``
+     - BIST and scan flush simulations of ``kariba_bf.v``
+     -
 
-Every figure in the hand-off (timing, utilisation, IR drop before and after each
-grid change, DRC and LVS, BIST simulation) comes from a run recorded in
-``runs/``, with its stage, results and any check that failed or was not run.
-Figures that rest on the SRAM macros' abstract or typical-only models are marked
-there as estimates. The GDS, SPEF and netlists are build products and are not
-kept in the repository.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. Some views differ from what the flow or the tools give by
+default, and the reasons matter to their users.
+
+* The flow places each signal port on its I/O cell's pad pin, a Metal5 strip
+  under the bond pad, because signals stay on Metal1 to Metal5. Bonding needs
+  the pads themselves, so the abstract is written by the target rather than by
+  ``write_abstract_lef``, and its pins are the bond pads.
+* Both netlists keep the antenna diodes, which the flow's ``6_final.v``
+  leaves out. The diodes load their nets and sign-off's SPEF names their pins,
+  so the SPEF must be read with these netlists.
+* The SPEF gives no parasitics for the 60 port nets, which join a port to its
+  I/O cell's pad pin without a wire, or for drivers whose net reaches no load.
+* Each timing model is written in its own session, which loads only its
+  corner's Liberty, links the netlist view and reads sign-off's SPEF of that
+  corner. With several corners loaded, the fast model took the slow corner's
+  clock-to-output. The model takes the ``func`` constraints without driving
+  cells on the clock ports and with propagated clocks. It keeps that mode's
+  derates and uncertainty, and the tuner and SPI inputs' driving cells, in its
+  setup and hold values.
+* The mode constraints source sign-off's SDC helpers, so the standalone files
+  are the ones to hand on. Each is checked against the mode's own files by
+  the clocks, limit violators and every endpoint's slack on the netlist at the
+  typical corner.
+
+
+SRAM models
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 20 20
+
+   * - macro
+     - instances
+     - read access, slow corner
+     - budget left for wire and setup
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``u_est0`` to ``u_est5``, ``u_cov``, ``u_inv``
+     - 6.4 to 6.7 ns
+     - about 1.6 ns
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``u_rxb0`` to ``u_rxb3``
+     - 5.3 to 5.6 ns
+     - about 2.7 ns
+
+The access times are those of the specification's macro read budget, taken
+from the macros' Liberty at the slow corner against the 8.51 ns period less
+3% uncertainty.
+
+The macros' views come from the kit. Their LEF and GDS are used for layout,
+their Liberty for timing and power, and their behavioural Verilog for the
+gate-level simulations. The Liberty are abstract models, and the kit has no
+view at -40 C, so the fast corner times the macros with their -55 C view. The
+figures below rest on these models and are estimates:
+
+* every setup, hold and slew figure at a macro pin, and the read budget above
+* the macros' share of the chip's power, and so of both drop maps
+* the BIST runs and the gate-level bench, which use the behavioural models
+  without delays (the two-port model is the kit's ideal one). They show the
+  BIST logic, its wiring to every macro port and the March C- sequence, not
+  the memory arrays.
+
+
+Sign-off status
+---------------
+
+The design is not signed off. Run C's sign-off ended with the verdict SIGNOFF
+FAIL. Routing and DRC failed there only because they passed while the pending
+list still held them, and both rows have since gone. Slack, electrical,
+clocks and antenna are open, and so are the short-frame suppression and the
+balance of the macros' clocks. The pending list of the sign-off configuration
+(``signoff/pending``) and the Status section of the README are kept current,
+with the figures and causes of every open item, so they are not repeated here.
+
+Every other check of run C's sign-off passed, among them LVS, equivalence,
+the gate-level bench, crossings, structure, coverage, mutants, the grid, power
+and the static drop. The scan flush and BIST on the final netlist passed
+beside it.
+
+These were not checked for the hand-off:
+
+* The LEF was read only by OpenROAD with the kit's technology LEF, not by a
+  packaging tool, and its pins were compared with the database's bond pads,
+  not with the pad openings in the GDS.
+* The timing models were not used in a top-level timing run or compared with
+  sign-off's timing. They read the kit's standard-cell Liberty under
+  ``$PDK_ROOT``, while sign-off times with the flow platform's copy, whose
+  tables hold other values.
+* The shift mode's tester timing at the 10 ns input point was not part of run
+  C's sign-off.
+* The macros' clocks have not been shown balanced against their capture
+  registers.
+* DRC and LVS with the process monitor merged are for the chip team.
+
+
+Pad positions
+-------------
+
+The table is generated from the final database by ``scripts/pad_table.tcl``
+and was last generated from run C's final database. Coordinates are the bond
+pads' centres in um from the die's lower-left corner. The script fails if a
+pad has no bond pad touching it, or if the ring does not hold 80 pads. To
+regenerate it after ``make final``, from the repository root:
+
+.. code-block:: sh
+
+   openroad -threads 1 -no_splash -exit scripts/pad_table.tcl
+
+``PAD_TABLE_DB`` names another database (by default
+``build/kariba_bf/results/ihp-sg13g2/kariba_bf/base/6_final.odb``) and
+``PAD_TABLE_FILE`` another output file (by default ``doc/pad_ring.rst``).
+
+.. include:: pad_ring.rst
