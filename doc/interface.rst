@@ -461,8 +461,8 @@ frame holds one access only.
    * - ``spi_cs_n`` high between frames
      - at least 50 ns
    * - edge 8 to edge 16 of a read
-     - at least 350 ns for the core-domain capture, which any ``spi_sck``
-       within its period limit gives
+     - at least 350 ns, the capture time of a core-domain read, which any
+       ``spi_sck`` within its period limit gives
    * - ``rst_n`` rising to ``spi_cs_n`` falling
      - at least 1 us, with ``spi_sck`` low throughout
 
@@ -530,7 +530,9 @@ Registers
 SPI-domain registers are reset only by ``rst_n``. Core-domain registers are
 reset only by ``rst_n`` as well, so soft resets and BIST keep the status. A read
 of a core-domain register takes its value from one core cycle (the capture
-cycle) between edges 8 and 16 of the frame.
+cycle) within the capture time after edge 8 given under SPI timing. The value
+is held to the end of the read, however slowly ``spi_sck`` runs, and a change
+after the capture time shows only in the next read.
 
 CONTROL (0x01)
 ^^^^^^^^^^^^^^

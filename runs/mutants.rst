@@ -5,38 +5,93 @@ Current draw
 ------------
 
 `signoff run signoff/kariba_bf.toml --only bench,coverage,mutants -j 4` on main
-at a886694 (RTL of a33e484, bench of 7a1c724), with its own output folder and
-beside other jobs on the machine. It took 12 min, of which 716 s were the mutant
-check.
+at ac5317e (RTL of a33e484) with the slow STATUS read below added to
+``bist_spi``, with its own output folder and beside other jobs on the machine.
+It took 11 min 46 s, of which 705 s were the mutant check.
 
 .. code-block:: none
 
-   PASS  bench        16 of 16 items passed, 68 s
-   PASS  coverage     3 of 3 items passed, 75 s
-   PASS  mutants      2 of 2 items passed, 716 s
+   PASS  bench        16 of 16 items passed, 67 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  mutants      2 of 2 items passed, 705 s
            pass all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
-           pass control: 85 % (at least 70), 17 of 20 caught (3 others proved equivalent, 1 set aside)
+           pass control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent, 1 set aside)
 
 The RTL and the seed are those of run C's sign-off, so the draw is the same 32
-mutants over all modules (0 to 31) and 24 in control logic (90 to 113), and
-every verdict is the same as in run C. We looked for a check from the interface
-note for each of the seven survivors and found none that sees any of them at the
-pads, so the bench is unchanged and still has eleven runs. The bench check alone
-took 29 s and 33 s in two runs on the shared machine, and 68 s beside the mutant
-jobs.
+mutants over all modules (0 to 31) and 24 in control logic (90 to 113). Mutant
+109 is now caught by ``bist_spi``, and every other verdict is the same as in run
+C:
+
+.. code-block:: none
+
+   109,control,caught,test=bist_spi,"rtl/reg_file.sv:196: u_core.u_regs.request_change[3] stuck at 1
+       as the condition of 'capture <= core_value;', in the logic of u_core.u_regs.capture"
+   BENCH FAIL 327.660 us [bist_spi]: STATUS read 0x1000 with bist_done set after the capture time
 
 =================  ============================  ===============================
 first run to fail  caught, all modules           caught, control logic
 =================  ============================  ===============================
 ``spi``            7 14 17 18 20 23 26           90 95 102 103 107
 ``reset_chip``     2 4 13 15 21 25 27 31         91 93 98 100 104 105 106
-``bist_spi``       5 8 10 22 28 29 30            94 99
+``bist_pad``       5 8 10 22 29 30               94 99
 ``skew_overflow``  6 9                           92 111
 ``silent_tuner``   1 3                           112
+``workload``       28
+``bist_spi``                                     109
 =================  ============================  ===============================
 
-Mutants 0 and 16 (all modules) and 96, 97 and 110 (control) were proved
-equivalent, and 108 was set aside and redrawn.
+Signoff names the first run that failed in the order it tried them. The
+mutants that ``bist_spi`` was the first to catch in run C (5, 8, 10, 22, 28, 29,
+30, 94 and 99) are now listed under ``bist_pad`` and ``workload``, and each is
+still caught. Mutants 0 and 16 (all modules) and 96, 97 and 110 (control) were
+proved equivalent, and 108 was set aside and redrawn.
+
+Mutant 109
+^^^^^^^^^^
+
+Edge 8 of a read toggles the read request, which crosses a two-flop
+synchroniser into ``clk_core``. The capture register is loaded on the core edge
+after the synchroniser's output changes, which is the third core edge after
+edge 8, or the fourth when the first stage resolves late. At 8.51 ns that is 17
+to 26 ns after edge 8, and up to 34 ns in the late case. The acknowledge returns
+over two ``spi_sck`` edges, edge 16 loads the shift register from the capture,
+and the capture is not loaded again until the next read's request. The SPI
+timing table reserves 350 ns after edge 8 for the capture, so the RTL keeps well
+inside it.
+
+The mutant loads the capture in every core cycle, so a read returns the register
+as it stood just before edge 16. The interface note allowed any core cycle
+between edges 8 and 16, and no check could tell the two apart. The note
+(Registers) now places the capture cycle within the capture time after edge 8
+and holds its value to the end of the read, however slowly ``spi_sck`` runs. A
+change after the capture time therefore shows only in the next read. The SPI
+timing row names its 350 ns as that capture time.
+
+``bist_spi`` now reads STATUS once with ``spi_sck`` at 5 MHz while the
+SPI-started BIST run ends, so that edge 16 comes 1.6 us after edge 8. The read
+starts so that done falls near edge 12. ``irq`` from ``bist_done`` must rise
+more than 350 ns plus its two core cycles after edge 8 and before edge 16, which
+shows at the pads that the bit was set between the capture time and edge 16. It
+rose 805.2 ns after edge 8 in every core phase and random start tried. The slow
+read must return 0x0000 and the next read 0x1000. The unmutated RTL passes, and
+with the mutant the slow read returns 0x1000. The run now sees done 51.8 us
+after the start instead of 46.7 us and ends at 862 us of simulated time instead
+of 857 us. The bench keeps eleven runs.
+
+Bench time, on the shared machine with a load of 9 to 11 on 15 cores:
+
+=====================================  ===============  ===============
+measure                                before           after
+=====================================  ===============  ===============
+`bash tb/run.sh`, the eleven runs      22.9 s           24.0 s
+``bist_spi`` alone                     1.3 s            1.3 s
+`signoff run --only bench`             29 s and 33 s    30 s
+bench check beside the mutant jobs     68 s             67 s
+=====================================  ===============  ===============
+
+The build in `tb/run.sh` took another 73 to 84 s on its three jobs. The new
+check was not run on the synthesised or final netlists, and `make ci` was not
+run.
 
 Survivors
 ^^^^^^^^^
@@ -64,26 +119,12 @@ no.   mutant                                          why no check from the inte
                                                       captured word differs only between a reset and
                                                       the first read. The sequencer uses the word only
                                                       after a read
-109   the register capture request stuck at 1         seen at the pads, but allowed. The capture follows
-                                                      the register up to SPI edge 16 instead of taking
-                                                      it a few core cycles after edge 8, and the
-                                                      interface note allows any core cycle between
-                                                      edges 8 and 16
 113   the covariance loader's target valid stuck at   it matters only if a subband is set valid four
       0 in its busy flag                              cycles after the loader was asked for it as
                                                       invalid. Requests and the engine's exponent write
                                                       both fall on phase 4 of the slot, and no valid
                                                       load can stall the engine in between
 ====  ==============================================  =================================================
-
-Mutant 109 is the only survivor that the pads show. A scratch copy of the bench
-read STATUS with ``bist_done`` set near SPI edges 10 to 15 of the read. With the
-mutant the bit showed in that read, and without it in the next one. The
-Kariba-BF interface note allows both (sections Registers and Requests that
-meet). A check needs a tighter rule there first, for example that the capture
-cycle falls within the 350 ns after edge 8 that the SPI timing reserves for it.
-A STATUS read at a slower ``spi_sck``, with ``bist_done`` set after that point
-and before edge 16, would then catch it.
 
 For mutant 113 the scratch bench cut the first data symbol after a reset behind
 carrier 31 on every tuner, so that the next PRS asked for subband 1 close to the
@@ -95,7 +136,7 @@ with and without the mutant.
 
 The table of the 7dbfc9c draw below numbers the mutants of the RTL before
 a33e484. Its 102, 110 and 114 are 101, 109 and 113 here, and its 19 and 24 are
-the same mutants. The tests it names do not reach them now:
+the same mutants. Apart from 109, the tests it names do not reach them now:
 
 * A BIST run with a failing two-port macro cannot be set up from the pads, and
   BIST addresses above 255 do not read the two-port macros.
@@ -104,20 +145,21 @@ the same mutants. The tests it names do not reach them now:
 * The model comparison over more than one symbol with a valid covariance is in
   place (``interferer``, ``silent_tuner``, ``skew`` and ``tail_loss`` cases) and
   passes with mutant 113.
-* An SPI read of a core register while it changes shows mutant 109, as above,
-  but the interface note accepts the value it returns.
+* An SPI read of a core register while it changes is now the slow STATUS read in
+  ``bist_spi``, which catches mutant 109 since the interface note fixed the
+  capture time.
 
-Signoff's proof settled none of the seven in its time. The reasons above come
-from the design and the interface note, and the scratch runs cover 24, 109 and
+Signoff's proof settled none of the six survivors in its time. The reasons above
+come from the design and the interface note, and the scratch runs cover 24 and
 113 only. The scratch bench is not in the repository.
 
 =================  ===================================  ===================================
-item               run C sign-off                       this draw
+item               run C sign-off and the a886694 draw  this draw
 =================  ===================================  ===================================
 all modules        26 of 30, 2 proved equivalent        26 of 30, 2 proved equivalent
-control logic      17 of 20, 3 proved, 1 set aside      17 of 20, 3 proved, 1 set aside
-survivors          11, 12, 19, 24, 101, 109, 113        the same
-bench              11 runs                              11 runs, 29 to 33 s alone
+control logic      17 of 20, 3 proved, 1 set aside      18 of 20, 3 proved, 1 set aside
+survivors          11, 12, 19, 24, 101, 109, 113        11, 12, 19, 24, 101, 113
+bench              11 runs, 29 to 33 s alone            11 runs, 30 s alone
 =================  ===================================  ===================================
 
 Earlier draws

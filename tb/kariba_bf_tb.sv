@@ -15,6 +15,8 @@ module kariba_bf_tb;
   localparam int  BIST_CYCLES = 5171;          // start to done, one more allowed for the synchroniser
   localparam int  BIST_RESET_CYCLES = 2;       // added by the rst_n release synchroniser
   localparam int  BIST_IRQ_CYCLES = 2;         // done to irq
+  localparam real CAPTURE_NS = 350.0;          // SPI edge 8 to the end of a core register's capture
+  localparam real SLOW_SPI_HALF_PERIOD_NS = 100.0;
 
   // REGISTER ADDRESSES
   localparam logic [6:0] ID = 7'h00;
@@ -784,10 +786,14 @@ module kariba_bf_tb;
   // with 8 more for the pin's synchroniser, and fail must stay low meanwhile.
   longint bist_done_cycle;                    // core edge that raised scan_out[0]
   longint irq_rise_cycle;
+  realtime irq_rise_time;
   longint final_edge_cycle;                   // core edges before the last SPI edge 32
 
   always @(posedge scan_out[0]) bist_done_cycle = core_cycle;
-  always @(posedge irq) irq_rise_cycle = core_cycle;
+  always @(posedge irq) begin
+    irq_rise_cycle = core_cycle;
+    irq_rise_time = $realtime;
+  end
   always @(posedge u_spi.final_edge) final_edge_cycle = core_cycle;
 
   task automatic wait_bist_pin(input string what, input realtime start, output longint done_cycle);
@@ -816,11 +822,11 @@ module kariba_bf_tb;
   endtask
 
   // Starts a STATUS read so that bist_done, due on core edge `done_cycle`, is
-  // set close to SPI edge `edge_number`. Edge n comes 25 ns + (n - 1) x 50 ns
-  // after spi_cs_n falls.
+  // set close to SPI edge `edge_number`. Edge n comes 2n - 1 half periods of
+  // spi_sck after spi_cs_n falls.
   task automatic read_status_near(input longint done_cycle, input int edge_number, output logic [15:0] data);
     longint lead;
-    lead = longint'((25.0 + real'(edge_number - 1) * 50.0) / nominal_core_period_ns);
+    lead = longint'(real'(2 * edge_number - 1) * u_spi.half_period_ns / nominal_core_period_ns);
     while (core_cycle < done_cycle - lead) @(posedge clk_core);
     #1.0;
     spi_read(STATUS, data);
@@ -1044,6 +1050,22 @@ module kariba_bf_tb;
     start_cycle = final_edge_cycle;
     segment = u_monitor.count;
     spi_expect(CONTROL, 16'h00F7, 16'hFFFF, "bist_start reads 1 while BIST runs");
+
+    // Done set after the capture time of a read and before its edge 16 must wait
+    // for the next read. spi_sck runs at 5 MHz here, so that edge 16 comes
+    // 1.6 us after edge 8, and done is placed near edge 12.
+    u_spi.half_period_ns = SLOW_SPI_HALF_PERIOD_NS;
+    read_status_near(start_cycle + BIST_CYCLES + 1, 12, data);
+    u_spi.half_period_ns = 25.0;
+    if (irq !== 1'b1 || irq_rise_time - BIST_IRQ_CYCLES * nominal_core_period_ns < u_spi.edge_time[8] + CAPTURE_NS
+        || irq_rise_time > u_spi.edge_time[16]) begin
+      fail($sformatf("bist_spi: irq from bist_done rose %.1f ns after edge 8 of the slow read, not between %.1f ns and edge 16",
+                     irq_rise_time - u_spi.edge_time[8], CAPTURE_NS + BIST_IRQ_CYCLES * nominal_core_period_ns));
+    end
+    $display("bist_spi: slow read, irq rose %.1f ns after edge 8, edge 16 at %.1f ns", irq_rise_time - u_spi.edge_time[8],
+             u_spi.edge_time[16] - u_spi.edge_time[8]);
+    if (data !== 16'h0000) fail($sformatf("STATUS read 0x%04h with bist_done set after the capture time", data));
+    spi_expect(STATUS, STATUS_BIST_DONE, 16'hFFFF, "bist_spi read after the slow read");
 
     // A read that starts 6,008 core cycles after edge 32 of the start must see done.
     forever begin

@@ -7,18 +7,20 @@ module spi_host (
   input  logic miso
 );
 
-  localparam real HALF_PERIOD_NS = 25.0;   // 20 MHz
   localparam real LAUNCH_NS = 10.0;        // MOSI changes after the rising edge
   localparam real FRAME_GAP_NS = 100.0;
 
-  int   errors;
-  logic checking;                          // MISO watched between frames
-  logic final_edge;                        // high from edge 32 until spi_cs_n rises
+  real     half_period_ns;                 // 25 ns for 20 MHz
+  realtime edge_time [33];                 // edges 1 to 32 of the last frame
+  int      errors;
+  logic    checking;                       // MISO watched between frames
+  logic    final_edge;                     // high from edge 32 until spi_cs_n rises
 
   initial begin
     sck = 1'b0;
     cs_n = 1'b0;
     mosi = 1'b0;
+    half_period_ns = 25.0;
     errors = 0;
     checking = 1'b0;
     final_edge = 1'b0;
@@ -46,7 +48,7 @@ module spi_host (
     read_data = 16'h0000;
     cs_n = 1'b0;
     mosi = command[31];
-    #(HALF_PERIOD_NS);
+    #(half_period_ns);
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       if (!write && edge_number >= 17 && edge_number <= 32) begin
         read_data[32 - edge_number] = miso;
@@ -54,12 +56,13 @@ module spi_host (
         report($sformatf("spi_miso high before edge %0d of a %s of 0x%02h", edge_number, kind, address));
       end
       sck = 1'b1;
+      if (edge_number <= 32) edge_time[edge_number] = $realtime;
       if (edge_number == 32) final_edge = 1'b1;
       #(LAUNCH_NS);
       mosi = edge_number < 32 ? command[31 - edge_number] : 1'b0;
-      #(HALF_PERIOD_NS - LAUNCH_NS);
+      #(half_period_ns - LAUNCH_NS);
       sck = 1'b0;
-      #(HALF_PERIOD_NS);
+      #(half_period_ns);
     end
     if (edges >= 32 && miso !== 1'b0) report($sformatf("spi_miso high after edge 32 of a frame to 0x%02h", address));
     cs_n = 1'b1;
