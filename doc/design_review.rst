@@ -106,17 +106,18 @@ Kariba-BF specification and the Kariba-BF interface note.
        differential decoding gives a 90-degree error with good reliability.
      - high
      - Fixed in the datapath. On a PRS the combiner uses that symbol's own
-       least-squares estimate, and the residual is formed against the same
-       estimate, so it is zero and the PRS adds nothing to the covariance.
+       least-squares estimate. The residual is formed against a prediction
+       from the least-squares estimates of the two carriers before it, so no
+       stored estimate enters it, and the PRS adds its interference to the
+       covariance. The first form of the fix, a zero residual, kept the PRS
+       out of the covariance and cost 7 to 10 dB of suppression at m = 0.
      - ``+test=interferer`` and the core pipeline unit bench, exact against
        the model. The unit vectors turn every channel a quarter turn across
        the null symbol, and the generator checks that the combined PRS equals
-       p and that the next symbol decodes on all 1,536 carriers. Both hold.
-       The fix costs suppression in short frames at an averaging step of
-       m = 0: the interferer case falls from 12.3 dB to 2.0 dB combined SINR,
-       because its covariance now rests on decision-directed residuals only.
-       At the default m = 4 both versions give about 2 to 3 dB on that case.
-       This is open.
+       p and that the next symbol decodes on all 1,536 carriers. It also
+       requires 10 dB combined SINR in the interferer case (12.1 dB) and on
+       symbols 2 and 3 of the third of three standard frames in the model
+       (12.8 and 12.2 dB). The zero residual fails both.
    * - R2
      - The workload makes about 0.7 macro accesses per cycle, while parallel
        BIST makes twelve, so a grid signed off on the workload can exceed the

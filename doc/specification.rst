@@ -35,18 +35,30 @@ PRS the decision is the reference phase p of ETSI EN 300 401, clause 14.3.2.
 
 After the combiner, each branch forms the residual e_m = x_m conj(s) - h_m. The
 estimator tracks h_m += 2^-n e_m, and the covariance unit accumulates e e^H over
-the subband of every data symbol and averages it into the stored R with step
-2^-m, with diagonal loading. The 96 inverses are formed by Cholesky and triangular inversion once a
+the subband of every symbol and averages it into the stored R with step 2^-m,
+with diagonal loading. The 96 inverses are formed by Cholesky and triangular inversion once a
 symbol.
 
-On a PRS, the combiner uses that symbol's own least-squares estimate x conj(p)
-as h. This is a quarter-turn rotation and needs no product. The combined PRS
-and the following data symbols then share one phase reference, which the
-decoder's differential demodulation needs. The residual of the PRS is formed
-against the same x conj(p), so it is zero, and the PRS leaves the covariance
-unchanged. A residual against the stored estimate would let the wanted signal
-into R whenever the channel turned across the null symbol. The stored estimate
-is replaced by x conj(p), a tracking step of 1.
+On a PRS, the combiner uses that symbol's own least-squares estimate
+L = x conj(p) as h. This is a quarter-turn rotation and needs no product. The
+combined PRS and the following data symbols then share one phase reference,
+which the decoder's differential demodulation needs. The stored estimate is
+replaced by L, a tracking step of 1.
+
+The residual of PRS carrier k is formed against the prediction
+2 L(k-1) - L(k-2) from the least-squares estimates of the two carriers before
+it, and carriers 0 and 1 have a zero residual. A smooth channel is predicted
+closely from its neighbours. The interferer's part of L carries the PRS phase
+of each carrier and is not predicted, so the residual holds the interference,
+and the PRS adds to the covariance as a data symbol does. No stored estimate
+enters the prediction, so a channel that turns across the null symbol does not
+bring the wanted signal into R (Kariba-BF design review, case R1).
+
+A zero PRS residual, formed against L itself, was used before. It left R to the
+decision-directed residuals alone, which do not converge from the maximum-ratio
+start when the interferer is as strong as the wanted signal. At m = 0 that cost
+7 to 10 dB of combined SINR in short and in standard frames (run record PRS
+residual in a standard frame).
 
 The first PRS after a reset, after BIST or after a loss of frame only writes the
 least-squares estimates. It sends no carrier and leaves the covariance
@@ -135,7 +147,8 @@ Units
        reliability
    * - ``estimator``
      - core
-     - least-squares estimate on the PRS, decision-directed tracking
+     - least-squares estimate and residual prediction on the PRS,
+       decision-directed tracking
    * - ``covariance_unit``
      - core
      - e e^H per subband, averaging into the covariance macro, diagonal loading

@@ -130,6 +130,11 @@ def slicer(y, symbol):
     return (DIAGONAL if yi >= 0 else -DIAGONAL, DIAGONAL if yq >= 0 else -DIAGONAL)
 
 
+def predict(previous, earlier):
+    """PRS estimate of a carrier from the LS estimates of the two carriers before it."""
+    return (saturate(2 * previous[0] - earlier[0], 16), saturate(2 * previous[1] - earlier[1], 16))
+
+
 def value_index(i, j):
     """Place of R(i, j), i <= j, in the 16 values of a subband."""
     if i == j:
@@ -154,6 +159,7 @@ class Datapath:
         self.inv = [None] * SUBBANDS
         self.sums = [[0] * 16, [0] * 16]
         self.stats = {"erased": 0}
+        self.prs_history = [((0, 0), (0, 0))] * BRANCHES     # L(k-1) and L(k-2) of each branch
 
     def order_inverse(self):
         done = set(["one", "c_two", "c_three", "dm0", "rs0", "q0", "e0"]
@@ -275,11 +281,16 @@ class Datapath:
             regs[f"x{b}"] = (xi << 3, xq << 3)
             if prs:
                 least_squares = rotate(regs[f"x{b}"], -phase)
+                reference = least_squares
+                # residual against the prediction from the two carriers before
+                if k > 1:
+                    reference = predict(*self.prs_history[b])
+                self.prs_history[b] = (least_squares, self.prs_history[b][0])
             else:
                 least_squares = stored[b]
-            # a PRS forms its residual against its own LS estimate, as it combines
+                reference = stored[b]
             regs[f"hc{b}"] = least_squares if (combine >> b) & 1 else (0, 0)
-            regs[f"ha{b}"] = least_squares if (active >> b) & 1 else (0, 0)
+            regs[f"ha{b}"] = reference if (active >> b) & 1 else (0, 0)
         exps = {}
         word = None
         sums = self.sums[subband % 2]
@@ -296,7 +307,7 @@ class Datapath:
                 regs["r0"] = (RECIPROCAL_SEED[(gm >> 8) & 63], 0)
             elif op.name.startswith("c") and op.name[1:].isdigit():
                 i, j = int(op.name[1]), int(op.name[2])
-                if not estimates_only and not erased and not prs:
+                if not estimates_only and not erased:
                     index = value_index(i, j)
                     sums[index[0]] += result[0]
                     if i != j:
@@ -327,7 +338,7 @@ class Datapath:
                 new[b] = (saturate(hi + round_shift(2 * ei, self.track_shift), 16),
                           saturate(hq + round_shift(2 * eq, self.track_shift), 16))
         self.estimates[k] = new
-        if k % 16 == 15 and not estimates_only and not prs:
+        if k % 16 == 15 and not estimates_only:
             self.average(subband)
         return word
 

@@ -1,44 +1,40 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
 import tempfile
 import types
 
 import numpy as np
 
+import chip
 import datapath
 import make_cases
-from datapath import Datapath, CARRIERS, unpack
-from make_cases import FAST, Scene
+from datapath import Datapath
+from make_cases import FAST
 
 # VERSIONS OF THE PRS RESIDUAL
-# "zero" is the model as it stands. The other two are edits of its source, so that they share every
-# other line with it. "stored" undoes the second review's change: the PRS residual is formed against the stored
-# estimate and the PRS adds to the covariance. "predicted" forms it against 2 L(k-1) - L(k-2),
-# the LS estimates of the two carriers before it in the same PRS, and the PRS adds to the
-# covariance as well.
-RESIDUAL_LINE = '            regs[f"ha{b}"] = least_squares if (active >> b) & 1 else (0, 0)\n'
-PRS_SUMS = [
-    ("                if not estimates_only and not erased and not prs:\n",
-     "                if not estimates_only and not erased:\n"),
-    ("        if k % 16 == 15 and not estimates_only and not prs:\n",
-     "        if k % 16 == 15 and not estimates_only:\n"),
-]
+# "predicted" is the model as it stands. The others are edits of its source, so that they share every
+# other line with it. "zero" forms the PRS residual against the PRS's own LS estimate and keeps the PRS
+# out of the covariance. "stored" forms it against the stored estimate. "scaled" is the predicted
+# residual with the PRS products shifted right by 2 before they enter the sums.
+PREDICTION_LINE = "                    reference = predict(*self.prs_history[b])\n"
 EDITS = {
-    "stored": PRS_SUMS + [
-        (RESIDUAL_LINE, '            regs[f"ha{b}"] = stored[b] if (active >> b) & 1 else (0, 0)\n'),
+    "zero": [
+        (PREDICTION_LINE, "                    reference = least_squares\n"),
+        ("                if not estimates_only and not erased:\n",
+         "                if not estimates_only and not erased and not prs:\n"),
+        ("        if k % 16 == 15 and not estimates_only:\n",
+         "        if k % 16 == 15 and not estimates_only and not prs:\n"),
     ],
-    "predicted": PRS_SUMS + [
-        ('        self.stats = {"erased": 0}\n',
-         '        self.stats = {"erased": 0}\n'
-         '        self.prs_history = [((0, 0), (0, 0))] * BRANCHES\n'),
-        (RESIDUAL_LINE,
-         '            reference = least_squares\n'
-         '            if prs:\n'
-         '                if k > 1:\n'
-         '                    one, two = self.prs_history[b]\n'
-         '                    reference = (saturate(2 * one[0] - two[0], 16), saturate(2 * one[1] - two[1], 16))\n'
-         '                self.prs_history[b] = (least_squares, self.prs_history[b][0])\n'
-         '            regs[f"ha{b}"] = reference if (active >> b) & 1 else (0, 0)\n'),
+    "stored": [
+        (PREDICTION_LINE, "                    reference = stored[b]\n"),
+        ("                reference = least_squares\n", "                reference = stored[b]\n"),
+    ],
+    "scaled": [
+        ("                    sums[index[0]] += result[0]\n",
+         "                    sums[index[0]] += result[0] >> (2 if prs else 0)\n"),
+        ("                        sums[index[1]] += result[1]\n",
+         "                        sums[index[1]] += result[1] >> (2 if prs else 0)\n"),
     ],
 }
 
@@ -56,45 +52,18 @@ def edited_datapath(name):
     return module.Datapath
 
 
-VERSIONS = {"stored": edited_datapath("stored"), "zero": Datapath,
-            "predicted": edited_datapath("predicted")}
+VERSIONS = {"predicted": Datapath, "zero": edited_datapath("zero"),
+            "stored": edited_datapath("stored"), "scaled": edited_datapath("scaled")}
 
 
-# ONE SCENE
-def run(version, registers, frame_lengths, turn=None, seed=11, interferer_db=-1.0, noise_db=-22.0):
-    """Combined SINR and mean reliability of each data symbol of every frame the decoder receives.
-
-    The carriers go to the datapath as the sequencer issues them for four clean tuners: every
-    branch active, estimates on each PRS, and the first PRS estimates only, so the decoder
-    receives frames from the second on.
-    """
-    scene = Scene(seed=seed, interferer_db=interferer_db, noise_db=noise_db)
-    model = VERSIONS[version](track_shift=registers["track"], cov_shift=registers["cov"],
-                              loading=registers["loading"])
-    frames = []
-    for frame, length in enumerate(frame_lengths, start=1):
-        # quarter turn of every wanted channel across the null symbol
-        if frame == turn:
-            scene.signal = [1j * h for h in scene.signal]
-        rows = []
-        for symbol in range(1, length + 1):
-            bursts = scene.burst(symbol)
-            sent = scene.sent[-1]
-            error = 0.0
-            reliability = 0
-            for k in range(CARRIERS):
-                x = [bursts[b][k] for b in range(4)]
-                word = model.carrier(k, symbol, x, 0xF, 0xF if symbol == 1 else 0,
-                                     frame == 1 and symbol == 1)
-                if word is not None and symbol != 1:
-                    yi, yq, level = unpack(word)
-                    error += abs(complex(yi, yq) / 1024 - sent[k]) ** 2
-                    reliability += level
-            if symbol != 1:
-                rows.append((10 * np.log10(CARRIERS / error), reliability / CARRIERS))
-        if frame > 1:
-            frames.append(rows)
-    return scene.branch_sinr_db(), frames
+@contextlib.contextmanager
+def version_in_use(version):
+    """The case generator and the chip model build their datapath with this version."""
+    make_cases.Datapath = chip.Datapath = VERSIONS[version]
+    try:
+        yield
+    finally:
+        make_cases.Datapath = chip.Datapath = Datapath
 
 
 def mean_db(values):
@@ -102,15 +71,13 @@ def mean_db(values):
     return -10 * np.log10(np.mean([10 ** (-v / 10) for v in values]))
 
 
-def quarter_turn_failures(version):
-    """Failures of the case generator's check after a quarter turn, with this version."""
-    # make_cases builds the unit vectors' datapath by name, so the version is swapped in there.
-    make_cases.Datapath = VERSIONS[version]
-    try:
-        with tempfile.TemporaryDirectory() as folder:
-            return make_cases.unit_vectors(folder)
-    finally:
-        make_cases.Datapath = Datapath
+def case_checks(version):
+    """Failures of the case generator's checks with this version."""
+    with version_in_use(version), tempfile.TemporaryDirectory() as folder:
+        prs_errors = make_cases.unit_vectors(folder)
+        interferer_db = make_cases.interferer_case(folder)
+        _, frames = make_cases.standard_frames()
+    return make_cases.check_failures(prs_errors, interferer_db, frames)
 
 
 def main():
@@ -121,22 +88,23 @@ def main():
     parser.add_argument("--versions", nargs="+", default=list(VERSIONS), choices=list(VERSIONS))
     parser.add_argument("--turn", type=int, help="frame whose PRS follows a quarter turn of the channels")
     parser.add_argument("--show", type=int, default=5, help="data symbols listed per frame")
-    parser.add_argument("--quarter-turn-check", action="store_true",
-                        help="run the case generator's quarter-turn check with each version")
+    parser.add_argument("--checks", action="store_true",
+                        help="run the case generator's checks with each version")
     args = parser.parse_args()
 
-    if args.quarter_turn_check:
+    if args.checks:
         for version in args.versions:
-            failures = quarter_turn_failures(version)
-            print(f"PRS residual {version}: quarter-turn check, {len(failures)} failures")
-            for line in failures[:5]:
-                print(f"  {line}")
+            failures = case_checks(version)
+            print(f"PRS residual {version}: {len(failures)} checks fail")
+            for line in failures:
+                print(f"  {line.splitlines()[0]}")
         return
 
     for m in args.cov:
         registers = dict(FAST, cov=m)
         for version in args.versions:
-            branch, frames = run(version, registers, args.frames, args.turn)
+            with version_in_use(version):
+                branch, frames = make_cases.standard_frames(args.frames, registers, args.turn)
             turn = f", quarter turn before frame {args.turn}" if args.turn else ""
             print(f"m = {m}, PRS residual {version}, frames {args.frames}{turn}, "
                   f"branch SINR {branch:.1f} dB")

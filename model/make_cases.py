@@ -12,6 +12,7 @@ GENERATOR = "model/make_cases.py"
 REGISTERS = {"track": 3, "cov": 4, "loading": 0x0100}
 # a covariance step of 1 lets the short cases converge within one frame
 FAST = {"track": 3, "cov": 0, "loading": 0x0100}
+MINIMUM_SINR_DB = 10.0        # interferer case, and symbols 2 and 3 of the third standard frame
 
 
 # SIGNALS
@@ -239,14 +240,8 @@ def prs_reference_errors(prs, data, sent_prs, sent_data):
     return errors
 
 
-
-def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
-        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-
-    prs_errors = unit_vectors(folder)
-
-    # interferer: strong co-channel interferer on every branch
+def interferer_case(folder):
+    """Strong co-channel interferer on every branch. Returns the combined SINR."""
     scene = Scene(seed=11, interferer_db=-1.0, noise_db=-22.0)
     plan = frames_plan([3, 3])
     streams = build(scene, plan)
@@ -256,6 +251,69 @@ def main():
     before = scene.branch_sinr_db()
     write_case(folder, "interferer", streams, FAST,
                [f"sinr_branch_db {before:.1f}", f"sinr_combined_db {after:.1f}"])
+    return after
+
+
+# STANDARD FRAMES
+def standard_frames(frame_lengths=(76, 76, 76), registers=FAST, turn=None, seed=11):
+    """Combined SINR and mean reliability of each data symbol of every frame the decoder receives.
+
+    The scene is that of the interferer case. The carriers go to the datapath as the sequencer
+    issues them for four clean tuners: every branch active, estimates on each PRS, and the first
+    PRS estimates only, so the decoder receives frames from the second on. A bench run of this
+    length would not fit the bench's time, so these frames are checked on the model only.
+    """
+    scene = Scene(seed=seed, interferer_db=-1.0, noise_db=-22.0)
+    datapath = Datapath(track_shift=registers["track"], cov_shift=registers["cov"],
+                        loading=registers["loading"])
+    frames = []
+    for frame, length in enumerate(frame_lengths, start=1):
+        # quarter turn of every wanted channel across the null symbol
+        if frame == turn:
+            scene.signal = [1j * h for h in scene.signal]
+        rows = []
+        for symbol in range(1, length + 1):
+            bursts = scene.burst(symbol)
+            sent = scene.sent[-1]
+            error = 0.0
+            reliability = 0
+            for k in range(CARRIERS):
+                x = [bursts[b][k] for b in range(4)]
+                word = datapath.carrier(k, symbol, x, 0xF, 0xF if symbol == 1 else 0,
+                                        frame == 1 and symbol == 1)
+                if word is not None and symbol != 1:
+                    yi, yq, level = unpack(word)
+                    error += abs(complex(yi, yq) / 1024 - sent[k]) ** 2
+                    reliability += level
+            if symbol != 1:
+                rows.append((10 * np.log10(CARRIERS / error), reliability / CARRIERS))
+        if frame > 1:
+            frames.append(rows)
+    return scene.branch_sinr_db(), frames
+
+
+# CHECKS
+def check_failures(prs_errors, interferer_db, frames):
+    """Messages of the checks that fail: quarter turn, interferer case and standard frames."""
+    failures = []
+    if prs_errors:
+        failures.append(f"unit_pipeline: combined PRS after a quarter turn fails on {len(prs_errors)} checks\n"
+                        + "\n".join(prs_errors[:20]))
+    if interferer_db < MINIMUM_SINR_DB:
+        failures.append(f"interferer: combined SINR {interferer_db:.1f} dB, under {MINIMUM_SINR_DB:.0f} dB")
+    third = [sinr for sinr, _ in frames[1][:2]]
+    if min(third) < MINIMUM_SINR_DB:
+        failures.append(f"standard frames: symbols 2 and 3 of frame 3 at {third[0]:.1f} and {third[1]:.1f} dB, "
+                        f"under {MINIMUM_SINR_DB:.0f} dB")
+    return failures
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+    prs_errors = unit_vectors(folder)
+    interferer_db = interferer_case(folder)
 
     # silent_tuner: tuner 3 stops at carrier 700 of the first data symbol of frame 2
     scene = Scene(seed=12, interferer_db=-1.0, noise_db=-22.0)
@@ -294,12 +352,17 @@ def main():
     streams[3] = idle(800) + streams[3]
     write_case(folder, "skew", streams, REGISTERS, ["tuner 3 starts 200 carriers late"])
 
-    # The vectors are written first so that the bench can still run them.
-    if prs_errors:
-        sys.exit(f"unit_pipeline: combined PRS after a quarter turn fails on {len(prs_errors)} checks\n"
-                 + "\n".join(prs_errors[:20]))
+    _, frames = standard_frames()
+    third = frames[1]
+    print(f"standard frames: symbols 2 and 3 of frame 3 at {third[0][0]:.1f} and {third[1][0]:.1f} dB")
+
+    # The cases are written first so that the bench can still run them.
+    failures = check_failures(prs_errors, interferer_db, frames)
+    if failures:
+        sys.exit("\n".join(failures))
     print(f"unit_pipeline: after a quarter turn the combined PRS equals p and the next symbol "
           f"decodes on all {CARRIERS} carriers")
+    print(f"interferer and standard frames: combined SINR at least {MINIMUM_SINR_DB:.0f} dB")
 
 
 if __name__ == "__main__":

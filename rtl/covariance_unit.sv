@@ -11,7 +11,6 @@ module covariance_unit
   input  logic [3:0]                   phase,
   input  logic [STAGES-1:0]            stage_valid,
   input  logic [STAGES-1:0]            stage_first,
-  input  logic [STAGES-1:0]            stage_prs,
   input  logic [STAGES-1:0]            stage_erased,
   input  logic [STAGES-1:0][10:0]      stage_carrier,
   input  logic [STAGES-1:0][19:0]      stage_half,      // stage_carrier[][4], one copy per product I and Q
@@ -68,8 +67,7 @@ module covariance_unit
     localparam int STAGE = stage_of_c(LANES, n);
     localparam int LANE = lane_of(LANES, dst_c(n, STAGE));
 
-    assign accept[n] = arrive[n] & stage_valid[STAGE] & ~stage_first[STAGE] & ~stage_prs[STAGE]
-                     & ~stage_erased[STAGE];
+    assign accept[n] = arrive[n] & stage_valid[STAGE] & ~stage_first[STAGE] & ~stage_erased[STAGE];
     assign half_i[n] = stage_half[STAGE][2*n];
     assign half_q[n] = stage_half[STAGE][2*n + 1];
 
@@ -125,7 +123,6 @@ module covariance_unit
 
   assign last_carrier = stage_carrier[LAST_STAGE];
   assign start = (phase == 4'(LAST_AGE % II)) & stage_valid[LAST_STAGE] & ~stage_first[LAST_STAGE]
-               & ~stage_prs[LAST_STAGE]
                & (last_carrier[3:0] == 4'd15);
 
   function automatic logic [15:0] clip16(input logic signed [27:0] value);

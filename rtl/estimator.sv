@@ -1,4 +1,4 @@
-// Carrier operands, least-squares estimate on the PRS and decision-directed tracking.
+// Carrier operands, least-squares estimate and residual prediction on the PRS, and decision-directed tracking.
 module estimator
   import lane_microcode_pkg::*;
 #(
@@ -13,10 +13,12 @@ module estimator
   input  logic [47:0]                  carrier_i,
   input  logic [47:0]                  carrier_q,
   input  logic [127:0]                 read_estimate,
+  input  logic                         valid,            // stage 0
   input  logic [3:0]                   combine,          // stage 0, from age 3
   input  logic [3:0]                   active,           // stage 0
   input  logic                         prs,              // stage 0
   input  logic [1:0]                   prs_phase,        // stage 0, from age 3
+  input  logic                         predict,          // stage 0, carrier 2 or later
   input  logic [3:0]                   track_active,     // stage of the write-back
   input  logic [3:0]                   track_estimate,
   input  logic                         track_prs,
@@ -27,7 +29,7 @@ module estimator
   input  logic [DESTINATIONS-1:0]      write,
   output logic [3:0][STAGES-1:0][31:0] x,
   output logic [3:0][STAGES-1:0][31:0] hc,
-  output logic [3:0][STAGES-1:0][31:0] h,                // stored estimate, LS estimate of an active branch on a PRS
+  output logic [3:0][STAGES-1:0][31:0] h,                // stored estimate, residual reference of an active branch on a PRS
   output logic [3:0][STAGES-1:0][31:0] e,
   output logic [127:0]                 write_estimate
 );
@@ -128,11 +130,46 @@ module estimator
       .write (load_now), .write_stage (2'd0), .data (hc_new), .value (hc[b])
     );
 
+    // PRS PREDICTION
+    // LS estimates of the two PRS carriers before this one. Only the upper
+    // 13 bits of I and Q are kept, because x conj(p) has three zero low bits.
+    logic [25:0] previous;
+    logic [25:0] earlier;
+    logic [13:0] predicted_i;
+    logic [13:0] predicted_q;
+    logic [31:0] predicted;
+    logic [31:0] reference;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        previous <= '0;
+        earlier <= '0;
+      end else if (load_now && valid && prs) begin
+        previous <= {least_squares[31:19], least_squares[15:3]};
+        earlier <= previous;
+      end
+    end
+
+    // 2 L(k-1) - L(k-2)
+    lane_adder #(.WIDTH (14)) u_predict_i (
+      .left ({previous[25:13], 1'b0}), .right (~{earlier[25], earlier[25:13]}),
+      .carry_in (1'b1), .sum (predicted_i)
+    );
+
+    lane_adder #(.WIDTH (14)) u_predict_q (
+      .left ({previous[12:0], 1'b0}), .right (~{earlier[12], earlier[12:0]}),
+      .carry_in (1'b1), .sum (predicted_q)
+    );
+    assign predicted = {clip16(18'($signed({predicted_i, 3'b000}))),
+                        clip16(18'($signed({predicted_q, 3'b000})))};
+
     // The estimate of the residual, masked by the active branches where it
-    // is an operand. On a PRS an active branch takes its LS estimate, so the
-    // PRS residual is zero. The tracking still writes x conj(p) then, because
-    // every active branch of a PRS is also an estimate branch.
-    assign h_new = (prs && active[b]) ? least_squares : read_estimate[32*b +: 32];
+    // is an operand. On a PRS an active branch takes the prediction from
+    // the two carriers before it, and carriers 0 and 1 their own LS estimate,
+    // which leaves them a zero residual. The tracking still writes x conj(p)
+    // then, because every active branch of a PRS is also an estimate branch.
+    assign reference = predict ? predicted : least_squares;
+    assign h_new = (prs && active[b]) ? reference : read_estimate[32*b +: 32];
 
     stage_register #(.WIDTH(32), .STAGES(STAGES), .COPIES(copies_h(LANES))) u_h (
       .clk (clk), .rst_n (rst_n), .slot_ahead (slot_ahead),

@@ -16,9 +16,11 @@ Figures come from the runs recorded in `runs/`. Run C is `make signoff` on a
 fresh clone of commit 66f4637: synthesis to GDS in 80 minutes, then a whole
 `signoff run` in the `func`, `bist` and `shift` modes at three corners
 (`runs/run_c.rst`). Earlier runs A and B are in `runs/first_full_pass.rst`.
-Function figures are from run C's sign-off (RTL of commit a33e484, unchanged
-since) and from the CI rehearsal of commit 5105139. Slow corner is 1.08 V,
-125 C with 5% OCV.
+Function figures are from run C's sign-off (RTL of commit a33e484) and from the
+CI rehearsal of commit 5105139. Since then the PRS residual is predicted from
+the two carriers before it, in the estimator and the covariance unit, and the
+bench, coverage and mutant checks were run again on that RTL (run record PRS
+residual in a standard frame). Slow corner is 1.08 V, 125 C with 5% OCV.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -93,8 +95,8 @@ Open (also listed in `signoff/pending`):
 - the datapath is about 2.7 times the planned instance count (signoff's size
   check passes), and the spine's cells take 72% of the spine against the
   plan's 60%
-- the PRS residual fix of the second review costs suppression in short frames
-  at m = 0 (12.3 dB to 2.0 dB combined SINR in the interferer case)
+- the predicted PRS residual has been through the bench, coverage and mutant
+  checks only, not through synthesis, the flow, power or IR
 - the port registers are not yet held in the west and east edge strips
 - the bench's 76-symbol frame runs its idle stretch on a slow core clock
 - the macros' clocks are not yet shown balanced against their capture
