@@ -28,8 +28,9 @@ step() {
 }
 
 # FUNCTION, in the background on four cores while the flow runs on eight
+# The goals are judged in the full sign-off only, since one of them is the die area of the final layout.
 function_start=$SECONDS
-signoff run signoff/kariba_bf.toml --only lock,design,bench,goals,mutants -j 4 --out build/signoff/ci_function \
+signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function \
   >build/ci/signoff_function.log 2>&1 &
 function_pid=$!
 

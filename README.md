@@ -115,7 +115,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,goals,mutants`, the core
+It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants`, the core
 pipeline unit bench (`sh tests/unit/run_unit.sh`), the flow through global
 placement with its own checks (`make ci-flow`), and `signoff run --early` on the
 placed database (`make early`). It ends with a line `N passed, N failed`.
