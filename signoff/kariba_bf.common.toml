@@ -162,11 +162,3 @@ reason = "Scan flops replace the registers after synthesis and are stitched afte
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from one clock tree to another"
-
-# DRC DECKS
-# Sign-off's deck notes (the decks help) say that a release of over 10,000 cells leaves the kit's
-# extra rules out. On run C's GDS they passed with no counted marker, but one of the six took 4 h 4 min
-# (runs/run_c.rst), longer than a release run can wait; the main, density, front, back and wells decks
-# run in every sign-off, and the extra rules run once on the closing GDS with their own output folder.
-[decks]
-extra_rules = false
