@@ -443,6 +443,17 @@ the next cycle.
 The access times come from the macros' Liberty models, which are abstract
 models, so the budget is an estimate until the routed timing runs.
 
+The clock tree may clock a macro earlier than its capture registers, by at most
+1.5 ns at the slow corner (measured as the read port's clock pin against the
+mean of the flops that its read data reaches), and never later. An early macro
+clock adds to the read budget above, which has the least margin, and takes the
+same time from the address, enable and write data paths into the macro, which
+start from registers one cycle earlier. Sign-off times both sides in every
+mode, so the bound only keeps the tree's structure from growing into the write
+side's margin. In run D the macros led their capture registers by 1.06 to
+1.47 ns at the slow corner, 0.62 to 0.97 ns at the typical and 0.41 to 0.70 ns
+at the fast corner (macro clock balance record).
+
 Each estimate macro sees one read and one write-back every three intervals (48
 cycles at three lanes, 36 at four). Both sit at fixed and different offsets of
 the schedule, so they never fall in the same cycle and need no arbitration. The

@@ -40,3 +40,21 @@ set_input_delay -clock clk_core -max 10.0 $tester_inputs
 set_input_delay -clock clk_core -min 10.0 $tester_inputs
 set_output_delay -clock clk_core -max 10.0 [all_outputs]
 set_output_delay -clock clk_core -min 0.0 [all_outputs]
+
+# CLOCK DOMAIN CROSSINGS
+# The three trees run on one tester clock here, so the function mode's asynchronous crossings become
+# timed paths, and run D missed hold on 111 of them by up to 1.59 ns. Each ends at a D pin, which
+# scan_en deselects for the whole shift, and in function they have no hold relation (the crossing
+# constraints of the function SDC). The same crossings get the same hold exceptions here; every other
+# path between the trees keeps its hold check.
+set synchroniser_inputs [get_pins {u_core.*sync*.stage*/D}]
+# The first stage of a synchroniser samples an asynchronous signal in function.
+set_false_path -hold -to $synchroniser_inputs
+set spi_words [get_cells {u_core.u_regs.branch_enable* u_core.u_regs.tracking* u_core.u_regs.loading*
+  u_core.u_regs.spi_irq_mask* u_core.u_regs.*clear_mask* u_core.u_spi.header*}]
+# Quasi-static SPI configuration words, copied by the core well after their request toggle.
+set_false_path -hold -from $spi_words -to [get_clocks clk_core]
+# The read capture is held until the next request, so it has no hold relation to spi_sck.
+set_false_path -hold -from [get_cells u_core.u_regs.capture*] -to [get_clocks spi_sck]
+# Output FIFO entries are stable while the I/O side reads them.
+set_false_path -hold -from [get_cells u_core.u_output_fifo.entry*] -to [get_clocks clk_io]

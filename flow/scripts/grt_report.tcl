@@ -6,6 +6,16 @@
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+
+# REPAIR AFTER THE DIODES
+# The diodes load the long nets into the macros after the stage's own repair, and run D's routed macro
+# inputs then had 14 edges of up to 0.65 ns against 0.595 ns. Slew and capacitance are repaired again
+# on the global routes, and the new buffers are legalised and routed.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 global_connect
 
 # GLOBAL ROUTE REPORT
