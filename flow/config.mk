@@ -99,7 +99,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(KARIBA_FLOW)/cts_setup.tcl
 export KARIBA_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(KARIBA_FLOW)/cts_timing.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Run D's repair at 0.05 ns left the scan path into u_inverse_unit.working[189] at +0.001 ns in
+# sign-off's fast corner, so repair keeps 0.1 ns in hand.
+export HOLD_SLACK_MARGIN = 0.1
 # Run B's routed nets ended 704 pins over slew at the slow corner after repair on placement estimates,
 # so repair keeps a fifth of the limits in hand.
 export SLEW_MARGIN = 20
