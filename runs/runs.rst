@@ -31,6 +31,14 @@ run C (release)        clock tree  +0.01         0.00             +0.04     not 
 run C (release)        global rt   -1.06         -95.97           -0.67     0         n/a    not recorded    run_c.rst
 run C (release)        sign-off    -2.03         -640             -0.35     0         0      1,383,716       run_c.rst
 ECO trials on run C    routed ECO  -1.31         -203.8           +0.02     n/a       n/a    not recorded    eco.rst
+trial D                placement   +0.17         0.00             -0.59     not run   n/a    not recorded    trial_d.rst
+trial D                clock tree  -0.16         -0.27            +0.05     not run   n/a    not recorded    trial_d.rst
+trial D                global rt   -0.22         -3.11            +0.05     0         n/a    not recorded    trial_d.rst
+run D (release)        placement   +0.19         0.00             -0.59     not run   n/a    not recorded    run_d.rst
+run D (release)        clock tree  -0.08         -0.10            +0.05     not run   n/a    not recorded    run_d.rst
+run D (release)        global rt   -0.31         -1.38            -0.04     0         n/a    not recorded    run_d.rst
+run D (release)        routed ECO  +0.106        0.000            +0.001    0         0      not recorded    run_d.rst
+run D (release)        sign-off    +0.106        0.00             +0.001    0         0      not recorded    run_d.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -50,3 +58,9 @@ routed.
 
 The first synthesis stopped at the floorplan's spine check at the plan's 60%
 limit (its area is the synthesised cell area that the floorplan counted).
+
+From trial D on, every stage times with the fitted wire model
+(``runs/rc_fit.rst``), and the placement, tree and global-route rows give the
+slack after that stage's repair. Run D's sign-off row gives func and bist at
+the slow corner for setup and the fast corner for hold; shift hold there was
+-1.59 ns on clock domain crossings (``runs/run_d.rst``).
