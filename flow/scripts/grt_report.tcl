@@ -10,9 +10,16 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
 # REPAIR AFTER THE DIODES
 # The diodes load the long nets into the macros after the stage's own repair, and run D's routed macro
 # inputs then had 14 edges of up to 0.65 ns against 0.595 ns. Slew and capacitance are repaired again
-# on the global routes, and the new buffers are legalised and routed.
+# on the global routes. The diodes also count as fanout here, so that repair puts single-strength
+# fanout buffers on nets that were timed without them (run E's first global route: -0.31 to -0.77 ns,
+# a sg13g2_buf_1 driving 234 fF on the worst path), and timing is repaired after it.
 estimate_parasitics -global_routing
 repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
