@@ -51,7 +51,7 @@ H      294e47b, trial  F with TopMetal2 straps at 37.8 um              scaled   
 I      294e47b, trial  F with TopMetal2 straps of 20 um                scaled   10.2 / 12.8   7.2 / 9.0   10.1 / 12.7   7.1 / 8.9
 F      4743b47         run B, release run of the committed grid        run B    7.68 / 9.60  6.48 / 8.10  7.5 / 9.4    n.r.
 F      66f4637         run C, release run with pin strips              run C    7.82 / 9.77  6.47 / 8.08  7.67 / 9.59  6.33 / 7.92
-F      6e8d823         run D, release run, no grid change              pending  pending      pending      pending      pending
+F      6e8d823         run D, release run, no grid change              run D    7.82 / 9.78  6.48 / 8.10  7.64 / 9.55  6.32 / 7.90
 =====  ==============  ==============================================  =======  ===========  ===========  ===========  ===========
 
 - ``scaled`` rows are not runs at either activity. They come from
@@ -142,13 +142,14 @@ Hot spots on the committed grid
 .. image:: ir_vss.png
    :width: 400
 
-The pictures are run C's sign-off maps under the workload
-(``kariba_bf/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``), drawn by
+The pictures are run D's sign-off maps under the workload
+(``kariba_bf_rest/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``), drawn by
 ``scripts/ir_picture.py`` as the worst drop in each 7.1 um pixel. The scale
-runs from 0 mV at the pads to the rail's worst, 7.82 mV on VDD and 6.47 mV on
+runs from 0 mV at the pads to the rail's worst, 7.82 mV on VDD and 6.48 mV on
 VSS, and a black cross marks the worst node. Blank areas hold no cell pins (the
-macros and the keep-out). The figures below come from the same run's voltage
-and current files and its final DEF.
+macros and the keep-out). The figures below come from run C's voltage and
+current files and its final DEF, on the same grid and pad ring; run D's worst
+drops are within 0.01 mV of run C's, and its maps were not read further.
 
 The map is smooth. VDD drops 3.0 to 4.0 mV next to the west pads, 5.6 to
 6.2 mV over the south of the spine, and 7.5 to 7.8 mV over the middle of the
@@ -228,10 +229,12 @@ window.
 Final run
 ---------
 
-The release run of a46ffca has the same grid. Once its sign-off has written
-``build/signoff/kariba_bf/ir`` and ``build/signoff/kariba_bf_bist/ir``, its row
-takes the ``drop/VDD`` and ``drop/VSS`` items of each folder's ``report.json``,
-and the pictures are drawn again from the workload's folder, one command each:
+Run D (commit 6e8d823, ``runs/run_d.rst``) has the same grid. Its workload
+drop comes from the rerun of its ir check (``build/signoff/kariba_bf_rest``,
+7.82 mV on VDD and 6.48 mV on VSS) and its BIST window from
+``build/signoff/kariba_bf_bist`` (139.3 mW, 7.64 and 6.32 mV), so the workload
+stays the binding case. The pictures are run D's workload maps, drawn with one
+command each:
 
 .. code-block:: sh
 
