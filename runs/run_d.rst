@@ -85,6 +85,12 @@ exceptions    pass      3 of 3
 sdc           pass      31 of 31
 macros        pass      11 of 11
 routing       pass      6 of 6 (rerun)
+ir            pass      2 of 2 (rerun): 7.82 mV on VDD, 6.48 mV on VSS under
+                        the workload
+rtl           pass      6 of 6 (rerun)
+drc           pass      3 of 3 (rerun): main, density, front, back and wells
+                        decks without a counted marker; the extra rules were
+                        left out
 ============  ========  ======================================================
 
 The BIST window (``signoff/kariba_bf_bist.toml``, power and ir only) passed:

@@ -35,7 +35,7 @@ changed since (see Status). Slow corner is 1.08 V, 125 C with 5% OCV.
 | slew, capacitance | Liberty's and the SDC's limits | 14 SRAM input pins at up to 0.651 ns against 0.595 ns; the spi_sck tree root drives 16 buffers against a fanout of 8 | run D sign-off | open |
 | clock slew | 150 ps at the typical corner | 12 of 9,120 clock pins over, worst 252.7 ps (run C: 52, worst 453.7 ps) | run D sign-off | open |
 | macro clock balance | macro at most 1.5 ns before its capture registers (slow), never after | 1.06 to 1.47 ns before (slow), 0.41 to 0.70 ns (fast) | run D, `runs/macro_clock.rst` | met |
-| static IR drop | 19.2 mV (1.6%) at the workload's power; 24 mV at 1.25 times | BIST window 7.64 mV on VDD, 6.32 mV on VSS at 139.3 mW; workload in `runs/power_grid.rst` | run D sign-off | met |
+| static IR drop | 19.2 mV (1.6%) at the workload's power; 24 mV at 1.25 times | workload 7.82 mV on VDD, 6.48 mV on VSS (9.78 mV at 1.25 times); BIST window 7.64 and 6.32 mV at 139.3 mW (`runs/power_grid.rst`) | run D sign-off | met |
 | carrier latency | at most 32 core cycles | 29 cycles (28 at four lanes) | `tests/unit` | met |
 | throughput | 6,144 I/O cycles per symbol | 6,144 | `+test=workload` | met |
 | instance count | about 31,000 (estimate); signoff's size bar 93,000 | 83,264 after synthesis, buffers and ties aside, 2.7 times the estimate (`runs/unit_sizes.rst`); size check passes | run D sign-off | estimate missed; size check met |
@@ -48,7 +48,7 @@ changed since (see Status). Slow corner is 1.08 V, 125 C with 5% OCV.
 | equivalence, structure, crossings | | pass on the final netlist | run D sign-off | met |
 | LVS | layout against the final netlist | not run on run D; run C passed 25 of 25 | run C sign-off | met on run C |
 | scan | four chains within 5%, flushed at 25 MHz | 2,280, 2,280, 2,279, 2,279 flops; flush passes on the final netlist | run D | met |
-| GDS with seal ring and fill | kit's DRC deck clean | see run D's rerun; run C: 0 counted markers in every deck, extra rules included | run D, run C | see record |
+| GDS with seal ring and fill | kit's DRC deck clean | run D: drc passes (main, density, front, back and wells decks); the extra rules were last run on run C's GDS, 0 counted markers | run D sign-off (rerun), run C | met |
 
 ## Status
 
