@@ -50,7 +50,7 @@ a background run of the extra DRC rules, two antenna deck runs and the next
 release run's synthesis were using the rest of the 47 GB. The checks that had
 ended by then stand as below; routing, ir, drc, mutants, rtl and goals were
 run again on the same database with their own output folder
-(``build/signoff/kariba_bf_rest``), and lvs was not run again here.
+(``build/signoff/kariba_bf_rest``, 49 min), and lvs was not run again here.
 
 ============  ========  ======================================================
 check         result    notes
@@ -91,6 +91,12 @@ rtl           pass      6 of 6 (rerun)
 drc           pass      3 of 3 (rerun): main, density, front, back and wells
                         decks without a counted marker; the extra rules were
                         left out
+mutants       pass      2 of 2 (rerun), on run D's RTL (commit a33e484)
+goals         error     the rerun held neither the bench nor the layout
+                        checks, so it measured neither goal's figure (die
+                        area, symbol I/O cycles); not judged for run D
+lvs           not run   the rerun left it out to keep memory for the next
+                        release run
 ============  ========  ======================================================
 
 The BIST window (``signoff/kariba_bf_bist.toml``, power and ir only) passed:

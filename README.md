@@ -16,8 +16,8 @@ Figures come from the runs recorded in `runs/`. Run D is `make signoff` on a
 fresh clone of commit 6e8d823 with `build/` empty: synthesis to GDS in 79
 minutes, then `signoff run` in the `func`, `bist` and `shift` modes at three
 corners (`runs/run_d.rst`). Its sign-off process was stopped by the
-out-of-memory killer after 15 minutes, so routing, ir, drc, mutants, rtl and
-goals were run again on the same database, and LVS was not; the LVS and
+out-of-memory killer after 15 minutes, so routing, ir, drc, mutants and rtl
+were run again on the same database, and LVS and the goals were not; the LVS and
 extra-rule DRC figures are run C's (`runs/run_c.rst`, commit 66f4637, same
 outline, pad ring and grid). Run D's RTL is that of commit a33e484; the RTL
 changed since (see Status). Slow corner is 1.08 V, 125 C with 5% OCV.
@@ -108,8 +108,9 @@ It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants`, t
 pipeline unit bench (`sh tests/unit/run_unit.sh`), the flow through global
 placement with its own checks (`make ci-flow`), and `signoff run --early` on the
 placed database (`make early`). It ends with a line `N passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 0a60f14, with an empty
-home, passed in 22 min 52 s beside a release run (4 passed, 0 failed).
+A rehearsal of `.ci/run` on a clean clone of commit 7f050ca, with an empty
+home, passed (4 passed, 0 failed) in 29 min 9 s beside a release run and a
+sign-off; on a quiet machine it took 19 min 13 s (commit 5105139).
 
 Other targets:
 
