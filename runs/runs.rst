@@ -39,6 +39,10 @@ run D (release)        clock tree  -0.08         -0.10            +0.05     not 
 run D (release)        global rt   -0.31         -1.38            -0.04     0         n/a    not recorded    run_d.rst
 run D (release)        routed ECO  +0.106        0.000            +0.001    0         0      not recorded    run_d.rst
 run D (release)        sign-off    +0.106        0.00             +0.001    0         0      not recorded    run_d.rst
+run E (release)        placement   +0.15         0.00             -0.60     not run   n/a    not recorded    run_e.rst
+run E (release)        clock tree  -0.06         -0.07            +0.09     not run   n/a    not recorded    run_e.rst
+run E (release)        global rt   -0.04         -0.05            +0.01     0         n/a    not recorded    run_e.rst
+run E (release)        routed ECO  -0.056        -0.056           +0.094    0         0      not recorded    run_e.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold

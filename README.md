@@ -89,8 +89,11 @@ Open (also listed in `signoff/pending`):
   shift SDC after run D, not yet in a whole run
 - the current RTL (commit fc27182) has not been through a whole `make signoff`
 - run D's LVS was not run (sign-off stopped by the out-of-memory killer); the
-  extra DRC rules were started on run D's GDS and stopped to give the release
-  run memory, so they were last run on run C's GDS
+  extra DRC rules were started on run D's GDS and stopped after 25 minutes to
+  give the release run memory, so they were last run on run C's GDS (passed)
+- the kit's antenna deck with diodes counted only where they protect flags
+  two gate inputs on one net of run D at a ratio of 200.7 against 200
+  (`runs/antenna_strict.rst`)
 - the routed ECO stage only reports (`ECO_REPAIR = 0`); its routing pass took
   up every net in a trial on run C (`runs/eco.rst`)
 - the bench's 76-symbol frame runs its idle stretch on a slow core clock
