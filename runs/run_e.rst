@@ -39,3 +39,68 @@ routed (ECO stage)          -0.056    -0.056    +0.094    one endpoint; the stag
 
 Global route took 20 min 32 s and detailed routing with antenna repair
 33 min 58 s.
+
+Sign-off
+--------
+
+From 03:58, ``signoff run`` with 12 cores beside the project's checks, with
+no other job on the machine. Results at 04:15; checks still running at that
+time are marked so.
+
+============  ===========  ==================================================
+check         result       notes
+============  ===========  ==================================================
+design        pass         14 of 14
+bench         pass         16 of 16
+size          pass
+structure     pass         7 of 7
+antenna       pass         1 of 1
+crossings     pass         14 of 14
+equiv         pass         6 of 6 (the new RTL against the final netlist)
+coverage      pass         3 of 3
+placement     pass         3 of 3
+grid          pass         11 of 11
+parasitics    pass         3 of 3
+electrical    open         9 SRAM input pins over 0.595 ns at the slow corner,
+                           worst 0.753 ns at ``u_inv`` ``A_DIN[19]``, and 2 at
+                           the typical corner; no fanout miss
+slack         fail         setup -0.056 ns on 1 of 20,321 endpoints in func
+                           and bist at the slow corner, from the estimator's
+                           ``g_branch[3]`` ``copy[26]`` into lane 2's
+                           ``product_rows_q[17]``; hold passes at every corner
+                           and shift passes with the crossing exceptions
+power         pass         5 of 5
+corners       pass         15 of 15
+macros        pass         11 of 11
+gatesim       pass         22 of 22
+clocks        open         19 of 9,328 clock pins over 150 ps at the typical
+                           corner, worst 267.6 ps at ``u_est5.read_data[31]``
+constrained   pass         26 of 26
+exceptions    pass         3 of 3
+sdc           pass         31 of 31
+ir            pass         2 of 2: 7.99 mV on VDD, 6.61 mV on VSS
+routing       pass         6 of 6
+lvs           running      not ended when this record was written
+drc           running      not ended when this record was written
+mutants       running      not ended when this record was written
+rtl           running      not ended when this record was written
+goals         running      judged at the end of the run
+============  ===========  ==================================================
+
+Project checks: unit_pipeline, floorplan, scan_flush, xprop_synth,
+xprop_final and bist_final (271 s) pass.
+
+Against run D
+-------------
+
+- Shift hold now passes (crossing exceptions), hold margin is +0.094 ns where
+  run D had +0.001 ns, and the spi_sck fanout miss is gone (the tree came out
+  with 8 loads on its root, so the split found nothing to do).
+- Setup misses by 0.056 ns on one endpoint. The new estimator logic sits
+  behind the same operand crossbar into the lane array, and global routing
+  read -0.04 ns there. One cell of the routed ECO would close it, but that
+  stage only reports (``ECO_REPAIR = 0``, ``runs/eco.rst``).
+- The macro input slews got worse (9 pins, worst 0.753 ns, against 14 pins,
+  worst 0.651 ns): the second slew repair did not reach them, so the cause is
+  not only the diodes. Not yet diagnosed.
+- Clock slew is the same class as run D's (19 pins against 12).

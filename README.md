@@ -20,11 +20,14 @@ out-of-memory killer after 15 minutes, so routing, ir, drc, mutants and rtl
 were run again on the same database, and LVS and the goals were not; the LVS and
 extra-rule DRC figures are run C's (`runs/run_c.rst`, commit 66f4637, same
 outline, pad ring and grid). Run D's RTL is that of commit a33e484; the RTL
-changed since (see Status). Slow corner is 1.08 V, 125 C with 5% OCV.
+changed since (see Status). Run E (`runs/run_e.rst`) took the current RTL
+and flow (commit a0309b4, stages before global routing built at 4b6f730 with
+the same inputs) through layout and sign-off; where its figures differ they
+are given beside run D's. Slow corner is 1.08 V, 125 C with 5% OCV.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | func and bist: setup +0.106 ns (slow), hold +0.001 ns (fast), every corner met; shift: hold -1.59 ns on 111 clock domain crossings, met (+0.001 ns) with the crossing exceptions now in the shift SDC, timed on run D's database | run D sign-off | met in func and bist; shift met on run D's database with the current SDC |
+| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | run D: func and bist setup +0.106 ns (slow), hold +0.001 ns (fast); shift hold -1.59 ns on 111 clock domain crossings. Run E (current RTL and SDC): hold met in every mode and corner, shift met; setup -0.056 ns on 1 of 20,321 endpoints (func and bist, slow) | run D, run E sign-off | open by 0.056 ns on one endpoint |
 | placed slack | within about 5% of the period (-0.43 ns), with the fitted wire estimate | +0.19 ns placed (ideal clocks); the fitted placement estimate is 0.57 to 1.70 ns more hopeful than sign-off on run C's worst paths, the global-route estimate -0.63 to +0.16 ns (`runs/rc_fit.rst`) | run D | met |
 | setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run D sign-off | met |
 | outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die, 2,339.8 um core; utilisation 51.9% at the floorplan, 58.9% routed without filler | run D | met |
@@ -32,10 +35,10 @@ changed since (see Status). Slow corner is 1.08 V, 125 C with 5% OCV.
 | detailed route | no router violation | 0 in 30 min on 14 threads with antenna repair; 8.18 m of wire, 776,364 vias | run D | met |
 | sign-off routing check | rules, opens, shorts, top layer | passes, 6 of 6 | run D sign-off (rerun) | met |
 | antennas | none | none after the route stage's repair (68 diodes); `antenna` passes | run D sign-off | met |
-| slew, capacitance | Liberty's and the SDC's limits | 14 SRAM input pins at up to 0.651 ns against 0.595 ns; the spi_sck tree root drives 16 buffers against a fanout of 8 | run D sign-off | open |
-| clock slew | 150 ps at the typical corner | 12 of 9,120 clock pins over, worst 252.7 ps (run C: 52, worst 453.7 ps) | run D sign-off | open |
+| slew, capacitance | Liberty's and the SDC's limits | run D: 14 SRAM input pins at up to 0.651 ns against 0.595 ns, spi_sck root fanout 16; run E: 9 SRAM input pins at up to 0.753 ns, no fanout miss | run D, run E sign-off | open |
+| clock slew | 150 ps at the typical corner | run D: 12 of 9,120 clock pins over, worst 252.7 ps; run E: 19 of 9,328, worst 267.6 ps (run C: 52, worst 453.7 ps) | run D, run E sign-off | open |
 | macro clock balance | macro at most 1.5 ns before its capture registers (slow), never after | 1.06 to 1.47 ns before (slow), 0.41 to 0.70 ns (fast) | run D, `runs/macro_clock.rst` | met |
-| static IR drop | 19.2 mV (1.6%) at the workload's power; 24 mV at 1.25 times | workload 7.82 mV on VDD, 6.48 mV on VSS (9.78 mV at 1.25 times); BIST window 7.64 and 6.32 mV at 139.3 mW (`runs/power_grid.rst`) | run D sign-off | met |
+| static IR drop | 19.2 mV (1.6%) at the workload's power; 24 mV at 1.25 times | run D: workload 7.82 mV on VDD, 6.48 mV on VSS (9.78 mV at 1.25 times), BIST window 7.64 and 6.32 mV at 139.3 mW (`runs/power_grid.rst`); run E: workload 7.99 and 6.61 mV | run D, run E sign-off | met |
 | carrier latency | at most 32 core cycles | 29 cycles (28 at four lanes) | `tests/unit` | met |
 | throughput | 6,144 I/O cycles per symbol | 6,144 | `+test=workload` | met |
 | instance count | about 31,000 (estimate); signoff's size bar 93,000 | 83,264 after synthesis, buffers and ties aside, 2.7 times the estimate (`runs/unit_sizes.rst`); size check passes | run D sign-off | estimate missed; size check met |
@@ -63,9 +66,10 @@ and the port registers stand in the edge strips.
 RTL: commit fc27182 changed the estimator and the covariance unit for review
 finding R1 (the PRS residual is predicted from the two carriers before it,
 because the zero residual lost about 6 dB of combined SINR in standard
-76-symbol frames, `runs/short_frame.rst`). That RTL has passed the unit
-bench, the eleven bench runs, coverage, mutants and the CI rehearsal through
-placement (placed slack +0.15 ns), but not yet a whole `make signoff`.
+76-symbol frames, `runs/short_frame.rst`). That RTL passed the unit bench,
+the eleven bench runs, coverage, mutants and the CI rehearsal, and in run E
+design, bench, coverage, equivalence, gate-level bench and the netlist
+checks.
 
 Closed:
 - specification (sized from the synthesised design, with the spine limit, the
@@ -80,14 +84,14 @@ Closed:
   hand-off views target (`make views`, `runs/views.rst`)
 
 Open (also listed in `signoff/pending`):
-- slew and fanout: 14 SRAM input pins over 0.595 ns and the spi_sck root's
-  fanout of 16 in run D; the flow now repairs slew again after the
-  global-route diodes and splits wide tree nets, not yet through a whole run
-- clock slew: 12 clock pins over 150 ps, pin-strip flops and clock gates on
-  branch buffers 200 to 500 um away across a macro (`runs/run_d.rst`)
-- shift hold: met on run D's database with the crossing exceptions added to the
-  shift SDC after run D, not yet in a whole run
-- the current RTL (commit fc27182) has not been through a whole `make signoff`
+- setup: run E misses by 0.056 ns on one endpoint (estimator into lane 2's
+  product rows); the routed ECO stage that would repair it only reports
+- slew: 9 SRAM input pins over 0.595 ns in run E (worst 0.753 ns); the second
+  slew repair after the global-route diodes did not reach them, and the
+  cause is not yet found
+- clock slew: 19 clock pins over 150 ps in run E (12 in run D), pin-strip
+  flops and clock gates on branch buffers 200 to 500 um away across a macro
+  (`runs/run_d.rst`)
 - run D's LVS was not run (sign-off stopped by the out-of-memory killer); the
   extra DRC rules were started on run D's GDS and stopped after 25 minutes to
   give the release run memory, so they were last run on run C's GDS (passed)
