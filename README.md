@@ -80,8 +80,8 @@ Closed:
 - floorplan on the locked outline, pin strips and repeater rows in the macro
   channels, port registers in the edge strips, scan chains, clock trees,
   global and detailed routing, antenna repair
-- func and bist timing at every corner, antennas, the grid and IR drop, and the
-  hand-off views target (`make views`, `runs/views.rst`)
+- func and bist timing at every corner in run D, antennas, the grid and IR
+  drop, and the hand-off views target (`make views`, `runs/views.rst`)
 
 Open (also listed in `signoff/pending`):
 - setup: run E misses by 0.056 ns on one endpoint (estimator into lane 2's
