@@ -82,8 +82,8 @@ ir            pass         2 of 2: 7.99 mV on VDD, 6.61 mV on VSS
 routing       pass         6 of 6
 lvs           running      not ended when this record was written
 drc           running      not ended when this record was written
-mutants       running      not ended when this record was written
-rtl           running      not ended when this record was written
+mutants       pass         2 of 2
+rtl           pass         6 of 6
 goals         running      judged at the end of the run
 ============  ===========  ==================================================
 
