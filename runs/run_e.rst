@@ -43,9 +43,11 @@ Global route took 20 min 32 s and detailed routing with antenna repair
 Sign-off
 --------
 
-From 03:58, ``signoff run`` with 12 cores beside the project's checks, with
-no other job on the machine. Results at 04:15; checks still running at that
-time are marked so.
+From 03:58 to 04:51, ``signoff run`` with 12 cores beside the project's
+checks, with no other job on the machine. Its verdict: ``SIGNOFF FAIL
+kariba_bf (not signed off): 25 passed; failed: slack; open: clocks,
+electrical``. Slack failed rather than stood open because the clone's pending
+list had no slack row; main now lists it.
 
 ============  ===========  ==================================================
 check         result       notes
@@ -80,11 +82,13 @@ exceptions    pass         3 of 3
 sdc           pass         31 of 31
 ir            pass         2 of 2: 7.99 mV on VDD, 6.61 mV on VSS
 routing       pass         6 of 6
-lvs           running      not ended when this record was written
-drc           running      not ended when this record was written
+lvs           pass         25 of 25
+drc           pass         3 of 3 (main, density, front, back and wells decks;
+                           extra rules left out)
 mutants       pass         2 of 2
 rtl           pass         6 of 6
-goals         running      judged at the end of the run
+goals         pass         2 of 2 (die 3,045 um square, 6,144 I/O cycles a
+                           symbol)
 ============  ===========  ==================================================
 
 Project checks: unit_pipeline, floorplan, scan_flush, xprop_synth,

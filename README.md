@@ -23,7 +23,10 @@ outline, pad ring and grid). Run D's RTL is that of commit a33e484; the RTL
 changed since (see Status). Run E (`runs/run_e.rst`) took the current RTL
 and flow (commit a0309b4, stages before global routing built at 4b6f730 with
 the same inputs) through layout and sign-off; where its figures differ they
-are given beside run D's. Slow corner is 1.08 V, 125 C with 5% OCV.
+are given beside run D's. Run E's verdict: `SIGNOFF FAIL kariba_bf (not
+signed off): 25 passed; failed: slack; open: clocks, electrical`, with LVS
+(25 of 25), DRC and the goals passing. Slow corner is 1.08 V, 125 C with 5%
+OCV.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -49,7 +52,7 @@ are given beside run D's. Slow corner is 1.08 V, 125 C with 5% OCV.
 | mutants | 85% over all modules, 70% in control | 27 of 30 and 17 of 20 on the current RTL; survivors and their reasons in `runs/mutants.rst` | sign-off on the current RTL | met |
 | gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | 22 of 22; `bist_final` passes in 285 s | run D | met |
 | equivalence, structure, crossings | | pass on the final netlist | run D sign-off | met |
-| LVS | layout against the final netlist | not run on run D; run C passed 25 of 25 | run C sign-off | met on run C |
+| LVS | layout against the final netlist | run E: 25 of 25 (not run on run D) | run E sign-off | met |
 | scan | four chains within 5%, flushed at 25 MHz | 2,280, 2,280, 2,279, 2,279 flops; flush passes on the final netlist | run D | met |
 | GDS with seal ring and fill | kit's DRC deck clean | run D: drc passes (main, density, front, back and wells decks); the extra rules were last run on run C's GDS, 0 counted markers | run D sign-off (rerun), run C | met |
 
@@ -92,9 +95,9 @@ Open (also listed in `signoff/pending`):
 - clock slew: 19 clock pins over 150 ps in run E (12 in run D), pin-strip
   flops and clock gates on branch buffers 200 to 500 um away across a macro
   (`runs/run_d.rst`)
-- run D's LVS was not run (sign-off stopped by the out-of-memory killer); the
-  extra DRC rules were started on run D's GDS and stopped after 25 minutes to
-  give the release run memory, so they were last run on run C's GDS (passed)
+- the extra DRC rules were started on run D's GDS and stopped after 25 minutes
+  to give the release run memory, so they were last run on run C's GDS
+  (passed, 4 h 4 min)
 - the kit's antenna deck with diodes counted only where they protect flags
   two gate inputs on one net of run D at a ratio of 200.7 against 200
   (`runs/antenna_strict.rst`)
