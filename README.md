@@ -17,8 +17,8 @@ fresh clone of commit 6e8d823 with `build/` empty: synthesis to GDS in 79
 minutes, then `signoff run` in the `func`, `bist` and `shift` modes at three
 corners (`runs/run_d.rst`). Its sign-off process was stopped by the
 out-of-memory killer after 15 minutes, so routing, ir, drc, mutants and rtl
-were run again on the same database, and LVS and the goals were not; the LVS and
-extra-rule DRC figures are run C's (`runs/run_c.rst`, commit 66f4637, same
+were run again on the same database, and LVS and the goals were not. The
+extra-rule DRC figure is run C's (`runs/run_c.rst`, commit 66f4637, same
 outline, pad ring and grid). Run D's RTL is that of commit a33e484; the RTL
 changed since (see Status). Run E (`runs/run_e.rst`) took the current RTL
 and flow (commit a0309b4, stages before global routing built at 4b6f730 with
