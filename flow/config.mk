@@ -17,8 +17,22 @@ export SDC_FILE = $(KARIBA_ROOT)/flow/constraints/flow.sdc
 SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/gds/$(m).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_fast_1p32V_m55C.lib)
+# The flow times the macros with run-time copies of their slow and fast views whose input slew limits
+# are 0.7 of the kit's: on run E the global-route estimate of the long write-data nets into the
+# macros read 0.41 to 0.47 ns where sign-off's extraction read 0.60 to 0.75 ns against 0.595 ns
+# (runs/macro_slew.rst). Sign-off reads the kit's views. The copies are rewritten only when their
+# content changes.
+SRAM_KIT_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_KIT_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_fast_1p32V_m55C.lib)
+SRAM_INPUT_SLEW_SCALE = 0.7
+FLOW_LIB_DIR = $(abspath $(or $(WORK_HOME),$(KARIBA_ROOT)/build/kariba_bf))/flow_lib
+FLOW_LIB_STATUS := $(shell python3 $(KARIBA_ROOT)/scripts/flow_sram_lib.py $(SRAM_INPUT_SLEW_SCALE) \
+  $(FLOW_LIB_DIR) $(SRAM_KIT_SLOW_LIBS) $(SRAM_KIT_FAST_LIBS) >&2 && echo ok)
+ifneq ($(FLOW_LIB_STATUS),ok)
+$(error The flow's SRAM Liberty copies could not be written (scripts/flow_sram_lib.py))
+endif
+export ADDITIONAL_SLOW_LIBS = $(foreach f,$(SRAM_KIT_SLOW_LIBS),$(FLOW_LIB_DIR)/$(notdir $(f)))
+export ADDITIONAL_FAST_LIBS = $(foreach f,$(SRAM_KIT_FAST_LIBS),$(FLOW_LIB_DIR)/$(notdir $(f)))
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_typ_1p20V_25C.lib)
 
 # CORNERS
@@ -99,6 +113,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(KARIBA_FLOW)/cts_setup.tcl
 export KARIBA_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(KARIBA_FLOW)/cts_timing.tcl
+# Run E's tree left 67 register and gate clock pins over 150 um from their driver, against 50 um for
+# 99% of them; each such group gets a buffer beside it (flow/scripts/clock_reach.tcl).
+export CLOCK_SINK_REACH = 150
 # Run D's repair at 0.05 ns left the scan path into u_inverse_unit.working[189] at +0.001 ns in
 # sign-off's fast corner, so repair keeps 0.1 ns in hand.
 export HOLD_SLACK_MARGIN = 0.1

@@ -55,6 +55,10 @@ foreach net $wide_nets {
 }
 utl::info FLW 945 "$split_nets clock nets over a fanout of 8 split."
 
+# CLOCK SINKS OUT OF REACH (flow/scripts/clock_reach.tcl)
+source $::env(KARIBA_FLOW)/clock_reach.tcl
+kariba_clock_reach $block $::env(CLOCK_SINK_REACH)
+
 # REPAIR
 # Placement's repair leaves long nets such as the BIST bus to the twelve macros at 3 ns edges against
 # the macros' 0.6 ns limit, so slew and capacitance are repaired again before timing.

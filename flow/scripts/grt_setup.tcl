@@ -58,3 +58,10 @@ utl::info FLW 930 "Placed $::antenna_count antenna diodes at macro pins."
 global_connect
 detailed_placement
 check_placement -verbose
+
+# SETUP MARGIN ON THE GLOBAL ROUTES
+# Run E's second repair on the global routes ended at +0.001 ns; the incremental routes and
+# legalisation after it left -0.04 ns, and sign-off read -0.056 ns on one endpoint after detailed
+# routing (runs/run_e.rst). Run D, whose repair ended with room, met by 0.106 ns. Both repairs on the
+# global routes (the stage's own and the one after the diodes) therefore aim at 0.1 ns of setup slack.
+set ::env(SETUP_SLACK_MARGIN) 0.1
