@@ -39,6 +39,7 @@ eco: route
 	$(MAKE) --no-print-directory $(ORFS_RESULTS)/5_4_eco.done
 
 $(ORFS_RESULTS)/5_4_eco.done: $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 

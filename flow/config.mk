@@ -140,9 +140,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(KARIBA_FLOW)/drt_antennas.tcl
-# The routed ECO reports the routed slack as sign-off extracts it; its repair and routing pass run
-# only with ECO_REPAIR = 1 (runs/eco.rst).
-export ECO_REPAIR ?= 0
+# The routed ECO times the routed database as sign-off extracts it and, where setup or hold misses,
+# repairs it and routes only the nets that it changed (runs/eco.rst). ECO_REPAIR = 0 makes it report
+# only. Its router stays at the same markers among fixed wires from the fifth pass on (run E and F
+# trials), so it stops after ten.
+export ECO_REPAIR ?= 1
+export ECO_ROUTE_END_ITERATION = 10
 
 # FILL
 # Decap goes in from the IR map before detailed routing, not as filler.

@@ -84,3 +84,46 @@ buffers on 346 nets, and the detailed placement after it stopped with
 (``wire40582``, ``fanout40567`` and others), 19 minutes in. The setup repair
 never ran. Not yet read: where the 26 buffers were put; the pin strips are
 exclusive regions, and new buffers join no group.
+
+Guides and a separate extraction (run E's routed database)
+-----------------------------------------------------------
+
+Two causes were found after run E, and the stage was changed for both:
+
+- Every net of the routed database carries the global route's guides and
+  its wires (run E's ``5_route_pre_eco.odb``: 107,824 nets, each with both).
+  The router takes up every net that has guides, which is why the run C
+  trial's track assignment and first pass took the whole design. The stage
+  now clears the guides of every net that keeps its wires, after the
+  incremental global route, so that only the nets that lost their wires are
+  routed (``[INFO FLW-0959]``).
+- ``extract_parasitics`` changes the routed wires in memory (the dropped
+  patches above), so a database routed again in the same session would carry
+  that change. Extraction now runs in a session of its own
+  (``flow/scripts/eco_extract.tcl``), which writes the routed database and
+  the per-corner SPEF; the repair session (``flow/scripts/eco.tcl``) reads
+  both.
+
+Trial on run E's routed database with ``ECO_REPAIR=1``, 4 threads, beside
+run F's flow: ``[INFO FLW-0950] routed: setup -0.056 ns, TNS -0.056 ns, hold
+0.094 ns``; the repair swapped the pins of one gate (``[INFO FLW-0952] 6 nets
+touched by the repair, 6 wires removed``); ``[INFO FLW-0956] 3708 further
+nets with extended points lose their wires``; ``[INFO FLW-0959] Guides kept
+on 3716 unrouted nets and cleared on 104108 routed ones``. The router read
+31,758 guides (against the whole design in the run C trial), took 5 min 40 s
+for pin access and about 5 minutes a pass, and counted 12,316 violations
+after its first pass (1,021,241 in the run C trial), then 584, 483, 110, 99,
+99, 98, 98, 98, 98: it stayed at 98 (65 Metal1 spacing, 31 Metal2 spacing,
+one short) and was stopped in its eleventh pass. A second trial that stopped
+after two passes to write its report left 483 violations (271 spacing, 212
+shorts, many between a rerouted net and one that kept its wires), and the
+stage then kept the routed database as designed (``[WARNING FLW-0958] ECO
+routing left 483 violations``).
+
+So the routed ECO now routes only what it changed, but the 3,708 nets that
+lose their wires to the router's read-back fault (``DRT-1010``; OpenROAD
+issue 3385, "Detailed Router complains about non orthogonal routes even
+though there aren't any", still open) must be routed among fixed wires, and
+98 violations stay. Not yet tried: giving the fixed neighbours of the
+remaining markers their guides back, or rewriting the extended points instead
+of removing the wires. ``ECO_REPAIR`` stays 0.

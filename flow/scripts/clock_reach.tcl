@@ -13,6 +13,7 @@ proc kariba_clock_reach {block reach} {
   set reach_dbu [ord::microns_to_dbu $reach]
   set moved_sinks 0
   set buffers 0
+  set bands [dict create]
   set nets {}
   foreach net [$block getNets] {
     lappend nets $net
@@ -34,6 +35,9 @@ proc kariba_clock_reach {block reach} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
       lassign [[$iterm getInst] getLocation] x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]
+      set band [expr {min(int($distance / 50) * 50, 400)}]
+      dict incr bands $band
       if {abs($x - $dx) + abs($y - $dy) > $reach_dbu} {
         lappend far [list $x $y $iterm]
       }
@@ -88,6 +92,11 @@ proc kariba_clock_reach {block reach} {
       $net setSigType CLOCK
     }
   }
+  set lines {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    lappend lines [format "%s um: %d" [expr {$band == 400 ? "400 and more" : "$band to [expr {$band + 50}]"}] [dict get $bands $band]]
+  }
+  utl::info FLW 947 "Register and clock-gate clock pins by distance from their buffer: [join $lines {, }]."
   utl::info FLW 946 "$moved_sinks clock sinks over $reach um from their driver get $buffers buffers beside them."
   return $buffers
 }

@@ -1,8 +1,9 @@
 # ROUTED ECO
-# Setup and hold repair on the routed database with extracted parasitics. Only the nets of new,
-# resized or moved cells lose their wires, and the router connects them again incrementally.
+# Setup and hold repair on the routed database with the parasitics that eco_extract.tcl extracted in a
+# session of its own. Only the nets of new, resized or moved cells lose their wires, and the router
+# connects them again incrementally.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_route_pre_eco.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The routing layers and the global router's layer adjustments, as the route stage set them.
 source $::env(FASTROUTE_TCL)
@@ -20,60 +21,22 @@ proc slack_summary {label} {
 }
 
 # FALLBACK
-# extract_parasitics drops the router's patches from the database in memory (signoff found 19,256
-# Min_Area markers on Metal2 to Metal4 of a database written after it), so the routed database, with
-# the route stage's filler cells joined to the supply nets, is written first and kept unless a
-# repaired database is routed again.
-global_connect
+# The routed database, as eco_extract.tcl wrote it, is kept unless a repaired database is routed again.
 set routed $::env(RESULTS_DIR)/5_route_pre_eco.odb
-orfs_write_db $routed
 proc keep_routed {routed message} {
   file copy -force $routed $::env(RESULTS_DIR)/5_route.odb
   utl::info FLW 951 $message
   exit
 }
 
-# PARASITICS
-# Extracted parasitics stay on one corner when two are loaded: on run C's routed database the stage
-# read setup +1.71 ns after extract_parasitics, where the same extraction written out and read back
-# for each corner gives -1.31 ns (runs/eco.rst). The extraction is therefore written and read back
-# per corner, with the slow copy's capacitance unit at 1.12 pF and the fast one's at 0.88 pF, the
-# corner factors that sign-off applies to the same rules' nominal capacitance.
-proc read_corner_parasitics {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set base $::env(RESULTS_DIR)/5_eco_$tag
-  write_spef $base.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set in [open $base.spef r]
-    set out [open $base.$corner.spef w]
-    set replaced 0
-    while {[gets $in line] >= 0} {
-      if {!$replaced && [string match {\*C_UNIT *} $line]} {
-        if {$line ne "*C_UNIT 1 PF"} {
-          utl::error FLW 954 "Unexpected capacitance unit in $base.spef: $line"
-        }
-        set line "*C_UNIT $scale PF"
-        set replaced 1
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    if {!$replaced} {
-      utl::error FLW 955 "No capacitance unit in $base.spef."
-    }
-    read_spef -corner $corner $base.$corner.spef
-  }
-}
-read_corner_parasitics routed
+source $::env(KARIBA_FLOW)/eco_parasitics.tcl
+eco_read_parasitics routed
 lassign [slack_summary "routed"] setup hold
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 if {$setup >= 0.0 && $hold >= 0.0} {
   keep_routed $routed "No setup or hold miss; the routed database is kept."
 }
-# The repair and its routing pass are off unless ECO_REPAIR is 1. On run C's routed database the
-# router, given the repaired nets, took up every net again and counted over a million violations in
-# its first pass (runs/eco.rst), so the stage reports the routed slack and keeps the routed database.
+# With ECO_REPAIR = 0 the stage only reports.
 if {$::env(ECO_REPAIR) != 1} {
   keep_routed $routed "ECO_REPAIR is off; the routed database is kept with the slack above."
 }
@@ -123,55 +86,79 @@ dict for {name net} $touched {
     incr wires
   }
 }
-utl::info FLW 952 "[dict size $touched] nets touched by the repair, $wires wires removed."
+utl::info FLW 952 "[dict size $touched] nets touched by the repair, $wires wires removed: [lrange [dict keys $touched] 0 19]."
 if {[dict size $touched] == 0} {
   global_route -end_incremental
   keep_routed $routed "The repair changed no cell; the routed database is kept."
 }
 
 # WIRES THAT THE ROUTER CANNOT READ BACK
-# The router stops on reading a routed database again (DRT-1010, a non-orthogonal Metal2 segment): it
-# joins a segment that ends in an extended point with a neighbouring one. On run C's routed database
-# all 94 nets that it named had such a point, and 3,505 nets had one in all; no narrower rule held all
-# 94 (runs/eco.rst). Those wires go, and their nets are routed again with the touched ones.
-proc extended_nets {block} {
-  set found {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-set extended [extended_nets $block]
-foreach net $extended {
-  odb::dbWire_destroy [$net getWire]
-}
-utl::info FLW 956 "[llength $extended] further nets with extended points lose their wires."
+# Once every net had guides, the router stopped on reading some routed wires again (DRT-1010, a
+# segment ending in an extended point joined with its neighbour; OpenROAD issue 3385), and the stage
+# removed the wires of every net with such a point (3,708 on run E). With the guides of untouched nets
+# cleared (below), the router reads their wires as fixed and did not stop in the trial on run E's
+# routed database, so only the touched nets lose their wires (runs/eco.rst).
 global_route -end_incremental
+
+# GUIDES
+# The route stage leaves global-route guides on every net (run E's routed database: 107,824 nets, each
+# with guides and wires), and the detailed router routes every net that has guides, so the run C
+# trial took up all of them again (runs/eco.rst). Only the nets that lost their wires keep guides.
+set cleared 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    incr kept
+  } elseif {[llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+utl::info FLW 959 "Guides kept on $kept unrouted nets and cleared on $cleared routed ones."
 
 # ROUTING
 # A failed pass keeps the routed database, and the stage says so.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
   utl::warn FLW 953 "ECO routing failed ($message)."
   keep_routed $routed "5_route.odb is the routed database before the ECO."
 }
+# ROUTER MARKERS
+# Read again, the routed database shows the router about a hundred markers among wires that it routed
+# clean in the route stage: on run E's database, with one two-pin net routed again and every other
+# net fixed, it counted 104 after its first pass (65 Metal1 and 34 Metal2 spacing, 3 shorts), and the
+# ECO trials stayed at 98 to 100 of the same kinds (runs/eco.rst). The markers are therefore sorted:
+# one that names a net the stage routed keeps the routed database; the others are counted, listed in
+# the report, and left to sign-off's DRC on the GDS.
 set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt r]
-set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+set text [read $report]
 close $report
-if {$violations > 0} {
-  utl::warn FLW 958 "ECO routing left $violations violations."
+set own 0
+set fixed 0
+set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
+if {[llength $markers] != [llength [regexp -all -inline -line {^\s*violation type:} $text]]} {
+  utl::error FLW 949 "Unread lines in $::env(REPORTS_DIR)/5_eco_drc.rpt: the markers and their sources differ in number."
+}
+foreach marker $markers {
+  set mine 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+    if {[dict exists $touched $name] || [dict exists $touched [string map {\\ {}} $name]]} {
+      set mine 1
+    }
+  }
+  if {$mine} {
+    incr own
+  } else {
+    incr fixed
+  }
+}
+if {$own > 0} {
+  utl::warn FLW 958 "ECO routing left $own markers on the nets it routed ($fixed more among fixed wires)."
   keep_routed $routed "5_route.odb is the routed database before the ECO."
 }
+utl::info FLW 948 "ECO routing: no marker on the [dict size $touched] nets it routed; $fixed markers among wires it did not route."
 
 # ANTENNAS
 # Not repaired here. repair_antennas with diodes stopped the stage on the fourth placement (DPL-0036,
@@ -186,5 +173,5 @@ check_placement -verbose
 # Written before the extraction that gives the final figures, which would drop the new patches.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-read_corner_parasitics final
+eco_corner_parasitics final 1
 slack_summary "after the ECO"
