@@ -44,5 +44,7 @@ a group in a pin strip gets its buffer in the row below the strip, where the
 channel's repeater rows take it. Tried alone on run E's tree database, 2
 threads: ``[INFO FLW-0946] 67 clock sinks over 150 um from their driver get
 55 buffers beside them``, then a legal detailed placement; each new buffer's
-farthest sink is 4 to 58 um away. Not yet measured: the slew at those pins
-after routing, which the next run's sign-off gives.
+farthest sink is 4 to 58 um away. Result after routing: run F's tree placed 66 buffers for 78 sinks, and
+sign-off's worst clock pin read 101.1 ps at the typical corner, 0 of 9,328
+pins over 150 ps (run E: 19 over, worst 267.6 ps); run G, the same tree,
+read 97.6 ps at ``u_rx_port0.frame_in`` (``runs/run_g.rst``).

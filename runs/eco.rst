@@ -122,8 +122,54 @@ routing left 483 violations``).
 
 So the routed ECO now routes only what it changed, but the 3,708 nets that
 lose their wires to the router's read-back fault (``DRT-1010``; OpenROAD
-issue 3385, "Detailed Router complains about non orthogonal routes even
+tracker issue "Detailed Router complains about non orthogonal routes even
 though there aren't any", still open) must be routed among fixed wires, and
 98 violations stay. Not yet tried: giving the fixed neighbours of the
 remaining markers their guides back, or rewriting the extended points instead
 of removing the wires. ``ECO_REPAIR`` stays 0.
+
+Extended points left in place (run E, run F and run G)
+-------------------------------------------------------
+
+A third trial on run E's routed database kept the wires with extended points
+(the removal above was switched off for the trial): no ``DRT-1010`` came, the
+router read 149 guides and ended at 100 markers. A baseline on the same
+database, with one two-pin net's wires removed and nothing repaired, ended at
+104 markers (65 Metal1 spacing, 34 Metal2 spacing, 2 Metal3, 3 shorts). The
+markers therefore come with reading the routed wires back, whatever is
+routed; the routed stage's own report (``5_route_drc.rpt``) is empty. Commit
+36f85e5 dropped the removal of extended wires and sorts the router's markers
+(``flow/scripts/eco.tcl``):
+
+- a marker that names a net the stage routed keeps the routed database
+  (``[WARNING FLW-0958]``);
+- markers among wires the stage did not route are counted
+  (``[INFO FLW-0948]``) and the ECO database is kept; sign-off's DRC decks
+  judge the GDS;
+- a line of the marker report that the stage cannot read stops it
+  (``[ERROR FLW-0949]``). Seen once on a damaged copy of a marker report:
+  the stage stopped with ``FLW-0949``.
+
+``ECO_REPAIR`` is now 1 and the router stops after ten passes
+(``ECO_ROUTE_END_ITERATION``).
+
+Run G's ECO (``make signoff`` on a clean clone of 36f85e5, 8 threads), from
+its log ``5_4_eco.log``:
+
+.. code-block:: text
+
+   [INFO FLW-0950] routed: setup 0.384 ns, TNS 0.000 ns, hold -0.013 ns
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO FLW-0952] 7 nets touched by the repair, 5 wires removed: ...
+   [INFO FLW-0959] Guides kept on 7 unrouted nets and cleared on 108087 routed ones.
+   [INFO DRT-0199]   Number of violations = 198.     (first pass)
+   [INFO DRT-0199]   Number of violations = 127.     (second pass)
+   [INFO DRT-0199]   Number of violations = 126.     (third pass on)
+   [INFO FLW-0948] ECO routing: no marker on the 7 nets it routed; 126 markers among wires it did not route.
+   [INFO FLW-0950] after the ECO: setup 0.385 ns, TNS 0.000 ns, hold 0.084 ns
+
+The 126 markers: 86 Metal1 spacing between a signal wire and a VDD or VSS
+rail, and 40 Metal2 spacing between two signal nets, none on a net the stage
+routed. Their effect on the layout is read by sign-off's DRC decks (run G's
+record).

@@ -55,5 +55,9 @@ slow and fast views whose input ``max_transition`` is 0.7 of the kit's
 (``scripts/flow_sram_lib.py``, written under the build folder by
 ``flow/config.mk``; sign-off and every project check read the kit's views).
 Repair then aims at 0.7 x 0.595 x 0.8 = 0.333 ns on the estimate, and the
-worst ratio above (1.70) gives 0.566 ns extracted, inside 0.595 ns. The
-result is in the record of the next run.
+worst ratio above (1.70) gives 0.566 ns extracted, inside 0.595 ns.
+
+Result: in run F (commit 25aea4f, ``runs/run_f.rst``) and run G (commit
+36f85e5, ``runs/run_g.rst``) sign-off's electrical check found no pin over
+its slew or capacitance limit at any corner (run E: 9 SRAM input pins over,
+worst 0.753 ns).

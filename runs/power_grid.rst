@@ -52,6 +52,7 @@ I      294e47b, trial  F with TopMetal2 straps of 20 um                scaled   
 F      4743b47         run B, release run of the committed grid        run B    7.68 / 9.60  6.48 / 8.10  7.5 / 9.4    n.r.
 F      66f4637         run C, release run with pin strips              run C    7.82 / 9.77  6.47 / 8.08  7.67 / 9.59  6.33 / 7.92
 F      6e8d823         run D, release run, no grid change              run D    7.82 / 9.78  6.48 / 8.10  7.64 / 9.55  6.32 / 7.90
+F      36f85e5         run G, the closing run, no grid change          run G    8.19 / 10.24 6.82 / 8.53  8.00 / 10.00 6.65 / 8.31
 =====  ==============  ==============================================  =======  ===========  ===========  ===========  ===========
 
 - ``scaled`` rows are not runs at either activity. They come from
@@ -81,6 +82,7 @@ run    grid  workload (mW)   BIST (mW)
 A      1     139             137.8
 B      F     138             137.3
 C      F     144.1           139.6
+G      F     148.3           144.7
 =====  ====  ==============  ==============
 
 Run C's figures are sign-off's ``power`` check with the pads. The pads draw

@@ -3,7 +3,7 @@ Wire model fitted to sign-off's extraction
 
 Run C's placement and tree stages read setup +0.01 ns, global routing -1.06 ns
 and sign-off -2.03 ns (``runs/run_c.rst``), so every repair before routing
-worked on a hopeful picture. We timed run C's final database (commit 66f4637)
+worked on a hopeful picture. Run C's final database (commit 66f4637) was timed
 at the slow corner with the flow SDC and propagated clocks in three ways:
 sign-off's slow SPEF, the placement estimate and the global-route estimate.
 ``flow/scripts/rc_fit.tcl`` writes the slack of the twenty worst sign-off

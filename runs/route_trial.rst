@@ -101,8 +101,8 @@ net into another strip.
 Congestion analysis of the third placement
 ------------------------------------------
 
-We binned the router's congestion reports by region and listed the pins of
-every net that used a gcell of zero capacity. Two causes stand out:
+The router's congestion reports were binned by region, with the pins of
+every net that used a gcell of zero capacity listed. Two causes stand out:
 
 - Of the 385 such nets, 271 had all their pins inside the x-range of one macro
   column, in different channels or in a channel and the north band above the
@@ -118,7 +118,7 @@ every net that used a gcell of zero capacity. Two causes stand out:
   adjustments of 0.65, 0.5 and 0.15 the spine has about 18 upright tracks per
   gcell there, and the router pushed nets into the west and east pad rings.
 
-We then ran the first global route again on the same database with other
+The first global route then ran again on the same database with other
 settings (experiments, outside the flow):
 
 ========================================  ==========  =============================

@@ -43,6 +43,15 @@ run E (release)        placement   +0.15         0.00             -0.60     not 
 run E (release)        clock tree  -0.06         -0.07            +0.09     not run   n/a    not recorded    run_e.rst
 run E (release)        global rt   -0.04         -0.05            +0.01     0         n/a    not recorded    run_e.rst
 run E (release)        routed ECO  -0.056        -0.056           +0.094    0         0      not recorded    run_e.rst
+run F (release)        placement   +0.16         0.00             -0.58     not run   n/a    not recorded    run_f.rst
+run F (release)        clock tree  -0.00         -0.00            +0.10     not run   n/a    not recorded    run_f.rst
+run F (release)        global rt   +0.08         0.00             -0.13     0         n/a    not recorded    run_f.rst
+run F (release)        sign-off    +0.211        0.00             -0.006    0         0      not recorded    run_f.rst
+run G (closing)        placement   +0.16         0.00             -0.58     not run   n/a    not recorded    run_g.rst
+run G (closing)        clock tree  -0.00         -0.00            +0.10     not run   n/a    not recorded    run_g.rst
+run G (closing)        global rt   +0.08         0.00             -0.13     0         n/a    not recorded    run_g.rst
+run G (closing)        routed ECO  +0.385        0.000            +0.084    0         0      not recorded    run_g.rst
+run G (closing)        sign-off    +0.385        0.00             +0.084    0         0      1,661,297       run_g.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -68,3 +77,8 @@ From trial D on, every stage times with the fitted wire model
 slack after that stage's repair. Run D's sign-off row gives func and bist at
 the slow corner for setup and the fast corner for hold; shift hold there was
 -1.59 ns on clock domain crossings (``runs/run_d.rst``).
+
+Run F's and run G's sign-off rows give func and bist setup at the slow corner
+and the worst hold at any corner and mode (fast corner); run G's area is
+sign-off's cell area with the macros left out. Run G's routed ECO row is after
+its repair.

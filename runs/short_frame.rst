@@ -28,9 +28,9 @@ symbol. Four versions of the PRS residual are run:
 * scaled, the predicted residual with the PRS products shifted right by 2
   before they enter the sums.
 
-The script reproduces the case's figures. Before the change we also compared
-once, outside the script, the decoder words of this direct drive with those
-of the case generator's path through the receive ports and the sequencer for
+The script reproduces the case's figures. Before the change, the decoder words of this
+direct drive were also compared once, outside the script, with those of the
+case generator's path through the receive ports and the sequencer for
 the two short frames, and all 4,608 were equal.
 
 .. code-block:: sh
@@ -130,9 +130,9 @@ The change in the RTL:
   whether the carrier index is 2 or more.
 
 The prediction starts from registers, so its adder does not sit behind the
-rotation of ``x``. We synthesised ``estimator`` alone at three lanes with
+rotation of ``x``. ``estimator`` was synthesised alone at three lanes with
 Yosys and the flow's ABC area script against the slow corner Liberty, and
-timed it in OpenSTA with ideal clocks and no wires, before and after:
+timed in OpenSTA with ideal clocks and no wires, before and after:
 
 ===========================================  ==========  ==========
 item                                         before      after
@@ -162,7 +162,7 @@ Reliability after the PRS
 
 The prediction error carries about six times the interference power of one
 carrier (1 + 4 + 1), so the covariance that symbol 2 is combined with at
-``m = 0`` is about six times too large for the reliability scale. We tried a
+``m = 0`` is about six times too large for the reliability scale. A trial used a
 right shift of 2 on the PRS products (version scaled). Mean reliability at
 ``m = 0`` on symbol 2 and on the next symbols:
 

@@ -1,11 +1,11 @@
-Hand-off views of run C
-=======================
+Hand-off views
+==============
 
 ``make views`` writes the chip's hand-off views into one folder
 (``VIEWS_DIR``, ``build/views`` by default) from the final database,
 sign-off's parasitics and drop reports and the committed constraints and
 benches, and then reads every view back. The folder gets its manifest only
-when every read-back passes. We ran it on run C's final database, of commit
+when every read-back passes. It ran on run C's final database, of commit
 66f4637 (record "Run C: release run with pin strips"), with that commit's
 constraints, benches and simulation scripts:
 
@@ -22,6 +22,114 @@ other runs. The gate-level simulations run beside the tool sessions, so at
 most three threads are busy: two for a Verilator build and one for OpenROAD
 or OpenSTA.
 
+Views of run G (the release database)
+-------------------------------------
+
+``make views VIEWS_DIR=... VIEWS_WORK=...`` in the clone of commit 36f85e5
+that ran run G (``runs/run_g.rst``), on its final database and sign-off
+folders, beside the release sign-off run: ``VIEWS PASSED: 22 files in ...,
+417 s``.
+
+Manifest (file, bytes, sha256):
+
+.. code-block:: text
+
+   bist_pad.log                               2149  8acba34d13b81e3c19e8474feb42f82c7d6103e22cc2f56f768326160c33819f
+   bist_spi.log                               2161  acff5edc9f0f8027509f2d50f335e70ca5d2621e17925d1a206b1e1a9b438b97
+   ir_bist_VDD.log                             627  77cac15a08fd5910f9faed73570dabfe5956259ed5c0e1152ca052bf219fb336
+   ir_bist_VSS.log                             627  fb4d82a0ffe7c5fdc9b1c2d1af6cdf2ba6e7994e7ad12d80f05c8f28c17ddd72
+   ir_workload_VDD.log                         627  66317591158e4447b8d69b51527ee6579370418de60907e89a8baaec626dcab9
+   ir_workload_VSS.log                         627  544b09fc108d880b8ac59f0a8a41503982daa81f76fb556c3b35d36b5ae95a4c
+   kariba_bf.gds                         244129280  7dcb0412a330539ab4ab51b31054af8e2723f9622c6d9678998f18f279f08fa4
+   kariba_bf.lef                             19671  de79fffe67e5ffb322b2641b9172f6943673c4fd065f582143cfa52f21ca8c4d
+   kariba_bf.pg.v                         26234099  92eb28c997fc6f421a003069e28f7b665f6c3ffa3d2f2c2f4a8ffdbc10a4bb49
+   kariba_bf.v                            22829249  a86c2af629f5b8fad01fec590e6f1768351fe27c3dbeccf937226c41eed6df18
+   kariba_bf_bist.sdc                       113740  350e7d9c419d82b26e727752d4aa4093d0f9d03720e119bb16528f852d67566e
+   kariba_bf_fast_1p32V_m40C.lib             36715  4ca7bc135557d481e97c152290b124199fc2983fa0931335606930246282adc6
+   kariba_bf_fast_1p32V_m40C.spef        131242422  166e5aa229e6a9a2dcaa36a3f1dc816d76431790e920e4c76756ca1bb6b9ca5f
+   kariba_bf_func.sdc                       113740  59b5fd23cad7969dde321f3232318f00768c7a791074d6e7a94ed7ce4a7ac40e
+   kariba_bf_shift.sdc                       61115  1f4b418d9aa2f11aedfdc288f15da1674f3e8a9e3ddaac1e82cdcf9c9cd73e84
+   kariba_bf_slow_1p08V_125C.lib             36726  2e21df0500dc74db71f01546631f3b6cbb4c13f8309bbaf2210b0da566d453d3
+   kariba_bf_slow_1p08V_125C.spef        131242422  7269418441fd7caf13ca48304d340b49094006fb4b695bcbfa44eebd47041064
+   kariba_bf_typ_1p20V_25C.lib               36711  96375b18702290c2dd2a27e4a51bfef2201739db6ef4493b3f1713377430a1c3
+   kariba_bf_typ_1p20V_25C.spef          131242419  c4f1ebf9cbf96db24611b6a0a4e54046c9183d5186323cc2187838e54915ce47
+   netsim_bist.log                             600  408c8d43d7eb68b5dfc1e90488cc03928c0ca96a3a563864c62b202e10c553cb
+   netsim_scan.log                             845  d908a62bac5a6b8a23e6933e936893edb28f012287c4222d1456e7774c4edd58
+   scan_flush.log                              566  6fe346ecb674198f293c022094c131d4a52d4e3d207ce23ae476361503693c0a
+
+Read-back lines:
+
+.. code-block:: text
+
+   ok: constraints, benches and simulation scripts of HEAD (36f85e5)
+   ok: netlists without 14 physical-only masters
+   ok: no signal port net carries a wire
+   ok: abstract with 64 pins on 80 bond pads on TopMetal2
+   ok: func: 3 clocks, written to kariba_bf_func.sdc
+   ok: func: 33827 endpoints, 4178 of them without a check
+   ok: bist: 3 clocks, written to kariba_bf_bist.sdc
+   ok: bist: 33827 endpoints, 4176 of them without a check
+   ok: shift: 3 clocks, written to kariba_bf_shift.sdc
+   ok: shift: 24490 endpoints, 4169 of them without a check
+   ok: slow_1p08V_125C: func mode without the driving cells of clk_core clk_io spi_sck, clocks propagated
+   ok: slow_1p08V_125C: kariba_bf_slow_1p08V_125C.lib written
+   ok: typ_1p20V_25C: func mode without the driving cells of clk_core clk_io spi_sck, clocks propagated
+   ok: typ_1p20V_25C: kariba_bf_typ_1p20V_25C.lib written
+   ok: fast_1p32V_m40C: func mode without the driving cells of clk_core clk_io spi_sck, clocks propagated
+   ok: fast_1p32V_m40C: kariba_bf_fast_1p32V_m40C.lib written
+   ok: lef: BLOCK 3045.000 x 3045.000 um, the die's size
+   ok: lef: 64 pins of 64 ports, each on its 80 bond pads' top metal
+   ok: lef: obstructions on 7 routing layers, none over a pin
+   ok: kariba_bf.v: 60 ports, as in the database
+   ok: kariba_bf.v: 113383 instances, every signal pin on the database's net
+   ok: kariba_bf.pg.v: 64 ports, as in the database
+   ok: kariba_bf.pg.v: 113383 instances, every pin, supplies included, on the database's net
+   ok: slow_1p08V_125C: kariba_bf_slow_1p08V_125C, 60 pins for the netlist's 60 ports and no other, 1.08 V, 125.0 C, 22 clock-to-output tables
+   ok: typ_1p20V_25C: kariba_bf_typ_1p20V_25C, 60 pins for the netlist's 60 ports and no other, 1.20 V, 25.0 C, 22 clock-to-output tables
+   ok: fast_1p32V_m40C: kariba_bf_fast_1p32V_m40C, 60 pins for the netlist's 60 ports and no other, 1.32 V, -40.0 C, 22 clock-to-output tables
+   ok: every one of 22 clock-to-output delays is longest at slow and shortest at fast
+   ok: slow_1p08V_125C: every loaded net annotated, none partly; without parasitics only 1533 drivers with no load and 60 port nets
+   ok: typ_1p20V_25C: every loaded net annotated, none partly; without parasitics only 1533 drivers with no load and 60 port nets
+   ok: fast_1p32V_m40C: every loaded net annotated, none partly; without parasitics only 1533 drivers with no load and 60 port nets
+   ok: func: 3 clocks, written to sdc_func.again.sdc
+   ok: func: 33827 endpoints, 4178 of them without a check
+   ok: func: clocks, 33827 endpoint slacks and limit violators equal those of the mode's own files
+   ok: func: the standalone SDC is written again unchanged
+   ok: bist: 3 clocks, written to sdc_bist.again.sdc
+   ok: bist: 33827 endpoints, 4176 of them without a check
+   ok: bist: clocks, 33827 endpoint slacks and limit violators equal those of the mode's own files
+   ok: bist: the standalone SDC is written again unchanged
+   ok: shift: 3 clocks, written to sdc_shift.again.sdc
+   ok: shift: 24490 endpoints, 4169 of them without a check
+   ok: shift: clocks, 24490 endpoint slacks and limit violators equal those of the mode's own files
+   ok: shift: the standalone SDC is written again unchanged
+   ok: gds: top cell kariba_bf, 3045.000 x 3045.000 um, 24 seal ring shapes, fill on 9 layers (1106052 shapes)
+   ok: ir_bist_VDD.log: worst drop 8.00e-03 V, 0.67 %
+   ok: ir_bist_VSS.log: worst drop 6.65e-03 V, 0.55 %
+   ok: ir_workload_VDD.log: worst drop 8.19e-03 V, 0.68 %
+   ok: ir_workload_VSS.log: worst drop 6.82e-03 V, 0.57 %
+   ok: bist simulation of kariba_bf.v: BIST PASS
+   ok: scan simulation of kariba_bf.v: SCAN PASS
+
+BIST on the final netlist, from the pad and from SPI: every macro port's
+``MACRO BIST`` line in both logs (16 lines each: eight single-port macros with
+6,416 writes and 5,905 reads, and both ports of the four receive buffers with
+3,328 writes or 3,072 reads), and
+
+.. code-block:: text
+
+   bist_pad done on scan_out[0]: 5171 core cycles
+   bist_pad irq from bist_done: 5173 core cycles
+   bist_pad after rst_n, done on scan_out[0]: 5173 core cycles
+   bist_pad: BENCH PASS, 12 macros tested, 15 s, log <work>/netsim/bist/logs/bist_pad.log
+   bist_spi irq from bist_done: 5173 core cycles
+   bist_spi: BENCH PASS, 12 macros tested, 16 s, log <work>/netsim/bist/logs/bist_spi.log
+
+The scan flush found the four chains at 2,332, 2,332, 2,331 and 2,331 flops
+and passed (0 of 72 pattern bits wrong on each chain).
+
+Run C's views follow.
+
 BIST-window drop report
 -----------------------
 
@@ -33,7 +141,7 @@ after its first line, and its folder held no ``ir`` reports and no
 
    FAIL: sign-off wrote no drop report .../build/signoff/kariba_bf_bist/ir/VDD.log
 
-We then ran the sign-off command unchanged, ``signoff run
+The sign-off command then ran unchanged, ``signoff run
 signoff/kariba_bf_bist.toml --only power,ir -j 3 --out <scratch>``, in a copy
 of commit 66f4637's files whose build folder links run C's ``6_final.odb``,
 ``6_final.gds`` and ``1_2_yosys.v``. Power passed (139.6 mW) and so did the
