@@ -94,7 +94,7 @@ if {[dict size $touched] == 0} {
 
 # WIRES THAT THE ROUTER CANNOT READ BACK
 # Once every net had guides, the router stopped on reading some routed wires again (DRT-1010, a
-# segment ending in an extended point joined with its neighbour; OpenROAD issue 3385), and the stage
+# segment ending in an extended point joined with its neighbour; a fault of the router), and the stage
 # removed the wires of every net with such a point (3,708 on run E). With the guides of untouched nets
 # cleared (below), the router reads their wires as fixed and did not stop in the trial on run E's
 # routed database, so only the touched nets lose their wires (runs/eco.rst).
