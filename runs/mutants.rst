@@ -4,6 +4,105 @@ Mutation check
 Current draw
 ------------
 
+`signoff run signoff/kariba_bf.toml --only bench,coverage,mutants -j 4
+--out build/mutants_h` on main at 487c4e4 (RTL and bench of fc27182, the RTL
+of runs G and H), beside run H's flow. It took 18 min 51 s, of which 1,130 s
+were the mutant check.
+
+.. code-block:: none
+
+   PASS  bench        16 of 16 items passed, 105 s
+   PASS  coverage     3 of 3 items passed, 150 s
+   PASS  mutants      2 of 2 items passed, 1130 s
+           note: survivor 11 (all): rtl/inverse_unit.sv:137: bit 21 of 'value[38:0] ^ value[39:1]' stuck at 0 ...
+           note: survivor 19 (all): rtl/sram_1p_512x64.sv:75: u_core.u_pipeline.u_estimate_store.u_est0.read_data is never reset
+           note: survivor 24 (all): rtl/clock_gate.sv:9: u_core.u_pipeline.u_covariance_unit.u_cov.u_gate_bist.test_enable stuck at 0 at pin SCE of ...u_cov.u_gate_function.u_cell
+           note: control: set aside by rule, without proof, and redrawn: 108. ...
+
+The draw is 27 of 30 over all modules (90%, 26 needed) and 18 of 20 in
+control logic (90%, 14 needed). Run G's sign-off gave the same counts on the
+same RTL. Against the ac5317e draw below, the RTL change for the PRS residual
+(fc27182) lets ``silent_tuner`` catch mutant 12, because the covariance takes
+PRS carriers again and the residual of a PRS now feeds it.
+
+=================  ============================  ===============================
+first run to fail  caught, all modules           caught, control logic
+=================  ============================  ===============================
+``spi``            7 14 17 18 20 23 26           90 95 102 103 107
+``reset_chip``     2 4 15 21 25 31               91 93 98 100 104 105
+``bist_pad``       5 8 10 22 29 30               94 99
+``skew_overflow``  6 9                           92 111
+``silent_tuner``   1 3 12                        112
+``workload``       13 27 28                      106
+``bist_spi``                                     109
+=================  ============================  ===============================
+
+Mutants 0 and 16 (all modules) and 96, 97 and 110 (control) were proved
+equivalent, and 108 was set aside and redrawn. Mutants 11, 19 and 24 (all
+modules) and 101 and 113 (control) survive.
+
+Survivors
+^^^^^^^^^
+
+Each survivor's own command (``mutants/runs/N.log.cmd``) was run again and
+ended with ``BENCH PASS``. We then looked for a stimulus at the pins that
+shows each survivor and found none, so the bench is unchanged.
+
+A scratch copy of the bench, built as sign-off builds its mutant bench (its
+models and mutated netlist), hashed every change on ``dec_*``, ``irq``,
+``scan_out`` and ``spi_miso`` with its time. The eleven runs gave the same
+hash for the clean design and for each of the five mutants, and mutant 109 as
+a control changed the hash of ``bist_spi``. Further scratch runs added:
+
+* BIST with ``test_mode`` high, by pin at eight offsets in traffic and by SPI
+* BIST by pin abandoned by ``rst_n`` in every March element (600 to 5,150
+  core cycles), with traffic right after the release
+* core, I/O and SPI-started BIST resets at four offsets each
+* the first combined PRS after reset cut by a frame beat on carriers 30 to 46
+
+Every hash matched the clean design's. A scratch RTL build with monitors
+inside the core (57 runs) gave the figures in the table.
+
+====  =============================================  ==============================================
+no.   seen in the scratch RTL runs                   why no stimulus at the pins shows it
+====  =============================================  ==============================================
+11    89,240 diagonal roundings, none negative or    a diagonal of R^-1 is a sum of squared
+      above the trace, overflow never set; the       magnitudes and never above the trace, so no
+      largest diagonal (singular case) has 33 bits   bit from two above the trace's leading one
+                                                     changes. 150,000 inverses of the model,
+                                                     matrices that are not positive definite
+                                                     among them, agree
+19    after 16 core-domain resets, the stale word    every carrier reads its own estimate before
+      of ``u_est0`` went into the estimator only     it is used, and empty slots feed nothing
+      in empty slots
+24    hashes equal with ``test_mode`` high, in       the gate's enable is also the macro's
+      traffic and in BIST                            ``A_MEN``. The kit's model gives one extra
+                                                     edge when its clock switches to the BIST
+                                                     clock, with the BIST enables low
+101   the word of ``u_rxb1`` used 0 times between    the macro output changes only on a read
+      a release and the first read
+113   0 engine stall cycles; invalid requests came   both events sit on fixed slot phases, so the
+      176 cycles before or 32 to 96 after the first  gap of 1 to 4 cycles never occurs. Cuts at
+      valid set, always in whole 16-cycle slots      carriers 33 to 42 found the inverse busy with
+                                                     subband 3, and no request was made
+====  =============================================  ==============================================
+
+The interface note does not define functional results with ``test_mode``
+high, so a check of 24 there would have no reference. The scratch benches are
+not in the repository, and none of these reasons is a proof.
+
+One weakness came out of these runs. The inverse unit drops a start that
+arrives while it is busy, so after a frame cut between carriers 33 and 42 the
+start-up PRS gets no inverse for subband 1. No effect was seen at the pins,
+because the start-up PRS sends nothing and the next symbol asks again. That
+reading comes from the RTL, without a comparison against the model.
+
+Earlier draws
+-------------
+
+Draw on commit ac5317e
+^^^^^^^^^^^^^^^^^^^^^^
+
 `signoff run signoff/kariba_bf.toml --only bench,coverage,mutants -j 4` on main
 at ac5317e (RTL of a33e484) with the slow STATUS read below added to
 ``bist_spi``, with its own output folder and beside other jobs on the machine.
@@ -47,7 +146,7 @@ still caught. Mutants 0 and 16 (all modules) and 96, 97 and 110 (control) were
 proved equivalent, and 108 was set aside and redrawn.
 
 Mutant 109
-^^^^^^^^^^
+~~~~~~~~~~
 
 Edge 8 of a read toggles the read request, which crosses a two-flop
 synchroniser into ``clk_core``. The capture register is loaded on the core edge
@@ -94,7 +193,7 @@ check was not run on the synthesised or final netlists, and `make ci` was not
 run.
 
 Survivors
-^^^^^^^^^
+~~~~~~~~~
 
 ====  ==============================================  =================================================
 no.   mutant                                          why no check from the interface note catches it
@@ -162,8 +261,6 @@ survivors          11, 12, 19, 24, 101, 109, 113        11, 12, 19, 24, 101, 113
 bench              11 runs, 29 to 33 s alone            11 runs, 30 s alone
 =================  ===================================  ===================================
 
-Earlier draws
--------------
 
 Draw on commit 7dbfc9c
 ^^^^^^^^^^^^^^^^^^^^^^
