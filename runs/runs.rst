@@ -47,11 +47,16 @@ run F (release)        placement   +0.16         0.00             -0.58     not 
 run F (release)        clock tree  -0.00         -0.00            +0.10     not run   n/a    not recorded    run_f.rst
 run F (release)        global rt   +0.08         0.00             -0.13     0         n/a    not recorded    run_f.rst
 run F (release)        sign-off    +0.211        0.00             -0.006    0         0      not recorded    run_f.rst
-run G (closing)        placement   +0.16         0.00             -0.58     not run   n/a    not recorded    run_g.rst
-run G (closing)        clock tree  -0.00         -0.00            +0.10     not run   n/a    not recorded    run_g.rst
-run G (closing)        global rt   +0.08         0.00             -0.13     0         n/a    not recorded    run_g.rst
-run G (closing)        routed ECO  +0.385        0.000            +0.084    0         0      not recorded    run_g.rst
-run G (closing)        sign-off    +0.385        0.00             +0.084    0         0      1,661,297       run_g.rst
+run G (release 1.0)    placement   +0.16         0.00             -0.58     not run   n/a    not recorded    run_g.rst
+run G (release 1.0)    clock tree  -0.00         -0.00            +0.10     not run   n/a    not recorded    run_g.rst
+run G (release 1.0)    global rt   +0.08         0.00             -0.13     0         n/a    not recorded    run_g.rst
+run G (release 1.0)    routed ECO  +0.385        0.000            +0.084    0         0      not recorded    run_g.rst
+run G (release 1.0)    sign-off    +0.385        0.00             +0.084    0         0      1,661,297       run_g.rst
+run H (repeat)         placement   +0.16         0.00             -0.58     not run   n/a    not recorded    run_h.rst
+run H (repeat)         clock tree  -0.00         -0.00            +0.10     not run   n/a    not recorded    run_h.rst
+run H (repeat)         global rt   +0.08         0.00             -0.13     0         n/a    not recorded    run_h.rst
+run H (repeat)         routed ECO  +0.385        0.000            +0.084    0         0      not recorded    run_h.rst
+run H (repeat)         sign-off    +0.385        0.00             +0.084    0         0      1,661,297       run_h.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -81,4 +86,5 @@ the slow corner for setup and the fast corner for hold; shift hold there was
 Run F's and run G's sign-off rows give func and bist setup at the slow corner
 and the worst hold at any corner and mode (fast corner); run G's area is
 sign-off's cell area with the macros left out. Run G's routed ECO row is after
-its repair.
+its repair. Run H repeated run G from a clean clone; every figure of its rows
+is equal to run G's.
