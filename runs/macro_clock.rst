@@ -11,12 +11,48 @@ mean of its capture registers.
 .. code-block:: sh
 
    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=DIR \
-     run RUN_SCRIPT=$PWD/flow/scripts/macro_clock.tcl MC_DB=6_final.odb \
-     MC_CORNER=slow MC_SPEF=build/signoff/kariba_bf/parasitics/slow_1p08V_125C.spef \
+     run RUN_SCRIPT=$PWD/flow/scripts/macro_clock.tcl \
+     MC_DB=$PWD/build/kariba_bf/results/ihp-sg13g2/kariba_bf/base/6_final.odb \
+     MC_CORNER=slow MC_SPEF=$PWD/build/signoff/kariba_bf/parasitics/slow_1p08V_125C.spef \
      MC_OUT=DIR/macro_clock_slow.tsv
 
 The specification (section Memories) lets a macro lead its capture registers
 by at most 1.5 ns at the slow corner and never lag them.
+
+Run I
+-----
+
+``make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk
+WORK_HOME=$PWD/build/kariba_bf NUM_CORES=1 run RUN_SCRIPT=$PWD/flow/scripts/macro_clock.tcl``
+with ``MC_DB`` set to the full path of run I's ``6_final.odb``, ``MC_SPEF`` to
+sign-off's extraction of that corner, and one session a corner, after run I's
+sign-off. Arrival of the rising edge in ns; registers is the number of capture
+flops found.
+
+=========================  ======  =========  ========  =========  ==========  ==========  ==========
+macro                      pin     registers  slow      slow       lead slow   lead typ    lead fast
+                                              macro     registers
+=========================  ======  =========  ========  =========  ==========  ==========  ==========
+u_cov                      A_CLK          29     2.129      3.535      -1.406      -0.909      -0.641
+u_est0                     A_CLK          27     2.331      3.509      -1.178      -0.748      -0.527
+u_est1                     A_CLK          28     2.045      3.484      -1.439      -0.954      -0.687
+u_est2                     A_CLK          29     2.366      3.574      -1.209      -0.757      -0.525
+u_est3                     A_CLK          32     2.458      3.498      -1.040      -0.613      -0.407
+u_est4                     A_CLK          26     2.241      3.523      -1.282      -0.804      -0.561
+u_est5                     A_CLK          28     2.675      3.799      -1.125      -0.679      -0.461
+u_inv                      A_CLK          18     2.446      3.607      -1.160      -0.703      -0.477
+u_rx_buffer0.u_rxb         B_CLK           7     2.338      3.446      -1.108      -0.679      -0.462
+u_rx_buffer1.u_rxb         B_CLK           6     2.161      3.421      -1.260      -0.799      -0.558
+u_rx_buffer2.u_rxb         B_CLK           4     2.636      3.445      -0.809      -0.441      -0.271
+u_rx_buffer3.u_rxb         B_CLK           9     2.429      3.507      -1.078      -0.638      -0.425
+=========================  ======  =========  ========  =========  ==========  ==========  ==========
+
+Every macro leads its capture registers, by 0.81 to 1.44 ns at the slow
+corner, 0.44 to 0.95 ns at the typical and 0.27 to 0.69 ns at the fast
+corner, so all twelve are within the bound, and none lags. The widest lead is
+``u_est1``'s (1.439 ns, 0.061 ns inside the bound). The table was measured
+on run I only; runs G and H gave the same sign-off figures as run I
+(``runs/run_i.rst``), but their macro clocks were not measured.
 
 Run D
 -----
