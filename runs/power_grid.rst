@@ -24,36 +24,37 @@ bond pads, with the pads' own current left out. A cell gives the drop at the
 run's power and, after the slash, at 1.25 times that power, against limits of
 19.2 and 24 mV. The last row is the final run.
 
-=====  ==============  ==============================================  =======  ===========  ===========  ===========  ===========
-grid   commit          change, and the hot spot it cleared             basis    workload     workload     BIST         BIST
-                                                                                VDD (mV)     VSS (mV)     VDD (mV)     VSS (mV)
-=====  ==============  ==============================================  =======  ===========  ===========  ===========  ===========
-1      881fa90         first grid with a 10 um ring, 6 um TopMetal1    scaled   22.6 / 28.2  14.4 / 18.0  22.3 / 27.9  14.2 / 17.8
+=====  ==============  ==============================================  =======  ============  ============  ============  ============
+grid   commit          change, and the hot spot it cleared             basis    workload      workload      BIST          BIST
+                                                                                VDD (mV)      VSS (mV)      VDD (mV)      VSS (mV)
+=====  ==============  ==============================================  =======  ============  ============  ============  ============
+1      881fa90         first grid with a 10 um ring, 6 um TopMetal1    scaled   22.6 / 28.2   14.4 / 18.0   22.3 / 27.9   14.2 / 17.8
                        and TopMetal2 straps at 75.6 um, 14-column
                        stacks and the first pad order. Worst at the
                        northeast corner beside the keep-out
-1      881fa90         run A, the fourth placement through sign-off    run A    n.r.         7.66 / 9.58  11.4 / 14.3  n.r.
-A      4743b47, trial  grid 1 with the supply pads spread round the    scaled   18.8 / 23.5  15.1 / 18.9  18.6 / 23.2  14.9 / 18.7
+1      881fa90         run A, the fourth placement through sign-off    run A    n.r.          7.66 / 9.58   11.4 / 14.3   n.r.
+A      4743b47, trial  grid 1 with the supply pads spread round the    scaled   18.8 / 23.5   15.1 / 18.9   18.6 / 23.2   14.9 / 18.7
                        ring. Cleared the northeast corner
-B      4743b47, trial  A with TopMetal2 straps of 20 um. Cleared       scaled   19.1 / 23.9  13.3 / 16.6  18.9 / 23.7  13.1 / 16.4
+B      4743b47, trial  A with TopMetal2 straps of 20 um. Cleared       scaled   19.1 / 23.9   13.3 / 16.6   18.9 / 23.7   13.1 / 16.4
                        nothing on VDD
-C      4743b47, trial  B with TopMetal1 straps of 14 um                scaled   17.7 / 22.1  11.9 / 14.8  17.5 / 21.8  11.8 / 14.7
-D      4743b47, trial  A with a ring of 14 um, 2 um apart and 2 um     scaled   18.7 / 23.4  14.7 / 18.4  18.5 / 23.1  14.6 / 18.2
+C      4743b47, trial  B with TopMetal1 straps of 14 um                scaled   17.7 / 22.1   11.9 / 14.8   17.5 / 21.8   11.8 / 14.7
+D      4743b47, trial  A with a ring of 14 um, 2 um apart and 2 um     scaled   18.7 / 23.4   14.7 / 18.4   18.5 / 23.1   14.6 / 18.2
                        from the core. Worth 0.2 mV on VDD
-E      4743b47, trial  D with TopMetal1 straps at 37.8 um. Cleared     scaled    9.9 / 12.3   8.4 / 10.4   9.8 / 12.2   8.3 / 10.3
+E      4743b47, trial  D with TopMetal1 straps at 37.8 um. Cleared     scaled   9.9 / 12.3    8.4 / 10.4    9.8 / 12.2    8.3 / 10.3
                        the rail drop over the lane array and beside
                        the keep-out
-F      4743b47         E with seven-column stacks and the 10 um ring,  scaled   10.2 / 12.7   8.5 / 10.7  10.1 / 12.6   8.5 / 10.6
+F      4743b47         E with seven-column stacks and the 10 um ring,  scaled   10.2 / 12.7   8.5 / 10.7    10.1 / 12.6   8.5 / 10.6
                        committed
-G      4743b47, trial  E with TopMetal1 straps of 4 um at 25.2 um and  scaled    9.7 / 12.1   7.4 / 9.3    9.6 / 12.0   7.3 / 9.2
+G      4743b47, trial  E with TopMetal1 straps of 4 um at 25.2 um and  scaled   9.7 / 12.1    7.4 / 9.3     9.6 / 12.0    7.3 / 9.2
                        five-column stacks
-H      294e47b, trial  F with TopMetal2 straps at 37.8 um              scaled    9.3 / 11.7   6.9 / 8.6    9.2 / 11.6   6.8 / 8.5
-I      294e47b, trial  F with TopMetal2 straps of 20 um                scaled   10.2 / 12.8   7.2 / 9.0   10.1 / 12.7   7.1 / 8.9
-F      4743b47         run B, release run of the committed grid        run B    7.68 / 9.60  6.48 / 8.10  7.5 / 9.4    n.r.
-F      66f4637         run C, release run with pin strips              run C    7.82 / 9.77  6.47 / 8.08  7.67 / 9.59  6.33 / 7.92
-F      6e8d823         run D, release run, no grid change              run D    7.82 / 9.78  6.48 / 8.10  7.64 / 9.55  6.32 / 7.90
-F      36f85e5         run G, the closing run, no grid change          run G    8.19 / 10.24 6.82 / 8.53  8.00 / 10.00 6.65 / 8.31
-=====  ==============  ==============================================  =======  ===========  ===========  ===========  ===========
+H      294e47b, trial  F with TopMetal2 straps at 37.8 um              scaled   9.3 / 11.7    6.9 / 8.6     9.2 / 11.6    6.8 / 8.5
+I      294e47b, trial  F with TopMetal2 straps of 20 um                scaled   10.2 / 12.8   7.2 / 9.0     10.1 / 12.7   7.1 / 8.9
+F      4743b47         run B, release run of the committed grid        run B    7.68 / 9.60   6.48 / 8.10   7.5 / 9.4     n.r.
+F      66f4637         run C, release run with pin strips              run C    7.82 / 9.77   6.47 / 8.08   7.67 / 9.59   6.33 / 7.92
+F      6e8d823         run D, release run, no grid change              run D    7.82 / 9.78   6.48 / 8.10   7.64 / 9.55   6.32 / 7.90
+F      36f85e5         run G, release 1.0, no grid change              run G    8.19 / 10.24  6.82 / 8.53   8.00 / 10.00  6.65 / 8.31
+F      8a9861a         run I, the closing run, no grid change          run I    8.19 / 10.24  6.82 / 8.53   8.00 / 10.00  6.65 / 8.31
+=====  ==============  ==============================================  =======  ============  ============  ============  ============
 
 - ``scaled`` rows are not runs at either activity. They come from
   ``flow/scripts/ir_map.tcl`` (``make ir-map``) at the tool's default activity,
@@ -67,7 +68,10 @@ F      36f85e5         run G, the closing run, no grid change          run G    
 - Rows with a run as their basis are measured by sign-off's ``ir`` check at
   its ``power`` check's activity. Runs A and B are in the record "First full pass", run C in "Run C:
   release run with pin strips", and run C's BIST window in "Hand-off views of
-  run C" (section BIST-window drop report).
+  run C" (section BIST-window drop report). Runs D, G and I, BIST window
+  included, are in their own records (``runs/run_d.rst``, ``runs/run_g.rst``,
+  ``runs/run_i.rst``); run H read the same figures as runs G and I, and its
+  BIST window did not finish (``runs/run_h.rst``).
 - Every 1.25-times figure, measured rows included, is the same linear scaling.
 - For runs A and B the record gives one BIST figure, that of the worse rail,
   which is entered under VDD. ``n.r.`` is a figure not in the record.
