@@ -22,6 +22,170 @@ other runs. The gate-level simulations run beside the tool sessions, so at
 most three threads are busy: two for a Verilator build and one for OpenROAD
 or OpenSTA.
 
+Views of run I (the closing database)
+-------------------------------------
+
+``make views VIEWS_DIR=build/views VIEWS_WORK=build/views_work`` in the clone
+of commit 8a9861a that ran run I (``runs/run_i.rst``), on its final database
+and sign-off folders, after its ``make signoff`` had ended, beside the macro
+clock sessions and the strict antenna deck: ``VIEWS PASSED: 22 files in
+<clone>/build/views, 928 s``.
+
+Manifest (file, bytes, sha256):
+
+.. code-block:: text
+
+   file                                      bytes  sha256
+   bist_pad.log                               2149  06a56b5f8c6fb5eef0005eb89557ff836aceee52940dd63ffc01154ba77f785c
+   bist_spi.log                               2161  19b96f03d93ca6861413054892b4d1deaf2939bbdff93d96bf850a18f082f497
+   ir_bist_VDD.log                             627  77cac15a08fd5910f9faed73570dabfe5956259ed5c0e1152ca052bf219fb336
+   ir_bist_VSS.log                             627  fb4d82a0ffe7c5fdc9b1c2d1af6cdf2ba6e7994e7ad12d80f05c8f28c17ddd72
+   ir_workload_VDD.log                         627  66317591158e4447b8d69b51527ee6579370418de60907e89a8baaec626dcab9
+   ir_workload_VSS.log                         627  544b09fc108d880b8ac59f0a8a41503982daa81f76fb556c3b35d36b5ae95a4c
+   kariba_bf.gds                         244129280  aae9783e0b005457eadc36bd129749ea56dd11333d2795774573874867858ce3
+   kariba_bf.lef                             19671  de79fffe67e5ffb322b2641b9172f6943673c4fd065f582143cfa52f21ca8c4d
+   kariba_bf.pg.v                         26234099  92eb28c997fc6f421a003069e28f7b665f6c3ffa3d2f2c2f4a8ffdbc10a4bb49
+   kariba_bf.v                            22829249  a86c2af629f5b8fad01fec590e6f1768351fe27c3dbeccf937226c41eed6df18
+   kariba_bf_bist.sdc                       113740  350e7d9c419d82b26e727752d4aa4093d0f9d03720e119bb16528f852d67566e
+   kariba_bf_fast_1p32V_m40C.lib             36715  4ca7bc135557d481e97c152290b124199fc2983fa0931335606930246282adc6
+   kariba_bf_fast_1p32V_m40C.spef        131242424  007dac7159af32785e4bd9b73a17b6f2ed93310590028088e34d72319f1f297b
+   kariba_bf_func.sdc                       113740  59b5fd23cad7969dde321f3232318f00768c7a791074d6e7a94ed7ce4a7ac40e
+   kariba_bf_shift.sdc                       61115  1f4b418d9aa2f11aedfdc288f15da1674f3e8a9e3ddaac1e82cdcf9c9cd73e84
+   kariba_bf_slow_1p08V_125C.lib             36726  2e21df0500dc74db71f01546631f3b6cbb4c13f8309bbaf2210b0da566d453d3
+   kariba_bf_slow_1p08V_125C.spef        131242424  e0c1e0dccdcb79d3e623f2c6d04ae8cf264bbb557f3bbdba56eadef450d8fd6b
+   kariba_bf_typ_1p20V_25C.lib               36711  96375b18702290c2dd2a27e4a51bfef2201739db6ef4493b3f1713377430a1c3
+   kariba_bf_typ_1p20V_25C.spef          131242421  6bd6a66175ac9d8f52e79dffeb545276ed31cf2894f9b1960443dbb61eeb8269
+   netsim_bist.log                             660  188dccc2ab1e071ed4a1bed4e768b50feea0a7f0e4f6e3ae91becb2fb9d16035
+   netsim_scan.log                             886  1d7ca158fb6ff677ac8e98aad8b52bc5fa605607274769f2e5a34cf1f59f2e44
+   scan_flush.log                              567  2afb3bd07ec8f32d6ddd6d79130a7c75769d328cd074bbacb0e51d437eae50e0
+
+Against run G's manifest below, the netlists, the LEF, the three Liberty
+models, the three mode SDCs and the four drop reports are byte for byte the
+same. The GDS has the same size and another checksum, and each SPEF is two
+bytes longer; the SPEF's ``*DATE`` line names the weekday (Wednesday against
+Tuesday), and the GDS header holds its write time. The rest of those files
+was not compared, since run G's files were lost with its machine. The five
+simulation logs print run times.
+
+Read-back lines:
+
+.. code-block:: text
+
+   ok: sign-off in <clone>/build/signoff/kariba_bf and <clone>/build/signoff/kariba_bf_bist judged <clone>/build/kariba_bf/results/ihp-sg13g2/kariba_bf/base/6_final.odb
+   ok: constraints, benches and simulation scripts of HEAD (8a9861a)
+   ok: netlists without 14 physical-only masters
+   ok: no signal port net carries a wire
+   ok: abstract with 64 pins on 80 bond pads on TopMetal2
+   ok: func: 3 clocks, written to kariba_bf_func.sdc
+   ok: func: 33827 endpoints, 4178 of them without a check
+   ok: bist: 3 clocks, written to kariba_bf_bist.sdc
+   ok: bist: 33827 endpoints, 4176 of them without a check
+   ok: shift: 3 clocks, written to kariba_bf_shift.sdc
+   ok: shift: 24490 endpoints, 4169 of them without a check
+   ok: slow_1p08V_125C: func mode without the driving cells of clk_core clk_io spi_sck, clocks propagated
+   ok: slow_1p08V_125C: kariba_bf_slow_1p08V_125C.lib written
+   ok: typ_1p20V_25C: func mode without the driving cells of clk_core clk_io spi_sck, clocks propagated
+   ok: typ_1p20V_25C: kariba_bf_typ_1p20V_25C.lib written
+   ok: fast_1p32V_m40C: func mode without the driving cells of clk_core clk_io spi_sck, clocks propagated
+   ok: fast_1p32V_m40C: kariba_bf_fast_1p32V_m40C.lib written
+   ok: lef: BLOCK 3045.000 x 3045.000 um, the die's size
+   ok: lef: 64 pins of 64 ports, each on its 80 bond pads' top metal
+   ok: lef: obstructions on 7 routing layers, none over a pin
+   ok: kariba_bf.v: 60 ports, as in the database
+   ok: kariba_bf.v: 113383 instances, every signal pin on the database's net
+   ok: kariba_bf.pg.v: 64 ports, as in the database
+   ok: kariba_bf.pg.v: 113383 instances, every pin, supplies included, on the database's net
+   ok: slow_1p08V_125C: kariba_bf_slow_1p08V_125C, 60 pins for the netlist's 60 ports and no other, 1.08 V, 125.0 C, 22 clock-to-output tables
+   ok: typ_1p20V_25C: kariba_bf_typ_1p20V_25C, 60 pins for the netlist's 60 ports and no other, 1.20 V, 25.0 C, 22 clock-to-output tables
+   ok: fast_1p32V_m40C: kariba_bf_fast_1p32V_m40C, 60 pins for the netlist's 60 ports and no other, 1.32 V, -40.0 C, 22 clock-to-output tables
+   ok: every one of 22 clock-to-output delays is longest at slow and shortest at fast
+   ok: slow_1p08V_125C: every loaded net annotated, none partly; without parasitics only 1533 drivers with no load and 60 port nets
+   ok: typ_1p20V_25C: every loaded net annotated, none partly; without parasitics only 1533 drivers with no load and 60 port nets
+   ok: fast_1p32V_m40C: every loaded net annotated, none partly; without parasitics only 1533 drivers with no load and 60 port nets
+   ok: func: 3 clocks, written to sdc_func.again.sdc
+   ok: func: 33827 endpoints, 4178 of them without a check
+   ok: func: clocks, 33827 endpoint slacks and limit violators equal those of the mode's own files
+   ok: func: the standalone SDC is written again unchanged
+   ok: bist: 3 clocks, written to sdc_bist.again.sdc
+   ok: bist: 33827 endpoints, 4176 of them without a check
+   ok: bist: clocks, 33827 endpoint slacks and limit violators equal those of the mode's own files
+   ok: bist: the standalone SDC is written again unchanged
+   ok: shift: 3 clocks, written to sdc_shift.again.sdc
+   ok: shift: 24490 endpoints, 4169 of them without a check
+   ok: shift: clocks, 24490 endpoint slacks and limit violators equal those of the mode's own files
+   ok: shift: the standalone SDC is written again unchanged
+   ok: gds: top cell kariba_bf, 3045.000 x 3045.000 um, 24 seal ring shapes, fill on 9 layers (1106052 shapes)
+   ok: ir_bist_VDD.log: worst drop 8.00e-03 V, 0.67 %
+   ok: ir_bist_VSS.log: worst drop 6.65e-03 V, 0.55 %
+   ok: ir_workload_VDD.log: worst drop 8.19e-03 V, 0.68 %
+   ok: ir_workload_VSS.log: worst drop 6.82e-03 V, 0.57 %
+   ok: bist simulation of kariba_bf.v: BIST PASS
+   ok: scan simulation of kariba_bf.v: SCAN PASS
+
+The pass line of each macro port in ``bist_pad.log`` (the path below
+``kariba_bf_tb.dut.u_core`` shortened):
+
+.. code-block:: text
+
+   MACRO BIST u_pipeline/u_covariance_unit.u_cov.u_macro.u_bist_port_a writes 6416 reads 5905
+   MACRO BIST u_pipeline/u_estimate_store.u_est0.u_macro.u_bist_port_a writes 6416 reads 5905
+   MACRO BIST u_pipeline/u_estimate_store.u_est1.u_macro.u_bist_port_a writes 6416 reads 5905
+   MACRO BIST u_pipeline/u_estimate_store.u_est2.u_macro.u_bist_port_a writes 6416 reads 5905
+   MACRO BIST u_pipeline/u_estimate_store.u_est3.u_macro.u_bist_port_a writes 6416 reads 5905
+   MACRO BIST u_pipeline/u_estimate_store.u_est4.u_macro.u_bist_port_a writes 6416 reads 5905
+   MACRO BIST u_pipeline/u_estimate_store.u_est5.u_macro.u_bist_port_a writes 6416 reads 5905
+   MACRO BIST u_pipeline/u_inverse_unit.u_inv.u_macro.u_bist_port_a writes 6416 reads 5905
+   MACRO BIST u_rx_buffer0.u_rxb.u_macro.u_bist_port_a writes 3328 reads 0
+   MACRO BIST u_rx_buffer0.u_rxb.u_macro.u_bist_port_b writes 0 reads 3072
+   MACRO BIST u_rx_buffer1.u_rxb.u_macro.u_bist_port_a writes 3328 reads 0
+   MACRO BIST u_rx_buffer1.u_rxb.u_macro.u_bist_port_b writes 0 reads 3072
+   MACRO BIST u_rx_buffer2.u_rxb.u_macro.u_bist_port_a writes 3328 reads 0
+   MACRO BIST u_rx_buffer2.u_rxb.u_macro.u_bist_port_b writes 0 reads 3072
+   MACRO BIST u_rx_buffer3.u_rxb.u_macro.u_bist_port_a writes 3328 reads 0
+   MACRO BIST u_rx_buffer3.u_rxb.u_macro.u_bist_port_b writes 0 reads 3072
+
+and in ``bist_spi.log``:
+
+.. code-block:: text
+
+   MACRO BIST u_pipeline/u_covariance_unit.u_cov.u_macro.u_bist_port_a writes 2560 reads 2560
+   MACRO BIST u_pipeline/u_estimate_store.u_est0.u_macro.u_bist_port_a writes 2560 reads 2560
+   MACRO BIST u_pipeline/u_estimate_store.u_est1.u_macro.u_bist_port_a writes 2560 reads 2560
+   MACRO BIST u_pipeline/u_estimate_store.u_est2.u_macro.u_bist_port_a writes 2560 reads 2560
+   MACRO BIST u_pipeline/u_estimate_store.u_est3.u_macro.u_bist_port_a writes 2560 reads 2560
+   MACRO BIST u_pipeline/u_estimate_store.u_est4.u_macro.u_bist_port_a writes 2560 reads 2560
+   MACRO BIST u_pipeline/u_estimate_store.u_est5.u_macro.u_bist_port_a writes 2560 reads 2560
+   MACRO BIST u_pipeline/u_inverse_unit.u_inv.u_macro.u_bist_port_a writes 2560 reads 2560
+   MACRO BIST u_rx_buffer0.u_rxb.u_macro.u_bist_port_a writes 1280 reads 0
+   MACRO BIST u_rx_buffer0.u_rxb.u_macro.u_bist_port_b writes 0 reads 1280
+   MACRO BIST u_rx_buffer1.u_rxb.u_macro.u_bist_port_a writes 1280 reads 0
+   MACRO BIST u_rx_buffer1.u_rxb.u_macro.u_bist_port_b writes 0 reads 1280
+   MACRO BIST u_rx_buffer2.u_rxb.u_macro.u_bist_port_a writes 1280 reads 0
+   MACRO BIST u_rx_buffer2.u_rxb.u_macro.u_bist_port_b writes 0 reads 1280
+   MACRO BIST u_rx_buffer3.u_rxb.u_macro.u_bist_port_a writes 1280 reads 0
+   MACRO BIST u_rx_buffer3.u_rxb.u_macro.u_bist_port_b writes 0 reads 1280
+
+The SPI start runs one March C- on each port: 2,560 writes and reads on a
+512-word macro and 1,280 on a 256-word one, the least that
+``scripts/netsim_bist.sh`` accepts. The pad run completes BIST more than
+once (before and after ``rst_n``, in its lines below), so its counts are
+higher.
+
+BIST on the final netlist, from the pad and from SPI, with the cycle counts
+of each start:
+
+.. code-block:: text
+
+   bist_pad done on scan_out[0]: 5171 core cycles
+   bist_pad irq from bist_done: 5173 core cycles
+   bist_pad after rst_n, done on scan_out[0]: 5173 core cycles
+   bist_pad: BENCH PASS, 12 macros tested, 21 s, log <work>/netsim/bist/logs/bist_pad.log
+   bist_spi irq from bist_done: 5173 core cycles
+   bist_spi: BENCH PASS, 12 macros tested, 27 s, log <work>/netsim/bist/logs/bist_spi.log
+
+The scan flush found the four chains at 2,332, 2,332, 2,331 and 2,331 flops
+and passed (0 of 72 pattern bits wrong on each chain).
+
 Views of run G (the release database)
 -------------------------------------
 
@@ -112,9 +276,10 @@ Read-back lines:
    ok: scan simulation of kariba_bf.v: SCAN PASS
 
 BIST on the final netlist, from the pad and from SPI: every macro port's
-``MACRO BIST`` line in both logs (16 lines each: eight single-port macros with
-6,416 writes and 5,905 reads, and both ports of the four receive buffers with
-3,328 writes or 3,072 reads), and
+``MACRO BIST`` line in both logs (16 lines each; in the pad run's log eight
+single-port macros with 6,416 writes and 5,905 reads, and both ports of the
+four receive buffers with 3,328 writes or 3,072 reads; the SPI run's counts
+were not copied here), and
 
 .. code-block:: text
 
