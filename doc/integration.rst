@@ -226,7 +226,7 @@ reaches through a multiplexer that ``test_mode`` selects. A lockup latch
 to another. The flow makes the chains equal to within one flop and writes
 their lengths to ``scan_chains.rpt`` in the reports folder.
 
-.. list-table:: Chains of run C
+.. list-table:: Chains of run I
    :header-rows: 1
 
    * - chain
@@ -237,22 +237,22 @@ their lengths to ``scan_chains.rpt`` in the reports folder.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 2,280
+     - 2,332
      - 0
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 2,280
+     - 2,332
      - 0
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 2,279
+     - 2,331
      - 0
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 2,279
+     - 2,331
      - 2
 
 During shift the tester sets the pins as below.
@@ -295,10 +295,9 @@ The flush bench (``bash scripts/netsim_scan.sh NETLIST REPORT``) checks the
 chains on a netlist against the report. It counts the lockup latches, shifts a
 72-bit pattern with a marker of its own through each chain, and ends with
 ``SCAN PASS``. The bench runs without delays, so it shows the chains' order
-and length but not the tester timing, which only sign-off's shift mode checks.
-Run C's sign-off timed the shift mode with the earlier 0 ns minimum input
-delay, before the constraints took the tester's 10 ns point. No capture
-patterns are part of the hand-off.
+and length but not the tester timing. Sign-off's shift mode times the chains
+with the tester timing above at every corner. No capture patterns are part of
+the hand-off.
 
 
 Memory BIST
@@ -363,7 +362,7 @@ Process monitor keep-out
 ------------------------
 
 A 200 x 200 um area at the northeast corner of the core is kept free for the
-product line's process monitor. In run C's final database its routing
+product line's process monitor. In run I's final database its routing
 obstructions span from (2,492.32, 2,491.36) um to (2,692.32, 2,691.36) um,
 measured from the die's lower-left corner, up to the core's north and east
 edges. The placement blockage reaches 7.56 um further west and south, so that
@@ -371,7 +370,7 @@ no cell sits on the row whose Metal1 rail the obstruction cuts.
 
 The area holds no standard cells, no rows and no Metal1 to Metal4 routing of
 ours, and the metal fill leaves it empty on every layer. Signal routing may
-cross it on Metal5 (two nets in run C), and the grid's TopMetal1 and TopMetal2
+cross it on Metal5, and the grid's TopMetal1 and TopMetal2
 straps cross it with vias only between those two layers. The monitor must
 therefore use Metal4 and below for its own wiring, or be checked against the
 wires above it. The chip team places the monitor and runs DRC and LVS again on
@@ -388,12 +387,15 @@ The project's own netlist checks (pipeline unit bench, floorplan check, scan
 flush, four-state reset checks and BIST on the final netlist) run beside it,
 and the power and drop check under the BIST window runs last. The step ends
 with a line ``N passed, N failed``, and the verdict of each sign-off is its
-``SIGNOFF`` line. The release run of this design is recorded in "Run C:
-release run with pin strips".
+``SIGNOFF`` line. The last such run is recorded in "Run I: the closing run".
+On 15 cores the flow took 87 to 173 minutes and sign-off 47 to 90 minutes in
+runs G to I, the longer times on a slower machine or beside other jobs, and
+sign-off needs up to 25 GB of memory.
 
-The kit's extra DRC rules are left out of this run, because one of their decks
-took over four hours on run C's GDS. They run once on the closing GDS, with
-their own output folder.
+The kit's extra DRC rules are left out of this run, because they take over
+four hours on this die. They run on the closing GDS with their own output
+folder (``signoff run signoff/kariba_bf_extra.toml --only drc --out
+FOLDER``).
 
 After a rebuild we regenerate the pad table (section Pad positions). Because
 the outline and ring are locked, ``doc/pad_ring.rst`` should not change, and a
@@ -410,8 +412,7 @@ scan flush simulations on the hand-off netlist, and writes ``manifest.txt``
 (size and sha256 of each file) only when every check passes. It needs a
 finished ``make signoff``, and its last line is ``VIEWS PASSED`` or ``VIEWS
 FAILED``. Besides the flow's tools it needs OpenSTA, Verilator, Yosys and the
-KLayout Python module. The views of run C are recorded in "Hand-off views of
-run C".
+KLayout Python module. The views of run I are recorded in "Hand-off views".
 
 .. list-table::
    :header-rows: 1
@@ -568,21 +569,33 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-The design is not signed off. Run C's sign-off ended with the verdict SIGNOFF
-FAIL. Routing and DRC failed there only because they passed while the pending
-list still held them, and both rows have since gone. Slack, electrical,
-clocks and antenna are open, and so are the short-frame suppression and the
-balance of the macros' clocks. The pending list of the sign-off configuration
-(``signoff/pending``) and the Status section of the README are kept current,
-with the figures and causes of every open item, so they are not repeated here.
+The chip is signed off. Run G, ``make signoff`` on a clean clone of the
+release commit, ended with ``SIGNOFF PASS kariba_bf``, and the release run
+on its database (``signoff run signoff/kariba_bf.toml --release``) passed
+with nothing open. The README gives the targets against run G's figures.
+Runs H and I, ``make signoff`` on clean clones of two later commits whose
+build files differ from the release's only in a comment, ended with the same
+verdict and the same figures; the views of run I are the hand-off views. The
+release run was not repeated on runs H and I.
 
-Every other check of run C's sign-off passed, among them LVS, equivalence,
-the gate-level bench, crossings, structure, coverage, mutants, the grid, power
-and the static drop. The scan flush and BIST on the final netlist passed
-beside it.
+Every check of that sign-off passed: timing in the ``func``, ``bist`` and
+``shift`` modes at three corners, slew, capacitance and clock slew, antennas,
+the grid and the static drop, LVS, the main DRC decks, equivalence, the
+gate-level bench, crossings, structure, coverage and mutants among them. The
+scan flush, the four-state reset checks, BIST on the final netlist and the
+static drop under the BIST window passed beside it.
 
-These were not checked for the hand-off:
+These were not checked for the hand-off, or were checked with the result
+given:
 
+* The kit's extra DRC rules were not run on the GDS of runs G, H or I: they
+  take over four hours on this die. They last ran on run C's GDS, with the
+  same outline, ring and grid, and gave no marker.
+* The kit's antenna deck with diodes counted only where they protect
+  (``scripts/antenna_strict.sh``) flags four gate inputs on run I's GDS, at a
+  cumulative ratio of 200.16 against 200, most likely on one net. Sign-off's
+  antenna check passes on the same layout. No repair was made
+  (``runs/antenna_strict.rst``).
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.
@@ -590,10 +603,10 @@ These were not checked for the hand-off:
   sign-off's timing. They read the kit's standard-cell Liberty under
   ``$PDK_ROOT``, while sign-off times with the flow platform's copy, whose
   tables hold other values.
-* The shift mode's tester timing at the 10 ns input point was not part of run
-  C's sign-off.
-* The macros' clocks have not been shown balanced against their capture
-  registers.
+* Detailed routing did not repeat once between two runs from the same
+  global route at the same thread count (runs F and G), though runs G, H and
+  I repeated one another exactly. A rebuild may give a layout that differs
+  in its detailed wiring, so each rebuild must be signed off again.
 * DRC and LVS with the process monitor merged are for the chip team.
 
 
@@ -601,7 +614,7 @@ Pad positions
 -------------
 
 The table is generated from the final database by ``scripts/pad_table.tcl``
-and was last generated from run C's final database. Coordinates are the bond
+and was last generated from run I's final database. Coordinates are the bond
 pads' centres in um from the die's lower-left corner. The script fails if a
 pad has no bond pad touching it, or if the ring does not hold 80 pads. To
 regenerate it after ``make final``, from the repository root:

@@ -21,6 +21,7 @@ GDS         gates over  markers  worst ratio (limit 200)
 ==========  ==========  =======  =============================================
 run C       126         552      585.1 (Metal1 to Metal4), 540.1 on Metal4
 run D       2           8        200.7 (Metal1 to Metal4), 196.0 on Metal4
+run I       4           16       200.16 (Metal1 to Metal4), 192.2 on Metal3
 ==========  ==========  =======  =============================================
 
 Run C had no antenna repair after detailed routing, and sign-off counted 53
@@ -32,5 +33,16 @@ x = 1,436.3 um and y = 1,508.8 and 1,510.7 um, at a cumulative ratio of 200.7,
 the check is cumulative. The run on run C's GDS is the script's failing
 input; the run on run D's GDS is the record of the closing layout so far.
 
-Not done: the same deck on the current commit's layout, and a look at the one
-net on run D beyond its ratios.
+Run I's GDS (the closing layout, ``runs/run_i.rst``), on one thread at
+the lowest priority beside sign-off, took 2 h 35 min (00:06 to 02:41) and
+ended ``FAIL: 16 antenna markers``: four gate inputs at x = 2,242.1 to
+2,243.1 um and y = 1,542.9 to 1,549.0 um, each at a cumulative ratio of
+200.13 or 200.16 from Metal1 to Metal4 (0.08% over 200), with equal Metal2,
+Metal3 and Metal4 ratios (3.03, 192.20 and 4.21), so most likely gates of
+one net; Metal3 gives almost all of it. Each marker repeats on Metal5,
+TopMetal1 and TopMetal2 because the check is cumulative. Sign-off's
+``antenna`` check counts no net over the ratio on the same layout.
+
+Not done: naming the net of run I's four gates from the database and giving
+it a diode or a layer change; the look at the one net on run D beyond its
+ratios.

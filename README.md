@@ -13,7 +13,12 @@ on a clean clone of commit 36f85e5 (run G, `runs/run_g.rst`), and again from
 `signoff run signoff/kariba_bf.toml --release` on that run's database
 (`SIGNOFF PASS kariba_bf: 29 passed`). Every figure below comes from run G
 unless the row names another run. The files that build the chip are those of
-commit 36f85e5; later commits change only records and this README.
+commit 36f85e5. After the release, commit 632094b changed one comment in the
+ECO script, and later commits change only records and this README. `make
+signoff` on clean clones of 632094b (run H, `runs/run_h.rst`) and of 8a9861a
+(run I, `runs/run_i.rst`, on a new machine) gave `SIGNOFF PASS kariba_bf`
+again, with every sign-off figure below equal to run G's, and `make views`
+passed on run I's database (`runs/views.rst`).
 
 ![Routed layout of run G](runs/run_g_routed.png)
 
@@ -36,7 +41,7 @@ modes at three corners, and the project's checks. Slow corner is 1.08 V,
 | antennas | none | none; `antenna` passes | run G sign-off | met |
 | slew, capacitance | Liberty's and the SDC's limits | 0 pins over at every corner | run G sign-off | met |
 | clock slew | 150 ps at the typical corner | worst 97.6 ps, 0 of 9,328 clock pins over | run G sign-off | met |
-| macro clock balance | macro at most 1.5 ns before its capture registers (slow), never after | 1.06 to 1.47 ns before (slow), 0.41 to 0.70 ns (fast); not measured again on run G | run D, `runs/macro_clock.rst` | met on run D |
+| macro clock balance | macro at most 1.5 ns before its capture registers (slow), never after | 0.81 to 1.44 ns before (slow), 0.27 to 0.69 ns (fast) on run I; not measured on runs G and H | run I, `runs/macro_clock.rst` | met |
 | static IR drop | 19.2 mV (1.6%) at the workload's power; 24 mV at 1.25 times | workload 8.19 mV on VDD, 6.82 mV on VSS at 148.3 mW (10.24 mV at 1.25 times, scaled); BIST window 8.00 and 6.65 mV at 144.7 mW (`runs/power_grid.rst`) | run G sign-off | met |
 | carrier latency | at most 32 core cycles | 29 cycles | `tests/unit` | met |
 | throughput | 6,144 I/O cycles per symbol | 6,144 | run G sign-off | met |
@@ -63,7 +68,11 @@ applicable in a clone outside the project's folder. The release run on the
 same database gave `SIGNOFF PASS kariba_bf: 29 passed; not applicable: lock,
 frozen, rebuilt, levels, faults`. `signoff/pending` is empty. `make views`
 passed on run G's database (22 files, every view read back,
-`runs/views.rst`).
+`runs/views.rst`). Runs H and I, on later commits with the same build files
+but for one comment, gave the same verdict and figures; on run I the BIST
+window and the project checks passed again (8 passed, 0 failed), and so did
+`make views`, whose netlists, LEF, Liberty models and mode SDCs are byte for
+byte run G's. The release run was not repeated on runs H and I.
 
 Closed:
 - specification, interface, datapath, integration notes with a generated pad
@@ -76,23 +85,30 @@ Closed:
   antennas, the grid and IR drop, LVS and the main DRC decks (run G)
 - the routed ECO repairs setup and hold on sign-off's extraction and routes
   only the nets it changed (`runs/eco.rst`)
+- the macro clock balance, measured on run I at three corners
+  (`runs/macro_clock.rst`)
 
 Open:
-- the extra DRC rules were not run on run G's GDS (over four hours on this
-  die); they were last run on run C's GDS (same outline, ring and grid)
-- the kit's antenna deck with diodes counted only where they protect was not
-  run on run G's GDS before this release; on run D's GDS it flagged two gate
-  inputs on one net at a ratio of 200.7 against 200 (`runs/antenna_strict.rst`)
+- the extra DRC rules were not run on the GDS of runs G, H or I (over four
+  hours on this die); they were last run on run C's GDS (same outline, ring
+  and grid), with no marker
+- the kit's antenna deck with diodes counted only where they protect flags
+  four gate inputs on run I's GDS (most likely one net) at a cumulative ratio
+  of 200.16 against 200, with Metal3 giving 192.2 of it; sign-off's antenna
+  check passes there, and no repair was made (`runs/antenna_strict.rst`)
 - the routed ECO's router leaves 126 markers among wires it did not route
   (86 Metal1 spacing to a rail, 40 Metal2 spacing); the route stage's own
   report is empty and sign-off's routing check and DRC decks pass on the GDS
 - detailed routing did not repeat between run F and run G from the same
-  global route at the same thread count; the cause is not found
+  global route at the same thread count; the cause is not found. Runs G, H
+  and I gave the same figures on two machines, and run I's netlists equal
+  run G's byte for byte
 - the instance count is 2.7 times the requirement's estimate
-- three mutants survive with the reasons in `runs/mutants.rst`; none has its
-  better test yet
+- mutants 11, 19 and 24 survive the draw over all modules and 101 and 113
+  the control draw (`runs/mutants.rst`); scratch benches that hashed every
+  output pin found no stimulus that tells any of them from the design, so
+  none has a better test, and the record gives each one's reason
 - the bench's 76-symbol frame runs its idle stretch on a slow core clock
-- the macro clock balance was last measured on run D
 
 ## Building and testing
 
@@ -104,9 +120,9 @@ It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants`, t
 pipeline unit bench (`sh tests/unit/run_unit.sh`), the flow through global
 placement with its own checks (`make ci-flow`), and `signoff run --early` on the
 placed database (`make early`). It ends with a line `N passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 36f85e5, with an empty
-home, passed (4 passed, 0 failed) in about 23 min beside the release sign-off run
-and the views target; on a quiet machine it took 19 min 13 s (commit 5105139).
+A rehearsal of `.ci/run` on a clean clone of commit 8a9861a, with an empty
+home, passed (4 passed, 0 failed) in 42 min beside run I's flow; on a quiet
+machine it took 19 min 13 s (commit 5105139).
 
 Other targets:
 
