@@ -593,9 +593,11 @@ given:
   same outline, ring and grid, and gave no marker.
 * The kit's antenna deck with diodes counted only where they protect
   (``scripts/antenna_strict.sh``) flags four gate inputs on run I's GDS, at a
-  cumulative ratio of 200.16 against 200, most likely on one net. Sign-off's
-  antenna check passes on the same layout. No repair was made
-  (``runs/antenna_strict.rst``).
+  cumulative ratio of 200.16 against 200: the two loads of net
+  ``u_core.u_pipeline/net38504``, whose last 378 um run on Metal3 with no
+  diffusion joined below Metal5. OpenROAD gives the net 199.44, without the
+  pins' Metal1, so the route stage's repair left it. Sign-off's antenna check
+  passes on the same layout. No repair was made (``runs/antenna_strict.rst``).
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.

@@ -43,6 +43,36 @@ one net; Metal3 gives almost all of it. Each marker repeats on Metal5,
 TopMetal1 and TopMetal2 because the check is cumulative. Sign-off's
 ``antenna`` check counts no net over the ratio on the same layout.
 
-Not done: naming the net of run I's four gates from the database and giving
-it a diode or a layer change; the look at the one net on run D beyond its
-ratios.
+The net, named from run I's final database
+--------------------------------------------
+
+OpenROAD on run I's ``6_final.odb``, listing the signal pins of the cells
+whose outlines touch x = 2,238 to 2,247 um and y = 1,539 to 1,553 um, and
+then the net's pins and routes (``6_final.def``):
+
+* The four gates are the inputs ``A`` of ``u_core.u_pipeline/place38503``
+  (``sg13g2_buf_2``, at 2,241.1, 1,542.2 um) and ``place38504``
+  (``sg13g2_buf_1``, at 2,241.6, 1,546.0 um), both on net
+  ``u_core.u_pipeline/net38504``. Each buffer input has one n and one p gate.
+* The net's driver is ``place38505`` (``sg13g2_buf_4``) at x = 1,463.0 um,
+  a placement repair buffer in the tree that carries a BIST memory enable
+  (its next stage drives ``A_BIST_MEN`` of ``u_estimate_store.u_est0``).
+* The route leaves the driver on Metal2 and Metal3, crosses 396 um on Metal5,
+  drops through Metal4 at x = 1,864.8 um and runs 378.2 um on Metal3 to the
+  two loads. While Metal3 is etched, that segment joins the two gates and no
+  diffusion: the driver joins it only through Metal5.
+
+``check_antennas -net u_core.u_pipeline/net38504 -verbose`` on the same
+database gives the same Metal2, Metal3 and Metal4 ratios as the deck (3.03,
+192.20, 4.21) and a cumulative ratio of 199.44 at Metal4, 0.28% under 200,
+so the route stage's antenna repair, which repairs only what its check flags,
+left the net. OpenROAD does not count the Metal1 of the pins, which the deck
+adds (0.72), and that takes the deck's sum to 200.16. No margin is set in the
+repair after detailed routing (``flow/scripts/drt_antennas.tcl``); global
+routing repairs against a 30% margin (``flow/scripts/grt_report.tcl``), before
+a second slew repair and an incremental global route; which later step left
+the net at this ratio was not traced.
+
+Not done: a repair. A margin on the repair after detailed routing, or a
+diode at the loads, changes the layout and needs a new ``make signoff`` run;
+neither was run. The one net on run D was not looked at beyond its ratios.

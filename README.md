@@ -93,9 +93,12 @@ Open:
   hours on this die); they were last run on run C's GDS (same outline, ring
   and grid), with no marker
 - the kit's antenna deck with diodes counted only where they protect flags
-  four gate inputs on run I's GDS (most likely one net) at a cumulative ratio
-  of 200.16 against 200, with Metal3 giving 192.2 of it; sign-off's antenna
-  check passes there, and no repair was made (`runs/antenna_strict.rst`)
+  four gate inputs on run I's GDS, the two loads of one BIST-enable repair
+  buffer net (`u_core.u_pipeline/net38504`, 378 um of Metal3 into the gates),
+  at a cumulative ratio of 200.16 against 200; OpenROAD, which leaves out the
+  pins' Metal1, gives 199.44, so the route stage's repair left it. Sign-off's
+  antenna check passes there, and no repair was made
+  (`runs/antenna_strict.rst`)
 - the routed ECO's router leaves 126 markers among wires it did not route
   (86 Metal1 spacing to a rail, 40 Metal2 spacing); the route stage's own
   report is empty and sign-off's routing check and DRC decks pass on the GDS
