@@ -91,6 +91,15 @@ The interface note does not define functional results with ``test_mode``
 high, so a check of 24 there would have no reference. The scratch benches are
 not in the repository, and none of these reasons is a proof.
 
+Signoff's proof of each mutant runs under a CPU limit of 20 s
+(``mutants/proofs/N.log.cmd``). `signoff run signoff/kariba_bf.toml --only
+mutants -j 3 --out build/mut_p30` on a clean clone of main at b3bd69a (RTL of
+runs G to I), with ``patience = 30`` instead of 4 set in that clone only, took
+1,346 s beside two other jobs. The proofs kept their 20 s limit, so
+``patience`` does not lengthen them, and every verdict in ``mutants.csv`` was
+the same as in run I's sign-off, with the same five survivors. No setting was
+found that gives the proof more time, and the committed setting stays at 4.
+
 One weakness came out of these runs. The inverse unit drops a start that
 arrives while it is busy, so after a frame cut between carriers 33 and 42 the
 start-up PRS gets no inverse for subband 1. No effect was seen at the pins,
