@@ -123,9 +123,9 @@ It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants`, t
 pipeline unit bench (`sh tests/unit/run_unit.sh`), the flow through global
 placement with its own checks (`make ci-flow`), and `signoff run --early` on the
 placed database (`make early`). It ends with a line `N passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 8a9861a, with an empty
-home, passed (4 passed, 0 failed) in 42 min beside run I's flow; on a quiet
-machine it took 19 min 13 s (commit 5105139).
+A rehearsal of `.ci/run` on a clean clone of commit 063073f, with an empty
+home, passed (4 passed, 0 failed) in 50 min 36 s beside the extra DRC rules
+on run I's GDS; on a quiet machine it took 19 min 13 s (commit 5105139).
 
 Other targets:
 
