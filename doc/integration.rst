@@ -576,7 +576,9 @@ with nothing open. The README gives the targets against run G's figures.
 Runs H and I, ``make signoff`` on clean clones of two later commits whose
 build files differ from the release's only in a comment, ended with the same
 verdict and the same figures; the views of run I are the hand-off views. The
-release run was not repeated on runs H and I.
+release run was not started on run H; on run I three starts beside the extra
+DRC rules were stopped by the machine's out-of-memory handler before a
+verdict, with every check that had ended passing.
 
 Every check of that sign-off passed: timing in the ``func``, ``bist`` and
 ``shift`` modes at three corners, slew, capacitance and clock slew, antennas,

@@ -102,10 +102,17 @@ After sign-off
   (``runs/macro_clock.rst``).
 - The pad table generated from run I's final database
   (``scripts/pad_table.tcl``) equals ``doc/pad_ring.rst``.
-- Not run on run I: the release run (``signoff run --release``), since the
-  run's sign-off alone took 90 minutes on this machine and the release run
-  would not have ended in the session; and the extra DRC rules (over four
-  hours on this die).
+- The release run (``signoff run signoff/kariba_bf.toml --release --out
+  build/release_signoff_i``) was started three times on run I's database on
+  the next day, each time beside the extra DRC rules below, and the kernel's
+  out-of-memory handler stopped signoff's own process each time (17.8 to
+  19.4 GB resident, with the extra decks holding up to 19 GB of the
+  machine's 47 GB): at 04:19 with ``-j 6`` beside a mutants run, after the
+  grid and parasitics checks; at 05:04 with ``-j 4``, after the corners
+  check; at 07:16 with ``-j 8``, after the IR, gate-level simulation and
+  routing checks. Every check that ended before each stop passed, and no
+  start reached a verdict. The release run did not end on run I; it passed
+  on run G's database (``runs/run_g.rst``).
 
 .. image:: run_i_routed.png
    :width: 600

@@ -72,7 +72,10 @@ passed on run G's database (22 files, every view read back,
 but for one comment, gave the same verdict and figures; on run I the BIST
 window and the project checks passed again (8 passed, 0 failed), and so did
 `make views`, whose netlists, LEF, Liberty models and mode SDCs are byte for
-byte run G's. The release run was not repeated on runs H and I.
+byte run G's. The release run was not started on run H, and did not end on
+run I: three starts beside the extra DRC rules were stopped by the machine's
+out-of-memory handler, with every check that had ended passing
+(`runs/run_i.rst`).
 
 Closed:
 - specification, interface, datapath, integration notes with a generated pad
