@@ -590,9 +590,10 @@ static drop under the BIST window passed beside it.
 These were not checked for the hand-off, or were checked with the result
 given:
 
-* The kit's extra DRC rules were not run on the GDS of runs G, H or I: they
-  take over four hours on this die. They last ran on run C's GDS, with the
-  same outline, ring and grid, and gave no marker.
+* The kit's extra DRC rules were run on run I's GDS, not on runs G and H:
+  five of the six extra decks ended with no error, and deck extra 0 had not
+  ended after 5 h 20 min when the work was landed. On run C's GDS, with the
+  same outline, ring and grid, all six gave no marker.
 * The kit's antenna deck with diodes counted only where they protect
   (``scripts/antenna_strict.sh``) flags four gate inputs on run I's GDS, at a
   cumulative ratio of 200.16 against 200: the two loads of net

@@ -114,6 +114,37 @@ After sign-off
   start reached a verdict. The release run did not end on run I; it passed
   on run G's database (``runs/run_g.rst``).
 
+Extra DRC rules
+---------------
+
+``signoff run signoff/kariba_bf_extra.toml --only drc --out
+build/extra_drc_i -j 6`` on run I's GDS, started at 03:36 on the day after
+the run, beside the release run starts above and a CI rehearsal. Each deck's
+own log:
+
+==========  =============  ========================================
+deck        ended          result
+==========  =============  ========================================
+front       04:47 (986 s)  0 markers
+density     04:47          0 markers
+wells       04:49          0 markers
+back        05:09          980 ``Pad.fR`` markers, the kit's bond pads
+                           against its I/O cells, as on run C's
+                           GDS (sign-off notes them and counts none)
+extra 1     04:24          0 errors
+extra 2     04:30          0 errors
+extra 5     05:18          0 errors
+extra 3     05:47          0 errors
+extra 0     not ended      running at 09:12, after 5 h 20 min
+extra 4     08:50          0 errors (17,875 s)
+==========  =============  ========================================
+
+The check gave no verdict: deck extra 0 had not ended when the work was
+landed, and the stop ended it. Nine of the ten decks ended with no counted
+marker on run I's GDS; extra 0 stays open there. On run C's GDS every extra
+deck ended with no marker, the last after 4 h 4 min on the earlier, faster
+machine.
+
 .. image:: run_i_routed.png
    :width: 600
 

@@ -55,7 +55,7 @@ modes at three corners, and the project's checks. Slow corner is 1.08 V,
 | equivalence, structure, crossings | | pass on the final netlist | run G sign-off | met |
 | LVS | layout against the final netlist | passes | run G sign-off | met |
 | scan | four chains within 5%, flushed at 25 MHz | 2,332, 2,332, 2,331, 2,331 flops; flush passes on the final netlist | run G | met |
-| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; the extra rules were not run on run G's GDS (last run on run C's GDS, 0 markers, 4 h 4 min) | run G sign-off, run C | met, extra rules open |
+| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; extra rules on run I's GDS: five of the six extra decks 0 errors, extra 0 not ended after 5 h 20 min (`runs/run_i.rst`); all six 0 markers on run C's GDS | run G sign-off, runs I and C | met, one extra deck open |
 
 ## Status
 
@@ -92,9 +92,10 @@ Closed:
   (`runs/macro_clock.rst`)
 
 Open:
-- the extra DRC rules were not run on the GDS of runs G, H or I (over four
-  hours on this die); they were last run on run C's GDS (same outline, ring
-  and grid), with no marker
+- the extra DRC rules on the closing GDS: on run I's GDS five of the six
+  extra decks ended with 0 errors, and deck extra 0 had not ended after
+  5 h 20 min when the work was landed; on run C's GDS (same outline, ring
+  and grid) all six gave no marker (`runs/run_i.rst`)
 - the kit's antenna deck with diodes counted only where they protect flags
   four gate inputs on run I's GDS, the two loads of one BIST-enable repair
   buffer net (`u_core.u_pipeline/net38504`, 378 um of Metal3 into the gates),
