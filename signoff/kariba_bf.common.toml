@@ -1,15 +1,5 @@
 include = "signoff/kariba_bf.limits.toml"
-design = "design.json"
 patience = 4
-
-[vars]
-results = "build/kariba_bf/results/ihp-sg13g2/kariba_bf/base"
-stage = "6_final"
-
-[files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/$stage.odb"
-gds = "$results/6_final.gds"
 
 # CORNERS
 [[corner]]

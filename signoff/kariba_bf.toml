@@ -1,4 +1,4 @@
-include = "signoff/kariba_bf.common.toml"
+include = "signoff/kariba_bf.base.toml"
 
 # POWER
 # The power virus: back-to-back PRS bursts of full-scale random carriers on all four branches.

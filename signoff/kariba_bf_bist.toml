@@ -1,4 +1,4 @@
-include = "signoff/kariba_bf.common.toml"
+include = "signoff/kariba_bf.base.toml"
 
 # POWER
 # March C- on all twelve macros at once, started by the pad. The workload makes about 0.7 macro accesses a

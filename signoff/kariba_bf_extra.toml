@@ -1,4 +1,4 @@
-include = "signoff/kariba_bf.common.toml"
+include = "signoff/kariba_bf.base.toml"
 name = "kariba_bf_extra"
 
 # DRC WITH THE EXTRA RULES
