@@ -1,24 +1,26 @@
 #!/usr/bin/env bash
-# Runs the sign-off command and the project's own netlist checks on the final database.
-# The sign-off run takes most of the time (its DRC decks, LVS, mutants and equivalence), so the
-# project's checks run beside it, each on one thread, and the BIST-window power run follows it.
+# Runs the sign-off command and the project's own netlist checks on the final databases of release 1.0
+# and of release 1.1, the ECO on it.
+# The sign-off runs take most of the time (their DRC decks, LVS, mutants and equivalence), so the ECO is
+# built and the project's checks run beside them, each on one thread, and the BIST-window power runs
+# follow. With RECORD=1 both sign-off runs renew their rows of runs/signoff.csv; otherwise the record
+# check compares the run with the committed rows.
 set -u
 cd "$(dirname "$0")/.."
 
 results=build/kariba_bf/results/ihp-sg13g2/kariba_bf/base
 reports=build/kariba_bf/reports/ihp-sg13g2/kariba_bf/base
+rev_results=build/kariba_bf_rev1p1/results/ihp-sg13g2/kariba_bf/base
 cores=${NUM_CORES:-8}
 signoff_cores=${SIGNOFF_CORES:-$cores}
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
 passed=0
 failed=0
 mkdir -p build/signoff_steps
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  "$@" >"build/signoff_steps/$name.log" 2>&1
-  local status=$?
+finish() {
+  local name=$1 status=$2 start=$3
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS  $name  $((SECONDS - start)) s"
@@ -29,37 +31,58 @@ step() {
   fi
 }
 
-# SIGN-OFF, IN THE BACKGROUND
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" >"build/signoff_steps/$name.log" 2>&1
+  finish "$name" $? "$start"
+}
+
+netlist_checks() {
+  local tag=$1 results=$2 reports=$3
+  step "floorplan$tag" make --no-print-directory check-floorplan CHECK_DB=$PWD/$results/6_final.odb
+  step "scan_flush$tag" bash scripts/netsim_scan.sh "$results/6_final.v" "$reports/scan_chains.rpt"
+  step "xprop_final$tag" env NETSIM_BUILD=build/netsim/xprop_final$tag bash scripts/netsim_xprop.sh "$results/6_final.v"
+  step "bist_final$tag" env NETSIM_BUILD=build/netsim/bist$tag bash scripts/netsim_bist.sh "$results/6_final.v" bist_pad bist_spi
+}
+
+# SIGN-OFF OF RELEASE 1.0, IN THE BACKGROUND
 # SIGNOFF OPEN exits 0 with every miss on the pending list, so the verdict line is printed as well.
-# --record writes the run's main figures to runs/signoff.csv, which is committed with the release.
-start=$SECONDS
-signoff run signoff/kariba_bf.toml -j "$signoff_cores" --record >build/signoff_steps/signoff.log 2>&1 &
-signoff_pid=$!
+release_start=$SECONDS
+signoff run signoff/kariba_bf.toml -j "$signoff_cores" "${record[@]}" >build/signoff_steps/signoff.log 2>&1 &
+release_pid=$!
 
-# PROJECT CHECKS
+# PROJECT CHECKS OF RELEASE 1.0
 step unit_pipeline sh tests/unit/run_unit.sh
-step floorplan make --no-print-directory check-floorplan CHECK_DB=$PWD/$results/6_final.odb
-step scan_flush bash scripts/netsim_scan.sh "$results/6_final.v" "$reports/scan_chains.rpt"
 step xprop_synth env NETSIM_BUILD=build/netsim/xprop_synth bash scripts/netsim_xprop.sh "$results/1_2_yosys.v"
-step xprop_final env NETSIM_BUILD=build/netsim/xprop_final bash scripts/netsim_xprop.sh "$results/6_final.v"
-step bist_final bash scripts/netsim_bist.sh "$results/6_final.v" bist_pad bist_spi
+netlist_checks "" "$results" "$reports"
 
-# SIGN-OFF RESULT
-wait "$signoff_pid"
-status=$?
-if [ "$status" -eq 0 ]; then
-  passed=$((passed + 1))
-  echo "PASS  signoff  $((SECONDS - start)) s"
-else
-  failed=$((failed + 1))
-  echo "FAIL  signoff  $((SECONDS - start)) s"
-  tail -n 20 build/signoff_steps/signoff.log
-fi
+# RELEASE 1.1
+# The ECO's scan chains are release 1.0's, so its flush reads release 1.0's chain report.
+step rev1p1_build make --no-print-directory rev1p1
+netlist_checks _rev1p1 "$rev_results" "$reports"
+
+# SIGN-OFF OF RELEASE 1.1, IN THE BACKGROUND
+# It starts once release 1.0's run has ended, so that the two runs' memory never adds up.
+wait "$release_pid"
+finish signoff $? "$release_start"
 grep -h "^SIGNOFF" build/signoff_steps/signoff.log || true
+rev_start=$SECONDS
+signoff run signoff/kariba_bf_rev1p1.toml -j "$signoff_cores" "${record[@]}" >build/signoff_steps/signoff_rev1p1.log 2>&1 &
+rev_pid=$!
 
+# BIST WINDOW
 # The same grid under the parallel BIST of all twelve macros (review finding R2): power and drop only.
 step signoff_bist signoff run signoff/kariba_bf_bist.toml --only power,ir -j "$cores" --out build/signoff/kariba_bf_bist
 grep -h "^SIGNOFF" build/signoff_steps/signoff_bist.log || true
+
+wait "$rev_pid"
+finish signoff_rev1p1 $? "$rev_start"
+grep -h "^SIGNOFF" build/signoff_steps/signoff_rev1p1.log || true
+step signoff_bist_rev1p1 signoff run signoff/kariba_bf_rev1p1_bist.toml --only power,ir -j "$cores" \
+  --out build/signoff/kariba_bf_rev1p1_bist
+grep -h "^SIGNOFF" build/signoff_steps/signoff_bist_rev1p1.log || true
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
