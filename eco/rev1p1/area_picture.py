@@ -36,10 +36,22 @@ properties = lay.LayerPropertiesNode()
 properties.source = "1000/0"
 properties.frame_color = 0xff0000
 properties.fill_color = 0xff0000
-properties.dither_pattern = 1
+properties.dither_pattern = 0
 properties.width = 2
 view.insert_layer(view.end_layers(), properties)
+
+# Metal1, Metal2 and the cell outlines only, so that the new cells stand out.
+shown = {(8, 0), (10, 0), (189, 0), (1000, 0)}
+layer_iterator = view.begin_layers()
+while not layer_iterator.at_end():
+    node = layer_iterator.current()
+    if (node.source_layer, node.source_datatype) not in shown:
+        node.visible = False
+    elif (node.source_layer, node.source_datatype) != (1000, 0):
+        node.transparent = True
+        node.dither_pattern = 5
+    layer_iterator.next()
 view.max_hier()
 view.zoom_box(area)
-view.save_image(png_path, 1600, int(1600 * area.height() / area.width()))
+view.save_image(png_path, 1000, int(1000 * area.height() / area.width()))
 print(f"area_picture: {png_path}, {len(boxes)} cells in {area}")

@@ -1,5 +1,5 @@
 # Release 1.1 on the routed database of release 1.0: the REVISION register at SPI address 0x08 and a
-# diode on each net that is within 1% of the cumulative antenna ratio. Existing cells keep their
+# diode on each net that is within 0.5% of the cumulative antenna ratio. Existing cells keep their
 # places. New cells go into sites that only filler cells take, the fillers that they displace are
 # removed, and the gaps that are left are filled again. Only the nets that the change touches are
 # routed again.
@@ -48,14 +48,17 @@ utl::info FLW 963 "Registers found: 16 of shift_out, 6 of edge_count, 8 of heade
 
 # ANTENNA NETS
 # OpenROAD leaves out the pins' Metal1 in the cumulative ratio, and the kit's deck counts it: release
-# 1.0 had one net at 199.44 in OpenROAD and 200.16 in the deck. Nets within 1% of the limit are found
-# with the limit lowered by 1% in memory, and each flagged gate gets a diode beside it.
+# 1.0 had one net at 199.44 in OpenROAD and 200.16 in the deck, 0.36% more. Nets within 0.5% of the
+# limit are found with the limit lowered by 0.5% in memory, and each flagged gate gets a diode beside
+# it. A margin of 1% also took three nets that the deck passes, and routing one of them again
+# (_122451_, driven by an inv_1) doubled its wire and put its driver over its capacitance limit
+# (runs/eco_rev1p1.rst).
 set antenna_layers {Metal2 Metal3 Metal4 Metal5}
 set limits [dict create]
 foreach name $antenna_layers {
   set rule [[[$db getTech] findLayer $name] getDefaultAntennaRule]
   dict set limits $name [$rule getCAR]
-  $rule setCAR [expr {0.99 * [$rule getCAR]}]
+  $rule setCAR [expr {0.995 * [$rule getCAR]}]
 }
 set antenna_report $::env(REPORTS_DIR)/6_eco_antenna_margin.rpt
 check_antennas -report_file $antenna_report
@@ -87,11 +90,11 @@ set antenna_nets [llength [regexp -all -inline -line {^Net:} $text]]
 if {$antenna_nets > 0 && [llength $antenna_pins] == 0} {
   utl::error FLW 966 "$antenna_report names $antenna_nets nets and no pin."
 }
-utl::info FLW 967 "$antenna_nets nets within 1% of the antenna limit, [llength $antenna_pins] gate pins."
+utl::info FLW 967 "$antenna_nets nets within 0.5% of the antenna limit, [llength $antenna_pins] gate pins."
 # The goals of the sign-off configuration allow ten diodes. More would mean a routing that differs
 # from release 1.0's in more than detail.
 if {[llength $antenna_pins] > 10} {
-  utl::error FLW 959 "[llength $antenna_pins] gate pins within 1% of the antenna limit, more than 10."
+  utl::error FLW 959 "[llength $antenna_pins] gate pins within 0.5% of the antenna limit, more than 10."
 }
 
 # FREE SITES
@@ -510,7 +513,8 @@ proc route_round {names round} {
   # Read back from the database, the pin ends of a clock net with a non-default rule lose their taper,
   # and the router holds them to the rule's double spacing, which they never had. On run I's routed
   # database that gave 126 markers at gaps the kit's deck passes (runs/eco_rev1p1.rst). The rule of
-  # every net that keeps its wires is lifted while the router works and set again after.
+  # every net that keeps its wires is lifted while the router works and set again after. The router
+  # writes those nets back with the same shapes, without the rule on their paths.
   set routing [dict create]
   foreach name $names {
     dict set routing $name 1
@@ -528,6 +532,9 @@ proc route_round {names round} {
     $net setNonDefaultRule $rule
   }
   utl::info FLW 977 "Round $round: the rule of [expr {[llength $lifted] / 2}] fixed nets was lifted while routing."
+  foreach {net rule} $lifted {
+    dict set ::lifted_nets [$net getName] 1
+  }
   set text [read [set file [open $report_file r]]]
   close $file
   set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
@@ -538,6 +545,7 @@ proc route_round {names round} {
 }
 
 set routed $touched
+set lifted_nets [dict create]
 set names [dict keys $touched]
 for {set round 1} {$round <= 4} {incr round} {
   set own 0
@@ -575,9 +583,10 @@ if {$own > 0} {
   utl::error FLW 974 "The ECO's routing left $own markers on the nets that it routed."
 }
 set neighbours [expr {[dict size $routed] - [dict size $touched]}]
-utl::info FLW 975 "[dict size $routed] nets routed again: [dict size $touched] touched by the change and $neighbours beside them."
-if {$neighbours > 60} {
-  utl::error FLW 976 "$neighbours nets beside the change were routed again, more than 60."
+utl::info FLW 975 "[dict size $routed] nets routed again: [dict size $touched] touched by the change and $neighbours beside them;\
+  [dict size $lifted_nets] nets with a lifted rule written back."
+if {$neighbours > 20} {
+  utl::error FLW 976 "$neighbours nets beside the change were routed again, more than 20."
 }
 
 foreach name [dict keys $routed] {

@@ -1,5 +1,6 @@
 # Slack of a database with its wires extracted, for the ECO's before and after figures. The slack of
-# the ECO may not be worse than the release's where either misses, and its new paths must meet.
+# the ECO may not be worse than the release's where either misses, its new paths must meet, and it
+# may not have more pins over their capacitance or slew limit than the release.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_TIMING_DB) 6_0_release.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -23,6 +24,8 @@ foreach pin $endpoints {
   set revision_setup [expr {min($revision_setup, [get_property $pin slack_max])}]
   set revision_hold [expr {min($revision_hold, [get_property $pin slack_min])}]
 }
+dict set figures capacitance_pins [sta::max_capacitance_violation_count]
+dict set figures slew_pins [sta::max_slew_violation_count]
 dict set figures revision_setup $revision_setup
 dict set figures revision_hold $revision_hold
 report_checks -path_delay max -to $endpoints -format full_clock_expanded -digits 3
@@ -32,7 +35,7 @@ dict for {name value} $figures {
   puts $file [format "%s %.3f" $name $value]
 }
 close $file
-utl::info FLW 981 "$tag: [join [lmap {name value} $figures {format "%s %.3f" $name $value}] {, }] ns."
+utl::info FLW 981 "$tag (slack in ns): [join [lmap {name value} $figures {format "%s %.3f" $name $value}] {, }]."
 
 # CHECK
 if {$tag eq "eco"} {
@@ -50,12 +53,17 @@ if {$tag eq "eco"} {
       lappend broken "$name $before to $after"
     }
   }
+  foreach name {capacitance_pins slew_pins} {
+    if {[dict get $figures $name] > [dict get $release $name]} {
+      lappend broken "$name [dict get $release $name] to [dict get $figures $name]"
+    }
+  }
   foreach name {revision_setup revision_hold} {
     if {[dict get $figures $name] < 0} {
       lappend broken "$name [dict get $figures $name]"
     }
   }
   if {[llength $broken]} {
-    utl::error FLW 982 "The ECO breaks timing: [join $broken {, }] ns."
+    utl::error FLW 982 "The ECO breaks timing: [join $broken {, }]."
   }
 }
