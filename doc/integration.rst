@@ -377,17 +377,58 @@ wires above it. The chip team places the monitor and runs DRC and LVS again on
 the merged GDS.
 
 
+Releases
+--------
+
+Release 1.1 differs from release 1.0 in metal and in a few cells placed on
+sites that filler cells held before. Every other cell of release 1.0 keeps its
+place, the ports, pads, outline and clock trees are unchanged, and so is every
+timing figure of the interface. Software tells the releases apart by reading
+address 0x08 once after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - REVISION (0x08)
+     - change
+   * - 1.0
+     - 0x0000 (unmapped)
+     -
+   * - 1.1
+     - 0x0101
+     - REVISION register, diodes at the gates of the net nearest the antenna limit
+
+Each REVISION bit is loaded from its own tie cell, and a tie-high and a
+tie-low cell stand side by side at every bit. A later release changes a bit by
+moving the mux input of that bit from one tie cell to the other, which is a
+change in metal and vias only (``runs/eco_rev1p1.rst``).
+
+
 Rebuilding the chip
 -------------------
 
 The tools are those listed in the README. From a clean checkout, ``make
-signoff`` runs the flow from synthesis to the GDS with seal ring and fill, and
-then sign-off in the ``func``, ``bist`` and ``shift`` modes at three corners.
-The project's own netlist checks (pipeline unit bench, floorplan check, scan
-flush, four-state reset checks and BIST on the final netlist) run beside it,
-and the power and drop check under the BIST window runs last. The step ends
+signoff`` builds both releases and signs off each. It runs the flow from
+synthesis to release 1.0's GDS with seal ring and fill, starts sign-off of
+release 1.0 in the ``func``, ``bist`` and ``shift`` modes at three corners,
+and meanwhile builds release 1.1: the patched sources (``eco/rev1p1``), their
+synthesis for the equivalence check, the ECO on release 1.0's final database,
+the final report and its GDS. Release 1.1 is signed off once release 1.0's
+run has ended. The project's own netlist checks (pipeline unit bench,
+floorplan check, scan flush, four-state reset checks and BIST on the final
+netlist) run on both final netlists beside the sign-off runs, and the power
+and drop check under the BIST window runs for both at the end. The step ends
 with a line ``N passed, N failed``, and the verdict of each sign-off is its
-``SIGNOFF`` line. The last such run is recorded in "Run I: the closing run".
+``SIGNOFF`` line. Each sign-off run compares its main figures with its rows
+of ``runs/signoff.csv``, the committed record; ``make record`` runs the same
+steps and renews the record instead.
+
+The detailed router's result varies from run to run, on one machine too
+(``runs/run_j.rst``), so a rebuild gives the same cells and places up to
+global routing and a layout that differs in its wiring after it. Each rebuild
+is therefore signed off again and held to the record's tolerance.
+
 On 15 cores the flow took 87 to 173 minutes and sign-off 47 to 90 minutes in
 runs G to I, the longer times on a slower machine or beside other jobs, and
 sign-off needs up to 25 GB of memory.
@@ -395,7 +436,7 @@ sign-off needs up to 25 GB of memory.
 The kit's extra DRC rules are left out of this run, because they take over
 four hours on this die. They run on the closing GDS with their own output
 folder (``signoff run signoff/kariba_bf_extra.toml --only drc --out
-FOLDER``).
+FOLDER``, and ``signoff/kariba_bf_rev1p1_extra.toml`` for release 1.1).
 
 After a rebuild we regenerate the pad table (section Pad positions). Because
 the outline and ring are locked, ``doc/pad_ring.rst`` should not change, and a
@@ -413,6 +454,8 @@ scan flush simulations on the hand-off netlist, and writes ``manifest.txt``
 finished ``make signoff``, and its last line is ``VIEWS PASSED`` or ``VIEWS
 FAILED``. Besides the flow's tools it needs OpenSTA, Verilator, Yosys and the
 KLayout Python module. The views of run I are recorded in "Hand-off views".
+``make views-rev1p1`` writes release 1.1's views the same way into
+``build/views_rev1p1``, from the ECO's database and its sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +612,12 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-The chip is signed off. Run G, ``make signoff`` on a clean clone of the
+Release 1.1 is not signed off. Its ECO has been run on run I's database in
+two trials, and ``make signoff`` of a clean checkout, which builds and signs
+off both releases, has not been run (``runs/eco_rev1p1.rst``). The rest of
+this section is about release 1.0.
+
+Release 1.0 is signed off. Run G, ``make signoff`` on a clean clone of the
 release commit, ended with ``SIGNOFF PASS kariba_bf``, and the release run
 on its database (``signoff run signoff/kariba_bf.toml --release``) passed
 with nothing open. The README gives the targets against run G's figures.
@@ -600,7 +648,9 @@ given:
   ``u_core.u_pipeline/net38504``, whose last 378 um run on Metal3 with no
   diffusion joined below Metal5. OpenROAD gives the net 199.44, without the
   pins' Metal1, so the route stage's repair left it. Sign-off's antenna check
-  passes on the same layout. No repair was made (``runs/antenna_strict.rst``).
+  passes on the same layout. Release 1.0 keeps it; release 1.1 puts a diode
+  beside each of the two gates (``runs/antenna_strict.rst``,
+  ``runs/eco_rev1p1.rst``).
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.

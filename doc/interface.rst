@@ -470,7 +470,7 @@ The SPI logic has no clock of its own while the host is idle, so it is reset
 directly by ``rst_n``. A frame started less than 1 us after ``rst_n`` rises is
 not defined.
 
-Registers hold 16 bits. Unmapped addresses (0x08 to 0x7F) read 0. Writes to
+Registers hold 16 bits. Unmapped addresses (0x09 to 0x7F) read 0. Writes to
 them and to read-only registers are ignored. Reserved bits read 0 and ignore
 writes.
 
@@ -526,6 +526,11 @@ Registers
      - R
      - 0x0000
      - core
+   * - 0x08
+     - REVISION
+     - R
+     - 0x0101
+     - SPI
 
 SPI-domain registers are reset only by ``rst_n``. Core-domain registers are
 reset only by ``rst_n`` as well, so soft resets and BIST keep the status. A read
@@ -684,6 +689,27 @@ SYMBOL (0x07)
      -
 
 SYMBOL is a live view. Bits 11:0 read 0 while ``running`` is 0.
+
+REVISION (0x08)
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``minor``
+     - minor release number (1 in release 1.1)
+   * - 15:8
+     - ``major``
+     - major release number (1 in release 1.1)
+
+REVISION is a constant, readable in the first frame after ``rst_n`` is
+released. Release 1.1 reads 0x0101. Release 1.0 has no REVISION register and
+reads 0 at 0x08, as at any unmapped address.
 
 
 Status and interrupt
