@@ -49,6 +49,7 @@ within sign-off's tolerance, not to equal figures.
 Not done
 --------
 
-Run J was not signed off. It stopped after ``make final``, and its final
-database was used only to rerun the release 1.1 ECO on a second release 1.0
-layout, if that run is recorded in ``runs/eco_rev1p1.rst``.
+Run J was not signed off. It stopped after ``make final``. Two runs of the
+release 1.1 ECO on its database were started and stopped to free the machine
+for the trials on run I's database, so the ECO has not been run on a second
+release 1.0 layout.
