@@ -131,7 +131,10 @@ cumulative limit in memory and runs ``check_antennas``.
 
 ``check_antennas`` finds no violation after routing in either trial. The
 kit's deck with diodes counted only where they protect
-(``scripts/antenna_strict.sh``) was started on trial 1's GDS; STRICT_RESULT
+(``scripts/antenna_strict.sh``) was started on trial 1's GDS at 16:25 beside
+the sign-off runs and had not ended when the work was landed. Trial 1 has the
+same two diodes at ``net38504``'s gates as trial 2, so its result will stand
+for that net.
 
 Timing
 ------
@@ -163,17 +166,91 @@ Sign-off
 --------
 
 Trial 1, a whole ``signoff run signoff/kariba_bf_rev1p1.toml -j 12 --record``
-on its database (frozen table with a filler ``except``, no goals yet):
-TRIAL1_VERDICT
+on its database (frozen table with a filler ``except``, no goals yet), had
+given these lines when the work was landed:
 
-Trial 2, ``signoff run signoff/kariba_bf_rev1p1.toml --only
+.. code-block:: text
+
+   PASS  lock design bench size structure placement antenna crossings equiv grid coverage parasitics
+   PASS  slack corners macros gatesim clocks exceptions constrained sdc power mutants routing ir
+   FAIL  electrical   22 of 28 items passed, 648 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_pipeline/_211869_/Y 335.3 fF (at most 300)
+   FAIL  frozen       6 of 7 items passed, 863 s
+           fail listed: 1 frozen.except names that match no change: FILLER_*
+
+``rtl``, ``drc``, ``lvs``, ``goals`` and ``record`` had not ended. The
+electrical miss is trial 1's antenna net, above. The frozen miss is the
+configuration's: sign-off does not count filler cells, so the ``except`` was
+removed. A run of ``frozen`` alone on the same database gave ``cells_added=38
+cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=133``, from which
+the goals in the configuration are set (its comments give the derivation).
+The power of the patched bench's workload was judged, and the drop. The
+project's netlist checks passed on trial 1's final netlist: floorplan (62 s),
+scan flush of the four chains (190 s), four-state reset on the final (60 s)
+and synthesised (69 s) netlists, and BIST on the final netlist by pad and by
+SPI (558 s). The BIST-window power run was not made.
+
+Trial 2, ``signoff run signoff/kariba_bf_rev1p1.toml -D results=... --only
 bench,size,placement,frozen,goals,routing,antenna,parasitics,corners,slack,electrical,clocks``
-on its database: TRIAL2_VERDICT
+on its database, with the configuration of commit 136074a:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 90 s
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  placement    3 of 3 items passed, 164 s
+   PASS  antenna      1 of 1 items passed, 297 s
+   PASS  frozen       6 of 6 items passed, 570 s
+   PASS  parasitics   3 of 3 items passed, 1014 s
+   PASS  electrical   28 of 28 items passed, 1016 s
+   PASS  slack        57 of 57 items passed, 1028 s
+   PASS  corners      15 of 15 items passed, 1042 s
+   PASS  clocks       27 of 27 items passed, 1314 s
+
+``routing`` and ``goals`` had not ended when the work was landed.
 
 Before and after
 ----------------
 
-BEFORE_AFTER
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run I)
+     - trial 1
+     - trial 2
+   * - read of 0x08
+     - 0x0000
+     - 0x0101 (gatesim)
+     - 0x0101 (bench)
+   * - cells added, moved, removed (sign-off)
+     -
+     - 38, 0, 0
+     - frozen passes
+   * - diodes added
+     -
+     - 5 on 4 nets
+     - 2 on ``net38504``
+   * - nets routed again (script)
+     -
+     - 72
+     - 69
+   * - router markers after routing
+     - 126 among fixed wires (release 1.0's ECO)
+     - 0
+     - 0
+   * - setup, hold in the flow's check (ns)
+     - +0.385, +0.084
+     - +0.055, +0.084
+     - +0.384, +0.084
+   * - pins over capacitance (sign-off)
+     - 0
+     - 1 (``_211869_/Y``, 335.3 fF)
+     - 0
+   * - strict antenna deck
+     - 4 gates at 200.16
+     - not ended
+     - not run
 
 Not run or open
 ---------------

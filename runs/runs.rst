@@ -57,6 +57,9 @@ run H (repeat)         clock tree  -0.00         -0.00            +0.10     not 
 run H (repeat)         global rt   +0.08         0.00             -0.13     0         n/a    not recorded    run_h.rst
 run H (repeat)         routed ECO  +0.385        0.000            +0.084    0         0      not recorded    run_h.rst
 run H (repeat)         sign-off    +0.385        0.00             +0.084    0         0      1,661,297       run_h.rst
+run J (repeat)         global rt   not timed     not timed        n/a       0         n/a    not recorded    run_j.rst
+rev 1.1 trial 1        ECO         +0.055        not timed        +0.084    n/a       0      not recorded    eco_rev1p1.rst
+rev 1.1 trial 2        ECO         +0.384        not timed        +0.084    n/a       0      not recorded    eco_rev1p1.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -88,3 +91,8 @@ and the worst hold at any corner and mode (fast corner); run G's area is
 sign-off's cell area with the macros left out. Run G's routed ECO row is after
 its repair. Run H repeated run G from a clean clone; every figure of its rows
 is equal to run G's.
+
+Run J's row is its global route, whose cells, places and guides equal run I's;
+its detailed routing differs from run I's. The release 1.1 rows are the ECO's
+timing check on run I's database (flow extraction, worst over the slow and
+fast corners), with DRC as the router's markers after the ECO's routing.

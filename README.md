@@ -8,17 +8,35 @@ combined carrier with a 4-bit reliability. The chip is one flat level,
 `kariba_bf`: an 80-pad ring, twelve SRAM macros and the core logic, with a
 117.5 MHz core clock, a 24.576 MHz I/O clock and SPI.
 
-**Release 1.0.** Signed off: `SIGNOFF PASS kariba_bf` from one `make signoff`
-on a clean clone of commit 36f85e5 (run G, `runs/run_g.rst`), and again from
-`signoff run signoff/kariba_bf.toml --release` on that run's database
-(`SIGNOFF PASS kariba_bf: 29 passed`). Every figure below comes from run G
-unless the row names another run. The files that build the chip are those of
-commit 36f85e5. After the release, commit 632094b changed one comment in the
-ECO script, and later commits change only records and this README. `make
-signoff` on clean clones of 632094b (run H, `runs/run_h.rst`) and of 8a9861a
-(run I, `runs/run_i.rst`, on a new machine) gave `SIGNOFF PASS kariba_bf`
-again, with every sign-off figure below equal to run G's, and `make views`
-passed on run I's database (`runs/views.rst`).
+**Release 1.0** is signed off: `SIGNOFF PASS kariba_bf` from one `make
+signoff` on a clean clone of commit 36f85e5 (run G, `runs/run_g.rst`), and
+again from `signoff run signoff/kariba_bf.toml --release` on that run's
+database (`SIGNOFF PASS kariba_bf: 29 passed`). The targets table below gives
+run G's figures unless a row names another run. Runs H and I (`make signoff`
+on clean clones of 632094b and 8a9861a, whose build files differ from
+36f85e5's only in a comment) gave the same verdict with every figure equal to
+run G's, and `make views` passed on run I's database (`runs/views.rst`).
+Equal figures hold for those three runs only: the detailed router's result
+varies from run to run, on one machine too (run J, `runs/run_j.rst`), and a
+clean `make signoff` of 4afe82c on another machine gave SIGNOFF PASS with
+setup +0.354 ns, hold +0.090 ns and 782,917 vias against run G's +0.385 ns,
++0.084 ns and 783,095. A rebuild is therefore held to the committed record,
+`runs/signoff.csv` (run I's figures), within sign-off's 2% tolerance.
+
+**Release 1.1** (work in progress, not signed off) is release 1.0 with a
+read-only REVISION register at SPI address 0x08, which reads 0x0101, so that
+software can tell the releases apart (release 1.0 reads 0 there). It is built
+as an ECO on release 1.0's final database: the RTL and bench changes are
+patches in `eco/rev1p1/`, applied to a copy, and `eco/rev1p1/eco.tcl` adds
+the register's 54 cells on filler sites and a diode beside each gate of the
+net nearest the antenna limit, moves no cell and routes only the nets it
+touches (`runs/eco_rev1p1.rst`). The frozen
+design's RTL, bench, constraints and flow scripts are release 1.0's, and
+`make` still builds release 1.0. The ECO has been run on run I's database
+only; `make signoff` of a clean checkout, which builds and signs off both
+releases, has not been run yet. The targets table below is release 1.0's
+(run G); release 1.1's figures come from the two ECO trials in
+`runs/eco_rev1p1.rst`, made with the scripts of commits e75c093 and 136074a.
 
 ![Routed layout of run G](runs/run_g_routed.png)
 
@@ -59,62 +77,74 @@ modes at three corners, and the project's checks. Slow corner is 1.08 V,
 
 ## Status
 
-The chip is signed off: run G (`make signoff` on a clean clone of commit
+Release 1.0 is signed off: run G (`make signoff` on a clean clone of commit
 36f85e5, `build/` empty) gave `SIGNOFF PASS kariba_bf: 28 passed; not
 applicable: lock, frozen, rebuilt, levels, faults, record`, and its project
-checks passed (unit_pipeline, floorplan, scan_flush, xprop_synth,
-xprop_final, bist_final, signoff_bist: 8 passed, 0 failed). `lock` is not
-applicable in a clone outside the project's folder. The release run on the
-same database gave `SIGNOFF PASS kariba_bf: 29 passed; not applicable: lock,
-frozen, rebuilt, levels, faults`. `signoff/pending` is empty. `make views`
-passed on run G's database (22 files, every view read back,
-`runs/views.rst`). Runs H and I, on later commits with the same build files
-but for one comment, gave the same verdict and figures; on run I the BIST
-window and the project checks passed again (8 passed, 0 failed), and so did
-`make views`, whose netlists, LEF, Liberty models and mode SDCs are byte for
-byte run G's. The release run was not started on run H, and did not end on
-run I: three starts beside the extra DRC rules were stopped by the machine's
-out-of-memory handler, with every check that had ended passing
-(`runs/run_i.rst`).
+checks passed (8 passed, 0 failed). The release run on the same database gave
+`SIGNOFF PASS kariba_bf: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults`. `signoff/pending` is empty. `make views` passed on runs G and
+I (`runs/views.rst`). Runs H and I repeated run G's verdict and figures
+(`runs/run_h.rst`, `runs/run_i.rst`).
 
-Closed:
-- specification, interface, datapath, integration notes with a generated pad
-  table, and the review table (`doc/`)
-- bit-accurate model, generated cases, the eleven-run top-level bench
-- floorplan on the locked outline, pin strips and repeater rows in the macro
-  channels, port registers in the edge strips, scan chains, clock trees with
-  a buffer beside far sinks, global and detailed routing, antenna repair
-- setup and hold in every mode and corner, slew and capacitance, clock slew,
-  antennas, the grid and IR drop, LVS and the main DRC decks (run G)
-- the routed ECO repairs setup and hold on sign-off's extraction and routes
-  only the nets it changed (`runs/eco.rst`)
-- the macro clock balance, measured on run I at three corners
-  (`runs/macro_clock.rst`)
+Release 1.1 is not signed off. What stands:
+- Sources: the patched copy passes `lock`, `design` and `bench` of its own
+  configuration (`signoff/kariba_bf_rev1p1.toml`), and the bench patch fails
+  on release 1.0's RTL at its first REVISION read (`runs/eco_rev1p1.rst`).
+- First ECO trial on run I's database (commit e75c093, diodes on the nets
+  within 1% of the antenna limit): a whole `signoff run` of the ECO
+  configuration, had passed 26 checks and failed 2 when the work was
+  landed, with `rtl`, `drc`, `lvs`, `goals` and `record` still running. The
+  register's logic passed the checks
+  that judge it: `equiv` against the resynthesised patched RTL, `rtl`,
+  `gatesim` with the patched bench on both netlists, `mutants`,
+  `crossings`, `structure`. The project's checks passed on its final netlist
+  (floorplan, scan flush, four-state on both netlists, BIST on the final
+  netlist). It failed `electrical`: one rerouted antenna net, `_122451_`,
+  whose `sg13g2_inv_1` driver went to 335 fF against 300 fF, and `frozen`,
+  whose configuration listed fillers that sign-off does not count.
+- Second ECO trial on the same database (commit 136074a, diodes only within
+  0.5%, the two loads of `net38504`): 56 cells, 69 nets routed again with no
+  router marker, flow slack +0.384 ns setup and +0.084 ns hold against the
+  release's +0.385 and +0.084 ns. Sign-off's `bench`, `size`, `placement`,
+  `antenna`, `frozen` (no cell moved or removed), `parasitics`,
+  `electrical`, `slack` (every mode and corner), `corners` and `clocks`
+  passed on it; `routing` and `goals` had not ended when the work was
+  landed, and the other checks were not run on it.
+
+Closed in this release's work:
+- REVISION register in the RTL patch, the interface note and the integration
+  notes, with the bench patch that tests it from the pins
+- the ECO script: cells found by query, placed on filler sites clear of fixed
+  Metal2 with no existing cell moved, routed with no router marker
+- the 126 router markers of release 1.0's routed ECO: a read-back fault of
+  the router on the tapered pin ends of clock nets with a non-default rule,
+  not in the layout (the kit's deck passes those spots and flags a gap made
+  just under its minimum there); the release 1.1 ECO lifts the rule of fixed
+  nets while it routes and ends with no marker
+- `runs/signoff.csv` holds release 1.0's record (run I's figures), `make
+  signoff` compares with it, and `make record` renews it on purpose
+- the first stage whose output differs between two rebuilds on one machine
+  is detailed routing (`runs/run_j.rst`)
 
 Open:
-- the extra DRC rules on the closing GDS: on run I's GDS five of the six
-  extra decks ended with 0 errors, and deck extra 0 had not ended after
-  5 h 20 min when the work was landed; on run C's GDS (same outline, ring
-  and grid) all six gave no marker (`runs/run_i.rst`)
-- the kit's antenna deck with diodes counted only where they protect flags
-  four gate inputs on run I's GDS, the two loads of one BIST-enable repair
-  buffer net (`u_core.u_pipeline/net38504`, 378 um of Metal3 into the gates),
-  at a cumulative ratio of 200.16 against 200; OpenROAD, which leaves out the
-  pins' Metal1, gives 199.44, so the route stage's repair left it. Sign-off's
-  antenna check passes there, and no repair was made
-  (`runs/antenna_strict.rst`)
-- the routed ECO's router leaves 126 markers among wires it did not route
-  (86 Metal1 spacing to a rail, 40 Metal2 spacing); the route stage's own
-  report is empty and sign-off's routing check and DRC decks pass on the GDS
-- detailed routing did not repeat between run F and run G from the same
-  global route at the same thread count; the cause is not found. Runs G, H
-  and I gave the same figures on two machines, and run I's netlists equal
-  run G's byte for byte
+- `make signoff` on a clean checkout, building and signing off both
+  releases, has not been run; release 1.1 has no committed record yet, so the
+  first such run needs `make record` or gives the record check nothing to
+  compare
+- the kit's extra DRC rules have not been run on a release 1.1 GDS; on run
+  I's GDS (release 1.0) deck extra 0 had not ended after 5 h 20 min
+- the strict antenna deck was started on trial 1's GDS, which has the same
+  two diodes at `net38504`'s gates, and had not ended when the work was
+  landed, so the repair of `net38504` is not yet confirmed by the deck
+- `make views-rev1p1` has not been run
+- the ECO's lift of the clock rules makes the router write the lifted nets
+  back with the same shapes but without the rule on their paths, which
+  sign-off counts as rerouted nets (133 in the first trial: 72 of the change
+  and 61 lifted)
 - the instance count is 2.7 times the requirement's estimate
 - mutants 11, 19 and 24 survive the draw over all modules and 101 and 113
-  the control draw (`runs/mutants.rst`); scratch benches that hashed every
-  output pin found no stimulus that tells any of them from the design, so
-  none has a better test, and the record gives each one's reason
+  the control draw (`runs/mutants.rst`); none has a better test, and the
+  record gives each one's reason
 - the bench's 76-symbol frame runs its idle stretch on a slow core clock
 
 ## Building and testing
@@ -124,9 +154,11 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants`, the core
-pipeline unit bench (`sh tests/unit/run_unit.sh`), the flow through global
-placement with its own checks (`make ci-flow`), and `signoff run --early` on the
-placed database (`make early`). It ends with a line `N passed, N failed`.
+pipeline unit bench (`sh tests/unit/run_unit.sh`), release 1.1's patched copy
+with `signoff run signoff/kariba_bf_rev1p1.toml --only lock,design,bench`, the
+flow through global placement with its own checks (`make ci-flow`), and
+`signoff run --early` on the placed database (`make early`). It ends with a
+line `N passed, N failed`.
 A rehearsal of `.ci/run` on a clean clone of commit 063073f, with an empty
 home, passed (4 passed, 0 failed) in 50 min 36 s beside the extra DRC rules
 on run I's GDS; on a quiet machine it took 19 min 13 s (commit 5105139).
@@ -142,9 +174,14 @@ Other targets:
 | `make eco` | routed slack with extracted parasitics read per corner as sign-off scales them; with `ECO_REPAIR=1` (the default), setup and hold repair and an incremental routing pass over the nets it changed, keeping the routed database if that pass fails or leaves a marker on one of them |
 | `make final` | final report, seal ring, stream-out and fill (`flow/scripts/finish_gds.sh`) |
 | `make ir-map IR_DB=4_cts.odb [IR_PDN=grid.tcl] [IR_PAD_SLOTS=1]` | static drop fed at the supply pads on a stage's database, optionally with another grid or pad order |
-| `make signoff` | the whole flow, then `signoff run` and the project's netlist checks (`scripts/signoff_steps.sh`) |
-| `make views [VIEWS_DIR=...]` | hand-off views of the final database (GDS, LEF, Liberty per corner, netlists, SPEF, mode SDCs, BIST and scan logs, drop reports, manifest), each read back (`scripts/views/`) |
-| `signoff run signoff/kariba_bf_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS, which the release configuration leaves out |
+| `make rev1p1-source` | release 1.1's sources: a copy of the RTL and bench in `build/rev1p1` with the patches of `eco/rev1p1/` and its `design.json` |
+| `make rev1p1` | release 1.1 on release 1.0's final database: synthesis of the patched copy (for equivalence), the ECO (`eco/rev1p1/eco.tcl`), its slack against release 1.0's (`eco/rev1p1/timing.tcl`), the final report, seal ring, GDS and fill, in `build/kariba_bf_rev1p1` |
+| `make signoff` | the whole flow of release 1.0 and the release 1.1 ECO, `signoff run` on both (`signoff/kariba_bf.toml`, `signoff/kariba_bf_rev1p1.toml`) against the committed record, and the project's netlist checks on both final netlists (`scripts/signoff_steps.sh`) |
+| `make record` | as `make signoff`, but both sign-off runs renew their rows of `runs/signoff.csv` |
+| `make views [VIEWS_DIR=...]` | release 1.0's hand-off views of the final database (GDS, LEF, Liberty per corner, netlists, SPEF, mode SDCs, BIST and scan logs, drop reports, manifest), each read back (`scripts/views/`) |
+| `make views-rev1p1` | the same views of release 1.1 in `build/views_rev1p1` |
+| `signoff run signoff/kariba_bf_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS, which the release configuration leaves out (`signoff/kariba_bf_rev1p1_extra.toml` for release 1.1) |
+| `python3 eco/rev1p1/area_picture.py GDS CELLS PNG` | picture of the ECO's new cells in the layout (with `$PYTHON_EXE`) |
 | `bash scripts/antenna_strict.sh GDS kariba_bf DIR` | the kit's antenna deck with diodes counted only where they protect |
 | `openroad -exit scripts/pad_table.tcl` | regenerates the pad table of the integration notes |
 | `python3 scripts/ir_picture.py SIGNOFF_DIR VDD PNG` | drop map picture of a rail from a sign-off folder |
@@ -175,9 +212,10 @@ Icarus Verilog 13 or later (the four-state check), KLayout, Python 3 with NumPy,
 | `tests/unit/` | core pipeline unit bench (latency and bit-exact output) |
 | `tests/scan/`, `tests/xprop/`, `tests/gate/` | netlist benches for the scan flush, the four-state check and gate-level BIST |
 | `tests/cases/` | bench stimulus and expected outputs, generated by `model/make_cases.py` |
+| `eco/rev1p1/` | release 1.1: RTL and bench patches, the script that applies them to a copy, the ECO and its timing check |
 | `model/` | bit-accurate reference model, schedule and table generators |
 | `flow/` | flow configuration, constraints by mode, per-stage scripts |
 | `scripts/` | floorplan and scan check, CI and sign-off steps, netlist simulations |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both releases (shared part in `kariba_bf.common.toml`) and the locked limits |
 | `doc/` | specification, interface, datapath, review table, integration notes |
 | `runs/` | run table, run records and the layout picture |
