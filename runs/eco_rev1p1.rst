@@ -207,7 +207,13 @@ on its database, with the configuration of commit 136074a:
    PASS  corners      15 of 15 items passed, 1042 s
    PASS  clocks       27 of 27 items passed, 1314 s
 
-``routing`` and ``goals`` had not ended when the work was landed.
+   PASS  routing      (ended after the lines above)
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... setup_slack_ns=0.38438 hold_slack_ns=0.084474
+   SIGNOFF PARTIAL kariba_bf_rev1p1 (not signed off): 12 passed
+
+Sign-off's setup and hold on trial 2 are +0.384 ns and +0.084 ns against
+release 1.0's +0.385 ns and +0.084 ns.
 
 Before and after
 ----------------
@@ -226,7 +232,7 @@ Before and after
    * - cells added, moved, removed (sign-off)
      -
      - 38, 0, 0
-     - frozen passes
+     - frozen and goals pass
    * - diodes added
      -
      - 5 on 4 nets

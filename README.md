@@ -107,9 +107,10 @@ Release 1.1 is not signed off. What stands:
   router marker, flow slack +0.384 ns setup and +0.084 ns hold against the
   release's +0.385 and +0.084 ns. Sign-off's `bench`, `size`, `placement`,
   `antenna`, `frozen` (no cell moved or removed), `parasitics`,
-  `electrical`, `slack` (every mode and corner), `corners` and `clocks`
-  passed on it; `routing` and `goals` had not ended when the work was
-  landed, and the other checks were not run on it.
+  `electrical`, `slack` (every mode and corner; setup +0.384 ns, hold
+  +0.084 ns), `corners`, `clocks`, `routing` and `goals` (the ECO's targets
+  on the frozen figures) passed on it, 12 passed; the other checks were not
+  run on it.
 
 Closed in this release's work:
 - REVISION register in the RTL patch, the interface note and the integration
