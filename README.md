@@ -160,9 +160,11 @@ with `signoff run signoff/kariba_bf_rev1p1.toml --only lock,design,bench`, the
 flow through global placement with its own checks (`make ci-flow`), and
 `signoff run --early` on the placed database (`make early`). It ends with a
 line `N passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 063073f, with an empty
-home, passed (4 passed, 0 failed) in 50 min 36 s beside the extra DRC rules
-on run I's GDS; on a quiet machine it took 19 min 13 s (commit 5105139).
+A rehearsal of `.ci/run` on a clean clone of commit 0615c6b, with an empty
+home, passed (5 passed, 0 failed) in 58 min 47 s beside two sign-off runs,
+the strict antenna deck and an ECO; later commits change only this README and
+run records. On a quiet machine the older four steps took 19 min 13 s
+(commit 5105139).
 
 Other targets:
 
