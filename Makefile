@@ -116,7 +116,7 @@ rev1p1-eco: $(ORFS_RESULTS)/6_final.odb
 rev1p1: rev1p1-synth rev1p1-eco
 
 # HAND-OFF VIEWS
-# Views of the final database and of sign-off's outputs, each read back: make views [VIEWS_DIR=...]
+# Views of the final databases and of sign-off's outputs, each read back: make views [VIEWS_DIR=... REV_VIEWS_DIR=...]
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= build/views_work
 VIEWS_RESULTS ?= $(ORFS_RESULTS)
@@ -125,15 +125,20 @@ VIEWS_SIGNOFF ?= build/signoff/kariba_bf
 VIEWS_SIGNOFF_BIST ?= build/signoff/kariba_bf_bist
 VIEWS_REVISION ?= HEAD
 
-.PHONY: views
-views:
+REV_VIEWS_DIR ?= build/views_rev1p1
+REV_VIEWS_WORK ?= build/views_rev1p1_work
+
+# make views writes both releases' views: release 1.0's from its final database and sign-off runs, and
+# release 1.1's from the ECO's database and its sign-off runs (its scan chains are release 1.0's).
+.PHONY: views views-rev1p0 views-rev1p1
+views: views-rev1p0 views-rev1p1
+
+views-rev1p0:
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_REPORTS=$(VIEWS_REPORTS) \
 	  VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) VIEWS_SIGNOFF_BIST=$(VIEWS_SIGNOFF_BIST) VIEWS_REVISION=$(VIEWS_REVISION) \
 	  bash scripts/views/write_views.sh
 
-# Release 1.1's views, from the ECO's database and sign-off runs. Its scan chains are release 1.0's.
-.PHONY: views-rev1p1
 views-rev1p1:
-	$(MAKE) --no-print-directory views VIEWS_DIR=build/views_rev1p1 VIEWS_WORK=build/views_rev1p1_work \
-	  VIEWS_RESULTS=$(REV_RESULTS) VIEWS_SIGNOFF=build/signoff/kariba_bf_rev1p1 \
-	  VIEWS_SIGNOFF_BIST=build/signoff/kariba_bf_rev1p1_bist
+	VIEWS_DIR=$(REV_VIEWS_DIR) VIEWS_WORK=$(REV_VIEWS_WORK) VIEWS_RESULTS=$(REV_RESULTS) VIEWS_REPORTS=$(VIEWS_REPORTS) \
+	  VIEWS_SIGNOFF=build/signoff/kariba_bf_rev1p1 VIEWS_SIGNOFF_BIST=build/signoff/kariba_bf_rev1p1_bist \
+	  VIEWS_REVISION=$(VIEWS_REVISION) bash scripts/views/write_views.sh

@@ -46,12 +46,16 @@ for folder in "$signoff" "$signoff_bist"; do
 done
 
 # Sign-off's report names the database it judged, and its parasitics and drop reports belong to that one.
+# An ECO's report also names the database that its [frozen] table starts from, so the entry is taken
+# by its path, not by its file name.
 database_sum=$(sha256sum "$database" | cut -d' ' -f1)
 for folder in "$signoff" "$signoff_bist"; do
   judged=$(python3 -c '
-import json, sys
+import json, os, sys
 inputs = json.load(open(sys.argv[1]))["inputs"]
-print(" ".join(digest for path, digest in inputs.items() if path.endswith("/6_final.odb")))' "$folder/report.json" 2>/dev/null)
+print(" ".join(digest for path, digest in inputs.items()
+               if os.path.realpath(os.path.join(sys.argv[2], path)) == sys.argv[3]))' \
+    "$folder/report.json" "$root" "$(realpath "$database")" 2>/dev/null)
   [ "$judged" = "$database_sum" ] || fail "$folder/report.json does not name $database (sha256 $database_sum)"
 done
 echo "ok: sign-off in $signoff and $signoff_bist judged $database"
