@@ -50,7 +50,8 @@ final: eco
 # Both releases are built and signed off: release 1.0 from the frozen sources and flow, and release 1.1
 # as the ECO on its final database. RECORD=1 renews the committed record (runs/signoff.csv) on purpose.
 RECORD ?= 0
-signoff: final
+# The script builds release 1.0 (make final) with release 1.1's synthesis beside it, then the ECO.
+signoff:
 	NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) RECORD=$(RECORD) bash scripts/signoff_steps.sh
 
 record:
