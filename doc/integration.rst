@@ -410,19 +410,21 @@ Rebuilding the chip
 
 The tools are those listed in the README. From a clean checkout, ``make
 signoff`` builds both releases and signs off each. It runs the flow from
-synthesis to release 1.0's GDS with seal ring and fill, starts sign-off of
-release 1.0 in the ``func``, ``bist`` and ``shift`` modes at three corners,
-and meanwhile builds release 1.1: the patched sources (``eco/rev1p1``), their
-synthesis for the equivalence check, the ECO on release 1.0's final database,
-the final report and its GDS. Release 1.1 is signed off once release 1.0's
-run has ended. The project's own netlist checks (pipeline unit bench,
-floorplan check, scan flush, four-state reset checks and BIST on the final
-netlist) run on both final netlists beside the sign-off runs, and the power
-and drop check under the BIST window runs for both at the end. The step ends
-with a line ``N passed, N failed``, and the verdict of each sign-off is its
-``SIGNOFF`` line. Each sign-off run compares its main figures with its rows
-of ``runs/signoff.csv``, the committed record; ``make record`` runs the same
-steps and renews the record instead.
+synthesis to release 1.0's GDS with seal ring and fill, with the synthesis of
+release 1.1's patched sources (``eco/rev1p1``, for the equivalence check)
+beside it. It then starts sign-off of release 1.0 in the ``func``, ``bist``
+and ``shift`` modes at three corners and meanwhile builds release 1.1: the
+ECO on release 1.0's final database, the final report and its GDS. Release
+1.1's sign-off starts as soon as its GDS is written, beside release 1.0's.
+The project's own netlist checks (pipeline unit bench, floorplan check, scan
+flush, four-state reset checks and BIST on the final netlist) run on both
+final netlists beside the sign-off runs, and the power and drop check under
+the BIST window runs for both once release 1.0's sign-off has ended. The step
+ends with a line ``N passed, N failed``, and the verdict of each sign-off is
+its ``SIGNOFF`` line. Each sign-off run compares its main figures with its
+rows of ``runs/signoff.csv``, the committed record; a configuration with no
+rows yet records its first ones, which are then committed, and ``make
+record`` runs the same steps and renews the record instead.
 
 The detailed router's result varies from run to run, on one machine too
 (``runs/run_j.rst``), so a rebuild gives the same cells and places up to
@@ -430,8 +432,13 @@ global routing and a layout that differs in its wiring after it. Each rebuild
 is therefore signed off again and held to the record's tolerance.
 
 On 15 cores the flow took 87 to 173 minutes and sign-off 47 to 90 minutes in
-runs G to I, the longer times on a slower machine or beside other jobs, and
-sign-off needs up to 25 GB of memory.
+runs G to K, the longer times on a slower machine or beside other jobs. Run K
+(``runs/run_k.rst``) took 113 minutes to release 1.0's GDS and ended both
+sign-off runs 3 h 21 min after it started. Each sign-off run's own process
+grew to about 21 GB in run K, and ``make signoff`` overlaps the two runs, so
+with their children it needs about 66 GB of memory and swap together: on a
+machine of 47 GB, add a swap file of at least 32 GB first (run K used up to
+17.9 GB of swap).
 
 The kit's extra DRC rules are left out of this run, because they take over
 four hours on this die. They run on the closing GDS with their own output
@@ -446,7 +453,9 @@ difference means the ring has moved.
 Hand-off views
 --------------
 
-``make views`` writes every hand-off view into one folder from the final
+``make views`` writes the hand-off views of both releases: release 1.0's
+into ``build/views`` (``make views-rev1p0`` alone) and release 1.1's into
+``build/views_rev1p1`` (``make views-rev1p1`` alone), each from its final
 database, sign-off's parasitics and drop reports, and the committed
 constraints and benches. It then reads every view back, runs the BIST and
 scan flush simulations on the hand-off netlist, and writes ``manifest.txt``
@@ -454,8 +463,12 @@ scan flush simulations on the hand-off netlist, and writes ``manifest.txt``
 finished ``make signoff``, and its last line is ``VIEWS PASSED`` or ``VIEWS
 FAILED``. Besides the flow's tools it needs OpenSTA, Verilator, Yosys and the
 KLayout Python module. The views of run I are recorded in "Hand-off views".
-``make views-rev1p1`` writes release 1.1's views the same way into
-``build/views_rev1p1``, from the ECO's database and its sign-off runs.
+Release 1.1's views come from the ECO's database and its own sign-off runs
+(``build/signoff/kariba_bf_rev1p1`` and ``build/signoff/kariba_bf_rev1p1_bist``);
+``REV_VIEWS_DIR`` and ``REV_VIEWS_WORK`` (defaults ``build/views_rev1p1`` and
+``build/views_rev1p1_work``) name its folders. The ECO keeps release 1.0's
+scan chains, so both take release 1.0's chain report. In run K the two
+releases' LEF and mode SDCs were byte for byte the same.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +507,9 @@ Three points need care:
   ``VIEWS_REVISION`` with ``git archive``, not from the working tree. Set it
   to the commit the database was built from.
 * Both sign-off folders must hold drop reports, and their ``report.json`` must
-  name the same ``6_final.odb`` (by sha256) as ``VIEWS_RESULTS``. If the BIST
+  name the same ``6_final.odb`` (by sha256) as ``VIEWS_RESULTS``, found by
+  its path (an ECO's report also names release 1.0's database, which its
+  frozen table starts from). If the BIST
   window's run stopped early, run it again with ``signoff run
   signoff/kariba_bf_bist.toml --only power,ir --out FOLDER`` before the
   target.
@@ -612,10 +627,15 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-Release 1.1 is not signed off. Its ECO has been run on run I's database in
-two trials, and ``make signoff`` of a clean checkout, which builds and signs
-off both releases, has not been run (``runs/eco_rev1p1.rst``). The rest of
-this section is about release 1.0.
+Release 1.1 is signed off. Run K, ``make signoff`` on a clean clone of
+commit 3a8dd52, built both releases and ended with ``SIGNOFF PASS
+kariba_bf_rev1p1`` (30 passed, ``frozen`` and ``goals`` among them) and
+``SIGNOFF PASS kariba_bf`` (30 passed, its figures within the committed
+record), with every project check passing on both final netlists
+(``runs/run_k.rst``, ``runs/eco_rev1p1.rst``). Its figures differ from
+release 1.0's by at most 1 ps of slack, and its power, drop, ports, pads,
+placement and clock trees are release 1.0's. What follows was written for
+release 1.0 and holds for release 1.1, except where a point names it.
 
 Release 1.0 is signed off. Run G, ``make signoff`` on a clean clone of the
 release commit, ended with ``SIGNOFF PASS kariba_bf``, and the release run
@@ -641,7 +661,8 @@ given:
 * The kit's extra DRC rules were run on run I's GDS, not on runs G and H:
   five of the six extra decks ended with no error, and deck extra 0 had not
   ended after 5 h 20 min when the work was landed. On run C's GDS, with the
-  same outline, ring and grid, all six gave no marker.
+  same outline, ring and grid, all six gave no marker. On release 1.1's GDS
+  (run K): decks extra1, extra2 ended with 0 errors; extra0, extra3, extra4, extra5 had not ended at 00:49, when the work was landed, and the stop ends them.
 * The kit's antenna deck with diodes counted only where they protect
   (``scripts/antenna_strict.sh``) flags four gate inputs on run I's GDS, at a
   cumulative ratio of 200.16 against 200: the two loads of net
@@ -649,8 +670,9 @@ given:
   diffusion joined below Metal5. OpenROAD gives the net 199.44, without the
   pins' Metal1, so the route stage's repair left it. Sign-off's antenna check
   passes on the same layout. Release 1.0 keeps it; release 1.1 puts a diode
-  beside each of the two gates (``runs/antenna_strict.rst``,
-  ``runs/eco_rev1p1.rst``).
+  beside each of the two gates and of two more nets within 0.5% of the limit
+  (``runs/antenna_strict.rst``, ``runs/eco_rev1p1.rst``). On release 1.1's
+  GDS (run K) the deck gave no marker.
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.
@@ -658,10 +680,11 @@ given:
   sign-off's timing. They read the kit's standard-cell Liberty under
   ``$PDK_ROOT``, while sign-off times with the flow platform's copy, whose
   tables hold other values.
-* Detailed routing did not repeat once between two runs from the same
-  global route at the same thread count (runs F and G), though runs G, H and
-  I repeated one another exactly. A rebuild may give a layout that differs
-  in its detailed wiring, so each rebuild must be signed off again.
+* Detailed routing did not repeat between some runs from the same global
+  route at the same thread count (runs F and G, I and J), though runs G, H
+  and I repeated one another exactly, and so did runs J and K. A rebuild may
+  give a layout that differs in its detailed wiring, so each rebuild must be
+  signed off again.
 * DRC and LVS with the process monitor merged are for the chip team.
 
 

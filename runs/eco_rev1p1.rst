@@ -3,14 +3,13 @@ Release 1.1: the REVISION register as an ECO
 
 Release 1.1 adds a read-only REVISION register at SPI address 0x08 (0x0101)
 to release 1.0's final database, and puts diodes on the nets that lie within
-1% of the antenna limit. The RTL and bench changes are the patches
+0.5% of the antenna limit. The RTL and bench changes are the patches
 ``eco/rev1p1/rtl.patch`` and ``eco/rev1p1/bench.patch``, which
 ``eco/rev1p1/source.sh`` applies to a copy in ``build/rev1p1``. The layout
 change is ``eco/rev1p1/eco.tcl`` on release 1.0's ``6_final.odb``. This record
-covers two trials on run I's final database (the release 1.0 layout of runs G
-to I), each in the order of ``make rev1p1``: trial 1 with the scripts of
-commit e75c093 and trial 2 with those of commit 136074a. Neither is a clean
-``make signoff``, which has not been run for release 1.1.
+gives release 1.1 as built and signed off by run K (``make signoff`` on a
+clean clone of commit 3a8dd52, ``runs/run_k.rst``), and then the two trials
+on run I's final database that came before it (commits e75c093 and 136074a).
 
 The change
 ----------
@@ -43,8 +42,177 @@ fails as it should:
 With both patches the eleven runs pass in 38.0 s. Release 1.0's own bench
 fails its ``spi`` run on the patched RTL, since it expects 0 at 0x08.
 
+Run K
+-----
+
+What the script did, on run K's release 1.0 database
+(``build/kariba_bf_rev1p1/logs/.../6_0_eco.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0963] Registers found: 16 of shift_out, 6 of edge_count, 8 of header.
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO ANT-0001] Found 4 pin violations.
+   [INFO FLW-0967] 3 nets within 0.5% of the antenna limit, 4 gate pins.
+   [INFO FLW-0978] 8337 nets near the ECO's loads keep their wires; their 107495 Metal2 shapes take sites.
+   [INFO FLW-0970] 58 cells added, 201 fillers displaced, 59 fillers added.
+   [INFO FLW-0971] Round 1: 71 nets routed again, guides cleared on 7 nets.
+   [INFO FLW-0977] Round 1: the rule of 61 fixed nets was lifted while routing.
+   [INFO FLW-0973] Round 1: 0 router markers on the nets routed so far, 0 on other nets.
+   [INFO FLW-0975] 71 nets routed again: 71 touched by the change and 0 beside them; 61 nets with a lifted rule written back.
+
+The antenna lines count gates within 0.5% of the limit, with the limit
+lowered in memory. The 58 cells (``6_eco_cells.txt``) are one
+``sg13g2_and4_1``, two ``sg13g2_nor4_1``, one ``sg13g2_nor2b_1`` and two
+``sg13g2_and4_2`` for the decode, 16 ``sg13g2_mux2_1``, 16 ``sg13g2_tiehi``,
+16 ``sg13g2_tielo`` and 4 ``sg13g2_antennanp``. The diodes sit beside the
+gates of three nets:
+
+- ``u_core.u_pipeline/net38504`` (``revision_diode_2`` and ``_3``, at
+  2,236.8 and 2,234.9 um, 1,542.2 um), the net that the strict deck flagged
+  on run I's GDS; run K's placement and global route equal run I's, so the
+  net is the same one
+- ``u_core.u_pipeline/net43976`` (``revision_diode_1``, at 1,689.6 um,
+  1,757.7 um)
+- ``u_core.u_pipeline/u_covariance_unit.sums[240]`` (``revision_diode_0``,
+  at 554.9 um, 2,600.6 um)
+
+The 71 nets routed again (``6_eco_routed_nets.txt``) are the 16 old D nets,
+16 mux outputs, 16 tie nets, the 14 register outputs that the decode reads, 6
+decode nets and the 3 antenna nets. The router needed four passes (134, 10, 4
+and 0 markers); the whole stage, with the timing comparison, the final report
+and the GDS, took 1,531 s beside release 1.0's sign-off. The register's 54
+cells sit in the SPI area below (red, over the cells' Metal1, drawn by
+``eco/rev1p1/area_picture.py`` from run K's GDS); the diodes lie beside their
+gates elsewhere on the die.
+
+.. image:: eco_rev1p1_area.png
+
+Slack in the flow's check (``eco/rev1p1/timing.tcl``, slow and fast
+extraction, ns):
+
+.. code-block:: text
+
+   [INFO FLW-0981] release (slack in ns): setup 0.359, hold 0.086, capacitance_pins 15.000, slew_pins 66.000, revision_setup 3.217, revision_hold 0.235.
+   [INFO FLW-0981] eco (slack in ns): setup 0.359, hold 0.086, capacitance_pins 15.000, slew_pins 66.000, revision_setup 2.929, revision_hold 0.307.
+
+The revision paths are the register's own: from ``edge_count``/``header``
+through the decode and the muxes into ``shift_out``. The worst setup and hold
+of the die and the counts of pins over their limits are unchanged.
+
+Sign-off of run K, ``signoff run signoff/kariba_bf_rev1p1.toml -j 12
+--record`` as ``make signoff`` runs it on a configuration with no committed
+rows (3,727 s, beside release 1.0's run for its first 34 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 670 s
+   PASS  lvs          25 of 25 items passed, 3693 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kariba_bf_rev1p1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every other check passed as well: lock, design, bench (the patched bench),
+size, structure, antenna, crossings, placement, equiv (against the
+resynthesised patched RTL), grid, parasitics, electrical, slack, corners,
+coverage, clocks, exceptions, constrained, sdc, macros, power, gatesim,
+routing, mutants, ir, rtl (against the patched RTL) and drc (main decks,
+2,966 s). Its 16 record rows are committed in ``runs/signoff.csv``, and the
+next ``make signoff`` compares with them.
+
+Frozen figures against release 1.0's run K database (``frozen`` and
+``goals``):
+
+=================  =======  ==========  ===============================================
+figure             run K    goal        derivation (``signoff/kariba_bf_rev1p1.toml``)
+=================  =======  ==========  ===============================================
+ports, pins,       0        0 changes   ``[frozen] keep``
+pin order,
+outline,
+placement,
+clock tree
+cells_added        38       at most 38  6 decode gates, 16 muxes, 16 tie cells that
+                                        drive them (spare ties and diodes not counted)
+cells_removed      0        0
+cells_moved        0        0
+cells_resized      0        0
+nets_rerouted      132      at most 159 here 71 nets of the change and 61 clock
+                                        nets whose rule was lifted while routing
+=================  =======  ==========  ===============================================
+
+Slack of both releases in sign-off (run K, ns; release 1.0 / release 1.1):
+
+=====  ====================  ===================  ===================
+mode   corner                setup                hold
+=====  ====================  ===================  ===================
+func   slow 1.08 V, 125 C    +0.359 / +0.359      +0.256 / +0.255
+func   typical 1.2 V, 25 C   +3.468 / +3.468      +0.188 / +0.188
+func   fast 1.32 V, -40 C    +4.136 / +4.136      +0.086 / +0.086
+bist   slow                  +0.359 / +0.359      +0.256 / +0.255
+bist   typical               +3.468 / +3.468      +0.188 / +0.188
+bist   fast                  +4.136 / +4.136      +0.086 / +0.086
+shift  slow                  +13.475 / +13.478    +0.256 / +0.255
+shift  typical               +15.377 / +15.379    +0.188 / +0.188
+shift  fast                  +16.478 / +16.479    +0.086 / +0.086
+=====  ====================  ===================  ===================
+
+The worst setup path (0.358886 ns in release 1.0, 0.358686 ns in 1.1) is the
+same lane operand path in both, and the worst hold path the same
+``u_tx_port.beat`` path. The figures come from the two ``report.json`` files
+(``python3 scripts/compare_reports.py --figures ... BEFORE AFTER`` prints
+them side by side). Power with the patched bench's workload is 148.28 mW in
+both releases, the drop 8.19 mV on VDD and 6.82 mV on VSS in both, and the
+BIST window 144.71 and 144.72 mW.
+
+The project's checks on release 1.1's final netlist passed: floorplan (45 s),
+scan flush of the four chains (173 s), four-state reset (45 s) and BIST by pad
+and by SPI (370 s).
+
+Strict antenna deck
+^^^^^^^^^^^^^^^^^^^
+
+``bash scripts/antenna_strict.sh build/kariba_bf_rev1p1/results/.../6_final.gds
+kariba_bf DIR`` on run K's release 1.1 GDS, started at 23:01 beside the two
+sign-off runs (at the lowest priority), ended at 00:37 (1 h 36 min):
+
+.. code-block:: text
+
+   PASS: 0 antenna markers
+
+On run I's GDS the same deck had flagged the two loads of ``net38504`` at
+200.16 (``runs/antenna_strict.rst``). Run K's release 1.0 layout was not run
+through the deck; its placement and global route equal run I's, and the ECO
+found the same net within 0.5% of the limit there, so the diodes at
+``place38503`` and ``place38504`` are the repair. Sign-off's own ``antenna``
+check passed on both releases.
+
+Extra DRC rules
+^^^^^^^^^^^^^^^
+
+``signoff run signoff/kariba_bf_rev1p1_extra.toml --only drc -j 6 --out
+build/extra_drc_k`` on run K's release 1.1 GDS, started at 00:08 after both
+sign-off runs had ended, with only the strict antenna deck (until 00:37) and
+the views beside it. It was not the first job of a session, since the GDS
+first had to be built. Each deck's own log:
+
+==========  ===========  ==========  ==============================
+deck        started      run time    result
+==========  ===========  ==========  ==============================
+extra0      00:17                    not ended at 00:49
+extra1      00:17        21 min      0 errors
+extra2      00:17        25 min      0 errors
+extra3      not started              queued at 00:49
+extra4      00:17                    not ended at 00:49
+extra5      not started              queued at 00:49
+==========  ===========  ==========  ==============================
+
+In short, decks extra1, extra2 ended with 0 errors; extra0, extra3, extra4, extra5 had not ended at 00:49, when the work was landed, and the stop ends them. The check gave no verdict on this GDS.
+
+Trials on run I's database
+--------------------------
+
 What the script did
--------------------
+^^^^^^^^^^^^^^^^^^^
 
 Trial 2, the current script:
 
@@ -65,12 +233,8 @@ outputs that the decode reads, 6 decode nets and the antenna net. The router
 needed four passes (54, 6, 3 and 0 markers) and 10 minutes on 8 threads, the
 whole stage 22 minutes with the design loaded. Every new cell sits in sites
 that only fillers held, with one free site on each side, and no existing cell
-moved. The new cells of trial 1 are red in the picture of the SPI area below,
-over the cells' Metal1 (``eco/rev1p1/area_picture.py``); trial 2 placed the
-54 register cells on the same sites, and its diodes lie beside their gates
-elsewhere on the die.
-
-.. image:: eco_rev1p1_area.png
+moved. The picture above is drawn from run K's GDS; the one committed with
+the trials showed trial 1's cells, whose sites were not compared with run K's.
 
 Three attempts came before trial 1. With the cells on the nearest filler
 sites, the router left 30 to 45 shorts on the ECO's nets. A mux placed under
@@ -136,8 +300,8 @@ the sign-off runs and had not ended when the work was landed. Trial 1 has the
 same two diodes at ``net38504``'s gates as trial 2, so its result will stand
 for that net.
 
-Timing
-------
+Timing of the trials
+--------------------
 
 ``eco/rev1p1/timing.tcl`` extracts each database and reads the slow and fast
 copies of the extraction, as release 1.0's routed ECO does, and stops the
@@ -162,8 +326,8 @@ stops it, which is the failure shown above (trial 1's database run through
 the current check). Trial 2 leaves the worst setup at +0.384 ns against
 +0.385 ns, hold at +0.084 ns and the pin counts as they were.
 
-Sign-off
---------
+Sign-off of the trials
+----------------------
 
 Trial 1, a whole ``signoff run signoff/kariba_bf_rev1p1.toml -j 12 --record``
 on its database (frozen table with a filler ``except``, no goals yet), had
@@ -222,56 +386,83 @@ Before and after
    :header-rows: 1
 
    * - figure
-     - release 1.0 (run I)
-     - trial 1
-     - trial 2
+     - release 1.0 (run K)
+     - release 1.1 (run K)
+     - trial 1 (run I's database)
+     - trial 2 (run I's database)
    * - read of 0x08
      - 0x0000
+     - 0x0101 (bench, gatesim)
      - 0x0101 (gatesim)
      - 0x0101 (bench)
-   * - cells added, moved, removed (sign-off)
+   * - sign-off verdict
+     - PASS, 30 passed
+     - PASS, 30 passed
+     - 26 passed, 2 failed when landed
+     - 12 passed (``--only``)
+   * - cells added, moved, removed, resized (sign-off)
      -
-     - 38, 0, 0
+     - 38, 0, 0, 0
+     - 38, 0, 0, 0
      - frozen and goals pass
    * - diodes added
      -
+     - 4 on 3 nets
      - 5 on 4 nets
      - 2 on ``net38504``
-   * - nets routed again (script)
+   * - nets routed again (script; sign-off)
      -
-     - 72
-     - 69
-   * - router markers after routing
-     - 126 among fixed wires (release 1.0's ECO)
+     - 71; 132
+     - 72; 133
+     - 69; not counted
+   * - router markers after the ECO's routing
+     - 140 among fixed wires (release 1.0's ECO)
      - 0
      - 0
-   * - setup, hold in the flow's check (ns)
-     - +0.385, +0.084
-     - +0.055, +0.084
+     - 0
+   * - setup, hold in sign-off (ns)
+     - +0.359, +0.086
+     - +0.359, +0.086
+     - not ended
      - +0.384, +0.084
    * - pins over capacitance (sign-off)
      - 0
+     - 0
      - 1 (``_211869_/Y``, 335.3 fF)
      - 0
+   * - placed instances, vias
+     - 113,293, 782,873
+     - 113,351, 783,213
+     -
+     -
+   * - power (workload), drop on VDD
+     - 148.28 mW, 8.19 mV
+     - 148.28 mW, 8.19 mV
+     -
+     -
    * - strict antenna deck
-     - 4 gates at 200.16
+     - not run (run I's GDS: 4 gates at 200.16)
+     - 0 markers
      - not ended
+     - not run
+   * - extra DRC rules
+     - not run (run I's GDS: extra 0 not ended)
+     - decks extra1, extra2 ended with 0 errors
+     - not run
      - not run
 
 Not run or open
 ---------------
 
-- ``make signoff`` on a clean checkout, which builds both releases and signs
-  off each, was not run. Release 1.1 has no committed record, so its
-  ``record`` check has no rows to compare.
-- Trial 2 had no whole sign-off run: DRC, LVS, ``rtl``, ``gatesim``,
-  ``mutants``, power and drop were run on trial 1 only, whose logic is the
-  same and whose layout differs in the three dropped diodes and their nets.
-  The project's netlist checks ran on trial 1's final netlist only.
-- The kit's extra DRC rules were not run on either trial's GDS.
+- The strict antenna deck and the extra DRC rules on run K's release 1.1
+  GDS: see their sections above.
 - The lift of the clock rules makes the router write all 61 rule nets back
-  with the same shapes (compared shape by shape on three of them) but
-  without the rule on their paths, so sign-off counts them as rerouted. An
-  attempt to lift only the rules near the routed nets left 106 markers on
-  other nets and 36 on the ECO's.
-- Release 1.1's views (``make views-rev1p1``) were not written.
+  with the same shapes (compared shape by shape on three of them in trial 1)
+  but without the rule on their paths, so sign-off counts them as rerouted
+  (61 of run K's 132). An attempt to lift only the rules near the routed nets
+  left 106 markers on other nets and 36 on the ECO's.
+- Release 1.1's record check had no rows to compare on run K, which wrote
+  them. The next ``make signoff`` is the first to compare release 1.1 with a
+  record.
+- The two trials were not run through every check (see their sections); they
+  stand as history of the script, not as release figures.

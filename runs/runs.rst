@@ -60,6 +60,13 @@ run H (repeat)         sign-off    +0.385        0.00             +0.084    0   
 run J (repeat)         global rt   not timed     not timed        n/a       0         n/a    not recorded    run_j.rst
 rev 1.1 trial 1        ECO         +0.055        not timed        +0.084    n/a       0      not recorded    eco_rev1p1.rst
 rev 1.1 trial 2        ECO         +0.384        not timed        +0.084    n/a       0      not recorded    eco_rev1p1.rst
+run K (release 1.0)    placement   +0.16         0.00             -0.58     not run   n/a    not recorded    run_k.rst
+run K (release 1.0)    clock tree  -0.00         -0.00            +0.10     not run   n/a    not recorded    run_k.rst
+run K (release 1.0)    global rt   +0.08         0.00             -0.13     0         n/a    not recorded    run_k.rst
+run K (release 1.0)    routed ECO  +0.359        0.000            +0.086    0         0      not recorded    run_k.rst
+run K (release 1.0)    sign-off    +0.359        0.00             +0.086    0         0      1,661,308       run_k.rst
+run K (release 1.1)    ECO         +0.359        not timed        +0.086    n/a       0      not recorded    eco_rev1p1.rst
+run K (release 1.1)    sign-off    +0.359        0.00             +0.086    0         0      1,661,931       run_k.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -96,3 +103,7 @@ Run J's row is its global route, whose cells, places and guides equal run I's;
 its detailed routing differs from run I's. The release 1.1 rows are the ECO's
 timing check on run I's database (flow extraction, worst over the slow and
 fast corners), with DRC as the router's markers after the ECO's routing.
+
+Run K's rows follow run G's conventions. Its release 1.1 ECO row is the ECO's
+timing check on run K's release 1.0 database, and its sign-off rows are the
+two sign-off runs of one ``make signoff``.

@@ -15,3 +15,19 @@ kariba_bf,setup_slack_ns,0.384586
 kariba_bf,synth_cells,182631
 kariba_bf,timed_endpoints,79631
 kariba_bf,wire_length_um,8.15448e+06
+kariba_bf_rev1p1,bench_symbol_io_cycles,6144
+kariba_bf_rev1p1,bench_virus_from_ns,251576
+kariba_bf_rev1p1,bench_virus_to_ns,751575
+kariba_bf_rev1p1,cell_area_um2,1.66193e+06
+kariba_bf_rev1p1,core_area_um2,5.46521e+06
+kariba_bf_rev1p1,die_area_um2,9.27202e+06
+kariba_bf_rev1p1,excepted_endpoints,1669
+kariba_bf_rev1p1,exceptions,27
+kariba_bf_rev1p1,hold_slack_ns,0.085621
+kariba_bf_rev1p1,max_delays_ns,28.51
+kariba_bf_rev1p1,period_ns,8.51
+kariba_bf_rev1p1,power_mw,148.283
+kariba_bf_rev1p1,setup_slack_ns,0.358686
+kariba_bf_rev1p1,synth_cells,182729
+kariba_bf_rev1p1,timed_endpoints,79631
+kariba_bf_rev1p1,wire_length_um,8.15805e+06
