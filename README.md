@@ -28,9 +28,9 @@ documentation, run records and a report script that the build does not call.
 commit 36f85e5, `runs/run_g.rst`) and again from `signoff run
 signoff/kariba_bf.toml --release` on that run's database. Its RTL, bench,
 constraints and flow scripts are frozen, and `make` still builds it. Runs H
-and I repeated run G's figures exactly; runs J and K, on this machine kind in
-later sessions, repeated each other pass for pass in detailed routing and
-differ from run I from that stage on (setup +0.359 ns against +0.385 ns,
+and I repeated run G's figures exactly. Runs J (on run I's machine) and K
+(in a later session) repeated each other pass for pass in detailed routing,
+and differ from run I from that stage on (setup +0.359 ns against +0.385 ns,
 782,873 vias against 783,095). A rebuild is therefore held to the committed
 record, `runs/signoff.csv`, within sign-off's 2% tolerance, and run K's
 release 1.0 sign-off passed that comparison.
