@@ -662,7 +662,7 @@ given:
   five of the six extra decks ended with no error, and deck extra 0 had not
   ended after 5 h 20 min when the work was landed. On run C's GDS, with the
   same outline, ring and grid, all six gave no marker. On release 1.1's GDS
-  (run K): decks extra1, extra2 ended with 0 errors; extra0, extra3, extra4, extra5 had not ended at 00:49, when the work was landed, and the stop ends them.
+  (run K): decks extra1, extra2, extra3, extra5 ended with 0 errors; extra0, extra4 had not ended after 1 h 16 min, at 01:33, when the work was landed, and the stop ends them.
 * The kit's antenna deck with diodes counted only where they protect
   (``scripts/antenna_strict.sh``) flags four gate inputs on run I's GDS, at a
   cumulative ratio of 200.16 against 200: the two loads of net

@@ -198,15 +198,15 @@ first had to be built. Each deck's own log:
 ==========  ===========  ==========  ==============================
 deck        started      run time    result
 ==========  ===========  ==========  ==============================
-extra0      00:17                    not ended at 00:49
+extra0      00:17                    not ended at 01:33
 extra1      00:17        21 min      0 errors
 extra2      00:17        25 min      0 errors
-extra3      not started              queued at 00:49
-extra4      00:17                    not ended at 00:49
-extra5      not started              queued at 00:49
+extra3      01:04        19 min      0 errors
+extra4      00:17                    not ended at 01:33
+extra5      00:54        14 min      0 errors
 ==========  ===========  ==========  ==============================
 
-In short, decks extra1, extra2 ended with 0 errors; extra0, extra3, extra4, extra5 had not ended at 00:49, when the work was landed, and the stop ends them. The check gave no verdict on this GDS.
+In short, decks extra1, extra2, extra3, extra5 ended with 0 errors; extra0, extra4 had not ended after 1 h 16 min, at 01:33, when the work was landed, and the stop ends them. The check gave no verdict on this GDS.
 
 Trials on run I's database
 --------------------------
@@ -447,7 +447,7 @@ Before and after
      - not run
    * - extra DRC rules
      - not run (run I's GDS: extra 0 not ended)
-     - decks extra1, extra2 ended with 0 errors
+     - decks extra1, extra2, extra3, extra5 ended with 0 errors
      - not run
      - not run
 

@@ -117,7 +117,7 @@ Changed since release 1.0, and why:
   synthesis beside release 1.0's flow and the two sign-off runs overlapping
 
 Open:
-- the kit's extra DRC rules on release 1.1's GDS: decks extra1, extra2 ended with 0 errors; extra0, extra3, extra4, extra5 had not ended at 00:49, when the work was landed, and the stop ends them (`runs/eco_rev1p1.rst`)
+- the kit's extra DRC rules on release 1.1's GDS: decks extra1, extra2, extra3, extra5 ended with 0 errors; extra0, extra4 had not ended after 1 h 16 min, at 01:33, when the work was landed, and the stop ends them (`runs/eco_rev1p1.rst`)
 - the ECO's lift of the clock rules makes the router write the 61 lifted nets
   back with the same shapes but without the rule on their paths, which
   sign-off counts as rerouted nets (132 in run K: 71 of the change and 61
