@@ -38,11 +38,16 @@ function_pid=$!
 step unit_pipeline sh tests/unit/run_unit.sh
 grep -h "FIGURE" build/ci/unit_pipeline.log || true
 
-# RELEASE 1.1 SOURCES
-# The ECO's patched copy of the RTL and bench, with its own configuration.
+# RELEASE 1.1 AND 1.2 SOURCES
+# Each ECO's patched copy of the RTL and bench, with its own configuration.
 step rev1p1_function bash -c "bash eco/rev1p1/source.sh build/rev1p1 && signoff run signoff/kariba_bf_rev1p1.toml \
   --only lock,design,bench -j 2 --out build/signoff/ci_rev1p1"
 grep -h "^PASS\|^FAIL\|^N/A\|^SIGNOFF" build/ci/rev1p1_function.log || true
+
+# RELEASE 1.2 SOURCES
+step rev1p2_function bash -c "bash eco/rev1p2/source.sh build/rev1p2 && signoff run signoff/kariba_bf_rev1p2.toml \
+  --only lock,design,bench -j 2 --out build/signoff/ci_rev1p2"
+grep -h "^PASS\|^FAIL\|^N/A\|^SIGNOFF" build/ci/rev1p2_function.log || true
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_to_placement make ci-flow
