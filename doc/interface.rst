@@ -529,7 +529,7 @@ Registers
    * - 0x08
      - REVISION
      - R
-     - 0x0101
+     - 0x0102
      - SPI
 
 SPI-domain registers are reset only by ``rst_n``. Core-domain registers are
@@ -702,14 +702,30 @@ REVISION (0x08)
      - meaning
    * - 7:0
      - ``minor``
-     - minor release number (1 in release 1.1)
+     - minor release number (2 in release 1.2)
    * - 15:8
      - ``major``
-     - major release number (1 in release 1.1)
+     - major release number (1 in releases 1.1 and 1.2)
 
 REVISION is a constant, readable in the first frame after ``rst_n`` is
-released. Release 1.1 reads 0x0101. Release 1.0 has no REVISION register and
-reads 0 at 0x08, as at any unmapped address.
+released. Writes to it are ignored. Its value in each release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - release
+     - REVISION (0x08)
+     - note
+   * - 1.0
+     - 0x0000
+     - no REVISION register: 0x08 reads 0, as any unmapped address
+   * - 1.1
+     - 0x0101
+     - the register is added
+   * - 1.2
+     - 0x0102
+     - metal-only change of bits 0 and 1
 
 
 Status and interrupt

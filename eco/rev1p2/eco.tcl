@@ -59,6 +59,7 @@ if {$built != $start_revision} {
 # THE CHANGE
 set changed {}
 set removed {}
+set reconnected {}
 for {set bit 0} {$bit < 16} {incr bit} {
   set old [expr {($start_revision >> $bit) & 1}]
   set new [expr {($revision >> $bit) & 1}]
@@ -81,12 +82,22 @@ for {set bit 0} {$bit < 16} {incr bit} {
   $value clearGuides
   utl::info FLW 987 "Bit $bit: revision_value_$bit moves from [[$from getInst] getName] to [[$to getInst] getName]; its wire is destroyed."
   lappend changed [$value getName]
+  lappend reconnected [find_inst revision_mux_$bit] [$from getInst] [$to getInst]
 }
 if {[llength $changed] == 0} {
   utl::error FLW 988 "The new revision equals the start revision: nothing to change."
 }
 set file [open $::env(RESULTS_DIR)/6_eco_nets.txt w]
 puts $file [join $changed \n]
+close $file
+# The cells whose pins the change reconnects, for the picture of the change.
+set file [open $::env(REPORTS_DIR)/6_eco_cells.txt w]
+foreach inst $reconnected {
+  set box [$inst getBBox]
+  puts $file [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
 close $file
 # The layers of the wires removed, for the record of the masks that change.
 set file [open $::env(REPORTS_DIR)/6_eco_layers_removed.txt w]
