@@ -3,7 +3,7 @@
     $PYTHON_EXE eco/rev1p2/area_picture.py GDS CELLS.txt PNG
 
 CELLS.txt is the ECO's list of the cells whose pins it reconnects (name, master, box in um), which
-eco.tcl writes. They are framed in red; Metal1, Metal2, Metal3 and the cell outlines are drawn. Run it
+eco.tcl writes. They are framed in red; Metal1 to Metal3, Via1, Via2 and the cell outlines are drawn. Run it
 on release 1.1's GDS and on release 1.2's for the same area before and after.
 """
 import os
@@ -46,16 +46,23 @@ properties.dither_pattern = 1
 properties.width = 2
 view.insert_layer(view.end_layers(), properties)
 
-# Metal1 (8/0), Metal2 (10/0), Metal3 (30/0) and the cell outlines (189/0).
-shown = {(8, 0), (10, 0), (30, 0), (189, 0), (1000, 0)}
+# Metal1 (8/0) in grey, Metal2 (10/0) in blue, Metal3 (30/0) in green, the vias Via1 (19/0) and Via2
+# (29/0) in black, and the cell outlines (189/0).
+colours = {(8, 0): 0xb0b0b0, (10, 0): 0x2040ff, (30, 0): 0x00a000, (19, 0): 0x000000, (29, 0): 0x000000,
+           (189, 0): 0x808080}
 layer_iterator = view.begin_layers()
 while not layer_iterator.at_end():
     node = layer_iterator.current()
-    if (node.source_layer, node.source_datatype) not in shown:
+    key = (node.source_layer, node.source_datatype)
+    if key == (1000, 0):
+        pass
+    elif key not in colours:
         node.visible = False
-    elif (node.source_layer, node.source_datatype) != (1000, 0):
+    else:
+        node.frame_color = colours[key]
+        node.fill_color = colours[key]
+        node.dither_pattern = 1 if key == (189, 0) else (0 if key in {(19, 0), (29, 0)} else 5)
         node.transparent = True
-        node.dither_pattern = 5
     layer_iterator.next()
 view.max_hier()
 view.zoom_box(area)
