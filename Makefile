@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth floorplan place cts route eco final signoff record ci-flow early ir-map check-floorplan clean-flow
+.PHONY: ci synth floorplan place cts route eco final signoff signoff-rev1p2 record ci-flow early ir-map check-floorplan clean-flow
 
 $(BUILD):
 	mkdir -p $@
@@ -58,6 +58,12 @@ signoff:
 
 record:
 	$(MAKE) --no-print-directory signoff RECORD=1
+
+# Release 1.2 alone, on the release 1.1 database in build/kariba_bf_rev1p1 (and its release 1.0 build in
+# build/kariba_bf): its build, sign-off, BIST window and netlist checks.
+signoff-rev1p2:
+	ONLY=rev1p2 NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) ECO_CORES=$(ECO_CORES) RECORD=$(RECORD) \
+	  bash scripts/signoff_steps.sh
 
 ci-flow: place
 	for mode in func bist shift; do \

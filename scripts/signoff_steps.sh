@@ -91,6 +91,37 @@ netlist_checks() {
   step "bist_final$tag" env NETSIM_BUILD=build/netsim/bist$tag bash scripts/netsim_bist.sh "$results/6_final.v" bist_pad bist_spi
 }
 
+# RELEASE 1.2 ALONE
+# With ONLY=rev1p2 (make signoff-rev1p2) the script builds release 1.2 on the release 1.1 database that
+# build/kariba_bf_rev1p1 holds, and signs off release 1.2 only; build/kariba_bf must hold the release
+# 1.0 build that it came from (for the scan chain report).
+if [ "${ONLY:-}" = rev1p2 ]; then
+  step rev1p2_build make --no-print-directory rev1p2 NUM_CORES="$cores"
+  if [ "$failed" -eq 0 ]; then
+    (
+      passed=0
+      failed=0
+      netlist_checks _rev1p2 "$rev1p2_results" "$reports"
+      echo "$passed $failed" >build/signoff_steps/checks_rev1p2.count
+    ) &
+    checks_pid=$!
+    signoff_release kariba_bf_rev1p2 "$((signoff_cores + eco_cores))"
+    wait "$checks_pid"
+    read -r checks_passed checks_failed <build/signoff_steps/checks_rev1p2.count || checks_failed=1
+    passed=$((passed + ${checks_passed:-0}))
+    failed=$((failed + ${checks_failed:-1}))
+    signoff_bist kariba_bf_rev1p2
+  fi
+  kill "$sampler_pid"
+  wait "$sampler_pid" 2>/dev/null
+  echo "time from start to end: $(((SECONDS - run_start) / 60)) min"
+  python3 scripts/memory_sampler.py summary build/signoff_steps/memory.csv
+  finish memory $? "$SECONDS"
+  echo "$passed passed, $failed failed"
+  test "$failed" -eq 0
+  exit
+fi
+
 # RELEASE 1.0, WITH THE PATCHED RTL'S SYNTHESES BESIDE IT
 # Releases 1.1 and 1.2 synthesise their patched RTL for the equivalence check only; neither needs
 # release 1.0's build.
