@@ -67,6 +67,14 @@ run K (release 1.0)    routed ECO  +0.359        0.000            +0.086    0   
 run K (release 1.0)    sign-off    +0.359        0.00             +0.086    0         0      1,661,308       run_k.rst
 run K (release 1.1)    ECO         +0.359        not timed        +0.086    n/a       0      not recorded    eco_rev1p1.rst
 run K (release 1.1)    sign-off    +0.359        0.00             +0.086    0         0      1,661,931       run_k.rst
+run L (release 1.0)    sign-off    +0.441        not recorded     +0.086    0         0      not recorded    run_l.rst
+run N (release 1.0)    global rt   +0.08         0.00             -0.13     0         n/a    not recorded    run_n.rst
+run N (release 1.0)    routed ECO  +0.343        0.000            +0.084    0         0      not recorded    run_n.rst
+run N (release 1.0)    sign-off    +0.343        0.00             +0.084    0         0      1,661,341       run_n.rst
+run N (release 1.1)    ECO         +0.342        not timed        +0.082    n/a       0      not recorded    run_n.rst
+run N (release 1.1)    sign-off    +0.342        0.00             +0.082    0         0      1,661,974       run_n.rst
+run N (release 1.2)    ECO         +0.342        not timed        +0.082    n/a       0      not recorded    eco_rev1p2.rst
+run N (release 1.2)    sign-off    +0.342        0.00             +0.082    0         0      1,661,974       run_n.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -107,3 +115,9 @@ fast corners), with DRC as the router's markers after the ECO's routing.
 Run K's rows follow run G's conventions. Its release 1.1 ECO row is the ECO's
 timing check on run K's release 1.0 database, and its sign-off rows are the
 two sign-off runs of one ``make signoff``.
+
+Run L's row is its release 1.0 sign-off (which failed ``electrical``); its
+logs were lost with its machine, and the figures are those read while it
+ran. Run N's rows follow run K's; its release 1.0 sign-off failed
+``antenna``, and its release 1.1 and 1.2 rows are the ECOs on its own
+release 1.0 and 1.1 databases.

@@ -31,3 +31,19 @@ kariba_bf_rev1p1,setup_slack_ns,0.358686
 kariba_bf_rev1p1,synth_cells,182729
 kariba_bf_rev1p1,timed_endpoints,79631
 kariba_bf_rev1p1,wire_length_um,8.15805e+06
+kariba_bf_rev1p2,bench_symbol_io_cycles,6144
+kariba_bf_rev1p2,bench_virus_from_ns,251576
+kariba_bf_rev1p2,bench_virus_to_ns,751575
+kariba_bf_rev1p2,cell_area_um2,1.66197e+06
+kariba_bf_rev1p2,core_area_um2,5.46521e+06
+kariba_bf_rev1p2,die_area_um2,9.27202e+06
+kariba_bf_rev1p2,excepted_endpoints,1669
+kariba_bf_rev1p2,exceptions,27
+kariba_bf_rev1p2,hold_slack_ns,0.082193
+kariba_bf_rev1p2,max_delays_ns,28.51
+kariba_bf_rev1p2,period_ns,8.51
+kariba_bf_rev1p2,power_mw,148.283
+kariba_bf_rev1p2,setup_slack_ns,0.342461
+kariba_bf_rev1p2,synth_cells,182715
+kariba_bf_rev1p2,timed_endpoints,79631
+kariba_bf_rev1p2,wire_length_um,8.15743e+06
