@@ -383,8 +383,9 @@ Releases
 Release 1.1 differs from release 1.0 in metal and in a few cells placed on
 sites that filler cells held before. Every other cell of release 1.0 keeps its
 place, the ports, pads, outline and clock trees are unchanged, and so is every
-timing figure of the interface. Software tells the releases apart by reading
-address 0x08 once after reset.
+timing figure of the interface. Release 1.2 differs from release 1.1 in the
+wiring of two REVISION bits only: no cell is added, removed or moved, and the
+masks below Metal1 and from Via3 up are release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -398,52 +399,76 @@ address 0x08 once after reset.
    * - 1.1
      - 0x0101
      - REVISION register, diodes at the gates of the net nearest the antenna limit
+   * - 1.2
+     - 0x0102
+     - REVISION bits 0 and 1 rewired to the other tie cell of their pair
+       (Metal1, Via1, Metal2, Via2 and Metal3 change)
+
+Software tells the three releases apart by one read of address 0x08 after
+reset: 0x0000 is release 1.0 (which has no register there), 0x0101 release
+1.1 and 0x0102 release 1.2. The high byte is the major number and the low
+byte the minor number; no other register, timing figure or pin differs
+between them, so a driver that knows only release 1.0 runs on all three.
 
 Each REVISION bit is loaded from its own tie cell, and a tie-high and a
 tie-low cell stand side by side at every bit. A later release changes a bit by
 moving the mux input of that bit from one tie cell to the other, which is a
-change in metal and vias only (``runs/eco_rev1p1.rst``).
+change in metal and vias only. Release 1.2 is the first such change: bit 0
+moved from ``revision_high_0`` to ``revision_low_0`` and bit 1 from
+``revision_low_1`` to ``revision_high_1`` (``runs/eco_rev1p1.rst``,
+``runs/eco_rev1p2.rst``).
 
 
 Rebuilding the chip
 -------------------
 
 The tools are those listed in the README. From a clean checkout, ``make
-signoff`` builds both releases and signs off each. It runs the flow from
+signoff`` builds the three releases and signs off each. It runs the flow from
 synthesis to release 1.0's GDS with seal ring and fill, with the synthesis of
-release 1.1's patched sources (``eco/rev1p1``, for the equivalence check)
-beside it. It then starts sign-off of release 1.0 in the ``func``, ``bist``
-and ``shift`` modes at three corners and meanwhile builds release 1.1: the
-ECO on release 1.0's final database, the final report and its GDS. Release
-1.1's sign-off starts as soon as its GDS is written, beside release 1.0's.
-The project's own netlist checks (pipeline unit bench, floorplan check, scan
-flush, four-state reset checks and BIST on the final netlist) run on both
-final netlists beside the sign-off runs, and the power and drop check under
-the BIST window runs for both once release 1.0's sign-off has ended. The step
-ends with a line ``N passed, N failed``, and the verdict of each sign-off is
-its ``SIGNOFF`` line. Each sign-off run compares its main figures with its
-rows of ``runs/signoff.csv``, the committed record; a configuration with no
-rows yet records its first ones, which are then committed, and ``make
-record`` runs the same steps and renews the record instead.
+the patched sources of releases 1.1 and 1.2 (``eco/rev1p1``, ``eco/rev1p2``,
+for the equivalence checks) beside it. It then signs off release 1.0 in the
+``func``, ``bist`` and ``shift`` modes at three corners and meanwhile builds
+release 1.1 (the ECO on release 1.0's final database, the final report and
+its GDS) and then release 1.2 (the ECO on release 1.1's final database) and
+runs the project's own checks of release 1.0 (pipeline unit bench, floorplan
+check, scan flush, four-state reset checks and BIST on the final netlist).
+The sign-off of release 1.1 follows, then that of release 1.2, each with the
+project's checks of its final netlist beside it and followed by the power and
+drop check under the BIST window. The step ends with a line ``N passed, N
+failed``, and the verdict of each sign-off is its ``SIGNOFF`` line. Each
+sign-off run compares its main figures with its rows of ``runs/signoff.csv``,
+the committed record; a configuration with no rows yet records its first
+ones, which are then committed, and ``make record`` runs the same steps and
+renews the record instead.
 
-The detailed router's result varies from run to run, on one machine too
-(``runs/run_j.rst``), so a rebuild gives the same cells and places up to
-global routing and a layout that differs in its wiring after it. Each rebuild
-is therefore signed off again and held to the record's tolerance.
+The detailed router's result varies from run to run, on one machine and with
+nothing else running too (``runs/run_j.rst``, ``runs/run_n.rst``), so a
+rebuild gives the same cells and places up to global routing and a layout
+that differs in its wiring after it. Each rebuild is therefore signed off
+again and held to the record's tolerance, and not every rebuild passes: on
+run L's routing release 1.0 missed one slew limit and release 1.1's ECO could
+not place its cells, and on run N's release 1.0 kept one antenna net. The
+releases that were signed off are the databases of run G (release 1.0) and
+run K (release 1.1); a rebuild is not those databases, and a metal-only
+change such as release 1.2 keeps the base layers of the database that it
+starts from, which equal release 1.1's only when that database is run K's.
 
-On 15 cores the flow took 87 to 173 minutes and sign-off 47 to 90 minutes in
-runs G to K, the longer times on a slower machine or beside other jobs. Run K
-(``runs/run_k.rst``) took 113 minutes to release 1.0's GDS and ended both
-sign-off runs 3 h 21 min after it started. Each sign-off run's own process
-grew to about 21 GB in run K, and ``make signoff`` overlaps the two runs, so
-with their children it needs about 66 GB of memory and swap together: on a
-machine of 47 GB, add a swap file of at least 32 GB first (run K used up to
-17.9 GB of swap).
+What the build needs. One sign-off run's own process holds about 17 to 20
+GiB for most of its run, and the DRC and LVS tools that it starts add up to
+13 GiB more, so one run with the ECOs and checks beside it reached 35.2 GiB in
+run N (``runs/run_n.rst``). Two at once do not fit in 48 GiB, so ``make
+signoff`` runs one sign-off at a time and puts beside it only the ECOs and
+the project's netlist checks. It keeps to 15 threads: 10 for the sign-off run
+and 4 for the ECOs beside it, 14 for a sign-off run with only the project's
+checks beside it, and 8 for the flow (14 in detailed routing). It needs 15
+cores, 48 GiB of memory and no swap, about 25 GB of disk in ``build/``, and
+277 minutes from a clean checkout (run N; its peak was 35.43 GiB).
 
 The kit's extra DRC rules are left out of this run, because they take over
 four hours on this die. They run on the closing GDS with their own output
 folder (``signoff run signoff/kariba_bf_extra.toml --only drc --out
-FOLDER``, and ``signoff/kariba_bf_rev1p1_extra.toml`` for release 1.1).
+FOLDER``, with ``signoff/kariba_bf_rev1p1_extra.toml`` and
+``signoff/kariba_bf_rev1p2_extra.toml`` for releases 1.1 and 1.2).
 
 After a rebuild we regenerate the pad table (section Pad positions). Because
 the outline and ring are locked, ``doc/pad_ring.rst`` should not change, and a

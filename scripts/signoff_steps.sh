@@ -3,9 +3,9 @@
 # release's configuration, the BIST-window power runs, and the project's own checks on each final
 # netlist.
 #
-# Schedule. One sign-off run's own process holds about 18 GiB for most of its hour, and its checks add
-# up to 9 GiB more (runs/run_l.rst), so on a machine of 48 GiB with no swap only one sign-off run goes
-# at a time. Beside it run only builds and checks of a few GiB: the patched RTL's syntheses beside
+# Schedule. One sign-off run's own process holds about 17 to 20 GiB for most of its hour, and the DRC and
+# LVS tools that it starts up to 13 GiB more (runs/run_n.rst), so on a machine of 48 GiB with no swap
+# only one sign-off run goes at a time. Beside it run only builds and checks of a few GiB: the patched RTL's syntheses beside
 # release 1.0's flow, the two ECOs beside release 1.0's sign-off, and the project's netlist checks
 # beside each sign-off. Threads: the sign-off run takes SIGNOFF_CORES (10), the ECO beside it
 # ECO_CORES (4) and a project check one, which keeps to 15 cores.

@@ -8,34 +8,50 @@ combined carrier with a 4-bit reliability. The chip is one flat level,
 `kariba_bf`: an 80-pad ring, twelve SRAM macros and the core logic, with a
 117.5 MHz core clock, a 24.576 MHz I/O clock and SPI.
 
-**Release 1.1** is the current release: release 1.0 with a read-only
-REVISION register at SPI address 0x08, which reads 0x0101, so that software
-can tell the releases apart (release 1.0 reads 0 there). It is built as an ECO
-on release 1.0's final database: the RTL and bench changes are patches in
-`eco/rev1p1/`, applied to a copy, and `eco/rev1p1/eco.tcl` adds the
-register's cells on filler sites and a diode beside each gate of the nets
-nearest the antenna limit, moves no cell and routes only the nets it touches.
-Release 1.1 is signed off: run K, one `make signoff` on a clean clone of
-commit 3a8dd52 with `build/` empty, built both releases and gave `SIGNOFF
-PASS kariba_bf_rev1p1: 30 passed` with `frozen` and `goals` passing, `SIGNOFF
-PASS kariba_bf: 30 passed` for release 1.0 with its figures within the
-committed record, and every project check passing on both final netlists (16
-passed, 0 failed; `runs/run_k.rst`, `runs/eco_rev1p1.rst`). The figures below
-come from run K unless a row names another run; later commits change only
-documentation, run records and a report script that the build does not call.
+**Release 1.2** is release 1.1 with REVISION (SPI address 0x08) reading
+0x0102 in place of 0x0101, changed in metal and vias only. Each REVISION bit
+is loaded from a tie-high or a tie-low cell of a pair beside its mux; release
+1.2 moves bits 0 and 1 to the other cell of their pair. The RTL and bench
+changes are patches in `eco/rev1p2/`, applied on top of release 1.1's in a
+copy, and `make rev1p2-eco` rewires the two mux inputs on release 1.1's final
+database, routes only those two nets in a scratch session where every other
+net is held as fixed wiring, and writes their wiring back. No cell is added,
+removed, moved or resized; the masks that change are Metal1, Via1, Metal2,
+Via2 and Metal3, and every layer below Metal1 and from Via3 up is the start
+database's. Run N built release 1.2 from a clean clone, on its own rebuild of
+releases 1.0 and 1.1, with 0 router markers, and its sign-off gave `SIGNOFF
+OPEN kariba_bf_rev1p2 (not signed off): 29 passed; open: goals`: the two
+goals on cells added and removed stay open in `signoff/pending` as the sign-
+off command's own limit (below), while `frozen` passed all 15 items. Release
+1.2 is not signed off (see Status).
+
+**Release 1.1** (REVISION 0x0101, the register added as an ECO on release
+1.0's final database, `eco/rev1p1/`) was signed off by run K (`make signoff`
+on a clean clone of commit 3a8dd52, `runs/run_k.rst`, `runs/eco_rev1p1.rst`).
+Its scripts, patches and configurations are released and stay as they are.
 
 **Release 1.0** was signed off by run G (`make signoff` on a clean clone of
 commit 36f85e5, `runs/run_g.rst`) and again from `signoff run
 signoff/kariba_bf.toml --release` on that run's database. Its RTL, bench,
 constraints and flow scripts are frozen, and `make` still builds it. Runs H
-and I repeated run G's figures exactly. Runs J (on run I's machine) and K
-(in a later session) repeated each other pass for pass in detailed routing,
-and differ from run I from that stage on (setup +0.359 ns against +0.385 ns,
-782,873 vias against 783,095). A rebuild is therefore held to the committed
-record, `runs/signoff.csv`, within sign-off's 2% tolerance, and run K's
-release 1.0 sign-off passed that comparison.
+and I repeated run G's figures exactly, and runs J and K repeated each other;
+runs L and N each gave a routing of their own (`runs/run_n.rst`). On run L's
+routing release 1.0's sign-off failed `electrical` (one slew at an SRAM
+input, 0.6221 ns against 0.5952 ns) and release 1.1's released ECO found no
+free sites for its cells (`runs/run_l.rst`); on run N's it failed `antenna`
+(one net at a ratio of 300 against 200, which release 1.0's flow leaves after
+its two repair rounds). So a rebuild of the frozen release 1.0 is signed off
+only when its routing happens to leave none of these misses, and the signed-
+off release 1.0 is run G's database.
 
-![Routed layout of release 1.1, run K](runs/run_k_rev1p1_routed.png)
+![Routed layout of release 1.2, run N](runs/run_n_rev1p2_routed.png)
+
+The change of release 1.2, run N's release 1.1 on the left and its release
+1.2 on the right (the two muxes and their four tie cells framed in red;
+Metal1 grey, Metal2 blue, Metal3 green; `eco/rev1p2/area_picture.py` on run
+N's two GDS files):
+
+<img src="runs/eco_rev1p2_before.png" width="300"> <img src="runs/eco_rev1p2_after.png" width="300">
 
 ## Targets and results
 
@@ -76,66 +92,116 @@ corner is 1.08 V, 125 C with 5% OCV.
 
 ## Status
 
-Release 1.1 is signed off. Run K (`make signoff` on a clean clone of commit
-3a8dd52, `build/` empty, in a folder beside the lock so that `lock` was
-compared) gave:
-- `SIGNOFF PASS kariba_bf: 30 passed; not applicable: frozen, rebuilt,
-  levels, faults` for release 1.0, with `record` passing (18 figures within
-  2% of the committed record)
-- `SIGNOFF PASS kariba_bf_rev1p1: 30 passed; not applicable: rebuilt, levels,
-  faults, record` for release 1.1, with `frozen` (ports, pins, pin order,
-  outline, placement and clock tree unchanged) and `goals` (38 cells added,
-  none removed, moved or resized, 132 nets routed again) passing. Its record
-  check had no rows to compare on this first run, which wrote them; they are
-  committed in `runs/signoff.csv`.
-- every project check on both final netlists: floorplan, scan flush,
-  four-state reset and BIST, and the BIST-window power and drop runs (16
-  passed, 0 failed)
+Release 1.1 (run K) and release 1.0 (run G) are signed off, and their
+databases are the releases. Release 1.2 is not signed off as a change of the
+released release 1.1: its scripts work, and run N built and judged it, but on
+run N's own rebuild of releases 1.0 and 1.1, not on run K's database.
 
-`signoff/pending` is empty. `make views` wrote and read back both releases'
-views from run K's databases (`runs/run_k.rst`). Release 1.0's release run
-(`--release`) passed on run G's database (`runs/run_g.rst`).
+Run N (`make signoff` on a clean clone of commit 90485cc, `build/` empty, no
+swap, on a machine of 15 cores and 47 GiB, in a folder beside the lock;
+`runs/run_n.rst`) gave:
+- `SIGNOFF FAIL kariba_bf (not signed off): 29 passed; failed: antenna` for
+  its rebuild of release 1.0: one net, `u_core.u_pipeline/net47785`, at an
+  antenna ratio of 300.18 on Metal3 against 200, which the frozen flow's two
+  repair rounds left; `record` passed (18 figures within 2% of the committed
+  rows)
+- `SIGNOFF PASS kariba_bf_rev1p1: 31 passed; not applicable: rebuilt,
+  levels, faults` for release 1.1's released ECO on that rebuild, with
+  `frozen`, `goals` (38 cells added, 134 nets routed again) and `record`
+  (18 figures within 2% of run K's rows) passing; the ECO's diode and
+  rerouting of the nets nearest the antenna limit cleared `net47785`
+- `SIGNOFF OPEN kariba_bf_rev1p2 (not signed off): 29 passed; open: goals;
+  not applicable: rebuilt, levels, faults, record` for release 1.2 on run N's
+  release 1.1: `frozen` passed all 15 items (ports, pins, pin order, outline,
+  placement, clock tree and base layers unchanged; every layer but Metal1,
+  Via1, Metal2, Via2 and Metal3 unchanged), goals gave 0 cells moved or
+  resized and 2 nets routed again, and `cells_added` and `cells_removed` read
+  2 against 0, which stay open as `tool:` rows (the check counts a tie cell
+  only while one of its pins is connected, so the two spares that the change
+  connects count as added and the two it frees as removed). Sign-off 1.6d
+  still counts them so. Its first rows of `runs/signoff.csv` were recorded by
+  this run.
+- the project's checks on the three final netlists and the three BIST-window
+  power runs: all passed (22 steps passed; the one failed step was release
+  1.0's sign-off)
+- peak memory 35.43 GiB (at 182 min, during release 1.1's sign-off), no
+  swap used, and 277 min from start to end
 
-Changed since release 1.0, and why:
-- REVISION register at 0x08 (0x0101), so that software can tell the
-  releases apart; each bit comes from a tie-high and tie-low pair beside its
-  mux, so a later minor number is a metal-only change (`doc/interface.rst`,
-  `doc/integration.rst`)
-- diodes beside the gates of the nets within 0.5% of the antenna limit,
-  among them `net38504`, whose loads the kit's deck read at 200.16 against
-  200 with diodes counted only where they protect; that deck gives 0 markers
-  on release 1.1's GDS (run K, `runs/eco_rev1p1.rst`)
-- the ECO lifts the clock nets' non-default rule while it routes, so its
-  router no longer reports the 126 to 140 markers that release 1.0's routed
-  ECO leaves among wires it did not route; those were a read-back fault of
-  the router on the tapered pin ends of those nets, not in the layout (the
-  kit's deck passes the same spots, `runs/eco_rev1p1.rst`)
-- the sign-off record is committed (`runs/signoff.csv`, release 1.0's from
-  run I and release 1.1's from run K), `make signoff` compares with it, and
-  `make record` renews it on purpose
-- `make signoff` builds and signs off both releases, with release 1.1's
-  synthesis beside release 1.0's flow and the two sign-off runs overlapping
+The last line of run N was `22 passed, 1 failed`. It is not the three passes that
+`make signoff` is meant to give, for the reason below.
+
+Rebuilds differ. A rebuild of the frozen release 1.0 repeats the committed
+files, the tools and the thread counts, and its cells and places up to global
+routing, but its wiring has differed from rebuild to rebuild: runs G, H and
+I gave one routing, J and K a second, L a third and N a fourth. Two starts of
+the detailed router on run N's global-routed database, at the flow's 14
+threads, repeated its pin access and track assignment counts exactly
+(`scripts/route_repeat.sh`, `runs/run_n.rst`), so the router repeats itself
+on one database, and what differs between rebuilds lies in the database that
+it is given, in something that run J's comparison of instance names, masters,
+places and guides did not see. The global-routing stage, run again from run N's clock-tree
+database on the same machine, printed every line of run N's log again and
+gave a database that the router read to the same counts, though its bytes
+differ; so on one machine run N repeats from the clock tree on, and what
+made runs K, L and N differ (before the clock tree, or between machines) is
+not found. Two of the last two rebuilds then
+missed a sign-off item that runs G to K met: run L a slew at an SRAM input,
+run N an antenna net. Because releases 1.1 and 1.2 are ECOs on the database
+they start from, a rebuild also gives them other base layers: run N's release
+1.1 placed its 60 cells where run N's routing left room, not where run K's
+did, and run N's release 1.2 keeps run N's release 1.1 masks below Metal1
+and from Via3 up, not run K's. A metal-only release needs the released
+database itself as its start.
+
+Changed since release 1.1, and why:
+- release 1.2 (REVISION 0x0102) as a metal-only ECO: the two mux inputs move
+  to the other tie cell of their pair and only those two nets are routed, on
+  Metal1 to Metal3, in a scratch session where every other net is held as
+  fixed wiring (`runs/eco_rev1p2.rst`); on run K's release 1.1 and on run
+  N's it routed with 0 markers, no cell added, removed, moved or resized
+- `make signoff` runs one sign-off at a time with only the ECOs and the
+  project's netlist checks beside it, samples the machine's memory, and ends
+  on a 47 GiB machine with no swap (run N); release 1.1's sign-off needed swap
+  files beside run K's overlapping runs
+- `make signoff-rev1p2` builds and signs off release 1.2 alone on the
+  release 1.1 database in `build/`
 
 Open:
-- the kit's extra DRC rules on release 1.1's GDS: decks extra1, extra2, extra3, extra5 ended with 0 errors; extra0, extra4 had not ended after 1 h 16 min, at 01:33, when the work was landed, and the stop ends them (`runs/eco_rev1p1.rst`)
-- the ECO's lift of the clock rules makes the router write the 61 lifted nets
-  back with the same shapes but without the rule on their paths, which
-  sign-off counts as rerouted nets (132 in run K: 71 of the change and 61
-  lifted)
-- the two overlapping sign-off runs need about 66 GB of memory and swap
-  together; run K added swap files on the 47 GB machine
-  (`doc/integration.rst`)
-- what makes detailed routing differ between rebuilds is not known: run K
-  repeated run J pass for pass, while run J had differed from run I on the
-  same machine, so rebuilds are held to the record's 2% tolerance
+- `make signoff` on a clean clone does not give three passes: release 1.0's
+  rebuild failed sign-off in runs L (`electrical`) and N (`antenna`), and in
+  run L release 1.1's released ECO stopped (FLW-0968, no free span for a
+  mux), so release 1.2 was not built there. The frozen flow and the released
+  ECO stay as they are; what makes a rebuild's global-routed database differ
+  is not found.
+- release 1.2 has not been built or signed off on run K's release 1.1
+  database, the released one, since that database did not outlive its
+  machine; run N's release 1.2 is on run N's own rebuild
+- release 1.2's goals `cells_added` and `cells_removed` (2 against 0) stay
+  open in `signoff/pending` with reasons that start with `tool:`; the smallest
+  own evidence is `frozen`'s placement and base_layers items, which pass, and
+  the ECO's cell list (`6_eco_cells.txt`: the six cells it reconnects, all
+  in release 1.1's layout)
+- the kit's extra DRC rules were not run on release 1.2's GDS: the sign-off
+  runs of run N left no memory to spare for them, and the session ended its
+  runs first
+- `make views-rev1p2` was not run
+- if release 1.2's ECO fails, `scripts/signoff_steps.sh` skips release 1.1's
+  sign-off as well, although release 1.1 was built
+- the kit's extra DRC rules on release 1.1's GDS: decks extra1, extra2,
+  extra3, extra5 ended with 0 errors; extra0, extra4 had not ended after 1 h
+  16 min (`runs/eco_rev1p1.rst`)
+- release 1.1's ECO lifts the clock rules while it routes, so that the router
+  writes the 61 lifted nets back with the same shapes but without the rule on
+  their paths, which sign-off counts as rerouted nets (134 in run N: 73 of the
+  change and 61 lifted)
 - the instance count is 2.7 times the requirement's estimate
 - mutants 11, 19 and 24 survive the draw over all modules and 101 and 113
-  the control draw, in both releases (`runs/mutants.rst`); none has a better
-  test, and the record gives each one's reason
+  the control draw, in all three releases (`runs/mutants.rst`); none has a
+  better test, and the record gives each one's reason
 - the bench's 76-symbol frame runs its idle stretch on a slow core clock
 - the repository keeps no tags, so the releases are named by commit: release
-  1.0 by 36f85e5, and release 1.1 by 3a8dd52, whose build files this and
-  later commits keep
+  1.0 by 36f85e5, release 1.1 by 3a8dd52, and release 1.2's scripts by
+  90485cc, whose build files this and later commits keep
 
 ## Building and testing
 
@@ -144,16 +210,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants`, the core
-pipeline unit bench (`sh tests/unit/run_unit.sh`), release 1.1's patched copy
-with `signoff run signoff/kariba_bf_rev1p1.toml --only lock,design,bench`, the
-flow through global placement with its own checks (`make ci-flow`), and
-`signoff run --early` on the placed database (`make early`). It ends with a
-line `N passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 3a8dd52, with an empty
-home, passed (5 passed, 0 failed) in 31 min 18 s at the lowest priority
-beside run K's flow; later commits change only documentation, run records and
-a report script. On a quiet machine the older four steps took 19 min 13 s
-(commit 5105139).
+pipeline unit bench (`sh tests/unit/run_unit.sh`), the patched copies of
+releases 1.1 and 1.2 with `signoff run signoff/kariba_bf_rev1p1.toml` and
+`signoff/kariba_bf_rev1p2.toml --only lock,design,bench`, the flow through
+global placement with its own checks (`make ci-flow`), and `signoff run
+--early` on the placed database (`make early`). It ends with a line `N
+passed, N failed`.
+A rehearsal of `.ci/run` on a clean clone of commit 90485cc, with an empty
+home, passed (6 passed, 0 failed) in 26 min 47 s, beside the synthesis and
+placement of run N's flow; later commits change only documentation, run
+records, pictures and scripts that the build does not call.
 
 Other targets:
 
@@ -168,12 +234,16 @@ Other targets:
 | `make ir-map IR_DB=4_cts.odb [IR_PDN=grid.tcl] [IR_PAD_SLOTS=1]` | static drop fed at the supply pads on a stage's database, optionally with another grid or pad order |
 | `make rev1p1-source` | release 1.1's sources: a copy of the RTL and bench in `build/rev1p1` with the patches of `eco/rev1p1/` and its `design.json` |
 | `make rev1p1` | release 1.1 on release 1.0's final database: synthesis of the patched copy (for equivalence), the ECO (`eco/rev1p1/eco.tcl`), its slack against release 1.0's (`eco/rev1p1/timing.tcl`), the final report, seal ring, GDS and fill, in `build/kariba_bf_rev1p1` |
-| `make signoff` | the whole flow of release 1.0 and the release 1.1 ECO, `signoff run` on both (`signoff/kariba_bf.toml`, `signoff/kariba_bf_rev1p1.toml`) against the committed record (a configuration with no rows yet records its first), and the project's netlist checks on both final netlists (`scripts/signoff_steps.sh`) |
-| `make record` | as `make signoff`, but both sign-off runs renew their rows of `runs/signoff.csv` |
-| `make views` | the hand-off views of both releases, each read back (`scripts/views/`): release 1.0's in `build/views` and release 1.1's in `build/views_rev1p1` (GDS, LEF, Liberty per corner, netlists, SPEF, mode SDCs, BIST and scan logs, drop reports, manifest) |
-| `make views-rev1p0`, `make views-rev1p1` | one release's views (`VIEWS_DIR=...`, `REV_VIEWS_DIR=...`) |
-| `signoff run signoff/kariba_bf_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS, which the release configuration leaves out (`signoff/kariba_bf_rev1p1_extra.toml` for release 1.1) |
-| `python3 eco/rev1p1/area_picture.py GDS CELLS PNG` | picture of the ECO's new cells in the layout (with `$PYTHON_EXE`) |
+| `make rev1p2-source` | release 1.2's sources: release 1.1's copy with the patches of `eco/rev1p2/` on top, in `build/rev1p2` |
+| `make rev1p2` | release 1.2 on release 1.1's final database: synthesis of the patched copy (for equivalence), the change (`eco/rev1p2/eco.tcl`), the two nets routed in a scratch session with every other net held (`route.tcl`) and written back (`splice.tcl`), the slack comparison, final report, seal ring, GDS and fill, in `build/kariba_bf_rev1p2` |
+| `make signoff` | the whole flow of release 1.0 and the ECOs of releases 1.1 and 1.2, `signoff run` on each (`signoff/kariba_bf.toml`, `signoff/kariba_bf_rev1p1.toml`, `signoff/kariba_bf_rev1p2.toml`) one at a time against the committed record (a configuration with no rows yet records its first), the BIST-window power runs, the project's netlist checks on the three final netlists, and the machine's memory sampled (`scripts/signoff_steps.sh`, `scripts/memory_sampler.py`) |
+| `make record` | as `make signoff`, but every sign-off run renews its rows of `runs/signoff.csv` |
+| `make views` | the hand-off views of the three releases, each read back (`scripts/views/`): in `build/views`, `build/views_rev1p1` and `build/views_rev1p2` (GDS, LEF, Liberty per corner, netlists, SPEF, mode SDCs, BIST and scan logs, drop reports, manifest) |
+| `make views-rev1p0`, `make views-rev1p1`, `make views-rev1p2` | one release's views (`VIEWS_DIR=...`, `REV_VIEWS_DIR=...`, `REV2_VIEWS_DIR=...`) |
+| `signoff run signoff/kariba_bf_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS, which the release configuration leaves out (`signoff/kariba_bf_rev1p1_extra.toml`, `signoff/kariba_bf_rev1p2_extra.toml` for releases 1.1 and 1.2) |
+| `python3 eco/rev1p1/area_picture.py GDS CELLS PNG` | picture of release 1.1's new cells in the layout (with `$PYTHON_EXE`) |
+| `python3 eco/rev1p2/area_picture.py GDS CELLS PNG` | picture of the cells that release 1.2 reconnects and the wiring round them (with `$PYTHON_EXE`) |
+| `python3 scripts/memory_sampler.py summary CSV` | peak memory of a sampled run (`make signoff` writes `build/signoff_steps/memory.csv`) |
 | `bash scripts/antenna_strict.sh GDS kariba_bf DIR` | the kit's antenna deck with diodes counted only where they protect |
 | `openroad -exit scripts/pad_table.tcl` | regenerates the pad table of the integration notes |
 | `python3 scripts/ir_picture.py SIGNOFF_DIR VDD PNG` | drop map picture of a rail from a sign-off folder |
@@ -203,11 +273,12 @@ Icarus Verilog 13 or later (the four-state check), KLayout, Python 3 with NumPy,
 | `tb/` | top-level self-checking bench |
 | `tests/unit/` | core pipeline unit bench (latency and bit-exact output) |
 | `tests/scan/`, `tests/xprop/`, `tests/gate/` | netlist benches for the scan flush, the four-state check and gate-level BIST |
-| `tests/cases/` | bench stimulus and expected outputs, generated by `model/make_cases.py` |
+| `tests/cases/` | bench stimulus and expected outputs, generated by `model/make_cases.py`; in `memory/`, three bad sample files on which the memory summary fails |
 | `eco/rev1p1/` | release 1.1: RTL and bench patches, the script that applies them to a copy, the ECO and its timing check |
+| `eco/rev1p2/` | release 1.2: RTL and bench patches, the script that applies them on top of release 1.1's, the change, the scratch routing session and the splice, the picture script, and the first routing trial (`trials/`) |
 | `model/` | bit-accurate reference model, schedule and table generators |
 | `flow/` | flow configuration, constraints by mode, per-stage scripts |
 | `scripts/` | floorplan and scan check, CI and sign-off steps, netlist simulations |
-| `signoff/` | sign-off configurations of both releases (shared part in `kariba_bf.common.toml`) and the locked limits |
+| `signoff/` | sign-off configurations of the three releases (shared part in `kariba_bf.common.toml`) and the locked limits |
 | `doc/` | specification, interface, datapath, review table, integration notes |
 | `runs/` | run table, run records and the layout picture |
