@@ -18,13 +18,14 @@ SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/gds/$(m).gds)
 # The flow times the macros with run-time copies of their slow and fast views whose input slew limits
-# are 0.7 of the kit's: on run E the global-route estimate of the long write-data nets into the
+# are 0.6 of the kit's: on run E the global-route estimate of the long write-data nets into the
 # macros read 0.41 to 0.47 ns where sign-off's extraction read 0.60 to 0.75 ns against 0.595 ns
-# (runs/macro_slew.rst). Sign-off reads the kit's views. The copies are rewritten only when their
-# content changes.
+# (runs/macro_slew.rst), and with 0.7 run L's routing still left one pin at 0.622 ns, 1.87 times the
+# flow's target (runs/run_l.rst). Sign-off reads the kit's views. The copies are rewritten only when
+# their content changes.
 SRAM_KIT_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_KIT_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_fast_1p32V_m55C.lib)
-SRAM_INPUT_SLEW_SCALE = 0.7
+SRAM_INPUT_SLEW_SCALE = 0.6
 FLOW_LIB_DIR = $(abspath $(or $(WORK_HOME),$(KARIBA_ROOT)/build/kariba_bf))/flow_lib
 FLOW_LIB_STATUS := $(shell python3 $(KARIBA_ROOT)/scripts/flow_sram_lib.py $(SRAM_INPUT_SLEW_SCALE) \
   $(FLOW_LIB_DIR) $(SRAM_KIT_SLOW_LIBS) $(SRAM_KIT_FAST_LIBS) >&2 && echo ok)

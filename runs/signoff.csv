@@ -1,20 +1,4 @@
 name,figure,value
-kariba_bf,bench_symbol_io_cycles,6144
-kariba_bf,bench_virus_from_ns,251576
-kariba_bf,bench_virus_to_ns,751575
-kariba_bf,cell_area_um2,1.6613e+06
-kariba_bf,core_area_um2,5.46521e+06
-kariba_bf,die_area_um2,9.27202e+06
-kariba_bf,excepted_endpoints,1669
-kariba_bf,exceptions,27
-kariba_bf,hold_slack_ns,0.084474
-kariba_bf,max_delays_ns,28.51
-kariba_bf,period_ns,8.51
-kariba_bf,power_mw,148.267
-kariba_bf,setup_slack_ns,0.384586
-kariba_bf,synth_cells,182631
-kariba_bf,timed_endpoints,79631
-kariba_bf,wire_length_um,8.15448e+06
 kariba_bf_rev1p1,bench_symbol_io_cycles,6144
 kariba_bf_rev1p1,bench_virus_from_ns,251576
 kariba_bf_rev1p1,bench_virus_to_ns,751575

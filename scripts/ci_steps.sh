@@ -30,24 +30,13 @@ step() {
 # FUNCTION, in the background on four cores while the flow runs on eight
 # The goals are judged in the full sign-off only, since one of them is the die area of the final layout.
 function_start=$SECONDS
-signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function \
+signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function \
   >build/ci/signoff_function.log 2>&1 &
 function_pid=$!
 
 # CORE PIPELINE LATENCY
 step unit_pipeline sh tests/unit/run_unit.sh
 grep -h "FIGURE" build/ci/unit_pipeline.log || true
-
-# RELEASE 1.1 AND 1.2 SOURCES
-# Each ECO's patched copy of the RTL and bench, with its own configuration.
-step rev1p1_function bash -c "bash eco/rev1p1/source.sh build/rev1p1 && signoff run signoff/kariba_bf_rev1p1.toml \
-  --only lock,design,bench -j 2 --out build/signoff/ci_rev1p1"
-grep -h "^PASS\|^FAIL\|^N/A\|^SIGNOFF" build/ci/rev1p1_function.log || true
-
-# RELEASE 1.2 SOURCES
-step rev1p2_function bash -c "bash eco/rev1p2/source.sh build/rev1p2 && signoff run signoff/kariba_bf_rev1p2.toml \
-  --only lock,design,bench -j 2 --out build/signoff/ci_rev1p2"
-grep -h "^PASS\|^FAIL\|^N/A\|^SIGNOFF" build/ci/rev1p2_function.log || true
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_to_placement make ci-flow

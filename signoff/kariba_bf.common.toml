@@ -103,6 +103,11 @@ from = ["u_core.u_mbist.busy"]
 reason = "BIST busy level, read by the SPI domain through a sync_2ff"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "The BIST mode pin starts a run at any time in function, through a sync_2ff in the BIST controller"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_regs.branch_enable", "u_core.u_regs.tracking", "u_core.u_regs.loading", "u_core.u_regs.spi_irq_mask", "u_core.u_regs.status_clear_mask"]
 reason = "Quasi-static SPI configuration words, copied into the core when the synchronised request toggle changes"
@@ -132,13 +137,16 @@ reason = "The pad reset and the soft resets assert the core and I/O domains asyn
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi.*", "u_core.u_regs.*"]
+to = ["u_core.u_spi.*", "u_core.u_regs.ctrl_core_reset", "u_core.u_regs.ctrl_io_reset", "u_core.u_regs.branch_enable",
+  "u_core.u_regs.tracking", "u_core.u_regs.loading", "u_core.u_regs.spi_irq_mask", "u_core.u_regs.status_clear_mask",
+  "u_core.u_regs.config_toggle", "u_core.u_regs.clear_toggle", "u_core.u_regs.bist_toggle", "u_core.u_regs.read_toggle",
+  "u_core.u_regs.u_sync_spi.*"]
 modes = ["func", "bist"]
-reason = "The pad reset clears the SPI domain directly, because spi_sck is stopped while rst_n is released. The host waits 1 us after the release before spi_cs_n falls."
+reason = "The pad reset clears the SPI-domain registers directly, because spi_sck is stopped while rst_n is released. The host waits 1 us after the release before spi_cs_n falls."
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en", "bist_mode"]
+from = ["test_mode", "scan_en"]
 reason = "Test pins that the tester holds for the whole mode"
 
 # SCAN

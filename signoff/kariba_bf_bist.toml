@@ -5,3 +5,5 @@ include = "signoff/kariba_bf.base.toml"
 # cycle and this window twelve, so the grid is judged on both.
 [power]
 workload = "test=bist_pad"
+from_ns = "bist_from_ns"
+to_ns = "bist_to_ns"

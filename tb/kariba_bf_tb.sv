@@ -840,6 +840,7 @@ module kariba_bf_tb;
     longint  done_cycle;
     longint  longest;
     realtime start;
+    realtime bist_to_ns;
 
     reset_chip();
     if (scan_out !== 4'b0000) fail($sformatf("scan_out 0x%h with bist_mode low", scan_out));
@@ -867,7 +868,12 @@ module kariba_bf_tb;
     read_status_near(start_cycle + BIST_CYCLES + 1, 18, data);
     if (data !== 16'h0000) fail($sformatf("STATUS read 0x%04h with bist_done set after edge 16", data));
     wait_bist_pin("bist_pad", start, done_cycle);
+    bist_to_ns = $realtime;
     if (scan_out !== 4'b0001) fail($sformatf("scan_out 0x%h after BIST, expected done and no fail", scan_out));
+
+    // Power window of the run started by the pin
+    $display("FIGURE bist_from_ns %0d", longint'(start));
+    $display("FIGURE bist_to_ns %0d", longint'(bist_to_ns));
 
     // The tuners cut their burst and begin a new frame just after the run, so
     // the start-up PRS follows at once.
