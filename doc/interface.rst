@@ -334,13 +334,16 @@ every branch dropped by skew within the previous symbol. A branch that is out
 after a branch loss, a sync loss or an overflow, or that was dropped at a symbol
 start, is waited for only at a PRS. At any other symbol it rejoins only if its
 carrier 0, with a symbol index that agrees with the chip's, has already arrived
-when the symbol starts. A branch that has lost count with the others (for
+when the symbol starts. An out branch's carrier 0 completed within six
+``clk_io`` cycles of the last carrier 0 that the chip waits for at that symbol
+may go either way. A branch that has lost count with the others (for
 example a tuner that skipped a burst) therefore rejoins at the next frame.
 
 A branch rejoining at a data symbol is combined at once. A branch rejoining at a
 PRS after a branch loss, a sync loss or an overflow only has its channel
-estimate renewed on that PRS and is combined from l = 2 on. A branch that is
-enabled again rejoins in the same way as a branch dropped by skew.
+estimate renewed on that PRS and is combined from l = 2 on. A branch dropped by
+skew, or enabled again, is combined on the PRS at which it rejoins. A branch
+that is enabled again rejoins in the same way as a branch dropped by skew.
 
 While a branch is waited for, the decoder output pauses. The decoder port
 carries carriers at the same rate as a tuner port, so the backlog built up in a
@@ -358,10 +361,10 @@ again from its next PRS. This PRS is used only to renew the channel estimates
 and is not sent to the decoder. The combined output starts with the PRS of the
 frame after it, so the decoder always receives a PRS before data and
 ``dec_valid`` stays low until the second PRS after a reset. The chip also loses
-the frame when a symbol after l = 76 is not a PRS, when no enabled branch is
-active or able to rejoin at a symbol boundary, and when every branch is out in
-the middle of a symbol. With
-``branch_enable = 0000`` the chip never starts.
+the frame when no enabled branch is active or able to rejoin at a symbol
+boundary, and when every branch is out in the middle of a symbol. After l = 76
+the chip waits for the next PRS and sends it. With ``branch_enable = 0000`` the
+chip never starts.
 
 Start-up begins the frame when every enabled branch has delivered carrier 0 of a
 PRS, or when the 224 rule drops the late ones. At least one branch must have
@@ -396,9 +399,12 @@ scaling is given in the Kariba-BF datapath note, section Output format.
 otherwise. ``dec_data`` and ``dec_frame`` are 0 whenever ``dec_valid`` is low.
 
 Every symbol that is combined gives exactly 1,536 carriers in order, the PRS
-included, unless a reset or a return to start-up cuts it short. The port starts a symbol when it has at least four of its carriers
-ready, or the symbol's last carrier, and then sends a carrier every four I/O
-cycles. If it runs out of carriers within a symbol, ``dec_valid`` stays low
+included, unless a reset or a return to start-up cuts it short. The port starts
+a symbol when it has at least four of its carriers ready, or the symbol's last
+carrier, and then sends a carrier every four I/O cycles. With the port idle, a
+carrier's first beat leaves at most 24 ``clk_io`` cycles after it (for the first
+carrier of a symbol, its fourth) is complete at every port that takes part. If
+it runs out of carriers within a symbol, ``dec_valid`` stays low
 between two carriers until the next is ready. Gaps always fall between whole
 carriers. When every enabled tuner sends back-to-back bursts and no branch is
 waited for, each combined symbol leaves in 6,144 I/O cycles from its first beat
@@ -597,6 +603,10 @@ TRACKING (0x02) and LOADING (0x03)
      - 7:4 ``cov_shift``
      - 4
      - m, the covariance averaging step 2^-m
+   * - TRACKING
+     - 15:8 reserved
+     - 0
+     -
    * - LOADING
      - 15:0 ``loading``
      - 0x0100
@@ -679,8 +689,8 @@ SYMBOL (0x07)
      - l of the last carrier started
    * - 11:8
      - ``active``
-     - branches active for that carrier (on the start-up PRS, the branches whose
-       estimates it writes)
+     - branches active for that carrier (on a PRS, the branches whose estimates
+       it writes)
    * - 12
      - ``running``
      - 1 from the start of a frame until the chip returns to start-up or is reset
@@ -777,8 +787,9 @@ chip then starts up as after any reset.
 
 While ``bist_mode`` is high, ``scan_out[0]`` is the run's done flag and
 ``scan_out[1]`` its fail flag. Done is low from the start of a run and high from
-its end until the next start or ``rst_n``. Fail is low during a run and valid while done is high.
-These two flags are separate from the STATUS bits and are not cleared by a
+its end until the next start or ``rst_n``. Done falls within four rising edges of
+``clk_core`` after the start. Fail is low during a run and valid while done is
+high. These two flags are separate from the STATUS bits and are not cleared by a
 write to STATUS. While ``bist_mode`` is low, ``scan_out`` reads 0 outside scan
 test.
 
