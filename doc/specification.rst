@@ -81,10 +81,10 @@ therefore replaces the rows and columns of inactive branches by the identity
 before the factorisation. This gives the inverse of the remaining branches'
 covariance, the same result as the downdate B - b b^H / beta of the full
 inverse, with no extra product. A carrier whose cached inverse still includes a
-branch it has lost is sent with reliability 0 and does not update the estimates
-or the covariance. A drop within a symbol costs at most 31 such carriers, and
-later carriers are combined with exact three-branch weights (Kariba-BF
-datapath, section Branch drop-out).
+branch it has lost is sent with reliability 0 and does not update the
+covariance. It tracks no estimate, although on a PRS it still writes L. A drop
+within a symbol costs at most 31 such carriers, and later carriers are combined
+with exact three-branch weights (Kariba-BF datapath, section Branch drop-out).
 
 Complex products per carrier:
 
@@ -525,15 +525,15 @@ flop directly.
      - core
      - sequencer, carrier pipeline
    * - ``core_fifo_rst_n``
-     - both of the above core and I/O conditions
+     - ``rst_n`` and not ``core_reset`` and not ``io_reset`` and not BIST busy
      - core
      - buffer read sides, output FIFO write side
-   * - ``io_rst_n``
-     - ``rst_n`` and not ``io_reset`` and not BIST busy
+   * - ``io_chip_rst_n``
+     - ``rst_n``
      - io
      - I/O side of the status events
    * - ``io_fifo_rst_n``
-     - both core and I/O conditions
+     - the same as ``core_fifo_rst_n``
      - io
      - ``rx_port``, buffer write sides, output FIFO read side, ``tx_port``
    * - ``rst_n`` directly
