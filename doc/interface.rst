@@ -326,7 +326,8 @@ in the combined values and the status bits.
   the symbol and ``dropout[b]`` is set. The tuners' bursts may start up to 200
   carriers apart without a drop-out.
 * **Dropped by loss.** A branch loss, a sync loss or an overflow at the port, as
-  in the table above.
+  in the table above, or a carrier 0 that disagrees with the larger group at a
+  symbol start.
 
 A dropped branch rejoins at carrier 0 of a later symbol. At the start of each
 symbol the chip waits, under the same 224 rule, for every active branch and for
@@ -338,6 +339,12 @@ when the symbol starts. An out branch's carrier 0 completed within six
 ``clk_io`` cycles of the last carrier 0 that the chip waits for at that symbol
 may go either way. A branch that has lost count with the others (for
 example a tuner that skipped a burst) therefore rejoins at the next frame.
+Carriers that an out branch cannot use at the next symbol start are discarded
+as they arrive, so its port never overflows at the specified clock periods.
+
+When the carrier 0 words of the branches that the chip waits for disagree, the
+chip follows the larger group, and each branch of the other group is found
+missing (``dropout[b]``) and rejoins at the next frame. A tie may go either way.
 
 A branch rejoining at a data symbol is combined at once. A branch rejoining at a
 PRS after a branch loss, a sync loss or an overflow only has its channel
@@ -613,10 +620,12 @@ TRACKING (0x02) and LOADING (0x03)
      - diagonal loading of the covariance, format in the Kariba-BF datapath
        note, section Covariance
 
-All 16 values of n and m are accepted. A new value is used from the next carrier
-that starts in the core after the write. Which carrier that is depends on the
-clock phases, so a testbench that compares with the reference model writes these
-registers only before traffic or while the core is held in reset.
+All 16 values of n and m are accepted. n applies from the next carrier written
+back, m from the next subband average that starts, and LOADING from the next
+inverse that starts. Each average and each inverse uses one value. The point at
+which a new value takes effect depends on the clock phases, so a testbench that
+compares with the reference model writes these registers only before traffic or
+while the core is held in reset.
 
 STATUS (0x04) and IRQ_MASK (0x05)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -637,7 +646,8 @@ STATUS (0x04) and IRQ_MASK (0x05)
    * - 11:8
      - ``dropout[3:0]``
      - branch b dropped, or found missing when it is waited for at a symbol
-       start (skew, branch loss, sync loss or overflow)
+       start (skew, branch loss, sync loss, overflow or a carrier 0 that
+       disagrees with the larger group)
    * - 12
      - ``bist_done``
      - the end of a BIST run
