@@ -542,7 +542,7 @@ Registers
    * - 0x08
      - REVISION
      - R
-     - 0x0102
+     - 0x0200
      - SPI
 
 SPI-domain registers are reset only by ``rst_n``. Core-domain registers are
@@ -722,10 +722,10 @@ REVISION (0x08)
      - meaning
    * - 7:0
      - ``minor``
-     - minor release number (2 in release 1.2)
+     - minor release number (0 in release 2.0)
    * - 15:8
      - ``major``
-     - major release number (1 in releases 1.1 and 1.2)
+     - major release number (2 in release 2.0)
 
 REVISION is a constant, readable in the first frame after ``rst_n`` is
 released. Writes to it are ignored. Its value in each release:
@@ -746,6 +746,9 @@ released. Writes to it are ignored. Its value in each release:
    * - 1.2
      - 0x0102
      - metal-only change of bits 0 and 1
+   * - 2.0
+     - 0x0200
+     - a new layout of the mended RTL
 
 
 Status and interrupt
