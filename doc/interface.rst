@@ -748,7 +748,7 @@ released. Writes to it are ignored. Its value in each release:
      - metal-only change of bits 0 and 1
    * - 2.0
      - 0x0200
-     - a new layout of the mended RTL
+     - a new layout, every mask changed
 
 
 Status and interrupt
