@@ -110,6 +110,7 @@ module covariance_unit
   logic signed [27:0] update_value;
   logic signed [27:0] scaled;
   logic [15:0]        shift_select;    // one-hot shift of the next shifter step
+  logic [3:0]         average_shift;   // m of this average
   logic [15:0]        old_select;      // one-hot old exponent
   logic [1:0][15:0]   engine_target;   // one-hot sum written by the engine in this cycle
   logic [3:0]         slot_select;     // one-hot slot
@@ -420,6 +421,7 @@ module covariance_unit
       update_value <= '0;
       scaled <= '0;
       shift_select <= '0;
+      average_shift <= '0;
       old_select <= '0;
       engine_target <= '0;
       valid <= '0;
@@ -432,6 +434,7 @@ module covariance_unit
             subband <= 7'(last_carrier[10:4]);
             parity <= last_carrier[4];
             subband_valid <= next_valid;
+            average_shift <= cfg_cov_shift;
             top <= '0;
             word <= '0;
             state <= EXPONENT_READ;
@@ -473,7 +476,7 @@ module covariance_unit
             end
             3'd1: begin
               difference <= difference_sum;
-              shift_select <= 16'd1 << cfg_cov_shift;
+              shift_select <= 16'd1 << average_shift;
             end
             3'd2: shifted <= shift_right(difference, shift_select);
             3'd3: begin

@@ -174,6 +174,7 @@ module inverse_unit
   state_t      state;
   logic [6:0]  target;
   logic [3:0]  mask;
+  logic [14:0] diagonal_loading;         // LOADING >> 1, taken at the start
   logic [3:0]  cov_exponent;
   logic [2:0]  count;
   logic        program_start;
@@ -194,7 +195,7 @@ module inverse_unit
           if (load_word[1:0] == 2'(A_VALUE[n] / 4)) begin
             if (A_ROW[n] == A_COLUMN[n]) begin
               a_value[n] <= {clip16(41'($signed(load_data[16*(A_VALUE[n]%4) +: 16]))
-                                    + 41'(cfg_loading[15:1])), 16'd0};
+                                    + 41'(diagonal_loading)), 16'd0};
             end else begin
               a_value[n] <= {load_data[16*(A_VALUE[n]%4) +: 16], load_data[16*(A_VALUE[n]%4+1) +: 16]};
             end
@@ -509,6 +510,7 @@ module inverse_unit
       state <= IDLE;
       target <= '0;
       mask <= '0;
+      diagonal_loading <= '0;
       count <= '0;
       run <= 1'b0;
       step <= '0;
@@ -531,6 +533,7 @@ module inverse_unit
           if (start) begin
             target <= start_subband;
             mask <= start_mask;
+            diagonal_loading <= cfg_loading[15:1];
             load_request <= 1'b1;
             load_subband <= start_subband;
             count <= '0;
