@@ -426,7 +426,7 @@ module carrier_pipeline
     operand[SRC_C_THREE] = {16'd24576, 16'd0};
     for (int st = 0; st < STAGES; st++) begin
       for (int b = 0; b < 4; b++) begin
-        operand[src_x(b, st)] = x[b][st];
+        operand[src_x(b, st)] = stage_active[st][b] ? x[b][st] : 32'd0;
         operand[src_hc(b, st)] = hc[b][st];
         operand[src_ha(b, st)] = stage_active[st][b] ? h[b][st] : 32'd0;
         operand[src_e(b, st)] = e[b][st];
