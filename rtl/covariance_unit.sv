@@ -57,9 +57,14 @@ module covariance_unit
   end
 
   // PRODUCT ADDERS
+  // The first carrier of a subband starts its sums from zero, or clears them
+  // when it is erased or estimates only. This drops the partial sums of a
+  // subband cut short by a stop in mid-symbol, which the engine never packs.
   logic [9:0]       accept;
+  logic [9:0]       restart;
   logic [9:0]       half_i;
   logic [9:0]       half_q;
+  logic [9:0][27:0] base_i;
   logic [9:0][27:0] added_i;
   logic [9:0][27:0] added_q;
 
@@ -70,15 +75,21 @@ module covariance_unit
     assign accept[n] = arrive[n] & stage_valid[STAGE] & ~stage_first[STAGE] & ~stage_erased[STAGE];
     assign half_i[n] = stage_half[STAGE][2*n];
     assign half_q[n] = stage_half[STAGE][2*n + 1];
+    assign restart[n] = arrive[n] & stage_valid[STAGE] & (stage_carrier[STAGE][3:0] == 4'd0);
+    assign base_i[n] = restart[n] ? '0 : sums[half_i[n]][INDEX_I[n]];
 
     lane_adder #(.WIDTH (28)) u_add_i (
-      .left (sums[half_i[n]][INDEX_I[n]]), .right (28'(raw_i[LANE])), .carry_in (1'b0),
+      .left (base_i[n]), .right (28'(raw_i[LANE])), .carry_in (1'b0),
       .sum (added_i[n])
     );
 
     if (COMPLEX[n]) begin : g_complex
+      logic [27:0] base_q;
+
+      assign base_q = restart[n] ? '0 : sums[half_q[n]][INDEX_Q[n]];
+
       lane_adder #(.WIDTH (28)) u_add_q (
-        .left (sums[half_q[n]][INDEX_Q[n]]), .right (28'(raw_q[LANE])), .carry_in (1'b0),
+        .left (base_q), .right (28'(raw_q[LANE])), .carry_in (1'b0),
         .sum (added_q[n])
       );
     end else begin : g_real
@@ -377,6 +388,11 @@ module covariance_unit
           sums[half_i[n]][INDEX_I[n]] <= added_i[n];
           if (COMPLEX[n]) begin
             sums[half_q[n]][INDEX_Q[n]] <= added_q[n];
+          end
+        end else if (restart[n]) begin
+          sums[half_i[n]][INDEX_I[n]] <= '0;
+          if (COMPLEX[n]) begin
+            sums[half_q[n]][INDEX_Q[n]] <= '0;
           end
         end
       end
