@@ -57,9 +57,14 @@ module covariance_unit
   end
 
   // PRODUCT ADDERS
+  // The first carrier of a subband starts its sums from zero, or clears them
+  // when it is erased or estimates only. This drops the partial sums of a
+  // subband cut short by a stop in mid-symbol, which the engine never packs.
   logic [9:0]       accept;
+  logic [9:0]       restart;
   logic [9:0]       half_i;
   logic [9:0]       half_q;
+  logic [9:0][27:0] base_i;
   logic [9:0][27:0] added_i;
   logic [9:0][27:0] added_q;
 
@@ -70,15 +75,21 @@ module covariance_unit
     assign accept[n] = arrive[n] & stage_valid[STAGE] & ~stage_first[STAGE] & ~stage_erased[STAGE];
     assign half_i[n] = stage_half[STAGE][2*n];
     assign half_q[n] = stage_half[STAGE][2*n + 1];
+    assign restart[n] = arrive[n] & stage_valid[STAGE] & (stage_carrier[STAGE][3:0] == 4'd0);
+    assign base_i[n] = restart[n] ? '0 : sums[half_i[n]][INDEX_I[n]];
 
     lane_adder #(.WIDTH (28)) u_add_i (
-      .left (sums[half_i[n]][INDEX_I[n]]), .right (28'(raw_i[LANE])), .carry_in (1'b0),
+      .left (base_i[n]), .right (28'(raw_i[LANE])), .carry_in (1'b0),
       .sum (added_i[n])
     );
 
     if (COMPLEX[n]) begin : g_complex
+      logic [27:0] base_q;
+
+      assign base_q = restart[n] ? '0 : sums[half_q[n]][INDEX_Q[n]];
+
       lane_adder #(.WIDTH (28)) u_add_q (
-        .left (sums[half_q[n]][INDEX_Q[n]]), .right (28'(raw_q[LANE])), .carry_in (1'b0),
+        .left (base_q), .right (28'(raw_q[LANE])), .carry_in (1'b0),
         .sum (added_q[n])
       );
     end else begin : g_real
@@ -110,6 +121,7 @@ module covariance_unit
   logic signed [27:0] update_value;
   logic signed [27:0] scaled;
   logic [15:0]        shift_select;    // one-hot shift of the next shifter step
+  logic [3:0]         average_shift;   // m of this average
   logic [15:0]        old_select;      // one-hot old exponent
   logic [1:0][15:0]   engine_target;   // one-hot sum written by the engine in this cycle
   logic [3:0]         slot_select;     // one-hot slot
@@ -377,6 +389,11 @@ module covariance_unit
           if (COMPLEX[n]) begin
             sums[half_q[n]][INDEX_Q[n]] <= added_q[n];
           end
+        end else if (restart[n]) begin
+          sums[half_i[n]][INDEX_I[n]] <= '0;
+          if (COMPLEX[n]) begin
+            sums[half_q[n]][INDEX_Q[n]] <= '0;
+          end
         end
       end
       for (int h = 0; h < 2; h++) begin
@@ -420,6 +437,7 @@ module covariance_unit
       update_value <= '0;
       scaled <= '0;
       shift_select <= '0;
+      average_shift <= '0;
       old_select <= '0;
       engine_target <= '0;
       valid <= '0;
@@ -432,6 +450,7 @@ module covariance_unit
             subband <= 7'(last_carrier[10:4]);
             parity <= last_carrier[4];
             subband_valid <= next_valid;
+            average_shift <= cfg_cov_shift;
             top <= '0;
             word <= '0;
             state <= EXPONENT_READ;
@@ -473,7 +492,7 @@ module covariance_unit
             end
             3'd1: begin
               difference <= difference_sum;
-              shift_select <= 16'd1 << cfg_cov_shift;
+              shift_select <= 16'd1 << average_shift;
             end
             3'd2: shifted <= shift_right(difference, shift_select);
             3'd3: begin
