@@ -5,6 +5,7 @@ module carrier_sequencer #(
   input  logic             clk,
   input  logic             rst_n,                // core_rst_n
   input  logic             core_fifo_rst_n,      // low while the buffers are held empty
+  input  logic             fifo_stop,            // I/O reset seen, buffers emptied two cycles on
   input  logic [3:0]       cfg_branch_enable,
 
   // RECEIVE BUFFERS
@@ -45,13 +46,15 @@ module carrier_sequencer #(
   // The logic reads a flop copy of core_fifo_rst_n, cleared with it and set
   // one cycle after its release, so the synchroniser output drives only reset
   // pins and no data path starts at it.
+  // fifo_stop clears it a cycle before an I/O reset empties the buffers, so no
+  // check is in progress when the words go.
   logic fifo_running;
 
   always_ff @(posedge clk or negedge core_fifo_rst_n) begin
     if (!core_fifo_rst_n) begin
       fifo_running <= 1'b0;
     end else begin
-      fifo_running <= 1'b1;
+      fifo_running <= ~fifo_stop;
     end
   end
 

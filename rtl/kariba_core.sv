@@ -38,11 +38,16 @@ module kariba_core #(
   logic raw_core;
   logic raw_io;
   logic raw_fifo;
+  logic raw_output;
   logic core_chip_rst_n;
   logic core_rst_n;
   logic core_fifo_rst_n;
   logic io_chip_rst_n;
   logic io_fifo_rst_n;
+  logic io_output_rst_n;
+  logic io_reset_request;                // io_reset in clk_core, stops the sequencer
+  logic io_reset_wait;
+  logic io_reset_hold;                   // sequencer stopped, buffers may be emptied
 
   // control
   logic        ctrl_core_reset;
@@ -113,7 +118,30 @@ module kariba_core #(
   // RESET TREE
   assign raw_core = rst_n & ~ctrl_core_reset & ~bist_busy;
   assign raw_io = rst_n & ~ctrl_io_reset & ~bist_busy;
-  assign raw_fifo = raw_core & raw_io;
+  assign raw_output = raw_core & raw_io;
+
+  // An I/O reset alone empties the buffers only after the sequencer has stopped, so that no
+  // check or fetch in clk_core meets a word being cleared. The release is not delayed, which
+  // keeps the edge at which the tuner ports accept beats again.
+  assign raw_fifo = raw_core & ~(ctrl_io_reset & io_reset_hold);
+
+  sync_2ff u_io_reset_sync (
+    .clk   (clk_core),
+    .rst_n (core_chip_rst_n),
+    .d     (ctrl_io_reset),
+    .q     (io_reset_request)
+  );
+
+  // The sequencer stops on the edge after io_reset_request and the buffers clear on the edge after that.
+  always_ff @(posedge clk_core or negedge core_chip_rst_n) begin
+    if (!core_chip_rst_n) begin
+      io_reset_wait <= 1'b0;
+      io_reset_hold <= 1'b0;
+    end else begin
+      io_reset_wait <= io_reset_request;
+      io_reset_hold <= io_reset_wait;
+    end
+  end
 
   reset_sync u_reset_core_chip (
     .clk        (clk_core),
@@ -155,6 +183,15 @@ module kariba_core #(
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_n_out  (io_fifo_rst_n)
+  );
+
+  // The decoder outputs go low as soon as any reset asserts.
+  reset_sync u_reset_io_output (
+    .clk        (clk_io),
+    .rst_n_in   (raw_output),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n_out  (io_output_rst_n)
   );
 
   // RECEIVE PATH
@@ -288,6 +325,7 @@ module kariba_core #(
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .core_fifo_rst_n   (core_fifo_rst_n),
+    .fifo_stop         (io_reset_request),
     .cfg_branch_enable (cfg_branch_enable),
     .buffer_read       (buffer_read),
     .buffer_level      (buffer_level),
@@ -348,14 +386,15 @@ module kariba_core #(
   );
 
   tx_port u_tx_port (
-    .clk_io     (clk_io),
-    .rst_n      (io_fifo_rst_n),
-    .fifo_word  (fifo_read_word),
-    .fifo_level (fifo_read_level),
-    .fifo_read  (fifo_read),
-    .dec_data   (dec_data),
-    .dec_valid  (dec_valid),
-    .dec_frame  (dec_frame)
+    .clk_io       (clk_io),
+    .rst_n        (io_fifo_rst_n),
+    .output_rst_n (io_output_rst_n),
+    .fifo_word    (fifo_read_word),
+    .fifo_level   (fifo_read_level),
+    .fifo_read    (fifo_read),
+    .dec_data     (dec_data),
+    .dec_valid    (dec_valid),
+    .dec_frame    (dec_frame)
   );
 
   // SPI AND REGISTERS
