@@ -26,6 +26,7 @@ module carrier_sequencer #(
   input  logic             out_valid,
   input  logic [4:0]       output_level,
   output logic             output_write,         // out_valid less the start-up frame
+  output logic             output_end,           // end marker behind the last carrier of a cut symbol
 
   // STATUS
   output logic [3:0]       dropout_event,
@@ -446,6 +447,20 @@ module carrier_sequencer #(
     else
       quiet_in_flight <= quiet_in_flight + {2'd0, carrier_valid & ~estimates_only & stage_quiet}
                        - {2'd0, out_valid & output_quiet};
+  end
+
+  // CUT SYMBOL END
+  // A return to start-up in mid-symbol can leave fewer carriers than the decoder port waits for, so an end
+  // marker follows them into the output FIFO once the last of them has left the pipeline.
+  logic end_pending;
+
+  assign output_end = end_pending & room & (in_flight == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      end_pending <= 1'b0;
+    else
+      end_pending <= (end_pending & ~output_end) | (restart & ~symbol_start);
   end
 
   // OUTPUT ROOM

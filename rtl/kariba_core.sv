@@ -109,11 +109,15 @@ module kariba_core #(
   // output path
   logic        out_valid;
   logic        output_write;
+  logic        output_end;
   logic [29:0] out_word;
+  logic        fifo_write;
+  logic [30:0] fifo_write_word;       // {end marker, carrier}
   logic [4:0]  fifo_level;
   logic        fifo_read;
-  logic [29:0] fifo_read_word;
+  logic [30:0] fifo_read_word;
   logic [4:0]  fifo_read_level;
+  logic        fifo_tail_end;
 
   // RESET TREE
   assign raw_core = rst_n & ~ctrl_core_reset & ~bist_busy;
@@ -342,6 +346,7 @@ module kariba_core #(
     .out_valid         (out_valid),
     .output_level      (fifo_level),
     .output_write      (output_write),
+    .output_end        (output_end),
     .dropout_event     (dropout_event),
     .active_branches   (active_branches),
     .running           (sequencer_running)
@@ -372,29 +377,34 @@ module kariba_core #(
   );
 
   // OUTPUT PATH
+  assign fifo_write = output_write | output_end;
+  assign fifo_write_word = {output_end, out_word};
+
   output_fifo u_output_fifo (
     .clk_core        (clk_core),
     .core_fifo_rst_n (core_fifo_rst_n),
-    .write           (output_write),
-    .write_word      (out_word),
+    .write           (fifo_write),
+    .write_word      (fifo_write_word),
     .level           (fifo_level),
     .clk_io          (clk_io),
     .io_fifo_rst_n   (io_fifo_rst_n),
     .read            (fifo_read),
     .read_word       (fifo_read_word),
-    .read_level      (fifo_read_level)
+    .read_level      (fifo_read_level),
+    .read_tail_end   (fifo_tail_end)
   );
 
   tx_port u_tx_port (
-    .clk_io       (clk_io),
-    .rst_n        (io_fifo_rst_n),
-    .output_rst_n (io_output_rst_n),
-    .fifo_word    (fifo_read_word),
-    .fifo_level   (fifo_read_level),
-    .fifo_read    (fifo_read),
-    .dec_data     (dec_data),
-    .dec_valid    (dec_valid),
-    .dec_frame    (dec_frame)
+    .clk_io        (clk_io),
+    .rst_n         (io_fifo_rst_n),
+    .output_rst_n  (io_output_rst_n),
+    .fifo_word     (fifo_read_word),
+    .fifo_level    (fifo_read_level),
+    .fifo_tail_end (fifo_tail_end),
+    .fifo_read     (fifo_read),
+    .dec_data      (dec_data),
+    .dec_valid     (dec_valid),
+    .dec_frame     (dec_frame)
   );
 
   // SPI AND REGISTERS

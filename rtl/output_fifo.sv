@@ -3,13 +3,14 @@ module output_fifo (
   input  logic        clk_core,
   input  logic        core_fifo_rst_n,
   input  logic        write,
-  input  logic [29:0] write_word,
+  input  logic [30:0] write_word,
   output logic [4:0]  level,            // entries held, core-side view
   input  logic        clk_io,
   input  logic        io_fifo_rst_n,
   input  logic        read,
-  output logic [29:0] read_word,        // head entry
-  output logic [4:0]  read_level        // entries held, I/O-side view
+  output logic [30:0] read_word,        // head entry
+  output logic [4:0]  read_level,       // entries held, I/O-side view
+  output logic        read_tail_end     // top bit of the newest entry
 );
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
@@ -21,7 +22,7 @@ module output_fifo (
   endfunction
 
   // WRITE SIDE
-  logic [29:0] entry [16];
+  logic [30:0] entry [16];
   logic [4:0]  write_pointer;
   logic [4:0]  write_gray;
   logic [4:0]  read_gray_core;
@@ -94,6 +95,9 @@ module output_fifo (
 
   assign read_level = write_pointer_io - read_pointer;
   assign read_word = entry[read_pointer[3:0]];
+
+  // The newest entry is used only while read_level is above zero, and the core never writes it then.
+  assign read_tail_end = entry[write_pointer_io[3:0] - 4'd1][30];
 
   // POINTER SYNCHRONISERS
   sync_2ff #(.WIDTH(5)) u_read_gray_sync (

@@ -3,8 +3,9 @@ module tx_port (
   input  logic        clk_io,
   input  logic        rst_n,            // io_fifo_rst_n
   input  logic        output_rst_n,     // io_output_rst_n, asserted by every reset at once
-  input  logic [29:0] fifo_word,
+  input  logic [30:0] fifo_word,
   input  logic [4:0]  fifo_level,
+  input  logic        fifo_tail_end,
   output logic        fifo_read,
   output logic [6:0]  dec_data,
   output logic        dec_valid,
@@ -14,6 +15,7 @@ module tx_port (
   localparam logic [4:0] START_LEVEL = 5'd4;
 
   // HEAD DECODE
+  logic head_end;
   logic head_sos;
   logic head_frame;
   logic available;
@@ -24,18 +26,22 @@ module tx_port (
   logic [20:0] hold;              // beats 1 to 3
   logic sending;                  // dec_valid as the carrier logic sees it
 
+  assign head_end = fifo_word[30];
   assign head_sos = fifo_word[1];
   assign head_frame = fifo_word[1] & fifo_word[0];
   assign available = (fifo_level != '0);
 
   // Until the first PRS after reset every word is dropped, so the decoder never sees a partial frame.
-  assign discard = ~aligned & available & ~head_frame;
+  // An end marker carries no carrier and is always dropped.
+  assign discard = available & (head_end | (~aligned & ~head_frame));
 
-  // A symbol starts with four words in hand, or straight after the previous carrier when the bursts run back to back.
+  // A symbol starts with four words in hand, with the end marker of a cut symbol behind it, or straight
+  // after the previous carrier when the bursts run back to back.
   assign take = (beat == 2'd0)
               & available
+              & ~head_end
               & (aligned | head_frame)
-              & (~head_sos | (fifo_level >= START_LEVEL) | sending);
+              & (~head_sos | (fifo_level >= START_LEVEL) | fifo_tail_end | sending);
 
   assign fifo_read = discard | take;
 
