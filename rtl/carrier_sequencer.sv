@@ -5,6 +5,7 @@ module carrier_sequencer #(
   input  logic             clk,
   input  logic             rst_n,                // core_rst_n
   input  logic             core_fifo_rst_n,      // low while the buffers are held empty
+  input  logic             fifo_stop,            // I/O reset seen, buffers emptied two cycles on
   input  logic [3:0]       cfg_branch_enable,
 
   // RECEIVE BUFFERS
@@ -25,6 +26,7 @@ module carrier_sequencer #(
   input  logic             out_valid,
   input  logic [4:0]       output_level,
   output logic             output_write,         // out_valid less the start-up frame
+  output logic             output_end,           // end marker behind the last carrier of a cut symbol
 
   // STATUS
   output logic [3:0]       dropout_event,
@@ -45,13 +47,15 @@ module carrier_sequencer #(
   // The logic reads a flop copy of core_fifo_rst_n, cleared with it and set
   // one cycle after its release, so the synchroniser output drives only reset
   // pins and no data path starts at it.
+  // fifo_stop clears it a cycle before an I/O reset empties the buffers, so no
+  // check is in progress when the words go.
   logic fifo_running;
 
   always_ff @(posedge clk or negedge core_fifo_rst_n) begin
     if (!core_fifo_rst_n) begin
       fifo_running <= 1'b0;
     end else begin
-      fifo_running <= 1'b1;
+      fifo_running <= ~fifo_stop;
     end
   end
 
@@ -443,6 +447,20 @@ module carrier_sequencer #(
     else
       quiet_in_flight <= quiet_in_flight + {2'd0, carrier_valid & ~estimates_only & stage_quiet}
                        - {2'd0, out_valid & output_quiet};
+  end
+
+  // CUT SYMBOL END
+  // A return to start-up in mid-symbol can leave fewer carriers than the decoder port waits for, so an end
+  // marker follows them into the output FIFO once the last of them has left the pipeline.
+  logic end_pending;
+
+  assign output_end = end_pending & room & (in_flight == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      end_pending <= 1'b0;
+    else
+      end_pending <= (end_pending & ~output_end) | (restart & ~symbol_start);
   end
 
   // OUTPUT ROOM

@@ -38,11 +38,16 @@ module kariba_core #(
   logic raw_core;
   logic raw_io;
   logic raw_fifo;
+  logic raw_output;
   logic core_chip_rst_n;
   logic core_rst_n;
   logic core_fifo_rst_n;
   logic io_chip_rst_n;
   logic io_fifo_rst_n;
+  logic io_output_rst_n;
+  logic io_reset_request;                // io_reset in clk_core, stops the sequencer
+  logic io_reset_wait;
+  logic io_reset_hold;                   // sequencer stopped, buffers may be emptied
 
   // control
   logic        ctrl_core_reset;
@@ -104,16 +109,43 @@ module kariba_core #(
   // output path
   logic        out_valid;
   logic        output_write;
+  logic        output_end;
   logic [29:0] out_word;
+  logic        fifo_write;
+  logic [30:0] fifo_write_word;       // {end marker, carrier}
   logic [4:0]  fifo_level;
   logic        fifo_read;
-  logic [29:0] fifo_read_word;
+  logic [30:0] fifo_read_word;
   logic [4:0]  fifo_read_level;
+  logic        fifo_tail_end;
 
   // RESET TREE
   assign raw_core = rst_n & ~ctrl_core_reset & ~bist_busy;
   assign raw_io = rst_n & ~ctrl_io_reset & ~bist_busy;
-  assign raw_fifo = raw_core & raw_io;
+  assign raw_output = raw_core & raw_io;
+
+  // An I/O reset alone empties the buffers only after the sequencer has stopped, so that no
+  // check or fetch in clk_core meets a word being cleared. The release is not delayed, which
+  // keeps the edge at which the tuner ports accept beats again.
+  assign raw_fifo = raw_core & ~(ctrl_io_reset & io_reset_hold);
+
+  sync_2ff u_io_reset_sync (
+    .clk   (clk_core),
+    .rst_n (core_chip_rst_n),
+    .d     (ctrl_io_reset),
+    .q     (io_reset_request)
+  );
+
+  // The sequencer stops on the edge after io_reset_request and the buffers clear on the edge after that.
+  always_ff @(posedge clk_core or negedge core_chip_rst_n) begin
+    if (!core_chip_rst_n) begin
+      io_reset_wait <= 1'b0;
+      io_reset_hold <= 1'b0;
+    end else begin
+      io_reset_wait <= io_reset_request;
+      io_reset_hold <= io_reset_wait;
+    end
+  end
 
   reset_sync u_reset_core_chip (
     .clk        (clk_core),
@@ -155,6 +187,15 @@ module kariba_core #(
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_n_out  (io_fifo_rst_n)
+  );
+
+  // The decoder outputs go low as soon as any reset asserts.
+  reset_sync u_reset_io_output (
+    .clk        (clk_io),
+    .rst_n_in   (raw_output),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n_out  (io_output_rst_n)
   );
 
   // RECEIVE PATH
@@ -288,6 +329,7 @@ module kariba_core #(
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .core_fifo_rst_n   (core_fifo_rst_n),
+    .fifo_stop         (io_reset_request),
     .cfg_branch_enable (cfg_branch_enable),
     .buffer_read       (buffer_read),
     .buffer_level      (buffer_level),
@@ -304,6 +346,7 @@ module kariba_core #(
     .out_valid         (out_valid),
     .output_level      (fifo_level),
     .output_write      (output_write),
+    .output_end        (output_end),
     .dropout_event     (dropout_event),
     .active_branches   (active_branches),
     .running           (sequencer_running)
@@ -334,28 +377,34 @@ module kariba_core #(
   );
 
   // OUTPUT PATH
+  assign fifo_write = output_write | output_end;
+  assign fifo_write_word = {output_end, out_word};
+
   output_fifo u_output_fifo (
     .clk_core        (clk_core),
     .core_fifo_rst_n (core_fifo_rst_n),
-    .write           (output_write),
-    .write_word      (out_word),
+    .write           (fifo_write),
+    .write_word      (fifo_write_word),
     .level           (fifo_level),
     .clk_io          (clk_io),
     .io_fifo_rst_n   (io_fifo_rst_n),
     .read            (fifo_read),
     .read_word       (fifo_read_word),
-    .read_level      (fifo_read_level)
+    .read_level      (fifo_read_level),
+    .read_tail_end   (fifo_tail_end)
   );
 
   tx_port u_tx_port (
-    .clk_io     (clk_io),
-    .rst_n      (io_fifo_rst_n),
-    .fifo_word  (fifo_read_word),
-    .fifo_level (fifo_read_level),
-    .fifo_read  (fifo_read),
-    .dec_data   (dec_data),
-    .dec_valid  (dec_valid),
-    .dec_frame  (dec_frame)
+    .clk_io        (clk_io),
+    .rst_n         (io_fifo_rst_n),
+    .output_rst_n  (io_output_rst_n),
+    .fifo_word     (fifo_read_word),
+    .fifo_level    (fifo_read_level),
+    .fifo_tail_end (fifo_tail_end),
+    .fifo_read     (fifo_read),
+    .dec_data      (dec_data),
+    .dec_valid     (dec_valid),
+    .dec_frame     (dec_frame)
   );
 
   // SPI AND REGISTERS
