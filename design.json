@@ -78,7 +78,8 @@
       "+test=reset_io",
       "+test=silent_tuner",
       "+test=skew_overflow",
-      "+test=sync_loss"
+      "+test=sync_loss",
+      "+test=covariance"
     ]
   },
   "spec": "doc/specification.rst",

@@ -276,11 +276,14 @@ class Datapath:
             for j in range(i, BRANCHES):
                 index = value_index(i, j)
                 regs[f"bank{i}{j}"] = (values[index[0]], 0) if i == j else (values[index[0]], values[index[1]])
+        samples = []
         for b in range(BRANCHES):
             xi, xq = x[b]
-            regs[f"x{b}"] = (xi << 3, xq << 3)
+            samples.append((xi << 3, xq << 3))
+            # a branch that only renews its estimate on this PRS enters the lanes with zero x
+            regs[f"x{b}"] = samples[b] if (active >> b) & 1 else (0, 0)
             if prs:
-                least_squares = rotate(regs[f"x{b}"], -phase)
+                least_squares = rotate(samples[b], -phase)
                 reference = least_squares
                 # residual against the prediction from the two carriers before
                 if k > 1:
@@ -330,7 +333,7 @@ class Datapath:
         for b in range(BRANCHES):
             if prs:
                 if (estimate >> b) & 1:
-                    new[b] = rotate(regs[f"x{b}"], -phase)
+                    new[b] = rotate(samples[b], -phase)
                     self.estimated[k][b] = True
             elif (active >> b) & 1 and not erased and not estimates_only:
                 ei, eq = regs[f"e{b}"]

@@ -254,6 +254,21 @@ def interferer_case(folder):
     return after
 
 
+# COVARIANCE CASES
+def rejoin_case(folder):
+    """Tuner 2 lost in data symbol 2 on clean channels, so it only renews its estimate on the next PRS."""
+    scene = Scene(seed=16, interferer_db=-100.0, noise_db=-60.0)
+    beat = 2602
+
+    def lose(b, n, stream):
+        if b == 2 and n == 1:
+            return stream[:beat] + idle(len(stream) - beat)
+        return stream
+    streams = build(scene, frames_plan([2, 2]), edit=lose)
+    write_case(folder, "rejoin_estimate", streams, FAST,
+               [f"tuner 2 drops valid on beat {beat} of symbol 2 of frame 1, clean channels"])
+
+
 # STANDARD FRAMES
 def standard_frames(frame_lengths=(76, 76, 76), registers=FAST, turn=None, seed=11):
     """Combined SINR and mean reliability of each data symbol of every frame the decoder receives.
@@ -351,6 +366,8 @@ def main():
     streams = build(scene, plan)
     streams[3] = idle(800) + streams[3]
     write_case(folder, "skew", streams, REGISTERS, ["tuner 3 starts 200 carriers late"])
+
+    rejoin_case(folder)
 
     _, frames = standard_frames()
     third = frames[1]

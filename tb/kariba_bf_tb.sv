@@ -782,6 +782,11 @@ module kariba_bf_tb;
     spi_expect(STATUS, expected_status, 16'hFFFF, {name, " status"});
   endtask
 
+  // RUN: COVARIANCE
+  task automatic run_covariance();
+    run_case("rejoin_estimate", 16'h0400);
+  endtask
+
   // RUN: BIST BY PIN
   // Done must rise on scan_out[0] within the run's 6,000 core cycles of the start,
   // with 8 more for the pin's synchroniser, and fail must stay low meanwhile.
@@ -1513,6 +1518,7 @@ module kariba_bf_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "sync_loss") watchdog_ns = 30.0e6;
     if (test_name == "skew_overflow") watchdog_ns = 12.0e6;
+    if (test_name == "covariance") watchdog_ns = 10.0e6;
     $display("run %s", test_name);
 
     // A falling edge, so that flops on a stopped clock see the reset too
@@ -1532,6 +1538,7 @@ module kariba_bf_tb;
       "silent_tuner":  run_case("silent_tuner", 16'h0800);
       "skew_overflow": run_skew_overflow();
       "sync_loss":     run_sync_loss();
+      "covariance":    run_covariance();
       default:         fail({"unknown test ", test_name});
     endcase
     finish_run();

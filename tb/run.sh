@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-runs=(workload interferer bist_pad bist_spi spi reset_chip reset_core reset_io silent_tuner skew_overflow sync_loss)
+runs=(workload interferer bist_pad bist_spi spi reset_chip reset_core reset_io silent_tuner skew_overflow sync_loss covariance)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
