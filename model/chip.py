@@ -177,15 +177,23 @@ class Sequencer:
                 return True
 
 
-def expected(streams, registers):
-    """Decoder carriers (dec.hex words) and the datapath for statistics."""
+def expected(streams, registers, writes=()):
+    """Decoder carriers (dec.hex words) and the datapath for statistics.
+
+    writes: (context index, register, value) with register "track", "cov" or
+    "loading", taken by the datapath from that carrier on.
+    """
     words = receive(streams)
     contexts = Sequencer(words).run()
     datapath = Datapath(track_shift=registers["track"], cov_shift=registers["cov"],
                         loading=registers["loading"])
+    fields = {"track": "track_shift", "cov": "cov_shift", "loading": "loading"}
     out = []
     started = False
-    for ctx in contexts:
+    for index, ctx in enumerate(contexts):
+        for at, register, value in writes:
+            if at == index:
+                setattr(datapath, fields[register], value)
         word = datapath.carrier(ctx["k"], ctx["symbol"], ctx["x"], ctx["active"],
                                 ctx["estimate"], ctx["estimates_only"])
         if word is None:

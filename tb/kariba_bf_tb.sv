@@ -174,6 +174,12 @@ module kariba_bf_tb;
   int          case_register_count;
   logic [6:0]  case_register_address [16];
   logic [15:0] case_register_value [16];
+  int          case_write_count;               // register writes during the replay
+  int          case_write_line [16];           // tuner line sampled just before edge 32
+  logic [6:0]  case_write_address [16];
+  logic [15:0] case_write_value [16];
+  logic [32:0] case_early [EXPECTED_DEPTH];    // each write taken one subband earlier
+  logic        case_has_early;
 
   // TUNER SOURCE
   typedef enum logic [1:0] {SOURCE_IDLE, SOURCE_CASE, SOURCE_RANDOM} source_t;
@@ -422,6 +428,7 @@ module kariba_bf_tb;
     string key;
     string first;
     string second;
+    string third;
     int    file;
     int    code;
     int    lines;
@@ -432,6 +439,8 @@ module kariba_bf_tb;
     case_carriers = -1;
     case_first_valid = 0;
     case_register_count = 0;
+    case_write_count = 0;
+    case_has_early = 1'b0;
     directory = {"tests/cases/", name, "/"};
 
     file = $fopen({directory, "case.txt"}, "r");
@@ -448,7 +457,8 @@ module kariba_bf_tb;
       key = "";
       first = "";
       second = "";
-      code = $sscanf(line, "%s %s %s", key, first, second);
+      third = "";
+      code = $sscanf(line, "%s %s %s %s", key, first, second, third);
       if (key == "cycles") begin
         case_cycles = parse_number(first);
       end else if (key == "carriers") begin
@@ -457,6 +467,11 @@ module kariba_bf_tb;
         case_register_address[case_register_count] = 7'(parse_number(first));
         case_register_value[case_register_count] = 16'(parse_number(second));
         case_register_count++;
+      end else if (key == "write" && case_write_count < 16) begin
+        case_write_line[case_write_count] = parse_number(first);
+        case_write_address[case_write_count] = 7'(parse_number(second));
+        case_write_value[case_write_count] = 16'(parse_number(third));
+        case_write_count++;
       end
     end
     $fclose(file);
@@ -490,6 +505,11 @@ module kariba_bf_tb;
     $readmemh({directory, "tuner2.hex"}, case_tuner2);
     $readmemh({directory, "tuner3.hex"}, case_tuner3);
     $readmemh({directory, "dec.hex"}, case_expected);
+    if (file_exists({directory, "dec_early.hex"})) begin
+      for (int i = 0; i < EXPECTED_DEPTH; i++) case_early[i] = 33'h1_0000_0000;
+      $readmemh({directory, "dec_early.hex"}, case_early);
+      case_has_early = 1'b1;
+    end
 
     // Line counts against case.txt
     lines = 0;
@@ -510,13 +530,20 @@ module kariba_bf_tb;
     if (lines != case_carriers) begin
       fail($sformatf("%s: dec.hex has %0d lines, case.txt says %0d", name, lines, case_carriers));
     end
+    if (case_has_early) begin
+      lines = 0;
+      while (lines < EXPECTED_DEPTH && case_early[lines] != 33'h1_0000_0000) lines++;
+      if (lines != case_carriers) begin
+        fail($sformatf("%s: dec_early.hex has %0d lines, case.txt says %0d", name, lines, case_carriers));
+      end
+    end
     case_first_valid = 0;
     while (case_first_valid < case_cycles && !(case_tuner0[case_first_valid][6] | case_tuner1[case_first_valid][6] |
                                                case_tuner2[case_first_valid][6] | case_tuner3[case_first_valid][6])) begin
       case_first_valid++;
     end
-    $display("case %s: %0d I/O cycles, %0d carriers, %0d register writes", name, case_cycles, case_carriers,
-             case_register_count);
+    $display("case %s: %0d I/O cycles, %0d carriers, %0d register writes, %0d during the replay", name, case_cycles,
+             case_carriers, case_register_count, case_write_count);
   endtask
 
   // The PRS phases p are taken from the model's first combined PRS in a case.
@@ -600,6 +627,32 @@ module kariba_bf_tb;
     u_monitor.prs_tolerance = CASE_PRS_TOLERANCE;
   endtask
 
+  // Edge 32 of each write falls in the I/O cycle after the ports sample its tuner line.
+  task automatic play_writes();
+    for (int i = 0; i < case_write_count; i++) begin
+      longint sample_cycle;
+      longint edge_cycle;
+      do @(posedge clk_io); while (case_position < case_write_line[i] - 39);
+      sample_cycle = io_cycle + 1 + case_write_line[i] - case_position;
+      spi_write_aligned(case_write_address[i], case_write_value[i], 1'b0, edge_cycle);
+      if (edge_cycle != sample_cycle) begin
+        fail($sformatf("%s: edge 32 of write %0d at I/O cycle %0d, but tuner line %0d is sampled at %0d", case_name, i,
+                       edge_cycle, case_write_line[i], sample_cycle));
+      end
+    end
+  endtask
+
+  // A subband that matches dec_early.hex throughout is accepted as well.
+  function automatic logic early_subband(input int segment, input int index);
+    int first;
+    if (!case_has_early) return 1'b0;
+    first = index - index % 16;
+    for (int i = first; i < first + 16 && i < case_carriers; i++) begin
+      if (segment + i >= u_monitor.count || u_monitor.word[segment + i] !== case_early[i][31:0]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // The pipeline and both FIFOs hold far fewer than 400 I/O cycles of carriers,
   // and a paused output falls behind by at most one burst.
   task automatic finish_case(input int segment);
@@ -614,8 +667,12 @@ module kariba_bf_tb;
     received = u_monitor.count - segment;
     mismatches = 0;
     for (int i = 0; i < case_carriers && i < received; i++) begin
-      if (u_monitor.word[segment + i] !== case_expected[i][31:0]) begin
-        if (mismatches < 10) begin
+      if (u_monitor.word[segment + i] !== case_expected[i][31:0] && !early_subband(segment, i)) begin
+        if (mismatches < 10 && case_has_early) begin
+          fail($sformatf("%s: %s carrier %0d, sent at %0t: expected %08h, or %08h in dec_early.hex, seen %08h", what,
+                         case_name, i, u_monitor.word_time[segment + i], case_expected[i][31:0], case_early[i][31:0],
+                         u_monitor.word[segment + i]));
+        end else if (mismatches < 10) begin
           fail($sformatf("%s: %s carrier %0d, sent at %0t: expected %08h, seen %08h", what, case_name, i,
                          u_monitor.word_time[segment + i], case_expected[i][31:0], u_monitor.word[segment + i]));
         end
@@ -777,13 +834,17 @@ module kariba_bf_tb;
     reset_chip();
     configure_case();
     play_case(segment);
+    play_writes();
     finish_case(segment);
     compare_case(segment, name);
     spi_expect(STATUS, expected_status, 16'hFFFF, {name, " status"});
   endtask
 
   // RUN: COVARIANCE
+  // A write of m while a subband is averaged, and a branch that only renews
+  // its estimate on a PRS
   task automatic run_covariance();
+    run_case("tracking_write", 16'h0000);
     run_case("rejoin_estimate", 16'h0400);
   endtask
 
@@ -1499,6 +1560,8 @@ module kariba_bf_tb;
     case_carriers = 0;
     case_first_valid = 0;
     case_register_count = 0;
+    case_write_count = 0;
+    case_has_early = 1'b0;
     random_position = 0;
     random_symbol = 0;
     random_symbols_per_frame = 1;
