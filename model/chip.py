@@ -132,6 +132,11 @@ class Sequencer:
                             self.lost |= 1 << b
                         if word is not None and not word["lost"] and word["sos"]:
                             self.held[b] = word
+                # every branch out in mid-symbol: the rest is not sent and the chip starts up again
+                if not estimate:
+                    if k > 0:
+                        self.contexts[-1]["cut"] = True
+                    return False
                 self.contexts.append({"k": k, "symbol": symbol, "x": x, "active": active,
                                       "estimate": (estimate if symbol == 1 else 0),
                                       "estimates_only": self.first and symbol == 1})
@@ -196,6 +201,8 @@ def expected(streams, registers, writes=()):
                 setattr(datapath, fields[register], value)
         word = datapath.carrier(ctx["k"], ctx["symbol"], ctx["x"], ctx["active"],
                                 ctx["estimate"], ctx["estimates_only"])
+        if ctx.get("cut"):
+            datapath.drop_sums()
         if word is None:
             continue
         sos_prs = (word & 3) == 3

@@ -256,6 +256,10 @@ class Datapath:
         self.cov_valid[subband] = True
         self.sums[subband % 2] = [0] * 16
 
+    def drop_sums(self):
+        """A symbol cut short leaves no partial sums for a later average."""
+        self.sums = [[0] * 16, [0] * 16]
+
     # ONE CARRIER
     def carrier(self, k, symbol, x, active, estimate, estimates_only):
         """x: four (I, Q) 12-bit pairs, zero for inactive branches.  Returns out_word or None."""

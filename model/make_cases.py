@@ -307,6 +307,21 @@ def rejoin_case(folder):
                [f"tuner 2 drops valid on beat {beat} of symbol 2 of frame 1, clean channels"])
 
 
+def cut_case(folder):
+    """Every tuner drops valid inside subband 2 of the first combined PRS, then a new start-up."""
+    scene = Scene(seed=17, interferer_db=-1.0, noise_db=-22.0)
+    beat = 4 * (16 * 2 + 8) + 2
+
+    # the rest of the cut burst is left out to keep the case short
+    def cut(b, n, stream):
+        if n == 1:
+            return stream[:beat] + idle(436)
+        return stream
+    streams = build(scene, frames_plan([1, 1, 1, 2]), edit=cut)
+    write_case(folder, "cut_subband", streams, REGISTERS,
+               [f"every tuner drops valid on beat {beat} of the PRS of frame 2, in subband 2"])
+
+
 # STANDARD FRAMES
 def standard_frames(frame_lengths=(76, 76, 76), registers=FAST, turn=None, seed=11):
     """Combined SINR and mean reliability of each data symbol of every frame the decoder receives.
@@ -407,6 +422,7 @@ def main():
 
     tracking_write_case(folder)
     rejoin_case(folder)
+    cut_case(folder)
 
     _, frames = standard_frames()
     third = frames[1]

@@ -841,11 +841,12 @@ module kariba_bf_tb;
   endtask
 
   // RUN: COVARIANCE
-  // A write of m while a subband is averaged, and a branch that only renews
-  // its estimate on a PRS
+  // A write of m while a subband is averaged, a branch that only renews its
+  // estimate on a PRS, and a symbol cut inside a subband
   task automatic run_covariance();
     run_case("tracking_write", 16'h0000);
     run_case("rejoin_estimate", 16'h0400);
+    run_case("cut_subband", STATUS_DROPOUT);
   endtask
 
   // RUN: BIST BY PIN
