@@ -472,6 +472,8 @@ module kariba_bf_tb;
         case_write_address[case_write_count] = 7'(parse_number(second));
         case_write_value[case_write_count] = 16'(parse_number(third));
         case_write_count++;
+      end else if (key == "write") begin
+        fail($sformatf("%s: more than 16 writes during the replay", name));
       end
     end
     $fclose(file);
@@ -642,7 +644,8 @@ module kariba_bf_tb;
     end
   endtask
 
-  // A subband that matches dec_early.hex throughout is accepted as well.
+  // A group of 16 carriers that matches dec_early.hex throughout is accepted as
+  // well. The groups are subbands only while every symbol of the case is whole.
   function automatic logic early_subband(input int segment, input int index);
     int first;
     if (!case_has_early) return 1'b0;
