@@ -128,11 +128,17 @@ from = ["u_core.u_output_fifo.entry"]
 reason = "Output FIFO entries, written a cycle before the Gray write pointer moves and read by the I/O side behind the synchronised pointer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.ctrl_io_reset"]
+to = ["u_core.u_io_reset_sync.*"]
+reason = "The I/O reset request, brought into clk_core so that the sequencer stops before the buffers are emptied"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_regs.ctrl_core_reset", "u_core.u_regs.ctrl_io_reset", "u_core.u_mbist.busy"]
+from = ["rst_n", "u_core.u_regs.ctrl_core_reset", "u_core.u_regs.ctrl_io_reset", "u_core.u_mbist.busy", "u_core.io_reset_hold"]
 to = ["u_core.u_reset_*"]
 modes = ["func", "bist"]
-reason = "The pad reset and the soft resets assert the core and I/O domains asynchronously and are released through reset_sync"
+reason = "The pad reset and the soft resets assert the core and I/O domains asynchronously and are released through reset_sync. An I/O reset empties the buffers only once the sequencer has stopped (io_reset_hold)."
 
 [[crossing]]
 scheme = "other"

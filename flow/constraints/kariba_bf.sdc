@@ -106,7 +106,7 @@ set_max_delay 8.51 {*}$bound_options -from $fifo_entries -to [get_clocks clk_io]
 set_false_path -hold -from $fifo_entries -to [get_clocks clk_io]
 
 # SOFT RESETS
-set soft_resets [get_cells {u_core.u_regs.ctrl_core_reset* u_core.u_regs.ctrl_io_reset* u_core.u_mbist.busy*}]
+set soft_resets [get_cells {u_core.u_regs.ctrl_core_reset* u_core.u_regs.ctrl_io_reset* u_core.u_mbist.busy* u_core.io_reset_hold*}]
 set reset_pins [get_pins {u_core.u_reset_*.stage*/RESET_B}]
 # The soft resets assert the reset synchronisers asynchronously and are released through their two
 # stages. The bound keeps assertion within one core period.
