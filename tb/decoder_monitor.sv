@@ -28,6 +28,7 @@ module decoder_monitor #(
   logic [1:0]  prs_phase [1536];   // p of carrier k in quarter turns
   logic        prs_loaded;
   int          prs_tolerance;      // LSB of y, per component
+  int          prs_unjudged;       // carriers below it are not checked, as erased ones may be
   int          frame_carrier;      // carriers since the last dec_frame
   int          prs_checked;
   int          prs_worst;
@@ -43,6 +44,7 @@ module decoder_monitor #(
     for (int i = 0; i < 4; i++) beats[i] = 7'h00;
     prs_loaded = 1'b0;
     prs_tolerance = 0;
+    prs_unjudged = 0;
     frame_carrier = -1;
     prs_checked = 0;
     prs_worst = 0;
@@ -123,7 +125,7 @@ module decoder_monitor #(
           end
           if (frame_seen) frame_carrier = 0;
           else if (frame_carrier >= 0) frame_carrier++;
-          if (prs_loaded && frame_carrier >= 0 && frame_carrier < 1536) check_prs(carrier);
+          if (prs_loaded && frame_carrier >= prs_unjudged && frame_carrier < 1536) check_prs(carrier);
           count++;
           beat = 0;
         end else begin

@@ -193,6 +193,55 @@ module kariba_bf_tb;
   source_t    restart_source;                  // traffic after the release pattern
   longint     frame_log [FRAME_LOG_DEPTH];     // I/O cycles of frame beats
   int         frame_count;
+  longint     burst_cycle [256];               // I/O cycle that drives beat 0 of each random burst
+
+  // TUNER EDITS
+  // Edits change the random bursts of single tuners. A lag must stay below the
+  // gap, so every burst ends inside its own period.
+  typedef enum logic [2:0] {EDIT_LAG, EDIT_SKIP, EDIT_STOP, EDIT_NO_FRAME, EDIT_FRAME} edit_kind_t;
+
+  typedef struct {
+    edit_kind_t kind;
+    logic [3:0] tuners;
+    int         burst;                         // random_bursts_done, -1 for every burst
+    int         value;                         // lag in I/O cycles, or a beat of the burst
+  } edit_t;
+
+  edit_t edits [16];
+  int    edit_count;
+
+  task automatic add_edit(input edit_kind_t kind, input logic [3:0] tuners, input int burst, input int value);
+    if (edit_count < 16) edits[edit_count] = '{kind, tuners, burst, value};
+    else fail("more than 16 tuner edits");
+    edit_count++;
+  endtask
+
+  function automatic logic [7:0] edited_beat(input int t);
+    int   lag;
+    int   position;
+    logic valid;
+    logic frame;
+    lag = 0;
+    for (int e = 0; e < edit_count && e < 16; e++) begin
+      if (edits[e].kind == EDIT_LAG && edits[e].tuners[t] && (edits[e].burst < 0 || edits[e].burst == random_bursts_done))
+        lag += edits[e].value;
+    end
+    position = random_position - lag;
+    valid = position >= 0 && position < BURST_BEATS;
+    frame = position == 0 && random_symbol == 0;
+    for (int e = 0; e < edit_count && e < 16; e++) begin
+      if (edits[e].tuners[t] && (edits[e].burst < 0 || edits[e].burst == random_bursts_done)) begin
+        case (edits[e].kind)
+          EDIT_SKIP:     valid = 1'b0;
+          EDIT_STOP:     if (position >= edits[e].value) valid = 1'b0;
+          EDIT_NO_FRAME: if (position == 0) frame = 1'b0;
+          EDIT_FRAME:    if (position == edits[e].value) frame = 1'b1;
+          default: ;
+        endcase
+      end
+    end
+    return valid ? random_beat(frame) : 8'h00;
+  endfunction
 
   function automatic logic [7:0] random_beat(input logic frame);
     logic [5:0] data;
@@ -237,7 +286,10 @@ module kariba_bf_tb;
         end
       end
       SOURCE_RANDOM: begin
-        if (random_position < BURST_BEATS) begin
+        if (random_position == 0 && random_bursts_done < 256) burst_cycle[random_bursts_done] = io_cycle;
+        if (edit_count > 0) begin
+          for (int t = 0; t < 4; t++) beat[t] = edited_beat(t);
+        end else if (random_position < BURST_BEATS) begin
           for (int t = 0; t < 4; t++) begin
             beat[t] = random_beat(random_position == 0 && random_symbol == 0);
           end
@@ -270,6 +322,7 @@ module kariba_bf_tb;
   // Quiet back-to-back bursts repeat one beat except around a frame beat
   function automatic logic beats_steady();
     return source == SOURCE_RANDOM && random_quiet && random_gap == 0 && restart_cycle < 0 && inject_frame == 4'b0000 &&
+           edit_count == 0 &&
            !(random_symbol == 0 && random_position < 2);
   endfunction
 
@@ -727,6 +780,31 @@ module kariba_bf_tb;
   task automatic stop_traffic();
     @(posedge clk_io);
     source = SOURCE_IDLE;
+  endtask
+
+  // Waits for `position` in random burst `burst`, counted from the start of the traffic
+  task automatic wait_burst(input int burst, input int position);
+    while (source == SOURCE_RANDOM && (random_bursts_done < burst ||
+                                       (random_bursts_done == burst && random_position < position))) begin
+      @(posedge clk_io);
+    end
+  endtask
+
+  task automatic clear_edits();
+    edit_count = 0;
+  endtask
+
+  // Whole symbols from `segment`, with dec_frame on the first of every frame of `frame_length`
+  task automatic check_frames(input int segment, input int symbols, input int frame_length, input string what);
+    longint longest;
+    if (u_monitor.count - segment < symbols * CARRIERS) begin
+      fail($sformatf("%s: %0d carriers, expected %0d symbols", what, u_monitor.count - segment, symbols));
+      return;
+    end
+    for (int s = 0; s < symbols; s++) begin
+      check_symbols(segment + s * CARRIERS, 1, CARRIERS, s % frame_length == 0, $sformatf("%s, symbol %0d", what, s),
+                    longest);
+    end
   endtask
 
   // Back-to-back bursts, each a frame of one PRS, until the second gives output
@@ -1374,6 +1452,56 @@ module kariba_bf_tb;
     if (irq !== 1'b0) fail("overflow recovery: irq high");
   endtask
 
+  // HELD CARRIER 0
+  // Frames of three symbols with a 500-cycle gap. Tuner 3 runs 100 cycles late
+  // and skips symbol 2 of the start-up frame. In symbol 2 of the next frame
+  // tuners 1 and 2 start 224 carriers late, inside a 1,000-cycle gap, and tuner
+  // 3 sends frame at carrier 100. In symbol 3 tuner 0 runs 20 cycles late, so
+  // that tuners 1 and 2 surely rejoin, and sends frame at carrier 1,450. Every
+  // branch that is out must rejoin at the next frame, and no port may overflow.
+  task automatic run_held_first_carriers();
+    int segment;
+
+    reset_chip();
+    segment = u_monitor.count;
+    clear_edits();
+    add_edit(EDIT_LAG, 4'b1000, -1, 100);
+    add_edit(EDIT_SKIP, 4'b1000, 1, 0);
+    add_edit(EDIT_LAG, 4'b0010, 4, 4 * 224);
+    add_edit(EDIT_LAG, 4'b0100, 4, 4 * 224 + 1);
+    add_edit(EDIT_FRAME, 4'b1000, 4, 4 * 100 + 2);
+    add_edit(EDIT_LAG, 4'b0001, 5, 20);
+    add_edit(EDIT_FRAME, 4'b0001, 5, 4 * 1450 + 1);
+    start_random(3, 500, 0);
+
+    // Tuner 3 after its skipped burst
+    wait_burst(2, BURST_BEATS + 300);
+    spi_expect(STATUS, 16'h0800, 16'hFFFF, "held carrier 0: tuner 3 skipped symbol 2 and runs 100 cycles late");
+    clear_status();
+
+    // Tuners 1 and 2 late, tuner 0 starting a frame early in the symbol
+    wait_burst(4, 0);
+    random_gap = 1000;
+    wait_burst(4, BURST_BEATS + 950);
+    spi_expect(STATUS, 16'h0E80, 16'hFFFF,
+               "held carrier 0: tuners 1 and 2 start symbol 2 896 and 897 cycles late, tuner 3 sends frame at carrier 100");
+    clear_status();
+    wait_burst(5, 0);
+    random_gap = 500;
+
+    // Frame late in the last symbol of the frame. Whether the stray carriers of
+    // tuner 0 enter the next PRS is not defined, so that PRS is not judged.
+    wait_burst(6, 0);
+    u_monitor.prs_loaded = 1'b0;
+    wait_burst(6, 4 * 420);
+    spi_expect(STATUS, 16'h0110, 16'hFFFF, "held carrier 0: tuner 0 sends frame at carrier 1450 of symbol 3");
+    stop_traffic();
+    clear_edits();
+    wait_io(100);
+    u_monitor.prs_loaded = 1'b1;
+    check_frames(segment, 3, 3, "held carrier 0");
+  endtask
+
   // RUN: SYNC LOSS AND TAIL LOSS
   // While the second PRS is combined, every tuner sends frame on beat 2 of a
   // carrier and starts a new frame there. All branches are then out in mid-symbol,
@@ -1505,6 +1633,7 @@ module kariba_bf_tb;
     restart_cycle = -1;
     restart_source = SOURCE_CASE;
     frame_count = 0;
+    edit_count = 0;
     reset_release_cycle = 0;
     reset_release_time = 0.0;
     cut_check_armed = 1'b0;
@@ -1530,7 +1659,10 @@ module kariba_bf_tb;
       "reset_core":    run_reset(RESET_CORE, "reset_core");
       "reset_io":      run_reset(RESET_IO, "reset_io");
       "silent_tuner":  run_case("silent_tuner", 16'h0800);
-      "skew_overflow": run_skew_overflow();
+      "skew_overflow": begin
+        run_skew_overflow();
+        run_held_first_carriers();
+      end
       "sync_loss":     run_sync_loss();
       default:         fail({"unknown test ", test_name});
     endcase
