@@ -1586,6 +1586,112 @@ module kariba_bf_tb;
     run_case("tail_loss", 16'h0800);
   endtask
 
+  // PRS FAULTS AND A CUT SYMBOL
+  // Frames of one PRS with a 300-cycle gap, one fault in each:
+  //   1  tuner 2 sends its PRS without frame
+  //   2  clean, so every branch is back
+  //   3  tuner 1 sends frame again on beat 2
+  //   4  tuner 3 stops after beat 0, then a 1,300-cycle gap to empty the port
+  //   5  a data symbol that every tuner stops at beat 13
+  // A branch dropped at a PRS start erases subband 0 of that PRS, whose values
+  // the monitor therefore skips.
+  localparam int PORT_LATENCY = 24;           // port idle: carrier complete to its first beat
+
+  // Monitor index of the first carrier with dec_frame after I/O cycle `after`, -1 for none
+  function automatic int framed_after(input int segment, input longint after);
+    for (int i = segment; i < u_monitor.count; i++) begin
+      if (u_monitor.word_cycle[i] > after && u_monitor.word[i][29]) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_prs_faults();
+    int     segment;
+    int     prs;
+    int     cut;
+    longint complete;
+    longint limit;
+
+    reset_chip();
+    segment = u_monitor.count;
+    u_monitor.prs_unjudged = 16;
+    clear_edits();
+    add_edit(EDIT_NO_FRAME, 4'b0100, 1, 0);
+    add_edit(EDIT_FRAME, 4'b0010, 3, 2);
+    add_edit(EDIT_STOP, 4'b1000, 4, 1);
+    add_edit(EDIT_STOP, 4'b1111, 5, 13);
+    start_random(1, 300, 0);
+
+    // PRS without frame on tuner 2
+    wait_burst(1, BURST_BEATS + 100);
+    spi_expect(STATUS, 16'h0400, 16'hFFFF, "PRS faults: tuner 2 sends its PRS without frame");
+    clear_status();
+
+    // Clean PRS, reference for the port latency
+    wait_burst(2, BURST_BEATS + 100);
+    prs = framed_after(segment, burst_cycle[2]);
+    if (prs >= 0) begin
+      $display("PRS faults: clean PRS leaves %0d I/O cycles after its carrier 3", u_monitor.word_cycle[prs] - burst_cycle[2] - 16);
+    end
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "PRS faults: clean PRS after tuner 2 lost count");
+
+    // Frame again on beat 2 of tuner 1
+    wait_burst(3, BURST_BEATS + 100);
+    prs = framed_after(segment, burst_cycle[3]);
+    if (prs < 0 || u_monitor.count < prs + 16) begin
+      fail("PRS faults: no output for the PRS with frame again on beat 2 of tuner 1");
+    end else begin
+      for (int k = 0; k < 16; k++) begin
+        if (u_monitor.word[prs + k][3:0] != 4'd0) begin
+          fail($sformatf("PRS faults: tuner 1 sends frame again on beat 2, PRS carrier %0d has reliability %0d, not erased",
+                         k, u_monitor.word[prs + k][3:0]));
+          break;
+        end
+      end
+    end
+    spi_expect(STATUS, 16'h0220, 16'hFFFF, "PRS faults: tuner 1 sends frame again on beat 2");
+    clear_status();
+
+    // Tuner 3 lost within carrier 0
+    wait_burst(4, 0);
+    random_symbols_per_frame = 2;
+    random_gap = 1300;
+    wait_burst(4, BURST_BEATS + 100);
+    prs = framed_after(segment, burst_cycle[4]);
+    complete = burst_cycle[4] + 16;
+    if (prs < 0) begin
+      fail("PRS faults: no output for the PRS in which tuner 3 stops after beat 0");
+    end else if (u_monitor.word_cycle[prs] > complete + PORT_LATENCY) begin
+      fail($sformatf("PRS faults: tuner 3 stops after beat 0, PRS leaves %0d I/O cycles after its carrier 3, expected %0d at most",
+                     u_monitor.word_cycle[prs] - complete, PORT_LATENCY));
+    end
+    spi_expect(STATUS, 16'h0800, 16'hFFFF, "PRS faults: tuner 3 stops after beat 0 of its PRS");
+    clear_status();
+
+    // The chip learns of the cut only from the lost markers behind the carriers,
+    // so twice the port latency is allowed from the first missing beat.
+    wait_burst(5, 1);
+    limit = burst_cycle[5] + 14 + 2 * PORT_LATENCY;
+    while (io_cycle < limit + 16) @(posedge clk_io);
+    stop_traffic();
+    clear_edits();
+    wait_io(200);
+    cut = u_monitor.count;
+    while (cut > segment && u_monitor.word_cycle[cut - 1] > burst_cycle[5]) cut--;
+    if (u_monitor.count - cut != 3) begin
+      fail($sformatf("PRS faults: %0d carriers of the symbol cut at beat 13, expected 3", u_monitor.count - cut));
+    end
+    for (int k = 0; k < 3 && cut + k < u_monitor.count; k++) begin
+      if (u_monitor.word_cycle[cut + k] > limit + 4 * k || u_monitor.word[cut + k][29]) begin
+        fail($sformatf("PRS faults: cut symbol carrier %0d at I/O cycle %0d, dec_frame %0b, expected by %0d",
+                       k, u_monitor.word_cycle[cut + k], u_monitor.word[cut + k][29], limit + 4 * k));
+      end
+    end
+    spi_expect(STATUS, 16'h0700, 16'hFFFF, "PRS faults: every tuner stops at beat 13");
+    check_frames(segment, 4, 1, "PRS faults");
+    u_monitor.prs_unjudged = 0;
+  endtask
+
   // WATCHDOG AND DISPATCH
   real watchdog_ns;
 
@@ -1663,7 +1769,10 @@ module kariba_bf_tb;
         run_skew_overflow();
         run_held_first_carriers();
       end
-      "sync_loss":     run_sync_loss();
+      "sync_loss": begin
+        run_sync_loss();
+        run_prs_faults();
+      end
       default:         fail({"unknown test ", test_name});
     endcase
     finish_run();
