@@ -1111,6 +1111,47 @@ module kariba_bf_tb;
     spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, " status"});
   endtask
 
+  // REPEATED I/O RESETS
+  // Each reset asserts while the start-up PRS is read from the buffers, with
+  // edge 32 of its write 4 ns into a clk_core cycle. The cycle number steps
+  // through the 16 phases of the lane slot twice, so that some reset meets a
+  // carrier in its check stage. The release restarts the tuners at once.
+  localparam int IO_RESET_REPEATS = 32;
+  localparam int EDGE_32_CORE_CYCLES = 186;   // 1,575 ns from the start of a write, rounded up
+
+  task automatic run_io_reset_repeats();
+    logic [15:0] data;
+    longint      edge_cycle;
+    realtime     start;
+    real         lead_ns;
+
+    reset_chip();
+    restart_source = SOURCE_RANDOM;
+    start_random(1, 0, 0);
+    wait_io(300);
+    lead_ns = EDGE_32_CORE_CYCLES * nominal_core_period_ns + 4.0 - (u_spi.half_period_ns * 63.0);
+    for (int i = 0; i < IO_RESET_REPEATS; i++) begin
+      @(posedge clk_core);
+      while ((core_cycle + EDGE_32_CORE_CYCLES) % 16 != i % 16) @(posedge clk_core);
+      start = $realtime;
+      #(lead_ns);
+      spi_write(CONTROL, 16'h00F2);
+      if (i == 0) begin
+        $display("repeated I/O resets: edge 32 %.2f ns after a clk_core edge",
+                 u_spi.edge_time[32] - start - EDGE_32_CORE_CYCLES * nominal_core_period_ns);
+      end
+      spi_write_aligned(CONTROL, 16'h00F0, 1'b1, edge_cycle);
+      spi_read(STATUS, data);
+      if (data !== 16'h0000) begin
+        fail($sformatf("repeated I/O resets: STATUS read 0x%04h after reset %0d, edge 32 in clk_core phase %0d of 16",
+                       data, i, i % 16));
+        clear_status();
+      end
+      wait_io(40 + $urandom % 60);
+    end
+    stop_traffic();
+  endtask
+
   // RUN: BIST BY SPI
   task automatic run_bist_spi();
     int       segment;
@@ -1763,7 +1804,10 @@ module kariba_bf_tb;
       "spi":           run_spi();
       "reset_chip":    run_reset(RESET_CHIP, "reset_chip");
       "reset_core":    run_reset(RESET_CORE, "reset_core");
-      "reset_io":      run_reset(RESET_IO, "reset_io");
+      "reset_io": begin
+        run_reset(RESET_IO, "reset_io");
+        run_io_reset_repeats();
+      end
       "silent_tuner":  run_case("silent_tuner", 16'h0800);
       "skew_overflow": begin
         run_skew_overflow();
