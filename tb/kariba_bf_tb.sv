@@ -199,6 +199,55 @@ module kariba_bf_tb;
   source_t    restart_source;                  // traffic after the release pattern
   longint     frame_log [FRAME_LOG_DEPTH];     // I/O cycles of frame beats
   int         frame_count;
+  longint     burst_cycle [256];               // I/O cycle that drives beat 0 of each random burst
+
+  // TUNER EDITS
+  // Edits change the random bursts of single tuners. A lag must stay below the
+  // gap, so every burst ends inside its own period.
+  typedef enum logic [2:0] {EDIT_LAG, EDIT_SKIP, EDIT_STOP, EDIT_NO_FRAME, EDIT_FRAME} edit_kind_t;
+
+  typedef struct {
+    edit_kind_t kind;
+    logic [3:0] tuners;
+    int         burst;                         // random_bursts_done, -1 for every burst
+    int         value;                         // lag in I/O cycles, or a beat of the burst
+  } edit_t;
+
+  edit_t edits [16];
+  int    edit_count;
+
+  task automatic add_edit(input edit_kind_t kind, input logic [3:0] tuners, input int burst, input int value);
+    if (edit_count < 16) edits[edit_count] = '{kind, tuners, burst, value};
+    else fail("more than 16 tuner edits");
+    edit_count++;
+  endtask
+
+  function automatic logic [7:0] edited_beat(input int t);
+    int   lag;
+    int   position;
+    logic valid;
+    logic frame;
+    lag = 0;
+    for (int e = 0; e < edit_count && e < 16; e++) begin
+      if (edits[e].kind == EDIT_LAG && edits[e].tuners[t] && (edits[e].burst < 0 || edits[e].burst == random_bursts_done))
+        lag += edits[e].value;
+    end
+    position = random_position - lag;
+    valid = position >= 0 && position < BURST_BEATS;
+    frame = position == 0 && random_symbol == 0;
+    for (int e = 0; e < edit_count && e < 16; e++) begin
+      if (edits[e].tuners[t] && (edits[e].burst < 0 || edits[e].burst == random_bursts_done)) begin
+        case (edits[e].kind)
+          EDIT_SKIP:     valid = 1'b0;
+          EDIT_STOP:     if (position >= edits[e].value) valid = 1'b0;
+          EDIT_NO_FRAME: if (position == 0) frame = 1'b0;
+          EDIT_FRAME:    if (position == edits[e].value) frame = 1'b1;
+          default: ;
+        endcase
+      end
+    end
+    return valid ? random_beat(frame) : 8'h00;
+  endfunction
 
   function automatic logic [7:0] random_beat(input logic frame);
     logic [5:0] data;
@@ -243,7 +292,10 @@ module kariba_bf_tb;
         end
       end
       SOURCE_RANDOM: begin
-        if (random_position < BURST_BEATS) begin
+        if (random_position == 0 && random_bursts_done < 256) burst_cycle[random_bursts_done] = io_cycle;
+        if (edit_count > 0) begin
+          for (int t = 0; t < 4; t++) beat[t] = edited_beat(t);
+        end else if (random_position < BURST_BEATS) begin
           for (int t = 0; t < 4; t++) begin
             beat[t] = random_beat(random_position == 0 && random_symbol == 0);
           end
@@ -276,6 +328,7 @@ module kariba_bf_tb;
   // Quiet back-to-back bursts repeat one beat except around a frame beat
   function automatic logic beats_steady();
     return source == SOURCE_RANDOM && random_quiet && random_gap == 0 && restart_cycle < 0 && inject_frame == 4'b0000 &&
+           edit_count == 0 &&
            !(random_symbol == 0 && random_position < 2);
   endfunction
 
@@ -789,6 +842,31 @@ module kariba_bf_tb;
     source = SOURCE_IDLE;
   endtask
 
+  // Waits for `position` in random burst `burst`, counted from the start of the traffic
+  task automatic wait_burst(input int burst, input int position);
+    while (source == SOURCE_RANDOM && (random_bursts_done < burst ||
+                                       (random_bursts_done == burst && random_position < position))) begin
+      @(posedge clk_io);
+    end
+  endtask
+
+  task automatic clear_edits();
+    edit_count = 0;
+  endtask
+
+  // Whole symbols from `segment`, with dec_frame on the first of every frame of `frame_length`
+  task automatic check_frames(input int segment, input int symbols, input int frame_length, input string what);
+    longint longest;
+    if (u_monitor.count - segment < symbols * CARRIERS) begin
+      fail($sformatf("%s: %0d carriers, expected %0d symbols", what, u_monitor.count - segment, symbols));
+      return;
+    end
+    for (int s = 0; s < symbols; s++) begin
+      check_symbols(segment + s * CARRIERS, 1, CARRIERS, s % frame_length == 0, $sformatf("%s, symbol %0d", what, s),
+                    longest);
+    end
+  endtask
+
   // Back-to-back bursts, each a frame of one PRS, until the second gives output
   task automatic start_flowing(input string what);
     int start;
@@ -1107,6 +1185,47 @@ module kariba_bf_tb;
       check_restart(segment, kind == RESET_CORE, what);
     end
     spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, " status"});
+  endtask
+
+  // REPEATED I/O RESETS
+  // Each reset asserts while the start-up PRS is read from the buffers, with
+  // edge 32 of its write 4 ns into a clk_core cycle. The cycle number steps
+  // through the 16 phases of the lane slot twice, so that some reset meets a
+  // carrier in its check stage. The release restarts the tuners at once.
+  localparam int IO_RESET_REPEATS = 32;
+  localparam int EDGE_32_CORE_CYCLES = 186;   // 1,575 ns from the start of a write, rounded up
+
+  task automatic run_io_reset_repeats();
+    logic [15:0] data;
+    longint      edge_cycle;
+    realtime     start;
+    real         lead_ns;
+
+    reset_chip();
+    restart_source = SOURCE_RANDOM;
+    start_random(1, 0, 0);
+    wait_io(300);
+    lead_ns = EDGE_32_CORE_CYCLES * nominal_core_period_ns + 4.0 - (u_spi.half_period_ns * 63.0);
+    for (int i = 0; i < IO_RESET_REPEATS; i++) begin
+      @(posedge clk_core);
+      while ((core_cycle + EDGE_32_CORE_CYCLES) % 16 != i % 16) @(posedge clk_core);
+      start = $realtime;
+      #(lead_ns);
+      spi_write(CONTROL, 16'h00F2);
+      if (i == 0) begin
+        $display("repeated I/O resets: edge 32 %.2f ns after a clk_core edge",
+                 u_spi.edge_time[32] - start - EDGE_32_CORE_CYCLES * nominal_core_period_ns);
+      end
+      spi_write_aligned(CONTROL, 16'h00F0, 1'b1, edge_cycle);
+      spi_read(STATUS, data);
+      if (data !== 16'h0000) begin
+        fail($sformatf("repeated I/O resets: STATUS read 0x%04h after reset %0d, edge 32 in clk_core phase %0d of 16",
+                       data, i, i % 16));
+        clear_status();
+      end
+      wait_io(40 + $urandom % 60);
+    end
+    stop_traffic();
   endtask
 
   // RUN: BIST BY SPI
@@ -1450,6 +1569,56 @@ module kariba_bf_tb;
     if (irq !== 1'b0) fail("overflow recovery: irq high");
   endtask
 
+  // HELD CARRIER 0
+  // Frames of three symbols with a 500-cycle gap. Tuner 3 runs 100 cycles late
+  // and skips symbol 2 of the start-up frame. In symbol 2 of the next frame
+  // tuners 1 and 2 start 224 carriers late, inside a 1,000-cycle gap, and tuner
+  // 3 sends frame at carrier 100. In symbol 3 tuner 0 runs 20 cycles late, so
+  // that tuners 1 and 2 surely rejoin, and sends frame at carrier 1,450. Every
+  // branch that is out must rejoin at the next frame, and no port may overflow.
+  task automatic run_held_first_carriers();
+    int segment;
+
+    reset_chip();
+    segment = u_monitor.count;
+    clear_edits();
+    add_edit(EDIT_LAG, 4'b1000, -1, 100);
+    add_edit(EDIT_SKIP, 4'b1000, 1, 0);
+    add_edit(EDIT_LAG, 4'b0010, 4, 4 * 224);
+    add_edit(EDIT_LAG, 4'b0100, 4, 4 * 224 + 1);
+    add_edit(EDIT_FRAME, 4'b1000, 4, 4 * 100 + 2);
+    add_edit(EDIT_LAG, 4'b0001, 5, 20);
+    add_edit(EDIT_FRAME, 4'b0001, 5, 4 * 1450 + 1);
+    start_random(3, 500, 0);
+
+    // Tuner 3 after its skipped burst
+    wait_burst(2, BURST_BEATS + 300);
+    spi_expect(STATUS, 16'h0800, 16'hFFFF, "held carrier 0: tuner 3 skipped symbol 2 and runs 100 cycles late");
+    clear_status();
+
+    // Tuners 1 and 2 late, tuner 0 starting a frame early in the symbol
+    wait_burst(4, 0);
+    random_gap = 1000;
+    wait_burst(4, BURST_BEATS + 950);
+    spi_expect(STATUS, 16'h0E80, 16'hFFFF,
+               "held carrier 0: tuners 1 and 2 start symbol 2 896 and 897 cycles late, tuner 3 sends frame at carrier 100");
+    clear_status();
+    wait_burst(5, 0);
+    random_gap = 500;
+
+    // Frame late in the last symbol of the frame. Whether the stray carriers of
+    // tuner 0 enter the next PRS is not defined, so that PRS is not judged.
+    wait_burst(6, 0);
+    u_monitor.prs_loaded = 1'b0;
+    wait_burst(6, 4 * 420);
+    spi_expect(STATUS, 16'h0110, 16'hFFFF, "held carrier 0: tuner 0 sends frame at carrier 1450 of symbol 3");
+    stop_traffic();
+    clear_edits();
+    wait_io(100);
+    u_monitor.prs_loaded = 1'b1;
+    check_frames(segment, 3, 3, "held carrier 0");
+  endtask
+
   // RUN: SYNC LOSS AND TAIL LOSS
   // While the second PRS is combined, every tuner sends frame on beat 2 of a
   // carrier and starts a new frame there. All branches are then out in mid-symbol,
@@ -1534,6 +1703,112 @@ module kariba_bf_tb;
     run_case("tail_loss", 16'h0800);
   endtask
 
+  // PRS FAULTS AND A CUT SYMBOL
+  // Frames of one PRS with a 300-cycle gap, one fault in each:
+  //   1  tuner 2 sends its PRS without frame
+  //   2  clean, so every branch is back
+  //   3  tuner 1 sends frame again on beat 2
+  //   4  tuner 3 stops after beat 0, then a 1,300-cycle gap to empty the port
+  //   5  a data symbol that every tuner stops at beat 13
+  // A branch dropped at a PRS start erases subband 0 of that PRS, whose values
+  // the monitor therefore skips.
+  localparam int PORT_LATENCY = 24;           // port idle: carrier complete to its first beat
+
+  // Monitor index of the first carrier with dec_frame after I/O cycle `after`, -1 for none
+  function automatic int framed_after(input int segment, input longint after);
+    for (int i = segment; i < u_monitor.count; i++) begin
+      if (u_monitor.word_cycle[i] > after && u_monitor.word[i][29]) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_prs_faults();
+    int     segment;
+    int     prs;
+    int     cut;
+    longint complete;
+    longint limit;
+
+    reset_chip();
+    segment = u_monitor.count;
+    u_monitor.prs_unjudged = 16;
+    clear_edits();
+    add_edit(EDIT_NO_FRAME, 4'b0100, 1, 0);
+    add_edit(EDIT_FRAME, 4'b0010, 3, 2);
+    add_edit(EDIT_STOP, 4'b1000, 4, 1);
+    add_edit(EDIT_STOP, 4'b1111, 5, 13);
+    start_random(1, 300, 0);
+
+    // PRS without frame on tuner 2
+    wait_burst(1, BURST_BEATS + 100);
+    spi_expect(STATUS, 16'h0400, 16'hFFFF, "PRS faults: tuner 2 sends its PRS without frame");
+    clear_status();
+
+    // Clean PRS, reference for the port latency
+    wait_burst(2, BURST_BEATS + 100);
+    prs = framed_after(segment, burst_cycle[2]);
+    if (prs >= 0) begin
+      $display("PRS faults: clean PRS leaves %0d I/O cycles after its carrier 3", u_monitor.word_cycle[prs] - burst_cycle[2] - 16);
+    end
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "PRS faults: clean PRS after tuner 2 lost count");
+
+    // Frame again on beat 2 of tuner 1
+    wait_burst(3, BURST_BEATS + 100);
+    prs = framed_after(segment, burst_cycle[3]);
+    if (prs < 0 || u_monitor.count < prs + 16) begin
+      fail("PRS faults: no output for the PRS with frame again on beat 2 of tuner 1");
+    end else begin
+      for (int k = 0; k < 16; k++) begin
+        if (u_monitor.word[prs + k][3:0] != 4'd0) begin
+          fail($sformatf("PRS faults: tuner 1 sends frame again on beat 2, PRS carrier %0d has reliability %0d, not erased",
+                         k, u_monitor.word[prs + k][3:0]));
+          break;
+        end
+      end
+    end
+    spi_expect(STATUS, 16'h0220, 16'hFFFF, "PRS faults: tuner 1 sends frame again on beat 2");
+    clear_status();
+
+    // Tuner 3 lost within carrier 0
+    wait_burst(4, 0);
+    random_symbols_per_frame = 2;
+    random_gap = 1300;
+    wait_burst(4, BURST_BEATS + 100);
+    prs = framed_after(segment, burst_cycle[4]);
+    complete = burst_cycle[4] + 16;
+    if (prs < 0) begin
+      fail("PRS faults: no output for the PRS in which tuner 3 stops after beat 0");
+    end else if (u_monitor.word_cycle[prs] > complete + PORT_LATENCY) begin
+      fail($sformatf("PRS faults: tuner 3 stops after beat 0, PRS leaves %0d I/O cycles after its carrier 3, expected %0d at most",
+                     u_monitor.word_cycle[prs] - complete, PORT_LATENCY));
+    end
+    spi_expect(STATUS, 16'h0800, 16'hFFFF, "PRS faults: tuner 3 stops after beat 0 of its PRS");
+    clear_status();
+
+    // The chip learns of the cut only from the lost markers behind the carriers,
+    // so twice the port latency is allowed from the first missing beat.
+    wait_burst(5, 1);
+    limit = burst_cycle[5] + 14 + 2 * PORT_LATENCY;
+    while (io_cycle < limit + 16) @(posedge clk_io);
+    stop_traffic();
+    clear_edits();
+    wait_io(200);
+    cut = u_monitor.count;
+    while (cut > segment && u_monitor.word_cycle[cut - 1] > burst_cycle[5]) cut--;
+    if (u_monitor.count - cut != 3) begin
+      fail($sformatf("PRS faults: %0d carriers of the symbol cut at beat 13, expected 3", u_monitor.count - cut));
+    end
+    for (int k = 0; k < 3 && cut + k < u_monitor.count; k++) begin
+      if (u_monitor.word_cycle[cut + k] > limit + 4 * k || u_monitor.word[cut + k][29]) begin
+        fail($sformatf("PRS faults: cut symbol carrier %0d at I/O cycle %0d, dec_frame %0b, expected by %0d",
+                       k, u_monitor.word_cycle[cut + k], u_monitor.word[cut + k][29], limit + 4 * k));
+      end
+    end
+    spi_expect(STATUS, 16'h0700, 16'hFFFF, "PRS faults: every tuner stops at beat 13");
+    check_frames(segment, 4, 1, "PRS faults");
+    u_monitor.prs_unjudged = 0;
+  endtask
+
   // WATCHDOG AND DISPATCH
   real watchdog_ns;
 
@@ -1583,6 +1858,7 @@ module kariba_bf_tb;
     restart_cycle = -1;
     restart_source = SOURCE_CASE;
     frame_count = 0;
+    edit_count = 0;
     reset_release_cycle = 0;
     reset_release_time = 0.0;
     cut_check_armed = 1'b0;
@@ -1607,10 +1883,19 @@ module kariba_bf_tb;
       "spi":           run_spi();
       "reset_chip":    run_reset(RESET_CHIP, "reset_chip");
       "reset_core":    run_reset(RESET_CORE, "reset_core");
-      "reset_io":      run_reset(RESET_IO, "reset_io");
+      "reset_io": begin
+        run_reset(RESET_IO, "reset_io");
+        run_io_reset_repeats();
+      end
       "silent_tuner":  run_case("silent_tuner", 16'h0800);
-      "skew_overflow": run_skew_overflow();
-      "sync_loss":     run_sync_loss();
+      "skew_overflow": begin
+        run_skew_overflow();
+        run_held_first_carriers();
+      end
+      "sync_loss": begin
+        run_sync_loss();
+        run_prs_faults();
+      end
       "covariance":    run_covariance();
       default:         fail({"unknown test ", test_name});
     endcase
