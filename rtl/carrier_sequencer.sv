@@ -39,6 +39,7 @@ module carrier_sequencer #(
   localparam logic [10:0] LAST_CARRIER = 11'(CARRIERS - 1);
   localparam logic [6:0]  LAST_SYMBOL = 7'(SYMBOLS_PER_FRAME);
   localparam logic [8:0]  HIGH_LEVEL = 9'(DROP_LEVEL);
+  localparam logic [8:0]  FULL_LEVEL = 9'(DROP_LEVEL + 24);
   localparam logic [5:0]  OUTPUT_DEPTH = 6'(OUTPUT_FIFO_DEPTH);
 
   // FIFO RESET AS DATA
@@ -76,13 +77,12 @@ module carrier_sequencer #(
   logic [6:0]  symbol;                // symbol of the carriers in progress
   logic        first_prs;             // symbol in progress only writes estimates
   logic [3:0]  active;                // branch takes part in the symbol in progress
-  logic [3:0]  joined;                // branch gave carrier 0 of the symbol in progress
   logic        quiet;                 // frame begun at start-up, combined but not sent
   logic [3:0]  learning;              // active on this PRS for its estimate only
   logic [3:0]  lost;                  // out after a lost marker or a sync loss
   logic [3:0]  absent;                // waited for only when a PRS starts
   logic [3:0]  skipped;               // given up by the 224 rule at this carrier 0
-  logic [3:0]  held;                  // buffer read word holds an unused carrier 0
+  logic [3:0]  held;                  // buffer read word holds a carrier 0 for the next start
   logic [3:0]  fetch_wait;            // single read for a dropped branch, data next cycle but one
   logic [3:0]  fetch_check;
   logic [3:0]  level_high;
@@ -129,12 +129,8 @@ module carrier_sequencer #(
   assign participants = core_branches | (cfg_branch_enable & ~skipped & absent & (held | {4{new_prs}}));
   assign all_held = &(~participants | held);
 
-  for (genvar b = 0; b < 4; b++) begin : g_accept
-    assign accepted[b] = participants[b]
-                       & held[b]
-                       & (word_prs[b] == new_prs)
-                       & (word_symbol[b] == new_symbol[4:0]);
-  end
+  // A held data word always carries the index after the symbol in progress, so only its type is compared.
+  assign accepted = participants & held & ~(word_prs ^ {4{new_prs}});
 
   assign learn_first = accepted & lost & {4{new_prs & ~startup}};
 
@@ -161,23 +157,21 @@ module carrier_sequencer #(
   assign buffer_read = ({4{start_next}} & active) | fetch_read;
 
   // WORD CHECKS
+  logic [4:0] next_index;
+  logic [3:0] next_word;
   logic [3:0] fetch_keep;
   logic [3:0] check_ok;
   logic [3:0] check_fail;
 
-  // A carrier 0 of the symbol already in progress belongs to a late branch and is dropped like any other word.
-  // A branch that gave its own carrier 0 to this symbol can only follow it with a new frame, which is kept,
-  // because after a PRS that carrier 0 carries the same l.
-  logic [3:0] stale;
+  // Only a carrier 0 that the next symbol start can take is kept, of a PRS or of the next data symbol.
+  // Any other word is dropped at once, so the buffer of an out branch keeps draining.
+  assign next_index = symbol[4:0] + 5'd1;
 
-  for (genvar b = 0; b < 4; b++) begin : g_stale
-    assign stale[b] = ~startup
-                    & ~joined[b]
-                    & (word_symbol[b] == symbol[4:0])
-                    & (word_prs[b] == (symbol == 7'd1));
+  for (genvar b = 0; b < 4; b++) begin : g_next
+    assign next_word[b] = word_prs[b] | (~startup & (word_symbol[b] == next_index));
   end
 
-  assign fetch_keep = cfg_branch_enable & word_sos & ~word_lost & ~stale & (word_prs | {4{~startup}});
+  assign fetch_keep = cfg_branch_enable & ~skipped & word_sos & ~word_lost & next_word;
 
   for (genvar b = 0; b < 4; b++) begin : g_check
     assign check_ok[b] = stage_read[b]
@@ -207,13 +201,21 @@ module carrier_sequencer #(
                       & (|(level_high & active))
                       & (|lacking_next);
 
+  // FULL BUFFERS
+  // A held word is given up near the top of the buffer. It came too early for the next start, and holding it
+  // longer would overflow the port.
+  logic [3:0] level_full;
+
+  for (genvar b = 0; b < 4; b++) begin : g_full
+    assign level_full[b] = (buffer_level[b] >= FULL_LEVEL);
+  end
+
   // NEXT STATE
   logic        startup_next;
   logic [10:0] carrier_next;
   logic [6:0]  symbol_next;
   logic        first_prs_next;
   logic [3:0]  active_next;
-  logic [3:0]  joined_next;
   logic        quiet_next;
   logic [3:0]  learning_next;
   logic [3:0]  lost_next;
@@ -229,7 +231,6 @@ module carrier_sequencer #(
     symbol_next = symbol;
     first_prs_next = first_prs;
     active_next = active;
-    joined_next = joined;
     quiet_next = quiet;
     learning_next = learning;
     lost_next = lost;
@@ -259,7 +260,7 @@ module carrier_sequencer #(
       lost_next = lost_next | check_fail;
       absent_next = absent_next | check_fail;
       event_next = event_next | check_fail;
-      held_next = held_next | (check_fail & word_sos & ~word_lost & ~stale);
+      held_next = held_next | (check_fail & word_sos & fetch_keep);
       carrier_next = (stage_carrier == LAST_CARRIER) ? '0 : stage_carrier + 11'd1;
     end
 
@@ -268,13 +269,12 @@ module carrier_sequencer #(
       event_next = event_next | (participants & ~accepted);
       lost_next = (lost_next & ~participants) | (participants & ~accepted);
       absent_next = (absent_next & ~participants) | (participants & ~accepted);
-      held_next = held_next & ~participants;
+      held_next = '0;
       skipped_next = '0;
       if (start_none) begin
         restart = 1'b1;
       end else begin
         active_next = accepted;
-        joined_next = accepted;
         quiet_next = startup | (quiet & ~new_prs);
         learning_next = learn_first;
         symbol_next = new_symbol;
@@ -309,10 +309,11 @@ module carrier_sequencer #(
       carrier_next = '0;
       first_prs_next = 1'b0;
       active_next = '0;
-      joined_next = '0;
       learning_next = '0;
       skipped_next = '0;
     end
+
+    held_next = held_next & ~level_full;
 
     // start-up keeps only PRS words
     if (startup_next)
@@ -329,7 +330,6 @@ module carrier_sequencer #(
       carrier_next = '0;
       first_prs_next = 1'b0;
       active_next = '0;
-      joined_next = '0;
       learning_next = '0;
       lost_next = '0;
       absent_next = '0;
@@ -345,7 +345,6 @@ module carrier_sequencer #(
       symbol <= '0;
       first_prs <= 1'b0;
       active <= '0;
-      joined <= '0;
       quiet <= 1'b0;
       learning <= '0;
       lost <= '0;
@@ -359,7 +358,6 @@ module carrier_sequencer #(
       symbol <= symbol_next;
       first_prs <= first_prs_next;
       active <= active_next;
-      joined <= joined_next;
       quiet <= quiet_next;
       learning <= learning_next;
       lost <= lost_next;
