@@ -82,7 +82,7 @@ module carrier_sequencer #(
   logic [3:0]  lost;                  // out after a lost marker or a sync loss
   logic [3:0]  absent;                // waited for only when a PRS starts
   logic [3:0]  skipped;               // given up by the 224 rule at this carrier 0
-  logic [3:0]  held;                  // buffer read word holds a carrier 0 for the next start
+  logic [3:0]  held;                  // buffer read word holds a carrier 0 or lost marker for the next start
   logic [3:0]  fetch_wait;            // single read for a dropped branch, data next cycle but one
   logic [3:0]  fetch_check;
   logic [3:0]  level_high;
@@ -126,11 +126,12 @@ module carrier_sequencer #(
   assign new_symbol = new_prs ? 7'd1 : symbol + 7'd1;
 
   // A branch out after a loss joins the wait only for a PRS, or when its carrier 0 is already in hand.
-  assign participants = core_branches | (cfg_branch_enable & ~skipped & absent & (held | {4{new_prs}}));
+  assign participants = core_branches
+                      | (cfg_branch_enable & ~skipped & absent & ((held & ~word_lost) | {4{new_prs}}));
   assign all_held = &(~participants | held);
 
   // A held data word always carries the index after the symbol in progress, so only its type is compared.
-  assign accepted = participants & held & ~(word_prs ^ {4{new_prs}});
+  assign accepted = participants & held & ~word_lost & ~(word_prs ^ {4{new_prs}});
 
   assign learn_first = accepted & lost & {4{new_prs & ~startup}};
 
@@ -163,7 +164,8 @@ module carrier_sequencer #(
   logic [3:0] check_ok;
   logic [3:0] check_fail;
 
-  // Only a carrier 0 that the next symbol start can take is kept, of a PRS or of the next data symbol.
+  // Only a carrier 0 that the next symbol start can take is kept, of a PRS or of the next data symbol. A lost
+  // marker for a carrier 0 is kept in the same way, so the branch is found missing there without a wait.
   // Any other word is dropped at once, so the buffer of an out branch keeps draining.
   assign next_index = symbol[4:0] + 5'd1;
 
@@ -171,7 +173,7 @@ module carrier_sequencer #(
     assign next_word[b] = word_prs[b] | (~startup & (word_symbol[b] == next_index));
   end
 
-  assign fetch_keep = cfg_branch_enable & ~skipped & word_sos & ~word_lost & next_word;
+  assign fetch_keep = cfg_branch_enable & ~skipped & word_sos & next_word;
 
   for (genvar b = 0; b < 4; b++) begin : g_check
     assign check_ok[b] = stage_read[b]

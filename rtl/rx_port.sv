@@ -42,6 +42,7 @@ module rx_port (
   logic [6:0]  symbol;
   logic        skip;             // dropping words until a symbol boundary
   logic        marker_pending;   // lost marker waiting for room
+  logic        marker_first;     // lost carrier was carrier 0
   logic [11:0] sample_i;
   logic [5:0]  sample_q_high;
 
@@ -83,6 +84,7 @@ module rx_port (
       symbol <= '0;
       skip <= 1'b0;
       marker_pending <= 1'b0;
+      marker_first <= 1'b0;
       sample_i <= '0;
       sample_q_high <= '0;
     end else begin
@@ -121,13 +123,16 @@ module rx_port (
       if (branch_loss) begin
         hunting <= 1'b1;
         in_burst <= 1'b0;
-        if (!skip)
+        if (!skip) begin
           marker_pending <= 1'b1;
+          marker_first <= (carrier == '0);
+        end
       end
 
       if (word_lost) begin
         skip <= 1'b1;
         marker_pending <= 1'b1;
+        marker_first <= (carrier == '0);
       end
 
       if (marker_write)
@@ -152,7 +157,8 @@ module rx_port (
         write_word[4:0] <= symbol[4:0];
       end else if (marker_write) begin
         write_word[31:8] <= '0;
-        write_word[7:6] <= 2'b00;
+        write_word[7] <= marker_first;
+        write_word[6] <= (symbol == 7'd1);
         write_word[5] <= 1'b1;
         write_word[4:0] <= symbol[4:0];
       end
