@@ -70,9 +70,10 @@ module rx_port (
   assign branch_loss = ~valid_in & ~hunting & in_burst;
 
   // The write register lands one cycle after this decision, so a write already in flight counts as taken room.
+  // A pending marker goes first, because it must reach the buffer ahead of the carrier 0 of a late frame.
   assign room = ~full & ~write;
-  assign word_write = carrier_done & ~skip & room;
-  assign word_lost = carrier_done & ~skip & ~room;
+  assign word_write = carrier_done & ~skip & room & ~marker_pending;
+  assign word_lost = carrier_done & ~skip & ~word_write;
   assign marker_write = marker_pending & room;
 
   always_ff @(posedge clk_io or negedge rst_n) begin
@@ -117,8 +118,16 @@ module rx_port (
       end
 
       // losses
+      if (marker_write)
+        marker_pending <= 1'b0;
+
       if (missing_frame)
         hunting <= 1'b1;
+
+      if (frame_late && !skip) begin
+        marker_pending <= 1'b1;
+        marker_first <= (carrier == '0);
+      end
 
       if (branch_loss) begin
         hunting <= 1'b1;
@@ -134,9 +143,6 @@ module rx_port (
         marker_pending <= 1'b1;
         marker_first <= (carrier == '0);
       end
-
-      if (marker_write)
-        marker_pending <= 1'b0;
     end
   end
 
