@@ -112,6 +112,10 @@ module carrier_sequencer #(
 
   // CARRIER 0 DECISION
   logic [3:0] core_branches;
+  logic [3:0] prs_held;
+  logic [3:0] data_held;
+  logic [2:0] prs_count;
+  logic [2:0] data_count;
   logic       prs_vote;
   logic       new_prs;
   logic [6:0] new_symbol;
@@ -121,7 +125,13 @@ module carrier_sequencer #(
   logic [3:0] learn_first;
 
   assign core_branches = cfg_branch_enable & ~skipped & (~absent | {4{startup}});
-  assign prs_vote = (|core_branches) & (&(~core_branches | (held & word_prs)));
+
+  // Held words that disagree are settled by the larger group, and a tie keeps the data symbol.
+  assign prs_held = held & cfg_branch_enable & ~word_lost & word_prs;
+  assign data_held = held & cfg_branch_enable & ~word_lost & ~word_prs;
+  assign prs_count = 3'(prs_held[0]) + 3'(prs_held[1]) + 3'(prs_held[2]) + 3'(prs_held[3]);
+  assign data_count = 3'(data_held[0]) + 3'(data_held[1]) + 3'(data_held[2]) + 3'(data_held[3]);
+  assign prs_vote = (prs_count > data_count);
   assign new_prs = startup | (symbol == LAST_SYMBOL) | prs_vote;
   assign new_symbol = new_prs ? 7'd1 : symbol + 7'd1;
 
