@@ -150,7 +150,7 @@ Resets and start-up
 -------------------
 
 ``rst_n`` asserts every reset asynchronously. Its release is synchronised into
-the core and I/O domains by five ``reset_sync`` instances, each two flops on
+the core and I/O domains by six ``reset_sync`` instances, each two flops on
 its domain's clock, so a domain leaves reset on the second rising edge of its
 clock after its condition clears. The soft resets in CONTROL and a running
 BIST hold part of each domain through the same synchronisers.
@@ -166,14 +166,16 @@ BIST hold part of each domain through the same synchronisers.
    * - ``u_reset_core_chip``
      - core
      - ``rst_n`` low
-     - status and ``irq``, core side of ``reg_file``, ``mbist``
+     - status and ``irq``, core side of ``reg_file``, ``mbist``,
+       ``u_io_reset_sync``, ``io_reset_wait``, ``io_reset_hold``
    * - ``u_reset_core``
      - core
      - ``rst_n`` low, ``core_reset`` set or BIST running
      - ``carrier_sequencer``, ``carrier_pipeline``
    * - ``u_reset_core_fifo``
      - core
-     - any condition of ``u_reset_core`` or ``io_reset`` set
+     - any condition of ``u_reset_core``, or ``io_reset`` and
+       ``io_reset_hold`` set
      - read sides of the receive buffers, write side of the output FIFO
    * - ``u_reset_io_chip``
      - io
@@ -183,7 +185,11 @@ BIST hold part of each domain through the same synchronisers.
      - io
      - the same conditions as ``u_reset_core_fifo``
      - ``rx_port``, write sides of the receive buffers, read side of the
-       output FIFO, ``tx_port``
+       output FIFO, ``tx_port`` except its outputs
+   * - ``u_reset_io_output``
+     - io
+     - any condition of ``u_reset_core`` or ``io_reset`` set
+     - ``dec_data``, ``dec_valid`` and ``dec_frame``
    * - none
      - spi
      - ``rst_n`` low
@@ -192,6 +198,10 @@ BIST hold part of each domain through the same synchronisers.
 Note that the I/O side of the status events takes the chip reset alone, because
 a toggle cleared by a soft reset would read as an event in the core. Both FIFO
 resets take every condition, so no stale word survives a reset of one domain.
+An I/O reset alone asserts them only after the sequencer has stopped, through
+the ``sync_2ff`` ``u_io_reset_sync`` on ``clk_core`` and the two flops
+``io_reset_wait`` and ``io_reset_hold``, while the decoder outputs fall at once
+through ``u_reset_io_output``.
 The SPI logic has no free-running clock to leave reset with, so ``rst_n``
 resets it directly, and ``spi_cs_n`` high also clears its bit counter and
 shift register. In ``test_mode`` the pad reset drives every flop directly and

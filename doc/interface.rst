@@ -820,7 +820,10 @@ The two soft resets in CONTROL and a BIST run each reset part of the chip. A
 soft reset asserts at edge 32 of the write that sets its bit and is released at
 edge 32 of the write that clears it. Either soft reset holds the receive buffers
 and the output queue empty until both domains have left reset, so no stale
-carrier survives it.
+carrier survives it. An I/O reset alone reaches the tuner ports, the receive
+buffers and the output queue 3 to 5 ``clk_core`` cycles after edge 32, because
+the core is stopped first. A tuner beat sampled in that time may still be
+taken, and is then dropped with the rest. The decoder port goes low at edge 32.
 
 .. list-table:: What each reset clears
    :header-rows: 1

@@ -501,6 +501,8 @@ The crossings are few and each has one mechanism.
 * SPI to core through quasi-static registers qualified by a toggle handshake.
 * Core to SPI through a request and acknowledge capture of the read value.
 * I/O status events to the core as toggles through ``sync_2ff``.
+* ``io_reset`` to the core through ``sync_2ff`` (``u_io_reset_sync``), as the
+  request that stops the sequencer before an I/O reset empties the buffers.
 
 ``rst_n`` asserts asynchronously and is released through ``reset_sync`` in each
 domain. The SPI domain is reset directly by ``rst_n``, because ``spi_sck`` is
@@ -519,13 +521,15 @@ flop directly.
    * - ``core_chip_rst_n``
      - ``rst_n``
      - core
-     - status, ``irq``, core side of the registers, ``mbist``
+     - status, ``irq``, core side of the registers, ``mbist``, the I/O reset
+       request (``u_io_reset_sync``, ``io_reset_wait``, ``io_reset_hold``)
    * - ``core_rst_n``
      - ``rst_n`` and not ``core_reset`` and not BIST busy
      - core
      - sequencer, carrier pipeline
    * - ``core_fifo_rst_n``
-     - ``rst_n`` and not ``core_reset`` and not ``io_reset`` and not BIST busy
+     - ``rst_n`` and not ``core_reset`` and not BIST busy, and not both
+       ``io_reset`` and ``io_reset_hold``
      - core
      - buffer read sides, output FIFO write side
    * - ``io_chip_rst_n``
@@ -536,6 +540,11 @@ flop directly.
      - the same as ``core_fifo_rst_n``
      - io
      - ``rx_port``, buffer write sides, output FIFO read side, ``tx_port``
+       except its outputs
+   * - ``io_output_rst_n``
+     - ``rst_n`` and not ``core_reset`` and not ``io_reset`` and not BIST busy
+     - io
+     - ``dec_data``, ``dec_valid``, ``dec_frame``
    * - ``rst_n`` directly
      - ``rst_n``
      - spi
@@ -545,6 +554,19 @@ Because either soft reset holds both sides of every crossing FIFO, no stale word
 survives a reset of one domain. A soft reset of either domain also returns the
 sequencer to start-up, while an I/O reset alone keeps the estimates and the
 covariance.
+
+An I/O reset alone empties the buffers only after the sequencer has stopped, so
+that no check or fetch on ``clk_core`` meets a word being cleared.
+``io_reset_request``, the output of ``u_io_reset_sync``, stops the sequencer
+(``fifo_stop``) on the next core edge, and ``io_reset_wait`` and
+``io_reset_hold`` follow it, so both FIFO resets assert two core edges after the
+request. ``io_reset`` is sampled on the first or second core edge after it is
+set, ``io_reset_hold`` rises three edges later and ``reset_sync`` asserts
+asynchronously, so the buffers are emptied 3 to 5 core cycles after
+``io_reset`` is set. The release still follows ``io_reset`` directly. The
+decoder outputs take ``io_output_rst_n`` so that ``dec_valid`` still goes low
+at once. ``tx_port`` keeps its own copy of ``dec_valid``, because no logic may
+read a flop whose reset asserts at any point of a cycle.
 
 .. list-table:: Modes
    :header-rows: 1
