@@ -285,8 +285,9 @@ described under Status and interrupt.
      - status
    * - ``frame`` high on a beat other than the first of a burst
      - The carrier in progress is discarded and this beat starts a new frame
-       (beat 0 of carrier 0, l = 1). The branch is excluded from combining for
-       the rest of the chip's current symbol and rejoins at a later frame.
+       (beat 0 of carrier 0, l = 1). The branch is excluded from the discarded
+       carrier to the end of its symbol, so ``frame`` on beat 1, 2 or 3 of a
+       PRS burst keeps it off that PRS. It rejoins at a later frame.
      - ``sync_loss[b]``, then ``dropout[b]``
    * - a burst starts without ``frame`` after l = 76
      - The burst and all beats up to the next ``frame`` are ignored.
@@ -331,7 +332,9 @@ in the combined values and the status bits.
 
 A dropped branch rejoins at carrier 0 of a later symbol. At the start of each
 symbol the chip waits, under the same 224 rule, for every active branch and for
-every branch dropped by skew within the previous symbol. A branch that is out
+every branch dropped by skew within the previous symbol. A branch whose
+carrier 0 was lost (branch loss, overflow or a late ``frame``) is found missing
+at that start without a wait. A branch that is out
 after a branch loss, a sync loss or an overflow, or that was dropped at a symbol
 start, is waited for only at a PRS. At any other symbol it rejoins only if its
 carrier 0, with a symbol index that agrees with the chip's, has already arrived

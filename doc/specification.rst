@@ -161,7 +161,7 @@ Units
      - PRS reference phases per carrier
    * - ``output_fifo``
      - core, io
-     - 16-entry flop FIFO to the I/O clock
+     - 16-entry flop FIFO of 31-bit entries to the I/O clock
    * - ``tx_port``
      - io
      - four-beat serialiser of the decoder port
@@ -384,6 +384,28 @@ output FIFO has a free entry for it, counting carriers in flight. The tuners'
 bursts may start up to 200 carriers (32.5 us) apart, which the 256-entry buffers
 absorb below the 224-entry drop-out level.
 
+A branch that is not reading in slots (disabled, out, or waiting at a symbol
+start) fetches one word at a time. The sequencer holds a fetched carrier 0, or a
+lost marker for a carrier 0, only when the next symbol start can take it, that
+is a PRS or the data symbol after the one in progress (only a PRS at
+start-up). Any other word is dropped at once, so the buffer of an out branch
+keeps draining. Every held word is released when a symbol starts, and a held
+word is given up when its buffer reaches 248 words (the drop-out level plus
+24), to avoid an overflow while the chip is still in mid-symbol.
+
+At a symbol start the held PRS words and the held data words are counted, lost
+markers aside, and the larger group decides whether a PRS starts. A tie keeps
+the data symbol. At start-up and after l = 76 only a PRS can start. A held lost
+marker answers for its branch in the wait, so that branch is found missing at
+the start without a wait.
+
+When the chip returns to start-up in mid-symbol, the sequencer writes an end
+marker (bit 30 of an output FIFO entry, with no carrier) behind the last
+carrier of the cut symbol, once every carrier in flight has left the pipeline
+and the FIFO has room. ``tx_port`` drops a marker at the head, and starts a
+symbol with fewer than four carriers in hand when the newest entry is a marker,
+because the carriers in front of it are then all that the symbol has.
+
 
 Memories
 --------
@@ -465,6 +487,37 @@ accesses per core cycle, while parallel BIST accesses all twelve in every cycle.
 A receive buffer's read side sees a word only after the write pointer has
 moved, one cycle after the word is written, and the pointer crosses as Gray code
 through two flops. The read never meets the word being written.
+
+.. list-table:: Receive buffer word
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - bits
+     - carrier
+     - lost marker
+   * - 31:20
+     - I
+     - 0
+   * - 19:8
+     - Q
+     - 0
+   * - 7
+     - carrier 0
+     - the lost carrier was carrier 0
+   * - 6
+     - PRS (l = 1)
+     - the port's symbol is a PRS when the marker is written
+   * - 5
+     - 0
+     - 1
+   * - 4:0
+     - l, low five bits
+     - the port's l when the marker is written, low five bits
+
+``rx_port`` writes a lost marker in place of the carrier that a branch loss, an
+overflow or a ``frame`` on a late beat cuts short. Carrier words wait behind a
+pending marker, so the marker reaches the buffer ahead of the carrier 0 that a
+late ``frame`` begins.
 
 
 Clocks, resets and modes
