@@ -389,7 +389,7 @@ Decoder port
 
 Each combined carrier leaves as four consecutive beats with ``dec_valid`` high.
 I and Q are 12-bit two's complement values and the reliability is 0 to 15. Their
-scaling is given in the Kariba-BF datapath note, section Output format.
+scaling is given in the Kariba-BF datapath note, sections Formats and Reliability.
 
 .. list-table::
    :header-rows: 1
