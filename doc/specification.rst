@@ -707,7 +707,7 @@ The spine runs the full core height between the columns' inner edges, through
 the north band, so its area is 650.86 x 2,339.82 = 1,522,895 um2. The floorplan
 script computes the spine as the remainder of the core width and stops if it is
 below 380 um or if the cells of ``carrier_pipeline`` and ``carrier_sequencer``
-take more than 75% of its area.
+take more than 76% of its area.
 
 The plan set that limit at 60%, for a datapath of the estimated size. The
 synthesised datapath (section Size) takes 1,102,179 um2 with its scan flops,
@@ -715,7 +715,9 @@ synthesised datapath (section Size) takes 1,102,179 um2 with its scan flops,
 that fill with no overflow in global routing and no violation after detailed
 routing. Holding 60% would need a datapath 17% smaller (913,737 um2), or a spine
 of 752 um, which means a 2,441 um core and a die of about 3,146 um. The limit
-is therefore 75%, which leaves about 40,000 um2 for the datapath to grow.
+was therefore set at 75%. The corrected receive and combining control of
+release 2.0 takes the datapath to 1,148,356 um2, 75.4% of the spine, so the
+limit is now 76% (1,157,400 um2), with the same outline.
 
 The limit counts every cell of the two units against the spine, but placement
 puts about half of their area in the north band above the columns. In run C

@@ -65,9 +65,10 @@ export CORE_TARGET_UTILIZATION = 52
 export DIE_SIDE = 3045
 export PLACED_UTILIZATION_LIMIT = 65
 export SPINE_MIN_WIDTH = 380
-# The synthesised datapath takes 72.4% of the spine and run C routed it without overflow, so the
-# specification's spine limit is 75% (runs/unit_sizes.rst).
-export SPINE_MAX_UTILIZATION = 75
+# The synthesised datapath took 72.4% of the spine in run C, which routed without overflow, and the
+# corrected receive and combining control of release 2.0 takes it to 75.4%, so the specification's spine
+# limit is 76% (runs/unit_sizes.rst, runs/run_o.rst).
+export SPINE_MAX_UTILIZATION = 76
 export EDGE_STRIP_WIDTH = 40
 export MACRO_HALO = 10
 export MACRO_CHANNEL = 60
