@@ -822,10 +822,11 @@ compares every decoder carrier with the model.
      - ``frame`` on a wrong beat, a burst without ``frame`` after l = 76, and
        the tail-loss case (a tuner silent for the end of one burst)
    * - ``+test=covariance``
-     - three cases compared with the model: TRACKING written while subbands
+     - four cases compared with the model: TRACKING written while subbands
        are averaged (each such subband may match the model with either value
-       of m), a branch that only renews its estimate on a PRS, and a PRS cut
-       inside a subband by a return to start-up
+       of m), a branch that only renews its estimate on a PRS, a PRS cut
+       inside a subband by a return to start-up, and random carriers with a
+       branch combined again on a PRS while its covariance row is empty
 
 The core pipeline unit bench measures the latency of a carrier, of the last
 carrier of a burst followed by silence, and of carriers arriving 19 and 20

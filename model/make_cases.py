@@ -307,6 +307,27 @@ def rejoin_case(folder):
                [f"tuner 2 drops valid on beat {beat} of symbol 2 of frame 1, clean channels"])
 
 
+def prs_rejoin_case(folder):
+    """Random carriers in frames of one PRS. Tuner 2 drops valid in the start-up PRS, renews its
+    estimate on the next and is combined on the third, with a covariance row that is still empty."""
+    rng = np.random.default_rng(10)
+    beat = 66
+
+    def carriers():
+        return [(int(i), int(q)) for i, q in rng.integers(-2048, 2048, size=(CARRIERS, 2))]
+
+    streams = [[] for _ in range(4)]
+    for n in range(3):
+        for b in range(4):
+            stream = beats(carriers(), True)
+            if b == 2 and n == 0:
+                stream = stream[:beat] + idle(len(stream) - beat)
+            streams[b] += stream + idle(64)
+    write_case(folder, "prs_rejoin", streams, REGISTERS,
+               [f"random carriers, tuner 2 drops valid on beat {beat} of the start-up PRS and is combined "
+                "again from frame 3"])
+
+
 def cut_case(folder):
     """Every tuner drops valid inside subband 2 of the first combined PRS, then a new start-up."""
     scene = Scene(seed=17, interferer_db=-1.0, noise_db=-22.0)
@@ -423,6 +444,7 @@ def main():
     tracking_write_case(folder)
     rejoin_case(folder)
     cut_case(folder)
+    prs_rejoin_case(folder)
 
     _, frames = standard_frames()
     third = frames[1]

@@ -29,6 +29,9 @@ module decoder_monitor #(
   logic        prs_loaded;
   int          prs_tolerance;      // LSB of y, per component
   int          prs_unjudged;       // carriers below it are not checked, as erased ones may be
+  int          prs_excused;        // framed PRS still to come that are not checked at all
+  logic        prs_skipping;
+  int          prs_skipped;
   int          frame_carrier;      // carriers since the last dec_frame
   int          prs_checked;
   int          prs_worst;
@@ -45,6 +48,9 @@ module decoder_monitor #(
     prs_loaded = 1'b0;
     prs_tolerance = 0;
     prs_unjudged = 0;
+    prs_excused = 0;
+    prs_skipping = 1'b0;
+    prs_skipped = 0;
     frame_carrier = -1;
     prs_checked = 0;
     prs_worst = 0;
@@ -65,6 +71,7 @@ module decoder_monitor #(
       if (kind_count[kind] > 5) $display("decoder port: %0d errors of kind %s in all", kind_count[kind], kind);
     end
     if (prs_loaded) $display("decoder port: %0d PRS carriers checked, largest error %0d", prs_checked, prs_worst);
+    if (prs_skipped > 0) $display("decoder port: %0d PRS not compared with p, as a branch rejoined combining there", prs_skipped);
   endtask
 
   // A reset cuts the carrier in progress, so the bench drops it. Output after
@@ -123,9 +130,17 @@ module decoder_monitor #(
           end else begin
             report("depth", "more carriers than the monitor holds");
           end
-          if (frame_seen) frame_carrier = 0;
-          else if (frame_carrier >= 0) frame_carrier++;
-          if (prs_loaded && frame_carrier >= prs_unjudged && frame_carrier < 1536) check_prs(carrier);
+          if (frame_seen) begin
+            frame_carrier = 0;
+            prs_skipping = prs_excused > 0;
+            if (prs_skipping) begin
+              prs_excused--;
+              prs_skipped++;
+            end
+          end else if (frame_carrier >= 0) begin
+            frame_carrier++;
+          end
+          if (prs_loaded && !prs_skipping && frame_carrier >= prs_unjudged && frame_carrier < 1536) check_prs(carrier);
           count++;
           beat = 0;
         end else begin

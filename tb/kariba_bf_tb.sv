@@ -604,6 +604,12 @@ module kariba_bf_tb;
   // The PRS phases p are taken from the model's first combined PRS in a case.
   // The cases' interferers leave up to about 32 LSB between y and p, while
   // random carriers on independent branches leave 1 LSB.
+  //
+  // A branch that joins combining on a PRS after being out has an empty or
+  // decayed covariance row, so the other branches' u = R^-1 hc fall to a few
+  // LSB and their rounding leaves y = p conj(g) / Re(g) with no fixed bound.
+  // Random segments therefore skip such a PRS (u_monitor.prs_excused), and the
+  // prs_rejoin case of the covariance run compares one with the model instead.
   localparam int CASE_PRS_TOLERANCE = 64;
   localparam int RANDOM_PRS_TOLERANCE = 8;
 
@@ -923,11 +929,13 @@ module kariba_bf_tb;
 
   // RUN: COVARIANCE
   // A write of m while a subband is averaged, a branch that only renews its
-  // estimate on a PRS, and a symbol cut inside a subband
+  // estimate on a PRS, a symbol cut inside a subband, and a branch combined
+  // again on a PRS with its covariance row still empty
   task automatic run_covariance();
     run_case("tracking_write", 16'h0000);
     run_case("rejoin_estimate", 16'h0400);
     run_case("cut_subband", STATUS_DROPOUT);
+    run_case("prs_rejoin", 16'h0400);
   endtask
 
   // RUN: BIST BY PIN
@@ -1589,6 +1597,7 @@ module kariba_bf_tb;
     add_edit(EDIT_FRAME, 4'b1000, 4, 4 * 100 + 2);
     add_edit(EDIT_LAG, 4'b0001, 5, 20);
     add_edit(EDIT_FRAME, 4'b0001, 5, 4 * 1450 + 1);
+    u_monitor.prs_excused = 1;                // tuner 3 rejoins on the first combined PRS
     start_random(3, 500, 0);
 
     // Tuner 3 after its skipped burst
@@ -1617,6 +1626,7 @@ module kariba_bf_tb;
     wait_io(100);
     u_monitor.prs_loaded = 1'b1;
     check_frames(segment, 3, 3, "held carrier 0");
+    if (u_monitor.prs_excused != 0) fail("held carrier 0: no output for the PRS on which tuner 3 rejoins");
   endtask
 
   // RUN: SYNC LOSS AND TAIL LOSS
@@ -1752,7 +1762,10 @@ module kariba_bf_tb;
     end
     spi_expect(STATUS, 16'h0000, 16'hFFFF, "PRS faults: clean PRS after tuner 2 lost count");
 
-    // Frame again on beat 2 of tuner 1
+    // Frame again on beat 2 of tuner 1. Branch 2, which only renewed its
+    // estimate on the clean PRS, is combined again on this one.
+    wait_burst(3, 0);
+    u_monitor.prs_excused = 1;
     wait_burst(3, BURST_BEATS + 100);
     prs = framed_after(segment, burst_cycle[3]);
     if (prs < 0 || u_monitor.count < prs + 16) begin
@@ -1806,6 +1819,7 @@ module kariba_bf_tb;
     end
     spi_expect(STATUS, 16'h0700, 16'hFFFF, "PRS faults: every tuner stops at beat 13");
     check_frames(segment, 4, 1, "PRS faults");
+    if (u_monitor.prs_excused != 0) fail("PRS faults: no output for the PRS on which branch 2 is combined again");
     u_monitor.prs_unjudged = 0;
   endtask
 
