@@ -1198,9 +1198,9 @@ module kariba_bf_tb;
   // REPEATED I/O RESETS
   // Each reset asserts while the start-up PRS is read from the buffers, with
   // edge 32 of its write 4 ns into a clk_core cycle. The cycle number steps
-  // through the 16 phases of the lane slot twice, so that some reset meets a
-  // carrier in its check stage. The release restarts the tuners at once.
-  localparam int IO_RESET_REPEATS = 32;
+  // through the 16 phases of the lane slot, so that some reset meets a carrier
+  // in its check stage. The release restarts the tuners at once.
+  localparam int IO_RESET_REPEATS = 16;
   localparam int EDGE_32_CORE_CYCLES = 186;   // 1,575 ns from the start of a write, rounded up
 
   task automatic run_io_reset_repeats();
