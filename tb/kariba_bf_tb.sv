@@ -1578,7 +1578,7 @@ module kariba_bf_tb;
   endtask
 
   // HELD CARRIER 0
-  // Frames of three symbols with a 500-cycle gap. Tuner 3 runs 100 cycles late
+  // Frames of three symbols with a 300-cycle gap. Tuner 3 runs 100 cycles late
   // and skips symbol 2 of the start-up frame. In symbol 2 of the next frame
   // tuners 1 and 2 start 224 carriers late, inside a 1,000-cycle gap, and tuner
   // 3 sends frame at carrier 100. In symbol 3 tuner 0 runs 20 cycles late, so
@@ -1598,10 +1598,10 @@ module kariba_bf_tb;
     add_edit(EDIT_LAG, 4'b0001, 5, 20);
     add_edit(EDIT_FRAME, 4'b0001, 5, 4 * 1450 + 1);
     u_monitor.prs_excused = 1;                // tuner 3 rejoins on the first combined PRS
-    start_random(3, 500, 0);
+    start_random(3, 300, 0);
 
     // Tuner 3 after its skipped burst
-    wait_burst(2, BURST_BEATS + 300);
+    wait_burst(2, BURST_BEATS + 150);
     spi_expect(STATUS, 16'h0800, 16'hFFFF, "held carrier 0: tuner 3 skipped symbol 2 and runs 100 cycles late");
     clear_status();
 
@@ -1613,13 +1613,13 @@ module kariba_bf_tb;
                "held carrier 0: tuners 1 and 2 start symbol 2 896 and 897 cycles late, tuner 3 sends frame at carrier 100");
     clear_status();
     wait_burst(5, 0);
-    random_gap = 500;
+    random_gap = 300;
 
     // Frame late in the last symbol of the frame. Whether the stray carriers of
     // tuner 0 enter the next PRS is not defined, so that PRS is not judged.
     wait_burst(6, 0);
     u_monitor.prs_loaded = 1'b0;
-    wait_burst(6, 4 * 420);
+    wait_burst(6, 4 * 300);
     spi_expect(STATUS, 16'h0110, 16'hFFFF, "held carrier 0: tuner 0 sends frame at carrier 1450 of symbol 3");
     stop_traffic();
     clear_edits();
