@@ -91,10 +91,12 @@ def write_expected(path, name, words, what):
             f.write(f"{value:08x}\n")
 
 
-def write_case(folder, name, streams, registers, comments, spi_writes=(), writes=(), early_writes=None):
+def write_case(folder, name, streams, registers, comments, spi_writes=(), writes=(), early_writes=None,
+               status=None):
     """spi_writes: (tuner line, address, value) for case.txt. writes: the same
     writes as (context index, register, value) for the model. early_writes, if
-    given, gives dec_early.hex, in which each write is taken one subband earlier."""
+    given, gives dec_early.hex, in which each write is taken one subband earlier.
+    status: (tuner line, STATUS) read by the bench when the replay reaches that line."""
     words, contexts, datapath = expected(streams, registers, writes)
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
@@ -120,6 +122,8 @@ def write_case(folder, name, streams, registers, comments, spi_writes=(), writes
         f.write(f"reg 0x03 0x{registers['loading']:04x}\n")
         for line, address, value in spi_writes:
             f.write(f"write {line} 0x{address:02x} 0x{value:04x}\n")
+        if status:
+            f.write(f"status {status[0]} 0x{status[1]:04x}\n")
         for line in comments:
             f.write(f"# {line}\n")
     print(f"{name}: {length} cycles, {len(words)} carriers")
@@ -298,13 +302,18 @@ def rejoin_case(folder):
     scene = Scene(seed=16, interferer_db=-100.0, noise_db=-60.0)
     beat = 2602
 
+    # every tuner stops after carrier 199 of the last symbol to keep the case short
     def lose(b, n, stream):
         if b == 2 and n == 1:
             return stream[:beat] + idle(len(stream) - beat)
+        if n == 3:
+            return stream[:4 * 200]
         return stream
     streams = build(scene, frames_plan([2, 2]), edit=lose)
     write_case(folder, "rejoin_estimate", streams, FAST,
-               [f"tuner 2 drops valid on beat {beat} of symbol 2 of frame 1, clean channels"])
+               [f"tuner 2 drops valid on beat {beat} of symbol 2 of frame 1, clean channels",
+                "every tuner stops after carrier 199 of symbol 2 of frame 2"],
+               status=(3 * (4 * CARRIERS + 64), 0x0400))
 
 
 def prs_rejoin_case(folder):
@@ -322,10 +331,13 @@ def prs_rejoin_case(folder):
             stream = beats(carriers(), True)
             if b == 2 and n == 0:
                 stream = stream[:beat] + idle(len(stream) - beat)
+            if n == 2:
+                stream = stream[:4 * 900]
             streams[b] += stream + idle(64)
     write_case(folder, "prs_rejoin", streams, REGISTERS,
                [f"random carriers, tuner 2 drops valid on beat {beat} of the start-up PRS and is combined "
-                "again from frame 3"])
+                "again from frame 3", "every tuner stops after carrier 899 of frame 3"],
+               status=(2 * (4 * CARRIERS + 64), 0x0400))
 
 
 def cut_case(folder):
@@ -333,14 +345,18 @@ def cut_case(folder):
     scene = Scene(seed=17, interferer_db=-1.0, noise_db=-22.0)
     beat = 4 * (16 * 2 + 8) + 2
 
-    # the rest of the cut burst is left out to keep the case short
+    # the rest of the cut burst is left out, and the last symbol ends after
+    # carrier 63, to keep the case short
     def cut(b, n, stream):
         if n == 1:
             return stream[:beat] + idle(436)
+        if n == 4:
+            return stream[:4 * 64]
         return stream
     streams = build(scene, frames_plan([1, 1, 1, 2]), edit=cut)
     write_case(folder, "cut_subband", streams, REGISTERS,
-               [f"every tuner drops valid on beat {beat} of the PRS of frame 2, in subband 2"])
+               [f"every tuner drops valid on beat {beat} of the PRS of frame 2, in subband 2",
+                "every tuner stops after carrier 63 of symbol 2 of frame 4"])
 
 
 # STANDARD FRAMES

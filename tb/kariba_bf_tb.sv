@@ -180,6 +180,8 @@ module kariba_bf_tb;
   logic [15:0] case_write_value [16];
   logic [32:0] case_early [EXPECTED_DEPTH];    // each write taken one subband earlier
   logic        case_has_early;
+  int          case_status_line;               // tuner line at which STATUS is read, -1 for none
+  logic [15:0] case_status_value;
 
   // TUNER SOURCE
   typedef enum logic [1:0] {SOURCE_IDLE, SOURCE_CASE, SOURCE_RANDOM} source_t;
@@ -494,6 +496,7 @@ module kariba_bf_tb;
     case_register_count = 0;
     case_write_count = 0;
     case_has_early = 1'b0;
+    case_status_line = -1;
     directory = {"tests/cases/", name, "/"};
 
     file = $fopen({directory, "case.txt"}, "r");
@@ -527,6 +530,9 @@ module kariba_bf_tb;
         case_write_count++;
       end else if (key == "write") begin
         fail($sformatf("%s: more than 16 writes during the replay", name));
+      end else if (key == "status") begin
+        case_status_line = parse_number(first);
+        case_status_value = 16'(parse_number(second));
       end
     end
     $fclose(file);
@@ -701,6 +707,15 @@ module kariba_bf_tb;
                        edge_cycle, case_write_line[i], sample_cycle));
       end
     end
+  endtask
+
+  // A case that ends by cutting its last symbol on every tuner gives the
+  // STATUS due before the cut, read when the replay reaches that tuner line.
+  task automatic play_status_read();
+    if (case_status_line < 0) return;
+    while (source == SOURCE_CASE && case_position < case_status_line) @(posedge clk_io);
+    spi_expect(STATUS, case_status_value, 16'hFFFF, $sformatf("%s status at tuner line %0d", case_name,
+                                                               case_status_line));
   endtask
 
   // A group of 16 carriers that matches dec_early.hex throughout is accepted as
@@ -922,6 +937,7 @@ module kariba_bf_tb;
     configure_case();
     play_case(segment);
     play_writes();
+    play_status_read();
     finish_case(segment);
     compare_case(segment, name);
     spi_expect(STATUS, expected_status, 16'hFFFF, {name, " status"});
@@ -933,9 +949,9 @@ module kariba_bf_tb;
   // again on a PRS with its covariance row still empty
   task automatic run_covariance();
     run_case("tracking_write", 16'h0000);
-    run_case("rejoin_estimate", 16'h0400);
+    run_case("rejoin_estimate", STATUS_DROPOUT);
     run_case("cut_subband", STATUS_DROPOUT);
-    run_case("prs_rejoin", 16'h0400);
+    run_case("prs_rejoin", STATUS_DROPOUT);
   endtask
 
   // RUN: BIST BY PIN
@@ -1860,6 +1876,7 @@ module kariba_bf_tb;
     case_first_valid = 0;
     case_register_count = 0;
     case_write_count = 0;
+    case_status_line = -1;
     case_has_early = 1'b0;
     random_position = 0;
     random_symbol = 0;
