@@ -443,12 +443,16 @@ def main():
     def tail(b, n, stream):
         if b == 3 and n == 3:
             return stream[:1436 * 4] + idle(len(stream) - 1436 * 4)
+        if n == 6:
+            return stream[:200 * 4]
         return stream
     streams = build(scene, plan, edit=tail)
     words, contexts, datapath = expected(streams, FAST)
     write_case(folder, "tail_loss", streams, FAST,
                ["tuner 3 silent for carriers 1436 to 1535 of symbol 2 of frame 2",
-                f"erased_carriers {datapath.stats['erased']}"])
+                "every tuner stops after carrier 199 of symbol 2 of frame 3",
+                f"erased_carriers {datapath.stats['erased']}"],
+               status=(6 * (4 * CARRIERS + 64), 0x0800))
 
     # skew: tuner 3 starts 200 carriers late
     scene = Scene(seed=14, interferer_db=-1.0, noise_db=-22.0)

@@ -1726,7 +1726,7 @@ module kariba_bf_tb;
     if (u_monitor.count != segment) fail($sformatf("%0d carriers sent in a start-up frame", u_monitor.count - segment));
     random_quiet = 1'b0;
 
-    run_case("tail_loss", 16'h0800);
+    run_case("tail_loss", STATUS_DROPOUT);
   endtask
 
   // PRS FAULTS AND A CUT SYMBOL
