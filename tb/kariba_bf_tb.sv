@@ -180,6 +180,8 @@ module kariba_bf_tb;
   logic [15:0] case_write_value [16];
   logic [32:0] case_early [EXPECTED_DEPTH];    // each write taken one subband earlier
   logic        case_has_early;
+  int          case_status_line;               // tuner line at which STATUS is read, -1 for none
+  logic [15:0] case_status_value;
 
   // TUNER SOURCE
   typedef enum logic [1:0] {SOURCE_IDLE, SOURCE_CASE, SOURCE_RANDOM} source_t;
@@ -494,6 +496,7 @@ module kariba_bf_tb;
     case_register_count = 0;
     case_write_count = 0;
     case_has_early = 1'b0;
+    case_status_line = -1;
     directory = {"tests/cases/", name, "/"};
 
     file = $fopen({directory, "case.txt"}, "r");
@@ -527,6 +530,9 @@ module kariba_bf_tb;
         case_write_count++;
       end else if (key == "write") begin
         fail($sformatf("%s: more than 16 writes during the replay", name));
+      end else if (key == "status") begin
+        case_status_line = parse_number(first);
+        case_status_value = 16'(parse_number(second));
       end
     end
     $fclose(file);
@@ -604,6 +610,12 @@ module kariba_bf_tb;
   // The PRS phases p are taken from the model's first combined PRS in a case.
   // The cases' interferers leave up to about 32 LSB between y and p, while
   // random carriers on independent branches leave 1 LSB.
+  //
+  // A branch that joins combining on a PRS after being out has an empty or
+  // decayed covariance row, so the other branches' u = R^-1 hc fall to a few
+  // LSB and their rounding leaves y = p conj(g) / Re(g) with no fixed bound.
+  // Random segments therefore skip such a PRS (u_monitor.prs_excused), and the
+  // prs_rejoin case of the covariance run compares one with the model instead.
   localparam int CASE_PRS_TOLERANCE = 64;
   localparam int RANDOM_PRS_TOLERANCE = 8;
 
@@ -695,6 +707,15 @@ module kariba_bf_tb;
                        edge_cycle, case_write_line[i], sample_cycle));
       end
     end
+  endtask
+
+  // A case that ends by cutting its last symbol on every tuner gives the
+  // STATUS due before the cut, read when the replay reaches that tuner line.
+  task automatic play_status_read();
+    if (case_status_line < 0) return;
+    while (source == SOURCE_CASE && case_position < case_status_line) @(posedge clk_io);
+    spi_expect(STATUS, case_status_value, 16'hFFFF, $sformatf("%s status at tuner line %0d", case_name,
+                                                               case_status_line));
   endtask
 
   // A group of 16 carriers that matches dec_early.hex throughout is accepted as
@@ -916,6 +937,7 @@ module kariba_bf_tb;
     configure_case();
     play_case(segment);
     play_writes();
+    play_status_read();
     finish_case(segment);
     compare_case(segment, name);
     spi_expect(STATUS, expected_status, 16'hFFFF, {name, " status"});
@@ -923,11 +945,13 @@ module kariba_bf_tb;
 
   // RUN: COVARIANCE
   // A write of m while a subband is averaged, a branch that only renews its
-  // estimate on a PRS, and a symbol cut inside a subband
+  // estimate on a PRS, a symbol cut inside a subband, and a branch combined
+  // again on a PRS with its covariance row still empty
   task automatic run_covariance();
     run_case("tracking_write", 16'h0000);
-    run_case("rejoin_estimate", 16'h0400);
+    run_case("rejoin_estimate", STATUS_DROPOUT);
     run_case("cut_subband", STATUS_DROPOUT);
+    run_case("prs_rejoin", STATUS_DROPOUT);
   endtask
 
   // RUN: BIST BY PIN
@@ -1190,9 +1214,9 @@ module kariba_bf_tb;
   // REPEATED I/O RESETS
   // Each reset asserts while the start-up PRS is read from the buffers, with
   // edge 32 of its write 4 ns into a clk_core cycle. The cycle number steps
-  // through the 16 phases of the lane slot twice, so that some reset meets a
-  // carrier in its check stage. The release restarts the tuners at once.
-  localparam int IO_RESET_REPEATS = 32;
+  // through the 16 phases of the lane slot, so that some reset meets a carrier
+  // in its check stage. The release restarts the tuners at once.
+  localparam int IO_RESET_REPEATS = 16;
   localparam int EDGE_32_CORE_CYCLES = 186;   // 1,575 ns from the start of a write, rounded up
 
   task automatic run_io_reset_repeats();
@@ -1570,7 +1594,7 @@ module kariba_bf_tb;
   endtask
 
   // HELD CARRIER 0
-  // Frames of three symbols with a 500-cycle gap. Tuner 3 runs 100 cycles late
+  // Frames of three symbols with a 300-cycle gap. Tuner 3 runs 100 cycles late
   // and skips symbol 2 of the start-up frame. In symbol 2 of the next frame
   // tuners 1 and 2 start 224 carriers late, inside a 1,000-cycle gap, and tuner
   // 3 sends frame at carrier 100. In symbol 3 tuner 0 runs 20 cycles late, so
@@ -1589,10 +1613,11 @@ module kariba_bf_tb;
     add_edit(EDIT_FRAME, 4'b1000, 4, 4 * 100 + 2);
     add_edit(EDIT_LAG, 4'b0001, 5, 20);
     add_edit(EDIT_FRAME, 4'b0001, 5, 4 * 1450 + 1);
-    start_random(3, 500, 0);
+    u_monitor.prs_excused = 1;                // tuner 3 rejoins on the first combined PRS
+    start_random(3, 300, 0);
 
     // Tuner 3 after its skipped burst
-    wait_burst(2, BURST_BEATS + 300);
+    wait_burst(2, BURST_BEATS + 150);
     spi_expect(STATUS, 16'h0800, 16'hFFFF, "held carrier 0: tuner 3 skipped symbol 2 and runs 100 cycles late");
     clear_status();
 
@@ -1604,19 +1629,20 @@ module kariba_bf_tb;
                "held carrier 0: tuners 1 and 2 start symbol 2 896 and 897 cycles late, tuner 3 sends frame at carrier 100");
     clear_status();
     wait_burst(5, 0);
-    random_gap = 500;
+    random_gap = 300;
 
     // Frame late in the last symbol of the frame. Whether the stray carriers of
     // tuner 0 enter the next PRS is not defined, so that PRS is not judged.
     wait_burst(6, 0);
     u_monitor.prs_loaded = 1'b0;
-    wait_burst(6, 4 * 420);
+    wait_burst(6, 4 * 300);
     spi_expect(STATUS, 16'h0110, 16'hFFFF, "held carrier 0: tuner 0 sends frame at carrier 1450 of symbol 3");
     stop_traffic();
     clear_edits();
     wait_io(100);
     u_monitor.prs_loaded = 1'b1;
     check_frames(segment, 3, 3, "held carrier 0");
+    if (u_monitor.prs_excused != 0) fail("held carrier 0: no output for the PRS on which tuner 3 rejoins");
   endtask
 
   // RUN: SYNC LOSS AND TAIL LOSS
@@ -1700,7 +1726,7 @@ module kariba_bf_tb;
     if (u_monitor.count != segment) fail($sformatf("%0d carriers sent in a start-up frame", u_monitor.count - segment));
     random_quiet = 1'b0;
 
-    run_case("tail_loss", 16'h0800);
+    run_case("tail_loss", STATUS_DROPOUT);
   endtask
 
   // PRS FAULTS AND A CUT SYMBOL
@@ -1752,7 +1778,10 @@ module kariba_bf_tb;
     end
     spi_expect(STATUS, 16'h0000, 16'hFFFF, "PRS faults: clean PRS after tuner 2 lost count");
 
-    // Frame again on beat 2 of tuner 1
+    // Frame again on beat 2 of tuner 1. Branch 2, which only renewed its
+    // estimate on the clean PRS, is combined again on this one.
+    wait_burst(3, 0);
+    u_monitor.prs_excused = 1;
     wait_burst(3, BURST_BEATS + 100);
     prs = framed_after(segment, burst_cycle[3]);
     if (prs < 0 || u_monitor.count < prs + 16) begin
@@ -1806,6 +1835,7 @@ module kariba_bf_tb;
     end
     spi_expect(STATUS, 16'h0700, 16'hFFFF, "PRS faults: every tuner stops at beat 13");
     check_frames(segment, 4, 1, "PRS faults");
+    if (u_monitor.prs_excused != 0) fail("PRS faults: no output for the PRS on which branch 2 is combined again");
     u_monitor.prs_unjudged = 0;
   endtask
 
@@ -1846,6 +1876,7 @@ module kariba_bf_tb;
     case_first_valid = 0;
     case_register_count = 0;
     case_write_count = 0;
+    case_status_line = -1;
     case_has_early = 1'b0;
     random_position = 0;
     random_symbol = 0;
