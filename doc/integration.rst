@@ -390,12 +390,12 @@ the merged GDS.
 Releases
 --------
 
-Release 1.1 differs from release 1.0 in metal and in a few cells placed on
-sites that filler cells held before. Every other cell of release 1.0 keeps its
-place, the ports, pads, outline and clock trees are unchanged, and so is every
-timing figure of the interface. Release 1.2 differs from release 1.1 in the
-wiring of two REVISION bits only: no cell is added, removed or moved, and the
-masks below Metal1 and from Via3 up are release 1.1's.
+Release 2.0 is a new layout: every mask differs from the earlier releases.
+Its RTL corrects the receive and combining control (the interface note's
+sections Tuner ports, Combining and branches, Decoder port and Resets give
+the rules it keeps) and holds the REVISION register of releases 1.1 and 1.2
+as plain RTL. Its ports, pads, outline, pad ring and register map are those of
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -408,77 +408,61 @@ masks below Metal1 and from Via3 up are release 1.1's.
      -
    * - 1.1
      - 0x0101
-     - REVISION register, diodes at the gates of the net nearest the antenna limit
+     - REVISION register, as an ECO on release 1.0's database
    * - 1.2
      - 0x0102
-     - REVISION bits 0 and 1 rewired to the other tie cell of their pair
-       (Metal1, Via1, Metal2, Via2 and Metal3 change)
+     - REVISION bits 0 and 1 rewired in metal on release 1.1's database
+   * - 2.0
+     - 0x0200
+     - corrected receive and combining control, new layout
 
-Software tells the three releases apart by one read of address 0x08 after
-reset: 0x0000 is release 1.0 (which has no register there), 0x0101 release
-1.1 and 0x0102 release 1.2. The high byte is the major number and the low
-byte the minor number; no other register, timing figure or pin differs
-between them, so a driver that knows only release 1.0 runs on all three.
+Software tells the releases apart by one read of address 0x08 after reset.
+The high byte is the major number and the low byte the minor number. No
+register address or pin differs between them, so a driver that knows release
+1.0 runs on release 2.0.
 
 Each REVISION bit is loaded from its own tie cell, and a tie-high and a
-tie-low cell stand side by side at every bit. A later release changes a bit by
-moving the mux input of that bit from one tie cell to the other, which is a
-change in metal and vias only. Release 1.2 is the first such change: bit 0
-moved from ``revision_high_0`` to ``revision_low_0`` and bit 1 from
-``revision_low_1`` to ``revision_high_1`` (``runs/eco_rev1p1.rst``,
-``runs/eco_rev1p2.rst``).
+tie-low cell stand side by side at every bit, so that a later release can
+change a bit in metal and vias only.
+
+Releases 1.1 and 1.2 were built as ECOs on their predecessors' databases.
+Their patches and scripts stay in ``eco/``, outside the build and CI, and
+they run at commit 8d9912f, where ``make signoff`` builds releases 1.0, 1.1
+and 1.2 (``runs/eco_rev1p1.rst``, ``runs/eco_rev1p2.rst``).
 
 
 Rebuilding the chip
 -------------------
 
 The tools are those listed in the README. From a clean checkout, ``make
-signoff`` builds the three releases and signs off each. It runs the flow from
-synthesis to release 1.0's GDS with seal ring and fill, with the synthesis of
-the patched sources of releases 1.1 and 1.2 (``eco/rev1p1``, ``eco/rev1p2``,
-for the equivalence checks) beside it. It then signs off release 1.0 in the
-``func``, ``bist`` and ``shift`` modes at three corners and meanwhile builds
-release 1.1 (the ECO on release 1.0's final database, the final report and
-its GDS) and then release 1.2 (the ECO on release 1.1's final database) and
-runs the project's own checks of release 1.0 (pipeline unit bench, floorplan
-check, scan flush, four-state reset checks and BIST on the final netlist).
-The sign-off of release 1.1 follows, then that of release 1.2, each with the
-project's checks of its final netlist beside it and followed by the power and
-drop check under the BIST window. The step ends with a line ``N passed, N
-failed``, and the verdict of each sign-off is its ``SIGNOFF`` line. Each
-sign-off run compares its main figures with its rows of ``runs/signoff.csv``,
-the committed record; a configuration with no rows yet records its first
-ones, which are then committed, and ``make record`` runs the same steps and
-renews the record instead.
+signoff`` runs the flow from synthesis to the GDS with seal ring and fill,
+then signs off the layout in the ``func``, ``bist`` and ``shift`` modes at
+three corners with the project's own checks beside it (pipeline unit bench,
+floorplan check, scan flush, four-state reset checks and BIST on the final
+netlist), and ends with the power and drop check under the BIST window. The
+step ends with a line ``N passed, N failed``, and the verdict of the sign-off
+is its ``SIGNOFF`` line. The sign-off run compares its main figures with its
+rows of ``runs/signoff.csv``, the committed record; with no rows yet it
+records its first ones, which are then committed, and ``make record`` runs
+the same steps and renews the record instead.
 
-The detailed router's result varies from run to run, on one machine and with
-nothing else running too (``runs/run_j.rst``, ``runs/run_n.rst``), so a
-rebuild gives the same cells and places up to global routing and a layout
-that differs in its wiring after it. Each rebuild is therefore signed off
-again and held to the record's tolerance, and not every rebuild passes: on
-run L's routing release 1.0 missed one slew limit and release 1.1's ECO could
-not place its cells, and on run N's release 1.0 kept one antenna net. The
-releases that were signed off are the databases of run G (release 1.0) and
-run K (release 1.1); a rebuild is not those databases, and a metal-only
-change such as release 1.2 keeps the base layers of the database that it
-starts from, which equal release 1.1's only when that database is run K's.
+The detailed router's result has varied from rebuild to rebuild of the same
+commit (``runs/run_j.rst``, ``runs/run_n.rst``), so a rebuild gives the same
+cells and places up to global routing and a layout that may differ in its
+wiring after it. Each rebuild is therefore signed off again and held to the
+record's tolerance.
 
-What the build needs. One sign-off run's own process holds about 17 to 20
-GiB for most of its run, and the DRC and LVS tools that it starts add up to
-13 GiB more, so one run with the ECOs and checks beside it reached 35.2 GiB in
-run N (``runs/run_n.rst``). Two at once do not fit in 48 GiB, so ``make
-signoff`` runs one sign-off at a time and puts beside it only the ECOs and
-the project's netlist checks. It keeps to 15 threads: 10 for the sign-off run
-and 4 for the ECOs beside it, 14 for a sign-off run with only the project's
-checks beside it, and 8 for the flow (14 in detailed routing). It needs 15
-cores, 48 GiB of memory and no swap, about 25 GB of disk in ``build/``, and
-277 minutes from a clean checkout (run N; its peak was 35.43 GiB).
+What the build needs. The sign-off run's own process holds about 17 to 20 GiB
+for most of its run, and the DRC and LVS tools that it starts add up to 13
+GiB more (``runs/run_n.rst``), so only the project's netlist checks run
+beside it. It keeps to 15 threads: 12 for the sign-off run and one for each
+check beside it, and 8 for the flow (14 in detailed routing). It needs 15
+cores, 48 GiB of memory and no swap, and about 15 GB of disk in ``build/``.
 
 The kit's extra DRC rules are left out of this run, because they take over
 four hours on this die. They run on the closing GDS with their own output
 folder (``signoff run signoff/kariba_bf_extra.toml --only drc --out
-FOLDER``, with ``signoff/kariba_bf_rev1p1_extra.toml`` and
-``signoff/kariba_bf_rev1p2_extra.toml`` for releases 1.1 and 1.2).
+FOLDER``).
 
 After a rebuild we regenerate the pad table (section Pad positions). Because
 the outline and ring are locked, ``doc/pad_ring.rst`` should not change, and a
@@ -488,9 +472,7 @@ difference means the ring has moved.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of both releases: release 1.0's
-into ``build/views`` (``make views-rev1p0`` alone) and release 1.1's into
-``build/views_rev1p1`` (``make views-rev1p1`` alone), each from its final
+``make views`` writes the hand-off views into ``build/views`` from the final
 database, sign-off's parasitics and drop reports, and the committed
 constraints and benches. It then reads every view back, runs the BIST and
 scan flush simulations on the hand-off netlist, and writes ``manifest.txt``
@@ -498,12 +480,6 @@ scan flush simulations on the hand-off netlist, and writes ``manifest.txt``
 finished ``make signoff``, and its last line is ``VIEWS PASSED`` or ``VIEWS
 FAILED``. Besides the flow's tools it needs OpenSTA, Verilator, Yosys and the
 KLayout Python module. The views of run I are recorded in "Hand-off views".
-Release 1.1's views come from the ECO's database and its own sign-off runs
-(``build/signoff/kariba_bf_rev1p1`` and ``build/signoff/kariba_bf_rev1p1_bist``);
-``REV_VIEWS_DIR`` and ``REV_VIEWS_WORK`` (defaults ``build/views_rev1p1`` and
-``build/views_rev1p1_work``) name its folders. The ECO keeps release 1.0's
-scan chains, so both take release 1.0's chain report. In run K the two
-releases' LEF and mode SDCs were byte for byte the same.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +519,7 @@ Three points need care:
   to the commit the database was built from.
 * Both sign-off folders must hold drop reports, and their ``report.json`` must
   name the same ``6_final.odb`` (by sha256) as ``VIEWS_RESULTS``, found by
-  its path (an ECO's report also names release 1.0's database, which its
-  frozen table starts from). If the BIST
+  its path. If the BIST
   window's run stopped early, run it again with ``signoff run
   signoff/kariba_bf_bist.toml --only power,ir --out FOLDER`` before the
   target.
