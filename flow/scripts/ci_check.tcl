@@ -29,8 +29,8 @@ foreach item $unmatched {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 # An endpoint reached only from asynchronous inputs that a set_max_delay bounds (scan_in while scan_en is
-# low) has its bound, though check_setup lists it.
-set bounded_inputs [lmap port [get_ports -quiet {scan_in[*] rst_n}] {get_full_name $port}]
+# low, bist_mode at its synchroniser) has its bound, though check_setup lists it.
+set bounded_inputs [lmap port [get_ports -quiet {scan_in[*] rst_n bist_mode}] {get_full_name $port}]
 set unconstrained 0
 foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
   foreach endpoint [lrange $error 1 end] {
