@@ -78,6 +78,12 @@ check-floorplan:
 clean-flow:
 	rm -rf $(BUILD)
 
+# FORMAL
+# Release of the reset synchronisers with the removal check waived in the constraints
+.PHONY: formal
+formal:
+	sby -f -j 2 --prefix build/formal/reset_sync tests/formal/reset_sync.sby
+
 # HAND-OFF VIEWS
 # Views of the final database and of sign-off's outputs, each read back: make views [VIEWS_DIR=...]
 VIEWS_DIR ?= build/views

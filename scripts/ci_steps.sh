@@ -38,6 +38,9 @@ function_pid=$!
 step unit_pipeline sh tests/unit/run_unit.sh
 grep -h "FIGURE" build/ci/unit_pipeline.log || true
 
+# RESET SYNCHRONISER RELEASE
+step formal make formal
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_to_placement make ci-flow
 
