@@ -111,7 +111,8 @@ set reset_pins [get_pins {u_core.u_reset_*.stage*/RESET_B}]
 # The soft resets assert the reset synchronisers asynchronously and are released through their two
 # stages. The bound keeps assertion within one core period.
 set_max_delay 8.51 {*}$bound_options -from $soft_resets -to $reset_pins
-# Release is synchronised, so the reset pins have no hold relation to the soft reset registers.
+# Removal is not checked, because a miss at the release edge can only delay the synchroniser output
+# by one clock and cannot make it glitch (proved in tests/formal/reset_sync.sby).
 set_false_path -hold -from $soft_resets -to $reset_pins
 
 # SCAN PATHS
