@@ -209,18 +209,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants`, the core
-pipeline unit bench (`sh tests/unit/run_unit.sh`), the reset synchroniser
-proof (`make formal`), the patched copies of
-releases 1.1 and 1.2 with `signoff run signoff/kariba_bf_rev1p1.toml` and
-`signoff/kariba_bf_rev1p2.toml --only lock,design,bench`, the flow through
+It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants,coverage`,
+the core pipeline unit bench (`sh tests/unit/run_unit.sh`), the reset
+synchroniser proof (`make formal`), the flow through
 global placement with its own checks (`make ci-flow`), and `signoff run
 --early` on the placed database (`make early`). It ends with a line `N
 passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 90485cc, with an empty
-home, passed (6 passed, 0 failed) in 26 min 47 s, beside the synthesis and
-placement of run N's flow; later commits change only documentation, run
-records, pictures and scripts that the build does not call.
+No rehearsal of `.ci/run` has been run on a clean clone of this commit yet.
 
 Other targets:
 
@@ -229,23 +224,17 @@ Other targets:
 | `make synth` | synthesis and scan replacement |
 | `make floorplan` | pad ring, macro placement, keep-out, first power grid |
 | `make place` | placement, scan stitching, setup repair and the placed timing report |
-| `make cts`, `make route` | clock trees with the SDC read again, then global and detailed routing |
+| `make cts`, `make route` | clock trees with the SDC read again, then global and detailed routing with up to three rounds of antenna repair |
 | `make eco` | routed slack with extracted parasitics read per corner as sign-off scales them; with `ECO_REPAIR=1` (the default), setup and hold repair and an incremental routing pass over the nets it changed, keeping the routed database if that pass fails or leaves a marker on one of them |
 | `make final` | final report, seal ring, stream-out and fill (`flow/scripts/finish_gds.sh`) |
 | `make ir-map IR_DB=4_cts.odb [IR_PDN=grid.tcl] [IR_PAD_SLOTS=1]` | static drop fed at the supply pads on a stage's database, optionally with another grid or pad order |
-| `make rev1p1-source` | release 1.1's sources: a copy of the RTL and bench in `build/rev1p1` with the patches of `eco/rev1p1/` and its `design.json` |
-| `make rev1p1` | release 1.1 on release 1.0's final database: synthesis of the patched copy (for equivalence), the ECO (`eco/rev1p1/eco.tcl`), its slack against release 1.0's (`eco/rev1p1/timing.tcl`), the final report, seal ring, GDS and fill, in `build/kariba_bf_rev1p1` |
-| `make rev1p2-source` | release 1.2's sources: release 1.1's copy with the patches of `eco/rev1p2/` on top, in `build/rev1p2` |
-| `make rev1p2` | release 1.2 on release 1.1's final database: synthesis of the patched copy (for equivalence), the change (`eco/rev1p2/eco.tcl`), the two nets routed in a scratch session with every other net held (`route.tcl`) and written back (`splice.tcl`), the slack comparison, final report, seal ring, GDS and fill, in `build/kariba_bf_rev1p2` |
-| `make signoff` | the whole flow of release 1.0 and the ECOs of releases 1.1 and 1.2, `signoff run` on each (`signoff/kariba_bf.toml`, `signoff/kariba_bf_rev1p1.toml`, `signoff/kariba_bf_rev1p2.toml`) one at a time against the committed record (a configuration with no rows yet records its first), the BIST-window power runs, the project's netlist checks on the three final netlists, and the machine's memory sampled (`scripts/signoff_steps.sh`, `scripts/memory_sampler.py`) |
-| `make record` | as `make signoff`, but every sign-off run renews its rows of `runs/signoff.csv` |
-| `make views` | the hand-off views of the three releases, each read back (`scripts/views/`): in `build/views`, `build/views_rev1p1` and `build/views_rev1p2` (GDS, LEF, Liberty per corner, netlists, SPEF, mode SDCs, BIST and scan logs, drop reports, manifest) |
-| `make views-rev1p0`, `make views-rev1p1`, `make views-rev1p2` | one release's views (`VIEWS_DIR=...`, `REV_VIEWS_DIR=...`, `REV2_VIEWS_DIR=...`) |
-| `signoff run signoff/kariba_bf_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS, which the release configuration leaves out (`signoff/kariba_bf_rev1p1_extra.toml`, `signoff/kariba_bf_rev1p2_extra.toml` for releases 1.1 and 1.2) |
-| `python3 eco/rev1p1/area_picture.py GDS CELLS PNG` | picture of release 1.1's new cells in the layout (with `$PYTHON_EXE`) |
-| `python3 eco/rev1p2/area_picture.py GDS CELLS PNG` | picture of the cells that release 1.2 reconnects and the wiring round them (with `$PYTHON_EXE`) |
+| `make signoff` | the whole flow, `signoff run signoff/kariba_bf.toml` against the committed record (with no rows yet it records the first), the project's netlist checks on the final netlist beside it, the BIST-window power run, and the machine's memory sampled (`scripts/signoff_steps.sh`, `scripts/memory_sampler.py`) |
+| `make record` | as `make signoff`, but the sign-off run renews its rows of `runs/signoff.csv` |
+| `make views` | the hand-off views, each read back (`scripts/views/`), in `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF, mode SDCs, BIST and scan logs, drop reports, manifest) |
+| `signoff run signoff/kariba_bf_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS, which the release configuration leaves out |
 | `python3 scripts/memory_sampler.py summary CSV` | peak memory of a sampled run (`make signoff` writes `build/signoff_steps/memory.csv`) |
 | `bash scripts/antenna_strict.sh GDS kariba_bf DIR` | the kit's antenna deck with diodes counted only where they protect |
+| `bash scripts/route_repeat.sh ODB` | repeats the detailed router's pin access and track assignment on a global-routed database and says whether the counts match |
 | `openroad -exit scripts/pad_table.tcl` | regenerates the pad table of the integration notes |
 | `python3 scripts/ir_picture.py SIGNOFF_DIR VDD PNG` | drop map picture of a rail from a sign-off folder |
 | `make -f $FLOW_HOME/Makefile ... RUN_SCRIPT=flow/scripts/rc_fit.tcl` | the wire model comparison of `runs/rc_fit.rst` |
@@ -257,6 +246,13 @@ Other targets:
 | `make formal` | proves in SymbiYosys that a reset synchroniser output rises two or three clock edges after release and never glitches, also when the release misses removal (`tests/formal/reset_sync.sby`) |
 | `bash tb/run.sh [run ...]` | the top-level bench in Verilator, all runs or the named ones |
 | `python3 model/make_cases.py` | regenerates the bench cases from the reference model |
+
+Releases 1.1 and 1.2 were ECOs on the databases of releases 1.0 and 1.1.
+Their patches, scripts and sign-off configurations (`eco/rev1p1/`,
+`eco/rev1p2/`, `signoff/kariba_bf_rev1p1*.toml`, `signoff/kariba_bf_rev1p2*.toml`)
+stay in the tree outside the build and CI, since they patch release 1.0's RTL.
+They run at commit 8d9912f, whose `make signoff`, `make rev1p1`, `make
+rev1p2` and `make views` build and sign off releases 1.0, 1.1 and 1.2.
 
 `build/` holds every generated file. It may be a link to a cache folder.
 
@@ -277,11 +273,10 @@ Icarus Verilog 13 or later (the four-state check), KLayout, Python 3 with NumPy,
 | `tests/scan/`, `tests/xprop/`, `tests/gate/` | netlist benches for the scan flush, the four-state check and gate-level BIST |
 | `tests/formal/` | formal proof of the reset synchroniser release |
 | `tests/cases/` | bench stimulus and expected outputs, generated by `model/make_cases.py`; in `memory/`, three bad sample files on which the memory summary fails |
-| `eco/rev1p1/` | release 1.1: RTL and bench patches, the script that applies them to a copy, the ECO and its timing check |
-| `eco/rev1p2/` | release 1.2: RTL and bench patches, the script that applies them on top of release 1.1's, the change, the scratch routing session and the splice, the picture script, and the first routing trial (`trials/`) |
+| `eco/rev1p1/`, `eco/rev1p2/` | releases 1.1 and 1.2: RTL and bench patches, the ECO scripts and their picture scripts (run at commit 8d9912f) |
 | `model/` | bit-accurate reference model, schedule and table generators |
 | `flow/` | flow configuration, constraints by mode, per-stage scripts |
 | `scripts/` | floorplan and scan check, CI and sign-off steps, netlist simulations |
-| `signoff/` | sign-off configurations of the three releases (shared part in `kariba_bf.common.toml`) and the locked limits |
+| `signoff/` | sign-off configurations (shared part in `kariba_bf.common.toml`, those of releases 1.1 and 1.2 kept for commit 8d9912f) and the locked limits |
 | `doc/` | specification, interface, datapath, review table, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
