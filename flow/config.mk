@@ -148,6 +148,7 @@ export POST_DETAIL_ROUTE_TCL = $(KARIBA_FLOW)/drt_antennas.tcl
 # trials), so it stops after ten.
 export ECO_REPAIR ?= 1
 export ECO_ROUTE_END_ITERATION = 10
+export ECO_NEIGHBOUR_UM = 10
 
 # FILL
 # Decap goes in from the IR map before detailed routing, not as filler.

@@ -87,6 +87,49 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 952 "[dict size $touched] nets touched by the repair, $wires wires removed: [lrange [dict keys $touched] 0 19]."
+
+# NEIGHBOUR NETS
+# Held as fixed wires, the neighbours of a new cell can box in its nets: in run O the three hold buffers
+# under the monitor keep-out left 11 Metal2 shorts with fixed wires, and the stage kept the routed
+# database with its hold miss (runs/run_o.rst). The signal nets of every cell within ECO_NEIGHBOUR_UM of
+# a new, resized or moved cell therefore lose their wires as well and keep the route stage's guides, so
+# the router can move them. Clock nets keep their wires.
+set neighbour_um $::env(ECO_NEIGHBOUR_UM)
+set neighbour_dbu [expr {round($neighbour_um * [$block getDbUnitsPerMicron])}]
+set changed_boxes {}
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  set box [[$block findInst $name] getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $neighbour_dbu}] [expr {[$box yMin] - $neighbour_dbu}] \
+    [expr {[$box xMax] + $neighbour_dbu}] [expr {[$box yMax] + $neighbour_dbu}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach area $changed_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    if {[dict exists $touched [$net getName]]} continue
+    if {![llength [$net getGuides]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set touched [$net getName] $net
+    incr neighbours
+  }
+}
+utl::info FLW 956 "$neighbours neighbour nets within $neighbour_um um of the changed cells lose their wires and keep their guides."
 if {[dict size $touched] == 0} {
   global_route -end_incremental
   keep_routed $routed "The repair changed no cell; the routed database is kept."
