@@ -4,6 +4,38 @@ Mutation check
 Current draw
 ------------
 
+`signoff run signoff/kariba_bf.toml --only design,bench,mutants,coverage -j 4
+--out build/so_mut` on main at b29e2d8, the RTL of release 2.0 (run O) with
+its bench, beside run O's detailed routing. The mutant check took 897 s.
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed, 897 s
+           note: survivor 5 (all): rtl/rx_port.sv:75: u_core.u_rx_port2.marker_pending stuck at 0 in '~marker_pending', in the logic of u_core.u_rx_port2.word_write
+           note: survivor 11 (all): rtl/inverse_unit.sv:137: bit 21 of 'value[38:0] ^ value[39:1]' stuck at 0 ...
+           note: survivor 19 (all): rtl/sram_1p_512x64.sv:75: u_core.u_pipeline.u_estimate_store.u_est0.read_data is never reset
+           note: survivor 25 (all): rtl/clock_gate.sv:9: u_core.u_pipeline.u_covariance_unit.u_cov.u_gate_bist.test_enable stuck at 0 ...
+           note: survivor 105 (control): rtl/sram_2p_256x32.sv:104: u_core.u_rx_buffer1.u_rxb.read_pending stuck at 1
+
+The draw is 26 of 30 over all modules (86.7%, 26 needed) and 19 of 20 in
+control logic (95%, 14 needed), with two mutants of each draw proved
+equivalent. Mutants 11, 19 and 25 are the survivors 11, 19 and 24 of the
+earlier draw below, renumbered, with the same reasons, and control mutant
+105 is the earlier 101 (``u_rxb1``'s read pending stuck at 1), with its
+reason. The earlier control survivor 113 is not among this draw's survivors.
+
+Mutant 5 is new. The port's pending lost marker now goes ahead of a carrier
+word that completes in the same cycle, so that the marker reaches the buffer
+before the carrier 0 of a late frame. A marker is pending for more than a
+cycle only while the buffer is full, so the term matters only when a carrier
+completes in the very cycle in which a full buffer frees a slot, after an
+overflow at a core clock below its specified rate. No run of the bench does
+that, and no test for it was written in this release; it stays a survivor.
+
+Earlier draw
+------------
+
+
 `signoff run signoff/kariba_bf.toml --only bench,coverage,mutants -j 4
 --out build/mutants_h` on main at 487c4e4 (RTL and bench of fc27182, the RTL
 of runs G and H), beside run H's flow. It took 18 min 51 s, of which 1,130 s

@@ -129,7 +129,32 @@ foreach inst [$block getInsts] {
     incr neighbours
   }
 }
-utl::info FLW 956 "$neighbours neighbour nets within $neighbour_um um of the changed cells lose their wires and keep their guides."
+# Nets that only pass through the area hold it as well: in run O's second trial four Metal2 shorts with two
+# such nets were left. Their global-route guides show where they run.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  if {[dict exists $touched [$net getName]]} continue
+  set passes 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach area $changed_boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set passes 1
+        break
+      }
+    }
+    if {$passes} break
+  }
+  if {!$passes} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set touched [$net getName] $net
+  incr neighbours
+}
+utl::info FLW 956 "$neighbours neighbour nets within $neighbour_um um of the changed cells, by their cells or their guides, lose their wires and keep their guides."
 if {[dict size $touched] == 0} {
   global_route -end_incremental
   keep_routed $routed "The repair changed no cell; the routed database is kept."
