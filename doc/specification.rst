@@ -887,17 +887,23 @@ compares every decoder carrier with the model.
    * - ``+test=reset_chip``, ``+test=reset_core``, ``+test=reset_io``
      - each reset alone in mid-traffic, with a tuner ``frame`` beat and an SPI
        access in the first cycle after release, and ``dec_valid`` low until
-       the second PRS
+       the second PRS; ``reset_io`` then repeats an I/O reset at each of the
+       16 lane slot phases and reads STATUS 0 after each
    * - ``+test=silent_tuner``
      - one tuner silent from mid-symbol, three-branch output matching the model
    * - ``+test=skew_overflow``
      - 200 carriers of skew without drop-out, overflow with a slowed core
        clock, and four overflows of all branches in a start-up PRS with buffer
        room returning on each beat of a carrier in turn (every branch must be
-       back in start-up within one full buffer)
+       back in start-up within one full buffer), then single tuners that lag,
+       skip a burst or send ``frame`` on a late beat, with status and whole
+       frames checked (no overflow, one dropout)
    * - ``+test=sync_loss``
-     - ``frame`` on a wrong beat, a burst without ``frame`` after l = 76, and
-       the tail-loss case (a tuner silent for the end of one burst)
+     - ``frame`` on a wrong beat, a burst without ``frame`` after l = 76, the
+       tail-loss case (a tuner silent for the end of one burst), then a PRS
+       burst without ``frame``, ``frame`` again on beat 2 of a PRS, a loss on
+       beat 1 of a PRS (the PRS leaves without a wait) and a symbol cut to
+       three carriers (they leave at once)
    * - ``+test=covariance``
      - four cases compared with the model: TRACKING written while subbands
        are averaged (each such subband may match the model with either value
