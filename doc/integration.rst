@@ -637,64 +637,35 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-Release 1.1 is signed off. Run K, ``make signoff`` on a clean clone of
-commit 3a8dd52, built both releases and ended with ``SIGNOFF PASS
-kariba_bf_rev1p1`` (30 passed, ``frozen`` and ``goals`` among them) and
-``SIGNOFF PASS kariba_bf`` (30 passed, its figures within the committed
-record), with every project check passing on both final netlists
-(``runs/run_k.rst``, ``runs/eco_rev1p1.rst``). Its figures differ from
-release 1.0's by at most 1 ps of slack, and its power, drop, ports, pads,
-placement and clock trees are release 1.0's. What follows was written for
-release 1.0 and holds for release 1.1, except where a point names it.
-
-Release 1.0 is signed off. Run G, ``make signoff`` on a clean clone of the
-release commit, ended with ``SIGNOFF PASS kariba_bf``, and the release run
-on its database (``signoff run signoff/kariba_bf.toml --release``) passed
-with nothing open. The README gives the targets against run G's figures.
-Runs H and I, ``make signoff`` on clean clones of two later commits whose
-build files differ from the release's only in a comment, ended with the same
-verdict and the same figures; the views of run I are the hand-off views. The
-release run was not started on run H; on run I three starts beside the extra
-DRC rules were stopped by the machine's out-of-memory handler before a
-verdict, with every check that had ended passing.
-
-Every check of that sign-off passed: timing in the ``func``, ``bist`` and
-``shift`` modes at three corners, slew, capacitance and clock slew, antennas,
-the grid and the static drop, LVS, the main DRC decks, equivalence, the
-gate-level bench, crossings, structure, coverage and mutants among them. The
-scan flush, the four-state reset checks, BIST on the final netlist and the
-static drop under the BIST window passed beside it.
+Release 2.0 is signed off. Run O built it from a clean clone, and its routed
+database, repaired by the routed ECO of commit 4c117ff, ended with ``SIGNOFF
+PASS kariba_bf`` (29 passed): timing in the ``func``, ``bist`` and ``shift``
+modes at three corners, slew, capacitance and clock slew, antennas, the grid
+and the static drop over the power-virus window, LVS, the main DRC decks,
+equivalence, the gate-level bench, crossings, structure, coverage and mutants
+among them. The scan flush, the four-state reset checks, BIST on the final
+netlist and the static drop over the BIST window passed beside it
+(``runs/run_o.rst``). Releases 1.0 and 1.1 were signed off by runs G and K.
 
 These were not checked for the hand-off, or were checked with the result
 given:
 
-* The kit's extra DRC rules were run on run I's GDS, not on runs G and H:
-  five of the six extra decks ended with no error, and deck extra 0 had not
-  ended after 5 h 20 min when the work was landed. On run C's GDS, with the
-  same outline, ring and grid, all six gave no marker. On release 1.1's GDS
-  (run K): decks extra1, extra2, extra3, extra5 ended with 0 errors; extra0, extra4 had not ended after 1 h 16 min, at 01:33, when the work was landed, and the stop ends them.
+* The kit's extra DRC rules were not run on release 2.0's GDS. They took over
+  four hours on earlier GDS files of this outline; on run C's GDS all six
+  decks gave no marker.
 * The kit's antenna deck with diodes counted only where they protect
-  (``scripts/antenna_strict.sh``) flags four gate inputs on run I's GDS, at a
-  cumulative ratio of 200.16 against 200: the two loads of net
-  ``u_core.u_pipeline/net38504``, whose last 378 um run on Metal3 with no
-  diffusion joined below Metal5. OpenROAD gives the net 199.44, without the
-  pins' Metal1, so the route stage's repair left it. Sign-off's antenna check
-  passes on the same layout. Release 1.0 keeps it; release 1.1 puts a diode
-  beside each of the two gates and of two more nets within 0.5% of the limit
-  (``runs/antenna_strict.rst``, ``runs/eco_rev1p1.rst``). On release 1.1's
-  GDS (run K) the deck gave no marker.
+  (``scripts/antenna_strict.sh``) was not run on release 2.0's GDS. Sign-off's
+  antenna check passes.
+* ``make views`` was not run on release 2.0, so its hand-off views are not
+  written or read back. The views of run I are those of release 1.0.
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.
 * The timing models were not used in a top-level timing run or compared with
-  sign-off's timing. They read the kit's standard-cell Liberty under
-  ``$PDK_ROOT``, while sign-off times with the flow platform's copy, whose
-  tables hold other values.
-* Detailed routing did not repeat between some runs from the same global
-  route at the same thread count (runs F and G, I and J), though runs G, H
-  and I repeated one another exactly, and so did runs J and K. A rebuild may
-  give a layout that differs in its detailed wiring, so each rebuild must be
-  signed off again.
+  sign-off's timing.
+* Detailed routing has not repeated between rebuilds of one commit (runs F
+  and G, I and J, K, L and N), so a rebuild may give a layout that differs in
+  its wiring and must be signed off again.
 * DRC and LVS with the process monitor merged are for the chip team.
 
 

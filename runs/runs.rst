@@ -75,6 +75,14 @@ run N (release 1.1)    ECO         +0.342        not timed        +0.082    n/a 
 run N (release 1.1)    sign-off    +0.342        0.00             +0.082    0         0      1,661,974       run_n.rst
 run N (release 1.2)    ECO         +0.342        not timed        +0.082    n/a       0      not recorded    eco_rev1p2.rst
 run N (release 1.2)    sign-off    +0.342        0.00             +0.082    0         0      1,661,974       run_n.rst
+config trial (1.0)     sign-off    +0.353        0.00             +0.091    0         0      not recorded    run_o.rst
+run O (release 2.0)    placement   +0.16         0.00             -0.59     not run   n/a    1,486,837       run_o.rst
+run O (release 2.0)    clock tree  -0.04         -0.15            +0.09     not run   n/a    not recorded    run_o.rst
+run O (release 2.0)    global rt   -0.32         not recorded     +0.10     0         n/a    not recorded    run_o.rst
+run O (release 2.0)    routed ECO  +0.074        0.000            -0.018    0         0      not recorded    run_o.rst
+run O (release 2.0)    sign-off    +0.074        0.00             -0.018    0         0      1,701,062       run_o.rst
+run O (ECO trial 3)    routed ECO  +0.075        0.000            +0.043    0         0      not recorded    run_o.rst
+run O (ECO trial 3)    sign-off    +0.075        0.00             +0.043    0         0      1,701,111       run_o.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -121,3 +129,12 @@ logs were lost with its machine, and the figures are those read while it
 ran. Run N's rows follow run K's; its release 1.0 sign-off failed
 ``antenna``, and its release 1.1 and 1.2 rows are the ECOs on its own
 release 1.0 and 1.1 databases.
+
+The configuration trial is release 1.0's flow on release 1.0's RTL, run to
+try the sign-off settings of release 2.0 (power over the virus window, the
+crossings of ``bist_mode``); its row is its timing check, and it failed
+``electrical`` on one SRAM input slew. Run O's rows follow run K's. Its
+routed ECO row is the stage's own figure before its repair, since the stage
+kept the routed database, and its sign-off failed ``slack`` on three hold
+endpoints. The ECO trial 3 row is the stage again on a copy of run O's routed
+database with the neighbour nets rerouted, whose database was signed off.

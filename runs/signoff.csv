@@ -1,4 +1,22 @@
 name,figure,value
+kariba_bf,bench_bist_from_ns,271084
+kariba_bf,bench_bist_to_ns,315942
+kariba_bf,bench_symbol_io_cycles,6144
+kariba_bf,bench_virus_from_ns,251576
+kariba_bf,bench_virus_to_ns,751575
+kariba_bf,cell_area_um2,1.70111e+06
+kariba_bf,core_area_um2,5.46521e+06
+kariba_bf,die_area_um2,9.27202e+06
+kariba_bf,excepted_endpoints,1684
+kariba_bf,exceptions,27
+kariba_bf,hold_slack_ns,0.043051
+kariba_bf,max_delays_ns,28.51
+kariba_bf,period_ns,8.51
+kariba_bf,power_mw,151.169
+kariba_bf,setup_slack_ns,0.07463
+kariba_bf,synth_cells,189186
+kariba_bf,timed_endpoints,79956
+kariba_bf,wire_length_um,8.48319e+06
 kariba_bf_rev1p1,bench_symbol_io_cycles,6144
 kariba_bf_rev1p1,bench_virus_from_ns,251576
 kariba_bf_rev1p1,bench_virus_to_ns,751575
