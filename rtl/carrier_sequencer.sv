@@ -123,25 +123,32 @@ module carrier_sequencer #(
   logic       prs_vote;
   logic       new_prs;
   logic [6:0] new_symbol;
+  logic [3:0] waited;
+  logic [3:0] joining;
   logic [3:0] participants;
   logic       all_held;
   logic [3:0] accepted;
   logic [3:0] learn_first;
 
+  // Branches waited for at every symbol start: active, or dropped by skew within the symbol in progress.
   assign core_branches = cfg_branch_enable & ~skipped & (~absent | {4{startup}});
 
-  // Held words that disagree are settled by the larger group, and a tie keeps the data symbol.
-  assign prs_held = held & cfg_branch_enable & ~word_lost & word_prs;
-  assign data_held = held & cfg_branch_enable & ~word_lost & ~word_prs;
+  // Only the held words of these branches vote. Words that disagree are settled by the larger group, and a tie
+  // keeps the data symbol.
+  assign prs_held = held & core_branches & ~word_lost & word_prs;
+  assign data_held = held & core_branches & ~word_lost & ~word_prs;
   assign prs_count = 3'(prs_held[0]) + 3'(prs_held[1]) + 3'(prs_held[2]) + 3'(prs_held[3]);
   assign data_count = 3'(data_held[0]) + 3'(data_held[1]) + 3'(data_held[2]) + 3'(data_held[3]);
   assign prs_vote = (prs_count > data_count);
   assign new_prs = startup | (symbol == LAST_SYMBOL) | prs_vote;
   assign new_symbol = new_prs ? 7'd1 : symbol + 7'd1;
 
-  // A branch out after a loss joins the wait only for a PRS, or when its carrier 0 is already in hand.
-  assign participants = core_branches
-                      | (cfg_branch_enable & ~skipped & absent & ((held & ~word_lost) | {4{new_prs}}));
+  // A branch out after a loss is waited for only at a PRS. At a data symbol it joins only when it already holds
+  // that symbol's carrier 0; any other held word of an out branch (a PRS carrier 0 or a lost marker) takes no
+  // part in the start and is released with the other held words.
+  assign waited = core_branches | (cfg_branch_enable & ~skipped & absent & {4{new_prs}});
+  assign joining = cfg_branch_enable & ~skipped & absent & held & ~word_lost & ~word_prs & {4{~new_prs}};
+  assign participants = waited | joining;
   assign all_held = &(~participants | held);
 
   // A held data word always carries the index after the symbol in progress, so only its type is compared.
@@ -207,9 +214,10 @@ module carrier_sequencer #(
 
   assign lacking_first = participants & ~held & ~fetch_wait & ~fetch_check;
   assign lacking_next = active & ~has_word;
+  // At a symbol start only a branch that the chip waits for reaches the rule; a joining branch does not.
   assign give_up_first = ~busy
                        & symbol_start
-                       & (|(level_high & participants))
+                       & (|(level_high & waited))
                        & (|(participants & held))
                        & (|lacking_first);
   assign give_up_next = ~busy
