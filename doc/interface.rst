@@ -322,10 +322,10 @@ in the combined values and the status bits.
 * **Disabled.** ``CONTROL.branch_enable[b] = 0``. The chip never waits for the
   branch and discards its carriers as they arrive, so its port never overflows.
   The port still reports ``sync_loss[b]``. Disabling sets no status.
-* **Dropped by skew.** When any branch has 224 carriers waiting while an active
-  branch has not yet delivered carrier k, that branch is dropped for the rest of
-  the symbol and ``dropout[b]`` is set. The tuners' bursts may start up to 200
-  carriers apart without a drop-out.
+* **Dropped by skew.** When any branch that the chip waits for has 224 carriers
+  waiting while an active branch has not yet delivered carrier k, that branch is
+  dropped for the rest of the symbol and ``dropout[b]`` is set. The tuners'
+  bursts may start up to 200 carriers apart without a drop-out.
 * **Dropped by loss.** A branch loss, a sync loss or an overflow at the port, as
   in the table above, or a carrier 0 that disagrees with the larger group at a
   symbol start.
@@ -338,7 +338,9 @@ at that start without a wait. A branch that is out
 after a branch loss, a sync loss or an overflow, or that was dropped at a symbol
 start, is waited for only at a PRS. At any other symbol it rejoins only if its
 carrier 0, with a symbol index that agrees with the chip's, has already arrived
-when the symbol starts. An out branch's carrier 0 completed within six
+when the symbol starts. Any other carrier 0 that an out branch has delivered
+(the PRS carrier 0 of a stray frame at a data symbol, for example) takes no
+part in that start and is discarded. An out branch's carrier 0 completed within six
 ``clk_io`` cycles of the last carrier 0 that the chip waits for at that symbol
 may go either way. A branch that has lost count with the others (for
 example a tuner that skipped a burst) therefore rejoins at the next frame.

@@ -393,11 +393,18 @@ keeps draining. Every held word is released when a symbol starts, and a held
 word is given up when its buffer reaches 248 words (the drop-out level plus
 24), to avoid an overflow while the chip is still in mid-symbol.
 
-At a symbol start the held PRS words and the held data words are counted, lost
+At a symbol start the sequencer waits for the core branches, which are the
+active branches and those dropped by skew within the symbol in progress. Only
+their held words vote. The PRS words and the data words are counted, lost
 markers aside, and the larger group decides whether a PRS starts. A tie keeps
-the data symbol. At start-up and after l = 76 only a PRS can start. A held lost
-marker answers for its branch in the wait, so that branch is found missing at
-the start without a wait.
+the data symbol. At start-up and after l = 76 only a PRS can start. When a PRS
+starts, every enabled branch that is out is waited for as well. When a data
+symbol starts, an out branch joins only if it holds that symbol's carrier 0,
+and any other word that it holds (a PRS carrier 0 or a lost marker) is released
+with the rest, so a stray frame on an out branch never decides the symbol.
+Only a branch that is waited for can reach the 224 rule at a symbol start. A
+held lost marker answers for its branch in the wait, so that branch is found
+missing at the start without a wait.
 
 When the chip returns to start-up in mid-symbol, the sequencer writes an end
 marker (bit 30 of an output FIFO entry, with no carrier) behind the last
