@@ -897,13 +897,17 @@ compares every decoder carrier with the model.
        room returning on each beat of a carrier in turn (every branch must be
        back in start-up within one full buffer), then single tuners that lag,
        skip a burst or send ``frame`` on a late beat, with status and whole
-       frames checked (no overflow, one dropout)
+       frames checked (no overflow, one dropout), and a symbol 2 in which
+       tuners 0 and 1 send ``frame`` at carrier 1,472 and tuner 2 is lost, so
+       that symbols 3 and 4 come from tuner 3 alone
    * - ``+test=sync_loss``
      - ``frame`` on a wrong beat, a burst without ``frame`` after l = 76, the
        tail-loss case (a tuner silent for the end of one burst), then a PRS
        burst without ``frame``, ``frame`` again on beat 2 of a PRS, a loss on
-       beat 1 of a PRS (the PRS leaves without a wait) and a symbol cut to
-       three carriers (they leave at once)
+       beat 1 of a PRS (the PRS leaves without a wait), a symbol cut to
+       three carriers (they leave at once), and ``frame`` from tuner 3 at
+       carrier 1,298 of a data symbol with back-to-back bursts, after which
+       the other three branches carry the frame on
    * - ``+test=covariance``
      - four cases compared with the model: TRACKING written while subbands
        are averaged (each such subband may match the model with either value

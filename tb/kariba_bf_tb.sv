@@ -1839,6 +1839,103 @@ module kariba_bf_tb;
     u_monitor.prs_unjudged = 0;
   endtask
 
+  // STRAY FRAMES IN A DATA SYMBOL
+  // A start-up PRS, then frames of four symbols. In symbol 2 of the first
+  // combined frame some tuners send frame late in their burst, which their
+  // ports take as a short PRS, and another may drop valid. The stray PRS
+  // carrier 0 is held by a branch that is out, so it must not decide the start
+  // of symbol 3 or drop the branches that are still active.
+  localparam int STRAY_BURSTS = 7;             // start-up PRS, l = 1 to 4, then l = 1 and 2
+  localparam int STRAY_SYMBOLS = STRAY_BURSTS - 1;
+
+  // Carriers per symbol at the decoder, F for dec_frame on the first. A symbol
+  // ends at dec_frame, at a pause or after 1,536 carriers.
+  function automatic string decoder_symbols(input int segment);
+    string text;
+    int    length;
+    text = "";
+    length = 0;
+    for (int i = segment; i < u_monitor.count; i++) begin
+      if (length > 0 && (length == CARRIERS || u_monitor.word[i][29] ||
+                         u_monitor.word_cycle[i] != u_monitor.word_cycle[i - 1] + 4)) begin
+        text = {text, $sformatf("%0d ", length)};
+        length = 0;
+      end
+      if (length == 0 && u_monitor.word[i][29]) text = {text, "F"};
+      length++;
+    end
+    if (length > 0) text = {text, $sformatf("%0d", length)};
+    return text;
+  endfunction
+
+  // The edits for symbol 2 are set by the caller. `out` holds the branches
+  // that are out for symbols 3 and 4.
+  task automatic play_stray(input string what, input int gap, input logic [3:0] out, input logic [15:0] expected_status);
+    int    segment;
+    string expected;
+    string seen;
+
+    reset_chip();
+    segment = u_monitor.count;
+    start_random(1, gap, STRAY_BURSTS);
+
+    // The start-up frame is a lone PRS, so symbol 2 is burst 2.
+    wait_burst(1, 0);
+    random_symbols_per_frame = 4;
+
+    // SYMBOL a quarter into each combined burst, STATUS once symbol 3 runs
+    for (int burst = 1; burst < STRAY_BURSTS; burst++) begin
+      logic [6:0] symbol;
+      logic [3:0] active;
+      symbol = 7'((burst - 1) % 4 + 1);
+      active = symbol > 2 ? ~out : 4'b1111;
+      wait_burst(burst, BURST_BEATS / 4);
+      spi_expect(SYMBOL, {3'b000, 1'b1, active, 1'b0, symbol}, 16'hFFFF,
+                 $sformatf("%s: SYMBOL in burst %0d, l = %0d", what, burst, symbol));
+      if (burst == 3) spi_expect(STATUS, expected_status, 16'hFFFF, {what, ": STATUS in symbol 3"});
+
+      // The next PRS is combined from the branches that stayed in. With one
+      // branch of random carriers nothing offsets a carrier near zero, and
+      // such carriers came out up to 10 LSB from p, so that PRS is held to the
+      // case tolerance.
+      if (burst == 3 && $countones(~out) == 1) u_monitor.prs_tolerance = CASE_PRS_TOLERANCE;
+    end
+    wait_source_idle();
+    wait_carriers(segment, STRAY_SYMBOLS * CARRIERS, BURST_BEATS + 400);
+    wait_io(400);
+
+    expected = "";
+    for (int s = 0; s < STRAY_SYMBOLS; s++) begin
+      expected = {expected, s % 4 == 0 ? "F" : "", $sformatf("%0d", CARRIERS), s < STRAY_SYMBOLS - 1 ? " " : ""};
+    end
+    seen = decoder_symbols(segment);
+    if (seen != expected) begin
+      fail($sformatf("%s: %0d carriers at the decoder, per symbol %s, expected %s", what, u_monitor.count - segment,
+                     seen, expected));
+    end
+    spi_expect(STATUS, expected_status, 16'hFFFF, {what, ": STATUS after l = 2 of the next frame"});
+    clear_edits();
+  endtask
+
+  // Tuner 3 sends frame on beat 3 of carrier 1,298, a PRS of 238 carriers at
+  // its port. With back-to-back bursts that PRS runs on into symbol 3, so the
+  // port holds 224 carriers or more when symbol 3 starts.
+  task automatic run_stray_frame();
+    clear_edits();
+    add_edit(EDIT_FRAME, 4'b1000, 2, 4 * 1298 + 3);
+    play_stray("stray frame on tuner 3", 0, 4'b1000, 16'h0880);
+  endtask
+
+  // Tuners 0 and 1 send frame on beat 0 of carrier 1,472 and tuner 2 stops
+  // within carrier 700. Only tuner 3 delivers carrier 0 of symbol 3, and the
+  // two stray PRS carrier 0 words would outvote it.
+  task automatic run_stray_majority();
+    clear_edits();
+    add_edit(EDIT_FRAME, 4'b0011, 2, 4 * 1472);
+    add_edit(EDIT_STOP, 4'b0100, 2, 4 * 700 + 2);
+    play_stray("stray frames on tuners 0 and 1, tuner 2 lost", 300, 4'b0111, 16'h0730);
+  endtask
+
   // WATCHDOG AND DISPATCH
   real watchdog_ns;
 
@@ -1922,10 +2019,12 @@ module kariba_bf_tb;
       "skew_overflow": begin
         run_skew_overflow();
         run_held_first_carriers();
+        run_stray_majority();
       end
       "sync_loss": begin
         run_sync_loss();
         run_prs_faults();
+        run_stray_frame();
       end
       "covariance":    run_covariance();
       default:         fail({"unknown test ", test_name});
