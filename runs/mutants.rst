@@ -4,6 +4,20 @@ Mutation check
 Current draw
 ------------
 
+`signoff run signoff/kariba_bf.toml --only mutants -j 4 --out build/mut_fix`
+on the RTL of release 2.1 (commit f466792, with release 2.0's bench) gave the
+same draw and the same five survivors in 833 s:
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed, 833 s
+
+The sequencer change of release 2.1 adds no survivor. The stray-frame segments
+of ``sync_loss`` and ``skew_overflow`` came after this run.
+
+Release 2.0's draw
+------------------
+
 `signoff run signoff/kariba_bf.toml --only design,bench,mutants,coverage -j 4
 --out build/so_mut` on main at b29e2d8, the RTL of release 2.0 (run O) with
 its bench, beside run O's detailed routing. The mutant check took 897 s.
