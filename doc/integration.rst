@@ -390,8 +390,10 @@ the merged GDS.
 Releases
 --------
 
-Release 2.0 is a new layout: every mask differs from the earlier releases.
-Its RTL corrects the receive and combining control (the interface note's
+Release 2.1 is a new layout of release 2.0's RTL with the sequencer's carrier
+0 decision corrected (an out branch's held carrier 0 no longer decides a data
+symbol start), so every mask differs from release 2.0. Release 2.0 was also a
+new layout. Its RTL corrects the receive and combining control (the interface note's
 sections Tuner ports, Combining and branches, Decoder port and Resets give
 the rules it keeps) and holds the REVISION register of releases 1.1 and 1.2
 as plain RTL. Its ports, pads, outline, pad ring and register map are those of
@@ -415,11 +417,14 @@ release 1.2.
    * - 2.0
      - 0x0200
      - corrected receive and combining control, new layout
+   * - 2.1
+     - 0x0201
+     - an out branch's held carrier 0 no longer decides a data symbol start, new layout
 
 Software tells the releases apart by one read of address 0x08 after reset.
 The high byte is the major number and the low byte the minor number. No
 register address or pin differs between them, so a driver that knows release
-1.0 runs on release 2.0.
+1.0 runs on release 2.1.
 
 Each REVISION bit is loaded from its own tie cell, and a tie-high and a
 tie-low cell stand side by side at every bit, so that a later release can
@@ -637,7 +642,10 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-Release 2.0 is signed off. Run O built it from a clean clone, and its routed
+Release 2.1 has no sign-off verdict at this commit; its ``make signoff``
+from a clean checkout gives it.
+
+Release 2.0's sign-off is as follows. Run O built it from a clean clone, and its routed
 database, repaired by the routed ECO of commit 4c117ff, ended with ``SIGNOFF
 PASS kariba_bf`` (29 passed): timing in the ``func``, ``bist`` and ``shift``
 modes at three corners, slew, capacitance and clock slew, antennas, the grid
