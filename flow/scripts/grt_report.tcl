@@ -7,6 +7,11 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
 
+# A repair that ends with a net it cannot mend leaves the nets of its last diodes marked for new
+# parasitics, and the next repair then stops (EST-0104) although the global-route estimate has run.
+# A placement estimate clears the marks, and the global-route estimate replaces its values.
+estimate_parasitics -placement
+
 # REPAIR AFTER THE DIODES
 # The diodes load the long nets into the macros after the stage's own repair, and run D's routed macro
 # inputs then had 14 edges of up to 0.65 ns against 0.595 ns. Slew and capacitance are repaired again
