@@ -642,8 +642,17 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-Release 2.1 has no sign-off verdict at this commit; its ``make signoff``
-from a clean checkout gives it.
+Release 2.1 is not signed off. Run P, one ``make signoff`` from a clean
+checkout, ended with ``SIGNOFF FAIL kariba_bf`` on two checks. In
+``electrical``, two BIST enable inputs of the macros (``A_BIST_EN`` of
+``u_inv`` and ``u_est5``, one net) read 1.046 and 1.033 ns at the slow corner
+against the kit's 1 ns. In ``record``, the count of endpoints under timing
+exceptions moved with the RTL change, and the record now holds the new count.
+Every other check, the project's checks on the final netlist and the BIST
+window passed (``runs/run_p.rst``). The net is the macros' BIST enable, which
+is held low in the function mode and changes only at the start and end of a
+BIST run. We expect no effect on the function from its slow edge, but this is
+reasoned from the design and was not simulated with the edge.
 
 Release 2.0's sign-off is as follows. Run O built it from a clean clone, and its routed
 database, repaired by the routed ECO of commit 4c117ff, ended with ``SIGNOFF
@@ -658,14 +667,15 @@ netlist and the static drop over the BIST window passed beside it
 These were not checked for the hand-off, or were checked with the result
 given:
 
-* The kit's extra DRC rules were not run on release 2.0's GDS. They took over
+* The kit's extra DRC rules were not run on release 2.1's GDS. They took over
   four hours on earlier GDS files of this outline; on run C's GDS all six
   decks gave no marker.
 * The kit's antenna deck with diodes counted only where they protect
-  (``scripts/antenna_strict.sh``) was not run on release 2.0's GDS. Sign-off's
+  (``scripts/antenna_strict.sh``) was not run on release 2.1's GDS. Sign-off's
   antenna check passes.
-* ``make views`` was not run on release 2.0, so its hand-off views are not
-  written or read back. The views of run I are those of release 1.0.
+* ``make views`` ran on run P's layout of release 2.1 and read every view
+  back (22 files). That layout failed sign-off as above, so its views stand
+  only until a signed-off layout replaces them.
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.

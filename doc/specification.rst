@@ -752,7 +752,11 @@ Placement
   only the macro's tie cells, the first gate on each read-data bit and the
   antenna diodes at its inputs, because the SRAM's own output drives that
   first wire after its 6.8 ns access at the slow corner. The rest of each read
-  path is placed in the spine or the edge strip beside the column.
+  path is placed in the spine or the edge strip beside the column. Below the
+  strip, the part of a channel between the two macros is a soft blockage, which
+  takes the repeaters of repair and the clock tree and cells within three steps
+  of either macro. Placement moves any other cell that the legaliser put there
+  out past the channel's end.
 * The north band above the columns (about 940 um) holds SPI, the register
   file, BIST control, the resets and the clock entry.
 * The tuner deserialisers sit in the southwest and south next to their buffers.

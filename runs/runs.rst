@@ -83,6 +83,11 @@ run O (release 2.0)    routed ECO  +0.074        0.000            -0.018    0   
 run O (release 2.0)    sign-off    +0.074        0.00             -0.018    0         0      1,701,062       run_o.rst
 run O (ECO trial 3)    routed ECO  +0.075        0.000            +0.043    0         0      not recorded    run_o.rst
 run O (ECO trial 3)    sign-off    +0.075        0.00             +0.043    0         0      1,701,111       run_o.rst
+run P (release 2.1)    placement   +0.15         0.00             -0.57     not run   n/a    1,477,125       run_p.rst
+run P (release 2.1)    clock tree  -0.10         -0.31            +0.09     not run   n/a    not recorded    run_p.rst
+run P (release 2.1)    global rt   -0.09         -0.21            +0.10     0         n/a    not recorded    run_p.rst
+run P (release 2.1)    routed ECO  +0.128        0.000            +0.088    0         0      not recorded    run_p.rst
+run P (release 2.1)    sign-off    +0.128        0.00             +0.088    0         0      1,691,961       run_p.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -138,3 +143,7 @@ routed ECO row is the stage's own figure before its repair, since the stage
 kept the routed database, and its sign-off failed ``slack`` on three hold
 endpoints. The ECO trial 3 row is the stage again on a copy of run O's routed
 database with the neighbour nets rerouted, whose database was signed off.
+Run P's rows are release 2.1's one ``make signoff`` from a clean checkout. Its
+placement row is after the channel step, its routed ECO found no miss and kept
+the routed database, and its sign-off failed ``electrical`` on two macro slew
+pins and ``record`` on one count (``run_p.rst``).

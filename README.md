@@ -16,13 +16,19 @@ and an out branch joins only with that symbol's carrier 0, so the PRS carrier
 active branches (interface note, section Combining and branches). The bench
 runs `sync_loss` and `skew_overflow` test it with a stray frame on one tuner
 and with stray frames on two tuners beside a branch loss, and both fail on
-release 2.0's RTL. `make signoff` builds and signs off this one layout from a
-clean checkout.
+release 2.0's RTL. `make signoff` builds this one layout from a clean
+checkout and runs its sign-off.
 
-Release 2.1 has no sign-off verdict at this commit. The figures below are
-release 2.0's, from run O (Status).
+Release 2.1 is not signed off. Run P, one `make signoff` on a clean clone of
+commit 10908d0, gave `SIGNOFF FAIL kariba_bf (not signed off): 28 passed;
+failed: electrical, record`. Two BIST enable inputs of the macros, on one net,
+are over the kit's 1 ns slew limit at the slow corner (1.046 and 1.033 ns),
+and the count of endpoints under timing exceptions moved with the RTL change
+from the recorded 1,684 to 1,692. Every project check and the BIST window
+passed. The slew miss stands in `signoff/pending`, and the record now holds
+run P's count (Status).
 
-![Routed layout of release 2.0, run O](runs/run_o_routed.png)
+![Routed layout of release 2.1, run P](runs/run_p_routed.png)
 
 Earlier releases, named by commit since the repository keeps no tags:
 
@@ -38,121 +44,131 @@ Building and testing).
 
 ## Targets and results
 
-Run O: synthesis to GDS with the flow's 8 threads (14 in detailed routing),
-then `signoff run` in the `func`, `bist` and `shift` modes at three corners
-with the project's checks beside it. Figures are those of the signed-off database, run O's routed database after the routed ECO of commit 4c117ff; where run O before that ECO differs, it follows in brackets. Slow corner is 1.08 V,
-125 C with 5% OCV.
+Run P: one `make signoff` on a clean clone of commit 10908d0, synthesis to GDS
+with the flow's 8 threads (14 in detailed routing), then `signoff run` in the
+`func`, `bist` and `shift` modes at three corners with the project's checks
+beside it, and the BIST window's power run. Slow corner is 1.08 V, 125 C with
+5% OCV.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | func and bist setup +0.075 ns (slow), hold +0.043 ns (fast; -0.018 ns before the ECO); shift setup +13.24 ns, hold +0.043 ns; 79,956 endpoints timed | run O sign-off | met |
-| placed slack | within about 5% of the period (-0.43 ns), with the fitted wire estimate | +0.16 ns after placement repair | run O | met |
-| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run O sign-off | met |
-| outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die; utilisation 60.14% of the core with macros | run O sign-off | met |
-| global route | no overflow | 0 | run O | met |
-| detailed route | no router violation | 0 after three antenna rounds; the ECO routes 245 nets with no marker; 8.48 m of wire, 809,191 vias | run O | met |
-| sign-off routing check | rules, opens, shorts, top layer | passes | run O sign-off | met |
-| antennas | none | none; `antenna` passes; the strict deck (diodes counted only where they protect) was not run | run O sign-off | met |
-| slew, capacitance | Liberty's and the SDC's limits | 0 pins over at every corner | run O sign-off | met |
-| clock slew | 150 ps at the typical corner | worst 81.6 ps | run O sign-off | met |
-| static IR drop | 24 mV (2%) at 1.25 times power-virus power, 19.2 mV (1.6%) at that power | virus window (251.6 to 751.6 us of the workload run): 151.2 mW, 8.36 mV on VDD, 6.73 mV on VSS (10.45 mV at 1.25 times, scaled); BIST window 188.8 mW, 9.12 mV on VDD, 7.41 mV on VSS (11.4 mV at 1.25 times) | run O sign-off | met |
+| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | func and bist setup +0.128 ns (slow), hold +0.088 ns (fast); shift setup +13.39 ns, hold +0.088 ns; 79,960 endpoints timed | run P sign-off | met |
+| placed slack | within about 5% of the period (-0.43 ns), with the fitted wire estimate | +0.15 ns after placement repair | run P | met |
+| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run P sign-off | met |
+| outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die; utilisation 59.98% of the core with macros | run P sign-off | met |
+| global route | no overflow | 0 | run P | met |
+| detailed route | no router violation | 0 after three antenna rounds (64, 2, 0 nets); 8.50 m of wire, 815,495 vias; the routed ECO found no setup or hold miss and kept the routed database | run P | met |
+| sign-off routing check | rules, opens, shorts, top layer | passes | run P sign-off | met |
+| antennas | none | none; `antenna` passes; the strict deck (diodes counted only where they protect) was not run | run P sign-off | met |
+| slew, capacitance | Liberty's and the SDC's limits | 2 pins over at the slow corner in every mode: `A_BIST_EN` of `u_inv` 1.046 ns and of `u_est5` 1.033 ns against 1 ns, one net; none at the other corners, no capacitance or fanout miss | run P sign-off | **missed** (`signoff/pending`) |
+| clock slew | 150 ps at the typical corner | worst 100.7 ps | run P sign-off | met |
+| static IR drop | 24 mV (2%) at 1.25 times power-virus power, 19.2 mV (1.6%) at that power | virus window (251.6 to 751.6 us of the workload run): 151.1 mW, 8.31 mV on VDD, 6.77 mV on VSS (10.39 mV at 1.25 times, scaled); BIST window 189.2 mW, 9.18 mV on VDD, 7.31 mV on VSS (11.5 mV at 1.25 times) | run P sign-off | met |
 | carrier latency | at most 32 core cycles | 29 cycles | `tests/unit` | met |
-| throughput | 6,144 I/O cycles per symbol | 6,144 | run O sign-off | met |
-| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 86,662 logic cells, 115,762 placed instances | run O sign-off | estimate missed; size check met |
-| spine cells | at most 76% of the spine (plan 60%, corrected in the specification) | 75.4% at the floorplan | run O | met |
+| throughput | 6,144 I/O cycles per symbol | 6,144 | run P sign-off | met |
+| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 86,237 logic cells, 115,599 placed instances | run P sign-off | estimate missed; size check met |
+| spine cells | at most 76% of the spine (plan 60%, corrected in the specification) | 74.5% at the floorplan (1,134,296 um2) | run P | met |
 | lanes | 3 or 4 from the first synthesis | 3 | first synthesis | set |
-| bench | at most 12 runs, under 40 s | 12 runs; their simulation 28.0 s in the sign-off (39.4 s in run O's, beside the project's checks) | run O sign-off | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | run O sign-off | met |
-| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 5, 11, 19, 25 and 105 (`runs/mutants.rst`) | run O sign-off | met |
-| gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 309 s | run O | met |
-| equivalence, structure, crossings | | pass on the final netlist; crossings hold `bist_mode` to its synchroniser | run O sign-off | met |
-| LVS | layout against the final netlist | passes | run O sign-off | met |
-| scan | four chains within 5%, flushed at 25 MHz | 2,342, 2,342, 2,342, 2,341 flops; flush passes on the final netlist | run O | met |
-| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; extra rules not run | run O sign-off | met, extra rules not run |
+| bench | at most 12 runs, under 40 s | 12 runs; their simulation took 40.0 s in run P's sign-off, beside the project's checks | run P sign-off | at the limit |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | run P sign-off | met |
+| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 5, 11, 19, 25 and 105 (`runs/mutants.rst`) | run P sign-off | met |
+| record | main figures within 2% of `runs/signoff.csv` | 19 of 20; `excepted_endpoints` 1,692 against the recorded 1,684 (counts must match), moved by the RTL change; the record now holds 1,692 | run P sign-off | failed in run P, record renewed |
+| gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 338 s | run P | met |
+| equivalence, structure, crossings | | pass on the final netlist; crossings hold `bist_mode` to its synchroniser | run P sign-off | met |
+| LVS | layout against the final netlist | passes | run P sign-off | met |
+| scan | four chains within 5%, flushed at 25 MHz | 2,342, 2,342, 2,342, 2,341 flops; flush passes on the final netlist | run P | met |
+| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; extra rules not run | run P sign-off | met, extra rules not run |
 
 ## Status
 
 Release 2.1 changes, against release 2.0, the sequencer's carrier 0
-decision (`rtl/carrier_sequencer.sv`), the REVISION value, the bench and the
-documents. Its `make signoff` has not given a verdict at this commit.
+decision (`rtl/carrier_sequencer.sv`), the REVISION value, two placement and
+global-route steps of the flow (below), the bench and the documents.
 
-Run O built release 2.0 and signed it off as follows (`runs/run_o.rst`):
-- `make final` on a clean clone (synthesis at commit fbef077, the rest at
-  6285538, whose only change is the spine limit), then `make signoff` at
-  commit f0427ae, whose changes are the bench, its cases, documents and CI
-  scripts: `SIGNOFF FAIL kariba_bf (not signed off): 28 passed; failed:
-  slack`. Three hold endpoints of `tx_port` missed by up to 18 ps at the fast
-  corner; the routed ECO had repaired them, but its routing left shorts
-  against fixed wires under the monitor keep-out, so it kept the routed
+Run P (`runs/run_p.rst`) is `make signoff` on a clean clone of commit
+10908d0, with an empty build folder, on a machine of 15 cores and 47 GiB with
+no swap. Commits after 10908d0 change only documents, run records, the
+record file and the pending list.
+- Flow from 13:37 to 15:17, synthesis to GDS: placed slack +0.15 ns, no
+  global-route overflow, setup -0.09 ns at the global-route estimate, three
+  antenna rounds after detailed routing (64, 2, 0 nets), and the routed ECO
+  found no miss (setup +0.128 ns, hold +0.088 ns) and kept the routed
   database.
-- The ECO stage now reroutes the nets around the cells it changes. `make eco`
-  and `make final` at commit 4c117ff, on a copy of run O's routed database,
-  routed the three hold buffers and 232 neighbour nets with no marker (hold
-  +0.043 ns at the stage's estimate), and the sign-off steps of
-  `scripts/signoff_steps.sh` on that database gave `SIGNOFF PASS kariba_bf: 29 passed; not applicable: frozen,
-  rebuilt, levels, faults, record` (its first run, so its 18 figures are the
-  committed record in `runs/signoff.csv`), 3,327 s at 12 threads, peak memory
-  36.1 GiB, no swap
-- the project's checks on the final netlist: unit bench, four-state checks
-  on the synthesised and final netlists, floorplan check, scan flush and BIST
-  on the final netlist all passed
-- the BIST window (44.9 us from the pin's rise to done): power and drop
-  pass, 188.8 mW and 9.12 mV on VDD
+- The project's checks on the final netlist all passed: unit bench, four-state
+  checks on the synthesised and final netlists, floorplan check, scan flush and
+  BIST on the final netlist.
+- Sign-off, 2,990 s at 12 threads: `SIGNOFF FAIL kariba_bf (not signed off):
+  28 passed; failed: electrical, record; not applicable: frozen, rebuilt,
+  levels, faults`.
+- BIST window (the `bist_pad` run's own window): power and drop pass, 189.2 mW
+  and 9.18 mV on VDD, 7.31 mV on VSS.
+- The whole run took 160 min; peak memory 39.3 GiB, no swap, with an ECO
+  trial of 11.8 GiB beside the sign-off (below).
 
-So release 2.0's database is run O's routed database with the ECO stage of
-commit 4c117ff. A whole `make signoff` of that commit from a clean checkout
-has not been run; it would route again, and rebuilds of one commit have
-given different routings (runs K, L and N).
+The two misses:
+- `electrical`: one net from a `sg13g2_buf_8` drives `A_BIST_EN` of `u_est4`,
+  `u_est5` and `u_inv`, stacked in the east column up to 550 um above it, with
+  0.41 pF of wire. At the slow corner the two far pins read 1.046 and 1.033 ns
+  against the kit's 1 ns. The flow holds SRAM inputs to 0.6 of the kit's limit
+  on its estimates, which did not show this net, and the routed ECO repairs
+  setup and hold only. It stands in `signoff/pending` with these figures.
+- `record`: `excepted_endpoints` (endpoints under a timing exception) is a
+  count, which must equal the record, and the RTL change moved it from 1,684
+  to 1,692. `signoff run ... --only exceptions --record` on run P's database
+  wrote the new count into `runs/signoff.csv`.
 
-Changed since release 1.2, and why:
-- the receive and combining control, as above, with a bench test for each
-  defect (in the runs `skew_overflow`, `sync_loss`, `reset_io` and the new
-  `covariance`), each seen to fail on release 1.2's RTL
-- the REVISION register as plain RTL, reading 0x0200
-- sign-off judges power and IR drop over the power-virus window that the
-  workload run prints (251.6 to 751.6 us), and the BIST configuration over
-  the BIST run's own window; `bist_mode` is held to its synchroniser by the
-  crossings check and no longer by case analysis in the function mode; the
-  waiver of `rst_n` into the SPI domain names only the SPI-domain registers
-- CI runs coverage, and `make formal` proves the reset synchroniser release
-  behind the soft resets' removal waiver (`tests/formal/`)
-- flow: three antenna rounds after detailed routing (run N left one net after
-  two; run O needed the third), the SRAM input slew target at 0.6 of the
-  kit's limit (run L and the configuration trial missed one pin with 0.7),
-  the neighbour rerouting of the routed ECO, and the spine limit at 76%
-- `make signoff` builds and signs off this one layout; the ECO releases' scripts
-  leave the build and CI
+A trial on a copy of run P's routed database ran the routed ECO with one
+change that is not in the flow: slew and capacitance misses on the extracted
+routes also start `repair_design` against the flow's views. The stage counted
+60 pins over their slew limit and 15 over their capacitance limit in those
+views, inserted 11 buffers and resized 2 cells, and rerouted 27 touched and
+1,053 neighbour nets. Its routing left one Metal2 short between two neighbour
+nets, so the stage kept the routed database with the slew miss. A repair held
+to the SRAM input nets over their limit has not been tried.
+
+Two first attempts at the same run stopped early and led to the flow's two
+changes (`runs/run_p.rst`): CI's placed flow failed the floorplan check on one
+`nor4` that the legaliser had put in a macro channel, so placement now moves
+such cells past the channel's end; and global routing stopped with EST-0104
+after the margin antenna repair ended on a net that it could not mend, so a
+placement estimate now clears the parasitic marks that it leaves.
+
+Release 2.0 is not repeated here. Its figures and its sign-off, on run O's
+routed database after the routed ECO in a copy rather than in one clean
+`make signoff`, are in `runs/run_o.rst`.
 
 Open:
-- release 2.1 has no sign-off verdict, and release 2.0 had no clean `make
-  signoff` of its final commit (above)
+- release 2.1 is not signed off: the `electrical` miss above, whose fix has
+  not been tried in a clean run
+- the bench's twelve runs took 40.0 s together in run P's sign-off, beside
+  the project's checks, against the 40 s target
 - the PRS that follows the stray frames on tuners 0 and 1 in
   `skew_overflow` is combined from tuner 3 alone, and two of its carriers came
   out 9 and 10 LSB from p, so that PRS is held to the cases' 64 LSB instead of
   the random segments' 8 LSB; the data symbols of the two stray-frame segments
-  are counted and their branches read from SYMBOL, not compared with values
-- the setup margin is +0.074 ns at the slow corner, against +0.34 ns in
+  are counted and their branches read from SYMBOL, not compared with values;
+  one variant each (tuner 3 with back-to-back bursts, tuners 0 and 1 with
+  300-cycle gaps) and LANES = 3 only
+- the setup margin is +0.128 ns at the slow corner, against +0.34 ns in
   release 1.0's runs
 - the spine limit of 76% is a change of the plan that has not had the plan's
   review
-- the bench's twelve runs took 28.0 s together in the final sign-off but
-  39.4 s in run O's, beside the project's checks, against 40 s
 - mutant 5 (the port's pending lost marker ahead of a carrier word) survives
   with no better test, besides the earlier survivors 11, 19, 25 and control
   105 (`runs/mutants.rst`)
-- weaknesses of the new tests: one variant each for a PRS without frame (one
-  tuner), a late frame beat (beat 2), a loss inside carrier 0 (beat 1) and a
-  cut symbol (beat 13); only m is written mid-symbol (not n or LOADING); one
-  even-subband cut for the partial sums; the PRS at which a branch is combined
-  again after a drop by skew or by the larger-group rule is not compared in
-  the random segments, since the reference model's sequencer has no skew
-  timing or group vote, so only a rejoin after a branch loss has a model case;
-  the bench runs LANES = 3 only
+- weaknesses of release 2.0's tests: one variant each for a PRS without frame
+  (one tuner), a late frame beat (beat 2), a loss inside carrier 0 (beat 1)
+  and a cut symbol (beat 13); only m is written mid-symbol (not n or LOADING);
+  one even-subband cut for the partial sums; the PRS at which a branch is
+  combined again after a drop by skew or by the larger-group rule is not
+  compared in the random segments, since the reference model's sequencer has
+  no skew timing or group vote, so only a rejoin after a branch loss has a
+  model case
 - a carrier that completes in the cycle in which a full receive buffer frees a
   slot, with a lost marker pending, is counted as lost (an overflow) although
   a slot is free; this needs a core clock below its specified rate
-- the kit's extra DRC rules, the strict antenna deck and `make views` were not
-  run on release 2.0
+- the kit's extra DRC rules and the strict antenna deck were not run on
+  release 2.1; `make views` ran on run P's layout (`VIEWS PASSED: 22 files`,
+  489 s), so the hand-off views are those of a layout that is not signed off
 - the instance count is 2.8 times the requirement's estimate
 
 ## Building and testing
@@ -167,9 +183,10 @@ synchroniser proof (`make formal`), the flow through
 global placement with its own checks (`make ci-flow`), and `signoff run
 --early` on the placed database (`make early`). It ends with a line `N
 passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 4c117ff, with an empty
-home, passed (5 passed, 0 failed) in 21 min 49 s, beside run O's sign-off;
-later commits change only documentation and run records.
+A rehearsal of `.ci/run` on a clean clone of commit d1f3588, with an empty
+home, passed (5 passed, 0 failed) in 25 min 59 s, beside run P's flow. Later
+commits change the global-route script, which CI does not run, documents and
+run records.
 
 Other targets:
 
