@@ -184,9 +184,30 @@ against the flow's views.
 The repair reaches far beyond the one net, since the flow's views and SDC
 count pins that sign-off does not (the board-facing pads among them) and
 diodes as fanout, and the routing of its 1,080 nets left one Metal2 short
-between two neighbour nets (``operand[4298]`` and ``net44864``). Not tried: a
-repair held to the SRAM input nets that are over the flow's target on the
-extracted routes.
+between two neighbour nets (``operand[4298]`` and ``net44864``).
+
+A second trial held every other net (do-not-touch) and repaired only the nets
+into SRAM inputs that ``report_check_types -max_slew -violators`` lists on the
+extracted routes. It found four such nets, ``net49018`` among them, inserted
+one buffer and resized a driver elsewhere, and routed 155 nets with no marker.
+The result was worse:
+
+.. code-block:: text
+
+   [INFO FLW-0979] routed: 4 nets into SRAM inputs over their slew limit: u_core.u_pipeline/net48973 u_core.u_pipeline/net49018 net53322 net53339.
+   [INFO RSZ-0038] Inserted 1 buffers in 4 nets.
+   [INFO FLW-0948] ECO routing: no marker on the 155 nets it routed; 109 markers among wires it did not route.
+   [INFO FLW-0950] after the ECO: setup -1.989 ns, TNS -1.989 ns, hold 0.088 ns
+
+``macro_slew.tcl`` on the trial's database and its final extraction gave
+2.42 ns at ``u_inv`` ``A_DIN[25]``, now driven by a ``sg13g2_buf_1``, and
+1.143 and 1.094 ns at the two BIST enables, which the repair left as they
+were. ``repair_design`` rates a net with its own wire estimate rather than the
+extracted one, so it does not see this net's miss, and the stage does not
+compare its result with the routed database before it keeps it. Neither
+change is in the flow. The next step is a buffer placed by the script beside
+the far macros' pins (``insert_buffer`` with the slow pins as its loads), and
+a comparison that keeps the routed database when the repaired one is worse.
 
 The record miss
 ---------------

@@ -122,8 +122,13 @@ routes also start `repair_design` against the flow's views. The stage counted
 60 pins over their slew limit and 15 over their capacitance limit in those
 views, inserted 11 buffers and resized 2 cells, and rerouted 27 touched and
 1,053 neighbour nets. Its routing left one Metal2 short between two neighbour
-nets, so the stage kept the routed database with the slew miss. A repair held
-to the SRAM input nets over their limit has not been tried.
+nets, so the stage kept the routed database with the slew miss. A second
+trial held every other net and repaired only the nets into SRAM inputs over
+their limit: it left the two BIST enables as they were (1.143 and 1.094 ns on
+its extraction), since `repair_design` rates a net with its own wire estimate,
+and it resized another driver so that setup fell to -1.989 ns. Neither change
+is in the flow; a buffer placed by the script beside the far macros' pins is
+the next step.
 
 Two first attempts at the same run stopped early and led to the flow's two
 changes (`runs/run_p.rst`): CI's placed flow failed the floorplan check on one
@@ -137,8 +142,8 @@ routed database after the routed ECO in a copy rather than in one clean
 `make signoff`, are in `runs/run_o.rst`.
 
 Open:
-- release 2.1 is not signed off: the `electrical` miss above, whose fix has
-  not been tried in a clean run
+- release 2.1 is not signed off: the `electrical` miss above, which two ECO
+  trials on a copy of run P's routed database did not mend
 - the bench's twelve runs took 40.0 s together in run P's sign-off, beside
   the project's checks, against the 40 s target
 - the PRS that follows the stray frames on tuners 0 and 1 in
@@ -183,10 +188,9 @@ synchroniser proof (`make formal`), the flow through
 global placement with its own checks (`make ci-flow`), and `signoff run
 --early` on the placed database (`make early`). It ends with a line `N
 passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit d1f3588, with an empty
-home, passed (5 passed, 0 failed) in 25 min 59 s, beside run P's flow. Later
-commits change the global-route script, which CI does not run, documents and
-run records.
+A rehearsal of `.ci/run` on a clean clone of commit e5123bf, with an empty
+home, passed (5 passed, 0 failed) in 21 min 27 s. Later commits change only
+documents and run records.
 
 Other targets:
 
