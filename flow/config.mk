@@ -147,6 +147,14 @@ export POST_DETAIL_ROUTE_TCL = $(KARIBA_FLOW)/drt_antennas.tcl
 # only. Its router stays at the same markers among fixed wires from the fifth pass on (run E and F
 # trials), so it stops after ten.
 export ECO_REPAIR ?= 1
+# An SRAM input over ECO_MACRO_SLEW of the kit's limit on the extracted routes gets an ECO_MACRO_BUFFER
+# beside it, which takes it and every load of its net as far from the driver, less ECO_MACRO_REACH_UM
+# (flow/scripts/eco.tcl; run P's BIST enable net in runs/run_p.rst). The limits are the kit's, as
+# scripts/flow_sram_lib.py lists them beside the flow's Liberty copies.
+export SRAM_INPUT_LIMITS = $(FLOW_LIB_DIR)/sram_input_limits.tsv
+export ECO_MACRO_SLEW = 0.9
+export ECO_MACRO_BUFFER = sg13g2_buf_4
+export ECO_MACRO_REACH_UM = 50
 export ECO_ROUTE_END_ITERATION = 10
 export ECO_NEIGHBOUR_UM = 10
 

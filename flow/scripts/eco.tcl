@@ -29,12 +29,147 @@ proc keep_routed {routed message} {
   exit
 }
 
+# SRAM INPUT SLEW
+# The kit gives each SRAM input its own slew limit (sram_input_limits.tsv, written with the flow's
+# Liberty copies by scripts/flow_sram_lib.py). A pin whose slow slew on the extracted routes is over
+# ECO_MACRO_SLEW of that limit is a miss: in run P one BIST enable net, 550 um of wire along three
+# stacked macros from a buffer beside the nearest, reached 1.046 ns against the kit's 1 ns, and
+# repair_design on the routed database left it alone, since it rates a net with its own wire
+# estimate (runs/run_p.rst). Returns a dict from net name to its missing pins.
+proc sram_input_limits {} {
+  set limits [dict create]
+  set file [open $::env(SRAM_INPUT_LIMITS) r]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[llength [split $line "\t"]] != 3} {
+      utl::error FLW 975 "Unread line in $::env(SRAM_INPUT_LIMITS): $line"
+    }
+    lassign [split $line "\t"] cell pin limit
+    dict set limits $cell/$pin $limit
+  }
+  close $file
+  if {[dict size $limits] == 0} {
+    utl::error FLW 976 "No SRAM input limit in $::env(SRAM_INPUT_LIMITS)."
+  }
+  return $limits
+}
+proc sram_slew_misses {block label} {
+  set limits [sram_input_limits]
+  set misses [dict create]
+  set pins 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set mterm [[$iterm getMTerm] getName]
+      regsub {\[[0-9]+\]$} $mterm {} base
+      if {![dict exists $limits [$master getName]/$base]} {
+        utl::error FLW 977 "No kit slew limit for [$master getName] pin $mterm."
+      }
+      set limit [dict get $limits [$master getName]/$base]
+      set slew [get_property [sta::find_pin "[$inst getName]/$mterm"] slew_max]
+      incr pins
+      if {$slew / $limit > $worst} {
+        set worst [expr {$slew / $limit}]
+      }
+      if {$slew > $::env(ECO_MACRO_SLEW) * $limit} {
+        dict lappend misses [$net getName] $iterm
+        utl::info FLW 978 [format "%s: %s/%s at %.3f ns against the kit's %s ns." $label \
+          [$inst getName] $mterm $slew $limit]
+      }
+    }
+  }
+  if {$pins == 0} {
+    utl::error FLW 979 "No SRAM input pin found."
+  }
+  utl::info FLW 980 [format "%s: %d SRAM input pins, worst at %.3f of its limit, %d nets over %s of it." \
+    $label $pins $worst [dict size $misses] $::env(ECO_MACRO_SLEW)]
+  return $misses
+}
+
+# A buffer beside the missing pin nearest the driver takes that pin and every load at least as far
+# from the driver, less ECO_MACRO_REACH_UM; the driver keeps the nearer loads.
+proc buffer_far_loads {block name iterms} {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    utl::warn FLW 981 "Net $name has no cell driver; no buffer is placed on it."
+    return 0
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set near ""
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$near eq "" || $distance < $near} {
+      set near $distance
+      set location [list $x $y]
+    }
+  }
+  set reach [expr {$::env(ECO_MACRO_REACH_UM) * [$block getDbUnitsPerMicron]}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) >= $near - $reach} {
+      lappend loads $iterm
+    }
+  }
+  # The buffer is made in the database: insert_buffer stopped the stage on run P's routed database
+  # (signal 11 in dbBlock::makeNewInstName). Timing and the incremental global route follow the
+  # database's changes.
+  set index 0
+  while {[$block findInst eco_slew_buf_$index] ne "NULL" || [$block findNet eco_slew_net_$index] ne "NULL"} {
+    incr index
+  }
+  set master [[ord::get_db] findMaster $::env(ECO_MACRO_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 983 "No master $::env(ECO_MACRO_BUFFER)."
+  }
+  set input ""
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      set input [$mterm getName]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getName]
+    }
+  }
+  set buffer [odb::dbInst_create $block $master eco_slew_buf_$index]
+  set far [odb::dbNet_create $block eco_slew_net_$index]
+  $far setSigType SIGNAL
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $far
+  }
+  [$buffer findITerm $input] connect $net
+  [$buffer findITerm $output] connect $far
+  lassign $location x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set um [$block getDbUnitsPerMicron]
+  utl::info FLW 982 [format "Net %s: %s (%s) at %.1f, %.1f um drives %d of its loads on %s." $name \
+    [$buffer getName] $::env(ECO_MACRO_BUFFER) [expr {double($x) / $um}] [expr {double($y) / $um}] \
+    [llength $loads] [$far getName]]
+  return 1
+}
+
 source $::env(KARIBA_FLOW)/eco_parasitics.tcl
 eco_read_parasitics routed
 lassign [slack_summary "routed"] setup hold
+set slew_misses [sram_slew_misses $block "routed"]
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-if {$setup >= 0.0 && $hold >= 0.0} {
-  keep_routed $routed "No setup or hold miss; the routed database is kept."
+if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slew_misses] == 0} {
+  keep_routed $routed "No setup, hold or SRAM input slew miss; the routed database is kept."
 }
 # With ECO_REPAIR = 0 the stage only reports.
 if {$::env(ECO_REPAIR) != 1} {
@@ -56,6 +191,10 @@ set before [cell_state $block]
 
 # REPAIR
 global_route -start_incremental
+set buffers 0
+dict for {name iterms} $slew_misses {
+  incr buffers [buffer_far_loads $block $name $iterms]
+}
 # Buffer removal is left out: on run C's routed database its slew estimate crashed the stage (signal 11
 # in Resizer::stitchTrees under UnbufferMove) after 220 passes (runs/eco.rst).
 # A second trial stopped after 300 passes on RSZ-0074 (no tree from the global routes for a net that
@@ -242,4 +381,10 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 eco_corner_parasitics final 1
-slack_summary "after the ECO"
+lassign [slack_summary "after the ECO"] eco_setup eco_hold
+set eco_misses [sram_slew_misses $block "after the ECO"]
+# A result worse than the routed database, in setup, hold or SRAM input slew, is not kept.
+if {($eco_setup < 0.0 && $eco_setup < $setup) || ($eco_hold < 0.0 && $eco_hold < $hold) || \
+    [dict size $eco_misses] > [dict size $slew_misses]} {
+  keep_routed $routed "The ECO's result is worse than the routed database; 5_route.odb is the routed database before the ECO."
+}
