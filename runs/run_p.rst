@@ -161,10 +161,12 @@ whose pins sit at y = 1,069.7, 1,323.0 and 1,576.3 um in the east column,
 and three antenna diodes. Sign-off's slow extraction gives 0.41 pF of wire and
 a driver slew of 0.23 ns, so the ramp is the wire's. ``flow/scripts/macro_slew.tcl``
 on run P's final database with sign-off's slow SPEF lists every SRAM input
-pin: only these two are over 0.6 ns, the flow's target (0.6 of the kit's
-limit), and the next are ``u_rxb1``'s BIST enables at 0.542 ns. The flow's
-estimates before routing, which the target was set against, did not show the
-net, and the routed ECO repairs setup and hold only.
+pin: only these two are over 0.6 ns, and the next are ``u_rxb1``'s BIST
+enables at 0.542 ns. The flow holds SRAM inputs to 0.6 of the kit's limit, but
+not these: its Liberty copies left every 1 ns limit unscaled, and the kit
+gives the BIST enables 1 ns, so the flow's target for them was the kit's own
+limit (found after this run, ``runs/run_q.rst``). The routed ECO repaired setup
+and hold only.
 
 The miss stands in ``signoff/pending``. A trial on a copy of run P's routed
 database ran the routed ECO with one change, not taken into the flow: slew and

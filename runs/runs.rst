@@ -88,6 +88,8 @@ run P (release 2.1)    clock tree  -0.10         -0.31            +0.09     not 
 run P (release 2.1)    global rt   -0.09         -0.21            +0.10     0         n/a    not recorded    run_p.rst
 run P (release 2.1)    routed ECO  +0.128        0.000            +0.088    0         0      not recorded    run_p.rst
 run P (release 2.1)    sign-off    +0.128        0.00             +0.088    0         0      1,691,961       run_p.rst
+run Q (release 2.1)    routed ECO  +0.128        0.000            +0.088    0         0      not recorded    run_q.rst
+run Q (release 2.1)    sign-off    +0.128        0.00             +0.088    0         0      1,691,975       run_q.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -146,4 +148,8 @@ database with the neighbour nets rerouted, whose database was signed off.
 Run P's rows are release 2.1's one ``make signoff`` from a clean checkout. Its
 placement row is after the channel step, its routed ECO found no miss and kept
 the routed database, and its sign-off failed ``electrical`` on two macro slew
-pins and ``record`` on one count (``run_p.rst``).
+pins and ``record`` on one count (``run_p.rst``). Run Q repeated run P up to
+the routed database (its placement, clock tree and global route rows are run
+P's); its routed ECO put one buffer on the BIST enable net with the slack
+unchanged, and its sign-off failed ``antenna`` on one net that the ECO routed
+and ``electrical`` on its stale pending row (``run_q.rst``).
