@@ -642,17 +642,20 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-Release 2.1 is not signed off. Run P, one ``make signoff`` from a clean
-checkout, ended with ``SIGNOFF FAIL kariba_bf`` on two checks. In
-``electrical``, two BIST enable inputs of the macros (``A_BIST_EN`` of
-``u_inv`` and ``u_est5``, one net) read 1.046 and 1.033 ns at the slow corner
-against the kit's 1 ns. In ``record``, the count of endpoints under timing
-exceptions moved with the RTL change, and the record now holds the new count.
-Every other check, the project's checks on the final netlist and the BIST
-window passed (``runs/run_p.rst``). The net is the macros' BIST enable, which
-is held low in the function mode and changes only at the start and end of a
-BIST run. We expect no effect on the function from its slow edge, but this is
-reasoned from the design and was not simulated with the edge.
+Release 2.1 is not signed off. Three runs of ``make signoff`` from a clean
+checkout ended with ``SIGNOFF FAIL kariba_bf``. In run P, two BIST enable
+inputs of the macros (``A_BIST_EN`` of ``u_inv`` and ``u_est5``, one net)
+read 1.046 and 1.033 ns at the slow corner against the kit's 1 ns, and a count
+in the record moved with the RTL change. In run Q the routed ECO put a buffer
+on that net and every slew passed, but one net that the ECO routed again
+broke the antenna ratio (739 against 200 on Metal3). In run R antenna rounds
+in the ECO mended it, but left 22 nets open (``runs/run_p.rst``,
+``runs/run_q.rst``, ``runs/run_r.rst``). The flow at the last commit gives run
+Q's layout. Every other check, the project's checks on the final netlist and
+the BIST window passed in each run. The BIST enable is held low in the
+function mode and changes only at the start and end of a BIST run. We expect
+no effect on the function from run P's slow edge, but this is reasoned from
+the design and was not simulated with the edge.
 
 Release 2.0's sign-off is as follows. Run O built it from a clean clone, and its routed
 database, repaired by the routed ECO of commit 4c117ff, ended with ``SIGNOFF
@@ -674,8 +677,9 @@ given:
   (``scripts/antenna_strict.sh``) was not run on release 2.1's GDS. Sign-off's
   antenna check passes.
 * ``make views`` ran on run P's layout of release 2.1 and read every view
-  back (22 files). That layout failed sign-off as above, so its views stand
-  only until a signed-off layout replaces them.
+  back (22 files); it was not run on runs Q and R. No layout of release 2.1
+  has passed sign-off, so these views stand only until a signed-off layout
+  replaces them.
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.

@@ -134,9 +134,9 @@ Metal3 at u_core.u_pipeline/u_estimate_store.u_est4.u_gate_bist.u_cell/GATE
 (ratio 739.43, at most 200.00)". The net is one of the nine that the
 legaliser's moves near the new buffer gave to the ECO's router, and the
 stage did not repair antennas after its routing. The stage's own check after
-routing had counted it (``Found 1 net violations``). The stage now repairs
-antennas in rounds after its routing, as the route stage does (commit
-50d4e49). A trial on a copy of run Q's routed database put in three diodes
+routing had counted it (``Found 1 net violations``). Commit 50d4e49 made the
+stage repair antennas in rounds after its routing, as the route stage does.
+A trial on a copy of run Q's routed database put in three diodes
 and then one, and its third round found 0 nets over the ratio. There was no
 marker on the nets that the stage routed, and setup, hold and the SRAM slews
 were as above. The router's report then lists the same 109 distinct markers
@@ -148,5 +148,6 @@ ns, clock slew 100.7 ps, coverage 99.4 / 99.0%, mutants 86.7% / 95%, and the
 record 20 of 20 (wire 8.50 m, 815,775 vias). The bench's runs took 31.0 s.
 The BIST window: 189.25 mW, power and drop pass.
 
-Run Q's layout is not the release. Run R is ``make signoff`` on a clean clone
-of commit 50d4e49 (``runs/run_r.rst``).
+Run R, ``make signoff`` on a clean clone of commit 50d4e49, found that those
+rounds left 22 nets open, and commit 9fc8104 took them out again
+(``runs/run_r.rst``); the flow at that commit gives run Q's layout.

@@ -90,6 +90,8 @@ run P (release 2.1)    routed ECO  +0.128        0.000            +0.088    0   
 run P (release 2.1)    sign-off    +0.128        0.00             +0.088    0         0      1,691,961       run_p.rst
 run Q (release 2.1)    routed ECO  +0.128        0.000            +0.088    0         0      not recorded    run_q.rst
 run Q (release 2.1)    sign-off    +0.128        0.00             +0.088    0         0      1,691,975       run_q.rst
+run R (release 2.1)    routed ECO  +0.128        0.000            +0.088    0         0      not recorded    run_r.rst
+run R (release 2.1)    sign-off    +0.128        0.00             +0.088    0         0      1,691,997       run_r.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -152,4 +154,6 @@ pins and ``record`` on one count (``run_p.rst``). Run Q repeated run P up to
 the routed database (its placement, clock tree and global route rows are run
 P's); its routed ECO put one buffer on the BIST enable net with the slack
 unchanged, and its sign-off failed ``antenna`` on one net that the ECO routed
-and ``electrical`` on its stale pending row (``run_q.rst``).
+and ``electrical`` on its stale pending row (``run_q.rst``). Run R repeated run Q
+and added two antenna rounds to the routed ECO; its sign-off failed
+``routing``, ``lvs`` and ``parasitics`` on 22 open nets (``run_r.rst``).

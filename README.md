@@ -19,16 +19,25 @@ and with stray frames on two tuners beside a branch loss, and both fail on
 release 2.0's RTL. `make signoff` builds this one layout from a clean
 checkout and runs its sign-off.
 
-Release 2.1 is not signed off. Run P, one `make signoff` on a clean clone of
-commit 10908d0, gave `SIGNOFF FAIL kariba_bf (not signed off): 28 passed;
-failed: electrical, record`. Two BIST enable inputs of the macros, on one net,
-are over the kit's 1 ns slew limit at the slow corner (1.046 and 1.033 ns),
-and the count of endpoints under timing exceptions moved with the RTL change
-from the recorded 1,684 to 1,692. Every project check and the BIST window
-passed. The slew miss stands in `signoff/pending`, and the record now holds
-run P's count (Status).
+Release 2.1 is not signed off. Three runs of `make signoff`, each on a clean
+clone with an empty build folder, laid out the same database up to routing
+and failed sign-off after it:
+- run P (commit 10908d0): `electrical`, two BIST enable inputs of the macros
+  on one net at 1.046 and 1.033 ns against the kit's 1 ns, and `record`, a
+  count moved by the RTL change (the record now holds it);
+- run Q (commit 1e76b13), whose routed ECO puts a buffer on that net: every
+  slew item passed; `antenna` failed on one net that the ECO routed again
+  (739 against 200 on Metal3), and `electrical` on its stale pending row;
+- run R (commit 50d4e49), which added antenna rounds to the routed ECO:
+  `antenna` and `electrical` passed; `routing`, `lvs` and `parasitics` failed
+  on 22 open nets after the antenna rounds.
 
-![Routed layout of release 2.1, run P](runs/run_p_routed.png)
+Commit 9fc8104 takes the antenna rounds out again, so `make signoff` at this
+commit builds run Q's layout, which fails `antenna` on that one net; it was
+not run as a whole at this commit. Every project check and the BIST window
+passed in each run (Status).
+
+![Routed layout of release 2.1, run Q](runs/run_q_routed.png)
 
 Earlier releases, named by commit since the repository keeps no tags:
 
@@ -58,9 +67,9 @@ beside it, and the BIST window's power run. Slow corner is 1.08 V, 125 C with
 | outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die; utilisation 59.98% of the core with macros | run P sign-off | met |
 | global route | no overflow | 0 | run P | met |
 | detailed route | no router violation | 0 after three antenna rounds (64, 2, 0 nets); 8.50 m of wire, 815,495 vias; the routed ECO found no setup or hold miss and kept the routed database | run P | met |
-| sign-off routing check | rules, opens, shorts, top layer | passes | run P sign-off | met |
-| antennas | none | none; `antenna` passes; the strict deck (diodes counted only where they protect) was not run | run P sign-off | met |
-| slew, capacitance | Liberty's and the SDC's limits | 2 pins over at the slow corner in every mode: `A_BIST_EN` of `u_inv` 1.046 ns and of `u_est5` 1.033 ns against 1 ns, one net; none at the other corners, no capacitance or fanout miss | run P sign-off | **missed** (`signoff/pending`) |
+| sign-off routing check | rules, opens, shorts, top layer | runs P and Q: passes; run R: 22 open nets after the ECO's antenna rounds, which the flow no longer has | runs P, Q, R sign-off | met in runs P and Q; **missed** in run R |
+| antennas | none | runs P and R: none; run Q: one net that the routed ECO routed again, 739 against 200 on Metal3 (the flow at this commit); the strict deck (diodes counted only where they protect) was not run | runs P, Q, R sign-off | **missed** in run Q |
+| slew, capacitance | Liberty's and the SDC's limits | run P: 2 pins over at the slow corner in every mode, `A_BIST_EN` of `u_inv` 1.046 ns and of `u_est5` 1.033 ns against 1 ns, one net; runs Q and R, after the routed ECO's buffer on that net: none, worst SRAM input at 0.780 of its limit on the ECO's extraction; no capacitance or fanout miss | runs P, Q, R sign-off | **missed** in run P; met in runs Q and R, whose sign-off failed on other checks |
 | clock slew | 150 ps at the typical corner | worst 100.7 ps | run P sign-off | met |
 | static IR drop | 24 mV (2%) at 1.25 times power-virus power, 19.2 mV (1.6%) at that power | virus window (251.6 to 751.6 us of the workload run): 151.1 mW, 8.31 mV on VDD, 6.77 mV on VSS (10.39 mV at 1.25 times, scaled); BIST window 189.2 mW, 9.18 mV on VDD, 7.31 mV on VSS (11.5 mV at 1.25 times) | run P sign-off | met |
 | carrier latency | at most 32 core cycles | 29 cycles | `tests/unit` | met |
@@ -71,7 +80,7 @@ beside it, and the BIST window's power run. Slow corner is 1.08 V, 125 C with
 | bench | at most 12 runs, under 40 s | 12 runs; their simulation took 40.0 s in run P's sign-off, beside the project's checks | run P sign-off | at the limit |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | run P sign-off | met |
 | mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 5, 11, 19, 25 and 105 (`runs/mutants.rst`) | run P sign-off | met |
-| record | main figures within 2% of `runs/signoff.csv` | 19 of 20; `excepted_endpoints` 1,692 against the recorded 1,684 (counts must match), moved by the RTL change; the record now holds 1,692 | run P sign-off | failed in run P, record renewed |
+| record | main figures within 2% of `runs/signoff.csv` | run P: 19 of 20, `excepted_endpoints` 1,692 against the recorded 1,684 (counts must match), moved by the RTL change; the record now holds 1,692; runs Q and R: 20 of 20 | runs P, Q, R sign-off | met in runs Q and R |
 | gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 338 s | run P | met |
 | equivalence, structure, crossings | | pass on the final netlist; crossings hold `bist_mode` to its synchroniser | run P sign-off | met |
 | LVS | layout against the final netlist | passes | run P sign-off | met |
@@ -81,71 +90,68 @@ beside it, and the BIST window's power run. Slow corner is 1.08 V, 125 C with
 ## Status
 
 Release 2.1 changes, against release 2.0, the sequencer's carrier 0
-decision (`rtl/carrier_sequencer.sv`), the REVISION value, two placement and
-global-route steps of the flow (below), the bench and the documents.
+decision (`rtl/carrier_sequencer.sv`), the REVISION value, the bench, the
+documents and three steps of the flow: placement moves cells that are neither
+repeaters nor macro logic out of the macro channels; global routing clears the
+parasitic marks that an unfinished margin antenna repair leaves; and the
+routed ECO puts a buffer beside each SRAM input over 0.9 of the kit's slew
+limit on the extracted routes, with the loads beyond it, and does not keep a
+result worse than the routed database. `scripts/flow_sram_lib.py` also lists
+the kit's limit of each SRAM input pin for the ECO; the flow's Liberty copies
+are unchanged.
 
-Run P (`runs/run_p.rst`) is `make signoff` on a clean clone of commit
-10908d0, with an empty build folder, on a machine of 15 cores and 47 GiB with
-no swap. Commits after 10908d0 change only documents, run records, the
-record file and the pending list.
-- Flow from 13:37 to 15:17, synthesis to GDS: placed slack +0.15 ns, no
-  global-route overflow, setup -0.09 ns at the global-route estimate, three
-  antenna rounds after detailed routing (64, 2, 0 nets), and the routed ECO
-  found no miss (setup +0.128 ns, hold +0.088 ns) and kept the routed
-  database.
-- The project's checks on the final netlist all passed: unit bench, four-state
-  checks on the synthesised and final netlists, floorplan check, scan flush and
-  BIST on the final netlist.
-- Sign-off, 2,990 s at 12 threads: `SIGNOFF FAIL kariba_bf (not signed off):
-  28 passed; failed: electrical, record; not applicable: frozen, rebuilt,
-  levels, faults`.
-- BIST window (the `bist_pad` run's own window): power and drop pass, 189.2 mW
-  and 9.18 mV on VDD, 7.31 mV on VSS.
-- The whole run took 160 min; peak memory 39.3 GiB, no swap, with an ECO
-  trial of 11.8 GiB beside the sign-off (below).
-
-The two misses:
-- `electrical`: one net from a `sg13g2_buf_8` drives `A_BIST_EN` of `u_est4`,
-  `u_est5` and `u_inv`, stacked in the east column up to 550 um above it, with
-  0.41 pF of wire. At the slow corner the two far pins read 1.046 and 1.033 ns
-  against the kit's 1 ns. The flow holds SRAM inputs to 0.6 of the kit's limit
-  on its estimates, which did not show this net, and the routed ECO repairs
-  setup and hold only. It stands in `signoff/pending` with these figures.
-- `record`: `excepted_endpoints` (endpoints under a timing exception) is a
-  count, which must equal the record, and the RTL change moved it from 1,684
-  to 1,692. `signoff run ... --only exceptions --record` on run P's database
-  wrote the new count into `runs/signoff.csv`.
-
-A trial on a copy of run P's routed database ran the routed ECO with one
-change that is not in the flow: slew and capacitance misses on the extracted
-routes also start `repair_design` against the flow's views. The stage counted
-60 pins over their slew limit and 15 over their capacitance limit in those
-views, inserted 11 buffers and resized 2 cells, and rerouted 27 touched and
-1,053 neighbour nets. Its routing left one Metal2 short between two neighbour
-nets, so the stage kept the routed database with the slew miss. A second
-trial held every other net and repaired only the nets into SRAM inputs over
-their limit: it left the two BIST enables as they were (1.143 and 1.094 ns on
-its extraction), since `repair_design` rates a net with its own wire estimate,
-and it resized another driver so that setup fell to -1.989 ns. Neither change
-is in the flow; a buffer placed by the script beside the far macros' pins is
-the next step.
-
-Two first attempts at the same run stopped early and led to the flow's two
-changes (`runs/run_p.rst`): CI's placed flow failed the floorplan check on one
-`nor4` that the legaliser had put in a macro channel, so placement now moves
-such cells past the channel's end; and global routing stopped with EST-0104
-after the margin antenna repair ended on a net that it could not mend, so a
-placement estimate now clears the parasitic marks that it leaves.
+Runs P, Q and R (`runs/run_p.rst`, `runs/run_q.rst`, `runs/run_r.rst`) are
+each `make signoff` on a clean clone, with an empty build folder, on a machine
+of 15 cores and 47 GiB with no swap. They gave the same figures up to the
+routed database: placed slack +0.15 ns, no global-route overflow, three
+antenna rounds after detailed routing (64, 2, 0 nets), routed setup +0.128 ns
+and hold +0.088 ns. The figures in the table above are run P's unless a row
+names runs Q or R.
+- Run P (commit 10908d0, 160 min): `SIGNOFF FAIL kariba_bf: 28 passed;
+  failed: electrical, record`. One `sg13g2_buf_8` drives `A_BIST_EN` of
+  `u_est4`, `u_est5` and `u_inv`, up to 550 um along the east column, with
+  0.41 pF of wire. The flow aims SRAM inputs at 0.6 of the kit's limit, but
+  its Liberty copies left every 1 ns limit as it was, and the kit gives the
+  BIST enables 1 ns, so the flow's target for them was the kit's own limit (on
+  run P's global routes the two far pins read 0.83 and 0.90 ns).
+- Run Q (commit 1e76b13, 141 min): the routed ECO put a `sg13g2_buf_4` beside
+  `u_est5`'s pin for the two far macros, setup and hold unchanged. `SIGNOFF
+  FAIL kariba_bf: 28 passed; failed: antenna, electrical`: every slew item
+  passed; `antenna` failed on `u_est4`'s BIST clock gate input (739 on Metal3
+  against 200), a net of a cell that the legaliser moved to make room for the
+  buffer, which the ECO routed again; `electrical` failed only on its pending
+  row, which the mend made stale. The pending list is now empty.
+- Run R (commit 50d4e49, about 170 min beside a CI rehearsal at the lowest
+  priority): the routed ECO also repaired antennas on its nets in rounds (3
+  and 1 diodes, then 0 nets over the ratio). `SIGNOFF FAIL kariba_bf: 27
+  passed; failed: routing, lvs, parasitics`: 22 signal nets open, several near
+  `u_est4`'s pins where the diodes went and others hundreds of um away; the
+  stage's marker check reads only the router's DRC report, which lists no
+  opens. The cause is not found. Commit 9fc8104 takes the rounds out again.
+- In every run the project's checks on the final netlist (unit bench,
+  four-state checks, floorplan check, scan flush, BIST on the final netlist)
+  and the BIST window (189 mW, power and drop pass) passed.
 
 Release 2.0 is not repeated here. Its figures and its sign-off, on run O's
 routed database after the routed ECO in a copy rather than in one clean
 `make signoff`, are in `runs/run_o.rst`.
 
 Open:
-- release 2.1 is not signed off: the `electrical` miss above, which two ECO
-  trials on a copy of run P's routed database did not mend
+- release 2.1 is not signed off: at this commit the flow gives run Q's
+  layout, which fails `antenna` on one net that the routed ECO routes again.
+  Next step: an antenna repair in the routed ECO that leaves no net open
+  (run R's rounds opened 22), or a buffer placed where the legaliser moves no
+  other cell, checked for opens before one more clean `make signoff`
+- the flow's Liberty copies leave the SRAM inputs that the kit gives 1 ns
+  (`A_BIST_EN`, `A_DLY`, and the `B_` pins of the two-port macro) at the kit's
+  limit as the flow's target; the routed ECO mends what routing leaves over
+  0.9 of it. Scaling them changes every stage from placement on and waits for
+  the next layout
+- the routed ECO's router lists the same 109 spacing markers among wires that
+  it did not route (sign-off's DRC on the GDS passes)
 - the bench's twelve runs took 40.0 s together in run P's sign-off, beside
-  the project's checks, against the 40 s target
+  the project's checks and an ECO trial, against the 40 s target; 31.0 s in
+  run Q's and 26.7 s in run R's
 - the PRS that follows the stray frames on tuners 0 and 1 in
   `skew_overflow` is combined from tuner 3 alone, and two of its carriers came
   out 9 and 10 LSB from p, so that PRS is held to the cases' 64 LSB instead of
@@ -173,7 +179,8 @@ Open:
   a slot is free; this needs a core clock below its specified rate
 - the kit's extra DRC rules and the strict antenna deck were not run on
   release 2.1; `make views` ran on run P's layout (`VIEWS PASSED: 22 files`,
-  489 s), so the hand-off views are those of a layout that is not signed off
+  489 s) and not on runs Q or R, so the hand-off views are those of a layout
+  that is not signed off
 - the instance count is 2.8 times the requirement's estimate
 
 ## Building and testing
@@ -188,9 +195,10 @@ synchroniser proof (`make formal`), the flow through
 global placement with its own checks (`make ci-flow`), and `signoff run
 --early` on the placed database (`make early`). It ends with a line `N
 passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit e5123bf, with an empty
-home, passed (5 passed, 0 failed) in 21 min 27 s. Later commits change only
-documents and run records.
+A rehearsal of `.ci/run` on a clean clone of commit 50d4e49, with an empty
+home, passed (5 passed, 0 failed) in 19 min 42 s, at the lowest priority
+beside run R's flow. Later commits change the routed ECO script, which CI does
+not run, and documents and run records.
 
 Other targets:
 
@@ -200,7 +208,7 @@ Other targets:
 | `make floorplan` | pad ring, macro placement, keep-out, first power grid |
 | `make place` | placement, scan stitching, setup repair and the placed timing report |
 | `make cts`, `make route` | clock trees with the SDC read again, then global and detailed routing with up to three rounds of antenna repair |
-| `make eco` | routed slack with extracted parasitics read per corner as sign-off scales them; with `ECO_REPAIR=1` (the default), setup and hold repair and an incremental routing pass over the nets it changed, keeping the routed database if that pass fails or leaves a marker on one of them |
+| `make eco` | routed slack with extracted parasitics read per corner as sign-off scales them; with `ECO_REPAIR=1` (the default), a buffer beside each SRAM input over 0.9 of the kit's slew limit, setup and hold repair and an incremental routing pass over the nets it changed, keeping the routed database if that pass fails, leaves a marker on one of them or gives a worse result in setup, hold or SRAM slew |
 | `make final` | final report, seal ring, stream-out and fill (`flow/scripts/finish_gds.sh`) |
 | `make ir-map IR_DB=4_cts.odb [IR_PDN=grid.tcl] [IR_PAD_SLOTS=1]` | static drop fed at the supply pads on a stage's database, optionally with another grid or pad order |
 | `make signoff` | the whole flow, `signoff run signoff/kariba_bf.toml` against the committed record (with no rows yet it records the first), the project's netlist checks on the final netlist beside it, the BIST-window power run, and the machine's memory sampled (`scripts/signoff_steps.sh`, `scripts/memory_sampler.py`) |
