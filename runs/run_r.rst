@@ -98,6 +98,10 @@ capacitance or fanout miss in any mode or corner), DRC 0 markers, setup
 100.7 ps, 0 router violations, 8.49 m of wire, 815,541 vias, 115,604 placed
 cells, and the record 20 of 20. The bench's runs took 26.7 s.
 
+The BIST window then passed: ``PASS  signoff_kariba_bf_bist  561 s``, power
+and drop, 189.16 mW. The whole run ended at 23:54, 175 minutes after it
+started.
+
 Views
 -----
 
