@@ -75,6 +75,17 @@ module carrier_sequencer #(
     assign has_word[b] = |buffer_level[b];
   end
 
+  // PORT SYMBOL COUNT
+  // The buffer word keeps only the low five bits of the port's l, so a count 32 or 64 apart would agree. Each
+  // branch's last l is kept in full from the words read, and a word's l is that count moved on to its five bits.
+  logic [3:0][6:0] port_symbol;
+  logic [3:0][6:0] word_full;
+  logic [3:0]      word_read;
+
+  for (genvar b = 0; b < 4; b++) begin : g_full_index
+    assign word_full[b] = word_prs[b] ? 7'd1 : port_symbol[b] + 7'(5'(word_symbol[b] - port_symbol[b][4:0]));
+  end
+
   // STATE
   logic        startup;               // waiting for a PRS on every enabled branch
   logic [10:0] carrier;               // next carrier to start
@@ -179,7 +190,7 @@ module carrier_sequencer #(
   assign buffer_read = ({4{start_next}} & active) | fetch_read;
 
   // WORD CHECKS
-  logic [4:0] next_index;
+  logic [6:0] next_index;
   logic [3:0] next_word;
   logic [3:0] fetch_keep;
   logic [3:0] check_ok;
@@ -188,20 +199,23 @@ module carrier_sequencer #(
   // Only a carrier 0 that the next symbol start can take is kept, of a PRS or of the next data symbol. A lost
   // marker for a carrier 0 is kept in the same way, so the branch is found missing there without a wait.
   // Any other word is dropped at once, so the buffer of an out branch keeps draining.
-  assign next_index = symbol[4:0] + 5'd1;
+  assign next_index = symbol + 7'd1;
 
   for (genvar b = 0; b < 4; b++) begin : g_next
-    assign next_word[b] = word_prs[b] | (~startup & (word_symbol[b] == next_index));
+    assign next_word[b] = word_prs[b] | (~startup & (word_full[b] == next_index));
   end
 
   assign fetch_keep = cfg_branch_enable & ~skipped & word_sos & next_word;
 
+  // Carriers 1 to 1535 follow their carrier 0 with no word between, so the branch's count already holds the
+  // full index and only the five bits of the word are compared.
   for (genvar b = 0; b < 4; b++) begin : g_check
     assign check_ok[b] = stage_read[b]
                        & ~word_sos[b]
                        & ~word_lost[b]
                        & (word_prs[b] == stage_prs)
-                       & (word_symbol[b] == stage_symbol[4:0]);
+                       & (word_symbol[b] == stage_symbol[4:0])
+                       & (port_symbol[b] == stage_symbol);
   end
 
   assign check_fail = stage_read & ~check_ok & {4{issue_check}};
@@ -265,11 +279,13 @@ module carrier_sequencer #(
     restart = 1'b0;
 
     // fetched words
+    // A lost marker, or a carrier 0 that the next start cannot take, also puts out a branch dropped by skew,
+    // which would otherwise be waited for at the next start.
     for (int b = 0; b < 4; b++) begin
       if (fetch_check[b]) begin
         if (fetch_keep[b]) begin
           held_next[b] = 1'b1;
-        end else if (active[b] && !startup) begin
+        end else if (!startup && (active[b] || (cfg_branch_enable[b] && !absent[b] && (word_lost[b] || word_sos[b])))) begin
           active_next[b] = 1'b0;
           lost_next[b] = 1'b1;
           absent_next[b] = 1'b1;
@@ -389,6 +405,22 @@ module carrier_sequencer #(
       skipped <= skipped_next;
       held <= held_next;
       dropout_event <= event_next;
+    end
+  end
+
+  // PORT COUNT UPDATE
+  assign word_read = fetch_check | (stage_read & {4{issue_check}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_symbol <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (!fifo_running)
+          port_symbol[b] <= '0;
+        else if (word_read[b])
+          port_symbol[b] <= word_full[b];
+      end
     end
   end
 
