@@ -8,12 +8,10 @@ Why: on run E's final database the global-route estimate put nine SRAM data inpu
 0.47 ns, inside the repair target of 0.476 ns (the 0.595 ns Liberty limit less the 20% slew margin),
 where sign-off's extraction reads 0.60 to 0.75 ns. Those nets are long parallel write-data wires
 into the macros, whose extracted capacitance is 1.5 to 1.7 times the estimate (runs/macro_slew.rst).
-The copies scale the max_transition of every input pin whose kit limit is under 1 ns by SCALE, so
-that repair aims at the slew that sign-off then reads within the kit's limit. Timing tables are
-unchanged. The inputs that the kit gives 1 ns, A_BIST_EN and A_DLY, keep the kit's limit as their
-flow target: release 2.1's layout was made so, and run P's routing left two BIST enables at 1.033
-and 1.046 ns, which the routed ECO now mends with a buffer (flow/scripts/eco.tcl, runs/run_q.rst).
-Scaling them too changes every stage from placement on, so it waits for the next layout.
+The copies scale the max_transition of every input pin by SCALE, so that repair aims at the slew
+that sign-off then reads within the kit's limit. Timing tables are unchanged. The inputs that the
+kit gives 1 ns (A_BIST_EN, A_DLY, B_BIST_EN, B_DLY) are scaled as well: run P's copies left them at
+the kit's limit, and its routing put two BIST enables at 1.033 and 1.046 ns (runs/run_p.rst).
 
 It also writes sram_input_limits.tsv, the kit's own slow-view limit of each input pin or bus, which
 the routed ECO compares with the extracted slews (flow/scripts/eco.tcl).
@@ -29,13 +27,11 @@ GROUP = re.compile(r'\b(?:pin|bus)\s*\(\s*"?([^)"]*?)"?\s*\)\s*\{')
 CELL = re.compile(r'\bcell\s*\(\s*"?(\w+)"?\s*\)')
 DIRECTION = re.compile(r'\bdirection\s*:\s*(\w+)')
 PATTERN = re.compile(r'(max_transition\s*:\s*")([0-9.]+)(")')
-# Inputs at this limit or over keep the kit's value (see above).
-KEPT_LIMIT = 1.0
 TOKEN = re.compile(f"({GROUP.pattern})|{CELL.pattern}|{DIRECTION.pattern}|{PATTERN.pattern}|(\\{{)|(\\}})")
 
 
 def scaled(text, scale, name):
-    """Scales the quoted max_transition of every input pin or bus under KEPT_LIMIT. A limit takes the direction of
+    """Scales the quoted max_transition of every input pin or bus. A limit takes the direction of
     the nearest enclosing pin or bus group that states one (a bus states it once for its bits); a
     limit with none, or unbalanced braces, stops the script. Returns the copy and the kit's input
     limits as (cell, pin or bus, limit) rows."""
@@ -65,11 +61,10 @@ def scaled(text, scale, name):
             if group["direction"] == "input":
                 value = float(match.group(6))
                 limits.append((cell, group["pin"], match.group(6)))
-                if value < KEPT_LIMIT:
-                    pieces.append(text[last:match.start()])
-                    pieces.append(f"{match.group(5)}{value * scale:.4f}{match.group(7)}")
-                    last = match.end()
-                    count += 1
+                pieces.append(text[last:match.start()])
+                pieces.append(f"{match.group(5)}{value * scale:.4f}{match.group(7)}")
+                last = match.end()
+                count += 1
         elif match.group(8) is not None:
             stack.append({"pin": None, "direction": None})
         else:

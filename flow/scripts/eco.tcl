@@ -203,7 +203,28 @@ if {[catch {repair_timing -setup -repair_tns 100 -skip_buffer_removal -match_cel
   utl::warn FLW 957 "Setup repair stopped ($message); its changes so far are kept."
 }
 repair_timing -hold -hold_margin 0.02 -match_cell_footprint -verbose
-detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# LEGALISATION
+# Cells that the repair left as they were are locked, so only new and resized cells move. In run Q the
+# legaliser moved a neighbour of the slew buffer, and the net of that cell, routed again, broke the
+# antenna ratio (runs/run_q.rst).
+set locked {}
+dict for {name state} [cell_state $block] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} continue
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set placed [catch {detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)} message]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$placed != 0} {
+  utl::warn FLW 984 "Legalisation of the repaired cells failed ($message)."
+  keep_routed $routed "5_route.odb is the routed database before the ECO."
+}
 
 # TOUCHED NETS
 set after [cell_state $block]
