@@ -388,14 +388,19 @@ A branch that is not reading in slots (disabled, out, or waiting at a symbol
 start) fetches one word at a time. The sequencer holds a fetched carrier 0, or a
 lost marker for a carrier 0, only when the next symbol start can take it, that
 is a PRS or the data symbol after the one in progress (only a PRS at
-start-up). Any other word is dropped at once, so the buffer of an out branch
+start-up). The buffer word keeps only the low five bits of l, so the sequencer
+keeps each branch's l in full, moved on from the last word that it read from
+that branch, and holds a data carrier 0 only when that count is the chip's next
+symbol. Any other word is dropped at once, so the buffer of an out branch
 keeps draining. Every held word is released when a symbol starts, and a held
 word is given up when its buffer reaches 248 words (the drop-out level plus
 24), to avoid an overflow while the chip is still in mid-symbol.
 
 At a symbol start the sequencer waits for the core branches, which are the
-active branches and those dropped by skew within the symbol in progress. Only
-their held words vote. The PRS words and the data words are counted, lost
+active branches and those dropped by skew within the symbol in progress. A
+branch dropped by skew that then delivers a lost marker, or a carrier 0 that
+the next start cannot take, is out from that word on, as an active branch is.
+Only the core branches' held words vote. The PRS words and the data words are counted, lost
 markers aside, and the larger group decides whether a PRS starts. A tie keeps
 the data symbol. At start-up and after l = 76 only a PRS can start. When a PRS
 starts, every enabled branch that is out is waited for as well. When a data
@@ -918,7 +923,11 @@ compares every decoder carrier with the model.
        beat 1 of a PRS (the PRS leaves without a wait), a symbol cut to
        three carriers (they leave at once), and ``frame`` from tuner 3 at
        carrier 1,298 of a data symbol with back-to-back bursts, after which
-       the other three branches carry the frame on
+       the other three branches carry the frame on, and last a start-up in
+       which tuner 1's port runs 32 symbols ahead of the others (it must stay
+       out although five bits of l agree) and tuner 2, dropped by skew a few
+       carriers into l = 3, sends ``frame`` late in that burst (l = 4 must
+       start without it and without a wait), then a PRS on which both rejoin
    * - ``+test=covariance``
      - four cases compared with the model: TRACKING written while subbands
        are averaged (each such subband may match the model with either value

@@ -1936,6 +1936,106 @@ module kariba_bf_tb;
     play_stray("stray frames on tuners 0 and 1, tuner 2 lost", 300, 4'b0111, 16'h0730);
   endtask
 
+  // PORT COUNT 32 AHEAD, THEN A SKEW DROP AND A SYNC LOSS
+  // Frames of 32 symbols from a start-up PRS. Bursts 1 to 31 run with every
+  // branch disabled and clk_core slowed, as in the frame of 76 symbols. At burst
+  // 32 tuners 0, 2 and 3 start a frame of four and tuner 1 sends no frame, so
+  // its port runs on at l = 33 and the chip starts up without branch 1. The
+  // buffer word keeps five bits of l, in which tuner 1's l = 34 to 36 read as the
+  // chip's l = 2 to 4, but branch 1 must stay out until the PRS.
+  //
+  // In l = 3 tuner 2 starts 894 cycles late. Its carrier 0 arrives just before
+  // the others hold 224 carriers, and the 224 rule drops it a few carriers into
+  // the symbol. Its port then begins a stray PRS of 235 carriers at carrier
+  // 1,300, which passes 224 carriers in the buffer during a 1,200-cycle gap.
+  // After that sync loss branch 2 is out, so l = 4 must start from branches 0
+  // and 3 at once, and every branch rejoins at the PRS of burst 36.
+  localparam int ALIAS_BURSTS = 38;            // l = 1 to 32, 1 to 4, then 1 and 2
+
+  task automatic run_count_alias();
+    int    segment;
+    string seen;
+    string alias_what;
+    string skew_what;
+    string rejoin_what;
+
+    alias_what = "tuner 1 at l + 32";
+    skew_what = "tuner 2 dropped by skew, then sync loss";
+    rejoin_what = "every branch back at burst 36";
+    reset_chip();
+    segment = u_monitor.count;
+    clear_edits();
+    start_random(32, 0, ALIAS_BURSTS);
+    wait_io(BURST_BEATS / 8);
+    spi_expect(SYMBOL, 16'h1F01, 16'hFFFF, {alias_what, ": SYMBOL in the first start-up PRS"});
+
+    // Bursts 1 to 30 idle
+    spi_write(CONTROL, 16'h0000);
+    random_quiet = 1'b1;
+    core_period_ns = IDLE_CORE_PERIOD_NS;
+    wait_burst(30, BURST_BEATS / 2);
+    core_period_ns = nominal_core_period_ns;
+    random_quiet = 1'b0;
+    wait_burst(31, 16);
+    spi_expect(STATUS, 16'h0000, 16'hFFFF & ~STATUS_OVERFLOW, {alias_what, ": STATUS after the slowed symbols"});
+    clear_status();
+    spi_write(CONTROL, 16'h00F0);
+    add_edit(EDIT_NO_FRAME, 4'b0010, 32, 0);
+    add_edit(EDIT_LAG, 4'b0100, 34, 894);
+    add_edit(EDIT_FRAME, 4'b0100, 34, 4 * 1300 + 1);
+    wait_burst(31, BURST_BEATS / 2);
+    spi_expect(SYMBOL, 16'h0000, 16'hFFFF, {alias_what, ": SYMBOL in l = 32, no PRS since enabling"});
+
+    // Start-up without tuner 1
+    wait_burst(32, 0);
+    random_symbols_per_frame = 4;
+    wait_burst(32, BURST_BEATS / 4);
+    spi_expect(SYMBOL, 16'h1D01, 16'hFFFF, {alias_what, ": SYMBOL in the start-up PRS, tuner 1 at l = 33"});
+    spi_expect(STATUS, 16'h0200, 16'hFFFF, {alias_what, ": STATUS in the start-up PRS"});
+
+    wait_burst(33, BURST_BEATS / 4);
+    spi_expect(SYMBOL, 16'h1D02, 16'hFFFF, {alias_what, ": SYMBOL in l = 2, tuner 1 at l = 34"});
+    spi_expect(STATUS, 16'h0200, 16'hFFFF, {alias_what, ": STATUS in l = 2"});
+    clear_status();
+
+    // Branch 1's bit is judged apart from the others in l = 3 and 4, so that
+    // each rule fails only its own checks.
+    wait_burst(34, 0);
+    random_gap = 1200;
+    wait_burst(34, BURST_BEATS / 4);
+    spi_expect(SYMBOL, 16'h1903, 16'h0200, {alias_what, ": SYMBOL in l = 3, tuner 1 at l = 35"});
+    spi_expect(SYMBOL, 16'h1903, 16'hFDFF, {skew_what, ": SYMBOL in l = 3, tuner 2 894 cycles late"});
+
+    // A read 32 carriers into burst 35 sees l = 4 only if it started without a wait.
+    wait_burst(35, 0);
+    random_gap = 0;
+    wait_burst(35, 4 * 32);
+    spi_expect(SYMBOL, 16'h1904, 16'hFDFF, {skew_what, ": SYMBOL at carrier 32 of l = 4"});
+    spi_expect(SYMBOL, 16'h1904, 16'h0200, {alias_what, ": SYMBOL in l = 4, tuner 1 at l = 36"});
+    spi_expect(STATUS, 16'h0440, 16'hFFFF, {skew_what, ": STATUS in l = 4"});
+    clear_status();
+
+    // Branch 1 is combined on this PRS with an empty covariance row.
+    u_monitor.prs_excused = 1;
+    wait_burst(36, BURST_BEATS / 4);
+    spi_expect(SYMBOL, 16'h1F01, 16'hFFFF, {rejoin_what, ": SYMBOL on the PRS"});
+    wait_burst(37, BURST_BEATS / 4);
+    spi_expect(SYMBOL, 16'h1F02, 16'hFFFF, {rejoin_what, ": SYMBOL in l = 2"});
+    wait_source_idle();
+    wait_carriers(segment, 2 * CARRIERS, BURST_BEATS + 400);
+    wait_io(400);
+
+    seen = decoder_symbols(segment);
+    if (seen != $sformatf("F%0d %0d", CARRIERS, CARRIERS)) begin
+      fail($sformatf("%s: %0d carriers at the decoder, per symbol %s, expected the PRS and l = 2", rejoin_what,
+                     u_monitor.count - segment, seen));
+    end
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, {rejoin_what, ": STATUS after l = 2"});
+    if (u_monitor.prs_excused != 0) fail({rejoin_what, ": no output for the PRS"});
+    u_monitor.prs_excused = 0;
+    clear_edits();
+  endtask
+
   // WATCHDOG AND DISPATCH
   real watchdog_ns;
 
@@ -1993,7 +2093,7 @@ module kariba_bf_tb;
     watchdog_ns = 6.0e6;
     $timeformat(-6, 3, " us", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (test_name == "sync_loss") watchdog_ns = 30.0e6;
+    if (test_name == "sync_loss") watchdog_ns = 45.0e6;
     if (test_name == "skew_overflow") watchdog_ns = 12.0e6;
     if (test_name == "covariance") watchdog_ns = 10.0e6;
     $display("run %s", test_name);
@@ -2025,6 +2125,7 @@ module kariba_bf_tb;
         run_sync_loss();
         run_prs_faults();
         run_stray_frame();
+        run_count_alias();
       end
       "covariance":    run_covariance();
       default:         fail({"unknown test ", test_name});
