@@ -52,8 +52,10 @@ set synchroniser_inputs [get_pins {u_core.*sync*.stage*/D}]
 set_false_path -hold -to $synchroniser_inputs
 set spi_words [get_cells {u_core.u_regs.branch_enable* u_core.u_regs.tracking* u_core.u_regs.loading*
   u_core.u_regs.spi_irq_mask* u_core.u_regs.*clear_mask* u_core.u_spi.header*}]
-# Quasi-static SPI configuration words, copied by the core well after their request toggle.
-set_false_path -hold -from $spi_words -to [get_clocks clk_core]
+# Quasi-static SPI configuration words, copied by the core well after their request toggle. The
+# exception ends at the core's data pins: a chain may end on one of these words, and its scan_out port
+# keeps its hold check.
+set_false_path -hold -from $spi_words -to [all_registers -clock clk_core -data_pins]
 # The read capture is held until the next request, so it has no hold relation to spi_sck.
 set_false_path -hold -from [get_cells u_core.u_regs.capture*] -to [get_clocks spi_sck]
 # Output FIFO entries are stable while the I/O side reads them.
