@@ -154,6 +154,8 @@ export ECO_REPAIR ?= 1
 export SRAM_INPUT_LIMITS = $(FLOW_LIB_DIR)/sram_input_limits.tsv
 export ECO_MACRO_SLEW = 0.9
 export ECO_MACRO_BUFFER = sg13g2_buf_4
+# The diode beside each cell input of a net that the ECO routes again over the antenna ratio.
+export ECO_DIODE = sg13g2_antennanp
 export ECO_MACRO_REACH_UM = 50
 export ECO_ROUTE_END_ITERATION = 10
 export ECO_NEIGHBOUR_UM = 10

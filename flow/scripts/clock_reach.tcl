@@ -6,7 +6,9 @@
 # registers in the west and east edge strips; sign-off read 19 of them over the 150 ps clock slew
 # limit (runs/run_e.rst, runs/clock_reach.rst). Each group of such sinks gets one more buffer of the
 # driver's cell beside it, so that only the driver's wire to that buffer is long and the edge at the
-# registers comes from a buffer a few microns away.
+# registers comes from a buffer a few microns away. A scan lockup latch (GATE_N) counts as a sink too: in
+# run S the tree hung scan_lockup_3_1 on a level-5 clk_io buffer 824 um away, and sign-off read
+# 172 ps at its pin against 150 ps (runs/run_s.rst).
 # CLOCK_SINK_REACH: the distance in um from the driver beyond which a sink is out of reach.
 # A group holds up to eight sinks within CLOCK_SINK_REACH of its first one.
 proc kariba_clock_reach {block reach} {
@@ -33,7 +35,7 @@ proc kariba_clock_reach {block reach} {
     lassign [$driver_inst getLocation] dx dy
     set far {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK GATE_N}} continue
       lassign [[$iterm getInst] getLocation] x y
       set distance [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]
       set band [expr {min(int($distance / 50) * 50, 400)}]
@@ -63,7 +65,7 @@ proc kariba_clock_reach {block reach} {
       set cy 0
       foreach sink $members {
         lassign $sink x y iterm
-        lappend pins [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         incr cx $x
         incr cy $y
       }

@@ -167,7 +167,18 @@ source $::env(KARIBA_FLOW)/eco_parasitics.tcl
 eco_read_parasitics routed
 lassign [slack_summary "routed"] setup hold
 set slew_misses [sram_slew_misses $block "routed"]
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+set routed_antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+        && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set routed_unrouted [unrouted_nets $block]
 if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slew_misses] == 0} {
   keep_routed $routed "No setup, hold or SRAM input slew miss; the routed database is kept."
 }
@@ -177,11 +188,18 @@ if {$::env(ECO_REPAIR) != 1} {
 }
 
 # SNAPSHOT
+# A cell's state holds the net on each of its pins, so that a pin swap or a new load also counts as a
+# change: in run S the setup repair swapped the pins of three cells, whose wires were left on the old pins.
 proc cell_state {block} {
   set state [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isCore]} {
-      dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+      }
+      dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
     }
   }
   return $state
@@ -199,7 +217,10 @@ dict for {name iterms} $slew_misses {
 # in Resizer::stitchTrees under UnbufferMove) after 220 passes (runs/eco.rst).
 # A second trial stopped after 300 passes on RSZ-0074 (no tree from the global routes for a net that
 # the repair had buffered); what the repair had done by then stays, and the stage goes on to hold.
-if {[catch {repair_timing -setup -repair_tns 100 -skip_buffer_removal -match_cell_footprint -verbose} message]} {
+# Cells may grow: the legalisation below moves only them. New nets have no extracted parasitics during the
+# repair, so it aims 0.05 ns above zero. In run S the repair held to the cells' footprints found only pin
+# swaps, and the setup miss of -0.060 ns stayed.
+if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose} message]} {
   utl::warn FLW 957 "Setup repair stopped ($message); its changes so far are kept."
 }
 repair_timing -hold -hold_margin 0.02 -match_cell_footprint -verbose
@@ -360,28 +381,32 @@ if {[catch {detailed_route {*}$route_args} message]} {
 # ECO trials stayed at 98 to 100 of the same kinds (runs/eco.rst). The markers are therefore sorted:
 # one that names a net the stage routed keeps the routed database; the others are counted, listed in
 # the report, and left to sign-off's DRC on the GDS.
-set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt r]
-set text [read $report]
-close $report
-set own 0
-set fixed 0
-set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
-if {[llength $markers] != [llength [regexp -all -inline -line {^\s*violation type:} $text]]} {
-  utl::error FLW 949 "Unread lines in $::env(REPORTS_DIR)/5_eco_drc.rpt: the markers and their sources differ in number."
-}
-foreach marker $markers {
-  set mine 0
-  foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
-    if {[dict exists $touched $name] || [dict exists $touched [string map {\\ {}} $name]]} {
-      set mine 1
+proc sort_markers {touched} {
+  set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt r]
+  set text [read $report]
+  close $report
+  set own 0
+  set fixed 0
+  set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
+  if {[llength $markers] != [llength [regexp -all -inline -line {^\s*violation type:} $text]]} {
+    utl::error FLW 949 "Unread lines in $::env(REPORTS_DIR)/5_eco_drc.rpt: the markers and their sources differ in number."
+  }
+  foreach marker $markers {
+    set mine 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+      if {[dict exists $touched $name] || [dict exists $touched [string map {\\ {}} $name]]} {
+        set mine 1
+      }
+    }
+    if {$mine} {
+      incr own
+    } else {
+      incr fixed
     }
   }
-  if {$mine} {
-    incr own
-  } else {
-    incr fixed
-  }
+  return [list $own $fixed]
 }
+lassign [sort_markers $touched] own fixed
 if {$own > 0} {
   utl::warn FLW 958 "ECO routing left $own markers on the nets it routed ($fixed more among fixed wires)."
   keep_routed $routed "5_route.odb is the routed database before the ECO."
@@ -389,10 +414,96 @@ if {$own > 0} {
 utl::info FLW 948 "ECO routing: no marker on the [dict size $touched] nets it routed; $fixed markers among wires it did not route."
 
 # ANTENNAS
-# Not repaired here. repair_antennas with diodes stopped the stage on the fourth placement (DPL-0036,
-# no site for ANTENNA_302), and with jumpers its detailed route pass stopped on DRT-1010 as above.
-# What the route stage left is reported and listed as open.
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+# A net that the stage routed again can break the antenna ratio: in run S a neighbour net, u_cov's
+# read_data[19], came out at 595 against 200 on Metal3 (runs/run_s.rst). Each such net gets a diode beside
+# every cell input on it, placed with every other cell locked, and only those nets are routed again, in
+# up to three rounds. repair_antennas is not used here: it moves other cells, and in run R its rounds
+# left 22 nets open (runs/run_r.rst).
+set diode_master [[ord::get_db] findMaster $::env(ECO_DIODE)]
+if {$diode_master eq "NULL"} {
+  utl::error FLW 985 "No master $::env(ECO_DIODE)."
+}
+set diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+  set report $::env(REPORTS_DIR)/5_eco_antennas_$round.log
+  set count [check_antennas -report_file $report]
+  utl::info FLW 986 "ECO antenna round $round: $count nets over the ratio."
+  if {$count == 0} break
+  set file [open $report r]
+  set text [read $file]
+  close $file
+  set broken {}
+  foreach {match name} [regexp -all -inline -line {^Net: (\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::warn FLW 991 "ECO antenna round $round: no net $name of $report in the database."
+      keep_routed $routed "5_route.odb is the routed database before the ECO."
+    }
+    lappend broken $net
+    dict set touched [$net getName] $net
+  }
+  if {[llength $broken] != $count} {
+    utl::warn FLW 992 "ECO antenna round $round: $report names [llength $broken] nets, check_antennas counted $count."
+    keep_routed $routed "5_route.odb is the routed database before the ECO."
+  }
+
+  global_route -start_incremental
+  set new_diodes {}
+  foreach net $broken {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isCore]} continue
+      lassign [$iterm getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      lappend new_diodes $diode
+      incr diodes
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set placed [catch {detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$placed != 0} {
+    utl::warn FLW 987 "ECO antenna round $round: the diodes could not be placed ($message)."
+    keep_routed $routed "5_route.odb is the routed database before the ECO."
+  }
+  global_route -end_incremental
+
+  # Only the nets that lost their wires keep guides, as above.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+      $net clearGuides
+    }
+  }
+  if {[catch {detailed_route {*}$route_args} message]} {
+    utl::warn FLW 988 "ECO antenna routing failed ($message)."
+    keep_routed $routed "5_route.odb is the routed database before the ECO."
+  }
+  lassign [sort_markers $touched] own fixed
+  if {$own > 0} {
+    utl::warn FLW 989 "ECO antenna round $round left $own markers on the nets it routed ($fixed more among fixed wires)."
+    keep_routed $routed "5_route.odb is the routed database before the ECO."
+  }
+}
+set unrouted [unrouted_nets $block]
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
+utl::info FLW 990 "$diodes ECO diodes; after the ECO $violations nets over the antenna ratio and $unrouted signal nets without wires, against $routed_antennas and $routed_unrouted on the routed database."
+if {$violations > $routed_antennas || $unrouted > $routed_unrouted} {
+  keep_routed $routed "The ECO leaves nets over the antenna ratio or without wires; 5_route.odb is the routed database before the ECO."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
