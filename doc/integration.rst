@@ -391,8 +391,12 @@ Releases
 --------
 
 Release 2.1 is a new layout of release 2.0's RTL with the sequencer's carrier
-0 decision corrected (an out branch's held carrier 0 no longer decides a data
-symbol start), so every mask differs from release 2.0. Release 2.0 was also a
+0 decision corrected, so every mask differs from release 2.0. An out branch's
+held carrier 0 no longer decides a data symbol start, a carrier 0 joins a data
+symbol only when its branch's count agrees with the chip's in full (not only in
+the five bits of l that the receive buffer keeps), and a branch dropped by skew
+that then loses sync or its signal is out at once, so the next data symbol
+does not wait for it. Release 2.0 was also a
 new layout. Its RTL corrects the receive and combining control (the interface note's
 sections Tuner ports, Combining and branches, Decoder port and Resets give
 the rules it keeps) and holds the REVISION register of releases 1.1 and 1.2
@@ -419,7 +423,7 @@ release 1.2.
      - corrected receive and combining control, new layout
    * - 2.1
      - 0x0201
-     - an out branch's held carrier 0 no longer decides a data symbol start, new layout
+     - corrected carrier 0 decision at data symbol starts, new layout
 
 Software tells the releases apart by one read of address 0x08 after reset.
 The high byte is the major number and the low byte the minor number. No
@@ -642,20 +646,19 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-Release 2.1 is not signed off. Three runs of ``make signoff`` from a clean
-checkout ended with ``SIGNOFF FAIL kariba_bf``. In run P, two BIST enable
-inputs of the macros (``A_BIST_EN`` of ``u_inv`` and ``u_est5``, one net)
-read 1.046 and 1.033 ns at the slow corner against the kit's 1 ns, and a count
-in the record moved with the RTL change. In run Q the routed ECO put a buffer
-on that net and every slew passed, but one net that the ECO routed again
-broke the antenna ratio (739 against 200 on Metal3). In run R antenna rounds
-in the ECO mended it, but left 22 nets open (``runs/run_p.rst``,
-``runs/run_q.rst``, ``runs/run_r.rst``). The flow at the last commit gives run
-Q's layout. Every other check, the project's checks on the final netlist and
-the BIST window passed in each run. The BIST enable is held low in the
-function mode and changes only at the start and end of a BIST run. We expect
-no effect on the function from run P's slow edge, but this is reasoned from
-the design and was not simulated with the edge.
+Release 2.1 is not signed off. Run T, ``make signoff`` from a clean checkout
+of the flow that this commit holds, ended with ``SIGNOFF FAIL kariba_bf`` on
+setup alone: -0.019 ns at the slow corner in the ``func`` and ``bist`` modes,
+on 3 of 20,453 endpoints, from the inverse unit's working register through
+the lanes' operand selection to a product row register (``runs/run_t.rst``).
+A count in the record moved with this release's change of the shift
+constraints (1,684 excepted endpoints against 1,692). Both misses stand in
+``signoff/pending``. Every other check passed: DRC on the main decks, LVS,
+routing, antennas, slew, capacitance and clock slew, the grid and the static
+drop over the power-virus window (8.18 mV), equivalence, the gate-level bench,
+crossings, structure, coverage and mutants, and beside them the scan flush,
+the four-state reset checks, BIST on the final netlist and the static drop
+over the BIST window (9.49 mV).
 
 Release 2.0's sign-off is as follows. Run O built it from a clean clone, and its routed
 database, repaired by the routed ECO of commit 4c117ff, ended with ``SIGNOFF
@@ -676,10 +679,9 @@ given:
 * The kit's antenna deck with diodes counted only where they protect
   (``scripts/antenna_strict.sh``) was not run on release 2.1's GDS. Sign-off's
   antenna check passes.
-* ``make views`` ran on run P's layout of release 2.1 and read every view
-  back (22 files); it was not run on runs Q and R. No layout of release 2.1
-  has passed sign-off, so these views stand only until a signed-off layout
-  replaces them.
+* ``make views`` ran on run T's layout of release 2.1 and read every view
+  back (22 files, 457 s). That layout misses setup by 0.019 ns, so these
+  views stand only until a signed-off layout replaces them.
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.

@@ -4,16 +4,24 @@ Mutation check
 Current draw
 ------------
 
-`signoff run signoff/kariba_bf.toml --only mutants -j 4 --out build/mut_fix`
-on the RTL of release 2.1 (commit f466792, with release 2.0's bench) gave the
-same draw and the same five survivors in 833 s:
+The CI rehearsal of commit 13d0e98 (`.ci/run` on a clean clone with an empty
+home, `signoff run signoff/kariba_bf.toml --only
+lock,design,bench,mutants,coverage`), on the RTL and bench of release 2.1 with
+the sequencer's full-count and skew-drop corrections, gave:
 
 .. code-block:: none
 
-   PASS  mutants      2 of 2 items passed, 833 s
+   PASS  mutants      2 of 2 items passed, 698 s
 
-The sequencer change of release 2.1 adds no survivor. The stray-frame segments
-of ``sync_loss`` and ``skew_overflow`` came after this run.
+The draw is 26 of 30 over all modules (86.7%) and 19 of 20 in control logic
+(95%), with two of each proved equivalent. The new `word_full` subtraction of
+the sequencer drew mutant 2 (bit 0 stuck at 0), which `reset_chip` catches, so
+the numbers after it moved up by one. The survivors are those of release
+2.0's draw below: 6 (the port's pending lost marker ahead of a carrier word,
+release 2.0's mutant 5), 11, 19, 25 and control mutant 105. Run T's sign-off
+(``runs/run_t.rst``) drew the same mutants with the same survivors. Coverage
+in both runs was 99.53% of lines and 99.06% of branches. The sequencer's branch
+that puts out a branch on a fetched word, uncovered in run Q, is now covered.
 
 Release 2.0's draw
 ------------------

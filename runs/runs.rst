@@ -92,6 +92,16 @@ run Q (release 2.1)    routed ECO  +0.128        0.000            +0.088    0   
 run Q (release 2.1)    sign-off    +0.128        0.00             +0.088    0         0      1,691,975       run_q.rst
 run R (release 2.1)    routed ECO  +0.128        0.000            +0.088    0         0      not recorded    run_r.rst
 run R (release 2.1)    sign-off    +0.128        0.00             +0.088    0         0      1,691,997       run_r.rst
+run S (release 2.1)    placement   +0.18         0.00             -0.61     not run   n/a    1,494,761       run_s.rst
+run S (release 2.1)    clock tree  +0.00         0.00             +0.09     not run   n/a    not recorded    run_s.rst
+run S (release 2.1)    global rt   +0.09         0.00             +0.10     0         n/a    not recorded    run_s.rst
+run S (release 2.1)    routed ECO  -0.098        -0.119           +0.057    0         0      not recorded    run_s.rst
+run S (release 2.1)    sign-off    -0.060        -0.06            +0.057    0         stopped not recorded   run_s.rst
+run T (release 2.1)    placement   +0.18         0.00             -0.61     not run   n/a    1,494,761       run_t.rst
+run T (release 2.1)    clock tree  +0.00         0.00             +0.09     not run   n/a    not recorded    run_t.rst
+run T (release 2.1)    global rt   +0.06         0.00             +0.10     0         n/a    not recorded    run_t.rst
+run T (release 2.1)    routed ECO  -0.019        -0.023           +0.041    0         0      not recorded    run_t.rst
+run T (release 2.1)    sign-off    -0.019        -0.02            +0.041    0         0      1,710,645       run_t.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -157,3 +167,10 @@ unchanged, and its sign-off failed ``antenna`` on one net that the ECO routed
 and ``electrical`` on its stale pending row (``run_q.rst``). Run R repeated run Q
 and added two antenna rounds to the routed ECO; its sign-off failed
 ``routing``, ``lvs`` and ``parasitics`` on 22 open nets (``run_r.rst``).
+Run S is the first layout of the corrected sequencer. Its routed ECO row is
+the stage's figure before its repair; its sign-off row is the ECO's figure
+after it, which sign-off's ``slack`` check read too (-0.0599 ns). Its sign-off
+was stopped after ``antenna``, ``slack`` and ``clocks`` had failed, before
+the DRC decks ran (``run_s.rst``).
+Run T's routed ECO row is the routed database, which the stage kept; its
+sign-off failed ``slack`` and ``record`` (``run_t.rst``).

@@ -9,35 +9,31 @@ combined carrier with a 4-bit reliability. The chip is one flat level,
 117.5 MHz core clock, a 24.576 MHz I/O clock and SPI.
 
 **Release 2.1** (REVISION 0x0201) is a new layout of release 2.0's RTL with
-one more correction of the receive and combining control. At a data symbol
-start only the branches that the chip waits for vote and reach the 224 rule,
-and an out branch joins only with that symbol's carrier 0, so the PRS carrier
-0 of a stray frame on an out branch no longer decides the symbol or drops the
-active branches (interface note, section Combining and branches). The bench
-runs `sync_loss` and `skew_overflow` test it with a stray frame on one tuner
-and with stray frames on two tuners beside a branch loss, and both fail on
-release 2.0's RTL. `make signoff` builds this one layout from a clean
-checkout and runs its sign-off.
+the sequencer's carrier 0 decision corrected for data symbol starts (interface
+note, section Combining and branches). An out branch's held carrier 0 no
+longer decides the symbol or drops the active branches, a carrier 0 joins a
+data symbol only when its branch's count of l agrees with the chip's in full
+(not only in the five bits that the receive buffer keeps), and a branch
+dropped by skew that then loses sync or its signal is out at once, so the next
+data symbol does not wait for it. The bench runs `sync_loss` and
+`skew_overflow` test these cases: the stray-frame segments fail on release
+2.0's RTL, and the last segment of `sync_loss` (a port 32 symbols ahead, and a
+skew drop followed by a late `frame`) fails on the RTL of runs P to R. `make
+signoff` builds this one layout from a clean checkout and runs its sign-off.
 
-Release 2.1 is not signed off. Three runs of `make signoff`, each on a clean
-clone with an empty build folder, laid out the same database up to routing
-and failed sign-off after it:
-- run P (commit 10908d0): `electrical`, two BIST enable inputs of the macros
-  on one net at 1.046 and 1.033 ns against the kit's 1 ns, and `record`, a
-  count moved by the RTL change (the record now holds it);
-- run Q (commit 1e76b13), whose routed ECO puts a buffer on that net: every
-  slew item passed; `antenna` failed on one net that the ECO routed again
-  (739 against 200 on Metal3), and `electrical` on its stale pending row;
-- run R (commit 50d4e49), which added antenna rounds to the routed ECO:
-  `antenna` and `electrical` passed; `routing`, `lvs` and `parasitics` failed
-  on 22 open nets after the antenna rounds.
+Release 2.1 is not signed off. Run T, one `make signoff` on a clean clone of
+commit 7ca9395 (later commits add only the pending rows, run records and
+documents), gave `SIGNOFF FAIL kariba_bf` on two checks. `slack`:
+setup at the slow corner in
+the `func` and `bist` modes at -0.019 ns on 3 of 20,453 endpoints (TNS
+-0.023 ns), from `u_inverse_unit.working[187]` to a product row register of
+lane 0. `record`: one count, 1,684 excepted endpoints against the recorded
+1,692, which this release's change of the shift
+constraints moved. Both misses stand in `signoff/pending` with their causes.
+Every other check of the sign-off, the project's checks on the final netlist
+and the BIST window passed (Status).
 
-Commit 9fc8104 takes the antenna rounds out again, so `make signoff` at this
-commit builds run Q's layout, which fails `antenna` on that one net; it was
-not run as a whole at this commit. Every project check and the BIST window
-passed in each run (Status).
-
-![Routed layout of release 2.1, run Q](runs/run_q_routed.png)
+![Routed layout of release 2.1, run T](runs/run_t_routed.png)
 
 Earlier releases, named by commit since the repository keeps no tags:
 
@@ -53,7 +49,7 @@ Building and testing).
 
 ## Targets and results
 
-Run P: one `make signoff` on a clean clone of commit 10908d0, synthesis to GDS
+Run T: one `make signoff` on a clean clone of commit 7ca9395, synthesis to GDS
 with the flow's 8 threads (14 in detailed routing), then `signoff run` in the
 `func`, `bist` and `shift` modes at three corners with the project's checks
 beside it, and the BIST window's power run. Slow corner is 1.08 V, 125 C with
@@ -61,109 +57,124 @@ beside it, and the BIST window's power run. Slow corner is 1.08 V, 125 C with
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | func and bist setup +0.128 ns (slow), hold +0.088 ns (fast); shift setup +13.39 ns, hold +0.088 ns; 79,960 endpoints timed | run P sign-off | met |
-| placed slack | within about 5% of the period (-0.43 ns), with the fitted wire estimate | +0.15 ns after placement repair | run P | met |
-| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run P sign-off | met |
-| outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die; utilisation 59.98% of the core with macros | run P sign-off | met |
-| global route | no overflow | 0 | run P | met |
-| detailed route | no router violation | 0 after three antenna rounds (64, 2, 0 nets); 8.50 m of wire, 815,495 vias; the routed ECO found no setup or hold miss and kept the routed database | run P | met |
-| sign-off routing check | rules, opens, shorts, top layer | runs P and Q: passes; run R: 22 open nets after the ECO's antenna rounds, which the flow no longer has | runs P, Q, R sign-off | met in runs P and Q; **missed** in run R |
-| antennas | none | runs P and R: none; run Q: one net that the routed ECO routed again, 739 against 200 on Metal3 (the flow at this commit); the strict deck (diodes counted only where they protect) was not run | runs P, Q, R sign-off | **missed** in run Q |
-| slew, capacitance | Liberty's and the SDC's limits | run P: 2 pins over at the slow corner in every mode, `A_BIST_EN` of `u_inv` 1.046 ns and of `u_est5` 1.033 ns against 1 ns, one net; runs Q and R, after the routed ECO's buffer on that net: none, worst SRAM input at 0.780 of its limit on the ECO's extraction; no capacitance or fanout miss | runs P, Q, R sign-off | **missed** in run P; met in runs Q and R, whose sign-off failed on other checks |
-| clock slew | 150 ps at the typical corner | worst 100.7 ps | run P sign-off | met |
-| static IR drop | 24 mV (2%) at 1.25 times power-virus power, 19.2 mV (1.6%) at that power | virus window (251.6 to 751.6 us of the workload run): 151.1 mW, 8.31 mV on VDD, 6.77 mV on VSS (10.39 mV at 1.25 times, scaled); BIST window 189.2 mW, 9.18 mV on VDD, 7.31 mV on VSS (11.5 mV at 1.25 times) | run P sign-off | met |
+| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | func and bist setup -0.019 ns on 3 of 20,453 endpoints (TNS -0.023 ns), hold +0.041 ns (fast); 80,180 endpoints timed | run T sign-off | **missed** (pending) |
+| placed slack | within about 5% of the period (-0.43 ns), with the fitted wire estimate | +0.18 ns after placement repair | run T | met |
+| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run T sign-off | met |
+| outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die; utilisation 60.32% of the core with macros | run T sign-off | met |
+| global route | no overflow | 0 | run T | met |
+| detailed route | no router violation | 0 after three antenna rounds (74, 2, 0 nets); 8.53 m of wire, 814,849 vias; the routed ECO's repair was not kept | run T | met |
+| sign-off routing check | rules, opens, shorts, top layer | 0 opens, shorts and rule violations | run T sign-off | met |
+| antennas | none | none; the strict deck (diodes counted only where they protect) was not run | run T sign-off | met |
+| slew, capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; SRAM inputs at most 0.646 of the kit's limits on the routed database | run T sign-off | met |
+| clock slew | 150 ps at the typical corner | worst 77.5 ps | run T sign-off | met |
+| static IR drop | 24 mV (2%) at 1.25 times power-virus power, 19.2 mV (1.6%) at that power | virus window (251.6 to 751.6 us of the workload run): 151.7 mW, 8.18 mV on VDD, 6.85 mV on VSS; BIST window (271.1 to 315.9 us of the `bist_pad` run) 189.4 mW, 9.49 mV on VDD, 7.53 mV on VSS | run T sign-off | met |
 | carrier latency | at most 32 core cycles | 29 cycles | `tests/unit` | met |
-| throughput | 6,144 I/O cycles per symbol | 6,144 | run P sign-off | met |
-| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 86,237 logic cells, 115,599 placed instances | run P sign-off | estimate missed; size check met |
-| spine cells | at most 76% of the spine (plan 60%, corrected in the specification) | 74.5% at the floorplan (1,134,296 um2) | run P | met |
+| throughput | 6,144 I/O cycles per symbol | 6,144 | run T sign-off | met |
+| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 87,254 logic cells, 116,432 placed instances | run T sign-off | estimate missed; size check met |
+| spine cells | at most 76% of the spine (plan 60%, corrected in the specification) | 75.8% at placement (1,153,967 um2) | run T | met |
 | lanes | 3 or 4 from the first synthesis | 3 | first synthesis | set |
-| bench | at most 12 runs, under 40 s | 12 runs; their simulation took 40.0 s in run P's sign-off, beside the project's checks | run P sign-off | at the limit |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | run P sign-off | met |
-| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 5, 11, 19, 25 and 105 (`runs/mutants.rst`) | run P sign-off | met |
-| record | main figures within 2% of `runs/signoff.csv` | run P: 19 of 20, `excepted_endpoints` 1,692 against the recorded 1,684 (counts must match), moved by the RTL change; the record now holds 1,692; runs Q and R: 20 of 20 | runs P, Q, R sign-off | met in runs Q and R |
-| gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 338 s | run P | met |
-| equivalence, structure, crossings | | pass on the final netlist; crossings hold `bist_mode` to its synchroniser | run P sign-off | met |
-| LVS | layout against the final netlist | passes | run P sign-off | met |
-| scan | four chains within 5%, flushed at 25 MHz | 2,342, 2,342, 2,342, 2,341 flops; flush passes on the final netlist | run P | met |
-| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; extra rules not run | run P sign-off | met, extra rules not run |
+| bench | at most 12 runs, under 40 s | 12 runs; their simulation took 45 s in run T's sign-off, beside the project's checks | run T sign-off | **missed** |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | run T sign-off | met |
+| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 11, 19, 25 and 105 (`runs/mutants.rst`) | run T sign-off | met |
+| record | main figures within 2% of `runs/signoff.csv` | 19 of 20; `excepted_endpoints` 1,684 against the recorded 1,692 | run T sign-off | **missed** (pending) |
+| gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 371 s | run T | met |
+| equivalence, structure, crossings | | pass on the final netlist | run T sign-off | met |
+| LVS | layout against the final netlist | passes | run T sign-off | met |
+| scan | four chains within 5%, flushed at 25 MHz | 2,349, 2,349, 2,349, 2,348 flops; flush passes on the final netlist | run T | met |
+| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; extra rules not run | run T sign-off | met, extra rules not run |
 
 ## Status
 
 Release 2.1 changes, against release 2.0, the sequencer's carrier 0
 decision (`rtl/carrier_sequencer.sv`), the REVISION value, the bench, the
-documents and three steps of the flow: placement moves cells that are neither
-repeaters nor macro logic out of the macro channels; global routing clears the
-parasitic marks that an unfinished margin antenna repair leaves; and the
-routed ECO puts a buffer beside each SRAM input over 0.9 of the kit's slew
-limit on the extracted routes, with the loads beyond it, and does not keep a
-result worse than the routed database. `scripts/flow_sram_lib.py` also lists
-the kit's limit of each SRAM input pin for the ECO; the flow's Liberty copies
-are unchanged.
+documents and these steps of the flow:
+- placement moves cells that are neither repeaters nor macro logic out of the
+  macro channels;
+- global routing clears the parasitic marks that an unfinished margin antenna
+  repair leaves;
+- the flow's Liberty copies of the SRAM views scale every input limit by 0.6,
+  the 1 ns BIST enable and delay inputs too (`scripts/flow_sram_lib.py`);
+- the clock reach step after the tree also buffers a scan lockup latch that
+  the tree hangs far from its driver;
+- the shift constraints' hold exception from the SPI configuration words ends
+  at the core's register data pins, so a chain that ends on one of them keeps
+  its `scan_out` hold check;
+- the routed ECO puts a buffer beside each SRAM input over 0.9 of the kit's
+  slew limit, repairs setup and hold, legalises with every unchanged cell
+  locked, counts a pin swap as a change, gives diodes to the nets that it
+  routes over the antenna ratio, and keeps the routed database when its
+  result has a marker on its own nets or is worse than the routed database.
 
-Runs P, Q and R (`runs/run_p.rst`, `runs/run_q.rst`, `runs/run_r.rst`) are
-each `make signoff` on a clean clone, with an empty build folder, on a machine
-of 15 cores and 47 GiB with no swap. They gave the same figures up to the
-routed database: placed slack +0.15 ns, no global-route overflow, three
-antenna rounds after detailed routing (64, 2, 0 nets), routed setup +0.128 ns
-and hold +0.088 ns. The figures in the table above are run P's unless a row
-names runs Q or R.
-- Run P (commit 10908d0, 160 min): `SIGNOFF FAIL kariba_bf: 28 passed;
-  failed: electrical, record`. One `sg13g2_buf_8` drives `A_BIST_EN` of
-  `u_est4`, `u_est5` and `u_inv`, up to 550 um along the east column, with
-  0.41 pF of wire. The flow aims SRAM inputs at 0.6 of the kit's limit, but
-  its Liberty copies left every 1 ns limit as it was, and the kit gives the
-  BIST enables 1 ns, so the flow's target for them was the kit's own limit (on
-  run P's global routes the two far pins read 0.83 and 0.90 ns).
-- Run Q (commit 1e76b13, 141 min): the routed ECO put a `sg13g2_buf_4` beside
-  `u_est5`'s pin for the two far macros, setup and hold unchanged. `SIGNOFF
-  FAIL kariba_bf: 28 passed; failed: antenna, electrical`: every slew item
-  passed; `antenna` failed on `u_est4`'s BIST clock gate input (739 on Metal3
-  against 200), a net of a cell that the legaliser moved to make room for the
-  buffer, which the ECO routed again; `electrical` failed only on its pending
-  row, which the mend made stale. The pending list is now empty.
-- Run R (commit 50d4e49, about 170 min beside a CI rehearsal at the lowest
-  priority): the routed ECO also repaired antennas on its nets in rounds (3
-  and 1 diodes, then 0 nets over the ratio). `SIGNOFF FAIL kariba_bf: 27
-  passed; failed: routing, lvs, parasitics`: 22 signal nets open, several near
-  `u_est4`'s pins where the diodes went and others hundreds of um away; the
-  stage's marker check reads only the router's DRC report, which lists no
-  opens. The cause is not found. Commit 9fc8104 takes the rounds out again.
-- In every run the project's checks on the final netlist (unit bench,
-  four-state checks, floorplan check, scan flush, BIST on the final netlist)
-  and the BIST window (189 mW, power and drop pass) passed.
+Run T (`runs/run_t.rst`) is `make signoff` on a clean clone of commit 7ca9395,
+with an empty build folder, on a machine of 15 cores and 47 GiB with no swap,
+from 03:35, 160 minutes with a CI rehearsal beside its first 23 (peak
+34.1 GiB). `SIGNOFF
+FAIL kariba_bf: 28 passed; failed: slack, record`.
+- `slack`: setup -0.019 ns in `func` and `bist` at the slow corner on 3 of
+  20,453 endpoints, hold +0.041 ns at the fast corner. The path runs from
+  `u_inverse_unit.working[187]` through an `a221oi_1`, a `nor4_2` and a
+  `nand3_1` that each take about 1 ns on long wires. Detailed routing ended
+  at -0.019 ns where global routing had estimated +0.06 ns, and the routed
+  ECO's repair was not kept (Open).
+- `record`: 19 of 20 figures, `excepted_endpoints` 1,684 against 1,692.
+- Passed: DRC (main, density, front, back and wells decks), LVS, routing (0
+  opens, shorts and rule violations), antennas, every slew, capacitance and
+  fanout item (SRAM inputs at most 0.646 of the kit's limits on the routed
+  database), clocks (worst clock slew 77.5 ps; the lockup latch now has its
+  own buffer), power 151.7 mW, static drop 8.18 mV on VDD and 6.85 mV on VSS,
+  coverage 99.5% of lines and 99.1% of branches, mutants 26 of 30 and 19 of
+  20, gate-level bench, equivalence, crossings, structure.
+- Project checks on the final netlist: unit bench 17 s, four-state checks
+  35 s and 41 s, floorplan check 35 s, scan flush 116 s, BIST on the final
+  netlist 371 s, all passed. The BIST window's power and drop passed
+  (189.4 mW, 9.49 mV on VDD).
+
+Runs P to S built earlier states of release 2.1 and failed sign-off
+(`runs/run_p.rst` to `runs/run_s.rst`):
+- runs P, Q and R (commits 10908d0, 1e76b13, 50d4e49) laid out the sequencer
+  of commit f466792. They failed on the BIST enable slew (`electrical`), on
+  one antenna net that the routed ECO routed again, and on 22 nets that the
+  ECO's antenna rounds left open;
+- run S (commit 13d0e98) was the first layout of the corrected sequencer. It
+  failed `slack` (-0.060 ns), `antenna` on a net that the ECO routed again
+  and `clocks` on a lockup latch (172 ps), which commit 7ca9395 addresses, and
+  was stopped before its DRC decks.
 
 Release 2.0 is not repeated here. Its figures and its sign-off, on run O's
 routed database after the routed ECO in a copy rather than in one clean
 `make signoff`, are in `runs/run_o.rst`.
 
 Open:
-- release 2.1 is not signed off: at this commit the flow gives run Q's
-  layout, which fails `antenna` on one net that the routed ECO routes again.
-  Next step: an antenna repair in the routed ECO that leaves no net open
-  (run R's rounds opened 22), or a buffer placed where the legaliser moves no
-  other cell, checked for opens before one more clean `make signoff`
-- the flow's Liberty copies leave the SRAM inputs that the kit gives 1 ns
-  (`A_BIST_EN`, `A_DLY`, and the `B_` pins of the two-port macro) at the kit's
-  limit as the flow's target; the routed ECO mends what routing leaves over
-  0.9 of it. Scaling them changes every stage from placement on and waits for
-  the next layout
-- the routed ECO's router lists the same 109 spacing markers among wires that
-  it did not route (sign-off's DRC on the GDS passes)
-- the bench's twelve runs took 40.0 s together in run P's sign-off, beside
-  the project's checks and an ECO trial, against the 40 s target; 31.0 s in
-  run Q's and 26.7 s in run R's
+- release 2.1 is not signed off: run T fails `slack` by 0.019 ns (pending
+  list). On run T's routed database the ECO's pin swaps reach +0.050 ns in its
+  estimate and route clean, but its antenna round on four of those nets left
+  two markers, and the stage kept the routed database. On a copy of run S's
+  routed database, with resizing allowed, the ECO router left one short on its
+  own nets after ten passes. Next step: an ECO routing pass that also frees
+  the fixed wires in its markers, or more setup margin before detailed
+  routing, then one more clean `make signoff`
+- the routed ECO's router lists about a hundred spacing markers among wires
+  that it did not route (sign-off's DRC on the GDS passes)
+- the bench's twelve runs took 45 s together in run T's sign-off, beside
+  the project's checks, against the 40 s target; on the machine with a
+  routing job beside it they took 44.1 s
 - the PRS that follows the stray frames on tuners 0 and 1 in
   `skew_overflow` is combined from tuner 3 alone, and two of its carriers came
   out 9 and 10 LSB from p, so that PRS is held to the cases' 64 LSB instead of
-  the random segments' 8 LSB; the data symbols of the two stray-frame segments
-  are counted and their branches read from SYMBOL, not compared with values;
-  one variant each (tuner 3 with back-to-back bursts, tuners 0 and 1 with
-  300-cycle gaps) and LANES = 3 only
-- the setup margin is +0.128 ns at the slow corner, against +0.34 ns in
-  release 1.0's runs
+  the random segments' 8 LSB; the data symbols of the stray-frame segments are
+  counted and their branches read from SYMBOL, not compared with values; one
+  variant each (tuner 3 with back-to-back bursts, tuners 0 and 1 with
+  300-cycle gaps, tuner 1 32 symbols ahead, tuner 2 dropped by skew then a
+  late `frame`) and LANES = 3 only. A branch loss after a skew drop (in place
+  of the late `frame`) has no test of its own. The rejoin PRS of the last
+  `sync_loss` segment is not compared with values, and the start of l = 4
+  without a wait is judged only from SYMBOL, since the start-up frame sends
+  nothing to the decoder. With `SEED=7` the `sync_loss` run fails on one PRS
+  carrier 9 LSB from p in the stray-frame segment, on this RTL with or
+  without the last segment
 - the spine limit of 76% is a change of the plan that has not had the plan's
-  review
-- mutant 5 (the port's pending lost marker ahead of a carrier word) survives
+  review; run T's spine cells fill 75.8% of it
+- mutant 6 (the port's pending lost marker ahead of a carrier word) survives
   with no better test, besides the earlier survivors 11, 19, 25 and control
   105 (`runs/mutants.rst`)
 - weaknesses of release 2.0's tests: one variant each for a PRS without frame
@@ -178,9 +189,8 @@ Open:
   slot, with a lost marker pending, is counted as lost (an overflow) although
   a slot is free; this needs a core clock below its specified rate
 - the kit's extra DRC rules and the strict antenna deck were not run on
-  release 2.1; `make views` ran on run P's layout (`VIEWS PASSED: 22 files`,
-  489 s) and not on runs Q or R, so the hand-off views are those of a layout
-  that is not signed off
+  release 2.1; `make views` ran on run T's layout (`VIEWS PASSED: 22 files`,
+  457 s), so the hand-off views are those of a layout that is not signed off
 - the instance count is 2.8 times the requirement's estimate
 
 ## Building and testing
@@ -195,10 +205,10 @@ synchroniser proof (`make formal`), the flow through
 global placement with its own checks (`make ci-flow`), and `signoff run
 --early` on the placed database (`make early`). It ends with a line `N
 passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 50d4e49, with an empty
-home, passed (5 passed, 0 failed) in 19 min 42 s, at the lowest priority
-beside run R's flow. Later commits change the routed ECO script, which CI does
-not run, and documents and run records.
+A rehearsal of `.ci/run` on a clean clone of commit 7ca9395, with an empty
+home, passed (5 passed, 0 failed) in 23 min 3 s, at the lowest priority beside
+run T's flow. Later commits change documents, run records and the pending
+list.
 
 Other targets:
 
