@@ -159,6 +159,8 @@ export ECO_DIODE = sg13g2_antennanp
 export ECO_MACRO_REACH_UM = 50
 export ECO_ROUTE_END_ITERATION = 10
 export ECO_NEIGHBOUR_UM = 10
+# Rounds in which the nets named by markers on the ECO's own nets are freed and routed again.
+export ECO_CLEAN_ROUNDS = 3
 
 # FILL
 # Decap goes in from the IR map before detailed routing, not as filler.

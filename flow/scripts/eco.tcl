@@ -353,15 +353,13 @@ global_route -end_incremental
 # The route stage leaves global-route guides on every net (run E's routed database: 107,824 nets, each
 # with guides and wires), and the detailed router routes every net that has guides, so the run C
 # trial took up all of them again (runs/eco.rst). Only the nets that lost their wires keep guides.
-set cleared 0
+# The cleared guides are kept in the session (flow/scripts/eco_guides.tcl).
+source $::env(KARIBA_FLOW)/eco_guides.tcl
+set cleared [eco_clear_routed_guides $block]
 set kept 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] eq "NULL"} {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
     incr kept
-  } elseif {[llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
   }
 }
 utl::info FLW 959 "Guides kept on $kept unrouted nets and cleared on $cleared routed ones."
@@ -370,48 +368,95 @@ utl::info FLW 959 "Guides kept on $kept unrouted nets and cleared on $cleared ro
 # A failed pass keeps the routed database, and the stage says so.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  utl::warn FLW 953 "ECO routing failed ($message)."
-  keep_routed $routed "5_route.odb is the routed database before the ECO."
-}
 # ROUTER MARKERS
 # Read again, the routed database shows the router about a hundred markers among wires that it routed
 # clean in the route stage: on run E's database, with one two-pin net routed again and every other
 # net fixed, it counted 104 after its first pass (65 Metal1 and 34 Metal2 spacing, 3 shorts), and the
 # ECO trials stayed at 98 to 100 of the same kinds (runs/eco.rst). The markers are therefore sorted:
-# one that names a net the stage routed keeps the routed database; the others are counted, listed in
-# the report, and left to sign-off's DRC on the GDS.
-proc sort_markers {touched} {
+# one that names a net the stage routed is its own; the others are counted, listed in the report, and
+# left to sign-off's DRC on the GDS. Returns the own and other markers' counts and the signal nets that
+# own markers name, the fixed ones among them too.
+proc sort_markers {block touched} {
   set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt r]
   set text [read $report]
   close $report
   set own 0
   set fixed 0
+  set nets [dict create]
   set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
   if {[llength $markers] != [llength [regexp -all -inline -line {^\s*violation type:} $text]]} {
     utl::error FLW 949 "Unread lines in $::env(REPORTS_DIR)/5_eco_drc.rpt: the markers and their sources differ in number."
   }
   foreach marker $markers {
     set mine 0
+    set names {}
+    # The report may escape a bus bit's brackets where the database name has none.
     foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
-      if {[dict exists $touched $name] || [dict exists $touched [string map {\\ {}} $name]]} {
+      if {[$block findNet $name] eq "NULL"} {
+        set name [string map {\\ {}} $name]
+      }
+      lappend names $name
+      if {[dict exists $touched $name]} {
         set mine 1
       }
     }
-    if {$mine} {
-      incr own
-    } else {
+    if {!$mine} {
       incr fixed
+      continue
+    }
+    incr own
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 993 "Marker net $name of $::env(REPORTS_DIR)/5_eco_drc.rpt is not in the database."
+      }
+      if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      dict set nets $name $net
     }
   }
-  return [list $own $fixed]
+  return [list $own $fixed $nets]
 }
-lassign [sort_markers $touched] own fixed
-if {$own > 0} {
-  utl::warn FLW 958 "ECO routing left $own markers on the nets it routed ($fixed more among fixed wires)."
-  keep_routed $routed "5_route.odb is the routed database before the ECO."
+
+# A pass that leaves markers on the nets it routed is not the end: the nets that those markers name,
+# fixed wires among them, lose their wires and are routed again along their global routes (a fixed net
+# gets back the guides that the stage cleared), in up to ECO_CLEAN_ROUNDS rounds. In run T the antenna
+# round's reroute left one Metal2 short between a net with a new diode and a fixed neighbour's wire, and
+# the stage kept the routed database with its setup miss (runs/run_t.rst). Returns the touched nets, the
+# freed ones added, and the count of markers among wires that the stage did not route.
+proc eco_route {block touched route_args routed label} {
+  for {set round 0} {1} {incr round} {
+    if {[catch {detailed_route {*}$route_args} message]} {
+      utl::warn FLW 953 "$label: ECO routing failed ($message)."
+      keep_routed $routed "5_route.odb is the routed database before the ECO."
+    }
+    lassign [sort_markers $block $touched] own fixed nets
+    if {$own == 0} {
+      utl::info FLW 948 "$label: no marker on the [dict size $touched] nets the stage routed; $fixed markers among wires it did not route."
+      return [list $touched $fixed]
+    }
+    if {$round >= $::env(ECO_CLEAN_ROUNDS)} {
+      utl::warn FLW 958 "$label: ECO routing left $own markers on the nets it routed after $round rounds of freeing their nets ($fixed more among fixed wires)."
+      keep_routed $routed "5_route.odb is the routed database before the ECO."
+    }
+    utl::info FLW 994 "$label: $own markers on the nets the stage routed; round [expr {$round + 1}] frees the [dict size $nets] nets they name: [dict keys $nets]."
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set touched $name $net
+    }
+    # Every other net routed in the pass keeps its wires and loses its guides.
+    eco_clear_routed_guides $block
+    dict for {name net} $nets {
+      if {[eco_restore_guides $net] == 0} {
+        utl::warn FLW 996 "$label: freed net $name has no global route."
+        keep_routed $routed "5_route.odb is the routed database before the ECO."
+      }
+    }
+  }
 }
-utl::info FLW 948 "ECO routing: no marker on the [dict size $touched] nets it routed; $fixed markers among wires it did not route."
+lassign [eco_route $block $touched $route_args $routed "Repair"] touched fixed
 
 # ANTENNAS
 # A net that the stage routed again can break the antenna ratio: in run S a neighbour net, u_cov's
@@ -483,20 +528,8 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental
 
   # Only the nets that lost their wires keep guides, as above.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-      $net clearGuides
-    }
-  }
-  if {[catch {detailed_route {*}$route_args} message]} {
-    utl::warn FLW 988 "ECO antenna routing failed ($message)."
-    keep_routed $routed "5_route.odb is the routed database before the ECO."
-  }
-  lassign [sort_markers $touched] own fixed
-  if {$own > 0} {
-    utl::warn FLW 989 "ECO antenna round $round left $own markers on the nets it routed ($fixed more among fixed wires)."
-    keep_routed $routed "5_route.odb is the routed database before the ECO."
-  }
+  eco_clear_routed_guides $block
+  lassign [eco_route $block $touched $route_args $routed "Antenna round $round"] touched fixed
 }
 set unrouted [unrouted_nets $block]
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
