@@ -274,12 +274,14 @@ utl::info FLW 952 "[dict size $touched] nets touched by the repair, $wires wires
 # under the monitor keep-out left 11 Metal2 shorts with fixed wires, and the stage kept the routed
 # database with its hold miss (runs/run_o.rst). The signal nets of every cell within ECO_NEIGHBOUR_UM of
 # a new, resized or moved cell therefore lose their wires as well and keep the route stage's guides, so
-# the router can move them. Clock nets keep their wires.
+# the router can move them. Clock nets keep their wires. A cell whose only change is a pin swap keeps its
+# place and outline, so it frees no neighbour: in run T the repair's six pin swaps freed 962 neighbour
+# nets, and four of them, long nets routed again whole, came out over the antenna ratio (runs/run_t.rst).
 set neighbour_um $::env(ECO_NEIGHBOUR_UM)
 set neighbour_dbu [expr {round($neighbour_um * [$block getDbUnitsPerMicron])}]
 set changed_boxes {}
 dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $state 0 3]} continue
   set box [[$block findInst $name] getBBox]
   lappend changed_boxes [list [expr {[$box xMin] - $neighbour_dbu}] [expr {[$box yMin] - $neighbour_dbu}] \
     [expr {[$box xMax] + $neighbour_dbu}] [expr {[$box yMax] + $neighbour_dbu}]]
@@ -383,9 +385,12 @@ proc sort_markers {block touched} {
   set own 0
   set fixed 0
   set nets [dict create]
-  set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
-  if {[llength $markers] != [llength [regexp -all -inline -line {^\s*violation type:} $text]]} {
-    utl::error FLW 949 "Unread lines in $::env(REPORTS_DIR)/5_eco_drc.rpt: the markers and their sources differ in number."
+  set boxes {}
+  set um [$block getDbUnitsPerMicron]
+  set count [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+  set markers [regexp -all -inline -line {^\s*srcs:.*\n\s*bbox = \(\S+, \S+\) - \(\S+, \S+\) on Layer \S+$} $text]
+  if {[llength $markers] != $count || [llength [regexp -all -inline -line {^\s*srcs:} $text]] != $count} {
+    utl::error FLW 949 "Unread lines in $::env(REPORTS_DIR)/5_eco_drc.rpt: $count markers, [llength $markers] read with their sources and box."
   }
   foreach marker $markers {
     set mine 0
@@ -405,6 +410,8 @@ proc sort_markers {block touched} {
       continue
     }
     incr own
+    regexp {bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)} $marker match x0 y0 x1 y1
+    lappend boxes [list [expr {round($x0 * $um)}] [expr {round($y0 * $um)}] [expr {round($x1 * $um)}] [expr {round($y1 * $um)}]]
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
@@ -414,22 +421,25 @@ proc sort_markers {block touched} {
       dict set nets $name $net
     }
   }
-  return [list $own $fixed $nets]
+  return [list $own $fixed $nets $boxes]
 }
 
 # A pass that leaves markers on the nets it routed is not the end: the nets that those markers name,
 # fixed wires among them, lose their wires and are routed again along their global routes (a fixed net
-# gets back the guides that the stage cleared), in up to ECO_CLEAN_ROUNDS rounds. In run T the antenna
-# round's reroute left one Metal2 short between a net with a new diode and a fixed neighbour's wire, and
-# the stage kept the routed database with its setup miss (runs/run_t.rst). Returns the touched nets, the
-# freed ones added, and the count of markers among wires that the stage did not route.
+# gets back the guides that the stage cleared), in up to ECO_CLEAN_ROUNDS rounds. From the second round
+# on, every signal net whose kept global route passes within ECO_NEIGHBOUR_UM of such a marker is freed as
+# well. In run T the antenna round's reroute left one Metal2 short between a net with a new diode and a
+# fixed neighbour's wire, and the stage kept the routed database with its setup miss; in the trial of
+# this step on run T's routed database, freeing only the two nets left the same short (runs/run_t.rst).
+# Returns the touched nets, the freed ones added, and the count of markers among wires that the stage
+# did not route.
 proc eco_route {block touched route_args routed label} {
   for {set round 0} {1} {incr round} {
     if {[catch {detailed_route {*}$route_args} message]} {
       utl::warn FLW 953 "$label: ECO routing failed ($message)."
       keep_routed $routed "5_route.odb is the routed database before the ECO."
     }
-    lassign [sort_markers $block $touched] own fixed nets
+    lassign [sort_markers $block $touched] own fixed nets boxes
     if {$own == 0} {
       utl::info FLW 948 "$label: no marker on the [dict size $touched] nets the stage routed; $fixed markers among wires it did not route."
       return [list $touched $fixed]
@@ -438,7 +448,17 @@ proc eco_route {block touched route_args routed label} {
       utl::warn FLW 958 "$label: ECO routing left $own markers on the nets it routed after $round rounds of freeing their nets ($fixed more among fixed wires)."
       keep_routed $routed "5_route.odb is the routed database before the ECO."
     }
-    utl::info FLW 994 "$label: $own markers on the nets the stage routed; round [expr {$round + 1}] frees the [dict size $nets] nets they name: [dict keys $nets]."
+    if {$round > 0} {
+      set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+      set near [eco_nets_near $boxes $reach]
+      foreach name $near {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+          dict set nets $name $net
+        }
+      }
+    }
+    utl::info FLW 994 "$label: $own markers on the nets the stage routed; round [expr {$round + 1}] frees [dict size $nets] nets: [lrange [dict keys $nets] 0 19]."
     dict for {name net} $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {

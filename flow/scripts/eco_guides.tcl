@@ -49,3 +49,26 @@ proc eco_restore_guides {net} {
   }
   return [llength [$net getGuides]]
 }
+
+# Names of the nets whose kept guides come within reach (database units) of one of the boxes.
+proc eco_nets_near {boxes reach} {
+  set names {}
+  dict for {name saved} $::eco_guides {
+    set hit 0
+    foreach guide $saved {
+      lassign $guide layer via gx0 gy0 gx1 gy1
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$gx1 >= $x0 - $reach && $gx0 <= $x1 + $reach && $gy1 >= $y0 - $reach && $gy0 <= $y1 + $reach} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend names $name
+    }
+  }
+  return $names
+}
