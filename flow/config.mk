@@ -161,6 +161,8 @@ export ECO_ROUTE_END_ITERATION = 10
 export ECO_NEIGHBOUR_UM = 10
 # Rounds in which the nets named by markers on the ECO's own nets are freed and routed again.
 export ECO_CLEAN_ROUNDS = 3
+# How far a clean-up round asks an ECO diode to move from a marker that stays on its net.
+export ECO_DIODE_SHIFT_UM = 3
 
 # FILL
 # Decap goes in from the IR map before detailed routing, not as filler.

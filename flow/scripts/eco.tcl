@@ -166,6 +166,11 @@ proc buffer_far_loads {block name iterms} {
 source $::env(KARIBA_FLOW)/eco_parasitics.tcl
 eco_read_parasitics routed
 lassign [slack_summary "routed"] setup hold
+# The worst setup paths, before the ECO and after it, with slews, loads and fanout.
+proc eco_timing_report {file} {
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > $file
+}
+eco_timing_report $::env(REPORTS_DIR)/5_eco_timing_routed.rpt
 set slew_misses [sram_slew_misses $block "routed"]
 set routed_antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
 proc unrouted_nets {block} {
@@ -219,8 +224,11 @@ dict for {name iterms} $slew_misses {
 # the repair had buffered); what the repair had done by then stays, and the stage goes on to hold.
 # Cells may grow: the legalisation below moves only them. New nets have no extracted parasitics during the
 # repair, so it aims 0.05 ns above zero. In run S the repair held to the cells' footprints found only pin
-# swaps, and the setup miss of -0.060 ns stayed.
-if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose} message]} {
+# swaps, and the setup miss of -0.060 ns stayed. Pins are not swapped: the extracted parasitics of a net
+# end at the pins that its wires reach, so the repair rates a swap on wires that the swap removes. In the
+# trial on run T's routed database six pin swaps came to +0.050 ns in the repair's estimate and to
+# -0.106 ns (TNS -0.293 ns) once routed and extracted (runs/run_t.rst).
+if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose} message]} {
   utl::warn FLW 957 "Setup repair stopped ($message); its changes so far are kept."
 }
 repair_timing -hold -hold_margin 0.02 -match_cell_footprint -verbose
@@ -273,15 +281,17 @@ utl::info FLW 952 "[dict size $touched] nets touched by the repair, $wires wires
 # Held as fixed wires, the neighbours of a new cell can box in its nets: in run O the three hold buffers
 # under the monitor keep-out left 11 Metal2 shorts with fixed wires, and the stage kept the routed
 # database with its hold miss (runs/run_o.rst). The signal nets of every cell within ECO_NEIGHBOUR_UM of
-# a new, resized or moved cell therefore lose their wires as well and keep the route stage's guides, so
-# the router can move them. Clock nets keep their wires. A cell whose only change is a pin swap keeps its
-# place and outline, so it frees no neighbour: in run T the repair's six pin swaps freed 962 neighbour
-# nets, and four of them, long nets routed again whole, came out over the antenna ratio (runs/run_t.rst).
+# a new or moved cell therefore lose their wires as well and keep the route stage's guides, so the router
+# can move them. Clock nets keep their wires. A cell that keeps its place (a pin swap, or a new size that
+# the legaliser left where it was) frees no neighbour: in run T the repair's six pin swaps freed 962
+# neighbour nets, and in the trials on run T's routed database five resized cells freed 604; long nets
+# among them, routed again whole, came out over the antenna ratio (four and three nets; runs/run_t.rst).
+# A fixed wire that then meets a changed pin is freed by the clean-up rounds below.
 set neighbour_um $::env(ECO_NEIGHBOUR_UM)
 set neighbour_dbu [expr {round($neighbour_um * [$block getDbUnitsPerMicron])}]
 set changed_boxes {}
 dict for {name state} $after {
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $state 0 3]} continue
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 3] eq [lrange $state 1 3]} continue
   set box [[$block findInst $name] getBBox]
   lappend changed_boxes [list [expr {[$box xMin] - $neighbour_dbu}] [expr {[$box yMin] - $neighbour_dbu}] \
     [expr {[$box xMax] + $neighbour_dbu}] [expr {[$box yMax] + $neighbour_dbu}]]
@@ -433,7 +443,13 @@ proc sort_markers {block touched} {
 # this step on run T's routed database, freeing only the two nets left the same short (runs/run_t.rst).
 # Returns the touched nets, the freed ones added, and the count of markers among wires that the stage
 # did not route.
-proc eco_route {block touched route_args routed label} {
+#
+# A marker that stays on a net with a new diode after the first round moves that diode: in the trials on
+# run T's routed database the via onto an ECO diode's pin shorted a neighbour's Metal2 wire in every round,
+# with the two nets and then every net within 10 um freed. From the second round on, each new diode
+# within 1 um of such a marker is asked to a place ECO_DIODE_SHIFT_UM to the side (right, then left),
+# legalised with every other cell locked, and its net gets a new global route.
+proc eco_route {block touched route_args routed label {diodes {}}} {
   for {set round 0} {1} {incr round} {
     if {[catch {detailed_route {*}$route_args} message]} {
       utl::warn FLW 953 "$label: ECO routing failed ($message)."
@@ -466,6 +482,9 @@ proc eco_route {block touched route_args routed label} {
       }
       dict set touched $name $net
     }
+    if {$round > 0 && [llength $diodes]} {
+      eco_move_diodes $block $diodes $boxes $round $label $routed
+    }
     # Every other net routed in the pass keeps its wires and loses its guides.
     eco_clear_routed_guides $block
     dict for {name net} $nets {
@@ -477,6 +496,54 @@ proc eco_route {block touched route_args routed label} {
   }
 }
 lassign [eco_route $block $touched $route_args $routed "Repair"] touched fixed
+
+proc eco_move_diodes {block diodes boxes round label routed} {
+  set um [$block getDbUnitsPerMicron]
+  set reach $um
+  # From where the last round left it: +1, then -2, +3 times the shift, so the diode is asked 1 shift to the
+  # right of its first place, then 1 to the left, then 2 to the right.
+  set shift [expr {round($::env(ECO_DIODE_SHIFT_UM) * $um * $round) * ($round % 2 ? 1 : -1)}]
+  set moved {}
+  foreach diode $diodes {
+    set box [$diode getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+        lappend moved $diode
+        break
+      }
+    }
+  }
+  if {![llength $moved]} return
+  global_route -start_incremental
+  foreach diode $moved {
+    lassign [$diode getLocation] x y
+    $diode setLocation [expr {$x + $shift}] $y
+    $diode setPlacementStatus PLACED
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set placed [catch {detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$placed != 0} {
+    utl::warn FLW 987 "$label: the moved diodes could not be placed ($message)."
+    keep_routed $routed "5_route.odb is the routed database before the ECO."
+  }
+  global_route -end_incremental
+  set where {}
+  foreach diode $moved {
+    lassign [$diode getLocation] x y
+    lappend where [format "%s at %.2f, %.2f um" [$diode getName] [expr {double($x) / $um}] [expr {double($y) / $um}]]
+  }
+  utl::info FLW 999 "$label: [llength $moved] diodes asked [expr {double($shift) / $um}] um to the side: [join $where {; }]."
+}
 
 # ANTENNAS
 # A net that the stage routed again can break the antenna ratio: in run S a neighbour net, u_cov's
@@ -549,7 +616,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # Only the nets that lost their wires keep guides, as above.
   eco_clear_routed_guides $block
-  lassign [eco_route $block $touched $route_args $routed "Antenna round $round"] touched fixed
+  lassign [eco_route $block $touched $route_args $routed "Antenna round $round" $new_diodes] touched fixed
 }
 set unrouted [unrouted_nets $block]
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
@@ -567,6 +634,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 eco_corner_parasitics final 1
 lassign [slack_summary "after the ECO"] eco_setup eco_hold
+eco_timing_report $::env(REPORTS_DIR)/5_eco_timing.rpt
 set eco_misses [sram_slew_misses $block "after the ECO"]
 # A result worse than the routed database, in setup, hold or SRAM input slew, is not kept.
 if {($eco_setup < 0.0 && $eco_setup < $setup) || ($eco_hold < 0.0 && $eco_hold < $hold) || \
