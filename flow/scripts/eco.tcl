@@ -449,11 +449,27 @@ proc sort_markers {block touched} {
 # with the two nets and then every net within 10 um freed. From the second round on, each new diode
 # within 1 um of such a marker is asked to a place ECO_DIODE_SHIFT_UM to the side (right, then left),
 # legalised with every other cell locked, and its net gets a new global route.
+#
+# The router keeps its markers in the database and writes every marker of earlier passes in the session
+# into its report again: in the trials on run T's routed database the report of the fifth pass held each
+# of the hundred markers among fixed wires five times, and the diode net's short of the first antenna pass
+# once, after the rounds that freed its nets. Each pass therefore starts with the router's marker
+# categories removed and its report deleted, and a pass that writes no report stops the stage.
 proc eco_route {block touched route_args routed label {diodes {}}} {
+  set report $::env(REPORTS_DIR)/5_eco_drc.rpt
   for {set round 0} {1} {incr round} {
+    foreach category [$block getMarkerCategories] {
+      if {[$category getSource] eq "DRT"} {
+        odb::dbMarkerCategory_destroy $category
+      }
+    }
+    file delete -force $report
     if {[catch {detailed_route {*}$route_args} message]} {
       utl::warn FLW 953 "$label: ECO routing failed ($message)."
       keep_routed $routed "5_route.odb is the routed database before the ECO."
+    }
+    if {![file exists $report]} {
+      utl::error FLW 947 "$label: the router wrote no report $report."
     }
     lassign [sort_markers $block $touched] own fixed nets boxes
     if {$own == 0} {
@@ -516,7 +532,9 @@ proc eco_move_diodes {block diodes boxes round label routed} {
   }
   if {![llength $moved]} return
   global_route -start_incremental
+  set start [dict create]
   foreach diode $moved {
+    dict set start $diode [$diode getLocation]
     lassign [$diode getLocation] x y
     $diode setLocation [expr {$x + $shift}] $y
     $diode setPlacementStatus PLACED
@@ -535,6 +553,32 @@ proc eco_move_diodes {block diodes boxes round label routed} {
   if {$placed != 0} {
     utl::warn FLW 987 "$label: the moved diodes could not be placed ($message)."
     keep_routed $routed "5_route.odb is the routed database before the ECO."
+  }
+  # A diode that the legaliser put back where it stood is asked to the other side.
+  set back {}
+  foreach diode $moved {
+    if {[$diode getLocation] eq [dict get $start $diode]} {
+      lassign [dict get $start $diode] x y
+      $diode setLocation [expr {$x - $shift}] $y
+      lappend back $diode
+    }
+  }
+  if {[llength $back]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $back $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set placed [catch {detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)} message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {$placed != 0} {
+      utl::warn FLW 987 "$label: the moved diodes could not be placed ($message)."
+      keep_routed $routed "5_route.odb is the routed database before the ECO."
+    }
   }
   global_route -end_incremental
   set where {}
