@@ -388,7 +388,17 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_i
 # one that names a net the stage routed is its own; the others are counted, listed in the report, and
 # left to sign-off's DRC on the GDS. Returns the own and other markers' counts and the signal nets that
 # own markers name, the fixed ones among them too.
-proc sort_markers {block touched} {
+#
+# Within one session the router carries the markers of its earlier passes into each later pass and its
+# report: in run W's routed ECO it counted 100 violations after the repair's pass, 202 after the antenna
+# pass and 302 after the next, and the report of trial 5 on run T's routed database held each marker
+# among fixed wires five times after five passes and a short of the first antenna pass once
+# (runs/run_w.rst). Removing the router's marker categories from the database before a pass changed
+# nothing. A pass's own markers are therefore the occurrences in its report beyond those in the report
+# before it; every marker of that report must be there again, or the stage cannot tell the passes apart
+# and keeps the routed database.
+set ::eco_previous_markers [dict create]
+proc sort_markers {block touched routed} {
   set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt r]
   set text [read $report]
   close $report
@@ -398,11 +408,32 @@ proc sort_markers {block touched} {
   set boxes {}
   set um [$block getDbUnitsPerMicron]
   set count [llength [regexp -all -inline -line {^\s*violation type:} $text]]
-  set markers [regexp -all -inline -line {^\s*srcs:.*\n\s*bbox = \(\S+, \S+\) - \(\S+, \S+\) on Layer \S+$} $text]
+  set markers [regexp -all -inline -line {^\s*violation type:.*\n\s*srcs:.*\n\s*bbox = \(\S+, \S+\) - \(\S+, \S+\) on Layer \S+$} $text]
   if {[llength $markers] != $count || [llength [regexp -all -inline -line {^\s*srcs:} $text]] != $count} {
-    utl::error FLW 949 "Unread lines in $::env(REPORTS_DIR)/5_eco_drc.rpt: $count markers, [llength $markers] read with their sources and box."
+    utl::error FLW 949 "Unread lines in $::env(REPORTS_DIR)/5_eco_drc.rpt: $count markers, [llength $markers] read with their type, sources and box."
   }
+  set current [dict create]
   foreach marker $markers {
+    dict incr current $marker
+  }
+  set carried 0
+  dict for {marker times} $::eco_previous_markers {
+    if {![dict exists $current $marker] || [dict get $current $marker] < $times} {
+      utl::warn FLW 946 "A marker of the previous routing pass is not in this pass's report: [string map {\n { } \t {}} $marker]."
+      keep_routed $routed "5_route.odb is the routed database before the ECO."
+    }
+    incr carried $times
+  }
+  set this_pass {}
+  dict for {marker times} $current {
+    set earlier [expr {[dict exists $::eco_previous_markers $marker] ? [dict get $::eco_previous_markers $marker] : 0}]
+    for {set i $earlier} {$i < $times} {incr i} {
+      lappend this_pass $marker
+    }
+  }
+  set ::eco_previous_markers $current
+  utl::info FLW 945 "Router report: $count markers, $carried carried from earlier passes, [llength $this_pass] from this pass."
+  foreach marker $this_pass {
     set mine 0
     set names {}
     # The report may escape a bus bit's brackets where the database name has none.
@@ -450,19 +481,10 @@ proc sort_markers {block touched} {
 # within 1 um of such a marker is asked to a place ECO_DIODE_SHIFT_UM to the side (right, then left),
 # legalised with every other cell locked, and its net gets a new global route.
 #
-# The router keeps its markers in the database and writes every marker of earlier passes in the session
-# into its report again: in the trials on run T's routed database the report of the fifth pass held each
-# of the hundred markers among fixed wires five times, and the diode net's short of the first antenna pass
-# once, after the rounds that freed its nets. Each pass therefore starts with the router's marker
-# categories removed and its report deleted, and a pass that writes no report stops the stage.
+# Each pass starts with the router's report deleted, and a pass that writes no report stops the stage.
 proc eco_route {block touched route_args routed label {diodes {}}} {
   set report $::env(REPORTS_DIR)/5_eco_drc.rpt
   for {set round 0} {1} {incr round} {
-    foreach category [$block getMarkerCategories] {
-      if {[$category getSource] eq "DRT"} {
-        odb::dbMarkerCategory_destroy $category
-      }
-    }
     file delete -force $report
     if {[catch {detailed_route {*}$route_args} message]} {
       utl::warn FLW 953 "$label: ECO routing failed ($message)."
@@ -471,7 +493,7 @@ proc eco_route {block touched route_args routed label {diodes {}}} {
     if {![file exists $report]} {
       utl::error FLW 947 "$label: the router wrote no report $report."
     }
-    lassign [sort_markers $block $touched] own fixed nets boxes
+    lassign [sort_markers $block $touched $routed] own fixed nets boxes
     if {$own == 0} {
       utl::info FLW 948 "$label: no marker on the [dict size $touched] nets the stage routed; $fixed markers among wires it did not route."
       return [list $touched $fixed]
