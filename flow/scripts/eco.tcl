@@ -173,15 +173,18 @@ proc eco_timing_report {file} {
 eco_timing_report $::env(REPORTS_DIR)/5_eco_timing_routed.rpt
 set slew_misses [sram_slew_misses $block "routed"]
 set routed_antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
-proc unrouted_nets {block} {
-  set count 0
+proc unrouted_net_names {block} {
+  set names {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
         && [$net getWire] eq "NULL"} {
-      incr count
+      lappend names [$net getName]
     }
   }
-  return $count
+  return $names
+}
+proc unrouted_nets {block} {
+  return [llength [unrouted_net_names $block]]
 }
 set routed_unrouted [unrouted_nets $block]
 if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slew_misses] == 0} {
@@ -688,6 +691,10 @@ set unrouted [unrouted_nets $block]
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
 utl::info FLW 990 "$diodes ECO diodes; after the ECO $violations nets over the antenna ratio and $unrouted signal nets without wires, against $routed_antennas and $routed_unrouted on the routed database."
 if {$violations > $routed_antennas || $unrouted > $routed_unrouted} {
+  # The rejected result is written beside the results for study: in the trial of commit 8e1e081 on run T's
+  # routed database the ECO left 29 signal nets without wires after its clean-up round (runs/run_w.rst).
+  utl::info FLW 944 "Signal nets without wires: [lrange [unrouted_net_names $block] 0 49]."
+  write_db $::env(RESULTS_DIR)/5_route_eco_rejected.odb
   keep_routed $routed "The ECO leaves nets over the antenna ratio or without wires; 5_route.odb is the routed database before the ECO."
 }
 filler_placement $::env(FILL_CELLS)
