@@ -647,13 +647,16 @@ Sign-off status
 ---------------
 
 Release 2.1 is not signed off. Run T, ``make signoff`` from a clean checkout
-of the flow that this commit holds, ended with ``SIGNOFF FAIL kariba_bf`` on
-setup alone: -0.019 ns at the slow corner in the ``func`` and ``bist`` modes,
-on 3 of 20,453 endpoints, from the inverse unit's working register through
-the lanes' operand selection to a product row register (``runs/run_t.rst``).
-A count in the record moved with this release's change of the shift
-constraints (1,684 excepted endpoints against 1,692). Both misses stand in
-``signoff/pending``. Every other check passed: DRC on the main decks, LVS,
+of commit 7ca9395, ended with ``SIGNOFF FAIL kariba_bf`` on setup:
+-0.019 ns at the slow corner in the ``func`` and ``bist`` modes, on 3 of
+20,453 endpoints, from the inverse unit's working register through the
+lanes' operand selection to a product row register (``runs/run_t.rst``). A
+count in the record moved with this release's change of the shift
+constraints (1,684 excepted endpoints against 1,692); the record now holds
+run T's count. The setup miss stands in ``signoff/pending``. Since run T
+only the routed ECO has changed; it has run on run T's routed database as a
+trial, and no ``make signoff`` of the current flow has run to its end
+(``runs/run_w.rst``). In run T every other check passed: DRC on the main decks, LVS,
 routing, antennas, slew, capacitance and clock slew, the grid and the static
 drop over the power-virus window (8.18 mV), equivalence, the gate-level bench,
 crossings, structure, coverage and mutants, and beside them the scan flush,
@@ -687,9 +690,11 @@ given:
   not with the pad openings in the GDS.
 * The timing models were not used in a top-level timing run or compared with
   sign-off's timing.
-* Detailed routing has not repeated between rebuilds of one commit (runs F
-  and G, I and J, K, L and N), so a rebuild may give a layout that differs in
-  its wiring and must be signed off again.
+* Detailed routing did not repeat between rebuilds of one commit in runs F
+  and G, I and J, K, L and N. Runs T and W, whose flows up to routing are the
+  same in content and pin their thread counts, gave byte-identical placed and
+  routed databases. A rebuild that differs in its wiring must be signed off
+  again.
 * DRC and LVS with the process monitor merged are for the chip team.
 
 

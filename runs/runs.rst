@@ -96,12 +96,13 @@ run S (release 2.1)    placement   +0.18         0.00             -0.61     not 
 run S (release 2.1)    clock tree  +0.00         0.00             +0.09     not run   n/a    not recorded    run_s.rst
 run S (release 2.1)    global rt   +0.09         0.00             +0.10     0         n/a    not recorded    run_s.rst
 run S (release 2.1)    routed ECO  -0.098        -0.119           +0.057    0         0      not recorded    run_s.rst
-run S (release 2.1)    sign-off    -0.060        -0.06            +0.057    0         stopped not recorded   run_s.rst
+run S (release 2.1)    sign-off    -0.060        -0.06            +0.057    0         n/a    not recorded    run_s.rst
 run T (release 2.1)    placement   +0.18         0.00             -0.61     not run   n/a    1,494,761       run_t.rst
 run T (release 2.1)    clock tree  +0.00         0.00             +0.09     not run   n/a    not recorded    run_t.rst
 run T (release 2.1)    global rt   +0.06         0.00             +0.10     0         n/a    not recorded    run_t.rst
 run T (release 2.1)    routed ECO  -0.019        -0.023           +0.041    0         0      not recorded    run_t.rst
 run T (release 2.1)    sign-off    -0.019        -0.02            +0.041    0         0      1,710,645       run_t.rst
+run W (release 2.1)    routed ECO  -0.019        -0.023           +0.041    0         n/a    not recorded    run_w.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -174,3 +175,7 @@ was stopped after ``antenna``, ``slack`` and ``clocks`` had failed, before
 the DRC decks ran (``run_s.rst``).
 Run T's routed ECO row is the routed database, which the stage kept; its
 sign-off failed ``slack`` and ``record`` (``run_t.rst``).
+Run W made run T's placed and routed databases again byte for byte; its row
+is the routed database before the ECO's repair, and the run was stopped in the
+ECO's clean-up rounds with no sign-off (``run_w.rst``). Runs U and V were
+stopped during routing and have no row.

@@ -22,16 +22,17 @@ skew drop followed by a late `frame`) fails on the RTL of runs P to R. `make
 signoff` builds this one layout from a clean checkout and runs its sign-off.
 
 Release 2.1 is not signed off. Run T, one `make signoff` on a clean clone of
-commit 7ca9395 (later commits add only the pending rows, run records and
-documents), gave `SIGNOFF FAIL kariba_bf` on two checks. `slack`:
-setup at the slow corner in
-the `func` and `bist` modes at -0.019 ns on 3 of 20,453 endpoints (TNS
--0.023 ns), from `u_inverse_unit.working[187]` to a product row register of
-lane 0. `record`: one count, 1,684 excepted endpoints against the recorded
-1,692, which this release's change of the shift
-constraints moved. Both misses stand in `signoff/pending` with their causes.
-Every other check of the sign-off, the project's checks on the final netlist
-and the BIST window passed (Status).
+commit 7ca9395, is the last complete sign-off run and gave `SIGNOFF FAIL
+kariba_bf` on two checks. `slack`: setup at the slow corner in the `func` and
+`bist` modes at -0.019 ns on 3 of 20,453 endpoints (TNS -0.023 ns), from
+`u_inverse_unit.working[187]` to a product row register of lane 0. `record`:
+one count, 1,684 excepted endpoints against the recorded 1,692, which this
+release's change of the shift constraints moved. Every other check of the
+sign-off, the project's checks on the final netlist and the BIST window
+passed (Status). Since run T only the routed ECO has changed (commits f2cf1ec
+to 2def769), and the record holds run T's count; no `make signoff` has run on
+that flow to its end, so the setup miss stands in `signoff/pending` and the
+figures below are run T's.
 
 ![Routed layout of release 2.1, run T](runs/run_t_routed.png)
 
@@ -76,7 +77,7 @@ beside it, and the BIST window's power run. Slow corner is 1.08 V, 125 C with
 | bench | at most 12 runs, under 40 s | 12 runs; their simulation took 45 s in run T's sign-off, beside the project's checks | run T sign-off | **missed** |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | run T sign-off | met |
 | mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 11, 19, 25 and 105 (`runs/mutants.rst`) | run T sign-off | met |
-| record | main figures within 2% of `runs/signoff.csv` | 19 of 20; `excepted_endpoints` 1,684 against the recorded 1,692 | run T sign-off | **missed** (pending) |
+| record | main figures within 2% of `runs/signoff.csv` | 19 of 20; `excepted_endpoints` 1,684 against the recorded 1,692; the record now holds 1,684, which no sign-off run has read yet | run T sign-off | **missed**, record renewed |
 | gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 371 s | run T | met |
 | equivalence, structure, crossings | | pass on the final netlist | run T sign-off | met |
 | LVS | layout against the final netlist | passes | run T sign-off | met |
@@ -100,10 +101,16 @@ documents and these steps of the flow:
   at the core's register data pins, so a chain that ends on one of them keeps
   its `scan_out` hold check;
 - the routed ECO puts a buffer beside each SRAM input over 0.9 of the kit's
-  slew limit, repairs setup and hold, legalises with every unchanged cell
-  locked, counts a pin swap as a change, gives diodes to the nets that it
-  routes over the antenna ratio, and keeps the routed database when its
-  result has a marker on its own nets or is worse than the routed database.
+  slew limit, repairs setup (sizing, no pin swaps) and hold, legalises with
+  every unchanged cell locked, frees the neighbour nets only of new and moved
+  cells, gives diodes to the nets that it routes over the antenna ratio, and
+  after a routing pass that leaves markers on its own nets frees the nets
+  that they name (fixed ones get back their global routes, and from the
+  second round the nets within 10 um, and a diode beside such a marker is
+  moved), in up to three rounds; it reads each pass's own markers as those
+  beyond the pass before, since the router carries earlier markers into each
+  report, and keeps the routed database when markers stay on its own nets or
+  its result is worse than the routed database.
 
 Run T (`runs/run_t.rst`) is `make signoff` on a clean clone of commit 7ca9395,
 with an empty build folder, on a machine of 15 cores and 47 GiB with no swap,
@@ -129,6 +136,30 @@ FAIL kariba_bf: 28 passed; failed: slack, record`.
   netlist 371 s, all passed. The BIST window's power and drop passed
   (189.4 mW, 9.49 mV on VDD).
 
+After run T the routed ECO ran in six trials on a copy of run T's routed
+database, and in run W (`runs/run_w.rst`), `make signoff` on a clean clone
+of commit a4ada68, moved on to commit 668ce34 (which changes only the ECO
+script) before its ECO stage. Run W made run T's placed and routed databases
+again byte for byte. It was stopped in the ECO at 11:13, with no sign-off
+verdict. What they showed:
+- the repair's six pin swaps on run T's database (+0.050 ns in its estimate)
+  came to -0.106 ns once routed and extracted, so pin swaps are off; sizing
+  up five cells gives +0.044 ns in the estimate, and buffering found no
+  global route for its nets;
+- the router carries the markers of every earlier pass of a session into
+  each later pass and its report (run W: 100, 202 and 302 violations in
+  three passes), so the clean-up rounds read the antenna pass's diode short
+  again after the first round had mended it; commit 8e1e081 reads a pass's
+  own markers as those beyond the report before it;
+- a net without guides gets no route from an incremental global route, so
+  the stage keeps the guides that it clears;
+- with commit 8e1e081 (trial 6) the ECO's routing ended with no marker on
+  its own nets and no net over the antenna ratio, but 29 signal nets had no
+  wires after the clean-up round, and the stage kept the routed database;
+  commit 2def769 lists such nets and writes the rejected database.
+Runs U and V (commits f2cf1ec and f438ef4) were stopped during routing when
+trials of their ECO scripts had failed.
+
 Runs P to S built earlier states of release 2.1 and failed sign-off
 (`runs/run_p.rst` to `runs/run_s.rst`):
 - runs P, Q and R (commits 10908d0, 1e76b13, 50d4e49) laid out the sequencer
@@ -146,13 +177,16 @@ routed database after the routed ECO in a copy rather than in one clean
 
 Open:
 - release 2.1 is not signed off: run T fails `slack` by 0.019 ns (pending
-  list). On run T's routed database the ECO's pin swaps reach +0.050 ns in its
-  estimate and route clean, but its antenna round on four of those nets left
-  two markers, and the stage kept the routed database. On a copy of run S's
-  routed database, with resizing allowed, the ECO router left one short on its
-  own nets after ten passes. Next step: an ECO routing pass that also frees
-  the fixed wires in its markers, or more setup margin before detailed
-  routing, then one more clean `make signoff`
+  list). The routed ECO's last trial on run T's routed database (commit
+  8e1e081) left 29 signal nets without wires after its clean-up round, for a
+  cause not yet found, and kept the routed database; a seventh trial with
+  commit 2def769 had not ended at this commit. Next: find and mend that
+  fault on run T's routed database, then one clean `make signoff` of the
+  commit whose ECO passes, then `make views` on its layout. The repair sizes
+  up five cells for an estimated +0.044 ns, so the margin at sign-off may be
+  small
+- `record`: the record holds run T's 1,684 excepted endpoints (the ECO's
+  sizing does not move them); no sign-off run has read it
 - the routed ECO's router lists about a hundred spacing markers among wires
   that it did not route (sign-off's DRC on the GDS passes)
 - the bench's twelve runs took 45 s together in run T's sign-off, beside
@@ -205,10 +239,10 @@ synchroniser proof (`make formal`), the flow through
 global placement with its own checks (`make ci-flow`), and `signoff run
 --early` on the placed database (`make early`). It ends with a line `N
 passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 7ca9395, with an empty
-home, passed (5 passed, 0 failed) in 23 min 3 s, at the lowest priority beside
-run T's flow. Later commits change documents, run records and the pending
-list.
+A rehearsal of `.ci/run` on a clean clone of commit 668ce34, with an empty
+home, passed (5 passed, 0 failed) in 33 min 6 s, at the lowest priority beside
+run W's detailed routing. Later commits change the ECO script, which CI does
+not run, documents, run records and the pending list.
 
 Other targets:
 
@@ -218,7 +252,7 @@ Other targets:
 | `make floorplan` | pad ring, macro placement, keep-out, first power grid |
 | `make place` | placement, scan stitching, setup repair and the placed timing report |
 | `make cts`, `make route` | clock trees with the SDC read again, then global and detailed routing with up to three rounds of antenna repair |
-| `make eco` | routed slack with extracted parasitics read per corner as sign-off scales them; with `ECO_REPAIR=1` (the default), a buffer beside each SRAM input over 0.9 of the kit's slew limit, setup and hold repair and an incremental routing pass over the nets it changed, keeping the routed database if that pass fails, leaves a marker on one of them or gives a worse result in setup, hold or SRAM slew |
+| `make eco` | routed slack with extracted parasitics read per corner as sign-off scales them; with `ECO_REPAIR=1` (the default), a buffer beside each SRAM input over 0.9 of the kit's slew limit, setup and hold repair and incremental routing passes over the nets it changed, with clean-up rounds for markers on those nets and diodes for nets over the antenna ratio, keeping the routed database if a pass fails, markers stay on its nets or the result is worse in setup, hold or SRAM slew; the worst setup paths before and after are in `reports/.../5_eco_timing_routed.rpt` and `5_eco_timing.rpt` |
 | `make final` | final report, seal ring, stream-out and fill (`flow/scripts/finish_gds.sh`) |
 | `make ir-map IR_DB=4_cts.odb [IR_PDN=grid.tcl] [IR_PAD_SLOTS=1]` | static drop fed at the supply pads on a stage's database, optionally with another grid or pad order |
 | `make signoff` | the whole flow, `signoff run signoff/kariba_bf.toml` against the committed record (with no rows yet it records the first), the project's netlist checks on the final netlist beside it, the BIST-window power run, and the machine's memory sampled (`scripts/signoff_steps.sh`, `scripts/memory_sampler.py`) |
