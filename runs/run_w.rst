@@ -126,8 +126,14 @@ own nets, and it shows the next fault: 29 signal nets without wires after the
 clean-up round's pass. Trial 3, with two passes and no clean-up round, left
 none. Which nets they were was not written, so the cause is not known. Commit
 2def769 makes the stage list such nets and write the rejected database as
-``5_route_eco_rejected.odb``. A seventh trial with that script was started
-at 11:55 and had not ended when this record was written. The ECO's slack on
+``5_route_eco_rejected.odb``. A seventh trial, with that script, repeated trial 6
+to the same 29 nets and listed them (FLW-0944): among them ``_057300_`` and
+``net44445``, the output and other input of the ``nand2_2`` beside the
+diode short, ``net32528`` and ``net32531`` of ``net32529``'s buffer tree, and
+nets of cells near them, so the nets lost their wires around the diode and
+the nets that the clean-up round freed. Which step removed their wires (the
+antenna round's incremental global route, or the router's third pass) was not
+found; ``5_route_eco_rejected.odb`` of that trial holds the result. The ECO's slack on
 a routed and extracted result with sizing has therefore not been measured.
 
 Open

@@ -180,7 +180,8 @@ Open:
   list). The routed ECO's last trial on run T's routed database (commit
   8e1e081) left 29 signal nets without wires after its clean-up round, for a
   cause not yet found, and kept the routed database; a seventh trial with
-  commit 2def769 had not ended at this commit. Next: find and mend that
+  commit 2def769 left the same 29 and listed them: nets of the cells around
+  the diode short and the freed nets. Next: find and mend that
   fault on run T's routed database, then one clean `make signoff` of the
   commit whose ECO passes, then `make views` on its layout. The repair sizes
   up five cells for an estimated +0.044 ns, so the margin at sign-off may be
