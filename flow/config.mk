@@ -167,3 +167,9 @@ export ECO_DIODE_SHIFT_UM = 3
 # FILL
 # Decap goes in from the IR map before detailed routing, not as filler.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Filler placement leaves empty the sites of hard placement blockages and those that their edges cut,
+# and where one row's cells end a site before those of the row that shares its VSS rail, the pSD band
+# along the rail breaks the kit's rule pSD.b beside some cells (flow/scripts/tap_band.tcl). So the
+# blockages but the monitor's go first, and a filler of one site goes into any such hole that is left.
+export PRE_FILLCELL_TCL = $(KARIBA_FLOW)/fill_blockages.tcl
+export POST_FILLCELL_TCL = $(KARIBA_FLOW)/fill_tap_band.tcl

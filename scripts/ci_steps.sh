@@ -41,6 +41,9 @@ grep -h "FIGURE" build/ci/unit_pipeline.log || true
 # RESET SYNCHRONISER RELEASE
 step formal make formal
 
+# THE WINDOW DRC ON ITS BAD INPUT
+step drc_window bash tests/drc_window/run.sh
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_to_placement make ci-flow
 

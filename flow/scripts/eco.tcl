@@ -697,9 +697,13 @@ if {$violations > $routed_antennas || $unrouted > $routed_unrouted} {
   write_db $::env(RESULTS_DIR)/5_route_eco_rejected.odb
   keep_routed $routed "The ECO leaves nets over the antenna ratio or without wires; 5_route.odb is the routed database before the ECO."
 }
+source $::env(KARIBA_FLOW)/tap_band.tcl
+remove_placement_blockages $block
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+close_tap_band_holes $block [lindex $::env(FILL_CELLS) 0]
+check_tap_band $block "the ECO's filler placement"
 
 # RESULT
 # Written before the extraction that gives the final figures, which would drop the new patches.
