@@ -41,8 +41,8 @@ grep -h "FIGURE" build/ci/unit_pipeline.log || true
 # RESET SYNCHRONISER RELEASE
 step formal make formal
 
-# THE WINDOW DRC ON ITS BAD INPUT
-step drc_window bash tests/drc_window/run.sh
+# LAYOUT RULE SCRIPTS ON THEIR BAD INPUTS
+step layout_rules bash tests/layout_rules/run.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_to_placement make ci-flow

@@ -97,6 +97,8 @@ fi
   passed=0
   failed=0
   step unit_pipeline sh tests/unit/run_unit.sh
+  # the kit's TM2.bR, which its deck as installed does not report (scripts/tm2_wide_space.py)
+  step tm2_wide_space python3 scripts/tm2_wide_space.py "$results/6_final.gds"
   step xprop_synth env NETSIM_BUILD=build/netsim/xprop_synth bash scripts/netsim_xprop.sh "$results/1_2_yosys.v"
   netlist_checks "" "$results" "$reports"
   echo "$passed $failed" >build/signoff_steps/checks.count

@@ -3,14 +3,14 @@
 # and past its own left and right edges: 0.07 um for most cells, 0.24 um for sg13g2_buf_8 and 0.30 um
 # for sg13g2_ebufn_2 and sg13g2_slgcp_1 (read from the kit's cell layouts). The two rows that share a
 # VSS rail therefore draw one pSD band along it, and the kit's rule pSD.b wants 0.31 um between two
-# pSD shapes. Filler placement fills every free site, but sites in hard placement blockages and sites
-# cut by a region's or a blockage's edge stay empty, so where one row's cells end one site before the
-# other row's begin, the band has a hole of one site (0.48 um): 0.34 um of space with plain cells, and
-# 0.17 um beside an sg13g2_buf_8 (run T's GDS at the east end of a macro's pin strip). A hole of two
-# sites leaves at least 0.36 um. With the placement blockages removed ahead of filler placement there
-# are none on run T's routed database (twelve with them). tap_band_holes finds the holes of one site
-# along every VSS rail, and close_tap_band_holes puts a FILL_CELLS filler of one site into each that is
-# left, in the row where it leaves no single free site between it and a cell of that row.
+# pSD shapes. Filler placement fills every free site but those of hard placement blockages and those
+# that a blockage's edge cuts, so where one row's cells end one site before the other row's begin, the
+# band has a hole of one site (0.48 um): 0.34 um of space between plain cells, 0.17 um beside an
+# sg13g2_buf_8. A hole of two sites leaves at least 0.36 um. The fill stage therefore removes the hard
+# placement blockages first (remove_placement_blockages); tap_band_holes finds the holes of one site
+# along every VSS rail, close_tap_band_holes puts a FILL_CELLS filler of one site into each that is
+# left, in the row where it leaves no single free site beside a cell of that row, and check_tap_band
+# fails the stage on any that stays.
 
 # The hard placement blockages serve placement only: the channel ends and the pin strips' end caps
 # (blockages.tcl, pin_strips.tcl). Filler placement leaves their sites empty, and the sites that their
