@@ -47,6 +47,10 @@ step layout_rules bash tests/layout_rules/run.sh
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_to_placement make ci-flow
 
+# THE FILL STAGE'S pSD BAND CHECK ON THE PLACED DATABASE, AND ON IT WITH ONE FILLER TAKEN OUT
+step tap_band env DB="$PWD/build/kariba_bf/results/ihp-sg13g2/kariba_bf/base/3_place.odb" \
+  openroad -exit -no_init -threads 4 tests/layout_rules/tap_band.tcl
+
 # CONSTRAINTS ON THE PLACED DATABASE
 step signoff_early make early
 grep -h "^PASS\|^FAIL\|^N/A\|^SIGNOFF" build/ci/signoff_early.log || true

@@ -25,7 +25,7 @@ proc remove_placement_blockages {block} {
     odb::dbBlockage_destroy $blockage
     incr removed
   }
-  utl::info FLW 929 "$removed hard placement blockages removed ahead of filler placement."
+  utl::info FLW 1010 "$removed hard placement blockages removed ahead of filler placement."
   return $removed
 }
 
@@ -38,7 +38,7 @@ proc tap_band_rails {block} {
     switch [$row getOrient] {
       R0 - MY { set y [$box yMin] }
       MX - R180 { set y [$box yMax] }
-      default { utl::error FLW 921 "row [$row getName] has orientation [$row getOrient]" }
+      default { utl::error FLW 1011 "row [$row getName] has orientation [$row getOrient]" }
     }
     dict lappend rails $y $row
   }
@@ -113,11 +113,11 @@ proc tap_band_stretch {row spans x0 x1 site} {
 proc close_tap_band_holes {block filler} {
   set master [[ord::get_db] findMaster $filler]
   if {$master eq "NULL"} {
-    utl::error FLW 922 "no master $filler"
+    utl::error FLW 1012 "no master $filler"
   }
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   if {[$master getWidth] != $site} {
-    utl::error FLW 923 "$filler is not one site wide"
+    utl::error FLW 1013 "$filler is not one site wide"
   }
   set cells [tap_band_cells $block]
   set closed 0
@@ -137,7 +137,7 @@ proc close_tap_band_holes {block filler} {
       }
     }
     if {$best eq ""} {
-      utl::warn FLW 924 [format "no row takes a filler at x %.3f um on the VSS rail at y %.3f um" \
+      utl::warn FLW 1014 [format "no row takes a filler at x %.3f um on the VSS rail at y %.3f um" \
         [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y]]
       continue
     }
@@ -156,20 +156,48 @@ proc close_tap_band_holes {block filler} {
     incr closed
   }
   global_connect
-  utl::info FLW 928 "$fillers fillers of one site close $closed holes in the pSD bands along the VSS rails."
+  utl::info FLW 1018 "$fillers fillers of one site close $closed holes in the pSD bands along the VSS rails."
   return $closed
 }
 
-# Fails the stage on any hole of one site, and lists the first ones.
+# Free stretches of less than two sites between two cells of one row, where the cells' own pSD (0.07 um
+# past their edges, 0.16 um for the upper pSD of sg13g2_buf_8) can stand under 0.31 um apart: list of
+# {row_y x0 x1}.
+proc tap_band_row_gaps {block} {
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set gaps {}
+  dict for {y spans} [tap_band_cells $block] {
+    set covered_to ""
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$covered_to ne "" && $x0 > $covered_to && $x0 - $covered_to < 2 * $site} {
+        lappend gaps [list $y $covered_to $x0]
+      }
+      if {$covered_to eq "" || $x1 > $covered_to} {
+        set covered_to $x1
+      }
+    }
+  }
+  return $gaps
+}
+
+# Fails the stage on any hole of one site in a band and on any free stretch of one site in a row, and
+# lists the first ones.
 proc check_tap_band {block stage} {
   set holes [tap_band_holes $block]
   foreach hole [lrange $holes 0 19] {
     lassign $hole y x0 x1
-    utl::warn FLW 925 [format "pSD band hole of %.3f um at x %.3f..%.3f um on the VSS rail at y %.3f um" \
+    utl::warn FLW 1015 [format "pSD band hole of %.3f um at x %.3f..%.3f um on the VSS rail at y %.3f um" \
       [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y]]
   }
-  if {[llength $holes] > 0} {
-    utl::error FLW 926 "$stage: [llength $holes] holes of one site in the pSD bands along the VSS rails"
+  set gaps [tap_band_row_gaps $block]
+  foreach gap [lrange $gaps 0 19] {
+    lassign $gap y x0 x1
+    utl::warn FLW 1019 [format "free stretch of %.3f um between two cells at x %.3f..%.3f um in the row at y %.3f um" \
+      [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y]]
   }
-  utl::info FLW 927 "$stage: no hole of one site in the pSD bands along the VSS rails"
+  if {[llength $holes] > 0 || [llength $gaps] > 0} {
+    utl::error FLW 1016 "$stage: [llength $holes] holes of one site in the pSD bands along the VSS rails and [llength $gaps] free stretches of one site between two cells of a row"
+  }
+  utl::info FLW 1017 "$stage: no hole of one site in the pSD bands along the VSS rails and no free stretch of one site between two cells of a row"
 }
