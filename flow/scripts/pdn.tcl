@@ -18,10 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails between two stacks. The stacks keep seven via columns, so the Metal2 to Metal5 tracks
 # that they take are as many as with the first grid's 14-column stacks at 75.6 um.
 # The kit's rule TM2.bR wants 5 um between TopMetal2 lines beside one wider than 5 um over a run of
-# more than 50 um, so the ring's two lines stand 5 um apart; they start 2.5 um outside the core, so
-# that the ring's outer edge stays 5 um from the pads.
+# more than 50 um. The ring's TopMetal2 lines (its south and north sides) therefore stand 5 um apart and
+# start 2.5 um outside the core, so that the outer line stays 5 um from the pads; the TopMetal1 lines
+# (west and east sides) keep 3 um and 4.5 um, where the Metal1 rails end on them through via stacks
+# that take Metal2 to Metal5 beside the pad wires. Offsets are west, south, east, north.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 2.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {3.0 5.0} \
+  -core_offsets {4.5 2.5 4.5 2.5} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 37.8 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
