@@ -646,22 +646,22 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-Release 2.1 is not signed off. Run T, ``make signoff`` from a clean checkout
-of commit 7ca9395, ended with ``SIGNOFF FAIL kariba_bf`` on setup:
--0.019 ns at the slow corner in the ``func`` and ``bist`` modes, on 3 of
-20,453 endpoints, from the inverse unit's working register through the
-lanes' operand selection to a product row register (``runs/run_t.rst``). A
-count in the record moved with this release's change of the shift
-constraints (1,684 excepted endpoints against 1,692); the record now holds
-run T's count. The setup miss stands in ``signoff/pending``. Since run T
-only the routed ECO has changed; it has run on run T's routed database as a
-trial, and no ``make signoff`` of the current flow has run to its end
-(``runs/run_w.rst``). In run T every other check passed: DRC on the main decks, LVS,
-routing, antennas, slew, capacitance and clock slew, the grid and the static
-drop over the power-virus window (8.18 mV), equivalence, the gate-level bench,
-crossings, structure, coverage and mutants, and beside them the scan flush,
-the four-state reset checks, BIST on the final netlist and the static drop
-over the BIST window (9.49 mV).
+Release 2.1 is not signed off. Run Z, ``make signoff ECO_REPAIR=0`` from a
+clean checkout of commit 610d1c0, ended with ``SIGNOFF OPEN kariba_bf`` (29
+passed) on setup: -0.019 ns at the slow corner in the ``func`` and ``bist``
+modes, on 3 of 20,453 endpoints, from the inverse unit's working register
+through the lanes' operand selection to a product row register
+(``runs/run_z.rst``). The setup miss stands in ``signoff/pending``. Run Z
+placed and routed as run T (commit 7ca9395, ``runs/run_t.rst``), with the
+core ring's TopMetal2 lines 5 um apart (the kit's rule TM2.bR) and every site
+of the rows outside the monitor's keep-out filled, so that the pSD band along
+each VSS rail has no hole (the kit's rule pSD.b). Every other check passed:
+DRC on the main decks, LVS, routing, antennas, slew, capacitance and clock
+slew, the grid and the static drop over the power-virus window (8.18 mV),
+equivalence, the gate-level bench, crossings, structure, coverage, mutants
+and the record, and beside them the TM2.bR check on the GDS, the scan flush,
+the four-state reset checks and BIST on the final netlist. Run T's static
+drop over the BIST window was 9.49 mV.
 
 Release 2.0's sign-off is as follows. Run O built it from a clean clone, and its routed
 database, repaired by the routed ECO of commit 4c117ff, ended with ``SIGNOFF
@@ -676,15 +676,18 @@ netlist and the static drop over the BIST window passed beside it
 These were not checked for the hand-off, or were checked with the result
 given:
 
-* The kit's extra DRC rules were not run on release 2.1's GDS. They took over
-  four hours on earlier GDS files of this outline; on run C's GDS all six
-  decks gave no marker.
+* The kit's extra DRC rules ran on release 2.1's GDS only in 13 windows of
+  50 um (``scripts/drc_window.py``), at the pin strip ends where filler
+  placement had left a hole, with no counted marker. On the whole die they
+  took over four hours on earlier GDS files of this outline; on run C's GDS
+  all six decks gave no marker.
 * The kit's antenna deck with diodes counted only where they protect
   (``scripts/antenna_strict.sh``) was not run on release 2.1's GDS. Sign-off's
   antenna check passes.
 * ``make views`` ran on run T's layout of release 2.1 and read every view
-  back (22 files, 457 s). That layout misses setup by 0.019 ns, so these
-  views stand only until a signed-off layout replaces them.
+  back (22 files, 457 s), not on run Z's, whose GDS differs in the ring's
+  TopMetal2 lines and the fillers. Both layouts miss setup by 0.019 ns, so
+  these views stand only until a signed-off layout replaces them.
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.

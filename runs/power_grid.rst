@@ -3,10 +3,15 @@ Power grid from the static drop map
 
 The core grid is a TopMetal1 and TopMetal2 ring of 10 um round the core, with
 6 um TopMetal1 straps at 37.8 um and 6 um TopMetal2 straps at 75.6 um over it.
+The ring's TopMetal1 lines (west and east sides) stand 3 um apart and 4.5 um
+outside the core; its TopMetal2 lines (south and north sides) stand 5 um apart,
+as the kit's rule TM2.bR wants beside a line wider than 5 um, and 2.5 um
+outside the core (grid J).
 Stacks of seven via columns take the TopMetal1 straps down to the Metal1 rails,
 and Metal5 straps over the macros join their Metal4 supply pins
-(``flow/scripts/pdn.tcl``). This is grid F, committed in 4743b47 together with
-the spread supply pads, and it has not changed since. Each VDD pad stands beside
+(``flow/scripts/pdn.tcl``). This is grid J (commit 610d1c0): grid F, committed
+in 4743b47 together with the spread supply pads, with the ring's TopMetal2
+lines moved as above, which changes no shape below TopMetal1. Each VDD pad stands beside
 a VSS pad, and the six pairs sit at about 23% and 77% of the west and south
 sides, 59% of the north side and 57% of the east side.
 
@@ -54,6 +59,9 @@ F      66f4637         run C, release run with pin strips              run C    
 F      6e8d823         run D, release run, no grid change              run D    7.82 / 9.78   6.48 / 8.10   7.64 / 9.55   6.32 / 7.90
 F      36f85e5         run G, release 1.0, no grid change              run G    8.19 / 10.24  6.82 / 8.53   8.00 / 10.00  6.65 / 8.31
 F      8a9861a         run I, the closing run, no grid change          run I    8.19 / 10.24  6.82 / 8.53   8.00 / 10.00  6.65 / 8.31
+F      7ca9395         run T, release 2.1, no grid change              run T    8.18 / 10.23  6.85 / 8.56   9.49 / 11.86  7.53 / 9.41
+J      610d1c0         F with the ring's TopMetal2 lines 5 um apart    run Z    8.18 / 10.23  6.85 / 8.56   n.r.          n.r.
+                       and 2.5 um from the core (rule TM2.bR)
 =====  ==============  ==============================================  =======  ============  ============  ============  ============
 
 - ``scaled`` rows are not runs at either activity. They come from

@@ -103,6 +103,10 @@ run T (release 2.1)    global rt   +0.06         0.00             +0.10     0   
 run T (release 2.1)    routed ECO  -0.019        -0.023           +0.041    0         0      not recorded    run_t.rst
 run T (release 2.1)    sign-off    -0.019        -0.02            +0.041    0         0      1,710,645       run_t.rst
 run W (release 2.1)    routed ECO  -0.019        -0.023           +0.041    0         n/a    not recorded    run_w.rst
+run X (release 2.1)    routed ECO  -0.019        -0.023           +0.041    0         n/a    not recorded    run_z.rst
+run Y (release 2.1)    routed ECO  -0.233        -1.746           +0.064    0         n/a    not recorded    run_z.rst
+run Z (release 2.1)    routed ECO  -0.019        -0.023           +0.041    0         n/a    not recorded    run_z.rst
+run Z (release 2.1)    sign-off    -0.019        -0.02            +0.041    0         0      1,710,645       run_z.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -179,3 +183,9 @@ Run W made run T's placed and routed databases again byte for byte; its row
 is the routed database before the ECO's repair, and the run was stopped in the
 ECO's clean-up rounds with no sign-off (``run_w.rst``). Runs U and V were
 stopped during routing and have no row.
+Runs X, Y and Z (``run_z.rst``) ran with the routed ECO reporting only (X
+and Z) or were stopped in it (Y), so their routed ECO rows are the routed
+databases. Run X is commit 67eda9e made again to read its GDS; run Y moved the
+core ring's inner line on all four sides, which changed global routing; run Z
+moved only its TopMetal2 lines and filled every site outside the monitor's
+keep-out.

@@ -21,20 +21,21 @@ data symbol does not wait for it. The bench runs `sync_loss` and
 skew drop followed by a late `frame`) fails on the RTL of runs P to R. `make
 signoff` builds this one layout from a clean checkout and runs its sign-off.
 
-Release 2.1 is not signed off. Run T, one `make signoff` on a clean clone of
-commit 7ca9395, is the last complete sign-off run and gave `SIGNOFF FAIL
-kariba_bf` on two checks. `slack`: setup at the slow corner in the `func` and
-`bist` modes at -0.019 ns on 3 of 20,453 endpoints (TNS -0.023 ns), from
-`u_inverse_unit.working[187]` to a product row register of lane 0. `record`:
-one count, 1,684 excepted endpoints against the recorded 1,692, which this
-release's change of the shift constraints moved. Every other check of the
-sign-off, the project's checks on the final netlist and the BIST window
-passed (Status). Since run T only the routed ECO has changed (commits f2cf1ec
-to 2def769), and the record holds run T's count; no `make signoff` has run on
-that flow to its end, so the setup miss stands in `signoff/pending` and the
-figures below are run T's.
+Release 2.1 is not signed off. Run Z (`runs/run_z.rst`), one `make signoff
+ECO_REPAIR=0` on a clean clone of commit 610d1c0, is the last complete
+sign-off run and gave `SIGNOFF OPEN kariba_bf: 29 passed; open: slack`. It is run T's layout (commit 7ca9395,
+`runs/run_t.rst`) made again, with the same placement and routing, and with
+two layout rule faults mended that sign-off does not show: a pSD space of
+0.17 um (kit rule pSD.b, one of the kit's extra rules, which sign-off leaves
+out at this size) where filler placement had left one site empty beside an
+`sg13g2_buf_8`, and the core ring's two TopMetal2 lines 3 um apart (kit rule
+TM2.bR, 5 um beside a line wider than 5 um, which the kit's deck as installed
+does not report). Setup misses by 0.019 ns at the slow corner in `func` and `bist`, on 3 of 20,453
+endpoints (TNS -0.023 ns), run T's path, which stands in `signoff/pending`;
+every other check passed, `record` too (20 of 20 figures). Since run Z, commits change only documents and
+run records.
 
-![Routed layout of release 2.1, run T](runs/run_t_routed.png)
+![Routed layout of release 2.1, run Z](runs/run_z_routed.png)
 
 Earlier releases, named by commit since the repository keeps no tags:
 
@@ -50,39 +51,39 @@ Building and testing).
 
 ## Targets and results
 
-Run T: one `make signoff` on a clean clone of commit 7ca9395, synthesis to GDS
-with the flow's 8 threads (14 in detailed routing), then `signoff run` in the
+Run Z: one `make signoff ECO_REPAIR=0` on a clean clone of commit 610d1c0, synthesis
+to GDS with the flow's 8 threads (14 in detailed routing), then `signoff run` in the
 `func`, `bist` and `shift` modes at three corners with the project's checks
 beside it, and the BIST window's power run. Slow corner is 1.08 V, 125 C with
 5% OCV.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | func and bist setup -0.019 ns on 3 of 20,453 endpoints (TNS -0.023 ns), hold +0.041 ns (fast); 80,180 endpoints timed | run T sign-off | **missed** (pending) |
-| placed slack | within about 5% of the period (-0.43 ns), with the fitted wire estimate | +0.18 ns after placement repair | run T | met |
-| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run T sign-off | met |
-| outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die; utilisation 60.32% of the core with macros | run T sign-off | met |
-| global route | no overflow | 0 | run T | met |
-| detailed route | no router violation | 0 after three antenna rounds (74, 2, 0 nets); 8.53 m of wire, 814,849 vias; the routed ECO's repair was not kept | run T | met |
-| sign-off routing check | rules, opens, shorts, top layer | 0 opens, shorts and rule violations | run T sign-off | met |
-| antennas | none | none; the strict deck (diodes counted only where they protect) was not run | run T sign-off | met |
-| slew, capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; SRAM inputs at most 0.646 of the kit's limits on the routed database | run T sign-off | met |
-| clock slew | 150 ps at the typical corner | worst 77.5 ps | run T sign-off | met |
-| static IR drop | 24 mV (2%) at 1.25 times power-virus power, 19.2 mV (1.6%) at that power | virus window (251.6 to 751.6 us of the workload run): 151.7 mW, 8.18 mV on VDD, 6.85 mV on VSS; BIST window (271.1 to 315.9 us of the `bist_pad` run) 189.4 mW, 9.49 mV on VDD, 7.53 mV on VSS | run T sign-off | met |
+| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | func and bist setup -0.019 ns on 3 of 20,453 endpoints (TNS -0.023 ns), hold +0.041 ns (fast); 80,180 endpoints timed | run Z sign-off | **missed** (pending) |
+| placed slack | within about 5% of the period (-0.43 ns), with the fitted wire estimate | +0.18 ns after placement repair | run T (run Z placed the same) | met |
+| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run Z sign-off | met |
+| outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die; utilisation 60.32% of the core with macros | run Z sign-off | met |
+| global route | no overflow | 0 | run Z | met |
+| detailed route | no router violation | 0 after three antenna rounds (74, 2, 0 nets); 8.53 m of wire, 814,849 vias; the routed ECO only reported | run Z | met |
+| sign-off routing check | rules, opens, shorts, top layer | 0 opens, shorts and rule violations | run Z sign-off | met |
+| antennas | none | none; the strict deck (diodes counted only where they protect) was not run | run Z sign-off | met |
+| slew, capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; SRAM inputs at most 0.646 of the kit's limits on the routed database | run Z sign-off | met |
+| clock slew | 150 ps at the typical corner | worst 77.5 ps | run Z sign-off | met |
+| static IR drop | 24 mV (2%) at 1.25 times power-virus power, 19.2 mV (1.6%) at that power | virus window (251.6 to 751.6 us of the workload run): 151.7 mW, 8.18 mV on VDD, 6.85 mV on VSS (run Z); BIST window (271.1 to 315.9 us of the `bist_pad` run) 189.4 mW, 9.49 mV on VDD, 7.53 mV on VSS (run T) | runs Z and T sign-off | met |
 | carrier latency | at most 32 core cycles | 29 cycles | `tests/unit` | met |
-| throughput | 6,144 I/O cycles per symbol | 6,144 | run T sign-off | met |
-| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 87,254 logic cells, 116,432 placed instances | run T sign-off | estimate missed; size check met |
-| spine cells | at most 76% of the spine (plan 60%, corrected in the specification) | 75.8% at placement (1,153,967 um2) | run T | met |
+| throughput | 6,144 I/O cycles per symbol | 6,144 | run Z sign-off | met |
+| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 87,254 logic cells, 116,432 placed instances | run Z sign-off | estimate missed; size check met |
+| spine cells | at most 76% of the spine (plan 60%, corrected in the specification) | 75.8% at placement (1,153,967 um2) | run T (run Z placed the same) | met |
 | lanes | 3 or 4 from the first synthesis | 3 | first synthesis | set |
-| bench | at most 12 runs, under 40 s | 12 runs; their simulation took 45 s in run T's sign-off, beside the project's checks | run T sign-off | **missed** |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | run T sign-off | met |
-| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 11, 19, 25 and 105 (`runs/mutants.rst`) | run T sign-off | met |
-| record | main figures within 2% of `runs/signoff.csv` | 19 of 20; `excepted_endpoints` 1,684 against the recorded 1,692; the record now holds 1,684, which no sign-off run has read yet | run T sign-off | **missed**, record renewed |
-| gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 371 s | run T | met |
-| equivalence, structure, crossings | | pass on the final netlist | run T sign-off | met |
-| LVS | layout against the final netlist | passes | run T sign-off | met |
-| scan | four chains within 5%, flushed at 25 MHz | 2,349, 2,349, 2,349, 2,348 flops; flush passes on the final netlist | run T | met |
-| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; extra rules not run | run T sign-off | met, extra rules not run |
+| bench | at most 12 runs, under 40 s | 12 runs; their simulation took 53 s in run Z's sign-off, beside the project's checks (45 s in run T's) | run Z sign-off | **missed** |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | run Z sign-off | met |
+| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 11, 19, 25 and 105 (`runs/mutants.rst`) | run Z sign-off | met |
+| record | main figures within 2% of `runs/signoff.csv` | 20 of 20 | run Z sign-off | met |
+| gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 385 s | run Z | met |
+| equivalence, structure, crossings | | pass on the final netlist | run Z sign-off | met |
+| LVS | layout against the final netlist | passes | run Z sign-off | met |
+| scan | four chains within 5%, flushed at 25 MHz | 2,349, 2,349, 2,349, 2,348 flops; flush passes on the final netlist | run Z | met |
+| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; the extra rules ran on 50 um windows at the 12 pin strip ends where filler placement had left a hole, 0 counted markers (`scripts/drc_window.py`), not on the whole die; TM2.bR, which the kit's deck as installed does not report, 0 markers (`scripts/tm2_wide_space.py`) | run Z sign-off and project checks | met; extra rules on windows only |
 
 ## Status
 
@@ -110,31 +111,51 @@ documents and these steps of the flow:
   moved), in up to three rounds; it reads each pass's own markers as those
   beyond the pass before, since the router carries earlier markers into each
   report, and keeps the routed database when markers stay on its own nets or
-  its result is worse than the routed database.
+  its result is worse than the routed database;
+- the core ring's TopMetal2 lines (south and north sides) stand 5 um apart and
+  2.5 um from the core, as the kit's rule TM2.bR wants beside a line wider
+  than 5 um; the TopMetal1 lines keep 3 um and 4.5 um, so no shape below
+  TopMetal1 moves (`flow/scripts/pdn.tcl`);
+- the fill stage removes the hard placement blockages but the monitor's
+  keep-out before filler placement, so that every site of every row outside
+  the keep-out is filled, puts a one-site filler into any hole of one site
+  left in the pSD band that two rows draw along their shared VSS rail, and
+  fails on such a hole or on a free site between two cells of a row (the
+  kit's rule pSD.b; `flow/scripts/tap_band.tcl`); the routed ECO does the
+  same after its filler placement.
 
-Run T (`runs/run_t.rst`) is `make signoff` on a clean clone of commit 7ca9395,
-with an empty build folder, on a machine of 15 cores and 47 GiB with no swap,
-from 03:35, 160 minutes with a CI rehearsal beside its first 23 (peak
-34.1 GiB). `SIGNOFF
-FAIL kariba_bf: 28 passed; failed: slack, record`.
+Run Z (`runs/run_z.rst`) is `make signoff ECO_REPAIR=0` on a clean clone of
+commit 610d1c0, with an empty build folder, on a machine of 15 cores and 47
+GiB with no swap, from 04:11, with a CI rehearsal beside its first 28 minutes.
+Its routed ECO only reported, as the ECO's trials on this routing had ended
+with the routed database kept. It placed and routed as run T (`runs/run_t.rst`,
+commit 7ca9395): the same instance places, the same global routes byte for
+byte, 8,527,693 um of wire and 814,849 vias, routed setup -0.019 ns.
+`SIGNOFF OPEN kariba_bf: 29 passed; open: slack`.
 - `slack`: setup -0.019 ns in `func` and `bist` at the slow corner on 3 of
-  20,453 endpoints, hold +0.041 ns at the fast corner. The path runs from
-  `u_inverse_unit.working[187]` through an `a221oi_1`, a `nor4_2` and a
-  `nand3_1` that each take about 1 ns on long wires. Detailed routing ended
-  at -0.019 ns where global routing had estimated +0.06 ns, and the routed
-  ECO's repair was not kept (Open).
-- `record`: 19 of 20 figures, `excepted_endpoints` 1,684 against 1,692.
-- Passed: DRC (main, density, front, back and wells decks), LVS, routing (0
-  opens, shorts and rule violations), antennas, every slew, capacitance and
-  fanout item (SRAM inputs at most 0.646 of the kit's limits on the routed
-  database), clocks (worst clock slew 77.5 ps; the lockup latch now has its
-  own buffer), power 151.7 mW, static drop 8.18 mV on VDD and 6.85 mV on VSS,
-  coverage 99.5% of lines and 99.1% of branches, mutants 26 of 30 and 19 of
-  20, gate-level bench, equivalence, crossings, structure.
-- Project checks on the final netlist: unit bench 17 s, four-state checks
-  35 s and 41 s, floorplan check 35 s, scan flush 116 s, BIST on the final
-  netlist 371 s, all passed. The BIST window's power and drop passed
-  (189.4 mW, 9.49 mV on VDD).
+  20,453 endpoints, hold +0.041 ns at the fast corner, as in run T. The path
+  runs from `u_inverse_unit.working[187]` through an `a221oi_1`, a `nor4_2`
+  and a `nand3_1` that each take about 1 ns on long wires. Detailed routing
+  ended at -0.019 ns where global routing had estimated +0.06 ns (Open).
+- Passed: DRC (main, density, front, back and wells decks), LVS (25 items),
+  routing (0 opens, shorts and rule violations), antennas, every slew,
+  capacitance and fanout item, clocks (worst clock slew 77.5 ps), power
+  151.7 mW, static drop 8.18 mV on VDD and 6.85 mV on VSS, coverage 99.5% of
+  lines and 99.1% of branches, mutants 26 of 30 and 19 of 20, gate-level
+  bench, equivalence, crossings, structure, and `record` (20 of 20 figures,
+  1,684 excepted endpoints, the count that run T renewed).
+- Layout rules that sign-off does not show: `scripts/tm2_wide_space.py` on
+  the final GDS, 0 markers (run X on commit 67eda9e: two, at (1522.560,
+  339.320) and (1522.560, 2707.360) um); `scripts/drc_window.py`, the kit's
+  main deck and extra rules on 50 um windows round the pSD.b place and the
+  other eleven ends of pin strips where filler placement had left a hole, 0
+  counted markers in each (run X: the pSD.b marker at (2652.155, 1043.280)
+  um); the fill stage's pSD band check on the final database, no hole (run X:
+  twelve).
+- Project checks on the final netlist: unit bench 21 s, TM2.bR check 9 s,
+  four-state checks 46 s and 39 s, floorplan check 46 s, scan flush 132 s,
+  BIST on the final netlist 385 s, all passed. The BIST window's power run of run Z had not ended
+  when these figures were written; run T's passed (189.4 mW, 9.49 mV on VDD).
 
 After run T the routed ECO ran in six trials on a copy of run T's routed
 database, and in run W (`runs/run_w.rst`), `make signoff` on a clean clone
@@ -176,23 +197,18 @@ routed database after the routed ECO in a copy rather than in one clean
 `make signoff`, are in `runs/run_o.rst`.
 
 Open:
-- release 2.1 is not signed off: run T fails `slack` by 0.019 ns (pending
-  list). The routed ECO's last trial on run T's routed database (commit
-  8e1e081) left 29 signal nets without wires after its clean-up round, for a
-  cause not yet found, and kept the routed database; a seventh trial with
-  commit 2def769 left the same 29 and listed them: nets of the cells around
-  the diode short and the freed nets. Next: find and mend that
-  fault on run T's routed database, then one clean `make signoff` of the
-  commit whose ECO passes, then `make views` on its layout. The repair sizes
-  up five cells for an estimated +0.044 ns, so the margin at sign-off may be
-  small
-- `record`: the record holds run T's 1,684 excepted endpoints (the ECO's
-  sizing does not move them); no sign-off run has read it
+- release 2.1 is not signed off: runs T and Z fail `slack` by 0.019 ns
+  (pending list). Run Z ran with the routed ECO reporting only; the default
+  `make signoff` of commit 610d1c0 runs the ECO's repair, whose last trial on
+  this routing (commit 8e1e081, and 2def769) left 29 signal nets without
+  wires after its clean-up round, for a cause not yet found, and kept the
+  routed database. Next: find and mend that fault, then one clean `make
+  signoff` of the commit whose ECO passes. The repair sizes up five cells for
+  an estimated +0.044 ns, so the margin at sign-off may be small
 - the routed ECO's router lists about a hundred spacing markers among wires
   that it did not route (sign-off's DRC on the GDS passes)
-- the bench's twelve runs took 45 s together in run T's sign-off, beside
-  the project's checks, against the 40 s target; on the machine with a
-  routing job beside it they took 44.1 s
+- the bench's twelve runs took 53 s together in run Z's sign-off (45 s in
+  run T's), beside the project's checks, against the 40 s target
 - the PRS that follows the stray frames on tuners 0 and 1 in
   `skew_overflow` is combined from tuner 3 alone, and two of its carriers came
   out 9 and 10 LSB from p, so that PRS is held to the cases' 64 LSB instead of
@@ -223,9 +239,13 @@ Open:
 - a carrier that completes in the cycle in which a full receive buffer frees a
   slot, with a lost marker pending, is counted as lost (an overflow) although
   a slot is free; this needs a core clock below its specified rate
-- the kit's extra DRC rules and the strict antenna deck were not run on
-  release 2.1; `make views` ran on run T's layout (`VIEWS PASSED: 22 files`,
-  457 s), so the hand-off views are those of a layout that is not signed off
+- the kit's extra DRC rules ran on release 2.1 only in 50 um windows (run Z:
+  the twelve pin strip ends where filler placement had left a hole, 0
+  counted markers), not on the whole die (`signoff/kariba_bf_extra.toml`,
+  over four hours); the strict antenna deck was not run; `make views` ran on
+  run T's layout (`VIEWS PASSED: 22 files`, 457 s), not on run Z's, whose
+  GDS differs in the ring's TopMetal2 lines and the fillers, so the hand-off
+  views are those of a layout that is not signed off
 - the instance count is 2.8 times the requirement's estimate
 
 ## Building and testing
@@ -236,14 +256,16 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/kariba_bf.toml --only lock,design,bench,mutants,coverage`,
 the core pipeline unit bench (`sh tests/unit/run_unit.sh`), the reset
-synchroniser proof (`make formal`), the flow through
-global placement with its own checks (`make ci-flow`), and `signoff run
---early` on the placed database (`make early`). It ends with a line `N
-passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 668ce34, with an empty
-home, passed (5 passed, 0 failed) in 33 min 6 s, at the lowest priority beside
-run W's detailed routing. Later commits change the ECO script, which CI does
-not run, documents, run records and the pending list.
+synchroniser proof (`make formal`), the layout rule scripts on their bad
+inputs (`tests/layout_rules/run.sh`), the flow through global placement with
+its own checks (`make ci-flow`), the pSD band check on the placed database
+filled the fill stage's way and with one filler taken out
+(`tests/layout_rules/tap_band.tcl`), and `signoff run --early` on the placed
+database (`make early`). It ends with a line `N passed, N failed`.
+A rehearsal of `.ci/run` on a clean clone of commit 610d1c0, with an empty
+home, passed (7 passed, 0 failed) in 27 min 31 s, at the lowest priority beside
+run Z's first 28 minutes. Later commits change documents, run records, the
+pending list and `scripts/zoom_picture.py`, which CI does not run.
 
 Other targets:
 
@@ -261,6 +283,9 @@ Other targets:
 | `make views` | the hand-off views, each read back (`scripts/views/`), in `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF, mode SDCs, BIST and scan logs, drop reports, manifest) |
 | `signoff run signoff/kariba_bf_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the final GDS, which the release configuration leaves out |
 | `python3 scripts/memory_sampler.py summary CSV` | peak memory of a sampled run (`make signoff` writes `build/signoff_steps/memory.csv`) |
+| `python3 scripts/drc_window.py GDS X Y [--half 25]` | the kit's main deck and extra rules on a window of a GDS round (X, Y) um, flat; markers within 3 um of the window's edge are listed and not counted |
+| `python3 scripts/tm2_wide_space.py GDS` | the kit's rule TM2.bR on a whole GDS, which the kit's deck as installed does not report; `make signoff` runs it on the final GDS |
+| `DB=ODB openroad -exit -no_init scripts/check_tap_band.tcl` | the fill stage's pSD band check on a database |
 | `bash scripts/antenna_strict.sh GDS kariba_bf DIR` | the kit's antenna deck with diodes counted only where they protect |
 | `bash scripts/route_repeat.sh ODB` | repeats the detailed router's pin access and track assignment on a global-routed database and says whether the counts match |
 | `openroad -exit scripts/pad_table.tcl` | regenerates the pad table of the integration notes |
@@ -300,7 +325,8 @@ Icarus Verilog 13 or later (the four-state check), KLayout, Python 3 with NumPy,
 | `tests/unit/` | core pipeline unit bench (latency and bit-exact output) |
 | `tests/scan/`, `tests/xprop/`, `tests/gate/` | netlist benches for the scan flush, the four-state check and gate-level BIST |
 | `tests/formal/` | formal proof of the reset synchroniser release |
-| `tests/cases/` | bench stimulus and expected outputs, generated by `model/make_cases.py`; in `memory/`, three bad sample files on which the memory summary fails |
+| `tests/layout_rules/` | the layout rule scripts on their bad inputs, and the pSD band check on a placed database |
+| `tests/cases/` | bench stimulus and expected outputs, generated by `model/make_cases.py`; in `memory/`, three bad sample files on which the memory summary fails; in `psd_notch/` and `tm2_wide_space/`, generators of the layout rule scripts' bad inputs |
 | `eco/rev1p1/`, `eco/rev1p2/` | releases 1.1 and 1.2: RTL and bench patches, the ECO scripts and their picture scripts (run at commit 8d9912f) |
 | `model/` | bit-accurate reference model, schedule and table generators |
 | `flow/` | flow configuration, constraints by mode, per-stage scripts |
