@@ -660,8 +660,8 @@ DRC on the main decks, LVS, routing, antennas, slew, capacitance and clock
 slew, the grid and the static drop over the power-virus window (8.18 mV),
 equivalence, the gate-level bench, crossings, structure, coverage, mutants
 and the record, and beside them the TM2.bR check on the GDS, the scan flush,
-the four-state reset checks and BIST on the final netlist. Run T's static
-drop over the BIST window was 9.49 mV.
+the four-state reset checks, BIST on the final netlist and the static drop
+over the BIST window (9.49 mV).
 
 Release 2.0's sign-off is as follows. Run O built it from a clean clone, and its routed
 database, repaired by the routed ECO of commit 4c117ff, ended with ``SIGNOFF

@@ -60,7 +60,7 @@ F      6e8d823         run D, release run, no grid change              run D    
 F      36f85e5         run G, release 1.0, no grid change              run G    8.19 / 10.24  6.82 / 8.53   8.00 / 10.00  6.65 / 8.31
 F      8a9861a         run I, the closing run, no grid change          run I    8.19 / 10.24  6.82 / 8.53   8.00 / 10.00  6.65 / 8.31
 F      7ca9395         run T, release 2.1, no grid change              run T    8.18 / 10.23  6.85 / 8.56   9.49 / 11.86  7.53 / 9.41
-J      610d1c0         F with the ring's TopMetal2 lines 5 um apart    run Z    8.18 / 10.23  6.85 / 8.56   n.r.          n.r.
+J      610d1c0         F with the ring's TopMetal2 lines 5 um apart    run Z    8.18 / 10.23  6.85 / 8.56   9.49 / 11.86  7.53 / 9.41
                        and 2.5 um from the core (rule TM2.bR)
 =====  ==============  ==============================================  =======  ============  ============  ============  ============
 

@@ -171,7 +171,9 @@ routing, antennas, electrical, clocks (worst clock slew 77.5 ps), power
 151.7 mW, static drop 8.18 mV on VDD and 6.85 mV on VSS (as in run T), coverage,
 mutants, the gate-level bench, equivalence, crossings, structure, and
 ``record`` with 20 of 20 figures, among them the 1,684 excepted endpoints
-that the record took from run T. The bench's twelve runs took 53 s.
+that the record took from run T. The bench's twelve runs took 53 s. The
+BIST window (271.1 to 315.9 us of the ``bist_pad`` run) passed power and drop:
+189.4 mW, 9.49 mV on VDD and 7.53 mV on VSS.
 
 On run Z's final GDS and database, beside the sign-off:
 
