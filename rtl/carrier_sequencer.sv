@@ -96,6 +96,7 @@ module carrier_sequencer #(
   logic [3:0]  learning;              // active on this PRS for its estimate only
   logic [3:0]  lost;                  // out after a lost marker or a sync loss
   logic [3:0]  absent;                // waited for only when a PRS starts
+  logic [3:0]  dropped;               // dropped by skew within the symbol in progress
   logic [3:0]  skipped;               // given up by the 224 rule at this carrier 0
   logic [3:0]  held;                  // buffer read word holds a carrier 0 or lost marker for the next start
   logic [3:0]  fetch_wait;            // single read for a dropped branch, data next cycle but one
@@ -258,6 +259,7 @@ module carrier_sequencer #(
   logic [3:0]  learning_next;
   logic [3:0]  lost_next;
   logic [3:0]  absent_next;
+  logic [3:0]  dropped_next;
   logic [3:0]  skipped_next;
   logic [3:0]  held_next;
   logic [3:0]  event_next;
@@ -273,6 +275,7 @@ module carrier_sequencer #(
     learning_next = learning;
     lost_next = lost;
     absent_next = absent;
+    dropped_next = dropped;
     skipped_next = skipped;
     held_next = held;
     event_next = '0;
@@ -280,15 +283,17 @@ module carrier_sequencer #(
 
     // fetched words
     // A lost marker, or a carrier 0 that the next start cannot take, also puts out a branch dropped by skew,
-    // which would otherwise be waited for at the next start.
+    // which would otherwise be waited for at the next start. A branch enabled again is not dropped, so its
+    // lagging words of the symbol in progress are only discarded.
     for (int b = 0; b < 4; b++) begin
       if (fetch_check[b]) begin
         if (fetch_keep[b]) begin
           held_next[b] = 1'b1;
-        end else if (!startup && (active[b] || (cfg_branch_enable[b] && !absent[b] && (word_lost[b] || word_sos[b])))) begin
+        end else if (!startup && (active[b] || (dropped[b] && (word_lost[b] || word_sos[b])))) begin
           active_next[b] = 1'b0;
           lost_next[b] = 1'b1;
           absent_next[b] = 1'b1;
+          dropped_next[b] = 1'b0;
           event_next[b] = 1'b1;
         end
       end
@@ -311,6 +316,7 @@ module carrier_sequencer #(
       absent_next = (absent_next & ~participants) | (participants & ~accepted);
       held_next = '0;
       skipped_next = '0;
+      dropped_next = '0;
       if (start_none) begin
         restart = 1'b1;
       end else begin
@@ -329,11 +335,13 @@ module carrier_sequencer #(
       skipped_next = skipped_next | lacking_first;
       absent_next = absent_next | lacking_first;
       active_next = active_next & ~lacking_first;
+      dropped_next = dropped_next & ~lacking_first;
       event_next = event_next | lacking_first;
     end
 
     if (give_up_next) begin
       active_next = active_next & ~lacking_next;
+      dropped_next = dropped_next | lacking_next;
       event_next = event_next | lacking_next;
     end
 
@@ -351,6 +359,7 @@ module carrier_sequencer #(
       active_next = '0;
       learning_next = '0;
       skipped_next = '0;
+      dropped_next = '0;
     end
 
     held_next = held_next & ~level_full;
@@ -363,6 +372,7 @@ module carrier_sequencer #(
     active_next = active_next & cfg_branch_enable;
     learning_next = learning_next & cfg_branch_enable;
     held_next = held_next & cfg_branch_enable;
+    dropped_next = dropped_next & cfg_branch_enable;
 
     // emptied buffers
     if (!fifo_running) begin
@@ -373,6 +383,7 @@ module carrier_sequencer #(
       learning_next = '0;
       lost_next = '0;
       absent_next = '0;
+      dropped_next = '0;
       skipped_next = '0;
       held_next = '0;
     end
@@ -389,6 +400,7 @@ module carrier_sequencer #(
       learning <= '0;
       lost <= '0;
       absent <= '0;
+      dropped <= '0;
       skipped <= '0;
       held <= '0;
       dropout_event <= '0;
@@ -402,6 +414,7 @@ module carrier_sequencer #(
       learning <= learning_next;
       lost <= lost_next;
       absent <= absent_next;
+      dropped <= dropped_next;
       skipped <= skipped_next;
       held <= held_next;
       dropout_event <= event_next;
