@@ -547,7 +547,7 @@ Registers
    * - 0x08
      - REVISION
      - R
-     - 0x0201
+     - 0x0202
      - SPI
 
 SPI-domain registers are reset only by ``rst_n``. Core-domain registers are
@@ -727,10 +727,10 @@ REVISION (0x08)
      - meaning
    * - 7:0
      - ``minor``
-     - minor release number (1 in release 2.1)
+     - minor release number (2 in release 2.2)
    * - 15:8
      - ``major``
-     - major release number (2 in release 2.1)
+     - major release number (2 in release 2.2)
 
 REVISION is a constant, readable in the first frame after ``rst_n`` is
 released. Writes to it are ignored. Its value in each release:
@@ -756,6 +756,9 @@ released. Writes to it are ignored. Its value in each release:
      - a new layout, every mask changed
    * - 2.1
      - 0x0201
+     - a new layout, every mask changed
+   * - 2.2
+     - 0x0202
      - a new layout, every mask changed
 
 
