@@ -915,7 +915,11 @@ compares every decoder carrier with the model.
        skip a burst or send ``frame`` on a late beat, with status and whole
        frames checked (no overflow, one dropout), and a symbol 2 in which
        tuners 0 and 1 send ``frame`` at carrier 1,472 and tuner 2 is lost, so
-       that symbols 3 and 4 come from tuner 3 alone
+       that symbols 3 and 4 come from tuner 3 alone, and last two frames in
+       which one tuner runs 144 or 190 carriers late and its branch, disabled
+       in l = 2, is enabled again in l = 3 after that symbol has started but
+       before the tuner's carrier 0 (the branch must be combined from l = 4
+       with no status set)
    * - ``+test=sync_loss``
      - ``frame`` on a wrong beat, a burst without ``frame`` after l = 76, the
        tail-loss case (a tuner silent for the end of one burst), then a PRS

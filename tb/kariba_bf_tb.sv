@@ -11,6 +11,7 @@ module kariba_bf_tb;
   localparam int  BURST_BEATS = 4 * CARRIERS;
   localparam int  CASE_DEPTH = 65536;
   localparam int  EXPECTED_DEPTH = 32768;
+  localparam int  MONITOR_DEPTH = 65536;       // decoder carriers kept over a whole run
   localparam int  FRAME_LOG_DEPTH = 1024;
   localparam int  BIST_CYCLES = 5171;          // start to done, one more allowed for the synchroniser
   localparam int  BIST_RESET_CYCLES = 2;       // added by the rst_n release synchroniser
@@ -96,7 +97,7 @@ module kariba_bf_tb;
 
   longint io_cycle;
 
-  decoder_monitor u_monitor (
+  decoder_monitor #(.DEPTH(MONITOR_DEPTH)) u_monitor (
     .clk_io    (clk_io),
     .dec_data  (dec_data),
     .dec_valid (dec_valid),
@@ -2036,6 +2037,82 @@ module kariba_bf_tb;
     clear_edits();
   endtask
 
+  // BRANCH ENABLED AGAIN BEHIND ITS LAGGING TUNER
+  // A start-up PRS, then frames of four symbols with a 1,200-cycle gap, in which
+  // one tuner starts every burst 144 or 190 carriers after the other three. Its
+  // branch is disabled in l = 2 and enabled again about 140 cycles into l = 3,
+  // after l = 3 has started from the other branches and before that tuner's
+  // carrier 0. Its carriers of l = 3 are discarded, it is waited for at l = 4
+  // and combined from there, and no status is set. The lag moves to tuner 3
+  // at the second frame's PRS.
+  localparam int LAG_BURSTS = 11;              // start-up PRS, two frames of four, then the PRS and l = 2
+  localparam int LAG_GAP = 1200;
+
+  task automatic run_enable_lag();
+    int    segment;
+    int    tuner [2];
+    int    carriers_late [2];
+    string expected;
+    string seen;
+
+    tuner = '{1, 3};
+    carriers_late = '{144, 190};
+    reset_chip();
+    segment = u_monitor.count;
+    clear_edits();
+    for (int burst = 0; burst < LAG_BURSTS; burst++) begin
+      int frame;
+      frame = burst < 5 ? 0 : 1;
+      add_edit(EDIT_LAG, 4'b0001 << tuner[frame], burst, 4 * carriers_late[frame]);
+    end
+    start_random(1, LAG_GAP, LAG_BURSTS);
+
+    wait_burst(1, 0);
+    random_symbols_per_frame = 4;
+
+    for (int repetition = 0; repetition < 2; repetition++) begin
+      int         prs;                        // burst of the frame's PRS
+      logic [3:0] others;
+      string      what;
+      prs = 1 + 4 * repetition;
+      others = ~(4'b0001 << tuner[repetition]);
+      what = $sformatf("repetition %0d, tuner %0d %0d carriers late", repetition, tuner[repetition],
+                       carriers_late[repetition]);
+
+      // Disabled in l = 2
+      wait_burst(prs + 1, 3000);
+      spi_write(CONTROL, {8'h00, others, 4'h0});
+
+      // Enabled again once l = 3 runs
+      wait_burst(prs + 2, 101);
+      spi_write(CONTROL, 16'h00F0);
+      wait_burst(prs + 2, 2000);
+      spi_expect(SYMBOL, {3'b000, 1'b1, others, 1'b0, 7'd3}, 16'hFFFF, {what, ": SYMBOL in l = 3"});
+      spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, ": STATUS in l = 3"});
+
+      wait_burst(prs + 3, 2000);
+      spi_expect(SYMBOL, 16'h1F04, 16'hFFFF, {what, ": SYMBOL in l = 4"});
+      wait_burst(prs + 4, BURST_BEATS / 4);
+      spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, ": STATUS after l = 4"});
+      clear_status();
+    end
+    wait_source_idle();
+    wait_carriers(segment, (LAG_BURSTS - 1) * CARRIERS, BURST_BEATS + 400);
+    wait_io(400);
+
+    expected = "";
+    for (int s = 0; s < LAG_BURSTS - 1; s++) begin
+      expected = {expected, s % 4 == 0 ? "F" : "", $sformatf("%0d", CARRIERS), s < LAG_BURSTS - 2 ? " " : ""};
+    end
+    seen = decoder_symbols(segment);
+    if (seen != expected) begin
+      fail($sformatf("branch enabled behind its lagging tuner: %0d carriers at the decoder, per symbol %s, expected %s",
+                     u_monitor.count - segment, seen, expected));
+    end
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "branch enabled behind its lagging tuner: STATUS after the last l = 2");
+    clear_edits();
+  endtask
+
   // WATCHDOG AND DISPATCH
   real watchdog_ns;
 
@@ -2094,7 +2171,7 @@ module kariba_bf_tb;
     $timeformat(-6, 3, " us", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "sync_loss") watchdog_ns = 45.0e6;
-    if (test_name == "skew_overflow") watchdog_ns = 12.0e6;
+    if (test_name == "skew_overflow") watchdog_ns = 16.0e6;
     if (test_name == "covariance") watchdog_ns = 10.0e6;
     $display("run %s", test_name);
 
@@ -2120,6 +2197,7 @@ module kariba_bf_tb;
         run_skew_overflow();
         run_held_first_carriers();
         run_stray_majority();
+        run_enable_lag();
       end
       "sync_loss": begin
         run_sync_loss();
