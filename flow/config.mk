@@ -142,8 +142,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(KARIBA_FLOW)/drt_antennas.tcl
-# The routed ECO times the routed database as sign-off extracts it and, where setup or hold misses,
-# repairs it and routes only the nets that it changed (runs/eco.rst). ECO_REPAIR = 0 makes it report
+# The routed ECO times the routed database as sign-off extracts it and, where setup or hold misses or a
+# net is over the antenna ratio, repairs it and routes only the nets that it changed (runs/eco.rst). ECO_REPAIR = 0 makes it report
 # only. Its router stays at the same markers among fixed wires from the fifth pass on (run E and F
 # trials), so it stops after ten.
 export ECO_REPAIR ?= 1
@@ -154,6 +154,9 @@ export ECO_REPAIR ?= 1
 export SRAM_INPUT_LIMITS = $(FLOW_LIB_DIR)/sram_input_limits.tsv
 export ECO_MACRO_SLEW = 0.9
 export ECO_MACRO_BUFFER = sg13g2_buf_4
+# A net that the route stage leaves over the antenna ratio gets an ECO_ANTENNA_BUFFER half way along it
+# (flow/scripts/eco.tcl).
+export ECO_ANTENNA_BUFFER = sg13g2_buf_4
 # The diode beside each cell input of a net that the ECO routes again over the antenna ratio.
 export ECO_DIODE = sg13g2_antennanp
 export ECO_MACRO_REACH_UM = 50

@@ -123,16 +123,22 @@ proc buffer_far_loads {block name iterms} {
       lappend loads $iterm
     }
   }
-  # The buffer is made in the database: insert_buffer stopped the stage on run P's routed database
-  # (signal 11 in dbBlock::makeNewInstName). Timing and the incremental global route follow the
-  # database's changes.
+  lassign $location x y
+  eco_buffer $block $::env(ECO_MACRO_BUFFER) slew $net $loads $x $y
+  return 1
+}
+
+# The buffer is made in the database: insert_buffer stopped the stage on run P's routed database
+# (signal 11 in dbBlock::makeNewInstName). Timing and the incremental global route follow the
+# database's changes.
+proc eco_buffer {block master_name kind net loads x y} {
   set index 0
-  while {[$block findInst eco_slew_buf_$index] ne "NULL" || [$block findNet eco_slew_net_$index] ne "NULL"} {
+  while {[$block findInst eco_${kind}_buf_$index] ne "NULL" || [$block findNet eco_${kind}_net_$index] ne "NULL"} {
     incr index
   }
-  set master [[ord::get_db] findMaster $::env(ECO_MACRO_BUFFER)]
+  set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
-    utl::error FLW 983 "No master $::env(ECO_MACRO_BUFFER)."
+    utl::error FLW 983 "No master $master_name."
   }
   set input ""
   set output ""
@@ -144,8 +150,8 @@ proc buffer_far_loads {block name iterms} {
       set output [$mterm getName]
     }
   }
-  set buffer [odb::dbInst_create $block $master eco_slew_buf_$index]
-  set far [odb::dbNet_create $block eco_slew_net_$index]
+  set buffer [odb::dbInst_create $block $master eco_${kind}_buf_$index]
+  set far [odb::dbNet_create $block eco_${kind}_net_$index]
   $far setSigType SIGNAL
   foreach iterm $loads {
     $iterm disconnect
@@ -153,13 +159,60 @@ proc buffer_far_loads {block name iterms} {
   }
   [$buffer findITerm $input] connect $net
   [$buffer findITerm $output] connect $far
-  lassign $location x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set um [$block getDbUnitsPerMicron]
-  utl::info FLW 982 [format "Net %s: %s (%s) at %.1f, %.1f um drives %d of its loads on %s." $name \
-    [$buffer getName] $::env(ECO_MACRO_BUFFER) [expr {double($x) / $um}] [expr {double($y) / $um}] \
+  utl::info FLW 982 [format "Net %s: %s (%s) at %.1f, %.1f um drives %d of its loads on %s." [$net getName] \
+    [$buffer getName] $master_name [expr {double($x) / $um}] [expr {double($y) / $um}] \
     [llength $loads] [$far getName]]
+}
+
+# A net that the route stage's diode rounds leave over the antenna ratio is cut half way between its
+# driver and its farthest load by an ECO_ANTENNA_BUFFER, which takes every load beyond that point. In run
+# AA the route stage put three diodes beside the one load of a 295 um net from a hold buffer, and the
+# net stayed at 233 on Metal2 against 200: with the diodes Metal3's limit rose, Metal2's did not
+# (runs/run_aa.rst).
+proc split_antenna_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 988 "No net $name of the routed antenna report in the database."
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    utl::warn FLW 943 "Antenna net $name has no cell driver; it is not cut."
+    return 0
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $reach} {
+      set reach $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  if {$reach == 0} {
+    utl::warn FLW 943 "Antenna net $name has no load away from its driver; it is not cut."
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {2 * (abs($x - $dx) + abs($y - $dy)) >= $reach} {
+      lappend loads $iterm
+    }
+  }
+  eco_buffer $block $::env(ECO_ANTENNA_BUFFER) antenna $net $loads \
+    [expr {($dx + $far_x) / 2}] [expr {($dy + $far_y) / 2}]
   return 1
 }
 
@@ -187,8 +240,8 @@ proc unrouted_nets {block} {
   return [llength [unrouted_net_names $block]]
 }
 set routed_unrouted [unrouted_nets $block]
-if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slew_misses] == 0} {
-  keep_routed $routed "No setup, hold or SRAM input slew miss; the routed database is kept."
+if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slew_misses] == 0 && $routed_antennas == 0} {
+  keep_routed $routed "No setup, hold, SRAM input slew or antenna miss; the routed database is kept."
 }
 # With ECO_REPAIR = 0 the stage only reports.
 if {$::env(ECO_REPAIR) != 1} {
@@ -220,6 +273,15 @@ global_route -start_incremental
 set buffers 0
 dict for {name iterms} $slew_misses {
   incr buffers [buffer_far_loads $block $name $iterms]
+}
+set file [open $::env(REPORTS_DIR)/5_eco_antennas.log r]
+set antenna_names [regexp -all -inline -line {^Net: (\S+)} [read $file]]
+close $file
+if {[llength $antenna_names] != 2 * $routed_antennas} {
+  utl::error FLW 988 "$::env(REPORTS_DIR)/5_eco_antennas.log names [expr {[llength $antenna_names] / 2}] nets, check_antennas counted $routed_antennas."
+}
+foreach {match name} $antenna_names {
+  incr buffers [split_antenna_net $block $name]
 }
 # Buffer removal is left out: on run C's routed database its slew estimate crashed the stage (signal 11
 # in Resizer::stitchTrees under UnbufferMove) after 220 passes (runs/eco.rst).
