@@ -240,6 +240,10 @@ proc unrouted_nets {block} {
   return [llength [unrouted_net_names $block]]
 }
 set routed_unrouted [unrouted_nets $block]
+set ::routed_unrouted_names [dict create]
+foreach name [unrouted_net_names $block] {
+  dict set ::routed_unrouted_names $name 1
+}
 if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slew_misses] == 0 && $routed_antennas == 0} {
   keep_routed $routed "No setup, hold, SRAM input slew or antenna miss; the routed database is kept."
 }
@@ -546,6 +550,11 @@ proc sort_markers {block touched routed} {
 # within 1 um of such a marker is asked to a place ECO_DIODE_SHIFT_UM to the side (right, then left),
 # legalised with every other cell locked, and its net gets a new global route.
 #
+# A net that had wires on the routed database and has none after a pass is freed in the same way. In the
+# trial on run AA's routed database, after the antenna round, the four nets of an o21ai_1 beside two new
+# diodes had neither wires nor guides, so the router left them open and the stage kept the routed
+# database (runs/run_aa.rst).
+#
 # Each pass starts with the router's report deleted, and a pass that writes no report stops the stage.
 proc eco_route {block touched route_args routed label {diodes {}}} {
   set report $::env(REPORTS_DIR)/5_eco_drc.rpt
@@ -559,12 +568,22 @@ proc eco_route {block touched route_args routed label {diodes {}}} {
       utl::error FLW 947 "$label: the router wrote no report $report."
     }
     lassign [sort_markers $block $touched $routed] own fixed nets boxes
-    if {$own == 0} {
+    set lost {}
+    foreach name [unrouted_net_names $block] {
+      if {![dict exists $::routed_unrouted_names $name]} {
+        lappend lost $name
+        dict set nets $name [$block findNet $name]
+      }
+    }
+    if {$own == 0 && ![llength $lost]} {
       utl::info FLW 948 "$label: no marker on the [dict size $touched] nets the stage routed; $fixed markers among wires it did not route."
       return [list $touched $fixed]
     }
+    if {[llength $lost]} {
+      utl::info FLW 995 "$label: [llength $lost] signal nets without wires after the pass: [lrange $lost 0 19]."
+    }
     if {$round >= $::env(ECO_CLEAN_ROUNDS)} {
-      utl::warn FLW 958 "$label: ECO routing left $own markers on the nets it routed after $round rounds of freeing their nets ($fixed more among fixed wires)."
+      utl::warn FLW 958 "$label: ECO routing left $own markers on the nets it routed and [llength $lost] nets without wires after $round rounds of freeing their nets ($fixed more markers among fixed wires)."
       keep_routed $routed "5_route.odb is the routed database before the ECO."
     }
     if {$round > 0} {
