@@ -390,18 +390,17 @@ the merged GDS.
 Releases
 --------
 
-Release 2.1 is a new layout of release 2.0's RTL with the sequencer's carrier
-0 decision corrected, so every mask differs from release 2.0. An out branch's
-held carrier 0 no longer decides a data symbol start, a carrier 0 joins a data
-symbol only when its branch's count agrees with the chip's in full (not only in
-the five bits of l that the receive buffer keeps), and a branch dropped by skew
-that then loses sync or its signal is out at once, so the next data symbol
-does not wait for it. Release 2.0 was also a
-new layout. Its RTL corrects the receive and combining control (the interface note's
-sections Tuner ports, Combining and branches, Decoder port and Resets give
-the rules it keeps) and holds the REVISION register of releases 1.1 and 1.2
-as plain RTL. Its ports, pads, outline, pad ring and register map are those of
-release 1.2.
+Release 2.2 is a new layout of release 2.1's RTL with one rule of the
+sequencer corrected, so every mask differs from release 2.1. A branch that is
+enabled again while its tuner lags the others is waited for at the next
+symbol start, as a branch dropped by skew is, and its lagging carriers of the
+symbol in progress are discarded. In release 2.1 its carrier 0 of that symbol
+put it out with ``dropout`` set until the next PRS. Release 2.1 corrected the
+carrier 0 decision at data symbol starts, and release 2.0 the receive and
+combining control (the interface note's sections Tuner ports, Combining and
+branches, Decoder port and Resets give the rules they keep). Release 2.0 also
+holds the REVISION register of releases 1.1 and 1.2 as plain RTL. The ports,
+pads, outline, pad ring and register map are those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -424,11 +423,14 @@ release 1.2.
    * - 2.1
      - 0x0201
      - corrected carrier 0 decision at data symbol starts, new layout
+   * - 2.2
+     - 0x0202
+     - a branch enabled again behind its lagging tuner rejoins as one dropped by skew, new layout
 
 Software tells the releases apart by one read of address 0x08 after reset.
 The high byte is the major number and the low byte the minor number. No
 register address or pin differs between them, so a driver that knows release
-1.0 runs on release 2.1.
+1.0 runs on release 2.2.
 
 Each REVISION bit is loaded from its own tie cell, and a tie-high and a
 tie-low cell stand side by side at every bit, so that a later release can
@@ -646,22 +648,19 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-Release 2.1 is not signed off. Run Z, ``make signoff ECO_REPAIR=0`` from a
-clean checkout of commit 610d1c0, ended with ``SIGNOFF OPEN kariba_bf`` (29
-passed) on setup: -0.019 ns at the slow corner in the ``func`` and ``bist``
-modes, on 3 of 20,453 endpoints, from the inverse unit's working register
-through the lanes' operand selection to a product row register
-(``runs/run_z.rst``). The setup miss stands in ``signoff/pending``. Run Z
-placed and routed as run T (commit 7ca9395, ``runs/run_t.rst``), with the
-core ring's TopMetal2 lines 5 um apart (the kit's rule TM2.bR) and every site
-of the rows outside the monitor's keep-out filled, so that the pSD band along
-each VSS rail has no hole (the kit's rule pSD.b). Every other check passed:
-DRC on the main decks, LVS, routing, antennas, slew, capacitance and clock
-slew, the grid and the static drop over the power-virus window (8.18 mV),
-equivalence, the gate-level bench, crossings, structure, coverage, mutants
-and the record, and beside them the TM2.bR check on the GDS, the scan flush,
-the four-state reset checks, BIST on the final netlist and the static drop
-over the BIST window (9.49 mV).
+Release 2.2 is not signed off. Run AC, ``make signoff`` from a clean checkout
+of commit 09ddf8c, ended with ``SIGNOFF FAIL kariba_bf`` (29 passed) on one
+figure of the record: 1,700 excepted endpoints against the 1,684 that the
+committed record holds, a count that rose with the RTL change
+(``runs/run_aa.rst``). The miss stands in ``signoff/pending``. Every check of
+the layout passed: timing in the ``func``, ``bist`` and ``shift`` modes at
+three corners (setup +0.178 ns at the slow corner, hold +0.054 ns at the
+fast), DRC on the main decks, LVS, routing, antennas, slew, capacitance and
+clock slew, the grid and the static drop over the power-virus window
+(8.06 mV), equivalence, the gate-level bench, crossings, structure, coverage
+and mutants, and beside them the TM2.bR check on the GDS, the scan flush, the
+four-state reset checks, BIST on the final netlist and the static drop over
+the BIST window (9.32 mV).
 
 Release 2.0's sign-off is as follows. Run O built it from a clean clone, and its routed
 database, repaired by the routed ECO of commit 4c117ff, ended with ``SIGNOFF
@@ -676,27 +675,26 @@ netlist and the static drop over the BIST window passed beside it
 These were not checked for the hand-off, or were checked with the result
 given:
 
-* The kit's extra DRC rules ran on release 2.1's GDS only in 13 windows of
-  50 um (``scripts/drc_window.py``), at the pin strip ends where filler
-  placement had left a hole, with no counted marker. On the whole die they
-  took over four hours on earlier GDS files of this outline; on run C's GDS
-  all six decks gave no marker.
+* The kit's extra DRC rules were not run on release 2.2's GDS. On the whole
+  die they took over four hours on earlier GDS files of this outline; on run
+  C's GDS all six decks gave no marker. The fill stage checks the pSD band
+  along every VSS rail, which stands for the one extra rule (pSD.b) found on
+  release 2.1, and it passed in run AC.
 * The kit's antenna deck with diodes counted only where they protect
-  (``scripts/antenna_strict.sh``) was not run on release 2.1's GDS. Sign-off's
+  (``scripts/antenna_strict.sh``) was not run on release 2.2's GDS. Sign-off's
   antenna check passes.
-* ``make views`` ran on run T's layout of release 2.1 and read every view
-  back (22 files, 457 s), not on run Z's, whose GDS differs in the ring's
-  TopMetal2 lines and the fillers. Both layouts miss setup by 0.019 ns, so
-  these views stand only until a signed-off layout replaces them.
+* ``make views`` ran on run AC's layout of release 2.2 and read every view
+  back (22 files, 413 s). Run AC's sign-off failed only on the record's count
+  of excepted endpoints, so these views stand for release 2.2's layout.
 * The LEF was read only by OpenROAD with the kit's technology LEF, not by a
   packaging tool, and its pins were compared with the database's bond pads,
   not with the pad openings in the GDS.
 * The timing models were not used in a top-level timing run or compared with
   sign-off's timing.
 * Detailed routing did not repeat between rebuilds of one commit in runs F
-  and G, I and J, K, L and N. Runs T and W, whose flows up to routing are the
-  same in content and pin their thread counts, gave byte-identical placed and
-  routed databases. A rebuild that differs in its wiring must be signed off
+  and G, I and J, K, L and N. Runs T and W, and runs AA and AC, whose flows up
+  to routing are the same in content and pin their thread counts, gave
+  byte-identical placed databases and the same routing. A rebuild that differs in its wiring must be signed off
   again.
 * DRC and LVS with the process monitor merged are for the chip team.
 

@@ -107,6 +107,12 @@ run X (release 2.1)    routed ECO  -0.019        -0.023           +0.041    0   
 run Y (release 2.1)    routed ECO  -0.233        -1.746           +0.064    0         n/a    not recorded    run_z.rst
 run Z (release 2.1)    routed ECO  -0.019        -0.023           +0.041    0         n/a    not recorded    run_z.rst
 run Z (release 2.1)    sign-off    -0.019        -0.02            +0.041    0         0      1,710,645       run_z.rst
+run AA (release 2.2)   placement   +0.13         0.00             -0.61     not run   n/a    1,476,105       run_aa.rst
+run AA (release 2.2)   clock tree  -0.10         -0.10            +0.08     not run   n/a    not recorded    run_aa.rst
+run AA (release 2.2)   global rt   -0.21         -0.42            +0.10     0         n/a    not recorded    run_aa.rst
+run AA (release 2.2)   routed ECO  +0.178        0.000            +0.054    0         0      not recorded    run_aa.rst
+run AC (release 2.2)   routed ECO  +0.178        0.000            +0.054    0         0      not recorded    run_aa.rst
+run AC (release 2.2)   sign-off    +0.178        0.00             +0.054    0         0      1,686,773       run_aa.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -189,3 +195,10 @@ databases. Run X is commit 67eda9e made again to read its GDS; run Y moved the
 core ring's inner line on all four sides, which changed global routing; run Z
 moved only its TopMetal2 lines and filled every site outside the monitor's
 keep-out.
+Run AA's routed ECO row is the routed database, which the stage kept with one
+net over the antenna ratio; its sign-off failed ``antenna`` and the stale
+pending row under ``slack``, and was stopped by the kernel for want of memory
+before its DRC and LVS (``run_aa.rst``). Run AB was stopped in placement and
+has no row. Run AC repeated run AA up to the routed database (its placement,
+clock tree and global route rows are run AA's). Its routed ECO row is the database after the
+ECO's antenna buffer and diodes; its sign-off failed ``record`` alone.
