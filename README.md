@@ -179,8 +179,9 @@ Open:
   by `make record` on a layout whose every other check passes
 - the routed ECO's router lists 86 spacing markers among wires that it did
   not route (sign-off's DRC on the GDS passes)
-- the bench's twelve runs took 56 s together in run AC's sign-off, against
-  the 40 s target; the last segment of `skew_overflow` added about 9 s
+- the bench's twelve runs took 56 s together in run AC's sign-off (53 s in
+  run Z's), against the 40 s target; run alone, `skew_overflow` takes about
+  9 s more with its last segment (13.0 s to 22.4 s)
 - the last segment of `skew_overflow` tries two points only (tuner 1 144
   carriers late, with the enable write's edge 32 about 440 cycles before its
   carrier 0, and tuner 3 190 carriers late, about 620 cycles before), at a fixed clock
