@@ -390,12 +390,17 @@ the merged GDS.
 Releases
 --------
 
-Release 2.2 is a new layout of release 2.1's RTL with one rule of the
-sequencer corrected, so every mask differs from release 2.1. A branch that is
-enabled again while its tuner lags the others is waited for at the next
-symbol start, as a branch dropped by skew is, and its lagging carriers of the
-symbol in progress are discarded. In release 2.1 its carrier 0 of that symbol
-put it out with ``dropout`` set until the next PRS. Release 2.1 corrected the
+Release 2.3 is a new layout of release 2.2's RTL with one rule of the
+sequencer corrected, so every mask differs from release 2.2. A branch that is
+enabled again and then delivers a lost marker (after a sync loss or a branch
+loss of its tuner) is out from that marker on, as an active branch is, so the
+next symbol starts from the other branches without a wait. In release 2.2 the
+marker was discarded and the branch stayed waited for, so a sync loss could
+drop the three other branches and start a stray PRS, and a branch loss held
+the next symbol start until the 224 rule. Release 2.2 made a branch that is
+enabled again while its tuner lags the others wait for the next symbol start,
+as a branch dropped by skew does, with its lagging carriers of the symbol in
+progress discarded. Release 2.1 corrected the
 carrier 0 decision at data symbol starts, and release 2.0 the receive and
 combining control (the interface note's sections Tuner ports, Combining and
 branches, Decoder port and Resets give the rules they keep). Release 2.0 also
@@ -426,11 +431,14 @@ pads, outline, pad ring and register map are those of release 1.2.
    * - 2.2
      - 0x0202
      - a branch enabled again behind its lagging tuner rejoins as one dropped by skew, new layout
+   * - 2.3
+     - 0x0203
+     - a lost marker puts out a branch enabled again, new layout
 
 Software tells the releases apart by one read of address 0x08 after reset.
 The high byte is the major number and the low byte the minor number. No
 register address or pin differs between them, so a driver that knows release
-1.0 runs on release 2.2.
+1.0 runs on release 2.3.
 
 Each REVISION bit is loaded from its own tie cell, and a tie-high and a
 tie-low cell stand side by side at every bit, so that a later release can

@@ -547,7 +547,7 @@ Registers
    * - 0x08
      - REVISION
      - R
-     - 0x0202
+     - 0x0203
      - SPI
 
 SPI-domain registers are reset only by ``rst_n``. Core-domain registers are
@@ -759,6 +759,9 @@ released. Writes to it are ignored. Its value in each release:
      - a new layout, every mask changed
    * - 2.2
      - 0x0202
+     - a new layout, every mask changed
+   * - 2.3
+     - 0x0203
      - a new layout, every mask changed
 
 

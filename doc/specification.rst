@@ -397,9 +397,12 @@ word is given up when its buffer reaches 248 words (the drop-out level plus
 24), to avoid an overflow while the chip is still in mid-symbol.
 
 At a symbol start the sequencer waits for the core branches, which are the
-active branches and those dropped by skew within the symbol in progress. A
-branch dropped by skew that then delivers a lost marker, or a carrier 0 that
-the next start cannot take, is out from that word on, as an active branch is.
+enabled branches that are not out: the active branches, those dropped by skew
+within the symbol in progress and those enabled again. A core branch that
+delivers a lost marker is out from that word on. A branch dropped by skew is
+out as well from a carrier 0 that the next start cannot take, while such a
+carrier 0 from a branch enabled again lags the symbol in progress and is only
+discarded.
 Only the core branches' held words vote. The PRS words and the data words are counted, lost
 markers aside, and the larger group decides whether a PRS starts. A tie keeps
 the data symbol. At start-up and after l = 76 only a PRS can start. When a PRS

@@ -142,7 +142,8 @@ module carrier_sequencer #(
   logic [3:0] accepted;
   logic [3:0] learn_first;
 
-  // Branches waited for at every symbol start: active, or dropped by skew within the symbol in progress.
+  // Branches waited for at every symbol start: the enabled branches that are not out (active, dropped by skew
+  // within the symbol in progress, or enabled again).
   assign core_branches = cfg_branch_enable & ~skipped & (~absent | {4{startup}});
 
   // Only the held words of these branches vote. Words that disagree are settled by the larger group, and a tie
@@ -282,14 +283,16 @@ module carrier_sequencer #(
     restart = 1'b0;
 
     // fetched words
-    // A lost marker, or a carrier 0 that the next start cannot take, also puts out a branch dropped by skew,
-    // which would otherwise be waited for at the next start. A branch enabled again is not dropped, so its
-    // lagging words of the symbol in progress are only discarded.
+    // A lost marker puts out every branch that the next start waits for, active or not. A carrier 0 that the
+    // next start cannot take also puts out a branch dropped by skew; from a branch enabled again, it is a
+    // lagging word of the symbol in progress and is only discarded.
     for (int b = 0; b < 4; b++) begin
       if (fetch_check[b]) begin
         if (fetch_keep[b]) begin
           held_next[b] = 1'b1;
-        end else if (!startup && (active[b] || (dropped[b] && (word_lost[b] || word_sos[b])))) begin
+        end else if (!startup && (active[b]
+                                  || (dropped[b] && (word_lost[b] || word_sos[b]))
+                                  || (cfg_branch_enable[b] && !absent[b] && word_lost[b]))) begin
           active_next[b] = 1'b0;
           lost_next[b] = 1'b1;
           absent_next[b] = 1'b1;
