@@ -918,11 +918,17 @@ compares every decoder carrier with the model.
        skip a burst or send ``frame`` on a late beat, with status and whole
        frames checked (no overflow, one dropout), and a symbol 2 in which
        tuners 0 and 1 send ``frame`` at carrier 1,472 and tuner 2 is lost, so
-       that symbols 3 and 4 come from tuner 3 alone, and last two frames in
+       that symbols 3 and 4 come from tuner 3 alone, then two frames in
        which one tuner runs 144 or 190 carriers late and its branch, disabled
        in l = 2, is enabled again in l = 3 after that symbol has started but
        before the tuner's carrier 0 (the branch must be combined from l = 4
-       with no status set)
+       with no status set), and last the same two frames with that tuner lost
+       late in its own l = 3, by a branch loss 700 carriers before its end
+       (tuner 2, 150 carriers late) or a ``frame`` 239 carriers before its end
+       (tuner 0, 190 carriers late), after which l = 4 must start from the
+       other three within the port latency, with no stray PRS sent and no
+       status but the tuner's own, and the branch must rejoin at the next
+       frame
    * - ``+test=sync_loss``
      - ``frame`` on a wrong beat, a burst without ``frame`` after l = 76, the
        tail-loss case (a tuner silent for the end of one burst), then a PRS

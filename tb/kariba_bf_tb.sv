@@ -2113,6 +2113,116 @@ module kariba_bf_tb;
     clear_edits();
   endtask
 
+  // LOST MARKER FROM A BRANCH ENABLED AGAIN
+  // The segment above, with the lagging tuner's port lost late in its own l = 3.
+  // In the first frame tuner 2 runs 150 carriers late and drops valid from beat
+  // 2 of its carrier 836 to the end of the burst. In the second tuner 0 runs 190
+  // carriers late and sends frame on beat 2 of its carrier 1,297, which starts a
+  // stray PRS of 238 carriers. The lost marker puts the branch out, so l = 4
+  // starts from the other three without a wait and no PRS takes its place. The
+  // branch rejoins at the next frame. The branch loss is placed first, so that
+  // a return to start-up after the stray PRS cannot hide it.
+  task automatic run_enable_lag_loss();
+    int          segment;
+    int          tuner [2];
+    int          carriers_late [2];
+    string       loss [2];
+    logic [15:0] loss_status [2];
+    string       expected;
+    string       seen;
+
+    tuner = '{2, 0};
+    carriers_late = '{150, 190};
+    loss = '{"valid low from its carrier 836", "frame at its carrier 1297"};
+    loss_status = '{16'h0000, 16'h0010};
+    reset_chip();
+    segment = u_monitor.count;
+    clear_edits();
+    for (int burst = 0; burst < LAG_BURSTS; burst++) begin
+      int frame;
+      frame = burst < 5 ? 0 : 1;
+      add_edit(EDIT_LAG, 4'b0001 << tuner[frame], burst, 4 * carriers_late[frame]);
+    end
+    add_edit(EDIT_STOP, 4'b0100, 3, 4 * 836 + 2);
+    add_edit(EDIT_FRAME, 4'b0001, 7, 4 * 1297 + 2);
+    start_random(1, LAG_GAP, LAG_BURSTS);
+
+    wait_burst(1, 0);
+    random_symbols_per_frame = 4;
+
+    for (int repetition = 0; repetition < 2; repetition++) begin
+      int          prs;
+      int          framed;
+      int          first;
+      longint      complete;
+      logic [3:0]  others;
+      logic [15:0] dropout;
+      string       what;
+      prs = 1 + 4 * repetition;
+      others = ~(4'b0001 << tuner[repetition]);
+      dropout = 16'h0100 << tuner[repetition];
+      what = $sformatf("tuner %0d %0d carriers late, %s of l = 3", tuner[repetition], carriers_late[repetition],
+                       loss[repetition]);
+
+      // Every branch in l = 2
+      wait_burst(prs + 1, BURST_BEATS / 4);
+      spi_expect(SYMBOL, 16'h1F02, 16'hFFFF, {what, ": SYMBOL in l = 2"});
+
+      // Disabled in l = 2, enabled again once l = 3 runs
+      wait_burst(prs + 1, 3000);
+      spi_write(CONTROL, {8'h00, others, 4'h0});
+      wait_burst(prs + 2, 101);
+      spi_write(CONTROL, 16'h00F0);
+      wait_burst(prs + 2, 2000);
+      spi_expect(SYMBOL, {3'b000, 1'b1, others, 1'b0, 7'd3}, 16'hFFFF, {what, ": SYMBOL in l = 3"});
+      spi_expect(STATUS, 16'h0000, 16'hFFFF, {what, ": STATUS in l = 3"});
+
+      // l = 4 from the other three without a wait. Its carrier 0 is carrier
+      // 4,608 of the frame at the decoder, which a stray PRS would have taken.
+      wait_burst(prs + 3, 2000);
+      complete = burst_cycle[prs + 3] + 16;
+      framed = framed_after(segment, burst_cycle[prs]);
+      first = framed + 3 * CARRIERS;
+      if (framed < 0 || first >= u_monitor.count) begin
+        fail({what, ": no output for l = 4"});
+      end else begin
+        $display("%s: l = 4 leaves %0d I/O cycles after its carrier 3", what, u_monitor.word_cycle[first] - complete);
+        if (u_monitor.word[first][29]) begin
+          fail($sformatf("%s: carrier 4608 of the frame has dec_frame, at I/O cycle %0d", what,
+                         u_monitor.word_cycle[first]));
+        end
+        if (u_monitor.word_cycle[first] < complete || u_monitor.word_cycle[first] > complete + PORT_LATENCY) begin
+          fail($sformatf("%s: l = 4 leaves %0d I/O cycles after its carrier 3, expected 0 to %0d", what,
+                         u_monitor.word_cycle[first] - complete, PORT_LATENCY));
+        end
+      end
+      spi_expect(SYMBOL, {3'b000, 1'b1, others, 1'b0, 7'd4}, 16'hFFFF, {what, ": SYMBOL in l = 4"});
+
+      wait_burst(prs + 4, BURST_BEATS / 4);
+      spi_expect(STATUS, loss_status[repetition] << tuner[repetition], ~dropout, {what, ": STATUS after l = 4"});
+      clear_status();
+    end
+
+    // Tuner 0 back in l = 2
+    wait_burst(LAG_BURSTS - 1, BURST_BEATS / 4);
+    spi_expect(SYMBOL, 16'h1F02, 16'hFFFF, "branch lost behind its lagging tuner: SYMBOL in the last l = 2");
+    wait_source_idle();
+    wait_carriers(segment, (LAG_BURSTS - 1) * CARRIERS, BURST_BEATS + 400);
+    wait_io(400);
+
+    expected = "";
+    for (int s = 0; s < LAG_BURSTS - 1; s++) begin
+      expected = {expected, s % 4 == 0 ? "F" : "", $sformatf("%0d", CARRIERS), s < LAG_BURSTS - 2 ? " " : ""};
+    end
+    seen = decoder_symbols(segment);
+    if (seen != expected) begin
+      fail($sformatf("branch lost behind its lagging tuner: %0d carriers at the decoder, per symbol %s, expected %s",
+                     u_monitor.count - segment, seen, expected));
+    end
+    spi_expect(STATUS, 16'h0000, 16'hFFFF, "branch lost behind its lagging tuner: STATUS after the last l = 2");
+    clear_edits();
+  endtask
+
   // WATCHDOG AND DISPATCH
   real watchdog_ns;
 
@@ -2198,6 +2308,7 @@ module kariba_bf_tb;
         run_held_first_carriers();
         run_stray_majority();
         run_enable_lag();
+        run_enable_lag_loss();
       end
       "sync_loss": begin
         run_sync_loss();

@@ -14,10 +14,11 @@ combining control). A branch that is enabled again while its tuner lags the
 others is now waited for at the next symbol start, as a branch dropped by
 skew is, and its lagging carriers of the symbol in progress are discarded.
 Release 2.1 put such a branch out at its own carrier 0 of that symbol, with
-`dropout` set, until the next PRS. The last segment of the bench run
-`skew_overflow` tests this (two frames, one tuner 144 or 190 carriers late)
-and fails on release 2.1's RTL. `make signoff` builds this one layout from a
-clean checkout and runs its sign-off.
+`dropout` set, until the next PRS. The segment of the bench run
+`skew_overflow` that enables a branch behind its lagging tuner tests this
+(two frames, one tuner 144 or 190 carriers late) and fails on release 2.1's
+RTL. `make signoff` builds this one layout from a clean checkout and runs its
+sign-off.
 
 Release 2.2 is not signed off. Run AC (`runs/run_aa.rst`), one `make
 signoff` on a clean clone of commit 09ddf8c, gave `SIGNOFF FAIL kariba_bf:
@@ -181,14 +182,21 @@ Open:
   not route (sign-off's DRC on the GDS passes)
 - the bench's twelve runs took 56 s together in run AC's sign-off (53 s in
   run Z's), against the 40 s target; run alone, `skew_overflow` takes about
-  9 s more with its last segment (13.0 s to 22.4 s)
-- the last segment of `skew_overflow` tries two points only (tuner 1 144
-  carriers late, with the enable write's edge 32 about 440 cycles before its
-  carrier 0, and tuner 3 190 carriers late, about 620 cycles before), at a fixed clock
-  phase and LANES = 3 only; of its checks only the STATUS reads and the
+  9 s more with the segment that enables a branch behind its lagging tuner
+  (13.0 s to 22.4 s), and about 7 s more again with the lost-marker segment
+  after it (23.2 s to about 30 s, 13 ms simulated against 9 ms)
+- the segment of `skew_overflow` that enables a branch behind its lagging
+  tuner tries two points only (tuner 1 144 carriers late, with the enable
+  write's edge 32 about 440 cycles before its carrier 0, and tuner 3 190
+  carriers late, about 620 cycles before), at a fixed clock phase and
+  LANES = 3 only; of its checks only the STATUS reads and the
   SYMBOL read in l = 4 fail on release 2.1's RTL, while the SYMBOL read in
-  l = 3 and the decoder's symbol counts pass on both. A lost marker from a
-  branch enabled again while its tuner lags has no test of its own
+  l = 3 and the decoder's symbol counts pass on both
+- the lost-marker segment after it tries one branch loss (tuner 2 150
+  carriers late, `valid` low 700 carriers before the end of its l = 3) and
+  one `frame` (tuner 0 190 carriers late, 239 carriers before the end), at
+  the same write positions, clock phase and LANES = 3 only. Whether
+  `dropout` is set for the lost branch is not judged
 - the PRS that follows the stray frames on tuners 0 and 1 in
   `skew_overflow` is combined from tuner 3 alone, and two of its carriers came
   out 9 and 10 LSB from p, so that PRS is held to the cases' 64 LSB instead of
