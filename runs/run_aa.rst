@@ -4,7 +4,7 @@ Runs AA to AC: release 2.2
 Release 2.2 corrects one rule of the sequencer (``rtl/carrier_sequencer.sv``).
 A lost marker, or a carrier 0 that the next start cannot take, put out every
 enabled branch that was neither active nor absent, where the specification
-(section Receive and combining control) puts out only a branch dropped by
+(section Schedule and latency) puts out only a branch dropped by
 skew within the symbol in progress. A branch disabled while active and enabled
 again while its tuner lagged the others met the rule with its own carrier 0 of
 the symbol in progress: it was put out with ``dropout`` set and stayed out to

@@ -8,30 +8,25 @@ combined carrier with a 4-bit reliability. The chip is one flat level,
 `kariba_bf`: an 80-pad ring, twelve SRAM macros and the core logic, with a
 117.5 MHz core clock, a 24.576 MHz I/O clock and SPI.
 
-**Release 2.2** (REVISION 0x0202) is a new layout of release 2.1's RTL with
-one rule of the sequencer corrected (specification, section Receive and
-combining control). A branch that is enabled again while its tuner lags the
-others is now waited for at the next symbol start, as a branch dropped by
-skew is, and its lagging carriers of the symbol in progress are discarded.
-Release 2.1 put such a branch out at its own carrier 0 of that symbol, with
-`dropout` set, until the next PRS. The segment of the bench run
-`skew_overflow` that enables a branch behind its lagging tuner tests this
-(two frames, one tuner 144 or 190 carriers late) and fails on release 2.1's
-RTL. `make signoff` builds this one layout from a clean checkout and runs its
-sign-off.
+**Release 2.3** (REVISION 0x0203) is a new layout of release 2.2's RTL with
+one rule of the sequencer corrected (specification, section Schedule and
+latency, and interface note, section Combining and branches). A branch that
+is enabled again and then delivers a lost marker, after a sync loss or a
+branch loss of its tuner, is now out from that marker on, as an active branch
+is, so the next symbol starts from the other branches without a wait.
+Release 2.2 discarded the marker and kept waiting for the branch, so a sync
+loss dropped the three other branches and sent a stray PRS in place of the
+next data symbol, and a branch loss held the next start for about 910 I/O
+cycles. The last segment of the bench run `skew_overflow` tests this (a
+branch loss of tuner 2 and a sync loss of tuner 0, each late in the tuner's
+own l = 3 after its branch was enabled again behind it) and fails on release
+2.2's RTL. `make signoff` builds this one layout from a clean checkout and
+runs its sign-off.
 
-Release 2.2 is not signed off. Run AC (`runs/run_aa.rst`), one `make
-signoff` on a clean clone of commit 09ddf8c, gave `SIGNOFF FAIL kariba_bf:
-29 passed; failed: record`. Every check of the layout passed: timing in every
-mode and corner (setup +0.178 ns at the slow corner, hold +0.054 ns at the
-fast), DRC, LVS, antennas, routing, slew and capacitance, the static drop and
-the rest. The one miss is the record's count of excepted endpoints, 1,700
-against the 1,684 that `runs/signoff.csv` holds, which rose with the RTL
-change. It stands in `signoff/pending`, and the record is renewed by `make
-record` on the layout that signs release 2.2 off. The project's checks beside
-the sign-off and the BIST window's power run , and `make views` built and read back the
-hand-off views from its layout. Since run
-AC, commits change only documents, run records and the pending list.
+Release 2.3 is not signed off at this commit, since its one `make signoff`
+from a clean checkout (run AD) has not finished. The last finished layout is
+run AC's, of commit 09ddf8c (release 2.2), and the picture and the tables
+below give its figures.
 
 ![Routed layout of release 2.2, run AC](runs/run_ac_routed.png)
 
@@ -86,12 +81,14 @@ is 1.08 V, 125 C with 5% OCV.
 
 ## Status
 
-Release 2.2 changes, against release 2.1, the sequencer rule
+Release 2.3 changes, against release 2.2, the sequencer's fetched-word rule
 (`rtl/carrier_sequencer.sv`), the REVISION value, the bench (the last
-segment of `skew_overflow`, and a decoder monitor that keeps 65,536
-carriers), the documents, and two steps of the routed ECO: a net that the
-route stage leaves over the antenna ratio is now a miss that the ECO mends,
-and a net that loses its wires in one of the ECO's routing passes is routed
+segment of `skew_overflow`), the record's count of excepted endpoints (run
+AC's 1,700, which release 2.2's four added flops moved) and the documents.
+Release 2.2 changed, against release 2.1, a sequencer rule, the bench and
+two steps of the routed ECO: a net that the route stage leaves over the
+antenna ratio is a miss that the ECO mends, and a net that loses its wires in
+one of the ECO's routing passes is routed
 again. The flow's steps beyond the stock flow are:
 - placement moves cells that are neither repeaters nor macro logic out of the
   macro channels;
@@ -175,9 +172,9 @@ last, run Z, missed setup by 0.019 ns on the routing that runs T, W, X and Z
 shared. Release 2.0's figures and sign-off are in `runs/run_o.rst`.
 
 Open:
-- release 2.2 is not signed off: run AC's sign-off failed `record` on the
-  count of excepted endpoints alone (pending list); the record wants renewing
-  by `make record` on a layout whose every other check passes
+- release 2.3 is not signed off at this commit: run AD has not finished.
+  Release 2.2's run AC failed `record` alone, on the count of excepted
+  endpoints, which the record now holds
 - the routed ECO's router lists 86 spacing markers among wires that it did
   not route (sign-off's DRC on the GDS passes)
 - the bench's twelve runs took 56 s together in run AC's sign-off (53 s in
@@ -251,10 +248,10 @@ its own checks (`make ci-flow`), the pSD band check on the placed database
 filled the fill stage's way and with one filler taken out
 (`tests/layout_rules/tap_band.tcl`), and `signoff run --early` on the placed
 database (`make early`). It ends with a line `N passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 09ddf8c, with an empty
+A rehearsal of `.ci/run` on a clean clone of commit 09ddf8c (release 2.2), with an empty
 home, passed (7 passed, 0 failed) in 31 min 33 s, at the lowest priority beside
-run AC's routed ECO and final stage. Later commits change documents and run
-records only.
+run AC's routed ECO and final stage. Release 2.3's commits have had no
+rehearsal yet at this commit.
 
 Other targets:
 
