@@ -142,8 +142,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(KARIBA_FLOW)/drt_antennas.tcl
-# The routed ECO times the routed database as sign-off extracts it and, where setup or hold misses or a
-# net is over the antenna ratio, repairs it and routes only the nets that it changed (runs/eco.rst). ECO_REPAIR = 0 makes it report
+# The routed ECO times the routed database as sign-off extracts it and, where setup or hold misses, a
+# net is over the antenna ratio or the route stage left a marker on a net, repairs it and routes only the
+# nets that it changed or that the markers name (runs/eco.rst, runs/run_ad.rst). ECO_REPAIR = 0 makes it report
 # only. Its router stays at the same markers among fixed wires from the fifth pass on (run E and F
 # trials), so it stops after ten.
 export ECO_REPAIR ?= 1

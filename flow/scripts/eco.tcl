@@ -244,8 +244,51 @@ set ::routed_unrouted_names [dict create]
 foreach name [unrouted_net_names $block] {
   dict set ::routed_unrouted_names $name 1
 }
-if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slew_misses] == 0 && $routed_antennas == 0} {
-  keep_routed $routed "No setup, hold, SRAM input slew or antenna miss; the routed database is kept."
+# ROUTE STAGE MARKERS
+# A marker that the route stage's last pass leaves on a signal net is a miss as well. In run AD one net
+# ran on Metal5 over the top edge of an SRAM macro and came down to Metal4 inside the macro's outline,
+# and the route stage ended with six Metal4 shorts between it and the macro's VDD pins. The stage's three
+# routing runs left two, four and six, each unchanged through its last passes (runs/run_ad.rst). The
+# nets that such markers name lose their wires, and so do the nets within ECO_NEIGHBOUR_UM of the
+# markers, by their cells or their guides, as around a changed cell below.
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $route_report]} {
+  utl::error FLW 904 "The route stage wrote no report $route_report."
+}
+set file [open $route_report r]
+set text [read $file]
+close $file
+set count [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+set markers [regexp -all -inline -line {^\s*violation type:.*\n\s*srcs:.*\n\s*bbox = \(\S+, \S+\) - \(\S+, \S+\) on Layer \S+$} $text]
+if {[llength $markers] != $count || [llength [regexp -all -inline -line {^\s*srcs:} $text]] != $count} {
+  utl::error FLW 905 "Unread lines in $route_report: $count markers, [llength $markers] read with their type, sources and box."
+}
+set marker_nets [dict create]
+set marker_boxes {}
+set um [$block getDbUnitsPerMicron]
+foreach marker $markers {
+  regexp {bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)} $marker match x0 y0 x1 y1
+  lappend marker_boxes [list [expr {round($x0 * $um)}] [expr {round($y0 * $um)}] [expr {round($x1 * $um)}] [expr {round($y1 * $um)}]]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 906 "Marker net $name of $route_report is not in the database."
+    }
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set marker_nets [$net getName] $net
+    }
+  }
+}
+utl::info FLW 907 "Route stage report: $count markers, on [dict size $marker_nets] signal nets: [lrange [dict keys $marker_nets] 0 19]."
+if {$count > 0 && [dict size $marker_nets] == 0} {
+  utl::warn FLW 908 "The route stage's $count markers name no signal net, so the ECO cannot route them again."
+}
+
+if {$setup >= 0.0 && $hold >= 0.0 && [dict size $slew_misses] == 0 && $routed_antennas == 0 && [dict size $marker_nets] == 0} {
+  keep_routed $routed "No setup, hold, SRAM input slew, antenna or routing marker miss; the routed database is kept."
 }
 # With ECO_REPAIR = 0 the stage only reports.
 if {$::env(ECO_REPAIR) != 1} {
@@ -336,6 +379,9 @@ dict for {name state} $after {
     }
   }
 }
+dict for {name net} $marker_nets {
+  dict set touched $name $net
+}
 set wires 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -344,7 +390,7 @@ dict for {name net} $touched {
     incr wires
   }
 }
-utl::info FLW 952 "[dict size $touched] nets touched by the repair, $wires wires removed: [lrange [dict keys $touched] 0 19]."
+utl::info FLW 952 "[dict size $touched] nets touched by the repair or named by the route stage's markers, $wires wires removed: [lrange [dict keys $touched] 0 19]."
 
 # NEIGHBOUR NETS
 # Held as fixed wires, the neighbours of a new cell can box in its nets: in run O the three hold buffers
@@ -364,6 +410,13 @@ dict for {name state} $after {
   set box [[$block findInst $name] getBBox]
   lappend changed_boxes [list [expr {[$box xMin] - $neighbour_dbu}] [expr {[$box yMin] - $neighbour_dbu}] \
     [expr {[$box xMax] + $neighbour_dbu}] [expr {[$box yMax] + $neighbour_dbu}]]
+}
+if {[dict size $marker_nets]} {
+  foreach box $marker_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend changed_boxes [list [expr {$x0 - $neighbour_dbu}] [expr {$y0 - $neighbour_dbu}] \
+      [expr {$x1 + $neighbour_dbu}] [expr {$y1 + $neighbour_dbu}]]
+  }
 }
 set neighbours 0
 foreach inst [$block getInsts] {
@@ -416,7 +469,7 @@ foreach net [$block getNets] {
   dict set touched [$net getName] $net
   incr neighbours
 }
-utl::info FLW 956 "$neighbours neighbour nets within $neighbour_um um of the changed cells, by their cells or their guides, lose their wires and keep their guides."
+utl::info FLW 956 "$neighbours neighbour nets within $neighbour_um um of the changed cells or the route stage's markers, by their cells or their guides, lose their wires and keep their guides."
 if {[dict size $touched] == 0} {
   global_route -end_incremental
   keep_routed $routed "The repair changed no cell; the routed database is kept."
