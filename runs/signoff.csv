@@ -7,7 +7,7 @@ kariba_bf,bench_virus_to_ns,751575
 kariba_bf,cell_area_um2,1.70111e+06
 kariba_bf,core_area_um2,5.46521e+06
 kariba_bf,die_area_um2,9.27202e+06
-kariba_bf,excepted_endpoints,1700
+kariba_bf,excepted_endpoints,1684
 kariba_bf,exceptions,27
 kariba_bf,hold_slack_ns,0.043051
 kariba_bf,max_delays_ns,28.51

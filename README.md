@@ -105,7 +105,8 @@ again. The flow's steps beyond the stock flow are:
   slew limit and half way along each net that the route stage leaves over
   the antenna ratio, repairs setup (sizing, no pin swaps) and hold, legalises with
   every unchanged cell locked, frees the neighbour nets only of new and moved
-  cells, gives diodes to the nets that it routes over the antenna ratio, and
+  cells, frees the signal nets that the route stage's last markers name and
+  the nets within 10 um of those markers, gives diodes to the nets that it routes over the antenna ratio, and
   after a routing pass that leaves markers on its own nets, or nets without
   wires that had them on the routed database, frees those nets (fixed ones
   get back their global routes, and from the second round the nets within
@@ -261,7 +262,7 @@ Other targets:
 | `make floorplan` | pad ring, macro placement, keep-out, first power grid |
 | `make place` | placement, scan stitching, setup repair and the placed timing report |
 | `make cts`, `make route` | clock trees with the SDC read again, then global and detailed routing with up to three rounds of antenna repair |
-| `make eco` | routed slack with extracted parasitics read per corner as sign-off scales them; with `ECO_REPAIR=1` (the default), a buffer beside each SRAM input over 0.9 of the kit's slew limit and half way along each net over the antenna ratio, setup and hold repair and incremental routing passes over the nets it changed, with clean-up rounds for markers on those nets and for nets that lost their wires, and diodes for nets over the antenna ratio, keeping the routed database if a pass fails, markers stay on its nets or the result is worse in setup, hold or SRAM slew; the worst setup paths before and after are in `reports/.../5_eco_timing_routed.rpt` and `5_eco_timing.rpt` |
+| `make eco` | routed slack with extracted parasitics read per corner as sign-off scales them; with `ECO_REPAIR=1` (the default), a buffer beside each SRAM input over 0.9 of the kit's slew limit and half way along each net over the antenna ratio, the nets that the route stage's markers name and their neighbours freed, setup and hold repair and incremental routing passes over the nets it changed, with clean-up rounds for markers on those nets and for nets that lost their wires, and diodes for nets over the antenna ratio, keeping the routed database if a pass fails, markers stay on its nets or the result is worse in setup, hold or SRAM slew; the worst setup paths before and after are in `reports/.../5_eco_timing_routed.rpt` and `5_eco_timing.rpt` |
 | `make final` | final report, seal ring, stream-out and fill (`flow/scripts/finish_gds.sh`) |
 | `make ir-map IR_DB=4_cts.odb [IR_PDN=grid.tcl] [IR_PAD_SLOTS=1]` | static drop fed at the supply pads on a stage's database, optionally with another grid or pad order |
 | `make signoff` | the whole flow, `signoff run signoff/kariba_bf.toml` against the committed record (with no rows yet it records the first), the project's netlist checks on the final netlist beside it, the BIST-window power run, and the machine's memory sampled (`scripts/signoff_steps.sh`, `scripts/memory_sampler.py`) |
