@@ -656,13 +656,20 @@ figures below rest on these models and are estimates:
 Sign-off status
 ---------------
 
-Release 2.3 is not signed off at this commit, since its ``make signoff``
-from a clean checkout has not finished. The last finished layout is release
-2.2's. Release 2.2 is not signed off. Run AC, ``make signoff`` from a clean
+Release 2.3 is not signed off. Run AD, ``make signoff`` from a clean checkout
+of commit ff7e5f8, ended with ``SIGNOFF FAIL kariba_bf`` (27 passed) on
+``routing`` and ``lvs``, which found a short between VDD and one signal net
+at a Metal4 via inside the top edge of a receive buffer macro, and on
+``record`` (1,684 excepted endpoints against the 1,700 then recorded). Its
+GDS must not be used. The routed ECO now routes such nets again, and a
+``make signoff`` of that commit has not finished at this commit
+(``runs/run_ad.rst``).
+
+Release 2.2 is not signed off. Run AC, ``make signoff`` from a clean
 checkout of commit 09ddf8c, ended with ``SIGNOFF FAIL kariba_bf`` (29 passed)
 on one figure of the record: 1,700 excepted endpoints against the 1,684 that
 the record then held, a count that rose with the RTL change
-(``runs/run_aa.rst``). The record now holds 1,700. Every check of
+(``runs/run_aa.rst``). Every check of
 the layout passed: timing in the ``func``, ``bist`` and ``shift`` modes at
 three corners (setup +0.178 ns at the slow corner, hold +0.054 ns at the
 fast), DRC on the main decks, LVS, routing, antennas, slew, capacitance and

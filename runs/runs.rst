@@ -113,6 +113,11 @@ run AA (release 2.2)   global rt   -0.21         -0.42            +0.10     0   
 run AA (release 2.2)   routed ECO  +0.178        0.000            +0.054    0         0      not recorded    run_aa.rst
 run AC (release 2.2)   routed ECO  +0.178        0.000            +0.054    0         0      not recorded    run_aa.rst
 run AC (release 2.2)   sign-off    +0.178        0.00             +0.054    0         0      1,686,773       run_aa.rst
+run AD (release 2.3)   placement   +0.12         0.00             -0.58     not run   n/a    1,499,618       run_ad.rst
+run AD (release 2.3)   clock tree  -0.03         -0.05            +0.09     not run   n/a    not recorded    run_ad.rst
+run AD (release 2.3)   global rt   +0.08         0.00             +0.06     0         n/a    not recorded    run_ad.rst
+run AD (release 2.3)   routed ECO  +0.241        0.000            +0.082    0         6      not recorded    run_ad.rst
+run AD (release 2.3)   sign-off    +0.241        0.00             +0.082    0         2      1,717,348       run_ad.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -202,3 +207,7 @@ before its DRC and LVS (``run_aa.rst``). Run AB was stopped in placement and
 has no row. Run AC repeated run AA up to the routed database (its placement,
 clock tree and global route rows are run AA's). Its routed ECO row is the database after the
 ECO's antenna buffer and diodes; its sign-off failed ``record`` alone.
+Run AD's routed ECO row is the routed database, which the stage kept with the
+route stage's six Metal4 shorts between one net and VDD; the sign-off row's
+DRC column gives sign-off's routing check (two shorts at one via), and its
+sign-off failed ``routing``, ``lvs`` and ``record``.

@@ -23,12 +23,27 @@ own l = 3 after its branch was enabled again behind it) and fails on release
 2.2's RTL. `make signoff` builds this one layout from a clean checkout and
 runs its sign-off.
 
-Release 2.3 is not signed off at this commit, since its one `make signoff`
-from a clean checkout (run AD) has not finished. The last finished layout is
-run AC's, of commit 09ddf8c (release 2.2), and the picture and the tables
-below give its figures.
+Release 2.3 is not signed off. The last finished layout is run AD's
+(`runs/run_ad.rst`), one `make signoff` on a clean clone of commit ff7e5f8,
+which gave `SIGNOFF FAIL kariba_bf: 27 passed; failed: routing, lvs,
+record`. Its route stage left six Metal4 shorts between one net
+(`u_estimate_store.macro_data[5]`, which came down from Metal5 to Metal4
+inside the top edge of a receive buffer macro) and the macro's VDD pins, and
+its routed ECO kept them, since it looked only at timing, slew and antennas.
+Sign-off's routing check and LVS found the short. The record held release
+2.2's 1,700 excepted endpoints, and release 2.3's RTL gives 1,684. Every
+other check passed (setup +0.241 ns at the slow corner, hold +0.082 ns at the
+fast, DRC, antennas, static drop 8.30 mV, power 152.6 mW, coverage, mutants),
+and so did the project's checks beside it. Commit 88f8161 makes a route stage
+marker on a signal net a miss of the routed ECO, which frees that net and its
+neighbours and routes them again. On a copy of run AD's routed database it
+left no marker on the 21 nets it routed, with setup +0.241 ns and hold
++0.084 ns. Commit c9bf958 puts 1,684 in the record. Run AE, one `make
+signoff` on a clean clone of commit c9bf958, has not finished at this commit.
+The picture is run AD's layout, and the tables below give run AC's figures
+(release 2.2, commit 09ddf8c), as run AD's sign-off did not pass.
 
-![Routed layout of release 2.2, run AC](runs/run_ac_routed.png)
+![Routed layout of release 2.3, run AD](runs/run_ad_routed.png)
 
 Earlier releases, named by commit since the repository keeps no tags:
 
@@ -72,7 +87,7 @@ is 1.08 V, 125 C with 5% OCV.
 | bench | at most 12 runs, under 40 s | 12 runs; their simulation took 56 s in run AC's sign-off, beside the project's checks | run AC sign-off | **missed** |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | run AC sign-off | met |
 | mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 11, 19, 25 and 105 (`runs/mutants.rst`) | run AC sign-off | met |
-| record | main figures within 2% of `runs/signoff.csv` | 19 of 20; excepted endpoints 1,700 against 1,684 | run AC sign-off | **missed** (pending) |
+| record | main figures within 2% of `runs/signoff.csv` | 19 of 20; excepted endpoints 1,700 against 1,684 | run AC sign-off | **missed** |
 | gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 447 s | run AC | met |
 | equivalence, structure, crossings | | pass on the final netlist | run AC sign-off | met |
 | LVS | layout against the final netlist | passes | run AC sign-off | met |
@@ -84,7 +99,8 @@ is 1.08 V, 125 C with 5% OCV.
 Release 2.3 changes, against release 2.2, the sequencer's fetched-word rule
 (`rtl/carrier_sequencer.sv`), the REVISION value, the bench (the last
 segment of `skew_overflow`), the record's count of excepted endpoints (run
-AC's 1,700, which release 2.2's four added flops moved) and the documents.
+AD's 1,684), a step of the routed ECO for the route stage's markers, and the
+documents.
 Release 2.2 changed, against release 2.1, a sequencer rule, the bench and
 two steps of the routed ECO: a net that the route stage leaves over the
 antenna ratio is a miss that the ECO mends, and a net that loses its wires in
@@ -173,9 +189,12 @@ last, run Z, missed setup by 0.019 ns on the routing that runs T, W, X and Z
 shared. Release 2.0's figures and sign-off are in `runs/run_o.rst`.
 
 Open:
-- release 2.3 is not signed off at this commit: run AD has not finished.
-  Release 2.2's run AC failed `record` alone, on the count of excepted
-  endpoints, which the record now holds
+- release 2.3 is not signed off: run AD (commit ff7e5f8) failed
+  `routing` and `lvs` on the route stage's shorts between one net and VDD,
+  and `record` on the count of excepted endpoints (1,684 against 1,700). The
+  routed ECO's step for route stage markers (commit 88f8161) was tried only on
+  a copy of run AD's routed database, and run AE, of commit c9bf958, has not
+  finished at this commit
 - the routed ECO's router lists 86 spacing markers among wires that it did
   not route (sign-off's DRC on the GDS passes)
 - the bench's twelve runs took 56 s together in run AC's sign-off (53 s in
@@ -251,8 +270,11 @@ filled the fill stage's way and with one filler taken out
 database (`make early`). It ends with a line `N passed, N failed`.
 A rehearsal of `.ci/run` on a clean clone of commit 09ddf8c (release 2.2), with an empty
 home, passed (7 passed, 0 failed) in 31 min 33 s, at the lowest priority beside
-run AC's routed ECO and final stage. Release 2.3's commits have had no
-rehearsal yet at this commit.
+run AC's routed ECO and final stage. A rehearsal on a clean clone of commit
+ff7e5f8 (release 2.3's RTL and bench) passed (7 passed, 0 failed) in 26 min,
+beside run AD's first 26 minutes. Later commits change the routed ECO's
+script, which CI does not run, a comment of the flow configuration, the
+record, documents and run records.
 
 Other targets:
 
