@@ -1,5 +1,5 @@
-Run AD: release 2.3
-===================
+Runs AD and AE: release 2.3
+===========================
 
 Release 2.3 corrects one rule of the sequencer (``rtl/carrier_sequencer.sv``).
 In release 2.2 a fetched lost marker put a branch out only when the branch was
@@ -166,5 +166,93 @@ Commit c9bf958 puts run AD's 1,684 excepted endpoints in the record.
 Run AE: commit c9bf958
 ----------------------
 
-Run AE started at 02:21, with nothing beside it. It has not finished at this
-commit.
+Run AE started at 02:21, with nothing beside it but the last hour of run AD's
+sign-off. Its placed database is run AD's byte for byte, and so are its
+global routes (``route.guide``) and its routed database before the ECO, with
+the same six shorts.
+
+=====================================  ============  ================================
+step                                   time          result
+=====================================  ============  ================================
+synthesis                              2 min 40 s
+global placement                       6 min 2 s
+placement repair and legalisation      7 min 11 s    setup +0.12 ns
+clock tree and its repair              3 min 51 s    setup -0.03 ns
+global routing and its repair          26 min 17 s   no overflow; setup +0.08 ns
+detailed routing, 14 threads,          55 min 10 s   as run AD, six Metal4 shorts
+with antenna rounds
+routed ECO with its extraction         19 min 37 s   21 nets routed again, no marker
+                                                     on them
+final report                           6 min 59 s
+=====================================  ============  ================================
+
+The routed ECO, as in the trial:
+
+.. code-block:: text
+
+   [INFO FLW-0907] Route stage report: 6 markers, on 1 signal nets: {u_core.u_pipeline/u_estimate_store.macro_data\[5\]}.
+   [INFO FLW-0952] 1 nets touched by the repair or named by the route stage's markers, 1 wires removed: {u_core.u_pipeline/u_estimate_store.macro_data\[5\]}.
+   [INFO FLW-0956] 20 neighbour nets within 10 um of the changed cells or the route stage's markers, by their cells or their guides, lose their wires and keep their guides.
+   [INFO FLW-0948] Repair: no marker on the 21 nets the stage routed; 112 markers among wires it did not route.
+   [INFO FLW-0990] 0 ECO diodes; after the ECO 0 nets over the antenna ratio and 0 signal nets without wires, against 0 and 0 on the routed database.
+   [INFO FLW-0950] after the ECO: setup 0.241 ns, TNS 0.000 ns, hold 0.084 ns
+
+Sign-off (``signoff run``, 12 threads, 3,317 s), with the project's checks
+beside it:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1136 s
+   PASS  drc          3 of 3 items passed, 2649 s
+   PASS  lvs          25 of 25 items passed, 3285 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kariba_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup is +0.241 ns at the slow corner in ``func`` and ``bist`` (from
+``u_inverse_unit.working[135]`` to lane 0's ``product_rows_q[136]``) and
++13.5 ns in ``shift``, hold +0.084 ns at the fast corner, over 80,212 timed
+endpoints. The worst clock slew is 61.7 ps, the power over the virus window
+152.6 mW and the static drop 8.30 mV on VDD and 6.86 mV on VSS. Coverage is
+99.5% of lines and 99.1% of branches, and 26 of 30 mutants (19 of 20 in
+control) were caught. The survivors are 6, 11, 19, 25 and 105, as in run AC.
+The bench's runs took 46 s. Project checks: unit bench 18 s, TM2.bR 0
+markers in 6 s, four-state checks 34 s and 36 s, floorplan check 40 s
+(utilisation 60.4%), scan flush 141 s (chains of 2,350, 2,350, 2,350 and
+2,349 flops), BIST on the final netlist 408 s, all passed. The BIST window's
+run passed with 190.0 mW, 9.22 mV on VDD and 7.57 mV on VSS. The whole
+``make signoff`` took 3 h 20 min, with a peak of 35.20 GiB used (python3
+18.4, klayout.bin 11.4).
+
+.. image:: run_ae_routed.png
+
+==============================  ======================  ======================
+figure                          run AC (release 2.2)    run AE (release 2.3)
+==============================  ======================  ======================
+setup, slow corner              +0.178 ns               +0.241 ns
+hold, fast corner               +0.054 ns               +0.084 ns
+endpoints timed                 80,220                  80,212
+excepted endpoints              1,700                   1,684
+logic cells                     86,825                  88,094
+placed instances                115,773                 117,406
+standard-cell area              1,686,773 um2           1,717,348 um2
+wire                            8,403,031 um            8,614,881 um
+power, virus window             150.4 mW                152.6 mW
+static drop VDD, VSS            8.06, 6.69 mV           8.30, 6.86 mV
+BIST window power, drop VDD     188.7 mW, 9.32 mV       190.0 mW, 9.22 mV
+worst clock slew                81.3 ps                 61.7 ps
+bench runs                      56 s                    46 s
+==============================  ======================  ======================
+
+``make views`` in run AE's clone after its ``make signoff`` read every view
+back:
+
+.. code-block:: text
+
+   kariba_bf.gds                         249679390  fb2a5a538daff56cba112a44a95216a7db73e5cf9c1196553dfa3f3cecbea2bf
+   kariba_bf.lef                             19671  de79fffe67e5ffb322b2641b9172f6943673c4fd065f582143cfa52f21ca8c4d
+   kariba_bf.v                            23659890  b9e89a6ffa916bef9f150abf51ff9a9a5d6a36e6c7e17d2ec9c16fd540c8da08
+   kariba_bf_slow_1p08V_125C.spef        136957272  e6e6e76ae61bbd6cfe30959f8639ea83324d96d33f68327de7db9c6979c0539b
+   VIEWS PASSED: 22 files in /var/cache/run_ae/build/views, 559 s
+
+Not run on release 2.3's GDS: the kit's extra DRC rules (over four hours on
+the whole die) and the strict antenna deck.

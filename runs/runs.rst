@@ -118,6 +118,8 @@ run AD (release 2.3)   clock tree  -0.03         -0.05            +0.09     not 
 run AD (release 2.3)   global rt   +0.08         0.00             +0.06     0         n/a    not recorded    run_ad.rst
 run AD (release 2.3)   routed ECO  +0.241        0.000            +0.082    0         6      not recorded    run_ad.rst
 run AD (release 2.3)   sign-off    +0.241        0.00             +0.082    0         2      1,717,348       run_ad.rst
+run AE (release 2.3)   routed ECO  +0.241        0.000            +0.084    0         0      not recorded    run_ad.rst
+run AE (release 2.3)   sign-off    +0.241        0.00             +0.084    0         0      1,717,348       run_ad.rst
 =====================  ==========  ============  ===============  ========  ========  =====  ==============  ==============================
 
 The fourth placement's clock tree row gives hold after the stage's hold
@@ -210,4 +212,7 @@ ECO's antenna buffer and diodes; its sign-off failed ``record`` alone.
 Run AD's routed ECO row is the routed database, which the stage kept with the
 route stage's six Metal4 shorts between one net and VDD; the sign-off row's
 DRC column gives sign-off's routing check (two shorts at one via), and its
-sign-off failed ``routing``, ``lvs`` and ``record``.
+sign-off failed ``routing``, ``lvs`` and ``record``. Run AE repeated run AD up to the
+routed database (its placement, clock tree and global route rows are run
+AD's). Its routed ECO row is the database after the ECO routed the shorted net
+and its neighbours again; its sign-off passed.

@@ -23,27 +23,22 @@ own l = 3 after its branch was enabled again behind it) and fails on release
 2.2's RTL. `make signoff` builds this one layout from a clean checkout and
 runs its sign-off.
 
-Release 2.3 is not signed off. The last finished layout is run AD's
-(`runs/run_ad.rst`), one `make signoff` on a clean clone of commit ff7e5f8,
-which gave `SIGNOFF FAIL kariba_bf: 27 passed; failed: routing, lvs,
-record`. Its route stage left six Metal4 shorts between one net
-(`u_estimate_store.macro_data[5]`, which came down from Metal5 to Metal4
-inside the top edge of a receive buffer macro) and the macro's VDD pins, and
-its routed ECO kept them, since it looked only at timing, slew and antennas.
-Sign-off's routing check and LVS found the short. The record held release
-2.2's 1,700 excepted endpoints, and release 2.3's RTL gives 1,684. Every
-other check passed (setup +0.241 ns at the slow corner, hold +0.082 ns at the
-fast, DRC, antennas, static drop 8.30 mV, power 152.6 mW, coverage, mutants),
-and so did the project's checks beside it. Commit 88f8161 makes a route stage
-marker on a signal net a miss of the routed ECO, which frees that net and its
-neighbours and routes them again. On a copy of run AD's routed database it
-left no marker on the 21 nets it routed, with setup +0.241 ns and hold
-+0.084 ns. Commit c9bf958 puts 1,684 in the record. Run AE, one `make
-signoff` on a clean clone of commit c9bf958, has not finished at this commit.
-The picture is run AD's layout, and the tables below give run AC's figures
-(release 2.2, commit 09ddf8c), as run AD's sign-off did not pass.
+Release 2.3 is signed off. Run AE (`runs/run_ad.rst`), one `make signoff`
+on a clean clone of commit c9bf958, gave `SIGNOFF PASS kariba_bf: 30
+passed`: timing in every mode and corner (setup +0.241 ns at the slow
+corner, hold +0.084 ns at the fast), DRC, LVS, routing, antennas, slew and
+capacitance, the static drop, coverage, mutants and the record. The
+project's checks beside the sign-off and the BIST window's power run passed,
+and `make views` built and read back the hand-off views from its layout.
+Run AD, of commit ff7e5f8, laid out the same netlist the same way, but its
+route stage left six Metal4 shorts between one net and a receive buffer
+macro's VDD pins, which its routed ECO kept, so its sign-off failed
+`routing`, `lvs` and `record`. Its GDS must not be used. The routed ECO of
+commit 88f8161 routes such a net and its neighbours again, and commit
+c9bf958 puts release 2.3's count of excepted endpoints (1,684) in the
+record. Since run AE, commits change only documents and run records.
 
-![Routed layout of release 2.3, run AD](runs/run_ad_routed.png)
+![Routed layout of release 2.3, run AE](runs/run_ae_routed.png)
 
 Earlier releases, named by commit since the repository keeps no tags:
 
@@ -54,13 +49,14 @@ Earlier releases, named by commit since the repository keeps no tags:
 | 1.2 | 0x0102 | metal-only ECO on release 1.1's database (`eco/rev1p2/`) | no: run N built it on its own rebuild of 1.0 and 1.1, `SIGNOFF OPEN` on two goals that the sign-off command counts wrongly (`runs/eco_rev1p2.rst`) |
 | 2.0 | 0x0200 | run O's flow (commit 6285538) and the routed ECO of commit 4c117ff run on a copy of its routed database | the sign-off steps on that database gave `SIGNOFF PASS`, but no single `make signoff` from a clean checkout was run (`runs/run_o.rst`) |
 | 2.1 | 0x0201 | flow of commit 610d1c0 (run Z) | no: setup -0.019 ns at the slow corner on 3 endpoints, every other check passed (`runs/run_z.rst`) |
+| 2.2 | 0x0202 | flow and routed ECO of commit 09ddf8c (run AC) | no: `record` alone failed, on the count of excepted endpoints (1,700 against the 1,684 then recorded), every check of the layout passed (`runs/run_aa.rst`) |
 
 The ECO releases' scripts stay in `eco/` and run at commit 8d9912f (below,
 Building and testing).
 
 ## Targets and results
 
-Run AC: one `make signoff` on a clean clone of commit 09ddf8c, synthesis to
+Run AE: one `make signoff` on a clean clone of commit c9bf958, synthesis to
 GDS with the flow's 8 threads (14 in detailed routing), the routed ECO, then
 `signoff run` in the `func`, `bist` and `shift` modes at three corners with
 the project's checks beside it, and the BIST window's power run. Slow corner
@@ -68,31 +64,31 @@ is 1.08 V, 125 C with 5% OCV.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | func and bist setup +0.178 ns, hold +0.054 ns (fast); shift setup +13.2 ns, hold +0.054 ns; 80,220 endpoints timed | run AC sign-off | met |
-| placed slack | within about 5% of the period (-0.43 ns), with the fitted wire estimate | +0.13 ns after placement repair | run AC | met |
-| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run AC sign-off | met |
-| outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die; utilisation 59.9% of the core with macros | run AC sign-off | met |
-| global route | no overflow | 0 | run AC | met |
-| detailed route | no router violation | 0 after three antenna rounds (68, 3, 1 nets); 8.40 m of wire, 809,129 vias; the routed ECO cut the one net left over the antenna ratio | run AC | met |
-| sign-off routing check | rules, opens, shorts, top layer | 0 opens, shorts and rule violations | run AC sign-off | met |
-| antennas | none | none; the strict deck (diodes counted only where they protect) was not run | run AC sign-off | met |
-| slew, capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; SRAM inputs at most 0.799 of the kit's limits on the routed database | run AC sign-off | met |
-| clock slew | 150 ps at the typical corner | worst 81.3 ps | run AC sign-off | met |
-| static IR drop | 24 mV (2%) at 1.25 times power-virus power, 19.2 mV (1.6%) at that power | virus window (251.6 to 751.6 us of the workload run): 150.4 mW, 8.06 mV on VDD, 6.69 mV on VSS; BIST window (271.1 to 315.9 us of the `bist_pad` run) 188.7 mW, 9.32 mV on VDD, 7.25 mV on VSS | run AC sign-off | met |
+| core clock | 117.5 MHz (8.51 ns) at the slow corner, every mode | func and bist setup +0.241 ns, hold +0.084 ns (fast); shift setup +13.5 ns, hold +0.084 ns; 80,212 endpoints timed | run AE sign-off | met |
+| placed slack | within about 5% of the period (-0.43 ns), with the fitted wire estimate | +0.12 ns after placement repair | run AE | met |
+| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC of every mode; `sdc` check passes | run AE sign-off | met |
+| outline | die at most 9,272,025 um2 (3,045 um square) | 3,045 um square die; utilisation 60.4% of the core with macros | run AE sign-off | met |
+| global route | no overflow | 0 | run AE | met |
+| detailed route | no router violation | six Metal4 shorts with VDD on one net after two antenna rounds (76, 3 nets), which the routed ECO routed again with 20 neighbours, leaving no marker on them; 8.61 m of wire, 821,131 vias | run AE | met after the ECO |
+| sign-off routing check | rules, opens, shorts, top layer | 0 opens, shorts and rule violations | run AE sign-off | met |
+| antennas | none | none; the strict deck (diodes counted only where they protect) was not run | run AE sign-off | met |
+| slew, capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; SRAM inputs at most 0.667 of the kit's limits on the routed database | run AE sign-off | met |
+| clock slew | 150 ps at the typical corner | worst 61.7 ps | run AE sign-off | met |
+| static IR drop | 24 mV (2%) at 1.25 times power-virus power, 19.2 mV (1.6%) at that power | virus window (251.6 to 751.6 us of the workload run): 152.6 mW, 8.30 mV on VDD, 6.86 mV on VSS; BIST window (271.1 to 315.9 us of the `bist_pad` run) 190.0 mW, 9.22 mV on VDD, 7.57 mV on VSS | run AE sign-off | met |
 | carrier latency | at most 32 core cycles | 29 cycles | `tests/unit` | met |
-| throughput | 6,144 I/O cycles per symbol | 6,144 | run AC sign-off | met |
-| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 86,825 logic cells, 115,773 placed instances | run AC sign-off | estimate missed; size check met |
-| spine cells | at most 76% of the spine (plan 60%, corrected in the specification) | 74.7% at the floorplan (1,138,079 um2) | run AC | met |
+| throughput | 6,144 I/O cycles per symbol | 6,144 | run AE sign-off | met |
+| instance count | about 31,000 (estimate); signoff's size bar 93,000 | 88,094 logic cells, 117,406 placed instances | run AE sign-off | estimate missed; size check met |
+| spine cells | at most 76% of the spine (plan 60%, corrected in the specification) | 76.0% at the floorplan (1,157,360 um2 of the 1,157,400 that 76% allows) | run AE | met, with 40 um2 to spare |
 | lanes | 3 or 4 from the first synthesis | 3 | first synthesis | set |
-| bench | at most 12 runs, under 40 s | 12 runs; their simulation took 56 s in run AC's sign-off, beside the project's checks | run AC sign-off | **missed** |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | run AC sign-off | met |
-| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 11, 19, 25 and 105 (`runs/mutants.rst`) | run AC sign-off | met |
-| record | main figures within 2% of `runs/signoff.csv` | 19 of 20; excepted endpoints 1,700 against 1,684 | run AC sign-off | **missed** |
-| gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 447 s | run AC | met |
-| equivalence, structure, crossings | | pass on the final netlist | run AC sign-off | met |
-| LVS | layout against the final netlist | passes | run AC sign-off | met |
-| scan | four chains within 5%, flushed at 25 MHz | 2,350, 2,350, 2,350, 2,349 flops; flush passes on the final netlist | run AC | met |
-| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; the extra rules were not run; TM2.bR, which the kit's deck as installed does not report, 0 markers (`scripts/tm2_wide_space.py`); the fill stage's pSD band check passes | run AC sign-off and project checks | met; extra rules not run |
+| bench | at most 12 runs, under 40 s | 12 runs; their simulation took 46 s in run AE's sign-off | run AE sign-off | **missed** |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | run AE sign-off | met |
+| mutants | 85% over all modules, 70% in control | 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 11, 19, 25 and 105 (`runs/mutants.rst`) | run AE sign-off | met |
+| record | main figures within 2% of `runs/signoff.csv` | 20 of 20 | run AE sign-off | met |
+| gate-level bench, BIST on the final netlist | bench on the synthesised and final netlists; BIST on all twelve macros | gatesim passes; `bist_final` passes in 408 s | run AE | met |
+| equivalence, structure, crossings | | pass on the final netlist | run AE sign-off | met |
+| LVS | layout against the final netlist | passes | run AE sign-off | met |
+| scan | four chains within 5%, flushed at 25 MHz | 2,350, 2,350, 2,350, 2,349 flops; flush passes on the final netlist | run AE | met |
+| GDS with seal ring and fill | kit's DRC deck clean | main, density, front, back and wells decks pass; the extra rules were not run; TM2.bR, which the kit's deck as installed does not report, 0 markers (`scripts/tm2_wide_space.py`); the fill stage's pSD band check passes | run AE sign-off and project checks | met; extra rules not run |
 
 ## Status
 
@@ -143,62 +139,55 @@ again. The flow's steps beyond the stock flow are:
   kit's rule pSD.b; `flow/scripts/tap_band.tcl`); the routed ECO does the
   same after its filler placement.
 
-Run AC is `make signoff` on a clean clone of commit 09ddf8c, with an empty
-build folder, on a machine of 15 cores and 47 GiB with no swap, from 10:56,
-with a trial of the routed ECO beside its first hour and a CI rehearsal beside
-its routed ECO. It placed and routed as run AA, byte for byte up to the global
-routes. The routed ECO read setup +0.178 ns and hold +0.054 ns, put an
-`sg13g2_buf_4` half way along the one net over the antenna ratio, routed its
-nets and their neighbours, gave six diodes to the five nets that came out over
-the ratio, and routed again the four nets that had lost their wires in that
-pass; it ended with no net over the ratio, none without wires and the slack
-unchanged. `SIGNOFF FAIL kariba_bf: 29 passed; failed: record`.
-- `record`: 19 of 20 figures, and `excepted_endpoints` 1,700 against the
-  recorded 1,684 (pending list).
+Run AE is `make signoff` on a clean clone of commit c9bf958, with an empty
+build folder, on a machine of 15 cores and 47 GiB with no swap, from 02:21,
+with the last hour of run AD's sign-off beside its start. It placed and
+routed as run AD, byte for byte up to the routed database. The routed ECO
+read setup +0.241 ns and hold +0.082 ns and the route stage's six markers,
+freed the one net that they name and 20 nets within 10 um of them, and routed
+them again with no marker on them and no antenna; the slack stayed.
+`SIGNOFF PASS kariba_bf: 30 passed`.
 - Passed: timing in `func`, `bist` and `shift` at three corners (setup
-  +0.178 ns in `func` and `bist` at the slow corner, from the lane microcode's
-  `select_a_0[13]` to lane 0's `product_rows_q[95]`; hold +0.054 ns at the
-  fast corner; 80,220 endpoints timed), DRC (main, density, front, back and
+  +0.241 ns in `func` and `bist` at the slow corner, from the inverse unit's
+  `working[135]` to lane 0's `product_rows_q[136]`; hold +0.084 ns at the
+  fast corner; 80,212 endpoints timed), DRC (main, density, front, back and
   wells decks), LVS (25 items), routing, antennas, every slew, capacitance and
-  fanout item, clocks (worst clock slew 81.3 ps), power 150.4 mW, static drop
-  8.06 mV on VDD and 6.69 mV on VSS, coverage 99.5% of lines and 99.1% of
-  branches, mutants 26 of 30 and 19 of 20, gate-level bench, equivalence,
-  crossings, structure and the rest.
+  fanout item, clocks (worst clock slew 61.7 ps), power 152.6 mW, static drop
+  8.30 mV on VDD and 6.86 mV on VSS, coverage 99.5% of lines and 99.1% of
+  branches, mutants 26 of 30 and 19 of 20, the record (20 of 20), gate-level
+  bench, equivalence, crossings, structure and the rest.
 - Layout rules that sign-off does not show: `scripts/tm2_wide_space.py` on
   the final GDS, 0 markers; the fill stage's pSD band check passed in the fill
   stage and after the ECO's filler placement.
-- Project checks on the final netlist: unit bench 23 s, TM2.bR check 8 s,
-  four-state checks 45 s and 49 s, floorplan check 43 s, scan flush 155 s,
-  BIST on the final netlist 447 s, all passed. The BIST window's power and drop
-  passed (188.7 mW, 9.32 mV on VDD, 7.25 mV on VSS).
-- `make views` in run AC's clone, after its `make signoff`: `VIEWS PASSED:
-  22 files`, 413 s. These are views of a layout that is not signed off, for
-  want of the renewed record alone.
+- Project checks on the final netlist: unit bench 18 s, TM2.bR check 6 s,
+  four-state checks 34 s and 36 s, floorplan check 40 s, scan flush 141 s,
+  BIST on the final netlist 408 s, all passed. The BIST window's power and drop
+  passed (190.0 mW, 9.22 mV on VDD, 7.57 mV on VSS).
+- `make views` in run AE's clone, after its `make signoff`: `VIEWS PASSED:
+  22 files`, 559 s.
 
-Run AA (`runs/run_aa.rst`), `make signoff` of commit 845d91f, laid out the
-same RTL with the same placement and routing as run AC. Its route stage left
-one net at an antenna ratio of 232.8 on Metal2 (limit 200), which the routed
-ECO of that commit did not look at, and its sign-off failed `antenna` before
-the kernel stopped it for want of memory, since a trial of the ECO ran beside
-it. Commits 8215413 and 09ddf8c make the ECO mend such a net and route again
-the nets that lost their wires in the trial; run AB (commit 8215413) was
-stopped in placement.
+Run AD (`runs/run_ad.rst`), `make signoff` of commit ff7e5f8, built the same
+netlist with the same placement and routing. Its routed ECO looked only at
+timing, slew and antennas and kept the route stage's six Metal4 shorts, so
+its sign-off failed `routing` and `lvs` on the short at x = 527 um, and
+`record` on 1,684 excepted endpoints against release 2.2's 1,700, which
+commit 85dbb3c had put in the record. Release 2.2's runs (AA to AC) are in
+`runs/run_aa.rst`.
 
 Release 2.1's runs (P to Z) are in `runs/runs.rst` and their records; its
 last, run Z, missed setup by 0.019 ns on the routing that runs T, W, X and Z
 shared. Release 2.0's figures and sign-off are in `runs/run_o.rst`.
 
 Open:
-- release 2.3 is not signed off: run AD (commit ff7e5f8) failed
-  `routing` and `lvs` on the route stage's shorts between one net and VDD,
-  and `record` on the count of excepted endpoints (1,684 against 1,700). The
-  routed ECO's step for route stage markers (commit 88f8161) was tried only on
-  a copy of run AD's routed database, and run AE, of commit c9bf958, has not
-  finished at this commit
-- the routed ECO's router lists 86 spacing markers among wires that it did
-  not route (sign-off's DRC on the GDS passes)
-- the bench's twelve runs took 56 s together in run AC's sign-off (53 s in
-  run Z's), against the 40 s target; run alone, `skew_overflow` takes about
+- the route stage of runs AD and AE left six Metal4 shorts between one net
+  and an SRAM macro's VDD pins, where the net came down from Metal5 inside the
+  macro's outline; the routed ECO mends such markers afterwards, but the route
+  stage itself does not keep wires out of the macro's edge, and why the router
+  left them through its last passes was not studied
+- the routed ECO's router lists 112 spacing markers among wires that it did
+  not route in run AE (sign-off's DRC on the GDS passes)
+- the bench's twelve runs took 46 s together in run AE's sign-off (56 s in
+  run AC's, beside other work), against the 40 s target; run alone, `skew_overflow` takes about
   9 s more with the segment that enables a branch behind its lagging tuner
   (13.0 s to 22.4 s), and about 7 s more again with the lost-marker segment
   after it (23.2 s to about 30 s, 13 ms simulated against 9 ms)
@@ -229,11 +218,11 @@ Open:
   carrier 9 LSB from p in the stray-frame segment (run again on release
   2.2's RTL: the same carrier)
 - the spine limit of 76% is a change of the plan that has not had the plan's
-  review; release 2.2's spine cells fill 74.7% of it at the floorplan
-  (1,138,079 um2)
+  review; release 2.3's spine cells fill 76.0% at the floorplan
+  (1,157,360 um2 of 1,157,400), 40 um2 under the limit
 - mutant 6 (the port's pending lost marker ahead of a carrier word) survives
   with no better test, besides the earlier survivors 11, 19, 25 and control
-  105 (`runs/mutants.rst`); run AC drew the same five
+  105 (`runs/mutants.rst`); runs AC and AE drew the same five
 - weaknesses of release 2.0's tests: one variant each for a PRS without frame
   (one tuner), a late frame beat (beat 2), a loss inside carrier 0 (beat 1)
   and a cut symbol (beat 13); only m is written mid-symbol (not n or LOADING);
@@ -245,10 +234,10 @@ Open:
 - a carrier that completes in the cycle in which a full receive buffer frees a
   slot, with a lost marker pending, is counted as lost (an overflow) although
   a slot is free; this needs a core clock below its specified rate
-- the kit's extra DRC rules did not run on release 2.2's GDS
+- the kit's extra DRC rules did not run on release 2.3's GDS
   (`signoff/kariba_bf_extra.toml` takes over four hours on the whole die);
   the fill stage's pSD band check, which stands for the extra rule pSD.b
-  found on release 2.1, passed in run AC's fill stage and ECO. The strict
+  found on release 2.1, passed in run AE's fill stage and ECO. The strict
   antenna deck was not run
 - the nets that lost their wires in the routed ECO's trial on run AA's
   database had neither wires nor guides after the antenna round; which step
