@@ -257,13 +257,9 @@ its own checks (`make ci-flow`), the pSD band check on the placed database
 filled the fill stage's way and with one filler taken out
 (`tests/layout_rules/tap_band.tcl`), and `signoff run --early` on the placed
 database (`make early`). It ends with a line `N passed, N failed`.
-A rehearsal of `.ci/run` on a clean clone of commit 09ddf8c (release 2.2), with an empty
-home, passed (7 passed, 0 failed) in 31 min 33 s, at the lowest priority beside
-run AC's routed ECO and final stage. A rehearsal on a clean clone of commit
-ff7e5f8 (release 2.3's RTL and bench) passed (7 passed, 0 failed) in 26 min,
-beside run AD's first 26 minutes. Later commits change the routed ECO's
-script, which CI does not run, a comment of the flow configuration, the
-record, documents and run records.
+A rehearsal of `.ci/run` on a clean clone of commit 160312c (release 2.3,
+after run AE), with an empty home, passed (7 passed, 0 failed) in 31 min 35 s
+with nothing beside it. Later commits change this README only.
 
 Other targets:
 
